@@ -1,5 +1,5 @@
 cmake_minimum_required(VERSION 3.16)
-project(gresik_cts LANGUAGES CXX)
+project(gresik_cts VERSION 1.0 LANGUAGES CXX)
 
 set(CMAKE_CXX_STANDARD 17)
 set(CMAKE_CXX_STANDARD_REQUIRED ON)
@@ -11,6 +11,8 @@ endif()
 
 # gcc 12 miscompiles under -march=native on some hosts, so the flags stay generic
 set(CMAKE_CXX_FLAGS_RELEASE "-O2 -DNDEBUG")
+
+add_compile_definitions(GRESIK_VERSION="${PROJECT_VERSION}")
 
 enable_testing()
 

@@ -224,5 +224,5 @@ extern "C" int Gresik_tcl_Init(Tcl_Interp* interp) {
   Tcl_CreateObjCommand(interp, "gresik::insertion_delay", insertion_delay, nullptr, nullptr);
   Tcl_CreateObjCommand(interp, "gresik::clock_tree_path", clock_tree_path, nullptr, nullptr);
   Tcl_CreateObjCommand(interp, "gresik::read_plan", read_plan, nullptr, nullptr);
-  return Tcl_PkgProvide(interp, "gresik_engine", "1.0");
+  return Tcl_PkgProvide(interp, "gresik_engine", GRESIK_VERSION);
 }

@@ -18,7 +18,8 @@ const char* usage_text =
     "       gresik-engine insertion LIBERTY CELL PIN SLEW_PS\n"
     "       gresik-engine clock-tree-path LIBERTY CELL PIN SLEW_PS\n"
     "       gresik-engine validate PROBLEM\n"
-    "       gresik-engine route PROBLEM X0 Y0 X1 Y1\n";
+    "       gresik-engine route PROBLEM X0 Y0 X1 Y1\n"
+    "       gresik-engine version\n";
 
 struct Usage {};
 
@@ -114,6 +115,11 @@ int run_route(const std::string& path, const gresik::Point& from, const gresik::
 int dispatch(const std::vector<std::string>& args) {
   if (args.empty()) throw Usage{};
   const std::string& command = args[0];
+
+  if (command == "version" && args.size() == 1) {
+    std::printf("gresik-cts %s\n", GRESIK_VERSION);
+    return 0;
+  }
 
   if (command == "plan" && args.size() == 3) return run_plan(args[1], args[2]);
 

@@ -30,6 +30,11 @@ proc gresik::load_engine {} {
   foreach candidate $candidates {
     if {[file exists $candidate]} {
       load [file normalize $candidate] Gresik_tcl
+      # an extension left from another release would plan with other rules
+      set engine_version [package present gresik_engine]
+      if {$engine_version ne [package present gresik]} {
+        fail 8 "engine extension $candidate is version $engine_version, the Tcl layer is [package present gresik]"
+      }
       return
     }
   }
