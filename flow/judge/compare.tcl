@@ -1,6 +1,7 @@
-# usage: tclsh flow/judge/compare.tcl TOP_BUILD ; the four bars, the tool's
-# run against the baseline's three seeds
-set top [lindex $argv 0]
+# usage: tclsh flow/judge/compare.tcl TOP_BUILD ?RUN? ; the four bars, a run
+# (the tool's seed 1 unless named) against the baseline's three seeds
+lassign $argv top judged
+if {$judged eq ""} { set judged gresik/seed1 }
 
 proc read_figures {path} {
   if {![file exists $path]} { puts stderr "compare: missing $path"; exit 1 }
@@ -25,7 +26,7 @@ proc figure {figures name {corner -} {mode -} {side -}} {
   return $value
 }
 
-set tool [read_figures $top/gresik/seed1/figures.tsv]
+set tool [read_figures $top/$judged/figures.tsv]
 set seeds {}
 foreach seed {1 2 3} { lappend seeds [read_figures $top/baseline/seed$seed/figures.tsv] }
 set baseline [lindex $seeds 0]
@@ -56,11 +57,42 @@ foreach corner {slow fast} {
   }
 }
 
+# hold on the other path groups, reported only
+foreach corner {slow fast} {
+  foreach mode {func ref} {
+    set groups {}
+    foreach group {lane_inputs lane_outputs resets other} {
+      set keys [list [list hold_violations_$group $corner $mode -] [list hold_worst_$group $corner $mode -]]
+      foreach key $keys {
+        if {![dict exists $tool $key]} { puts stderr "compare: no figure $key"; exit 1 }
+      }
+      lassign [lmap key $keys {dict get $tool $key}] count worst
+      lappend groups "$group $count (worst $worst ps)"
+    }
+    puts [format "%-8s %-6s %s" hold report "$corner $mode: [join $groups {, }]"]
+  }
+}
+
 # electrical, placement, area
+set path $top/$judged/violations.tsv
+if {![file exists $path]} { puts stderr "compare: missing $path"; exit 1 }
+set file [open $path]
+set violations [lrange [split [read $file] \n] 1 end]
+close $file
 foreach corner {slow fast} {
   foreach mode {func ref} {
     set trunk [figure $tool trunk_violations $corner $mode]
-    verdict trunk [expr {$trunk == 0}] "$corner $mode: $trunk transition or capacitance violations on trunk nets"
+    set worst ""
+    set excess 0.0
+    foreach line $violations {
+      lassign [split $line \t] row_corner row_mode check pin net limit value scope
+      if {$row_corner ne $corner || $row_mode ne $mode || $scope ne "trunk"} continue
+      if {$worst eq "" || $value - $limit > $excess} {
+        set excess [expr {$value - $limit}]
+        set worst ", worst $check at $pin $value against $limit"
+      }
+    }
+    verdict trunk [expr {$trunk == 0}] "$corner $mode: $trunk transition or capacitance violations on trunk nets$worst"
   }
 }
 verdict legal [expr {[figure $tool placement_legal] == 1}] "check_placement"

@@ -95,9 +95,59 @@ emit figure cross_hold_worst $corner $mode - [format %.2f [tcl::mathfunc::min {*
 emit figure cross_hold_violations $corner $mode - $hold_violations
 emit figure cross_endpoints $corner $mode - [llength $setup_slacks]
 
+# hold by path group
+# Every hold and removal path is searched, not only the worst of each
+# endpoint, so that an endpoint reached from two groups counts in both.
+set path_limit 1000
+set all_hold_ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count $path_limit]
+set hold_groups {lane_inputs lane_outputs resets cross_partition other}
+set group_slack {}
+foreach name $hold_groups { dict set group_slack $name {} }
+set paths_to {}
+foreach end $all_hold_ends {
+  set start [get_full_name [get_property $end startpoint]]
+  set finish [get_full_name [get_property $end endpoint]]
+  if {[string match {rst*} $start]} {
+    set path_group resets
+  } elseif {[string match {lane_rx_*} $start]} {
+    set path_group lane_inputs
+  } elseif {[string match {lane_tx_*} $finish]} {
+    set path_group lane_outputs
+  } elseif {[lindex [split $start /] 0] in $partitions && [lindex [split $finish /] 0] in $partitions} {
+    set path_group cross_partition
+  } else {
+    set path_group other
+  }
+  set slack [expr {[$end slack] * 1e12}]
+  if {[dict exists $group_slack $path_group $finish]} {
+    set slack [expr {min($slack, [dict get $group_slack $path_group $finish])}]
+  }
+  dict set group_slack $path_group $finish $slack
+  dict incr paths_to $finish
+  if {[dict get $paths_to $finish] >= $path_limit} { error "judge: $finish has $path_limit hold paths or more" }
+}
+dict for {path_group endpoints} $group_slack {
+  set slacks [dict values $endpoints]
+  set violations 0
+  foreach slack $slacks { if {$slack < 0} { incr violations } }
+  set worst none
+  if {[llength $slacks]} { set worst [format %.2f [tcl::mathfunc::min {*}$slacks]] }
+  emit figure hold_endpoints_$path_group $corner $mode - [llength $slacks]
+  emit figure hold_violations_$path_group $corner $mode - $violations
+  emit figure hold_worst_$path_group $corner $mode - $worst
+}
+
+# The cross-partition group must agree with the search between partitions.
+set group_violations 0
+foreach slack [dict values [dict get $group_slack cross_partition]] { if {$slack < 0} { incr group_violations } }
+if {$group_violations != $hold_violations} {
+  error "judge: $hold_violations cross-partition hold violations from the partitions, $group_violations in the path group"
+}
+
 # trunk nets
 # Every top net reached from the clock ports through top cells, ending at the
-# partition clock pins.
+# partition clock pins. The root segment's nets are included: port nets, mux,
+# divider, the generated-clock cell and any clone of it.
 set trunk {}
 set pending {}
 foreach port {clk ref_clk} { lappend pending [[$block findBTerm $port] getNet] }
@@ -116,20 +166,42 @@ while {[llength $pending]} {
   }
 }
 set trunk_capacitance 0.0
-set trunk_violations 0
+set trunk_nets {}
 foreach name [dict keys $trunk] {
   set net [get_nets $name]
   set trunk_capacitance [expr {$trunk_capacitance + [$net capacitance [sta::cmd_scene] max] * 1e15}]
-  set text [captured {report_check_types -net $net -max_slew -max_capacitance -violators}]
-  incr trunk_violations [regexp -all {VIOLATED} $text]
+  lappend trunk_nets [get_full_name $net]
 }
 emit figure trunk_nets $corner $mode - [dict size $trunk]
 emit figure trunk_capacitance $corner $mode - [format %.2f $trunk_capacitance]
-emit figure trunk_violations $corner $mode - $trunk_violations
 
 # electrical checks
+# One report over the whole design, read line by line. A violation counts on
+# the trunk when the pin's net is a trunk net, whichever cell or port drives it.
 set text [captured {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
-emit figure electrical_violations $corner $mode - [regexp -all {VIOLATED} $text]
+set check ""
+set electrical_violations 0
+set trunk_violations 0
+foreach line [split $text \n] {
+  if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} continue
+  if {[regexp {^\s*$|^Pin\s+Limit\s|^-+$} $line]} continue
+  if {$check eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} {
+    error "judge: unparsed electrical line '$line'"
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq ""} { error "judge: no pin $name in the electrical report" }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set scope signal
+  if {$net in $trunk_nets && $check ne "fanout"} {
+    set scope trunk
+    incr trunk_violations
+  }
+  incr electrical_violations
+  emit violation $corner $mode $check $name $net $limit $value $scope
+}
+emit figure trunk_violations $corner $mode - $trunk_violations
+emit figure electrical_violations $corner $mode - $electrical_violations
 
 # top cells
 set top_area 0.0

@@ -4,6 +4,7 @@ set failures {}
 
 set figures {}
 set instances {}
+set violations {}
 foreach corner {slow fast} {
   foreach mode {func ref} {
     set path $run_dir/judge/${corner}_$mode.tsv
@@ -18,6 +19,7 @@ foreach corner {slow fast} {
       switch [lindex $fields 0] {
         figure { dict set figures [lrange $fields 1 4] [lindex $fields 5] }
         instance { lappend instances [lrange $fields 1 end] }
+        violation { lappend violations [lrange $fields 1 end] }
         default { lappend failures "unparsed line in $path: $line" }
       }
     }
@@ -77,7 +79,7 @@ puts $out "figure\tcorner\tmode\tside\tvalue"
 proc put {name corner mode side value} {
   upvar out out
   puts $out "$name\t$corner\t$mode\t$side\t$value"
-  puts [format "%-24s %-5s %-5s %-6s %s" $name $corner $mode $side $value]
+  puts [format "%-32s %-5s %-5s %-6s %s" $name $corner $mode $side $value]
 }
 set bar [expr {0.04 * $period}]
 set worst_skew 0.0
@@ -90,6 +92,11 @@ foreach corner {slow fast} {
     }
     foreach name {cross_setup_wns cross_hold_worst cross_hold_violations trunk_violations electrical_violations engine_disagreements} {
       put $name $corner $mode - [figure $name $corner $mode -]
+    }
+    foreach group {lane_inputs lane_outputs resets cross_partition other} {
+      foreach name {hold_endpoints hold_violations hold_worst} {
+        put ${name}_$group $corner $mode - [figure ${name}_$group $corner $mode -]
+      }
     }
     if {[figure engine_disagreements $corner $mode -] ni {0 nan}} {
       lappend failures "engine insertion disagrees with the timer at $corner $mode"
@@ -116,6 +123,11 @@ close $out
 set out [open $run_dir/instances.tsv w]
 puts $out "instance\tgroup\tcorner\tmode\tside\tarrival\tslew\tinternal\tengine_insertion\tlatency"
 foreach row $instances { puts $out [join $row \t] }
+close $out
+
+set out [open $run_dir/violations.tsv w]
+puts $out "corner\tmode\tcheck\tpin\tnet\tlimit\tvalue\tscope"
+foreach row $violations { puts $out [join $row \t] }
 close $out
 
 if {[llength $failures]} {
