@@ -209,3 +209,32 @@ check-top-bad: $(TOP_BUILD)/synth/chip_a.v
 	  echo "check-top-bad: the judge passed an engine disagreement" >&2; exit 1; fi
 	grep -q "engine insertion disagrees with the timer at fast ref" $(TOP_BUILD)/bad/judge.log
 	@echo "check-top-bad: both checks refused their bad input"
+
+# The judge on the reduced baseline's seed 1 under a 100 ps slew limit, which
+# the divider output exceeds. It must count that pin on the trunk and agree
+# with the judged run on every other figure. The run is tested for rather than
+# made, so that a changed judge is compared with the figures judged before.
+JUDGE_BAD := $(TOP_BUILD)/judge_bad
+JUDGE_BAD_SKIP := ^violation\t|^figure\t(trunk|electrical)_violations\t
+
+.PHONY: check-judge-bad
+check-judge-bad: engine
+	@test -f $(TOP_BUILD)/baseline/seed1/judge/slow_func.tsv || \
+	  { echo "check-judge-bad: $(TOP_BUILD)/baseline/seed1 is not judged" >&2; exit 1; }
+	rm -rf $(JUDGE_BAD) && mkdir -p $(JUDGE_BAD)
+	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(TOP_BUILD)/baseline/seed1/route/chip_a.odb \
+	JUDGE_SDC=$(TOP_CASE)/bad/func_slew_limit.sdc JUDGE_SPEF=$(TOP_BUILD)/baseline/seed1/extract/slow.spef \
+	JUDGE_ENGINE=$(ENGINE) JUDGE_OUT=$(JUDGE_BAD)/slow_func.tsv \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/judge/measure.tcl \
+	  > $(JUDGE_BAD)/slow_func.log 2>&1 || { tail -n 5 $(JUDGE_BAD)/slow_func.log; exit 1; }
+	grep -P '^violation\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv
+	grep -q -P '^violation\tslow\tfunc\tslew\tu_clk_half/A\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv || \
+	  { echo "check-judge-bad: the slew at u_clk_half/A was not counted on the trunk" >&2; exit 1; }
+	test "$$(grep -c -P '^violation\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv)" = \
+	  "$$(awk -F '\t' '$$2 == "trunk_violations" {print $$6}' $(JUDGE_BAD)/slow_func.tsv)" || \
+	  { echo "check-judge-bad: trunk_violations does not match the listed pins" >&2; exit 1; }
+	grep -v -P '$(JUDGE_BAD_SKIP)' $(TOP_BUILD)/baseline/seed1/judge/slow_func.tsv > $(JUDGE_BAD)/judged.tsv
+	grep -v -P '$(JUDGE_BAD_SKIP)' $(JUDGE_BAD)/slow_func.tsv > $(JUDGE_BAD)/limited.tsv
+	diff $(JUDGE_BAD)/judged.tsv $(JUDGE_BAD)/limited.tsv || \
+	  { echo "check-judge-bad: figures other than the violations differ from the judged run" >&2; exit 1; }
+	@echo "check-judge-bad: the judge counted the divider output against the tightened limit"
