@@ -2,6 +2,7 @@
 # (the tool's seed 1 unless named) against the baseline's three seeds
 lassign $argv top judged
 if {$judged eq ""} { set judged gresik/seed1 }
+set label [expr {$judged eq "gresik/seed1" ? "tool" : $judged}]
 
 proc read_figures {path} {
   if {![file exists $path]} { puts stderr "compare: missing $path"; exit 1 }
@@ -41,7 +42,7 @@ puts [format "%-8s %-6s %s" bar verdict figures]
 
 # skew
 set worst [figure $tool skew_worst]
-verdict skew [expr {$worst <= $bar}] "tool $worst ps, bar $bar ps, baseline [figure $baseline skew_worst] ps"
+verdict skew [expr {$worst <= $bar}] "$label $worst ps, bar $bar ps, baseline [figure $baseline skew_worst] ps"
 
 # cross-partition paths
 foreach corner {slow fast} {
@@ -53,7 +54,7 @@ foreach corner {slow fast} {
     set noise [expr {[tcl::mathfunc::max {*}$wns] - [tcl::mathfunc::min {*}$wns]}]
     set value [figure $tool cross_setup_wns $corner $mode]
     verdict setup [expr {$value >= $mean - $noise}] \
-        "$corner $mode: tool $value ps, baseline mean [format %.2f $mean] ps over [join $wns {, }], noise [format %.2f $noise] ps"
+        "$corner $mode: $label $value ps, baseline mean [format %.2f $mean] ps over [join $wns {, }], noise [format %.2f $noise] ps"
   }
 }
 
@@ -97,17 +98,17 @@ foreach corner {slow fast} {
 }
 verdict legal [expr {[figure $tool placement_legal] == 1}] "check_placement"
 set drc [figure $tool drc_violations]
-verdict drc [expr {$drc <= [figure $baseline drc_violations]}] "tool $drc, baseline [figure $baseline drc_violations] router violations"
+verdict drc [expr {$drc <= [figure $baseline drc_violations]}] "$label $drc, baseline [figure $baseline drc_violations] router violations"
 set area [figure $tool total_cell_area]
 set base_area [figure $baseline total_cell_area]
 verdict area [expr {$area <= 1.01 * $base_area}] \
-    "tool $area um2, [format %.2f [expr {100.0 * $area / $base_area}]]% of the baseline's $base_area um2"
+    "$label $area um2, [format %.2f [expr {100.0 * $area / $base_area}]]% of the baseline's $base_area um2"
 
 # trunk capacitance
 set cap [figure $tool trunk_capacitance slow]
 set base_cap [figure $baseline trunk_capacitance slow]
 verdict cap [expr {$cap <= 0.85 * $base_cap && $worst <= [figure $baseline skew_worst]}] \
-    "tool $cap fF, [format %.1f [expr {100.0 * $cap / $base_cap}]]% of the baseline's $base_cap fF"
+    "$label $cap fF, [format %.1f [expr {100.0 * $cap / $base_cap}]]% of the baseline's $base_cap fF"
 
 set missed [llength [lsearch -all $verdicts 0]]
 puts "compare: $missed of [llength $verdicts] items missed"
