@@ -1,6 +1,8 @@
-# usage: tclsh flow/judge/compare.tcl TOP_BUILD ; the four bars, the tool's
-# run against the baseline's three seeds
-set top [lindex $argv 0]
+# usage: tclsh flow/judge/compare.tcl TOP_BUILD ?RUN? ; the four bars, a run
+# (the tool's seed 1 unless named) against the baseline's three seeds
+lassign $argv top judged
+if {$judged eq ""} { set judged gresik/seed1 }
+set label [expr {$judged eq "gresik/seed1" ? "tool" : $judged}]
 
 proc read_figures {path} {
   if {![file exists $path]} { puts stderr "compare: missing $path"; exit 1 }
@@ -25,7 +27,7 @@ proc figure {figures name {corner -} {mode -} {side -}} {
   return $value
 }
 
-set tool [read_figures $top/gresik/seed1/figures.tsv]
+set tool [read_figures $top/$judged/figures.tsv]
 set seeds {}
 foreach seed {1 2 3} { lappend seeds [read_figures $top/baseline/seed$seed/figures.tsv] }
 set baseline [lindex $seeds 0]
@@ -40,7 +42,7 @@ puts [format "%-8s %-6s %s" bar verdict figures]
 
 # skew
 set worst [figure $tool skew_worst]
-verdict skew [expr {$worst <= $bar}] "tool $worst ps, bar $bar ps, baseline [figure $baseline skew_worst] ps"
+verdict skew [expr {$worst <= $bar}] "$label $worst ps, bar $bar ps, baseline [figure $baseline skew_worst] ps"
 
 # cross-partition paths
 foreach corner {slow fast} {
@@ -52,30 +54,61 @@ foreach corner {slow fast} {
     set noise [expr {[tcl::mathfunc::max {*}$wns] - [tcl::mathfunc::min {*}$wns]}]
     set value [figure $tool cross_setup_wns $corner $mode]
     verdict setup [expr {$value >= $mean - $noise}] \
-        "$corner $mode: tool $value ps, baseline mean [format %.2f $mean] ps over [join $wns {, }], noise [format %.2f $noise] ps"
+        "$corner $mode: $label $value ps, baseline mean [format %.2f $mean] ps over [join $wns {, }], noise [format %.2f $noise] ps"
+  }
+}
+
+# hold on the other path groups, reported only
+foreach corner {slow fast} {
+  foreach mode {func ref} {
+    set groups {}
+    foreach group {lane_inputs lane_outputs resets other} {
+      set keys [list [list hold_violations_$group $corner $mode -] [list hold_worst_$group $corner $mode -]]
+      foreach key $keys {
+        if {![dict exists $tool $key]} { puts stderr "compare: no figure $key"; exit 1 }
+      }
+      lassign [lmap key $keys {dict get $tool $key}] count worst
+      lappend groups "$group $count (worst $worst ps)"
+    }
+    puts [format "%-8s %-6s %s" hold report "$corner $mode: [join $groups {, }]"]
   }
 }
 
 # electrical, placement, area
+set path $top/$judged/violations.tsv
+if {![file exists $path]} { puts stderr "compare: missing $path"; exit 1 }
+set file [open $path]
+set violations [lrange [split [read $file] \n] 1 end]
+close $file
 foreach corner {slow fast} {
   foreach mode {func ref} {
     set trunk [figure $tool trunk_violations $corner $mode]
-    verdict trunk [expr {$trunk == 0}] "$corner $mode: $trunk transition or capacitance violations on trunk nets"
+    set worst ""
+    set excess 0.0
+    foreach line $violations {
+      lassign [split $line \t] row_corner row_mode check pin net limit value scope
+      if {$row_corner ne $corner || $row_mode ne $mode || $scope ne "trunk"} continue
+      if {$worst eq "" || $value - $limit > $excess} {
+        set excess [expr {$value - $limit}]
+        set worst ", worst $check at $pin $value against $limit"
+      }
+    }
+    verdict trunk [expr {$trunk == 0}] "$corner $mode: $trunk transition or capacitance violations on trunk nets$worst"
   }
 }
 verdict legal [expr {[figure $tool placement_legal] == 1}] "check_placement"
 set drc [figure $tool drc_violations]
-verdict drc [expr {$drc <= [figure $baseline drc_violations]}] "tool $drc, baseline [figure $baseline drc_violations] router violations"
+verdict drc [expr {$drc <= [figure $baseline drc_violations]}] "$label $drc, baseline [figure $baseline drc_violations] router violations"
 set area [figure $tool total_cell_area]
 set base_area [figure $baseline total_cell_area]
 verdict area [expr {$area <= 1.01 * $base_area}] \
-    "tool $area um2, [format %.2f [expr {100.0 * $area / $base_area}]]% of the baseline's $base_area um2"
+    "$label $area um2, [format %.2f [expr {100.0 * $area / $base_area}]]% of the baseline's $base_area um2"
 
 # trunk capacitance
 set cap [figure $tool trunk_capacitance slow]
 set base_cap [figure $baseline trunk_capacitance slow]
 verdict cap [expr {$cap <= 0.85 * $base_cap && $worst <= [figure $baseline skew_worst]}] \
-    "tool $cap fF, [format %.1f [expr {100.0 * $cap / $base_cap}]]% of the baseline's $base_cap fF"
+    "$label $cap fF, [format %.1f [expr {100.0 * $cap / $base_cap}]]% of the baseline's $base_cap fF"
 
 set missed [llength [lsearch -all $verdicts 0]]
 puts "compare: $missed of [llength $verdicts] items missed"
