@@ -72,7 +72,7 @@ both modes. runs/ holds the records, a few report lines and pictures.
 | 1. skew, worst corner, mode and side | 15.3 ps | 505.9 ps | met (bar 27 ps), no instance unfixable |
 | 2. cross-partition hold violations | 0 at every corner and mode | 264 | met |
 | 2. cross-partition setup WNS, slow func | +13.6 ps | -452.6 ps (rerun noise 0 ps) | met |
-| 3. trunk transition and capacitance violations | 0 | 0 | met |
+| 3. trunk transition and capacitance violations | 0 | 4 at the slow corner (root segment) | met |
 | 3. placement legal, router DRC | yes, 0 | yes, 0 | met |
 | 3. total cell area | 24,491.8 um2 | 24,490.3 um2 | met (100.01%) |
 | 4. trunk capacitance, slow corner | 250.0 fF | 290.1 fF | missed: 86.2%, bar 85% |
@@ -138,10 +138,12 @@ Each item gives its best figure and cause. The records are in runs/.
    electrical check does not judge slew at partition clock pins; the
    project's judge does. Trunk nets are held to the LEF's spacing there,
    not to the trunk rule's. LVS, antenna and grid checks were not run.
-9. **The judge's trunk violation count leaves out the root segment's
-   nets.** signoff's electrical check found the baseline's divider output
-   at 406 ps of slew (limit 320) at full size, where the judge reported 0
-   trunk violations. The tool's run passes that check.
+9. **Baseline root segment.** The stock tree builder clones the buffer
+   after the divider, and the divider output reaches 406 ps of slew at the
+   slow corner against the 320 ps limit. The judge has counted these four
+   pins on the baseline's trunk since it was first run, but the comparison
+   printed trunk verdicts for the tool only, so an earlier version of this
+   table gave the baseline 0 (runs/arrangement-a/judge.md).
 10. **Cell counts.** The link controller came to 8,314 cells against an
    estimate of 14,000, and the reduced crypto engine to 3,903 against
    2,000. Neither was padded nor cut.
