@@ -226,7 +226,7 @@ proc gresik::reach {net group strict} {
     if {[is_partition $inst]} {
       dict set sinks [$inst getName] [list $group [[$iterm getMTerm] getName]]
     } elseif {$strict && [is_tool_cell $inst] && [is_repeater $inst]} {
-      fail 8 "[$inst getName] on [$net getName] is a trunk cell of an earlier run, use -incremental"
+      fail 8 "[$inst getName] on [$net getName] is a trunk cell of an earlier run, start again from the database without it"
     } elseif {$strict && [is_repeater $inst]} {
       fail 5 "[[$inst getMaster] getName] [$inst getName] on [$net getName] after the $group group start was not made by the tool"
     } elseif {!$strict && [is_repeater $inst]} {
