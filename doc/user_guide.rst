@@ -1,14 +1,543 @@
 gresik-cts user guide
 =====================
 
+gresik-cts builds the top-level clock trunk of a chip made of hardened
+partitions. It replaces ``clock_tree_synthesis`` at the top level's
+clock-tree step, after the partitions are placed as hard macros and before
+post-tree repair and signal routing. The trunk runs through the channels
+between partitions on the clock layers, and its buffers and delay pads sit
+on free sites there. The tool balances the latency at every partition clock
+pin, plus the partition's own insertion delay, at the slow and fast corners
+and in every mode at once. The half-rate clock made by the divider at the
+root is aligned with the main clock.
+
+The tool is loaded into ``openroad`` as the Tcl package ``gresik``, which
+calls a C++ engine built as a Tcl extension. It edits the database that the
+session holds and leaves three outputs: the edited DEF, a change list that
+rebuilds the same edits on a fresh database, and an arrival report per
+instance, corner, mode and derate side. The method, the file formats and
+the budgets are defined in the gresik-cts specification.
+
+Inputs
+------
+
+Placed top database
+~~~~~~~~~~~~~~~~~~~
+
+The session must hold the placed top. Partitions are placed as blocks with
+their abstracts, in orientation N, FN, FS or S, and their halos are read
+from the database. The clock root must be placed and must form the root
+segment that the tool keeps as it stands:
+
+* one port per clock source, each followed by at most a chain of port
+  buffers,
+* the root mux where the clock ports meet, whose output starts the main
+  group,
+* the divider register clocked from the mux output,
+* the buffer after the divider that carries the generated half-rate clock,
+  whose output starts the half-rate group.
+
+Each partition clock pin is connected straight to its group start. No tree
+may have been built, and no buffer or inverter may stand between a group
+start and a partition pin. Trunk cells are placed on free sites of rows
+outside partitions, halos and placement blockages, so the channels must
+keep some free sites after placement.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+Each partition needs an abstract LEF and one Liberty model per corner, both
+written from its routed and extracted run.
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``.
+The trunk may cross a partition on a clock layer only where the abstract
+leaves that layer free. Any shape on a layer, pin or obstruction, counts as
+using that layer over the whole partition. The test partitions route on M1
+to M5 with a power grid that ends on M5, so M6 (horizontal) and M7
+(vertical) stay free over them. A partition that blocks both clock layers
+is passed around through the channels beside it, which costs wire and can
+break the span limit (GCTS-3). The abstract is checked with::
+
+    tclsh flow/partition/check_abstract.tcl link_ctrl.lef link_ctrl
+
+The Liberty model is written with ``write_timing_model`` in a session that
+loads only that corner's Liberty, reads the extracted SPEF, and sets
+propagated clocks with zero source latency. With both corners loaded, the
+fast model takes slow delays up to the registers and hides hold misses at
+the top. The clock port must have no ``set_driving_cell``, because the
+model would then count the driving cell into every arc. The model must
+carry ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs on the clock
+pin. These arcs are scalars, valid only at the clock transition the view was
+written with, so the views are written with ``set_input_transition`` on the
+clock port at the transition the trunk delivers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock transition at the partition pin (ps)
+   * - slow
+     - 40
+   * - fast
+     - 25
+
+The slow figure is also the default centre of ``-pin_slew``. The model is
+checked with::
+
+    tclsh flow/partition/check_liberty.tcl link_ctrl_slow.lib link_ctrl clk
+
+``flow/partition/views.tcl`` and ``flow/partition/views.sdc`` write the test
+partitions' views in this way, one corner per session.
+
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+Each mode has its own SDC. In every mode it must:
+
+* create the source clock on its port,
+* fix the root mux select by ``set_case_analysis``, so that exactly one
+  clock reaches the main start,
+* define a ``-combinational`` generated clock on the mux output (``clk_main``
+  in the test tops), which is the master of the half-rate clock,
+* define the half-rate clock with ``-divide_by 2`` on the output of the
+  buffer after the divider (``u_clk_half/Y``), never on the divider's own
+  output.
+
+The root segment's cells must therefore have fixed names in the netlist,
+and the test tops write them as standard cells in the RTL (``u_clk_mux``,
+``u_clk_div``, ``u_clk_half``). The skew bar is 4% of the main period of the
+first mode given to ``-modes``, and it is applied to every mode. The
+``func`` mode is listed first for that reason.
+
+The SDC read by the session itself is the flow's SDC. It declares both clock
+ports, so that port buffering during placement leaves ``ref_clk`` alone.
+
+Setup script
+~~~~~~~~~~~~
+
+Every measurement is made in a fresh OpenROAD process that loads one corner
+and one mode. That process sources the setup script given by
+``-setup_script``, then reads a DEF of the design and the mode's SDC. The
+script must define the corners, read the technology LEF, the cell LEFs, the
+partition abstracts and every Liberty file with ``read_liberty -corner``,
+and give the layer resistance and capacitance with ``set_layer_rc``. The
+package cuts ``define_corners``, ``read_liberty -corner`` and
+``set_layer_rc -corner`` down to the job's corner, so one script written for
+both corners serves. The jobs inherit the session's environment and working
+directory, so relative paths and environment variables must be valid there.
+``flow/top/corners.tcl`` is the script of the test tops. It reads the views
+from ``PARTITIONS_DIR``.
+
+Cell list
+~~~~~~~~~
+
+``-cells`` lists the buffers, inverters and delay cells the tool may insert.
+Each must have a LEF master and a Liberty cell at every corner. A master
+whose name starts with ``HB``, ``DLY``, ``DEL`` or ``CKDL`` is counted as a
+delay cell. Pads are taken only from cells whose input capacitance per ps of
+slow delay is at most four times the least in the list, which keeps the
+delay cells, BUFx4 and BUFx8 on asap7. The test tops use the RVT list of
+``flow/top/cells.tcl``, shared with the baseline.
+
+Trunk wire resistance and capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. pending: the source of the -layer_rc figures may change. This section
+   and the -layer_rc row of the option table are the places to update.
+
+The refinement rounds time the trunk on global routes in a scratch copy,
+with the estimator's figures per layer. The platform's figures do not match
+extracted trunk nets under the trunk rule. OpenRCX gives about 15 ohm and
+0.097 fF per um on M6 and M7, while the estimate halves the platform's
+resistance at double width and keeps 0.15 to 0.18 fF per um. ``-layer_rc``
+gives the extracted figures for the clock layers, in the units of
+``set_layer_rc`` (kohm and fF per um on asap7). The resistance is given at
+twice the extracted figure, because the estimator halves it again on the
+rule's double width. The test tops use these figures, taken from one
+extraction of the reduced configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance (kohm per um)
+     - capacitance (fF per um)
+   * - M6
+     - 0.0298
+     - 0.0966
+   * - M7
+     - 0.0298
+     - 0.0966
+
+For another design or another trunk rule they should be taken again from an
+extraction of its trunk nets.
+
+Commands
+--------
+
+The package is found through ``auto_path``, and the extension is loaded from
+``build/engine/ext/libgresik_tcl.so`` beside the package, or from the file
+named by ``GRESIK_EXT``::
+
+    lappend auto_path /path/to/gresik-cts/tcl
+    package require gresik
+
+build_clock_trunk
+~~~~~~~~~~~~~~~~~
+
+``build_clock_trunk`` validates every input, collects the problem from the
+database and the timer, plans the trunk, refines it in rounds on scratch
+copies, and applies the best round to the session's database. It returns
+the worst measured skew of the applied round in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - value
+     - default
+   * - ``-clock_ports``
+     - the clock source ports, main first
+     - required
+   * - ``-modes``
+     - pairs of mode name and SDC file, the mode that sets the skew bar first
+     - required
+   * - ``-corners``
+     - corner names, slow first, each defined by the setup script
+     - required
+   * - ``-setup_script``
+     - the setup script sourced in every timing job
+     - required
+   * - ``-cells``
+     - buffers, inverters and delay cells the tool may insert
+     - required
+   * - ``-out``
+     - output folder
+     - required
+   * - ``-derate``
+     - timing derate, applied late and early to cells and nets
+     - 0.05
+   * - ``-clock_layers``
+     - lowest and highest trunk routing layer, one horizontal and one
+       vertical
+     - ``{M6 M7}``
+   * - ``-rounds``
+     - most refinement rounds
+     - 4
+   * - ``-hold_margin``
+     - ps of hold slack that every cross-partition path keeps in the
+       schedule
+     - 5
+   * - ``-offset_window``
+     - ps, the widest scheduled offset between two instances
+     - a seventh of the skew bar
+   * - ``-balance_band``
+     - ps, the balance band after refinement
+     - a seventh of the skew bar
+   * - ``-pin_slew``
+     - target clock transition at the partition pins at the slow corner in
+       ps, and the full width of the band centred on it
+     - ``{40 20}``
+   * - ``-reserve``
+     - removable reserve on the half-rate group, slow and fast ps
+     - ``{70 40}``
+   * - ``-jobs``
+     - parallel timer processes
+     - 4
+   * - ``-layer_rc``
+     - pairs of layer and {resistance capacitance} per um, applied in every
+       timing job after the setup script
+     - none
+   * - ``-keep_scratch``
+     - keep the scratch folder with the rounds' databases and job logs
+     - off
+   * - ``-incremental``, ``-instances``
+     - incremental mode, not built (see Limits)
+     - off
+   * - ``-fail_after``
+     - test hook that raises an error after this many applied edits
+     - off
+
+.. pending: a trunk routing rule option may be added to this table. The
+   rule itself is described under Outputs.
+
+At a 675 ps main period the bar is 27 ps, and the default window and band
+are 3.9 ps each. Every timing job loads one corner, so ``-jobs`` processes
+of OpenROAD run at once, and each reads the full design.
+
+The command writes these files into the folder given by ``-out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``problem.txt``
+     - the problem as collected
+   * - ``plan.txt``
+     - the engine's plan of the applied round
+   * - ``changes.tcl``
+     - the change list
+   * - ``trunk.def``
+     - the edited design
+   * - ``arrivals.tsv``
+     - the arrival report, measured on global routes of the applied round
+   * - ``rounds.tsv``
+     - per round and branch, the predicted and measured arrival, the error
+       and the feedback applied
+   * - ``scratch/``
+     - round databases and timing job logs, removed after a successful run
+       unless ``-keep_scratch`` is given
+
+Refinement stops when the worst error is within half the balance band, when
+a round's skew is worse than the best so far, or after ``-rounds`` rounds.
+The best round is applied. The session's database is never routed by the
+tool.
+
+The new cells are named ``gcts_*`` and the new nets ``gcts_net_*``. The
+group starts keep their nets, which become the first trunk nets. Trunk
+nets, and the root segment's own nets (the clock port nets, the port buffer
+outputs and the divider output), get the non-default rule ``gresik_trunk``
+of double width and spacing on the clock layers, with default width and
+spacing below them. Trunk cells and nets are marked dont-touch, so the
+flow's repair steps leave them alone.
+
+report_trunk_arrivals
+~~~~~~~~~~~~~~~~~~~~~
+
+``report_trunk_arrivals`` measures the trunk on the session's database and
+writes an arrival report. Each corner and mode is timed in a fresh process
+as above. With ``-spef``, the given parasitics are read for each corner.
+Without it, the design is routed globally in a scratch copy and the
+estimated parasitics are used, with the ``-layer_rc`` figures. The command
+returns the worst skew in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - value
+   * - ``-clock_ports``, ``-modes``, ``-corners``, ``-setup_script``,
+       ``-derate``, ``-jobs``, ``-clock_layers``, ``-layer_rc``
+     - as for ``build_clock_trunk``
+   * - ``-spef``
+     - pairs of corner name and SPEF file
+   * - ``-plan``
+     - a plan file whose predictions fill the target and error columns
+   * - ``-out``
+     - the arrival report to write
+
+The command works on a database with or without a tool-made trunk. On a
+routed and extracted top, ``-spef {slow slow.spef fast fast.spef}`` gives
+the figures that the bars are judged on.
+
+Arrival report
+--------------
+
+The report is a tab-separated file with one row per instance, corner, mode
+and derate side. The instance latency is the arrival at the clock pin plus
+the modeled insertion delay, which is the partition Liberty's
+``max_clock_tree_path`` at that corner, used on both derate sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``instance``
+     - partition instance
+   * - ``corner``, ``mode``
+     - corner and mode of the measurement
+   * - ``side``
+     - ``late`` or ``early``
+   * - ``arrival``
+     - ps at the clock pin, derated
+   * - ``insertion``
+     - modeled insertion delay, ps
+   * - ``latency``
+     - arrival plus insertion, ps
+   * - ``target``
+     - the plan's predicted latency, ps, empty without a plan
+   * - ``error``
+     - latency minus target, ps
+   * - ``status``
+     - ``ok``, ``miss`` or ``unfixable``
+   * - ``reason``
+     - empty for ``ok``, otherwise the cause
+
+The last lines start with ``#`` and give the skew of each corner, mode and
+side against the bar::
+
+    # skew slow func late 6.41 ps, bar 27.00 ps
+
+A row is a ``miss`` when its latency lies more than the bar from the
+earliest or the latest instance of its corner, mode and side. Its reason
+gives the distance, as in ``latency 31.2 ps after the earliest instance,
+bar 27.0 ps``. A miss on a trunk that the plan called fixable usually means
+that the global-route or extracted parasitics differ from the model. The
+``error`` column then shows which branch moved, and ``rounds.tsv`` shows how
+it moved over the rounds.
+
+A row is ``unfixable`` when the plan lists the instance, whatever its
+measured latency. The plan gives one of these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason starts with
+     - cause
+     - what can be done
+   * - ``offset window:`` ... ``the trunk cannot remove delay``
+     - the partition's own latency is later than the target allows, and a
+       trunk can only add delay
+     - harden the partition with a shorter tree, or accept it as listed
+   * - ``offset window:`` ... ``beyond the window``
+     - the delay needed lies outside the scheduled window
+     - widen ``-offset_window`` only within the skew budget
+   * - ``cone_max:`` or ``cone_min:``
+     - the (slow, fast) delay needed has a slow-to-fast ratio that no
+       catalog cell gives
+     - add delay cells of other ratios to ``-cells``, since wire trim is
+       not built
+   * - ``transition`` ... ``exceeds max_pin_slew_ps``, or ``exceeds the
+       Liberty limit``
+     - a cell or pin on the finished trunk sees too slow a transition, and
+       every partition below it is listed
+     - add a stronger buffer to ``-cells``, or free sites near the pin
+   * - ``transition`` ... ``is outside the band``
+     - the pin transition lies outside the ``-pin_slew`` band, so the
+       partition's scalar insertion delay no longer holds
+     - as above
+   * - ``load`` ... ``exceeds``
+     - a driver's load exceeds its Liberty ``max_capacitance``
+     - as above
+
+An instance may exceed the skew bar only when it is listed as unfixable.
+
+Change list
+-----------
+
+``changes.tcl`` is a plain Tcl script that uses only OpenROAD's commands
+and the odb API, so it replays without the ``gresik`` package. It creates
+the trunk rule, places each cell at its planned site with its orientation,
+creates the nets, moves the partition clock pins onto them, and sets the
+rule and dont-touch. Trunk cells are placed on legal sites, so the replay
+needs no legalizer. Its first line names the tool and the plan version.
+
+The replay needs the placed database the tool started from, with the same
+masters loaded::
+
+    source flow/top/corners.tcl
+    read_db placed.odb
+    source trunk/changes.tcl
+    write_def replay.def
+
+The DEF written after the replay is identical to ``trunk.def``. The script
+sets the global variables ``block``, ``db`` and ``tech``. Replayed on a
+database that already holds the trunk, it stops at the first cell with
+``invalid command name "NULL"``, because that cell's name is taken.
+
+Errors
+------
+
+Every error stops the command with a message that starts with its code and
+names the object. An error found before the edit leaves the database
+unchanged. A failure during the edit undoes the ECO journal, so the
+database is left as it was. A timing job that fails is reported with the
+last lines of its log, and the job logs remain in ``scratch/`` under the
+output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - condition
+     - what to do
+   * - GCTS-1
+     - a partition or a row rotated by 90 or 270 degrees
+     - place the copy in N, FN, FS or S. A copy whose clock pin must face
+       another channel is mirrored.
+   * - GCTS-2
+     - a partition Liberty without ``max_clock_tree_path`` and
+       ``min_clock_tree_path`` arcs on its clock pin at some corner, or
+       without the partition's cell or pin
+     - write the view again with propagated clocks, one corner per session,
+       and check it with ``check_liberty.tcl``. Check that the setup script
+       reads the partition's Liberty for every corner.
+   * - GCTS-3
+     - a clock pin that can't be reached through the channels within the
+       span limit, or no free site left near a trunk cell's place
+     - check that the abstracts leave the clock layers free and that the pin
+       faces a channel with free sites. A mirrored copy can move the pin to
+       another side. A stronger buffer in ``-cells`` lengthens the span.
+   * - GCTS-4
+     - a mode whose root mux select is not fixed by case analysis, or that
+       has more than one clock at the main start
+     - add ``set_case_analysis`` on the select port to that mode's SDC
+   * - GCTS-5
+     - a buffer or inverter after a group start that the tool did not make
+     - start from the placed database, before any clock tree or clock net
+       repair. The message names the cell and the net.
+   * - GCTS-6
+     - a Liberty file or table that can't be read, or a catalog cell without
+       a Liberty view or a rise arc
+     - the message gives the file and line. Gzip files are read as they
+       are.
+   * - GCTS-7
+     - a problem or plan file of another version, a line that can't be
+       parsed, or a change list without one of its sections
+     - rebuild the engine with ``make engine`` so that it matches the
+       package, and write no file of the tool by hand
+   * - GCTS-8
+     - a missing or unknown option, file, corner, mode, layer or cell, the
+       engine extension not found, a timing job that failed, a trunk of an
+       earlier run in the database, or ``-incremental``
+     - follow the message. For a failed timing job, read its log in
+       ``scratch/``. A database that holds a trunk is replaced by the placed
+       one before a new run.
+   * - GCTS-9
+     - an incremental change larger than the re-solved segments can absorb
+     - not raised, since incremental mode is not built
+
+Limits
+------
+
+These limits of the present build bear on its use. The README's Known
+issues give the measured figures behind them.
+
+* Incremental mode is not built. ``-incremental`` stops with GCTS-8, and the
+  half-rate reserve is placed but never consumed. When a partition is
+  hardened again, the tool is run again on the placed database without the
+  trunk.
+* Wire trim is not built. Balance uses cells alone, whose slow-to-fast delay
+  ratio is 1.87 to 2.12 on asap7, so a branch that needs a ratio outside
+  that range is listed unfixable.
+* Partition views carry scalar clock tree path arcs. The tool holds every
+  pin's slow transition inside the ``-pin_slew`` band, which bounds the
+  error to about 2 ps. The judge's latency can't follow a pin outside the
+  band.
+* The ``-layer_rc`` figures of the test tops come from one extraction of
+  the reduced configuration. On the full first arrangement, global-route
+  and extracted arrivals differed by up to 13.2 ps per branch at the slow
+  corner, above the 8 ps share of the specification's budget, while the
+  skew after extraction stayed under the bar.
+* The trunk rule is fixed at double width and spacing on the clock layers.
+  Sign-off holds trunk nets to the LEF's spacing, not to the rule's.
+* The root segment has one mux, one divider and one generated-clock buffer,
+  so there are at most two groups, main and half-rate.
+* The skew bar of every mode is taken from the first mode's main period.
+* The trunk capacitance bar of the specification (85% of the baseline's) is
+  missed at 86.2% on the full first arrangement.
+
 Worked example
 --------------
 
 The example builds the reduced first arrangement from a clean checkout,
 runs the tool once through the flow and once in a session of its own, and
-replays the change list. The tools named in the project's README must be on
-``PATH``, and ``FLOW_HOME`` must point at OpenROAD-flow-scripts with its
-asap7 platform. Every command is run from the top of the checkout::
+replays the change list. The tools named in the README must be on ``PATH``,
+and ``FLOW_HOME`` must point at OpenROAD-flow-scripts with its asap7
+platform. Every command is run from the top of the checkout, and results go
+under ``build/``::
 
     make engine
     make CONFIG=reduced PARTITION_CORES=4 -j 3 partitions
@@ -16,9 +545,17 @@ asap7 platform. Every command is run from the top of the checkout::
     make CONFIG=reduced tool-a
     make CONFIG=reduced judge-tool-a
 
+``partitions`` hardens the three reduced partitions and writes and checks
+their views. ``placed-a`` synthesizes, floorplans and places the top.
+``tool-a`` runs the top flow with the tool at the clock-tree step
+(``flow/top/cts_gresik.tcl``), then repair, routing and extraction.
+``judge-tool-a`` measures the routed top in one fresh process per corner and
+mode and writes ``build/reduced/chip_a/gresik/seed1/figures.tsv``.
+
 The direct session reads the same files as the flow's clock-tree step. The
 setup script and the mode SDCs take the view folder and the two periods from
-the environment::
+the environment, and the periods are those of
+``tests/cases/chip_a/params.mk``::
 
     export PARTITIONS_DIR=build/reduced/chip_a/views MAIN_PERIOD=675 REF_PERIOD=1000
     mkdir -p build/reduced/guide
@@ -53,8 +590,9 @@ The session is saved as ``build/reduced/guide/trunk.tcl``:
       -out build/reduced/guide/arrivals.tsv]
     puts "report_trunk_arrivals: worst skew $skew ps"
 
-The replay is saved as ``build/reduced/guide/replay.tcl``. It reads a
-fresh copy of the placed database and does not load the package:
+The replay is saved as ``build/reduced/guide/replay.tcl``. It reads the
+copy of the placed database, which the session above did not write, and
+does not load the package:
 
 .. code-block:: tcl
 

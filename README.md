@@ -14,7 +14,9 @@ into `openroad` as a Tcl stubs extension (ext/) behind the `gresik` package
 (tcl/gresik/). The reference manual is the gresik-cts specification in
 doc/. The test blocks are described there under Test blocks and in the
 partitions' own documents, and the review of the plan under Design
-review.
+review. The gresik-cts user guide, also in doc/, covers the inputs the
+tool needs, its commands and errors, and a worked example on the reduced
+first arrangement from a clean checkout.
 
 ```
 package require gresik
