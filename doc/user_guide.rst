@@ -175,9 +175,9 @@ extraction of its trunk nets.
 Commands
 --------
 
-The package is found through ``auto_path``, and the extension is loaded from
-``build/engine/ext/libgresik_tcl.so`` beside the package, or from the file
-named by ``GRESIK_EXT``::
+The package is found through ``auto_path``. It loads the engine from
+``build/engine/ext/libgresik_tcl.so`` of the same checkout, which
+``make engine`` builds, or from the file named by ``GRESIK_EXT``::
 
     lappend auto_path /path/to/gresik-cts/tcl
     package require gresik
@@ -259,7 +259,7 @@ the worst measured skew of the applied round in ps.
      - off
 
 .. pending: a trunk routing rule option may be added to this table. The
-   rule itself is described under Outputs.
+   rule itself is described below the table of output files.
 
 At a 675 ps main period the bar is 27 ps, and the default window and band
 are 3.9 ps each. Every timing job loads one corner, so ``-jobs`` processes
@@ -327,9 +327,11 @@ returns the worst skew in ps.
    * - ``-out``
      - the arrival report to write
 
-The command works on a database with or without a tool-made trunk. On a
-routed and extracted top, ``-spef {slow slow.spef fast fast.spef}`` gives
-the figures that the bars are judged on.
+The command follows the repeaters from each group start to the partition
+pins. On a routed and extracted top, ``-spef {slow slow.spef fast
+fast.spef}`` gives the arrivals after extraction. The bars themselves are
+judged by the project's own measurement (``make judge-tool-a``), which
+takes each partition's latency from the timer instead of the engine.
 
 Arrival report
 --------------
@@ -379,7 +381,8 @@ that the global-route or extracted parasitics differ from the model. The
 it moved over the rounds.
 
 A row is ``unfixable`` when the plan lists the instance, whatever its
-measured latency. The plan gives one of these reasons:
+measured latency. ``report_trunk_arrivals`` knows of such instances only
+through ``-plan``. The plan gives one of these reasons:
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +395,10 @@ measured latency. The plan gives one of these reasons:
        trunk can only add delay
      - harden the partition with a shorter tree, or accept it as listed
    * - ``offset window:`` ... ``beyond the window``
-     - the delay needed lies outside the scheduled window
-     - widen ``-offset_window`` only within the skew budget
+     - the schedule left the instance outside the offset window at one
+       corner
+     - compare the partition's insertion delay at both corners with the
+       other partitions'
    * - ``cone_max:`` or ``cone_min:``
      - the (slow, fast) delay needed has a slow-to-fast ratio that no
        catalog cell gives
@@ -469,7 +474,8 @@ output folder.
        span limit, or no free site left near a trunk cell's place
      - check that the abstracts leave the clock layers free and that the pin
        faces a channel with free sites. A mirrored copy can move the pin to
-       another side. A stronger buffer in ``-cells`` lengthens the span.
+       another side. A stronger buffer in ``-cells`` helps where the
+       transition limit binds.
    * - GCTS-4
      - a mode whose root mux select is not fixed by case analysis, or that
        has more than one clock at the main start
@@ -517,8 +523,9 @@ issues give the measured figures behind them.
   error to about 2 ps. The judge's latency can't follow a pin outside the
   band.
 * The ``-layer_rc`` figures of the test tops come from one extraction of
-  the reduced configuration. On the full first arrangement, global-route
-  and extracted arrivals differed by up to 13.2 ps per branch at the slow
+  the reduced configuration. On the full first arrangement (commit 82e6daf,
+  ``make CONFIG=full judge-tool-a`` and ``branch-diff-a``), global-route
+  and extracted arrivals spread by 13.2 ps over the branches at the slow
   corner, above the 8 ps share of the specification's budget, while the
   skew after extraction stayed under the bar.
 * The trunk rule is fixed at double width and spacing on the clock layers.
@@ -527,7 +534,7 @@ issues give the measured figures behind them.
   so there are at most two groups, main and half-rate.
 * The skew bar of every mode is taken from the first mode's main period.
 * The trunk capacitance bar of the specification (85% of the baseline's) is
-  missed at 86.2% on the full first arrangement.
+  missed at 86.2% on the full first arrangement, in the same run.
 
 Worked example
 --------------
@@ -601,7 +608,8 @@ does not load the package:
     source build/reduced/guide/trunk/changes.tcl
     write_def build/reduced/guide/replay.def
 
-Both are run, and the two DEF files are compared::
+Both are run. The replayed DEF is compared with the tool's, and the
+session's change list with the one of the flow's run::
 
     openroad -no_init -no_splash -threads 4 -exit build/reduced/guide/trunk.tcl \
       > build/reduced/guide/trunk.log 2>&1
@@ -610,3 +618,4 @@ Both are run, and the two DEF files are compared::
     openroad -no_init -no_splash -exit build/reduced/guide/replay.tcl \
       > build/reduced/guide/replay.log 2>&1
     cmp build/reduced/guide/trunk/trunk.def build/reduced/guide/replay.def
+    cmp build/reduced/chip_a/gresik/cts/trunk/changes.tcl build/reduced/guide/trunk/changes.tcl
