@@ -589,13 +589,13 @@ The session is saved as ``build/reduced/guide/trunk.tcl``:
     set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
       -out build/reduced/guide/trunk -jobs 4 -layer_rc $layer_rc]
-    puts "build_clock_trunk: worst skew $skew ps"
+    puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
 
     set skew [report_trunk_arrivals -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -jobs 4 \
       -layer_rc $layer_rc -plan build/reduced/guide/trunk/plan.txt \
       -out build/reduced/guide/arrivals.tsv]
-    puts "report_trunk_arrivals: worst skew $skew ps"
+    puts [format "report_trunk_arrivals: worst skew %.2f ps" $skew]
 
 The replay is saved as ``build/reduced/guide/replay.tcl``. It reads the
 copy of the placed database, which the session above did not write, and
@@ -619,3 +619,5 @@ session's change list with the one of the flow's run::
       > build/reduced/guide/replay.log 2>&1
     cmp build/reduced/guide/trunk/trunk.def build/reduced/guide/replay.def
     cmp build/reduced/chip_a/gresik/cts/trunk/changes.tcl build/reduced/guide/trunk/changes.tcl
+
+Each ``cmp`` prints nothing when the files are equal.
