@@ -621,3 +621,70 @@ session's change list with the one of the flow's run::
     cmp build/reduced/chip_a/gresik/cts/trunk/changes.tcl build/reduced/guide/trunk/changes.tcl
 
 Each ``cmp`` prints nothing when the files are equal.
+
+Results of the example
+~~~~~~~~~~~~~~~~~~~~~~
+
+The example was run from a clean clone of commit 962faef with an empty
+``HOME``, on the 15-core machine while other runs shared it. The direct
+session and the replay were run again at commit b7b48f7, whose only change
+to the code is the text of one GCTS-8 message. Every command passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - wall time (s)
+   * - ``make engine``
+     - 42
+   * - ``make CONFIG=reduced PARTITION_CORES=4 -j 3 partitions``
+     - 1,816
+   * - ``make CONFIG=reduced placed-a``
+     - 122
+   * - ``make CONFIG=reduced tool-a``
+     - 557, of which 116 in the clock-tree step
+   * - ``make CONFIG=reduced judge-tool-a``
+     - 40
+   * - direct session and replay
+     - 169
+
+The flow's run was judged after routing and extraction
+(``build/reduced/chip_a/gresik/seed1/figures.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst skew (slow, early side), bar 27.00 ps
+     - 9.12 ps
+   * - cross-partition hold violations
+     - 0 at every corner and mode
+   * - cross-partition setup WNS, slow corner, ``func``
+     - +159.96 ps
+   * - trunk transition and capacitance violations
+     - 0
+   * - trunk capacitance, slow corner
+     - 180.17 fF
+   * - placement legal, router DRC violations
+     - yes, 0
+   * - total cell area
+     - 8,936.157 um2
+
+The direct session printed the following lines. Its skew is measured on
+global routes of the scratch copy, before repair and routing, and it is
+2.7 ps below the judged skew after extraction. The change list was the same
+as that of the flow's run, and the replayed DEF was equal to
+``trunk.def``::
+
+    build_clock_trunk: worst skew 6.41 ps
+    report_trunk_arrivals: worst skew 6.41 ps
+    # round 1: worst skew 13.53 ps, 50% of the bar, worst error 10.66 ps
+    # round 2: worst skew 6.41 ps, 24% of the bar, worst error 1.86 ps
+    # round 2 is applied
+    # skew slow func late 6.41 ps, bar 27.00 ps
+    # skew slow func early 4.89 ps, bar 27.00 ps
+    # skew fast func late 4.57 ps, bar 27.00 ps
+    # skew fast func early 4.18 ps, bar 27.00 ps
+
+The ``ref`` mode gave the same skew as ``func`` at both corners.
