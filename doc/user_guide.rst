@@ -56,9 +56,11 @@ using that layer over the whole partition. The test partitions route on M1
 to M5 with a power grid that ends on M5, so M6 (horizontal) and M7
 (vertical) stay free over them. A partition that blocks both clock layers
 is passed around through the channels beside it, which costs wire and can
-break the span limit (GCTS-3). The abstract is checked with::
+break the span limit (GCTS-3). The abstract is checked with the
+project's script, here on the reduced link controller of the worked
+example::
 
-    tclsh flow/partition/check_abstract.tcl link_ctrl.lef link_ctrl
+    tclsh flow/partition/check_abstract.tcl build/reduced/partitions/link_ctrl/views/link_ctrl.lef link_ctrl
 
 The Liberty model is written with ``write_timing_model`` in a session that
 loads only that corner's Liberty, reads the extracted SPEF, and sets
@@ -82,9 +84,13 @@ clock port at the transition the trunk delivers:
      - 25
 
 The slow figure is also the default centre of ``-pin_slew``. The model is
-checked with::
+checked for both arcs with::
 
-    tclsh flow/partition/check_liberty.tcl link_ctrl_slow.lib link_ctrl clk
+    tclsh flow/partition/check_liberty.tcl build/reduced/partitions/link_ctrl/views/link_ctrl_slow.lib link_ctrl clk
+
+On that view it prints::
+
+    check_liberty: ok: build/reduced/partitions/link_ctrl/views/link_ctrl_slow.lib link_ctrl/clk min 106.66455 max 120.83531
 
 ``flow/partition/views.tcl`` and ``flow/partition/views.sdc`` write the test
 partitions' views in this way, one corner per session.
@@ -259,7 +265,8 @@ the worst measured skew of the applied round in ps.
      - off
 
 .. pending: a trunk routing rule option may be added to this table. The
-   rule itself is described below the table of output files.
+   rule paragraph below the table of output files and the trunk rule item
+   under Limits change with it.
 
 At a 675 ps main period the bar is 27 ps, and the default window and band
 are 3.9 ps each. Every timing job loads one corner, so ``-jobs`` processes
@@ -375,10 +382,10 @@ side against the bar::
 A row is a ``miss`` when its latency lies more than the bar from the
 earliest or the latest instance of its corner, mode and side. Its reason
 gives the distance, as in ``latency 31.2 ps after the earliest instance,
-bar 27.0 ps``. A miss on a trunk that the plan called fixable usually means
-that the global-route or extracted parasitics differ from the model. The
-``error`` column then shows which branch moved, and ``rounds.tsv`` shows how
-it moved over the rounds.
+bar 27.0 ps``. A miss on an instance that the plan does not list means
+that the measured latencies have left the plan's predictions. The ``error``
+column shows which branch moved, and ``rounds.tsv`` shows how it moved over
+the rounds.
 
 A row is ``unfixable`` when the plan lists the instance, whatever its
 measured latency. ``report_trunk_arrivals`` knows of such instances only
@@ -437,7 +444,8 @@ masters loaded::
     source trunk/changes.tcl
     write_def replay.def
 
-The DEF written after the replay is identical to ``trunk.def``. The script
+The DEF written after the replay is identical to ``trunk.def``, as the
+worked example shows. The script
 sets the global variables ``block``, ``db`` and ``tech``. Replayed on a
 database that already holds the trunk, it stops at the first cell with
 ``invalid command name "NULL"``, because that cell's name is taken.
