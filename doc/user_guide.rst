@@ -40,8 +40,8 @@ segment that the tool keeps as it stands:
 Each partition clock pin is connected straight to its group start. No tree
 may have been built, and no buffer or inverter may stand between a group
 start and a partition pin. Trunk cells are placed on free sites of rows
-outside partitions, halos and placement blockages, so the channels must
-keep some free sites after placement.
+outside partitions, halos and placement blockages. The channels must
+therefore keep some free sites after placement.
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -53,7 +53,7 @@ The abstract is written with ``write_abstract_lef -bloat_occupied_layers``.
 The trunk may cross a partition on a clock layer only where the abstract
 leaves that layer free. Any shape on a layer, pin or obstruction, counts as
 using that layer over the whole partition. The test partitions route on M1
-to M5 with a power grid that ends on M5, so M6 (horizontal) and M7
+to M5 with a power grid that ends on M5, and M6 (horizontal) and M7
 (vertical) stay free over them. A partition that blocks both clock layers
 is passed around through the channels beside it, which costs wire and can
 break the span limit (GCTS-3). The abstract is checked with the
@@ -128,11 +128,11 @@ script must define the corners, read the technology LEF, the cell LEFs, the
 partition abstracts and every Liberty file with ``read_liberty -corner``,
 and give the layer resistance and capacitance with ``set_layer_rc``. The
 package cuts ``define_corners``, ``read_liberty -corner`` and
-``set_layer_rc -corner`` down to the job's corner, so one script written for
-both corners serves. The jobs inherit the session's environment and working
-directory, so relative paths and environment variables must be valid there.
-``flow/top/corners.tcl`` is the script of the test tops. It reads the views
-from ``PARTITIONS_DIR``.
+``set_layer_rc -corner`` down to the job's corner, and one script written
+for both corners serves. The jobs inherit the session's environment and
+working directory, where relative paths and environment variables must be
+valid. ``flow/top/corners.tcl`` is the script of the test tops. It reads the
+views from ``PARTITIONS_DIR``.
 
 Cell list
 ~~~~~~~~~
@@ -269,8 +269,8 @@ the worst measured skew of the applied round in ps.
    under Limits change with it.
 
 At a 675 ps main period the bar is 27 ps, and the default window and band
-are 3.9 ps each. Every timing job loads one corner, so ``-jobs`` processes
-of OpenROAD run at once, and each reads the full design.
+are 3.9 ps each. Up to ``-jobs`` OpenROAD processes run at once, each
+holding the full design at one corner.
 
 The command writes these files into the folder given by ``-out``:
 
@@ -306,7 +306,7 @@ group starts keep their nets, which become the first trunk nets. Trunk
 nets, and the root segment's own nets (the clock port nets, the port buffer
 outputs and the divider output), get the non-default rule ``gresik_trunk``
 of double width and spacing on the clock layers, with default width and
-spacing below them. Trunk cells and nets are marked dont-touch, so the
+spacing below them. Trunk cells and nets are marked dont-touch, and the
 flow's repair steps leave them alone.
 
 report_trunk_arrivals
@@ -430,10 +430,10 @@ Change list
 -----------
 
 ``changes.tcl`` is a plain Tcl script that uses only OpenROAD's commands
-and the odb API, so it replays without the ``gresik`` package. It creates
+and the odb API, and it replays without the ``gresik`` package. It creates
 the trunk rule, places each cell at its planned site with its orientation,
 creates the nets, moves the partition clock pins onto them, and sets the
-rule and dont-touch. Trunk cells are placed on legal sites, so the replay
+rule and dont-touch. Trunk cells are placed on legal sites, and the replay
 needs no legalizer. Its first line names the tool and the plan version.
 
 The replay needs the placed database the tool started from, with the same
