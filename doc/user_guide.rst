@@ -255,7 +255,7 @@ the worst measured skew of the applied round in ps.
        timing job after the setup script
      - none
    * - ``-keep_scratch``
-     - keep the scratch folder with the rounds' databases and job logs
+     - keep the scratch folder with the rounds' inputs and job logs
      - off
    * - ``-incremental``, ``-instances``
      - incremental mode, not built (see Limits)
@@ -293,8 +293,8 @@ The command writes these files into the folder given by ``-out``:
      - per round and branch, the predicted and measured arrival, the error
        and the feedback applied
    * - ``scratch/``
-     - round databases and timing job logs, removed after a successful run
-       unless ``-keep_scratch`` is given
+     - the rounds' DEF and change lists and the timing job logs, removed
+       after a successful run unless ``-keep_scratch`` is given
 
 Refinement stops when the worst error is within half the balance band, when
 a round's skew is worse than the best so far, or after ``-rounds`` rounds.
@@ -457,8 +457,9 @@ Every error stops the command with a message that starts with its code and
 names the object. An error found before the edit leaves the database
 unchanged. A failure during the edit undoes the ECO journal, so the
 database is left as it was. A timing job that fails is reported with the
-last lines of its log, and the job logs remain in ``scratch/`` under the
-output folder.
+last lines of its log. The job logs remain in ``scratch/`` under the
+output folder of ``build_clock_trunk``, or beside the report of
+``report_trunk_arrivals`` in a folder named after it with ``.scratch``.
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,7 @@ tool needs, its commands and errors, and a worked example on the reduced
 first arrangement from a clean checkout.
 
 ```
+lappend auto_path [file normalize tcl]
 package require gresik
 build_clock_trunk -clock_ports {clk ref_clk} -modes {func func.sdc ref ref.sdc} \
     -corners {slow fast} -setup_script corners.tcl -cells $trunk_cells -out build/trunk
