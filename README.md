@@ -14,9 +14,12 @@ into `openroad` as a Tcl stubs extension (ext/) behind the `gresik` package
 (tcl/gresik/). The reference manual is the gresik-cts specification in
 doc/. The test blocks are described there under Test blocks and in the
 partitions' own documents, and the review of the plan under Design
-review.
+review. The gresik-cts user guide, also in doc/, covers the inputs the
+tool needs, its commands and errors, and a worked example on the reduced
+first arrangement from a clean checkout.
 
 ```
+lappend auto_path [file normalize tcl]
 package require gresik
 build_clock_trunk -clock_ports {clk ref_clk} -modes {func func.sdc ref ref.sdc} \
     -corners {slow fast} -setup_script corners.tcl -cells $trunk_cells -out build/trunk
