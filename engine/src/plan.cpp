@@ -82,10 +82,12 @@ struct Vertex {
 };
 
 // the pads of one build: leaf pads per partition, hoisted chains per
-// topology node, and the reserve chain per group
+// topology node, and the reserve chain per group. A hosted chain has no
+// driver of its own and sits in front of a buffer the segment already has.
 struct PadChoice {
   std::map<int, std::vector<int>> leaf;
   std::map<std::pair<int, int>, std::vector<int>> hoisted;  // (group, node)
+  std::set<std::pair<int, int>> hosted;
   std::vector<int> reserve[2];
 };
 
@@ -161,7 +163,7 @@ class Planner {
   std::unique_ptr<RoutingGrid> free_grid_;  // the die before any trunk cell, for queries
   long pitch_ = 1;
   double pin_slew_ = 40, pin_band_ = 20;
-  double floor_[2] = {0, 0};  // least pad delay every branch keeps, slow and fast
+  double floor_[2] = {0, 0};
   double pad_tolerance_ = 0;   // pad errors up to this count as none, so the cheaper chain wins
 
   // the current build
@@ -187,6 +189,9 @@ class Planner {
   void settle_steiner();
   int place_cell(RoutingGrid& grid, int model, const Point& near, CellRole role, int segment, Group group,
                  int upstream, double detour);
+  std::vector<int> sinks_below(int g, int node) const;
+  int place_chain(RoutingGrid& grid, const std::vector<int>& chain, const Point& near, int segment, Group group,
+                  int upstream, double detour);
   Timing time_group(Group group, int corner, double start_slew, Side side = Side::Late) const;
   double pin_cap(int model, int corner, Side side) const {
     return pin_access_ff +
@@ -397,9 +402,10 @@ void Planner::load_catalog() {
   for (int m : pad_elements_)
     if (cost(m) <= trim_cap_ratio * least_cost + 1e-12) trim_elements_.push_back(m);
 
-  // pads come in steps of a whole cell, so a branch is given at least two
-  // of the smallest; differences between branches are then made by
-  // choosing among combinations, which are much finer than one cell
+  // A branch matches a small difference at both corners only by trading
+  // among several cells of its own, so each keeps at least two of the
+  // fastest in its own pads. What every branch below a merge point needs
+  // beyond that is hoisted.
   for (int slot : {slow, fast}) {
     floor_[slot] = std::numeric_limits<double>::infinity();
     for (int m : trim_elements_) floor_[slot] = std::min(floor_[slot], 2 * models_[m].chain_delay[slot]);
@@ -664,6 +670,33 @@ int Planner::place_cell(RoutingGrid& grid, int model, const Point& near, CellRol
   return add_vertex(vertex, upstream, detour);
 }
 
+std::vector<int> Planner::sinks_below(int g, int node) const {
+  const GroupPlan& plan = groups_[g];
+  std::vector<int> found;
+  std::vector<int> stack = {node};
+  while (!stack.empty()) {
+    const TopologyNode& here = plan.topology[stack.back()];
+    stack.pop_back();
+    if (here.sink >= 0) found.push_back(plan.sinks[here.sink]);
+    stack.insert(stack.end(), here.children.begin(), here.children.end());
+  }
+  return found;
+}
+
+// pads in a row from near, each joined to the one before
+int Planner::place_chain(RoutingGrid& grid, const std::vector<int>& chain, const Point& near, int segment, Group group,
+                         int upstream, double detour) {
+  for (size_t k = 0; k < chain.size(); ++k) {
+    Point at = near;
+    if (k > 0) {
+      const Vertex& previous = vertices_[upstream];
+      at = {previous.origin.x + models_[previous.model].cell->width, previous.origin.y};
+    }
+    upstream = place_cell(grid, chain[k], at, CellRole::Pad, segment, group, upstream, k == 0 ? detour : 1.0);
+  }
+  return upstream;
+}
+
 // a branch's own cells run along the row away from the partition when the
 // pin sits on a left edge, and to the right otherwise
 int Planner::row_direction(int p) const {
@@ -745,22 +778,32 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
   double straight = um(manhattan(from, here.at), problem_.dbu);
   double detour = straight > 0 ? std::max(1.0, plan.routes[node].length_um / straight) : 1.0;
 
+  std::vector<int> chain;
+  auto found = pads.hoisted.find({g, node});
+  if (found != pads.hoisted.end()) chain = found->second;
+  bool hosted = pads.hosted.count({g, node}) > 0;
+
   std::string current = driver;
   for (size_t k = 0; k < plan.spans[node].size(); ++k) {
     const Point& spot = plan.spans[node][k];
+    double link = detour;
+    if (hosted && k + 1 == plan.spans[node].size()) {
+      upstream = place_chain(grid, chain, spot, segment, group, upstream, detour);
+      link = 1.0;
+    }
     auto smaller = span_master_.find({g, node, k});
     int model = smaller == span_master_.end() ? span_buffer_ : smaller->second;
-    upstream = place_cell(grid, model, spot, CellRole::Buffer, segment, group, upstream, detour);
+    upstream = place_cell(grid, model, spot, CellRole::Buffer, segment, group, upstream, link);
     current = vertices_[upstream].name;
-    detour = std::max(detour, 1.0);
   }
+  if (hosted) chain.clear();
 
   if (here.sink >= 0) {
     int p = plan.sinks[here.sink];
     const Partition& partition = problem_.partitions[p];
     std::vector<int> chain;
-    auto found = pads.leaf.find(p);
-    if (found != pads.leaf.end()) chain = found->second;
+    auto own = pads.leaf.find(p);
+    if (own != pads.leaf.end()) chain = own->second;
     chain.push_back(plan.last_driver[here.sink]);
     int first = -1;
     for (size_t k = 0; k < chain.size(); ++k) {
@@ -785,9 +828,6 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
     return;
   }
 
-  std::vector<int> chain;
-  auto found = pads.hoisted.find({g, node});
-  if (found != pads.hoisted.end()) chain = found->second;
   if (chain.empty()) {
     Vertex steiner;
     steiner.kind = Vertex::Steiner;
@@ -796,17 +836,9 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
     upstream = add_vertex(steiner, upstream, detour);
     node_vertex_[{g, node}] = upstream;
   } else {
-    int first = -1;
-    for (int model : chain) {
-      Point near = here.at;
-      if (first >= 0) {
-        const Vertex& previous = vertices_[upstream];
-        near = {previous.origin.x + models_[previous.model].cell->width, previous.origin.y};
-      }
-      upstream = place_cell(grid, model, near, CellRole::Pad, segment, group, upstream, first < 0 ? detour : 1.0);
-      if (first < 0) first = upstream;
-    }
-    node_vertex_[{g, node}] = first;
+    int before = static_cast<int>(vertices_.size());
+    upstream = place_chain(grid, chain, here.at, segment, group, upstream, detour);
+    node_vertex_[{g, node}] = before;
     current = vertices_[upstream].name;
   }
 
@@ -847,8 +879,12 @@ void Planner::build(const PadChoice& pads) {
 
     // the removable reserve on the half-rate group, matched on the main one
     CellRole role = group == Group::Half ? CellRole::Reserve : CellRole::Pad;
-    for (int model : pads.reserve[g])
-      upstream = place_cell(grid, model, plan.start_at, role, segment, group, upstream, 1.0);
+    const std::vector<int>& reserve = pads.reserve[g];
+    for (size_t k = 0; k < reserve.size(); ++k) {
+      if (k + 1 == reserve.size() && pads.hosted.count({g, 1}) && plan.spans[1].empty())
+        upstream = place_chain(grid, pads.hoisted.at({g, 1}), plan.start_at, segment, group, upstream, 1.0);
+      upstream = place_cell(grid, reserve[k], plan.start_at, role, segment, group, upstream, 1.0);
+    }
     std::string driver = pads.reserve[g].empty() ? "root" : vertices_[upstream].name;
 
     descend(grid, pads, group, 1, upstream, driver, segment, next_segment);
@@ -1175,21 +1211,26 @@ std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end
   return chain;
 }
 
-// pads per branch from the balance, then every pad that all branches below
-// a merge point share moves up to it
+// Delay that every branch below a merge point needs, less the floor each
+// branch keeps for its own fit, is hoisted to the highest such merge point
+// where that saves capacitance; each branch then gets pads for what is left.
 PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::array<double, 2>>& wants) const {
   PadChoice pads;
   pads.reserve[0] = base.reserve[0];
   pads.reserve[1] = base.reserve[1];
 
-  std::map<int, std::multiset<int>> leaf;
-  for (const GroupPlan& plan : groups_)
-    for (int p : plan.sinks) {
-      std::vector<int> chain = chain_for(wants[p][slow], wants[p][fast], false, pad_tolerance_);
-      leaf[p] = std::multiset<int>(chain.begin(), chain.end());
-    }
+  auto capacitance = [&](const std::vector<int>& chain) {
+    double total = 0;
+    for (int model : chain) total += models_[model].input_cap[0];
+    return total;
+  };
+  auto own = [&](const std::array<double, 2>& want) {
+    return chain_for(std::max(0.0, want[slow]), std::max(0.0, want[fast]), false, pad_tolerance_);
+  };
 
-  auto strength = [&](int model) { return stage_delay(model, 0, pin_slew_, 60.0); };
+  std::map<int, std::array<double, 2>> rest;
+  for (const GroupPlan& plan : groups_)
+    for (int p : plan.sinks) rest[p] = wants[p];
 
   for (const GroupPlan& plan : groups_) {
     if (!plan.present) continue;
@@ -1197,65 +1238,53 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
     auto hoist = [&](auto& self, int node) -> void {
       const TopologyNode& here = plan.topology[node];
       if (here.sink >= 0) return;
+      std::vector<int> below = sinks_below(g, node);
+      double common[2] = {std::numeric_limits<double>::infinity(), std::numeric_limits<double>::infinity()};
+      for (int p : below)
+        for (int slot : {slow, fast}) common[slot] = std::min(common[slot], rest[p][slot] - floor_[slot]);
 
-      std::vector<int> below;
-      auto collect = [&](auto& again, int v) -> void {
-        if (plan.topology[v].sink >= 0) {
-          below.push_back(plan.sinks[plan.topology[v].sink]);
-          return;
-        }
-        for (int child : plan.topology[v].children) again(again, child);
-      };
-      collect(collect, node);
-
-      std::multiset<int> common = leaf[below[0]];
-      for (size_t k = 1; k < below.size(); ++k) {
-        std::multiset<int> kept;
-        std::set_intersection(common.begin(), common.end(), leaf[below[k]].begin(), leaf[below[k]].end(),
-                              std::inserter(kept, kept.begin()));
-        common = kept;
-      }
-
-      // the chain drives every branch below, so it ends on a buffer as
-      // strong as the span buffer; pads made of weak cells would leave the
-      // shared net with too slow a transition
-      int driver = -1;
-      for (int model : common)
-        if (models_[model].cell->kind == CellKind::Buffer && strength(model) <= strength(span_buffer_) + 1e-9 &&
-            (driver < 0 || strength(model) < strength(driver) - 1e-9))
-          driver = model;
-      bool added_driver = driver < 0;
-      if (added_driver) driver = span_buffer_;
-      bool enough = true;
-      for (int p : below) {
-        std::multiset<int> rest = leaf[p];
-        for (int model : common) rest.erase(rest.find(model));
-        double kept[2] = {0, 0};
-        for (int model : rest)
-          for (int slot : {slow, fast}) kept[slot] += models_[model].chain_delay[slot];
-        enough &= kept[slow] >= floor_[slow] - 1e-9 && kept[fast] >= floor_[fast] - 1e-9;
-      }
-      if (below.size() > 1 && !common.empty() && enough) {
+      // A segment that already has a buffer ahead of the merge point, a span
+      // buffer on its route or the reserve's last cell above the first merge,
+      // takes the shared pads in front of that buffer. Elsewhere the chain
+      // drives every branch below, so it ends on a buffer as strong as the
+      // span buffer.
+      bool hosted = !plan.spans[node].empty() || (node == 1 && !pads.reserve[g].empty());
+      if (below.size() > 1 && common[slow] > 0 && common[fast] > 0) {
+        // a chain that overshoots the common delay at either corner is aimed
+        // lower by the overshoot, so that every branch keeps its floor
         std::vector<int> chain;
-        bool skipped = false;
-        for (int model : common) {
-          if (model == driver && !skipped && !added_driver) {
-            skipped = true;
-            continue;
-          }
-          chain.push_back(model);
+        double aim[2] = {common[slow], common[fast]}, delay[2] = {0, 0};
+        bool fits = false;
+        for (int attempt = 0; attempt < 4 && !fits && aim[slow] > 0 && aim[fast] > 0; ++attempt) {
+          chain = chain_for(aim[slow], aim[fast], !hosted, pad_tolerance_);
+          delay[slow] = delay[fast] = 0;
+          for (int model : chain)
+            for (int slot : {slow, fast}) delay[slot] += models_[model].chain_delay[slot];
+          fits = true;
+          for (int slot : {slow, fast})
+            if (delay[slot] > common[slot] + pad_tolerance_) {
+              aim[slot] -= delay[slot] - common[slot];
+              fits = false;
+            }
         }
-        chain.push_back(driver);
-        pads.hoisted[{g, node}] = chain;
-        for (int p : below)
-          for (int model : common) leaf[p].erase(leaf[p].find(model));
+        double before = 0, after = capacitance(chain);
+        for (int p : below) {
+          before += capacitance(own(rest[p]));
+          after += capacitance(own({rest[p][slow] - delay[slow], rest[p][fast] - delay[fast]}));
+        }
+        if (fits && after < before - 1e-9) {
+          pads.hoisted[{g, node}] = chain;
+          if (hosted) pads.hosted.insert({g, node});
+          for (int p : below)
+            for (int slot : {slow, fast}) rest[p][slot] -= delay[slot];
+        }
       }
       for (int child : here.children) self(self, child);
     };
     hoist(hoist, 1);
   }
 
-  for (auto& [p, set] : leaf) pads.leaf[p] = std::vector<int>(set.begin(), set.end());
+  for (const auto& [p, want] : rest) pads.leaf[p] = own(want);
   return pads;
 }
 
@@ -1667,8 +1696,6 @@ Plan Planner::run() {
   ScheduleResult schedule = solve_schedule(input);
   if (!schedule.feasible) throw Error(8, "the schedule program has no solution");
 
-  // pads come in whole cells, so every branch keeps at least the floor and
-  // differences are made by choosing among combinations
   std::vector<std::array<double, 2>> wants(count);
   for (int slot : {slow, fast}) {
     double least = std::numeric_limits<double>::infinity();
@@ -1717,6 +1744,56 @@ Plan Planner::run() {
       }
     }
 
+    // how much slower than wanted each branch is with no pads of its own
+    std::map<int, std::array<double, 2>> excess;
+    for (const auto& [p, chain] : pads.leaf) {
+      const GroupPlan& plan = groups_[static_cast<int>(problem_.partitions[p].group)];
+      int sink = static_cast<int>(std::find(plan.sinks.begin(), plan.sinks.end(), p) - plan.sinks.begin());
+      for (int slot : {slow, fast}) {
+        double bare = leaf_latency(p, {}, plan.last_driver[sink], slot, entry[p][slot], first_at[p]);
+        excess[p][slot] = bare - (best_target[slot] + schedule.offset[slot][p] - correction[p][slot]);
+      }
+    }
+
+    // A hoisted chain that leaves a branch below it less than the floor of
+    // its own, because the chain is slower in place than its cells' sum,
+    // gives up the difference. The deepest chains go first so that a chain
+    // above sees what those below have given up. Later passes and feedback
+    // rounds leave the hoisted chains alone.
+    if (pass < 6) {
+      std::vector<std::tuple<int, int, int>> order;
+      for (const auto& [key, chain] : pads.hoisted) {
+        int depth = 0;
+        for (int v = key.second; v > 0; v = groups_[key.first].topology[v].parent) ++depth;
+        order.emplace_back(-depth, key.first, key.second);
+      }
+      std::sort(order.begin(), order.end());
+      for (const auto& [depth, g, node] : order) {
+        std::vector<int> below = sinks_below(g, node);
+        double over[2] = {0, 0}, delay[2] = {0, 0};
+        for (int slot : {slow, fast})
+          for (int p : below) over[slot] = std::max(over[slot], excess[p][slot] + floor_[slot]);
+        if (std::max(over[slow], over[fast]) <= pad_tolerance_) continue;
+        std::vector<int>& chain = pads.hoisted[{g, node}];
+        for (int model : chain)
+          for (int slot : {slow, fast}) delay[slot] += models_[model].chain_delay[slot];
+        bool hosted = pads.hosted.count({g, node}) > 0;
+        std::vector<int> shorter = chain_for(std::max(0.0, delay[slow] - over[slow]),
+                                             std::max(0.0, delay[fast] - over[fast]), !hosted, pad_tolerance_);
+        for (int model : shorter)
+          for (int slot : {slow, fast}) delay[slot] -= models_[model].chain_delay[slot];
+        for (int p : below)
+          for (int slot : {slow, fast}) excess[p][slot] -= delay[slot];
+        chain = shorter;
+      }
+    }
+
+    // A branch that is still too slow without pads of its own sets the
+    // target, and the others take the difference with their own pads.
+    double rise[2] = {0, 0};
+    for (const auto& [p, over] : excess)
+      for (int slot : {slow, fast}) rise[slot] = std::max(rise[slot], over[slot]);
+
     for (auto& [p, chain] : pads.leaf) {
       GroupPlan& plan = groups_[static_cast<int>(problem_.partitions[p].group)];
       int sink = static_cast<int>(std::find(plan.sinks.begin(), plan.sinks.end(), p) - plan.sinks.begin());
@@ -1728,7 +1805,7 @@ Plan Planner::run() {
 
       double desired[2];
       for (int slot : {slow, fast})
-        desired[slot] = best_target[slot] + schedule.offset[slot][p] - correction[p][slot];
+        desired[slot] = best_target[slot] + rise[slot] + schedule.offset[slot][p] - correction[p][slot];
       auto latency_of = [&](const std::vector<int>& candidate, int slot) {
         return leaf_latency(p, candidate, last, slot, entry[p][slot], first_at[p]);
       };
