@@ -419,12 +419,60 @@ two corners first, then the added capacitance, then the cell area. A pad
 drives only the next cell of its chain, so pads are made only of the cells
 whose input capacitance per ps of slow delay is at most four times the
 least in the list. On asap7 that keeps the delay cells, BUFx4 and BUFx8.
-A pad needed by every branch below a segment is hoisted to the highest such
-segment, and the hoisted chain ends on a buffer as strong as the span
-buffer because it drives every branch below. The half-rate group carries a
-removable reserve of one stage right after the generated-clock cell, and
-the main group's start is matched by the same delay so the reserve costs
-no skew.
+The half-rate group carries a removable reserve of one stage right after
+the generated-clock cell, and the main group's start is matched by the same
+delay so the reserve costs no skew.
+
+Every branch keeps a floor of pad delay of its own, two of the fastest pad
+element at each corner (an element timed driving another of its kind,
+57.4 ps slow and 26.4 ps fast on asap7). A branch can match a small
+difference at both corners only by trading among several of its own
+cells. With one cell or none, the engine alone predicted 9 to 19 ps of skew
+on the full first arrangement, against 6 to 10 ps with two. A branch's
+wanted vector is the schedule's added delay raised by the same amount on
+every branch, at each corner, so that the least is the floor.
+
+Delay that every branch below a merge point wants beyond its floor is
+placed once, at the highest merge point that all those branches share.
+Merge points are visited from the group's first one down. At each with two
+or more branches below, the common delay at each corner is the least over
+those branches of their remaining want less the floor. When it is positive
+at both corners, a chain is balanced for it. A chain that overshoots the
+common delay at either corner by more than the pad tolerance (a quarter of
+the balance band) is balanced again for a delay lower by the overshoot, up
+to four times. The chain is kept when it then fits and when its input
+capacitance, with the branches' own pads for what they have left, is less
+than that of the branches' own pads without it. Each branch's remaining
+want drops by the chain's delay, and its own pads are balanced for what is
+left once every merge point has been visited.
+
+A hoisted chain has no driver of its own where the segment above its merge
+point already has a buffer: a span buffer on the route from the parent, or,
+at the group's first merge point, the last cell of the reserve. The chain is
+then placed in front of that buffer (the last span buffer of the route, or
+the reserve's last cell). Elsewhere the chain drives every branch below, so
+it is balanced for its delay less that of the span buffer and ends on the
+span buffer.
+
+Fit in place
+~~~~~~~~~~~~
+
+The pads are built and placed, and the target at each corner is set to the
+middle of the spread of latency less offset. Each branch's own pads and
+last driver are then chosen by their timing in place over eight passes,
+from the arrival and transition at the branch's first cell. In each pass
+the excess of a branch at a corner is its latency with no pads of its own
+less its wanted latency (target plus offset less correction), and its
+shortfall is the excess plus the floor, taken as zero when negative. A
+hoisted chain is slower in place than the sum of its cells, so it can leave
+the branches below it short. In the first six passes, a hoisted chain whose
+largest shortfall below it exceeds the pad tolerance at either corner is
+balanced again for its delay less that shortfall at each corner, the
+deepest chains first, and the excess of the branches below it drops by what
+the chain gave up. The target of the pass is then raised at each corner by
+the largest excess still positive, so no branch is asked to be faster than
+it is without pads of its own. Each branch's pads are refitted to that
+target, and in the first six passes its last driver too.
 
 Clock transition at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +508,8 @@ against them is what is left. A branch's error, averaged over the late and
 early sides, is added to its correction only when it exceeds the round's
 tolerance. The tolerance is half the balance band after the first round and
 halves each round. Feedback rounds keep the first round's topology,
-buffers, schedule and last drivers, and refit only each branch's own pads.
+buffers, hoisted chains, schedule and last drivers, and refit only each
+branch's own pads, in four more passes.
 Each round refits a branch's correction less the mean over all branches,
 so the common part moves the target alone.
 Refinement stops when the worst error is within half the balance band, when
