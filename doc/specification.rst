@@ -423,14 +423,14 @@ The half-rate group carries a removable reserve of one stage right after
 the generated-clock cell, and the main group's start is matched by the same
 delay so the reserve costs no skew.
 
-Every branch keeps a floor of pad delay of its own, two of the fastest pad
-element at each corner (an element timed driving another of its kind,
-57.4 ps slow and 26.4 ps fast on asap7). A branch can match a small
-difference at both corners only by trading among several of its own
-cells. With one cell or none, the engine alone predicted 9 to 19 ps of skew
-on the full first arrangement, against 6 to 10 ps with two. A branch's
-wanted vector is the schedule's added delay raised by the same amount on
-every branch, at each corner, so that the least is the floor.
+Every branch keeps a floor of pad delay of its own, the delay of the
+fastest pad element at each corner (an element timed driving another of its
+kind, 28.7 ps slow and 13.2 ps fast on asap7). A branch can match a small
+difference at both corners only by trading cells of its own. Without a
+floor, the engine alone planned 19.2 ps of skew on the full first
+arrangement, against 10.1 ps with the floor. A branch's wanted vector is
+the schedule's added delay raised by the same amount on every branch, at
+each corner, so that the least is the floor.
 
 Delay that every branch below a merge point wants beyond its floor is
 placed once, at the highest merge point that all those branches share.

@@ -403,12 +403,13 @@ void Planner::load_catalog() {
     if (cost(m) <= trim_cap_ratio * least_cost + 1e-12) trim_elements_.push_back(m);
 
   // A branch matches a small difference at both corners only by trading
-  // among several cells of its own, so each keeps at least two of the
-  // fastest in its own pads. What every branch below a merge point needs
-  // beyond that is hoisted.
+  // cells of its own, so each keeps at least the fastest pad element's delay
+  // in its own pads; with none, the full first arrangement came out at 19 ps
+  // of planned skew. What every branch below a merge point needs beyond that
+  // is hoisted.
   for (int slot : {slow, fast}) {
     floor_[slot] = std::numeric_limits<double>::infinity();
-    for (int m : trim_elements_) floor_[slot] = std::min(floor_[slot], 2 * models_[m].chain_delay[slot]);
+    for (int m : trim_elements_) floor_[slot] = std::min(floor_[slot], models_[m].chain_delay[slot]);
   }
 
   // the strongest buffer drives every stretch
