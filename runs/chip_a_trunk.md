@@ -223,3 +223,145 @@ leaf nets. The pads below the group starts and the nine last drivers carry
 driver. Sharing a last driver between neighbouring partitions and hoisting
 the floor are not built. Each run was made once, so the spread of the
 trunk capacitance between routing seeds is not known.
+
+# Hoisted pad delay on the first arrangement
+
+Run I's trunk carried 250.0 fF at full size against 290.1 fF for the
+baseline (86.2%, bar 85%). These runs changed how the planner places the
+pads, each carried through the tool's flow stages of mk/top.mk
+(`make CONFIG=reduced judge-tool-a`, then `make CONFIG=full judge-tool-a`,
+TOP_THREADS=4 and CTS_JOBS=4) from the same placed databases as runs G and
+I, and judged the same way.
+
+## Cause
+
+In run I every main branch of the full chip carried 120 to 140 ps more
+slow-corner pad delay than the crypto branches (230 to 247 ps against 105
+to 108 ps), because the half-rate group sets the target. The planner found the shared part by intersecting the branches'
+chains cell by cell, and the five main chains held different mixes of
+BUFx4, BUFx8 and delay cells, so only three BUFx4 were common. The rest
+was repeated on each branch, mostly as BUFx8 at 0.027 fF per ps. On top of
+that, every branch kept a floor of two HB1xp67 (57.4 ps slow, 26.4 ps
+fast), and a hoisted chain could not leave a branch below that floor.
+
+## Changes
+
+| run | change |
+|---|---|
+| J, K | the common delay (least remaining want over the branches below a merge point, less the floor) is balanced as one chain and placed once at the highest merge point, in front of a span buffer or the reserve's last cell where the segment has one; the fit in place shortens a hoisted chain that leaves a branch short of its floor |
+| L, M | J, and the floor cut to one HB1xp67 (28.7 ps slow, 13.2 ps fast) |
+
+Before the flow runs, each method was planned by the engine alone on the
+round-1 problem of run I (`gresik-engine plan`). The planned figures count
+the input pins of the cells the tool places.
+
+| method | planned pad and buffer pins, full (fF) | worst model skew, full (ps) |
+|---|---|---|
+| run I | 39.4 | 7.5 |
+| cell-by-cell hoisting, no floor | 36.6 | 13.9 |
+| common delay hoisted, no floor | 27.2 | 19.2 |
+| common delay hoisted, one-cell floor (L, M) | 28.8 | 10.1 |
+| common delay hoisted, two-cell floor (J, K) | 31.0 | 10.2 |
+
+Without a floor the branches that need the least delay are left with one
+cell or none, which can't match a small (slow, fast) difference, so the
+floor stays at one cell.
+
+## Shared last drivers
+
+A driver shared by two clock pins gives them the same arrival, to within
+the wire between them, so the two partitions' modeled insertion delays must
+agree within the balance band (3.9 ps) at both corners. In the full first
+arrangement the only pins of one group that face the same channel are
+those of the hub and link3, 17 um apart across the channel between them.
+Their modeled insertion delays differ by 11.7 ps at the slow corner
+(155.05 against 166.75 ps) and by 6.7 ps at the fast one, and no other pair
+of one group shares a channel, so a shared driver would cost about 12 ps of
+skew. Shared last drivers were therefore not built.
+
+## Reduced configuration
+
+Run G was made again with the unchanged planner before these runs and gave
+the same figures (180.17 fF, 9.12 ps). Its breakdown is run G's.
+
+| figure | run G | run J | run L |
+|---|---|---|---|
+| trunk capacitance (fF, bar 165.4) | 180.2 | 181.5 | 175.9 |
+| pads, the main group's copy of the reserve included (fF) | 19.3 | 16.4 | 11.8 |
+| reserve (fF) | 2.6 | 2.6 | 2.6 |
+| tree buffers (fF) | 8.3 | 10.0 | 10.0 |
+| wire, clock port nets included (fF) | 80.5 | 83.1 | 82.1 |
+| cells placed by the tool | 48 | 44 | 35 |
+| skew, slow late and early (ps) | 6.6, 9.1 | 19.6, 14.9 | 18.6, 12.3 |
+| skew, fast late and early (ps) | 6.0, 6.4 | 10.3, 8.7 | 8.0, 6.3 |
+| skew on the global route, applied round (ps) | 6.4 (2) | 12.5 (1) | 12.0 (2) |
+| cross-partition setup WNS, slow func (ps) | 160.0 | 148.9 | 148.1 |
+| cross-partition hold violations | 0 | 0 | 0 |
+| trunk and electrical violations, DRC | 0 | 0 | 0 |
+| total cell area (um2) | 8936.2 | 8936.1 | 8934.8 |
+
+The tree buffers grow by 1.7 fF because the span buffer ahead of the main
+group's first merge point now drives the main distribution net itself
+(BUFx12f in place of BUFx4), where run G had a BUFx24 at the end of its
+hoisted chain. The reduced chip gains less than the full one because its
+main branches want only a little more than the crypto branches.
+
+The skew after extraction doubled on the reduced chip, although the main
+branches' model error fell under 1.6 ps after one round. The crypto
+branches did not settle. In run L the arrival of u_crypto0 on the global
+route moved from 525.6 to 532.0 ps from round 1 to round 2, while its own
+cells and its predicted arrival stayed the same, and came back to 525.5 ps
+in round 3. The other crypto branches moved with it by 4 to 9 ps:
+
+    2	u_crypto2	slow	func	late	528.60	537.96	9.37	9.00
+    3	u_crypto2	slow	func	late	532.86	526.75	-6.12	2.72
+
+Refinement stopped after round 3 for a worse ratio and applied round 2.
+The cause was not found. The four crypto branches share one 22.6 fF net
+of four loads below the half group's span buffer, and a change of the first
+pads on two of its loads may move the global router's tree for the other
+two.
+
+## Full size
+
+| figure | run I | run K | run M |
+|---|---|---|---|
+| trunk capacitance (fF, bar 246.5) | 250.0 | 239.1 | 235.8 |
+| against the baseline (290.1 fF) | 86.2% | 82.4% | 81.3% |
+| partition clock pins (fF) | 93.0 | 93.0 | 93.0 |
+| root cell inputs (fF) | 2.5 | 2.5 | 2.5 |
+| pads, the main group's copy of the reserve included (fF) | 24.0 | 14.3 | 12.4 |
+| reserve (fF) | 2.6 | 2.6 | 2.6 |
+| tree buffers (fF) | 11.7 | 13.1 | 13.1 |
+| wire of the clock port nets (fF) | 22.5 | 23.2 | 22.9 |
+| other wire (fF) | 93.7 | 90.4 | 89.3 |
+| cells placed by the tool | 51 | 40 | 38 |
+| skew, slow late and early (ps) | 15.3, 15.2 | 11.0, 12.7 | 11.9, 13.5 |
+| skew, fast late and early (ps) | 13.2, 10.3 | 18.9, 15.2 | 16.3, 12.9 |
+| skew on the global route, applied round (ps) | 8.1 (3) | 11.1 (2) | 10.7 (2) |
+| spread of extracted less global-route arrival, slow and fast late (ps) | 13.2, 7.6 | 8.7, 8.9 | 11.8, 5.8 |
+| cross-partition setup WNS, slow func (ps) | 13.6 | 8.3 | 12.0 |
+| cross-partition hold violations | 0 | 0 | 0 |
+| trunk and electrical violations, DRC | 0 | 0 | 0 |
+| placement legal | yes | yes | yes |
+| total cell area (um2, baseline 24,490.3) | 24491.8 | 24489.6 | 24489.2 |
+
+The skew of the ref mode equals that of func at each corner. The pad and
+buffer parts are the planned cells' input pins, and the rest is read from
+each routed database with its slow SPEF. In run M the main group's shared
+delay, five BUFx4 and a BUFx8, sits in front of the BUFx12f that drives
+the main distribution net, the half group's shared HB2xp67 sits in front of
+the reserve's BUFx24, and each branch keeps one to three cells of its own.
+
+Run M is kept (commit 5e4900e). It meets the capacitance bar at full size
+with 10.7 fF to spare, and every other bar stays met. The fast-corner skew
+rose by 3.2 ps to 16.3 ps against the 27 ps bar.
+
+## Not checked
+
+Each run was made once, so the spread of the trunk capacitance between
+routing seeds is not known. The clock port nets alone moved by 2.2 fF
+between runs of different trunks on the reduced chip. The capacitance bar
+is still missed on the reduced chip (175.9 against 165.4 fF), and the
+reduced skew after extraction rose from 9.1 to 18.6 ps for the cause
+above. The README's figures are those of run I.
