@@ -429,8 +429,9 @@ kind, 28.7 ps slow and 13.2 ps fast on asap7). A branch can match a small
 difference at both corners only by trading cells of its own. Without a
 floor, the engine alone planned 19.2 ps of skew on the full first
 arrangement, against 10.1 ps with the floor. A branch's wanted vector is
-the schedule's added delay raised by the same amount on every branch, at
-each corner, so that the least is the floor.
+the schedule's added delay, raised at each corner by the same amount on
+every branch where the least added delay is below the floor, so that the
+least becomes the floor.
 
 Delay that every branch below a merge point wants beyond its floor is
 placed once, at the highest merge point that all those branches share.
@@ -440,9 +441,10 @@ those branches of their remaining want less the floor. When it is positive
 at both corners, a chain is balanced for it. A chain that overshoots the
 common delay at either corner by more than the pad tolerance (a quarter of
 the balance band) is balanced again for a delay lower by the overshoot, up
-to four times. The chain is kept when it then fits and when its input
-capacitance, with the branches' own pads for what they have left, is less
-than that of the branches' own pads without it. Each branch's remaining
+to four times and while the delay asked for stays positive. The chain is
+kept when its overshoot is then within the pad tolerance at both corners
+and when its input capacitance, with the branches' own pads for what they
+have left, is less than that of the branches' own pads without it. Each branch's remaining
 want drops by the chain's delay, and its own pads are balanced for what is
 left once every merge point has been visited.
 
