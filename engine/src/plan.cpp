@@ -163,7 +163,7 @@ class Planner {
   std::unique_ptr<RoutingGrid> free_grid_;  // the die before any trunk cell, for queries
   long pitch_ = 1;
   double pin_slew_ = 40, pin_band_ = 20;
-  double floor_[2] = {0, 0};
+  double floor_[2] = {0, 0};  // least pad delay of its own every branch keeps, slow and fast
   double pad_tolerance_ = 0;   // pad errors up to this count as none, so the cheaper chain wins
 
   // the current build
