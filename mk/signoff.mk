@@ -7,13 +7,18 @@ SIGNOFF_CORES ?= 3
 SIGNOFF_CHECKS := placement,routing,electrical,equiv
 SIGNOFF_NAME := chip_a-$(CONFIG)-$(SIGNOFF_FLOW)-seed$(SIGNOFF_SEED)
 SIGNOFF_PLACED := build/signoff/$(SIGNOFF_NAME)-placed
-SIGNOFF_ROUTED := $(SIGNOFF_TOP)/$(SIGNOFF_FLOW)/seed$(SIGNOFF_SEED)/route/chip_a.odb
+signoff_top = $(or $(SIGNOFF_TOP_$1),$(SIGNOFF_TOP))
+signoff_routed = $(call signoff_top,$1)/$1/seed$(SIGNOFF_SEED)/route/chip_a.odb
+SIGNOFF_ROUTED := $(call signoff_routed,$(SIGNOFF_FLOW))
 SIGNOFF_BAD := build/signoff/chip_a-$(CONFIG)-bad
 SIGNOFF_STREAM := build/signoff/$(SIGNOFF_NAME)-gds
+SIGNOFF_RUNS := build/signoff/chip_a-$(CONFIG)
 SIGNOFF_KIT := $(FLOW_HOME)/platforms/asap7
 SIGNOFF = signoff run signoff/chip_a.toml -j $(SIGNOFF_CORES) -D views=$(SIGNOFF_VIEWS)
 
-.PHONY: signoff-a signoff-a-drc signoff-a-bad
+.PRECIOUS: $(foreach step,gds trunk windows,$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-$(step)/inputs.hash) \
+  $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt
+.PHONY: signoff-a signoff-a-drc signoff-a-bad signoff-a-drc-compare signoff-a-drc-compare-bad
 
 # placed netlist, the reference for equivalence
 $(SIGNOFF_PLACED)/inputs.hash: FORCE
@@ -32,12 +37,12 @@ signoff-a: $(SIGNOFF_PLACED)/placed.v
 # The top flow writes no GDS, so the routed top is streamed here with the
 # partitions' own GDS for the kit's deck. The fakeram macros have no layout in
 # the kit and stay empty cells.
-$(SIGNOFF_STREAM)/inputs.hash: FORCE
-	@scripts/inputs-hash $@ $(SIGNOFF_ROUTED) $(wildcard $(SIGNOFF_VIEWS)/*/views/*.gds $(SIGNOFF_VIEWS)/*/views/*.lef) \
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash: FORCE
+	@scripts/inputs-hash $@ $(call signoff_routed,$*) $(wildcard $(SIGNOFF_VIEWS)/*/views/*.gds $(SIGNOFF_VIEWS)/*/views/*.lef) \
 	  flow/judge/write_def.tcl
 
-$(SIGNOFF_STREAM)/chip_a.gds: $(SIGNOFF_STREAM)/inputs.hash
-	STREAM_DB=$(SIGNOFF_ROUTED) STREAM_DEF=$(@D)/chip_a.def \
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash
+	STREAM_DB=$(call signoff_routed,$*) STREAM_DEF=$(@D)/chip_a.def \
 	  openroad -no_init -no_splash -exit flow/judge/write_def.tcl > $(@D)/def.log 2>&1 || { tail -n 5 $(@D)/def.log; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SIGNOFF_KIT)/KLayout/asap7.lyt \
 	  --output $(@D)/chip_a.lyt --reference-dir $(@D) --lef-files $(SIGNOFF_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -60,3 +65,45 @@ signoff-a-bad: $(SIGNOFF_PLACED)/placed.v
 	! $(SIGNOFF) --only placement,equiv --out $(SIGNOFF_BAD)/judge \
 	  -D routed=$(SIGNOFF_BAD)/chip_a.odb -D placed=$< > $(SIGNOFF_BAD)/judge.log 2>&1
 	python3 flow/judge/expect_items.py $(SIGNOFF_BAD)/judge/report.json fail equiv:macros placement:legal
+
+# DRC of the tool's top against the baseline's, on one set of windows for
+# both: every window that a trunk net of either top crosses, and windows drawn
+# from the rest up to a fifth of the die. signoff draws its own windows from
+# each top's wiring and takes no list, so the deck is run here.
+SIGNOFF_PAIR := gresik baseline
+SIGNOFF_DRC_CORES ?= 6
+SIGNOFF_DRC_SHARE ?= 0.2
+SIGNOFF_DRC_SEED ?= 1
+SIGNOFF_DECK := $(SIGNOFF_KIT)/drc/asap7.lydrc
+SIGNOFF_TRUNKS := $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-trunk/boxes.txt)
+
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/inputs.hash: FORCE
+	@scripts/inputs-hash $@ $(call signoff_routed,$*) signoff/trunk_boxes.tcl
+
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/inputs.hash
+	TRUNK_DB=$(call signoff_routed,$*) TRUNK_OUT=$@.tmp \
+	  openroad -no_init -no_splash -exit signoff/trunk_boxes.tcl > $(@D)/trunk.log 2>&1 || { tail -n 5 $(@D)/trunk.log; exit 1; }
+	mv $@.tmp $@
+
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/inputs.hash: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds $(SIGNOFF_TRUNKS) FORCE
+	@HASH_EXTRA="$(SIGNOFF_DRC_SHARE) $(SIGNOFF_DRC_SEED)" scripts/inputs-hash $@ \
+	  $(filter-out FORCE,$^) $(SIGNOFF_DECK) signoff/drc_windows.py
+
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/violations.txt: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/inputs.hash
+	$(PYTHON_EXE) signoff/drc_windows.py $(SIGNOFF_RUNS)-$*-seed$(SIGNOFF_SEED)-gds/chip_a.gds --top chip_a \
+	  --deck $(SIGNOFF_DECK) --out $(@D) --near $(SIGNOFF_TRUNKS) --share $(SIGNOFF_DRC_SHARE) \
+	  --seed $(SIGNOFF_DRC_SEED) --jobs $(SIGNOFF_DRC_CORES) > $(@D).log 2>&1 || { tail -n 5 $(@D).log; exit 1; }
+
+# run with -j2 to check both tops at once
+signoff-a-drc-compare: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-windows/violations.txt)
+	$(PYTHON_EXE) signoff/drc_compare.py $(^D) > $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt \
+	  || { cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt; exit 1; }
+	cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt
+
+# bad input: one marker of a rule that the baseline never breaks
+signoff-a-drc-compare-bad: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-windows/violations.txt)
+	rm -rf $(SIGNOFF_BAD)-drc && mkdir -p $(SIGNOFF_BAD)-drc
+	cp $(<D)/windows.txt $(<D)/violations.txt $(SIGNOFF_BAD)-drc/
+	head -n 1 $(<D)/windows.txt | awk '{ print "M3.W.1", $$3, $$4, $$3 + 0.01, $$4 + 0.01 }' >> $(SIGNOFF_BAD)-drc/violations.txt
+	! $(PYTHON_EXE) signoff/drc_compare.py $(SIGNOFF_BAD)-drc $(word 2,$(^D)) > $(SIGNOFF_BAD)-drc/compare.txt
+	grep -q '^M3.W.1 .* new$$' $(SIGNOFF_BAD)-drc/compare.txt
