@@ -18,7 +18,7 @@ SIGNOFF = signoff run signoff/chip_a.toml -j $(SIGNOFF_CORES) -D views=$(SIGNOFF
 
 .PRECIOUS: $(foreach step,gds trunk windows,$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-$(step)/inputs.hash) \
   $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt
-.PHONY: signoff-a signoff-a-drc signoff-a-bad signoff-a-drc-compare signoff-a-drc-compare-bad
+.PHONY: signoff-a signoff-a-drc signoff-a-lvs signoff-a-bad signoff-a-drc-compare signoff-a-drc-compare-bad
 
 # placed netlist, the reference for equivalence
 $(SIGNOFF_PLACED)/inputs.hash: FORCE
@@ -56,6 +56,11 @@ $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds: $(SIGNOFF_RUNS)-%-seed$(SI
 signoff-a-drc: $(SIGNOFF_STREAM)/chip_a.gds
 	$(SIGNOFF) --only drc --out build/signoff/$(SIGNOFF_NAME)-drc \
 	  -D routed=$(SIGNOFF_ROUTED) -D gds=$<
+
+# Antenna is N/A on asap7. The grid and the layout trace need the streamed GDS.
+signoff-a-lvs: $(SIGNOFF_STREAM)/chip_a.gds $(SIGNOFF_PLACED)/placed.v
+	$(SIGNOFF) --only lvs,antenna,grid --out build/signoff/$(SIGNOFF_NAME)-lvs \
+	  -D routed=$(SIGNOFF_ROUTED) -D placed=$(SIGNOFF_PLACED)/placed.v -D gds=$<
 
 # bad input: a swapped partition clock and an off-grid cell must both fail
 signoff-a-bad: $(SIGNOFF_PLACED)/placed.v
