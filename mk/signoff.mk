@@ -105,10 +105,13 @@ signoff-a-drc-compare: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-se
 	  || { cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt; exit 1; }
 	cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt
 
-# bad input: one marker of a rule that the baseline never breaks
-signoff-a-drc-compare-bad: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-windows/violations.txt)
+# bad input: the baseline's own markers pass against themselves, and fail
+# once a marker of a rule that the baseline never breaks is added
+signoff-a-drc-compare-bad: $(SIGNOFF_RUNS)-baseline-seed$(SIGNOFF_SEED)-windows/violations.txt
 	rm -rf $(SIGNOFF_BAD)-drc && mkdir -p $(SIGNOFF_BAD)-drc
-	cp $(<D)/windows.txt $(<D)/violations.txt $(SIGNOFF_BAD)-drc/
+	$(PYTHON_EXE) signoff/drc_compare.py $(<D) $(<D) > $(SIGNOFF_BAD)-drc/clean.txt
+	cp $(<D)/windows.txt $(<D)/violations.txt $(<D)/summary.txt $(SIGNOFF_BAD)-drc/
 	head -n 1 $(<D)/windows.txt | awk '{ print "M3.W.1", $$3, $$4, $$3 + 0.01, $$4 + 0.01 }' >> $(SIGNOFF_BAD)-drc/violations.txt
-	! $(PYTHON_EXE) signoff/drc_compare.py $(SIGNOFF_BAD)-drc $(word 2,$(^D)) > $(SIGNOFF_BAD)-drc/compare.txt
+	! $(PYTHON_EXE) signoff/drc_compare.py $(SIGNOFF_BAD)-drc $(<D) > $(SIGNOFF_BAD)-drc/compare.txt
 	grep -q '^M3.W.1 .* new$$' $(SIGNOFF_BAD)-drc/compare.txt
+	grep -q '^FAIL: 1 rules' $(SIGNOFF_BAD)-drc/compare.txt
