@@ -35,10 +35,10 @@ window. No option runs every window or a given list, and because the
 weights come from each top's own wiring, the tool's top and the baseline's
 get different windows.
 
-The full-size die (260.3 by 260.6 um) has 27 by 27 windows, 729 in all. Six
-of them took 167 s on 6 processes and 440 s of CPU time, about 73 s each,
-so the whole die would take about 2.5 hours per top on 6 cores even on an
-idle machine.
+The full-size die (260.3 by 260.6 um) has 27 by 27 windows, 729 in all. A
+window takes about 57 s of CPU time (the 292 windows of the two runs below
+took 278 minutes), so the whole die would take about 2 hours per top on 6
+idle cores, and more than twice that on this shared machine.
 `signoff-a-drc-compare` therefore checks a sample, the same for both tops:
 
 * every window that a routed shape of a trunk net of either top touches, and
@@ -78,8 +78,8 @@ fixed: the tool's run of commit 82e6daf (`/var/cache/gresik-wt/full/chip_a`)
 and baseline seed 1 with the flow of commit 46ea1fd
 (`/var/cache/gresik-build/full/chip_a`). Both will be rebuilt, and every
 target below must be run again on the final databases. The scripts are
-those of commit 17f5d84 for the DRC runs and 0f65d95 for the comparison.
-The machine carried a load of 40 to 50 on its 15 cores from other runs, so
+those of commit 17f5d84 for the DRC runs, 0f65d95 for the comparison and
+d6b2c32 for its bad twin. The machine carried a load of 40 to 50 on its 15 cores from other runs, so
 the times below are long.
 
 ```
@@ -87,6 +87,8 @@ make CONFIG=full SIGNOFF_FLOW=gresik SIGNOFF_TOP=/var/cache/gresik-wt/full/chip_
 make CONFIG=full SIGNOFF_FLOW=baseline SIGNOFF_TOP=/var/cache/gresik-build/full/chip_a signoff-a
 make -j2 CONFIG=full SIGNOFF_TOP_gresik=/var/cache/gresik-wt/full/chip_a \
   SIGNOFF_TOP_baseline=/var/cache/gresik-build/full/chip_a signoff-a-drc-compare
+make CONFIG=full SIGNOFF_TOP_gresik=/var/cache/gresik-wt/full/chip_a \
+  SIGNOFF_TOP_baseline=/var/cache/gresik-build/full/chip_a signoff-a-drc-compare-bad
 ```
 
 lvs, antenna and grid were run by hand with `-j 2` and the same arguments
@@ -101,8 +103,8 @@ that `signoff-a-lvs` passes, before that target was written.
 | antenna | N/A, the kit has no antenna rules | N/A |
 | grid | fail, 4,818 supply pins on no net, no feed, 49 s | fail, 4,740 supply pins on no net, no feed, 269 s |
 | lvs | fail, 1,593 n-wells reach no tap, 1,203 s | fail, 1,596 n-wells reach no tap, 2,392 s |
-| drc, own sample | fail, M6.W.3 and M7.W.3 (82 of 146 windows, see below) | reference |
-| drc, signoff's draw | not run | not run |
+| drc, own sample of 146 windows | fail, M6.W.3 and M7.W.3 new, 5,875 s | reference, 5,867 s |
+| drc, signoff's draw | running, see below | running |
 
 ```
 FAIL  electrical   7 of 9 items passed, 63 s
@@ -115,38 +117,38 @@ This is the baseline flow's fault and is being mended there.
 
 ### DRC comparison
 
-The two runs had checked 82 of the 146 windows (57 of them trunk windows)
-when this record was written, after 57 minutes, with each window taking 3
-to 15 minutes. The comparison below was made from those 82 windows with
-`signoff/drc_compare.py`, on marker lists collected by hand from the
-finished windows in the same way as `drc_windows.py` collects them. The
-make target writes the full comparison to
-`build/signoff/chip_a-full-seed1-drc-compare.txt` when both runs end.
+Both runs checked the same 146 windows (98 near a trunk, 48 drawn) with
+258 rules, side by side in 98 minutes.
 
 | rule | tool | baseline | moved | verdict |
 |---|---|---|---|---|
-| M6.W.3 | 14 | 0 | 14 | new |
+| M6.W.3 | 22 | 0 | 22 | new |
 | M7.W.3 | 2 | 0 | 2 | new |
-| GATE.S.1 | 37 | 29 | 22 | 8 more, stock |
-| M5.S.5 | 36 | 24 | 36 | 12 more, stock |
-| V5.M6.AUX.2 | 824 | 744 | 514 | 80 more, stock |
-| V6.M7.AUX.2 | 16 | 0 | 16 | 16 more, stock |
-| M4.S.5 | 174 | 226 | 42 | ok |
-| 13 other rules | 11,003 | 11,003 | 0 | ok |
+| M4.S.3 | 13 | 12 | 1 | 1 more, stock |
+| M4.S.4 | 3 | 2 | 1 | 1 more, stock |
+| M5.S.5 | 54 | 36 | 54 | 18 more, stock |
+| V5.M6.AUX.2 | 1,550 | 1,435 | 905 | 115 more, stock |
+| V6.M7.AUX.2 | 26 | 0 | 26 | 26 more, stock |
+| GATE.S.1 | 49 | 53 | 22 | ok |
+| M4.S.5 | 356 | 404 | 62 | ok |
+| 11 other rules | 22,925 | 22,925 | 0 | ok |
+| all | 25,000 | 24,867 | | |
 
 ```
-note: stock rules with more markers than the baseline's, not judged: GATE.S.1, M5.S.5, V5.M6.AUX.2, V6.M7.AUX.2
+note: stock rules with more markers than the baseline's, not judged: M4.S.3, M4.S.4, M5.S.5, V5.M6.AUX.2, V6.M7.AUX.2
 FAIL: 2 rules with markers beyond the baseline's: M6.W.3, M7.W.3
 ```
 
-Every M6.W.3, M7.W.3 and V6.M7.AUX.2 marker lies on a trunk net of the tool
-(`clk`, `ref_clk`, `gcts_net_main_2`, `gcts_net_main_7`,
+Every M6.W.3, M7.W.3 and V6.M7.AUX.2 marker lies on a trunk net of the
+tool (`clk`, `ref_clk`, `gcts_net_main_2`, `gcts_net_main_7`,
+`gcts_net_main_31`, `gcts_net_half_2`, `gcts_net_half_3` and
 `gcts_net_half_12`). The deck forbids an M6 or M7 wire whose width is an
 even multiple of the layer's 32 nm minimum, and the trunk rule
 `gresik_trunk` draws these wires at double width, 64 nm. Each end of such a
-wire gives a marker. The baseline's rule keeps the default width, so it has
-none. signoff does not list M6.W.3 or M7.W.3 among the stock rules, so its
-own DRC will fail the tool's top on them too. The fix belongs to the
+wire gives a marker. The baseline's tree rule keeps the default width and
+doubles only the spacing, so it has none. signoff does not list M6.W.3 or
+M7.W.3 among the stock rules, so its own DRC fails the tool's top in any
+window it draws over such a wire end. The fix belongs to the
 tool's rule: an odd multiple of the minimum width (96 nm) or the default
 width with double spacing. The extraction figures that the tool's
 `-layer_rc` uses then change with it. Nothing was changed here.
@@ -168,8 +170,8 @@ Both tops fail the same two ways, and neither is caused by the tool:
   distance to a tap and not the drawn well.
 * `grid`: the supply pins of the 653 port buffers and repeaters are on no
   net already in the placed database (1,306 pins), and after routing those
-  of every trunk, repair and hold buffer are too (4,818 pins on the tool's top, 4,740 on
-  the baseline's). The top flow runs no `global_connect` after adding
+  of every trunk, repair and hold buffer are too (4,818 pins on the tool's
+  top, 4,740 on the baseline's). The top flow runs no `global_connect` after adding
   cells. The rails reach the cells in the GDS, which is why the trace finds
   no open. `fed/VDD` and `fed/VSS` fail because the top's grid has no block
   pins and the configuration gives no `power.sources`.
@@ -190,12 +192,11 @@ FAIL  equiv        5 of 6 items passed, 15 s
 
 `make signoff-a-drc-compare-bad` compares the baseline's markers with
 themselves, which must pass, then adds one M3.W.1 marker to a copy and
-requires the comparison to fail on that rule alone. The target needs the
-finished baseline run and has not been run yet. Its steps were run by hand
-on the 82 finished windows of the baseline:
+requires the comparison to fail on that rule alone. On the full-size
+baseline run above it passed:
 
 ```
-PASS: no judged rule has more markers than the baseline's, 12026 markers in 17 rules
+PASS: no judged rule has more markers than the baseline's, 24867 markers in 17 rules
 FAIL: 1 rules with markers beyond the baseline's: M3.W.1
 ```
 
@@ -243,9 +244,13 @@ netlist, and says nothing about the partitions' interiors.
   are drawn uniformly, so most of them lie over the partitions, where the
   two tops are the same. Top-level signal wires that the router moved away
   from the trunk are checked only where a drawn window falls.
-* signoff's own DRC (`signoff-a-drc`) was not run at full size, because two
-  DRC runs at a time was all the machine took. Its draw differs between
-  the tops, so it gives no comparison, only signoff's verdict.
+* signoff's own DRC (`signoff-a-drc`, 146 windows of its own draw per top)
+  was started on both tops only after the comparison had finished, with
+  `SIGNOFF_CORES=6`, and had not ended when this record was written. Its
+  verdicts go to `build/signoff/chip_a-full-gresik-seed1-drc/report.json`
+  and `build/signoff/chip_a-full-baseline-seed1-drc/report.json`. Its draw
+  differs between the tops, so it gives signoff's verdict and no
+  comparison.
 * The partition Liberty files give no `max_transition` on their pins, so the
   electrical check judges slew at the trunk drivers' outputs and at cell
   inputs, but not at the partition clock pins. Those transitions come from
