@@ -38,7 +38,7 @@ get different windows.
 The full-size die (260.3 by 260.6 um) has 27 by 27 windows, 729 in all. A
 window takes about 57 s of CPU time (the 292 windows of the two runs below
 took 278 minutes), so the whole die would take about 2 hours per top on 6
-idle cores, and more than twice that on this shared machine.
+idle cores, and about 8 hours at the load that this machine carried.
 `signoff-a-drc-compare` therefore checks a sample, the same for both tops:
 
 * every window that a routed shape of a trunk net of either top touches, and
