@@ -29,11 +29,12 @@ $(BUILD)/chip_a/%/breakdown.tsv: FORCE
 	mv $@.tmp $@
 
 # bad twin: a judge's figure 1 fF off must be refused
+BREAKDOWN_BAD_FROM ?= gresik
 .PHONY: breakdown-a-bad
 breakdown-a-bad:
 	rm -rf $(BUILD)/chip_a/breakdown-bad && mkdir -p $(BUILD)/chip_a/breakdown-bad/seed1
-	for part in route extract; do ln -s $(abspath $(BUILD)/chip_a/gresik/seed1/$$part) $(BUILD)/chip_a/breakdown-bad/seed1/$$part; done
-	awk -F'\t' -v OFS='\t' '$$1 == "trunk_capacitance" {$$5 += 1} {print}' $(BUILD)/chip_a/gresik/seed1/figures.tsv \
+	for part in route extract; do ln -s $(abspath $(BUILD)/chip_a/$(BREAKDOWN_BAD_FROM)/seed1/$$part) $(BUILD)/chip_a/breakdown-bad/seed1/$$part; done
+	awk -F'\t' -v OFS='\t' '$$1 == "trunk_capacitance" {$$5 += 1} {print}' $(BUILD)/chip_a/$(BREAKDOWN_BAD_FROM)/seed1/figures.tsv \
 	  > $(BUILD)/chip_a/breakdown-bad/seed1/figures.tsv
 	if $(MAKE) --no-print-directory $(BUILD)/chip_a/breakdown-bad/seed1/breakdown.tsv > $(BUILD)/chip_a/breakdown-bad/make.log 2>&1; then \
 	  echo "breakdown-a-bad: a total 1 fF off the judge's was accepted" >&2; exit 1; fi
