@@ -4,7 +4,7 @@ MINI_TOP_INPUTS := $(MINI_TOP)/mini_top.v $(MINI_TOP)/partitions.lef $(MINI_TOP)
   $(MINI_TOP)/partitions_fast.lib $(MINI_TOP)/corners.tcl $(MINI_TOP)/floorplan.tcl
 GRESIK_EXT := $(abspath build/engine/ext/libgresik_tcl.so)
 TCL_RUN := GRESIK_EXT=$(GRESIK_EXT) MINI_TOP_OUT=$(MINI_TOP_OUT) openroad -no_init -no_splash -exit
-BAD_INPUTS := foreign_buffer rotated open_select no_tree_arcs missing_option fail_after
+BAD_INPUTS := foreign_buffer rotated open_select no_tree_arcs missing_option narrow_rule fail_after
 
 .PHONY: mini-top tcl-smoke tcl-bad
 

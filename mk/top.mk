@@ -135,7 +135,7 @@ $(TOP_BUILD)/$(1)/seed%/figures.tsv: \
   $(TOP_BUILD)/$(1)/seed%/extract/slow.spef $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash
 endef
 $(eval $(call top_flow,baseline,flow/top/cts_baseline.tcl))
-$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so))
+$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/layer_rc_trunk.tcl))
 
 # judge, one fresh process per corner and mode
 define top_judge

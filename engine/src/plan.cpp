@@ -29,10 +29,11 @@ constexpr int slow = 0, fast = 1;
 // counted with the pin.
 constexpr double pin_access_ff = 0.1;
 
-// Trunk nets carry a rule of double width on the clock layers, and both the
-// global-route estimate and the extraction give them half the layer's
-// resistance per um. The capacitance per um is taken as it stands.
-constexpr double trunk_width_factor = 2.0;
+// The global-route estimate divides a layer's resistance per um by the trunk
+// rule's width factor (option trunk_width_factor), and the engine does the
+// same with the figures it is given. The capacitance per um is taken as it
+// stands.
+constexpr double default_trunk_width_factor = 2.0;
 
 // A pad drives only the next cell of its chain, so a strong buffer there
 // pays input capacitance for drive that is never used. Chains of added delay
@@ -324,7 +325,9 @@ void Planner::load_catalog() {
     for (const std::string& name : {layer_h_, layer_v_}) {
       auto found = corner.layer_rc.find(name);
       if (found == corner.layer_rc.end()) throw Error(8, "corner " + corner.name + " has no layer_rc for " + name);
-      WireRc rc{found->second.resistance_per_um / trunk_width_factor, found->second.capacitance_per_um};
+      double width_factor = problem_.option("trunk_width_factor", default_trunk_width_factor);
+      if (width_factor < 1.0) throw Error(8, "option trunk_width_factor must be at least 1");
+      WireRc rc{found->second.resistance_per_um / width_factor, found->second.capacitance_per_um};
       (name == layer_h_ ? rc_h_ : rc_v_).push_back(rc);
     }
   }

@@ -1,5 +1,6 @@
 namespace eval gresik {
   variable rule_name gresik_trunk
+  variable rule_factors {1 2}
   variable odb_orient {N R0 S R180 FN MY FS MX}
 }
 
@@ -32,30 +33,31 @@ proc gresik::plan_nets {plan starts} {
 }
 
 # every routing layer needs an entry, or the parasitics estimator crashes on
-# a trunk net routed on a layer the rule lacks. width and spacing are doubled
+# a trunk net routed on a layer the rule lacks. width and spacing are scaled
 # on the trunk layers only.
 proc gresik::write_rule {out clock_layers} {
   variable rule_name
-  set doubled {}
+  variable rule_factors
+  lassign $rule_factors width_factor spacing_factor
   set inside 0
+  puts $out "if {\[\$block findNonDefaultRule $rule_name\] eq \"NULL\"} {"
+  puts $out "  set rule \[odb::dbTechNonDefaultRule_create \$block $rule_name\]"
   foreach layer [routing_layers] {
     if {[$layer getName] eq [lindex $clock_layers 0]} {
       set inside 1
     }
-    dict set doubled [$layer getName] $inside
-    if {[$layer getName] eq [lindex $clock_layers 1]} {
-      set inside 0
+    set width [$layer getWidth]
+    set spacing [$layer getSpacing]
+    if {$inside} {
+      set width [expr {round($width_factor * $width)}]
+      set spacing [expr {round($spacing_factor * $spacing)}]
     }
-  }
-  puts $out "if {\[\$block findNonDefaultRule $rule_name\] eq \"NULL\"} {"
-  puts $out "  set rule \[odb::dbTechNonDefaultRule_create \$block $rule_name\]"
-  foreach layer [routing_layers] {
-    set factor [expr {[dict get $doubled [$layer getName]] ? 2 : 1}]
-    set width [expr {$factor * [$layer getWidth]}]
-    set spacing [expr {$factor * [$layer getSpacing]}]
     puts $out "  set layer_rule \[odb::dbTechLayerRule_create \$rule \[\$tech findLayer [$layer getName]\]\]"
     puts $out "  \$layer_rule setWidth $width"
     puts $out "  \$layer_rule setSpacing $spacing"
+    if {[$layer getName] eq [lindex $clock_layers 1]} {
+      set inside 0
+    }
   }
   puts $out "}"
 }

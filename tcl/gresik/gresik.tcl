@@ -5,6 +5,7 @@ namespace eval gresik {
     -cells required -out required -derate 0.05 -clock_layers {M6 M7} -rounds 4
     -hold_margin 5 -offset_window {} -balance_band {} -pin_slew {40 20} -reserve {70 40}
     -jobs 4 -keep_scratch flag -incremental {} -instances {} -fail_after {} -layer_rc {}
+    -trunk_rule {1 2}
   }
   variable report_options {
     -clock_ports required -modes required -corners required -setup_script required
@@ -129,6 +130,16 @@ proc gresik::settings {options root partitions} {
     if {[llength $values] != 2 || ![string is double -strict [lindex $values 0]]
         || ![string is double -strict [lindex $values 1]]} {
       fail 8 "-layer_rc gives layer $layer '$values', not a resistance and a capacitance"
+    }
+  }
+
+  # width and spacing factors of the trunk rule on the clock layers
+  if {[dict exists $options -trunk_rule]} {
+    set factors [dict get $options -trunk_rule]
+    if {[llength $factors] != 2 || ![string is double -strict [lindex $factors 0]]
+        || ![string is double -strict [lindex $factors 1]]
+        || [lindex $factors 0] < 1 || [lindex $factors 1] < 1} {
+      fail 8 "-trunk_rule takes a width and a spacing factor of at least 1, not '$factors'"
     }
   }
 
@@ -261,7 +272,8 @@ proc gresik::option_records {options} {
     grid_pitch 2.0 span_wire_ps 40 max_pin_slew_ps 80 pin_slew_ps $pin_slew pin_slew_band_ps $pin_band \
     offset_window_ps [dict get $options -offset_window] balance_band_ps [dict get $options -balance_band] \
     hold_margin_ps [dict get $options -hold_margin] derate_charge 0.10 \
-    reserve_slow_ps $reserve_slow reserve_fast_ps $reserve_fast dp_step_ps 1 wire_cost 1 via_cost 2]
+    reserve_slow_ps $reserve_slow reserve_fast_ps $reserve_fast dp_step_ps 1 wire_cost 1 via_cost 2 \
+    trunk_width_factor [lindex [dict get $options -trunk_rule] 0]]
   set lines {}
   dict for {name value} $values {
     lappend lines "option $name $value"
@@ -315,6 +327,7 @@ proc gresik::build_clock_trunk {args} {
   # validation
   lassign [trace $options 1] root partitions
   set settings [settings $options $root $partitions]
+  set gresik::rule_factors [dict get $options -trunk_rule]
   set out [file normalize [dict get $options -out]]
   set scratch [file join $out scratch]
   file delete -force $scratch

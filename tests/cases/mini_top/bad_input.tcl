@@ -47,6 +47,10 @@ switch -- $case {
     set expected 8
     set cells {}
   }
+  narrow_rule {
+    set expected 8
+    set extra [list -trunk_rule {0.5 2}]
+  }
   fail_after {
     set expected 8
     set extra [list -fail_after $::env(FAIL_AFTER)]
