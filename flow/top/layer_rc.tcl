@@ -73,10 +73,12 @@ if {[dict size $nets] < 2} { error "layer_rc: [dict size $nets] nets carry $rule
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# Fit r and c per um of each clock layer over the trunk nets, least squares
+# Fit r and c per um of the clock layers over the trunk nets, least squares
 # without an intercept. Wire on lower layers and the via count are fitted
 # too, because the router takes short trunk nets and pin stubs below the
-# clock layers.
+# clock layers. The clock layers share one figure, because every long trunk
+# net runs on both and a split between them moved by 20% from one routing
+# to the next.
 proc solve {rows values} {
   set size [llength [lindex $rows 0]]
   for {set i 0} {$i < $size} {incr i} {
@@ -114,13 +116,15 @@ set out [open $::env(LAYER_RC_NETS) w]
 puts $out [join [list net {*}[lmap name $clock_layers {string cat $name _um}] other_um vias ohm fF] \t]
 dict for {name entry} $nets {
   set net [$block findNet $name]
-  set row [concat [lmap layer $clock_layers {dict get $entry length $layer}] [dict get $entry other] [dict get $entry vias]]
+  set clock_run [tcl::mathop::+ {*}[lmap layer $clock_layers {dict get $entry length $layer}]]
+  set row [list $clock_run [dict get $entry other] [dict get $entry vias]]
   set resistance [$net getTotalResistance]
   set capacitance [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
   lappend rows $row
   lappend resistances $resistance
   lappend capacitances $capacitance
-  puts $out [join [list $name {*}[lmap value $row {format %.2f $value}] [format %.1f $resistance] \
+  puts $out [join [list $name {*}[lmap layer $clock_layers {format %.2f [dict get $entry length $layer]}] \
+                     {*}[lmap value [lrange $row 1 end] {format %.2f $value}] [format %.1f $resistance] \
                      [format %.3f $capacitance]] \t]
 }
 close $out
@@ -131,7 +135,7 @@ set clock_length 0.0
 set squares_r 0.0
 set squares_c 0.0
 foreach row $rows resistance $resistances capacitance $capacitances {
-  set clock_length [expr {$clock_length + [tcl::mathop::+ {*}[lrange $row 0 end-2]]}]
+  set clock_length [expr {$clock_length + [lindex $row 0]}]
   set predicted_r 0.0
   set predicted_c 0.0
   foreach value $row r $r_fit c $c_fit {
@@ -150,10 +154,12 @@ lassign [lrange $c_fit end-1 end] other_c via_c
 # factor, so the figure handed to set_layer_rc is the extracted one times it.
 # Units are those of the Liberty files (kohm and fF per um).
 set out [open $::env(LAYER_RC_OUT) w]
-puts $out "# written by flow/top/layer_rc.tcl from [file tail $::env(LAYER_RC_DB)]"
+puts $out "# written by flow/top/layer_rc.tcl (make layer-rc-a) from $::env(LAYER_RC_DB)"
 puts $out [format "# %d nets of rule %s, %.0f um on the clock layers" [dict size $nets] $rule_name $clock_length]
 set figures {}
-foreach name $clock_layers r [lrange $r_fit 0 end-2] c [lrange $c_fit 0 end-2] {
+foreach name $clock_layers {
+  set r [lindex $r_fit 0]
+  set c [lindex $c_fit 0]
   set width [dict get $factors $name width]
   set spacing [dict get $factors $name spacing]
   puts $out [format "# %s width %.2f spacing %.2f: %.2f ohm and %.4f fF per um extracted" $name $width $spacing $r $c]
@@ -165,7 +171,9 @@ puts $out "set trunk_rule {[dict get $factors [lindex $clock_layers 0] width] [d
 puts $out "set trunk_layer_rc {$figures}"
 close $out
 
-foreach name $clock_layers r [lrange $r_fit 0 end-2] c [lrange $c_fit 0 end-2] {
+foreach name $clock_layers {
+  set r [lindex $r_fit 0]
+  set c [lindex $c_fit 0]
   puts [format "layer_rc: %s %.2f ohm/um %.4f fF/um (width %.2f)" $name $r $c [dict get $factors $name width]]
 }
 puts [format "layer_rc: lower layers %.2f ohm/um %.4f fF/um, via %.1f ohm %.3f fF" $other_r $other_c $via_r $via_c]
