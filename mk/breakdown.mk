@@ -40,3 +40,36 @@ breakdown-a-bad:
 	  echo "breakdown-a-bad: a total 1 fF off the judge's was accepted" >&2; exit 1; fi
 	grep -q "parts add to" $(BUILD)/chip_a/breakdown-bad/make.log
 	@echo "breakdown-a-bad: refused"
+
+# extracted less global-route arrival, carried net by net, on the tool's run
+SPREAD_FROM ?= gresik
+SPREAD_PROBLEM ?= $(BUILD)/chip_a/$(SPREAD_FROM)/cts/trunk/problem.txt
+.PHONY: spread-a spread-a-bad
+spread-a:
+	for file in $(BUILD)/chip_a/$(SPREAD_FROM)/cts/chip_a.odb $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/route/chip_a.odb \
+	    $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/extract/slow.spef $(BUILD)/chip_a/$(SPREAD_FROM)/cts/trunk/arrivals.tsv; do \
+	  test -f $$file || { echo "spread: $$file not found" >&2; exit 1; }; done
+	mkdir -p $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread
+	SPREAD_CORNER=slow SPREAD_DB=$(BUILD)/chip_a/$(SPREAD_FROM)/cts/chip_a.odb SPREAD_SPEF= SPREAD_PROBLEM=$(SPREAD_PROBLEM) \
+	SPREAD_SDC=tests/cases/chip_a/sdc/func.sdc SPREAD_OUT=$(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/route.txt \
+	  openroad -no_init -no_splash -exit flow/judge/spread_pins.tcl > $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/route.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/route.log; exit 1; }
+	SPREAD_CORNER=slow SPREAD_DB=$(BUILD)/chip_a/$(SPREAD_FROM)/seed1/route/chip_a.odb SPREAD_SPEF=$(BUILD)/chip_a/$(SPREAD_FROM)/seed1/extract/slow.spef \
+	SPREAD_SDC=tests/cases/chip_a/sdc/func.sdc SPREAD_OUT=$(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/extracted.txt \
+	  openroad -no_init -no_splash -exit flow/judge/spread_pins.tcl > $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/extracted.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/extracted.log; exit 1; }
+	python3 flow/judge/spread_nets.py $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/route.txt \
+	  $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/extracted.txt $(BUILD)/chip_a/$(SPREAD_FROM)/cts/trunk/arrivals.tsv \
+	  > $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/nets.tsv
+	grep '^# spread' $(BUILD)/chip_a/$(SPREAD_FROM)/seed1/spread/nets.tsv
+
+# bad twin: clock-layer capacitance 20% off must not pass as the tool's global route
+spread-a-bad:
+	mkdir -p $(BUILD)/chip_a/spread-bad
+	awk '$$1 == "layer_rc" && ($$3 == "M6" || $$3 == "M7") {$$5 *= 1.2} {print}' \
+	  $(BUILD)/chip_a/$(SPREAD_FROM)/cts/trunk/problem.txt > $(BUILD)/chip_a/spread-bad/problem.txt
+	if $(MAKE) --no-print-directory spread-a SPREAD_PROBLEM=$(BUILD)/chip_a/spread-bad/problem.txt \
+	    > $(BUILD)/chip_a/spread-bad/make.log 2>&1; then \
+	  echo "spread-a-bad: a global route with other figures passed as the tool's" >&2; exit 1; fi
+	grep -q "rebuilt global route gives" $(BUILD)/chip_a/spread-bad/make.log
+	@echo "spread-a-bad: refused"
