@@ -302,7 +302,9 @@ is not among the widths that the layers' ``LEF58_WIDTHTABLE`` lists. The
 trunk rule is double spacing at minimum width by default, which is also
 the stock tree builder's rule on this kit. Note that the real resistance of
 a minimum-width trunk is twice that of a double-width one, which this
-extraction does not show.
+extraction does not show. At full size the narrower rule gave 241 to 242 fF
+of trunk against 250 fF, while on the reduced configuration it gave 191 to
+195 fF against 178 fF, a difference not yet traced.
 
 The global-route estimate divides a layer's resistance by the rule's width
 factor and keeps the platform's capacitance per um (0.176 fF on M6 and
@@ -351,6 +353,11 @@ at the slow corner on the late side, is measured in every full run
      - 3.8
      - 8.4
      - 9.0
+   * - commit eb3af56
+     - 11.1
+     - 4.8
+     - 6.3
+     - 11.8
 
 The spread has two sources. The global route gives a net between
 neighbouring cells 0.1 to 0.5 fF where the extraction gives 0.0 to 0.3 fF,
@@ -362,12 +369,12 @@ generated-clock cell and reserve) carries 7.7 to 8.6 ps of this, which no
 main branch has. On the long nets the extracted capacitance lies from 20%
 below to 33% above the estimate, following the power straps and signal
 wires beside each route. That is three times the 10% that the span limit
-allows for, and the long nets alone spread the branches by 8.4 to 9.0 ps.
+allows for, and the long nets alone spread the branches by 6.3 to 9.0 ps.
 The columns give the spread of each source over the branches. The two
 partly cancel, so they do not add up to the total.
 
-Measured on the run of commit 691cced (``make CONFIG=full judge-tool-a``),
-the shares stand as follows. The skew bar is met with 18 ps to spare,
+Measured on the run of commit eb3af56 (``make CONFIG=full judge-tool-a``),
+the shares stand as follows. The skew bar is met with 15 ps to spare,
 although the extraction item is not.
 
 .. list-table::
@@ -379,16 +386,16 @@ although the extraction item is not.
    * - offset window, balance band and derate spread, worst skew on the
        global route of the applied round
      - 13
-     - 12.8
-   * - engine model against the timer, worst error of the applied round
+     - 10.4
+   * - engine model against the timer, worst error of the last round
      - 3
-     - 2.2
+     - 0.7
    * - global-route against extracted parasitics, spread
      - 8
-     - 11.7
+     - 11.1
    * - worst skew after extraction
      - 27
-     - 9.0
+     - 11.8
 
 Test tops
 ---------

@@ -80,25 +80,66 @@ baseline's -452.6 ps. The planned target rose by 28 ps at the slow corner,
 so the derated trunk delay that cross paths do not share grew with it. Its
 cause in the plan was not traced.
 
+## Figures fitted on the new routes
+
+The per-layer fit on the routes of commit 691cced moved M7 from 0.115 to
+0.093 fF per um, and `make CONFIG=full layer-rc-check-a` failed:
+
+    layer_rc: M7 11.10 ohm/um used, 12.17 fitted (-8.8%), 0.1147 fF/um used, 0.0931 fitted (+23.2%)
+    layer_rc: a figure in use is more than 10% off the fit
+
+Every long trunk net runs on both layers, so the split between them is
+poorly fixed by ten or so nets. Commit eb3af56 fits one figure for both
+clock layers, refitted on those routes (11.88 ohm and 0.1015 fF per um),
+and the flow was run again from the same placed database. On its own
+routes the check then passes:
+
+    layer_rc: M6 11.88 ohm/um used, 11.88 fitted (+0.0%), 0.1015 fF/um used, 0.1062 fitted (-4.4%)
+
+| figure | commit 691cced | commit eb3af56 |
+|---|---|---|
+| trunk capacitance (fF, bar 246.55) | 241.27 | 241.96 |
+| skew, slow late and early (ps) | 9.03, 8.54 | 11.76, 11.07 |
+| skew, fast late and early (ps) | 8.74, 6.81 | 9.23, 7.31 |
+| skew on the global route, applied round (ps) | 12.75 | 10.38 |
+| worst error of the last round (ps) | 2.07 | 0.68 |
+| spread of extracted less global-route arrival, slow late (ps) | 11.69 | 11.07 |
+| cross-partition setup WNS, slow func (ps) | -26.73 | 6.58 |
+| cross-partition hold violations | 0 | 0 |
+| trunk and electrical violations, router DRC | 0 | 0 |
+| total cell area (um2) | 24,491.5 | 24,491.2 |
+| tree step, routing (s) | 260, 1,133 | 130, 1,387 |
+
+```
+# round 1: worst skew 10.38 ps, 38% of the bar, worst error 9.08 ps
+# round 2: worst skew 14.06 ps, 52% of the bar, worst error 0.68 ps
+# round 1 is applied
+cap      met    tool 241.96 fF, 83.4% of the baseline's 290.06 fF
+compare: 0 of 17 items missed
+```
+
+Round 2 was worse on the global route than round 1, so the refinement
+stopped there and round 1 was applied.
+
 ## Where the capacitance is
 
 `make CONFIG=full breakdown-a` reads each trunk net of the routed top with
 its slow-corner SPEF and splits it into wire and input pins. The parts add
 up to the judge's figure, which the target checks.
 
-| part (fF) | baseline seed 1 | commit 82e6daf | commit 691cced |
-|---|---|---|---|
-| partition clock pins | 92.97 | 92.96 | 92.96 |
-| root cell inputs (mux, divider, generated-clock cell) | 2.45 | 2.45 | 2.45 |
-| wire of the clock port nets | 40.74 | 22.54 | 23.26 |
-| wire of the repeaters' nets on the port nets | 36.87 | | |
-| other wire | 82.67 | 93.70 | 88.75 |
-| pads below the group starts | | 23.97 | 22.01 |
-| reserve and its main-group copy | | 2.64 | 2.64 |
-| tree buffers (span, split and last drivers) | 19.67 | 11.74 | 9.21 |
-| dummy loads of the stock tree builder | 9.51 | | |
-| repeaters (repair buffers on the port nets) | 5.19 | | |
-| total | 290.06 | 250.00 | 241.27 |
+| part (fF) | baseline seed 1 | commit 82e6daf | commit 691cced | commit eb3af56 |
+|---|---|---|---|---|
+| partition clock pins | 92.97 | 92.96 | 92.96 | 92.96 |
+| root cell inputs (mux, divider, generated-clock cell) | 2.45 | 2.45 | 2.45 | 2.45 |
+| wire of the clock port nets | 40.74 | 22.54 | 23.26 | 24.71 |
+| wire of the repeaters' nets on the port nets | 36.87 | | | |
+| other wire | 82.67 | 93.70 | 88.75 | 89.33 |
+| pads below the group starts | | 23.97 | 22.01 | 20.66 |
+| reserve and its main-group copy | | 2.64 | 2.64 | 2.64 |
+| tree buffers (span, split and last drivers) | 19.67 | 11.74 | 9.21 | 9.21 |
+| dummy loads of the stock tree builder | 9.51 | | | |
+| repeaters (repair buffers on the port nets) | 5.19 | | | |
+| total | 290.06 | 250.00 | 241.27 | 241.96 |
 
 In the baseline, repair buffered each clock port net once (`wire654`,
 `wire655`), and those nets carry 77.6 fF of wire between port and mux. The
@@ -136,8 +177,8 @@ and at the divider are given 0.1 to 0.5 fF by the global route and 0.0 to
 20% below to 33% above the estimate (gcts_net_main_7 has 9.1 fF of coupling
 to signal nets, and gcts_net_half_12 has 15.3 fF to ground over 143 um
 where gcts_net_half_3 has 11.3 fF over 135 um). Over the branches the short and last
-nets spread by 13.3 ps on commit 82e6daf and 3.8 ps on commit 691cced, and
-the long nets by 9.0 and 8.4 ps.
+nets spread by 13.3, 3.8 and 4.8 ps on commits 82e6daf, 691cced and
+eb3af56, and the long nets by 9.0, 8.4 and 6.3 ps.
 
 No fix was made. Timing the short nets in the refinement rounds from their
 pin positions would remove the first part, but it belongs in the timing
@@ -147,15 +188,49 @@ against these measurements.
 
 ## Run-to-run spread
 
-The tool's flow was run again from the same placed database at the same
-content. The tree step wrote a byte-identical database, change list and
-`rounds.tsv`, so the stages after it were not redone and every figure came
-out the same. The tool and the flow's repair steps are deterministic, and
-the spread of trunk capacitance between two runs of the same inputs is 0.
+The tool's flow was run again from the same placed database at the content
+of commit 691cced. The tree step wrote a byte-identical database, change
+list and `rounds.tsv`, so the stages after it were not redone and every
+figure came out the same. The detailed router was then run on the same
+repaired database with seed 2 (`make CONFIG=full
+build/full/chip_a/gresik/seed2/figures.tsv`, 1,213 s). Its SPEF differs
+from seed 1 in the header date only, and its figures are identical. With
+these inputs the flow is deterministic, so the run-to-run spread of trunk
+capacitance is 0 fF, and the 5.3 fF between 241.27 fF and the bar of
+246.55 fF is not eroded by reruns. It is eroded by any change of the
+tool's inputs: the plan and routes moved by 8.7 fF between the runs of
+commits 82e6daf and 691cced, whose trunk figures and rule differ.
+
+## Reduced configuration
+
+The reduced configuration was run as CI runs it (`make CONFIG=reduced
+GRESIK_ROUNDS=1 judge-tool-a`) and judged against its baseline of 194.56
+fF. The README gives 178.1 fF for the same command at commit f69b8f0, with
+the double-width rule and the old figures, and no tool change lies between
+that commit and the start of this work.
+
+| run | trunk capacitance (fF) | worst skew (ps) | spread, slow late (ps) |
+|---|---|---|---|
+| commit f69b8f0, rule {2 2}, old figures | 178.1 | 16.4 | |
+| commit eb3af56, rule {1 2}, one round | 192.57 | 16.61 | 6.63 |
+| rule {1 2} with the old figures (0.0149 and 0.0966), one round | 194.88 | 14.21 | |
+| commit eb3af56, four rounds allowed (round 2 applied) | 191.31 | 16.64 | 9.06 |
+
+At the old figures the two rules should time alike in the engine and the
+estimate, so the 17 fF most likely lie in what the narrower rule does to
+the routes.
+The breakdown of the first of these puts 27.1 fF in pads (16.7 fF in run G
+of chip_a_trunk.md) and 70.7 fF in other wire (65.3 fF). The cause was not
+traced, and the reduced trunk is now at 99% of its baseline, so the
+narrower rule gains at full size and loses on the reduced chip. The third
+run was a scratch edit of `flow/top/layer_rc_trunk.tcl`, and its folder was
+overwritten by the fourth, which `make CONFIG=reduced branch-diff-a` started
+because `GRESIK_ROUNDS` is not among the tree step's hashed inputs.
 
 ## Not run
 
-The reduced configuration was not run with the new rule and figures, so
-`make ci` is unchecked at this state. signoff was not run on the new trunk.
+`make ci` was not run at this state; only its tool flow on the reduced
+configuration, the unit tests, `make tool-tests` and `make tcl-bad` were.
+signoff was not run on the new trunk.
 The rule's effect on resistance could not be measured, since the extraction
 does not model width.
