@@ -215,17 +215,23 @@ that commit and the start of this work.
 | commit eb3af56, rule {1 2}, one round | 192.57 | 16.61 | 6.63 |
 | rule {1 2} with the old figures (0.0149 and 0.0966), one round | 194.88 | 14.21 | |
 | commit eb3af56, four rounds allowed (round 2 applied) | 191.31 | 16.64 | 9.06 |
+| commit eb3af56 code, rule {2 2} with the old figures, one round | 178.05 | 16.37 | |
 
-At the old figures the two rules should time alike in the engine and the
-estimate, so the 17 fF most likely lie in what the narrower rule does to
-the routes.
-The breakdown of the first of these puts 27.1 fF in pads (16.7 fF in run G
-of chip_a_trunk.md) and 70.7 fF in other wire (65.3 fF). The cause was not
-traced, and the reduced trunk is now at 99% of its baseline, so the
-narrower rule gains at full size and loses on the reduced chip. The third
-run was a scratch edit of `flow/top/layer_rc_trunk.tcl`, and its folder was
-overwritten by the fourth, which `make CONFIG=reduced branch-diff-a` started
-because `GRESIK_ROUNDS` is not among the tree step's hashed inputs.
+The last run put the settings of commit f69b8f0 back into
+`flow/top/layer_rc_trunk.tcl` for one run and reproduced its figures
+(178.05 fF, 16.37 ps, setup WNS +169.79 ps at slow func), so the tool's
+code changes leave the double-width case as it was. At the old figures the
+two rules should time alike in the engine and the estimate, so the 17 fF
+most likely lie in what the narrower rule does to the routes. Against the
+last run, the narrower rule's first run carries 27.1 fF in pads (17.8 fF)
+and 70.7 fF in other wire (64.0 fF). The cause was not traced. The rule
+thus saved 8 fF at full size and cost 14.5 fF on the reduced chip, which
+puts its effect within the size of the changes that a different route
+brings, and the reduced trunk is now at 99% of its baseline. The scratch
+runs edited `flow/top/layer_rc_trunk.tcl` for their tree step only. The
+folder of the third was overwritten by the fourth, which `make
+CONFIG=reduced branch-diff-a` started because `GRESIK_ROUNDS` is not among
+the tree step's hashed inputs.
 
 ## Not run
 
