@@ -5,7 +5,8 @@ double spacing at minimum width, fitted the `-layer_rc` figures on the
 full-size extraction, broke the trunk capacitance down by part, and traced
 the spread of extracted less global-route arrival to its nets. All of them
 start from build/full/chip_a/placed/chip_a.odb, the same placed database as
-the runs in arrangement-a/full.md, and use the baseline judged there.
+the runs recorded under "First arrangement at full size: baseline and
+tool", and use the baseline judged there.
 
 ## Rule against extraction
 
