@@ -87,7 +87,7 @@ $(TOP_BUILD)/placed/chip_a.odb: $(TOP_BUILD)/placed/inputs.hash
 # tree, repair, route and extraction for one flow (baseline or gresik)
 define top_flow
 $(TOP_BUILD)/$(1)/cts/inputs.hash: $(TOP_BUILD)/placed/chip_a.odb FORCE
-	@HASH_EXTRA="$$(BASELINE_CTS) $(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< flow/top/cts.tcl $(2) \
+	@HASH_EXTRA="$$(BASELINE_CTS) $$(GRESIK_ROUNDS) $(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< flow/top/cts.tcl $(2) \
 	  $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) $(3)
 
 $(TOP_BUILD)/$(1)/cts/chip_a.odb: $(TOP_BUILD)/$(1)/cts/inputs.hash
