@@ -59,3 +59,8 @@ gresik_tests(test_plan
   test_plan_predictions
   test_s3_pin_slew_band
   test_plan_predicted_skew)
+
+gresik_tests(test_pads
+  test_pad_hoist_shared
+  test_pad_floor_one_cell
+  test_fit_in_place)
