@@ -63,4 +63,5 @@ gresik_tests(test_plan
 gresik_tests(test_pads
   test_pad_hoist_shared
   test_pad_floor_one_cell
-  test_fit_in_place)
+  test_fit_in_place
+  test_balance_step_rounding)

@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "check.h"
+#include "gresik/balance.h"
 #include "gresik/delay.h"
 #include "gresik/liberty.h"
 #include "gresik/model.h"
@@ -408,6 +409,16 @@ TEST(test_fit_in_place) {
       if (delay[c] < floor[c] - tolerance)
         check::fail(__FILE__, __LINE__, instance + " is short of its floor below the shared chain");
   }
+}
+
+// An element of 2.5 ps counts as three steps of 1 ps, so four of them sit
+// at step 12 although they give exactly the 10 ps wanted. The program must
+// still reach them. The bad twin allows three elements only.
+TEST(test_balance_step_rounding) {
+  std::vector<gresik::BalanceElement> elements = {{"half_step", 2.5, 1.25, 0.3, 0.1}};
+  gresik::BalanceResult result = gresik::balance(elements, 10, 5, 1, check::bad ? 3 : 8);
+  std::cout << "(10, 5) met with " << result.chosen.size() << " elements, error " << result.error << " ps\n";
+  CHECK(result.error <= 1);
 }
 
 TEST_MAIN
