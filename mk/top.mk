@@ -24,7 +24,7 @@ TOP_SETUP := flow/top/corners.tcl flow/top/cells.tcl
 OPENROAD = /usr/bin/time -a -o $(@D)/times.txt -f "$(notdir $(@D)) %e s" openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 ENGINE := build/engine/gresik-engine
 
-.PHONY: placed-a baseline-a judge-baseline-a tool-a judge-tool-a
+.PHONY: placed-a baseline-a judge-baseline-a tool-a judge-tool-a hold-groups-a
 
 placed-a: $(TOP_BUILD)/placed/chip_a.odb
 baseline-a: $(foreach seed,$(BASELINE_SEEDS),$(TOP_BUILD)/baseline/seed$(seed)/extract/slow.spef)
@@ -32,6 +32,8 @@ judge-baseline-a: $(foreach seed,$(BASELINE_SEEDS),$(TOP_BUILD)/baseline/seed$(s
 	tclsh flow/judge/noise.tcl $^ > $(TOP_BUILD)/baseline/noise.tsv
 	cat $(TOP_BUILD)/baseline/noise.tsv
 tool-a: $(TOP_BUILD)/gresik/seed1/extract/slow.spef
+hold-groups-a: $(foreach flow,baseline gresik,$(TOP_BUILD)/$(flow)/hold_groups/groups.tsv)
+	for flow in baseline gresik; do echo "$$flow"; column -t $(TOP_BUILD)/$$flow/hold_groups/groups.tsv; done
 judge-tool-a: $(TOP_BUILD)/gresik/seed1/figures.tsv
 
 # partition views
@@ -109,6 +111,24 @@ $(TOP_BUILD)/$(1)/repair_hold/inputs.hash: $(TOP_BUILD)/$(1)/repair_setup/chip_a
 $(TOP_BUILD)/$(1)/repair_hold/chip_a.odb: $(TOP_BUILD)/$(1)/repair_hold/inputs.hash
 	REPAIR=hold TOP_CORNERS=fast IN_DB=$(TOP_BUILD)/$(1)/repair_setup/chip_a.odb OUT_DB=$$@.tmp ADDED_LIST=$$(@D)/added.txt \
 	  $$(OPENROAD) flow/top/repair.tcl > $$(@D)/repair.log 2>&1 || { tail -n 5 $$(@D)/repair.log; exit 1; }
+	mv $$@.tmp $$@
+
+# hold endpoints and buffers per path group, before and after hold repair
+$(TOP_BUILD)/$(1)/hold_groups/inputs.hash: $(TOP_BUILD)/$(1)/repair_hold/chip_a.odb FORCE
+	@HASH_EXTRA="$(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $(TOP_BUILD)/$(1)/repair_setup/chip_a.odb $$< \
+	  $(TOP_BUILD)/$(1)/repair_hold/added.txt flow/top/hold_groups.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
+
+$(TOP_BUILD)/$(1)/hold_groups/groups.tsv: $(TOP_BUILD)/$(1)/hold_groups/inputs.hash
+	for run in "before fast repair_setup" "after fast repair_hold" "after slow repair_hold"; do \
+	  set -- $$$$run; added=; \
+	  if [ $$$$1 = after ]; then added=$(TOP_BUILD)/$(1)/repair_hold/added.txt; fi; \
+	  HOLD_CORNER=$$$$2 HOLD_MARGIN=5 HOLD_DB=$(TOP_BUILD)/$(1)/$$$$3/chip_a.odb HOLD_ADDED=$$$$added \
+	  HOLD_OUT=$$(@D)/$$$$1_$$$$2.tsv \
+	    $$(OPENROAD) flow/top/hold_groups.tcl > $$(@D)/$$$$1_$$$$2.log 2>&1 || { tail -n 5 $$(@D)/$$$$1_$$$$2.log; exit 1; }; \
+	done
+	for table in before_fast after_fast after_slow; do \
+	  sed "1d; s/^/$$$$table\t/" $$(@D)/$$$$table.tsv; \
+	done | sed '1i state\tgroup\tendpoints_below_margin\tviolations\tworst_ps\tworst_endpoint\ttns_ps\thold_buffers' > $$@.tmp
 	mv $$@.tmp $$@
 
 $(TOP_BUILD)/$(1)/seed%/route/inputs.hash: $(TOP_BUILD)/$(1)/repair_hold/chip_a.odb FORCE
