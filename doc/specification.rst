@@ -339,6 +339,69 @@ divided by two, on the output of ``u_clk_half``. The main group starts at
 group starts at ``u_clk_half/Y`` and feeds the crypto engines. The flow's
 own SDC declares both clock ports and runs in the ``func`` mode.
 
+Each lane port is timed against the clock at its own link controller's
+clock pin (``-reference_pin``), so that the lane budgets do not move with
+the trunk. The far end of a lane is taken to be clocked together with the
+link's registers, which see the clock one internal latency after the pin,
+and to keep the partitions' port budgets (Test blocks, Port budgets): it
+launches between 20 ps and 40% of the period after that clock, and it needs
+its data 40% of the period before the next edge and none after it. The
+internal latency is read from the link controller's view summary
+(``tree_path_slow_ps`` and ``tree_path_fast_ps``) each time the constraints
+are read, so the delays follow the views. An SDC delay has one value at
+both corners, so each delay takes the latency that is pessimistic for its
+own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - value
+     - full size, ``func`` (ps)
+   * - lane input, max
+     - ``L_max + 0.4 T``
+     - 436.7
+   * - lane input, min
+     - ``L_min + 20 ps``
+     - 107.6
+   * - lane output, max
+     - ``0.4 T - L_min``
+     - 182.4
+   * - lane output, min
+     - ``-L_max``
+     - -166.7
+   * - reset input, max and min, against ``clk_main`` at the root
+     - ``0.4 T`` and ``0.1 T``
+     - 270.0 and 67.5
+
+``L_min`` is the smaller of the link's two min clock tree paths (87.6 ps at
+the fast corner at full size), ``L_max`` the larger of its two max clock
+tree paths (166.7 ps at the slow corner), and ``T`` the period of the mode's
+source clock (675 ps in ``func``, 1000 ps in ``ref``). The source clock's
+period is used because ``clk_main``, a generated clock, has no period until
+the timer has updated once. The lane input hold bound is therefore about
+53 ps pessimistic at the slow corner, and the lane output hold bound about
+58 ps pessimistic at the fast one. Hold is repaired at the fast corner only,
+so slow-corner hold misses on lane inputs are left by both flows and are
+not part of the cross-partition figures. ``make check-sdc`` reads the link's
+clock tree paths from its Liberty files, independently of the summary, and
+fails if a lane delay is optimistic by any amount or pessimistic by more
+than 1 ps. ``make check-sdc-bad`` must see it fail on the ``func``
+constraints with the period of ``clk_main`` and on a link summary 30 ps
+longer than its Liberty files.
+
+The paths from the reset ports into the partitions' ``rst_n`` pins are
+bounded to one period and carry no hold check (``set_false_path -hold``),
+although both ends are on the main clock. The exception rests on the
+structure of the partitions: each ``rst_n`` reaches only the asynchronous
+clear of a two-register synchronizer (the Reset sections of the link
+controller, crypto engine and hub documents). A release that misses the hold window can therefore only move
+the partition's first cycle out of reset by one clock. No testbench
+assertion covers such a release, because the simulations carry no delays,
+and no check on the hardened netlists confirms the structure. The
+half-rate reset also sets the divider, where recovery and removal are
+checked.
+
 Algorithm
 ---------
 

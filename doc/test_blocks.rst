@@ -38,6 +38,36 @@ All such paths are single-cycle in the main clock, so no multicycle path is
 declared. While a crypto engine is in reset its ``phase`` does not toggle,
 so no transfer can complete with it.
 
+Port budgets
+------------
+
+Each partition is closed with port delays counted from the clock at one of
+its own registers (the first in name order), so that its own tree does not
+eat the budget once it is built. Of a main period, each side of a link
+between partitions keeps 40% and the channel 20%. A crypto engine times
+every port against one main period as well, because its neighbours launch
+and sample at main edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - value, from the register's clock
+   * - input, max
+     - own clock period less 40% of the main period
+   * - input, min
+     - 20 ps
+   * - output, max
+     - own clock period less 40% of the main period
+   * - output, min
+     - 0
+
+A neighbour's data is thus taken to leave at least 20 ps after its register
+clock. At the top, the register's clock comes the partition's internal
+latency after its clock pin, which the views give as the min and max clock
+tree paths. ``rst_n`` has no port delay, because it is asserted
+asynchronously and released through the synchronizer.
+
 Partition ports
 ---------------
 

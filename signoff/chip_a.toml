@@ -46,14 +46,16 @@ lef = "$views/hub/views/hub.lef"
 gds = "$views/hub/views/hub.gds"
 lib = { slow = "$views/hub/views/hub_slow.lib", fast = "$views/hub/views/hub_fast.lib", typical = "$views/hub/views/hub_slow.lib" }
 
+# The lane delays follow the link controller's view, which the constraints
+# read from PARTITIONS_DIR.
 [[mode]]
 name = "func"
 sdc = ["tests/cases/chip_a/sdc/func.sdc"]
 corners = ["SS", "FF"]
-vars = { MAIN_PERIOD = "675", REF_PERIOD = "1000" }
+vars = { MAIN_PERIOD = "675", REF_PERIOD = "1000", PARTITIONS_DIR = "$views" }
 
 [[mode]]
 name = "ref"
 sdc = ["tests/cases/chip_a/sdc/ref.sdc"]
 corners = ["SS", "FF"]
-vars = { MAIN_PERIOD = "675", REF_PERIOD = "1000" }
+vars = { MAIN_PERIOD = "675", REF_PERIOD = "1000", PARTITIONS_DIR = "$views" }

@@ -1,10 +1,34 @@
-set port_period [get_property [get_clocks clk_main] period]
 set lane_width [expr {[llength [get_ports {lane_rx_data[*]}]] / 4}]
 
+# link latency
+# The lane budgets count from the link's register clock, which comes the
+# link's internal latency after its clock pin. The latency is read from the
+# link view's summary at both corners. One value must serve both corners, so
+# each delay takes the bound that is pessimistic for its own check.
+set summary_name $::env(PARTITIONS_DIR)/link_ctrl/views/summary.txt
+set summary [open $summary_name]
+foreach line [split [read $summary] \n] {
+  if {[regexp {^tree_path_(slow|fast)_ps\s+(\S+)\s+(\S+)\s*$} $line -> corner least most]} {
+    set link_latency($corner) [list $least $most]
+  }
+}
+close $summary
+if {![info exists link_latency(slow)] || ![info exists link_latency(fast)]} {
+  error "ports.sdc: no tree_path_slow_ps or tree_path_fast_ps line in $summary_name"
+}
+set link_latency_min [expr {min([lindex $link_latency(slow) 0], [lindex $link_latency(fast) 0])}]
+set link_latency_max [expr {max([lindex $link_latency(slow) 1], [lindex $link_latency(fast) 1])}]
+
 # lanes
-# Each link's lane is timed from the clock at that link's clock pin, as an
-# interface clocked from the partition, so lane budgets do not move with the
-# top trunk.
+# Each lane is timed against the clock at its own link's clock pin, so lane
+# budgets do not move with the top trunk. The far end is taken to be clocked
+# with the link's registers. It launches 20 ps to 40% of the period after
+# that clock, and captures with 40% of the period before the next one and
+# no hold time after it, as the partitions' own port budgets assume.
+set lane_input_max [expr {$link_latency_max + 0.4 * $port_period}]
+set lane_input_min [expr {$link_latency_min + 20}]
+set lane_output_max [expr {0.4 * $port_period - $link_latency_min}]
+set lane_output_min [expr {-$link_latency_max}]
 for {set link 0} {$link < 4} {incr link} {
   set low [expr {$link * $lane_width}]
   set high [expr {$low + $lane_width - 1}]
@@ -15,10 +39,10 @@ for {set link 0} {$link < 4} {incr link} {
     lappend inputs [get_ports "lane_rx_data[$bit]"]
     lappend outputs [get_ports "lane_tx_data[$bit]"]
   }
-  set_input_delay -clock clk_main -reference_pin $reference -max [expr {0.4 * $port_period}] $inputs
-  set_input_delay -clock clk_main -reference_pin $reference -min [expr {0.1 * $port_period}] $inputs
-  set_output_delay -clock clk_main -reference_pin $reference -max [expr {0.4 * $port_period}] $outputs
-  set_output_delay -clock clk_main -reference_pin $reference -min 0 $outputs
+  set_input_delay -clock clk_main -reference_pin $reference -max $lane_input_max $inputs
+  set_input_delay -clock clk_main -reference_pin $reference -min $lane_input_min $inputs
+  set_output_delay -clock clk_main -reference_pin $reference -max $lane_output_max $outputs
+  set_output_delay -clock clk_main -reference_pin $reference -min $lane_output_min $outputs
 }
 
 # resets

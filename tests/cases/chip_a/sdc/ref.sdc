@@ -14,4 +14,7 @@ create_generated_clock -name clk_main -combinational -divide_by 1 \
 create_generated_clock -name clk_half -divide_by 2 -master_clock clk_main \
     -source [get_pins u_clk_mux/Y] [get_pins {u_clk_half/Y clone_*_u_clk_half/Y}]
 
+# A generated clock has no period until the timer has run once, so the
+# port budgets take the period of the source clock.
+set port_period $ref_period
 source [file join [file dirname [info script]] ports.sdc]
