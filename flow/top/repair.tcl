@@ -25,13 +25,15 @@ switch $::env(REPAIR) {
   }
   hold {
     report_worst_slack -min
-    # A tree with a large skew can need more hold buffers than repair allows
-    # (RSZ-0060). The buffers inserted up to then are kept and the rest is
-    # left to the judge.
-    if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
-      puts "repair hold: stopped, $message"
-    }
+    # The baseline's tree leaves the crypto engines far behind the links, and
+    # its hold fix needs about 28% of the design's cells in buffers, over the
+    # default limit of 20%. A repair that still reaches the limit stops the
+    # stage (RSZ-0060).
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
     report_worst_slack -min
+    if {[sta::worst_slack_cmd min] < 0} {
+      error "repair hold: negative hold slack left after repair"
+    }
   }
 }
 
