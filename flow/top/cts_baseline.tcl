@@ -45,6 +45,13 @@ if {$setting(unpad_divider)} {
   if {[llength $pads]} { remove_buffers {*}[lmap pad $pads {get_full_name $pad}] }
 }
 
+# divider output
+# The builder may clone the buffer after the divider and place the clone
+# beside the crypto engines it takes over. The divider's output net is not a
+# clock net to the resizer, so the stock electrical repair buffers it.
+estimate_parasitics -placement
+repair_design -verbose
+
 # legalization
 detailed_placement
 check_placement -verbose
