@@ -10,8 +10,10 @@ global_route -congestion_report_file $::env(ROUTE_OUT)/congestion.rpt
 
 # detailed route
 # The seed is the only option that differs between the three baseline runs.
+# It acts only through -or_k, the share of each worker's first net order
+# that is shuffled, and the router ignores it while that is 0.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -or_seed $::env(ROUTE_SEED) -output_drc $::env(ROUTE_OUT)/drc.rpt -verbose 1
+detailed_route -or_seed $::env(ROUTE_SEED) -or_k 0.1 -output_drc $::env(ROUTE_OUT)/drc.rpt -verbose 1
 check_placement -verbose
 
 write_db $::env(ROUTE_OUT)/chip_a.odb
