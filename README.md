@@ -124,9 +124,11 @@ Each item gives its best figure and cause. The records are in runs/.
 6. **The baseline is weak.** The stock tree builder balances each clock
    net alone, so the half-rate group arrives hundreds of ps after the main
    one (505.9 ps of skew at full size) even with the best stock settings
-   found (runs/arrangement-a/README.md). Hold repair stops at its buffer
-   limit (RSZ-0060) in both flows, after 1,698 buffers in the baseline and
-   1,704 in the tool's flow, whose 324 endpoints were not analysed.
+   found (runs/arrangement-a/README.md). Its hold fix at full size takes
+   2,338 buffers, 28% of the design's cells, against 87 in the tool's flow,
+   so hold repair may add up to 40% in both flows. It stopped at the
+   default limit of 20% before, when every port delay of the constraints
+   was 0 (runs/arrangement-a/hold.md).
 7. **Partition views carry scalar clock tree path arcs.** They are written
    at a stated clock transition (40 ps slow, 25 ps fast). The tool keeps
    each pin inside 40 plus or minus 10 ps, which bounds the error to about
@@ -141,7 +143,8 @@ Each item gives its best figure and cause. The records are in runs/.
 9. **The judge's trunk violation count leaves out the root segment's
    nets.** signoff's electrical check found the baseline's divider output
    at 406 ps of slew (limit 320) at full size, where the judge reported 0
-   trunk violations. The tool's run passes that check.
+   trunk violations. The baseline's tree step now runs `repair_design`,
+   which buffers that net. The tool's run passes that check.
 10. **Cell counts.** The link controller came to 8,314 cells against an
    estimate of 14,000, and the reduced crypto engine to 3,903 against
    2,000. Neither was padded nor cut.
@@ -165,3 +168,14 @@ Each item gives its best figure and cause. The records are in runs/.
     baseline figures were committed to runs/, and the full arrangement's
     baseline was judged after the tool's first full-size runs. The
     baseline flow itself was not changed by the tool's results.
+16. **Slow-corner hold of the lane inputs.** Hold is repaired at the fast
+    corner only, and the lane inputs' min delay, one value for both
+    corners, is about 53 ps pessimistic at the slow one. After repair, at
+    placement parasitics, 146 lane inputs of the baseline (worst -33.7 ps)
+    and all 324 of the tool's flow (worst -62.9 ps) stay below 0 at the
+    slow corner. They are not cross-partition paths, so no bar counts
+    them. Part of each miss is the 5% derate on the link's clock path: the
+    timer credits common path pessimism on a `-reference_pin` input only
+    up to `u_clk_mux/Y` (6.3 ps at the fast corner), although launch and
+    capture share the whole path to the link's pin, and the tool's longer
+    trunk loses more to it.
