@@ -4,12 +4,14 @@ set lane_width [expr {[llength [get_ports {lane_rx_data[*]}]] / 4}]
 # The lane budgets count from the link's register clock, which comes the
 # link's internal latency after its clock pin. The latency is read from the
 # link view's summary at both corners. One value must serve both corners, so
-# each delay takes the bound that is pessimistic for its own check.
+# each delay takes the bound that is pessimistic for its own check. The
+# names below are kept apart from those of the scripts that read this file,
+# because it runs in their scope.
 set summary_name $::env(PARTITIONS_DIR)/link_ctrl/views/summary.txt
 set summary [open $summary_name]
-foreach line [split [read $summary] \n] {
-  if {[regexp {^tree_path_(slow|fast)_ps\s+(\S+)\s+(\S+)\s*$} $line -> corner least most]} {
-    set link_latency($corner) [list $least $most]
+foreach summary_line [split [read $summary] \n] {
+  if {[regexp {^tree_path_(slow|fast)_ps\s+(\S+)\s+(\S+)\s*$} $summary_line -> view_corner least most]} {
+    set link_latency($view_corner) [list $least $most]
   }
 }
 close $summary
