@@ -76,6 +76,11 @@ budget. It was not traced further.
 | global-route against extracted, spread at the slow corner | 8 | 13.16 |
 | total, worst skew after extraction | 27 | 15.27 |
 
+## Later runs
+
+hold.md records the hold analysis of these runs, the constraints fixed
+after it, and the tool's flow judged again on them.
+
 ## Not run
 
 The DRC deck was not run at full size (runs/arrangement-a/signoff.md).
