@@ -89,6 +89,10 @@ constraints the stage now fails, as it should:
 Error: repair.tcl, 38 RSZ-0060
 ```
 
+With `repair_timing` replaced by a procedure that does nothing, the same
+stage on the tool's repaired-for-setup database stops on its own check
+(`repair hold: negative hold slack left after repair`, worst -4.81 ps).
+
 ## Divider output
 
 The stock tree builder clones `u_clk_half` and places the clone beside
