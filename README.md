@@ -66,6 +66,13 @@ seeds of `make CONFIG=full judge-baseline-a`). Both were judged one corner
 and mode per fresh OpenROAD process after routing and OpenRCX extraction,
 with the 5% derate. The main period is 675 ps, so the skew bar is 27 ps in
 both modes. runs/ holds the records, a few report lines and pictures.
+These figures were taken with every port delay of the constraints at 0.
+After the fix, the tool's run and two of the baseline's three seeds were
+judged again (runs/arrangement-a/hold.md): the tool gave 14.1 ps of skew,
++21.0 ps of setup WNS at slow func and 243.9 fF of trunk, and the baseline
+390.0 ps, -329.9 ps and 280.2 fF, with 6 and 7 fast-corner
+cross-partition hold violations. The table below has not been redone
+from the new runs.
 
 | bar | tool | baseline | verdict |
 |---|---|---|---|
@@ -118,13 +125,17 @@ Each item gives its best figure and cause. The records are in runs/.
    extraction.
 4. **Incremental mode is not built** (`-incremental`, `-instances`), so
    review finding R7's removable reserve is placed but never consumed.
-5. **Rerun noise is 0 ps.** The detailed router's seed is the only seed
-   after placement, and the three baseline seeds gave byte-identical SPEF
-   at both sizes. Whether the seed acts only with `-or_k` was not checked.
+5. **Rerun noise.** The detailed router's seed is the only seed after
+   placement, and it acts only with `-or_k`, so the three baseline seeds
+   of the table gave byte-identical SPEF at both sizes and 0 ps of noise.
+   The flow now routes with `-or_k 0.1`. Seeds 1 and 2 of the new full
+   baseline differ by 0.04 ps in slow func setup WNS. The third seed was
+   not finished when this was written.
 6. **The baseline is weak.** The stock tree builder balances each clock
    net alone, so the half-rate group arrives hundreds of ps after the main
-   one (505.9 ps of skew at full size) even with the best stock settings
-   found (runs/arrangement-a/README.md). Its hold fix at full size takes
+   one (505.9 ps of skew at full size, 390.0 ps once the divider's output
+   is buffered) even with the best stock settings found
+   (runs/arrangement-a/README.md). Its hold fix at full size takes
    2,338 buffers, 28% of the design's cells, against 87 in the tool's flow,
    so hold repair may add up to 40% in both flows. It stopped at the
    default limit of 20% before, when every port delay of the constraints

@@ -147,38 +147,50 @@ fewer hold buffers and with another net order, which moved the skew by
 
 ## Baseline frozen again
 
-`make CONFIG=full TOP_THREADS=3 -j 3 judge-baseline-a` was started at
-commit e4364bf on the same placed database, with the tree step's
+`make CONFIG=full TOP_THREADS=3 -j 3 judge-baseline-a` was started with
+the flow of commit e4364bf on the same placed database: the tree step's
 `repair_design`, the completed hold repair and `-or_k 0.1`. The tree, both
-repairs and the hold analysis above come from it. The three routes were
-still running when this record was written, so the seeds' figures, the
-rerun noise and signoff's electrical check of the new baseline are not
-given here. They will be in build/full/chip_a/baseline/seed1 to seed3
-(`figures.tsv`), build/full/chip_a/baseline/noise.tsv and
-build/signoff/chip_a-full-baseline-seed1. The figures they replace, from
-commit 46ea1fd:
+repairs and the hold analysis above come from it. Seeds 1 and 2 were
+routed, extracted and judged (at commit 1c74770). Seed 3 was still
+routing when this was written, so the three-seed noise
+(build/full/chip_a/baseline/noise.tsv) and signoff's electrical check of
+the new seed 1 (build/signoff/chip_a-full-baseline-seed1) are not given.
 
-| figure | baseline, commit 46ea1fd |
-|---|---|
-| skew, worst corner, mode and side (ps) | 505.87 |
-| cross-partition setup WNS, slow func (ps), seeds 1 to 3 | -452.62, -452.62, -452.62 (noise 0.00) |
-| cross-partition hold violations, every corner and mode | 264 |
-| trunk capacitance, slow (fF) | 290.06 |
-| electrical violations, slow | 4 (the divider's output net) |
-| hold buffers | 1,698 (stopped at the limit) |
-| total cell area (um2) | 24,490.3 |
+| figure | commit 46ea1fd, seeds 1 to 3 | seed 1 | seed 2 |
+|---|---|---|---|
+| skew, worst corner, mode and side (ps) | 505.87 | 389.97 | 389.97 |
+| skew, fast func late (ps) | 242.03 | 204.70 | 204.70 |
+| cross-partition setup WNS, slow func (ps) | -452.62 | -329.90 | -329.86 |
+| cross-partition setup WNS, slow ref, fast func, fast ref (ps) | -127.62, 37.50, 362.50 | -4.90, 73.61, 398.61 | -4.87, 73.64, 398.64 |
+| cross-partition hold violations, slow and fast | 264, 264 | 65, 6 | 65, 7 |
+| worst cross-partition hold, slow and fast (ps) | -297.99, -130.58 | -85.99, -7.92 | -86.33, -8.23 |
+| electrical violations, slow | 4 | 0 | 0 |
+| trunk capacitance, slow (fF) | 290.06 | 280.18 | 280.11 |
+| hold buffers | 1,698 (stopped at the limit) | 2,338 | 2,338 |
+| total cell area (um2) | 24,490.3 | 24,535.8 | 24,535.8 |
+| router DRC violations | 0 | 0 | 0 |
 
-The root cause of the electrical violations was checked on the old routed
-seed 1 with its SPEF: all four pins over the limit were on the divider's
-output net (`clone_1_u_clk_half/A` 406.4 ps, `u_clk_half/A` 392.5 ps,
-`u_clk_div/D` and `QN` 389.5 ps), which the new tree step buffers.
+The two seeds now give different SPEF files and 164,740 against 164,744
+um of wire, and their slow func setup WNS differ by 0.04 ps. The skew fell
+by 116 ps at the slow corner because the divider no longer drives the
+clone's long wire alone: at 406 ps of input slew the divider and both
+half-rate buffers were that much slower, and the crypto engines are the
+late group. The same change moved the link-to-crypto setup and hold
+figures. The old electrical violations were all on the divider's output
+net (checked on the old seed 1 with its SPEF: `clone_1_u_clk_half/A` 406.4
+ps, `u_clk_half/A` 392.5 ps, `u_clk_div/D` and `QN` 389.5 ps). Hold
+repair ended with every fast-corner endpoint at 0 ps or more at placement
+parasitics, but after routing and extraction 6 and 7 link-to-crypto
+endpoints were below 0 (worst -7.9 and -8.2 ps), so its 5 ps margin does
+not cover the change to routed parasitics in the baseline. Slow-corner
+hold is not repaired.
 
 ## Runs that failed
 
-Each of the first three baseline routes was stopped by the kernel's
-out-of-memory killer after 20 to 30 minutes, at 8 to 10 GB each, while
-other full-size runs shared the machine. They were restarted one or two
-at a time.
+The first three baseline routes, and seeds 2 and 3 once more, were
+stopped by the kernel's out-of-memory killer after 5 to 30 minutes, at 8
+to 10 GB each, while other full-size runs shared the machine. They were
+restarted two at a time.
 
 The first judge of the tool's run stopped with `fast is not the name of a
 scene` (STA-0107). The loop in `ports.sdc` that reads the summary had set
@@ -189,8 +201,8 @@ judge were renewed instead of rebuilding them.
 
 ## Not run or not checked
 
-- The baseline's three seeds, its rerun noise and signoff's electrical
-  check of it, as above.
+- The baseline's third seed, its three-seed noise and signoff's
+  electrical check of it, as above.
 - Slow-corner hold is not repaired, and the lane inputs' misses there
   (above) are counted by no bar.
 - The reset hold exception rests on the partitions' synchronizers. No
