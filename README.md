@@ -155,7 +155,8 @@ Each item gives its best figure and cause. The records are in runs/.
    nets.** signoff's electrical check found the baseline's divider output
    at 406 ps of slew (limit 320) at full size, where the judge reported 0
    trunk violations. The baseline's tree step now runs `repair_design`,
-   which buffers that net. The tool's run passes that check.
+   which buffers that net, and the new baseline's seed 1 passes the check
+   (worst slew 197.5 ps at SS). The tool's run passes it too.
 10. **Cell counts.** The link controller came to 8,314 cells against an
    estimate of 14,000, and the reduced crypto engine to 3,903 against
    2,000. Neither was padded nor cut.

@@ -153,8 +153,14 @@ the flow of commit e4364bf on the same placed database: the tree step's
 repairs and the hold analysis above come from it. Seeds 1 and 2 were
 routed, extracted and judged (at commit 1c74770). Seed 3 was still
 routing when this was written, so the three-seed noise
-(build/full/chip_a/baseline/noise.tsv) and signoff's electrical check of
-the new seed 1 (build/signoff/chip_a-full-baseline-seed1) are not given.
+(build/full/chip_a/baseline/noise.tsv) is not given.
+`make CONFIG=full SIGNOFF_FLOW=baseline SIGNOFF_SEED=1
+SIGNOFF_CHECKS=electrical signoff-a` now passes on the new seed 1:
+
+```
+PASS  electrical   9 of 9 items passed, 23 s
+slew/func/SS: 0 pins over; worst input326/Y 0.1975 ns (at most 0.32)
+```
 
 | figure | commit 46ea1fd, seeds 1 to 3 | seed 1 | seed 2 |
 |---|---|---|---|
@@ -201,8 +207,7 @@ judge were renewed instead of rebuilding them.
 
 ## Not run or not checked
 
-- The baseline's third seed, its three-seed noise and signoff's
-  electrical check of it, as above.
+- The baseline's third seed and its three-seed noise, as above.
 - Slow-corner hold is not repaired, and the lane inputs' misses there
   (above) are counted by no bar.
 - The reset hold exception rests on the partitions' synchronizers. No
