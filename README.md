@@ -69,6 +69,13 @@ seeds of `make CONFIG=full judge-baseline-a`). Both were judged one corner
 and mode per fresh OpenROAD process after routing and OpenRCX extraction,
 with the 5% derate. The main period is 675 ps, so the skew bar is 27 ps in
 both modes. runs/ holds the records, a few report lines and pictures.
+These figures were taken with every port delay of the constraints at 0.
+After the fix, the tool's run and two of the baseline's three seeds were
+judged again (runs/arrangement-a/hold.md): the tool gave 14.1 ps of skew,
++21.0 ps of setup WNS at slow func and 243.9 fF of trunk, and the baseline
+390.0 ps, -329.9 ps and 280.2 fF, with 6 and 7 fast-corner
+cross-partition hold violations. The table below has not been redone
+from the new runs.
 
 | bar | tool | baseline | verdict |
 |---|---|---|---|
@@ -121,15 +128,21 @@ Each item gives its best figure and cause. The records are in runs/.
    extraction.
 4. **Incremental mode is not built** (`-incremental`, `-instances`), so
    review finding R7's removable reserve is placed but never consumed.
-5. **Rerun noise is 0 ps.** The detailed router's seed is the only seed
-   after placement, and the three baseline seeds gave byte-identical SPEF
-   at both sizes. Whether the seed acts only with `-or_k` was not checked.
+5. **Rerun noise.** The detailed router's seed is the only seed after
+   placement, and it acts only with `-or_k`, so the three baseline seeds
+   of the table gave byte-identical SPEF at both sizes and 0 ps of noise.
+   The flow now routes with `-or_k 0.1`. Seeds 1 and 2 of the new full
+   baseline differ by 0.04 ps in slow func setup WNS. The third seed was
+   not finished when this was written.
 6. **The baseline is weak.** The stock tree builder balances each clock
    net alone, so the half-rate group arrives hundreds of ps after the main
-   one (505.9 ps of skew at full size) even with the best stock settings
-   found (runs/arrangement-a/README.md). Hold repair stops at its buffer
-   limit (RSZ-0060) in both flows, after 1,698 buffers in the baseline and
-   1,704 in the tool's flow, whose 324 endpoints were not analysed.
+   one (505.9 ps of skew at full size, 390.0 ps once the divider's output
+   is buffered) even with the best stock settings found
+   (runs/arrangement-a/README.md). Its hold fix at full size takes
+   2,338 buffers, 28% of the design's cells, against 87 in the tool's flow,
+   so hold repair may add up to 40% in both flows. It stopped at the
+   default limit of 20% before, when every port delay of the constraints
+   was 0 (runs/arrangement-a/hold.md).
 7. **Partition views carry scalar clock tree path arcs.** They are written
    at a stated clock transition (40 ps slow, 25 ps fast). The tool keeps
    each pin inside 40 plus or minus 10 ps, which bounds the error to about
@@ -142,11 +155,14 @@ Each item gives its best figure and cause. The records are in runs/.
    project's judge does. Trunk nets are held to the LEF's spacing there,
    not to the trunk rule's. LVS, antenna and grid checks were not run.
 9. **Baseline root segment.** The stock tree builder clones the buffer
-   after the divider, and the divider output reaches 406 ps of slew at the
-   slow corner against the 320 ps limit. The judge has counted these four
-   pins on the baseline's trunk since it was first run, but the comparison
-   printed trunk verdicts for the tool only, so an earlier version of this
-   table gave the baseline 0 (runs/arrangement-a/judge.md).
+   after the divider, and on the first full-size baseline the divider
+   output reached 406 ps of slew at the slow corner against the 320 ps
+   limit. The judge counted these four pins on the baseline's trunk, but
+   the comparison printed trunk verdicts for the tool only, so an earlier
+   version of this table gave the baseline 0 (runs/arrangement-a/judge.md).
+   The baseline's tree step now runs `repair_design`, which buffers that
+   net, and signoff's electrical check passes on the new baseline's seed 1
+   (worst slew 197.5 ps at SS).
 10. **Cell counts.** The link controller came to 8,314 cells against an
    estimate of 14,000, and the reduced crypto engine to 3,903 against
    2,000. Neither was padded nor cut.
@@ -170,3 +186,14 @@ Each item gives its best figure and cause. The records are in runs/.
     baseline figures were committed to runs/, and the full arrangement's
     baseline was judged after the tool's first full-size runs. The
     baseline flow itself was not changed by the tool's results.
+16. **Slow-corner hold of the lane inputs.** Hold is repaired at the fast
+    corner only, and the lane inputs' min delay, one value for both
+    corners, is about 53 ps pessimistic at the slow one. After repair, at
+    placement parasitics, 146 lane inputs of the baseline (worst -33.7 ps)
+    and all 324 of the tool's flow (worst -62.9 ps) stay below 0 at the
+    slow corner. They are not cross-partition paths, so no bar counts
+    them. Part of each miss is the 5% derate on the link's clock path: the
+    timer credits common path pessimism on a `-reference_pin` input only
+    up to `u_clk_mux/Y` (6.3 ps at the fast corner), although launch and
+    capture share the whole path to the link's pin, and the tool's longer
+    trunk loses more to it.
