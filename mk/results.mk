@@ -1,6 +1,8 @@
 # every result of the release from committed files: the model check, the
 # partitions at full size, the first arrangement's baseline with its three
-# seeds and the tool's run, each judged; about two hours on 15 cores
+# seeds and the tool's run, each judged, then sign-off of both tops. The
+# figures and checks after the judge all run even when one of them fails,
+# and the target fails at the end if any did.
 .PHONY: results
 
 results:
@@ -9,9 +11,14 @@ results:
 	$(MAKE) --no-print-directory CONFIG=full -j 3 partitions
 	$(MAKE) --no-print-directory CONFIG=full placed-a
 	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-a judge-tool-a
-	$(MAKE) --no-print-directory CONFIG=full branch-diff-a
 	tclsh flow/judge/compare.tcl build/full/chip_a > build/full/chip_a/compare.txt
 	cat build/full/chip_a/compare.txt
+	@failed=; \
+	for target in branch-diff-a hold-groups-a breakdown-a layer-rc-check-a spread-a \
+	    "SIGNOFF_FLOW=gresik signoff-a" "SIGNOFF_FLOW=baseline signoff-a" "-j 2 signoff-a-drc-compare"; do \
+	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "results: failed$${failed#,}" >&2; exit 1; fi
 
 # global-route against extracted arrivals of the tool's trunk, per branch
 .PHONY: branch-diff-a

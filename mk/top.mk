@@ -108,9 +108,15 @@ $(TOP_BUILD)/$(1)/repair_setup/chip_a.odb: $(TOP_BUILD)/$(1)/repair_setup/inputs
 $(TOP_BUILD)/$(1)/repair_hold/inputs.hash: $(TOP_BUILD)/$(1)/repair_setup/chip_a.odb FORCE
 	@HASH_EXTRA="$(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< flow/top/repair.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
 
+# Hold is repaired at the fast corner and then at the slow one, each in a
+# session of its own.
 $(TOP_BUILD)/$(1)/repair_hold/chip_a.odb: $(TOP_BUILD)/$(1)/repair_hold/inputs.hash
-	REPAIR=hold TOP_CORNERS=fast IN_DB=$(TOP_BUILD)/$(1)/repair_setup/chip_a.odb OUT_DB=$$@.tmp ADDED_LIST=$$(@D)/added.txt \
+	REPAIR=hold TOP_CORNERS=fast IN_DB=$(TOP_BUILD)/$(1)/repair_setup/chip_a.odb OUT_DB=$$@.fast ADDED_LIST=$$(@D)/added_fast.txt \
 	  $$(OPENROAD) flow/top/repair.tcl > $$(@D)/repair.log 2>&1 || { tail -n 5 $$(@D)/repair.log; exit 1; }
+	REPAIR=hold TOP_CORNERS=slow IN_DB=$$@.fast OUT_DB=$$@.tmp ADDED_LIST=$$(@D)/added_slow.txt \
+	  $$(OPENROAD) flow/top/repair.tcl > $$(@D)/repair_slow.log 2>&1 || { tail -n 5 $$(@D)/repair_slow.log; exit 1; }
+	cat $$(@D)/added_fast.txt $$(@D)/added_slow.txt | sed "/^$$$$/d" > $$(@D)/added.txt
+	rm -f $$@.fast
 	mv $$@.tmp $$@
 
 # hold endpoints and buffers per path group, before and after hold repair

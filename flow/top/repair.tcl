@@ -1,6 +1,7 @@
-# Run once with TOP_CORNERS=slow for setup and once with TOP_CORNERS=fast for
-# hold. With both corners loaded, the divided clock takes the slow latency up
-# to its divider at the fast corner too, and hold repair chases false misses.
+# Every session loads one corner (TOP_CORNERS): slow for setup, and fast then
+# slow for hold. With both corners loaded, the divided clock takes the slow
+# latency up to its divider at the fast corner too, and hold repair chases
+# false misses.
 source flow/top/corners.tcl
 read_db $::env(IN_DB)
 read_sdc $::env(FLOW_SDC)

@@ -16,4 +16,7 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -or_seed $::env(ROUTE_SEED) -or_k 0.1 -output_drc $::env(ROUTE_OUT)/drc.rpt -verbose 1
 check_placement -verbose
 
+# supply pins of the cells added since the grid was built
+global_connect
+
 write_db $::env(ROUTE_OUT)/chip_a.odb
