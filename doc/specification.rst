@@ -82,10 +82,12 @@ arrival report into the output folder.
      - 5
    * - ``-offset_window``
      - ps, the widest scheduled offset between two instances
-     - from Budgets
+     - a seventh of the skew bar (3.86 ps at 675 ps), the share under
+       Budgets
    * - ``-balance_band``
      - ps, the balance band after refinement
-     - from Budgets
+     - a seventh of the skew bar (3.86 ps at 675 ps), the share under
+       Budgets
    * - ``-pin_slew``
      - target clock transition at partition pins in ps at the slow corner,
        and the full width of the band centred on it
@@ -583,8 +585,8 @@ Two-corner balance
 Each branch's required vector is met with elements from the catalog,
 chosen by a two-dimensional dynamic program over (slow, fast) delay in
 steps of ``dp_step`` ps. Wire trim as an element is not built, so a
-branch's cone is that of the cells alone, a slow-to-fast ratio of about
-1.87 to 2.12 on asap7. It minimises the largest error over the
+branch's cone is that of the pad cells alone, a slow-to-fast ratio of
+1.905 (BUFx8) to 2.12 (HB1xp67) on asap7. It minimises the largest error over the
 two corners first, then the added capacitance, then the cell area. A pad
 drives only the next cell of its chain, so pads are made only of the cells
 whose input capacitance per ps of slow delay is at most four times the
@@ -595,7 +597,8 @@ delay so the reserve costs no skew.
 
 Every branch keeps a floor of pad delay of its own, the delay of the
 fastest pad element at each corner (an element timed driving another of its
-kind, 28.7 ps slow and 13.2 ps fast on asap7). A branch can match a small
+kind, 27.25 ps slow and 12.86 ps fast for HB1xp67 on asap7 at the fitted
+layer figures). A branch can match a small
 difference at both corners only by trading cells of its own. Without a
 floor, the engine alone planned 19.2 ps of skew on the full first
 arrangement, against 10.1 ps with the floor. A branch's wanted vector is
