@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against concrete
 cases: the ordinary flow, limits and mode changes, and the budgets. A
-second pass added cases S1 to S4. Each row gives the failing case, its
+second pass added cases S1 to S4, and a third, after the trunk rule
+moved to minimum width and shared pads were hoisted, added T1 to T5. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. A row whose test does not yet exist says so in the last
 column.
@@ -148,3 +149,55 @@ column.
        compares it with the routine.
      - the judge's ``engine_disagreements`` figure on every run;
        ``test_r2_insertion_vs_sta``
+   * - T1
+     - After hoisting, a branch keeps one pad cell of its own, and one or
+       two cells reach few (slow, fast) vectors. On the full first
+       arrangement's first-round problem with the fitted layer figures the
+       planner plans 17.8 ps of skew (10.2 ps before the change), because
+       the span buffers are downsized after the pads are chosen and the fit
+       in place can only shorten a hoisted chain.
+     - high
+     - Not fixed in this release. Proposed: choose the floor (one to four
+       cells) and the hoisted share per problem from the plan's own
+       predicted skew, downsize the span buffers before the wants are
+       computed, and let the fit in place lengthen a hoisted chain too.
+     - the release run's skew after extraction (runs/release-1.0.md); no
+       engine regression on the planned skew exists yet
+   * - T2
+     - The span limit assumes a 10% change of wire capacitance after
+       routing, but extraction gave 20% below to 33% above the global
+       route's estimate on long trunk nets. Two 180 um stretches behind a
+       BUFx12f at the fitted figures can then spread two branches by
+       about 16 ps against the 8 ps share.
+     - medium
+     - Not fixed. The Budgets section states the measured spread.
+       Proposed: a span limit of about 100 um behind a BUFx12f, or a last
+       refinement round timed on a detailed route and extraction.
+     - ``make spread-a`` and ``branch-diff-a`` on every full run, whose
+       spread the README gives
+   * - T3
+     - With a one-cell floor, the half-rate group's removable delay is
+       72.6 ps slow and 34.5 ps fast, short of the 70 and 40 ps reserve at
+       the fast corner, so a crypto netlist drop that deepens its tree by
+       the full reserve would stop with GCTS-9.
+     - medium
+     - Not fixed, since incremental mode is not built. Proposed: count the
+       floor as not removable and check the removable delay against
+       ``-reserve`` at planning time.
+     - none yet; the netlist drop of the second release
+   * - T4
+     - The DRC comparison reports a stock rule of the deck without judging
+       it, so new markers of such a rule on the tool's own nets pass
+       (V5.M6.AUX.2 and V6.M7.AUX.2 on the double-width trunk).
+     - low
+     - The trunk rule is now at minimum width, which those rules and
+       M6.W.3 and M7.W.3 accept. Counting stock-rule markers that lie on
+       the tool's nets is not built.
+     - the release run's DRC comparison (runs/release-1.0.md)
+   * - T5
+     - The specification gave the pad floor as 28.7 and 13.2 ps and the
+       pad cone as 1.87 to 2.12, where the engine computes 27.25 and
+       12.86 ps and 1.905 to 2.12.
+     - low
+     - The specification now gives the engine's figures.
+     - none
