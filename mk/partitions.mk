@@ -7,7 +7,7 @@ SUMMARY_KEYS := period_ps cells std_cell_area_um2 macro_area_um2 utilization_pct
 	tree_path_slow_ps tree_path_fast_ps flow_minutes
 PARTITION_VIEWS := $(foreach name,$(PARTITIONS),$(PARTITION_BUILD)/$(name)/views/summary.txt)
 
-.PHONY: partitions check-views-bad $(addprefix partition-,$(PARTITIONS))
+.PHONY: partitions check-views-bad check-reset check-reset-bad $(addprefix partition-,$(PARTITIONS))
 
 partitions: $(PARTITION_VIEWS)
 	@cat $^
@@ -66,6 +66,21 @@ $(PARTITION_BUILD)/%/views/summary.txt: $(PARTITION_BUILD)/%/flow.done $(PARTITI
 	done
 	rm -rf $(@D) && mv $(@D).new $(@D)
 
+# reset structure of the hardened partitions
+# The top's hold exception into rst_n rests on this check. It reads the final
+# database where the flow left it, so it never starts a partition build.
+RESET_CHECK = openroad -no_init -no_splash -exit $(PARTITION_FLOW)/check_reset.tcl
+
+check-reset:
+	@status=0; for name in $(PARTITIONS); do \
+	  out=$(PARTITION_BUILD)/$$name/reset_check; mkdir -p $$out; \
+	  RESET_TOP=$$name RESET_DESIGN=$(PARTITION_BUILD)/$$name/results/asap7/$$name/base/6_final.odb \
+	    $(RESET_CHECK) > $$out/check.log 2>&1; \
+	  code=$$?; grep '^check_reset:' $$out/check.log; \
+	  if [ $$code -ne 0 ] || ! grep -q "^check_reset: $$name passed" $$out/check.log; then \
+	    echo "check-reset: $$name failed, see $$out/check.log" >&2; status=1; fi; \
+	done; exit $$status
+
 # bad inputs
 # Each check must fail on its bad input with its own message. A crash or a
 # parse error does not count.
@@ -83,5 +98,19 @@ check-views-bad:
 	  { cat $(BUILD)/views-bad-lef.log; echo "check-views-bad: the LEF check failed for another reason" >&2; exit 1; }
 	@cat $(BUILD)/views-bad-liberty.log $(BUILD)/views-bad-lef.log
 	@echo "check-views-bad: both checks fail on their bad inputs"
+
+RESET_BAD := tests/cases/reset-bad
+
+check-reset-bad:
+	@mkdir -p $(BUILD)/reset-bad
+	@for case in data_pin:'reaches the data pin data_reg/D' one_stage:'reset pins of 1 registers'; do \
+	  name=$${case%%:*}; message=$${case#*:}; log=$(BUILD)/reset-bad/$$name.log; \
+	  if RESET_TOP=$$name RESET_DESIGN=$(RESET_BAD)/$$name.v $(RESET_CHECK) > $$log 2>&1; then \
+	    echo "check-reset-bad: $$name passed" >&2; exit 1; fi; \
+	  grep -q "^check_reset: FAIL $$name .*$$message" $$log || \
+	    { echo "check-reset-bad: $$name failed for another reason, see $$log" >&2; exit 1; }; \
+	  grep '^check_reset: FAIL' $$log; \
+	done
+	@echo "check-reset-bad: both bad netlists refused"
 
 .PRECIOUS: $(PARTITION_BUILD)/%/flow.stamp $(PARTITION_BUILD)/%/views.stamp $(PARTITION_BUILD)/%/flow.done
