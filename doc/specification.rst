@@ -504,12 +504,20 @@ bounded to one period and carry no hold check (``set_false_path -hold``),
 although both ends are on the main clock. The exception rests on the
 structure of the partitions: each ``rst_n`` reaches only the asynchronous
 clear of a two-register synchronizer (the Reset sections of the link
-controller, crypto engine and hub documents). A release that misses the hold window can therefore only move
-the partition's first cycle out of reset by one clock. No testbench
-assertion covers such a release, because the simulations carry no delays,
-and no check on the hardened netlists confirms the structure. The
-half-rate reset also sets the divider, where recovery and removal are
-checked.
+controller, crypto engine and hub documents). A release that misses the
+hold window can therefore only move the partition's first cycle out of
+reset by one clock. No testbench assertion covers such a release, because
+the simulations carry no delays. ``make check-reset`` checks the structure
+instead. It reads each partition's final database and fails unless
+``rst_n`` reaches, through buffers and inverters alone, the asynchronous
+reset pins of exactly two registers clocked by ``clk``, the first with its
+data pin tied to a constant and the second fed from the first. Any other
+pin that ``rst_n`` reaches, whether a data pin, a clock pin, a port or the
+input of another cell, fails the check. The polarity of the reset pins and
+the tied value are not checked. ``make check-reset-bad`` must see it fail
+on a netlist that also samples ``rst_n`` at a data pin and on one with a
+single-register synchronizer. The half-rate reset also sets the divider,
+where recovery and removal are checked.
 
 Algorithm
 ---------

@@ -8,7 +8,10 @@ engines run on the half-rate clock, which is generated at the root by a
 divide-by-two register, and are closed at twice the main period. Every
 partition has one clock port, ``clk``, and one reset port, ``rst_n``,
 asserted low. The reset is synchronized inside the partition: assertion is
-asynchronous and release is synchronous to ``clk``.
+asynchronous and release is synchronous to ``clk``. The top's hold exception
+on the paths into ``rst_n`` rests on this synchronizer, and its structure is
+checked on the hardened partitions as described in the gresik-cts
+specification, section Test tops.
 
 Handshakes between the two clocks
 ---------------------------------
