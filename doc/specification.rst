@@ -609,7 +609,15 @@ kind, 27.25 ps slow and 12.86 ps fast for HB1xp67 on asap7 at the fitted
 layer figures). A branch can match a small
 difference at both corners only by trading cells of its own. Without a
 floor, the engine alone planned 19.2 ps of skew on the full first
-arrangement, against 10.1 ps with the floor. A branch's wanted vector is
+arrangement, against 10.1 ps with the floor. One cell can still be too
+few once the shared delay is hoisted, so the planner first plans the
+problem without feedback at a floor of one cell, and where the planned
+skew (the widest spread of predicted latency at any corner, mode and side)
+exceeds the offset window plus the balance band, plans it again at two
+cells and keeps the floor that plans less skew. Every refinement round
+then uses that floor. On the full first arrangement's first round this
+took the planned skew from 17.8 to 7.2 ps for five more cells. A branch's
+wanted vector is
 the schedule's added delay, raised at each corner by the same amount on
 every branch where the least added delay is below the floor, so that the
 least becomes the floor.

@@ -410,9 +410,10 @@ void Planner::load_catalog() {
   // in its own pads; with none, the full first arrangement came out at 19 ps
   // of planned skew. What every branch below a merge point needs beyond that
   // is hoisted.
+  double floor_cells = problem_.option("pad_floor_cells", 1.0);
   for (int slot : {slow, fast}) {
     floor_[slot] = std::numeric_limits<double>::infinity();
-    for (int m : trim_elements_) floor_[slot] = std::min(floor_[slot], models_[m].chain_delay[slot]);
+    for (int m : trim_elements_) floor_[slot] = std::min(floor_[slot], floor_cells * models_[m].chain_delay[slot]);
   }
 
   // the strongest buffer drives every stretch
@@ -2019,6 +2020,45 @@ Plan Planner::run() {
 
 }  // namespace
 
-Plan plan_trunk(const Problem& problem) { return Planner(problem).run(); }
+double planned_skew(const Plan& plan) {
+  std::map<std::tuple<std::string, std::string, int>, std::pair<double, double>> range;
+  for (const Prediction& prediction : plan.predictions) {
+    auto key = std::make_tuple(prediction.corner, prediction.mode, static_cast<int>(prediction.side));
+    auto found = range.find(key);
+    if (found == range.end()) {
+      range[key] = {prediction.latency, prediction.latency};
+    } else {
+      found->second.first = std::min(found->second.first, prediction.latency);
+      found->second.second = std::max(found->second.second, prediction.latency);
+    }
+  }
+  double worst = 0;
+  for (const auto& [key, span] : range) worst = std::max(worst, span.second - span.first);
+  return worst;
+}
+
+// One pad cell of a branch's own reaches few (slow, fast) vectors, so where
+// the plan with it misses the window and band shares a floor of two cells is
+// tried. The choice is made on the problem without feedback, so that every
+// refinement round keeps the first round's floor.
+Plan plan_trunk(const Problem& problem) {
+  if (problem.options.count("pad_floor_cells")) return Planner(problem).run();
+
+  Problem bare = problem;
+  bare.feedback.clear();
+  bare.options["pad_floor_cells"] = "1";
+  Plan single = Planner(bare).run();
+  double bar = 0.04 * problem.modes.front().period;
+  double limit = problem.option("offset_window_ps", bar / 7) + problem.option("balance_band_ps", bar / 7);
+  std::string cells = "1";
+  if (planned_skew(single) > limit) {
+    bare.options["pad_floor_cells"] = "2";
+    if (planned_skew(Planner(bare).run()) < planned_skew(single) - 1e-9) cells = "2";
+  }
+
+  Problem chosen_problem = problem;
+  chosen_problem.options["pad_floor_cells"] = cells;
+  return Planner(chosen_problem).run();
+}
 
 }  // namespace gresik
