@@ -65,3 +65,8 @@ gresik_tests(test_pads
   test_pad_floor_one_cell
   test_fit_in_place
   test_balance_step_rounding)
+
+gresik_tests(test_pad_floor
+  test_pad_floor_two_cells
+  test_pad_floor_feedback
+  test_pad_floor_stays_one)
