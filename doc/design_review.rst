@@ -161,8 +161,11 @@ column.
        cells) and the hoisted share per problem from the plan's own
        predicted skew, downsize the span buffers before the wants are
        computed, and let the fit in place lengthen a hoisted chain too.
-     - the release run's skew after extraction (runs/release-1.0.md); no
-       engine regression on the planned skew exists yet
+     - ``test_pad_floor_two_cells``, ``test_pad_floor_feedback`` and
+       ``test_pad_floor_stays_one`` (engine unit tests) cover the choice
+       between one and two cells on small cases. The release run's skew
+       after extraction (runs/release-1.0.md) predates that choice, and no
+       test covers the span buffers or the fit in place of this row
    * - T2
      - The span limit assumes a 10% change of wire capacitance after
        routing, but extraction gave 20% below to 33% above the global
