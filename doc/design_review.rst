@@ -163,9 +163,9 @@ column.
        computed, and let the fit in place lengthen a hoisted chain too.
      - ``test_pad_floor_two_cells``, ``test_pad_floor_feedback`` and
        ``test_pad_floor_stays_one`` (engine unit tests) cover the choice
-       between one and two cells on small cases. The release run's skew
-       after extraction (runs/release-1.0.md) predates that choice, and no
-       test covers the span buffers or the fit in place of this row
+       between one and two cells on small cases. No run record holds the
+       skew after extraction with that choice, and no test covers the span
+       buffers or the fit in place of this row
    * - T2
      - The span limit assumes a 10% change of wire capacitance after
        routing, but extraction gave 20% below to 33% above the global
