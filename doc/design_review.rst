@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against concrete
 cases: the ordinary flow, limits and mode changes, and the budgets. A
 second pass added cases S1 to S4, and a third, after the trunk rule
-moved to minimum width and shared pads were hoisted, added T1 to T5. Each row gives the failing case, its
+moved to minimum width and shared pads were hoisted, added T1 to T5.
+Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. A row whose test does not yet exist says so in the last
 column.
@@ -157,15 +158,15 @@ column.
        the span buffers are downsized after the pads are chosen and the fit
        in place can only shorten a hoisted chain.
      - high
-     - Not fixed in this release. Proposed: choose the floor (one to four
-       cells) and the hoisted share per problem from the plan's own
-       predicted skew, downsize the span buffers before the wants are
-       computed, and let the fit in place lengthen a hoisted chain too.
+     - The planner plans at one cell first and, where that plans more
+       skew than the offset window plus the balance band, at two cells,
+       and keeps the floor that plans less. On this problem that gives
+       7.2 ps. Not done: downsizing the span buffers before the wants are
+       computed, and a fit in place that can lengthen a hoisted chain.
      - ``test_pad_floor_two_cells``, ``test_pad_floor_feedback`` and
-       ``test_pad_floor_stays_one`` (engine unit tests) cover the choice
-       between one and two cells on small cases. No run record holds the
-       skew after extraction with that choice, and no test covers the span
-       buffers or the fit in place of this row
+       ``test_pad_floor_stays_one`` (engine unit tests) on small cases,
+       and the release run's skew after extraction (runs/release-1.0.md).
+       No test covers the span buffers or the fit in place of this row
    * - T2
      - The span limit assumes a 10% change of wire capacitance after
        routing, but extraction gave 20% below to 33% above the global

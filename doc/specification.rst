@@ -820,7 +820,9 @@ instance latency at a corner), ``span_wire_ps``,
 ``offset_window_ps``, ``balance_band_ps``, ``hold_margin_ps``,
 ``derate_charge`` (0.10), ``reserve_slow_ps``, ``reserve_fast_ps``,
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
-factor of ``-trunk_rule``), and ``tolerance_ps`` (for information only). Refinement
+factor of ``-trunk_rule``), ``pad_floor_cells`` (chosen by the planner
+when absent, as described under Two-corner balance), and ``tolerance_ps``
+(for information only). Refinement
 rounds add ``feedback`` records (instance corner mode offset), each carrying
 the branch's whole correction so far.
 
