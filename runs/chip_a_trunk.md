@@ -365,3 +365,44 @@ between runs of different trunks on the reduced chip. The capacitance bar
 is still missed on the reduced chip (175.9 against 165.4 fF), and the
 reduced skew after extraction rose from 9.1 to 18.6 ps for the cause
 above. The README's figures are those of run I.
+
+# Hoisting and the narrower trunk rule together
+
+The hoisted pads and the narrower trunk rule (runs/chip_a_rule.md) were
+measured apart and first run together afterwards. Each run below is the
+tool's flow at full size from the same placed database, judged one corner
+and mode per process after OpenRCX extraction.
+
+| run | content | constraints | skew on the global route, applied round (ps) | worst skew after extraction (ps) | trunk (fF) | setup WNS, slow func (ps) |
+|---|---|---|---|---|---|---|
+| N | both changes, commit ca7c8b8 | before the port-delay fix | | 18.89 | 231.40 | -4.29 |
+| O | N with the fixed constraints and the slow hold repair, commit 50d2458 | fixed | 19.96 | 15.85 | 233.22 | 27.49 |
+| P | O with the floor chosen per problem, commit 1f5df5c | fixed | 6.79 | 12.71 | 233.18 | 21.51 |
+
+In run O the refinement could not lower the skew. Round 2 measured its
+branches within 1.4 ps of the plan, yet its skew stayed at 20.0 ps, so the
+plan itself was unbalanced:
+
+    # round 1: worst skew 19.96 ps, 74% of the bar, worst error 6.29 ps
+    # round 2: worst skew 20.02 ps, 74% of the bar, worst error 1.44 ps
+    # round 1 is applied
+
+The engine alone planned 17.8 ps on that problem and 10.2 ps at the
+planner of commit eb3af56 (design review T1). After hoisting, each branch
+keeps one cell of its own, and one or two cells reach few (slow, fast)
+vectors. The planner now plans the problem without feedback at a floor of
+one cell, and where that plans more skew than the offset window plus the
+balance band, plans it at two cells and keeps the floor that plans less.
+On run O's first-round problem the planned skew fell from 17.84 to
+7.22 ps for five more cells (38 against 33), and run P refined it over
+three rounds:
+
+    # round 1: worst skew 8.48 ps, 31% of the bar, worst error 6.52 ps
+    # round 2: worst skew 7.21 ps, 27% of the bar, worst error 2.11 ps
+    # round 3: worst skew 6.79 ps, 25% of the bar, worst error 1.43 ps
+    # round 3 is applied
+
+Run P kept the capacitance of run O within 0.04 fF, and had 3 lane-input
+hold misses left at the slow corner against 11. Runs N and O are not
+kept. Run P was made in a scratch checkout at commit 1f5df5c, and the
+release run repeats it at the release commit (runs/release-1.0.md).
