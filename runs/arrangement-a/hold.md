@@ -208,10 +208,12 @@ judge were renewed instead of rebuilding them.
 ## Not run or not checked
 
 - The baseline's third seed and its three-seed noise, as above.
-- Slow-corner hold is not repaired, and the lane inputs' misses there
-  (above) are counted by no bar.
+- Slow-corner hold was not repaired in these runs. The flow has since
+  repaired hold at the slow corner after the fast one, and the release
+  run's figures are in release-1.0.md.
 - The reset hold exception rests on the partitions' synchronizers. No
-  testbench assertion covers a release inside the hold window, and no
-  check on the hardened netlists confirms the structure.
+  testbench assertion covers a release inside the hold window. Since
+  these runs, `make check-reset` checks the structure on the hardened
+  databases.
 - The reduced configuration was not rerun with these changes beyond
   `make CONFIG=reduced check-sdc check-sdc-bad`.
