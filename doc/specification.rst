@@ -360,6 +360,11 @@ at the slow corner on the late side, is measured in every full run
      - 4.8
      - 6.3
      - 11.8
+   * - commit 913b078 (release)
+     - 13.4
+     - 8.6
+     - 5.6
+     - 12.7
 
 The spread has two sources. The global route gives a net between
 neighbouring cells 0.1 to 0.5 fF where the extraction gives 0.0 to 0.3 fF,

@@ -41,8 +41,10 @@ tests on a small design (`make tool-tests`, `make tcl-bad`), the view
 checks on bad inputs, the smoke testbenches of the three partitions and the
 top, then hardens the reduced configuration of the partitions, places the
 reduced first arrangement, runs the baseline and the tool through repair,
-routing, extraction and the judge, checks the constraints of both modes,
-and plants the faults listed in tests/mutants/table.tsv. Every check that
+routing, extraction and the judge, checks the constraints of both modes
+and the partitions' reset synchronizers, judges the baseline again under a
+tightened slew limit that its root segment must fail, and plants the
+faults listed in tests/mutants/table.tsv. Every check that
 is expected to fail on a bad input is run and must fail.
 
 | target | what it does |
@@ -54,7 +56,11 @@ is expected to fail on a bad input is run and must fail.
 | `make model` | the link protocol's Murphi models (outside CI; needs rumur) |
 | `make partitions CONFIG=full` | the three partitions hardened, with checked views |
 | `make placed-a`, `baseline-a`, `judge-baseline-a`, `judge-tool-a` | the first arrangement, its baseline with three seeds and the tool's run |
-| `make results` | every full-size result from committed files (about two hours) |
+| `make hold-groups-a`, `breakdown-a`, `spread-a`, `branch-diff-a` | hold per path group, trunk capacitance by part, and global-route against extracted arrival per net and per branch |
+| `make layer-rc-a`, `layer-rc-check-a` | the `-layer_rc` figures fitted on a routed top's extraction, and their check against a fresh fit |
+| `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
+| `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
+| `make results` | every full-size result from committed files, sign-off included (about three hours) |
 
 `CONFIG` is `full` (default) or `reduced`. Results go under build/, which
 may be a link to a cache folder. Stages are redone when the content of
@@ -62,44 +68,56 @@ their inputs changes.
 
 ## Status
 
-Figures for the tool come from commit 82e6daf (the full first arrangement,
-`make CONFIG=full judge-tool-a`, run on this machine) and the baseline's
-from the same placed database with the flow of commit 46ea1fd (the three
-seeds of `make CONFIG=full judge-baseline-a`). Both were judged one corner
-and mode per fresh OpenROAD process after routing and OpenRCX extraction,
-with the 5% derate. The main period is 675 ps, so the skew bar is 27 ps in
-both modes. runs/ holds the records, a few report lines and pictures.
-These figures were taken with every port delay of the constraints at 0.
-After the fix, the tool's run and two of the baseline's three seeds were
-judged again (runs/arrangement-a/hold.md): the tool gave 14.1 ps of skew,
-+21.0 ps of setup WNS at slow func and 243.9 fF of trunk, and the baseline
-390.0 ps, -329.9 ps and 280.2 fF, with 6 and 7 fast-corner
-cross-partition hold violations. The table below has not been redone
-from the new runs.
+The figures come from the release run, `make results` at commit 913b078 in
+a clean checkout on this machine (runs/release-1.0.md). Its partitions,
+placed database and baseline were built in that checkout at commits
+a117042 and 50d2458, whose inputs to those stages are the same content, so
+`make results` at 913b078 kept them and redid the tool's stages, the
+judge and sign-off. Each top was judged one corner and mode per fresh
+OpenROAD process after routing and OpenRCX extraction, with the 5% derate.
+The main period is 675 ps, so the skew bar is 27 ps in both modes.
 
-| bar | tool | baseline | verdict |
+| bar | tool | baseline (three seeds) | verdict |
 |---|---|---|---|
-| 1. skew, worst corner, mode and side | 15.3 ps | 505.9 ps | met (bar 27 ps), no instance unfixable |
-| 2. cross-partition hold violations | 0 at every corner and mode | 264 | met |
-| 2. cross-partition setup WNS, slow func | +13.6 ps | -452.6 ps (rerun noise 0 ps) | met |
-| 3. trunk transition and capacitance violations | 0 | 4 at the slow corner (root segment) | met |
+| 1. skew, worst corner, mode and side | 12.71 ps | 396.35 ps | met (bar 27 ps), no instance unfixable |
+| 2. cross-partition hold violations | 0 at every corner and mode | 20 at slow, 1 at fast | met |
+| 2. cross-partition setup WNS, slow func | +21.51 ps | -343.77 ps (rerun noise 0.01 ps) | met |
+| 3. trunk transition and capacitance violations | 0 | 0 | met |
 | 3. placement legal, router DRC | yes, 0 | yes, 0 | met |
-| 3. total cell area | 24,491.8 um2 | 24,490.3 um2 | met (100.01%) |
-| 4. trunk capacitance, slow corner | 250.0 fF | 290.1 fF | missed: 86.2%, bar 85% |
+| 3. new DRC violations, deck on 146 windows | DRC_PENDING | | DRC_VERDICT |
+| 3. total cell area | 24,424.4 um2 | 24,562.3 um2 | met (99.44%) |
+| 4. trunk capacitance, slow corner | 233.18 fF | 296.41 fF | met (78.7%, bar 85%; margin 18.8 fF) |
 
-The setup WNS is met at the other corners and modes too (slow ref +338.5
-against -127.6 ps, fast func +261.8 against +37.5 ps, fast ref +586.8
-against +362.5 ps). `signoff run --only placement,routing,electrical,equiv`
-passes on the tool's full-size top (runs/arrangement-a/signoff.md).
+The setup WNS is met at the other corners and modes too (slow ref +346.4
+against -18.8 ps, fast func +253.6 against +67.2 ps, fast ref +578.6
+against +392.2 ps). Hold on the paths that do not cross partitions is
+reported too: 3 lane inputs of the tool's top miss at the slow corner
+(worst -12.2 ps) against 36 of the baseline's (worst -15.6 ps), and no
+other path misses in either. `signoff run --only
+placement,routing,electrical,equiv` passes on both tops. Routed with seeds 2
+and 3 as well (in a scratch checkout of the same content, outside the
+release run), the tool's top kept 233.18 fF of trunk and moved by 0.04 ps
+of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
+18.8 fF margin of the capacitance bar is far above the rerun spread.
+
+| part of the trunk capacitance (fF) | tool | baseline |
+|---|---|---|
+| partition clock pins | 92.96 | 92.97 |
+| root cell inputs | 2.45 | 2.45 |
+| wire of the clock port nets | 23.55 | 41.60 |
+| wire of the repair buffers' nets on the port nets | | 58.20 |
+| other wire | 87.37 | 62.93 |
+| pads, reserve, tree buffers | 26.85 | 19.67 |
+| dummy loads and repair buffers of the stock flow | | 18.60 |
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built; 30 unit tests, each with a bad-input twin that must fail (60 under ctest), and 6 tool tests pass |
-| refinement on scratch copies, one corner per timer process | built; the full run took 194 s for the tree step, four rounds, round 3 applied |
-| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md) |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 37 unit tests, each with a bad-input twin that must fail (74 under ctest), and 6 tool tests pass |
+| refinement on scratch copies, one corner per timer process | built; the release's tree step took 178 s, three rounds, round 3 applied at 6.79 ps on the global route |
+| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners; the release checkout rebuilt byte-identical views (runs/partitions.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
-| first arrangement, baseline with three seeds | routed, extracted and judged at full size and reduced |
-| reduced configuration in CI, end to end | passes in `make ci`; at commit f69b8f0 with one refinement round the tool gave 16.4 ps of skew (baseline 350.5 ps), 0 hold violations, +169.8 ps setup WNS at slow func (baseline -144.1 ps) and 178.1 fF of trunk (baseline 194.6 fF) |
+| user guide | doc/, followed from a clean clone on the reduced first arrangement |
+| reduced configuration in CI, end to end | passes in `make ci`; REDUCED_CI |
 | incremental mode (`-incremental`) | not built; the command stops with GCTS-8 |
 | second arrangement and netlist drop | not started (second release) |
 
@@ -107,65 +125,73 @@ passes on the tool's full-size top (runs/arrangement-a/signoff.md).
 
 Each item gives its best figure and cause. The records are in runs/.
 
-1. **Trunk capacitance bar missed.** Best 250.0 fF against the baseline's
-   290.1 fF at full size (86.2%, bar 85%), and 180.2 fF against 194.6 fF
-   on the reduced configuration (92.6%). Three attempts were made and
-   measured end to end (runs/chip_a_trunk.md): pads from cells of low
-   input capacitance per ps (kept), span buffers downsized (kept), and
-   the reserve and shared-chain buffers downsized (no gain beyond the
-   routing noise). About half of the reduced trunk is outside what the
-   tool places (partition pins, root cells, port nets). Every branch still
-   carries a two-cell pad floor and its own last driver, and wire trim is
-   not built.
-2. **Wire trim is not built.** Balance uses cells alone, whose slow-to-fast
-   delay ratio is 1.87 to 2.12 on asap7. BUFx12f with 60 um of wire reached
-   1.75 only, and a wider ratio needs 150 um or more of guaranteed room.
+1. **Trunk capacitance on the reduced configuration.** The bar is met at
+   full size, but the reduced first arrangement gives REDUCED_CAP.
+   The narrower trunk rule cost 14.5 fF there and saved 8.7 fF at full
+   size, which was not traced (runs/chip_a_rule.md). About half of the
+   reduced trunk is outside what the tool places.
+2. **Wire trim and shared last drivers are not built.** Balance uses
+   cells alone, whose slow-to-fast ratio is 1.905 to 2.12. In the first
+   arrangement only the hub's and link3's pins face one channel, and their
+   insertion delays differ by 11.7 ps at the slow corner, so one driver
+   for both would cost that much skew (runs/chip_a_trunk.md).
 3. **Global-route against extracted arrivals.** The per-branch spread was
-   13.2 ps at the slow corner on the final full run, above the 8 ps share
-   of the budget (7.3 ps on the run of commit 46ea1fd, whose trunk had
-   300.4 fF and 11.1 ps of skew). Skew after extraction stays under the
-   bar. The `-layer_rc` figures of the tool's step come from one reduced
-   extraction.
+   13.42 ps at the slow corner on the release run, above the 8 ps share of
+   the budget: 8.64 ps from short nets inside pad chains and at the
+   divider, which the global route gives more capacitance than the
+   extraction does, and 5.60 ps from long nets, which extracted 20% below
+   to 33% above their estimate (design review T2). The span limit assumes
+   10%. Skew after extraction stays under the bar.
 4. **Incremental mode is not built** (`-incremental`, `-instances`), so
-   review finding R7's removable reserve is placed but never consumed.
-5. **Rerun noise.** The detailed router's seed is the only seed after
-   placement, and it acts only with `-or_k`, so the three baseline seeds
-   of the table gave byte-identical SPEF at both sizes and 0 ps of noise.
-   The flow now routes with `-or_k 0.1`. Seeds 1 and 2 of the new full
-   baseline differ by 0.04 ps in slow func setup WNS. The third seed was
-   not finished when this was written.
+   the removable reserve is placed but never consumed. With the one-cell
+   floor the half-rate group's removable delay at the fast corner is
+   5.5 ps short of the reserve's 40 ps (design review T3).
+5. **Planner gaps.** The span buffers are downsized after the pads are
+   chosen, and the fit in place can only shorten a hoisted chain (design
+   review T1, of which the floor choice is built). No unit test covers the
+   shortening: two faults planted by hand in it passed all tests. The
+   target raise of the fit in place never triggered on any problem run.
+   On a small test case, three of six pins ended outside the transition
+   band and were listed as unfixable. Without a half-rate group there is
+   no reserve, and the mux then drives the first long stretch itself
+   (90 to 251 ps of transition on scratch cases). Planted fault 5 is caught
+   only because the copy does not build.
 6. **The baseline is weak.** The stock tree builder balances each clock
    net alone, so the half-rate group arrives hundreds of ps after the main
-   one (505.9 ps of skew at full size, 390.0 ps once the divider's output
-   is buffered) even with the best stock settings found
-   (runs/arrangement-a/README.md). Its hold fix at full size takes
-   2,338 buffers, 28% of the design's cells, against 87 in the tool's flow,
-   so hold repair may add up to 40% in both flows. It stopped at the
-   default limit of 20% before, when every port delay of the constraints
-   was 0 (runs/arrangement-a/hold.md).
-7. **Partition views carry scalar clock tree path arcs.** They are written
+   one even with the best stock settings found (runs/arrangement-a/README.md),
+   and its hold fix takes 2,701 buffers, against 819 in the tool's flow.
+   Hold repair may add up to 40% of the cells in both flows. The stock
+   tree builder clones the buffer after the divider, and the baseline's
+   tree step runs `repair_design` to bring the divider's output under the
+   slew limit (runs/arrangement-a/hold.md).
+7. **Lane-input hold at the slow corner.** Hold is repaired at the fast
+   corner and then at the slow one at placement parasitics, so routing
+   leaves a few lane inputs short (tool 3, baseline 36). The lane inputs'
+   min delay is one value for both corners and is about 53 ps pessimistic
+   at the slow one, and the timer credits common path pessimism on a
+   `-reference_pin` input only up to `u_clk_mux/Y`, so the derate on the
+   rest of the link's clock path counts against these paths. They are not
+   cross-partition paths.
+8. **Partition views carry scalar clock tree path arcs.** They are written
    at a stated clock transition (40 ps slow, 25 ps fast). The tool keeps
    each pin inside 40 plus or minus 10 ps, which bounds the error to about
    2 ps, but the judge's latency can't follow a pin outside the band.
-8. **Sign-off gaps.** signoff needs a GDS for DRC and the top flow writes
-   none, so `signoff-a-drc` streams one. The deck ran on the reduced
-   baseline only (a fifth of its windows); it was not run at full size.
-   The partition Liberty files have no max_transition, so signoff's
-   electrical check does not judge slew at partition clock pins; the
-   project's judge does. Trunk nets are held to the LEF's spacing there,
-   not to the trunk rule's. LVS, antenna and grid checks were not run.
-9. **Baseline root segment.** The stock tree builder clones the buffer
-   after the divider, and on the first full-size baseline the divider
-   output reached 406 ps of slew at the slow corner against the 320 ps
-   limit. The judge counted these four pins on the baseline's trunk, but
-   the comparison printed trunk verdicts for the tool only, so an earlier
-   version of this table gave the baseline 0 (runs/arrangement-a/judge.md).
-   The baseline's tree step now runs `repair_design`, which buffers that
-   net, and signoff's electrical check passes on the new baseline's seed 1
-   (worst slew 197.5 ps at SS).
+9. **Sign-off gaps.** The top flow writes no GDS, so `signoff-a-drc`
+   streams one. The DRC deck ran on 146 of the die's 729 windows (every
+   window that a trunk net of either top crosses, and a seeded draw up to
+   a fifth), the same windows for both tops, and the comparison goes by
+   marker counts per rule. signoff's own DRC draws its windows from each
+   top's wiring and takes no list. Stock rules of the deck are reported
+   but not judged (design review T4). LVS, antenna and grid were run on
+   the earlier databases only (runs/arrangement-a/signoff.md): lvs failed
+   on both tops because the top flow places no filler cells, so n-wells
+   reach no tap, the grid check has no power sources to read, and the
+   kit has no antenna rules. The partition Liberty files have no
+   max_transition, so signoff's electrical check does not judge slew at
+   partition clock pins; the project's judge does.
 10. **Cell counts.** The link controller came to 8,314 cells against an
-   estimate of 14,000, and the reduced crypto engine to 3,903 against
-   2,000. Neither was padded nor cut.
+    estimate of 14,000, and the reduced crypto engine to 3,903 against
+    2,000. Neither was padded nor cut.
 11. **Partitions.** Fast-corner hold ends 5.6 to 9.6 ps positive after
     extraction, below the 10 ps the flow repairs to. The fakeram7 macros
     have one Liberty view, used at both corners. No sign-off run was made
@@ -176,24 +202,19 @@ Each item gives its best figure and cause. The records are in runs/.
 13. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-14. **CI time.** `.ci/run` took 1,319 s (22 min) on a clean clone of
-    commit f69b8f0 with an empty HOME, against an aim of 20 minutes, on
-    this 15-core machine while full-size runs shared it. Hardening the
-    three reduced partitions is most of it.
+14. **CI time.** CI_TIME
 15. **Order of freezing.** The full-size partitions' sources and settings
-    were committed before the tool's first full-size run, but the tool was run
-    and tuned on the reduced first arrangement before that arrangement's
-    baseline figures were committed to runs/, and the full arrangement's
-    baseline was judged after the tool's first full-size runs. The
-    baseline flow itself was not changed by the tool's results.
-16. **Slow-corner hold of the lane inputs.** Hold is repaired at the fast
-    corner only, and the lane inputs' min delay, one value for both
-    corners, is about 53 ps pessimistic at the slow one. After repair, at
-    placement parasitics, 146 lane inputs of the baseline (worst -33.7 ps)
-    and all 324 of the tool's flow (worst -62.9 ps) stay below 0 at the
-    slow corner. They are not cross-partition paths, so no bar counts
-    them. Part of each miss is the 5% derate on the link's clock path: the
-    timer credits common path pessimism on a `-reference_pin` input only
-    up to `u_clk_mux/Y` (6.3 ps at the fast corner), although launch and
-    capture share the whole path to the link's pin, and the tool's longer
-    trunk loses more to it.
+    were committed before the tool's first full-size run, but the tool was
+    run and tuned on the reduced first arrangement before that
+    arrangement's baseline figures were committed to runs/. The full
+    arrangement's baseline was judged after the tool's first full-size
+    runs, and frozen again at this release after the constraints were
+    fixed (every port delay had been 0), after the tool had been tuned on
+    the earlier baseline. The baseline flow itself was not changed by the
+    tool's results.
+16. **Checks with known limits.** The judge's path groups are keyed on
+    the test top's port names. `check-reset` does not check the reset
+    pins' polarity, the clock edge or other uses of the first
+    synchronizer stage. The reset hold exception rests on that structural
+    check and no testbench assertion, since the simulations have no
+    delays.
