@@ -84,7 +84,7 @@ The main period is 675 ps, so the skew bar is 27 ps in both modes.
 | 2. cross-partition setup WNS, slow func | +21.51 ps | -343.77 ps (rerun noise 0.01 ps) | met |
 | 3. trunk transition and capacitance violations | 0 | 0 | met |
 | 3. placement legal, router DRC | yes, 0 | yes, 0 | met |
-| 3. new DRC violations, deck on 146 windows | DRC_PENDING | | DRC_VERDICT |
+| 3. new DRC violations, the kit's deck on 146 windows | no judged rule over the baseline's; two stock rules over it (M4.S.5 +10, V5.M6.AUX.2 +31) | 24,996 markers in the same 17 rules | met on the rules signoff judges |
 | 3. total cell area | 24,424.4 um2 | 24,562.3 um2 | met (99.44%) |
 | 4. trunk capacitance, slow corner | 233.18 fF | 296.41 fF | met (78.7%, bar 85%; margin 18.8 fF) |
 
@@ -117,7 +117,7 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners; the release checkout rebuilt byte-identical views (runs/partitions.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement |
-| reduced configuration in CI, end to end | passes in `make ci`; REDUCED_CI |
+| reduced configuration in CI, end to end | passes in `make ci`; at commit 913b078 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
 | incremental mode (`-incremental`) | not built; the command stops with GCTS-8 |
 | second arrangement and netlist drop | not started (second release) |
 
@@ -126,7 +126,8 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 Each item gives its best figure and cause. The records are in runs/.
 
 1. **Trunk capacitance on the reduced configuration.** The bar is met at
-   full size, but the reduced first arrangement gives REDUCED_CAP.
+   full size, but the reduced first arrangement gives 175.43 fF against
+   the baseline's 194.74 fF in CI at commit 913b078 (90.1%, bar 85%).
    The narrower trunk rule cost 14.5 fF there and saved 8.7 fF at full
    size, which was not traced (runs/chip_a_rule.md). About half of the
    reduced trunk is outside what the tool places.
@@ -182,7 +183,9 @@ Each item gives its best figure and cause. The records are in runs/.
    a fifth), the same windows for both tops, and the comparison goes by
    marker counts per rule. signoff's own DRC draws its windows from each
    top's wiring and takes no list. Stock rules of the deck are reported
-   but not judged (design review T4). LVS, antenna and grid were run on
+   but not judged (design review T4), and on the release run the tool's
+   top had 10 more M4.S.5 and 31 more V5.M6.AUX.2 markers than the
+   baseline's. LVS, antenna and grid were run on
    the earlier databases only (runs/arrangement-a/signoff.md): lvs failed
    on both tops because the top flow places no filler cells, so n-wells
    reach no tap, the grid check has no power sources to read, and the
@@ -202,7 +205,10 @@ Each item gives its best figure and cause. The records are in runs/.
 13. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-14. **CI time.** CI_TIME
+14. **CI time.** `.ci/run` took 2,083 s (35 min) on a clean clone of
+    commit 913b078 with an empty HOME, against an aim of 20 minutes, while
+    the release run's sign-off shared this 15-core machine. Hardening the
+    three reduced partitions is most of it.
 15. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
