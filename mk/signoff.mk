@@ -83,7 +83,7 @@ SIGNOFF_DECK := $(SIGNOFF_KIT)/drc/asap7.lydrc
 SIGNOFF_TRUNKS := $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-trunk/boxes.txt)
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/inputs.hash: FORCE
-	@scripts/inputs-hash $@ $(call signoff_routed,$*) signoff/trunk_boxes.tcl
+	@scripts/inputs-hash $@ $(call signoff_routed,$*) signoff/trunk_boxes.tcl flow/judge/trunk_nets.tcl
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/inputs.hash
 	TRUNK_DB=$(call signoff_routed,$*) TRUNK_OUT=$@.tmp \

@@ -150,7 +150,7 @@ $(TOP_BUILD)/$(1)/seed%/extract/slow.spef: $(TOP_BUILD)/$(1)/seed%/route/chip_a.
 	  $$(OPENROAD) flow/top/extract.tcl > $$(@D)/extract.log 2>&1 || { tail -n 5 $$(@D)/extract.log; exit 1; }
 
 $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash: $(TOP_BUILD)/$(1)/seed%/extract/slow.spef FORCE
-	@HASH_EXTRA="$(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< flow/judge/measure.tcl flow/judge/summarize.tcl \
+	@HASH_EXTRA="$(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< flow/judge/measure.tcl flow/judge/trunk_nets.tcl flow/judge/summarize.tcl \
 	  $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) $(ENGINE)
 
 $(TOP_BUILD)/$(1)/seed%/figures.tsv: \

@@ -2,28 +2,9 @@ read_db $::env(TRUNK_DB)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDefUnits])}]
 
-# trunk nets, from the clock ports through top cells to the partition pins
-set trunk {}
-set pending {}
-foreach port {clk ref_clk} {
-  set term [$block findBTerm $port]
-  if {$term eq "NULL"} { error "trunk_boxes: no port $port" }
-  lappend pending [$term getNet]
-}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $trunk [$net getName]]} continue
-  dict set trunk [$net getName] $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    foreach other [$inst getITerms] {
-      if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
-    }
-  }
-}
+# trunk nets
+source flow/judge/trunk_nets.tcl
+set trunk [trunk_nets $block {clk ref_clk}]
 
 # routed shapes
 set out [open $::env(TRUNK_OUT) w]

@@ -43,24 +43,9 @@ proc part_of {inst} {
   return "repeaters"
 }
 
-# trunk nets, walked as the judge does
-set trunk {}
-set pending {}
-foreach port {clk ref_clk} { lappend pending [[$block findBTerm $port] getNet] }
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $trunk [$net getName]]} continue
-  dict set trunk [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    foreach other [$inst getITerms] {
-      if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
-    }
-  }
-}
+# trunk nets
+source flow/judge/trunk_nets.tcl
+set trunk [trunk_nets $block {clk ref_clk}]
 
 # The pin part of a net is what the timer adds to the wire. It is shared
 # among the input pins by their Liberty capacitance, so the parts add up to

@@ -145,26 +145,8 @@ if {$group_violations != $hold_violations} {
 }
 
 # trunk nets
-# Every top net reached from the clock ports through top cells, ending at the
-# partition clock pins. The root segment's nets are included: port nets, mux,
-# divider, the generated-clock cell and any clone of it.
-set trunk {}
-set pending {}
-foreach port {clk ref_clk} { lappend pending [[$block findBTerm $port] getNet] }
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $trunk [$net getName]]} continue
-  dict set trunk [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    foreach other [$inst getITerms] {
-      if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
-    }
-  }
-}
+source flow/judge/trunk_nets.tcl
+set trunk [trunk_nets $block {clk ref_clk}]
 set trunk_capacitance 0.0
 set trunk_nets {}
 foreach name [dict keys $trunk] {
