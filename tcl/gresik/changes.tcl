@@ -147,6 +147,29 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
     }
   }
 
+  # supply pins of the new cells, on the nets of the group starts' own,
+  # because global_connect leaves dont-touch cells alone
+  set supplies {}
+  dict for {group start} $starts {
+    set inst [$block findInst [lindex $start 0]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] ne "NULL" && ![dict exists $supplies $type]} {
+        dict set supplies $type [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach cell [dict get $plan cell] {
+    lassign $cell name master
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      set type [$mterm getSigType]
+      if {[dict exists $supplies $type]} {
+        puts $out "\[\$block findITerm $name/[$mterm getName]\] connect \[\$block findNet [dict get $supplies $type]\]"
+      }
+    }
+  }
+
   puts $out "\n# rule and dont-touch"
   dict for {name existing} $nets {
     set target [trunk_net $nets $name]
