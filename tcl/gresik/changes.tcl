@@ -166,6 +166,7 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
       set type [$mterm getSigType]
       if {[dict exists $supplies $type]} {
         puts $out "\[\$block findITerm $name/[$mterm getName]\] connect \[\$block findNet [dict get $supplies $type]\]"
+        puts $out "\[\$block findITerm $name/[$mterm getName]\] setSpecial"
       }
     }
   }
