@@ -869,7 +869,9 @@ the odb API, so it replays on a fresh database without the ``gresik``
 package. It creates the non-default rule, then for each new cell creates the
 instance with its master, location, orientation and ``PLACED`` status, then
 creates the nets, disconnects the partition clock pins from their old nets,
-connects every pin, assigns the rule and sets dont-touch. The group start
+connects every pin, ties each new cell's supply pins to the nets of the
+group start cell's own (marked special, as ``global_connect`` does, which
+skips dont-touch cells), assigns the rule and sets dont-touch. The group start
 keeps its own net, which becomes the first trunk net, so the root
 segment's cells are never disconnected. Its first line is a comment naming the tool and the plan
 version. Replaying it on the placed database gives a DEF equal to the

@@ -432,8 +432,11 @@ Change list
 ``changes.tcl`` is a plain Tcl script that uses only OpenROAD's commands
 and the odb API, and it replays without the ``gresik`` package. It creates
 the trunk rule, places each cell at its planned site with its orientation,
-creates the nets, moves the partition clock pins onto them, and sets the
-rule and dont-touch. Trunk cells are placed on legal sites, and the replay
+creates the nets, moves the partition clock pins onto them, ties the new
+cells' supply pins to the supply nets of the group start cell, and sets the
+rule and dont-touch. A later ``global_connect`` skips the trunk cells,
+because they are dont-touch (ODB-0383), so the change list connects them
+itself. Trunk cells are placed on legal sites, and the replay
 needs no legalizer. Its first line names the tool and the plan version.
 
 The replay needs the placed database the tool started from, with the same
