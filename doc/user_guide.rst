@@ -148,19 +148,21 @@ delay cells, BUFx4 and BUFx8 on asap7. The test tops use the RVT list of
 Trunk wire resistance and capacitance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. pending: the source of the -layer_rc figures may change. This section
-   and the -layer_rc row of the option table are the places to update.
-
 The refinement rounds time the trunk on global routes in a scratch copy,
 with the estimator's figures per layer. The platform's figures do not match
-extracted trunk nets under the trunk rule. OpenRCX gives about 15 ohm and
-0.097 fF per um on M6 and M7, while the estimate halves the platform's
-resistance at double width and keeps 0.15 to 0.18 fF per um. ``-layer_rc``
-gives the extracted figures for the clock layers, in the units of
-``set_layer_rc`` (kohm and fF per um on asap7). The resistance is given at
-twice the extracted figure, because the estimator halves it again on the
-rule's double width. The test tops use these figures, taken from one
-extraction of the reduced configuration:
+extracted trunk nets: the estimate keeps 0.15 to 0.18 fF per um on M6 and
+M7, while OpenRCX gives a trunk net about 11.9 ohm and 0.10 fF per um.
+``-layer_rc`` gives the extracted figures for the clock layers, in the units
+of ``set_layer_rc`` (kohm and fF per um on asap7). The resistance is given
+at the extracted figure times the width factor of ``-trunk_rule``, because
+the estimator divides a layer's resistance by that factor on a net of the
+rule.
+
+The figures are fitted on a routed and extracted top by ``make
+layer-rc-a``, which writes ``flow/top/layer_rc_trunk.tcl`` with the rule and
+the figures, and ``make layer-rc-check-a`` fails when a figure in use is
+more than 10% off a fresh fit on the last run. The test tops use the
+figures fitted on the full first arrangement:
 
 .. list-table::
    :header-rows: 1
@@ -169,14 +171,15 @@ extraction of the reduced configuration:
      - resistance (kohm per um)
      - capacitance (fF per um)
    * - M6
-     - 0.0298
-     - 0.0966
+     - 0.01188
+     - 0.10147
    * - M7
-     - 0.0298
-     - 0.0966
+     - 0.01188
+     - 0.10147
 
-For another design or another trunk rule they should be taken again from an
-extraction of its trunk nets.
+For another design or another trunk rule, run the tool once with figures
+near these, route and extract the top, and fit them again with
+``make layer-rc-a``.
 
 Commands
 --------
@@ -254,6 +257,10 @@ the worst measured skew of the applied round in ps.
      - pairs of layer and {resistance capacitance} per um, applied in every
        timing job after the setup script
      - none
+   * - ``-trunk_rule``
+     - width and spacing of the trunk rule on the clock layers, as factors
+       of the layer's minimum
+     - ``{1 2}``
    * - ``-keep_scratch``
      - keep the scratch folder with the rounds' inputs and job logs
      - off
@@ -263,10 +270,6 @@ the worst measured skew of the applied round in ps.
    * - ``-fail_after``
      - test hook that raises an error after this many applied edits
      - off
-
-.. pending: a trunk routing rule option may be added to this table. The
-   rule paragraph below the table of output files and the trunk rule item
-   under Limits change with it.
 
 At a 675 ps main period the bar is 27 ps, and the default window and band
 are 3.9 ps each. Up to ``-jobs`` OpenROAD processes run at once, each
@@ -305,8 +308,9 @@ The new cells are named ``gcts_*`` and the new nets ``gcts_net_*``. The
 group starts keep their nets, which become the first trunk nets. Trunk
 nets, and the root segment's own nets (the clock port nets, the port buffer
 outputs and the divider output), get the non-default rule ``gresik_trunk``
-of double width and spacing on the clock layers, with default width and
-spacing below them. Trunk cells and nets are marked dont-touch, and the
+of minimum width and double spacing on the clock layers by default
+(``-trunk_rule``), with default width and spacing below them. The kit's
+deck refuses M6 and M7 wires at twice the minimum width (M6.W.3, M7.W.3). Trunk cells and nets are marked dont-touch, and the
 flow's repair steps leave them alone.
 
 report_trunk_arrivals
@@ -528,25 +532,23 @@ issues give the measured figures behind them.
   hardened again, the tool is run again on the placed database without the
   trunk.
 * Wire trim is not built. Balance uses cells alone, whose slow-to-fast delay
-  ratio is 1.87 to 2.12 on asap7, so a branch that needs a ratio outside
+  ratio is 1.905 to 2.12 on asap7, so a branch that needs a ratio outside
   that range is listed unfixable.
 * Partition views carry scalar clock tree path arcs. The tool holds every
   pin's slow transition inside the ``-pin_slew`` band, which bounds the
   error to about 2 ps. The judge's latency can't follow a pin outside the
   band.
-* The ``-layer_rc`` figures of the test tops come from one extraction of
-  the reduced configuration. On the full first arrangement (commit 82e6daf,
-  ``make CONFIG=full judge-tool-a`` and ``branch-diff-a``), global-route
-  and extracted arrivals spread by 13.2 ps over the branches at the slow
-  corner, above the 8 ps share of the specification's budget, while the
-  skew after extraction stayed under the bar.
-* The trunk rule is fixed at double width and spacing on the clock layers.
-  Sign-off holds trunk nets to the LEF's spacing, not to the rule's.
+* Global-route and extracted arrivals spread by 13.4 ps over the branches
+  at the slow corner on the full first arrangement (release run, commit
+  913b078, ``make results``), above the 8 ps share of the specification's
+  budget, while the skew after extraction stayed under the bar.
+* Sign-off holds trunk nets to the LEF's spacing, not to the rule's.
 * The root segment has one mux, one divider and one generated-clock buffer,
   so there are at most two groups, main and half-rate.
 * The skew bar of every mode is taken from the first mode's main period.
 * The trunk capacitance bar of the specification (85% of the baseline's) is
-  missed at 86.2% on the full first arrangement, in the same run.
+  met on the full first arrangement (78.7% in the release run) but missed on
+  the reduced one (90.1% in CI at commit 913b078).
 
 Worked example
 --------------
@@ -596,16 +598,16 @@ The session is saved as ``build/reduced/guide/trunk.tcl``:
 
     set sdc_dir tests/cases/chip_a/sdc
     set modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc]
-    set layer_rc {M6 {0.0298 0.0966} M7 {0.0298 0.0966}}
+    source flow/top/layer_rc_trunk.tcl
 
     set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
-      -out build/reduced/guide/trunk -jobs 4 -layer_rc $layer_rc]
+      -out build/reduced/guide/trunk -jobs 4 -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc]
     puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
 
     set skew [report_trunk_arrivals -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -jobs 4 \
-      -layer_rc $layer_rc -plan build/reduced/guide/trunk/plan.txt \
+      -layer_rc $trunk_layer_rc -plan build/reduced/guide/trunk/plan.txt \
       -out build/reduced/guide/arrivals.tsv]
     puts [format "report_trunk_arrivals: worst skew %.2f ps" $skew]
 
