@@ -639,10 +639,12 @@ Each ``cmp`` prints nothing when the files are equal.
 Results of the example
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The example was run from a clean clone of commit 962faef with an empty
-``HOME``, on the 15-core machine while other runs shared it. The direct
-session and the replay were run again at commit b7b48f7, whose only change
-to the code is the text of one GCTS-8 message. Every command passed.
+The example was first run from a clean clone of commit 962faef with an
+empty ``HOME``, on the 15-core machine while other runs shared it. After
+the trunk rule, the layer figures and the pad floor changed, ``tool-a``,
+``judge-tool-a``, the direct session and the replay were run again at
+commit 4eecad1 on the partitions and placed database of that build, whose
+inputs had not changed. Every command passed.
 
 .. list-table::
    :header-rows: 1
@@ -655,12 +657,10 @@ to the code is the text of one GCTS-8 message. Every command passed.
      - 1,816
    * - ``make CONFIG=reduced placed-a``
      - 122
-   * - ``make CONFIG=reduced tool-a``
-     - 557, of which 116 in the clock-tree step
-   * - ``make CONFIG=reduced judge-tool-a``
-     - 40
-   * - direct session and replay
-     - 169
+   * - ``make CONFIG=reduced tool-a`` (commit 4eecad1)
+     - 363 in its stages (107 in the clock-tree step, 224 in routing)
+   * - direct session and replay (commit 4eecad1)
+     - 126
 
 The flow's run was judged after routing and extraction
 (``build/reduced/chip_a/gresik/seed1/figures.tsv``):
@@ -671,34 +671,33 @@ The flow's run was judged after routing and extraction
    * - figure
      - value
    * - worst skew (slow, early side), bar 27.00 ps
-     - 9.12 ps
+     - 12.38 ps
    * - cross-partition hold violations
      - 0 at every corner and mode
    * - cross-partition setup WNS, slow corner, ``func``
-     - +159.96 ps
+     - +151.20 ps
    * - trunk transition and capacitance violations
      - 0
    * - trunk capacitance, slow corner
-     - 180.17 fF
+     - 175.43 fF
    * - placement legal, router DRC violations
      - yes, 0
    * - total cell area
-     - 8,936.157 um2
+     - 8,892.344 um2
 
 The direct session printed the following lines. Its skew is measured on
-global routes of the scratch copy, before repair and routing, and it is
-2.7 ps below the judged skew after extraction. The change list was the same
-as that of the flow's run, and the replayed DEF was equal to
-``trunk.def``::
+global routes of the scratch copy, before repair and routing. The change
+list was the same as that of the flow's run, and the replayed DEF was equal
+to ``trunk.def``::
 
-    build_clock_trunk: worst skew 6.41 ps
-    report_trunk_arrivals: worst skew 6.41 ps
-    # round 1: worst skew 13.53 ps, 50% of the bar, worst error 10.66 ps
-    # round 2: worst skew 6.41 ps, 24% of the bar, worst error 1.86 ps
+    build_clock_trunk: worst skew 12.83 ps
+    report_trunk_arrivals: worst skew 12.83 ps
+    # round 1: worst skew 14.18 ps, 53% of the bar, worst error 11.65 ps
+    # round 2: worst skew 12.83 ps, 48% of the bar, worst error 1.83 ps
     # round 2 is applied
-    # skew slow func late 6.41 ps, bar 27.00 ps
-    # skew slow func early 4.89 ps, bar 27.00 ps
-    # skew fast func late 4.57 ps, bar 27.00 ps
-    # skew fast func early 4.18 ps, bar 27.00 ps
+    # skew slow func late 8.21 ps, bar 27.00 ps
+    # skew slow func early 12.83 ps, bar 27.00 ps
+    # skew fast func late 4.65 ps, bar 27.00 ps
+    # skew fast func early 6.87 ps, bar 27.00 ps
 
 The ``ref`` mode gave the same skew as ``func`` at both corners.
