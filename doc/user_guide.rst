@@ -658,7 +658,7 @@ inputs had not changed. Every command passed.
    * - ``make CONFIG=reduced placed-a``
      - 122
    * - ``make CONFIG=reduced tool-a`` (commit 4eecad1)
-     - 363 in its stages (107 in the clock-tree step, 224 in routing)
+     - 362 in its stages (107 in the clock-tree step, 224 in routing)
    * - direct session and replay (commit 4eecad1)
      - 126
 
