@@ -68,14 +68,14 @@ their inputs changes.
 
 ## Status
 
-The figures come from the release run, `make results` at commit 913b078 in
-a clean checkout on this machine (runs/release-1.0.md). Its partitions,
-placed database and baseline were built in that checkout at commits
-a117042 and 50d2458, whose inputs to those stages are the same content, so
-`make results` at 913b078 kept them and redid the tool's stages, the
-judge and sign-off. Each top was judged one corner and mode per fresh
-OpenROAD process after routing and OpenRCX extraction, with the 5% derate.
-The main period is 675 ps, so the skew bar is 27 ps in both modes.
+The figures come from the release run, `make results` in a clean checkout
+on this machine, last at commit 4f3de01 (runs/release-1.0.md). Its
+partitions, placed database and baseline were built in that checkout at
+commits a117042 and 50d2458, whose inputs to those stages are the same
+content, so `make results` kept them and redid the tool's stages, the judge
+and sign-off. Each top was judged one corner and mode per fresh OpenROAD
+process after routing and OpenRCX extraction, with the 5% derate. The main
+period is 675 ps, so the skew bar is 27 ps in both modes.
 
 | bar | tool | baseline (three seeds) | verdict |
 |---|---|---|---|
@@ -117,7 +117,7 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners; the release checkout rebuilt byte-identical views (runs/partitions.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement |
-| reduced configuration in CI, end to end | passes in `make ci`; at commit 913b078 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
+| reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
 | incremental mode (`-incremental`) | not built; the command stops with GCTS-8 |
 | second arrangement and netlist drop | not started (second release) |
 
@@ -127,7 +127,7 @@ Each item gives its best figure and cause. The records are in runs/.
 
 1. **Trunk capacitance on the reduced configuration.** The bar is met at
    full size, but the reduced first arrangement gives 175.43 fF against
-   the baseline's 194.74 fF in CI at commit 913b078 (90.1%, bar 85%).
+   the baseline's 194.74 fF in CI at commit 4f3de01 (90.1%, bar 85%).
    The narrower trunk rule cost 14.5 fF there and saved 8.7 fF at full
    size, which was not traced (runs/chip_a_rule.md). About half of the
    reduced trunk is outside what the tool places.
@@ -185,11 +185,12 @@ Each item gives its best figure and cause. The records are in runs/.
    top's wiring and takes no list. Stock rules of the deck are reported
    but not judged (design review T4), and on the release run the tool's
    top had 10 more M4.S.5 and 31 more V5.M6.AUX.2 markers than the
-   baseline's. LVS, antenna and grid were run on
-   the earlier databases only (runs/arrangement-a/signoff.md): lvs failed
-   on both tops because the top flow places no filler cells, so n-wells
-   reach no tap, the grid check has no power sources to read, and the
-   kit has no antenna rules. The partition Liberty files have no
+   baseline's. `signoff-a-lvs` fails on both tops for
+   reasons of the top flow, not the tool: it places no filler cells, so
+   1,340 n-wells of the tool's top and 1,833 of the baseline's reach no
+   tap, and the grid check has no power sources to read. asap7 has no
+   device-level LVS deck in signoff and no antenna rules.
+   The partition Liberty files have no
    max_transition, so signoff's electrical check does not judge slew at
    partition clock pins; the project's judge does.
 10. **Cell counts.** The link controller came to 8,314 cells against an
@@ -205,10 +206,11 @@ Each item gives its best figure and cause. The records are in runs/.
 13. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-14. **CI time.** `.ci/run` took 2,083 s (35 min) on a clean clone of
-    commit 913b078 with an empty HOME, against an aim of 20 minutes, while
-    the release run's sign-off shared this 15-core machine. Hardening the
-    three reduced partitions is most of it.
+14. **CI time.** `.ci/run` took 1,805 s (30 min) on a clean clone of
+    commit 4f3de01 with an empty HOME, against an aim of 20 minutes, while
+    the release run shared this 15-core machine (2,083 s at commit 913b078
+    under the same load). Hardening the three reduced partitions is most of
+    it.
 15. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that

@@ -10,12 +10,15 @@ steps in the same checkout:
 | 1 | a117042 | `make engine model`, `make CONFIG=full -j 3 partitions`, `make CONFIG=full placed-a` | about 2 hours at a load of 40 to 50; the link controller's detailed route was killed once by the out-of-memory killer and run again |
 | 2 | 50d2458 | `make results`: the placed database again (the constraints had changed), the baseline's tree, repairs, three routing seeds, extraction and judge, and the tool's run | 41 minutes to the judge; stopped there when the planner change below was adopted |
 | 3 | 913b078 | `make results`, which kept the partitions, the placed database and the baseline, whose inputs are the same content at 913b078, and redid the tool's stages, the judge, the trunk figures and sign-off | 34.5 minutes |
+| 4 | 4f3de01 | `make results` again after the change list began to tie the supply pins of the tool's cells (signoff's grid check had found 76 of them on no net, since `global_connect` skips dont-touch cells), then `signoff-a-lvs` on the tool's top | about 30 minutes, and 6 for `signoff-a-lvs` |
 
 The partition views rebuilt in step 1 are byte-identical to those of the
 earlier full-size runs (Liberty at both corners and LEF of all three
 partitions), so the partitions reproduce from committed files. The tool's
 change list and DEF at step 3 are byte-identical to those of the scratch
-run P (runs/chip_a_trunk.md), and so are its judged figures.
+run P (runs/chip_a_trunk.md), and so are its judged figures. At step 4 the
+change list differs only by the supply-pin lines and the DEF only in its
+supply nets, and every judged figure is the same as at step 3.
 
 ## Figures
 
@@ -82,13 +85,28 @@ M6.W.3 and M7.W.3, which the earlier double-width trunk broke 24 times
 (runs/arrangement-a/signoff.md), have no marker on either top. Whether the
 31 extra V5.M6.AUX.2 markers lie on trunk nets was not checked.
 
+## Layout trace and grid
+
+`make CONFIG=full SIGNOFF_FLOW=gresik signoff-a-lvs` ran on the tool's
+top of step 4. The supply pins of the tool's cells are now on their nets,
+and the two items that still fail are those of the top flow, which places
+no filler cells and gives the grid no power sources:
+
+```
+N/A   antenna      the kit has no antenna rules
+FAIL  grid         5 of 7 items passed, 49 s
+        fail fed/VDD: has no block pin (define_pdn_grid -pins) and no power.sources
+FAIL  lvs          6 of 7 items passed, 368 s
+        fail wells: 1340 n-wells reach no tap (fill every row)
+```
+
+On the baseline's top of step 2 the same target gave the same two
+failures (1,833 n-wells), with its grid pins passing.
+
 ## Not run
 
-LVS, antenna and grid (`signoff-a-lvs`) were not run on the release's
-databases. On the earlier databases lvs failed on both tops only because
-the top flow places no filler cells, the grid check had no power sources,
-and the kit has no antenna rules (runs/arrangement-a/signoff.md). The
-supply pins of the cells added after the grid are now connected before
-the routed database is written, which the earlier grid check had found
-missing, but no grid check was run since. The reduced configuration's
-figures are those of CI (README).
+The DRC deck on every window (about two hours of one top on 6 idle cores),
+and a comparison of DRC markers by location rather than by count per rule.
+asap7 has no LVS deck in signoff, so the layout trace checks the GDS's
+metal and vias to the cells' pins and extracts no device. The reduced
+configuration's figures are those of CI (README).
