@@ -113,8 +113,8 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 | item | state |
 |---|---|
 | engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 37 unit tests, each with a bad-input twin that must fail (74 under ctest), and 6 tool tests pass |
-| refinement on scratch copies, one corner per timer process | built; the release's tree step took 178 s, three rounds, round 3 applied at 6.79 ps on the global route |
-| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners; the release checkout rebuilt byte-identical views (runs/partitions.md) |
+| refinement on scratch copies, one corner per timer process | built; the release's tree step took 160 s, three rounds, round 3 applied at 6.79 ps on the global route |
+| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md); the release checkout rebuilt byte-identical views (runs/release-1.0.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement |
 | reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
