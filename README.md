@@ -206,11 +206,13 @@ Each item gives its best figure and cause. The records are in runs/.
 13. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-14. **CI time.** `.ci/run` took 1,805 s (30 min) on a clean clone of
-    commit 4f3de01 with an empty HOME, against an aim of 20 minutes, while
-    the release run shared this 15-core machine (2,083 s at commit 913b078
-    under the same load). Hardening the three reduced partitions is most of
-    it.
+14. **CI time.** `.ci/run` took 2,116 s (35 min) on a clean clone of
+    commit aad23de with an empty HOME, with nothing else running on this
+    15-core machine, against an aim of 20 minutes (1,805 s at commit
+    4f3de01 while the release run shared the machine). Hardening the three
+    reduced partitions is most of it, and the checks added at this release
+    (the slow-corner hold repair, the reset, constraint and judge bad
+    twins, and 74 unit tests) add to it.
 15. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
