@@ -209,10 +209,10 @@ Each item gives its best figure and cause. The records are in runs/.
 14. **CI time.** `.ci/run` took 2,116 s (35 min) on a clean clone of
     commit aad23de with an empty HOME, with nothing else running on this
     15-core machine, against an aim of 20 minutes (1,805 s at commit
-    4f3de01 while the release run shared the machine). Hardening the three
-    reduced partitions is most of it, and the checks added at this release
-    (the slow-corner hold repair, the reset, constraint and judge bad
-    twins, and 74 unit tests) add to it.
+    4f3de01 while the release run shared the machine, and 1,319 s at
+    commit f69b8f0 before this release's checks were added). Hardening the
+    three reduced partitions is the largest part. The share of each check
+    added at this release was not measured.
 15. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
