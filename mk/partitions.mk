@@ -1,4 +1,6 @@
 PARTITIONS := link_ctrl crypto_engine hub
+# the second arrangement's hub and the crypto engine's netlist drop
+PARTITIONS_SECOND := hub_b crypto_drop
 PARTITION_CORES ?= 4
 PARTITION_BUILD := $(BUILD)/partitions
 PARTITION_FLOW := flow/partition
@@ -7,18 +9,39 @@ SUMMARY_KEYS := period_ps cells std_cell_area_um2 macro_area_um2 utilization_pct
 	tree_path_slow_ps tree_path_fast_ps flow_minutes
 PARTITION_VIEWS := $(foreach name,$(PARTITIONS),$(PARTITION_BUILD)/$(name)/views/summary.txt)
 
-.PHONY: partitions check-views-bad check-reset check-reset-bad $(addprefix partition-,$(PARTITIONS))
+# A partition built from another one's sources names them and its master
+# here. The drop keeps the die, pins and macro sites of the first hardening.
+PARTITION_MASTER_crypto_drop := crypto_engine
+PARTITION_INPUTS_crypto_drop := tests/cases/crypto_engine/rtl tests/cases/crypto_engine/flow/constraints.sdc \
+	$(PARTITION_BUILD)/crypto_drop/kept/floorplan.def $(PARTITION_BUILD)/crypto_drop/kept/macros.tcl
+PARTITION_SDC_crypto_drop := tests/cases/crypto_engine/flow/constraints.sdc
+PARTITION_INPUTS_hub_b := tests/cases/hub/rtl tests/cases/hub/flow/constraints.sdc
+PARTITION_SDC_hub_b := tests/cases/hub/flow/constraints.sdc
+partition_master = $(or $(PARTITION_MASTER_$(1)),$(1))
+
+.PHONY: partitions partitions-second check-views-bad check-reset check-reset-bad \
+	$(addprefix partition-,$(PARTITIONS) $(PARTITIONS_SECOND))
 
 partitions: $(PARTITION_VIEWS)
 	@cat $^
 
-$(addprefix partition-,$(PARTITIONS)): partition-%: $(PARTITION_BUILD)/%/views/summary.txt
+partitions-second: $(foreach name,$(PARTITIONS_SECOND),$(PARTITION_BUILD)/$(name)/views/summary.txt)
+	@cat $^
+
+$(addprefix partition-,$(PARTITIONS) $(PARTITIONS_SECOND)): partition-%: $(PARTITION_BUILD)/%/views/summary.txt
 
 # stamps
 $(PARTITION_BUILD)/%/flow.stamp: FORCE
-	@HASH_EXTRA="$(CONFIG)" scripts/inputs-hash $@ tests/cases/$*/rtl tests/cases/$*/params.mk \
+	@HASH_EXTRA="$(CONFIG)" scripts/inputs-hash $@ $(wildcard tests/cases/$*/rtl) tests/cases/$*/params.mk \
 	  tests/cases/$*/flow $(PARTITION_FLOW)/partition.mk $(PARTITION_FLOW)/pdn.tcl \
-	  $(PARTITION_FLOW)/io_keepout.tcl
+	  $(PARTITION_FLOW)/io_keepout.tcl $(PARTITION_INPUTS_$*)
+
+$(PARTITION_BUILD)/crypto_drop/flow.stamp: $(PARTITION_BUILD)/crypto_drop/kept/floorplan.def
+
+$(PARTITION_BUILD)/crypto_drop/kept/floorplan.def: $(PARTITION_BUILD)/crypto_engine/views/summary.txt \
+    $(PARTITION_FLOW)/keep_floorplan.tcl
+	KEEP_DB=$(<D)/crypto_engine.odb KEEP_DIR=$(@D) openroad -no_init -no_splash -exit \
+	  $(PARTITION_FLOW)/keep_floorplan.tcl > $(@D).log 2>&1 || { tail -n 5 $(@D).log; exit 1; }
 
 $(PARTITION_BUILD)/%/views.stamp: FORCE | $(PARTITION_BUILD)/%/flow.done
 	@scripts/inputs-hash $@ $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/views.sdc \
@@ -48,16 +71,18 @@ $(PARTITION_BUILD)/%/views/summary.txt: $(PARTITION_BUILD)/%/flow.done $(PARTITI
 	for corner in slow fast; do \
 	  (cd $(PARTITION_BUILD)/$* && $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(PARTITION_FLOW)/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEWS_CORNER=$$corner VIEWS_DIR=views.new \
-	    PARTITION_FLOW=$(CURDIR)/$(PARTITION_FLOW) PARTITION_SDC=$(CURDIR)/tests/cases/$*/flow/constraints.sdc \
+	    PARTITION_FLOW=$(CURDIR)/$(PARTITION_FLOW) \
+	    PARTITION_SDC=$(CURDIR)/$(or $(PARTITION_SDC_$*),tests/cases/$*/flow/constraints.sdc) \
 	    > views.new/views_$$corner.log 2>&1) || { echo "partition $*: views at $$corner failed" >&2; exit 1; }; \
-	  test -s $(@D).new/$*_$$corner.lib || { echo "partition $*: no $$corner Liberty" >&2; exit 1; }; \
+	  test -s $(@D).new/$(call partition_master,$*)_$$corner.lib || { echo "partition $*: no $$corner Liberty" >&2; exit 1; }; \
 	done
-	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$*_slow.lib $* clk > $(@D).new/checks.log
-	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$*_fast.lib $* clk >> $(@D).new/checks.log
-	tclsh $(PARTITION_FLOW)/check_abstract.tcl $(@D).new/$*.lef $* >> $(@D).new/checks.log
-	cp $(PARTITION_BUILD)/$*/results/asap7/$*/base/6_final.odb $(@D).new/$*.odb
-	cp $(PARTITION_BUILD)/$*/results/asap7/$*/base/6_final.gds $(@D).new/$*.gds
-	cp $(PARTITION_BUILD)/$*/results/asap7/$*/base/6_final.v $(@D).new/$*.v
+	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$(call partition_master,$*)_slow.lib $(call partition_master,$*) clk > $(@D).new/checks.log
+	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$(call partition_master,$*)_fast.lib $(call partition_master,$*) clk >> $(@D).new/checks.log
+	tclsh $(PARTITION_FLOW)/check_abstract.tcl $(@D).new/$(call partition_master,$*).lef $(call partition_master,$*) >> $(@D).new/checks.log
+	for type in odb gds v; do \
+	  cp $(PARTITION_BUILD)/$*/results/asap7/$(call partition_master,$*)/base/6_final.$$type \
+	    $(@D).new/$(call partition_master,$*).$$type || exit 1; \
+	done
 	{ echo "partition $*"; echo "config $(CONFIG)"; cat $(@D).new/figures_slow.txt $(@D).new/figures_fast.txt; \
 	  sed -n 's/^check_liberty: ok: .*_\(slow\|fast\)\.lib .* min \(\S*\) max \(\S*\)$$/tree_path_\1_ps \2 \3/p' $(@D).new/checks.log; \
 	  cat $<; } > $(@D).new/summary.txt

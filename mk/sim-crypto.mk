@@ -20,12 +20,16 @@ $(CRYPTO_SIM)/reduced.vvp: $(CRYPTO_SIM)/inputs.stamp
 	  { echo "sim-crypto_engine: no REDUCED_PARAMS in tests/cases/crypto_engine/params.mk" >&2; exit 1; }
 	iverilog -g2012 -s crypto_engine_tb $(CRYPTO_REDUCED) -o $@ $(CRYPTO_SOURCES)
 
+# the netlist drop's result stage
+$(CRYPTO_SIM)/drop.vvp: $(CRYPTO_SIM)/inputs.stamp
+	iverilog -g2012 -s crypto_engine_tb -Pcrypto_engine_tb.RESULT_STAGE=1 -o $@ $(CRYPTO_SOURCES)
+
 $(CRYPTO_SIM)/fault.vvp: $(CRYPTO_SIM)/inputs.stamp
 	iverilog -g2012 -s crypto_engine_tb -DCRYPTO_ENGINE_FAULT $(CRYPTO_REDUCED) -o $@ $(CRYPTO_SOURCES)
 
 # vvp can end with status 0 without reaching the verdict, so PASS must be in the log too
-sim-crypto_engine: $(CRYPTO_SIM)/full.vvp $(CRYPTO_SIM)/reduced.vvp
-	@for config in full reduced; do \
+sim-crypto_engine: $(CRYPTO_SIM)/full.vvp $(CRYPTO_SIM)/reduced.vvp $(CRYPTO_SIM)/drop.vvp
+	@for config in full reduced drop; do \
 	  timeout 120 vvp -n $(CRYPTO_SIM)/$$config.vvp > $(CRYPTO_SIM)/$$config.log 2>&1; status=$$?; \
 	  tail -n 4 $(CRYPTO_SIM)/$$config.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS crypto_engine' $(CRYPTO_SIM)/$$config.log; then \

@@ -8,6 +8,7 @@ module crypto_engine_tb;
   parameter int STAGES = 13;
   parameter int ROUNDS_PER_STAGE = 2;
   parameter int CTR_W = 28;
+  parameter int RESULT_STAGE = 0;
 
   localparam int ROUNDS  = WORD_W == 16 ? 22 : WORD_W == 24 ? 19 + KEY_WORDS : 23 + KEY_WORDS;
   localparam int ALPHA   = WORD_W == 16 ? 7 : 8;
@@ -39,7 +40,8 @@ module crypto_engine_tb;
     .KEY_WORDS        (KEY_WORDS),
     .STAGES           (STAGES),
     .ROUNDS_PER_STAGE (ROUNDS_PER_STAGE),
-    .CTR_W            (CTR_W)
+    .CTR_W            (CTR_W),
+    .RESULT_STAGE     (RESULT_STAGE)
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -457,10 +459,12 @@ module crypto_engine_tb;
     wait_drained(20000);
 
     // reset during key expansion
+    // key 4 is loaded again last, so that its round keys are never the ones held
     out_ready_percent = 100;
     set_context(255, 4, 50);
     data_burst(200, 2);
     wait_drained(2000);
+    load_random_key(4);
     fork
       begin
         put(header(2'd3, 3, 255));
