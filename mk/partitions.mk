@@ -40,6 +40,7 @@ $(PARTITION_BUILD)/crypto_drop/flow.stamp: $(PARTITION_BUILD)/crypto_drop/kept/f
 
 $(PARTITION_BUILD)/crypto_drop/kept/floorplan.def: $(PARTITION_BUILD)/crypto_engine/views/summary.txt \
     $(PARTITION_FLOW)/keep_floorplan.tcl
+	mkdir -p $(@D)
 	KEEP_DB=$(<D)/crypto_engine.odb KEEP_DIR=$(@D) openroad -no_init -no_splash -exit \
 	  $(PARTITION_FLOW)/keep_floorplan.tcl > $(@D).log 2>&1 || { tail -n 5 $(@D).log; exit 1; }
 
