@@ -17,7 +17,7 @@ ci-checks: unit tool-tests-bad tcl-bad check-views-bad \
 ci-flow:
 	$(MAKE) --no-print-directory CONFIG=reduced PARTITION_CORES=4 -j 3 partitions
 	$(MAKE) --no-print-directory CONFIG=reduced check-reset check-reset-bad
-	$(MAKE) --no-print-directory CONFIG=reduced check-sdc check-sdc-bad
+	$(MAKE) --no-print-directory CONFIG=reduced check-sdc check-sdc-bad check-top-bad
 	$(MAKE) --no-print-directory CONFIG=reduced GRESIK_ROUNDS=1 -j 2 judge-tool-a \
 	  build/reduced/chip_a/baseline/seed1/figures.tsv
 	$(MAKE) --no-print-directory CONFIG=reduced check-judge-bad

@@ -51,7 +51,7 @@ proc read_lines {path} {
 
 # partition areas from their own runs
 set partition_area 0.0
-set instance_count {link_ctrl 4 crypto_engine 4 hub 1}
+set instance_count $::env(TOP_INSTANCES)
 dict for {master count} $instance_count {
   set std ""
   set macro ""

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set partitions_dir $::env(PARTITIONS_DIR)
-set partition_masters {link_ctrl crypto_engine hub}
+set partition_masters $::env(TOP_MASTERS)
 
 # A session may load one corner alone (TOP_CORNERS=fast), because with both
 # loaded a divided clock gets the slow latency up to its divider at the fast

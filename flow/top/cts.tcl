@@ -7,4 +7,4 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 source $::env(CTS_SCRIPT)
 
-write_db $::env(CTS_OUT)/chip_a.odb
+write_db $::env(CTS_OUT)/$::env(DESIGN).odb

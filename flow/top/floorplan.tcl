@@ -1,24 +1,59 @@
 source flow/top/corners.tcl
 read_verilog $::env(NETLIST)
-link_design chip_a
+link_design $::env(DESIGN)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-source $::env(FLOORPLAN)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set mirrors {}
 set site_width 0.054
 set row_height 0.270
+# CHANNEL_WIDTH is set only by the check that the channel limits are enforced
+set channel_width [expr {[info exists ::env(CHANNEL_WIDTH)] ? $::env(CHANNEL_WIDTH) : 12.0}]
+set channel_min 10.0
+set channel_max 20.0
+set edge_width 12.0
+set halo_width 2.0
 
 proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# orientation
+# arrangement table
+# One line per partition instance (instance, master, column, row,
+# orientation), and one line "root - column row -" that puts the clock root
+# at the channel crossing below and left of that slot.
+set arrangement {}
+set table [open $::env(ARRANGEMENT)]
+while {[gets $table line] >= 0} {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 5} { error "floorplan: arrangement line '$line' has not five fields" }
+  lassign $line name master column row orient
+  if {$name eq "root"} {
+    set root_slot [list $column $row]
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "floorplan: $name is not in the design" }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "floorplan: $name is a [[$inst getMaster] getName], the table says $master"
+  }
+  if {$orient ni {N FN FS}} { error "floorplan: $name has orientation $orient, only N, FN and FS are allowed" }
+  lappend arrangement $name $column $row $orient
+}
+close $table
+if {![info exists root_slot]} { error "floorplan: the arrangement has no root line" }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $arrangement [$inst getName]] < 0} {
+    error "floorplan: [$inst getName] is not in the arrangement"
+  }
+}
+
+# orientation check
 # The clock pin of every partition must face a channel between partitions,
-# never the ring at the die edge. Each copy takes the first of N, FN and FS
-# that turns its master's clock pin to such a side.
+# never the ring at the die edge, and every master with more than one copy
+# must have a mirrored one.
 proc clock_side {master} {
   set pin [$master findMTerm clk]
   if {$pin eq "NULL"} { error "floorplan: [$master getName] has no clk pin" }
@@ -35,72 +70,95 @@ array set mirrored_side {
   FN,left right FN,right left FN,top top FN,bottom bottom
   FS,left left FS,right right FS,top bottom FS,bottom top
 }
-set oriented {}
-foreach {name column row} $arrangement {
+set columns 0
+set rows 0
+foreach {name column row orient} $arrangement {
+  set columns [expr {max($columns, $column + 1)}]
+  set rows [expr {max($rows, $row + 1)}]
+}
+set copies {}
+set mirrors {}
+foreach {name column row orient} $arrangement {
   set master [[$block findInst $name] getMaster]
   set side [clock_side $master]
   set inner {}
   if {$column > 0} { lappend inner left }
-  if {$column < 2} { lappend inner right }
+  if {$column < $columns - 1} { lappend inner right }
   if {$row > 0} { lappend inner bottom }
-  if {$row < 2} { lappend inner top }
-  set orient ""
-  foreach candidate {N FN FS} {
-    if {$mirrored_side($candidate,$side) in $inner} { set orient $candidate; break }
+  if {$row < $rows - 1} { lappend inner top }
+  if {$mirrored_side($orient,$side) ni $inner} {
+    error "floorplan: $name in $orient turns its clock pin to the die edge"
   }
-  if {$orient eq ""} { error "floorplan: no orientation of $name turns its clock pin to a channel" }
   puts "orientation $name [$master getName] clock pin $side, $orient"
+  dict incr copies [$master getName]
   if {$orient ne "N"} { dict incr mirrors [$master getName] }
-  lappend oriented $name $column $row $orient
 }
-set arrangement $oriented
-foreach master {link_ctrl crypto_engine} {
-  if {![dict exists $mirrors $master]} {
+dict for {master count} $copies {
+  if {$count > 1 && ![dict exists $mirrors $master]} {
     error "floorplan: no mirrored copy of $master"
   }
 }
 
 # partition sizes
 foreach {name column row orient} $arrangement {
+  set key $column,$row
+  if {[info exists slot($key)]} { error "floorplan: $name and $slot($key) share slot $key" }
   set master [[$block findInst $name] getMaster]
-  set width($column,$row) [expr {double([$master getWidth]) / $dbu}]
-  set height($column,$row) [expr {double([$master getHeight]) / $dbu}]
-  set slot($column,$row) $name
+  set width($key) [expr {double([$master getWidth]) / $dbu}]
+  set height($key) [expr {double([$master getHeight]) / $dbu}]
+  set slot($key) $name
+}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    if {![info exists slot($column,$row)]} { error "floorplan: slot $column,$row is empty" }
+  }
 }
 
 # positions
-# The middle partition is the origin and its four neighbours are centred on
-# it. A neighbour wider or taller than the middle one overhangs the crossing
-# beside it, so the channel across that crossing is widened to keep at least
-# the narrowest channel at the corner. Each corner partition then sits one
-# channel away from the two neighbours it shares an edge with.
+# The middle slot is the origin. Its column is centred on it horizontally
+# and its row vertically, and every other partition sits one channel from
+# its neighbour towards the middle column and the middle row. A partition of
+# the middle column wider than the middle one overhangs the crossings beside
+# it, so the channels across those crossings are widened to keep at least the
+# narrowest channel at the corners, and likewise for the middle row.
+set anchor_column [expr {$columns / 2}]
+set anchor_row [expr {$rows / 2}]
+set anchor $anchor_column,$anchor_row
 set overhang_x 0.0
 set overhang_y 0.0
-foreach row {0 2} { set overhang_x [expr {max($overhang_x, ($width(1,$row) - $width(1,1)) / 2)}] }
-foreach column {0 2} { set overhang_y [expr {max($overhang_y, ($height($column,1) - $height(1,1)) / 2)}] }
+for {set row 0} {$row < $rows} {incr row} {
+  set overhang_x [expr {max($overhang_x, ($width($anchor_column,$row) - $width($anchor)) / 2)}]
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set overhang_y [expr {max($overhang_y, ($height($column,$anchor_row) - $height($anchor)) / 2)}]
+}
 # The extra 0.1 um covers the snapping of place_macro to the track grid.
 set side_gap [expr {max($channel_width, $channel_min + $overhang_x + 0.1)}]
 set end_gap [expr {max($channel_width, $channel_min + $overhang_y + 0.1)}]
-set x0(1,1) [expr {-$width(1,1) / 2}]
-set y0(1,1) [expr {-$height(1,1) / 2}]
-set x0(0,1) [expr {$x0(1,1) - $side_gap - $width(0,1)}]
-set x0(2,1) [expr {$x0(1,1) + $width(1,1) + $side_gap}]
-set y0(1,0) [expr {$y0(1,1) - $end_gap - $height(1,0)}]
-set y0(1,2) [expr {$y0(1,1) + $height(1,1) + $end_gap}]
-foreach row {0 2} { set x0(1,$row) [expr {-$width(1,$row) / 2}] }
-foreach column {0 2} { set y0($column,1) [expr {-$height($column,1) / 2}] }
-foreach column {0 2} {
-  foreach row {0 2} {
-    if {$column == 0} {
-      set x0($column,$row) [expr {$x0(1,$row) - $channel_width - $width($column,$row)}]
-    } else {
-      set x0($column,$row) [expr {$x0(1,$row) + $width(1,$row) + $channel_width}]
-    }
-    if {$row == 0} {
-      set y0($column,$row) [expr {$y0($column,1) - $channel_width - $height($column,$row)}]
-    } else {
-      set y0($column,$row) [expr {$y0($column,1) + $height($column,1) + $channel_width}]
-    }
+for {set row 0} {$row < $rows} {incr row} {
+  set x0($anchor_column,$row) [expr {-$width($anchor_column,$row) / 2}]
+  for {set column [expr {$anchor_column + 1}]} {$column < $columns} {incr column} {
+    set inner [expr {$column - 1}],$row
+    set gap [expr {$row == $anchor_row && $column == $anchor_column + 1 ? $side_gap : $channel_width}]
+    set x0($column,$row) [expr {$x0($inner) + $width($inner) + $gap}]
+  }
+  for {set column [expr {$anchor_column - 1}]} {$column >= 0} {incr column -1} {
+    set inner [expr {$column + 1}],$row
+    set gap [expr {$row == $anchor_row && $column == $anchor_column - 1 ? $side_gap : $channel_width}]
+    set x0($column,$row) [expr {$x0($inner) - $gap - $width($column,$row)}]
+  }
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set y0($column,$anchor_row) [expr {-$height($column,$anchor_row) / 2}]
+  for {set row [expr {$anchor_row + 1}]} {$row < $rows} {incr row} {
+    set inner $column,[expr {$row - 1}]
+    set gap [expr {$column == $anchor_column && $row == $anchor_row + 1 ? $end_gap : $channel_width}]
+    set y0($column,$row) [expr {$y0($inner) + $height($inner) + $gap}]
+  }
+  for {set row [expr {$anchor_row - 1}]} {$row >= 0} {incr row -1} {
+    set inner $column,[expr {$row + 1}]
+    set gap [expr {$column == $anchor_column && $row == $anchor_row - 1 ? $end_gap : $channel_width}]
+    set y0($column,$row) [expr {$y0($inner) - $gap - $height($column,$row)}]
   }
 }
 set left [tcl::mathfunc::min {*}[lmap key [array names x0] {set x0($key)}]]
@@ -166,14 +224,22 @@ foreach name $names {
 if {$failures} { error "floorplan: $failures channels out of range" }
 
 # clock root
-# The root cells sit at the channel crossing below and left of the middle
-# partition and stay fixed through global placement. Detailed placement then
-# legalizes them in place.
-set root_x [expr {$x0(1,1) - $channel_width / 2}]
-set root_y [expr {$y0(1,1) - $channel_width / 2}]
+# The root cells sit at the channel crossing below and left of the root
+# slot, in the edge ring where that slot is in the first column, and stay
+# fixed through global placement. Detailed placement then legalizes them in
+# place. The clock ports are on the left edge, in the channel below the
+# first column's partition of the root's row.
+lassign $root_slot root_column root_row
+set root_key $root_column,$root_row
+if {![info exists slot($root_key)]} { error "floorplan: the root slot $root_key is empty" }
+set root_gap [expr {$root_column == 0 ? $edge_width : $channel_width}]
+set root_x [expr {$x0($root_key) - $root_gap / 2}]
+set root_y [expr {$y0($root_key) - $channel_width / 2}]
 set root_x [expr {$core_margin + round(($root_x - $core_margin) / $site_width) * $site_width}]
 set root_y [expr {$core_margin + round(($root_y - $core_margin) / $row_height) * $row_height}]
 set row_index [expr {round(($root_y - $core_margin) / $row_height)}]
+set root_point [list $root_x $root_y]
+puts [format "root at %.3f %.3f um" $root_x $root_y]
 foreach name {u_clk_tie u_clk_sel_inv u_clk_mux u_clk_div u_clk_half} {
   set inst [$block findInst $name]
   $inst setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
@@ -182,10 +248,23 @@ foreach name {u_clk_tie u_clk_sel_inv u_clk_mux u_clk_div u_clk_half} {
   set root_x [expr {$root_x + double([[$inst getMaster] getWidth]) / $dbu + 2 * $site_width}]
 }
 
-# clock ports
-# On the left edge, in the channel between the left column's lower two
-# partitions.
-set clock_y [expr {$y0(0,1) - $channel_width / 2}]
+# distance of each group's farthest clock pin from the root
+set group_reach {}
+foreach {name column row orient} $arrangement {
+  set inst [$block findInst $name]
+  set pin [[$inst findITerm clk] getBBox]
+  lassign $root_point x y
+  set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2.0 / $dbu - $x) + abs(([$pin yMin] + [$pin yMax]) / 2.0 / $dbu - $y)}]
+  set clock [[[$inst findITerm clk] getNet] getName]
+  if {![dict exists $group_reach $clock] || $distance > [dict get $group_reach $clock]} {
+    dict set group_reach $clock $distance
+  }
+}
+dict for {clock distance} $group_reach {
+  puts [format "farthest clock pin on %s %.1f um from the root" $clock $distance]
+}
+
+set clock_y [expr {$y0(0,$root_row) - $channel_width / 2}]
 set clock_y [expr {0.012 + round(($clock_y - 0.012) / 0.048) * 0.048}]
 set offset 0
 foreach port {clk ref_clk clk_sel} {

@@ -14,7 +14,7 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # partitions, joined from the M6 straps
-define_pdn_grid -macro -cells {link_ctrl crypto_engine hub} -halo {2 2 2 2} \
+define_pdn_grid -macro -cells $partition_masters -halo {2 2 2 2} \
     -voltage_domains CORE -name partitions
 add_pdn_connect -grid partitions -layers {M5 M6}
 

@@ -5,7 +5,7 @@ import klayout.lay as lay
 geometry, image, title = sys.argv[1:4]
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("chip_a")
+top = layout.create_cell("top")
 layers = {kind: layout.layer(index, 0) for index, kind in
           enumerate(["die", "partition", "cell", "clock", "line", "label"], start=1)}
 

@@ -19,4 +19,4 @@ check_placement -verbose
 # supply pins of the cells added since the grid was built
 global_connect
 
-write_db $::env(ROUTE_OUT)/chip_a.odb
+write_db $::env(ROUTE_OUT)/$::env(DESIGN).odb

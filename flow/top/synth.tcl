@@ -12,8 +12,8 @@ foreach lib $::env(PARTITION_LIBS) {
   read_liberty -lib $lib
 }
 
-read_slang $::env(TOP_RTL) --top chip_a -G DATA_W=$::env(DATA_W)
-hierarchy -check -top chip_a
+read_slang $::env(TOP_RTL) --top $::env(DESIGN) -G DATA_W=$::env(DATA_W)
+hierarchy -check -top $::env(DESIGN)
 yosys proc
 opt_clean -purge
 check -assert

@@ -7,3 +7,9 @@ MAIN_PERIOD_full = 675
 MAIN_PERIOD_reduced = 675
 REF_PERIOD_full = 1000
 REF_PERIOD_reduced = 1000
+
+# partitions: masters, copies, and which close the main period
+MASTERS = link_ctrl crypto_engine hub
+INSTANCES = link_ctrl 4 crypto_engine 4 hub 1
+MAIN_MASTERS = link_ctrl hub
+HALF_MASTERS = crypto_engine

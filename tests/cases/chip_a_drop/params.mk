@@ -1,0 +1,7 @@
+# The first arrangement after the crypto engine's netlist drop: its placed
+# database with the drop's views in the four crypto copies.
+include tests/cases/chip_a/params.mk
+DESIGN = chip_a
+PLACED_FROM = chip_a
+TOP_SDC_DIR = tests/cases/chip_a/sdc
+VIEWS_crypto_engine = crypto_drop
