@@ -13,7 +13,7 @@ PARTITION_VIEWS := $(foreach name,$(PARTITIONS),$(PARTITION_BUILD)/$(name)/views
 # here. The drop keeps the die, pins and macro sites of the first hardening.
 PARTITION_MASTER_crypto_drop := crypto_engine
 PARTITION_INPUTS_crypto_drop := tests/cases/crypto_engine/rtl tests/cases/crypto_engine/flow/constraints.sdc \
-	$(PARTITION_BUILD)/crypto_drop/kept/floorplan.def $(PARTITION_BUILD)/crypto_drop/kept/macros.tcl
+	$(PARTITION_BUILD)/crypto_drop/kept/floorplan.def
 PARTITION_SDC_crypto_drop := tests/cases/crypto_engine/flow/constraints.sdc
 PARTITION_INPUTS_hub_b := tests/cases/hub/rtl tests/cases/hub/flow/constraints.sdc
 PARTITION_SDC_hub_b := tests/cases/hub/flow/constraints.sdc

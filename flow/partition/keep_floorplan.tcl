@@ -1,5 +1,6 @@
-# Writes the die, rows, pins and macro sites of a hardened partition, so
-# that a later hardening of the same partition keeps its abstract.
+# Writes the die, rows, pins and macro sites of a hardened partition as a
+# floorplan DEF, so that a later hardening of the same partition keeps its
+# abstract. The macros are read back fixed, and the macro placer leaves them.
 read_db $::env(KEEP_DB)
 set block [ord::get_db_block]
 set out $::env(KEEP_DIR)
@@ -58,15 +59,4 @@ close $output
 file rename -force $out/floorplan.def.tmp $out/floorplan.def
 file delete $out/full.def
 
-# macro sites, fixed so that the macro placer leaves them
-set script [open $out/macros.tcl w]
-foreach name [lsort $macros] {
-  set inst [$block findInst $name]
-  set location [$inst getLocation]
-  set dbu [$block getDbUnitsPerMicron]
-  puts $script [format "place_macro -macro_name %s -location {%.4f %.4f} -orientation %s" \
-      $name [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] [$inst getOrient]]
-  puts $script "\[\[ord::get_db_block\] findInst $name\] setPlacementStatus LOCKED"
-}
-close $script
 puts "keep_floorplan: [llength $macros] macros, die [[$block getDieArea] dx] by [[$block getDieArea] dy]"

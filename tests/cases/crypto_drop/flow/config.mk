@@ -10,7 +10,6 @@ MACROS = fakeram7_256x32 fakeram7_256x34
 # die, pins and macro sites come from the first hardening
 export CORE_UTILIZATION =
 export FLOORPLAN_DEF = $(CURDIR)/kept/floorplan.def
-export MACRO_PLACEMENT_TCL = $(CURDIR)/kept/macros.tcl
 
 # a buffer every 18 um along the H-tree adds one level over the stock
 # distance on this die
