@@ -15,6 +15,7 @@ PARTITION_MASTER_crypto_drop := crypto_engine
 PARTITION_INPUTS_crypto_drop := tests/cases/crypto_engine/rtl tests/cases/crypto_engine/flow/constraints.sdc \
 	$(PARTITION_BUILD)/crypto_drop/kept/floorplan.def
 PARTITION_SDC_crypto_drop := tests/cases/crypto_engine/flow/constraints.sdc
+PARTITION_SAME_ABSTRACT_crypto_drop := crypto_engine
 PARTITION_INPUTS_hub_b := tests/cases/hub/rtl tests/cases/hub/flow/constraints.sdc
 PARTITION_SDC_hub_b := tests/cases/hub/flow/constraints.sdc
 partition_master = $(or $(PARTITION_MASTER_$(1)),$(1))
@@ -46,7 +47,8 @@ $(PARTITION_BUILD)/crypto_drop/kept/floorplan.def: $(PARTITION_BUILD)/crypto_eng
 
 $(PARTITION_BUILD)/%/views.stamp: FORCE | $(PARTITION_BUILD)/%/flow.done
 	@scripts/inputs-hash $@ $(PARTITION_FLOW)/views.tcl $(PARTITION_FLOW)/views.sdc \
-	  $(PARTITION_FLOW)/check_liberty.tcl $(PARTITION_FLOW)/check_abstract.tcl
+	  $(PARTITION_FLOW)/check_liberty.tcl $(PARTITION_FLOW)/check_abstract.tcl \
+	  $(if $(PARTITION_SAME_ABSTRACT_$*),$(PARTITION_FLOW)/check_same_abstract.tcl)
 
 # ORFS run
 # The flow's own make runs without this make's flags, so that it takes no
@@ -80,6 +82,9 @@ $(PARTITION_BUILD)/%/views/summary.txt: $(PARTITION_BUILD)/%/flow.done $(PARTITI
 	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$(call partition_master,$*)_slow.lib $(call partition_master,$*) clk > $(@D).new/checks.log
 	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$(call partition_master,$*)_fast.lib $(call partition_master,$*) clk >> $(@D).new/checks.log
 	tclsh $(PARTITION_FLOW)/check_abstract.tcl $(@D).new/$(call partition_master,$*).lef $(call partition_master,$*) >> $(@D).new/checks.log
+	$(if $(PARTITION_SAME_ABSTRACT_$*),tclsh $(PARTITION_FLOW)/check_same_abstract.tcl \
+	  $(PARTITION_BUILD)/$(PARTITION_SAME_ABSTRACT_$*)/views/$(call partition_master,$*).lef \
+	  $(@D).new/$(call partition_master,$*).lef $(call partition_master,$*) >> $(@D).new/checks.log)
 	for type in odb gds v; do \
 	  cp $(PARTITION_BUILD)/$*/results/asap7/$(call partition_master,$*)/base/6_final.$$type \
 	    $(@D).new/$(call partition_master,$*).$$type || exit 1; \
@@ -122,8 +127,13 @@ check-views-bad:
 	  echo "check-views-bad: the LEF with an M6 obstruction passed" >&2; exit 1; fi
 	@grep -q 'FAIL: hub blocks M6' $(BUILD)/views-bad-lef.log || \
 	  { cat $(BUILD)/views-bad-lef.log; echo "check-views-bad: the LEF check failed for another reason" >&2; exit 1; }
-	@cat $(BUILD)/views-bad-liberty.log $(BUILD)/views-bad-lef.log
-	@echo "check-views-bad: both checks fail on their bad inputs"
+	@if tclsh $(PARTITION_FLOW)/check_same_abstract.tcl $(VIEWS_BAD)/drop_first.lef $(VIEWS_BAD)/drop_moved_clock.lef \
+	    crypto_engine 2> $(BUILD)/views-bad-same.log; then \
+	  echo "check-views-bad: the drop with a moved clock pin passed" >&2; exit 1; fi
+	@grep -q 'pin clk moved' $(BUILD)/views-bad-same.log || \
+	  { cat $(BUILD)/views-bad-same.log; echo "check-views-bad: the abstract comparison failed for another reason" >&2; exit 1; }
+	@cat $(BUILD)/views-bad-liberty.log $(BUILD)/views-bad-lef.log $(BUILD)/views-bad-same.log
+	@echo "check-views-bad: every check fails on its bad input"
 
 RESET_BAD := tests/cases/reset-bad
 
