@@ -209,6 +209,17 @@ endef
 $(eval $(call top_flow,baseline,flow/top/cts_baseline.tcl))
 $(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/layer_rc_trunk.tcl))
 
+# The incremental flow starts from the previous case's trunk, which its
+# change list rebuilds on this case's placed database.
+ifneq ($(filter incremental,$(TOP_FLOWS)),)
+PREVIOUS_TRUNK := $(BUILD)/$(PLACED_FROM)/gresik/cts/trunk
+export PREVIOUS_CHANGES := $(PREVIOUS_TRUNK)/changes.tcl
+export CHANGED_INSTANCES
+$(PREVIOUS_CHANGES): FORCE
+	$(MAKE) --no-print-directory TOP=$(PLACED_FROM) $(BUILD)/$(PLACED_FROM)/gresik/cts/$(DESIGN).odb
+$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/layer_rc_trunk.tcl $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
+endif
+
 # judge, one fresh process per corner and mode
 define top_judge
 $(TOP_BUILD)/%/judge/$(1)_$(2).tsv: $(TOP_BUILD)/%/judge/inputs.hash

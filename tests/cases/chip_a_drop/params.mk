@@ -5,3 +5,8 @@ DESIGN = chip_a
 PLACED_FROM = chip_a
 TOP_SDC_DIR = tests/cases/chip_a/sdc
 VIEWS_crypto_engine = crypto_drop
+
+# the tool's incremental run on the four changed copies, beside its run
+# from scratch on the new views
+TOP_FLOWS = baseline gresik incremental
+CHANGED_INSTANCES = u_crypto0 u_crypto1 u_crypto2 u_crypto3

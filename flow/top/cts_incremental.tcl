@@ -1,0 +1,16 @@
+lappend auto_path [file normalize tcl]
+package require gresik
+
+set sdc_dir [file dirname $::env(FLOW_SDC)]
+set rounds [expr {[info exists ::env(GRESIK_ROUNDS)] ? $::env(GRESIK_ROUNDS) : 4}]
+set jobs [expr {[info exists ::env(CTS_JOBS)] ? $::env(CTS_JOBS) : 4}]
+source flow/top/layer_rc_trunk.tcl
+
+# the previous trunk, as its change list left it on the placed database
+source $::env(PREVIOUS_CHANGES)
+
+build_clock_trunk -clock_ports {clk ref_clk} \
+  -modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc] -corners {slow fast} \
+  -setup_script flow/top/corners.tcl -cells $trunk_cells -out $::env(CTS_OUT)/trunk \
+  -rounds $rounds -jobs $jobs -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc \
+  -incremental $::env(PREVIOUS_CHANGES) -instances $::env(CHANGED_INSTANCES)
