@@ -1,16 +1,27 @@
 # every result of the release from committed files: the model check, the
-# partitions at full size, the first arrangement's baseline with its three
-# seeds and the tool's run, each judged, then sign-off of both tops. The
+# partitions at full size, and for each case its baseline with three seeds
+# and the tool's run, each judged, then the case's figures and sign-off. The
 # figures and checks after the judge all run even when one of them fails,
 # and the target fails at the end if any did.
-.PHONY: results
+.PHONY: results results-a results-b results-d results-partitions
 
+# The partitions of every case are built first in one make, so that the
+# three cases can then run side by side without building a partition twice.
 results:
 	$(MAKE) --no-print-directory engine
 	$(MAKE) --no-print-directory model
-	$(MAKE) --no-print-directory CONFIG=full -j 3 partitions
+	$(MAKE) --no-print-directory CONFIG=full results-partitions
+	@failed=; \
+	$(MAKE) --no-print-directory CONFIG=full -j 3 -k results-a results-b results-d || failed=yes; \
+	if [ -n "$$failed" ]; then echo "results: a case failed, see above" >&2; exit 1; fi
+
+results-partitions:
+	$(MAKE) --no-print-directory CONFIG=full -j 5 partitions partitions-second
+
+# first arrangement
+results-a:
 	$(MAKE) --no-print-directory CONFIG=full placed-a
-	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-a judge-tool-a
+	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-a judge-tool-a picture-a
 	tclsh flow/judge/compare.tcl build/full/chip_a > build/full/chip_a/compare.txt
 	cat build/full/chip_a/compare.txt
 	@failed=; \
@@ -18,7 +29,25 @@ results:
 	    "SIGNOFF_FLOW=gresik signoff-a" "SIGNOFF_FLOW=baseline signoff-a" "-j 2 signoff-a-drc-compare"; do \
 	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "results: failed$${failed#,}" >&2; exit 1; fi
+	if [ -n "$$failed" ]; then echo "results-a: failed$${failed#,}" >&2; exit 1; fi
+
+# second arrangement
+results-b:
+	$(MAKE) --no-print-directory CONFIG=full placed-b
+	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-b judge-tool-b picture-b
+	tclsh flow/judge/compare.tcl build/full/chip_b > build/full/chip_b/compare.txt
+	cat build/full/chip_b/compare.txt
+	$(MAKE) --no-print-directory CONFIG=full hold-groups-b
+
+# netlist drop: the incremental run and the run from scratch, each against
+# the drop's own baseline
+results-d:
+	$(MAKE) --no-print-directory CONFIG=full placed-d
+	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-d judge-tool-d picture-d
+	tclsh flow/judge/compare.tcl build/full/chip_a_drop incremental/seed1 > build/full/chip_a_drop/compare.txt
+	tclsh flow/judge/compare.tcl build/full/chip_a_drop gresik/seed1 > build/full/chip_a_drop/compare_scratch.txt
+	cat build/full/chip_a_drop/compare.txt build/full/chip_a_drop/compare_scratch.txt
+	$(MAKE) --no-print-directory CONFIG=full hold-groups-d
 
 # global-route against extracted arrivals of the tool's trunk, per branch
 .PHONY: branch-diff-a
