@@ -12,7 +12,7 @@ PARTITION_VIEWS := $(foreach name,$(PARTITIONS),$(PARTITION_BUILD)/$(name)/views
 # A partition built from another one's sources names them and its master
 # here. The drop keeps the die, pins and macro sites of the first hardening.
 PARTITION_MASTER_crypto_drop := crypto_engine
-PARTITION_INPUTS_crypto_drop := tests/cases/crypto_engine/rtl tests/cases/crypto_engine/flow/constraints.sdc \
+PARTITION_INPUTS_crypto_drop := tests/cases/crypto_engine/rtl/crypto_engine_fifo.sv tests/cases/crypto_engine/flow/constraints.sdc \
 	$(PARTITION_BUILD)/crypto_drop/kept/floorplan.def
 PARTITION_SDC_crypto_drop := tests/cases/crypto_engine/flow/constraints.sdc
 PARTITION_SAME_ABSTRACT_crypto_drop := crypto_engine

@@ -10,7 +10,7 @@ CRYPTO_REDUCED := $(shell awk -F' *= *' '/^REDUCED_PARAMS/ { n = split($$2, p, "
 
 $(CRYPTO_SIM)/inputs.stamp: FORCE
 	@HASH_EXTRA="$(CRYPTO_REDUCED)" scripts/inputs-hash $@ $(CRYPTO_SOURCES) \
-	  tests/cases/crypto_engine/params.mk
+	  tests/cases/crypto_drop/rtl/crypto_engine.sv tests/cases/crypto_engine/params.mk
 
 $(CRYPTO_SIM)/full.vvp: $(CRYPTO_SIM)/inputs.stamp
 	iverilog -g2012 -s crypto_engine_tb -o $@ $(CRYPTO_SOURCES)
@@ -20,9 +20,11 @@ $(CRYPTO_SIM)/reduced.vvp: $(CRYPTO_SIM)/inputs.stamp
 	  { echo "sim-crypto_engine: no REDUCED_PARAMS in tests/cases/crypto_engine/params.mk" >&2; exit 1; }
 	iverilog -g2012 -s crypto_engine_tb $(CRYPTO_REDUCED) -o $@ $(CRYPTO_SOURCES)
 
-# the netlist drop's result stage
+# the netlist drop, with its result stage
+CRYPTO_DROP_SOURCES := $(filter-out %/crypto_engine.sv,$(CRYPTO_SOURCES)) tests/cases/crypto_drop/rtl/crypto_engine.sv
+
 $(CRYPTO_SIM)/drop.vvp: $(CRYPTO_SIM)/inputs.stamp
-	iverilog -g2012 -s crypto_engine_tb -Pcrypto_engine_tb.RESULT_STAGE=1 -o $@ $(CRYPTO_SOURCES)
+	iverilog -g2012 -s crypto_engine_tb -o $@ $(CRYPTO_DROP_SOURCES)
 
 $(CRYPTO_SIM)/fault.vvp: $(CRYPTO_SIM)/inputs.stamp
 	iverilog -g2012 -s crypto_engine_tb -DCRYPTO_ENGINE_FAULT $(CRYPTO_REDUCED) -o $@ $(CRYPTO_SOURCES)

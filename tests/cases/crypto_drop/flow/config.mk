@@ -1,6 +1,6 @@
-# The crypto engine's netlist drop: a result stage after the round pipeline,
-# and a clock tree one buffer level deeper, on the die, pins and macro
-# sites of the first hardening.
+# The crypto engine's netlist drop: its next RTL version, with a result
+# stage after the round pipeline, and a clock tree one buffer level deeper,
+# on the die, pins and macro sites of the first hardening.
 export PARTITION = crypto_engine
 PARTITION_HOME := $(abspath $(dir $(DESIGN_CONFIG))..)
 PARTITION_FLOW ?= $(abspath $(PARTITION_HOME)/../../../flow/partition)
@@ -17,6 +17,5 @@ export CTS_BUF_DISTANCE = 18
 
 include $(PARTITION_FLOW)/partition.mk
 
-export VERILOG_FILES = $(sort $(wildcard $(ENGINE_HOME)/rtl/*.sv))
+export VERILOG_FILES = $(PARTITION_HOME)/rtl/crypto_engine.sv $(ENGINE_HOME)/rtl/crypto_engine_fifo.sv
 export SDC_FILE = $(ENGINE_HOME)/flow/constraints.sdc
-export VERILOG_TOP_PARAMS = $(if $(filter reduced,$(PARTITION_CONFIG)),$(REDUCED_PARAMS),RESULT_STAGE 1)

@@ -4,8 +4,7 @@ module crypto_engine #(
   parameter int KEY_WORDS = 3,
   parameter int STAGES = 13,
   parameter int ROUNDS_PER_STAGE = 2,
-  parameter int CTR_W  = 28,
-  parameter int RESULT_STAGE = 0
+  parameter int CTR_W  = 28
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -391,8 +390,6 @@ module crypto_engine #(
 
   // result buffer
   logic [DATA_W-1:0] result;
-  logic              result_push;
-  logic [DATA_W-1:0] result_word;
 
   assign result = stage_payload[STAGES-1] ^ stage_block[STAGES-1][DATA_W-1:0]
 `ifdef CRYPTO_ENGINE_FAULT
@@ -400,32 +397,11 @@ module crypto_engine #(
 `endif
                   ;
 
-  // the result stage moves with the round stages, so it stalls with them
-  if (RESULT_STAGE) begin : result_stage
-    logic              held_valid;
-    logic [DATA_W-1:0] held;
-
-    always_ff @(posedge clk or negedge running) begin
-      if (!running)     held_valid <= 1'b0;
-      else if (advance) held_valid <= stage_valid[STAGES-1] && last_pass;
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance) held <= result;
-    end
-
-    assign result_push = advance && held_valid;
-    assign result_word = held;
-  end else begin : result_direct
-    assign result_push = advance && stage_valid[STAGES-1] && last_pass;
-    assign result_word = result;
-  end
-
   crypto_engine_fifo #(.WIDTH(DATA_W)) u_output (
     .clk        (clk),
     .running    (running),
-    .push       (result_push),
-    .push_data  (result_word),
+    .push       (advance && stage_valid[STAGES-1] && last_pass),
+    .push_data  (result),
     .pop        (out_valid && out_ready),
     .head_valid (out_valid),
     .head       (out_data),

@@ -8,7 +8,6 @@ module crypto_engine_tb;
   parameter int STAGES = 13;
   parameter int ROUNDS_PER_STAGE = 2;
   parameter int CTR_W = 28;
-  parameter int RESULT_STAGE = 0;
 
   localparam int ROUNDS  = WORD_W == 16 ? 22 : WORD_W == 24 ? 19 + KEY_WORDS : 23 + KEY_WORDS;
   localparam int ALPHA   = WORD_W == 16 ? 7 : 8;
@@ -40,8 +39,7 @@ module crypto_engine_tb;
     .KEY_WORDS        (KEY_WORDS),
     .STAGES           (STAGES),
     .ROUNDS_PER_STAGE (ROUNDS_PER_STAGE),
-    .CTR_W            (CTR_W),
-    .RESULT_STAGE     (RESULT_STAGE)
+    .CTR_W            (CTR_W)
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
