@@ -12,7 +12,8 @@ ci:
 
 ci-checks: unit tool-tests-bad tcl-bad check-views-bad \
 	sim-hub sim-hub-bad-caught sim-crypto_engine sim-crypto_engine-bad-caught \
-	sim-link_ctrl sim-link_ctrl-bad-caught sim-chip_a sim-chip_a-bad-caught
+	sim-link_ctrl sim-link_ctrl-bad-caught sim-chip_a sim-chip_a-bad-caught \
+	sim-chip_b sim-chip_b-bad-caught
 
 ci-flow:
 	$(MAKE) --no-print-directory CONFIG=reduced PARTITION_CORES=4 -j 3 partitions

@@ -1,0 +1,1134 @@
+`timescale 1ps/100fs
+
+module chip_b_tb;
+  import speck_model::*;
+
+  parameter int DATA_W       = 64;
+  parameter int CLK_PERIOD   = 700;
+  parameter int REF_PERIOD   = 1000;
+  parameter int SEED         = 1;
+  parameter int LIMIT_CYCLES = 60000;
+
+  localparam int LANE_W  = DATA_W + 16;
+  localparam int NLINK   = 6;
+  localparam int NCRYPTO = 3;
+  localparam int NSRC    = NCRYPTO + NLINK;
+  localparam int SLOTS   = 1024;
+
+  // links 0 to NCRYPTO-1 feed a crypto engine, the others are direct
+  localparam int DIRECT_PROBE  = 4;
+  localparam int DIRECT_BUDGET = 12;
+  localparam int NOISE_GAP     = 40;
+
+  // scoreboard streams
+  localparam int RESULT_BASE = 0;
+  localparam int HUB_BASE    = RESULT_BASE + NCRYPTO;
+  localparam int LANE_BASE   = HUB_BASE + NLINK * NSRC;
+  localparam int QUEUES      = LANE_BASE + NCRYPTO;
+
+  // mode and clocks
+  // the clock that is not selected runs at an unrelated period, so a root
+  // mux that passes it shows up as a wrong main period
+  bit     ref_mode;
+  int     main_period;
+  integer seed;
+  logic   clk = 1'b0;
+  logic   ref_clk = 1'b0;
+  logic   clk_sel;
+
+  initial begin
+    ref_mode = $test$plusargs("ref");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = SEED + (ref_mode ? 1000 : 0);
+    clk_sel = ref_mode;
+    main_period = ref_mode ? REF_PERIOD : CLK_PERIOD;
+  end
+
+  always #(ref_mode ? 1300 / 2 : CLK_PERIOD / 2.0) clk = !clk;
+  always #(ref_mode ? REF_PERIOD / 2.0 : 1300 / 2) ref_clk = !ref_clk;
+
+  // device under test
+  logic                    rst_n;
+  logic                    rst_half_n;
+  logic [NLINK-1:0]        lane_rx_valid;
+  logic [NLINK*LANE_W-1:0] lane_rx_data;
+  logic [NLINK-1:0]        lane_tx_valid;
+  logic [NLINK*LANE_W-1:0] lane_tx_data;
+
+  // the resets start unknown, so that their first fall is an edge for the
+  // asynchronous clears
+  initial begin
+    rst_n = 1'bx;
+    rst_half_n = 1'bx;
+    #1;
+    rst_n = 1'b0;
+    rst_half_n = 1'b0;
+  end
+
+  chip_b #(.DATA_W(DATA_W)) dut (
+    .clk          (clk),
+    .ref_clk      (ref_clk),
+    .clk_sel      (clk_sel),
+    .rst_n        (rst_n),
+    .rst_half_n   (rst_half_n),
+    .lane_rx_valid(lane_rx_valid),
+    .lane_rx_data (lane_rx_data),
+    .lane_tx_valid(lane_tx_valid),
+    .lane_tx_data (lane_tx_data)
+  );
+
+`ifdef CHIP_B_FAULT_LATE_OFFER
+  logic              late_valid = 1'b0;
+  logic [DATA_W-1:0] late_data;
+
+  always @(posedge dut.u_hub.clk) begin
+    late_valid <= dut.u_hub.tx_valid[4];
+    late_data <= dut.u_hub.tx_data[4*DATA_W +: DATA_W];
+  end
+
+  initial begin
+    force dut.u_link4.tx_valid = late_valid;
+    force dut.u_link4.tx_data = late_data;
+  end
+`endif
+
+  // partition ports
+`define ALL_LINKS(port) {dut.u_link5.port, dut.u_link4.port, dut.u_link3.port, \
+                         dut.u_link2.port, dut.u_link1.port, dut.u_link0.port}
+`define ALL_CRYPTO(port) {dut.u_crypto2.port, dut.u_crypto1.port, dut.u_crypto0.port}
+
+  wire                      main_clk = dut.u_hub.clk;
+  wire                      half_clk = dut.u_crypto0.clk;
+  wire [NLINK-1:0]          link_clk = `ALL_LINKS(clk);
+  wire [NCRYPTO-1:0]        crypto_clk = `ALL_CRYPTO(clk);
+  wire [NCRYPTO-1:0]        phase = `ALL_CRYPTO(phase);
+  wire [NCRYPTO-1:0]        in_valid = `ALL_CRYPTO(in_valid);
+  wire [NCRYPTO-1:0]        in_ready = `ALL_CRYPTO(in_ready);
+  wire [NCRYPTO*DATA_W-1:0] in_data = `ALL_CRYPTO(in_data);
+  wire [NCRYPTO-1:0]        out_valid = `ALL_CRYPTO(out_valid);
+  wire [NCRYPTO-1:0]        out_ready = `ALL_CRYPTO(out_ready);
+  wire [NCRYPTO*DATA_W-1:0] out_data = `ALL_CRYPTO(out_data);
+  wire [NLINK-1:0]          cry_valid = `ALL_LINKS(cry_valid);
+  wire [NLINK*DATA_W-1:0]   cry_data = `ALL_LINKS(cry_data);
+  wire [NLINK-1:0]          cry_ready = `ALL_LINKS(cry_ready);
+  wire [NLINK-1:0]          hub_valid = `ALL_LINKS(hub_valid);
+  wire [NLINK*DATA_W-1:0]   hub_data = `ALL_LINKS(hub_data);
+  wire [NLINK-1:0]          hub_ready = `ALL_LINKS(hub_ready);
+  wire [NLINK-1:0]          tx_valid = `ALL_LINKS(tx_valid);
+  wire [NLINK*DATA_W-1:0]   tx_data = `ALL_LINKS(tx_data);
+  wire [NLINK-1:0]          tx_ready = `ALL_LINKS(tx_ready);
+  wire [NLINK-1:0]          link_phase = `ALL_LINKS(crypto_phase);
+  wire                      hub_phase = dut.u_hub.crypto_phase;
+  wire [NLINK-1:0]          hub_lnk_valid = dut.u_hub.lnk_valid;
+  wire [NLINK-1:0]          hub_lnk_ready = dut.u_hub.lnk_ready;
+  wire [NLINK*DATA_W-1:0]   hub_lnk_data = dut.u_hub.lnk_data;
+  wire [NLINK-1:0]          hub_tx_valid = dut.u_hub.tx_valid;
+  wire [NLINK-1:0]          hub_tx_ready = dut.u_hub.tx_ready;
+  wire [NLINK*DATA_W-1:0]   hub_tx_data = dut.u_hub.tx_data;
+  wire [NCRYPTO-1:0]        hub_cry_valid = dut.u_hub.cry_valid;
+  wire [NCRYPTO-1:0]        hub_cry_ready = dut.u_hub.cry_ready;
+  wire [NCRYPTO*DATA_W-1:0] hub_cry_data = dut.u_hub.cry_data;
+
+`undef ALL_LINKS
+`undef ALL_CRYPTO
+
+  // configuration read from the partitions
+  int chan_w, word_w, key_words, ctr_w, rx_depth;
+
+  initial begin
+    chan_w    = dut.u_hub.u_hub.CHAN_W;
+    word_w    = dut.u_crypto0.WORD_W;
+    key_words = dut.u_crypto0.KEY_WORDS;
+    ctr_w     = dut.u_crypto0.CTR_W;
+    rx_depth  = dut.u_link3.RX_DEPTH;
+  end
+
+  function automatic logic [DATA_W-1:0] mask(input int width);
+    return width >= DATA_W ? '1 : (DATA_W'(1) << width) - 1'b1;
+  endfunction
+
+  // cycle counts and errors
+  int     cycle = 0;
+  int     errors = 0;
+
+  always @(posedge main_clk)
+    cycle++;
+
+  task automatic error(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 30)
+      finish_run();
+  endtask
+
+  // scoreboard
+  // icarus has no array of queues, so every stream is a ring in one store.
+  // An entry may be skipped only when a reset made its loss legal.
+  logic [DATA_W-1:0] store_word [QUEUES*SLOTS];
+  bit                store_known [QUEUES*SLOTS];
+  bit                store_lossable [QUEUES*SLOTS];
+  int                store_born [QUEUES*SLOTS];
+  int                head [QUEUES];
+  int                tail [QUEUES];
+  int                lost_legally = 0;
+
+  function automatic int queue_size(input int queue);
+    return tail[queue] - head[queue];
+  endfunction
+
+  task automatic push(input int queue, input logic [DATA_W-1:0] word, input bit known);
+    int slot;
+    if (queue_size(queue) >= SLOTS) begin
+      error($sformatf("scoreboard queue %0d overflows", queue));
+      return;
+    end
+    slot = queue * SLOTS + tail[queue] % SLOTS;
+    store_word[slot]     = word;
+    store_known[slot]    = known;
+    store_lossable[slot] = 1'b0;
+    store_born[slot]     = cycle;
+    tail[queue]++;
+  endtask
+
+  // position of the first entry that matches, reached over lossable entries only
+  function automatic int find(input int queue, input logic [DATA_W-1:0] word);
+    int slot;
+    for (int position = head[queue]; position < tail[queue]; position++) begin
+      slot = queue * SLOTS + position % SLOTS;
+      if (!store_known[slot] || store_word[slot] === word)
+        return position;
+      if (!store_lossable[slot])
+        return -1;
+    end
+    return -1;
+  endfunction
+
+  // what an unexpected word is: a copy of one already taken, or one taken
+  // ahead of firm words, which are then lost
+  function automatic string diagnose(input int queue, input logic [DATA_W-1:0] word);
+    int skipped = 0;
+    for (int back = 1; back <= 8 && head[queue] - back >= 0 && head[queue] - back >= tail[queue] - SLOTS; back++)
+      if (store_word[queue * SLOTS + (head[queue] - back) % SLOTS] === word)
+        return $sformatf("duplicate of the word taken %0d before", back);
+    for (int position = head[queue]; position < tail[queue]; position++) begin
+      if (store_word[queue * SLOTS + position % SLOTS] === word)
+        return $sformatf("out of order, %0d earlier words would be lost", skipped);
+      if (!store_lossable[queue * SLOTS + position % SLOTS])
+        skipped++;
+    end
+    return "never sent";
+  endfunction
+
+  // after an error the stream picks up again behind the word, so that one
+  // fault does not leave every later word unmatched
+  task automatic resync(input int queue, input logic [DATA_W-1:0] word);
+    for (int position = head[queue]; position < tail[queue]; position++)
+      if (store_word[queue * SLOTS + position % SLOTS] === word) begin
+        head[queue] = position + 1;
+        return;
+      end
+  endtask
+
+  task automatic take(input int queue, input int position);
+    lost_legally += position - head[queue];
+    head[queue] = position + 1;
+  endtask
+
+  task automatic make_lossable(input int first, input int count);
+    for (int queue = first; queue < first + count; queue++)
+      for (int position = head[queue]; position < tail[queue]; position++)
+        store_lossable[queue * SLOTS + position % SLOTS] = 1'b1;
+  endtask
+
+  function automatic int pending_firm(input int first, input int count);
+    pending_firm = 0;
+    for (int queue = first; queue < first + count; queue++)
+      for (int position = head[queue]; position < tail[queue]; position++)
+        if (!store_lossable[queue * SLOTS + position % SLOTS])
+          pending_firm++;
+  endfunction
+
+  // crypto engine model, fed by the transfers seen at its input port
+  localparam int IDLE_STATE    = 0;
+  localparam int KEY_STATE     = 1;
+  localparam int CONTEXT_STATE = 2;
+  localparam int DATA_STATE    = 3;
+
+  localparam int HEADER_WORD  = 0;
+  localparam int KEY_WORD     = 1;
+  localparam int CONTEXT_WORD = 2;
+  localparam int DATA_WORD    = 3;
+
+  logic [127:0] model_key [NCRYPTO*64];
+  bit           key_known [NCRYPTO*64];
+  int           context_key [NCRYPTO*256];
+  logic [27:0]  context_counter [NCRYPTO*256];
+  bit           context_known [NCRYPTO*256];
+  int           parse_state [NCRYPTO];
+  int           parse_index [NCRYPTO];
+  int           parse_count [NCRYPTO];
+  int           parse_key [NCRYPTO];
+  logic [127:0] stream_key [NCRYPTO];
+  bit           stream_known [NCRYPTO];
+  int           recent_kind [NCRYPTO*2];
+  int           recent_index [NCRYPTO*2];
+  int           results_expected = 0;
+  int           results_unchecked = 0;
+  int           results_discarded = 0;
+  int           words_to_crypto [NCRYPTO];
+
+  function automatic logic [DATA_W-1:0] keystream(input logic [127:0] key, input int context_index,
+                                                  input logic [27:0] counter);
+    logic [63:0] block;
+    block = (64'(context_index & 255) << ctr_w) | (64'(counter) & ((64'd1 << ctr_w) - 1));
+    return DATA_W'(encrypt(word_w, key_words, key, block));
+  endfunction
+
+  task automatic remember(input int engine, input int kind, input int index);
+    recent_kind[engine*2+1]  = recent_kind[engine*2];
+    recent_index[engine*2+1] = recent_index[engine*2];
+    recent_kind[engine*2]    = kind;
+    recent_index[engine*2]   = index;
+  endtask
+
+  task automatic crypto_accept(input int engine, input logic [DATA_W-1:0] word);
+    int key_slot, context_slot, upper, low;
+
+    words_to_crypto[engine]++;
+    upper = int'((word >> 8) & 63);
+    low   = int'(word & 255);
+    case (parse_state[engine])
+      IDLE_STATE: begin
+        remember(engine, HEADER_WORD, 0);
+        case (int'(word >> (DATA_W - 2)))
+          1: begin
+            parse_state[engine] = KEY_STATE;
+            parse_index[engine] = upper;
+            parse_count[engine] = 0;
+            key_known[engine*64+upper] = 1'b0;
+          end
+          2: begin
+            parse_state[engine] = CONTEXT_STATE;
+            parse_index[engine] = low;
+            parse_key[engine]   = upper;
+          end
+          3: begin
+            context_slot = engine * 256 + low;
+            key_slot = engine * 64 + context_key[context_slot];
+            parse_state[engine]  = DATA_STATE;
+            parse_index[engine]  = low;
+            parse_count[engine]  = upper + 1;
+            stream_known[engine] = context_known[context_slot] && key_known[key_slot];
+            stream_key[engine]   = model_key[key_slot];
+          end
+          default: ;
+        endcase
+      end
+
+      KEY_STATE: begin
+        key_slot = engine * 64 + parse_index[engine];
+        model_key[key_slot][32*parse_count[engine] +: 32] = 32'(word & mask(word_w));
+        remember(engine, KEY_WORD, parse_index[engine]);
+        parse_count[engine]++;
+        if (parse_count[engine] == key_words) begin
+          key_known[key_slot] = 1'b1;
+          parse_state[engine] = IDLE_STATE;
+        end
+      end
+
+      CONTEXT_STATE: begin
+        context_slot = engine * 256 + parse_index[engine];
+        context_key[context_slot] = parse_key[engine];
+        context_counter[context_slot] = 28'(word & mask(ctr_w < DATA_W ? ctr_w : DATA_W));
+        context_known[context_slot] = 1'b1;
+        remember(engine, CONTEXT_WORD, parse_index[engine]);
+        parse_state[engine] = IDLE_STATE;
+      end
+
+      DATA_STATE: begin
+        context_slot = engine * 256 + parse_index[engine];
+        push(RESULT_BASE + engine,
+             word ^ keystream(stream_key[engine], parse_index[engine], context_counter[context_slot]),
+             stream_known[engine]);
+        results_expected++;
+        if (!stream_known[engine])
+          results_unchecked++;
+        context_counter[context_slot] = 28'((context_counter[context_slot] + 1) & ((1 << ctr_w) - 1));
+        remember(engine, DATA_WORD, parse_index[engine]);
+        parse_count[engine]--;
+        if (parse_count[engine] == 0)
+          parse_state[engine] = IDLE_STATE;
+      end
+    endcase
+  endtask
+
+  // words still in the two-entry input buffer are discarded by a reset, so
+  // whatever the last two words wrote is no longer known
+  task automatic crypto_reset_model(input int engine);
+    results_discarded += queue_size(RESULT_BASE + engine);
+    head[RESULT_BASE + engine] = tail[RESULT_BASE + engine];
+    if (parse_state[engine] == KEY_STATE)
+      key_known[engine*64+parse_index[engine]] = 1'b0;
+    if (parse_state[engine] == DATA_STATE)
+      context_known[engine*256+parse_index[engine]] = 1'b0;
+    for (int recent = 0; recent < 2; recent++)
+      case (recent_kind[engine*2+recent])
+        KEY_WORD:                key_known[engine*64+recent_index[engine*2+recent]] = 1'b0;
+        CONTEXT_WORD, DATA_WORD: context_known[engine*256+recent_index[engine*2+recent]] = 1'b0;
+        default: ;
+      endcase
+    recent_kind[engine*2]   = HEADER_WORD;
+    recent_kind[engine*2+1] = HEADER_WORD;
+    parse_state[engine] = IDLE_STATE;
+  endtask
+
+  // traffic seen since the last reset of either domain, per path
+  int   crypto_in_since [NCRYPTO];
+  int   crypto_out_since [NCRYPTO];
+  int   status_since [NLINK];
+  int   line_since [NLINK];
+  int   intervals_checked = 0;
+
+  // hub model
+  // no link sends route writes here, so every word takes the default route
+  // (channel modulo six) and keeps its channel
+  int hub_words [NSRC];
+  int hub_delivered = 0;
+
+  task automatic hub_accept(input int source, input logic [DATA_W-1:0] word);
+    int channel;
+
+    hub_words[source]++;
+    if (source >= NCRYPTO && word[DATA_W-1]) begin
+      error($sformatf("link %0d sent the route write %h", source - NCRYPTO, word));
+      return;
+    end
+    channel = int'((word >> (DATA_W - 1 - chan_w)) & mask(chan_w));
+    hub_delivered++;
+    push(HUB_BASE + (channel % NLINK) * NSRC + source, word & mask(DATA_W - 1), 1'b1);
+  endtask
+
+  // a word that reaches a line is looked for at the head of every source's
+  // stream to that line. Status words of different links can be equal, so
+  // a word that several sources could have sent is given to the one whose
+  // copy the hub took first.
+  int line_words [NLINK];
+
+  task automatic line_deliver(input int link, input logic [DATA_W-1:0] word);
+    int position, queue, best_queue, best_position, best_born;
+    line_words[link]++;
+    line_since[link]++;
+    best_queue = -1;
+    for (int source = 0; source < NSRC; source++) begin
+      queue = HUB_BASE + link * NSRC + source;
+      position = find(queue, word);
+      if (position >= 0 && (best_queue < 0 || store_born[queue * SLOTS + position % SLOTS] < best_born)) begin
+        best_queue = queue;
+        best_position = position;
+        best_born = store_born[queue * SLOTS + position % SLOTS];
+      end
+    end
+    if (best_queue >= 0) begin
+      take(best_queue, best_position);
+      return;
+    end
+    for (int source = 0; source < NSRC; source++)
+      if (diagnose(HUB_BASE + link * NSRC + source, word) != "never sent") begin
+        error($sformatf("line %0d received %h from source %0d: %s", link, word, source,
+                        diagnose(HUB_BASE + link * NSRC + source, word)));
+        resync(HUB_BASE + link * NSRC + source, word);
+        return;
+      end
+    error($sformatf("line %0d received %h, which no source sent to it", link, word));
+  endtask
+
+  // port monitors
+  int   first_after_main [NCRYPTO];
+  int   first_after_half [2*NCRYPTO];
+  int   half_releases = 0;
+  bit   watch_main;
+  int   release_cycle;
+
+  logic [NLINK-1:0]   lane_at_main_release;
+  logic [NCRYPTO-1:0] result_at_main_release;
+  logic [NCRYPTO-1:0] offer_at_half_release [2];
+
+  // an edge caused by the reset itself is not a transfer, since the engine
+  // clears its buffers at that instant
+  for (genvar i = 0; i < NCRYPTO; i++) begin : crypto_port
+    always @(posedge crypto_clk[i]) begin
+      if (in_valid[i] && in_ready[i] && rst_half_n) begin
+        int position;
+        crypto_accept(i, in_data[i*DATA_W +: DATA_W]);
+        crypto_in_since[i]++;
+        position = find(LANE_BASE + i, in_data[i*DATA_W +: DATA_W]);
+        if (position < 0) begin
+          error($sformatf("crypto %0d took %h from link %0d: %s", i, in_data[i*DATA_W +: DATA_W], i,
+                          diagnose(LANE_BASE + i, in_data[i*DATA_W +: DATA_W])));
+          resync(LANE_BASE + i, in_data[i*DATA_W +: DATA_W]);
+        end else
+          take(LANE_BASE + i, position);
+        if (half_releases > 0 && first_after_half[(half_releases-1)*NCRYPTO+i] < 0)
+          first_after_half[(half_releases-1)*NCRYPTO+i] = cycle - release_cycle;
+      end
+      if (out_valid[i] && out_ready[i] && rst_half_n) begin
+        int position;
+        crypto_out_since[i]++;
+        position = find(RESULT_BASE + i, out_data[i*DATA_W +: DATA_W]);
+        if (queue_size(RESULT_BASE + i) == 0)
+          error($sformatf("crypto %0d gave %h, expected no result", i, out_data[i*DATA_W +: DATA_W]));
+        else begin
+          if (position != head[RESULT_BASE + i])
+            error($sformatf("crypto %0d gave %h, expected %h", i, out_data[i*DATA_W +: DATA_W],
+                            store_word[(RESULT_BASE + i) * SLOTS + head[RESULT_BASE + i] % SLOTS]));
+          take(RESULT_BASE + i, head[RESULT_BASE + i]);
+        end
+        hub_accept(i, out_data[i*DATA_W +: DATA_W]);
+        if (watch_main && first_after_main[i] < 0)
+          first_after_main[i] = cycle - release_cycle;
+      end
+    end
+  end
+
+  // status messages carry four saturating counters, faults in the top
+  // quarter and crc errors in the bottom one. A fault never happens with a
+  // well-behaved peer, and no counter goes back except at a reset. A direct
+  // link must never drop a word, since its peer sends no more than its
+  // receive buffer holds between two resets.
+  localparam int COUNT_W = DATA_W / 4;
+
+  logic [DATA_W-1:0] last_status [NLINK];
+  int                status_words [NLINK];
+  int                spoiled_before [NLINK];
+
+  for (genvar l = 0; l < NLINK; l++) begin : link_port
+    always @(posedge link_clk[l])
+      if (hub_valid[l] && hub_ready[l]) begin
+        logic [DATA_W-1:0] status;
+        status = hub_data[l*DATA_W +: DATA_W];
+        status_words[l]++;
+        status_since[l]++;
+        if (status[3*COUNT_W +: COUNT_W] != 0)
+          error($sformatf("link %0d reports %0d protocol faults", l, status[3*COUNT_W +: COUNT_W]));
+        if (l >= NCRYPTO && status[COUNT_W +: COUNT_W] != 0)
+          error($sformatf("direct link %0d reports %0d dropped words", l, status[COUNT_W +: COUNT_W]));
+        for (int field = 0; field < 4; field++)
+          if (status[field*COUNT_W +: COUNT_W] < last_status[l][field*COUNT_W +: COUNT_W])
+            error($sformatf("status counter %0d of link %0d went back from %0d to %0d", field, l,
+                            last_status[l][field*COUNT_W +: COUNT_W], status[field*COUNT_W +: COUNT_W]));
+        last_status[l] = status;
+        hub_accept(NCRYPTO + l, status);
+      end
+  end
+
+  // clock checks
+  // a power-on reset needs a few clock edges before the ports settle, so
+  // the port checks start after them
+  bit      settled = 1'b0;
+
+  always @(posedge main_clk)
+    if (cycle == 4)
+      settled <= 1'b1;
+
+  // both ends of each crossing see the same signals, and a direct link
+  // sees its tie-offs; each miswired link is reported once
+  logic [NLINK-1:0] miswired = '0;
+
+  always @(negedge main_clk)
+    for (int l = 0; l < NLINK; l++)
+      if (!miswired[l] && (
+          hub_valid[l] !== hub_lnk_valid[l] || hub_ready[l] !== hub_lnk_ready[l] ||
+          hub_data[l*DATA_W +: DATA_W] !== hub_lnk_data[l*DATA_W +: DATA_W] ||
+          tx_valid[l] !== hub_tx_valid[l] || tx_ready[l] !== hub_tx_ready[l] ||
+          tx_data[l*DATA_W +: DATA_W] !== hub_tx_data[l*DATA_W +: DATA_W] ||
+          (l < NCRYPTO && (
+             out_valid[l] !== hub_cry_valid[l] || out_ready[l] !== hub_cry_ready[l] ||
+             out_data[l*DATA_W +: DATA_W] !== hub_cry_data[l*DATA_W +: DATA_W] ||
+             cry_valid[l] !== in_valid[l] || cry_ready[l] !== in_ready[l] ||
+             cry_data[l*DATA_W +: DATA_W] !== in_data[l*DATA_W +: DATA_W] ||
+             link_phase[l] !== phase[l])) ||
+          (l >= NCRYPTO && settled && (link_phase[l] !== 1'b0 || cry_ready[l] !== 1'b0)) ||
+          hub_phase !== phase[0])) begin
+        miswired[l] = 1'b1;
+        if (l < NCRYPTO)
+          error($sformatf("link %0d, crypto %0d and the hub are not wired straight to each other", l, l));
+        else
+          error($sformatf("direct link %0d is not wired straight to the hub or not tied off", l));
+      end
+
+  always @(negedge main_clk) begin
+    #1;
+    if (crypto_clk !== {NCRYPTO{half_clk}} || link_clk !== {NLINK{main_clk}})
+      error("the partitions of one clock domain do not share its clock");
+  end
+
+  int      reset_age_main = 0;
+  int      reset_age_half = 0;
+  realtime last_main_rise, last_half_rise, main_seen_period, half_seen_period;
+  int      main_rises = 0;
+  int      half_rises = 0;
+  int      coincident_rises = 0;
+
+  always @(posedge main_clk) begin
+    if (main_rises > 0)
+      main_seen_period = $realtime - last_main_rise;
+    if (main_rises > 1 && main_seen_period != main_period)
+      error($sformatf("main clock period %0t, expected %0d", main_seen_period, main_period));
+    last_main_rise = $realtime;
+    main_rises++;
+  end
+
+  always @(posedge half_clk) begin
+    if ($realtime == last_main_rise)
+      coincident_rises++;
+    else if (settled)
+      error("half-rate edge without a main edge");
+    if (half_rises > 0 && rst_half_n && reset_age_half > 3) begin
+      half_seen_period = $realtime - last_half_rise;
+      if (half_seen_period != 2 * main_period)
+        error($sformatf("half-rate period %0t, expected %0d", half_seen_period, 2 * main_period));
+    end
+    last_half_rise = $realtime;
+    half_rises++;
+  end
+
+  // reset ages, counted in edges of the clock behind each port
+  always @(posedge main_clk or negedge rst_n)
+    if (!rst_n)
+      reset_age_main <= 0;
+    else if (reset_age_main < 1000)
+      reset_age_main <= reset_age_main + 1;
+
+  always @(posedge half_clk or negedge rst_half_n)
+    if (!rst_half_n)
+      reset_age_half <= 0;
+    else if (reset_age_half < 1000)
+      reset_age_half <= reset_age_half + 1;
+
+  // ports closed in reset
+  // the synchronizers release at the second edge after the reset input
+  // rises, so ports stay shut up to and including that edge
+  always @(posedge main_clk)
+    if (settled && reset_age_main < 2) begin
+      if (hub_ready !== '0 || tx_ready !== '0 || dut.u_hub.cry_ready !== '0)
+        error($sformatf("a main-clock port takes a word in reset: lnk_ready %b, tx_ready %b, cry_ready %b",
+                        hub_ready, tx_ready, dut.u_hub.cry_ready));
+      if (cry_valid !== '0 || hub_valid !== '0 || tx_valid !== '0 || lane_tx_valid !== '0)
+        error($sformatf("a main-clock port offers a word in reset: cry_valid %b, hub_valid %b, tx_valid %b, lane %b",
+                        cry_valid, hub_valid, tx_valid, lane_tx_valid));
+    end else if (settled &&
+                 (^{hub_ready, tx_ready, cry_valid, hub_valid, tx_valid, lane_tx_valid, dut.u_hub.cry_ready}) === 1'bx)
+      error("unknown value on a main-clock control output");
+
+  always @(posedge main_clk)
+    if (settled && cry_valid[NLINK-1:NCRYPTO] !== '0)
+      error($sformatf("a direct link offers a word on its crypto port: cry_valid %b", cry_valid));
+
+  always @(posedge half_clk)
+    if (settled && reset_age_half < 2) begin
+      if (in_ready !== '0 || out_valid !== '0)
+        error($sformatf("a crypto port is open in reset: in_ready %b, out_valid %b", in_ready, out_valid));
+    end else if (settled && (^{in_ready, out_valid, phase}) === 1'bx)
+      error("unknown value on a crypto control output");
+
+  always @(posedge main_clk)
+    if (settled && !rst_half_n && phase !== '0)
+      error($sformatf("phase %b while the crypto engines are in reset", phase));
+
+  // outputs towards a crypto engine never change at a coincident edge, and
+  // the values are compared half a cycle after each main edge
+  logic [NCRYPTO-1:0]        last_cry_valid, last_hub_ready_to_crypto;
+  logic [NCRYPTO*DATA_W-1:0] last_cry_data;
+  bit                        edge_was_coincident;
+  bit                        reset_moved;
+  int                        rule_checks = 0;
+  int                        rule_breaks [2*NCRYPTO];
+
+  // only the first break of each port is an error, so that data errors
+  // still show before the error limit
+  task automatic break_rule(input int port, input string message);
+    if (rule_breaks[port] == 0)
+      error(message);
+    rule_breaks[port]++;
+  endtask
+
+  always @(negedge rst_n or negedge rst_half_n)
+    reset_moved = 1'b1;
+
+  always @(negedge main_clk) begin
+    edge_was_coincident = last_half_rise == last_main_rise;
+    if (edge_was_coincident && !reset_moved && rst_n && rst_half_n) begin
+      rule_checks++;
+      for (int l = 0; l < NCRYPTO; l++)
+        if (cry_valid[l] !== last_cry_valid[l] ||
+            cry_valid[l] && last_cry_valid[l] && cry_data[l*DATA_W +: DATA_W] !== last_cry_data[l*DATA_W +: DATA_W])
+          break_rule(l, $sformatf("link %0d changed cry_valid or cry_data at a coincident edge", l));
+      for (int i = 0; i < NCRYPTO; i++)
+        if (dut.u_hub.cry_ready[i] !== last_hub_ready_to_crypto[i])
+          break_rule(NCRYPTO + i, $sformatf("the hub changed cry_ready[%0d] at a coincident edge", i));
+    end
+    last_cry_valid = cry_valid[NCRYPTO-1:0];
+    last_cry_data = cry_data[NCRYPTO*DATA_W-1:0];
+    last_hub_ready_to_crypto = dut.u_hub.cry_ready;
+    reset_moved = 1'b0;
+  end
+
+  // line peers and their traffic
+  logic [NLINK-1:0] generate_on;
+  logic [NLINK-1:0] rekey;
+  bit               spoil_on = 1'b0;
+  event             start_setup;
+  int               peer_errors [NLINK];
+  int               spoiled_out [NLINK];
+  int               spoiled_in [NLINK];
+  int               peer_rewinds [NLINK];
+  int               peer_timeouts [NLINK];
+  int               peer_unacked [NLINK];
+  int               unplanned [NLINK];
+  int               direct_wanted [NLINK];
+  int               direct_sent [NLINK];
+  int               direct_total [NLINK];
+
+  for (genvar l = 0; l < NLINK; l++) begin : lane
+    logic              push_valid;
+    logic [DATA_W-1:0] push_data;
+    logic              push_ready;
+    logic              sent_valid;
+    logic [DATA_W-1:0] sent_data;
+    logic              got_valid;
+    logic [DATA_W-1:0] got_data;
+    logic              peer_valid;
+    logic [LANE_W-1:0] peer_data;
+    logic              noise_valid = 1'b0;
+    logic [LANE_W-1:0] noise_data;
+    int                noise_words = 0;
+
+    line_peer #(.DATA_W(DATA_W), .SEED(SEED * 7 + l)) peer (
+      .clk        (link_clk[l]),
+      .link_rst_n (rst_n),
+      .spoil_on   (spoil_on),
+      .rx_valid   (lane_tx_valid[l]),
+      .rx_data    (lane_tx_data[l*LANE_W +: LANE_W]),
+      .tx_valid   (peer_valid),
+      .tx_data    (peer_data),
+      .push_valid (push_valid),
+      .push_data  (push_data),
+      .push_ready (push_ready),
+      .sent_valid (sent_valid),
+      .sent_data  (sent_data),
+      .got_valid  (got_valid),
+      .got_data   (got_data)
+    );
+
+    // a direct link receives too few words for spoiled ones to make it
+    // report status, so while the line is noisy a word with a bad crc is
+    // also put into some idle slots of its lane
+    assign lane_rx_valid[l] = peer_valid || noise_valid;
+    assign lane_rx_data[l*LANE_W +: LANE_W] = peer_valid ? peer_data : noise_data;
+
+    if (l >= NCRYPTO) begin : noise
+      always @(posedge link_clk[l]) begin
+        if (noise_valid && !peer_valid)
+          noise_words++;
+        noise_valid <= spoil_on && rst_n && $unsigned($random(seed)) % NOISE_GAP == 0;
+        noise_data <= peer.lane_word(2'b01, 8'($random(seed)), DATA_W'({$random(seed), $random(seed)})) ^
+                      (LANE_W'(1) << DATA_W);
+      end
+    end
+
+    always @(posedge link_clk[l]) begin
+      peer_errors[l] = peer.errors;
+      spoiled_out[l] = peer.spoiled_out + noise_words;
+      spoiled_in[l] = peer.spoiled_in;
+      peer_rewinds[l] = peer.rewinds;
+      peer_timeouts[l] = peer.timeouts;
+      peer_unacked[l] = int'(8'(peer.tail - peer.head));
+      if (sent_valid && l < NCRYPTO)
+        push(LANE_BASE + l, sent_data, 1'b1);
+      if (sent_valid && l >= NCRYPTO) begin
+        direct_sent[l]++;
+        direct_total[l]++;
+        if (direct_sent[l] > rx_depth)
+          error($sformatf("peer %0d sent %0d words since the last reset, more than direct link %0d holds",
+                          l, direct_sent[l], l));
+      end
+      if (got_valid)
+        line_deliver(l, got_data);
+    end
+
+    if (l < NCRYPTO) begin : command
+      // command stream
+      // every word but a header has its opcode bits clear, so a word that a
+      // reset or a lost header leaves out of place is taken as a NOP. Headers
+      // and counter words carry a serial number in bits the engine ignores,
+      // because the scoreboard tells words apart by value.
+      logic [DATA_W-1:0] plan_word [0:127];
+      int                plan_length = 0;
+      int                plan_next = 0;
+      int                serial = 0;
+
+      function automatic logic [DATA_W-1:0] numbered(input logic [DATA_W-1:0] word);
+        serial++;
+        return word | (DATA_W'(serial) << 32);
+      endfunction
+
+      function automatic logic [DATA_W-1:0] plain_word();
+        logic [DATA_W-1:0] word;
+        word = DATA_W'({$random(seed), $random(seed)});
+        word[DATA_W-1 -: 2] = 2'b00;
+        return word;
+      endfunction
+
+      function automatic logic [DATA_W-1:0] header(input int opcode, input int upper, input int low);
+        return numbered((DATA_W'(opcode) << (DATA_W - 2)) | (DATA_W'(upper & 63) << 8) | DATA_W'(low & 255));
+      endfunction
+
+      task automatic plan(input logic [DATA_W-1:0] word);
+        plan_word[plan_length] = word;
+        plan_length++;
+      endtask
+
+      task automatic plan_key(input int index);
+        plan(header(1, index, 0));
+        for (int k = 0; k < key_words; k++)
+          plan(plain_word());
+      endtask
+
+      // counters near the top of their range make some streams wrap
+      task automatic plan_context(input int context_index);
+        logic [DATA_W-1:0] start;
+        start = plain_word();
+        if ($unsigned($random(seed)) % 4 == 0)
+          start = numbered(mask(ctr_w) - DATA_W'($unsigned($random(seed)) % 8));
+        plan(header(2, context_index % 3, context_index));
+        plan(start);
+      endtask
+
+      task automatic plan_setup();
+        for (int k = 0; k < 3; k++)
+          plan_key(k);
+        for (int c = 0; c < 4; c++)
+          plan_context(c);
+      endtask
+
+      task automatic plan_traffic();
+        int choice, context_index, count;
+        choice = $unsigned($random(seed)) % 16;
+        context_index = $unsigned($random(seed)) % 4;
+        if (rekey[l]) begin
+          for (int k = 0; k < 3; k++)
+            plan_key(k);
+          rekey[l] = 1'b0;
+        end else if (choice < 14) begin
+          count = choice < 2 ? 64 : 1 + $unsigned($random(seed)) % 20;
+          plan_context(context_index);
+          plan(header(3, count - 1, context_index));
+          for (int w = 0; w < count; w++)
+            plan(plain_word());
+        end else if (choice == 14)
+          plan_key($unsigned($random(seed)) % 3);
+        else
+          plan(header(0, 0, 0));
+      endtask
+
+      initial begin
+        push_valid = 1'b0;
+        push_data = '0;
+        @(start_setup);
+        plan_setup();
+      end
+
+      always @(posedge link_clk[l]) begin
+        if (push_valid && push_ready)
+          plan_next++;
+        if (plan_next == plan_length && generate_on[l]) begin
+          plan_length = 0;
+          plan_next = 0;
+          plan_traffic();
+        end
+        push_valid <= plan_next < plan_length && $unsigned($random(seed)) % 8 != 0;
+        push_data <= plan_word[plan_next];
+        unplanned[l] = plan_length - plan_next + peer.backlog_tail - peer.backlog_head;
+      end
+    end else begin : probe
+      // a direct link keeps what it receives in its receive buffer, so its
+      // peer sends a few words queued at each reset and a trickle after
+      // them, never more than the buffer holds between two resets
+      always @(posedge link_clk[l]) begin
+        if (push_valid && push_ready)
+          direct_wanted[l]--;
+        if (generate_on[l] && $unsigned($random(seed)) % 150 == 0 &&
+            direct_sent[l] + direct_wanted[l] + peer.backlog_tail - peer.backlog_head < DIRECT_BUDGET)
+          direct_wanted[l]++;
+        push_valid <= direct_wanted[l] > 0;
+        push_data <= DATA_W'({$random(seed), $random(seed)});
+        unplanned[l] = direct_wanted[l] + peer.backlog_tail - peer.backlog_head;
+      end
+    end
+  end
+
+  // per reset interval, every path must have carried traffic
+  task automatic check_interval(input string name);
+    intervals_checked++;
+    for (int i = 0; i < NCRYPTO; i++)
+      if (crypto_in_since[i] == 0 || crypto_out_since[i] == 0)
+        error($sformatf("test too weak: crypto %0d idle %s", i, name));
+    for (int l = 0; l < NLINK; l++)
+      if (status_since[l] == 0 || line_since[l] == 0)
+        error($sformatf("test too weak: link %0d sent %0d status words and its line got %0d words %s",
+                        l, status_since[l], line_since[l], name));
+    for (int i = 0; i < NCRYPTO; i++) begin
+      crypto_in_since[i] = 0;
+      crypto_out_since[i] = 0;
+    end
+    for (int l = 0; l < NLINK; l++) begin
+      status_since[l] = 0;
+      line_since[l] = 0;
+    end
+  endtask
+
+  // sequence
+  task automatic finish_run();
+    int lost_hub, lost_crypto, lost_lane;
+
+    for (int l = 0; l < NLINK; l++) begin
+      errors += peer_errors[l];
+      if (errors < 30 && last_status[l][0 +: COUNT_W] != spoiled_out[l] - spoiled_before[l])
+        error($sformatf("link %0d reports %0d crc errors since its reset, the peer spoiled %0d words",
+                        l, last_status[l][0 +: COUNT_W], spoiled_out[l] - spoiled_before[l]));
+      if (errors < 30 && l >= NCRYPTO && peer_unacked[l] != 0)
+        error($sformatf("direct link %0d never acknowledged %0d words", l, peer_unacked[l]));
+    end
+    lost_crypto = pending_firm(RESULT_BASE, NCRYPTO);
+    lost_hub = pending_firm(HUB_BASE, NLINK * NSRC);
+    lost_lane = pending_firm(LANE_BASE, NCRYPTO);
+    if (errors < 30) begin
+      if (lost_crypto != 0)
+        error($sformatf("%0d crypto results expected but never given", lost_crypto));
+      if (lost_hub != 0)
+        error($sformatf("%0d words taken by the hub never reached a line", lost_hub));
+      if (lost_lane != 0)
+        error($sformatf("%0d words sent on a line never left its link", lost_lane));
+    end
+
+    if (ref_mode)
+      $display("mode ref, main period %0d ps from ref_clk", main_period);
+    else
+      $display("mode func, main period %0d ps from clk", main_period);
+    $display("%0d main cycles, %0d coincident edges, %0d port rule checks", cycle, coincident_rises, rule_checks);
+    for (int port = 0; port < 2 * NCRYPTO; port++)
+      if (rule_breaks[port] != 0)
+        $display("%s %0d changed at %0d coincident edges", port < NCRYPTO ? "cry_valid or cry_data of link" :
+                 "cry_ready of hub port", port % NCRYPTO, rule_breaks[port]);
+    for (int i = 0; i < NCRYPTO; i++)
+      $display("crypto %0d: %0d words in, first transfers %0d and %0d cycles after the half-rate releases",
+               i, words_to_crypto[i], first_after_half[i], first_after_half[NCRYPTO+i]);
+    for (int s = 0; s < NSRC; s++)
+      if (s < NCRYPTO)
+        $display("hub source %0d: %0d words taken, first %0d cycles after the main release",
+                 s, hub_words[s], first_after_main[s]);
+      else
+        $display("hub source %0d: %0d words taken", s, hub_words[s]);
+    for (int l = 0; l < NLINK; l++)
+      $display("line %0d: %0d words received, %0d status messages sent, %0d and %0d words spoiled out and in, %0d naks and %0d time-outs taken",
+               l, line_words[l], status_words[l], spoiled_out[l], spoiled_in[l], peer_rewinds[l], peer_timeouts[l]);
+    for (int l = NCRYPTO; l < NLINK; l++)
+      $display("direct link %0d: %0d words taken from its line, %0d unacknowledged", l, direct_total[l],
+               peer_unacked[l]);
+    $display("%0d results expected, %0d unchecked after a reset, %0d discarded by reset",
+             results_expected, results_unchecked, results_discarded);
+    $display("%0d words through the hub, %0d lost where a reset allowed it", hub_delivered, lost_legally);
+    $display("first cycle after the main release: lanes %b carry a word, crypto engines %b offer a result",
+             lane_at_main_release, result_at_main_release);
+    $display("first cycle after the half-rate releases: links %b and %b offer a word",
+             offer_at_half_release[0], offer_at_half_release[1]);
+
+    // every path carried traffic after every reset
+    if (errors == 0) begin
+      for (int i = 0; i < NCRYPTO; i++)
+        if (first_after_main[i] < 0 || first_after_half[i] < 0 || first_after_half[NCRYPTO+i] < 0)
+          error($sformatf("test too weak: path through link %0d and crypto %0d idle after a reset", i, i));
+      if (intervals_checked != 4)
+        error($sformatf("test too weak: %0d of 4 reset intervals checked", intervals_checked));
+      if (results_discarded == 0 || lost_legally == 0 || lane_at_main_release !== '1 ||
+          offer_at_half_release[0] === '0 || offer_at_half_release[1] === '0)
+        error("test too weak: the resets found no traffic in flight");
+    end
+
+    if (errors != 0) begin
+      $display("FAIL chip_b: %0d errors", errors);
+      $fatal(1);
+    end
+    $display("PASS chip_b");
+    $finish;
+  endtask
+
+  task automatic source_edges(input int count);
+    repeat (count)
+      if (ref_mode)
+        @(posedge ref_clk);
+      else
+        @(posedge clk);
+  endtask
+
+  // the resets are released just after a source clock edge, since the
+  // board releases them synchronously to that clock
+  task automatic release_resets(input bit main, input bit half);
+    source_edges(1);
+    #(main_period / 10);
+    if (main) rst_n = 1'b1;
+    if (half) rst_half_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic queue_probes();
+    for (int l = NCRYPTO; l < NLINK; l++) begin
+      direct_sent[l] = 0;
+      direct_wanted[l] += DIRECT_PROBE;
+    end
+  endtask
+
+  function automatic int words_unsent();
+    words_unsent = 0;
+    for (int l = 0; l < NLINK; l++)
+      words_unsent += unplanned[l];
+  endfunction
+
+  task automatic wait_drained(input int limit);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 200 && waited < limit) begin
+      @(posedge main_clk);
+      waited++;
+      if (pending_firm(0, QUEUES) == 0 && lane_tx_valid === '0 && lane_rx_valid === '0 &&
+          words_unsent() == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  initial begin
+    generate_on = '0;
+    rekey = '0;
+    watch_main = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      head[q] = 0;
+      tail[q] = 0;
+    end
+    for (int e = 0; e < NCRYPTO; e++) begin
+      parse_state[e] = IDLE_STATE;
+      recent_kind[e*2] = HEADER_WORD;
+      recent_kind[e*2+1] = HEADER_WORD;
+      words_to_crypto[e] = 0;
+      first_after_half[e] = -1;
+      first_after_half[NCRYPTO+e] = -1;
+      first_after_main[e] = -1;
+      crypto_in_since[e] = 0;
+      crypto_out_since[e] = 0;
+    end
+    for (int k = 0; k < NCRYPTO * 64; k++)
+      key_known[k] = 1'b0;
+    for (int c = 0; c < NCRYPTO * 256; c++)
+      context_known[c] = 1'b0;
+    for (int port = 0; port < 2 * NCRYPTO; port++)
+      rule_breaks[port] = 0;
+    for (int s = 0; s < NSRC; s++)
+      hub_words[s] = 0;
+    for (int l = 0; l < NLINK; l++) begin
+      line_words[l] = 0;
+      last_status[l] = '0;
+      status_words[l] = 0;
+      status_since[l] = 0;
+      line_since[l] = 0;
+      spoiled_before[l] = 0;
+      peer_errors[l] = 0;
+      spoiled_out[l] = 0;
+      peer_unacked[l] = 0;
+      unplanned[l] = 0;
+      direct_wanted[l] = 0;
+      direct_sent[l] = 0;
+      direct_total[l] = 0;
+    end
+    #1;
+
+    // serial numbers sit in bits 61:32, which only the full size leaves free
+    if (DATA_W != 64 || ctr_w > 28) begin
+      error("the testbench needs 64-bit words and counters of at most 28 bits");
+      finish_run();
+    end
+
+    if (self_test(word_w, key_words) != 1) begin
+      error($sformatf("the Speck model fails or has no test vector for %0d-bit words and %0d key words",
+                      word_w, key_words));
+      finish_run();
+    end
+
+    // power-on reset with setup and probe words queued, so the lanes carry
+    // words from the first cycle after the release
+    -> start_setup;
+    queue_probes();
+    source_edges(8);
+    release_resets(1, 1);
+    wait_drained(4000);
+
+    // traffic on a noisy line, then the main domain reset alone, with a
+    // clean line around the reset so that the crc error count stays exact
+    generate_on = '1;
+    spoil_on = 1'b1;
+    repeat (600) @(posedge main_clk);
+    spoil_on = 1'b0;
+    repeat (20) @(posedge main_clk);
+    #(main_period / 3) rst_n = 1'b0;
+    check_interval("after the power-on reset");
+    for (int l = 0; l < NLINK; l++) begin
+      last_status[l] = '0;
+      spoiled_before[l] = spoiled_out[l];
+    end
+    make_lossable(HUB_BASE, NLINK * NSRC);
+    make_lossable(LANE_BASE, NCRYPTO);
+    queue_probes();
+    repeat (6) @(posedge main_clk);
+    watch_main = 1'b1;
+    release_resets(1, 0);
+    @(posedge main_clk);
+    @(posedge main_clk);
+    lane_at_main_release = lane_rx_valid;
+    result_at_main_release = out_valid;
+    repeat (10) @(posedge main_clk);
+    spoil_on = 1'b1;
+    repeat (600) @(posedge main_clk);
+
+    // the half-rate domain reset alone, once in each half of its cycle
+    for (int half = 0; half < 2; half++) begin
+      @(posedge half_clk);
+      if (half == 1)
+        @(posedge main_clk);
+      #(main_period / 3) rst_half_n = 1'b0;
+      check_interval(half == 0 ? "after the main reset" : "after the first half-rate reset");
+      for (int e = 0; e < NCRYPTO; e++)
+        crypto_reset_model(e);
+      rekey[NCRYPTO-1:0] = '1;
+      repeat (5 + half) @(posedge main_clk);
+      release_resets(0, 1);
+      half_releases++;
+      @(posedge main_clk);
+      offer_at_half_release[half] = cry_valid[NCRYPTO-1:0];
+      repeat (500) @(posedge main_clk);
+    end
+
+    // drain
+    generate_on = '0;
+    spoil_on = 1'b0;
+    wait_drained(LIMIT_CYCLES / 2);
+    check_interval("after the second half-rate reset");
+    finish_run();
+  end
+
+  initial begin
+    wait (cycle >= LIMIT_CYCLES);
+    error("time-out");
+    finish_run();
+  end
+
+endmodule

@@ -39,7 +39,7 @@ make ci
 It builds the engine, runs the unit tests (`make unit`), the tool-level
 tests on a small design (`make tool-tests`, `make tcl-bad`), the view
 checks on bad inputs, the smoke testbenches of the three partitions and the
-top, then hardens the reduced configuration of the partitions, places the
+tops, then hardens the reduced configuration of the partitions, places the
 reduced first arrangement, runs the baseline and the tool through repair,
 routing, extraction and the judge, checks the constraints of both modes
 and the partitions' reset synchronizers, judges the baseline again under a
@@ -52,7 +52,7 @@ is expected to fail on a bad input is run and must fail.
 | `make engine` | engine library, command-line driver and Tcl extension in build/engine |
 | `make unit` | engine unit tests under ctest |
 | `make tool-tests`, `make tcl-bad`, `make tcl-smoke` | the Tcl layer on the small design tests/cases/mini_top |
-| `make sim-link_ctrl`, `sim-crypto_engine`, `sim-hub`, `sim-chip_a` | smoke testbenches; each has a `-bad-caught` twin |
+| `make sim-link_ctrl`, `sim-crypto_engine`, `sim-hub`, `sim-chip_a`, `sim-chip_b` | smoke testbenches; each has a `-bad-caught` twin |
 | `make model` | the link protocol's Murphi models (outside CI; needs rumur) |
 | `make partitions CONFIG=full` | the three partitions hardened, with checked views |
 | `make placed-a`, `baseline-a`, `judge-baseline-a`, `judge-tool-a` | the first arrangement, its baseline with three seeds and the tool's run |
