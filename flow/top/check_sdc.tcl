@@ -4,7 +4,7 @@ set ref_period $::env(REF_PERIOD)
 set ::env(TOP_CORNERS) slow
 source flow/top/corners.tcl
 read_verilog $::env(NETLIST)
-link_design chip_a
+link_design $::env(DESIGN)
 read_sdc $::env(CHECK_SDC)
 
 set failures 0
@@ -42,10 +42,14 @@ expect "$mode source of clk_half" [get_full_name [get_property [get_clocks clk_h
 expect "$mode source of clk_main" [get_full_name [get_property [get_clocks clk_main] sources]] u_clk_mux/Y
 
 # clock at each partition pin
-foreach inst [get_cells -filter "ref_name =~ link_ctrl || ref_name =~ hub || ref_name =~ crypto_engine"] {
+# The masters are those that corners.tcl loaded for the case, so a partition
+# of any other master would have stopped link_design.
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {$master ni $partition_masters} continue
   set name [get_full_name $inst]
   set want clk_main
-  if {[get_property $inst ref_name] eq "crypto_engine"} { set want clk_half }
+  if {$master eq "crypto_engine"} { set want clk_half }
   expect "$mode clock at $name/clk" [get_full_name [get_property [get_pins $name/clk] clocks]] $want
 }
 
@@ -74,20 +78,21 @@ foreach corner {slow fast} {
 }
 set latency_min [tcl::mathfunc::min {*}$tree_min]
 set latency_max [tcl::mathfunc::max {*}$tree_max]
-set lane_width [expr {[llength [get_ports {lane_rx_data[*]}]] / 4}]
+set link_count [llength [get_ports {lane_rx_valid[*]}]]
+set lane_width [expr {[llength [get_ports {lane_rx_data[*]}]] / $link_count}]
 array set bound [list \
   input,min [expr {$latency_min + 20}] input,max [expr {$latency_max + 0.4 * $period}] \
   output,min [expr {-$latency_max}] output,max [expr {0.4 * $period - $latency_min}]]
 # hold delays must not exceed their bound, setup delays must not fall below it
 array set sign {input,min 1 input,max -1 output,min 1 output,max -1}
 
-set written [file join [file dirname [file dirname $::env(NETLIST)]] check_sdc_$mode.sdc]
+set written $::env(CHECK_WRITTEN)
 write_sdc -no_timestamp $written
 set channel [open $written]
 set seen 0
 set misses 0
 foreach line [split [read $channel] \n] {
-  if {![regexp {^set_(input|output)_delay (\S+) .* -(min|max) .*-reference_pin \[get_pins \{u_link(\d)/clk\}\] \[get_ports \{(lane_[rt]x_(data|valid))\[(\d+)\]\}\]} \
+  if {![regexp {^set_(input|output)_delay (\S+) .* -(min|max) .*-reference_pin \[get_pins \{u_link(\d+)/clk\}\] \[get_ports \{(lane_[rt]x_(data|valid))\[(\d+)\]\}\]} \
           $line -> direction value side link port kind bit]} {
     if {[string match "set_*put_delay*lane_*" $line]} {
       puts "check_sdc: FAIL $mode unparsed lane delay: $line"
@@ -108,7 +113,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "check_sdc: note $mode link clock tree paths slow and fast, min $tree_min, max $tree_max"
 expect "$mode lane delays outside their bounds" $misses 0
-expect "$mode lane delays found" $seen [expr {2 * 2 * ($lane_width + 1) * 4}]
+expect "$mode lane delays found" $seen [expr {2 * 2 * ($lane_width + 1) * $link_count}]
 
 # unconstrained endpoints
 # A partition input fed by a partition output that has no timing arc (a
