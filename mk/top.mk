@@ -6,11 +6,14 @@ TOP_BUILD := $(BUILD)/$(TOP)
 TOP_THREADS ?= 4
 BASELINE_SEEDS := 1 2 3
 
+# A case's params.mk may override these. They are set here first, so that a
+# make of one case started from another's never keeps the other's values.
+DESIGN := $(TOP)
+TOP_SDC_DIR := $(TOP_CASE)/sdc
+TOP_FLOWS := baseline gresik
+PLACED_FROM :=
 include $(TOP_CASE)/params.mk
-DESIGN ?= $(TOP)
-TOP_SDC_DIR ?= $(TOP_CASE)/sdc
 TOP_ARRANGEMENT := $(TOP_CASE)/arrangement$(if $(filter reduced,$(CONFIG)),_reduced).tsv
-TOP_FLOWS ?= baseline gresik
 TOP_DATA_W := $(DATA_W_$(CONFIG))
 export DESIGN
 export TOP_MASTERS := $(MASTERS)

@@ -6,10 +6,6 @@ DATA_W_full = 64
 MAIN_PERIOD_full = 675
 REF_PERIOD_full = 1000
 
-# DESIGN is set here because a make that runs this case from another one
-# inherits the other case's exported DESIGN, which "?=" would keep
-DESIGN = chip_b
-
 # partitions: masters, copies, and which close the main period
 MASTERS = link_ctrl crypto_engine hub_b
 INSTANCES = link_ctrl 6 crypto_engine 3 hub_b 1
