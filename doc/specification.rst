@@ -110,11 +110,18 @@ arrival report into the output folder.
      - keep the scratch databases of the refinement rounds
      - off
    * - ``-incremental``
-     - a previous change list; see Incremental mode
+     - the change list of a previous run whose trunk the database holds;
+       see Incremental mode
      - off
    * - ``-instances``
-     - with ``-incremental``, the partition instances whose views changed
+     - with ``-incremental``, the partition instances to re-solve, every
+       instance whose views changed among them
      - none
+   * - ``-model_share``
+     - with ``-incremental``, ps, the engine model's share of the skew
+       budget, the most an instance's modeled insertion delay may move
+       without being re-solved
+     - a ninth of the skew bar (3 ps at 675 ps), the share under Budgets
    * - ``-fail_after``
      - test hook: raise an error after this many applied edits
      - off
@@ -139,6 +146,9 @@ Outputs in the folder given by ``-out``:
    * - ``rounds.tsv``
      - per round and branch, the predicted and measured arrival and the
        feedback applied
+   * - ``delta.tcl``
+     - with ``-incremental`` only, the edit from the previous trunk to the
+       new one
 
 report_trunk_arrivals
 ~~~~~~~~~~~~~~~~~~~~~
@@ -168,15 +178,139 @@ are used.
 Incremental mode
 ~~~~~~~~~~~~~~~~
 
-``build_clock_trunk -incremental changes.tcl -instances {u_crypto0 ...}``
-reads the previous change list and its plan (``plan.txt`` beside it), takes
-the new views of the named instances from the loaded libraries, and keeps
-the common target and every segment that feeds an unchanged instance. It
-re-solves the changed branches and the segments that feed only them, the
-reserve included. If the change needs more delay than those segments can
-absorb, or less than they can remove, the command stops before any edit
-and reports the shortfall in ps at each corner. The database must hold the
-previous trunk, as left by the previous change list.
+A partition that is hardened again gets new views, and its copies need
+their branches planned again. Incremental mode does that without touching
+the rest of the trunk::
+
+    build_clock_trunk -clock_ports {clk ref_clk} \
+        -modes {func func.sdc ref ref.sdc} -corners {slow fast} \
+        -setup_script corners_drop.tcl -cells $trunk_cells -out build/drop \
+        -incremental build/trunk/changes.tcl \
+        -instances {u_crypto0 u_crypto1 u_crypto2 u_crypto3}
+
+Every option of a full run is given as well, and the setup script reads
+the new views. The previous plan is read from ``plan.txt`` beside the
+change list. The database must hold the previous trunk as that change list
+left it: every planned cell with its master, location and orientation, and
+every planned connection. A partition clock pin or a planned cell input
+that is on another net, a missing cell, or a cell that differs stops the
+command with GCTS-8. A buffer or inverter after a group start that the
+previous plan does not hold stops it with GCTS-5. The output folder must
+not be the folder of the previous change list.
+
+Owners and removal
+^^^^^^^^^^^^^^^^^^
+
+The trunk is made of segments (``segment`` records of the plan). The owner
+set of a segment is the set of partition instances that it feeds. It is
+read from the previous plan alone: an instance belongs to the owner set of
+the segment of the net that its clock pin is connected to (``conn`` and
+``net`` records), and to that of every segment above it along the
+``parent`` fields.
+
+A segment whose owner set lies wholly inside ``-instances`` is removed, with
+every cell and net of it. Every other segment is kept exactly: its cells
+keep their names, masters, sites and orientations, its nets keep their
+names, and its lines of the change list are carried over byte for byte. A
+removed segment's segments below are removed too, so what is removed is a
+set of subtrees. Each removed subtree is planned again from the cell that
+drove it (the segment's ``driver``), or from the group start when it was a
+group's root segment. The half-rate group's root segment holds the reserve,
+so when every half-rate instance is named, the reserve is planned again
+with the rest of the group.
+
+Changed instances
+^^^^^^^^^^^^^^^^^
+
+An instance has changed when its modeled insertion delay under the loaded
+views differs from the previous plan's by more than the model share
+(``-model_share``) at some corner. The comparison is made at every
+``predicted`` record of the previous plan, by the engine's own
+``insertion_delay`` routine at the pin transition of that record, against
+the record's ``insertion`` field.
+
+A changed instance that is not named in ``-instances`` stops the command
+with GCTS-8 before any edit, because views belong to the master and a
+partial list would leave copies of one master unbalanced. The message names
+the instance, the corner and the difference in ps. A named instance that
+has not changed is re-solved all the same. A name in ``-instances`` that is
+not a partition instance clocked by the trunk stops the command with
+GCTS-8.
+
+Planning the removed subtrees
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The common target of each corner (``target`` records) and the offset of
+every instance (``offset`` records) are taken from the previous plan and
+kept, so the kept instances keep their arrivals. The schedule is not solved
+again. The timing at the root of each removed subtree is measured by the
+timer with every removed segment taken off, one fresh process per corner
+and mode as in a full run. The problem file records it as ``attach``
+records, or as the group's ``root_arrival`` records where a subtree starts
+at a group start.
+
+Each subtree is planned by the method of a full run, restricted to its own
+instances and aimed at the kept target plus each instance's offset. Its
+new cells take free sites around the kept trunk. A re-planned reserve
+starts at the ``-reserve`` size and is made smaller by the delay that its
+latest instance can't lose otherwise, at each corner, until every instance
+is within half the balance band of its wanted latency or the reserve is
+gone. Refinement rounds then run as in a full run, on scratch copies that
+hold the previous trunk with the delta applied, and feedback is given to
+the re-solved instances alone.
+
+The change is absorbed when every re-solved instance's planned latency,
+averaged over the late and early sides in the first mode, lies within half
+the balance band of the kept target plus its offset at every corner. If
+not, the command stops with GCTS-9 before any edit and reports the
+shortfall at each corner: the planned latency less the wanted latency of
+the re-solved instance that lies farthest from it, in ps, positive where
+the subtree keeps more delay than it can lose. The database and the output
+folder's DEF are left as they were.
+
+Names and outputs
+^^^^^^^^^^^^^^^^^
+
+New cells and nets follow the usual names (``gcts_main_pad_12``,
+``gcts_net_half_14``). Their numbers continue after the highest of the
+previous plan in each group, so a new name never repeats a kept or a
+removed one. New segments get ids after the highest previous id.
+
+``plan.txt`` is the whole new plan: the kept records of the previous plan
+in their order, then the new ones. The predictions of kept instances are
+those of the previous plan.
+
+``changes.tcl`` is the whole change list. It replays on the placed database
+without a trunk, with the new views loaded, to the same DEF as the tool
+writes. It is the previous change list with the lines of removed objects
+left out and the lines of new objects added at the end of each section.
+
+``delta.tcl`` is the edit from the previous trunk to the new one. Replayed
+on the database as the previous change list left it, it gives the same DEF
+as the tool writes. It is described under File formats.
+
+Dont-touch and the trunk rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kept trunk is dont-touch. odb refuses to destroy a dont-touch cell or
+net (ODB-0362) and to connect a pin to a dont-touch net (ODB-0373), and its
+journal can't undo a rule assignment (ODB-0445). The delta and the tool's
+own apply therefore clear dont-touch on every removed cell and net, and on
+every kept net whose pins change, before the edit. A kept net whose pins
+change is one that a removed cell was connected to, or that a new cell is
+connected to, such as the net of a group start or of a kept driver. After
+the edit, the trunk rule and dont-touch are set on every new net and on
+every kept net whose pins change, and dont-touch on every new cell.
+
+The tool applies the delta inside an ECO journal, as a full run applies its
+change list. Flags are cleared before the journal opens, and the rule and
+flags are set after it is closed. ``-fail_after`` counts the edits of the
+journal, removals first, so ``-fail_after 1`` stops right after the first
+removal. On any failure the journal is undone, the pin order of every net
+that changed is rebuilt, and the rule and dont-touch section of the
+previous change list is run again, which sets dont-touch on every cell and
+net of the previous trunk and the trunk rule on its nets. A DEF written
+afterwards is identical to one written before the command.
 
 Definitions
 -----------
@@ -815,6 +949,14 @@ Problem file
      - from_instance to_instance corner mode setup_slack hold_slack
    * - ``option``
      - name value
+   * - ``resolve``
+     - instance (incremental mode, one record per instance of
+       ``-instances``)
+   * - ``attach``
+     - segment corner mode side arrival slew (incremental mode, the arrival
+       and transition at the output of the cell that drove the removed
+       segment of that id in the previous plan, measured with the removed
+       segments taken off)
 
 Liberty paths are absolute. Options carried in the problem, with the
 engine's defaults where one applies: ``grid_pitch`` (2.0 um),
@@ -827,7 +969,8 @@ instance latency at a corner), ``span_wire_ps``,
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
 factor of ``-trunk_rule``), ``pad_floor_cells`` (chosen by the planner
 when absent, as described under Two-corner balance), and ``tolerance_ps``
-(for information only). Refinement
+(for information only), and in incremental mode ``model_share_ps``.
+Refinement
 rounds add ``feedback`` records (instance corner mode offset), each carrying
 the branch's whole correction so far.
 
@@ -876,6 +1019,39 @@ keeps its own net, which becomes the first trunk net, so the root
 segment's cells are never disconnected. Its first line is a comment naming the tool and the plan
 version. Replaying it on the placed database gives a DEF equal to the
 tool's, line for line apart from the header's date.
+
+Delta
+~~~~~
+
+The delta is a Tcl script of OpenROAD's own commands and the odb API, like
+the change list, and it replays without the ``gresik`` package. Its first
+line is a comment naming the tool, the word ``delta`` and the plan version.
+Its sections follow, each under a comment line of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - contents
+   * - ``# rule``
+     - the trunk rule, created only if the block lacks it
+   * - ``# dont-touch off``
+     - ``setDoNotTouch 0`` on every removed cell, every removed net and
+       every kept net whose pins change
+   * - ``# removed``
+     - ``odb::dbInst_destroy`` of every removed cell, then
+       ``odb::dbNet_destroy`` of every removed net
+   * - ``# cells``, ``# nets``, ``# connections``
+     - the new cells, nets and connections, supply pins included, as in the
+       change list
+   * - ``# rule and dont-touch``
+     - the trunk rule and dont-touch on every new net and every kept net
+       whose pins change, and dont-touch on every new cell
+
+A removed net that a group start drove is never destroyed, because it is
+the start's own net (``clk_half`` on the test tops). It is a kept net whose
+pins change. A partition clock pin is taken off its old net when that net's
+cells are destroyed, so the delta has no clock pins section.
 
 Arrival report
 ~~~~~~~~~~~~~~
@@ -950,9 +1126,16 @@ leaves the database unchanged.
      - a problem or plan file of another version, or a line that can't be
        parsed
    * - GCTS-8
-     - a missing option, file, corner or mode
+     - a missing option, file, corner or mode. In incremental mode also: a
+       changed instance that ``-instances`` does not name (the message
+       names the instance, the corner and the difference in ps), a name in
+       ``-instances`` that is not a partition on the trunk, a previous plan
+       that is missing, and a database that does not hold the previous
+       trunk (the message names the first cell or pin that differs)
    * - GCTS-9
-     - an incremental change larger than the re-solved segments can absorb
+     - an incremental change that the re-solved segments can't absorb. The
+       message gives the shortfall at each corner as ``corner NAME X ps``
+       and names the instance.
 
 A failure after the edit has started undoes the ECO journal and reports
 the error, so the database is left as it was.
