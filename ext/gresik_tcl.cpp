@@ -3,11 +3,13 @@
 #include <cstdio>
 #include <exception>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
 #include "gresik/error.h"
 #include "gresik/geometry.h"
+#include "gresik/incremental.h"
 #include "gresik/liberty.h"
 #include "gresik/model.h"
 
@@ -91,6 +93,66 @@ int engine_plan(ClientData, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[])
   Tcl_SetErrorCode(interp, "GRESIK", "internal", nullptr);
   return TCL_ERROR;
 #endif
+}
+
+int engine_incremental(ClientData, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  if (objc != 4) {
+    Tcl_WrongNumArgs(interp, 1, objv, "problem previous_plan plan");
+    return TCL_ERROR;
+  }
+  try {
+    gresik::Problem problem = gresik::read_problem(Tcl_GetString(objv[1]));
+    gresik::Plan previous = gresik::read_plan(Tcl_GetString(objv[2]));
+    gresik::Plan plan = gresik::plan_incremental(problem, previous);
+    gresik::write_plan(plan, Tcl_GetString(objv[3]));
+  } catch (const std::exception& error) {
+    return fail(interp, error);
+  }
+  return TCL_OK;
+}
+
+// what re-solving the given instances takes out of a plan, as a dict
+int incremental_scope(ClientData, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  if (objc != 3) {
+    Tcl_WrongNumArgs(interp, 1, objv, "plan instances");
+    return TCL_ERROR;
+  }
+  int count = 0;
+  Tcl_Obj** items = nullptr;
+  if (Tcl_ListObjGetElements(interp, objv[2], &count, &items) != TCL_OK) return TCL_ERROR;
+  std::set<std::string> resolve;
+  for (int i = 0; i < count; ++i) resolve.insert(Tcl_GetString(items[i]));
+  try {
+    gresik::Plan plan = gresik::read_plan(Tcl_GetString(objv[1]));
+    gresik::RemovalScope scope = gresik::removal_scope(plan, resolve);
+    auto names = [](const std::set<std::string>& set) {
+      Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
+      for (const std::string& name : set) Tcl_ListObjAppendElement(nullptr, result, text(name));
+      return result;
+    };
+    Tcl_Obj* result = Tcl_NewDictObj();
+    Tcl_Obj* segments = Tcl_NewListObj(0, nullptr);
+    for (int id : scope.removed_segments) Tcl_ListObjAppendElement(nullptr, segments, integer(id));
+    Tcl_DictObjPut(nullptr, result, text("segments"), segments);
+    Tcl_Obj* subtrees = Tcl_NewListObj(0, nullptr);
+    for (int id : scope.subtrees)
+      for (const gresik::PlanSegment& segment : plan.segments)
+        if (segment.id == id)
+          Tcl_ListObjAppendElement(nullptr, subtrees,
+                                   list({integer(id), integer(segment.parent), text(group_name(segment.group)),
+                                         text(segment.driver)}));
+    Tcl_DictObjPut(nullptr, result, text("subtrees"), subtrees);
+    Tcl_DictObjPut(nullptr, result, text("cells"), names(scope.removed_cells));
+    Tcl_DictObjPut(nullptr, result, text("nets"), names(scope.removed_nets));
+    Tcl_Obj* owners = Tcl_NewDictObj();
+    for (const auto& [id, set] : gresik::segment_owners(plan))
+      Tcl_DictObjPut(nullptr, owners, integer(id), names(set));
+    Tcl_DictObjPut(nullptr, result, text("owners"), owners);
+    Tcl_SetObjResult(interp, result);
+  } catch (const std::exception& error) {
+    return fail(interp, error);
+  }
+  return TCL_OK;
 }
 
 int check_problem(ClientData, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
@@ -221,6 +283,8 @@ extern "C" int Gresik_tcl_Init(Tcl_Interp* interp) {
   if (Tcl_InitStubs(interp, "8.6", 0) == nullptr) return TCL_ERROR;
   Tcl_CreateObjCommand(interp, "gresik::engine_plan", engine_plan, nullptr, nullptr);
   Tcl_CreateObjCommand(interp, "gresik::check_problem", check_problem, nullptr, nullptr);
+  Tcl_CreateObjCommand(interp, "gresik::engine_incremental", engine_incremental, nullptr, nullptr);
+  Tcl_CreateObjCommand(interp, "gresik::incremental_scope", incremental_scope, nullptr, nullptr);
   Tcl_CreateObjCommand(interp, "gresik::insertion_delay", insertion_delay, nullptr, nullptr);
   Tcl_CreateObjCommand(interp, "gresik::clock_tree_path", clock_tree_path, nullptr, nullptr);
   Tcl_CreateObjCommand(interp, "gresik::read_plan", read_plan, nullptr, nullptr);

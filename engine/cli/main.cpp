@@ -8,6 +8,7 @@
 
 #include "gresik/error.h"
 #include "gresik/grid.h"
+#include "gresik/incremental.h"
 #include "gresik/liberty.h"
 #include "gresik/model.h"
 
@@ -15,6 +16,7 @@ namespace {
 
 const char* usage_text =
     "usage: gresik-engine plan PROBLEM PLAN\n"
+    "       gresik-engine incremental PROBLEM PREVIOUS_PLAN PLAN\n"
     "       gresik-engine insertion LIBERTY CELL PIN SLEW_PS\n"
     "       gresik-engine clock-tree-path LIBERTY CELL PIN SLEW_PS\n"
     "       gresik-engine validate PROBLEM\n"
@@ -122,6 +124,13 @@ int dispatch(const std::vector<std::string>& args) {
   }
 
   if (command == "plan" && args.size() == 3) return run_plan(args[1], args[2]);
+
+  if (command == "incremental" && args.size() == 4) {
+    gresik::Problem problem = gresik::read_problem(args[1]);
+    gresik::Plan plan = gresik::plan_incremental(problem, gresik::read_plan(args[2]));
+    gresik::write_plan(plan, args[3]);
+    return 0;
+  }
 
   if (command == "insertion" && args.size() == 5) {
     double slew = real_argument(args[4].c_str());

@@ -358,6 +358,12 @@ Problem read_problem(const std::string& path) {
     } else if (kind == "feedback") {
       r.expect(5);
       problem.feedback.push_back({r.text(1), r.text(2), r.text(3), r.real(4)});
+    } else if (kind == "resolve") {
+      r.expect(2);
+      problem.resolve.push_back(r.text(1));
+    } else if (kind == "attach") {
+      r.expect(7);
+      problem.attach.push_back({static_cast<int>(r.integer(1)), r.text(2), r.text(3), r.side(4), r.real(5), r.real(6)});
     } else {
       r.fail("unknown record '" + kind + "'");
     }
@@ -453,6 +459,10 @@ void write_problem(const Problem& problem, const std::string& path) {
   for (const Feedback& feedback : problem.feedback)
     out << "feedback " << feedback.instance << " " << feedback.corner << " " << feedback.mode << " "
         << n(feedback.offset) << "\n";
+  for (const std::string& instance : problem.resolve) out << "resolve " << instance << "\n";
+  for (const AttachArrival& attach : problem.attach)
+    out << "attach " << attach.segment << " " << attach.corner << " " << attach.mode << " " << side_name(attach.side)
+        << " " << n(attach.arrival) << " " << n(attach.slew) << "\n";
 
   close_output(out, path);
 }

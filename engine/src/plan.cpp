@@ -13,6 +13,7 @@
 #include "gresik/delay.h"
 #include "gresik/error.h"
 #include "gresik/geometry.h"
+#include "gresik/incremental.h"
 #include "gresik/liberty.h"
 #include "gresik/schedule.h"
 #include "trunk.h"
@@ -117,12 +118,18 @@ struct Latency {
 
 class Planner {
  public:
-  explicit Planner(const Problem& problem) : problem_(problem) {}
+  explicit Planner(const Problem& problem, const PlanHold* hold = nullptr) : problem_(problem), hold_(hold) {}
 
   Plan run();
 
  private:
   const Problem& problem_;
+
+  // incremental mode: the kept target and offsets, and the instances planned
+  const PlanHold* hold_ = nullptr;
+  bool held_out(const std::string& instance) const { return hold_ && !hold_->instances.count(instance); }
+  ScheduleResult held_schedule(const Latency& bare) const;
+  void held_target(double target[2]) const;
   std::vector<LibrarySet> libraries_;
   std::vector<CellModel> models_;
   std::vector<int> pad_elements_;  // catalog indices usable as pads
@@ -270,6 +277,7 @@ void Planner::validate() {
     if (corner.liberty_files.empty()) throw Error(8, "corner " + corner.name + " has no Liberty file");
 
   for (const Partition& partition : problem_.partitions) {
+    if (held_out(partition.instance)) continue;
     if (partition.clock_pin.pin.empty()) throw Error(8, "partition " + partition.instance + " has no clock_pin");
     bool started = false;
     for (const GroupStart& start : problem_.starts) started |= start.group == partition.group;
@@ -478,7 +486,7 @@ void Planner::plan_groups() {
     GroupPlan& plan = groups_[static_cast<int>(group)];
     plan.group = group;
     for (int p = 0; p < static_cast<int>(problem_.partitions.size()); ++p)
-      if (problem_.partitions[p].group == group) plan.sinks.push_back(p);
+      if (problem_.partitions[p].group == group && !held_out(problem_.partitions[p].instance)) plan.sinks.push_back(p);
     if (plan.sinks.empty()) continue;
     plan.present = true;
 
@@ -1604,6 +1612,7 @@ Plan Planner::run() {
     for (int p = 0; p < count; ++p) common += feedback[p][slot] / count;
     for (int p = 0; p < count; ++p) differential[p][slot] -= common;
   }
+  if (hold_) differential = feedback;
 
   // schedule
   double cone_min = std::numeric_limits<double>::infinity(), cone_max = 0;
@@ -1655,6 +1664,7 @@ Plan Planner::run() {
     }
 
     for (const CrossPath& path : problem_.paths) {
+      if (hold_) break;  // a held plan keeps its offsets
       auto from = index.find(path.from), to = index.find(path.to);
       if (from == index.end() || to == index.end())
         throw Error(8, "path names unknown instance " + (from == index.end() ? path.from : path.to));
@@ -1698,14 +1708,14 @@ Plan Planner::run() {
   }
 
 
-  ScheduleResult schedule = solve_schedule(input);
+  ScheduleResult schedule = hold_ ? held_schedule(bare) : solve_schedule(input);
   if (!schedule.feasible) throw Error(8, "the schedule program has no solution");
 
   std::vector<std::array<double, 2>> wants(count);
   for (int slot : {slow, fast}) {
     double least = std::numeric_limits<double>::infinity();
     for (int p = 0; p < count; ++p) least = std::min(least, schedule.added[slot][p]);
-    double bias = std::max(0.0, floor_[slot] - least);
+    double bias = hold_ ? 0.0 : std::max(0.0, floor_[slot] - least);
     for (int p = 0; p < count; ++p) wants[p][slot] = schedule.added[slot][p] + bias;
   }
   PadChoice pads = choose_pads(base, wants);
@@ -1714,6 +1724,7 @@ Plan Planner::run() {
   double best_target[2] = {0, 0};
   std::vector<std::array<double, 2>> no_feedback(count, {0.0, 0.0});
   spread(nominal_latency(), schedule, no_feedback, best_target);
+  if (hold_) held_target(best_target);
 
   // each branch's own pads and last driver are then chosen by their timing
   // in place, from the arrival at the first pad, against the kept target.
@@ -1798,6 +1809,7 @@ Plan Planner::run() {
     double rise[2] = {0, 0};
     for (const auto& [p, over] : excess)
       for (int slot : {slow, fast}) rise[slot] = std::max(rise[slot], over[slot]);
+    if (hold_) rise[slow] = rise[fast] = 0;
 
     for (auto& [p, chain] : pads.leaf) {
       GroupPlan& plan = groups_[static_cast<int>(problem_.partitions[p].group)];
@@ -1898,6 +1910,7 @@ Plan Planner::run() {
   {
     Latency latency = nominal_latency();
     spread(latency, schedule, feedback, best_target);
+    if (hold_) held_target(best_target);
   }
 
   Plan plan;
@@ -2018,6 +2031,40 @@ Plan Planner::run() {
   return plan;
 }
 
+// A held plan keeps the previous target and offsets, so each instance's
+// added delay is what takes it from its latency with the reserve alone to
+// the target plus its offset. A negative one is left to show as a miss.
+ScheduleResult Planner::held_schedule(const Latency& bare) const {
+  ScheduleResult schedule;
+  schedule.feasible = true;
+  held_target(schedule.target);
+  int count = static_cast<int>(problem_.partitions.size());
+  for (int slot : {slow, fast}) {
+    const std::string& corner = problem_.corners[schedule_corner(slot)].name;
+    schedule.offset[slot].assign(count, 0.0);
+    schedule.added[slot].assign(count, 0.0);
+    for (int p = 0; p < count; ++p) {
+      const std::string& instance = problem_.partitions[p].instance;
+      if (held_out(instance)) continue;
+      auto found = hold_->offset.find(instance);
+      if (found != hold_->offset.end() && found->second.count(corner)) schedule.offset[slot][p] = found->second.at(corner);
+      schedule.added[slot][p] = schedule.target[slot] + schedule.offset[slot][p] - bare.value[slot][p];
+      if (hold_->wants) hold_->wants->added[instance][slot] = schedule.added[slot][p];
+    }
+    if (hold_->wants) hold_->wants->floor[slot] = floor_[slot];
+  }
+  return schedule;
+}
+
+void Planner::held_target(double target[2]) const {
+  for (int slot : {slow, fast}) {
+    const std::string& corner = problem_.corners[schedule_corner(slot)].name;
+    auto found = hold_->target.find(corner);
+    if (found == hold_->target.end()) throw Error(8, "the previous plan has no target at corner " + corner);
+    target[slot] = found->second;
+  }
+}
+
 }  // namespace
 
 double planned_skew(const Plan& plan) {
@@ -2041,24 +2088,32 @@ double planned_skew(const Plan& plan) {
 // the plan with it misses the window and band shares a floor of two cells is
 // tried. The choice is made on the problem without feedback, so that every
 // refinement round keeps the first round's floor.
-Plan plan_trunk(const Problem& problem) {
-  if (problem.options.count("pad_floor_cells")) return Planner(problem).run();
+namespace {
+
+Plan plan_with_floor(const Problem& problem, const PlanHold* hold) {
+  if (problem.options.count("pad_floor_cells")) return Planner(problem, hold).run();
 
   Problem bare = problem;
   bare.feedback.clear();
   bare.options["pad_floor_cells"] = "1";
-  Plan single = Planner(bare).run();
+  Plan single = Planner(bare, hold).run();
   double bar = 0.04 * problem.modes.front().period;
   double limit = problem.option("offset_window_ps", bar / 7) + problem.option("balance_band_ps", bar / 7);
   std::string cells = "1";
   if (planned_skew(single) > limit) {
     bare.options["pad_floor_cells"] = "2";
-    if (planned_skew(Planner(bare).run()) < planned_skew(single) - 1e-9) cells = "2";
+    if (planned_skew(Planner(bare, hold).run()) < planned_skew(single) - 1e-9) cells = "2";
   }
 
   Problem chosen_problem = problem;
   chosen_problem.options["pad_floor_cells"] = cells;
-  return Planner(chosen_problem).run();
+  return Planner(chosen_problem, hold).run();
 }
+
+}  // namespace
+
+Plan plan_trunk(const Problem& problem) { return plan_with_floor(problem, nullptr); }
+
+Plan plan_trunk(const Problem& problem, const PlanHold& hold) { return plan_with_floor(problem, &hold); }
 
 }  // namespace gresik

@@ -70,3 +70,9 @@ gresik_tests(test_pad_floor
   test_pad_floor_two_cells
   test_pad_floor_feedback
   test_pad_floor_stays_one)
+
+gresik_tests(test_incremental
+  test_incremental_owners
+  test_incremental_removal
+  test_u3_changed_not_named
+  test_incremental_within_share)

@@ -120,6 +120,15 @@ struct Feedback {
   double offset = 0;
 };
 
+// incremental mode: timing at the output of the kept cell that drove a
+// removed segment of the previous plan, measured with the removed segments off
+struct AttachArrival {
+  int segment = 0;
+  std::string corner, mode;
+  Side side = Side::Late;
+  double arrival = 0, slew = 0;
+};
+
 struct Problem {
   int version = 1;
   std::string design;
@@ -143,6 +152,8 @@ struct Problem {
   std::vector<CrossPath> paths;
   std::vector<Feedback> feedback;
   std::map<std::string, std::string> options;
+  std::vector<std::string> resolve;  // incremental mode, the instances to re-solve
+  std::vector<AttachArrival> attach;
 
   double option(const std::string& name, double fallback) const;
 };
