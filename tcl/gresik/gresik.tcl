@@ -4,7 +4,7 @@ namespace eval gresik {
     -clock_ports required -modes required -corners required -setup_script required
     -cells required -out required -derate 0.05 -clock_layers {M6 M7} -rounds 4
     -hold_margin 5 -offset_window {} -balance_band {} -pin_slew {40 20} -reserve {70 40}
-    -jobs 4 -keep_scratch flag -incremental {} -instances {} -fail_after {} -layer_rc {}
+    -jobs 4 -keep_scratch flag -incremental {} -instances {} -model_share {} -fail_after {} -layer_rc {}
     -trunk_rule {1 2}
   }
   variable report_options {
@@ -17,6 +17,7 @@ source [file join $gresik::package_dir design.tcl]
 source [file join $gresik::package_dir timer.tcl]
 source [file join $gresik::package_dir changes.tcl]
 source [file join $gresik::package_dir report.tcl]
+source [file join $gresik::package_dir incremental.tcl]
 
 proc gresik::load_engine {} {
   variable package_dir
@@ -324,7 +325,12 @@ proc gresik::build_clock_trunk {args} {
   variable build_options
   set options [parse_options build_clock_trunk $build_options $args]
   if {[dict get $options -incremental] ne ""} {
-    fail 8 "build_clock_trunk: -incremental is not supported by this build of the tool"
+    return [build_incremental $options]
+  }
+  foreach name {-instances -model_share} {
+    if {[dict get $options $name] ne ""} {
+      fail 8 "build_clock_trunk: $name needs -incremental"
+    }
   }
   load_engine
   set block [block]

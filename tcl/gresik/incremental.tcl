@@ -1,0 +1,738 @@
+# database name of every plan net: a net that a group start drives is the
+# start's own net
+proc gresik::database_nets {plan starts} {
+  set drivers {}
+  foreach conn [dict get $plan conn] {
+    lassign $conn net inst pin
+    if {![dict exists $drivers $net]} {
+      dict set drivers $net [list $inst $pin]
+    }
+  }
+  set names {}
+  foreach entry [dict get $plan net] {
+    set name [lindex $entry 0]
+    dict set names $name $name
+    dict for {group start} $starts {
+      if {[dict exists $drivers $name] && [dict get $drivers $name] eq [lrange $start 0 1]} {
+        dict set names $name [[lindex $start 2] getName]
+      }
+    }
+  }
+  return $names
+}
+
+proc gresik::is_start_pin {starts inst pin} {
+  dict for {group start} $starts {
+    if {[lrange $start 0 1] eq [list $inst $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the database must hold the previous trunk as its change list left it;
+# returns the partitions reached from the group starts
+proc gresik::check_previous_trunk {previous root} {
+  set block [block]
+  set cells {}
+  foreach cell [dict get $previous cell] {
+    lassign $cell name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail 8 "the database does not hold the previous trunk: cell $name is missing"
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set inst_orient [orient_name [$inst getOrient] "cell $name"]
+    if {[[$inst getMaster] getName] ne $master || $inst_x != $x || $inst_y != $y || $inst_orient ne $orient} {
+      fail 8 "the database does not hold the previous trunk: cell $name is [[$inst getMaster] getName] at\
+              ($inst_x $inst_y) $inst_orient, the previous plan has $master at ($x $y) $orient"
+    }
+    dict set cells $name 1
+  }
+
+  set starts [dict get $root starts]
+  set names [database_nets $previous $starts]
+  foreach conn [dict get $previous conn] {
+    lassign $conn net inst pin
+    set expected [dict get $names $net]
+    if {$inst eq "PIN"} {
+      set term [$block findBTerm $pin]
+    } else {
+      set term [$block findITerm $inst/$pin]
+    }
+    set actual [expr {$term eq "NULL" || [$term getNet] eq "NULL" ? "no net" : [[$term getNet] getName]}]
+    if {$actual ne $expected} {
+      fail 8 "the database does not hold the previous trunk: $inst/$pin is on $actual, the previous plan puts it on $expected"
+    }
+  }
+
+  set partitions {}
+  dict for {group start} $starts {
+    set partitions [dict merge $partitions [previous_reach [lindex $start 2] $group $cells]]
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $partitions]] {
+    dict set sorted $name [dict get $partitions $name]
+  }
+  if {![dict size $sorted]} {
+    fail 8 "no partition clock pin is driven from the clock root"
+  }
+  return $sorted
+}
+
+# partition clock pins behind the previous trunk's cells; any other
+# repeater after a group start is foreign
+proc gresik::previous_reach {net group cells} {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_partition $inst]} {
+      dict set sinks [$inst getName] [list $group [[$iterm getMTerm] getName]]
+    } elseif {[is_repeater $inst]} {
+      if {![dict exists $cells [$inst getName]]} {
+        fail 5 "[[$inst getMaster] getName] [$inst getName] on [$net getName] after the $group group start is not a cell of the previous plan"
+      }
+      set output [output_iterm $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set sinks [dict merge $sinks [previous_reach [$output getNet] $group $cells]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# what changes between two plans, by database name
+proc gresik::plan_difference {previous merged scope starts} {
+  set previous_names [database_nets $previous $starts]
+  set merged_names [database_nets $merged $starts]
+  set removed_cells [dict get $scope cells]
+
+  # a removed net that a group start drove is the start's own and stays
+  set removed_nets {}
+  set changed_nets {}
+  foreach name [dict get $scope nets] {
+    set database [dict get $previous_names $name]
+    if {$database eq $name} {
+      lappend removed_nets $name
+    } else {
+      dict set changed_nets $database 1
+    }
+  }
+
+  set previous_cells [lmap cell [dict get $previous cell] {lindex $cell 0}]
+  set new_cells [lmap cell [dict get $merged cell] {
+    if {[lindex $cell 0] in $previous_cells} continue
+    set cell
+  }]
+  set previous_nets [lmap entry [dict get $previous net] {lindex $entry 0}]
+  set new_nets [lmap entry [dict get $merged net] {
+    set name [lindex $entry 0]
+    if {$name in $previous_nets} continue
+    set name
+  }]
+
+  # kept nets that lose a removed cell or gain a new one
+  foreach conn [dict get $previous conn] {
+    lassign $conn net inst pin
+    if {$inst in $removed_cells && $net ni [dict get $scope nets]} {
+      dict set changed_nets [dict get $previous_names $net] 1
+    }
+  }
+  set new_names [lmap cell $new_cells {lindex $cell 0}]
+  set previous_conns [dict get $previous conn]
+  set new_conns {}
+  foreach conn [dict get $merged conn] {
+    lassign $conn net inst pin
+    if {$conn in $previous_conns || [is_start_pin $starts $inst $pin]} {
+      continue
+    }
+    set database [dict get $merged_names $net]
+    lappend new_conns [list $database $inst $pin]
+    if {$net ni $new_nets || $database ne $net} {
+      dict set changed_nets $database 1
+    }
+  }
+  return [dict create removed_cells $removed_cells removed_nets $removed_nets changed_nets [dict keys $changed_nets] \
+            new_cells $new_cells new_nets [lmap name $new_nets {
+              if {[dict get $merged_names $name] ne $name} continue
+              set name
+            }] new_conns $new_conns]
+}
+
+# lines of the new objects, by change list section
+proc gresik::new_lines {difference starts} {
+  variable rule_name
+  variable odb_orient
+  set block [block]
+  set lines [dict create cells {} nets {} connections {} rules {} flags {}]
+  foreach cell [dict get $difference new_cells] {
+    lassign $cell name master x y orient
+    dict lappend lines cells "set inst \[odb::dbInst_create \$block \[\$db findMaster $master\] $name\]" \
+      "\$inst setOrient [dict get $odb_orient $orient]" "\$inst setLocation $x $y" "\$inst setPlacementStatus PLACED"
+  }
+  foreach name [dict get $difference new_nets] {
+    dict lappend lines nets "\[odb::dbNet_create \$block $name\] setSigType CLOCK"
+  }
+  foreach conn [dict get $difference new_conns] {
+    lassign $conn net inst pin
+    if {$inst eq "PIN"} {
+      dict lappend lines connections "\[\$block findBTerm $pin\] connect \[\$block findNet $net\]"
+    } else {
+      dict lappend lines connections "\[\$block findITerm $inst/$pin\] connect \[\$block findNet $net\]"
+    }
+  }
+
+  # supply pins on the group starts' own supply nets, as a full change list ties them
+  set supplies {}
+  dict for {group start} $starts {
+    set inst [$block findInst [lindex $start 0]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] ne "NULL" && ![dict exists $supplies $type]} {
+        dict set supplies $type [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach cell [dict get $difference new_cells] {
+    lassign $cell name master
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      set type [$mterm getSigType]
+      if {[dict exists $supplies $type]} {
+        dict lappend lines connections \
+          "\[\$block findITerm $name/[$mterm getName]\] connect \[\$block findNet [dict get $supplies $type]\]" \
+          "\[\$block findITerm $name/[$mterm getName]\] setSpecial"
+      }
+    }
+  }
+
+  foreach name [dict get $difference new_nets] {
+    dict lappend lines rules "\[\$block findNet $name\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
+    dict lappend lines flags "\[\$block findNet $name\] setDoNotTouch 1"
+  }
+  foreach cell [dict get $difference new_cells] {
+    dict lappend lines flags "\[\$block findInst [lindex $cell 0]\] setDoNotTouch 1"
+  }
+  return $lines
+}
+
+# The whole change list is the previous one without the lines of removed
+# objects, with the new lines at the end of each section, so every kept line
+# stays as it was. The delta takes the previous trunk to the new one.
+proc gresik::write_incremental_lists {changes_path delta_path previous_path difference starts clock_layers} {
+  variable rule_name
+  set removed_cells [dict get $difference removed_cells]
+  set removed_nets [dict get $difference removed_nets]
+  set lines [new_lines $difference $starts]
+
+  set in [open $previous_path r]
+  set text [read $in]
+  close $in
+  set result {}
+  set section preamble
+  set skip 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^# (rule|cells|nets|clock pins|connections|rule and dont-touch)$} $line -> label]} {
+      set result [section_end $result $section $lines]
+      set section $label
+      lappend result $line
+      continue
+    }
+    if {[regexp {dbInst_create \$block \[\$db findMaster \S+\] (\S+)\]} $line -> name]} {
+      set skip [expr {$name in $removed_cells}]
+    } elseif {![string match {$inst *} $line]} {
+      set skip 0
+    }
+    if {$skip} {
+      continue
+    }
+    if {[regexp {dbNet_create \$block (\S+)\]} $line -> name] && $name in $removed_nets} {
+      continue
+    }
+    if {[regexp {findITerm ([^/\]]+)/} $line -> inst] && $inst in $removed_cells} {
+      continue
+    }
+    if {[regexp {findInst (\S+)\]} $line -> inst] && $inst in $removed_cells} {
+      continue
+    }
+    if {[regexp {findNet (\S+)\] (connect|setNonDefaultRule|setDoNotTouch)} $line -> net] && $net in $removed_nets} {
+      continue
+    }
+    if {[regexp {connect \[\$block findNet (\S+)\]$} $line -> net] && $net in $removed_nets} {
+      continue
+    }
+    lappend result $line
+  }
+  set result [section_end $result $section $lines]
+  set out [open $changes_path w]
+  puts $out [join $result \n]
+  close $out
+
+  set changed [dict get $difference changed_nets]
+  set out [open $delta_path w]
+  puts $out "# gresik-cts delta, plan version 1"
+  puts $out "set block \[ord::get_db_block\]"
+  puts $out "set db \[ord::get_db\]"
+  puts $out "set tech \[ord::get_db_tech\]"
+  puts $out "\n# rule"
+  write_rule $out $clock_layers
+  puts $out "\n# dont-touch off"
+  foreach name $removed_cells {
+    puts $out "\[\$block findInst $name\] setDoNotTouch 0"
+  }
+  foreach name [concat $removed_nets $changed] {
+    puts $out "\[\$block findNet $name\] setDoNotTouch 0"
+  }
+  puts $out "\n# removed"
+  foreach name $removed_cells {
+    puts $out "odb::dbInst_destroy \[\$block findInst $name\]"
+  }
+  foreach name $removed_nets {
+    puts $out "odb::dbNet_destroy \[\$block findNet $name\]"
+  }
+  foreach {label key} {cells cells nets nets connections connections} {
+    puts $out "\n# $label"
+    foreach line [dict get $lines $key] {
+      puts $out $line
+    }
+  }
+  puts $out "\n# rule and dont-touch"
+  foreach line [dict get $lines rules] {
+    puts $out $line
+  }
+  foreach name $changed {
+    puts $out "\[\$block findNet $name\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
+  }
+  foreach line [dict get $lines flags] {
+    puts $out $line
+  }
+  foreach name $changed {
+    puts $out "\[\$block findNet $name\] setDoNotTouch 1"
+  }
+  close $out
+}
+
+# new lines go at the end of their section, before the blank line that ends it
+proc gresik::section_end {result section lines} {
+  switch -- $section {
+    cells { set keys cells }
+    nets { set keys nets }
+    connections { set keys connections }
+    {rule and dont-touch} { set keys {rules flags} }
+    default { return $result }
+  }
+  set end [llength $result]
+  while {$end > 0 && [lindex $result $end-1] eq ""} {
+    incr end -1
+  }
+  set added {}
+  foreach key $keys {
+    lappend added {*}[dict get $lines $key]
+  }
+  return [linsert $result $end {*}$added]
+}
+
+proc gresik::read_delta {path} {
+  set in [open $path r]
+  set sections [dict create preamble {}]
+  set section preamble
+  set command ""
+  while {[gets $in line] >= 0} {
+    if {$command eq "" && [regexp {^# (rule|dont-touch off|removed|cells|nets|connections|rule and dont-touch)$} $line -> label]} {
+      set section $label
+      dict set sections $section {}
+      continue
+    }
+    if {$command eq "" && ([string trim $line] eq "" || [string match "#*" $line])} {
+      continue
+    }
+    append command $line \n
+    if {[info complete $command]} {
+      dict lappend sections $section [string trimright $command]
+      set command ""
+    }
+  }
+  close $in
+  foreach label {rule {dont-touch off} removed cells nets connections {rule and dont-touch}} {
+    if {![dict exists $sections $label]} {
+      fail 7 "$path has no '$label' section"
+    }
+  }
+  return $sections
+}
+
+# pin order and supply marks of the given nets, to rebuild after an undo
+proc gresik::net_states {names} {
+  set block [block]
+  set states {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set states $name [lmap iterm [$net getITerms] {list [iterm_name $iterm] [$iterm isSpecial]}]
+  }
+  return $states
+}
+
+proc gresik::restore_nets {states} {
+  set block [block]
+  dict for {name state} $states {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set order [lmap item $state {lindex $item 0}]
+    if {[iterm_order $net] ne $order} {
+      set iterms [lmap item $order {$block findITerm $item}]
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+      foreach iterm [lreverse $iterms] {
+        $iterm connect $net
+      }
+    }
+    foreach item $state {
+      lassign $item iterm_name special
+      if {$special} {
+        [$block findITerm $iterm_name] setSpecial
+      }
+    }
+  }
+}
+
+# The delta is applied as a full run applies its change list. On a failure
+# the journal is undone and the previous change list's rule and dont-touch
+# section is run again, since the journal can't restore either.
+proc gresik::apply_delta {path previous_path fail_after} {
+  set block [block]
+  set db [ord::get_db]
+  set sections [read_delta $path]
+  set previous [read_changes $previous_path]
+
+  # removed objects present, new names free, masters known
+  set touched {}
+  foreach command [dict get $sections removed] {
+    if {[regexp {dbInst_destroy \[\$block findInst (\S+)\]} $command -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail 8 "cell $name of the previous trunk is missing"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    } elseif {[regexp {dbNet_destroy \[\$block findNet (\S+)\]} $command -> name]} {
+      if {[$block findNet $name] eq "NULL"} {
+        fail 8 "net $name of the previous trunk is missing"
+      }
+      lappend touched $name
+    }
+  }
+  foreach command [dict get $sections cells] {
+    if {[regexp {dbInst_create \$block \[\$db findMaster (\S+)\] (\S+)\]} $command -> master name]} {
+      if {[$db findMaster $master] eq "NULL"} {
+        fail 8 "master $master of $name not found"
+      }
+      if {[$block findInst $name] ne "NULL"} {
+        fail 8 "instance $name already exists"
+      }
+    }
+  }
+  foreach command [dict get $sections nets] {
+    if {[regexp {dbNet_create \$block (\S+)\]} $command -> name] && [$block findNet $name] ne "NULL"} {
+      fail 8 "net $name already exists"
+    }
+  }
+  foreach command [concat [dict get $sections {dont-touch off}] [dict get $sections connections]] {
+    if {[regexp {findNet (\S+)\]} $command -> name]} {
+      lappend touched $name
+    }
+  }
+  set states [net_states $touched]
+
+  # dont-touch instances whose pins the delta connects, such as partitions
+  set held {}
+  foreach command [dict get $sections connections] {
+    if {[regexp {findITerm ([^/\]]+)/} $command -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+        dict set held $name 1
+      }
+    }
+  }
+  foreach name [dict keys $held] {
+    [$block findInst $name] setDoNotTouch 0
+  }
+
+  namespace eval ::gresik::replay {}
+  foreach command [dict get $sections preamble] {
+    namespace eval ::gresik::replay $command
+  }
+  set restore {
+    foreach name [dict keys $held] {
+      [$block findInst $name] setDoNotTouch 1
+    }
+    restore_nets $states
+    foreach command [dict get $previous {rule and dont-touch}] {
+      namespace eval ::gresik::replay $command
+    }
+    namespace delete ::gresik::replay
+  }
+  foreach label {rule {dont-touch off}} {
+    foreach command [dict get $sections $label] {
+      namespace eval ::gresik::replay $command
+    }
+  }
+
+  set edits 0
+  odb::dbDatabase_beginEco $block
+  set status [catch {
+    foreach label {removed cells nets connections} {
+      foreach command [dict get $sections $label] {
+        namespace eval ::gresik::replay $command
+        incr edits
+        if {$fail_after ne "" && $edits >= $fail_after} {
+          error "GCTS-8: stopped by -fail_after after $edits edits" {} {GRESIK hook}
+        }
+      }
+    }
+  } message options]
+  if {$status} {
+    odb::dbDatabase_undoEco $block
+    eval $restore
+    return -options $options $message
+  }
+  odb::dbDatabase_endEco $block
+
+  set status [catch {
+    foreach command [dict get $sections {rule and dont-touch}] {
+      namespace eval ::gresik::replay $command
+    }
+  } message options]
+  if {$status} {
+    foreach command [dict get $sections {rule and dont-touch}] {
+      if {[regexp {^\[\$block (findNet|findInst) (\S+)\] setDoNotTouch} $command -> find name]} {
+        set object [$block $find $name]
+        if {$object ne "NULL"} {
+          $object setDoNotTouch 0
+        }
+      }
+    }
+    odb::dbDatabase_undoEco $block
+    eval $restore
+    return -options $options $message
+  }
+  foreach name [dict keys $held] {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  namespace delete ::gresik::replay
+  if {![odb::dbDatabase_ecoStackEmpty $block]} {
+    odb::dbDatabase_commitEco $block
+  }
+  return $edits
+}
+
+proc gresik::build_incremental {options} {
+  set previous_changes [file normalize [dict get $options -incremental]]
+  check_file $previous_changes "previous change list"
+  set previous_dir [file dirname $previous_changes]
+  set previous_plan [file join $previous_dir plan.txt]
+  check_file $previous_plan "previous plan"
+  set instances [dict get $options -instances]
+  if {![llength $instances]} {
+    fail 8 "build_clock_trunk: -incremental needs -instances"
+  }
+  set out [file normalize [dict get $options -out]]
+  if {$out eq $previous_dir} {
+    fail 8 "build_clock_trunk: -out $out is the folder of the previous change list"
+  }
+  load_engine
+  set block [block]
+  set previous [gresik::read_plan $previous_plan]
+  read_changes $previous_changes
+
+  # validation
+  check_orientations
+  set root [trace_root [dict get $options -clock_ports] 1]
+  set partitions [check_previous_trunk $previous $root]
+  foreach inst [$block getInsts] {
+    if {[is_partition $inst] && ![dict exists $partitions [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+          fail 8 "partition [$inst getName] is not clocked from a group start"
+        }
+      }
+    }
+  }
+  foreach instance $instances {
+    if {![dict exists $partitions $instance]} {
+      fail 8 "-instances names $instance, which is not a partition instance on the trunk"
+    }
+  }
+  set settings [settings $options $root $partitions]
+  set gresik::rule_factors [dict get $options -trunk_rule]
+  set scope [gresik::incremental_scope $previous_plan $instances]
+  set starts [dict get $root starts]
+  set scratch [file join $out scratch]
+  file delete -force $scratch
+  file mkdir $out $scratch
+
+  # the removed segments taken off, as the delta's first part does
+  set previous_names [database_nets $previous $starts]
+  set strip [file join $scratch strip.tcl]
+  set strip_out [open $strip w]
+  puts $strip_out "set block \[ord::get_db_block\]"
+  foreach name [dict get $scope cells] {
+    puts $strip_out "\[\$block findInst $name\] setDoNotTouch 0"
+    puts $strip_out "odb::dbInst_destroy \[\$block findInst $name\]"
+  }
+  foreach name [dict get $scope nets] {
+    if {[dict get $previous_names $name] eq $name} {
+      puts $strip_out "\[\$block findNet $name\] setDoNotTouch 0"
+      puts $strip_out "odb::dbNet_destroy \[\$block findNet $name\]"
+    }
+  }
+  close $strip_out
+
+  # collection, with the arrival at every kept cell that drove a removed subtree
+  set input_def [file join $scratch input.def]
+  write_def $input_def
+  set root_rule [file join $scratch root_rule.tcl]
+  write_root_rule $root_rule [dict get $root nets] [dict get $options -clock_layers]
+  set attach_pins {}
+  foreach subtree [dict get $scope subtrees] {
+    lassign $subtree id parent group driver
+    if {$driver eq "root"} continue
+    set output [output_iterm [$block findInst $driver]]
+    dict set attach_pins attach$id "$driver/[[$output getMTerm] getName]"
+  }
+  set kept {}
+  dict for {name sink} [dict get $settings clock_pins] {
+    if {$name ni $instances} {
+      dict set kept $name $sink
+    }
+  }
+  set collect_settings $settings
+  dict set collect_settings start_pins [dict merge [dict get $settings start_pins] $attach_pins]
+  set jobs [timing_jobs $collect_settings $input_def [list $root_rule $strip] $kept 0]
+  set results [run_jobs [file join $scratch collect] $jobs [dict get $settings jobs]]
+
+  set problem [list "gresik-problem 1"]
+  set removed_cells [dict get $scope cells]
+  foreach line [geometry_records $partitions $root] {
+    if {[lindex $line 0] eq "occupied" && [lindex $line 1] in $removed_cells} continue
+    lappend problem $line
+  }
+  lappend problem "clock_layers [join [dict get $options -clock_layers]]"
+  foreach corner [dict get $settings corners] {
+    lappend problem "corner $corner [dict get $options -derate]"
+  }
+  foreach line [timing_records $collect_settings $results $root] {
+    if {[regexp {^root_arrival attach(\d+) (.*)$} $line -> id rest]} {
+      set line "attach $id $rest"
+    }
+    lappend problem $line
+  }
+  lappend problem {*}[catalog_records [dict get $options -cells]]
+  set options [budget_options $options $problem]
+  lappend problem {*}[option_records $options]
+  if {[dict get $options -model_share] ne ""} {
+    set share [dict get $options -model_share]
+    if {![string is double -strict $share] || $share < 0} {
+      fail 8 "-model_share takes a number of ps, not '$share'"
+    }
+    lappend problem "option model_share_ps $share"
+  }
+  foreach instance $instances {
+    lappend problem "resolve $instance"
+  }
+  set problem_path [file join $out problem.txt]
+  write_lines $problem_path $problem
+  gresik::check_problem $problem_path
+
+  # plan and refinement rounds, feedback to the re-solved instances only
+  set balance_band [dict get $options -balance_band]
+  set tolerance $balance_band
+  set corrections {}
+  set best {}
+  set round_rows {}
+  set round_notes {}
+  for {set round 1} {$round <= max(1, [dict get $options -rounds])} {incr round} {
+    set folder [file join $scratch round$round]
+    file mkdir $folder
+    set feedback {}
+    dict for {key correction} $corrections {
+      lappend feedback "feedback [join $key] $correction"
+    }
+    set round_problem [file join $folder problem.txt]
+    write_lines $round_problem [concat $problem [list "option tolerance_ps $tolerance"] $feedback]
+    set plan_path [file join $folder plan.txt]
+    gresik::engine_incremental $round_problem $previous_plan $plan_path
+    set plan [gresik::read_plan $plan_path]
+    set difference [plan_difference $previous $plan $scope $starts]
+    set changes [file join $folder changes.tcl]
+    set delta [file join $folder delta.tcl]
+    write_incremental_lists $changes $delta $previous_changes $difference $starts [dict get $options -clock_layers]
+
+    set jobs [timing_jobs $settings $input_def [list $root_rule $delta] [dict get $settings clock_pins] 0]
+    set results [run_jobs [file join $folder jobs] $jobs [dict get $settings jobs]]
+    set measured [measured_latencies $settings $results $problem $partitions $block]
+    set compared [compare_plan $plan $measured]
+    set skew [worst_skew $measured]
+    set score [skew_score $measured [mode_periods $problem]]
+
+    set next_tolerance [expr {$tolerance / 2.0}]
+    set sides {}
+    foreach row $compared {
+      lassign $row instance corner mode side predicted latency error
+      if {$instance in $instances} {
+        dict lappend sides [list $instance $corner $mode] $error
+      }
+    }
+    set applied {}
+    dict for {key errors} $sides {
+      set mean [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
+      set correction [expr {[dict exists $corrections $key] ? [dict get $corrections $key] : 0.0}]
+      if {abs($mean) > $next_tolerance} {
+        set correction [expr {$correction + $mean}]
+      }
+      dict set applied $key $correction
+    }
+    set worst_error 0.0
+    foreach row $compared {
+      lassign $row instance corner mode side predicted latency error predicted_arrival arrival
+      set key [list $instance $corner $mode]
+      set given [expr {[dict exists $applied $key] ? [dict get $applied $key] : 0.0}]
+      lappend round_rows [list $round $instance $corner $mode $side $predicted_arrival $arrival $error $given]
+      if {$instance in $instances} {
+        set worst_error [expr {max($worst_error, abs($error))}]
+      }
+    }
+    lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps" \
+                           $round $skew [expr {100 * $score}] $worst_error]
+
+    set worse [expr {$best ne "" && $score > [dict get $best score]}]
+    if {$best eq "" || $score < [dict get $best score]} {
+      set best [dict create round $round plan $plan plan_path $plan_path changes $changes delta $delta \
+                  measured $measured skew $skew score $score]
+    }
+    if {$worst_error <= $balance_band / 2.0 || $worse} {
+      break
+    }
+    set corrections $applied
+    set tolerance $next_tolerance
+  }
+
+  # outputs: change list and delta first, then the one edit, then DEF and report
+  file copy -force [dict get $best plan_path] [file join $out plan.txt]
+  file copy -force [dict get $best changes] [file join $out changes.tcl]
+  file copy -force [dict get $best delta] [file join $out delta.tcl]
+  lappend round_notes "# round [dict get $best round] is applied"
+  write_rounds [file join $out rounds.tsv] $round_rows $round_notes
+  apply_delta [file join $out delta.tcl] $previous_changes [dict get $options -fail_after]
+  write_def [file join $out trunk.def]
+  write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
+    [mode_periods $problem]
+  if {![dict get $options -keep_scratch]} {
+    file delete -force $scratch
+  }
+  return [dict get $best skew]
+}
