@@ -250,23 +250,34 @@ records, or as the group's ``root_arrival`` records where a subtree starts
 at a group start.
 
 Each subtree is planned by the method of a full run, restricted to its own
-instances and aimed at the kept target plus each instance's offset. Its
-new cells take free sites around the kept trunk. A re-planned reserve
-starts at the ``-reserve`` size and is made smaller by the delay that its
-latest instance can't lose otherwise, at each corner, until every instance
-is within half the balance band of its wanted latency or the reserve is
-gone. Refinement rounds then run as in a full run, on scratch copies that
-hold the previous trunk with the delta applied, and feedback is given to
-the re-solved instances alone.
+instances and aimed at the kept target plus each instance's offset. Its new
+cells take free sites around the kept trunk. A full plan raises its target
+until every branch keeps its floor of pads of its own. An incremental plan
+can't move the target, so a re-planned reserve gives way instead. It starts
+at the ``-reserve`` size and gives up, at each corner, what the branches
+below it need to keep their floor, or the lateness that all of them share.
+The reserve is a chain of whole cells, so the plan whose worst instance
+lies nearest its wanted latency is kept, and the search ends after two
+requests that bring no better one. Refinement rounds then run as in a full
+run, on scratch copies that hold the previous trunk with the delta
+applied, and feedback is given to the re-solved instances alone.
 
 The change is absorbed when every re-solved instance's planned latency,
 averaged over the late and early sides in the first mode, lies within half
-the balance band of the kept target plus its offset at every corner. If
+the offset window plus half the balance band of the kept target plus its
+offset, at the slow and the fast corner. That is the spread a full plan
+accepts before it tries a floor of two cells (see Two-corner balance). If
 not, the command stops with GCTS-9 before any edit and reports the
 shortfall at each corner: the planned latency less the wanted latency of
 the re-solved instance that lies farthest from it, in ps, positive where
-the subtree keeps more delay than it can lose. The database and the output
-folder's DEF are left as they were.
+the subtree keeps more delay than it can lose. The database is left as it
+was, and no change list, delta or DEF is written.
+
+Balance is made with cells alone, so a rise is absorbed only where its
+slow-to-fast ratio lies near the pad cells' cone. On the small test design
+a rise of 30 and 20 ps (ratio 1.5) stopped with GCTS-9, planned 4.7 ps
+early at the slow corner and 5.8 ps late at the fast one, while a rise of
+34 and 17 ps (ratio 2.0) was absorbed.
 
 Names and outputs
 ^^^^^^^^^^^^^^^^^
