@@ -5,6 +5,7 @@ The plan was reviewed before design work by reading it against concrete
 cases: the ordinary flow, limits and mode changes, and the budgets. A
 second pass added cases S1 to S4, and a third, after the trunk rule
 moved to minimum width and shared pads were hoisted, added T1 to T5.
+The review of the second release's plan added the U rows.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. A row whose test does not yet exist says so in the last
@@ -82,8 +83,9 @@ column.
      - high
      - A removable one-stage reserve on the half-rate segment, matched on
        the main group's start, is consumed by incremental mode.
-     - open: incremental mode and the netlist drop belong to the second
-       release
+     - incremental mode consumes the reserve on mini_top (a 34/17 ps drop of
+       the crypto view re-solved the half-rate group alone); the netlist
+       drop's full-size run is not made
    * - R8
      - A failure after the first edit leaves the design half-edited and
        without a change list.
@@ -185,9 +187,9 @@ column.
        the fast corner, so a crypto netlist drop that deepens its tree by
        the full reserve would stop with GCTS-9.
      - medium
-     - Not fixed, since incremental mode is not built. Proposed: count the
-       floor as not removable and check the removable delay against
-       ``-reserve`` at planning time.
+     - Incremental mode counts the floor as not removable: a change is
+       absorbed only where every re-solved branch keeps it. Not built: the
+       first plan's check of the removable delay against ``-reserve``.
      - none yet; the netlist drop of the second release
    * - T4
      - The DRC comparison reports a stock rule of the deck without judging
@@ -205,3 +207,29 @@ column.
      - low
      - The specification now gives the engine's figures.
      - none
+   * - U3
+     - After a netlist drop, ``-instances {u_crypto0 u_crypto1}`` leaves
+       the other two copies of the master unchanged, so their latency
+       rises while their arrivals stay, unseen by a judge that checks only
+       unchanged arrivals.
+     - medium
+     - An instance whose modeled insertion delay moved by more than the
+       model share against the previous plan's predictions, and is not
+       named, stops the command with GCTS-8 naming it.
+     - ``test_u3_changed_not_named`` (engine unit test). A tool test with a
+       partial list is not yet written; on mini_top a run naming
+       ``u_crypto0`` alone stopped with GCTS-8 naming ``u_crypto1``
+   * - U5
+     - Every trunk cell and net is dont-touch, so the delta's first removal
+       stops with ODB-0362 and a connection to the group start's net with
+       ODB-0373, and the journal can't undo a rule assignment (ODB-0445).
+     - medium
+     - The delta and the tool's apply clear dont-touch on removed objects
+       and on kept nets whose pins change, and set the rule and dont-touch
+       again after the edit. A failure undoes the journal and runs the
+       previous change list's rule and dont-touch section again.
+     - Tool tests of the delta's replay and of a forced failure after the
+       first removal are not yet written. On mini_top the delta replayed on
+       the previous trunk and the whole change list on the placed design
+       both gave the tool's DEF, and ``-fail_after 1`` left a DEF identical
+       to the input with every flag and rule of the previous trunk set

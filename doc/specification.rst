@@ -256,28 +256,37 @@ until every branch keeps its floor of pads of its own. An incremental plan
 can't move the target, so a re-planned reserve gives way instead. It starts
 at the ``-reserve`` size and gives up, at each corner, what the branches
 below it need to keep their floor, or the lateness that all of them share.
-The reserve is a chain of whole cells, so the plan whose worst instance
-lies nearest its wanted latency is kept, and the search ends after two
-requests that bring no better one. Refinement rounds then run as in a full
-run, on scratch copies that hold the previous trunk with the delta
-applied, and feedback is given to the re-solved instances alone.
+The reserve is a chain of whole cells, so of the sizes tried, the plan
+whose worst instance lies nearest its wanted latency is kept, and the
+search ends after two sizes that bring no better one. Refinement rounds
+then run as in a full run, on scratch copies that hold the previous trunk
+with the delta applied, and feedback is given to the re-solved instances
+alone.
 
-The change is absorbed when every re-solved instance's planned latency,
-averaged over the late and early sides in the first mode, lies within half
-the offset window plus half the balance band of the kept target plus its
-offset, at the slow and the fast corner. That is the spread a full plan
-accepts before it tries a floor of two cells (see Two-corner balance). If
-not, the command stops with GCTS-9 before any edit and reports the
-shortfall at each corner: the planned latency less the wanted latency of
-the re-solved instance that lies farthest from it, in ps, positive where
-the subtree keeps more delay than it can lose. The database is left as it
-was, and no change list, delta or DEF is written.
+The change is absorbed when every re-solved branch keeps its floor of pads
+of its own, within a quarter of the balance band, at the slow and the fast
+corner, with the reserve above it given up as far as it goes. If not, the
+command stops with GCTS-9 before any edit and reports the shortfall at each
+corner: the most that a re-solved branch lacks of its floor, in ps, which
+is the delay that neither the reserve nor the pads above the floor could
+give up. The database is left as it was, and no change list, delta or DEF
+is written.
 
-Balance is made with cells alone, so a rise is absorbed only where its
-slow-to-fast ratio lies near the pad cells' cone. On the small test design
-a rise of 30 and 20 ps (ratio 1.5) stopped with GCTS-9, planned 4.7 ps
-early at the slow corner and 5.8 ps late at the fast one, while a rise of
-34 and 17 ps (ratio 2.0) was absorbed.
+A re-solved subtree that hangs from a kept net changes that net's load, and
+with it the arrival of the kept instances behind the same driver. Before
+the edit, the timer measures every kept instance's latency on the previous
+trunk with the new views, and again in every refinement round. If the
+round that is applied moves a kept instance by more than the model share,
+the command stops with GCTS-9, naming the instance, corner, mode and side.
+On the small test design, re-solving ``u_link0`` and ``u_link1`` moved the
+kept ``u_hub`` by 19.6 ps at the slow corner and stopped, while re-solving
+``u_hub`` alone moved no kept instance by more than 0.1 ps.
+
+Balance is made with cells alone, so a rise is balanced well only where its
+slow-to-fast ratio lies near the pad cells' cone. On the small test design,
+with one refinement round, a rise of 34 and 17 ps (ratio 2.0) ended at
+12.56 ps of skew, and one of 30 and 20 ps (ratio 1.5) at 17.21 ps, against
+11.26 ps before the drop and a bar of 24 ps.
 
 Names and outputs
 ^^^^^^^^^^^^^^^^^
@@ -1140,13 +1149,15 @@ leaves the database unchanged.
      - a missing option, file, corner or mode. In incremental mode also: a
        changed instance that ``-instances`` does not name (the message
        names the instance, the corner and the difference in ps), a name in
-       ``-instances`` that is not a partition on the trunk, a previous plan
-       that is missing, and a database that does not hold the previous
+       ``-instances`` that is not a partition on the trunk, ``-instances``
+       or ``-model_share`` without ``-incremental``, a previous plan that
+       is missing, an output folder that is the previous one, and a database that does not hold the previous
        trunk (the message names the first cell or pin that differs)
    * - GCTS-9
      - an incremental change that the re-solved segments can't absorb. The
        message gives the shortfall at each corner as ``corner NAME X ps``
-       and names the instance.
+       and names the instance, or names the kept instance that the change
+       would move by more than the model share.
 
 A failure after the edit has started undoes the ECO journal and reports
 the error, so the database is left as it was.

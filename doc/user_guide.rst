@@ -265,8 +265,13 @@ the worst measured skew of the applied round in ps.
      - keep the scratch folder with the rounds' inputs and job logs
      - off
    * - ``-incremental``, ``-instances``
-     - incremental mode, not built (see Limits)
+     - the previous change list and the partition instances to re-solve
+       (see Re-solving changed partitions below)
      - off
+   * - ``-model_share``
+     - with ``-incremental``, ps that an instance's modeled insertion delay
+       may move without being re-solved
+     - a ninth of the skew bar
    * - ``-fail_after``
      - test hook that raises an error after this many applied edits
      - off
@@ -312,6 +317,35 @@ of minimum width and double spacing on the clock layers by default
 (``-trunk_rule``), with default width and spacing below them. The kit's
 deck refuses M6 and M7 wires at twice the minimum width (M6.W.3, M7.W.3). Trunk cells and nets are marked dont-touch, and the
 flow's repair steps leave them alone.
+
+Re-solving changed partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a partition is hardened again, its copies are re-solved on the
+database that holds the previous trunk, with the new views loaded by the
+setup script::
+
+    source corners_drop.tcl
+    read_def placed.def
+    source build/trunk/changes.tcl
+    build_clock_trunk -clock_ports {clk ref_clk} \
+        -modes [list func func.sdc ref ref.sdc] -corners {slow fast} \
+        -setup_script corners_drop.tcl -cells $trunk_cells -out build/drop \
+        -incremental build/trunk/changes.tcl -instances {u_crypto0 u_crypto1}
+
+The database must hold the previous trunk as its change list left it. The
+trunk is best rebuilt by that change list, because a DEF does not carry
+dont-touch. Every copy of a master
+whose views changed must be named, or the command stops with GCTS-8 and
+names the copy. Only the segments that feed named instances alone are
+planned again. The rest keeps its cells, nets and change list lines, and
+the common target and the offsets of the previous plan are kept.
+
+The output folder must differ from the previous one. Besides the usual
+files it holds ``delta.tcl``, which takes the previous trunk to the new
+one, and ``changes.tcl`` is the whole change list for the placed database.
+``rounds.tsv`` gives in its notes the largest move of a kept instance in
+each round.
 
 report_trunk_arrivals
 ~~~~~~~~~~~~~~~~~~~~~
@@ -513,13 +547,19 @@ output folder of ``build_clock_trunk``, or beside the report of
    * - GCTS-8
      - a missing or unknown option, file, corner, mode, layer or cell, the
        engine extension not found, a timing job that failed, a trunk of an
-       earlier run in the database, or ``-incremental``
+       earlier run in the database, or in incremental mode a changed copy
+       that ``-instances`` does not name or a database that does not hold
+       the previous trunk
      - follow the message. For a failed timing job, read its log in
        ``scratch/``. A database that holds a trunk is replaced by the placed
-       one before a new run.
+       one before a new full run. A changed copy is added to
+       ``-instances``.
    * - GCTS-9
-     - an incremental change larger than the re-solved segments can absorb
-     - not raised, since incremental mode is not built
+     - an incremental change that the re-solved segments can't absorb, or
+       that would move a kept instance by more than the model share
+     - the message gives the shortfall at each corner, or the kept
+       instance. Run the tool again on the placed database, or re-solve a
+       larger set of instances.
 
 Limits
 ------
@@ -527,10 +567,11 @@ Limits
 These limits of the present build bear on its use. The README's Known
 issues give the measured figures behind them.
 
-* Incremental mode is not built. ``-incremental`` stops with GCTS-8, and the
-  half-rate reserve is placed but never consumed. When a partition is
-  hardened again, the tool is run again on the placed database without the
-  trunk.
+* Incremental mode keeps each re-solved instance's previous offset and
+  does not solve the schedule again. A re-solved subtree that shares a net
+  with kept segments changes their load, and the command stops when that
+  moves a kept instance by more than the model share. Incremental mode has
+  been run on the small test design only, not at full size.
 * Wire trim is not built. Balance uses cells alone, whose slow-to-fast delay
   ratio is 1.905 to 2.12 on asap7, so a branch that needs a ratio outside
   that range is listed unfixable.

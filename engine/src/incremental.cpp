@@ -182,6 +182,7 @@ struct Part {
   Problem problem;
   PlanHold hold;
   bool reserve = false;
+  HeldWants wants;  // of the plan kept without feedback
 };
 
 class Splice {
@@ -195,7 +196,7 @@ class Splice {
   RemovalScope scope_;
   std::map<int, std::set<std::string>> owners_;
   std::set<std::string> resolve_;
-  double band_ = 0, window_ = 0;
+  double band_ = 0;
 
   void check_changes() const;
   Part make_part(const std::vector<int>& subtrees, const std::vector<PlanCell>& placed) const;
@@ -230,12 +231,14 @@ Part Splice::make_part(const std::vector<int>& subtrees, const std::vector<PlanC
   for (const Feedback& record : problem_.feedback)
     if (part.hold.instances.count(record.instance)) sub.feedback.push_back(record);
 
-  // new cells of the parts already planned take their sites
-  for (const PlanCell& cell : placed) {
+  // new cells of the parts already planned take their sites; their names
+  // are the part's own and may repeat a kept cell's
+  for (size_t k = 0; k < placed.size(); ++k) {
+    const PlanCell& cell = placed[k];
     for (const CatalogCell& catalog : problem_.cells)
       if (catalog.master == cell.master)
-        sub.occupied[cell.name] = {cell.origin.x, cell.origin.y, cell.origin.x + catalog.width,
-                                   cell.origin.y + catalog.height};
+        sub.occupied["planned " + std::to_string(k)] = {cell.origin.x, cell.origin.y, cell.origin.x + catalog.width,
+                                                         cell.origin.y + catalog.height};
   }
 
   const PlanSegment& first = segment_of(previous_, subtrees.front());
@@ -311,13 +314,17 @@ Plan Splice::plan_part(Part& part) const {
   PlanHold hold = part.hold;
   hold.wants = &wants;
   Plan plan = plan_trunk(bare, hold);
+  part.wants = wants;
   if (!part.reserve) return plan;
 
+  // a branch short of its floor counts before any error of the fit
   auto worst_error = [&](const Plan& candidate) {
-    double worst = 0;
+    double worst = 0, short_of_floor = 0;
     for (const auto& [instance, error] : planned_errors(problem_, candidate, part.hold))
       worst = std::max({worst, std::fabs(error[0]), std::fabs(error[1])});
-    return worst;
+    for (const auto& [instance, added] : wants.added)
+      for (int c : {0, 1}) short_of_floor = std::max(short_of_floor, wants.floor[c] - added[c] - band_ / 4);
+    return 1000 * short_of_floor + worst;
   };
   double reserve[2] = {problem_.option("reserve_slow_ps", 70.0), problem_.option("reserve_fast_ps", 40.0)};
   Plan best = plan;
@@ -346,6 +353,7 @@ Plan Splice::plan_part(Part& part) const {
       best_error = error;
       best_reserve[0] = reserve[0];
       best_reserve[1] = reserve[1];
+      part.wants = wants;
       without_gain = 0;
     } else {
       ++without_gain;
@@ -356,32 +364,32 @@ Plan Splice::plan_part(Part& part) const {
   return best;
 }
 
+// A branch that can't keep its floor of pads of its own, with the reserve
+// above it given up as far as it goes, has more delay than it can lose.
 void Splice::check_absorbed(const std::vector<std::pair<Part, Plan>>& parts) const {
   int corners = std::min<int>(2, static_cast<int>(problem_.corners.size()));
   double worst[2] = {0, 0};
   std::string who[2];
-  bool missed = false;
   for (const auto& [part, plan] : parts)
-    for (const auto& [instance, error] : planned_errors(problem_, plan, part.hold))
+    for (const auto& [instance, added] : part.wants.added)
       for (int c = 0; c < corners; ++c) {
-        if (std::fabs(error[c]) > (window_ + band_) / 2) missed = true;
-        if (who[c].empty() || std::fabs(error[c]) > std::fabs(worst[c])) {
-          worst[c] = error[c];
+        double need = part.wants.floor[c] - added[c];
+        if (who[c].empty() || need > worst[c]) {
+          worst[c] = need;
           who[c] = instance;
         }
       }
-  if (!missed) return;
+  if (std::max(worst[0], worst[1]) <= band_ / 4) return;
   std::string message = "the re-solved segments can't absorb the change, shortfall";
   for (int c = 0; c < corners; ++c)
-    message += std::string(c ? "," : "") + " corner " + problem_.corners[c].name + " " + ps_text(worst[c], true) +
-               " ps (" + who[c] + ")";
-  message += ", against the kept target plus offset within " + ps_text((window_ + band_) / 2) + " ps";
+    message += std::string(c ? "," : "") + " corner " + problem_.corners[c].name + " " +
+               ps_text(std::max(0.0, worst[c])) + " ps (" + who[c] + ")";
+  message += ", beyond the reserve and the pads above the floor";
   throw Error(9, message);
 }
 
 Plan Splice::run() {
   band_ = problem_.option("balance_band_ps", skew_bar(problem_) / 7);
-  window_ = problem_.option("offset_window_ps", skew_bar(problem_) / 7);
   std::set<std::string> partitions;
   for (const Partition& partition : problem_.partitions) partitions.insert(partition.instance);
   for (const std::string& instance : problem_.resolve) {
@@ -494,7 +502,7 @@ Plan Splice::run() {
       const PlanConn& driver = drivers.at(net);
       std::string kept;
       for (const auto& [name, kept_driver] : kept_drivers)
-        if (kept_driver.instance == driver.instance && kept_driver.pin == driver.pin) kept = name;
+        if (kept_driver.instance == cell_name(driver.instance) && kept_driver.pin == driver.pin) kept = name;
       if (!kept.empty()) {
         net_map[net] = kept;
         merged_nets.insert(net);

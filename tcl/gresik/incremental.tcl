@@ -50,7 +50,12 @@ proc gresik::check_previous_trunk {previous root} {
     dict set cells $name 1
   }
 
+  # a foreign repeater shows first as such, before the connections it moved
   set starts [dict get $root starts]
+  set partitions {}
+  dict for {group start} $starts {
+    set partitions [dict merge $partitions [previous_reach [lindex $start 2] $group $cells]]
+  }
   set names [database_nets $previous $starts]
   foreach conn [dict get $previous conn] {
     lassign $conn net inst pin
@@ -66,10 +71,6 @@ proc gresik::check_previous_trunk {previous root} {
     }
   }
 
-  set partitions {}
-  dict for {group start} $starts {
-    set partitions [dict merge $partitions [previous_reach [lindex $start 2] $group $cells]]
-  }
   set sorted {}
   foreach name [lsort -dictionary [dict keys $partitions]] {
     dict set sorted $name [dict get $partitions $name]
@@ -648,6 +649,27 @@ proc gresik::build_incremental {options} {
   write_lines $problem_path $problem
   gresik::check_problem $problem_path
 
+  # the kept instances on the previous trunk, since a re-solved subtree
+  # changes the load on the kept net it hangs from
+  set kept_partitions {}
+  dict for {name sink} $partitions {
+    if {$name ni $instances} {
+      dict set kept_partitions $name $sink
+    }
+  }
+  set before {}
+  if {[dict size $kept]} {
+    set jobs [timing_jobs $settings $input_def [list $root_rule] $kept 0]
+    set results [run_jobs [file join $scratch before] $jobs [dict get $settings jobs]]
+    foreach row [measured_latencies $settings $results $problem $kept_partitions $block] {
+      dict set before [lrange $row 0 3] [lindex $row 7]
+    }
+  }
+  set share [dict get $options -model_share]
+  if {$share eq ""} {
+    set share [expr {[skew_bar [mode_periods $problem]] / 9.0}]
+  }
+
   # plan and refinement rounds, feedback to the re-solved instances only
   set balance_band [dict get $options -balance_band]
   set tolerance $balance_band
@@ -706,19 +728,36 @@ proc gresik::build_incremental {options} {
         set worst_error [expr {max($worst_error, abs($error))}]
       }
     }
-    lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps" \
-                           $round $skew [expr {100 * $score}] $worst_error]
+    set moved {0.0 none}
+    foreach row $measured {
+      set key [lrange $row 0 3]
+      if {[dict exists $before $key]} {
+        set move [expr {[lindex $row 7] - [dict get $before $key]}]
+        if {abs($move) > abs([lindex $moved 0])} {
+          set moved [list $move $key]
+        }
+      }
+    }
+    lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps, largest move of a kept instance %+.2f ps %s" \
+                           $round $skew [expr {100 * $score}] $worst_error [lindex $moved 0] [lindex $moved 1]]
 
     set worse [expr {$best ne "" && $score > [dict get $best score]}]
     if {$best eq "" || $score < [dict get $best score]} {
       set best [dict create round $round plan $plan plan_path $plan_path changes $changes delta $delta \
-                  measured $measured skew $skew score $score]
+                  measured $measured skew $skew score $score moved $moved]
     }
     if {$worst_error <= $balance_band / 2.0 || $worse} {
       break
     }
     set corrections $applied
     set tolerance $next_tolerance
+  }
+
+  lassign [dict get $best moved] move key
+  if {abs($move) > $share} {
+    lassign $key name corner mode side
+    fail 9 [format "re-solving the named instances moves kept instance %s by %+.2f ps at corner %s mode %s %s, more than the model share of %.2f ps" \
+              $name $move $corner $mode $side $share]
   }
 
   # outputs: change list and delta first, then the one edit, then DEF and report

@@ -112,13 +112,13 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 37 unit tests, each with a bad-input twin that must fail (74 under ctest), and 6 tool tests pass |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 41 unit tests, each with a bad-input twin that must fail (82 under ctest), and 6 tool tests pass |
 | refinement on scratch copies, one corner per timer process | built; the release's tree step took 160 s, three rounds, round 3 applied at 6.79 ps on the global route |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md); the release checkout rebuilt byte-identical views (runs/release-1.0.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement |
 | reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
-| incremental mode (`-incremental`) | not built; the command stops with GCTS-8 |
+| incremental mode (`-incremental`, `-instances`) | built; run on mini_top only (a crypto drop of 34/17 ps re-solved at 12.56 ps of skew, delta and whole change list replayed to the tool's DEF), not at full size |
 | second arrangement and netlist drop | not started (second release) |
 
 ## Known issues
@@ -143,10 +143,18 @@ Each item gives its best figure and cause. The records are in runs/.
    extraction does, and 5.60 ps from long nets, which extracted 20% below
    to 33% above their estimate (design review T2). The span limit assumes
    10%. Skew after extraction stays under the bar.
-4. **Incremental mode is not built** (`-incremental`, `-instances`), so
-   the removable reserve is placed but never consumed. With the one-cell
-   floor the half-rate group's removable delay at the fast corner is
-   5.5 ps short of the reserve's 40 ps (design review T3).
+4. **Incremental mode is untried at full size.** It was run on mini_top
+   alone. It keeps each re-solved instance's previous offset instead of
+   solving the schedule again. A re-solved subtree that hangs from a kept
+   net changes that net's load: re-solving u_link0 and u_link1 on mini_top
+   would have moved the kept u_hub by 19.6 ps, and the command stopped with
+   GCTS-9. Balance has cells alone, so a rise at the partitions' own ratio
+   of about 1.5 is balanced worse (mini_top, 30/20 ps: 17.21 ps of skew
+   against 12.56 ps for 34/17 ps). The reserve search plans a subtree up to
+   nine times without feedback, and its run time at full size is not
+   known. With the one-cell floor the half-rate group's removable delay at
+   the fast corner is 5.5 ps short of the reserve's 40 ps (design review
+   T3).
 5. **Planner gaps.** The span buffers are downsized after the pads are
    chosen, and the fit in place can only shorten a hoisted chain (design
    review T1, of which the floor choice is built). No unit test covers the
