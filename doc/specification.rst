@@ -270,7 +270,7 @@ command stops with GCTS-9 before any edit and reports the shortfall at each
 corner: the most that a re-solved branch lacks of its floor, in ps, which
 is the delay that neither the reserve nor the pads above the floor could
 give up. The database is left as it was, and no change list, delta or DEF
-is written.
+is written into the output folder.
 
 A re-solved subtree that hangs from a kept net changes that net's load, and
 with it the arrival of the kept instances behind the same driver. Before
