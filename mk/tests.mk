@@ -2,7 +2,8 @@ TOOL_TESTS_OUT := build/tool-tests
 TOOL_TESTS := test_r1_root_segment test_r1_foreign_buffer test_gcts1_rotated test_r8_fail_after \
   test_change_list_replay test_arrival_report
 TOOL_RUN := GRESIK_EXT=$(abspath build/engine/ext/libgresik_tcl.so) PLACED_DEF=$(TOOL_TESTS_OUT)/placed.def \
-  TRUNK_DIR=$(TOOL_TESTS_OUT)/test_r1_root_segment/trunk openroad -no_init -no_splash -exit
+  TRUNK_DIR=$(TOOL_TESTS_OUT)/test_r1_root_segment/trunk \
+  openroad -no_init -no_splash -exit
 
 .PHONY: tool-tests tool-tests-bad
 
@@ -12,12 +13,12 @@ tool-tests: engine mini-top
 	cp build/tcl/mini_top/placed.def $(TOOL_TESTS_OUT)/placed.def
 	@failed=""; \
 	for test in $(TOOL_TESTS); do \
-	  log=$(TOOL_TESTS_OUT)/$$test.log; \
+	  log=$(TOOL_TESTS_OUT)/$$test.log; start=$$(date +%s); \
 	  if TEST_OUT=$(TOOL_TESTS_OUT)/$$test $(TOOL_RUN) tests/tool/$$test.tcl > $$log 2>&1 \
 	      && grep -qx "pass $$test" $$log; then \
-	    echo "pass $$test"; \
+	    echo "pass $$test ($$(( $$(date +%s) - start )) s)"; \
 	  else \
-	    echo "FAIL $$test"; tail -5 $$log; failed="$$failed $$test"; \
+	    echo "FAIL $$test ($$(( $$(date +%s) - start )) s)"; tail -5 $$log; failed="$$failed $$test"; \
 	  fi; \
 	done; \
 	test -z "$$failed" || { echo "tool-tests: failed:$$failed" >&2; exit 1; }
@@ -27,11 +28,11 @@ tool-tests-bad: tool-tests
 	rm -rf $(TOOL_TESTS_OUT)/bad && mkdir -p $(TOOL_TESTS_OUT)/bad
 	@passed=""; \
 	for test in $(TOOL_TESTS); do \
-	  log=$(TOOL_TESTS_OUT)/bad/$$test.log; \
+	  log=$(TOOL_TESTS_OUT)/bad/$$test.log; start=$$(date +%s); \
 	  if BAD=1 TEST_OUT=$(TOOL_TESTS_OUT)/bad/$$test $(TOOL_RUN) tests/tool/$$test.tcl > $$log 2>&1; then \
 	    echo "PASSED ON BAD INPUT $$test"; passed="$$passed $$test"; \
 	  else \
-	    echo "fails on bad input $$test: $$(grep -m1 -E '^Error|error' $$log)"; \
+	    echo "fails on bad input $$test ($$(( $$(date +%s) - start )) s): $$(grep -m1 -E '^Error|error' $$log)"; \
 	  fi; \
 	done; \
 	test -z "$$passed" || { echo "tool-tests-bad: passed on bad input:$$passed" >&2; exit 1; }

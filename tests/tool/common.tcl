@@ -13,10 +13,21 @@ set trunk_cells {
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 
-proc load_placed {} {
+proc load_placed {{setup corners.tcl}} {
   global mini_dir placed_def
-  source $mini_dir/corners.tcl
+  source $mini_dir/$setup
   read_def $placed_def
+}
+
+# a change list or delta, sourced in its own scope as a replay would be
+proc replay {path} {
+  source $path
+}
+
+# the placed design with the views of one setup script and the trunk of the first test
+proc load_previous_trunk {setup} {
+  load_placed $setup
+  replay [file normalize $::env(TRUNK_DIR)]/changes.tcl
 }
 
 proc run_trunk {out args} {
@@ -24,6 +35,14 @@ proc run_trunk {out args} {
   package require gresik
   build_clock_trunk -clock_ports {clk ref_clk} -modes $modes -corners {slow fast} \
     -setup_script $mini_dir/corners.tcl -cells $trunk_cells -out $out -rounds 1 -jobs 3 {*}$args
+}
+
+proc run_incremental {out setup instances args} {
+  global mini_dir modes trunk_cells
+  package require gresik
+  build_clock_trunk -clock_ports {clk ref_clk} -modes $modes -corners {slow fast} \
+    -setup_script $mini_dir/$setup -cells $trunk_cells -out $out -rounds 1 -jobs 3 \
+    -incremental [file normalize $::env(TRUNK_DIR)]/changes.tcl -instances $instances {*}$args
 }
 
 proc read_lines {path} {
@@ -71,6 +90,95 @@ proc plan_cells {path} {
     }
   }
   return $cells
+}
+
+# dont-touch and non-default rules of the design, which a DEF does not fully show
+proc design_flags {} {
+  set block [ord::get_db_block]
+  set flags {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend flags "inst [$inst getName] dont-touch"
+    }
+  }
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net isDoNotTouch] || $rule ne "NULL"} {
+      set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+      lappend flags "net [$net getName] dont-touch [$net isDoNotTouch] rule $rule_name"
+    }
+  }
+  return [lsort $flags]
+}
+
+proc flags_difference {before after} {
+  foreach flag $before {
+    if {$flag ni $after} {
+      return "lost: $flag"
+    }
+  }
+  foreach flag $after {
+    if {$flag ni $before} {
+      return "gained: $flag"
+    }
+  }
+  return ""
+}
+
+# records of one kind from a plan or problem file, each a list of fields
+proc records {path kind} {
+  set found {}
+  foreach line [read_lines $path] {
+    if {[lindex $line 0] eq $kind} {
+      lappend found [lrange $line 1 end]
+    }
+  }
+  return $found
+}
+
+# every planned cell dont-touch, every planned net dont-touch with the trunk rule
+proc check_trunk_flags {name plan_path flags} {
+  foreach cell [records $plan_path cell] {
+    if {"inst [lindex $cell 0] dont-touch" ni $flags} {
+      error "$name: planned cell [lindex $cell 0] is not dont-touch"
+    }
+  }
+  dict for {plan_net net_name} [design_nets $plan_path] {
+    if {"net $net_name dont-touch 1 rule gresik_trunk" ni $flags} {
+      error "$name: planned net $net_name lacks dont-touch or the trunk rule"
+    }
+  }
+}
+
+# design names of the plan nets: a net driven by a group start is the start's own net
+proc design_nets {plan_path} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach cell [records $plan_path cell] {
+    dict set cells [lindex $cell 0] 1
+  }
+  set nets {}
+  foreach conn [records $plan_path conn] {
+    lassign $conn net inst pin
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    if {[dict exists $cells $inst]} {
+      dict set nets $net $net
+      continue
+    }
+    set iterm [$block findITerm $inst/$pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "plan net $net: its driver $inst/$pin is not connected in the design"
+    }
+    dict set nets $net [[$iterm getNet] getName]
+  }
+  foreach net [records $plan_path net] {
+    if {![dict exists $nets [lindex $net 0]]} {
+      error "plan net [lindex $net 0] has no driver"
+    }
+  }
+  return $nets
 }
 
 proc pass {name} {
