@@ -1,13 +1,14 @@
 TOOL_TESTS_OUT := build/tool-tests
 TOOL_TESTS := test_r1_root_segment test_r1_foreign_buffer test_gcts1_rotated test_r8_fail_after \
-  test_change_list_replay test_arrival_report
+  test_change_list_replay test_arrival_report test_incremental_keep test_u5_delta_replay
 TOOL_RUN := GRESIK_EXT=$(abspath build/engine/ext/libgresik_tcl.so) PLACED_DEF=$(TOOL_TESTS_OUT)/placed.def \
-  TRUNK_DIR=$(TOOL_TESTS_OUT)/test_r1_root_segment/trunk \
+  TRUNK_DIR=$(TOOL_TESTS_OUT)/test_r1_root_segment/trunk INCR_DIR=$(TOOL_TESTS_OUT)/test_incremental_keep/drop \
   openroad -no_init -no_splash -exit
 
 .PHONY: tool-tests tool-tests-bad
 
-# each test is its own openroad process, and replay and report read the first test's outputs
+# each test is its own openroad process; replay, report and the incremental tests read the
+# first test's trunk, and the delta replay reads the incremental run of test_incremental_keep
 tool-tests: engine mini-top
 	rm -rf $(TOOL_TESTS_OUT) && mkdir -p $(TOOL_TESTS_OUT)
 	cp build/tcl/mini_top/placed.def $(TOOL_TESTS_OUT)/placed.def
