@@ -39,14 +39,18 @@ if {$instance eq ""} {
 set problem $trunk_dir/problem.txt
 set plan $trunk_dir/plan.txt
 set first_mode [lindex [lindex [records $problem mode] 0] 0]
-set band [lindex [lindex [lsearch -all -inline -index 0 [records $problem option] balance_band_ps] 0] 1]
-set beyond_band 0
+set options {}
+foreach option [records $problem option] {
+  dict set options {*}$option
+}
+set allowed [expr {([dict get $options offset_window_ps] + [dict get $options balance_band_ps]) / 2.0}]
+set beyond 0
 dict for {corner rise} $rises {
-  if {![regexp "\\mcorner $corner (-?\[0-9\]+(?:\\.\[0-9\]+)?) ps" $message -> shortfall]} {
+  if {![regexp "\\mcorner $corner (\[-+\]?\[0-9\]+(?:\\.\[0-9\]+)?) ps" $message -> shortfall]} {
     error "no shortfall at corner $corner: $message"
   }
-  if {abs($shortfall) > $band / 2.0} {
-    set beyond_band 1
+  if {abs($shortfall) > $allowed} {
+    set beyond 1
   }
   set start {}
   foreach record [records $problem root_arrival] {
@@ -77,15 +81,17 @@ dict for {corner rise} $rises {
     error "shortfall at $corner is $shortfall ps, below the bound of [format %.2f $bound] ps"
   }
 }
-if {!$beyond_band} {
-  error "no shortfall exceeds half the balance band of $band ps: $message"
+if {!$beyond} {
+  error "no shortfall exceeds the [format %.2f $allowed] ps allowed: $message"
 }
 
 set difference [flags_difference $flags [design_flags]]
 if {$difference ne ""} {
   error "dont-touch or rules changed, $difference"
 }
-if {[file exists $out/trunk.def]} {
-  error "a DEF was written after the refusal"
+foreach file {changes.tcl delta.tcl trunk.def} {
+  if {[file exists $out/$file]} {
+    error "$file was written although the change was refused"
+  }
 }
 pass test_gcts9_shortfall

@@ -22,7 +22,7 @@ expect_refusal test_u3_partial_list 8 u_crypto1 $test_out/before.def $test_out/a
 
 # the corner and the rise of the drop views at it
 set corners 0
-foreach {corner rise} {slow 30 fast 20} {
+foreach {corner rise} {slow 34 fast 17} {
   if {![regexp "\\m$corner\\M" $message]} {
     continue
   }
