@@ -93,7 +93,8 @@ arrival report into the output folder.
        and the full width of the band centred on it
      - ``{40 20}``
    * - ``-reserve``
-     - removable reserve on the half-rate group, slow and fast ps
+     - the largest rise of a half-rate partition's insertion delay, slow
+       and fast ps, that the removable reserve must absorb (see Reserve)
      - ``{70 40}``
    * - ``-jobs``
      - parallel timer processes
@@ -564,8 +565,12 @@ merged greedily and then improved by exchanging sibling subtrees while the
 total capacitance falls. No stretch of wire between two drivers may carry
 more than the span limit, and a buffer is inserted on a free tile wherever
 a stretch would exceed it. The strongest buffer of the cell list is placed
-first. Once the pads are chosen, each span buffer takes instead the buffer
-of least input capacitance that adds no transition or load overrun.
+first. Before the schedule's wants are computed, with the reserve in place
+and no other pads, each span buffer takes instead the buffer of least input
+capacitance that adds no transition or load overrun at three quarters of
+the limits, so the wants are taken on the buffers that will be built. Once
+the pads are chosen, a span buffer whose smaller master now gives an
+overrun is returned to the strongest buffer.
 
 Schedule and target
 ~~~~~~~~~~~~~~~~~~~
@@ -595,18 +600,126 @@ both corners. The report names the binding constraint.
 Two-corner balance
 ~~~~~~~~~~~~~~~~~~
 
-Each branch's required vector is met with elements from the catalog,
-chosen by a two-dimensional dynamic program over (slow, fast) delay in
-steps of ``dp_step`` ps. Wire trim as an element is not built, so a
-branch's cone is that of the pad cells alone, a slow-to-fast ratio of
-1.905 (BUFx8) to 2.12 (HB1xp67) on asap7. It minimises the largest error over the
-two corners first, then the added capacitance, then the cell area. A pad
-drives only the next cell of its chain, so pads are made only of the cells
-whose input capacitance per ps of slow delay is at most four times the
-least in the list. On asap7 that keeps the delay cells, BUFx4 and BUFx8.
-The half-rate group carries a removable reserve of one stage right after
-the generated-clock cell, and the main group's start is matched by the same
+Each branch's required vector is met with elements of two kinds, pad
+cells and wire trims, chosen by a two-dimensional dynamic program over
+(slow, fast) delay in steps of ``dp_step`` ps. It minimises the largest
+error over the two corners first, then the added capacitance, wire
+included, then the cell area. A pad drives only the next cell of its chain,
+so pads are made only of the cells whose input capacitance per ps of slow
+delay is at most four times the least in the list. On asap7 that keeps the
+delay cells, BUFx4 and BUFx8, whose slow-to-fast ratios run from 1.905
+(BUFx8) to 2.12 (HB1xp67). A partition's own tree scales by about 1.5 and
+wire by 1.0, so cells alone can't follow a difference of wire delay or of
+insertion delay. The trims bring the least ratio down, and a branch's cone,
+which the schedule uses, runs from the least to the largest ratio over
+both kinds.
+
+The half-rate group carries a removable reserve right after the
+generated-clock cell, and the main group's start is matched by the same
 delay so the reserve costs no skew.
+
+Wire trim
+~~~~~~~~~
+
+A wire trim is wire put into a net of a chain by the placement of the
+cells. The trim's driver, always the span buffer (the strongest buffer of
+the list), is placed in the chain, and the next cell of the chain is placed
+the trim's length farther along the row, so the router lays that much more
+wire between the two pins. The change list holds both cells' sites, so a
+replay gives the same DEF, and nothing else records the wire.
+
+To the balance program a trim is one element: the span buffer driving
+``L`` um of the lowest horizontal clock layer into another span buffer, for
+every ``L`` that is a multiple of ``trim_step_um`` (25 um) up to the longest
+length that keeps the span limit (``span_wire_ps`` of Elmore wire delay
+and ``max_pin_slew_ps`` at the slow corner). Its delay at each corner is
+the chain stage figure of the engine (``gresik::chain_stage``), the stage
+timed after four of its kind from the target pin transition, with the
+corner's layer figures divided by the width factor as in the span model.
+Its capacitance is the buffer's input capacitance plus the wire's at the
+slow corner, and its area is the buffer's.
+
+A trim is laid only in channel tiles. The load cell goes first on the side
+of increasing x, and the other way when the site there is not free for
+cells or when a tile of the stretch is not free for wire on the horizontal
+clock layer. When neither side has room, the load cell is placed next to the
+driver and no trim is made. The plan records each trim that was made with
+its placed length (see Plan file), and every chain is timed as it is
+placed, so a trim cut short shows in the predictions.
+
+The wire delays of the two groups are matched from their starts by the
+same means. The part of the wanted delay that every branch of a group
+shares is hoisted to the group's first merge point, and there the balance
+program mixes trims with cells, so a group that reaches its partitions over
+less wire gets the missing wire delay as trims. A branch whose wanted
+(slow, fast) delay lies outside the cone, and whose predicted latency then
+ends more than half the balance band from its target at either corner, is
+listed as unfixable. The reason gives the wanted delay, the cone and what
+is left at each corner, and the arrival report carries it on every row of
+that partition.
+
+Reserve
+~~~~~~~
+
+The reserve absorbs a later rise of the half-rate partitions' insertion
+delay, such as a crypto engine hardened again with a deeper tree, without
+an edit to the main group. It is a chain after the generated-clock cell of
+removable elements, followed by a span buffer that drives the group's tree
+and is not removable. The removable elements are delay cells and trims,
+each trim with its driver. Incremental mode can take an element out in one
+of these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - way
+     - delay removed
+   * - cell
+     - taken out whole
+     - its chain stage delay
+   * - trim
+     - shortened to any multiple of ``grid_pitch`` below its length, zero
+       included, with the driver kept
+     - the trim's chain stage delay at its length less that at the shorter
+       length
+   * - trim
+     - taken out whole with its driver
+     - the trim's chain stage delay at its length
+
+The pad floor that every branch keeps in its own pads is not part of the
+reserve.
+
+A rise is a (slow, fast) increase of the insertion delay of the half-rate
+partitions. The reserve must absorb every rise up to ``reserve_slow_ps``
+and ``reserve_fast_ps`` (``-reserve``, 70 and 40 ps by default) whose
+slow-to-fast ratio lies from ``reserve_ratio_low`` to ``reserve_ratio_high``
+(1.3 and 2.1). The range is checked on a sample: every ratio from the low
+to the high end in steps of 0.05, at every fast rise from 2 ps to the fast
+magnitude in steps of 2 ps, the magnitude itself included. A sample whose
+slow rise exceeds the slow magnitude is moved onto it at the same ratio.
+``gresik::sample_rises`` gives the sample.
+
+A rise ``x`` is absorbed when some removal ``d`` (at most one way for each
+element) and some addition ``a`` (nothing, or one or two balance elements)
+leave ``|x - d + a|`` within half the balance band at both schedule
+corners. The addition stands for the pads that incremental mode puts back
+on the re-solved segments. Sums are counted on a grid of 0.25 ps.
+``gresik::check_reserve`` makes the check. Where a rise is not absorbed,
+the remaining error at each corner is that of the removal and addition with
+the least worst-corner error, and the shortfall at a corner is the largest
+remaining error there, over the sample, less half the balance band.
+
+The planner sizes the reserve from this rule. It tries every reserve of
+``k`` trims at the longest trim length (``k`` from 0 to 3) and ``n`` delay
+cells of the largest slow-to-fast ratio in the list (``n`` from 0 to 5), in
+order of capacitance, the reserve's and its match's on the main group
+together, and keeps the first that absorbs every rise of the sample. The
+match on the main group's start is a chain balanced for the reserve's total
+delay, ending on the span buffer. Every plan with a half-rate group makes
+this check, and when no candidate absorbs the whole range the command stops
+with GCTS-10, giving the shortfall at each corner for the candidate whose
+worse shortfall is least.
 
 Every branch keeps a floor of pad delay of its own, the delay of the
 fastest pad element at each corner (an element timed driving another of its
@@ -669,6 +782,21 @@ the chain gave up. The target of the pass is then raised at each corner by
 the largest excess still positive, so no branch is asked to be faster than
 it is without pads of its own. Each branch's pads are refitted to that
 target, and in the first six passes its last driver too.
+
+The fit in place can only shorten a hoisted chain, never lengthen it. A
+shortening pass keeps these rules:
+
+* a chain whose largest shortfall below it is within the pad tolerance at
+  both corners is left as it is;
+* otherwise its new chain is balanced for its old delay less the largest
+  shortfall at each corner, taken as zero when negative, and a chain that
+  is not in front of a buffer still ends on the span buffer;
+* the excess of every branch below the chain drops at each corner by
+  exactly the delay the chain gave up, before the target of the pass is
+  raised;
+* chains are visited deepest first, so a chain sees what the chains below
+  it gave up in the same pass;
+* only the first six passes shorten, and feedback rounds never do.
 
 Clock transition at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,7 +951,9 @@ engine's defaults where one applies: ``grid_pitch`` (2.0 um),
 instance latency at a corner), ``span_wire_ps``,
 ``max_pin_slew_ps``, ``pin_slew_ps``, ``pin_slew_band_ps``,
 ``offset_window_ps``, ``balance_band_ps``, ``hold_margin_ps``,
-``derate_charge`` (0.10), ``reserve_slow_ps``, ``reserve_fast_ps``,
+``derate_charge`` (0.10), ``reserve_slow_ps`` (70), ``reserve_fast_ps``
+(40), ``reserve_ratio_low`` (1.3), ``reserve_ratio_high`` (2.1),
+``trim_step_um`` (25),
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
 factor of ``-trunk_rule``), ``pad_floor_cells`` (chosen by the planner
 when absent, as described under Two-corner balance), and ``tolerance_ps``
@@ -840,7 +970,7 @@ Plan file
    * - record
      - fields
    * - ``gresik-plan``
-     - version (1)
+     - version (2)
    * - ``target``
      - corner latency (common instance latency target)
    * - ``segment``
@@ -850,6 +980,8 @@ Plan file
        ``reserve``)
    * - ``net``
      - name segment
+   * - ``trim``
+     - name net driver load length segment role (``pad`` or ``reserve``)
    * - ``conn``
      - net instance pin (the driver first, ``PIN`` for a port)
    * - ``wire``
@@ -858,8 +990,24 @@ Plan file
      - instance corner offset
    * - ``predicted``
      - instance corner mode side arrival slew insertion latency
+   * - ``removable``
+     - element left slow fast
    * - ``unfixable``
      - instance reason
+
+The role ``reserve`` marks what incremental mode may take out, and only
+that. The reserve's cells, trim drivers among them, have the role
+``reserve``, while the span buffer that closes the reserve is a
+``buffer`` and the match on the main group's start is made of ``pad``
+cells. A ``trim`` record names the net that carries the trim, its driver
+and the load cell placed beyond it, and its length in dbu as placed, the
+gap along the row between the two cells' boxes. Removing a trim
+means placing its load cell next to its driver, and shortening it means
+placing the load nearer. Each ``removable`` record is one way to take out
+a reserve element (see Reserve), with the (slow, fast) delay it removes at
+the schedule corners. ``left`` is the trim wire in dbu that stays, or -1
+when the element goes whole, a trim with its driver. A version 1 plan,
+written before wire trim, is refused.
 
 Change list
 ~~~~~~~~~~~
@@ -912,9 +1060,9 @@ corner, mode and derate side.
        instance of its corner, mode and side.
    * - reason
      - empty for ``ok``; otherwise the cause, such as the binding
-       constraint or the stretch that exceeds the band. A transition limit
-       that the finished trunk still breaks is the reason given for every
-       partition below it.
+       constraint, the stretch that exceeds the band, or a wanted delay
+       outside the cone. A transition limit that the finished trunk still
+       breaks is the reason given for every partition below it.
 
 A final block of lines, each starting with ``#``, gives the skew per
 corner, mode and side, and the bar.
@@ -953,6 +1101,9 @@ leaves the database unchanged.
      - a missing option, file, corner or mode
    * - GCTS-9
      - an incremental change larger than the re-solved segments can absorb
+   * - GCTS-10
+     - a reserve that can't absorb every rise of the stated range, with
+       the shortfall in ps at each corner and the rise that sets it
 
 A failure after the edit has started undoes the ECO journal and reports
 the error, so the database is left as it was.

@@ -238,6 +238,21 @@ StageTiming stage_timing(const LibrarySet& libraries, const std::string& cell, c
   return timing;
 }
 
+ChainStage chain_stage(const LibrarySet& libraries, const std::string& cell, const std::string& input_pin,
+                       const std::string& output_pin, double load_cap, double resistance_per_um,
+                       double capacitance_per_um, double length_um, double start_slew) {
+  ChainStage stage;
+  stage.slew = start_slew;
+  double wire_r = length_um * resistance_per_um, wire_c = length_um * capacitance_per_um;
+  for (int i = 0; i < 4; ++i) {
+    StageTiming timing =
+        stage_timing(libraries, cell, input_pin, output_pin, stage.slew, wire_c, {{wire_r, wire_c / 2, load_cap}});
+    stage.slew = timing.load_slew[0];
+    stage.delay = timing.load_delay[0];
+  }
+  return stage;
+}
+
 double wire_slew(double driver_slew, double elmore_delay) { return ramp_through_pole(driver_slew, elmore_delay).slew; }
 
 }  // namespace gresik

@@ -459,7 +459,7 @@ void write_problem(const Problem& problem, const std::string& path) {
 
 Plan read_plan(const std::string& path) {
   Plan plan;
-  read_records(path, "gresik-plan", 1, [&](const Record& r) {
+  read_records(path, "gresik-plan", 2, [&](const Record& r) {
     const std::string& kind = r.kind();
     if (kind == "target") {
       r.expect(3);
@@ -490,6 +490,33 @@ Plan read_plan(const std::string& path) {
       else
         r.fail("cell role must be buffer, pad or reserve, found '" + role + "'");
       plan.cells.push_back(cell);
+    } else if (kind == "trim") {
+      r.expect(8);
+      PlanTrim trim;
+      trim.name = r.text(1);
+      trim.net = r.text(2);
+      trim.driver = r.text(3);
+      trim.load = r.text(4);
+      trim.length = r.integer(5);
+      trim.segment = static_cast<int>(r.integer(6));
+      if (trim.length < 0) r.fail("trim length must not be negative");
+      const std::string& role = r.text(7);
+      if (role == "pad")
+        trim.role = CellRole::Pad;
+      else if (role == "reserve")
+        trim.role = CellRole::Reserve;
+      else
+        r.fail("trim role must be pad or reserve, found '" + role + "'");
+      plan.trims.push_back(trim);
+    } else if (kind == "removable") {
+      r.expect(5);
+      PlanRemoval removal;
+      removal.element = r.text(1);
+      removal.left = r.integer(2);
+      if (removal.left < -1) r.fail("removable left must be -1 or a length");
+      removal.slow = r.real(3);
+      removal.fast = r.real(4);
+      plan.removals.push_back(removal);
     } else if (kind == "net") {
       r.expect(3);
       plan.nets.emplace_back(r.text(1), static_cast<int>(r.integer(2)));
@@ -539,6 +566,9 @@ void write_plan(const Plan& plan, const std::string& path) {
     out << "cell " << cell.name << " " << cell.master << " " << cell.origin.x << " " << cell.origin.y << " "
         << orient_name(cell.orient) << " " << cell.segment << " " << role_name(cell.role) << "\n";
   for (const auto& [net, segment] : plan.nets) out << "net " << net << " " << segment << "\n";
+  for (const PlanTrim& trim : plan.trims)
+    out << "trim " << trim.name << " " << trim.net << " " << trim.driver << " " << trim.load << " " << trim.length
+        << " " << trim.segment << " " << role_name(trim.role) << "\n";
   for (const PlanConn& conn : plan.conns) out << "conn " << conn.net << " " << conn.instance << " " << conn.pin << "\n";
   for (const PlanWire& wire : plan.wires)
     out << "wire " << wire.net << " " << wire.layer << " " << box_text(wire.span) << "\n";
@@ -547,6 +577,9 @@ void write_plan(const Plan& plan, const std::string& path) {
   for (const Prediction& p : plan.predictions)
     out << "predicted " << p.instance << " " << p.corner << " " << p.mode << " " << side_name(p.side) << " "
         << n(p.arrival) << " " << n(p.slew) << " " << n(p.insertion) << " " << n(p.latency) << "\n";
+  for (const PlanRemoval& removal : plan.removals)
+    out << "removable " << removal.element << " " << removal.left << " " << n(removal.slow) << " " << n(removal.fast)
+        << "\n";
   for (const auto& [instance, reason] : plan.unfixable) {
     // the reader splits on white space, so runs of it are written as one space
     std::istringstream words(reason);

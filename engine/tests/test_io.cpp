@@ -345,7 +345,7 @@ TEST(test_plan_round_trip) {
   gresik::write_plan(again, folder + "/second.txt");
   CHECK(read_text(folder + "/first.txt") == read_text(folder + "/second.txt"));
   std::vector<std::string> lines = lines_of(read_text(folder + "/first.txt"));
-  CHECK(!lines.empty() && lines[0] == "gresik-plan 1");
+  CHECK(!lines.empty() && lines[0] == "gresik-plan 2");
 }
 
 TEST(test_file_version) {
@@ -357,7 +357,7 @@ TEST(test_file_version) {
   std::vector<std::string> plan = lines_of(read_text(folder + "/plan.txt"));
   if (!check::bad) {
     problem[0] = "gresik-problem 2";
-    plan[0] = "gresik-plan 2";
+    plan[0] = "gresik-plan 3";
   }
   write_text(folder + "/problem_v2.txt", joined(problem));
   write_text(folder + "/plan_v2.txt", joined(plan));

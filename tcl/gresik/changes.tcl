@@ -85,7 +85,7 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
   set nets [plan_nets $plan $starts]
 
   set out [open $path w]
-  puts $out "# gresik-cts change list, plan version 1"
+  puts $out "# gresik-cts change list, plan version 2"
   puts $out "set block \[ord::get_db_block\]"
   puts $out "set db \[ord::get_db\]"
   puts $out "set tech \[ord::get_db_tech\]"

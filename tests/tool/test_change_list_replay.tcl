@@ -3,7 +3,7 @@ set trunk_dir [file normalize $::env(TRUNK_DIR)]
 
 set changes [read_lines $trunk_dir/changes.tcl]
 set first [lindex $changes 0]
-if {![string match "#*gresik*" $first] || ![regexp {\m1\M} $first]} {
+if {![string match "#*gresik*" $first] || ![regexp {\mversion 2\M} $first]} {
   error "first line of the change list does not name the tool and plan version: $first"
 }
 

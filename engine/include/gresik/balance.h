@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <string>
 #include <vector>
 
@@ -24,5 +25,38 @@ struct BalanceResult {
 // the chain length, and errors up to tolerance ps count as none
 BalanceResult balance(const std::vector<BalanceElement>& elements, double want_slow, double want_fast, double step,
                       int max_elements = 8, double tolerance = 0);
+
+// A removable element of the reserve and the ways it can be taken out, each
+// a (slow, fast) delay removed. A cell has one way, whole. A wire trim has
+// one per length it can be shortened to, and last the whole trim with its
+// driver. At most one way of each element is used at a time.
+struct RemovableElement {
+  std::string name;
+  std::vector<std::array<double, 2>> removals;
+};
+
+// rises the reserve must absorb: up to slow and fast ps, at every
+// slow-to-fast ratio from ratio_low to ratio_high
+struct RiseRange {
+  double slow = 70, fast = 40;
+  double ratio_low = 1.3, ratio_high = 2.1;
+};
+
+struct ReserveCheck {
+  bool met = false;
+  int rises = 0;                   // rises checked
+  double shortfall[2] = {0, 0};    // largest remaining error less half the band, slow and fast
+  double worst_rise[2] = {0, 0};   // the rise with the largest shortfall at either corner
+  double worst_error[2] = {0, 0};  // what is left of it at each corner
+};
+
+// Every rise of the range on the sample grid of the specification must be
+// met within half of band by a removal, less at most two additions, counted
+// on a grid of 0.25 ps.
+ReserveCheck check_reserve(const std::vector<RemovableElement>& reserve,
+                           const std::vector<BalanceElement>& additions, const RiseRange& range, double band);
+
+// the rises that check_reserve samples, (slow, fast) each
+std::vector<std::array<double, 2>> sample_rises(const RiseRange& range);
 
 }  // namespace gresik

@@ -43,6 +43,18 @@ StageTiming stage_timing(const LibrarySet& libraries, const std::string& cell, c
                          const std::string& output_pin, double in_slew, const PiModel& pi,
                          const std::vector<StageLoad>& loads);
 
+// A stage of a chain: the cell driving length_um of wire of the given
+// resistance (kohm/um) and capacitance (fF/um) into load_cap, with its input
+// transition settled over four such stages from start_slew. This is the
+// figure the balance program uses for a pad (length one cell width) and for
+// a wire trim (the trim's length added).
+struct ChainStage {
+  double delay = 0, slew = 0;
+};
+ChainStage chain_stage(const LibrarySet& libraries, const std::string& cell, const std::string& input_pin,
+                       const std::string& output_pin, double load_cap, double resistance_per_um,
+                       double capacitance_per_um, double length_um, double start_slew);
+
 // slew at the end of a wire for a ramp of driver_slew through one pole of
 // elmore_delay, the timer's default model without its driver waveform
 double wire_slew(double driver_slew, double elmore_delay);

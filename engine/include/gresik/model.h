@@ -147,6 +147,8 @@ struct Problem {
   double option(const std::string& name, double fallback) const;
 };
 
+// Reserve marks what incremental mode may take out: reserve cells and trims
+// are removable, pads and buffers are not
 enum class CellRole { Buffer, Pad, Reserve };
 
 struct PlanSegment {
@@ -161,6 +163,22 @@ struct PlanCell {
   Orient orient = Orient::N;
   int segment = 0;
   CellRole role = CellRole::Buffer;
+};
+
+// wire put into a net by placing its load cell away from its driver along the row
+struct PlanTrim {
+  std::string name, net, driver, load;
+  long length = 0;  // dbu of wire beyond the cells' own spacing
+  int segment = 0;
+  CellRole role = CellRole::Pad;  // Pad or Reserve
+};
+
+// one way to take a removable element out; left is the trim wire that stays
+// (dbu), or -1 when the element goes whole, a trim with its driver
+struct PlanRemoval {
+  std::string element;
+  long left = -1;
+  double slow = 0, fast = 0;
 };
 
 struct PlanConn {
@@ -179,13 +197,15 @@ struct Prediction {
 };
 
 struct Plan {
-  int version = 1;
+  int version = 2;
   std::map<std::string, double> target;  // by corner
   std::vector<PlanSegment> segments;
   std::vector<PlanCell> cells;
   std::vector<std::pair<std::string, int>> nets;  // name, segment
+  std::vector<PlanTrim> trims;
   std::vector<PlanConn> conns;
   std::vector<PlanWire> wires;
+  std::vector<PlanRemoval> removals;
   std::vector<std::tuple<std::string, std::string, double>> offsets;  // instance corner offset
   std::vector<Prediction> predictions;
   std::vector<std::pair<std::string, std::string>> unfixable;  // instance reason
