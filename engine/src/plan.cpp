@@ -74,6 +74,7 @@ struct Vertex {
   std::vector<int> children;
 
   int model = -1;  // catalog index for a cell
+  long trim = 0;   // dbu of wire trim planned behind this cell
   std::string name;
   Point origin;
   Orient orient = Orient::N;
@@ -128,6 +129,34 @@ class Planner {
   std::vector<int> pad_elements_;  // catalog indices usable as pads
   std::vector<int> trim_elements_;  // the pads that chains of added delay are made of
   int span_buffer_ = -1;
+
+  // Wire trims are chain elements numbered after the catalog: element
+  // models_.size() + t is the span buffer driving wire_trims_[t].
+  struct WireTrim {
+    double length_um = 0;
+    double delay[2] = {0, 0};
+    double capacitance = 0;
+  };
+  std::vector<WireTrim> wire_trims_;
+  bool is_trim(int element) const { return element >= static_cast<int>(models_.size()); }
+  int element_model(int element) const { return is_trim(element) ? span_buffer_ : element; }
+  long element_trim(int element) const;
+  double element_delay(int element, int slot) const;
+  double element_cap(int element) const;
+  double trim_delay(double length_um, int slot) const;
+  mutable std::map<std::pair<long, int>, double> trim_delays_;
+  std::vector<int> chain_order(std::vector<int> chain) const;
+  Point follow_at(const RoutingGrid& grid, int previous, long width, int direction) const;
+  double row_room_um(const Point& at) const;
+
+  // the reserve, as sized from the rise range, and its ways of removal
+  std::vector<int> size_reserve();
+  std::vector<RemovableElement> removable_elements(const std::vector<int>& reserve) const;
+  std::vector<BalanceElement> balance_elements() const;
+  RiseRange rise_range() const;
+  bool ranged_reserve() const {
+    return problem_.options.count("reserve_ratio_low") || problem_.options.count("reserve_ratio_high");
+  }
   // span and split buffers given a smaller master than span_buffer_, by (group, node, spot)
   std::map<std::tuple<int, int, size_t>, int> span_master_;
   double span_length_ = 0;  // um
@@ -173,6 +202,7 @@ class Planner {
   std::map<int, int> sink_vertex_;                   // partition to vertex
   std::map<std::pair<int, int>, int> node_vertex_;   // (group, node) to its junction
   int start_vertex_[2] = {-1, -1};
+  int reserve_close_[2] = {-1, -1};  // the span buffer that ends each group's reserve
   int group_end_[2] = {0, 0};  // one past the group's last vertex
   int cell_count_[2] = {0, 0};
 
@@ -188,7 +218,7 @@ class Planner {
                const std::string& driver, int segment, int& next_segment);
   int add_vertex(Vertex vertex, int parent, double detour);
   void settle_steiner();
-  int place_cell(RoutingGrid& grid, int model, const Point& near, CellRole role, int segment, Group group,
+  int place_cell(RoutingGrid& grid, int element, const Point& near, CellRole role, int segment, Group group,
                  int upstream, double detour);
   std::vector<int> sinks_below(int g, int node) const;
   int place_chain(RoutingGrid& grid, const std::vector<int>& chain, const Point& near, int segment, Group group,
@@ -206,8 +236,9 @@ class Planner {
   }
   const RootArrival& root_arrival(Group group, const std::string& corner, const std::string& mode, Side side) const;
   double root_nominal(Group group, int corner, int mode) const;
-  std::vector<int> chain_for(double want_slow, double want_fast, bool end_on_buffer, double tolerance = 0) const;
-  mutable std::map<std::tuple<long, long, bool, long>, std::vector<int>> chains_;
+  std::vector<int> chain_for(double want_slow, double want_fast, bool end_on_buffer, double tolerance = 0,
+                             bool with_trims = true) const;
+  mutable std::map<std::tuple<long, long, bool, long, bool>, std::vector<int>> chains_;
   double stage_delay(int model, int corner, double in_slew, double load) const;
   PadChoice choose_pads(const PadChoice& base, const std::vector<std::array<double, 2>>& wants) const;
   Latency nominal_latency() const;
@@ -241,6 +272,7 @@ class Planner {
   double input_slew_limit(const std::string& master, const std::string& pin, int corner) const;
   void split_slow_nets(const PadChoice& pads);
   void downsize_spans(const PadChoice& pads);
+  void restore_spans(const PadChoice& pads);
   std::string vertex_name(int vertex) const;
 };
 
@@ -451,6 +483,112 @@ void Planner::load_catalog() {
     (within(middle) ? lower : upper) = middle;
   }
   span_length_ = lower;
+
+  // wire trims behind the span buffer, every step up to the span limit
+  double trim_step = problem_.option("trim_step_um", 25.0);
+  if (!(trim_step > 0)) throw Error(8, "option trim_step_um must be positive");
+  double buffer_um = um(buffer.width, problem_.dbu);
+  double trim_load = models_[span_buffer_].input_cap[0] + pin_access_ff;
+  for (int k = 1; k < 1000; ++k) {
+    double length = k * trim_step, total = length + buffer_um;
+    if (rc_h_[0].r * total * (rc_h_[0].c * total / 2 + trim_load) > span_ps) break;
+    ChainStage stage = chain_stage(libraries_[0], buffer.master, buffer.input_pin, buffer.output_pin, trim_load,
+                                   rc_h_[0].r, rc_h_[0].c, total, pin_slew_);
+    if (stage.slew > max_slew) break;
+    WireTrim trim;
+    trim.length_um = length;
+    for (int slot : {slow, fast}) trim.delay[slot] = trim_delay(length, slot);
+    trim.capacitance = models_[span_buffer_].input_cap[0] + length * rc_h_[0].c;
+    wire_trims_.push_back(trim);
+  }
+}
+
+// The span buffer driving length_um of trim wire into another of its kind.
+// A long resistive stage takes milliseconds to time, so lengths between the
+// 5 um marks are interpolated; the curve is smooth to well under 0.1 ps.
+double Planner::trim_delay(double length_um, int slot) const {
+  constexpr double mark = 5.0;
+  double below = std::floor(length_um / mark + 1e-9) * mark;
+  if (length_um - below > 1e-6) {
+    double share = (length_um - below) / mark;
+    return (1 - share) * trim_delay(below, slot) + share * trim_delay(below + mark, slot);
+  }
+  auto key = std::make_pair(std::lround(length_um * 1000), slot);
+  auto known = trim_delays_.find(key);
+  if (known != trim_delays_.end()) return known->second;
+  int c = schedule_corner(slot);
+  const CatalogCell& buffer = *models_[span_buffer_].cell;
+  double delay = chain_stage(libraries_[c], buffer.master, buffer.input_pin, buffer.output_pin,
+                             models_[span_buffer_].input_cap[c] + pin_access_ff, rc_h_[c].r, rc_h_[c].c,
+                             length_um + um(buffer.width, problem_.dbu), pin_slew_)
+                     .delay;
+  trim_delays_[key] = delay;
+  return delay;
+}
+
+long Planner::element_trim(int element) const {
+  if (!is_trim(element)) return 0;
+  return std::lround(wire_trims_[element - models_.size()].length_um * problem_.dbu);
+}
+
+double Planner::element_delay(int element, int slot) const {
+  if (is_trim(element)) return wire_trims_[element - models_.size()].delay[slot];
+  return models_[element].chain_delay[slot];
+}
+
+double Planner::element_cap(int element) const {
+  if (is_trim(element)) return wire_trims_[element - models_.size()].capacitance;
+  return models_[element].input_cap[0];
+}
+
+// trims lead their chain, so each trim's load is a cell of the same chain
+std::vector<int> Planner::chain_order(std::vector<int> chain) const {
+  std::stable_partition(chain.begin(), chain.end(), [&](int element) { return is_trim(element); });
+  return chain;
+}
+
+// Where the cell after a vertex goes: next to it in the given direction, or
+// beyond its trim. A trim is laid only where the far site is free for cells
+// and every tile of the stretch is free for wire on the horizontal clock
+// layer, otherwise on the other side, and otherwise shorter by whole trim
+// steps.
+Point Planner::follow_at(const RoutingGrid& grid, int previous, long width, int direction) const {
+  const Vertex& before = vertices_[previous];
+  long own = models_[before.model].cell->width;
+
+  // a trim that follows a trim runs back, so that trims in pairs end where they began
+  if (before.trim > 0 && before.parent >= 0) {
+    const Vertex& driver = vertices_[before.parent];
+    if (driver.kind == Vertex::Cell && driver.trim > 0 && driver.at.x != before.at.x)
+      direction = before.at.x > driver.at.x ? -1 : 1;
+  }
+  auto spot = [&](int way, long gap) {
+    return Point{way > 0 ? before.origin.x + own + gap : before.origin.x - gap - width, before.origin.y};
+  };
+  long step = std::max(1L, std::lround(problem_.option("trim_step_um", 25.0) * problem_.dbu));
+  for (long gap = before.trim; gap > 0; gap -= step)
+    for (int way : {direction, -direction}) {
+      Point far = spot(way, gap);
+      long from = way > 0 ? before.origin.x + own : far.x + width;
+      long to = way > 0 ? far.x : before.origin.x;
+      bool room = problem_.die.contains(far) && grid.cell_free(far);
+      for (long x = from; room && x <= to; x += pitch_) room = grid.wire_free({x, before.at.y}, layer_h_);
+      if (room) return far;
+    }
+  return spot(direction, 0);
+}
+
+// the longest straight run along the row from a point, free for wire on the
+// horizontal clock layer and ending on a tile with free sites, either way
+double Planner::row_room_um(const Point& at) const {
+  long best = 0;
+  for (int way : {-1, 1}) {
+    for (long x = at.x + way * pitch_; problem_.die.contains({x, at.y}); x += way * pitch_) {
+      if (!free_grid_->wire_free({x, at.y}, layer_h_)) break;
+      if (free_grid_->cell_free({x, at.y})) best = std::max(best, std::labs(x - at.x));
+    }
+  }
+  return um(best, problem_.dbu);
 }
 
 double Planner::stack_resistance(int corner, const std::string& pin_layer) const {
@@ -655,8 +793,9 @@ int Planner::add_vertex(Vertex vertex, int parent, double detour) {
   return index;
 }
 
-int Planner::place_cell(RoutingGrid& grid, int model, const Point& near, CellRole role, int segment, Group group,
+int Planner::place_cell(RoutingGrid& grid, int element, const Point& near, CellRole role, int segment, Group group,
                         int upstream, double detour) {
+  int model = element_model(element);
   const CatalogCell& cell = *models_[model].cell;
   RoutingGrid::Placement placement = grid.place_cell(near, cell.width, cell.height);
   if (!placement.found) throw Error(3, "no free site is left for a trunk cell near " + describe(near));
@@ -664,6 +803,7 @@ int Planner::place_cell(RoutingGrid& grid, int model, const Point& near, CellRol
   Vertex vertex;
   vertex.kind = Vertex::Cell;
   vertex.model = model;
+  vertex.trim = element_trim(element);
   vertex.origin = placement.origin;
   vertex.orient = placement.orient;
   vertex.at = {placement.origin.x + cell.width / 2, placement.origin.y + cell.height / 2};
@@ -693,10 +833,7 @@ int Planner::place_chain(RoutingGrid& grid, const std::vector<int>& chain, const
                          int upstream, double detour) {
   for (size_t k = 0; k < chain.size(); ++k) {
     Point at = near;
-    if (k > 0) {
-      const Vertex& previous = vertices_[upstream];
-      at = {previous.origin.x + models_[previous.model].cell->width, previous.origin.y};
-    }
+    if (k > 0) at = follow_at(grid, upstream, models_[element_model(chain[k])].cell->width, 1);
     upstream = place_cell(grid, chain[k], at, CellRole::Pad, segment, group, upstream, k == 0 ? detour : 1.0);
   }
   return upstream;
@@ -798,7 +935,9 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
     }
     auto smaller = span_master_.find({g, node, k});
     int model = smaller == span_master_.end() ? span_buffer_ : smaller->second;
-    upstream = place_cell(grid, model, spot, CellRole::Buffer, segment, group, upstream, link);
+    Point at = spot;
+    if (link == 1.0 && !chain.empty()) at = follow_at(grid, upstream, models_[model].cell->width, 1);
+    upstream = place_cell(grid, model, at, CellRole::Buffer, segment, group, upstream, link);
     current = vertices_[upstream].name;
   }
   if (hosted) chain.clear();
@@ -814,11 +953,8 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
     for (size_t k = 0; k < chain.size(); ++k) {
       CellRole role = k + 1 == chain.size() ? CellRole::Buffer : CellRole::Pad;
       Point near = anchor(group, node, plan.reach[here.sink]);
-      if (first >= 0) {
-        const Vertex& previous = vertices_[upstream];
-        near = previous.origin;
-        near.x += row_direction(p) > 0 ? models_[previous.model].cell->width : -models_[chain[k]].cell->width;
-      }
+      if (first >= 0)
+        near = follow_at(grid, upstream, models_[element_model(chain[k])].cell->width, row_direction(p));
       upstream = place_cell(grid, chain[k], near, role, segment, group, upstream,
                             first < 0 ? detour : 1.0);
       if (first < 0) first = upstream;
@@ -857,6 +993,7 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
 void Planner::build(const PadChoice& pads) {
   vertices_.clear();
   segments_.clear();
+  reserve_close_[0] = reserve_close_[1] = -1;
   sink_vertex_.clear();
   node_vertex_.clear();
   cell_count_[0] = cell_count_[1] = 0;
@@ -885,10 +1022,22 @@ void Planner::build(const PadChoice& pads) {
     // the removable reserve on the half-rate group, matched on the main one
     CellRole role = group == Group::Half ? CellRole::Reserve : CellRole::Pad;
     const std::vector<int>& reserve = pads.reserve[g];
+    // cells gather at the group start until a trim has led the chain away
+    bool led_away = false;
+    auto near = [&](int element) {
+      const Vertex& previous = vertices_[upstream];
+      if (previous.kind != Vertex::Cell || (previous.trim <= 0 && !led_away)) return plan.start_at;
+      led_away = true;
+      return follow_at(grid, upstream, models_[element_model(element)].cell->width, 1);
+    };
     for (size_t k = 0; k < reserve.size(); ++k) {
-      if (k + 1 == reserve.size() && pads.hosted.count({g, 1}) && plan.spans[1].empty())
-        upstream = place_chain(grid, pads.hoisted.at({g, 1}), plan.start_at, segment, group, upstream, 1.0);
-      upstream = place_cell(grid, reserve[k], plan.start_at, role, segment, group, upstream, 1.0);
+      bool last = k + 1 == reserve.size();
+      if (last && pads.hosted.count({g, 1}) && plan.spans[1].empty() && !pads.hoisted.at({g, 1}).empty()) {
+        const std::vector<int>& hoisted = pads.hoisted.at({g, 1});
+        upstream = place_chain(grid, hoisted, near(hoisted.front()), segment, group, upstream, 1.0);
+      }
+      upstream = place_cell(grid, reserve[k], near(reserve[k]), role, segment, group, upstream, 1.0);
+      if (last) reserve_close_[g] = upstream;
     }
     std::string driver = pads.reserve[g].empty() ? "root" : vertices_[upstream].name;
 
@@ -1190,17 +1339,16 @@ Latency Planner::nominal_latency() const {
   return latency;
 }
 
-std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end_on_buffer, double tolerance) const {
+std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end_on_buffer, double tolerance,
+                                    bool with_trims) const {
   // the same request comes back often over the passes, so answers are kept
   // at a tenth of a picosecond
   auto key = std::make_tuple(std::lround(want_slow * 10), std::lround(want_fast * 10), end_on_buffer,
-                             std::lround(tolerance * 10));
+                             std::lround(tolerance * 10), with_trims);
   auto known = chains_.find(key);
   if (known != chains_.end()) return known->second;
-  std::vector<BalanceElement> elements;
-  for (int m : trim_elements_)
-    elements.push_back({models_[m].cell->master, models_[m].chain_delay[slow], models_[m].chain_delay[fast],
-                        models_[m].input_cap[0], models_[m].area});
+  std::vector<BalanceElement> elements = balance_elements();
+  if (!with_trims) elements.resize(trim_elements_.size());
   double step = problem_.option("dp_step_ps", 1.0);
   std::vector<int> chain;
   if (end_on_buffer) {
@@ -1209,11 +1357,137 @@ std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end
   }
   if (want_slow > 0 || want_fast > 0) {
     BalanceResult result = balance(elements, std::max(0.0, want_slow), std::max(0.0, want_fast), step, 8, tolerance);
-    for (int e : result.chosen) chain.push_back(trim_elements_[e]);
+    int cells = static_cast<int>(trim_elements_.size());
+    for (int e : result.chosen)
+      chain.push_back(e < cells ? trim_elements_[e] : static_cast<int>(models_.size()) + e - cells);
+    chain = chain_order(chain);
   }
   if (end_on_buffer) chain.push_back(span_buffer_);
   chains_[key] = chain;
   return chain;
+}
+
+RiseRange Planner::rise_range() const {
+  RiseRange range;
+  range.slow = problem_.option("reserve_slow_ps", 70.0);
+  range.fast = problem_.option("reserve_fast_ps", 40.0);
+  range.ratio_low = problem_.option("reserve_ratio_low", 1.3);
+  range.ratio_high = problem_.option("reserve_ratio_high", 2.1);
+  if (range.slow < 0 || range.fast < 0 || range.ratio_low <= 0 || range.ratio_high < range.ratio_low)
+    throw Error(8, "the reserve's rise range needs magnitudes of zero or more and ratios with low at most high");
+  return range;
+}
+
+// Ways to take out each element of a reserve, its closing buffer left out.
+// A trim can be shortened by whole grid pitches, its driver kept, or go
+// whole with its driver.
+std::vector<RemovableElement> Planner::removable_elements(const std::vector<int>& reserve) const {
+  std::vector<RemovableElement> found;
+  double pitch_um = um(pitch_, problem_.dbu);
+  for (size_t k = 0; k + 1 < reserve.size(); ++k) {
+    int element = reserve[k];
+    RemovableElement removable;
+    removable.name = is_trim(element) ? "trim_" + std::to_string(k) : models_[element].cell->master;
+    if (is_trim(element)) {
+      double length = wire_trims_[element - models_.size()].length_um;
+      for (long step = 0; step * pitch_um < length - 1e-9; ++step)
+        removable.removals.push_back({trim_delay(length, slow) - trim_delay(step * pitch_um, slow),
+                                      trim_delay(length, fast) - trim_delay(step * pitch_um, fast)});
+    }
+    removable.removals.push_back({element_delay(element, slow), element_delay(element, fast)});
+    found.push_back(removable);
+  }
+  return found;
+}
+
+// The reserve is the cheapest chain of k trims of one length and n of the
+// delay cell of the highest ratio, closed by a span buffer, that absorbs the
+// whole rise range. The main start carries a copy, so it costs twice its
+// capacitance.
+std::vector<int> Planner::size_reserve() {
+  RiseRange range = rise_range();
+  if (range.slow <= 0 && range.fast <= 0) return {};
+
+  // A problem of the first release states no ratios and gets its one-stage
+  // reserve of cells, balanced for the magnitude and not checked.
+  if (!ranged_reserve()) return chain_for(range.slow, range.fast, true, 0, false);
+  double band = problem_.option("balance_band_ps", 0.04 * problem_.modes.front().period / 7);
+
+  int steep = -1;
+  auto ratio_of = [&](int m) { return models_[m].chain_delay[slow] / std::max(1e-9, models_[m].chain_delay[fast]); };
+  for (int m : trim_elements_) {
+    if (models_[m].cell->kind != CellKind::Delay) continue;
+    if (steep < 0 || ratio_of(m) > ratio_of(steep) + 1e-9 ||
+        (ratio_of(m) > ratio_of(steep) - 1e-9 && element_cap(m) < element_cap(steep)))
+      steep = m;
+  }
+  if (steep < 0) steep = trim_elements_.front();
+
+  // trims that the row at the group's start has room for
+  double room = row_room_um(groups_[1].start_at) - 2 * um(pitch_, problem_.dbu);
+  std::vector<int> lengths = {-1};
+  for (size_t t = 0; t < wire_trims_.size(); ++t)
+    if (wire_trims_[t].length_um <= room) lengths.push_back(static_cast<int>(models_.size() + t));
+
+  struct Candidate {
+    std::vector<int> chain;
+    double capacitance = 0;
+  };
+  std::vector<Candidate> candidates;
+  for (int trim : lengths)
+    for (int trims = trim < 0 ? 0 : 2; trims <= (trim < 0 ? 0 : 2); trims += 2)
+      for (int cells = trims > 0 ? 2 : 1; cells <= 5; ++cells) {
+        Candidate candidate;
+        candidate.chain.assign(1, steep);
+        candidate.chain.insert(candidate.chain.end(), trims, trim);
+        candidate.chain.insert(candidate.chain.end(), cells - 1, steep);
+        candidate.chain.push_back(span_buffer_);
+        for (int element : candidate.chain) candidate.capacitance += 2 * element_cap(element);
+        candidates.push_back(candidate);
+      }
+  std::stable_sort(candidates.begin(), candidates.end(),
+                   [](const Candidate& a, const Candidate& b) { return a.capacitance < b.capacitance - 1e-9; });
+
+  std::vector<BalanceElement> additions = balance_elements();
+  ReserveCheck closest;
+  const Candidate* closest_candidate = nullptr;
+  for (const Candidate& candidate : candidates) {
+    ReserveCheck check = check_reserve(removable_elements(candidate.chain), additions, range, band);
+    if (check.met) return candidate.chain;
+    if (!closest_candidate || std::max(check.shortfall[0], check.shortfall[1]) <
+                                  std::max(closest.shortfall[0], closest.shortfall[1]) - 1e-9) {
+      closest = check;
+      closest_candidate = &candidate;
+    }
+  }
+
+  std::string tried;
+  for (int element : closest_candidate->chain)
+    tried += std::string(tried.empty() ? "" : " ") +
+             (is_trim(element) ? "trim_" + std::to_string(std::lround(wire_trims_[element - models_.size()].length_um))
+                               : models_[element].cell->master);
+  char text[400];
+  std::snprintf(text, sizeof text,
+                "the reserve can't absorb every rise up to %.1f ps slow and %.1f ps fast at ratios %.2f to %.2f: "
+                "short by %.2f ps at corner %s and %.2f ps at corner %s, worst at a rise of (%.2f, %.2f) ps, "
+                "with the closest reserve tried: ",
+                range.slow, range.fast, range.ratio_low, range.ratio_high, closest.shortfall[0],
+                problem_.corners[schedule_corner(slow)].name.c_str(), closest.shortfall[1],
+                problem_.corners[schedule_corner(fast)].name.c_str(), closest.worst_rise[0], closest.worst_rise[1]);
+  throw Error(10, text + tried);
+}
+
+// pad cells first and then the trims, so that the cells keep their order
+// among equal chains
+std::vector<BalanceElement> Planner::balance_elements() const {
+  std::vector<BalanceElement> elements;
+  for (int m : trim_elements_)
+    elements.push_back({models_[m].cell->master, models_[m].chain_delay[slow], models_[m].chain_delay[fast],
+                        models_[m].input_cap[0], models_[m].area});
+  for (const WireTrim& trim : wire_trims_)
+    elements.push_back({"trim_" + std::to_string(std::lround(trim.length_um)), trim.delay[slow], trim.delay[fast],
+                        trim.capacitance, models_[span_buffer_].area});
+  return elements;
 }
 
 // Delay that every branch below a merge point needs, less the floor each
@@ -1226,11 +1500,11 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
 
   auto capacitance = [&](const std::vector<int>& chain) {
     double total = 0;
-    for (int model : chain) total += models_[model].input_cap[0];
+    for (int element : chain) total += element_cap(element);
     return total;
   };
   auto own = [&](const std::array<double, 2>& want) {
-    return chain_for(std::max(0.0, want[slow]), std::max(0.0, want[fast]), false, pad_tolerance_);
+    return chain_for(std::max(0.0, want[slow]), std::max(0.0, want[fast]), false, pad_tolerance_, false);
   };
 
   std::map<int, std::array<double, 2>> rest;
@@ -1263,8 +1537,8 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
         for (int attempt = 0; attempt < 4 && !fits && aim[slow] > 0 && aim[fast] > 0; ++attempt) {
           chain = chain_for(aim[slow], aim[fast], !hosted, pad_tolerance_);
           delay[slow] = delay[fast] = 0;
-          for (int model : chain)
-            for (int slot : {slow, fast}) delay[slot] += models_[model].chain_delay[slot];
+          for (int element : chain)
+            for (int slot : {slow, fast}) delay[slot] += element_delay(element, slot);
           fits = true;
           for (int slot : {slow, fast})
             if (delay[slot] > common[slot] + pad_tolerance_) {
@@ -1302,11 +1576,14 @@ Planner::Reached Planner::leaf_prefix(int p, const std::vector<int>& chain, int 
   double spread = 1 - pin_spread * row_direction(p);
   Reached reached{arrival, slew, 0};
   for (size_t k = 0; k + 1 < chain.size(); ++k) {
-    const CatalogCell& cell = *models_[chain[k]].cell;
-    long gap = (cell.width + models_[chain[k + 1]].cell->width) / 2;
-    double wire_r = spread * um(gap, problem_.dbu) * h.r, wire_c = spread * um(gap, problem_.dbu) * h.c;
+    const CatalogCell& cell = *models_[element_model(chain[k])].cell;
+    int next = element_model(chain[k + 1]);
+    long trim = element_trim(chain[k]);
+    long gap = (cell.width + models_[next].cell->width) / 2 + trim;
+    double length = (trim > 0 ? 1.0 : spread) * um(gap, problem_.dbu);
+    double wire_r = length * h.r, wire_c = length * h.c;
     StageTiming timing = stage_timing(libraries_[corner], cell.master, cell.input_pin, cell.output_pin, reached.slew,
-                                      wire_c, {{wire_r, wire_c / 2, pin_cap(chain[k + 1], corner, side)}});
+                                      wire_c, {{wire_r, wire_c / 2, pin_cap(next, corner, side)}});
     reached.arrival += timing.load_delay[0];
     reached.slew = timing.load_slew[0];
     reached.offset += gap;
@@ -1329,11 +1606,12 @@ double Planner::leaf_finish(int p, const std::vector<int>& chain, const Reached&
   if (!chain.empty()) tail.push_back(chain.back());
   tail.push_back(last);
   for (size_t k = 0; k < tail.size(); ++k) {
-    const CatalogCell& cell = *models_[tail[k]].cell;
+    const CatalogCell& cell = *models_[element_model(tail[k])].cell;
     double dx = 0, dy = 0, cap = 0;
     if (k + 1 < tail.size()) {
-      long gap = (cell.width + models_[tail[k + 1]].cell->width) / 2;
-      dx = (1 - pin_spread * direction) * um(gap, problem_.dbu);
+      long trim = element_trim(tail[k]);
+      long gap = (cell.width + models_[tail[k + 1]].cell->width) / 2 + trim;
+      dx = (trim > 0 ? 1.0 : 1 - pin_spread * direction) * um(gap, problem_.dbu);
       cap = pin_cap(tail[k + 1], corner, side);
       at.x += direction * gap;
     } else {
@@ -1545,6 +1823,30 @@ void Planner::downsize_spans(const PadChoice& pads) {
       }
 }
 
+// The span buffers are downsized before the wants are computed, with the
+// reserve alone in place. Once the pads are in, a smaller master that now
+// gives more overruns than the strongest buffer would goes back to it.
+void Planner::restore_spans(const PadChoice& pads) {
+  if (span_master_.empty()) return;
+  std::map<std::tuple<int, int, size_t>, int> chosen = span_master_;
+  span_master_.clear();
+  build(pads);
+  size_t allowed = transition_overruns(false, 0.75).size();
+  span_master_ = chosen;
+  build(pads);
+  size_t found = transition_overruns(false, 0.75).size();
+  for (const auto& [key, model] : chosen) {
+    if (found <= allowed) break;
+    span_master_.erase(key);
+    build(pads);
+    size_t now = transition_overruns(false, 0.75).size();
+    if (now < found)
+      found = now;
+    else
+      span_master_[key] = model;
+  }
+}
+
 Plan Planner::run() {
   validate();
   pin_slew_ = problem_.option("pin_slew_ps", 40.0);
@@ -1564,10 +1866,8 @@ Plan Planner::run() {
 
   // the reserve, and the same delay on the main group's start
   PadChoice base;
-  double reserve_slow = problem_.option("reserve_slow_ps", 70.0);
-  double reserve_fast = problem_.option("reserve_fast_ps", 40.0);
-  if (groups_[1].present && (reserve_slow > 0 || reserve_fast > 0)) {
-    base.reserve[1] = chain_for(reserve_slow, reserve_fast, true);
+  if (groups_[1].present) {
+    base.reserve[1] = size_reserve();
     if (groups_[0].present) base.reserve[0] = base.reserve[1];
   }
 
@@ -1575,6 +1875,8 @@ Plan Planner::run() {
   // predictions stay those of the model alone, so the error measured
   // against them is each time the whole correction of the branch.
   split_slow_nets(base);
+  downsize_spans(base);
+  build(base);
   Latency bare = nominal_latency();
   // feedback records carry each branch's whole correction so far, per mode;
   // the caller decides which errors are worth adding to it
@@ -1607,8 +1909,8 @@ Plan Planner::run() {
 
   // schedule
   double cone_min = std::numeric_limits<double>::infinity(), cone_max = 0;
-  for (int m : trim_elements_) {
-    double ratio = models_[m].chain_delay[slow] / std::max(1e-9, models_[m].chain_delay[fast]);
+  for (const BalanceElement& element : balance_elements()) {
+    double ratio = element.slow / std::max(1e-9, element.fast);
     cone_min = std::min(cone_min, ratio);
     cone_max = std::max(cone_max, ratio);
   }
@@ -1709,7 +2011,7 @@ Plan Planner::run() {
     for (int p = 0; p < count; ++p) wants[p][slot] = schedule.added[slot][p] + bias;
   }
   PadChoice pads = choose_pads(base, wants);
-  downsize_spans(pads);
+  restore_spans(pads);
   build(pads);
   double best_target[2] = {0, 0};
   std::vector<std::array<double, 2>> no_feedback(count, {0.0, 0.0});
@@ -1780,13 +2082,13 @@ Plan Planner::run() {
           for (int p : below) over[slot] = std::max(over[slot], excess[p][slot] + floor_[slot]);
         if (std::max(over[slow], over[fast]) <= pad_tolerance_) continue;
         std::vector<int>& chain = pads.hoisted[{g, node}];
-        for (int model : chain)
-          for (int slot : {slow, fast}) delay[slot] += models_[model].chain_delay[slot];
+        for (int element : chain)
+          for (int slot : {slow, fast}) delay[slot] += element_delay(element, slot);
         bool hosted = pads.hosted.count({g, node}) > 0;
         std::vector<int> shorter = chain_for(std::max(0.0, delay[slow] - over[slow]),
                                              std::max(0.0, delay[fast] - over[fast]), !hosted, pad_tolerance_);
-        for (int model : shorter)
-          for (int slot : {slow, fast}) delay[slot] -= models_[model].chain_delay[slot];
+        for (int element : shorter)
+          for (int slot : {slow, fast}) delay[slot] -= element_delay(element, slot);
         for (int p : below)
           for (int slot : {slow, fast}) excess[p][slot] -= delay[slot];
         chain = shorter;
@@ -1824,12 +2126,12 @@ Plan Planner::run() {
       auto fit_pads = [&]() {
         double model[2] = {0, 0}, now[2];
         for (int slot : {slow, fast}) {
-          for (int m : chain) model[slot] += models_[m].chain_delay[slot];
+          for (int element : chain) model[slot] += element_delay(element, slot);
           now[slot] = latency_of(chain, slot);
         }
         auto capacitance = [&](const std::vector<int>& candidate) {
           double total = 0;
-          for (int m : candidate) total += models_[m].input_cap[0];
+          for (int element : candidate) total += element_cap(element);
           return total;
         };
         std::vector<int> best_chain = chain;
@@ -1839,7 +2141,7 @@ Plan Planner::run() {
           for (double shift_fast : {0.0, -2.0, 2.0}) {
             std::vector<int> candidate = chain_for(model[slow] + desired[slow] - now[slow] + shift_slow,
                                                    model[fast] + desired[fast] - now[fast] + shift_fast, false,
-                                                   pad_tolerance_);
+                                                   pad_tolerance_, false);
             if (!tried.insert(candidate).second) continue;
             double error = std::max(pad_tolerance_, error_of(candidate));
             if (error < best_chain_error - 1e-9 ||
@@ -1895,10 +2197,8 @@ Plan Planner::run() {
     }
   }
   build(pads);
-  {
-    Latency latency = nominal_latency();
-    spread(latency, schedule, feedback, best_target);
-  }
+  Latency final_latency = nominal_latency();
+  spread(final_latency, schedule, feedback, best_target);
 
   Plan plan;
   for (int c = 0; c < corner_count(); ++c) {
@@ -1919,6 +2219,7 @@ Plan Planner::run() {
                             vertex.segment, vertex.role});
 
   // nets, driver first, with their planned wire in each layer's direction
+  std::map<int, std::string> net_of;
   for (Group group : {Group::Main, Group::Half}) {
     int g = static_cast<int>(group);
     if (start_vertex_[g] < 0) continue;
@@ -1927,6 +2228,7 @@ Plan Planner::run() {
       const Vertex& driver = vertices_[d];
       if (driver.kind != Vertex::Start && driver.kind != Vertex::Cell) continue;
       std::string net = std::string("gcts_net_") + group_name(group) + "_" + std::to_string(net_count++);
+      net_of[d] = net;
       plan.nets.push_back({net, driver.segment});
       if (driver.kind == Vertex::Start) {
         for (const GroupStart& start : problem_.starts)
@@ -1956,6 +2258,69 @@ Plan Planner::run() {
           plan.conns.push_back({net, partition.instance, partition.clock_pin.pin});
         }
       }
+    }
+  }
+
+  // trims as placed, and the ways to take out each reserve element
+  std::vector<RemovableElement> placed_reserve;
+  double pitch_um = um(pitch_, problem_.dbu);
+  for (Group group : {Group::Main, Group::Half}) {
+    int g = static_cast<int>(group);
+    if (start_vertex_[g] < 0) continue;
+    int trim_count = 0;
+    for (int d = start_vertex_[g]; d < group_end_[g]; ++d) {
+      const Vertex& driver = vertices_[d];
+      if (driver.kind != Vertex::Cell) continue;
+      long gap = 0;
+      const Vertex* load = nullptr;
+      if (driver.trim > 0)
+        for (int child : driver.children)
+          if (vertices_[child].kind == Vertex::Cell) {
+            load = &vertices_[child];
+            long widths = models_[driver.model].cell->width + models_[load->model].cell->width;
+            gap = std::max(0L, 2 * std::labs(load->at.x - driver.at.x) - widths) / 2;
+          }
+      std::string trim_name;
+      if (gap > 0) {
+        trim_name = std::string("gcts_") + group_name(group) + "_trim_" + std::to_string(trim_count++);
+        plan.trims.push_back({trim_name, net_of.at(d), driver.name, load->name, gap, driver.segment,
+                              driver.role == CellRole::Reserve ? CellRole::Reserve : CellRole::Pad});
+      }
+      if (driver.role != CellRole::Reserve || d == reserve_close_[g]) continue;
+
+      RemovableElement removable;
+      removable.name = gap > 0 ? trim_name : driver.name;
+      double length = um(gap, problem_.dbu);
+      double whole[2];
+      for (int slot : {slow, fast})
+        whole[slot] = gap > 0 || driver.trim > 0 ? trim_delay(length, slot) : models_[driver.model].chain_delay[slot];
+      for (long step = 0; gap > 0 && step * pitch_ < gap; ++step) {
+        double left = step * pitch_um;
+        removable.removals.push_back({whole[slow] - trim_delay(left, slow), whole[fast] - trim_delay(left, fast)});
+        plan.removals.push_back({removable.name, step * pitch_, removable.removals.back()[0],
+                                 removable.removals.back()[1]});
+      }
+      removable.removals.push_back({whole[slow], whole[fast]});
+      plan.removals.push_back({removable.name, -1, whole[slow], whole[fast]});
+      placed_reserve.push_back(removable);
+    }
+  }
+
+  // the reserve is checked again as placed, since a trim can come out shorter
+  if (ranged_reserve() && groups_[1].present && !base.reserve[1].empty()) {
+    RiseRange range = rise_range();
+    double band = problem_.option("balance_band_ps", 0.04 * problem_.modes.front().period / 7);
+    ReserveCheck check = check_reserve(placed_reserve, balance_elements(), range, band);
+    if (!check.met) {
+      char text[400];
+      std::snprintf(text, sizeof text,
+                    "the reserve as placed can't absorb every rise up to %.1f ps slow and %.1f ps fast at ratios "
+                    "%.2f to %.2f: short by %.2f ps at corner %s and %.2f ps at corner %s, worst at a rise of "
+                    "(%.2f, %.2f) ps",
+                    range.slow, range.fast, range.ratio_low, range.ratio_high, check.shortfall[0],
+                    problem_.corners[schedule_corner(slow)].name.c_str(), check.shortfall[1],
+                    problem_.corners[schedule_corner(fast)].name.c_str(), check.worst_rise[0], check.worst_rise[1]);
+      throw Error(10, text);
     }
   }
 
@@ -1999,6 +2364,39 @@ Plan Planner::run() {
   for (const std::string& entry : schedule.unfixable) {
     size_t colon = entry.find(": ");
     plan.unfixable.emplace_back(entry.substr(0, colon), colon == std::string::npos ? "" : entry.substr(colon + 2));
+  }
+
+  // A branch that wants wire delay, at a ratio below what its own pads can
+  // give, and that the trims above it did not fully supply, ends off its
+  // target. It is named with what is left, so that the miss is not silent.
+  {
+    double band = problem_.option("balance_band_ps", 0.04 * problem_.modes.front().period / 7);
+    double own_low = std::numeric_limits<double>::infinity(), own_high = 0;
+    for (int m : trim_elements_) {
+      double ratio = models_[m].chain_delay[slow] / std::max(1e-9, models_[m].chain_delay[fast]);
+      own_low = std::min(own_low, ratio);
+      own_high = std::max(own_high, ratio);
+    }
+    for (int p = 0; p < count; ++p) {
+      double left[2];
+      for (int slot : {slow, fast})
+        left[slot] = final_latency.value[slot][p] + feedback[p][slot] - schedule.offset[slot][p] - best_target[slot];
+      if (std::max(std::fabs(left[slow]), std::fabs(left[fast])) <= band / 2) continue;
+      double ratio = wants[p][slow] / std::max(1e-9, wants[p][fast]);
+      if (wants[p][fast] <= 0 || ratio >= own_low - 0.01) continue;
+      const std::string& instance = problem_.partitions[p].instance;
+      bool listed = false;
+      for (const auto& [name, reason] : plan.unfixable) listed |= name == instance;
+      if (listed) continue;
+      char text[300];
+      std::snprintf(text, sizeof text,
+                    "wanted delay (%.1f, %.1f) ps has a slow-to-fast ratio of %.2f, below the %.3f to %.3f of "
+                    "its own pads, and the trims above it left %.1f ps at corner %s and %.1f ps at corner %s",
+                    wants[p][slow], wants[p][fast], ratio, own_low, own_high, left[slow],
+                    problem_.corners[schedule_corner(slow)].name.c_str(), left[fast],
+                    problem_.corners[schedule_corner(fast)].name.c_str());
+      plan.unfixable.emplace_back(instance, text);
+    }
   }
 
   // a limit the finished trunk still breaks is the reason for every partition below it

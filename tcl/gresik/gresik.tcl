@@ -4,7 +4,7 @@ namespace eval gresik {
     -clock_ports required -modes required -corners required -setup_script required
     -cells required -out required -derate 0.05 -clock_layers {M6 M7} -rounds 4
     -hold_margin 5 -offset_window {} -balance_band {} -pin_slew {40 20} -reserve {70 40}
-    -jobs 4 -keep_scratch flag -incremental {} -instances {} -fail_after {} -layer_rc {}
+    -reserve_ratio {1.3 2.1} -jobs 4 -keep_scratch flag -incremental {} -instances {} -fail_after {} -layer_rc {}
     -trunk_rule {1 2}
   }
   variable report_options {
@@ -148,6 +148,17 @@ proc gresik::settings {options root partitions} {
     }
   }
 
+  # slow-to-fast ratios of the rises the reserve must absorb, or none for
+  # the first release's unchecked reserve
+  if {[dict exists $options -reserve_ratio]} {
+    set ratios [dict get $options -reserve_ratio]
+    if {[llength $ratios] != 0 && ([llength $ratios] != 2 || ![string is double -strict [lindex $ratios 0]]
+        || ![string is double -strict [lindex $ratios 1]] || [lindex $ratios 0] <= 0
+        || [lindex $ratios 1] < [lindex $ratios 0])} {
+      fail 8 "-reserve_ratio takes a low and a high slow-to-fast ratio, or none, not '$ratios'"
+    }
+  }
+
   set start_pins {}
   dict for {group start} [dict get $root starts] {
     lassign $start inst pin
@@ -279,6 +290,11 @@ proc gresik::option_records {options} {
     hold_margin_ps [dict get $options -hold_margin] derate_charge 0.10 \
     reserve_slow_ps $reserve_slow reserve_fast_ps $reserve_fast dp_step_ps 1 wire_cost 1 via_cost 2 \
     trunk_width_factor [lindex [dict get $options -trunk_rule] 0]]
+  if {[llength [dict get $options -reserve_ratio]] == 2} {
+    lassign [dict get $options -reserve_ratio] ratio_low ratio_high
+    dict set values reserve_ratio_low $ratio_low
+    dict set values reserve_ratio_high $ratio_high
+  }
   set lines {}
   dict for {name value} $values {
     lappend lines "option $name $value"

@@ -19,11 +19,14 @@ proc load_placed {} {
   read_def $placed_def
 }
 
+# The small design's die leaves room for trims of about 50 um, whose ratio
+# at the platform's figures is near 1.8, so its reserve can't absorb rises
+# at 1.3 and it keeps the first release's reserve (-reserve_ratio {}).
 proc run_trunk {out args} {
   global mini_dir modes trunk_cells
   package require gresik
   build_clock_trunk -clock_ports {clk ref_clk} -modes $modes -corners {slow fast} \
-    -setup_script $mini_dir/corners.tcl -cells $trunk_cells -out $out -rounds 1 -jobs 3 {*}$args
+    -setup_script $mini_dir/corners.tcl -cells $trunk_cells -out $out -rounds 1 -jobs 3 -reserve_ratio {} {*}$args
 }
 
 proc read_lines {path} {

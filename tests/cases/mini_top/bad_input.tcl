@@ -63,7 +63,7 @@ switch -- $case {
 write_def $work/before.def
 set status [catch {
   build_clock_trunk -clock_ports {clk ref_clk} -modes $modes -corners {slow fast} \
-    -setup_script $setup -cells $cells -out $work/trunk -rounds 1 -jobs 3 {*}$extra
+    -setup_script $setup -cells $cells -out $work/trunk -rounds 1 -jobs 3 -reserve_ratio {} {*}$extra
 } message]
 write_def $work/after.def
 

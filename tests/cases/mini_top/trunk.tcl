@@ -12,7 +12,9 @@ set trunk_cells {
 }
 set fail_after [expr {[info exists ::env(FAIL_AFTER)] ? $::env(FAIL_AFTER) : ""}]
 
+# trims in this die are too short for rises at a ratio of 1.3, so the
+# reserve is left as the first release made it
 build_clock_trunk -clock_ports {clk ref_clk} \
   -modes [list func $mini_dir/func.sdc ref $mini_dir/ref.sdc] -corners {slow fast} \
   -setup_script $mini_dir/corners.tcl -cells $trunk_cells -out $out_dir/trunk \
-  -rounds 2 -jobs 3 -keep_scratch -fail_after $fail_after
+  -rounds 2 -jobs 3 -keep_scratch -fail_after $fail_after -reserve_ratio {}
