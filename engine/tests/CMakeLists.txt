@@ -70,3 +70,7 @@ gresik_tests(test_pad_floor
   test_pad_floor_two_cells
   test_pad_floor_feedback
   test_pad_floor_stays_one)
+
+gresik_tests(test_trim
+  test_reserve_check_small
+  test_plan_trim_records)
