@@ -1435,7 +1435,7 @@ std::vector<int> Planner::size_reserve() {
   };
   std::vector<Candidate> candidates;
   for (int trim : lengths)
-    for (int trims = trim < 0 ? 0 : 2; trims <= (trim < 0 ? 0 : 2); trims += 2)
+    for (int trims = trim < 0 ? 0 : 2; trims <= (trim < 0 ? 0 : 4); trims += 2)
       for (int cells = trims > 0 ? 2 : 1; cells <= 5; ++cells) {
         Candidate candidate;
         candidate.chain.assign(1, steep);
