@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against concrete
 cases: the ordinary flow, limits and mode changes, and the budgets. A
 second pass added cases S1 to S4, and a third, after the trunk rule
-moved to minimum width and shared pads were hoisted, added T1 to T5.
+moved to minimum width and shared pads were hoisted, added T1 to T5, and
+the review of the second release's plan added the U rows.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. A row whose test does not yet exist says so in the last
@@ -161,12 +162,16 @@ column.
      - The planner plans at one cell first and, where that plans more
        skew than the offset window plus the balance band, at two cells,
        and keeps the floor that plans less. On this problem that gives
-       7.2 ps. Not done: downsizing the span buffers before the wants are
-       computed, and a fit in place that can lengthen a hoisted chain.
+       7.2 ps. The span buffers are now downsized before the wants are
+       computed, and one whose smaller master gives an overrun once the
+       pads are in goes back to the strongest buffer. Not done: a fit in
+       place that can lengthen a hoisted chain.
      - ``test_pad_floor_two_cells``, ``test_pad_floor_feedback`` and
        ``test_pad_floor_stays_one`` (engine unit tests) on small cases,
        and the release run's skew after extraction (runs/release-1.0.md).
-       No test covers the span buffers or the fit in place of this row
+       No test covers the span buffers or the fit in place of this row, and
+       the full first arrangement has not been planned again since the
+       downsizing moved
    * - T2
      - The span limit assumes a 10% change of wire capacitance after
        routing, but extraction gave 20% below to 33% above the global
@@ -185,10 +190,13 @@ column.
        the fast corner, so a crypto netlist drop that deepens its tree by
        the full reserve would stop with GCTS-9.
      - medium
-     - Not fixed, since incremental mode is not built. Proposed: count the
-       floor as not removable and check the removable delay against
-       ``-reserve`` at planning time.
-     - none yet; the netlist drop of the second release
+     - The floor is not part of the reserve. The reserve is sized for every
+       rise up to ``-reserve`` at the ratios of ``-reserve_ratio`` and
+       checked when the plan is made and again as placed (GCTS-10).
+       Incremental mode, which consumes it, is not built.
+     - ``test_reserve_check_small`` and ``test_plan_trim_records`` (engine
+       unit tests) on small cases; the reduced first arrangement in CI
+       plans with the default range
    * - T4
      - The DRC comparison reports a stock rule of the deck without judging
        it, so new markers of such a rule on the tool's own nets pass
@@ -205,3 +213,24 @@ column.
      - low
      - The specification now gives the engine's figures.
      - none
+   * - U1
+     - A deeper crypto tree adds delay at a ratio of about 1.5, which taking
+       out reserve cells at 1.905 to 2.12 can't follow: a rise of (51.1,
+       34.8) ps leaves (25.1, 5.2) ps after a (76, 40) ps cell reserve.
+     - high
+     - Wire trim is a balance element. The reserve holds delay cells and
+       trims, is sized so that every rise of the stated range can be taken
+       out within the balance band, and is checked at planning time.
+     - ``test_reserve_check_small`` and ``test_plan_trim_records`` (engine
+       unit tests). The absorption of rises at 1.3, 1.5 and 2.1 belongs
+       to incremental mode, which is not built
+   * - U2
+     - The groups reach their partitions over different lengths, so the
+       nearer group lacks wire delay at a ratio of 1.0 to 1.3, which pads
+       can't supply.
+     - high
+     - Trims are mixed with cells in the chains at merge points, so a
+       group's shared lack of wire delay is met there. A branch left short
+       below its own pads' ratios is listed unfixable by name.
+     - none yet; no unit case with one group farther than the other has
+       been written, and the second arrangement has not been run

@@ -96,6 +96,10 @@ arrival report into the output folder.
      - the largest rise of a half-rate partition's insertion delay, slow
        and fast ps, that the removable reserve must absorb (see Reserve)
      - ``{70 40}``
+   * - ``-reserve_ratio``
+     - the least and largest slow-to-fast ratio of those rises, or ``{}``
+       for the first release's reserve without the check
+     - ``{1.3 2.1}``
    * - ``-jobs``
      - parallel timer processes
      - 4
@@ -610,116 +614,11 @@ delay is at most four times the least in the list. On asap7 that keeps the
 delay cells, BUFx4 and BUFx8, whose slow-to-fast ratios run from 1.905
 (BUFx8) to 2.12 (HB1xp67). A partition's own tree scales by about 1.5 and
 wire by 1.0, so cells alone can't follow a difference of wire delay or of
-insertion delay. The trims bring the least ratio down, and a branch's cone,
-which the schedule uses, runs from the least to the largest ratio over
-both kinds.
-
-The half-rate group carries a removable reserve right after the
-generated-clock cell, and the main group's start is matched by the same
-delay so the reserve costs no skew.
-
-Wire trim
-~~~~~~~~~
-
-A wire trim is wire put into a net of a chain by the placement of the
-cells. The trim's driver, always the span buffer (the strongest buffer of
-the list), is placed in the chain, and the next cell of the chain is placed
-the trim's length farther along the row, so the router lays that much more
-wire between the two pins. The change list holds both cells' sites, so a
-replay gives the same DEF, and nothing else records the wire.
-
-To the balance program a trim is one element: the span buffer driving
-``L`` um of the lowest horizontal clock layer into another span buffer, for
-every ``L`` that is a multiple of ``trim_step_um`` (25 um) up to the longest
-length that keeps the span limit (``span_wire_ps`` of Elmore wire delay
-and ``max_pin_slew_ps`` at the slow corner). Its delay at each corner is
-the chain stage figure of the engine (``gresik::chain_stage``), the stage
-timed after four of its kind from the target pin transition, with the
-corner's layer figures divided by the width factor as in the span model.
-Its capacitance is the buffer's input capacitance plus the wire's at the
-slow corner, and its area is the buffer's.
-
-A trim is laid only in channel tiles. The load cell goes first on the side
-of increasing x, and the other way when the site there is not free for
-cells or when a tile of the stretch is not free for wire on the horizontal
-clock layer. When neither side has room, the load cell is placed next to the
-driver and no trim is made. The plan records each trim that was made with
-its placed length (see Plan file), and every chain is timed as it is
-placed, so a trim cut short shows in the predictions.
-
-The wire delays of the two groups are matched from their starts by the
-same means. The part of the wanted delay that every branch of a group
-shares is hoisted to the group's first merge point, and there the balance
-program mixes trims with cells, so a group that reaches its partitions over
-less wire gets the missing wire delay as trims. A branch whose wanted
-(slow, fast) delay lies outside the cone, and whose predicted latency then
-ends more than half the balance band from its target at either corner, is
-listed as unfixable. The reason gives the wanted delay, the cone and what
-is left at each corner, and the arrival report carries it on every row of
-that partition.
-
-Reserve
-~~~~~~~
-
-The reserve absorbs a later rise of the half-rate partitions' insertion
-delay, such as a crypto engine hardened again with a deeper tree, without
-an edit to the main group. It is a chain after the generated-clock cell of
-removable elements, followed by a span buffer that drives the group's tree
-and is not removable. The removable elements are delay cells and trims,
-each trim with its driver. Incremental mode can take an element out in one
-of these ways:
-
-.. list-table::
-   :header-rows: 1
-
-   * - element
-     - way
-     - delay removed
-   * - cell
-     - taken out whole
-     - its chain stage delay
-   * - trim
-     - shortened to any multiple of ``grid_pitch`` below its length, zero
-       included, with the driver kept
-     - the trim's chain stage delay at its length less that at the shorter
-       length
-   * - trim
-     - taken out whole with its driver
-     - the trim's chain stage delay at its length
-
-The pad floor that every branch keeps in its own pads is not part of the
-reserve.
-
-A rise is a (slow, fast) increase of the insertion delay of the half-rate
-partitions. The reserve must absorb every rise up to ``reserve_slow_ps``
-and ``reserve_fast_ps`` (``-reserve``, 70 and 40 ps by default) whose
-slow-to-fast ratio lies from ``reserve_ratio_low`` to ``reserve_ratio_high``
-(1.3 and 2.1). The range is checked on a sample: every ratio from the low
-to the high end in steps of 0.05, at every fast rise from 2 ps to the fast
-magnitude in steps of 2 ps, the magnitude itself included. A sample whose
-slow rise exceeds the slow magnitude is moved onto it at the same ratio.
-``gresik::sample_rises`` gives the sample.
-
-A rise ``x`` is absorbed when some removal ``d`` (at most one way for each
-element) and some addition ``a`` (nothing, or one or two balance elements)
-leave ``|x - d + a|`` within half the balance band at both schedule
-corners. The addition stands for the pads that incremental mode puts back
-on the re-solved segments. Sums are counted on a grid of 0.25 ps.
-``gresik::check_reserve`` makes the check. Where a rise is not absorbed,
-the remaining error at each corner is that of the removal and addition with
-the least worst-corner error, and the shortfall at a corner is the largest
-remaining error there, over the sample, less half the balance band.
-
-The planner sizes the reserve from this rule. It tries every reserve of
-``k`` trims at the longest trim length (``k`` from 0 to 3) and ``n`` delay
-cells of the largest slow-to-fast ratio in the list (``n`` from 0 to 5), in
-order of capacitance, the reserve's and its match's on the main group
-together, and keeps the first that absorbs every rise of the sample. The
-match on the main group's start is a chain balanced for the reserve's total
-delay, ending on the span buffer. Every plan with a half-rate group makes
-this check, and when no candidate absorbs the whole range the command stops
-with GCTS-10, giving the shortfall at each corner for the candidate whose
-worse shortfall is least.
+insertion delay. Trims bring the least ratio down. The chains placed at
+merge points and the reserve mix trims with cells, while a branch's own
+pads are cells alone, because the fit in place times them in a straight row
+beside the partition. The cone that the schedule uses runs from the least
+to the largest ratio over both kinds.
 
 Every branch keeps a floor of pad delay of its own, the delay of the
 fastest pad element at each corner (an element timed driving another of its
@@ -762,6 +661,172 @@ then placed in front of that buffer (the last span buffer of the route, or
 the reserve's last cell). Elsewhere the chain drives every branch below, so
 it is balanced for its delay less that of the span buffer and ends on the
 span buffer.
+
+Wire trim
+~~~~~~~~~
+
+A wire trim is wire put into a net of a chain by the placement of the
+cells. The trim's driver, always the span buffer (the strongest buffer of
+the list), is placed in the chain, and the next cell of the chain is placed
+the trim's length farther along the row, so the router lays that much more
+wire between the two pins. The change list holds both cells' sites, so a
+replay gives the same DEF, and nothing else records the wire.
+
+To the balance program a trim is one element: the span buffer driving
+``L`` um of the lowest horizontal clock layer into another span buffer, for
+every ``L`` that is a multiple of ``trim_step_um`` (25 um) up to the longest
+length that keeps the span limit (``span_wire_ps`` of Elmore wire delay
+and ``max_pin_slew_ps`` at the slow corner). Its delay at each corner is
+the chain stage figure of the engine (``gresik::chain_stage``), the stage
+timed after four of its kind from the target pin transition, with the
+corner's layer figures divided by the width factor as in the span model.
+Lengths between the 5 um marks are interpolated. A trim's capacitance is
+the buffer's input capacitance plus the wire's at the slow corner, and its
+area is the buffer's. In a chain the trims come before the cells, so each
+trim's load is a cell of the same chain.
+
+The figures below are those of the span buffer of the full flow's cell
+list at the fitted layer figures (11.88 ohm and 0.101 fF per um, width
+factor 1). A trim behind BUFx24 adds its wire at a ratio of 1.2 to 1.26 to
+the delay of the buffer, so the whole element runs from 1.85 (25 um) down
+to 1.44 (200 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trim behind BUFx24
+     - slow (ps)
+     - fast (ps)
+     - ratio
+     - of which wire, ratio
+   * - 50 um
+     - 37.1
+     - 21.9
+     - 1.70
+     - 1.20
+   * - 100 um
+     - 47.7
+     - 30.3
+     - 1.57
+     - 1.23
+   * - 200 um
+     - 80.0
+     - 55.6
+     - 1.44
+     - 1.26
+
+A trim is laid only in channel tiles. The load cell goes first on the side
+the chain runs to, and the other way when the site there is not free for
+cells or when a tile of the stretch is not free for wire on the horizontal
+clock layer. A trim that follows a trim runs back the way the first came,
+so trims in pairs end where they began. Where neither side has room at the
+full length, the trim is laid shorter by whole trim steps, and where it
+has none at all, the load cell is placed next to the driver. The plan
+records each trim with its placed length (see Plan file), and every chain
+is timed as it is placed, so a trim cut short shows in the predictions.
+
+The wire delays of the two groups are matched from their starts by the
+same means. The part of the wanted delay that every branch of a group
+shares is hoisted to the group's first merge point, and there the balance
+program mixes trims with cells, so a group that reaches its partitions over
+less wire gets the missing wire delay as trims. A branch whose wanted
+(slow, fast) delay has a ratio below the least of its own pads, and whose
+predicted latency then ends more than half the balance band from its
+target at either corner, is listed as unfixable. The reason gives the
+wanted delay, the ratios of its own pads and what is left at each corner,
+and the arrival report carries it on every row of that partition.
+
+Reserve
+~~~~~~~
+
+The reserve absorbs a later rise of the half-rate partitions' insertion
+delay, such as a crypto engine hardened again with a deeper tree, without
+an edit to the main group. It is a chain after the generated-clock cell:
+a delay cell, then none, two or four trims of one length, then more delay
+cells, and last a span buffer that drives the group's tree. The trims come
+in pairs, so the chain ends near the generated-clock cell, and they sit between
+delay cells, so that their drivers see the same transition on both groups.
+The main group's start carries a copy, so the reserve costs no skew. The
+delay cells and the trims, each trim with its driver, are removable. The
+closing span buffer belongs to the reserve but is never taken out.
+Incremental mode can take an element out in one of these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - way
+     - delay removed
+   * - cell
+     - taken out whole
+     - its chain stage delay
+   * - trim
+     - shortened to any multiple of ``grid_pitch`` below its length, zero
+       included, with the driver kept
+     - the trim's chain stage delay at its length less that at the shorter
+       length
+   * - trim
+     - taken out whole with its driver
+     - the trim's chain stage delay at its length
+
+The pad floor that every branch keeps in its own pads is not part of the
+reserve.
+
+A rise is a (slow, fast) increase of the insertion delay of the half-rate
+partitions. The reserve must absorb every rise up to ``reserve_slow_ps``
+and ``reserve_fast_ps`` (``-reserve``, 70 and 40 ps by default) whose
+slow-to-fast ratio lies from ``reserve_ratio_low`` to ``reserve_ratio_high``
+(``-reserve_ratio``, 1.3 and 2.1 by default). The range is checked on a
+sample: every ratio from the low to the high end in steps of 0.05, at every
+fast rise from 2 ps to the fast magnitude in steps of 2 ps, the magnitude
+itself included. A sample whose slow rise exceeds the slow magnitude is
+moved onto it at the same ratio. ``gresik::sample_rises`` gives the
+sample.
+
+A rise ``x`` is absorbed when some removal ``d`` (at most one way for each
+element) and some addition ``a`` (nothing, or one or two balance elements)
+leave ``|x - d + a|`` within half the balance band at both schedule
+corners. The addition stands for the pads that incremental mode puts back
+on the re-solved segments. Sums are counted on a grid of 0.25 ps.
+``gresik::check_reserve`` makes the check. Where a rise is not absorbed,
+the remaining error at each corner is that of the removal and addition with
+the least worst-corner error, and the shortfall at a corner is the largest
+remaining error there, over the sample, less half the balance band.
+
+The planner sizes the reserve from this rule. It tries every reserve of the
+form above with ``n`` delay cells of the highest slow-to-fast ratio in the
+list (``n`` from 1 to 5, at least 2 with trims) and trims of any length
+that the row at the generated-clock cell has room for, with two grid
+pitches to spare. The candidates are taken in order of capacitance, the
+reserve's and its copy's together, and the first that absorbs every rise of
+the sample is kept. When none does, the command stops with GCTS-10, giving
+the shortfall at each corner and the worst rise for the candidate whose
+worse shortfall is least. After placement the reserve is checked again
+with each trim at its placed length, and a shortfall stops the command with
+GCTS-10 as well.
+
+The reserve's cost follows from the range. On the full flow's cell list
+and fitted layer figures, on a scratch problem of the engine with room for
+trims of 200 um, the planner keeps two trims of 100 um behind BUFx24
+between four HB1xp67, closed by a BUFx24. It can take out (204, 112) ps and
+holds 7.8 fF of cell inputs and 20.3 fF of trim wire, 56.1 fF with its
+copy, where the first release's reserve (HB2xp67 and BUFx24) holds 5.3 fF
+on the same problem. Bar 4 leaves 18.8 fF on the full first arrangement
+(233.18 fF against 85% of the baseline's 296.41 fF, 251.95 fF), so about
+51 fF more would take it past the bar. The measured rise of a crypto
+netlist drop as the magnitude, (51.1, 34.8) ps, still gives 55.5 fF,
+because the rises at 1.3 set the wire. On the reduced first arrangement the
+room at the generated-clock cell is 75 um, the planner keeps four trims of
+50 um, and the judged trunk came to 236.65 fF against the baseline's
+194.74 fF (175.43 fF with the first release's reserve). These are the
+engine's figures and one reduced run, not a full run.
+
+A problem that gives neither ratio gets the first release's reserve, a
+chain of pad cells balanced for the magnitude and ending on the span
+buffer, with no check. ``-reserve_ratio {}`` asks for it. The small test
+design keeps it, because its die leaves room for trims of about 50 um, whose
+ratio at the platform's wire figures is near 1.8, and no reserve there can
+absorb rises at 1.3.
 
 Fit in place
 ~~~~~~~~~~~~
@@ -952,8 +1017,8 @@ instance latency at a corner), ``span_wire_ps``,
 ``max_pin_slew_ps``, ``pin_slew_ps``, ``pin_slew_band_ps``,
 ``offset_window_ps``, ``balance_band_ps``, ``hold_margin_ps``,
 ``derate_charge`` (0.10), ``reserve_slow_ps`` (70), ``reserve_fast_ps``
-(40), ``reserve_ratio_low`` (1.3), ``reserve_ratio_high`` (2.1),
-``trim_step_um`` (25),
+(40), ``reserve_ratio_low`` and ``reserve_ratio_high`` (none, see
+Reserve), ``trim_step_um`` (25),
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
 factor of ``-trunk_rule``), ``pad_floor_cells`` (chosen by the planner
 when absent, as described under Two-corner balance), and ``tolerance_ps``
@@ -995,11 +1060,10 @@ Plan file
    * - ``unfixable``
      - instance reason
 
-The role ``reserve`` marks what incremental mode may take out, and only
-that. The reserve's cells, trim drivers among them, have the role
-``reserve``, while the span buffer that closes the reserve is a
-``buffer`` and the match on the main group's start is made of ``pad``
-cells. A ``trim`` record names the net that carries the trim, its driver
+The role ``reserve`` marks the cells of the half-rate group's reserve, and
+the copy on the main group's start is made of ``pad`` cells. Every reserve
+cell but the closing span buffer is removable, and the ``removable``
+records list each way to take one out. A ``trim`` record names the net that carries the trim, its driver
 and the load cell placed beyond it, and its length in dbu as placed, the
 gap along the row between the two cells' boxes. Removing a trim
 means placing its load cell next to its driver, and shortening it means

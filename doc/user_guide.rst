@@ -248,8 +248,13 @@ the worst measured skew of the applied round in ps.
        ps, and the full width of the band centred on it
      - ``{40 20}``
    * - ``-reserve``
-     - removable reserve on the half-rate group, slow and fast ps
+     - the largest rise of the half-rate partitions' insertion delay, slow
+       and fast ps, that the removable reserve must absorb
      - ``{70 40}``
+   * - ``-reserve_ratio``
+     - the least and largest slow-to-fast ratio of those rises, or ``{}``
+       for the first release's reserve, which is not checked
+     - ``{1.3 2.1}``
    * - ``-jobs``
      - parallel timer processes
      - 4
@@ -520,6 +525,13 @@ output folder of ``build_clock_trunk``, or beside the report of
    * - GCTS-9
      - an incremental change larger than the re-solved segments can absorb
      - not raised, since incremental mode is not built
+   * - GCTS-10
+     - no reserve that the row at the generated-clock cell has room for can
+       absorb every rise of ``-reserve`` and ``-reserve_ratio``, or the
+       placed reserve falls short of them
+     - the message gives the shortfall at each corner and the worst rise.
+       Give room in the channel beside the generated-clock cell, or state
+       the rises the design must take.
 
 Limits
 ------
@@ -531,9 +543,13 @@ issues give the measured figures behind them.
   half-rate reserve is placed but never consumed. When a partition is
   hardened again, the tool is run again on the placed database without the
   trunk.
-* Wire trim is not built. Balance uses cells alone, whose slow-to-fast delay
-  ratio is 1.905 to 2.12 on asap7, so a branch that needs a ratio outside
-  that range is listed unfixable.
+* Wire trims are placed only in the chains at merge points and in the
+  reserve. A branch's own pads are cells alone, whose slow-to-fast delay
+  ratio is 1.905 to 2.12 on asap7, so a branch that wants less than that
+  beyond what the trims above it give is listed unfixable.
+* The reserve that absorbs rises at ratios down to 1.3 holds trims, and
+  with its copy on the main start it costs far more trunk capacitance than
+  the first release's (see the README's known issues).
 * Partition views carry scalar clock tree path arcs. The tool holds every
   pin's slow transition inside the ``-pin_slew`` band, which bounds the
   error to about 2 ps. The judge's latency can't follow a pin outside the

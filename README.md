@@ -112,12 +112,13 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 37 unit tests, each with a bad-input twin that must fail (74 under ctest), and 6 tool tests pass |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 39 unit tests, each with a bad-input twin that must fail (78 under ctest), and 6 tool tests pass |
 | refinement on scratch copies, one corner per timer process | built; the release's tree step took 160 s, three rounds, round 3 applied at 6.79 ps on the global route |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md); the release checkout rebuilt byte-identical views (runs/release-1.0.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement |
 | reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
+| wire trim and the reserve sized for a rise range | built in the engine (plan version 2); on the reduced first arrangement after the change the tool gave 30.41 ps of skew and 236.65 fF of trunk, both past their bars (known issue 4); no full-size run since |
 | incremental mode (`-incremental`) | not built; the command stops with GCTS-8 |
 | second arrangement and netlist drop | not started (second release) |
 
@@ -131,11 +132,13 @@ Each item gives its best figure and cause. The records are in runs/.
    The narrower trunk rule cost 14.5 fF there and saved 8.7 fF at full
    size, which was not traced (runs/chip_a_rule.md). About half of the
    reduced trunk is outside what the tool places.
-2. **Wire trim and shared last drivers are not built.** Balance uses
-   cells alone, whose slow-to-fast ratio is 1.905 to 2.12. In the first
-   arrangement only the hub's and link3's pins face one channel, and their
-   insertion delays differ by 11.7 ps at the slow corner, so one driver
-   for both would cost that much skew (runs/chip_a_trunk.md).
+2. **Shared last drivers are not built, and a branch's own pads are
+   cells alone.** Wire trims go only into the chains at merge points and
+   into the reserve, so a single branch keeps the cells' ratios of 1.905 to
+   2.12. In the first arrangement only the hub's and link3's pins face one
+   channel, and their insertion delays differ by 11.7 ps at the slow
+   corner, so one driver for both would cost that much skew
+   (runs/chip_a_trunk.md).
 3. **Global-route against extracted arrivals.** The per-branch spread was
    13.42 ps at the slow corner on the release run, above the 8 ps share of
    the budget: 8.64 ps from short nets inside pad chains and at the
@@ -143,13 +146,23 @@ Each item gives its best figure and cause. The records are in runs/.
    extraction does, and 5.60 ps from long nets, which extracted 20% below
    to 33% above their estimate (design review T2). The span limit assumes
    10%. Skew after extraction stays under the bar.
-4. **Incremental mode is not built** (`-incremental`, `-instances`), so
-   the removable reserve is placed but never consumed. With the one-cell
-   floor the half-rate group's removable delay at the fast corner is
-   5.5 ps short of the reserve's 40 ps (design review T3).
-5. **Planner gaps.** The span buffers are downsized after the pads are
-   chosen, and the fit in place can only shorten a hoisted chain (design
-   review T1, of which the floor choice is built). No unit test covers the
+4. **The reserve sized for rises at 1.3 to 2.1 fails two bars on the
+   reduced first arrangement.** To take out rises down to a ratio of 1.3
+   the reserve needs trim wire, and its copy on the main start doubles it.
+   On the reduced first arrangement it held four trims of 50 um per group,
+   and the tool's top came to 236.65 fF of trunk (baseline 194.74 fF) and
+   30.41 ps of skew after extraction (bar 27 ps), against 175.43 fF and
+   12.38 ps at the release. The skew was 11.96 ps on the global route, so
+   most of the loss is the route-to-extraction spread of the new long nets,
+   which was not traced (runs/reserve_range.md). On the full first
+   arrangement's cell list the engine sizes it at 56.1 fF with its copy,
+   about 51 fF more than before, against 18.8 fF of margin; no full-size
+   run was made. `-reserve_ratio {}` gives the first release's reserve,
+   which has no such check. Incremental mode, which would consume the
+   reserve, is not built (`-incremental`, `-instances`).
+5. **Planner gaps.** The fit in place can only shorten a hoisted chain
+   (design review T1, of which the floor choice and the downsizing of span
+   buffers before the wants are built). No unit test covers the
    shortening: two faults planted by hand in it passed all tests. The
    target raise of the fit in place never triggered on any problem run.
    On a small test case, three of six pins ended outside the transition
