@@ -688,7 +688,7 @@ trim's load is a cell of the same chain.
 The figures below are those of the span buffer of the full flow's cell
 list at the fitted layer figures (11.88 ohm and 0.101 fF per um, width
 factor 1). A trim behind BUFx24 adds its wire at a ratio of 1.2 to 1.26 to
-the delay of the buffer, so the whole element runs from 1.85 (25 um) down
+the delay of the buffer, so the whole element runs from 1.78 (25 um) down
 to 1.44 (200 um).
 
 .. list-table::
