@@ -76,3 +76,7 @@ gresik_tests(test_incremental
   test_incremental_removal
   test_u3_changed_not_named
   test_incremental_within_share)
+
+gresik_tests(test_trim
+  test_reserve_check_small
+  test_plan_trim_records)
