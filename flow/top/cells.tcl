@@ -7,3 +7,8 @@ set trunk_delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 set trunk_cells [concat $trunk_buffers $trunk_inverters $trunk_delays]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# rise of the half-rate partitions' insertion delay that the tool's reserve
+# must take back, slow and fast ps: one more buffer level in a partition's
+# own tree, as the crypto engine's netlist drop measured (22.7 and 16.0 ps)
+set trunk_reserve {24 17}

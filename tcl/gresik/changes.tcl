@@ -2,6 +2,8 @@ namespace eval gresik {
   variable rule_name gresik_trunk
   variable rule_factors {1 2}
   variable odb_orient {N R0 S R180 FN MY FS MX}
+  # the engine's plan file version, named in the change list and the delta
+  variable plan_version 2
 }
 
 # trunk nets of a plan, each with the existing net its group start drives
@@ -81,11 +83,12 @@ proc gresik::write_root_rule {path root_nets clock_layers} {
 proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
   variable rule_name
   variable odb_orient
+  variable plan_version
   set block [block]
   set nets [plan_nets $plan $starts]
 
   set out [open $path w]
-  puts $out "# gresik-cts change list, plan version 2"
+  puts $out "# gresik-cts change list, plan version $plan_version"
   puts $out "set block \[ord::get_db_block\]"
   puts $out "set db \[ord::get_db\]"
   puts $out "set tech \[ord::get_db_tech\]"

@@ -271,7 +271,7 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
 
   set changed [dict get $difference changed_nets]
   set out [open $delta_path w]
-  puts $out "# gresik-cts delta, plan version 1"
+  puts $out "# gresik-cts delta, plan version $gresik::plan_version"
   puts $out "set block \[ord::get_db_block\]"
   puts $out "set db \[ord::get_db\]"
   puts $out "set tech \[ord::get_db_tech\]"
