@@ -170,6 +170,49 @@ partition took 6 to 9 minutes.
 Hold at the fast corner ends 5.6 to 9.6 ps positive after extraction,
 below the 10 ps that the flow repairs to at global route.
 
+## Second release partitions
+
+Two more partitions were hardened at full size for the second release, on
+this machine at commit 330347d (the six-link hub) and d186057 (the drop),
+by `make CONFIG=full partition-hub_b partition-crypto_drop`, four cores
+each, beside other runs.
+
+hub_b is the hub with six link ports and three crypto ports (a wrapper of
+hub.sv with NLINK 6 and NCRYPTO 3), with the hub's settings and
+constraints. crypto_drop is the crypto engine's netlist drop. Its RTL is
+the frozen crypto_engine.sv with a result stage after the round pipeline,
+kept under tests/cases/crypto_drop/rtl so that the first hardening stays
+frozen. It keeps the die, pins, macro sites and blockages of the first
+hardening (flow/partition/keep_floorplan.tcl writes them as a floorplan
+DEF), and a buffer every 18 um along the H-tree (CTS_BUF_DISTANCE) gives
+its tree one more buffer level. The distance was chosen on the first
+hardening's placed database, where 24 and 30 um kept four buffers and 12 um
+gave six.
+
+| | hub_b | crypto_engine | crypto_drop |
+|---|---|---|---|
+| period (ps) | 675 | 1350 | 1350 |
+| cells | 14,245 | 17,647 | 17,740 |
+| utilization | 67.7% | 66.3% | 66.8% |
+| die (um) | 57.8 x 74.0 | 76.7 x 76.7 | 76.7 x 76.7 |
+| standard-cell and macro area (um2) | 2,184 and 351 | 2,763 and 726 | 2,785 and 726 |
+| setup slack slow / fast (ps) | 10.6 / 66.8 | 24.1 / 119.8 | 9.0 / 117.9 |
+| hold slack slow / fast (ps) | 22.2 / 1.6 | 44.5 / 7.4 | 36.8 / 6.8 |
+| buffers from clk to a register | | 4 | 5 |
+| clock tree path min-max slow (ps) | 148.9-167.6 | 149.2-178.8 | 167.8-201.6 |
+| clock tree path min-max fast (ps) | 94.2-108.1 | 95.1-116.2 | 107.7-132.2 |
+| run time | 50 min | 32 min | 43 min |
+
+The drop's abstract passed check_same_abstract.tcl against the first one:
+the same size, the same 137 pins on the same shapes and the same blocked
+layers. Its insertion delay, the max clock tree path of the routed and
+extracted run, rose by 22.7 ps at the slow corner and 16.0 ps at the fast
+one, a slow-to-fast ratio of 1.42. The drop was hardened before the tool's
+reserve was sized, and the reserve's magnitude was then set from this rise
+(24 and 17 ps, the tool's step on the test tops), so the drop is not an
+independent test of that magnitude.
+
+
 ## Failed runs
 
 Before the RTL landed, the flow was brought up on a small stand-in block with
