@@ -70,3 +70,15 @@ gresik_tests(test_pad_floor
   test_pad_floor_two_cells
   test_pad_floor_feedback
   test_pad_floor_stays_one)
+
+gresik_tests(test_reserve
+  test_u1_reserve_absorbs
+  test_u1_beyond_reserve
+  test_reserve_sample
+  test_u1_reserve_range)
+
+gresik_tests(test_trim
+  test_u1_trim_balance
+  test_u1_trim_delay
+  test_u2_group_wire
+  test_u2_difference_reported)

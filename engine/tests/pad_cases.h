@@ -134,7 +134,7 @@ struct Element {
   bool pad = false;
 };
 
-std::map<std::string, Element> elements(const gresik::Problem& problem) {
+inline std::map<std::string, Element> elements(const gresik::Problem& problem) {
   std::map<std::string, Element> found;
   for (size_t c = 0; c < 2; ++c) {
     gresik::LibrarySet libraries;
@@ -158,7 +158,7 @@ std::map<std::string, Element> elements(const gresik::Problem& problem) {
   return found;
 }
 
-std::array<double, 2> pad_floor(const std::map<std::string, Element>& catalog) {
+inline std::array<double, 2> pad_floor(const std::map<std::string, Element>& catalog) {
   std::array<double, 2> floor = {1e18, 1e18};
   for (const auto& [master, element] : catalog)
     if (element.pad)
@@ -168,7 +168,7 @@ std::array<double, 2> pad_floor(const std::map<std::string, Element>& catalog) {
 
 // four main blocks, whose tree ends earlier than the half-rate group's by
 // about (156, 78) ps, and two half-rate blocks
-gresik::Problem shared_case() {
+inline gresik::Problem shared_case() {
   using gresik::Group;
   return pad_problem({block("u_early0", "blk_early", Group::Main, 5000),
                       block("u_early1", "blk_early", Group::Main, 30000),

@@ -1,0 +1,271 @@
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <iostream>
+#include <map>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "check.h"
+#include "reserve_cases.h"
+#include "gresik/balance.h"
+#include "gresik/model.h"
+
+namespace {
+
+const gresik::Plan& reserve_plan() {
+  static const gresik::Plan plan = gresik::plan_trunk(reserve_case());
+  return plan;
+}
+
+// latency less offset less target at each corner, the late and early sides
+// of the first mode averaged, by instance
+std::map<std::string, std::array<double, 2>> errors(const gresik::Problem& problem, const gresik::Plan& plan) {
+  std::map<std::pair<std::string, std::string>, double> offset, latency;
+  for (const auto& [instance, corner, value] : plan.offsets) offset[{instance, corner}] = value;
+  for (const gresik::Prediction& prediction : plan.predictions)
+    if (prediction.mode == problem.modes[0].name)
+      latency[{prediction.instance, prediction.corner}] += prediction.latency / 2;
+  std::map<std::string, std::array<double, 2>> found;
+  for (const gresik::Partition& partition : problem.partitions)
+    for (int c : {0, 1}) {
+      auto key = std::make_pair(partition.instance, problem.corners[c].name);
+      CHECK(offset.count(key) && latency.count(key) && plan.target.count(key.second));
+      found[partition.instance][c] = latency[key] - offset[key] - plan.target.at(key.second);
+    }
+  return found;
+}
+
+std::map<int, gresik::Group> segment_groups(const gresik::Plan& plan) {
+  std::map<int, gresik::Group> groups;
+  for (const gresik::PlanSegment& segment : plan.segments) groups[segment.id] = segment.group;
+  return groups;
+}
+
+// Main partitions 150 um farther from the root than the half-rate ones, and
+// every partition of one master, with the half-rate group's start timed as
+// the main group's. The groups then differ only by the main group's wire and
+// span buffers, which the half-rate group lacks at a ratio cells can't give.
+gresik::Problem distance_case() {
+  using gresik::Group;
+  gresik::Problem problem = pad_problem({block("u_near0", "blk_half", Group::Half, 30000),
+                                         block("u_near1", "blk_half", Group::Half, 55000),
+                                         block("u_far0", "blk_half", Group::Main, 155000),
+                                         block("u_far1", "blk_half", Group::Main, 180000),
+                                         block("u_far2", "blk_half", Group::Main, 205000)},
+                                        300000, 20000);
+  for (gresik::RootArrival& arrival : problem.root_arrivals) {
+    if (arrival.group != Group::Half) continue;
+    for (const gresik::RootArrival& main : problem.root_arrivals)
+      if (main.group == Group::Main && main.corner == arrival.corner && main.mode == arrival.mode &&
+          main.side == arrival.side)
+        arrival.arrival = main.arrival;
+  }
+  use_fitted_figures(problem);
+  return problem;
+}
+
+// the farthest clock pin of a group from the main group's start, in um
+double farthest_pin(const gresik::Problem& problem, gresik::Group group) {
+  const gresik::Box& mux = problem.occupied.at("u_clk_mux");
+  double farthest = 0;
+  for (const gresik::Partition& partition : problem.partitions)
+    if (partition.group == group)
+      farthest = std::max(farthest, static_cast<double>(std::labs(partition.clock_pin.position.x - mux.x0) +
+                                                        std::labs(partition.clock_pin.position.y - mux.y0)) /
+                                        problem.dbu);
+  return farthest;
+}
+
+}  // namespace
+
+// Rises and differences at slow-to-fast ratios 1.3 and 1.5, among them the
+// design review's (81, 62) ps stretch and (51.1, 34.8) ps rise, are met
+// within half the balance band by the balance program on pads and trims.
+// Every pad is at a ratio of 1.9 or more, so each answer holds a trim. The
+// bad twin offers the pads alone.
+TEST(test_u1_trim_balance) {
+  gresik::Problem problem = reserve_case();
+  CornerLibraries libraries = corner_libraries(problem);
+  std::vector<gresik::BalanceElement> elements = pad_elements(problem, libraries);
+  size_t pads = elements.size();
+  std::vector<gresik::BalanceElement> trims = trim_elements(problem, libraries);
+  CHECK(!trims.empty());
+  if (!check::bad) elements.insert(elements.end(), trims.begin(), trims.end());
+  for (const gresik::BalanceElement& element : elements)
+    std::cout << element.name << ": " << element.slow << " / " << element.fast << " ps, ratio "
+              << element.slow / element.fast << "\n";
+
+  double half = problem.option("balance_band_ps", 0) / 2, step = problem.option("dp_step_ps", 1);
+  CHECK(half > 0);
+  const std::vector<std::array<double, 2>> wants = {{13, 10}, {26, 20}, {52, 40}, {15, 10},  {30, 20},
+                                                    {60, 40}, {81, 62}, {51.1, 34.8}};
+  int mixed = 0;
+  for (const std::array<double, 2>& want : wants) {
+    gresik::BalanceResult result = gresik::balance(elements, want[0], want[1], step);
+    int trims_chosen = 0;
+    for (int index : result.chosen) trims_chosen += index >= static_cast<int>(pads);
+    int cells_chosen = static_cast<int>(result.chosen.size()) - trims_chosen;
+    mixed += trims_chosen > 0 && cells_chosen > 0;
+    std::cout << "want " << want[0] << " / " << want[1] << ": " << trims_chosen << " trims and " << cells_chosen
+              << " cells give " << result.slow << " / " << result.fast << " ps, error " << result.error << " ps\n";
+    if (result.error > half)
+      check::fail(__FILE__, __LINE__,
+                  "want " + std::to_string(want[0]) + " / " + std::to_string(want[1]) + " is met only to " +
+                      std::to_string(result.error) + " ps");
+    CHECK(trims_chosen > 0);
+  }
+  CHECK(mixed > 0);
+}
+
+// A trim's delay is the chain stage figure of the span buffer driving its
+// length of the lowest horizontal clock layer, with that layer's resistance
+// divided by the width factor. Each trim the plan makes is checked against
+// its cells, and each way to take a reserve element out against that figure.
+// The bad twin leaves the resistance undivided.
+TEST(test_u1_trim_delay) {
+  gresik::Problem problem = reserve_case();
+  const gresik::Plan& plan = reserve_plan();
+  CornerLibraries libraries = corner_libraries(problem);
+  double factor = check::bad ? 1 : width_factor(problem);
+  const gresik::CatalogCell& buffer = span_buffer(problem, libraries);
+  std::map<std::string, const gresik::CatalogCell*> catalog;
+  for (const gresik::CatalogCell& cell : problem.cells) catalog[cell.master] = &cell;
+  std::map<std::string, const gresik::PlanCell*> cells;
+  for (const gresik::PlanCell& cell : plan.cells) cells[cell.name] = &cell;
+  std::set<std::string> nets;
+  for (const auto& [net, segment] : plan.nets) nets.insert(net);
+
+  // the trims as placed
+  std::map<std::string, const gresik::PlanTrim*> trims;
+  for (const gresik::PlanTrim& trim : plan.trims) {
+    trims[trim.name] = &trim;
+    std::cout << "trim " << trim.name << ": " << trim.length << " dbu, "
+              << (trim.role == gresik::CellRole::Reserve ? "reserve" : "pad") << "\n";
+    CHECK(nets.count(trim.net));
+    if (!cells.count(trim.driver) || !cells.count(trim.load)) {
+      check::fail(__FILE__, __LINE__, "trim " + trim.name + " names a cell the plan does not hold");
+      continue;
+    }
+    const gresik::PlanCell& driver = *cells[trim.driver];
+    const gresik::PlanCell& load = *cells[trim.load];
+    CHECK(driver.master == buffer.master);
+    CHECK(driver.origin.y == load.origin.y);
+    long driver_end = driver.origin.x + catalog.at(driver.master)->width;
+    long load_end = load.origin.x + catalog.at(load.master)->width;
+    long gap = load.origin.x >= driver_end ? load.origin.x - driver_end : driver.origin.x - load_end;
+    if (gap != trim.length)
+      check::fail(__FILE__, __LINE__, "trim " + trim.name + " records " + std::to_string(trim.length) +
+                                          " dbu, its cells lie " + std::to_string(gap) + " dbu apart");
+    bool driven = false, loaded = false;
+    for (const gresik::PlanConn& conn : plan.conns) {
+      driven |= conn.net == trim.net && conn.instance == trim.driver && conn.pin == buffer.output_pin;
+      loaded |= conn.net == trim.net && conn.instance == trim.load && conn.pin == catalog.at(load.master)->input_pin;
+    }
+    CHECK(driven && loaded);
+  }
+  CHECK(!plan.trims.empty());
+
+  // what each way of taking an element out removes
+  int checked = 0;
+  for (const gresik::PlanRemoval& removal : plan.removals) {
+    std::array<double, 2> expected = {0, 0};
+    if (trims.count(removal.element)) {
+      const gresik::PlanTrim& trim = *trims[removal.element];
+      double length = static_cast<double>(trim.length) / problem.dbu;
+      gresik::BalanceElement whole = trim_element(problem, libraries, length, factor);
+      expected = {whole.slow, whole.fast};
+      if (removal.left >= 0) {
+        gresik::BalanceElement rest =
+            trim_element(problem, libraries, static_cast<double>(removal.left) / problem.dbu, factor);
+        expected = {whole.slow - rest.slow, whole.fast - rest.fast};
+      }
+    } else if (cells.count(removal.element)) {
+      const gresik::CatalogCell& cell = *catalog.at(cells[removal.element]->master);
+      CHECK(removal.left == -1);
+      Stage stage = chain_stage(problem, libraries, cell, cell_width_um(problem, cell), factor);
+      expected = {stage.delay[0], stage.delay[1]};
+    } else {
+      check::fail(__FILE__, __LINE__, "removable " + removal.element + " is neither a trim nor a cell of the plan");
+      continue;
+    }
+    ++checked;
+    if (std::fabs(removal.slow - expected[0]) > 0.05 || std::fabs(removal.fast - expected[1]) > 0.05)
+      check::fail(__FILE__, __LINE__,
+                  removal.element + " left " + std::to_string(removal.left) + " removes " +
+                      std::to_string(removal.slow) + " / " + std::to_string(removal.fast) + " ps, expected " +
+                      std::to_string(expected[0]) + " / " + std::to_string(expected[1]) + " ps");
+  }
+  std::cout << checked << " ways to take a reserve element out\n";
+  CHECK(checked > 0);
+}
+
+// One group reaches its partitions 150 um farther from the root than the
+// other. The group nearer the root gets the missing wire delay as trims,
+// and every partition ends within half the balance band of the target at
+// both corners unless the plan lists it as unfixable with a reason. The bad
+// twin makes the trim step longer than any stretch may be, so no trim fits.
+TEST(test_u2_group_wire) {
+  gresik::Problem problem = distance_case();
+  double near = farthest_pin(problem, gresik::Group::Half), far = farthest_pin(problem, gresik::Group::Main);
+  std::cout << "farthest pins " << near << " and " << far << " um from the root\n";
+  CHECK(far >= near + 150);
+  if (check::bad) problem.options["trim_step_um"] = "1000";
+
+  gresik::Plan plan = gresik::plan_trunk(problem);
+  std::map<int, gresik::Group> groups = segment_groups(plan);
+  int near_trims = 0;
+  for (const gresik::PlanTrim& trim : plan.trims)
+    if (trim.role == gresik::CellRole::Pad && groups.count(trim.segment) && groups[trim.segment] == gresik::Group::Half)
+      ++near_trims;
+  std::cout << near_trims << " trims in the nearer group\n";
+  CHECK(near_trims > 0);
+
+  std::map<std::string, std::string> unfixable(plan.unfixable.begin(), plan.unfixable.end());
+  double half = problem.option("balance_band_ps", 0) / 2;
+  for (const auto& [instance, error] : errors(problem, plan)) {
+    std::cout << instance << ": " << error[0] << " / " << error[1] << " ps from the target"
+              << (unfixable.count(instance) ? ", unfixable: " + unfixable[instance] : "") << "\n";
+    if (unfixable.count(instance)) {
+      CHECK(!unfixable[instance].empty());
+      continue;
+    }
+    if (std::fabs(error[0]) > half || std::fabs(error[1]) > half)
+      check::fail(__FILE__, __LINE__, instance + " ends outside half the balance band and is not listed");
+  }
+}
+
+// With no trim to be had, the nearer group's want lies outside the cells'
+// cone by more than the target may rise, so its partitions are listed as
+// unfixable by name, with the wanted delay, the cone and what is left at
+// each corner. Every other partition still ends within half the band. The
+// bad twin allows trims and expects the same listing.
+TEST(test_u2_difference_reported) {
+  gresik::Problem problem = distance_case();
+  if (!check::bad) problem.options["trim_step_um"] = "1000";
+  gresik::Plan plan = gresik::plan_trunk(problem);
+
+  std::map<std::string, std::string> unfixable(plan.unfixable.begin(), plan.unfixable.end());
+  double half = problem.option("balance_band_ps", 0) / 2;
+  for (const auto& [instance, error] : errors(problem, plan)) {
+    std::cout << instance << ": " << error[0] << " / " << error[1] << " ps from the target"
+              << (unfixable.count(instance) ? ", unfixable: " + unfixable[instance] : "") << "\n";
+    if (unfixable.count(instance)) continue;
+    if (std::fabs(error[0]) > half || std::fabs(error[1]) > half)
+      check::fail(__FILE__, __LINE__, instance + " ends outside half the balance band and is not listed");
+  }
+
+  for (const gresik::Partition& partition : problem.partitions) {
+    if (partition.group != gresik::Group::Half) continue;
+    if (!unfixable.count(partition.instance)) {
+      check::fail(__FILE__, __LINE__, partition.instance + " is not listed as unfixable");
+      continue;
+    }
+    const std::string& reason = unfixable[partition.instance];
+    CHECK(check::contains(reason, "cone"));
+    CHECK(figures(reason).size() >= 6);
+  }
+}
+
+TEST_MAIN
