@@ -82,3 +82,6 @@ gresik_tests(test_trim
   test_u1_trim_delay
   test_u2_group_wire
   test_u2_difference_reported)
+
+gresik_tests(test_shortening
+  test_t1_shortening)
