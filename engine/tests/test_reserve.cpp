@@ -115,7 +115,9 @@ TEST(test_u1_reserve_absorbs) {
 // rise less the whole reserve there, and taking out the whole reserve leaves
 // exactly that. The least worst-corner error is then the slow one, 15 ps.
 // check_reserve must report the rise and the shortfalls. The bad twin asks
-// for the same on a rise of half the reserve.
+// for the same on a rise of half the reserve. The GCTS-9 stop itself is not
+// tested here, because incremental mode has no entry in the engine's
+// interface (plan_trunk alone, with no previous plan in the problem format).
 TEST(test_u1_beyond_reserve) {
   gresik::Problem problem = reserve_case();
   std::vector<gresik::RemovableElement> reserve = plan_reserve(reserve_plan());
