@@ -12,13 +12,14 @@
 
 namespace {
 
-// Two main blocks with 150 ps (slow) trees, four with 30 ps trees in a row
-// beside them and two half-rate blocks further out. The four short trees want
+// Two main blocks with 150 ps (slow) trees, five with 30 ps trees in a row
+// beside them and two half-rate blocks further out. The short trees want
 // about 120 ps more than the others, so three of them, whose merge point lies
 // close to the main group's first one, share a chain that is not in front of
 // a span buffer and ends on one. That chain is slower in place than its
 // cells' sum by more than the pad tolerance, so the fit in place must
-// shorten it.
+// shorten it. Trims are kept out by a trim step longer than any stretch,
+// because a chain holding one costs its wire and would not be hoisted here.
 gresik::Problem nested_case() {
   using gresik::Group;
   gresik::Problem problem = pad_problem({block("u_mid0", "blk_mid", Group::Main, 5000),
@@ -27,11 +28,13 @@ gresik::Problem nested_case() {
                                          block("u_tiny1", "blk_tiny", Group::Main, 95000),
                                          block("u_tiny2", "blk_tiny", Group::Main, 120000),
                                          block("u_tiny3", "blk_tiny", Group::Main, 145000),
-                                         block("u_half0", "blk_half", Group::Half, 200000),
-                                         block("u_half1", "blk_half", Group::Half, 225000)},
-                                        260000, 60000);
+                                         block("u_tiny4", "blk_tiny", Group::Main, 170000),
+                                         block("u_half0", "blk_half", Group::Half, 225000),
+                                         block("u_half1", "blk_half", Group::Half, 250000)},
+                                        290000, 60000);
   for (gresik::Corner& corner : problem.corners)
     corner.liberty_files.push_back(cases + "/trim_blocks_" + corner.name + ".lib");
+  problem.options["trim_step_um"] = "1000";
   return problem;
 }
 

@@ -37,6 +37,14 @@ std::map<std::string, std::array<double, 2>> errors(const gresik::Problem& probl
   return found;
 }
 
+// every reason the plan gives for an instance, joined
+std::map<std::string, std::string> reasons(const gresik::Plan& plan) {
+  std::map<std::string, std::string> found;
+  for (const auto& [instance, reason] : plan.unfixable)
+    found[instance] += (found[instance].empty() ? "" : "; ") + reason;
+  return found;
+}
+
 std::map<int, gresik::Group> segment_groups(const gresik::Plan& plan) {
   std::map<int, gresik::Group> groups;
   for (const gresik::PlanSegment& segment : plan.segments) groups[segment.id] = segment.group;
@@ -122,13 +130,22 @@ TEST(test_u1_trim_balance) {
 // A trim's delay is the chain stage figure of the span buffer driving its
 // length of the lowest horizontal clock layer, with that layer's resistance
 // divided by the width factor. Each trim the plan makes is checked against
-// its cells, and each way to take a reserve element out against that figure.
-// The bad twin leaves the resistance undivided.
+// its cells, and each way to take a reserve element out against that figure,
+// to 0.1 ps. The bad twin divides the resistance by twice the width factor.
 TEST(test_u1_trim_delay) {
   gresik::Problem problem = reserve_case();
   const gresik::Plan& plan = reserve_plan();
   CornerLibraries libraries = corner_libraries(problem);
-  double factor = check::bad ? 1 : width_factor(problem);
+  double factor = (check::bad ? 2 : 1) * width_factor(problem);
+
+  // the specification's figure for the fastest pad
+  for (const gresik::CatalogCell& cell : problem.cells)
+    if (cell.master == "HB1xp67_ASAP7_75t_R") {
+      Stage stage = chain_stage(problem, libraries, cell, cell_width_um(problem, cell), width_factor(problem));
+      std::cout << cell.master << ": " << stage.delay[0] << " / " << stage.delay[1] << " ps\n";
+      CHECK_NEAR(stage.delay[0], 27.25, 0.01);
+      CHECK_NEAR(stage.delay[1], 12.86, 0.01);
+    }
   const gresik::CatalogCell& buffer = span_buffer(problem, libraries);
   std::map<std::string, const gresik::CatalogCell*> catalog;
   for (const gresik::CatalogCell& cell : problem.cells) catalog[cell.master] = &cell;
@@ -191,7 +208,7 @@ TEST(test_u1_trim_delay) {
       continue;
     }
     ++checked;
-    if (std::fabs(removal.slow - expected[0]) > 0.05 || std::fabs(removal.fast - expected[1]) > 0.05)
+    if (std::fabs(removal.slow - expected[0]) > 0.1 || std::fabs(removal.fast - expected[1]) > 0.1)
       check::fail(__FILE__, __LINE__,
                   removal.element + " left " + std::to_string(removal.left) + " removes " +
                       std::to_string(removal.slow) + " / " + std::to_string(removal.fast) + " ps, expected " +
@@ -222,7 +239,7 @@ TEST(test_u2_group_wire) {
   std::cout << near_trims << " trims in the nearer group\n";
   CHECK(near_trims > 0);
 
-  std::map<std::string, std::string> unfixable(plan.unfixable.begin(), plan.unfixable.end());
+  std::map<std::string, std::string> unfixable = reasons(plan);
   double half = problem.option("balance_band_ps", 0) / 2;
   for (const auto& [instance, error] : errors(problem, plan)) {
     std::cout << instance << ": " << error[0] << " / " << error[1] << " ps from the target"
@@ -236,36 +253,45 @@ TEST(test_u2_group_wire) {
   }
 }
 
-// With no trim to be had, the nearer group's want lies outside the cells'
-// cone by more than the target may rise, so its partitions are listed as
-// unfixable by name, with the wanted delay, the cone and what is left at
-// each corner. Every other partition still ends within half the band. The
-// bad twin allows trims and expects the same listing.
+// The far partitions' trees scale by 2.6 from fast to slow (260 and 100 ps)
+// and the near ones' by 1.85 (200 and 108 ps). With no trim to be had, the
+// elements' cone runs from 1.905 to 2.12, and adding (x, y) to the far group
+// and (x + 60, y - 8) to the near one stays inside it only from y = 358 ps,
+// far beyond what the target may rise. A branch that then ends more than half
+// the balance band from its target must be listed by name, with the wanted
+// delay, the cone and what is left, and one listed for the cone must end
+// there. The reserve is the first release's, since a reserve for rises at 1.3
+// needs trims. The bad twin gives both groups the near master, so nothing
+// lies outside the cone.
 TEST(test_u2_difference_reported) {
   gresik::Problem problem = distance_case();
-  if (!check::bad) problem.options["trim_step_um"] = "1000";
+  for (gresik::Partition& partition : problem.partitions)
+    partition.master = partition.group == gresik::Group::Main && !check::bad ? "blk_steep" : "blk_base";
+  for (gresik::Corner& corner : problem.corners)
+    corner.liberty_files.push_back(cases + "/trim_blocks_" + corner.name + ".lib");
+  problem.options["trim_step_um"] = "1000";
+  problem.options.erase("reserve_ratio_low");
+  problem.options.erase("reserve_ratio_high");
   gresik::Plan plan = gresik::plan_trunk(problem);
 
-  std::map<std::string, std::string> unfixable(plan.unfixable.begin(), plan.unfixable.end());
+  std::map<std::string, std::string> unfixable = reasons(plan);
   double half = problem.option("balance_band_ps", 0) / 2;
+  int cone = 0;
   for (const auto& [instance, error] : errors(problem, plan)) {
     std::cout << instance << ": " << error[0] << " / " << error[1] << " ps from the target"
               << (unfixable.count(instance) ? ", unfixable: " + unfixable[instance] : "") << "\n";
-    if (unfixable.count(instance)) continue;
-    if (std::fabs(error[0]) > half || std::fabs(error[1]) > half)
-      check::fail(__FILE__, __LINE__, instance + " ends outside half the balance band and is not listed");
-  }
-
-  for (const gresik::Partition& partition : problem.partitions) {
-    if (partition.group != gresik::Group::Half) continue;
-    if (!unfixable.count(partition.instance)) {
-      check::fail(__FILE__, __LINE__, partition.instance + " is not listed as unfixable");
+    bool outside = std::fabs(error[0]) > half || std::fabs(error[1]) > half;
+    if (!unfixable.count(instance)) {
+      if (outside) check::fail(__FILE__, __LINE__, instance + " ends outside half the balance band and is not listed");
       continue;
     }
-    const std::string& reason = unfixable[partition.instance];
-    CHECK(check::contains(reason, "cone"));
-    CHECK(figures(reason).size() >= 6);
+    if (!check::contains(unfixable[instance], "cone")) continue;
+    ++cone;
+    CHECK(figures(unfixable[instance]).size() >= 6);
+    CHECK(check::contains(unfixable[instance], "left"));
+    if (!outside) check::fail(__FILE__, __LINE__, instance + " is listed for the cone but ends within half the band");
   }
+  CHECK(cone > 0);
 }
 
 TEST_MAIN

@@ -105,4 +105,60 @@ library (trim_blocks_fast) {
       }
     }
   }
+  cell (blk_base) {
+    area : 400.0;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.8;
+      timing () {
+        timing_type : min_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("99.36, 99.36, 99.36");
+        }
+        cell_fall (clock_slew) {
+          values ("99.36, 99.36, 99.36");
+        }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("108.00, 108.00, 108.00");
+        }
+        cell_fall (clock_slew) {
+          values ("108.00, 108.00, 108.00");
+        }
+      }
+    }
+  }
+  cell (blk_steep) {
+    area : 400.0;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.8;
+      timing () {
+        timing_type : min_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("92.00, 92.00, 92.00");
+        }
+        cell_fall (clock_slew) {
+          values ("92.00, 92.00, 92.00");
+        }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("100.00, 100.00, 100.00");
+        }
+        cell_fall (clock_slew) {
+          values ("100.00, 100.00, 100.00");
+        }
+      }
+    }
+  }
 }

@@ -105,4 +105,60 @@ library (trim_blocks_slow) {
       }
     }
   }
+  cell (blk_base) {
+    area : 400.0;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.8;
+      timing () {
+        timing_type : min_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("184.00, 184.00, 184.00");
+        }
+        cell_fall (clock_slew) {
+          values ("184.00, 184.00, 184.00");
+        }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("200.00, 200.00, 200.00");
+        }
+        cell_fall (clock_slew) {
+          values ("200.00, 200.00, 200.00");
+        }
+      }
+    }
+  }
+  cell (blk_steep) {
+    area : 400.0;
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.8;
+      timing () {
+        timing_type : min_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("239.20, 239.20, 239.20");
+        }
+        cell_fall (clock_slew) {
+          values ("239.20, 239.20, 239.20");
+        }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        timing_sense : positive_unate;
+        cell_rise (clock_slew) {
+          values ("260.00, 260.00, 260.00");
+        }
+        cell_fall (clock_slew) {
+          values ("260.00, 260.00, 260.00");
+        }
+      }
+    }
+  }
 }
