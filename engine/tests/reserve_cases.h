@@ -301,16 +301,23 @@ inline std::vector<double> figures(const std::string& text) {
   return found;
 }
 
-// The clock layer figures that the tool's flow fits on a routed top
-// (0.01188 kohm and 0.10147 fF per um on M6 and M7, at width factor 1), the
-// span limit that the tool passes, and the specification's range of rise
-// ratios. The test cases' own platform figures at double width put every
-// trim at a ratio of 1.7 or more.
+// The full flow's cell list, the clock layer figures that the flow fits on a
+// routed top (0.01188 kohm and 0.10147 fF per um on M6 and M7, at width
+// factor 1), the span limit and budget shares that the tool passes at the
+// 675 ps period, and the specification's range of rise ratios. The test
+// cases' own platform figures at double width put every trim at a ratio of
+// 1.7 or more.
 inline void use_fitted_figures(gresik::Problem& problem) {
+  for (const auto& [master, cell_width] :
+       std::vector<std::pair<std::string, long>>{{"BUFx16f_ASAP7_75t_R", 1296}, {"BUFx24_ASAP7_75t_R", 1728}})
+    problem.cells.push_back({master, gresik::CellKind::Buffer, cell_width, 270, "A", "Y"});
   for (gresik::Corner& corner : problem.corners)
     for (const char* layer : {"M6", "M7"}) corner.layer_rc[layer] = {0.01188, 0.10147};
+  problem.modes = {{"func", 675}, {"ref", 1000}};
   problem.options["trunk_width_factor"] = "1";
   problem.options["span_wire_ps"] = "40";
+  problem.options["offset_window_ps"] = "3.857";
+  problem.options["balance_band_ps"] = "3.857";
   problem.options["reserve_ratio_low"] = "1.3";
   problem.options["reserve_ratio_high"] = "2.1";
 }

@@ -32,8 +32,8 @@ void print_reserve(const std::vector<gresik::RemovableElement>& reserve) {
   }
 }
 
-// the sizing candidate of the specification: k trims at the longest length
-// and n delay cells of the largest slow-to-fast ratio
+// a sizing candidate of the specification: a number of trims of one length,
+// here the longest, and n delay cells of the largest slow-to-fast ratio
 std::vector<gresik::RemovableElement> candidate(const gresik::Problem& problem, int trims, int cells) {
   CornerLibraries libraries = corner_libraries(problem);
   std::vector<gresik::RemovableElement> reserve;
@@ -187,14 +187,15 @@ TEST(test_reserve_sample) {
 
 // The first plan checks the stated range. A fast magnitude that no sizing
 // candidate reaches, with the slow magnitude kept below what the largest
-// candidate removes, must stop the plan with GCTS-10 and the shortfall of
-// the largest candidate, which no smaller one betters. Only the worse
+// candidate (four trims of the longest length and five delay cells)
+// removes, must stop the plan with GCTS-10 and the shortfall of that
+// candidate, which no smaller one betters. Only the worse
 // corner's figure is checked, since the specification leaves the other
 // corner's error free wherever the worse corner sets the least error. The
 // bad twin keeps the default range, which the plan must meet.
 TEST(test_u1_reserve_range) {
   gresik::Problem problem = reserve_case();
-  std::vector<gresik::RemovableElement> largest = candidate(problem, 3, 5);
+  std::vector<gresik::RemovableElement> largest = candidate(problem, 4, 5);
   std::array<double, 2> whole = whole_reserve(largest);
   double half = problem.option("balance_band_ps", 0) / 2;
   gresik::RiseRange range;

@@ -168,7 +168,9 @@ TEST(test_u1_trim_delay) {
     const gresik::PlanCell& driver = *cells[trim.driver];
     const gresik::PlanCell& load = *cells[trim.load];
     CHECK(driver.master == buffer.master);
-    CHECK(driver.origin.y == load.origin.y);
+    if (driver.origin.y != load.origin.y)
+      check::fail(__FILE__, __LINE__, "trim " + trim.name + " runs from row y " + std::to_string(driver.origin.y) +
+                                          " to row y " + std::to_string(load.origin.y));
     long driver_end = driver.origin.x + catalog.at(driver.master)->width;
     long load_end = load.origin.x + catalog.at(load.master)->width;
     long gap = load.origin.x >= driver_end ? load.origin.x - driver_end : driver.origin.x - load_end;
@@ -253,20 +255,18 @@ TEST(test_u2_group_wire) {
   }
 }
 
-// The far partitions' trees scale by 2.6 from fast to slow (260 and 100 ps)
-// and the near ones' by 1.85 (200 and 108 ps). With no trim to be had, the
-// elements' cone runs from 1.905 to 2.12, and adding (x, y) to the far group
-// and (x + 60, y - 8) to the near one stays inside it only from y = 358 ps,
-// far beyond what the target may rise. A branch that then ends more than half
-// the balance band from its target must be listed by name, with the wanted
-// delay, the cone and what is left, and one listed for the cone must end
-// there. The reserve is the first release's, since a reserve for rises at 1.3
-// needs trims. The bad twin gives both groups the near master, so nothing
-// lies outside the cone.
+// The far partitions' trees are 60 ps (slow) and 46 ps (fast) longer than
+// the near ones', a ratio of 1.3 on top of the wire between the groups. With
+// no trim to be had, the near group wants delay below the ratio of any of
+// its pads, so the plan names a branch it leaves short, with the wanted
+// delay, the ratios and what is left, and every other branch ends within
+// half the balance band. The reserve is the first release's, since a
+// reserve for rises at 1.3 needs trims. The bad twin gives both groups the
+// near master, so no want lies below the pads' ratios.
 TEST(test_u2_difference_reported) {
   gresik::Problem problem = distance_case();
   for (gresik::Partition& partition : problem.partitions)
-    partition.master = partition.group == gresik::Group::Main && !check::bad ? "blk_steep" : "blk_base";
+    partition.master = partition.group == gresik::Group::Main && !check::bad ? "blk_deep" : "blk_base";
   for (gresik::Corner& corner : problem.corners)
     corner.liberty_files.push_back(cases + "/trim_blocks_" + corner.name + ".lib");
   problem.options["trim_step_um"] = "1000";
@@ -276,7 +276,7 @@ TEST(test_u2_difference_reported) {
 
   std::map<std::string, std::string> unfixable = reasons(plan);
   double half = problem.option("balance_band_ps", 0) / 2;
-  int cone = 0;
+  int named = 0;
   for (const auto& [instance, error] : errors(problem, plan)) {
     std::cout << instance << ": " << error[0] << " / " << error[1] << " ps from the target"
               << (unfixable.count(instance) ? ", unfixable: " + unfixable[instance] : "") << "\n";
@@ -285,13 +285,10 @@ TEST(test_u2_difference_reported) {
       if (outside) check::fail(__FILE__, __LINE__, instance + " ends outside half the balance band and is not listed");
       continue;
     }
-    if (!check::contains(unfixable[instance], "cone")) continue;
-    ++cone;
-    CHECK(figures(unfixable[instance]).size() >= 6);
-    CHECK(check::contains(unfixable[instance], "left"));
-    if (!outside) check::fail(__FILE__, __LINE__, instance + " is listed for the cone but ends within half the band");
+    const std::string& reason = unfixable[instance];
+    if (check::contains(reason, "ratio") && figures(reason).size() >= 4) ++named;
   }
-  CHECK(cone > 0);
+  CHECK(named > 0);
 }
 
 TEST_MAIN

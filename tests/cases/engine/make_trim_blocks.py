@@ -8,7 +8,7 @@ MASTERS = [
     ("blk_short", 90.0, 45.0),
     ("blk_tiny", 30.0, 15.0),
     ("blk_base", 200.0, 108.0),
-    ("blk_steep", 260.0, 100.0),
+    ("blk_deep", 260.0, 154.0),
 ]
 
 CORNERS = {"slow": (0.63, 100), "fast": (0.77, 0)}

@@ -133,7 +133,7 @@ library (trim_blocks_fast) {
       }
     }
   }
-  cell (blk_steep) {
+  cell (blk_deep) {
     area : 400.0;
     pin (clk) {
       direction : input;
@@ -143,20 +143,20 @@ library (trim_blocks_fast) {
         timing_type : min_clock_tree_path;
         timing_sense : positive_unate;
         cell_rise (clock_slew) {
-          values ("92.00, 92.00, 92.00");
+          values ("141.68, 141.68, 141.68");
         }
         cell_fall (clock_slew) {
-          values ("92.00, 92.00, 92.00");
+          values ("141.68, 141.68, 141.68");
         }
       }
       timing () {
         timing_type : max_clock_tree_path;
         timing_sense : positive_unate;
         cell_rise (clock_slew) {
-          values ("100.00, 100.00, 100.00");
+          values ("154.00, 154.00, 154.00");
         }
         cell_fall (clock_slew) {
-          values ("100.00, 100.00, 100.00");
+          values ("154.00, 154.00, 154.00");
         }
       }
     }

@@ -133,7 +133,7 @@ library (trim_blocks_slow) {
       }
     }
   }
-  cell (blk_steep) {
+  cell (blk_deep) {
     area : 400.0;
     pin (clk) {
       direction : input;
