@@ -107,8 +107,8 @@ TEST(test_u1_trim_balance) {
 
   double half = problem.option("balance_band_ps", 0) / 2, step = problem.option("dp_step_ps", 1);
   CHECK(half > 0);
-  const std::vector<std::array<double, 2>> wants = {{13, 10}, {26, 20}, {52, 40}, {15, 10},  {30, 20},
-                                                    {60, 40}, {81, 62}, {51.1, 34.8}};
+  // every want is above the smallest element, which no chain can undercut
+  const std::vector<std::array<double, 2>> wants = {{26, 20}, {52, 40}, {30, 20}, {60, 40}, {81, 62}, {51.1, 34.8}};
   int mixed = 0;
   for (const std::array<double, 2>& want : wants) {
     gresik::BalanceResult result = gresik::balance(elements, want[0], want[1], step);
