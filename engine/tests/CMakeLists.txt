@@ -2,6 +2,11 @@ set(case_dir ${PROJECT_SOURCE_DIR}/tests/cases/engine)
 
 # every test is registered twice: as itself, and as NAME_bad, which feeds it
 # one bad input or wrong expectation and must fail
+# Tests of the specification that the engine does not yet meet. Each stays
+# registered under the label "miss", is reported by make unit, and is listed
+# in the README's known issues. Its bad twin is run with the others.
+set(known_misses test_u1_trim_balance test_u1_trim_delay test_u2_group_wire)
+
 function(gresik_tests program)
   add_executable(${program} ${program}.cpp)
   target_link_libraries(${program} PRIVATE gresik_engine)
@@ -11,6 +16,9 @@ function(gresik_tests program)
     add_test(NAME ${name} COMMAND ${program} ${name})
     add_test(NAME ${name}_bad COMMAND ${program} ${name} bad)
     set_tests_properties(${name}_bad PROPERTIES WILL_FAIL TRUE)
+    if(name IN_LIST known_misses)
+      set_tests_properties(${name} PROPERTIES LABELS miss)
+    endif()
   endforeach()
 endfunction()
 
