@@ -137,11 +137,38 @@ $(TOP_BUILD)/$(1)/hold_groups/groups.tsv: $(TOP_BUILD)/$(1)/hold_groups/inputs.h
 	done | sed '1i state\tgroup\tendpoints_below_margin\tviolations\tworst_ps\tworst_endpoint\ttns_ps\thold_buffers' > $$@.tmp
 	mv $$@.tmp $$@
 
-$(TOP_BUILD)/$(1)/seed%/route/inputs.hash: $(TOP_BUILD)/$(1)/repair_hold/chip_a.odb FORCE
+# global route, then setup, fast hold and slow hold repair at its parasitics,
+# each corner in a session of its own; the trunk must come out as the tree
+# step left it
+$(TOP_BUILD)/$(1)/global_route/inputs.hash: $(TOP_BUILD)/$(1)/repair_hold/chip_a.odb FORCE
+	@HASH_EXTRA="$(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< $(TOP_BUILD)/$(1)/cts/chip_a.odb \
+	  flow/top/global_route.tcl flow/top/repair_routed.tcl flow/top/trunk_state.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
+
+$(TOP_BUILD)/$(1)/global_route/chip_a.odb: $(TOP_BUILD)/$(1)/global_route/inputs.hash
+	IN_DB=$(TOP_BUILD)/$(1)/repair_hold/chip_a.odb OUT_DB=$$(@D)/unrepaired.odb ROUTE_OUT=$$(@D) TOP_CORNERS=slow \
+	  $$(OPENROAD) flow/top/global_route.tcl > $$(@D)/global_route.log 2>&1 || { tail -n 5 $$(@D)/global_route.log; exit 1; }
+	REPAIR=setup TOP_CORNERS=slow IN_DB=$$(@D)/unrepaired.odb OUT_DB=$$@.setup ROUTE_OUT=$$(@D) \
+	ADDED_LIST=$$(@D)/added_setup.txt LEFT_LIST=$$(@D)/left_setup.txt \
+	  $$(OPENROAD) flow/top/repair_routed.tcl > $$(@D)/repair_setup.log 2>&1 || { tail -n 5 $$(@D)/repair_setup.log; exit 1; }
+	REPAIR=hold TOP_CORNERS=fast IN_DB=$$@.setup OUT_DB=$$@.fast ROUTE_OUT=$$(@D) \
+	ADDED_LIST=$$(@D)/added_fast.txt LEFT_LIST=$$(@D)/left_fast.txt \
+	  $$(OPENROAD) flow/top/repair_routed.tcl > $$(@D)/repair_fast.log 2>&1 || { tail -n 5 $$(@D)/repair_fast.log; exit 1; }
+	REPAIR=hold TOP_CORNERS=slow IN_DB=$$@.fast OUT_DB=$$@.tmp ROUTE_OUT=$$(@D) \
+	ADDED_LIST=$$(@D)/added_slow.txt LEFT_LIST=$$(@D)/left_slow.txt \
+	  $$(OPENROAD) flow/top/repair_routed.tcl > $$(@D)/repair_slow.log 2>&1 || { tail -n 5 $$(@D)/repair_slow.log; exit 1; }
+	TRUNK_DB=$(TOP_BUILD)/$(1)/cts/chip_a.odb TRUNK_OUT=$$(@D)/trunk_cts.txt \
+	  $$(OPENROAD) flow/top/trunk_state.tcl > $$(@D)/trunk_cts.log 2>&1 || { tail -n 5 $$(@D)/trunk_cts.log; exit 1; }
+	TRUNK_DB=$$@.tmp TRUNK_OUT=$$(@D)/trunk_repaired.txt TRUNK_REFERENCE=$$(@D)/trunk_cts.txt \
+	  $$(OPENROAD) flow/top/trunk_state.tcl > $$(@D)/trunk_repaired.log 2>&1 || { tail -n 5 $$(@D)/trunk_repaired.log; exit 1; }
+	cat $$(@D)/added_fast.txt $$(@D)/added_slow.txt | sed "/^$$$$/d" > $$(@D)/added_hold.txt
+	rm -f $$@.setup $$@.fast
+	mv $$@.tmp $$@
+
+$(TOP_BUILD)/$(1)/seed%/route/inputs.hash: $(TOP_BUILD)/$(1)/global_route/chip_a.odb FORCE
 	@HASH_EXTRA="$$*" scripts/inputs-hash $$@ $$< flow/top/route.tcl
 
 $(TOP_BUILD)/$(1)/seed%/route/chip_a.odb: $(TOP_BUILD)/$(1)/seed%/route/inputs.hash
-	IN_DB=$(TOP_BUILD)/$(1)/repair_hold/chip_a.odb ROUTE_OUT=$$(@D) ROUTE_SEED=$$* ROUTE_THREADS=$(TOP_THREADS) \
+	IN_DB=$(TOP_BUILD)/$(1)/global_route/chip_a.odb ROUTE_OUT=$$(@D) ROUTE_SEED=$$* ROUTE_THREADS=$(TOP_THREADS) \
 	  $$(OPENROAD) flow/top/route.tcl > $$(@D)/route.log 2>&1 || { tail -n 5 $$(@D)/route.log; exit 1; }
 
 $(TOP_BUILD)/$(1)/seed%/extract/slow.spef: $(TOP_BUILD)/$(1)/seed%/route/chip_a.odb

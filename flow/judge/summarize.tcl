@@ -70,6 +70,8 @@ dict for {master count} $instance_count {
 # hold buffers and routing
 set hold_buffers [llength [read_lines $flow_dir/repair_hold/added.txt]]
 set setup_cells [llength [read_lines $flow_dir/repair_setup/added.txt]]
+set routed_hold_buffers [llength [read_lines $flow_dir/global_route/added_hold.txt]]
+set routed_setup_cells [llength [read_lines $flow_dir/global_route/added_setup.txt]]
 set drc_violations [regexp -all -line {^\s*violation type:} [join [read_lines $run_dir/route/drc.rpt] \n]]
 if {![file exists $run_dir/route/drc.rpt]} { set drc_violations nan }
 
@@ -116,6 +118,8 @@ if {$top_area ne "nan"} {
 }
 put hold_buffers - - - $hold_buffers
 put setup_repair_cells - - - $setup_cells
+put routed_hold_buffers - - - $routed_hold_buffers
+put routed_setup_cells - - - $routed_setup_cells
 put drc_violations - - - $drc_violations
 put placement_legal - - - [figure placement_legal slow func -]
 close $out

@@ -2,16 +2,14 @@ source flow/top/corners.tcl
 read_db $::env(IN_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-
-# global route
-set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M6-M7
-global_route -congestion_report_file $::env(ROUTE_OUT)/congestion.rpt
 
 # detailed route
+# The global routes come from the database, repaired at their parasitics.
 # The seed is the only option that differs between the three baseline runs.
 # It acts only through -or_k, the share of each worker's first net order
 # that is shuffled, and the router ignores it while that is 0.
+if {![grt::have_routes]} { error "route: $::env(IN_DB) has no global routes" }
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -or_seed $::env(ROUTE_SEED) -or_k 0.1 -output_drc $::env(ROUTE_OUT)/drc.rpt -verbose 1
 check_placement -verbose
