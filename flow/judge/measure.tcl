@@ -186,16 +186,23 @@ emit figure trunk_violations $corner $mode - $trunk_violations
 emit figure electrical_violations $corner $mode - $electrical_violations
 
 # top cells
+# Filler and decap cells go in after routing and are counted apart.
 set top_area 0.0
 set top_cells 0
+set fill_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill_cells
+    continue
+  }
   set top_area [expr {$top_area + double([$master getWidth]) * [$master getHeight] / pow([$block getDefUnits], 2)}]
   incr top_cells
 }
 emit figure top_cell_area $corner $mode - [format %.3f $top_area]
 emit figure top_cells $corner $mode - $top_cells
+emit figure fill_cells $corner $mode - $fill_cells
 set placement_legal [expr {![catch {captured {check_placement -verbose}}]}]
 emit figure placement_legal $corner $mode - $placement_legal
 

@@ -120,6 +120,7 @@ put hold_buffers - - - $hold_buffers
 put setup_repair_cells - - - $setup_cells
 put routed_hold_buffers - - - $routed_hold_buffers
 put routed_setup_cells - - - $routed_setup_cells
+put fill_cells - - - [figure fill_cells slow func -]
 put drc_violations - - - $drc_violations
 put placement_legal - - - [figure placement_legal slow func -]
 close $out

@@ -14,6 +14,19 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -or_seed $::env(ROUTE_SEED) -or_k 0.1 -output_drc $::env(ROUTE_OUT)/drc.rpt -verbose 1
 check_placement -verbose
 
+# filler cells, the platform's list in every threshold voltage
+# Every gap of a row is filled, so that the n-well of each cell reaches a tap
+# through its neighbours. A gap beside a cell of one voltage takes fillers of
+# that voltage, so all three are listed.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+
 # supply pins of the cells added since the grid was built
 global_connect
 
