@@ -3,8 +3,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# channel rails and straps
-define_pdn_grid -name top -voltage_domains CORE
+# channel rails and straps, the M6 straps being the top's supply pins
+define_pdn_grid -name top -voltage_domains CORE -pins M6
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
