@@ -39,9 +39,14 @@ switch $::env(REPAIR) {
     report_worst_slack -max
   }
   hold {
+    # The global routes give short nets more capacitance than the extraction
+    # does, and hold slack after extraction came out up to 9 ps (fast) and
+    # 22 ps (slow) below its estimate here on the reduced tops. Each corner
+    # therefore repairs to a margin above that spread.
+    set margin [dict get {fast 10 slow 25} $::env(TOP_CORNERS)]
     set path_delay min
     report_worst_slack -min
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose
     report_worst_slack -min
   }
 }
