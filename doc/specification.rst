@@ -24,7 +24,11 @@ is the placed top database: partitions placed as hard macros with their
 abstracts, the root segment and the top-level repeaters placed, and no clock
 tree. After the tool, the flow continues exactly as the baseline does: post-
 tree timing repair (hold with only the fast corner loaded, setup with only
-the slow one), global and detailed routing, and extraction with OpenRCX.
+the slow one), global routing, the same repairs again at the parasitics of
+the global routes, detailed routing, filler cells, and extraction with
+OpenRCX. The trunk's cells and nets are dont-touch, so no repair resizes
+or buffers them, and the flow fails if they differ from the tool's after
+the repairs.
 
 Normal operation is a single call::
 

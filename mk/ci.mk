@@ -20,7 +20,7 @@ ci-flow:
 	$(MAKE) --no-print-directory CONFIG=reduced check-sdc check-sdc-bad
 	$(MAKE) --no-print-directory CONFIG=reduced GRESIK_ROUNDS=1 -j 2 judge-tool-a \
 	  build/reduced/chip_a/baseline/seed1/figures.tsv
-	$(MAKE) --no-print-directory CONFIG=reduced check-judge-bad
+	$(MAKE) --no-print-directory CONFIG=reduced check-judge-bad check-trunk-bad
 	$(MAKE) --no-print-directory CONFIG=reduced branch-diff-a
 
 ci-mutants:
