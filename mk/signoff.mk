@@ -62,6 +62,24 @@ signoff-a-lvs: $(SIGNOFF_STREAM)/chip_a.gds $(SIGNOFF_PLACED)/placed.v
 	$(SIGNOFF) --only lvs,antenna,grid --out build/signoff/$(SIGNOFF_NAME)-lvs \
 	  -D routed=$(SIGNOFF_ROUTED) -D placed=$(SIGNOFF_PLACED)/placed.v -D gds=$<
 
+# signoff's well check finds taps only among the masters that the top places,
+# so the partitions' own taps go unseen (signoff/pending). This check counts
+# every tap master of the kit and stands in for it.
+SIGNOFF_LEFS := $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: signoff-a-wells signoff-a-wells-bad
+signoff-a-wells: $(SIGNOFF_STREAM)/chip_a.gds
+	$(PYTHON_EXE) signoff/well_taps.py $< --top chip_a --lef $(SIGNOFF_LEFS)
+
+# bad input: the same layout without its filler cells must fail
+signoff-a-wells-bad: $(SIGNOFF_STREAM)/chip_a.gds
+	rm -rf $(SIGNOFF_BAD)-wells && mkdir -p $(SIGNOFF_BAD)-wells
+	$(PYTHON_EXE) tests/cases/chip_a/bad/strip_fill.py $< $(SIGNOFF_BAD)-wells/chip_a.gds chip_a
+	! $(PYTHON_EXE) signoff/well_taps.py $(SIGNOFF_BAD)-wells/chip_a.gds --top chip_a --lef $(SIGNOFF_LEFS) \
+	  > $(SIGNOFF_BAD)-wells/wells.log
+	cat $(SIGNOFF_BAD)-wells/wells.log
+	grep -q '^well_taps: [1-9][0-9]* in top,' $(SIGNOFF_BAD)-wells/wells.log
+
 # bad input: a swapped partition clock and an off-grid cell must both fail
 signoff-a-bad: $(SIGNOFF_PLACED)/placed.v
 	rm -rf $(SIGNOFF_BAD) && mkdir -p $(SIGNOFF_BAD)
