@@ -499,9 +499,10 @@ source clock (675 ps in ``func``, 1000 ps in ``ref``). The source clock's
 period is used because ``clk_main``, a generated clock, has no period until
 the timer has updated once. The lane input hold bound is therefore about
 53 ps pessimistic at the slow corner, and the lane output hold bound about
-58 ps pessimistic at the fast one. Hold is repaired at the fast corner only,
-so slow-corner hold misses on lane inputs are left by both flows and are
-not part of the cross-partition figures. ``make check-sdc`` reads the link's
+58 ps pessimistic at the fast one. Hold is repaired at both corners, before
+routing and again at the parasitics of the global routes, so the lane
+inputs take hold buffers at the slow corner in both flows. They are not
+part of the cross-partition figures. ``make check-sdc`` reads the link's
 clock tree paths from its Liberty files, independently of the summary, and
 fails if a lane delay is optimistic by any amount or pessimistic by more
 than 1 ps. ``make check-sdc-bad`` must see it fail on the ``func``

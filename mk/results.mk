@@ -15,7 +15,8 @@ results:
 	cat build/full/chip_a/compare.txt
 	@failed=; \
 	for target in branch-diff-a hold-groups-a breakdown-a layer-rc-check-a spread-a \
-	    "SIGNOFF_FLOW=gresik signoff-a" "SIGNOFF_FLOW=baseline signoff-a" "-j 2 signoff-a-drc-compare"; do \
+	    "SIGNOFF_FLOW=gresik signoff-a" "SIGNOFF_FLOW=baseline signoff-a" "-j 2 signoff-a-drc-compare" \
+	    "SIGNOFF_FLOW=gresik signoff-a-lvs signoff-a-wells" "SIGNOFF_FLOW=baseline signoff-a-lvs signoff-a-wells"; do \
 	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "results: failed$${failed#,}" >&2; exit 1; fi

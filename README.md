@@ -43,7 +43,9 @@ top, then hardens the reduced configuration of the partitions, places the
 reduced first arrangement, runs the baseline and the tool through repair,
 routing, extraction and the judge, checks the constraints of both modes
 and the partitions' reset synchronizers, judges the baseline again under a
-tightened slew limit that its root segment must fail, and plants the
+tightened slew limit that its root segment must fail, requires the trunk
+check of the repair after global routing to refuse a resized trunk buffer
+(`check-trunk-bad`), and plants the
 faults listed in tests/mutants/table.tsv. Every check that
 is expected to fail on a bad input is run and must fail.
 
@@ -60,6 +62,7 @@ is expected to fail on a bad input is run and must fail.
 | `make layer-rc-a`, `layer-rc-check-a` | the `-layer_rc` figures fitted on a routed top's extraction, and their check against a fresh fit |
 | `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
+| `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
 | `make results` | every full-size result from committed files, sign-off included (about three hours) |
 
 `CONFIG` is `full` (default) or `reduced`. Results go under build/, which
@@ -165,14 +168,18 @@ Each item gives its best figure and cause. The records are in runs/.
    tree builder clones the buffer after the divider, and the baseline's
    tree step runs `repair_design` to bring the divider's output under the
    slew limit (runs/arrangement-a/hold.md).
-7. **Lane-input hold at the slow corner.** Hold is repaired at the fast
-   corner and then at the slow one at placement parasitics, so routing
-   leaves a few lane inputs short (tool 3, baseline 36). The lane inputs'
-   min delay is one value for both corners and is about 53 ps pessimistic
-   at the slow one, and the timer credits common path pessimism on a
-   `-reference_pin` input only up to `u_clk_mux/Y`, so the derate on the
-   rest of the link's clock path counts against these paths. They are not
-   cross-partition paths.
+7. **Lane-input hold at the slow corner.** The lane inputs' min delay is
+   one value for both corners and is about 53 ps pessimistic at the slow
+   one, and the timer credits common path pessimism on a `-reference_pin`
+   input only up to `u_clk_mux/Y`, so the derate on the rest of the
+   link's clock path counts against these paths. They are not
+   cross-partition paths. At the release, repaired at placement
+   parasitics only, routing left 3 of the tool's and 36 of the baseline's
+   short. Both flows now repair hold again at the global routes' parasitics,
+   with a 25 ps margin at the slow corner because the extracted hold slack
+   came out up to 22 ps below that estimate. On the reduced tops this
+   leaves no hold miss in any group (runs/arrangement-a/post-route.md).
+   The margin was not checked at full size.
 8. **Partition views carry scalar clock tree path arcs.** They are written
    at a stated clock transition (40 ps slow, 25 ps fast). The tool keeps
    each pin inside 40 plus or minus 10 ps, which bounds the error to about
@@ -185,11 +192,15 @@ Each item gives its best figure and cause. The records are in runs/.
    top's wiring and takes no list. Stock rules of the deck are reported
    but not judged (design review T4), and on the release run the tool's
    top had 10 more M4.S.5 and 31 more V5.M6.AUX.2 markers than the
-   baseline's. `signoff-a-lvs` fails on both tops for
-   reasons of the top flow, not the tool: it places no filler cells, so
-   1,340 n-wells of the tool's top and 1,833 of the baseline's reach no
-   tap, and the grid check has no power sources to read. asap7 has no
-   device-level LVS deck in signoff and no antenna rules.
+   baseline's. The top flow now places filler cells after routing and
+   gives the top VDD and VSS pins, so on the reduced tops the grid check
+   passes and no n-well of the top's own cells misses a tap. signoff's
+   well item still fails on both tops, because it counts a tap only among
+   the masters that the top places, and the partitions use another tap
+   master than the top. It stands in `signoff/pending`, and
+   `signoff-a-wells` checks the wells in its place
+   (runs/arrangement-a/post-route.md). asap7 has no device-level LVS deck
+   in signoff and no antenna rules.
    The partition Liberty files have no
    max_transition, so signoff's electrical check does not judge slew at
    partition clock pins; the project's judge does.
@@ -228,3 +239,9 @@ Each item gives its best figure and cause. The records are in runs/.
     synchronizer stage. The reset hold exception rests on that structural
     check and no testbench assertion, since the simulations have no
     delays.
+17. **Full-size figures predate the flow change.** Both flows now repair
+    at the parasitics of the global routes, place filler cells and give
+    the top its supply pins. Only the reduced tops were run with this
+    flow (runs/arrangement-a/post-route.md). The full-size baseline must
+    be frozen again with it, and the figures above, which come from the
+    release run, were not run again.

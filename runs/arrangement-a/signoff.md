@@ -176,6 +176,10 @@ Both tops fail the same two ways, and neither is caused by the tool:
   no open. `fed/VDD` and `fed/VSS` fail because the top's grid has no block
   pins and the configuration gives no `power.sources`.
 
+The top flow has since placed filler cells after routing and made the M6
+straps the top's supply pins. The reduced tops' lvs and grid results with
+that flow are in post-route.md.
+
 ## Bad input
 
 `make signoff-a-bad` writes a copy of the routed database in which the
