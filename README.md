@@ -245,3 +245,9 @@ Each item gives its best figure and cause. The records are in runs/.
     flow (runs/arrangement-a/post-route.md). The full-size baseline must
     be frozen again with it, and the figures above, which come from the
     release run, were not run again.
+18. **check-judge-bad.** With the crypto engine's rebuilt reduced views,
+    the baseline's divider output stays under the 100 ps slew limit of
+    the bad constraints, so the check finds no violation at
+    `u_clk_half/A` and fails, on main as well
+    (runs/arrangement-a/post-route.md). Its bad input has not been made
+    again.

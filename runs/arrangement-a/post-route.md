@@ -195,7 +195,18 @@ well_taps: 4740 n-wells, 209 with logic and no tap
 well_taps: 209 in top, first at 162.567,122.7825 um
 ```
 
+`make CONFIG=reduced SIGNOFF_FLOW=baseline signoff-a-bad` still failed
+placement and equivalence on its broken copy of the baseline's top, fill
+included. `check-top-bad` and `branch-diff-a` ran as before.
+
 ## Not run or not checked
+
+- `make CONFIG=reduced check-judge-bad` fails, before the change as well
+  as after it (run on the clean export of commit 7e3ed0f too). With the
+  rebuilt crypto engine, the baseline's divider output no longer exceeds
+  the bad constraints' 100 ps slew limit, so `u_clk_half/A` is not listed,
+  and only `u_link0/clk` is counted on the trunk. The check's bad input
+  must be made again for the new partitions. Nothing was changed here.
 
 - The full-size tops were not rebuilt. Their figures in the README and in
   release-1.0.md predate this change, and the full-size baseline must be
