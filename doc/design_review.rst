@@ -163,16 +163,16 @@ column.
      - The planner plans at one cell first and, where that plans more
        skew than the offset window plus the balance band, at two cells,
        and keeps the floor that plans less. On this problem that gives
-       7.2 ps. The span buffers are now downsized before the wants are
-       computed, and one whose smaller master gives an overrun once the
-       pads are in goes back to the strongest buffer. Not done: a fit in
-       place that can lengthen a hoisted chain.
+       7.2 ps. Downsizing the span buffers before the wants are computed
+       was built and taken out again: on the same problem it planned
+       12.48 ps against 4.28 ps with the downsizing after the pads (see
+       the specification's Topology). Not done: a fit in place that can
+       lengthen a hoisted chain.
      - ``test_pad_floor_two_cells``, ``test_pad_floor_feedback`` and
        ``test_pad_floor_stays_one`` (engine unit tests) on small cases,
        and the release run's skew after extraction (runs/release-1.0.md).
-       No test covers the span buffers or the fit in place of this row, and
-       the full first arrangement has not been planned again since the
-       downsizing moved
+       ``test_t1_shortening`` (engine unit test) covers the fit in place's
+       shortening and fails on two faults planted in it by hand
    * - T2
      - The span limit assumes a 10% change of wire capacitance after
        routing, but extraction gave 20% below to 33% above the global

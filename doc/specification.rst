@@ -728,12 +728,13 @@ merged greedily and then improved by exchanging sibling subtrees while the
 total capacitance falls. No stretch of wire between two drivers may carry
 more than the span limit, and a buffer is inserted on a free tile wherever
 a stretch would exceed it. The strongest buffer of the cell list is placed
-first. Before the schedule's wants are computed, with the reserve in place
-and no other pads, each span buffer takes instead the buffer of least input
-capacitance that adds no transition or load overrun at three quarters of
-the limits, so the wants are taken on the buffers that will be built. Once
-the pads are chosen, a span buffer whose smaller master now gives an
-overrun is returned to the strongest buffer.
+first. Once the pads are chosen, each span buffer takes instead the buffer
+of least input capacitance that adds no transition or load overrun at three
+quarters of the limits. The wants are therefore taken on the strongest
+buffer. Downsizing before the wants were computed was tried: on the full
+first arrangement's first-round problem it planned 12.48 ps of skew against
+4.28 ps with the downsizing after the pads, because the wants then follow
+buffers that the pads later make too weak, so it was taken out.
 
 Schedule and target
 ~~~~~~~~~~~~~~~~~~~

@@ -279,7 +279,6 @@ class Planner {
   double input_slew_limit(const std::string& master, const std::string& pin, int corner) const;
   void split_slow_nets(const PadChoice& pads);
   void downsize_spans(const PadChoice& pads);
-  void restore_spans(const PadChoice& pads);
   std::string vertex_name(int vertex) const;
 };
 
@@ -1831,30 +1830,6 @@ void Planner::downsize_spans(const PadChoice& pads) {
       }
 }
 
-// The span buffers are downsized before the wants are computed, with the
-// reserve alone in place. Once the pads are in, a smaller master that now
-// gives more overruns than the strongest buffer would goes back to it.
-void Planner::restore_spans(const PadChoice& pads) {
-  if (span_master_.empty()) return;
-  std::map<std::tuple<int, int, size_t>, int> chosen = span_master_;
-  span_master_.clear();
-  build(pads);
-  size_t allowed = transition_overruns(false, 0.75).size();
-  span_master_ = chosen;
-  build(pads);
-  size_t found = transition_overruns(false, 0.75).size();
-  for (const auto& [key, model] : chosen) {
-    if (found <= allowed) break;
-    span_master_.erase(key);
-    build(pads);
-    size_t now = transition_overruns(false, 0.75).size();
-    if (now < found)
-      found = now;
-    else
-      span_master_[key] = model;
-  }
-}
-
 Plan Planner::run() {
   validate();
   pin_slew_ = problem_.option("pin_slew_ps", 40.0);
@@ -1883,7 +1858,6 @@ Plan Planner::run() {
   // predictions stay those of the model alone, so the error measured
   // against them is each time the whole correction of the branch.
   split_slow_nets(base);
-  downsize_spans(base);
   build(base);
   Latency bare = nominal_latency();
   // feedback records carry each branch's whole correction so far, per mode;
@@ -2021,7 +1995,7 @@ Plan Planner::run() {
     for (int p = 0; p < count; ++p) wants[p][slot] = schedule.added[slot][p] + bias;
   }
   PadChoice pads = choose_pads(base, wants);
-  restore_spans(pads);
+  downsize_spans(pads);
   build(pads);
   double best_target[2] = {0, 0};
   std::vector<std::array<double, 2>> no_feedback(count, {0.0, 0.0});

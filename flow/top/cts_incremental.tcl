@@ -12,5 +12,5 @@ source $::env(PREVIOUS_CHANGES)
 build_clock_trunk -clock_ports {clk ref_clk} \
   -modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc] -corners {slow fast} \
   -setup_script flow/top/corners.tcl -cells $trunk_cells -out $::env(CTS_OUT)/trunk \
-  -rounds $rounds -jobs $jobs -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc -reserve $trunk_reserve \
+  -rounds $rounds -jobs $jobs -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc -reserve $trunk_reserve -reserve_ratio $trunk_reserve_ratio \
   -incremental $::env(PREVIOUS_CHANGES) -instances $::env(CHANGED_INSTANCES)
