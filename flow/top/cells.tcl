@@ -8,11 +8,7 @@ set trunk_cells [concat $trunk_buffers $trunk_inverters $trunk_delays]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# reserve on the half-rate group, slow and fast ps
-# The first release's one-stage reserve, not checked against a rise range:
-# the reserve sized for rises at ratios 1.3 to 2.1 holds trim wire, and with
-# its copy on the main start it takes more capacitance than bar 4 leaves on
-# the first arrangement. The crypto engine's netlist drop rose by 22.7 and
-# 16.0 ps.
-set trunk_reserve {70 40}
-set trunk_reserve_ratio {}
+# rise of the half-rate partitions' insertion delay that the tool's reserve
+# must take back, slow and fast ps: one more buffer level in a partition's
+# own tree, as the crypto engine's netlist drop measured (22.7 and 16.0 ps)
+set trunk_reserve {24 17}

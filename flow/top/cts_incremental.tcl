@@ -6,6 +6,14 @@ set rounds [expr {[info exists ::env(GRESIK_ROUNDS)] ? $::env(GRESIK_ROUNDS) : 4
 set jobs [expr {[info exists ::env(CTS_JOBS)] ? $::env(CTS_JOBS) : 4}]
 source flow/top/layer_rc_trunk.tcl
 
+# reserve on the half-rate group, slow and fast ps
+# The first release's one-stage reserve, not checked against a rise range:
+# the reserve sized for rises at ratios 1.3 to 2.1 holds trim wire, and with
+# its copy on the main start it takes more capacitance than bar 4 leaves on
+# the first arrangement.
+set trunk_reserve {70 40}
+set trunk_reserve_ratio {}
+
 # the previous trunk, as its change list left it on the placed database
 source $::env(PREVIOUS_CHANGES)
 
