@@ -218,7 +218,7 @@ $(TOP_BUILD)/$(1)/seed%/route/inputs.hash: $(TOP_BUILD)/$(1)/global_route/$(DESI
 
 $(TOP_BUILD)/$(1)/seed%/route/$(DESIGN).odb: $(TOP_BUILD)/$(1)/seed%/route/inputs.hash
 	IN_DB=$(TOP_BUILD)/$(1)/global_route/$(DESIGN).odb ROUTE_OUT=$$(@D) ROUTE_SEED=$$* ROUTE_THREADS=$(TOP_THREADS) \
-	  $$(OPENROAD) flow/top/route.tcl > $$(@D)/route.log 2>&1 || { tail -n 5 $$(@D)/route.log; exit 1; }
+	  scripts/route-slot $$(OPENROAD) flow/top/route.tcl > $$(@D)/route.log 2>&1 || { tail -n 5 $$(@D)/route.log; exit 1; }
 
 $(TOP_BUILD)/$(1)/seed%/extract/slow.spef: $(TOP_BUILD)/$(1)/seed%/route/$(DESIGN).odb
 	mkdir -p $$(@D)
