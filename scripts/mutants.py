@@ -114,14 +114,22 @@ def locate(row, lines):
     return min(matches, key=lambda i: abs(i - recorded))
 
 
+def reads_flow(row):
+    return re.search(r"\bCONFIG=", row["check"]) is not None
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("mutants: the table is empty")
+    if args.only:
+        rows = [row for row in rows if row["id"] == args.only]
+    if args.stage != "all":
+        rows = [row for row in rows if reads_flow(row) == (args.stage == "flow")]
+    if not rows:
+        sys.exit(f"mutants: no row for stage {args.stage}" + (f" and id {args.only}" if args.only else ""))
     failures = 0
     for row in rows:
-        if args.only and row["id"] != args.only:
-            continue
         path = os.path.join(ROOT, row["file"])
         suffix = os.path.splitext(path)[1]
         with open(path) as handle:
@@ -141,16 +149,22 @@ def run(args):
         shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
         build = os.path.join(ROOT, "build")
         os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-        # engine and mini builds are redone in the copy; the flow results are read from the original
-        for name in os.listdir(build) if os.path.isdir(build) else []:
-            if name not in ("engine", "tcl", "sim", "mini_top"):
-                os.symlink(os.path.join(os.path.realpath(build), name), os.path.join(copy, "build", name))
+        # Only a check run with CONFIG= sees the original's flow results, and
+        # everything else is built again in the copy. A check on sources alone
+        # can then run while the flow is still writing its folders.
+        if reads_flow(row):
+            for name in ("full", "reduced"):
+                if os.path.isdir(os.path.join(build, name)):
+                    os.symlink(os.path.join(os.path.realpath(build), name), os.path.join(copy, "build", name))
         lines[index] = changed
         with open(os.path.join(copy, row["file"]), "w") as handle:
             handle.write("\n".join(lines))
+        # the unit tests stop at their first failure, which is all a planted fault needs
+        environment = dict(os.environ, UNIT_FLAGS="--stop-on-failure")
         log = os.path.join(work, "check.log")
         with open(log, "w") as handle:
-            result = subprocess.run(row["check"], shell=True, cwd=copy, stdout=handle, stderr=subprocess.STDOUT)
+            result = subprocess.run(row["check"], shell=True, cwd=copy, env=environment,
+                                    stdout=handle, stderr=subprocess.STDOUT)
         if result.returncode == 0:
             print(f"mutant {row['id']}: MISSED by '{row['check']}' ({row['file']}:{index + 1}: {changed.strip()})")
             failures += 1
@@ -159,7 +173,7 @@ def run(args):
             shutil.rmtree(work)
     if failures:
         sys.exit(f"mutants: {failures} not caught or not planted")
-    print("mutants: every planted fault was caught")
+    print(f"mutants: every planted fault was caught ({len(rows)} rows, stage {args.stage})")
 
 
 def main():
@@ -172,6 +186,8 @@ def main():
     drawing.add_argument("--seed", type=int, default=1)
     running = sub.add_parser("run")
     running.add_argument("--only")
+    # sources: checks that read no flow result; flow: checks run with CONFIG=
+    running.add_argument("--stage", choices=["all", "sources", "flow"], default="all")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
