@@ -64,7 +64,7 @@ $(PARTITION_BUILD)/%/flow.done: $(PARTITION_BUILD)/%/flow.stamp
 	  echo "partition $*: ORFS failed, see $(@D)/flow.log" >&2; exit 1; fi; \
 	echo "flow_minutes $$(( ($$(date +%s) - start + 30) / 60 ))" > $@
 
-# views, one corner per session
+# views, one corner per session, the two sessions side by side
 # They are written into views.new and moved into place at the end, so that
 # a top reading the previous views never finds a half-written set.
 $(PARTITION_BUILD)/%/views/summary.txt: $(PARTITION_BUILD)/%/flow.done $(PARTITION_BUILD)/%/views.stamp
@@ -74,7 +74,10 @@ $(PARTITION_BUILD)/%/views/summary.txt: $(PARTITION_BUILD)/%/flow.done $(PARTITI
 	    RUN_LOG_NAME_STEM=views_$$corner VIEWS_CORNER=$$corner VIEWS_DIR=views.new \
 	    PARTITION_FLOW=$(CURDIR)/$(PARTITION_FLOW) \
 	    PARTITION_SDC=$(CURDIR)/$(or $(PARTITION_SDC_$*),tests/cases/$*/flow/constraints.sdc) \
-	    > views.new/views_$$corner.log 2>&1) || { echo "partition $*: views at $$corner failed" >&2; exit 1; }; \
+	    > views.new/views_$$corner.log 2>&1 || touch views.new/$$corner.failed) & \
+	done; wait
+	for corner in slow fast; do \
+	  test ! -e $(@D).new/$$corner.failed || { echo "partition $*: views at $$corner failed" >&2; exit 1; }; \
 	  test -s $(@D).new/$(call partition_master,$*)_$$corner.lib || { echo "partition $*: no $$corner Liberty" >&2; exit 1; }; \
 	done
 	tclsh $(PARTITION_FLOW)/check_liberty.tcl $(@D).new/$(call partition_master,$*)_slow.lib $(call partition_master,$*) clk > $(@D).new/checks.log
