@@ -141,7 +141,7 @@ $(TOP_BUILD)/$(1)/seed%/route/inputs.hash: $(TOP_BUILD)/$(1)/repair_hold/chip_a.
 	@HASH_EXTRA="$$*" scripts/inputs-hash $$@ $$< flow/top/route.tcl
 
 $(TOP_BUILD)/$(1)/seed%/route/chip_a.odb: $(TOP_BUILD)/$(1)/seed%/route/inputs.hash
-	IN_DB=$(TOP_BUILD)/$(1)/repair_hold/chip_a.odb ROUTE_OUT=$$(@D) ROUTE_SEED=$$* ROUTE_THREADS=$(TOP_THREADS) \
+	IN_DB=$(TOP_BUILD)/$(1)/repair_hold/chip_a.odb ROUTE_OUT=$$(@D) ROUTE_SEED=$$* ROUTE_THREADS=$$(TOP_THREADS) \
 	  $$(OPENROAD) flow/top/route.tcl > $$(@D)/route.log 2>&1 || { tail -n 5 $$(@D)/route.log; exit 1; }
 
 $(TOP_BUILD)/$(1)/seed%/extract/slow.spef: $(TOP_BUILD)/$(1)/seed%/route/chip_a.odb
