@@ -1,27 +1,41 @@
-# the test command: unit and tool tests, benches, view checks, then the
-# reduced first arrangement end to end, then the planted faults
+# the test command: the engine, then the checks on sources and their planted
+# faults beside the reduced first arrangement end to end, then the faults
+# planted in what the flow reads
 CI_JOBS ?= 4
+CI_STAGE := scripts/ci-stage
 
-.PHONY: ci ci-checks ci-flow ci-mutants
+.PHONY: ci ci-checks ci-flow ci-mutants-sources ci-mutants-flow
 
 ci:
-	$(MAKE) --no-print-directory engine
-	$(MAKE) --no-print-directory -j $(CI_JOBS) -k ci-checks ci-flow
-	$(MAKE) --no-print-directory ci-mutants
+	@rm -f build/ci-times.txt
+	$(CI_STAGE) engine $(MAKE) --no-print-directory engine
+	$(MAKE) --no-print-directory -j 3 -k ci-checks ci-mutants-flow
 	@echo "ci: every check passed"
 
-ci-checks: unit tool-tests-bad tcl-bad check-views-bad \
+CI_CHECKS := unit tool-tests-bad tcl-bad check-views-bad \
 	sim-hub sim-hub-bad-caught sim-crypto_engine sim-crypto_engine-bad-caught \
-	sim-link_ctrl sim-link_ctrl-bad-caught sim-chip_a sim-chip_a-bad-caught
+	sim-link_ctrl sim-link_ctrl-bad-caught sim-chip_a sim-chip_a-bad-caught \
+	ci-mutants-sources
 
+ci-checks:
+	$(CI_STAGE) checks $(MAKE) --no-print-directory -j $(CI_JOBS) -k $(CI_CHECKS)
+
+# The reset and constraint checks run beside the two top flows, which share
+# the synthesized top with them.
 ci-flow:
-	$(MAKE) --no-print-directory CONFIG=reduced PARTITION_CORES=4 -j 3 partitions
-	$(MAKE) --no-print-directory CONFIG=reduced check-reset check-reset-bad
-	$(MAKE) --no-print-directory CONFIG=reduced check-sdc check-sdc-bad
-	$(MAKE) --no-print-directory CONFIG=reduced GRESIK_ROUNDS=1 -j 2 judge-tool-a \
-	  build/reduced/chip_a/baseline/seed1/figures.tsv
-	$(MAKE) --no-print-directory CONFIG=reduced check-judge-bad
-	$(MAKE) --no-print-directory CONFIG=reduced branch-diff-a
+	$(CI_STAGE) partitions $(MAKE) --no-print-directory CONFIG=reduced PARTITION_CORES=4 -j 3 partitions
+	$(CI_STAGE) top $(MAKE) --no-print-directory CONFIG=reduced GRESIK_ROUNDS=1 CI_ROUTE_THREADS=6 -j 6 -k \
+	  check-reset check-reset-bad check-sdc check-sdc-bad judge-tool-a build/reduced/chip_a/baseline/seed1/figures.tsv
+	$(CI_STAGE) judge-checks $(MAKE) --no-print-directory CONFIG=reduced -j 2 check-judge-bad branch-diff-a
 
-ci-mutants:
-	python3 scripts/mutants.py run
+# Detailed routing gives the same routes on any number of threads, so the
+# reduced tops are routed on more threads than their other stages use.
+ifdef CI_ROUTE_THREADS
+$(BUILD)/chip_a/%/route/chip_a.odb: TOP_THREADS = $(CI_ROUTE_THREADS)
+endif
+
+ci-mutants-sources:
+	$(CI_STAGE) mutants-sources python3 scripts/mutants.py run --stage sources
+
+ci-mutants-flow: ci-flow
+	$(CI_STAGE) mutants-flow python3 scripts/mutants.py run --stage flow
