@@ -20,16 +20,21 @@ CI_CHECKS := unit tool-tests-bad tcl-bad check-views-bad \
 ci-checks:
 	$(CI_STAGE) checks $(MAKE) --no-print-directory -j $(CI_JOBS) -k $(CI_CHECKS)
 
+# Every step on the reduced flow, planted faults included, runs with one
+# refinement round. The rounds are hashed into the tree step, so a step
+# without them would build the tool's flow again with four.
+CI_REDUCED := CONFIG=reduced GRESIK_ROUNDS=1
+
 # The reset and constraint checks run beside the two top flows, which share
 # the synthesized top with them.
 ci-flow:
-	$(CI_STAGE) partitions $(MAKE) --no-print-directory CONFIG=reduced PARTITION_CORES=4 -j 3 partitions
-	$(CI_STAGE) top $(MAKE) --no-print-directory CONFIG=reduced GRESIK_ROUNDS=1 CI_ROUTE_THREADS=6 -j 6 -k \
+	$(CI_STAGE) partitions $(MAKE) --no-print-directory $(CI_REDUCED) PARTITION_CORES=4 -j 3 partitions
+	$(CI_STAGE) top $(MAKE) --no-print-directory $(CI_REDUCED) CI_ROUTE_THREADS=6 -j 6 -k \
 	  check-reset check-reset-bad check-sdc check-sdc-bad judge-tool-a build/reduced/chip_a/baseline/seed1/figures.tsv
-	$(CI_STAGE) judge-checks $(MAKE) --no-print-directory CONFIG=reduced -j 2 check-judge-bad branch-diff-a
+	$(CI_STAGE) judge-checks $(MAKE) --no-print-directory $(CI_REDUCED) -j 2 check-judge-bad branch-diff-a
 
-# Detailed routing gives the same routes on any number of threads, so the
-# reduced tops are routed on more threads than their other stages use.
+# Detailed routing gave byte-identical reduced tops on 4 and 6 threads, so
+# CI routes them on more threads than their other stages use.
 ifdef CI_ROUTE_THREADS
 $(BUILD)/chip_a/%/route/chip_a.odb: TOP_THREADS = $(CI_ROUTE_THREADS)
 endif
@@ -38,4 +43,4 @@ ci-mutants-sources:
 	$(CI_STAGE) mutants-sources python3 scripts/mutants.py run --stage sources
 
 ci-mutants-flow: ci-flow
-	$(CI_STAGE) mutants-flow python3 scripts/mutants.py run --stage flow
+	GRESIK_ROUNDS=1 $(CI_STAGE) mutants-flow python3 scripts/mutants.py run --stage flow
