@@ -1,23 +1,26 @@
-# the test command: the engine, then the checks on sources and their planted
-# faults beside the reduced first arrangement end to end, then the faults
-# planted in what the flow reads
+# the test command: the checks on sources and their planted faults beside
+# the reduced first arrangement end to end, then the faults planted in what
+# the flow reads
 CI_JOBS ?= 4
 CI_STAGE := scripts/ci-stage
 
-.PHONY: ci ci-checks ci-flow ci-mutants-sources ci-mutants-flow
+.PHONY: ci ci-engine ci-checks ci-partitions ci-flow ci-mutants-sources ci-mutants-flow
 
+# The partitions need no engine, so their hardening starts with its build.
 ci:
 	@rm -f build/ci-times.txt
-	$(CI_STAGE) engine $(MAKE) --no-print-directory engine
 	$(MAKE) --no-print-directory -j 3 -k ci-checks ci-mutants-flow
 	@echo "ci: every check passed"
+
+ci-engine:
+	$(CI_STAGE) engine $(MAKE) --no-print-directory engine
 
 CI_CHECKS := unit tool-tests-bad tcl-bad check-views-bad \
 	sim-hub sim-hub-bad-caught sim-crypto_engine sim-crypto_engine-bad-caught \
 	sim-link_ctrl sim-link_ctrl-bad-caught sim-chip_a sim-chip_a-bad-caught \
 	ci-mutants-sources
 
-ci-checks:
+ci-checks: ci-engine
 	$(CI_STAGE) checks $(MAKE) --no-print-directory -j $(CI_JOBS) -k $(CI_CHECKS)
 
 # Every step on the reduced flow, planted faults included, runs with one
@@ -25,10 +28,12 @@ ci-checks:
 # without them would build the tool's flow again with four.
 CI_REDUCED := CONFIG=reduced GRESIK_ROUNDS=1
 
+ci-partitions:
+	$(CI_STAGE) partitions $(MAKE) --no-print-directory $(CI_REDUCED) PARTITION_CORES=4 -j 3 partitions
+
 # The reset and constraint checks run beside the two top flows, which share
 # the synthesized top with them.
-ci-flow:
-	$(CI_STAGE) partitions $(MAKE) --no-print-directory $(CI_REDUCED) PARTITION_CORES=4 -j 3 partitions
+ci-flow: ci-partitions ci-engine
 	$(CI_STAGE) top $(MAKE) --no-print-directory $(CI_REDUCED) CI_ROUTE_THREADS=6 -j 6 -k \
 	  check-reset check-reset-bad check-sdc check-sdc-bad judge-tool-a build/reduced/chip_a/baseline/seed1/figures.tsv
 	$(CI_STAGE) judge-checks $(MAKE) --no-print-directory $(CI_REDUCED) -j 2 check-judge-bad branch-diff-a
