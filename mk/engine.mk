@@ -1,5 +1,7 @@
 ENGINE_BUILD := build/engine
 ENGINE_JOBS ?= 3
+# extra ctest options, such as --stop-on-failure for the planted-fault runs
+UNIT_FLAGS ?=
 
 engine:
 	cmake -S . -B $(ENGINE_BUILD) -DCMAKE_BUILD_TYPE=Release
