@@ -12,9 +12,9 @@
 
 namespace {
 
-// Two main blocks with 150 ps (slow) trees, five with 30 ps trees in a row
+// Two main blocks with 200 ps (slow) trees, five with 30 ps trees in a row
 // beside them and two half-rate blocks further out. The short trees want
-// about 120 ps more than the others, so three of them, whose merge point lies
+// about 170 ps more than the others, so three of them, whose merge point lies
 // close to the main group's first one, share a chain that is not in front of
 // a span buffer and ends on one. That chain is slower in place than its
 // cells' sum by more than the pad tolerance, so the fit in place must
@@ -22,8 +22,8 @@ namespace {
 // because a chain holding one costs its wire and would not be hoisted here.
 gresik::Problem nested_case() {
   using gresik::Group;
-  gresik::Problem problem = pad_problem({block("u_mid0", "blk_mid", Group::Main, 5000),
-                                         block("u_mid1", "blk_mid", Group::Main, 30000),
+  gresik::Problem problem = pad_problem({block("u_base0", "blk_base", Group::Main, 5000),
+                                         block("u_base1", "blk_base", Group::Main, 30000),
                                          block("u_tiny0", "blk_tiny", Group::Main, 70000),
                                          block("u_tiny1", "blk_tiny", Group::Main, 95000),
                                          block("u_tiny2", "blk_tiny", Group::Main, 120000),

@@ -175,9 +175,11 @@ Each item gives its best figure and cause. The records are in runs/.
    run was made. `-reserve_ratio {}` gives the first release's reserve,
    which has no such check.
 5. **Planner gaps.** The fit in place can only shorten a hoisted chain
-   (design review T1, of which the floor choice and the downsizing of span
-   buffers before the wants are built). No unit test covers the
-   shortening: two faults planted by hand in it passed all tests. The
+   (design review T1, of which the floor choice is built, and the
+   downsizing of span buffers before the wants was built and taken out
+   again). `test_t1_shortening` covers the shortening and fails on two
+   faults planted in it by hand, one that lets feedback rounds shorten and
+   one that drops the span buffer from the end of a shortened chain. The
    target raise of the fit in place never triggered on any problem run.
    On a small test case, three of six pins ended outside the transition
    band and were listed as unfixable. Without a half-rate group there is
