@@ -74,6 +74,13 @@ gresik::Problem distance_case() {
   return problem;
 }
 
+// a partition moved along the row as block() would place it at x
+void move_to(gresik::Partition& partition, long x) {
+  Block moved = block(partition.instance, partition.master, partition.group, x);
+  partition.box = moved.box;
+  partition.clock_pin.position = moved.pin;
+}
+
 // the farthest clock pin of a group from the main group's start, in um
 double farthest_pin(const gresik::Problem& problem, gresik::Group group) {
   const gresik::Box& mux = problem.occupied.at("u_clk_mux");
@@ -259,14 +266,22 @@ TEST(test_u2_group_wire) {
 // the near ones', a ratio of 1.3 on top of the wire between the groups. With
 // no trim to be had, the near group wants delay below the ratio of any of
 // its pads, so the plan names a branch it leaves short, with the wanted
-// delay, the ratios and what is left, and every other branch ends within
-// half the balance band. The reserve is the first release's, since a
-// reserve for rises at 1.3 needs trims. The bad twin gives both groups the
-// near master, so no want lies below the pads' ratios.
+// delay and the ratios, and every branch it does not list ends within half
+// the balance band. The reserve is the first release's, since a reserve for
+// rises at 1.3 needs trims. The bad twin gives both groups the near master
+// and sets the far partitions among the near ones, so that neither group
+// reaches much farther than the other. No want then lies below the pads'
+// ratios and no branch is named.
 TEST(test_u2_difference_reported) {
   gresik::Problem problem = distance_case();
-  for (gresik::Partition& partition : problem.partitions)
+  const std::map<std::string, long> among = {
+      {"u_near0", 30000}, {"u_far0", 55000}, {"u_far1", 80000}, {"u_near1", 105000}, {"u_far2", 130000}};
+  for (gresik::Partition& partition : problem.partitions) {
     partition.master = partition.group == gresik::Group::Main && !check::bad ? "blk_deep" : "blk_base";
+    if (check::bad) move_to(partition, among.at(partition.instance));
+  }
+  std::cout << "farthest pins " << farthest_pin(problem, gresik::Group::Half) << " and "
+            << farthest_pin(problem, gresik::Group::Main) << " um from the root\n";
   for (gresik::Corner& corner : problem.corners)
     corner.liberty_files.push_back(cases + "/trim_blocks_" + corner.name + ".lib");
   problem.options["trim_step_um"] = "1000";
