@@ -17,6 +17,7 @@ TOP_ARRANGEMENT := $(TOP_CASE)/arrangement$(if $(filter reduced,$(CONFIG)),_redu
 TOP_DATA_W := $(DATA_W_$(CONFIG))
 export DESIGN
 export TOP_MASTERS := $(MASTERS)
+export TOP_INSTANCES := $(INSTANCES)
 export MAIN_PERIOD := $(MAIN_PERIOD_$(CONFIG))
 export REF_PERIOD := $(REF_PERIOD_$(CONFIG))
 export FLOW_SDC := $(TOP_SDC_DIR)/flow.sdc
@@ -231,7 +232,7 @@ $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash: $(TOP_BUILD)/$(1)/seed%/extract/slow.
 
 $(TOP_BUILD)/$(1)/seed%/figures.tsv: \
     $(foreach corner,slow fast,$(foreach mode,func ref,$(TOP_BUILD)/$(1)/seed%/judge/$(corner)_$(mode).tsv))
-	TOP_INSTANCES="$(INSTANCES)" tclsh flow/judge/summarize.tcl $$(@D) $(TOP_BUILD)/$(1) $(PARTITIONS_DIR) $(MAIN_PERIOD)
+	tclsh flow/judge/summarize.tcl $$(@D) $(TOP_BUILD)/$(1) $(PARTITIONS_DIR) $(MAIN_PERIOD)
 
 .PRECIOUS: $(TOP_BUILD)/$(1)/seed%/route/inputs.hash $(TOP_BUILD)/$(1)/seed%/route/$(DESIGN).odb \
   $(TOP_BUILD)/$(1)/seed%/extract/slow.spef $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash
@@ -321,7 +322,7 @@ check-top-bad: $(TOP_BUILD)/synth/$(DESIGN).v
 	    openroad -no_init -no_splash -exit flow/top/floorplan.tcl > $(TOP_BUILD)/bad/floorplan_edge.log 2>&1; then \
 	  echo "check-top-bad: the floorplan check passed a clock pin at the die edge" >&2; exit 1; fi
 	grep -q "u_crypto0 in N turns its clock pin to the die edge" $(TOP_BUILD)/bad/floorplan_edge.log
-	if TOP_INSTANCES="$(INSTANCES)" tclsh flow/judge/summarize.tcl $(TOP_BUILD)/bad/run $(TOP_BUILD)/bad/run $(TOP_CASE)/bad/partitions 675 \
+	if tclsh flow/judge/summarize.tcl $(TOP_BUILD)/bad/run $(TOP_BUILD)/bad/run $(TOP_CASE)/bad/partitions 675 \
 	    > $(TOP_BUILD)/bad/judge.log 2>&1; then \
 	  echo "check-top-bad: the judge passed an engine disagreement" >&2; exit 1; fi
 	grep -q "engine insertion disagrees with the timer at fast ref" $(TOP_BUILD)/bad/judge.log

@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend partitions [$inst getName] }
 }
 set partitions [lsort $partitions]
-if {[llength $partitions] != 9} { error "judge: expected 9 partition instances, found [llength $partitions]" }
+set expected 0
+foreach {master count} $::env(TOP_INSTANCES) { incr expected $count }
+if {[llength $partitions] != $expected} { error "judge: expected $expected partition instances, found [llength $partitions]" }
 
 # arrivals
 # Rising edges only. The half-rate clock rises at 0 together with the main
