@@ -631,15 +631,20 @@ their views. ``placed-a`` synthesizes, floorplans and places the top.
 mode and writes ``build/reduced/chip_a/gresik/seed1/figures.tsv``.
 
 The direct session reads the same files as the flow's clock-tree step. The
-setup script and the mode SDCs take the view folder and the two periods from
-the environment, and the periods are those of
-``tests/cases/chip_a/params.mk``::
+setup script takes the view folder and the partition masters from the
+environment, and the mode SDCs take the two periods from it. The masters and
+periods are those of ``tests/cases/chip_a/params.mk``::
 
-    export PARTITIONS_DIR=build/reduced/chip_a/views MAIN_PERIOD=675 REF_PERIOD=1000
+    export PARTITIONS_DIR=build/reduced/chip_a/views TOP_MASTERS="link_ctrl crypto_engine hub"
+    export MAIN_PERIOD=675 REF_PERIOD=1000
     mkdir -p build/reduced/guide
     cp build/reduced/chip_a/placed/chip_a.odb build/reduced/guide/placed.odb
 
-The session is saved as ``build/reduced/guide/trunk.tcl``:
+The session is saved as ``build/reduced/guide/trunk.tcl``. It asks for the
+first release's reserve (``-reserve {70 40} -reserve_ratio {}``), as the
+flow's step on the test tops does, so that the two change lists can be
+compared. With the default range the reserve holds trims and the change
+list differs from the first pad on:
 
 .. code-block:: tcl
 
@@ -659,7 +664,8 @@ The session is saved as ``build/reduced/guide/trunk.tcl``:
 
     set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
-      -out build/reduced/guide/trunk -jobs 4 -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc]
+      -out build/reduced/guide/trunk -jobs 4 -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc \
+      -reserve {70 40} -reserve_ratio {}]
     puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
 
     set skew [report_trunk_arrivals -clock_ports {clk ref_clk} -modes $modes \
