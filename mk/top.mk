@@ -247,6 +247,8 @@ export PREVIOUS_CHANGES := $(PREVIOUS_TRUNK)/changes.tcl
 export CHANGED_INSTANCES
 $(PREVIOUS_CHANGES): FORCE
 	$(MAKE) --no-print-directory TOP=$(PLACED_FROM) $(BUILD)/$(PLACED_FROM)/gresik/cts/$(DESIGN).odb
+
+$(TOP_BUILD)/incremental/cts/inputs.hash: $(PREVIOUS_CHANGES)
 $(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/layer_rc_trunk.tcl $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
 endif
 
