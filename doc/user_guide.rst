@@ -336,13 +336,16 @@ setup script::
     build_clock_trunk -clock_ports {clk ref_clk} \
         -modes [list func func.sdc ref ref.sdc] -corners {slow fast} \
         -setup_script corners_drop.tcl -cells $trunk_cells -out build/drop \
-        -incremental build/trunk/changes.tcl -instances {u_crypto0 u_crypto1}
+        -incremental build/trunk/changes.tcl \
+        -instances {u_crypto0 u_crypto1 u_crypto2 u_crypto3}
 
-The database must hold the previous trunk as its change list left it. The
-trunk is best rebuilt by that change list, because a DEF does not carry
-dont-touch. Every copy of a master
-whose views changed must be named, or the command stops with GCTS-8 and
-names the copy. Only the segments that feed named instances alone are
+The test tops' incremental step gives the other options of the first run
+again with the same values (``-reserve``, ``-reserve_ratio``,
+``-trunk_rule`` and ``-layer_rc`` among them). The database must hold the
+previous trunk as its change list left it. The trunk is best rebuilt by
+that change list, because a DEF does not carry dont-touch. Every copy of a
+master whose views changed must be named, or the command stops with GCTS-8
+and names the copy. Only the segments that feed named instances alone are
 planned again. The rest keeps its cells, nets and change list lines, and
 the common target and the offsets of the previous plan are kept.
 
@@ -452,8 +455,15 @@ through ``-plan``. The plan gives one of these reasons:
    * - ``cone_max:`` or ``cone_min:``
      - the (slow, fast) delay needed has a slow-to-fast ratio that no
        catalog cell gives
-     - add delay cells of other ratios to ``-cells``, since wire trim is
-       not built
+     - add delay cells of other ratios to ``-cells``, since a branch's own
+       pads are cells alone
+   * - ``wanted delay`` ... ``below`` ... ``of its own pads``
+     - the branch wants a delay at a lower slow-to-fast ratio than its own
+       pad cells give, and the trims above it leave more than half the
+       balance band at some corner
+     - add delay cells of a lower ratio to ``-cells``, or accept it as
+       listed, since trims are placed only at merge points and in the
+       reserve (see Limits)
    * - ``transition`` ... ``exceeds max_pin_slew_ps``, or ``exceeds the
        Liberty limit``
      - a cell or pin on the finished trunk sees too slow a transition, and
@@ -583,7 +593,8 @@ issues give the measured figures behind them.
   does not solve the schedule again. A re-solved subtree that shares a net
   with kept segments changes their load, and the command stops when that
   moves a kept instance by more than the model share. Incremental mode has
-  been run on the small test design only, not at full size.
+  been run on the small test design and on the reduced first arrangement
+  (Netlist drop, below), not at full size.
 * Wire trims are placed only in the chains at merge points and in the
   reserve. A branch's own pads are cells alone, whose slow-to-fast delay
   ratio is 1.905 to 2.12 on asap7, so a branch that wants less than that
@@ -612,19 +623,21 @@ Worked example
 
 The example builds the reduced first arrangement from a clean checkout,
 runs the tool once through the flow and once in a session of its own, and
-replays the change list. The tools named in the README must be on ``PATH``,
+replays the change list. Its second part re-solves the crypto engine's
+copies after a netlist drop in incremental mode. The tools named in the README must be on ``PATH``,
 and ``FLOW_HOME`` must point at OpenROAD-flow-scripts with its asap7
 platform. Every command is run from the top of the checkout, and results go
 under ``build/``::
 
     make engine
-    make CONFIG=reduced PARTITION_CORES=4 -j 3 partitions
+    make CONFIG=reduced PARTITION_CORES=4 partitions
     make CONFIG=reduced placed-a
     make CONFIG=reduced tool-a
     make CONFIG=reduced judge-tool-a
 
-``partitions`` hardens the three reduced partitions and writes and checks
-their views. ``placed-a`` synthesizes, floorplans and places the top.
+``partitions`` hardens the three reduced partitions one after another on
+four cores each, and writes and checks their views. With ``-j 3`` they run
+side by side on up to twelve cores. ``placed-a`` synthesizes, floorplans and places the top.
 ``tool-a`` runs the top flow with the tool at the clock-tree step
 (``flow/top/cts_gresik.tcl``), then repair, routing and extraction.
 ``judge-tool-a`` measures the routed top in one fresh process per corner and
@@ -699,15 +712,14 @@ session's change list with the one of the flow's run::
 
 Each ``cmp`` prints nothing when the files are equal.
 
+
 Results of the example
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The example was first run from a clean clone of commit 962faef with an
-empty ``HOME``, on the 15-core machine while other runs shared it. After
-the trunk rule, the layer figures and the pad floor changed, ``tool-a``,
-``judge-tool-a``, the direct session and the replay were run again at
-commit 4eecad1 on the partitions and placed database of that build, whose
-inputs had not changed. Every command passed.
+The example was last run from a clean clone of commit 3709a13, with the
+session as printed above, on the 15-core machine while other runs shared it
+(load average 12 to 29). No command was given more than four cores. Every
+command passed, and both ``cmp`` printed nothing.
 
 .. list-table::
    :header-rows: 1
@@ -715,15 +727,19 @@ inputs had not changed. Every command passed.
    * - command
      - wall time (s)
    * - ``make engine``
-     - 42
-   * - ``make CONFIG=reduced PARTITION_CORES=4 -j 3 partitions``
-     - 1,816
+     - 40
+   * - ``make CONFIG=reduced PARTITION_CORES=4 partitions``
+     - 1,156
    * - ``make CONFIG=reduced placed-a``
-     - 122
-   * - ``make CONFIG=reduced tool-a`` (commit 4eecad1)
-     - 362 in its stages (107 in the clock-tree step, 224 in routing)
-   * - direct session and replay (commit 4eecad1)
-     - 126
+     - 66
+   * - ``make CONFIG=reduced tool-a``
+     - 418 (158 in the clock-tree step, 198 in detailed routing)
+   * - ``make CONFIG=reduced judge-tool-a``
+     - 29
+   * - direct session
+     - 171
+   * - replay
+     - 12
 
 The flow's run was judged after routing and extraction
 (``build/reduced/chip_a/gresik/seed1/figures.tsv``):
@@ -733,34 +749,360 @@ The flow's run was judged after routing and extraction
 
    * - figure
      - value
-   * - worst skew (slow, early side), bar 27.00 ps
-     - 12.38 ps
+   * - worst skew (slow, late side), bar 27.00 ps
+     - 18.73 ps
    * - cross-partition hold violations
      - 0 at every corner and mode
    * - cross-partition setup WNS, slow corner, ``func``
-     - +151.20 ps
+     - +163.32 ps
    * - trunk transition and capacitance violations
      - 0
    * - trunk capacitance, slow corner
-     - 175.43 fF
+     - 178.46 fF
    * - placement legal, router DRC violations
      - yes, 0
    * - total cell area
-     - 8,892.344 um2
+     - 8,895.873 um2
 
 The direct session printed the following lines. Its skew is measured on
-global routes of the scratch copy, before repair and routing. The change
-list was the same as that of the flow's run, and the replayed DEF was equal
-to ``trunk.def``::
+global routes of the scratch copy, before repair and routing::
 
-    build_clock_trunk: worst skew 12.83 ps
-    report_trunk_arrivals: worst skew 12.83 ps
-    # round 1: worst skew 14.18 ps, 53% of the bar, worst error 11.65 ps
-    # round 2: worst skew 12.83 ps, 48% of the bar, worst error 1.83 ps
+    build_clock_trunk: worst skew 9.36 ps
+    report_trunk_arrivals: worst skew 9.36 ps
+    # round 1: worst skew 18.23 ps, 68% of the bar, worst error 6.76 ps
+    # round 2: worst skew 9.36 ps, 35% of the bar, worst error 5.37 ps
+    # round 3: worst skew 16.28 ps, 60% of the bar, worst error 5.57 ps
     # round 2 is applied
-    # skew slow func late 8.21 ps, bar 27.00 ps
-    # skew slow func early 12.83 ps, bar 27.00 ps
-    # skew fast func late 4.65 ps, bar 27.00 ps
-    # skew fast func early 6.87 ps, bar 27.00 ps
+    # skew slow func late 6.08 ps, bar 27.00 ps
+    # skew slow func early 9.36 ps, bar 27.00 ps
+    # skew fast func late 5.47 ps, bar 27.00 ps
+    # skew fast func early 3.15 ps, bar 27.00 ps
 
-The ``ref`` mode gave the same skew as ``func`` at both corners.
+The ``ref`` mode gave the same skew as ``func`` at both corners. Refinement
+stopped after round 3 because its skew was worse than round 2's. The plan
+lists ``u_crypto2`` as unfixable, and ``arrivals.tsv`` gives the reason on
+each of its rows::
+
+    wanted delay (120.8, 64.2) ps has a slow-to-fast ratio of 1.88, below the
+    1.905 to 2.120 of its own pads, and the trims above it left -0.6 ps at
+    corner slow and -2.4 ps at corner fast
+
+Its latency stays within the bar. Run without the two reserve options, the
+same session gave another change list, with 48 trunk cells against 42, and
+applied its round 1 at 10.66 ps.
+
+Netlist drop
+~~~~~~~~~~~~
+
+The second part re-solves the crypto engine's four copies after its netlist
+drop, on the trunk that the first part built. The drop (``crypto_drop``) is
+the crypto engine hardened again with a result stage after its round
+pipeline and a clock buffer every 18 um along its tree, on the die, pins and
+macro sites of the first hardening. The drop case (``chip_a_drop``) takes
+the first arrangement's placed database with the drop's views in the four
+crypto copies. Its incremental tree step (``flow/top/cts_incremental.tcl``)
+replays the first arrangement's change list on that database and runs
+``build_clock_trunk -incremental`` on ``u_crypto0`` to ``u_crypto3``::
+
+    make CONFIG=reduced partition-crypto_drop
+    make CONFIG=reduced placed-d
+    make CONFIG=reduced TOP=chip_a_drop build/reduced/chip_a_drop/incremental/cts/chip_a.odb
+    make CONFIG=reduced TOP=chip_a_drop build/reduced/chip_a_drop/incremental/seed1/figures.tsv
+
+The third command runs the incremental tree step alone, and the fourth
+takes its result through repair, routing, extraction and the judge.
+``tool-d`` is not used, because it also runs the tool from scratch on the
+new views. When the first arrangement's tree step has not been run, the
+incremental step runs it first. The number of rounds is hashed into the
+tree step, so the drop's targets are given the same ``GRESIK_ROUNDS`` as
+``tool-a`` (none here), or the first arrangement's trunk is built again
+with the other number.
+
+The step writes its outputs into
+``build/reduced/chip_a_drop/incremental/cts/trunk``. The rounds and the
+skew on global routes are read from the notes of ``rounds.tsv`` and
+``arrivals.tsv``, and the removed and added cells from ``delta.tcl``::
+
+    grep -h '^#' build/reduced/chip_a_drop/incremental/cts/trunk/rounds.tsv \
+      build/reduced/chip_a_drop/incremental/cts/trunk/arrivals.tsv
+    grep '^odb::dbInst_destroy' build/reduced/chip_a_drop/incremental/cts/trunk/delta.tcl
+    grep 'odb::dbInst_create' build/reduced/chip_a_drop/incremental/cts/trunk/delta.tcl
+
+Both change lists are checked by replay on the drop's placed database, in
+the environment of the first part with the drop's views::
+
+    export PARTITIONS_DIR=build/reduced/chip_a_drop/views TOP_MASTERS="link_ctrl crypto_engine hub"
+    export MAIN_PERIOD=675 REF_PERIOD=1000
+    mkdir -p build/reduced/guide_drop
+
+The whole change list is replayed on the placed database by
+``build/reduced/guide_drop/replay.tcl``:
+
+.. code-block:: tcl
+
+    source flow/top/corners.tcl
+    read_db build/reduced/chip_a_drop/placed/chip_a.odb
+    source build/reduced/chip_a_drop/incremental/cts/trunk/changes.tcl
+    write_def build/reduced/guide_drop/replay.def
+
+The delta is replayed on the previous trunk by
+``build/reduced/guide_drop/replay_delta.tcl``:
+
+.. code-block:: tcl
+
+    source flow/top/corners.tcl
+    read_db build/reduced/chip_a_drop/placed/chip_a.odb
+    source build/reduced/chip_a/gresik/cts/trunk/changes.tcl
+    source build/reduced/chip_a_drop/incremental/cts/trunk/delta.tcl
+    write_def build/reduced/guide_drop/delta.def
+
+The same step is run in a session of its own as
+``build/reduced/guide_drop/drop.tcl``:
+
+.. code-block:: tcl
+
+    lappend auto_path [file normalize tcl]
+    package require gresik
+
+    source flow/top/corners.tcl
+    read_db build/reduced/chip_a_drop/placed/chip_a.odb
+    read_sdc tests/cases/chip_a/sdc/flow.sdc
+    source $platform/setRC.tcl
+    source flow/top/cells.tcl
+    set_routing_layers -signal M2-M7 -clock M6-M7
+
+    set sdc_dir tests/cases/chip_a/sdc
+    set modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc]
+    source flow/top/layer_rc_trunk.tcl
+
+    set previous build/reduced/chip_a/gresik/cts/trunk/changes.tcl
+    source $previous
+
+    set instances {u_crypto0 u_crypto1 u_crypto2 u_crypto3}
+    set out build/reduced/guide_drop/drop
+    set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
+      -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
+      -out $out -jobs 4 -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc \
+      -reserve {70 40} -reserve_ratio {} -incremental $previous -instances $instances]
+    puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
+
+A copy of it that names two copies alone (``partial.tcl``) shows the check
+on a partial list. The replays and both sessions are run, and every output
+of the session is compared with the flow's::
+
+    openroad -no_init -no_splash -exit build/reduced/guide_drop/replay.tcl \
+      > build/reduced/guide_drop/replay.log 2>&1
+    openroad -no_init -no_splash -exit build/reduced/guide_drop/replay_delta.tcl \
+      > build/reduced/guide_drop/replay_delta.log 2>&1
+    cmp build/reduced/chip_a_drop/incremental/cts/trunk/trunk.def build/reduced/guide_drop/replay.def
+    cmp build/reduced/chip_a_drop/incremental/cts/trunk/trunk.def build/reduced/guide_drop/delta.def
+    openroad -no_init -no_splash -threads 4 -exit build/reduced/guide_drop/drop.tcl \
+      > build/reduced/guide_drop/drop.log 2>&1
+    grep -h 'worst skew' build/reduced/guide_drop/drop.log
+    for file in changes.tcl delta.tcl plan.txt trunk.def; do
+      cmp build/reduced/chip_a_drop/incremental/cts/trunk/$file build/reduced/guide_drop/drop/$file
+    done
+    sed -e 's/^set instances .*/set instances {u_crypto0 u_crypto1}/' \
+      -e 's/^set out .*/set out build\/reduced\/guide_drop\/partial/' \
+      build/reduced/guide_drop/drop.tcl > build/reduced/guide_drop/partial.tcl
+    openroad -no_init -no_splash -threads 4 -exit build/reduced/guide_drop/partial.tcl \
+      > build/reduced/guide_drop/partial.log 2>&1
+    grep -h GCTS build/reduced/guide_drop/partial.log
+
+Results of the drop
+~~~~~~~~~~~~~~~~~~~
+
+The drop was run in the same checkout after the first part. The
+incremental step was also run once with the first arrangement's tree step
+removed, and it built that step again first, to a byte-identical database
+and change list. Every command passed except ``partial.tcl``, which is
+meant to stop, and every ``cmp`` printed nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - wall time (s)
+   * - ``make CONFIG=reduced partition-crypto_drop``
+     - 464
+   * - ``make CONFIG=reduced placed-d``
+     - 13
+   * - the incremental tree step
+     - 180, or 341 with the first arrangement's tree step built first
+   * - the incremental flow routed and judged
+     - 291 (195 in detailed routing)
+   * - ``replay.tcl`` and ``replay_delta.tcl``
+     - 11 and 12
+   * - ``drop.tcl``
+     - 174
+   * - ``partial.tcl``
+     - 34
+
+The reduced drop rose far less than the full-size one (22.7 and 16.0 ps).
+On the reduced die the buffer distance of 18 um adds no level, and the
+clock-tree log of both hardenings
+(``logs/asap7/crypto_engine/base/4_1_cts.log`` under the partition's build
+folder) reports three buffers on every clock path. The views' summaries
+give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``crypto_engine``
+     - ``crypto_drop``
+   * - cells
+     - 3,903
+     - 4,003
+   * - max clock tree path, slow (ps)
+     - 127.72
+     - 134.35
+   * - max clock tree path, fast (ps)
+     - 81.38
+     - 87.13
+   * - setup slack, slow (ps)
+     - 40.1
+     - 36.3
+
+The rise of 6.63 ps at the slow corner and 5.75 ps at the fast one (ratio
+1.15) exceeds the model share of 3.00 ps, so all four copies count as
+changed. The step printed no message of the tool. Its log holds the
+warning ``STA-0363`` for ``clone_*_u_clk_half/Y``, a pattern of the mode
+SDCs that matches only the baseline's clone of the generated-clock buffer,
+as in the first part's tree step. The notes of ``rounds.tsv`` and
+``arrivals.tsv`` read::
+
+    # round 1: worst skew 20.65 ps, 76% of the bar, worst error of a re-solved instance 7.08 ps, largest move of a kept instance -0.25 ps u_link0 fast func late
+    # round 2: worst skew 11.50 ps, 43% of the bar, worst error of a re-solved instance 4.70 ps, largest move of a kept instance +0.00 ps none
+    # round 3: worst skew 15.30 ps, 57% of the bar, worst error of a re-solved instance 1.57 ps, largest move of a kept instance +0.00 ps none
+    # round 2 is applied
+    # skew slow func late 11.50 ps, bar 27.00 ps
+    # skew slow func early 4.80 ps, bar 27.00 ps
+    # skew fast func late 5.08 ps, bar 27.00 ps
+    # skew fast func early 3.33 ps, bar 27.00 ps
+
+The ``ref`` mode gave the same skew as ``func``. The rows of the five kept
+instances in ``arrivals.tsv`` are the same as in the first part's, and no
+instance is listed unfixable. The re-solved copies' rows at the slow
+corner in ``func`` on the late side (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - arrival
+     - insertion
+     - latency
+     - target
+     - error
+   * - ``u_crypto0``
+     - 576.21
+     - 134.35
+     - 710.56
+     - 715.08
+     - -4.52
+   * - ``u_crypto1``
+     - 579.93
+     - 134.35
+     - 714.28
+     - 716.49
+     - -2.20
+   * - ``u_crypto2``
+     - 583.73
+     - 134.35
+     - 718.08
+     - 719.33
+     - -1.25
+   * - ``u_crypto3``
+     - 576.58
+     - 134.35
+     - 710.93
+     - 715.58
+     - -4.65
+
+Every crypto copy hangs from the half-rate group start, so the whole
+half-rate group was planned again. The delta removes its 20 cells and 20
+nets and adds 18 cells and 18 nets. The 22 cells of the main group are
+kept with their change list lines. The
+reserve was planned again at its full size, on the same sites with the
+same masters under new names, so the rise was taken up by the branches'
+own pads. The half-rate group's cells by master:
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - first arrangement
+     - after the drop
+   * - BUFx24 (reserve)
+     - 1
+     - 1
+   * - BUFx8
+     - 1
+     - 1
+   * - BUFx4
+     - 9
+     - 9
+   * - HB4xp67
+     - 0
+     - 1
+   * - HB2xp67 (one in the reserve)
+     - 5
+     - 3
+   * - HB1xp67
+     - 4
+     - 3
+
+The incremental flow's top was judged after repair, routing and extraction
+(``build/reduced/chip_a_drop/incremental/seed1/figures.tsv``), beside the
+first part's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first arrangement
+     - after the drop
+   * - skew, slow late and early (ps), bar 27.00 ps
+     - 18.73, 10.12
+     - 21.95, 13.32
+   * - skew, fast late and early (ps)
+     - 13.81, 9.98
+     - 14.71, 10.50
+   * - cross-partition hold violations
+     - 0
+     - 0
+   * - cross-partition setup WNS, slow ``func`` (ps)
+     - +163.32
+     - +163.34
+   * - trunk transition and capacitance violations
+     - 0
+     - 0
+   * - trunk capacitance, slow corner (fF)
+     - 178.46
+     - 176.46
+   * - placement legal, router DRC violations
+     - yes, 0
+     - yes, 0
+   * - total cell area (um2)
+     - 8,895.873
+     - 8,955.771
+
+The judge has no figure for the kept instances' arrivals. Compared row by
+row in ``judge/*.tsv`` of the two runs, their judged arrivals moved by at
+most 0.05 ps (``u_link2``, slow corner). The skew after extraction is
+10.45 ps above that on global routes, against 9.37 ps in the first part.
+The worst pair is the hub and ``u_crypto1`` at the slow corner.
+
+The partial list stopped before any edit::
+
+    GCTS-8: u_crypto2 is not named in -instances, but its modeled insertion
+    delay differs from the previous plan's by +6.63 ps at corner slow (mode
+    func), more than the model share of 3.00 ps
+
+Not run: the drop case's own baseline and the tool from scratch on the
+drop's views (``judge-baseline-d``, ``tool-d``), so the bars of the drop
+case against its own baseline, the capacitance bar among them, are not
+judged here. The reduced drop's rise is small and lies below the ratio
+range of 1.3 to 2.1, so the example does not exercise the reserve, and
+nothing was run at full size.
