@@ -84,8 +84,10 @@ column.
      - A removable one-stage reserve on the half-rate segment, matched on
        the main group's start, is consumed by incremental mode.
      - incremental mode consumes the reserve on mini_top (a 34/17 ps drop of
-       the crypto view re-solved the half-rate group alone); the netlist
-       drop's full-size run is not made
+       the crypto view re-solved the half-rate group alone); on the reduced
+       first arrangement the crypto netlist drop's change list differs from
+       the first one only in the half-rate group's lines (user guide,
+       Worked example); the netlist drop's full-size run is not made
    * - R8
      - A failure after the first edit leaves the design half-edited and
        without a change list.
@@ -246,7 +248,9 @@ column.
        named, stops the command with GCTS-8 naming it.
      - ``test_u3_changed_not_named`` (engine unit test). A tool test with a
        partial list is not yet written; on mini_top a run naming
-       ``u_crypto0`` alone stopped with GCTS-8 naming ``u_crypto1``
+       ``u_crypto0`` alone stopped with GCTS-8 naming ``u_crypto1``, and on
+       the reduced crypto netlist drop a session naming ``u_crypto0`` and
+       ``u_crypto1`` stopped naming ``u_crypto2``
    * - U5
      - Every trunk cell and net is dont-touch, so the delta's first removal
        stops with ODB-0362 and a connection to the group start's net with

@@ -119,10 +119,10 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 | refinement on scratch copies, one corner per timer process | built; the release's tree step took 160 s, three rounds, round 3 applied at 6.79 ps on the global route |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md); the release checkout rebuilt byte-identical views (runs/release-1.0.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
-| user guide | doc/, followed from a clean clone on the reduced first arrangement |
+| user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
 | reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
 | wire trim and the reserve sized for a rise range | built in the engine (plan version 2); on the reduced first arrangement after the change the tool gave 30.41 ps of skew and 236.65 fF of trunk, both past their bars (known issue 4); no full-size run since |
-| incremental mode (`-incremental`, `-instances`) | built; run on mini_top only (a crypto drop of 34/17 ps re-solved at 12.56 ps of skew, delta and whole change list replayed to the tool's DEF), not at full size |
+| incremental mode (`-incremental`, `-instances`) | built; run on mini_top (a crypto drop of 34/17 ps re-solved at 12.56 ps of skew, delta and whole change list replayed to the tool's DEF) and on the reduced first arrangement's crypto netlist drop (a rise of 6.63/5.75 ps re-solved at 11.50 ps on global routes and 21.95 ps after extraction, both replays equal to the tool's DEF, user guide), not at full size |
 | second arrangement and netlist drop | not started (second release) |
 
 ## Known issues
@@ -150,7 +150,8 @@ Each item gives its best figure and cause. The records are in runs/.
    to 33% above their estimate (design review T2). The span limit assumes
    10%. Skew after extraction stays under the bar.
 4. **Incremental mode is untried at full size.** It was run on mini_top
-   alone. It keeps each re-solved instance's previous offset instead of
+   and on the reduced first arrangement, whose crypto netlist drop rose by
+   only 6.63 and 5.75 ps and left the reserve whole. It keeps each re-solved instance's previous offset instead of
    solving the schedule again. A re-solved subtree that hangs from a kept
    net changes that net's load: re-solving u_link0 and u_link1 on mini_top
    would have moved the kept u_hub by 19.6 ps, and the command stopped with
