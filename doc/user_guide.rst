@@ -718,8 +718,8 @@ Results of the example
 
 The example was last run from a clean clone of commit 3709a13, with the
 session as printed above, on the 15-core machine while other runs shared it
-(load average 12 to 29). No command was given more than four cores. Every
-command passed, and both ``cmp`` printed nothing.
+(load average 12 to 29). Every command passed, and both ``cmp`` printed
+nothing.
 
 .. list-table::
    :header-rows: 1
