@@ -717,9 +717,8 @@ Results of the example
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The example was last run from a clean clone of commit 3709a13, with the
-session as printed above, on the 15-core machine while other runs shared it
-(load average 12 to 29). Every command passed, and both ``cmp`` printed
-nothing.
+session as printed above, on the 15-core machine while other runs shared
+it. Every command passed, and both ``cmp`` printed nothing.
 
 .. list-table::
    :header-rows: 1
@@ -912,7 +911,8 @@ of the session is compared with the flow's::
 Results of the drop
 ~~~~~~~~~~~~~~~~~~~
 
-The drop was run in the same checkout after the first part. The
+The drop was run in the same checkout after the first part, with
+``mk/top.mk`` as it stands here. The
 incremental step was also run once with the first arrangement's tree step
 removed, and it built that step again first, to a byte-identical database
 and change list. Every command passed except ``partial.tcl``, which is
