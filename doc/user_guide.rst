@@ -624,10 +624,10 @@ Worked example
 The example builds the reduced first arrangement from a clean checkout,
 runs the tool once through the flow and once in a session of its own, and
 replays the change list. Its second part re-solves the crypto engine's
-copies after a netlist drop in incremental mode. The tools named in the README must be on ``PATH``,
-and ``FLOW_HOME`` must point at OpenROAD-flow-scripts with its asap7
-platform. Every command is run from the top of the checkout, and results go
-under ``build/``::
+copies after a netlist drop in incremental mode. The tools named in the
+README must be on ``PATH``, and ``FLOW_HOME`` must point at
+OpenROAD-flow-scripts with its asap7 platform. Every command is run from
+the top of the checkout, and results go under ``build/``::
 
     make engine
     make CONFIG=reduced PARTITION_CORES=4 partitions
@@ -637,7 +637,8 @@ under ``build/``::
 
 ``partitions`` hardens the three reduced partitions one after another on
 four cores each, and writes and checks their views. With ``-j 3`` they run
-side by side on up to twelve cores. ``placed-a`` synthesizes, floorplans and places the top.
+side by side on up to twelve cores. ``placed-a`` synthesizes, floorplans
+and places the top.
 ``tool-a`` runs the top flow with the tool at the clock-tree step
 (``flow/top/cts_gresik.tcl``), then repair, routing and extraction.
 ``judge-tool-a`` measures the routed top in one fresh process per corner and
@@ -656,8 +657,8 @@ periods are those of ``tests/cases/chip_a/params.mk``::
 The session is saved as ``build/reduced/guide/trunk.tcl``. It asks for the
 first release's reserve (``-reserve {70 40} -reserve_ratio {}``), as the
 flow's step on the test tops does, so that the two change lists can be
-compared. With the default range the reserve holds trims and the change
-list differs from the first pad on:
+compared. With the default range the change list differs from the first
+pad on:
 
 .. code-block:: tcl
 
@@ -711,7 +712,6 @@ session's change list with the one of the flow's run::
     cmp build/reduced/chip_a/gresik/cts/trunk/changes.tcl build/reduced/guide/trunk/changes.tcl
 
 Each ``cmp`` prints nothing when the files are equal.
-
 
 Results of the example
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -912,10 +912,9 @@ Results of the drop
 ~~~~~~~~~~~~~~~~~~~
 
 The drop was run in the same checkout after the first part, with
-``mk/top.mk`` as it stands here. The
-incremental step was also run once with the first arrangement's tree step
-removed, and it built that step again first, to a byte-identical database
-and change list. Every command passed except ``partial.tcl``, which is
+``mk/top.mk`` as it stands here. The incremental step was also run once
+with the first arrangement's tree step removed, and it built that step
+again first, to a byte-identical database and change list. Every command passed except ``partial.tcl``, which is
 meant to stop, and every ``cmp`` printed nothing.
 
 .. list-table::
@@ -1096,9 +1095,7 @@ The worst pair is the hub and ``u_crypto1`` at the slow corner.
 
 The partial list stopped before any edit::
 
-    GCTS-8: u_crypto2 is not named in -instances, but its modeled insertion
-    delay differs from the previous plan's by +6.63 ps at corner slow (mode
-    func), more than the model share of 3.00 ps
+    Error: partial.tcl, 23 GCTS-8: u_crypto2 is not named in -instances, but its modeled insertion delay differs from the previous plan's by +6.63 ps at corner slow (mode func), more than the model share of 3.00 ps
 
 Not run: the drop case's own baseline and the tool from scratch on the
 drop's views (``judge-baseline-d``, ``tool-d``), so the bars of the drop
