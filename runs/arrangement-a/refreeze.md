@@ -40,8 +40,8 @@ The release's figures are those of runs/release-1.0.md (commit 4f3de01).
 | trunk violations, router DRC, placement | 0, 0, legal | 0, 0, legal | |
 
 The one hold miss left at the fast corner was met at the global routes'
-parasitics and the extraction took 13.6 ps from it, more than the 10 ps
-margin the repair keeps there. The margins come from the reduced
+parasitics, where the repair keeps 10 ps of margin, so the extraction took at least 13.6 ps from it.
+The margins come from the reduced
 configuration, where extraction took up to 9.2 ps at the fast corner.
 
 ## Tool against the frozen baseline
