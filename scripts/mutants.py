@@ -10,7 +10,11 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants", "table.tsv")
-COLUMNS = ["id", "file", "line", "operator", "occurrence", "check", "text"]
+COLUMNS = ["id", "file", "line", "operator", "occurrence", "check", "text", "status", "note"]
+# A row that does not build or whose logic is deleted is kept as left, and a
+# fault shown equivalent is kept as equivalent, each with its reason in the note.
+# Neither is planted again.
+STATUSES = ("planted", "left", "equivalent")
 
 # operators, each a list of (pattern, replacement) tried in order
 OPERATORS = {
@@ -36,7 +40,10 @@ def read_table():
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(COLUMNS):
                 sys.exit(f"mutants: {TABLE}:{number}: {len(fields)} fields, want {len(COLUMNS)}")
-            rows.append(dict(zip(COLUMNS, fields)))
+            row = dict(zip(COLUMNS, fields))
+            if row["status"] not in STATUSES:
+                sys.exit(f"mutants: {TABLE}:{number}: status {row['status']}, want one of {', '.join(STATUSES)}")
+            rows.append(row)
     return rows
 
 
@@ -78,6 +85,22 @@ def code_line(text, suffix):
     return not stripped.startswith(marker) and not stripped.startswith("/*") and not stripped.startswith("*")
 
 
+def block(pattern, lines):
+    # from the first line matching the pattern to the line that closes its braces
+    start = next((i for i, text in enumerate(lines) if re.search(pattern, text)), None)
+    if start is None:
+        sys.exit(f"mutants: no line matches {pattern}")
+    depth, opened = 0, False
+    for i in range(start, len(lines)):
+        depth += lines[i].count("{") - lines[i].count("}")
+        opened = opened or "{" in lines[i]
+        if not opened and lines[i].rstrip().endswith(";"):
+            sys.exit(f"mutants: the line at {pattern} is a declaration, not a block")
+        if opened and depth <= 0:
+            return range(start + 1, i + 2)
+    sys.exit(f"mutants: the block at {pattern} does not close")
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
@@ -85,9 +108,12 @@ def draw(args):
     suffix = os.path.splitext(path)[1]
     with open(path) as handle:
         lines = handle.read().split("\n")
+    allowed = set()
+    for pattern in args.within:
+        allowed.update(block(pattern, lines))
     candidates = []
     for number, text in enumerate(lines, 1):
-        if not code_line(text, suffix):
+        if not code_line(text, suffix) or (allowed and number not in allowed):
             continue
         for operator in sorted(OPERATORS):
             for occurrence, _ in enumerate(sites(operator, text)):
@@ -98,10 +124,24 @@ def draw(args):
     for _ in range(args.count):
         number, operator, occurrence = rng.choice(candidates)
         row = {"id": next_id, "file": args.file, "line": number, "operator": operator,
-               "occurrence": occurrence, "check": args.check, "text": lines[number - 1].strip()}
+               "occurrence": occurrence, "check": args.check, "text": lines[number - 1].strip(),
+               "status": "planted", "note": "-"}
         rows.append(row)
         print("drew", row)
         next_id += 1
+    write_table(rows)
+
+
+def retire(args):
+    rows = read_table()
+    found = [row for row in rows if row["id"] == args.id]
+    if not found:
+        sys.exit(f"mutants: no row {args.id}")
+    if "\t" in args.note or "\n" in args.note:
+        sys.exit("mutants: the note must be one line without tabs")
+    found[0]["status"] = args.status
+    found[0]["note"] = args.note
+    print("kept", found[0])
     write_table(rows)
 
 
@@ -128,6 +168,12 @@ def run(args):
         rows = [row for row in rows if reads_flow(row) == (args.stage == "flow")]
     if not rows:
         sys.exit(f"mutants: no row for stage {args.stage}" + (f" and id {args.only}" if args.only else ""))
+    for row in rows:
+        if row["status"] != "planted":
+            print(f"mutant {row['id']}: not planted, {row['status']}: {row['note']}")
+    rows = [row for row in rows if row["status"] == "planted"]
+    if not rows:
+        sys.exit("mutants: no planted row to run")
     failures = 0
     for row in rows:
         path = os.path.join(ROOT, row["file"])
@@ -184,12 +230,18 @@ def main():
     drawing.add_argument("--check", required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, default=1)
+    # draw only inside the blocks that open at these patterns, such as a function's first line
+    drawing.add_argument("--within", action="append", default=[])
     running = sub.add_parser("run")
     running.add_argument("--only")
     # sources: checks that read no flow result; flow: checks run with CONFIG=
     running.add_argument("--stage", choices=["all", "sources", "flow"], default="all")
+    retiring = sub.add_parser("retire")
+    retiring.add_argument("--id", required=True)
+    retiring.add_argument("--status", choices=["left", "equivalent"], required=True)
+    retiring.add_argument("--note", required=True)
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "run": run, "retire": retire}[args.command](args)
 
 
 if __name__ == "__main__":
