@@ -174,8 +174,22 @@ def run(args):
     rows = [row for row in rows if row["status"] == "planted"]
     if not rows:
         sys.exit("mutants: no planted row to run")
+    # A check that already fails on the unmodified tree would catch every
+    # fault, so each check is first run once without one and must pass.
+    broken = {}
+    for check in sorted({row["check"] for row in rows}):
+        result, work, log = trial(check, reads_flow({"check": check}), None)
+        if result != 0:
+            broken[check] = log
+            print(f"check '{check}' fails on the unmodified tree, so its rows are not planted (log {log})")
+        else:
+            shutil.rmtree(work)
+
     failures = 0
     for row in rows:
+        if row["check"] in broken:
+            failures += 1
+            continue
         path = os.path.join(ROOT, row["file"])
         suffix = os.path.splitext(path)[1]
         with open(path) as handle:
@@ -190,36 +204,52 @@ def run(args):
             print(f"mutant {row['id']}: operator {row['operator']} no longer applies")
             failures += 1
             continue
-        work = tempfile.mkdtemp(prefix=f"mutant{row['id']}-")
-        copy = os.path.join(work, "tree")
-        shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
-        build = os.path.join(ROOT, "build")
-        os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-        # Only a check run with CONFIG= sees the original's flow results, and
-        # everything else is built again in the copy. A check on sources alone
-        # can then run while the flow is still writing its folders.
-        if reads_flow(row):
-            for name in ("full", "reduced"):
-                if os.path.isdir(os.path.join(build, name)):
-                    os.symlink(os.path.join(os.path.realpath(build), name), os.path.join(copy, "build", name))
         lines[index] = changed
-        with open(os.path.join(copy, row["file"]), "w") as handle:
-            handle.write("\n".join(lines))
-        # the unit tests stop at their first failure, which is all a planted fault needs
-        environment = dict(os.environ, UNIT_FLAGS="--stop-on-failure")
-        log = os.path.join(work, "check.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(row["check"], shell=True, cwd=copy, env=environment,
-                                    stdout=handle, stderr=subprocess.STDOUT)
-        if result.returncode == 0:
-            print(f"mutant {row['id']}: MISSED by '{row['check']}' ({row['file']}:{index + 1}: {changed.strip()})")
+        result, work, log = trial(row["check"], reads_flow(row), (row["file"], "\n".join(lines)), row["id"])
+        where = f"{row['file']}:{index + 1}: {changed.strip()}"
+        if result == 0:
+            print(f"mutant {row['id']}: MISSED by '{row['check']}' ({where}, log {log})")
             failures += 1
         else:
-            print(f"mutant {row['id']}: caught by '{row['check']}' ({row['file']}:{index + 1}: {changed.strip()})")
+            print(f"mutant {row['id']}: caught by '{row['check']}' ({where})")
+            print(f"mutant {row['id']}: first failure: {first_failure(log)}")
             shutil.rmtree(work)
     if failures:
         sys.exit(f"mutants: {failures} not caught or not planted")
     print(f"mutants: every planted fault was caught ({len(rows)} rows, stage {args.stage})")
+
+
+def trial(check, flow, edit, name="original"):
+    work = tempfile.mkdtemp(prefix=f"mutant-{name}-")
+    copy = os.path.join(work, "tree")
+    shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
+    build = os.path.join(ROOT, "build")
+    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+    # Only a check run with CONFIG= sees the original's flow results, and
+    # everything else is built again in the copy. A check on sources alone
+    # can then run while the flow is still writing its folders.
+    if flow:
+        for config in ("full", "reduced"):
+            if os.path.isdir(os.path.join(build, config)):
+                os.symlink(os.path.join(os.path.realpath(build), config), os.path.join(copy, "build", config))
+    if edit:
+        with open(os.path.join(copy, edit[0]), "w") as handle:
+            handle.write(edit[1])
+    # the unit tests stop at their first failure, which is all a planted fault needs
+    environment = dict(os.environ, UNIT_FLAGS="--stop-on-failure")
+    log = os.path.join(work, "check.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(check, shell=True, cwd=copy, env=environment,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode, work, log
+
+
+def first_failure(log):
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if re.search(r"error|fail", line, re.IGNORECASE) and "-Werror" not in line:
+                return line.strip()[:200]
+    return "no line names an error"
 
 
 def main():
