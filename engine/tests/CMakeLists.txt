@@ -70,6 +70,7 @@ gresik_tests(test_plan
 
 gresik_tests(test_pads
   test_pad_hoist_shared
+  test_pad_hoist_small_saving
   test_pad_floor_one_cell
   test_fit_in_place
   test_balance_step_rounding)
@@ -83,7 +84,8 @@ gresik_tests(test_incremental
   test_incremental_owners
   test_incremental_removal
   test_u3_changed_not_named
-  test_incremental_within_share)
+  test_incremental_within_share
+  test_incremental_pins_once)
 
 gresik_tests(test_trim
   test_reserve_check_small

@@ -1,14 +1,15 @@
 #include <cmath>
+#include <map>
 #include <set>
 #include <string>
+#include <utility>
 
 #include "check.h"
+#include "pad_cases.h"
 #include "gresik/incremental.h"
 #include "gresik/model.h"
 
 namespace {
-
-const std::string cases = GRESIK_CASES_DIR;
 
 // a trunk of two groups: the main root feeds a merge with u_link0 and u_link1
 // below, the half-rate root feeds u_crypto0 and u_crypto1 behind a reserve
@@ -139,6 +140,56 @@ TEST(test_incremental_within_share) {
   for (const char* name : {"u_link1", "u_crypto0", "u_crypto1"}) add_prediction(previous, name, "slow", 0);
   for (const gresik::InsertionChange& change : gresik::insertion_changes(problem, previous))
     if (change.instance == "u_link0") CHECK(std::fabs(change.difference) <= 3.0);
+}
+
+// One main branch of the pad case planned again below a kept cell: the
+// sub-plan's first net is the kept net of that cell, and every pin stays in
+// exactly one conn record of the merged plan. The bad twin repeats the kept
+// cell's output record, as a merge that copied the sub-plan's driver would.
+TEST(test_incremental_pins_once) {
+  gresik::Problem problem = shared_case();
+  gresik::Plan previous = gresik::plan_trunk(problem);
+  problem.resolve = {"u_early1"};
+  gresik::RemovalScope scope = gresik::removal_scope(previous, {"u_early1"});
+  CHECK(scope.subtrees.size() == 1);
+
+  // kept cells as placed, and an arrival at the kept driver set by hand,
+  // since no timer runs here
+  for (const gresik::PlanCell& cell : previous.cells) {
+    if (scope.removed_cells.count(cell.name)) continue;
+    for (const gresik::CatalogCell& catalog : problem.cells)
+      if (catalog.master == cell.master)
+        problem.occupied[cell.name] = {cell.origin.x, cell.origin.y, cell.origin.x + catalog.width,
+                                       cell.origin.y + catalog.height};
+  }
+  for (int id : scope.subtrees)
+    for (const gresik::Corner& corner : problem.corners)
+      for (const gresik::Mode& mode : problem.modes)
+        for (gresik::Side side : {gresik::Side::Late, gresik::Side::Early}) {
+          bool slow = corner.name == "slow";
+          problem.attach.push_back({id, corner.name, mode.name, side, slow ? 60.0 : 30.0, slow ? 20.0 : 10.0});
+        }
+
+  gresik::Plan merged = gresik::plan_incremental(problem, previous);
+  std::string driver;
+  for (const gresik::PlanSegment& segment : previous.segments)
+    if (segment.id == scope.subtrees.front()) driver = segment.driver;
+  CHECK(!driver.empty() && driver != "root");
+  if (check::bad)
+    for (const gresik::PlanConn& conn : merged.conns)
+      if (conn.instance == driver && conn.pin == "Y") {
+        merged.conns.push_back(conn);
+        break;
+      }
+
+  std::map<std::pair<std::string, std::string>, int> records;
+  for (const gresik::PlanConn& conn : merged.conns) ++records[{conn.instance, conn.pin}];
+  std::cout << merged.conns.size() << " conn records, branch driven by " << driver << "\n";
+  CHECK(records.count({driver, "Y"}) == 1);
+  CHECK(records.count({"u_early1", "clk"}) == 1);
+  for (const auto& [pin, count] : records)
+    if (count != 1)
+      check::fail(__FILE__, __LINE__, pin.first + "/" + pin.second + " is in " + std::to_string(count) + " conn records");
 }
 
 TEST_MAIN

@@ -154,6 +154,47 @@ TEST(test_pad_hoist_shared) {
   CHECK(tree.with_role(half_root, gresik::CellRole::Pad).empty());
 }
 
+// With the half-rate arrivals 110 ps (slow) and 55 ps (fast) earlier, two
+// main blocks share about one HB2xp67 beyond their floor. A chain of one cell
+// saves its own input capacitance, well under 1 fF, and is still hoisted to
+// the main root, because any saving counts. The bad twin gives the main
+// blocks the half-rate blocks' master and arrivals, so that they share
+// nothing beyond the floor.
+TEST(test_pad_hoist_small_saving) {
+  using gresik::Group;
+  std::string early = check::bad ? "blk_half" : "blk_early";
+  gresik::Problem problem = pad_problem({block("u_early0", early, Group::Main, 5000),
+                                         block("u_early1", early, Group::Main, 30000),
+                                         block("u_half0", "blk_half", Group::Half, 110000),
+                                         block("u_half1", "blk_half", Group::Half, 135000)});
+  for (gresik::RootArrival& arrival : problem.root_arrivals)
+    if (arrival.group == Group::Half) arrival.arrival -= arrival.corner == "slow" ? 110 : 55;
+  if (check::bad)
+    for (gresik::RootArrival& arrival : problem.root_arrivals)
+      for (const gresik::RootArrival& half : problem.root_arrivals)
+        if (arrival.group == Group::Main && half.group == Group::Half && half.corner == arrival.corner &&
+            half.mode == arrival.mode && half.side == arrival.side)
+          arrival.arrival = half.arrival;
+  gresik::Plan plan = gresik::plan_trunk(problem);
+  Tree tree(plan, problem);
+
+  int main_root = tree.root(Group::Main), half_root = tree.root(Group::Half);
+  CHECK(main_root >= 0 && half_root >= 0);
+  if (main_root < 0 || half_root < 0) return;
+  std::multiset<std::string> hoisted = masters(tree.with_role(main_root, gresik::CellRole::Pad));
+  for (const gresik::PlanCell* cell : tree.with_role(half_root, gresik::CellRole::Reserve)) {
+    auto match = hoisted.find(cell->master);
+    CHECK(match != hoisted.end());
+    if (match != hoisted.end()) hoisted.erase(match);
+  }
+  std::map<std::string, Element> catalog = elements(problem);
+  double capacitance = 0;
+  for (const std::string& master : hoisted) capacitance += catalog.at(master).capacitance;
+  std::cout << "main root carries " << hoisted.size() << " shared pads of " << capacitance << " fF\n";
+  CHECK(!hoisted.empty());
+  CHECK(capacitance < 1.0);
+}
+
 // Every branch keeps at least the delay of the fastest pad element in pads
 // of its own, which takes one cell. The bad twin drops the own pads of one
 // branch from the plan.
