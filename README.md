@@ -69,6 +69,17 @@ is expected to fail on a bad input is run and must fail.
 may be a link to a cache folder. Stages are redone when the content of
 their inputs changes.
 
+Each row of the fault table names a line, a fault from a fixed list of
+operators (relational, arithmetic, logical, constant and delete) and the
+check that must catch it. `scripts/mutants.py draw` adds rows, and
+`scripts/mutants.py run` plants each one in a copy of the tree. Every
+check is first run once on an unmodified copy and must pass there, so a
+check that already fails catches nothing. A row whose copy does not build
+is kept with the status `left` and its reason, and is not planted again.
+Rows 5, 7, 8 and 9 left for this reason, and rows 10 and 11 were drawn in
+their place. A fault shown to be equivalent would be kept as `equivalent`
+in the same way, and another row drawn.
+
 ## Status
 
 The figures come from the release run, `make results` in a clean checkout
@@ -182,8 +193,7 @@ Each item gives its best figure and cause. The records are in runs/.
    On a small test case, three of six pins ended outside the transition
    band and were listed as unfixable. Without a half-rate group there is
    no reserve, and the mux then drives the first long stretch itself
-   (90 to 251 ps of transition on scratch cases). Planted fault 5 is caught
-   only because the copy does not build.
+   (90 to 251 ps of transition on scratch cases).
 6. **The baseline is weak.** The stock tree builder balances each clock
    net alone, so the half-rate group arrives hundreds of ps after the main
    one even with the best stock settings found (runs/arrangement-a/README.md),
