@@ -220,7 +220,10 @@ def run(args):
 
 
 def trial(check, flow, edit, name="original"):
-    work = tempfile.mkdtemp(prefix=f"mutant-{name}-")
+    # copies go under build/, since copies in /tmp were removed by other
+    # jobs on a shared machine while their checks ran
+    os.makedirs(os.path.join(ROOT, "build", "mutants"), exist_ok=True)
+    work = tempfile.mkdtemp(prefix=f"{name}-", dir=os.path.join(ROOT, "build", "mutants"))
     copy = os.path.join(work, "tree")
     shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
     build = os.path.join(ROOT, "build")
@@ -247,7 +250,7 @@ def trial(check, flow, edit, name="original"):
 def first_failure(log):
     with open(log, errors="replace") as handle:
         for line in handle:
-            if re.search(r"error|fail", line, re.IGNORECASE) and "-Werror" not in line:
+            if re.search(r"error|fail", line, re.IGNORECASE) and not re.search(r"-Werror|stop-on-failure", line):
                 return line.strip()[:200]
     return "no line names an error"
 
