@@ -81,7 +81,7 @@ array set bound [list \
 # hold delays must not exceed their bound, setup delays must not fall below it
 array set sign {input,min 1 input,max -1 output,min 1 output,max -1}
 
-set written [file join [file dirname [file dirname $::env(NETLIST)]] check_sdc_$mode.sdc]
+set written $::env(CHECK_WRITTEN)
 write_sdc -no_timestamp $written
 set channel [open $written]
 set seen 0
