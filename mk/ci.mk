@@ -32,11 +32,15 @@ ci-partitions:
 	$(CI_STAGE) partitions $(MAKE) --no-print-directory $(CI_REDUCED) PARTITION_CORES=4 -j 3 partitions
 
 # The reset and constraint checks run beside the two top flows, which share
-# the synthesized top with them.
+# the synthesized top with them. branch-diff-a is made in the same call as
+# the judge, because a later call runs three of the four judges again: make
+# remakes every dependent of a pattern-rule stamp but the first when the
+# dependents come from pattern rules too.
 ci-flow: ci-partitions ci-engine
 	$(CI_STAGE) top $(MAKE) --no-print-directory $(CI_REDUCED) CI_ROUTE_THREADS=6 -j 6 -k \
-	  check-reset check-reset-bad check-sdc check-sdc-bad judge-tool-a build/reduced/chip_a/baseline/seed1/figures.tsv
-	$(CI_STAGE) judge-checks $(MAKE) --no-print-directory $(CI_REDUCED) -j 2 check-judge-bad branch-diff-a
+	  check-reset check-reset-bad check-sdc check-sdc-bad judge-tool-a branch-diff-a \
+	  build/reduced/chip_a/baseline/seed1/figures.tsv
+	$(CI_STAGE) judge-bad $(MAKE) --no-print-directory $(CI_REDUCED) check-judge-bad
 
 # Detailed routing gave byte-identical reduced tops on 4 and 6 threads, so
 # CI routes them on more threads than their other stages use.
