@@ -1,36 +1,75 @@
-# SIGNOFF_TOP may name a top built in another checkout, which is only read
+# SIGNOFF_CASE picks the case (chip_a, chip_b or chip_a_drop). SIGNOFF_TOP
+# may name a top built in another checkout, which is only read.
+SIGNOFF_CASE ?= chip_a
 SIGNOFF_FLOW ?= gresik
 SIGNOFF_SEED ?= 1
-SIGNOFF_TOP ?= $(BUILD)/chip_a
-SIGNOFF_VIEWS ?= $(BUILD)/partitions
+SIGNOFF_TOP ?= $(BUILD)/$(SIGNOFF_CASE)
 SIGNOFF_CORES ?= 3
 SIGNOFF_CHECKS := placement,routing,electrical,equiv
-SIGNOFF_NAME := chip_a-$(CONFIG)-$(SIGNOFF_FLOW)-seed$(SIGNOFF_SEED)
+
+# case settings
+# chip_a reads the partition builds. The other cases read the copy of the
+# views that their top was built with, because the drop's crypto engine is
+# not the partition build of that name, and take the GDS from the partition
+# builds, since the copies hold none.
+SIGNOFF_LAYOUTS ?= $(BUILD)/partitions
+ifeq ($(SIGNOFF_CASE),chip_a)
+SIGNOFF_DESIGN := chip_a
+SIGNOFF_MASTERS := link_ctrl crypto_engine hub
+SIGNOFF_VIEWS ?= $(BUILD)/partitions
+else ifeq ($(SIGNOFF_CASE),chip_b)
+SIGNOFF_DESIGN := chip_b
+SIGNOFF_MASTERS := link_ctrl crypto_engine hub_b
+SIGNOFF_VIEWS ?= $(BUILD)/chip_b/views
+SIGNOFF_VARS := -D layouts=$(SIGNOFF_LAYOUTS)
+else ifeq ($(SIGNOFF_CASE),chip_a_drop)
+SIGNOFF_DESIGN := chip_a
+SIGNOFF_MASTERS := link_ctrl crypto_engine hub
+SIGNOFF_VIEWS ?= $(BUILD)/chip_a_drop/views
+SIGNOFF_LAYOUT_crypto_engine := crypto_drop
+SIGNOFF_VARS := -D layouts=$(SIGNOFF_LAYOUTS) -D crypto_layout=$(SIGNOFF_LAYOUTS)/crypto_drop
+else
+$(error SIGNOFF_CASE is $(SIGNOFF_CASE), not chip_a, chip_b or chip_a_drop)
+endif
+SIGNOFF_GDS = $(foreach name,$(SIGNOFF_MASTERS),$(SIGNOFF_LAYOUTS)/$(or $(SIGNOFF_LAYOUT_$(name)),$(name))/views/$(name).gds)
+SIGNOFF_MACRO_LEFS = $(foreach name,$(SIGNOFF_MASTERS),$(SIGNOFF_VIEWS)/$(name)/views/$(name).lef)
+
+SIGNOFF_NAME := $(SIGNOFF_CASE)-$(CONFIG)-$(SIGNOFF_FLOW)-seed$(SIGNOFF_SEED)
 SIGNOFF_PLACED := build/signoff/$(SIGNOFF_NAME)-placed
 signoff_top = $(or $(SIGNOFF_TOP_$1),$(SIGNOFF_TOP))
-signoff_routed = $(call signoff_top,$1)/$1/seed$(SIGNOFF_SEED)/route/chip_a.odb
+signoff_routed = $(call signoff_top,$1)/$1/seed$(SIGNOFF_SEED)/route/$(SIGNOFF_DESIGN).odb
 SIGNOFF_ROUTED := $(call signoff_routed,$(SIGNOFF_FLOW))
-SIGNOFF_BAD := build/signoff/chip_a-$(CONFIG)-bad
+SIGNOFF_BAD := build/signoff/$(SIGNOFF_CASE)-$(CONFIG)-bad
 SIGNOFF_STREAM := build/signoff/$(SIGNOFF_NAME)-gds
-SIGNOFF_RUNS := build/signoff/chip_a-$(CONFIG)
+SIGNOFF_RUNS := build/signoff/$(SIGNOFF_CASE)-$(CONFIG)
 SIGNOFF_KIT := $(FLOW_HOME)/platforms/asap7
-SIGNOFF = signoff run signoff/chip_a.toml -j $(SIGNOFF_CORES) -D views=$(SIGNOFF_VIEWS)
+SIGNOFF = signoff run signoff/$(SIGNOFF_DESIGN).toml -j $(SIGNOFF_CORES) -D views=$(SIGNOFF_VIEWS) $(SIGNOFF_VARS)
 
+# case targets
+# The signoff-top targets act on SIGNOFF_CASE. Each case also has its own
+# names (signoff-a, signoff-b-drc, signoff-d-lvs), which run them in a make
+# of their own.
+SIGNOFF_TARGETS := top top-drc top-lvs top-bad top-wells top-wells-bad top-drc-compare top-drc-compare-bad
+define signoff_case
+.PHONY: $(foreach target,$(SIGNOFF_TARGETS),signoff-$(patsubst top%,$(1)%,$(target)))
+$(foreach target,$(SIGNOFF_TARGETS),signoff-$(patsubst top%,$(1)%,$(target))): signoff-$(1)%:
+	$$(MAKE) --no-print-directory SIGNOFF_CASE=$(2) signoff-top$$*
+endef
 .PRECIOUS: $(foreach step,gds trunk windows,$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-$(step)/inputs.hash) \
-  $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt
-.PHONY: signoff-a signoff-a-drc signoff-a-lvs signoff-a-bad signoff-a-drc-compare signoff-a-drc-compare-bad
+  $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt
+.PHONY: signoff-top signoff-top-drc signoff-top-lvs signoff-top-bad signoff-top-drc-compare signoff-top-drc-compare-bad
 
 # placed netlist, the reference for equivalence
 $(SIGNOFF_PLACED)/inputs.hash: FORCE
-	@scripts/inputs-hash $@ $(SIGNOFF_TOP)/placed/chip_a.odb flow/judge/netlist.tcl
+	@scripts/inputs-hash $@ $(SIGNOFF_TOP)/placed/$(SIGNOFF_DESIGN).odb flow/judge/netlist.tcl
 
 $(SIGNOFF_PLACED)/placed.v: $(SIGNOFF_PLACED)/inputs.hash
-	NETLIST_DB=$(SIGNOFF_TOP)/placed/chip_a.odb NETLIST_OUT=$@.tmp \
+	NETLIST_DB=$(SIGNOFF_TOP)/placed/$(SIGNOFF_DESIGN).odb NETLIST_OUT=$@.tmp \
 	  openroad -no_init -no_splash -exit flow/judge/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -n 5 $(@D)/netlist.log; exit 1; }
 	mv $@.tmp $@
 
 # Each run empties its own --out folder, so every run gets a folder of its own.
-signoff-a: $(SIGNOFF_PLACED)/placed.v
+signoff-top: $(SIGNOFF_PLACED)/placed.v
 	$(SIGNOFF) --only $(SIGNOFF_CHECKS) --out build/signoff/$(SIGNOFF_NAME) \
 	  -D routed=$(SIGNOFF_ROUTED) -D placed=$<
 
@@ -38,27 +77,27 @@ signoff-a: $(SIGNOFF_PLACED)/placed.v
 # partitions' own GDS for the kit's deck. The fakeram macros have no layout in
 # the kit and stay empty cells.
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash: FORCE
-	@scripts/inputs-hash $@ $(call signoff_routed,$*) $(wildcard $(SIGNOFF_VIEWS)/*/views/*.gds $(SIGNOFF_VIEWS)/*/views/*.lef) \
+	@scripts/inputs-hash $@ $(call signoff_routed,$*) $(SIGNOFF_GDS) $(SIGNOFF_MACRO_LEFS) \
 	  flow/judge/write_def.tcl
 
-$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash
-	STREAM_DB=$(call signoff_routed,$*) STREAM_DEF=$(@D)/chip_a.def \
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash
+	STREAM_DB=$(call signoff_routed,$*) STREAM_DEF=$(@D)/$(SIGNOFF_DESIGN).def \
 	  openroad -no_init -no_splash -exit flow/judge/write_def.tcl > $(@D)/def.log 2>&1 || { tail -n 5 $(@D)/def.log; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SIGNOFF_KIT)/KLayout/asap7.lyt \
-	  --output $(@D)/chip_a.lyt --reference-dir $(@D) --lef-files $(SIGNOFF_KIT)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(SIGNOFF_VIEWS)/*/views/*.lef)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=chip_a -rd in_def=$(@D)/chip_a.def \
-	  -rd in_files="$(foreach vt,R L SL,$(SIGNOFF_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(SIGNOFF_VIEWS)/*/views/*.gds)" \
-	  -rd seal_file="" -rd out_file=$@.tmp.gds -rd tech_file=$(@D)/chip_a.lyt -rd layer_map="" \
+	  --output $(@D)/$(SIGNOFF_DESIGN).lyt --reference-dir $(@D) --lef-files $(SIGNOFF_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SIGNOFF_MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SIGNOFF_DESIGN) -rd in_def=$(@D)/$(SIGNOFF_DESIGN).def \
+	  -rd in_files="$(foreach vt,R L SL,$(SIGNOFF_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SIGNOFF_GDS)" \
+	  -rd seal_file="" -rd out_file=$@.tmp.gds -rd tech_file=$(@D)/$(SIGNOFF_DESIGN).lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 || { tail -n 5 $(@D)/stream.log; exit 1; }
 	mv $@.tmp.gds $@
 
-signoff-a-drc: $(SIGNOFF_STREAM)/chip_a.gds
+signoff-top-drc: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds
 	$(SIGNOFF) --only drc --out build/signoff/$(SIGNOFF_NAME)-drc \
 	  -D routed=$(SIGNOFF_ROUTED) -D gds=$<
 
 # Antenna is N/A on asap7. The grid and the layout trace need the streamed GDS.
-signoff-a-lvs: $(SIGNOFF_STREAM)/chip_a.gds $(SIGNOFF_PLACED)/placed.v
+signoff-top-lvs: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds $(SIGNOFF_PLACED)/placed.v
 	$(SIGNOFF) --only lvs,antenna,grid --out build/signoff/$(SIGNOFF_NAME)-lvs \
 	  -D routed=$(SIGNOFF_ROUTED) -D placed=$(SIGNOFF_PLACED)/placed.v -D gds=$<
 
@@ -67,26 +106,26 @@ signoff-a-lvs: $(SIGNOFF_STREAM)/chip_a.gds $(SIGNOFF_PLACED)/placed.v
 # every tap master of the kit and stands in for it.
 SIGNOFF_LEFS := $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: signoff-a-wells signoff-a-wells-bad
-signoff-a-wells: $(SIGNOFF_STREAM)/chip_a.gds
-	$(PYTHON_EXE) signoff/well_taps.py $< --top chip_a --lef $(SIGNOFF_LEFS)
+.PHONY: signoff-top-wells signoff-top-wells-bad
+signoff-top-wells: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds
+	$(PYTHON_EXE) signoff/well_taps.py $< --top $(SIGNOFF_DESIGN) --lef $(SIGNOFF_LEFS)
 
 # bad input: the same layout without its filler cells must fail
-signoff-a-wells-bad: $(SIGNOFF_STREAM)/chip_a.gds
+signoff-top-wells-bad: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds
 	rm -rf $(SIGNOFF_BAD)-wells && mkdir -p $(SIGNOFF_BAD)-wells
-	$(PYTHON_EXE) tests/cases/chip_a/bad/strip_fill.py $< $(SIGNOFF_BAD)-wells/chip_a.gds chip_a
-	! $(PYTHON_EXE) signoff/well_taps.py $(SIGNOFF_BAD)-wells/chip_a.gds --top chip_a --lef $(SIGNOFF_LEFS) \
+	$(PYTHON_EXE) tests/cases/chip_a/bad/strip_fill.py $< $(SIGNOFF_BAD)-wells/$(SIGNOFF_DESIGN).gds $(SIGNOFF_DESIGN)
+	! $(PYTHON_EXE) signoff/well_taps.py $(SIGNOFF_BAD)-wells/$(SIGNOFF_DESIGN).gds --top $(SIGNOFF_DESIGN) --lef $(SIGNOFF_LEFS) \
 	  > $(SIGNOFF_BAD)-wells/wells.log
 	cat $(SIGNOFF_BAD)-wells/wells.log
 	grep -q '^well_taps: [1-9][0-9]* in top,' $(SIGNOFF_BAD)-wells/wells.log
 
 # bad input: a swapped partition clock and an off-grid cell must both fail
-signoff-a-bad: $(SIGNOFF_PLACED)/placed.v
+signoff-top-bad: $(SIGNOFF_PLACED)/placed.v
 	rm -rf $(SIGNOFF_BAD) && mkdir -p $(SIGNOFF_BAD)
-	BAD_IN_DB=$(SIGNOFF_ROUTED) BAD_OUT_DB=$(SIGNOFF_BAD)/chip_a.odb \
+	BAD_IN_DB=$(SIGNOFF_ROUTED) BAD_OUT_DB=$(SIGNOFF_BAD)/$(SIGNOFF_DESIGN).odb \
 	  openroad -no_init -no_splash -exit flow/judge/bad_top.tcl > $(SIGNOFF_BAD)/bad_top.log 2>&1 || { tail -n 5 $(SIGNOFF_BAD)/bad_top.log; exit 1; }
 	! $(SIGNOFF) --only placement,equiv --out $(SIGNOFF_BAD)/judge \
-	  -D routed=$(SIGNOFF_BAD)/chip_a.odb -D placed=$< > $(SIGNOFF_BAD)/judge.log 2>&1
+	  -D routed=$(SIGNOFF_BAD)/$(SIGNOFF_DESIGN).odb -D placed=$< > $(SIGNOFF_BAD)/judge.log 2>&1
 	python3 flow/judge/expect_items.py $(SIGNOFF_BAD)/judge/report.json fail equiv:macros placement:legal
 
 # DRC of the tool's top against the baseline's, on one set of windows for
@@ -108,24 +147,24 @@ $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt: $(SIGNOFF_RUNS)-%-seed$(S
 	  openroad -no_init -no_splash -exit signoff/trunk_boxes.tcl > $(@D)/trunk.log 2>&1 || { tail -n 5 $(@D)/trunk.log; exit 1; }
 	mv $@.tmp $@
 
-$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/inputs.hash: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/chip_a.gds $(SIGNOFF_TRUNKS) FORCE
+$(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/inputs.hash: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds $(SIGNOFF_TRUNKS) FORCE
 	@HASH_EXTRA="$(SIGNOFF_DRC_SHARE) $(SIGNOFF_DRC_SEED)" scripts/inputs-hash $@ \
 	  $(filter-out FORCE,$^) $(SIGNOFF_DECK) signoff/drc_windows.py
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/violations.txt: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/inputs.hash
-	$(PYTHON_EXE) signoff/drc_windows.py $(SIGNOFF_RUNS)-$*-seed$(SIGNOFF_SEED)-gds/chip_a.gds --top chip_a \
+	$(PYTHON_EXE) signoff/drc_windows.py $(SIGNOFF_RUNS)-$*-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds --top $(SIGNOFF_DESIGN) \
 	  --deck $(SIGNOFF_DECK) --out $(@D) --near $(SIGNOFF_TRUNKS) --share $(SIGNOFF_DRC_SHARE) \
 	  --seed $(SIGNOFF_DRC_SEED) --jobs $(SIGNOFF_DRC_CORES) > $(@D).log 2>&1 || { tail -n 5 $(@D).log; exit 1; }
 
 # run with -j2 to check both tops at once
-signoff-a-drc-compare: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-windows/violations.txt)
+signoff-top-drc-compare: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-windows/violations.txt)
 	$(PYTHON_EXE) signoff/drc_compare.py $(^D) > $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt \
 	  || { cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt; exit 1; }
 	cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt
 
 # bad input: the baseline's own markers pass against themselves, and fail
 # once a marker of a rule that the baseline never breaks is added
-signoff-a-drc-compare-bad: $(SIGNOFF_RUNS)-baseline-seed$(SIGNOFF_SEED)-windows/violations.txt
+signoff-top-drc-compare-bad: $(SIGNOFF_RUNS)-baseline-seed$(SIGNOFF_SEED)-windows/violations.txt
 	rm -rf $(SIGNOFF_BAD)-drc && mkdir -p $(SIGNOFF_BAD)-drc
 	$(PYTHON_EXE) signoff/drc_compare.py $(<D) $(<D) > $(SIGNOFF_BAD)-drc/clean.txt
 	cp $(<D)/windows.txt $(<D)/violations.txt $(<D)/summary.txt $(SIGNOFF_BAD)-drc/
@@ -133,3 +172,7 @@ signoff-a-drc-compare-bad: $(SIGNOFF_RUNS)-baseline-seed$(SIGNOFF_SEED)-windows/
 	! $(PYTHON_EXE) signoff/drc_compare.py $(SIGNOFF_BAD)-drc $(<D) > $(SIGNOFF_BAD)-drc/compare.txt
 	grep -q '^M3.W.1 .* new$$' $(SIGNOFF_BAD)-drc/compare.txt
 	grep -q '^FAIL: 1 rules' $(SIGNOFF_BAD)-drc/compare.txt
+
+$(eval $(call signoff_case,a,chip_a))
+$(eval $(call signoff_case,b,chip_b))
+$(eval $(call signoff_case,d,chip_a_drop))

@@ -7,6 +7,10 @@ views = "build/reduced/partitions"
 routed = "build/reduced/chip_a/baseline/seed1/route/chip_a.odb"
 placed = "build/signoff/chip_a-reduced-baseline-seed1-placed/placed.v"
 gds = "build/signoff/chip_a-reduced-baseline-seed1-gds/chip_a.gds"
+# the netlist drop takes its views from the case's own copy, which holds no
+# GDS, and the drop's crypto layout from the partition build crypto_drop
+layouts = "$views"
+crypto_layout = "$layouts/crypto_engine"
 
 [files]
 synth = "$placed"
@@ -31,19 +35,19 @@ role = "typical"
 [[macro]]
 name = "link_ctrl"
 lef = "$views/link_ctrl/views/link_ctrl.lef"
-gds = "$views/link_ctrl/views/link_ctrl.gds"
+gds = "$layouts/link_ctrl/views/link_ctrl.gds"
 lib = { slow = "$views/link_ctrl/views/link_ctrl_slow.lib", fast = "$views/link_ctrl/views/link_ctrl_fast.lib", typical = "$views/link_ctrl/views/link_ctrl_slow.lib" }
 
 [[macro]]
 name = "crypto_engine"
 lef = "$views/crypto_engine/views/crypto_engine.lef"
-gds = "$views/crypto_engine/views/crypto_engine.gds"
+gds = "$crypto_layout/views/crypto_engine.gds"
 lib = { slow = "$views/crypto_engine/views/crypto_engine_slow.lib", fast = "$views/crypto_engine/views/crypto_engine_fast.lib", typical = "$views/crypto_engine/views/crypto_engine_slow.lib" }
 
 [[macro]]
 name = "hub"
 lef = "$views/hub/views/hub.lef"
-gds = "$views/hub/views/hub.gds"
+gds = "$layouts/hub/views/hub.gds"
 lib = { slow = "$views/hub/views/hub_slow.lib", fast = "$views/hub/views/hub_fast.lib", typical = "$views/hub/views/hub_slow.lib" }
 
 # The lane delays follow the link controller's view, which the constraints
