@@ -43,7 +43,7 @@ SIGNOFF_BAD := build/signoff/$(SIGNOFF_CASE)-$(CONFIG)-bad
 SIGNOFF_STREAM := build/signoff/$(SIGNOFF_NAME)-gds
 SIGNOFF_RUNS := build/signoff/$(SIGNOFF_CASE)-$(CONFIG)
 SIGNOFF_KIT := $(FLOW_HOME)/platforms/asap7
-SIGNOFF = signoff run signoff/$(SIGNOFF_DESIGN).toml -j $(SIGNOFF_CORES) -D views=$(SIGNOFF_VIEWS) $(SIGNOFF_VARS)
+SIGNOFF = signoff run signoff/$(SIGNOFF_DESIGN).toml -j $(SIGNOFF_CORES) $(strip -D views=$(SIGNOFF_VIEWS) $(SIGNOFF_VARS))
 
 # case targets
 # The signoff-top targets act on SIGNOFF_CASE. Each case also has its own
