@@ -93,3 +93,49 @@ takes up to 10 ps more from them. Setup repair at the global routes left
 Sign-off was not run on this case's baseline. Seed 1's first detailed
 route was stopped by the out-of-memory killer while five routes ran at
 once, and was run again alone in a slot (`scripts/route-slot`).
+
+## Sign-off
+
+signoff's placement, routing, electrical and equiv checks were run on the
+baseline's seed 1 and on the tool's two tops (from scratch and
+incremental), each in its own folder under `build/signoff/`:
+
+```
+make CONFIG=full SIGNOFF_FLOW=baseline signoff-d
+make CONFIG=full SIGNOFF_FLOW=gresik signoff-d
+make CONFIG=full SIGNOFF_FLOW=incremental signoff-d
+```
+
+The drop has no project file of its own. It is the chip_a design with the
+chip_a constraints, so `signoff-d` runs signoff/chip_a.toml with the views
+that the case's tops were built with (build/full/chip_a_drop/views). That
+copy holds no GDS, so the vars `layouts` and `crypto_layout` point the
+macros' GDS at the partition builds, the crypto engine's at crypto_drop.
+The reference for equivalence is the netlist of the drop's placed
+database.
+
+| check | baseline, seed 1 | tool from scratch | tool incremental |
+|---|---|---|---|
+| placement | pass (3,948 cells placed, check_placement clean) | pass (1,769 cells) | pass (1,643 cells) |
+| routing | pass (0 router violations, 0 opens in 5,660 nets, 0 shorts) | pass (0 violations, 0 opens in 3,482 nets, 0 shorts) | pass (0 violations, 0 opens in 3,356 nets, 0 shorts) |
+| electrical | pass (worst slew 231.9 ps at `u_clk_mux/B2`, limit 320) | pass (199.5 ps at `input326/Y`) | pass (202.5 ps at `input326/Y`) |
+| equiv | pass (324 outputs, 1 register, 1,421 partition inputs) | pass (the same counts) | pass (the same counts) |
+| run time | 69 s | 44 s | 38 s |
+
+Each of the three runs ended with the same verdict line. The report names
+the design chip_a because the project file is chip_a's.
+
+```
+SIGNOFF PARTIAL chip_a (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, frozen, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+```
+
+The routed databases judged have the sha256 prefixes de3a39fc1a3a
+(baseline), aa2f773802b8 (from scratch) and b81491d9d3fe (incremental),
+as `report.json` lists them. A top routed again must be judged again.
+
+DRC, lvs, grid and the well check (`signoff-d-drc-compare`,
+`signoff-d-lvs`, `signoff-d-wells`) were not run, nor any timing group
+but electrical. The partition Liberty files have no `max_transition`, so
+slew at the partition clock pins is not judged here, and the routing
+check holds the trunk's nets to the LEF's spacing, not to their
+non-default rule.
