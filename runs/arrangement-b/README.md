@@ -100,3 +100,46 @@ case's baseline. The run times of the stages were about 136 s for the tree,
 17 s for the repairs at placement, 75 s for the global routes with their
 repair, and 27 minutes for each detailed route with four threads beside
 other runs.
+
+## Sign-off
+
+signoff's placement, routing, electrical and equiv checks were run on the
+baseline's seed 1 and on the tool's top, each in its own folder under
+`build/signoff/`:
+
+```
+make CONFIG=full SIGNOFF_FLOW=baseline signoff-b
+make CONFIG=full SIGNOFF_FLOW=gresik signoff-b
+```
+
+`signoff-b` runs signoff/chip_b.toml, whose design file (signoff/chip_b.json)
+lists chip_b's RTL and constraints and the macros link_ctrl, crypto_engine
+and hub_b. Their LEF and Liberty come from the copy that the tops were
+built with (build/full/chip_b/views), and their GDS from the partition
+builds. The reference for equivalence is the netlist of the placed
+database.
+
+| check | baseline, seed 1 | tool |
+|---|---|---|
+| placement | pass (4,410 cells placed, check_placement clean) | pass (3,185 cells) |
+| routing | pass (0 router violations, 0 opens in 6,576 nets, 0 shorts) | pass (0 violations, 0 opens in 5,353 nets, 0 shorts) |
+| electrical | pass (worst slew 292.8 ps at `u_clk_mux/A2`, limit 320) | pass (154.8 ps at `input488/Y`) |
+| equiv | pass (486 outputs, 1 register, 1,724 partition inputs) | pass (the same counts) |
+| run time | 64 s | 53 s |
+
+Both runs ended with the same verdict line:
+
+```
+SIGNOFF PARTIAL chip_b (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, frozen, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+```
+
+The routed databases judged have the sha256 prefixes ed45069d0236
+(baseline) and fb9800063fe9 (tool), as `report.json` lists them. A top
+routed again must be judged again.
+
+DRC, lvs, grid and the well check (`signoff-b-drc-compare`,
+`signoff-b-lvs`, `signoff-b-wells`) were not run, nor any timing group
+but electrical. The partition Liberty files have no `max_transition`, so
+slew at the partition clock pins is not judged here, and the routing
+check holds the trunk's nets to the LEF's spacing, not to their
+non-default rule.
