@@ -27,7 +27,7 @@ SIGNOFF_DESIGN := chip_a
 SIGNOFF_MASTERS := link_ctrl crypto_engine hub
 SIGNOFF_VIEWS ?= $(BUILD)/chip_a_drop/views
 SIGNOFF_LAYOUT_crypto_engine := crypto_drop
-SIGNOFF_VARS := -D layouts=$(SIGNOFF_LAYOUTS) -D crypto_layout=$(SIGNOFF_LAYOUTS)/crypto_drop
+SIGNOFF_VARS := -D layouts=$(SIGNOFF_LAYOUTS) -D crypto_layout=$(SIGNOFF_LAYOUTS)/$(SIGNOFF_LAYOUT_crypto_engine)
 else
 $(error SIGNOFF_CASE is $(SIGNOFF_CASE), not chip_a, chip_b or chip_a_drop)
 endif
