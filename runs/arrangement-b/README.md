@@ -95,8 +95,7 @@ recovery and removal checks.
 
 ## Not checked
 
-Sign-off (signoff run, the DRC deck, lvs and grid) was not run on this
-case's baseline. The run times of the stages were about 136 s for the tree,
+The DRC deck, lvs and grid were not run on this case. The run times of the stages were about 136 s for the tree,
 17 s for the repairs at placement, 75 s for the global routes with their
 repair, and 27 minutes for each detailed route with four threads beside
 other runs.

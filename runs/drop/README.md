@@ -90,7 +90,7 @@ takes up to 10 ps more from them. Setup repair at the global routes left
 
 ## Not checked
 
-Sign-off was not run on this case's baseline. Seed 1's first detailed
+Seed 1's first detailed
 route was stopped by the out-of-memory killer while five routes ran at
 once, and was run again alone in a slot (`scripts/route-slot`).
 
