@@ -1,0 +1,66 @@
+# Second arrangement: the tool's first run
+
+The tool's first run on the second arrangement started after its baseline
+record had landed (commit 13a2f39), in the checkout /work/runs at that
+commit, by `make CONFIG=full -j 2 judge-tool-b`, with the first release's
+one-stage reserve (70 and 40 ps, no range check) and four refinement
+rounds. It misses two bars.
+
+## Figures
+
+```
+skew     MISSED tool 34.89 ps, bar 27.00 ps, baseline 371.04 ps
+setup    met    slow func: tool -111.10 ps, baseline mean -504.96 ps over -504.98, -504.95, -504.95, noise 0.03 ps
+area     met    tool 25603.955 um2, 99.64% of the baseline's 25696.086 um2
+cap      MISSED tool 279.36 fF, 87.8% of the baseline's 318.03 fF
+compare: 2 of 17 items missed
+```
+
+| corner | mode | skew late (ps) | skew early (ps) | cross setup WNS (ps) | worst cross hold (ps) | cross hold violations | trunk violations |
+|---|---|---|---|---|---|---|---|
+| slow | func | 32.00 | 29.95 | -111.10 | 59.06 | 0 | 0 |
+| slow | ref | 32.00 | 29.95 | 213.77 | 58.93 | 0 | 0 |
+| fast | func | 34.89 | 31.46 | 143.54 | 15.97 | 0 | 0 |
+| fast | ref | 34.89 | 31.46 | 468.54 | 15.91 | 0 | 0 |
+
+Bars 2 and 3 are met: no cross-partition hold violation at any corner and
+mode, setup WNS better than the baseline's everywhere, no trunk violation,
+placement legal, 0 router DRC and 99.64% of the baseline's cell area.
+signoff's placement, routing, electrical and equiv checks passed
+(runs/arrangement-b/README.md, Sign-off).
+
+## Causes
+
+The tree step planned 16.42 ps of skew on the global routes (round 3 of 4,
+260 s with the first three rounds at 28.34, 17.22 and 16.42 ps). After
+routing and extraction the main group's branches came out 12.6 to 21.9 ps
+later at the fast corner than on the global routes, while the crypto
+engines' came out within 3 ps of them (`branch_diff.tcl` on seed 1):
+
+```
+# spread slow func late 39.58 ps (from -5.76 to 33.82)
+# spread fast func late 23.88 ps (from -2.00 to 21.88)
+```
+
+so the per-branch spread of extracted less global-route arrival is 39.6 ps
+at the slow corner, against 17.3 ps on the first arrangement's run of this
+release and the budget's 8 ps share. The main group reaches 365.6 um from
+the root, and its long stretches extracted slower than the layer figures
+fitted on the first arrangement's trunk predict. This is the extraction
+share of design review T2 on the longer trunk, and it is not settled.
+
+The planner also listed all three crypto engines as unfixable: each wants
+(100.3 to 107.9, 67.8 to 74.9) ps of delay, a ratio of 1.44 to 1.48 below
+the 1.905 of its own pads, and the trims above them left 1.7 to 6.2 ps at
+the slow corner and -5.2 to -7.0 ps at the fast one. No trim was placed in
+this plan. This is the two groups' difference in wire delay of design
+review U2, which the plan reports by branch as intended but does not yet
+close.
+
+The trunk holds 50 cells. Its capacitance (279.36 fF) is 9.1 fF over the
+bar of 270.3 fF.
+
+## Not checked
+
+Seeds 2 and 3 were not routed. The DRC comparison, lvs and grid were not
+run on the tool's top. No second attempt was made at this commit.
