@@ -83,59 +83,67 @@ in the same way, and another row drawn.
 
 ## Status
 
-The figures come from the release run, `make results` in a clean checkout
-on this machine, last at commit 4f3de01 (runs/release-1.0.md). Its
-partitions, placed database and baseline were built in that checkout at
-commits a117042 and 50d2458, whose inputs to those stages are the same
-content, so `make results` kept them and redid the tool's stages, the judge
-and sign-off. Each top was judged one corner and mode per fresh OpenROAD
-process after routing and OpenRCX extraction, with the 5% derate. The main
-period is 675 ps, so the skew bar is 27 ps in both modes.
+The second release is under way. Its three full-size cases were run on
+this machine from committed files, in one checkout of main with the
+partitions of the first release reused where their inputs are the same
+content: the partitions of the second release at commits 330347d and
+d186057, the placed databases and the three baseline seeds of each case
+at a0eeaef to 6a206d1, and the tool's runs at c8632a8 (first arrangement),
+13a2f39 (second arrangement) and 4f9dbef (netlist drop). These are
+development runs, not the release run from a clean checkout, which has
+not been made. Each top was judged one corner and mode per fresh OpenROAD
+process after routing and OpenRCX extraction, with the 5% derate. The
+main period is 675 ps in every case, so the skew bar is 27 ps. Every
+baseline was frozen, with its record in runs/, before the tool's first run
+on its case.
 
-| bar | tool | baseline (three seeds) | verdict |
-|---|---|---|---|
-| 1. skew, worst corner, mode and side | 12.71 ps | 396.35 ps | met (bar 27 ps), no instance unfixable |
-| 2. cross-partition hold violations | 0 at every corner and mode | 20 at slow, 1 at fast | met |
-| 2. cross-partition setup WNS, slow func | +21.51 ps | -343.77 ps (rerun noise 0.01 ps) | met |
-| 3. trunk transition and capacitance violations | 0 | 0 | met |
-| 3. placement legal, router DRC | yes, 0 | yes, 0 | met |
-| 3. new DRC violations, the kit's deck on 146 windows | no judged rule over the baseline's; two stock rules over it (M4.S.5 +10, V5.M6.AUX.2 +31) | 24,996 markers in the same 17 rules | met on the rules signoff judges |
-| 3. total cell area | 24,424.4 um2 | 24,562.3 um2 | met (99.44%) |
-| 4. trunk capacitance, slow corner | 233.18 fF | 296.41 fF | met (78.7%, bar 85%; margin 18.8 fF) |
+| bar | first arrangement | second arrangement | netlist drop, incremental | netlist drop, from scratch |
+|---|---|---|---|---|
+| 1. skew, worst corner, mode and side | 17.85 ps (baseline 392.32) | **34.89 ps, missed** (baseline 371.04) | 13.16 ps (baseline 414.76) | 19.48 ps |
+| 2. cross-partition hold violations | 0 (baseline 0 slow, 1 fast) | 0 (baseline 0) | 0 (baseline 2 slow, 1 fast) | 0 |
+| 2. cross-partition setup WNS, slow func | +26.64 ps (baseline -341.30, noise 0.43) | -111.10 ps (baseline -504.96, noise 0.03) | +21.83 ps (baseline -361.42, noise 0.01) | -12.16 ps |
+| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
+| 3. signoff placement, routing, electrical, equiv | passed at the release | pass, tool and baseline | pass, tool and baseline | pass |
+| 3. total cell area | 99.40% | 99.64% | 99.31% | 99.35% |
+| 4. trunk capacitance, slow corner | 233.52 fF, 79.5% (baseline 293.86) | **279.36 fF, 87.8%, missed** (baseline 318.03) | 233.73 fF, 77.7% (baseline 300.94) | 242.17 fF, 80.5% |
+| compare.tcl | 0 of 17 missed | 2 of 17 missed | 0 of 17 missed | 0 of 17 missed |
 
-The setup WNS is met at the other corners and modes too (slow ref +346.4
-against -18.8 ps, fast func +253.6 against +67.2 ps, fast ref +578.6
-against +392.2 ps). Hold on the paths that do not cross partitions is
-reported too: 3 lane inputs of the tool's top miss at the slow corner
-(worst -12.2 ps) against 36 of the baseline's (worst -15.6 ps), and no
-other path misses in either. `signoff run --only
-placement,routing,electrical,equiv` passes on both tops. Routed with seeds 2
-and 3 as well (in a scratch checkout of the same content, outside the
-release run), the tool's top kept 233.18 fF of trunk and moved by 0.04 ps
-of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
-18.8 fF margin of the capacitance bar is far above the rerun spread.
+The records are runs/arrangement-a/refreeze.md (the first arrangement's
+baseline frozen again with the flow change below, and the tool judged
+against it), runs/arrangement-b/ (README.md, tool.md) and runs/drop/
+(README.md, tool.md). The first arrangement's capacitance margin is
+16.3 fF, against a spread of 0.13 fF over the baseline's three seeds; the
+tool's own seeds 2 and 3 were not routed at this run (at the release they
+gave the same 233.18 fF as seed 1). In the netlist drop the incremental
+run changed only the half-rate group's objects and the crypto engines'
+clock pins (13 cells and 13 nets out, 13 and 13 in), and the links' and
+the hub's arrivals moved by at most 0.60 ps against the engine model's
+share of 3 ps. The second arrangement's first run misses skew and
+capacitance: the route-to-extraction spread of its long main trunk was
+39.6 ps at the slow corner, and the planner listed the crypto engines,
+nearer the root, as short of wire delay (known issues 2 and 3). No second
+attempt was made on it.
 
-| part of the trunk capacitance (fF) | tool | baseline |
-|---|---|---|
-| partition clock pins | 92.96 | 92.97 |
-| root cell inputs | 2.45 | 2.45 |
-| wire of the clock port nets | 23.55 | 41.60 |
-| wire of the repair buffers' nets on the port nets | | 58.20 |
-| other wire | 87.37 | 62.93 |
-| pads, reserve, tree buffers | 26.85 | 19.67 |
-| dummy loads and repair buffers of the stock flow | | 18.60 |
+Both flows now repair setup and hold again at the global routes'
+parasitics, one corner a session, place filler cells after detailed
+routing, and give the top supply pins. No lane input and no other path of
+the tool's tops misses hold after routing in any case. The release 1.0
+figures (commit 4f3de01, runs/release-1.0.md) were made before this
+change.
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0; 41 unit tests, each with a bad-input twin that must fail (82 under ctest), and 6 tool tests pass |
-| refinement on scratch copies, one corner per timer process | built; the release's tree step took 160 s, three rounds, round 3 applied at 6.79 ps on the global route |
-| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md); the release checkout rebuilt byte-identical views (runs/release-1.0.md) |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0 in the build; 105 unit tests under ctest, the bad-input twins included, of which three are listed misses (known issue 17), and 11 tool tests, each run again on a bad input that must fail |
+| refinement on scratch copies, one corner per timer process | built; the first arrangement's tree step took 176 s with three rounds, round 3 applied at 7.19 ps on the global routes |
+| wire trim and the reserve sized for a rise range | built in the engine (plan version 2, `-reserve_ratio`); the test tops keep the first release's one-stage reserve (known issue 3) |
+| incremental mode (`-incremental`, `-instances`) | built; run on mini_top, on the reduced first arrangement's drop (user guide) and on the full-size netlist drop, where it met every bar |
+| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md) |
+| second arrangement | placed (118,052 cells against an estimate of about 149,000), baseline frozen, first tool run misses two bars |
+| netlist drop | hardened with a result stage and one more tree level (rise 22.72 and 15.99 ps, ratio 1.42), abstract checked against the first one, placed, baseline frozen, every bar met by the incremental run |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
-| reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
-| wire trim and the reserve sized for a rise range | built in the engine (plan version 2); on the reduced first arrangement after the change the tool gave 30.41 ps of skew and 236.65 fF of trunk, both past their bars (known issue 4); no full-size run since |
-| incremental mode (`-incremental`, `-instances`) | built; run on mini_top (a crypto drop of 34/17 ps re-solved at 12.56 ps of skew, delta and whole change list replayed to the tool's DEF) and on the reduced first arrangement's crypto netlist drop (a rise of 6.63/5.75 ps re-solved at 11.50 ps on global routes and 21.95 ps after extraction, both replays equal to the tool's DEF, user guide), not at full size |
-| second arrangement and netlist drop | not started (second release) |
+| reduced configuration in CI, end to end | passes in `make ci` |
+| release 2.0 | not made: version, release run from a clean checkout and the second arrangement's bars are open |
 
 ## Known issues
 
@@ -147,47 +155,39 @@ Each item gives its best figure and cause. The records are in runs/.
    The narrower trunk rule cost 14.5 fF there and saved 8.7 fF at full
    size, which was not traced (runs/chip_a_rule.md). About half of the
    reduced trunk is outside what the tool places.
-2. **Shared last drivers are not built, and a branch's own pads are
-   cells alone.** Wire trims go only into the chains at merge points and
-   into the reserve, so a single branch keeps the cells' ratios of 1.905 to
-   2.12. In the first arrangement only the hub's and link3's pins face one
-   channel, and their insertion delays differ by 11.7 ps at the slow
-   corner, so one driver for both would cost that much skew
-   (runs/chip_a_trunk.md).
-3. **Global-route against extracted arrivals.** The per-branch spread was
-   13.42 ps at the slow corner on the release run, above the 8 ps share of
-   the budget: 8.64 ps from short nets inside pad chains and at the
-   divider, which the global route gives more capacitance than the
-   extraction does, and 5.60 ps from long nets, which extracted 20% below
-   to 33% above their estimate (design review T2). The span limit assumes
-   10%. Skew after extraction stays under the bar.
-4. **Incremental mode is untried at full size.** It was run on mini_top
-   and on the reduced first arrangement, whose crypto netlist drop rose by
-   only 6.63 and 5.75 ps and left the reserve whole. It keeps each re-solved instance's previous offset instead of
-   solving the schedule again. A re-solved subtree that hangs from a kept
-   net changes that net's load: re-solving u_link0 and u_link1 on mini_top
-   would have moved the kept u_hub by 19.6 ps, and the command stopped with
-   GCTS-9. Balance has cells alone, so a rise at the partitions' own ratio
-   of about 1.5 is balanced worse (mini_top, 30/20 ps: 17.21 ps of skew
-   against 12.56 ps for 34/17 ps). The reserve search plans a subtree up to
-   nine times without feedback, and its run time at full size is not
-   known. With the one-cell floor the half-rate group's removable delay at
-   the fast corner is 5.5 ps short of the reserve's 40 ps (design review
-   T3).
-4a. **The reserve sized for rises at 1.3 to 2.1 fails two bars on the
-   reduced first arrangement.** To take out rises down to a ratio of 1.3
-   the reserve needs trim wire, and its copy on the main start doubles it.
-   On the reduced first arrangement it held four trims of 50 um per group,
-   and the tool's top came to 236.65 fF of trunk (baseline 194.74 fF) and
-   30.41 ps of skew after extraction (bar 27 ps), against 175.43 fF and
-   12.38 ps at the release. The skew was 11.96 ps on the global route, so
-   most of the loss is the route-to-extraction spread of the new long nets,
-   which was not traced (runs/reserve_range.md). On the full first
-   arrangement's cell list the engine sizes it at 56.1 fF with its copy,
-   about 51 fF more than before, against 18.8 fF of margin; no full-size
-   run was made. `-reserve_ratio {}` gives the first release's reserve,
-   which has no such check.
-5. **Planner gaps.** The fit in place can only shorten a hoisted chain
+2. **Global-route against extracted arrivals.** The per-branch spread of
+   extracted less global-route arrival was 17.31 ps at the slow corner on
+   the first arrangement's run of this release (13.42 ps at the release)
+   and 39.58 ps on the second arrangement, against the budget's 8 ps share
+   (design review T2). On the first arrangement the half-rate group's short
+   nets inside pad chains and at the divider extract lighter than the
+   global route estimates. On the second arrangement the main group's long
+   stretches, up to 365.6 um from the root, extracted 12.6 to 21.9 ps slower
+   at the fast corner than the layer figures fitted on the first
+   arrangement's trunk predict, and that alone takes its skew past the bar
+   (runs/arrangement-b/tool.md). None of the three ways out (a span limit
+   that holds the share, a last round timed on a scratch detailed route and
+   extraction, or the share derived again from both arrangements' spreads)
+   was tried, so the share is not settled.
+3. **The reserve sized for a rise range is not used on the test tops, and
+   wire trim does not close the groups' difference.** The reserve sized
+   for rises at ratios 1.3 to 2.1 needs trim wire, and its copy on the main
+   start doubles it. On the full first arrangement's problem the engine
+   sizes it at about 56 fF with its copy for rises up to 70 and 40 ps; a
+   full run at 24 and 17 ps, with the early span-buffer downsizing that was
+   later taken out, gave 261.03 fF of trunk (88.8% of the frozen baseline,
+   bar 85%) and 22.05 ps of skew. At magnitudes between 23/16 and 50/35 ps
+   the planner plans 10 to 15.5 ps on that problem, against 4.7 ps at 70/40
+   and 4.3 ps without the range, and the cause was not traced
+   (runs/reserve_range.md). The tops' tool step therefore passes the first
+   release's one-stage reserve without the range check, and the drop was
+   absorbed by the crypto branches' own pads. Trims go only into the chains
+   at merge points and into the reserve, so a single branch keeps the
+   cells' ratios of 1.905 to 2.12: the second arrangement's plan placed no
+   trim and listed its three crypto engines as short of wire delay by up to
+   6.2 ps slow and 7.0 ps fast (design review U2). Shared last drivers are
+   not built.
+4. **Planner gaps.** The fit in place can only shorten a hoisted chain
    (design review T1, of which the floor choice is built, and the
    downsizing of span buffers before the wants was built and taken out
    again). `test_t1_shortening` covers the shortening and fails on two
@@ -198,7 +198,7 @@ Each item gives its best figure and cause. The records are in runs/.
    band and were listed as unfixable. Without a half-rate group there is
    no reserve, and the mux then drives the first long stretch itself
    (90 to 251 ps of transition on scratch cases).
-6. **The baseline is weak.** The stock tree builder balances each clock
+5. **The baseline is weak.** The stock tree builder balances each clock
    net alone, so the half-rate group arrives hundreds of ps after the main
    one even with the best stock settings found (runs/arrangement-a/README.md),
    and its hold fix takes 2,701 buffers, against 819 in the tool's flow.
@@ -206,23 +206,22 @@ Each item gives its best figure and cause. The records are in runs/.
    tree builder clones the buffer after the divider, and the baseline's
    tree step runs `repair_design` to bring the divider's output under the
    slew limit (runs/arrangement-a/hold.md).
-7. **Lane-input hold at the slow corner.** The lane inputs' min delay is
-   one value for both corners and is about 53 ps pessimistic at the slow
-   one, and the timer credits common path pessimism on a `-reference_pin`
-   input only up to `u_clk_mux/Y`, so the derate on the rest of the
-   link's clock path counts against these paths. They are not
-   cross-partition paths. At the release, repaired at placement
-   parasitics only, routing left 3 of the tool's and 36 of the baseline's
-   short. Both flows now repair hold again at the global routes' parasitics,
-   with a 25 ps margin at the slow corner because the extracted hold slack
-   came out up to 22 ps below that estimate. On the reduced tops this
-   leaves no hold miss in any group (runs/arrangement-a/post-route.md).
-   The margin was not checked at full size.
-8. **Partition views carry scalar clock tree path arcs.** They are written
+6. **Hold left after the repair at the global routes.** Both flows repair
+   hold again at the global routes' parasitics with 25 ps of margin at the
+   slow corner and 10 ps at the fast one, margins taken from the reduced
+   tops. At full size no path of the tool's tops misses hold in any case.
+   The first arrangement's baseline keeps one cross-partition miss at the
+   fast corner (-3.60 ps), and the drop's baseline two at slow and one at
+   fast (-7.36 ps worst), all met at the global routes' estimate. The
+   second arrangement's baseline misses the removal check of the divider's
+   asynchronous set at the slow corner (-11.40 ps), a root-segment path that
+   the repair does not touch. The lane inputs' min delay is one value for
+   both corners, about 53 ps pessimistic at the slow one.
+7. **Partition views carry scalar clock tree path arcs.** They are written
    at a stated clock transition (40 ps slow, 25 ps fast). The tool keeps
    each pin inside 40 plus or minus 10 ps, which bounds the error to about
    2 ps, but the judge's latency can't follow a pin outside the band.
-9. **Sign-off gaps.** The top flow writes no GDS, so `signoff-a-drc`
+8. **Sign-off gaps.** The top flow writes no GDS, so `signoff-a-drc`
    streams one. The DRC deck ran on 146 of the die's 729 windows (every
    window that a trunk net of either top crosses, and a seeded draw up to
    a fifth), the same windows for both tops, and the comparison goes by
@@ -242,27 +241,29 @@ Each item gives its best figure and cause. The records are in runs/.
    The partition Liberty files have no
    max_transition, so signoff's electrical check does not judge slew at
    partition clock pins; the project's judge does.
-10. **Cell counts.** The link controller came to 8,314 cells against an
-    estimate of 14,000, and the reduced crypto engine to 3,903 against
-    2,000. Neither was padded nor cut.
-11. **Partitions.** Fast-corner hold ends 5.6 to 9.6 ps positive after
-    extraction, below the 10 ps the flow repairs to. The fakeram7 macros
+9. **Cell counts.** The link controller came to 8,314 cells against an
+   estimate of 14,000, and the reduced crypto engine to 3,903 against
+   2,000. As placed, the first arrangement holds 115,617 cells against an
+   estimate of about 139,000 and the second 118,052 against about 149,000.
+   None was padded nor cut.
+10. **Partitions.** Fast-corner hold ends 1.6 to 9.6 ps positive after
+    extraction (1.6 ps on hub_b), below the 10 ps the flow repairs to. The fakeram7 macros
     have one Liberty view, used at both corners. No sign-off run was made
     on the partitions themselves.
-12. **mini_top.** The small test design's skew rose from 8.6 to 13.0 ps
+11. **mini_top.** The small test design's skew rose from 8.6 to 13.0 ps
     (bar 24 ps) when the fanout split was added, and u_link0 is listed
     unfixable there by a ratio margin of 0.01.
-13. **Model check cut down.** The pipeline model leaves out the receive
+12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-14. **CI time.** `.ci/run` took 2,116 s (35 min) on a clean clone of
+13. **CI time.** `.ci/run` took 2,116 s (35 min) on a clean clone of
     commit aad23de with an empty HOME, with nothing else running on this
     15-core machine, against an aim of 20 minutes (1,805 s at commit
     4f3de01 while the release run shared the machine, and 1,319 s at
     commit f69b8f0 before this release's checks were added). Hardening the
     three reduced partitions is the largest part. The share of each check
     added at this release was not measured.
-15. **Order of freezing.** The full-size partitions' sources and settings
+14. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
     arrangement's baseline figures were committed to runs/. The full
@@ -271,21 +272,41 @@ Each item gives its best figure and cause. The records are in runs/.
     fixed (every port delay had been 0), after the tool had been tuned on
     the earlier baseline. The baseline flow itself was not changed by the
     tool's results.
-16. **Checks with known limits.** The judge's path groups are keyed on
+15. **Checks with known limits.** The judge's path groups are keyed on
     the test top's port names. `check-reset` does not check the reset
     pins' polarity, the clock edge or other uses of the first
     synchronizer stage. The reset hold exception rests on that structural
     check and no testbench assertion, since the simulations have no
     delays.
-17. **Full-size figures predate the flow change.** Both flows now repair
-    at the parasitics of the global routes, place filler cells and give
-    the top its supply pins. Only the reduced tops were run with this
-    flow (runs/arrangement-a/post-route.md). The full-size baseline must
-    be frozen again with it, and the figures above, which come from the
-    release run, were not run again.
-18. **check-judge-bad.** With the crypto engine's rebuilt reduced views,
-    the baseline's divider output stays under the 100 ps slew limit of
-    the bad constraints, so the check finds no violation at
-    `u_clk_half/A` and fails, on main as well
-    (runs/arrangement-a/post-route.md). Its bad input has not been made
-    again.
+16. **check-judge-bad on rebuilt views.** With the crypto engine's reduced
+    views as rebuilt on one helper build, the baseline's divider output
+    stayed under the 100 ps slew limit of the bad constraints and the check
+    failed. With the frozen crypto RTL restored, CI's clean build gives the
+    views that the check was written on.
+17. **Listed unit test misses.** `test_u1_trim_balance` (no trim goes below a
+    ratio of 1.44 at the span limit, so wants at 1.3 and 1.5 are met only
+    to 3.3 to 6.4 ps against half the band's 1.93 ps), `test_u1_trim_delay`
+    (the returning trim of a pair puts its load one row over, where the
+    specification says along the row) and `test_u2_group_wire` (the nearer
+    group gets no trim, the hoisted chain with trims being refused on
+    capacitance) fail and stay registered under the label miss; `make unit`
+    reports them and fails if one of them passes.
+18. **The second arrangement's direct links.** A link controller's received
+    payload leaves only through its crypto port, which moves a word per
+    half-rate cycle, and the hub's link ports take a word on every main
+    cycle. Links 3 to 5 therefore send the hub their status words, and
+    their crypto ports are tied off, so their lane payload is not forwarded
+    (tests/cases/chip_b/README.rst). A hub_b configuration of the hub's
+    testbench was not built, because that testbench fixes the port counts.
+    chip_b's testbench repeats about 500 lines of chip_a's scoreboard and
+    models.
+19. **Second release's checks not yet run.** The DRC comparison per rule and
+    per via and per mm of trunk wire (design review U4), lvs and grid were
+    not run on any top of the second release, and the tops' seeds 2 and 3
+    were not routed for the tool. The release run from a clean checkout of
+    a release commit, the version 2.0 and the specification's measured
+    budgets for the second arrangement are open.
+20. **Order of runs on the second arrangement.** The tool's tree step on
+    chip_b was started once by mistake before its baseline record landed,
+    and stopped within a minute, before any result; its folder was deleted
+    unread (runs/arrangement-b/README.md).
