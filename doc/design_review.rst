@@ -87,7 +87,10 @@ column.
        the crypto view re-solved the half-rate group alone); on the reduced
        first arrangement the crypto netlist drop's change list differs from
        the first one only in the half-rate group's lines (user guide,
-       Worked example); the netlist drop's full-size run is not made
+       Worked example); at full size the netlist drop's incremental run
+       changed only the half-rate group and the crypto engines' clock pins,
+       with the links' and hub's arrivals moved by at most 0.60 ps
+       (runs/drop/tool.md)
    * - R8
      - A failure after the first edit leaves the design half-edited and
        without a change list.
@@ -224,9 +227,14 @@ column.
      - Wire trim is a balance element. The reserve holds delay cells and
        trims, is sized so that every rise of the stated range can be taken
        out within the balance band, and is checked at planning time.
-     - ``test_reserve_check_small`` and ``test_plan_trim_records`` (engine
-       unit tests). The absorption of rises at 1.3, 1.5 and 2.1 belongs
-       to incremental mode, which is not built
+     - ``test_u1_reserve_absorbs`` (rises at 1.3, 1.5 and 2.1),
+       ``test_u1_beyond_reserve``, ``test_u1_reserve_range``,
+       ``test_reserve_check_small`` and ``test_plan_trim_records`` (engine
+       unit tests) pass; ``test_u1_trim_balance`` and
+       ``test_u1_trim_delay`` are listed misses. The netlist drop's
+       full-size run (runs/drop/) rose by 22.72 and 15.99 ps and was
+       absorbed with the first release's one-stage reserve; the range-sized
+       reserve is not used on the test tops because of its capacitance
    * - U2
      - The groups reach their partitions over different lengths, so the
        nearer group lacks wire delay at a ratio of 1.0 to 1.3, which pads
@@ -235,8 +243,10 @@ column.
      - Trims are mixed with cells in the chains at merge points, so a
        group's shared lack of wire delay is met there. A branch left short
        below its own pads' ratios is listed unfixable by name.
-     - none yet; no unit case with one group farther than the other has
-       been written, and the second arrangement has not been run
+     - ``test_u2_difference_reported`` (engine unit test) passes;
+       ``test_u2_group_wire`` is a listed miss. The second arrangement's
+       first full-size run (runs/arrangement-b/tool.md) listed its three
+       crypto engines short of wire delay by name and missed the skew bar
    * - U3
      - After a netlist drop, ``-instances {u_crypto0 u_crypto1}`` leaves
        the other two copies of the master unchanged, so their latency
@@ -246,11 +256,19 @@ column.
      - An instance whose modeled insertion delay moved by more than the
        model share against the previous plan's predictions, and is not
        named, stops the command with GCTS-8 naming it.
-     - ``test_u3_changed_not_named`` (engine unit test). A tool test with a
-       partial list is not yet written; on mini_top a run naming
-       ``u_crypto0`` alone stopped with GCTS-8 naming ``u_crypto1``, and on
-       the reduced crypto netlist drop a session naming ``u_crypto0`` and
-       ``u_crypto1`` stopped naming ``u_crypto2``
+     - ``test_u3_changed_not_named`` (engine unit test) and
+       ``test_u3_partial_list`` (tool test, in CI)
+   * - U4
+     - A DRC rule by location can't be judged, because a marker on a shape
+       only the tool drew never matches one of the baseline, and every
+       window of every top is over the run-time budget.
+     - medium
+     - Per-rule counts on one set of windows for both tops, and markers on
+       the tool's shapes per via and per mm of trunk wire against those on
+       the baseline's clock network; judged rules fail on any excess.
+     - not yet run on the second release's tops; the per-rule comparison
+       and its bad input (``signoff-a-drc-compare-bad``) are the first
+       release's, and the per-via and per-mm count is not built
    * - U5
      - Every trunk cell and net is dont-touch, so the delta's first removal
        stops with ODB-0362 and a connection to the group start's net with
@@ -260,8 +278,5 @@ column.
        and on kept nets whose pins change, and set the rule and dont-touch
        again after the edit. A failure undoes the journal and runs the
        previous change list's rule and dont-touch section again.
-     - Tool tests of the delta's replay and of a forced failure after the
-       first removal are not yet written. On mini_top the delta replayed on
-       the previous trunk and the whole change list on the placed design
-       both gave the tool's DEF, and ``-fail_after 1`` left a DEF identical
-       to the input with every flag and rule of the previous trunk set
+     - ``test_u5_delta_replay`` and ``test_u5_fail_after`` (tool tests, in
+       CI); the full-size netlist drop's incremental run (runs/drop/tool.md)
