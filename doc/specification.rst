@@ -528,6 +528,26 @@ at the slow corner on the late side, is measured in every full run
      - 8.6
      - 5.6
      - 12.7
+   * - commit c8632a8, first arrangement
+     - 17.3
+     -
+     -
+     - 17.9
+   * - commit 13a2f39, second arrangement
+     - 39.6
+     -
+     -
+     - 34.9
+
+The runs of the second release were not split by source. On the second
+arrangement the main group's long stretches, up to 365.6 um from the root,
+came out 12.6 to 21.9 ps slower at the fast corner than the layer figures
+fitted on the first arrangement's trunk predict, while the half-rate
+group's came out within 3 ps, and the skew after extraction passed the
+bar. The share is therefore not settled: neither a span limit that holds
+it, nor a last refinement round timed on a scratch detailed route and
+extraction, nor a share derived again from both arrangements' spreads has
+been tried.
 
 The spread has two sources. The global route gives a net between
 neighbouring cells 0.1 to 0.5 fF where the extraction gives 0.0 to 0.3 fF,
