@@ -174,3 +174,34 @@ hub
      - out, out, in
      - ``NLINK``, ``NLINK*DATA_W``, ``NLINK``
      - payload to the link controllers
+
+Second release partitions
+-------------------------
+
+Two more hardened views serve the second release's cases. ``hub_b`` is the
+hub with ``NLINK`` 6 and ``NCRYPTO`` 3, a wrapper of the same RTL hardened
+once as its own view for the second arrangement. The crypto engine's
+netlist drop is the crypto engine's next RTL version, with a result stage
+after the round pipeline that moves and stalls with the round stages, so
+that a result reaches the output buffer one cycle later. Its ports and
+handshakes are those of the crypto engine. It is hardened on the first
+hardening's die, pins, macro sites and blocked layers, with one more buffer
+level in its clock tree, and its abstract is checked against the first one
+(``check_same_abstract.tcl``). Its smoke test is the crypto engine's
+testbench run on the drop's RTL (``make sim-crypto_engine``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - partitions
+     - arrangement
+   * - ``chip_a``
+     - 4 ``link_ctrl``, 4 ``crypto_engine``, ``hub``
+     - 3 by 3, hub in the middle, root at the crossing below and left of it
+   * - ``chip_b``
+     - 6 ``link_ctrl``, 3 ``crypto_engine``, ``hub_b``
+     - 5 by 2, links in the upper row, root and clock ports on the left edge
+   * - ``chip_a_drop``
+     - as ``chip_a``, with the drop's views in the four crypto copies
+     - ``chip_a``'s placed database
