@@ -298,7 +298,7 @@ Each item gives its best figure and cause. The records are in runs/.
     their crypto ports are tied off, so their lane payload is not forwarded
     (tests/cases/chip_b/README.rst). A hub_b configuration of the hub's
     testbench was not built, because that testbench fixes the port counts.
-    chip_b's testbench repeats about 500 lines of chip_a's scoreboard and
+    chip_b's testbench repeats about 250 lines of chip_a's scoreboard and
     models.
 19. **Second release's checks not yet run.** The DRC comparison per rule and
     per via and per mm of trunk wire (design review U4), lvs and grid were
@@ -310,3 +310,10 @@ Each item gives its best figure and cause. The records are in runs/.
     chip_b was started once by mistake before its baseline record landed,
     and stopped within a minute, before any result; its folder was deleted
     unread (runs/arrangement-b/README.md).
+21. **Repeated code.** The drop's crypto_engine.sv is a whole copy of the
+    frozen one with the result stage added, kept apart so that the first
+    hardening's sources stay frozen. incremental.tcl repeats about 15 lines
+    each of changes.tcl's connection writer and gresik.tcl's option
+    handling, and the incremental step script repeats the tool's step
+    script's settings. They were found before landing and left, because
+    the full-size runs above were made with these files.
