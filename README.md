@@ -56,15 +56,16 @@ is expected to fail on a bad input is run and must fail.
 | `make tool-tests`, `make tcl-bad`, `make tcl-smoke` | the Tcl layer on the small design tests/cases/mini_top |
 | `make sim-link_ctrl`, `sim-crypto_engine`, `sim-hub`, `sim-chip_a`, `sim-chip_b` | smoke testbenches; each has a `-bad-caught` twin |
 | `make model` | the link protocol's Murphi models (outside CI; needs rumur) |
-| `make partitions CONFIG=full` | the three partitions hardened, with checked views |
-| `make placed-a`, `baseline-a`, `judge-baseline-a`, `judge-tool-a` | the first arrangement, its baseline with three seeds and the tool's run |
+| `make partitions CONFIG=full`, `partitions-second` | the first release's three partitions, and the six-link hub and the crypto engine's netlist drop, hardened with checked views |
+| `make placed-a`, `baseline-a`, `judge-baseline-a`, `judge-tool-a`, `picture-a` | the first arrangement, its baseline with three seeds, the tool's run and the pictures of the placement and each trunk |
+| the same with `-b` and `-d` | the second arrangement and the netlist drop, whose tool runs are the incremental one and one from scratch; `TOP=chip_b` or `TOP=chip_a_drop` with the plain names does the same |
 | `make hold-groups-a`, `breakdown-a`, `spread-a`, `branch-diff-a` | hold per path group, trunk capacitance by part, and global-route against extracted arrival per net and per branch |
 | `make layer-rc-a`, `layer-rc-check-a` | the `-layer_rc` figures fitted on a routed top's extraction, and their check against a fresh fit |
 | `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
 | `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop |
-| `make results` | every full-size result from committed files, sign-off included (about three hours) |
+| `make results` | every full-size result of the three cases from committed files: the partitions first, then `results-a`, `results-b` and `results-d` side by side, their detailed routes taking three slots at most (`scripts/route-slot`) |
 
 `CONFIG` is `full` (default) or `reduced`. Results go under build/, which
 may be a link to a cache folder. Stages are redone when the content of
