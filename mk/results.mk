@@ -38,7 +38,11 @@ results-b:
 	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-b judge-tool-b picture-b
 	tclsh flow/judge/compare.tcl build/full/chip_b > build/full/chip_b/compare.txt
 	cat build/full/chip_b/compare.txt
-	$(MAKE) --no-print-directory CONFIG=full hold-groups-b
+	@failed=; \
+	for target in hold-groups-b "SIGNOFF_FLOW=gresik signoff-b" "SIGNOFF_FLOW=baseline signoff-b"; do \
+	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "results-b: failed$${failed#,}" >&2; exit 1; fi
 
 # netlist drop: the incremental run and the run from scratch, each against
 # the drop's own baseline
@@ -48,7 +52,12 @@ results-d:
 	tclsh flow/judge/compare.tcl build/full/chip_a_drop incremental/seed1 > build/full/chip_a_drop/compare.txt
 	tclsh flow/judge/compare.tcl build/full/chip_a_drop gresik/seed1 > build/full/chip_a_drop/compare_scratch.txt
 	cat build/full/chip_a_drop/compare.txt build/full/chip_a_drop/compare_scratch.txt
-	$(MAKE) --no-print-directory CONFIG=full hold-groups-d
+	@failed=; \
+	for target in hold-groups-d "SIGNOFF_FLOW=incremental signoff-d" "SIGNOFF_FLOW=gresik signoff-d" \
+	    "SIGNOFF_FLOW=baseline signoff-d"; do \
+	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "results-d: failed$${failed#,}" >&2; exit 1; fi
 
 # global-route against extracted arrivals of the tool's trunk, per branch
 .PHONY: branch-diff-a
