@@ -36,16 +36,19 @@ Tcl and zlib headers) and then runs the test command:
 make ci
 ```
 
-It builds the engine, runs the unit tests (`make unit`), the tool-level
-tests on a small design (`make tool-tests`, `make tcl-bad`), the view
-checks on bad inputs, the smoke testbenches of the three partitions and the
-top, then hardens the reduced configuration of the partitions, places the
-reduced first arrangement, runs the baseline and the tool through repair,
+It hardens the reduced configuration of the partitions while it builds the
+engine and runs the checks on sources: the unit tests (`make unit`), the
+tool-level tests on a small design (`make tool-tests`, `make tcl-bad`),
+the view checks on bad inputs, the smoke testbenches of the three
+partitions and the top, and the faults of tests/mutants/table.tsv whose
+checks read no flow result. It then places the reduced first arrangement,
+runs the baseline and the tool (one refinement round) through repair,
 routing, extraction and the judge, checks the constraints of both modes
-and the partitions' reset synchronizers, judges the baseline again under a
-tightened slew limit that its root segment must fail, and plants the
-faults listed in tests/mutants/table.tsv. Every check that
-is expected to fail on a bad input is run and must fail.
+and the partitions' reset synchronizers beside them, judges the baseline
+again under a tightened slew limit that its root segment must fail, and
+plants the faults whose checks run on the reduced flow. Every check that
+is expected to fail on a bad input is run and must fail. The wall time of
+each stage is written to build/ci-times.txt and printed at the end.
 
 | target | what it does |
 |---|---|
@@ -117,7 +120,7 @@ of skew, and the baseline's three seeds gave 296.39 to 296.42 fF, so the
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, each closed at both corners (runs/partitions.md); the release checkout rebuilt byte-identical views (runs/release-1.0.md) |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement |
-| reduced configuration in CI, end to end | passes in `make ci`; at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
+| reduced configuration in CI, end to end | passed in `make ci` at commit 4f3de01, and fails `check-judge-bad` at commit 7e3ed0f (known issue 17); at commit 4f3de01 the tool gave 12.38 ps of skew (baseline 350.48 ps), 0 cross-partition hold violations, +151.2 ps setup WNS at slow func (baseline -110.1 ps) and 175.43 fF of trunk (baseline 194.74 fF) |
 | incremental mode (`-incremental`) | not built; the command stops with GCTS-8 |
 | second arrangement and netlist drop | not started (second release) |
 
@@ -207,12 +210,18 @@ Each item gives its best figure and cause. The records are in runs/.
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
 14. **CI time.** `.ci/run` took 2,116 s (35 min) on a clean clone of
-    commit aad23de with an empty HOME, with nothing else running on this
-    15-core machine, against an aim of 20 minutes (1,805 s at commit
-    4f3de01 while the release run shared the machine, and 1,319 s at
-    commit f69b8f0 before this release's checks were added). Hardening the
-    three reduced partitions is the largest part. The share of each check
-    added at this release was not measured.
+    commit aad23de with an empty HOME and nothing else running on this
+    15-core machine, against an aim of 20 minutes, and has not been timed
+    on an idle machine since. On the shared machine it took 2,204 s at
+    commit 7e3ed0f (load average 21) and 1,316 s (22 min) at commit
+    3218c72 (load average 18), with the same reduced results and with
+    `check-judge-bad` failing in both (known issue 17, runs/ci-time.md).
+    CI no longer builds the tool's flow a second time with four rounds,
+    and it runs the engine build, the reset and constraint checks and the
+    planted faults on sources beside the flow. The longest path is now the
+    reduced partitions and the baseline's top flow, in both of which
+    detailed routing takes half to two thirds of the time. The checks on
+    sources end about 15 minutes before the flow.
 15. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
@@ -228,3 +237,12 @@ Each item gives its best figure and cause. The records are in runs/.
     synchronizer stage. The reset hold exception rests on that structural
     check and no testbench assertion, since the simulations have no
     delays.
+17. **The judge's bad input no longer fails.** `check-judge-bad` stops
+    CI at commit 7e3ed0f with "the slew at u_clk_half/A was not counted on
+    the trunk". Since the crypto engine's RTL changed at commit 330347d,
+    the reduced crypto engine has 3,933 cells instead of 3,903, and the
+    reduced baseline's divider output carries about 79 ps at the slow
+    corner, under the bad input's 100 ps limit. A limit of 60 to 75 ps
+    stops the judge with STA-0100, because it looks up the net of a port
+    in the electrical report as if it were a pin. Planted fault 4 is
+    caught only because this check fails anyway (runs/ci-time.md).

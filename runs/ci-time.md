@@ -1,0 +1,152 @@
+# CI time
+
+`.ci/run` took 2,116 s on an idle machine at the release, against an aim
+of 20 minutes. It was measured again in clean clones with an empty HOME
+(`env -i HOME=... PATH=$PATH FLOW_HOME=$FLOW_HOME ./.ci/run`), before the
+changes at commit 7e3ed0f and after them at commit 3218c72. The machine
+was shared with full-size runs throughout, so every figure below is
+loaded. The load averages given are the one-minute figure sampled each
+minute of the run, the run itself included. Each recipe line was timed
+through a wrapper shell (bash in place of sh) passed in MAKEFLAGS, and
+ORFS gives each step's time in its flow log.
+
+## Cause
+
+The longest path of the old `make ci` ran the engine build, the reduced
+partitions, the reset and constraint checks, both top flows and the
+judge, then `branch-diff-a`, then the six planted faults one after the
+other. The checks on sources ran beside the partitions and ended long
+before them.
+
+`branch-diff-a` was called without `GRESIK_ROUNDS=1`. The rounds are
+hashed into the tree step, so that call built the tool's top a second
+time with four rounds (tree step, repairs, route, extraction and four
+judges) and reported the branch spread of that run, not of the judged
+one:
+
+```
+# spread slow func late 18.34 ps (from -39.65 to -21.31)    old CI, four-round run
+# spread slow func late 8.56 ps (from -34.61 to -26.05)     judged one-round run
+```
+
+Four of the six planted faults (rows 1, 2, 5 and 6) read sources alone,
+but waited for the whole flow. Two further items cost a little on the
+path: the engine build, which the partitions do not need, and the reset
+and constraint checks, which ran before the top flows instead of beside
+them.
+
+Within the flow, detailed routing dominates. In the partitions it is 54
+to 65% of each ORFS run, and the baseline's route is two thirds of the
+top stage. The baseline's detailed route takes 35 to 40 CPU-minutes on
+the reduced top, whose router indexes about 1.57 million V1 shapes.
+
+| ORFS stage (run B3) | link_ctrl | crypto_engine | hub |
+|---|---|---|---|
+| synthesis | 18 s (4%) | 18 s (2%) | 16 s (2%) |
+| floorplan | 41 s (8%) | 42 s (6%) | 41 s (6%) |
+| placement | 75 s (15%) | 89 s (12%) | 75 s (12%) |
+| clock tree | 14 s (3%) | 18 s (2%) | 15 s (2%) |
+| global route and repair | 49 s (10%) | 86 s (12%) | 48 s (7%) |
+| detailed route | 279 s (54%) | 448 s (61%) | 426 s (65%) |
+| fill, report and GDS | 38 s (7%) | 34 s (5%) | 31 s (5%) |
+| total | 514 s | 735 s | 652 s |
+
+| top stage (runs B3 and A4) | before | after |
+|---|---|---|
+| floorplan and placement | 64 s | 74 s |
+| baseline tree step | 124 s | 135 s |
+| baseline repairs | 20 s | 24 s |
+| baseline route | 501 s (4 threads) | 389 s (6 threads) |
+| baseline extraction and judge | 27 s | 17 s |
+| tool's flow, tree step to judge | 342 s, beside the baseline | 321 s, beside the baseline |
+
+## Fix
+
+| commit | change |
+|---|---|
+| ef30a30 | planted faults split by what their check reads (`mutants.py run --stage sources` or `--stage flow`, a check with `CONFIG=` reads the flow); a copy gets links to build/full and build/reduced only when its check reads the flow; unit tests in a planted-fault run stop at the first failure |
+| e5205a1 | the slow and fast views sessions of a partition run side by side |
+| 8260b96 | `ROUTE_THREADS` read when the route recipe runs, so that a target-specific thread count reaches route.tcl |
+| 0fbaf03 | checks on sources and their planted faults as one group beside the flow; reset and constraint checks beside the top flows; four judges a top at once; reduced tops routed on 6 threads; stage times in build/ci-times.txt |
+| f4d9db2 | `GRESIK_ROUNDS=1` in every reduced step and in the flow's planted faults |
+| b7db674 | partitions start with the engine build |
+| 37d907d | check-sdc and check-sdc-bad write their constraints to files of their own (see below) |
+| 3218c72 | `branch-diff-a` made in the same call as the judge |
+
+The reduced results did not change. Every ORFS step of the three
+partitions wrote the same database (the flow log's sha1 column), the
+views are byte-identical, and both routed tops, on 4 threads before and
+6 after, are byte-identical databases with identical judged figures. The
+full-size stamp of the hub was checked on a copy in the CI worktree's
+build folder: `make CONFIG=full build/full/partitions/hub/flow.stamp`
+left it byte-identical and kept its date, and with one blank line added
+to flow/partition/pdn.tcl the same call rewrote it.
+
+## Before and after
+
+B3 ran commit 7e3ed0f with the errors of `check-judge-bad` and of the
+`check-sdc` step ignored in its copy of mk/ci.mk, so that every stage ran
+(see below). A4 stopped at `check-judge-bad` for the same reason, and its
+last stage (`mutants-flow`, 37 s) was run by hand in the same checkout
+right after.
+
+| stage | B3, commit 7e3ed0f | A4, commit 3218c72 |
+|---|---|---|
+| engine build | 26 s, on the path | 25 s, beside the partitions |
+| checks on sources | 438 s, beside the flow | 377 s with the faults on sources, beside the flow |
+| reduced partitions | 779 s | 633 s |
+| reset and constraint checks | 30 s | inside the top stage |
+| top flows and judge | 738 s | 640 s, `branch-diff-a` included |
+| `check-judge-bad` | 8 s | 6 s |
+| `branch-diff-a` | 371 s, the tool's flow again | inside the top stage |
+| planted faults after the flow | 249 s, six rows | 37 s, rows 3 and 4 |
+| total | 2,204 s | 1,316 s |
+| load average, mean (range) | 21 (11 to 32) | 18 (12 to 26) |
+
+The load differed between the runs, and the commits after the fix took
+1,316 to 1,739 s (A2 to A4 below), so the difference is not all due to
+the changes. The stages taken off the path in B3 add up to about 640 s (the
+engine build, the reset and constraint checks, the tool's second flow and
+the four faults on sources), or 29% of that run.
+
+| run | commit | total | load average, mean |
+|---|---|---|---|
+| B1 | 7e3ed0f | stopped at `check-judge-bad` after 2,127 s; its six faults took 411 s after | 24 |
+| B2 | 7e3ed0f | stopped after 646 s by the check-sdc race | 26 |
+| B3 | 7e3ed0f | 2,204 s | 21 |
+| A1 | 0fbaf03 | stopped at `check-judge-bad` after 2,812 s, the tool's flow built again in `branch-diff-a` | 20 |
+| A2 | f4d9db2 | 1,519 s and 45 s of flow faults | 19 |
+| A3 | 37d907d | 1,702 s and 37 s of flow faults | 30 |
+| A4 | 3218c72 | 1,279 s and 37 s of flow faults | 18 |
+
+In A4 the checks on sources ended 877 s before the flow's last stage, so
+new tool tests and testbenches in that group add no wall time until they
+use that margin, but they do load the machine while the partitions run.
+
+## Failed or unchecked
+
+`check-judge-bad` fails at commit 7e3ed0f, before and after these
+changes, with "the slew at u_clk_half/A was not counted on the trunk".
+The reduced crypto engine has had 3,933 cells instead of 3,903 since
+commit 330347d changed its RTL, and the reduced baseline's divider
+output now carries about 79 ps at the slow corner (run B1's database,
+with the judge's corner setup), under the bad input's 100 ps limit. A
+limit of 60, 70 or 75 ps makes the judge stop with STA-0100 on a port in
+the electrical report (measure.tcl line 184). This was not fixed here. Planted fault 4, whose check is `check-judge-bad`,
+counts as caught in these runs only because that check fails anyway.
+
+Run B2 failed `check-sdc` with the lane delays of check-sdc-bad's summary
+case ("lane delays outside their bounds is '112'"). Both wrote and read
+back build/reduced/chip_a/check_sdc_func.sdc, and the old sequence ran
+them side by side through the inherited job server. Three runs of the
+pair at -j 2 afterwards passed, so the race was not reproduced on demand.
+
+A make call that reaches a top judged by an earlier call runs three of
+its four judges again, because the judge's stamp and its four outputs all
+come from pattern rules. CI avoids the second call. `make results` and hand runs
+still pay for it, which was not changed here.
+
+The idle-machine time after the changes was not measured. Engine builds
+in the copies of the planted faults were not shared, and fault 6 is
+caught only by test_balance_step_rounding, the 67th of 74 unit tests, so
+its row still runs most of the unit tests.
