@@ -58,10 +58,17 @@ CASE_TARGETS := placed baseline judge-baseline tool judge-tool hold-groups pictu
 CASE_SUFFIX_chip_a := a
 CASE_SUFFIX_chip_b := b
 CASE_SUFFIX_chip_a_drop := d
+# The case that this make acts on takes its names as plain prerequisites, so
+# that a make building them beside other targets of the same top never runs
+# a second make on the same stages.
 define case_targets
 .PHONY: $(foreach target,$(CASE_TARGETS),$(target)-$(CASE_SUFFIX_$(1)))
+ifeq ($(1),$(TOP))
+$(foreach target,$(CASE_TARGETS),$(target)-$(CASE_SUFFIX_$(1))): %-$(CASE_SUFFIX_$(1)): %
+else
 $(foreach target,$(CASE_TARGETS),$(target)-$(CASE_SUFFIX_$(1))): %-$(CASE_SUFFIX_$(1)):
 	$$(MAKE) --no-print-directory TOP=$(1) $$*
+endif
 endef
 $(foreach case,chip_a chip_b chip_a_drop,$(eval $(call case_targets,$(case))))
 
