@@ -125,8 +125,10 @@ the hub's arrivals moved by at most 0.60 ps against the engine model's
 share of 3 ps. The second arrangement's first run misses skew and
 capacitance: the route-to-extraction spread of its long main trunk was
 39.6 ps at the slow corner, and the planner listed the crypto engines,
-nearer the root, as short of wire delay (known issues 2 and 3). No second
-attempt was made on it.
+nearer the root, as short of wire delay (known issues 2 and 3). A second
+attempt in a scratch checkout, with the layer figures fitted on this case's
+own routes, met the capacitance bar (267.88 fF, 84.2%) and left 31.36 ps of
+skew.
 
 Both flows now repair setup and hold again at the global routes'
 parasitics, one corner a session, place filler cells after detailed
@@ -169,7 +171,11 @@ Each item gives its best figure and cause. The records are in runs/.
    stretches, up to 365.6 um from the root, extracted 12.6 to 21.9 ps slower
    at the fast corner than the layer figures fitted on the first
    arrangement's trunk predict, and that alone takes its skew past the bar
-   (runs/arrangement-b/tool.md). None of the three ways out (a span limit
+   (runs/arrangement-b/tool.md). Fitted on the second arrangement's own
+   routes, its trunk extracts at 0.1316 fF per um against the 0.1015 in use;
+   a scratch run with that fit (not committed) brought the spread to
+   21.3 ps, the trunk to 267.88 fF (84.2%, bar met) and the skew to
+   31.36 ps, still over the bar. None of the three ways out (a span limit
    that holds the share, a last round timed on a scratch detailed route and
    extraction, or the share derived again from both arrangements' spreads)
    was tried, so the share is not settled.

@@ -60,7 +60,39 @@ close.
 The trunk holds 50 cells. Its capacitance (279.36 fF) is 9.1 fF over the
 bar of 270.3 fF.
 
+## Second attempt, layer figures fitted on this case
+
+The layer figures of the tool's timing jobs (`flow/top/layer_rc_trunk.tcl`)
+were fitted on the first arrangement's trunk. Fitted the same way on the
+first run's routes of this case (`flow/top/layer_rc.tcl` on
+build/full/chip_b/gresik/seed1/route/chip_b.odb), the trunk's clock layers
+come to 11.77 ohm and 0.1316 fF per um, against 11.88 ohm and 0.1015 fF per
+um in use, 30% more capacitance. The first arrangement's routes of this
+release fitted again give 0.1009 fF per um, so the difference belongs to
+this floorplan, whose main trunk runs over the partitions for most of its
+length.
+
+The tool's flow was run again on this case in a scratch checkout of commit
+bc3527b with that fit in place of the committed file, which was not
+changed, so this attempt is not reproducible from committed files:
+
+```
+skew     MISSED tool 31.36 ps, bar 27.00 ps, baseline 371.04 ps
+setup    met    slow func: tool -164.09 ps, baseline mean -504.96 ps over -504.98, -504.95, -504.95, noise 0.03 ps
+cap      met    tool 267.88 fF, 84.2% of the baseline's 318.03 fF
+compare: 1 of 17 items missed
+# spread slow func late 21.25 ps (from -23.94 to -2.69)
+```
+
+The tree step planned 18.59 ps on the global routes (round 3 of 4). The
+route-to-extraction spread fell from 39.6 to 21.3 ps at the slow corner and
+the trunk capacitance met its bar, but the skew stayed 4.4 ps over it, and
+the crypto engines were again listed short of wire delay. Fitting the layer
+figures for each case from a first route, or on both arrangements' routes
+together, is the next step, with the groups' wire difference of design
+review U2.
+
 ## Not checked
 
 Seeds 2 and 3 were not routed. The DRC comparison, lvs and grid were not
-run on the tool's top. No second attempt was made at this commit.
+run on the tool's top.
