@@ -23,9 +23,6 @@ sdc-netlist-chip_a sdc-netlist-chip_b: sdc-netlist-%:
 	  { echo "check-sdc: no MAIN_PERIOD_$(CONFIG) in tests/cases/$*/params.mk" >&2; exit 1; }
 	@$(if $(filter $*,$(TOP)),:,$(MAKE) --no-print-directory TOP=$* $(BUILD)/$*/synth/$*.v)
 
-# the top this make acts on is synthesized by this make, never by a second one
-sdc-netlist-$(TOP): $(BUILD)/$(TOP)/synth/$(DESIGN).v
-
 check-sdc-chip_a check-sdc-bad-chip_a: sdc-netlist-chip_a
 check-sdc-chip_b check-sdc-bad-chip_b: sdc-netlist-chip_b
 

@@ -54,6 +54,10 @@ hold-groups: $(foreach flow,$(TOP_FLOWS),$(TOP_BUILD)/$(flow)/hold_groups/groups
 	for flow in $(TOP_FLOWS); do echo "$$flow"; column -t $(TOP_BUILD)/$$flow/hold_groups/groups.tsv; done
 picture: $(TOP_BUILD)/placed.png $(foreach flow,$(TOP_FLOWS),$(TOP_BUILD)/$(flow)/seed1/trunk.png)
 
+# check-sdc's netlist of the top this make acts on is synthesized by this
+# make, never by a second one
+sdc-netlist-$(TOP): $(TOP_BUILD)/synth/$(DESIGN).v
+
 CASE_TARGETS := placed baseline judge-baseline tool judge-tool hold-groups picture
 CASE_SUFFIX_chip_a := a
 CASE_SUFFIX_chip_b := b
