@@ -97,9 +97,9 @@ at a0eeaef to 6a206d1, and the tool's runs at c8632a8 (first arrangement),
 development runs, not the release run from a clean checkout, which has
 not been made. Each top was judged one corner and mode per fresh OpenROAD
 process after routing and OpenRCX extraction, with the 5% derate. The
-main period is 675 ps in every case, so the skew bar is 27 ps. Every
-baseline was frozen, with its record in runs/, before the tool's first run
-on its case.
+main period is 675 ps in every case, so the skew bar is 27 ps. The second
+arrangement's and the drop's baselines were each frozen, with its record
+in runs/, before the tool's first run on the case.
 
 | bar | first arrangement | second arrangement | netlist drop, incremental | netlist drop, from scratch |
 |---|---|---|---|---|
