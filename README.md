@@ -148,7 +148,7 @@ change.
 | netlist drop | hardened with a result stage and one more tree level (rise 22.72 and 15.99 ps, ratio 1.42), abstract checked against the first one, placed, baseline frozen, every bar met by the incremental run |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
-| reduced configuration in CI, end to end | passes in `make ci` |
+| reduced configuration in CI, end to end | `.ci/run` passed in 1,096 s at commit d016e8e (tool 23.79 ps of skew, 0 cross-partition hold violations, +137.6 ps setup WNS at slow func against -110.0, 182.07 fF against 194.72) |
 | release 2.0 | not made: version, release run from a clean checkout and the second arrangement's bars are open |
 
 ## Known issues
@@ -156,11 +156,13 @@ change.
 Each item gives its best figure and cause. The records are in runs/.
 
 1. **Trunk capacitance on the reduced configuration.** The bar is met at
-   full size, but the reduced first arrangement gives 175.43 fF against
-   the baseline's 194.74 fF in CI at commit 4f3de01 (90.1%, bar 85%).
-   The narrower trunk rule cost 14.5 fF there and saved 8.7 fF at full
-   size, which was not traced (runs/chip_a_rule.md). About half of the
-   reduced trunk is outside what the tool places.
+   full size on the first arrangement, but the reduced first arrangement
+   gives 182.07 fF against the baseline's 194.72 fF in CI at commit
+   d016e8e (93.5%, bar 85%), with one refinement round and 23.79 ps of
+   skew (12.38 ps and 175.43 fF at commit 4f3de01). The narrower trunk
+   rule cost 14.5 fF there and saved 8.7 fF at full size, which was not
+   traced (runs/chip_a_rule.md). About half of the reduced trunk is
+   outside what the tool places.
 2. **Global-route against extracted arrivals.** The per-branch spread of
    extracted less global-route arrival was 17.31 ps at the slow corner on
    the first arrangement's run of this release (13.42 ps at the release)
@@ -266,19 +268,16 @@ Each item gives its best figure and cause. The records are in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** `.ci/run` took 2,116 s (35 min) on a clean clone of
-    commit aad23de with an empty HOME and nothing else running on this
-    15-core machine, against an aim of 20 minutes, and has not been timed
-    on an idle machine since. On the shared machine it took 2,204 s at
-    commit 7e3ed0f (load average 21) and 1,316 s (22 min) at commit
-    3218c72 (load average 18), with the same reduced results and with
-    `check-judge-bad` failing in both (runs/ci-time.md).
-    CI no longer builds the tool's flow a second time with four rounds,
-    and it runs the engine build, the reset and constraint checks and the
-    planted faults on sources beside the flow. The longest path is now the
-    reduced partitions and the baseline's top flow, in both of which
-    detailed routing takes half to two thirds of the time. The checks on
-    sources end about 15 minutes before the flow.
+13. **CI time.** `.ci/run` passed in 1,096 s (18.3 min) on a clean clone
+    of commit d016e8e with an empty HOME, against the aim of 20 minutes,
+    with a light load from other work on the machine (load average about
+    5). It took 2,116 s (35 min) at the first release on an idle machine.
+    CI no longer builds the tool's flow a second time with four rounds, it
+    hardens the reduced partitions while it builds the engine and runs the
+    checks on sources and their planted faults, and it runs the reset and
+    constraint checks beside the two top flows (runs/ci-time.md). The
+    longest path is the reduced partitions and the baseline's top flow, in
+    both of which detailed routing takes half to two thirds of the time.
 14. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
@@ -294,11 +293,14 @@ Each item gives its best figure and cause. The records are in runs/.
     synchronizer stage. The reset hold exception rests on that structural
     check and no testbench assertion, since the simulations have no
     delays.
-16. **check-judge-bad on rebuilt views.** With the crypto engine's reduced
-    views as rebuilt on one helper build, the baseline's divider output
-    stayed under the 100 ps slew limit of the bad constraints and the check
-    failed. With the frozen crypto RTL restored, CI's clean build gives the
-    views that the check was written on.
+16. **check-judge-bad rests on the reduced views.** It judges the reduced
+    baseline under a 100 ps slew limit that the divider's output must
+    break. With the crypto engine's RTL changed for a while this session,
+    the reduced crypto engine's views moved and the divider's output came
+    to about 79 ps, and the check failed. With the frozen RTL restored it
+    passes in CI at commit d016e8e. Tightening the limit below 75 ps stops
+    the judge (STA-0100), because measure.tcl looks up a port's net as a
+    pin's.
 17. **Listed unit test misses.** `test_u1_trim_balance` (no trim goes below a
     ratio of 1.44 at the span limit, so wants at 1.3 and 1.5 are met only
     to 3.3 to 6.4 ps against half the band's 1.93 ps), `test_u1_trim_delay`
