@@ -295,7 +295,7 @@ Each item gives its best figure and cause. The records are in runs/.
     delays.
 16. **check-judge-bad rests on the reduced views.** It judges the reduced
     baseline under a 100 ps slew limit that the divider's output must
-    break. With the crypto engine's RTL changed for a while this session,
+    break. While the crypto engine's RTL carried the drop's change for a time,
     the reduced crypto engine's views moved and the divider's output came
     to about 79 ps, and the check failed. With the frozen RTL restored it
     passes in CI at commit d016e8e. Tightening the limit below 75 ps stops
