@@ -105,3 +105,13 @@ gresik_tests(test_trim_balance
 
 gresik_tests(test_shortening
   test_t1_shortening)
+
+# release version in the driver and the Tcl package
+set(package_dir ${PROJECT_SOURCE_DIR}/tcl/gresik)
+add_test(NAME test_release_version
+         COMMAND ${CMAKE_COMMAND} -DENGINE=$<TARGET_FILE:gresik-engine> -DPACKAGE_DIR=${package_dir}
+                 -DEXPECTED=${PROJECT_VERSION} -P ${CMAKE_CURRENT_SOURCE_DIR}/check_version.cmake)
+add_test(NAME test_release_version_bad
+         COMMAND ${CMAKE_COMMAND} -DENGINE=$<TARGET_FILE:gresik-engine> -DPACKAGE_DIR=${package_dir}
+                 -DEXPECTED=${PROJECT_VERSION}.9 -P ${CMAKE_CURRENT_SOURCE_DIR}/check_version.cmake)
+set_tests_properties(test_release_version_bad PROPERTIES WILL_FAIL TRUE)

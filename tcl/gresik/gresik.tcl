@@ -529,4 +529,4 @@ proc report_trunk_arrivals {args} {
   return [gresik::report_trunk_arrivals {*}$args]
 }
 
-package provide gresik 1.0
+package provide gresik 2.0

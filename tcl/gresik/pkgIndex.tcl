@@ -1,1 +1,1 @@
-package ifneeded gresik 1.0 [list source [file join $dir gresik.tcl]]
+package ifneeded gresik 2.0 [list source [file join $dir gresik.tcl]]
