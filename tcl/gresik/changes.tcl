@@ -68,41 +68,30 @@ proc gresik::write_rule {out clock_layers} {
 # well. Routed at default width beside other wires, the two port nets
 # carried twice the capacitance per um of the trunk.
 proc gresik::write_root_rule {path root_nets clock_layers} {
-  variable rule_name
   set out [open $path w]
   puts $out "set block \[ord::get_db_block\]"
   puts $out "set tech \[ord::get_db_tech\]"
   write_rule $out $clock_layers
   foreach name $root_nets {
-    puts $out "\[\$block findNet $name\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
+    puts $out [rule_line $name]
   }
   close $out
 }
 
 # one command a line under section labels, so that the session can journal it by section
 proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
-  variable rule_name
-  variable odb_orient
-  variable plan_version
   set block [block]
   set nets [plan_nets $plan $starts]
 
   set out [open $path w]
-  puts $out "# gresik-cts change list, plan version $plan_version"
-  puts $out "set block \[ord::get_db_block\]"
-  puts $out "set db \[ord::get_db\]"
-  puts $out "set tech \[ord::get_db_tech\]"
+  write_preamble $out "change list"
 
   puts $out "\n# rule"
   write_rule $out $clock_layers
 
   puts $out "\n# cells"
   foreach cell [dict get $plan cell] {
-    lassign $cell name master x y orient
-    puts $out "set inst \[odb::dbInst_create \$block \[\$db findMaster $master\] $name\]"
-    puts $out "\$inst setOrient [dict get $odb_orient $orient]"
-    puts $out "\$inst setLocation $x $y"
-    puts $out "\$inst setPlacementStatus PLACED"
+    puts $out [join [cell_lines $cell] \n]
   }
 
   puts $out "\n# nets"
@@ -143,15 +132,64 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
   puts $out "\n# connections"
   foreach move $moves {
     lassign $move kind name target
-    if {$kind eq "bterm"} {
-      puts $out "\[\$block findBTerm $name\] connect \[\$block findNet $target\]"
-    } else {
-      puts $out "\[\$block findITerm $name\] connect \[\$block findNet $target\]"
-    }
+    puts $out [connect_line $kind $name $target]
+  }
+  foreach line [supply_lines [dict get $plan cell] $starts] {
+    puts $out $line
   }
 
-  # supply pins of the new cells, on the nets of the group starts' own,
-  # because global_connect leaves dont-touch cells alone
+  puts $out "\n# rule and dont-touch"
+  dict for {name existing} $nets {
+    puts $out [rule_line [trunk_net $nets $name]]
+  }
+  foreach name $root_nets {
+    puts $out [rule_line $name]
+  }
+  dict for {name existing} $nets {
+    puts $out [dont_touch_line Net [trunk_net $nets $name] 1]
+  }
+  foreach cell [dict get $plan cell] {
+    puts $out [dont_touch_line Inst [lindex $cell 0] 1]
+  }
+  close $out
+}
+
+# lines of the change list and the delta
+proc gresik::write_preamble {out kind} {
+  variable plan_version
+  puts $out "# gresik-cts $kind, plan version $plan_version"
+  puts $out "set block \[ord::get_db_block\]"
+  puts $out "set db \[ord::get_db\]"
+  puts $out "set tech \[ord::get_db_tech\]"
+}
+
+proc gresik::cell_lines {cell} {
+  variable odb_orient
+  lassign $cell name master x y orient
+  return [list "set inst \[odb::dbInst_create \$block \[\$db findMaster $master\] $name\]" \
+            "\$inst setOrient [dict get $odb_orient $orient]" "\$inst setLocation $x $y" "\$inst setPlacementStatus PLACED"]
+}
+
+# kind is bterm or iterm
+proc gresik::connect_line {kind name net} {
+  set find [expr {$kind eq "bterm" ? "findBTerm" : "findITerm"}]
+  return "\[\$block $find $name\] connect \[\$block findNet $net\]"
+}
+
+proc gresik::rule_line {net} {
+  variable rule_name
+  return "\[\$block findNet $net\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
+}
+
+# kind is Net or Inst
+proc gresik::dont_touch_line {kind name value} {
+  return "\[\$block find$kind $name\] setDoNotTouch $value"
+}
+
+# supply pins of new cells, on the nets of the group starts' own, because
+# global_connect leaves dont-touch cells alone
+proc gresik::supply_lines {cells starts} {
+  set block [block]
   set supplies {}
   dict for {group start} $starts {
     set inst [$block findInst [lindex $start 0]]
@@ -163,32 +201,18 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
       }
     }
   }
-  foreach cell [dict get $plan cell] {
+  set lines {}
+  foreach cell $cells {
     lassign $cell name master
     foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
       set type [$mterm getSigType]
       if {[dict exists $supplies $type]} {
-        puts $out "\[\$block findITerm $name/[$mterm getName]\] connect \[\$block findNet [dict get $supplies $type]\]"
-        puts $out "\[\$block findITerm $name/[$mterm getName]\] setSpecial"
+        lappend lines [connect_line iterm $name/[$mterm getName] [dict get $supplies $type]] \
+          "\[\$block findITerm $name/[$mterm getName]\] setSpecial"
       }
     }
   }
-
-  puts $out "\n# rule and dont-touch"
-  dict for {name existing} $nets {
-    set target [trunk_net $nets $name]
-    puts $out "\[\$block findNet $target\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
-  }
-  foreach name $root_nets {
-    puts $out "\[\$block findNet $name\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
-  }
-  dict for {name existing} $nets {
-    puts $out "\[\$block findNet [trunk_net $nets $name]\] setDoNotTouch 1"
-  }
-  foreach cell [dict get $plan cell] {
-    puts $out "\[\$block findInst [lindex $cell 0]\] setDoNotTouch 1"
-  }
-  close $out
+  return $lines
 }
 
 proc gresik::trunk_net {nets name} {
@@ -196,15 +220,19 @@ proc gresik::trunk_net {nets name} {
   return [expr {$existing eq "" ? $name : $existing}]
 }
 
-# sections of a written change list, each a list of complete commands
 proc gresik::read_changes {path} {
+  return [read_sections $path {rule cells nets {clock pins} connections {rule and dont-touch}}]
+}
+
+# sections of a written change list or delta, each a list of complete commands
+proc gresik::read_sections {path labels} {
   set in [open $path r]
   set sections [dict create preamble {}]
   set section preamble
   set command ""
   while {[gets $in line] >= 0} {
-    if {$command eq "" && [regexp {^# (rule|cells|nets|clock pins|connections|rule and dont-touch)$} $line -> label]} {
-      set section $label
+    if {$command eq "" && [string match "# *" $line] && [string range $line 2 end] in $labels} {
+      set section [string range $line 2 end]
       dict set sections $section {}
       continue
     }
@@ -218,7 +246,7 @@ proc gresik::read_changes {path} {
     }
   }
   close $in
-  foreach label {rule cells nets {clock pins} connections {rule and dont-touch}} {
+  foreach label $labels {
     if {![dict exists $sections $label]} {
       fail 7 "$path has no '$label' section"
     }
@@ -255,25 +283,9 @@ proc gresik::restore_order {orders} {
 proc gresik::apply_changes {path fail_after} {
   variable rule_name
   set block [block]
-  set db [ord::get_db]
   set sections [read_changes $path]
 
-  # names free, masters known
-  foreach command [dict get $sections cells] {
-    if {[regexp {dbInst_create \$block \[\$db findMaster (\S+)\] (\S+)\]} $command -> master name]} {
-      if {[$db findMaster $master] eq "NULL"} {
-        fail 8 "master $master of $name not found"
-      }
-      if {[$block findInst $name] ne "NULL"} {
-        fail 8 "instance $name already exists"
-      }
-    }
-  }
-  foreach command [dict get $sections nets] {
-    if {[regexp {dbNet_create \$block (\S+)\]} $command -> name] && [$block findNet $name] ne "NULL"} {
-      fail 8 "net $name already exists"
-    }
-  }
+  check_new_objects $sections
 
   # old nets of every pin that moves, and dont-touch in the way
   set orders {}
@@ -318,30 +330,16 @@ proc gresik::apply_changes {path fail_after} {
     }
   }
 
-  namespace eval ::gresik::replay {}
-  foreach command [dict get $sections preamble] {
-    namespace eval ::gresik::replay $command
-  }
+  replay_preamble $sections
 
-  set edits 0
   odb::dbDatabase_beginEco $block
-  set status [catch {
-    foreach label {cells nets {clock pins} connections} {
-      foreach command [dict get $sections $label] {
-        namespace eval ::gresik::replay $command
-        incr edits
-        if {$fail_after ne "" && $edits >= $fail_after} {
-          error "GCTS-8: stopped by -fail_after after $edits edits" {} {GRESIK hook}
-        }
-      }
-    }
-  } message options]
+  set status [catch {replay_edits $sections {cells nets {clock pins} connections} $fail_after} edits options]
   if {$status} {
     odb::dbDatabase_undoEco $block
     restore_order $orders
     eval $restore_flags
     namespace delete ::gresik::replay
-    return -options $options $message
+    return -options $options $edits
   }
   odb::dbDatabase_endEco $block
 
@@ -379,6 +377,49 @@ proc gresik::apply_changes {path fail_after} {
   namespace delete ::gresik::replay
   if {![odb::dbDatabase_ecoStackEmpty $block]} {
     odb::dbDatabase_commitEco $block
+  }
+  return $edits
+}
+
+# new names free and masters known, before any edit
+proc gresik::check_new_objects {sections} {
+  set block [block]
+  set db [ord::get_db]
+  foreach command [dict get $sections cells] {
+    if {[regexp {dbInst_create \$block \[\$db findMaster (\S+)\] (\S+)\]} $command -> master name]} {
+      if {[$db findMaster $master] eq "NULL"} {
+        fail 8 "master $master of $name not found"
+      }
+      if {[$block findInst $name] ne "NULL"} {
+        fail 8 "instance $name already exists"
+      }
+    }
+  }
+  foreach command [dict get $sections nets] {
+    if {[regexp {dbNet_create \$block (\S+)\]} $command -> name] && [$block findNet $name] ne "NULL"} {
+      fail 8 "net $name already exists"
+    }
+  }
+}
+
+proc gresik::replay_preamble {sections} {
+  namespace eval ::gresik::replay {}
+  foreach command [dict get $sections preamble] {
+    namespace eval ::gresik::replay $command
+  }
+}
+
+# the edits of the given sections, inside the caller's journal
+proc gresik::replay_edits {sections labels fail_after} {
+  set edits 0
+  foreach label $labels {
+    foreach command [dict get $sections $label] {
+      namespace eval ::gresik::replay $command
+      incr edits
+      if {$fail_after ne "" && $edits >= $fail_after} {
+        error "GCTS-8: stopped by -fail_after after $edits edits" {} {GRESIK hook}
+      }
+    }
   }
   return $edits
 }

@@ -183,6 +183,12 @@ proc gresik::trace {options strict} {
   foreach name [lsort -dictionary [dict keys $sinks]] {
     dict set partitions $name [dict get $sinks $name]
   }
+  check_clocked $partitions
+  return [list $root $partitions]
+}
+
+# every clocked partition must be among those reached from the group starts
+proc gresik::check_clocked {partitions} {
   if {![dict size $partitions]} {
     fail 8 "no partition clock pin is driven from the clock root"
   }
@@ -196,7 +202,6 @@ proc gresik::trace {options strict} {
       }
     }
   }
-  return [list $root $partitions]
 }
 
 proc gresik::job_result {results settings corner mode} {
@@ -314,11 +319,18 @@ proc gresik::budget_options {options problem} {
     set value [dict get $options $name]
     if {$value eq ""} {
       dict set options $name [expr {0.04 * $period / 7.0}]
-    } elseif {![string is double -strict $value] || $value < 0} {
-      fail 8 "$name takes a number of ps, not '$value'"
+    } else {
+      check_ps $name $value
     }
   }
   return $options
+}
+
+proc gresik::check_ps {name value} {
+  if {![string is double -strict $value] || $value < 0} {
+    fail 8 "$name takes a number of ps, not '$value'"
+  }
+  return $value
 }
 
 proc gresik::write_lines {path lines} {
@@ -368,21 +380,61 @@ proc gresik::build_clock_trunk {args} {
   set jobs [timing_jobs $settings $input_def [list $root_rule] [dict get $settings clock_pins] 1]
   set results [run_jobs [file join $scratch collect] $jobs [dict get $settings jobs]]
 
-  set problem [list "gresik-problem 1"]
-  lappend problem {*}[geometry_records $partitions $root]
-  lappend problem "clock_layers [join [dict get $options -clock_layers]]"
-  foreach corner [dict get $settings corners] {
-    lappend problem "corner $corner [dict get $options -derate]"
-  }
-  lappend problem {*}[timing_records $settings $results $root]
-  lappend problem {*}[catalog_records [dict get $options -cells]]
-  set options [budget_options $options $problem]
-  lappend problem {*}[option_records $options]
+  lassign [problem_records $options $settings [geometry_records $partitions $root] \
+             [timing_records $settings $results $root]] options problem
   set problem_path [file join $out problem.txt]
   write_lines $problem_path $problem
   gresik::check_problem $problem_path
 
-  # plan and refinement rounds on scratch copies
+  set round_command [list gresik::full_round [dict get $root starts] [dict get $options -clock_layers] [dict get $root nets]]
+  lassign [refine $options $problem $scratch $settings $partitions $input_def $round_command {} {}] best round_rows round_notes
+
+  # outputs: change list first, then the one edit, then DEF and report
+  file copy -force [dict get $best plan_path] [file join $out plan.txt]
+  file copy -force [dict get $best changes] [file join $out changes.tcl]
+  lappend round_notes "# round [dict get $best round] is applied"
+  write_rounds [file join $out rounds.tsv] $round_rows $round_notes
+  apply_changes [file join $out changes.tcl] [dict get $options -fail_after]
+  write_def [file join $out trunk.def]
+  write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
+    [mode_periods $problem]
+  if {![dict get $options -keep_scratch]} {
+    file delete -force $scratch
+  }
+  return [dict get $best skew]
+}
+
+# problem records of a full or an incremental run, with the options that
+# the budget derives from them
+proc gresik::problem_records {options settings geometry timing} {
+  set problem [list "gresik-problem 1"]
+  lappend problem {*}$geometry
+  lappend problem "clock_layers [join [dict get $options -clock_layers]]"
+  foreach corner [dict get $settings corners] {
+    lappend problem "corner $corner [dict get $options -derate]"
+  }
+  lappend problem {*}$timing
+  lappend problem {*}[catalog_records [dict get $options -cells]]
+  set options [budget_options $options $problem]
+  lappend problem {*}[option_records $options]
+  return [list $options $problem]
+}
+
+proc gresik::full_round {starts clock_layers root_nets round_problem folder} {
+  set plan_path [file join $folder plan.txt]
+  gresik::engine_plan $round_problem $plan_path
+  set plan [gresik::read_plan $plan_path]
+  set changes [file join $folder changes.tcl]
+  write_changes $changes $plan $starts $clock_layers $root_nets
+  return [dict create plan $plan plan_path $plan_path changes $changes edits [list $changes]]
+}
+
+# Plan and refinement rounds on scratch copies. round_command plans one
+# round from its problem file into its folder. Feedback goes to the
+# instances in resolved, or to all when it is empty, and before holds the
+# latencies of kept instances, whose moves are tracked.
+proc gresik::refine {options problem scratch settings partitions input_def round_command resolved before} {
+  set block [block]
   set balance_band [dict get $options -balance_band]
   set tolerance $balance_band
   set corrections {}
@@ -398,13 +450,10 @@ proc gresik::build_clock_trunk {args} {
     }
     set round_problem [file join $folder problem.txt]
     write_lines $round_problem [concat $problem [list "option tolerance_ps $tolerance"] $feedback]
-    set plan_path [file join $folder plan.txt]
-    gresik::engine_plan $round_problem $plan_path
-    set plan [gresik::read_plan $plan_path]
-    set changes [file join $folder changes.tcl]
-    write_changes $changes $plan [dict get $root starts] [dict get $options -clock_layers] [dict get $root nets]
+    set planned [{*}$round_command $round_problem $folder]
+    set plan [dict get $planned plan]
 
-    set jobs [timing_jobs $settings $input_def [list $changes] [dict get $settings clock_pins] 0]
+    set jobs [timing_jobs $settings $input_def [dict get $planned edits] [dict get $settings clock_pins] 0]
     set results [run_jobs [file join $folder jobs] $jobs [dict get $settings jobs]]
     set measured [measured_latencies $settings $results $problem $partitions $block]
     set compared [compare_plan $plan $measured]
@@ -418,7 +467,9 @@ proc gresik::build_clock_trunk {args} {
     set sides {}
     foreach row $compared {
       lassign $row instance corner mode side predicted latency error
-      dict lappend sides [list $instance $corner $mode] $error
+      if {![llength $resolved] || $instance in $resolved} {
+        dict lappend sides [list $instance $corner $mode] $error
+      }
     }
     set applied {}
     dict for {key errors} $sides {
@@ -429,20 +480,29 @@ proc gresik::build_clock_trunk {args} {
       }
       dict set applied $key $correction
     }
+    set worst_error 0.0
     foreach row $compared {
       lassign $row instance corner mode side predicted latency error predicted_arrival arrival
-      lappend round_rows [list $round $instance $corner $mode $side $predicted_arrival $arrival $error \
-                            [dict get $applied [list $instance $corner $mode]]]
+      set key [list $instance $corner $mode]
+      set given [expr {[dict exists $applied $key] ? [dict get $applied $key] : 0.0}]
+      lappend round_rows [list $round $instance $corner $mode $side $predicted_arrival $arrival $error $given]
+      if {![llength $resolved] || $instance in $resolved} {
+        set worst_error [expr {max($worst_error, abs($error))}]
+      }
     }
-    set worst_error [max_error $compared]
-    lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error %.2f ps" \
-                           $round $skew [expr {100 * $score}] $worst_error]
+    if {[llength $resolved]} {
+      set moved [kept_move $measured $before]
+      lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps, largest move of a kept instance %+.2f ps %s" \
+                             $round $skew [expr {100 * $score}] $worst_error [lindex $moved 0] [lindex $moved 1]]
+    } else {
+      lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error %.2f ps" \
+                             $round $skew [expr {100 * $score}] $worst_error]
+    }
 
     # a round that does worse than the best so far ends the refinement
     set worse [expr {$best ne "" && $score > [dict get $best score]}]
     if {$best eq "" || $score < [dict get $best score]} {
-      set best [dict create round $round plan $plan plan_path $plan_path changes $changes \
-                  measured $measured skew $skew score $score]
+      set best [dict merge $planned [dict create round $round measured $measured skew $skew score $score]]
     }
     if {$worst_error <= $balance_band / 2.0 || $worse} {
       break
@@ -450,20 +510,22 @@ proc gresik::build_clock_trunk {args} {
     set corrections $applied
     set tolerance $next_tolerance
   }
+  return [list $best $round_rows $round_notes]
+}
 
-  # outputs: change list first, then the one edit, then DEF and report
-  file copy -force [dict get $best plan_path] [file join $out plan.txt]
-  file copy -force [dict get $best changes] [file join $out changes.tcl]
-  lappend round_notes "# round [dict get $best round] is applied"
-  write_rounds [file join $out rounds.tsv] $round_rows $round_notes
-  apply_changes [file join $out changes.tcl] [dict get $options -fail_after]
-  write_def [file join $out trunk.def]
-  write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
-    [mode_periods $problem]
-  if {![dict get $options -keep_scratch]} {
-    file delete -force $scratch
+# the largest latency change of a kept instance, with its key
+proc gresik::kept_move {measured before} {
+  set moved {0.0 none}
+  foreach row $measured {
+    set key [lrange $row 0 3]
+    if {[dict exists $before $key]} {
+      set move [expr {[lindex $row 7] - [dict get $before $key]}]
+      if {abs($move) > abs([lindex $moved 0])} {
+        set moved [list $move $key]
+      }
+    }
   }
-  return [dict get $best skew]
+  return $moved
 }
 
 proc gresik::mode_periods {problem} {

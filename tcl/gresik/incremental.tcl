@@ -1,22 +1,10 @@
 # database name of every plan net: a net that a group start drives is the
 # start's own net
 proc gresik::database_nets {plan starts} {
-  set drivers {}
-  foreach conn [dict get $plan conn] {
-    lassign $conn net inst pin
-    if {![dict exists $drivers $net]} {
-      dict set drivers $net [list $inst $pin]
-    }
-  }
+  set nets [plan_nets $plan $starts]
   set names {}
-  foreach entry [dict get $plan net] {
-    set name [lindex $entry 0]
-    dict set names $name $name
-    dict for {group start} $starts {
-      if {[dict exists $drivers $name] && [dict get $drivers $name] eq [lrange $start 0 1]} {
-        dict set names $name [[lindex $start 2] getName]
-      }
-    }
+  dict for {name existing} $nets {
+    dict set names $name [trunk_net $nets $name]
   }
   return $names
 }
@@ -162,14 +150,9 @@ proc gresik::plan_difference {previous merged scope starts} {
 
 # lines of the new objects, by change list section
 proc gresik::new_lines {difference starts} {
-  variable rule_name
-  variable odb_orient
-  set block [block]
   set lines [dict create cells {} nets {} connections {} rules {} flags {}]
   foreach cell [dict get $difference new_cells] {
-    lassign $cell name master x y orient
-    dict lappend lines cells "set inst \[odb::dbInst_create \$block \[\$db findMaster $master\] $name\]" \
-      "\$inst setOrient [dict get $odb_orient $orient]" "\$inst setLocation $x $y" "\$inst setPlacementStatus PLACED"
+    dict lappend lines cells {*}[cell_lines $cell]
   }
   foreach name [dict get $difference new_nets] {
     dict lappend lines nets "\[odb::dbNet_create \$block $name\] setSigType CLOCK"
@@ -177,42 +160,18 @@ proc gresik::new_lines {difference starts} {
   foreach conn [dict get $difference new_conns] {
     lassign $conn net inst pin
     if {$inst eq "PIN"} {
-      dict lappend lines connections "\[\$block findBTerm $pin\] connect \[\$block findNet $net\]"
+      dict lappend lines connections [connect_line bterm $pin $net]
     } else {
-      dict lappend lines connections "\[\$block findITerm $inst/$pin\] connect \[\$block findNet $net\]"
+      dict lappend lines connections [connect_line iterm $inst/$pin $net]
     }
   }
-
-  # supply pins on the group starts' own supply nets, as a full change list ties them
-  set supplies {}
-  dict for {group start} $starts {
-    set inst [$block findInst [lindex $start 0]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set type [[$iterm getMTerm] getSigType]
-      if {$type in {POWER GROUND} && [$iterm getNet] ne "NULL" && ![dict exists $supplies $type]} {
-        dict set supplies $type [[$iterm getNet] getName]
-      }
-    }
-  }
-  foreach cell [dict get $difference new_cells] {
-    lassign $cell name master
-    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-      set type [$mterm getSigType]
-      if {[dict exists $supplies $type]} {
-        dict lappend lines connections \
-          "\[\$block findITerm $name/[$mterm getName]\] connect \[\$block findNet [dict get $supplies $type]\]" \
-          "\[\$block findITerm $name/[$mterm getName]\] setSpecial"
-      }
-    }
-  }
-
+  dict lappend lines connections {*}[supply_lines [dict get $difference new_cells] $starts]
   foreach name [dict get $difference new_nets] {
-    dict lappend lines rules "\[\$block findNet $name\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
-    dict lappend lines flags "\[\$block findNet $name\] setDoNotTouch 1"
+    dict lappend lines rules [rule_line $name]
+    dict lappend lines flags [dont_touch_line Net $name 1]
   }
   foreach cell [dict get $difference new_cells] {
-    dict lappend lines flags "\[\$block findInst [lindex $cell 0]\] setDoNotTouch 1"
+    dict lappend lines flags [dont_touch_line Inst [lindex $cell 0] 1]
   }
   return $lines
 }
@@ -221,7 +180,6 @@ proc gresik::new_lines {difference starts} {
 # objects, with the new lines at the end of each section, so every kept line
 # stays as it was. The delta takes the previous trunk to the new one.
 proc gresik::write_incremental_lists {changes_path delta_path previous_path difference starts clock_layers} {
-  variable rule_name
   set removed_cells [dict get $difference removed_cells]
   set removed_nets [dict get $difference removed_nets]
   set lines [new_lines $difference $starts]
@@ -271,18 +229,15 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
 
   set changed [dict get $difference changed_nets]
   set out [open $delta_path w]
-  puts $out "# gresik-cts delta, plan version $gresik::plan_version"
-  puts $out "set block \[ord::get_db_block\]"
-  puts $out "set db \[ord::get_db\]"
-  puts $out "set tech \[ord::get_db_tech\]"
+  write_preamble $out delta
   puts $out "\n# rule"
   write_rule $out $clock_layers
   puts $out "\n# dont-touch off"
   foreach name $removed_cells {
-    puts $out "\[\$block findInst $name\] setDoNotTouch 0"
+    puts $out [dont_touch_line Inst $name 0]
   }
   foreach name [concat $removed_nets $changed] {
-    puts $out "\[\$block findNet $name\] setDoNotTouch 0"
+    puts $out [dont_touch_line Net $name 0]
   }
   puts $out "\n# removed"
   foreach name $removed_cells {
@@ -302,13 +257,13 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
     puts $out $line
   }
   foreach name $changed {
-    puts $out "\[\$block findNet $name\] setNonDefaultRule \[\$block findNonDefaultRule $rule_name\]"
+    puts $out [rule_line $name]
   }
   foreach line [dict get $lines flags] {
     puts $out $line
   }
   foreach name $changed {
-    puts $out "\[\$block findNet $name\] setDoNotTouch 1"
+    puts $out [dont_touch_line Net $name 1]
   }
   close $out
 }
@@ -334,32 +289,7 @@ proc gresik::section_end {result section lines} {
 }
 
 proc gresik::read_delta {path} {
-  set in [open $path r]
-  set sections [dict create preamble {}]
-  set section preamble
-  set command ""
-  while {[gets $in line] >= 0} {
-    if {$command eq "" && [regexp {^# (rule|dont-touch off|removed|cells|nets|connections|rule and dont-touch)$} $line -> label]} {
-      set section $label
-      dict set sections $section {}
-      continue
-    }
-    if {$command eq "" && ([string trim $line] eq "" || [string match "#*" $line])} {
-      continue
-    }
-    append command $line \n
-    if {[info complete $command]} {
-      dict lappend sections $section [string trimright $command]
-      set command ""
-    }
-  }
-  close $in
-  foreach label {rule {dont-touch off} removed cells nets connections {rule and dont-touch}} {
-    if {![dict exists $sections $label]} {
-      fail 7 "$path has no '$label' section"
-    }
-  }
-  return $sections
+  return [read_sections $path {rule {dont-touch off} removed cells nets connections {rule and dont-touch}}]
 }
 
 # pin order and supply marks of the given nets, to rebuild after an undo
@@ -376,19 +306,9 @@ proc gresik::net_states {names} {
 
 proc gresik::restore_nets {states} {
   set block [block]
+  restore_order [dict map {name state} $states {lmap item $state {lindex $item 0}}]
   dict for {name state} $states {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set order [lmap item $state {lindex $item 0}]
-    if {[iterm_order $net] ne $order} {
-      set iterms [lmap item $order {$block findITerm $item}]
-      foreach iterm $iterms {
-        $iterm disconnect
-      }
-      foreach iterm [lreverse $iterms] {
-        $iterm connect $net
-      }
-    }
+    if {[$block findNet $name] eq "NULL"} continue
     foreach item $state {
       lassign $item iterm_name special
       if {$special} {
@@ -403,7 +323,6 @@ proc gresik::restore_nets {states} {
 # section is run again, since the journal can't restore either.
 proc gresik::apply_delta {path previous_path fail_after} {
   set block [block]
-  set db [ord::get_db]
   set sections [read_delta $path]
   set previous [read_changes $previous_path]
 
@@ -427,21 +346,7 @@ proc gresik::apply_delta {path previous_path fail_after} {
       lappend touched $name
     }
   }
-  foreach command [dict get $sections cells] {
-    if {[regexp {dbInst_create \$block \[\$db findMaster (\S+)\] (\S+)\]} $command -> master name]} {
-      if {[$db findMaster $master] eq "NULL"} {
-        fail 8 "master $master of $name not found"
-      }
-      if {[$block findInst $name] ne "NULL"} {
-        fail 8 "instance $name already exists"
-      }
-    }
-  }
-  foreach command [dict get $sections nets] {
-    if {[regexp {dbNet_create \$block (\S+)\]} $command -> name] && [$block findNet $name] ne "NULL"} {
-      fail 8 "net $name already exists"
-    }
-  }
+  check_new_objects $sections
   foreach command [concat [dict get $sections {dont-touch off}] [dict get $sections connections]] {
     if {[regexp {findNet (\S+)\]} $command -> name]} {
       lappend touched $name
@@ -463,10 +368,7 @@ proc gresik::apply_delta {path previous_path fail_after} {
     [$block findInst $name] setDoNotTouch 0
   }
 
-  namespace eval ::gresik::replay {}
-  foreach command [dict get $sections preamble] {
-    namespace eval ::gresik::replay $command
-  }
+  replay_preamble $sections
   set restore {
     foreach name [dict keys $held] {
       [$block findInst $name] setDoNotTouch 1
@@ -483,23 +385,12 @@ proc gresik::apply_delta {path previous_path fail_after} {
     }
   }
 
-  set edits 0
   odb::dbDatabase_beginEco $block
-  set status [catch {
-    foreach label {removed cells nets connections} {
-      foreach command [dict get $sections $label] {
-        namespace eval ::gresik::replay $command
-        incr edits
-        if {$fail_after ne "" && $edits >= $fail_after} {
-          error "GCTS-8: stopped by -fail_after after $edits edits" {} {GRESIK hook}
-        }
-      }
-    }
-  } message options]
+  set status [catch {replay_edits $sections {removed cells nets connections} $fail_after} edits options]
   if {$status} {
     odb::dbDatabase_undoEco $block
     eval $restore
-    return -options $options $message
+    return -options $options $edits
   }
   odb::dbDatabase_endEco $block
 
@@ -531,6 +422,18 @@ proc gresik::apply_delta {path previous_path fail_after} {
   return $edits
 }
 
+proc gresik::incremental_round {previous previous_plan previous_changes scope starts clock_layers root_rule
+                                round_problem folder} {
+  set plan_path [file join $folder plan.txt]
+  gresik::engine_incremental $round_problem $previous_plan $plan_path
+  set plan [gresik::read_plan $plan_path]
+  set difference [plan_difference $previous $plan $scope $starts]
+  set changes [file join $folder changes.tcl]
+  set delta [file join $folder delta.tcl]
+  write_incremental_lists $changes $delta $previous_changes $difference $starts $clock_layers
+  return [dict create plan $plan plan_path $plan_path changes $changes delta $delta edits [list $root_rule $delta]]
+}
+
 proc gresik::build_incremental {options} {
   set previous_changes [file normalize [dict get $options -incremental]]
   check_file $previous_changes "previous change list"
@@ -554,15 +457,7 @@ proc gresik::build_incremental {options} {
   check_orientations
   set root [trace_root [dict get $options -clock_ports] 1]
   set partitions [check_previous_trunk $previous $root]
-  foreach inst [$block getInsts] {
-    if {[is_partition $inst] && ![dict exists $partitions [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-          fail 8 "partition [$inst getName] is not clocked from a group start"
-        }
-      }
-    }
-  }
+  check_clocked $partitions
   foreach instance $instances {
     if {![dict exists $partitions $instance]} {
       fail 8 "-instances names $instance, which is not a partition instance on the trunk"
@@ -616,31 +511,20 @@ proc gresik::build_incremental {options} {
   set jobs [timing_jobs $collect_settings $input_def [list $root_rule $strip] $kept 0]
   set results [run_jobs [file join $scratch collect] $jobs [dict get $settings jobs]]
 
-  set problem [list "gresik-problem 1"]
   set removed_cells [dict get $scope cells]
-  foreach line [geometry_records $partitions $root] {
+  set geometry [lmap line [geometry_records $partitions $root] {
     if {[lindex $line 0] eq "occupied" && [lindex $line 1] in $removed_cells} continue
-    lappend problem $line
-  }
-  lappend problem "clock_layers [join [dict get $options -clock_layers]]"
-  foreach corner [dict get $settings corners] {
-    lappend problem "corner $corner [dict get $options -derate]"
-  }
-  foreach line [timing_records $collect_settings $results $root] {
+    set line
+  }]
+  set timing [lmap line [timing_records $collect_settings $results $root] {
     if {[regexp {^root_arrival attach(\d+) (.*)$} $line -> id rest]} {
       set line "attach $id $rest"
     }
-    lappend problem $line
-  }
-  lappend problem {*}[catalog_records [dict get $options -cells]]
-  set options [budget_options $options $problem]
-  lappend problem {*}[option_records $options]
+    set line
+  }]
+  lassign [problem_records $options $settings $geometry $timing] options problem
   if {[dict get $options -model_share] ne ""} {
-    set share [dict get $options -model_share]
-    if {![string is double -strict $share] || $share < 0} {
-      fail 8 "-model_share takes a number of ps, not '$share'"
-    }
-    lappend problem "option model_share_ps $share"
+    lappend problem "option model_share_ps [check_ps -model_share [dict get $options -model_share]]"
   }
   foreach instance $instances {
     lappend problem "resolve $instance"
@@ -671,89 +555,12 @@ proc gresik::build_incremental {options} {
   }
 
   # plan and refinement rounds, feedback to the re-solved instances only
-  set balance_band [dict get $options -balance_band]
-  set tolerance $balance_band
-  set corrections {}
-  set best {}
-  set round_rows {}
-  set round_notes {}
-  for {set round 1} {$round <= max(1, [dict get $options -rounds])} {incr round} {
-    set folder [file join $scratch round$round]
-    file mkdir $folder
-    set feedback {}
-    dict for {key correction} $corrections {
-      lappend feedback "feedback [join $key] $correction"
-    }
-    set round_problem [file join $folder problem.txt]
-    write_lines $round_problem [concat $problem [list "option tolerance_ps $tolerance"] $feedback]
-    set plan_path [file join $folder plan.txt]
-    gresik::engine_incremental $round_problem $previous_plan $plan_path
-    set plan [gresik::read_plan $plan_path]
-    set difference [plan_difference $previous $plan $scope $starts]
-    set changes [file join $folder changes.tcl]
-    set delta [file join $folder delta.tcl]
-    write_incremental_lists $changes $delta $previous_changes $difference $starts [dict get $options -clock_layers]
+  set round_command [list gresik::incremental_round $previous $previous_plan $previous_changes $scope $starts \
+                       [dict get $options -clock_layers] $root_rule]
+  lassign [refine $options $problem $scratch $settings $partitions $input_def $round_command $instances $before] \
+    best round_rows round_notes
 
-    set jobs [timing_jobs $settings $input_def [list $root_rule $delta] [dict get $settings clock_pins] 0]
-    set results [run_jobs [file join $folder jobs] $jobs [dict get $settings jobs]]
-    set measured [measured_latencies $settings $results $problem $partitions $block]
-    set compared [compare_plan $plan $measured]
-    set skew [worst_skew $measured]
-    set score [skew_score $measured [mode_periods $problem]]
-
-    set next_tolerance [expr {$tolerance / 2.0}]
-    set sides {}
-    foreach row $compared {
-      lassign $row instance corner mode side predicted latency error
-      if {$instance in $instances} {
-        dict lappend sides [list $instance $corner $mode] $error
-      }
-    }
-    set applied {}
-    dict for {key errors} $sides {
-      set mean [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
-      set correction [expr {[dict exists $corrections $key] ? [dict get $corrections $key] : 0.0}]
-      if {abs($mean) > $next_tolerance} {
-        set correction [expr {$correction + $mean}]
-      }
-      dict set applied $key $correction
-    }
-    set worst_error 0.0
-    foreach row $compared {
-      lassign $row instance corner mode side predicted latency error predicted_arrival arrival
-      set key [list $instance $corner $mode]
-      set given [expr {[dict exists $applied $key] ? [dict get $applied $key] : 0.0}]
-      lappend round_rows [list $round $instance $corner $mode $side $predicted_arrival $arrival $error $given]
-      if {$instance in $instances} {
-        set worst_error [expr {max($worst_error, abs($error))}]
-      }
-    }
-    set moved {0.0 none}
-    foreach row $measured {
-      set key [lrange $row 0 3]
-      if {[dict exists $before $key]} {
-        set move [expr {[lindex $row 7] - [dict get $before $key]}]
-        if {abs($move) > abs([lindex $moved 0])} {
-          set moved [list $move $key]
-        }
-      }
-    }
-    lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps, largest move of a kept instance %+.2f ps %s" \
-                           $round $skew [expr {100 * $score}] $worst_error [lindex $moved 0] [lindex $moved 1]]
-
-    set worse [expr {$best ne "" && $score > [dict get $best score]}]
-    if {$best eq "" || $score < [dict get $best score]} {
-      set best [dict create round $round plan $plan plan_path $plan_path changes $changes delta $delta \
-                  measured $measured skew $skew score $score moved $moved]
-    }
-    if {$worst_error <= $balance_band / 2.0 || $worse} {
-      break
-    }
-    set corrections $applied
-    set tolerance $next_tolerance
-  }
-
-  lassign [dict get $best moved] move key
+  lassign [kept_move [dict get $best measured] $before] move key
   if {abs($move) > $share} {
     lassign $key name corner mode side
     fail 9 [format "re-solving the named instances moves kept instance %s by %+.2f ps at corner %s mode %s %s, more than the model share of %.2f ps" \
