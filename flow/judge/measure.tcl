@@ -22,6 +22,19 @@ set out [open $::env(JUDGE_OUT) w]
 proc emit {args} {
   puts $::out [join $args \t]
 }
+# get_nets -of_objects refuses a port (STA-0100), so a port's net is found
+# through its database terminal
+proc net_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [get_nets -quiet -of_objects $pin]
+  }
+  set term [$::block findBTerm $name]
+  if {[get_ports -quiet $name] eq "" || $term eq "NULL" || [$term getNet] eq "NULL"} {
+    return ""
+  }
+  return [get_nets -quiet [[$term getNet] getName]]
+}
 proc captured {command} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $command} message]
@@ -39,10 +52,8 @@ if {$::env(JUDGE_SPEF) ne "global_route"} {
   foreach line [split [captured {report_parasitic_annotation -report_unannotated}] \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
-    if {$pin eq ""} { error "judge: unparsed annotation line '$line'" }
-    set net [get_nets -quiet -of_objects $pin]
+    if {[get_pins -quiet $name] eq "" && [get_ports -quiet $name] eq ""} { error "judge: unparsed annotation line '$line'" }
+    set net [net_of $name]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend missing $name }
   }
   if {[llength $missing]} { error "judge: no parasitics for the nets of [join $missing {, }]" }
@@ -172,10 +183,9 @@ foreach line [split $text \n] {
   if {$check eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} {
     error "judge: unparsed electrical line '$line'"
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} { error "judge: no pin $name in the electrical report" }
-  set net [get_full_name [get_nets -of_objects $pin]]
+  set net [net_of $name]
+  if {$net eq ""} { error "judge: no pin or port $name with a net in the electrical report" }
+  set net [get_full_name $net]
   set scope signal
   if {$net in $trunk_nets && $check ne "fanout"} {
     set scope trunk
