@@ -1,8 +1,8 @@
 # every result of the release from committed files: the model check, the
-# partitions at full size, and for each case its baseline with three seeds
-# and the tool's run, each judged, then the case's figures and sign-off. The
-# figures and checks after the judge all run even when one of them fails,
-# and the target fails at the end if any did.
+# partitions at full size, and for each case its baseline and the tool's
+# runs, each on three seeds and judged, then the case's figures and
+# sign-off. The figures and checks after the judge all run even when one of
+# them fails, and the target fails at the end if any did.
 .PHONY: results results-a results-b results-d results-partitions
 
 # The partitions of every case are built first in one make, so that the
@@ -18,11 +18,16 @@ results:
 results-partitions:
 	$(MAKE) --no-print-directory CONFIG=full -j 5 partitions partitions-second
 
+# Every tool flow is routed and judged on the baselines' three seeds, and
+# each case's comparison judges all three.
+RELEASE_SEEDS := 1 2 3
+release_runs = $(foreach seed,$(RELEASE_SEEDS),$(1)/seed$(seed))
+
 # first arrangement
 results-a:
 	$(MAKE) --no-print-directory CONFIG=full placed-a
-	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-a judge-tool-a picture-a
-	tclsh flow/judge/compare.tcl build/full/chip_a > build/full/chip_a/compare.txt
+	$(MAKE) --no-print-directory CONFIG=full TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-a judge-tool-a picture-a
+	tclsh flow/judge/compare.tcl build/full/chip_a $(call release_runs,gresik) > build/full/chip_a/compare.txt
 	cat build/full/chip_a/compare.txt
 	@failed=; \
 	for target in branch-diff-a hold-groups-a breakdown-a layer-rc-check-a spread-a \
@@ -35,8 +40,8 @@ results-a:
 # second arrangement
 results-b:
 	$(MAKE) --no-print-directory CONFIG=full placed-b
-	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-b judge-tool-b picture-b
-	tclsh flow/judge/compare.tcl build/full/chip_b > build/full/chip_b/compare.txt
+	$(MAKE) --no-print-directory CONFIG=full TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-b judge-tool-b picture-b
+	tclsh flow/judge/compare.tcl build/full/chip_b $(call release_runs,gresik) > build/full/chip_b/compare.txt
 	cat build/full/chip_b/compare.txt
 	@failed=; \
 	for target in hold-groups-b "SIGNOFF_FLOW=gresik signoff-b" "SIGNOFF_FLOW=baseline signoff-b"; do \
@@ -48,9 +53,9 @@ results-b:
 # the drop's own baseline
 results-d:
 	$(MAKE) --no-print-directory CONFIG=full placed-d
-	$(MAKE) --no-print-directory CONFIG=full -j 4 judge-baseline-d judge-tool-d picture-d
-	tclsh flow/judge/compare.tcl build/full/chip_a_drop incremental/seed1 > build/full/chip_a_drop/compare.txt
-	tclsh flow/judge/compare.tcl build/full/chip_a_drop gresik/seed1 > build/full/chip_a_drop/compare_scratch.txt
+	$(MAKE) --no-print-directory CONFIG=full TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-d judge-tool-d picture-d
+	tclsh flow/judge/compare.tcl build/full/chip_a_drop $(call release_runs,incremental) > build/full/chip_a_drop/compare.txt
+	tclsh flow/judge/compare.tcl build/full/chip_a_drop $(call release_runs,gresik) > build/full/chip_a_drop/compare_scratch.txt
 	cat build/full/chip_a_drop/compare.txt build/full/chip_a_drop/compare_scratch.txt
 	@failed=; \
 	for target in hold-groups-d "SIGNOFF_FLOW=incremental signoff-d" "SIGNOFF_FLOW=gresik signoff-d" \

@@ -5,6 +5,9 @@ TOP_CASE := tests/cases/$(TOP)
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_THREADS ?= 4
 BASELINE_SEEDS := 1 2 3
+# the tool's flows are routed on seed 1 unless more are asked for, as the
+# release does
+TOOL_SEEDS ?= 1
 
 # A case's params.mk may override these. They are set here first, so that a
 # make of one case started from another's never keeps the other's values.
@@ -48,8 +51,8 @@ baseline: $(foreach seed,$(BASELINE_SEEDS),$(TOP_BUILD)/baseline/seed$(seed)/ext
 judge-baseline: $(foreach seed,$(BASELINE_SEEDS),$(TOP_BUILD)/baseline/seed$(seed)/figures.tsv)
 	tclsh flow/judge/noise.tcl $^ > $(TOP_BUILD)/baseline/noise.tsv
 	cat $(TOP_BUILD)/baseline/noise.tsv
-tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(TOP_BUILD)/$(flow)/seed1/extract/slow.spef)
-judge-tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(TOP_BUILD)/$(flow)/seed1/figures.tsv)
+tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(foreach seed,$(TOOL_SEEDS),$(TOP_BUILD)/$(flow)/seed$(seed)/extract/slow.spef))
+judge-tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(foreach seed,$(TOOL_SEEDS),$(TOP_BUILD)/$(flow)/seed$(seed)/figures.tsv))
 hold-groups: $(foreach flow,$(TOP_FLOWS),$(TOP_BUILD)/$(flow)/hold_groups/groups.tsv)
 	for flow in $(TOP_FLOWS); do echo "$$flow"; column -t $(TOP_BUILD)/$$flow/hold_groups/groups.tsv; done
 picture: $(TOP_BUILD)/placed.png $(foreach flow,$(TOP_FLOWS),$(TOP_BUILD)/$(flow)/seed1/trunk.png)
