@@ -1,7 +1,7 @@
-# Both tops' testbenches share the scoreboard, the crypto and hub models and
-# the line peers kept with chip_a's testbench.
+# Both tops' testbenches share the scoreboard, the crypto and hub models, the
+# command streams and the line peers kept with chip_a's testbench.
 TOP_SIM_TB := tests/cases/chip_a/tb
-TOP_SIM_INCLUDES := $(TOP_SIM_TB)/scoreboard.svh
+TOP_SIM_INCLUDES := $(addprefix $(TOP_SIM_TB)/,scoreboard.svh clock_checks.svh command_stream.svh)
 TOP_SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
