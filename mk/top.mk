@@ -344,31 +344,34 @@ check-top-bad: $(TOP_BUILD)/synth/$(DESIGN).v
 	grep -q "engine insertion disagrees with the timer at fast ref" $(TOP_BUILD)/bad/judge.log
 	@echo "check-top-bad: every check refused its bad input"
 
-# The judge on the reduced baseline's seed 1 under a 100 ps slew limit, which
-# the divider output exceeds. It must count that pin on the trunk and agree
-# with the judged run on every other figure. The run is tested for rather than
+# The judge on seed 1 of the baseline (or JUDGE_BAD_FLOW) under a slew limit
+# that the divider's output net exceeds on every top of either
+# configuration. It must count a pin of that net on the trunk and agree with
+# the judged run on every other figure. The run is tested for rather than
 # made, so that a changed judge is compared with the figures judged before.
+JUDGE_BAD_FLOW ?= baseline
+JUDGE_BAD_RUN := $(TOP_BUILD)/$(JUDGE_BAD_FLOW)/seed1
 JUDGE_BAD := $(TOP_BUILD)/judge_bad
 JUDGE_BAD_SKIP := ^violation\t|^figure\t(trunk|electrical)_violations\t
 
 .PHONY: check-judge-bad
 check-judge-bad: engine
-	@test -f $(TOP_BUILD)/baseline/seed1/judge/slow_func.tsv || \
-	  { echo "check-judge-bad: $(TOP_BUILD)/baseline/seed1 is not judged" >&2; exit 1; }
+	@test -f $(JUDGE_BAD_RUN)/judge/slow_func.tsv || \
+	  { echo "check-judge-bad: $(JUDGE_BAD_RUN) is not judged" >&2; exit 1; }
 	rm -rf $(JUDGE_BAD) && mkdir -p $(JUDGE_BAD)
-	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(TOP_BUILD)/baseline/seed1/route/$(DESIGN).odb \
-	JUDGE_SDC=$(TOP_CASE)/bad/func_slew_limit.sdc JUDGE_SPEF=$(TOP_BUILD)/baseline/seed1/extract/slow.spef \
+	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(JUDGE_BAD_RUN)/route/$(DESIGN).odb \
+	JUDGE_SDC=$(TOP_CASE)/bad/func_slew_limit.sdc JUDGE_SPEF=$(JUDGE_BAD_RUN)/extract/slow.spef \
 	JUDGE_ENGINE=$(ENGINE) JUDGE_OUT=$(JUDGE_BAD)/slow_func.tsv \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/judge/measure.tcl \
 	  > $(JUDGE_BAD)/slow_func.log 2>&1 || { tail -n 5 $(JUDGE_BAD)/slow_func.log; exit 1; }
 	grep -P '^violation\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv
-	grep -q -P '^violation\tslow\tfunc\tslew\tu_clk_half/A\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv || \
-	  { echo "check-judge-bad: the slew at u_clk_half/A was not counted on the trunk" >&2; exit 1; }
+	grep -q -P '^violation\tslow\tfunc\tslew\t[^\t]+\tclk_div_qn\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv || \
+	  { echo "check-judge-bad: no pin of the divider's output net clk_div_qn was counted on the trunk" >&2; exit 1; }
 	test "$$(grep -c -P '^violation\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv)" = \
 	  "$$(awk -F '\t' '$$2 == "trunk_violations" {print $$6}' $(JUDGE_BAD)/slow_func.tsv)" || \
 	  { echo "check-judge-bad: trunk_violations does not match the listed pins" >&2; exit 1; }
-	grep -v -P '$(JUDGE_BAD_SKIP)' $(TOP_BUILD)/baseline/seed1/judge/slow_func.tsv > $(JUDGE_BAD)/judged.tsv
+	grep -v -P '$(JUDGE_BAD_SKIP)' $(JUDGE_BAD_RUN)/judge/slow_func.tsv > $(JUDGE_BAD)/judged.tsv
 	grep -v -P '$(JUDGE_BAD_SKIP)' $(JUDGE_BAD)/slow_func.tsv > $(JUDGE_BAD)/limited.tsv
 	diff $(JUDGE_BAD)/judged.tsv $(JUDGE_BAD)/limited.tsv || \
 	  { echo "check-judge-bad: figures other than the violations differ from the judged run" >&2; exit 1; }
-	@echo "check-judge-bad: the judge counted the divider output against the tightened limit"
+	@echo "check-judge-bad: the judge counted the divider's output net against the tightened limit"

@@ -70,6 +70,62 @@ and not on a clock network. A clock-path limit in the project's SDC would
 therefore miss the root segment, in the judge and in signoff alike. The
 project's SDC sets no limit.
 
+### Limit below the port nets' transitions
+
+The 100 ps limit held only while the reduced baseline's divider output
+stayed above it (item 16 of the README's list at the time), and a lower
+limit stopped the judge: `report_check_types` then lists ports, and
+`get_nets -of_objects` refuses a port. The judge of commit 799e979 on the
+reduced tool top under a 30 ps limit:
+
+```
+[ERROR STA-0100] unsupported object type Port.
+Error: measure_old.tcl, 186 STA-0100
+```
+
+measure.tcl now takes a port's net from its database terminal. The same
+run then listed 1,308 violations, 42 on the trunk, among them the port
+`ref_clk` (45.32 ps) and `lane_tx_data[48]` (67.34 ps, signal), and every
+other line equalled the judged run's.
+
+The limit was set from the slow-corner transitions of the root segment's
+clock pins, measured at slow `func` with the extracted SPEF of seed 1 and
+the 5% derate on the reduced tool top of this build, and taken from the
+records for the reduced baseline and the full first arrangement:
+
+| top | worst root pin | divider output net (`clk_div_qn`) |
+|---|---|---|
+| reduced, tool | 47.52 ps at `u_clk_mux/B1` (`ref_clk`) | 40.99 ps |
+| reduced, baseline, CI at commit d016e8e (not measured again) | over 100 ps | over 100 ps (139.48 ps at commit 7a8425a) |
+| full, baseline before the tree step's repair (hold.md) | 406.4 ps at `clone_1_u_clk_half/A` | 389.5 to 406.4 ps |
+| full, baseline after that repair, placement parasitics (hold.md) | not recorded | 36 ps on the buffered net to the clone |
+
+The check now uses 25 ps, below the smallest divider-net figure with 30%
+to spare, and requires a pin of `clk_div_qn` on the trunk. It takes the
+flow to judge from `JUDGE_BAD_FLOW` (the baseline unless named). On the
+reduced tool top, `make CONFIG=reduced JUDGE_BAD_FLOW=gresik
+check-judge-bad` passed with 1,516 violations, 42 on the trunk:
+
+```
+violation  slow  func  slew  u_clk_mux/B1  ref_clk     25.00  47.52  trunk
+violation  slow  func  slew  ref_clk       ref_clk     25.00  45.32  trunk
+violation  slow  func  slew  u_clk_div/QN  clk_div_qn  25.00  40.99  trunk
+check-judge-bad: the judge counted the divider's output net against the tightened limit
+```
+
+The same commands failed with the judge of commit 799e979 (STA-0100, as
+above) and with a judge whose trunk stops at flip-flops, which listed the
+three pins of `clk_div_qn` as `signal`:
+
+```
+check-judge-bad: no pin of the divider's output net clk_div_qn was counted on the trunk
+```
+
+Not run: the check on the reduced baseline, whose routes were not done
+when this was written, and the whole check at full size. The release
+build's full first arrangement had not been routed, so the full-size
+figures after extraction are not measured.
+
 ## Hold by path group
 
 Every hold and removal path is now searched, up to 1,000 per endpoint (the
