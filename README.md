@@ -68,11 +68,12 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
 | `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop |
-| `make results` | every full-size result of the three cases from committed files: the partitions first, then `results-a`, `results-b` and `results-d` side by side, their detailed routes taking three slots at most (`scripts/route-slot`) |
+| `make results` | every full-size result of the three cases from committed files: the partitions first, then `results-a`, `results-b` and `results-d` side by side, their detailed routes taking three slots at most (`scripts/route-slot`); every flow of a case, the baseline and each tool flow, is routed and judged on seeds 1 to 3, and the case's comparison judges each of the tool's seeds against the baseline |
 
-`CONFIG` is `full` (default) or `reduced`. Results go under build/, which
-may be a link to a cache folder. Stages are redone when the content of
-their inputs changes.
+`CONFIG` is `full` (default) or `reduced`. `TOOL_SEEDS` names the detailed
+route seeds of the tool's flows for `tool` and `judge-tool` (default 1, and
+1 2 3 in `make results`). Results go under build/, which may be a link to a
+cache folder. Stages are redone when the content of their inputs changes.
 
 Each row of the fault table names a line, a fault from a fixed list of
 operators (relational, arithmetic, logical, constant and delete) and the
@@ -139,7 +140,7 @@ change.
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built, version 1.0 in the build; 105 unit tests under ctest, the bad-input twins included, of which three are listed misses (known issue 17), and 11 tool tests, each run again on a bad input that must fail |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 110 unit tests under ctest, the bad-input twins included, of which three are listed misses (known issue 17), and 11 tool tests, each run again on a bad input that must fail |
 | refinement on scratch copies, one corner per timer process | built; the first arrangement's tree step took 176 s with three rounds, round 3 applied at 7.19 ps on the global routes |
 | wire trim and the reserve sized for a rise range | built in the engine (plan version 2, `-reserve_ratio`); the test tops keep the first release's one-stage reserve (known issue 3) |
 | incremental mode (`-incremental`, `-instances`) | built; run on mini_top, on the reduced first arrangement's drop (user guide) and on the full-size netlist drop, where it met every bar |
@@ -149,7 +150,7 @@ change.
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
 | reduced configuration in CI, end to end | `.ci/run` passed in 1,096 s at commit d016e8e (tool 23.79 ps of skew, 0 cross-partition hold violations, +137.6 ps setup WNS at slow func against -110.0, 182.07 fF against 194.72) |
-| release 2.0 | not made: version, release run from a clean checkout and the second arrangement's bars are open |
+| release 2.0 | not made: the version is set, the release run from a clean checkout and the second arrangement's bars are open |
 
 ## Known issues
 
@@ -293,14 +294,18 @@ Each item gives its best figure and cause. The records are in runs/.
     synchronizer stage. The reset hold exception rests on that structural
     check and no testbench assertion, since the simulations have no
     delays.
-16. **check-judge-bad rests on the reduced views.** It judges the reduced
-    baseline under a 100 ps slew limit that the divider's output must
-    break. While the crypto engine's RTL carried the drop's change for a time,
-    the reduced crypto engine's views moved and the divider's output came
-    to about 79 ps, and the check failed. With the frozen RTL restored it
-    passes in CI at commit d016e8e. Tightening the limit below 75 ps stops
-    the judge (STA-0100), because measure.tcl looks up a port's net as a
-    pin's.
+16. **check-judge-bad's limit is not measured at full size.** The check
+    judges seed 1 of the baseline (or of `JUDGE_BAD_FLOW`) under a 25 ps
+    slew limit and requires a pin of the divider's output net on the trunk.
+    The limit lies below the net's transition on the reduced tool top
+    (40.99 ps), on the reduced baseline (over 100 ps in CI at commit
+    d016e8e) and on the full first arrangement's baseline after its tree
+    step's repair (36 ps, recorded at placement parasitics). The full-size
+    figures after extraction were not available, the reduced baseline was
+    not judged again, and the check was run on the reduced tool top only
+    (runs/arrangement-a/judge.md). The judge now finds a port's net through
+    its database terminal, so a limit that port nets break no longer stops
+    it (STA-0100).
 17. **Listed unit test misses.** `test_u1_trim_balance` (no trim goes below a
     ratio of 1.44 at the span limit, so wants at 1.3 and 1.5 are met only
     to 3.3 to 6.4 ps against half the band's 1.93 ps), `test_u1_trim_delay`
@@ -316,22 +321,37 @@ Each item gives its best figure and cause. The records are in runs/.
     their crypto ports are tied off, so their lane payload is not forwarded
     (tests/cases/chip_b/README.rst). A hub_b configuration of the hub's
     testbench was not built, because that testbench fixes the port counts.
-    chip_b's testbench repeats about 250 lines of chip_a's scoreboard and
-    models.
 19. **Second release's checks not yet run.** The DRC comparison per rule and
     per via and per mm of trunk wire (design review U4), lvs and grid were
-    not run on any top of the second release, and the tops' seeds 2 and 3
-    were not routed for the tool. The release run from a clean checkout of
-    a release commit, the version 2.0 and the specification's measured
-    budgets for the second arrangement are open.
+    not run on any top of the second release, and the tool's seeds 2 and 3
+    were not routed on any case. `make results` now routes and judges them
+    for every tool flow and compares each with the baseline, which was
+    checked with `make -n` only. The release run from a clean checkout of a
+    release commit and the specification's measured budgets for the second
+    arrangement are open. The version is 2.0.
 20. **Order of runs on the second arrangement.** The tool's tree step on
     chip_b was started once by mistake before its baseline record landed,
     and stopped within a minute, before any result; its folder was deleted
     unread (runs/arrangement-b/README.md).
 21. **Repeated code.** The drop's crypto_engine.sv is a whole copy of the
     frozen one with the result stage added, kept apart so that the first
-    hardening's sources stay frozen. incremental.tcl repeats about 15 lines
-    each of changes.tcl's connection writer and gresik.tcl's option
-    handling, and the incremental step script repeats the tool's step
-    script's settings. They were found before landing and left, because
-    the full-size runs above were made with these files.
+    hardening's sources stay frozen. The incremental mode now writes and
+    replays its change-list lines through changes.tcl's procs and plans its
+    rounds through the refinement loop of a full run, both tree step
+    scripts take their settings from flow/top/gresik_settings.tcl, and the
+    two top testbenches include one scoreboard, one set of clock and reset
+    checks and one command stream from tests/cases/chip_a/tb. The change
+    lists, deltas and DEFs of the tool tests and the tool's change list on
+    the reduced first arrangement came out byte-identical to those of the
+    files before, with which the full-size runs above were made. The
+    `duplicates` tool still lists the following, which
+    were left. The top testbenches keep their own parameters, clocks, port
+    wiring and run sequence (about 25 runs of 6 to 57 lines), because these
+    differ in the counts and names of the partitions and in chip_b's direct
+    links. The chip_a and chip_b top RTL are each frozen with their placed
+    tops. The three fakeram7 models must each carry their macro's name, and
+    hub_b.sv repeats the hub's port list to fix its port counts. The
+    extension's Tcl commands each check their arguments in the usual few
+    lines. A full and an incremental run end with the same seven lines
+    except for what they apply (the change list or the delta), and the
+    three case blocks of mk/results.mk differ in their targets.
