@@ -5,6 +5,9 @@ TOP_CASE := tests/cases/$(TOP)
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_THREADS ?= 4
 BASELINE_SEEDS := 1 2 3
+# the tool's flows are routed on seed 1 unless more are asked for, as the
+# release does
+TOOL_SEEDS ?= 1
 
 # A case's params.mk may override these. They are set here first, so that a
 # make of one case started from another's never keeps the other's values.
@@ -48,8 +51,8 @@ baseline: $(foreach seed,$(BASELINE_SEEDS),$(TOP_BUILD)/baseline/seed$(seed)/ext
 judge-baseline: $(foreach seed,$(BASELINE_SEEDS),$(TOP_BUILD)/baseline/seed$(seed)/figures.tsv)
 	tclsh flow/judge/noise.tcl $^ > $(TOP_BUILD)/baseline/noise.tsv
 	cat $(TOP_BUILD)/baseline/noise.tsv
-tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(TOP_BUILD)/$(flow)/seed1/extract/slow.spef)
-judge-tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(TOP_BUILD)/$(flow)/seed1/figures.tsv)
+tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(foreach seed,$(TOOL_SEEDS),$(TOP_BUILD)/$(flow)/seed$(seed)/extract/slow.spef))
+judge-tool: $(foreach flow,$(filter-out baseline,$(TOP_FLOWS)),$(foreach seed,$(TOOL_SEEDS),$(TOP_BUILD)/$(flow)/seed$(seed)/figures.tsv))
 hold-groups: $(foreach flow,$(TOP_FLOWS),$(TOP_BUILD)/$(flow)/hold_groups/groups.tsv)
 	for flow in $(TOP_FLOWS); do echo "$$flow"; column -t $(TOP_BUILD)/$$flow/hold_groups/groups.tsv; done
 picture: $(TOP_BUILD)/placed.png $(foreach flow,$(TOP_FLOWS),$(TOP_BUILD)/$(flow)/seed1/trunk.png)
@@ -249,7 +252,7 @@ $(TOP_BUILD)/$(1)/seed%/figures.tsv: \
   $(TOP_BUILD)/$(1)/seed%/extract/slow.spef $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash
 endef
 $(eval $(call top_flow,baseline,flow/top/cts_baseline.tcl))
-$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/layer_rc_trunk.tcl))
+$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl))
 
 # The incremental flow starts from the previous case's trunk, which its
 # change list rebuilds on this case's placed database.
@@ -261,7 +264,7 @@ $(PREVIOUS_CHANGES): FORCE
 	$(MAKE) --no-print-directory TOP=$(PLACED_FROM) $(BUILD)/$(PLACED_FROM)/gresik/cts/$(DESIGN).odb
 
 $(TOP_BUILD)/incremental/cts/inputs.hash: $(PREVIOUS_CHANGES)
-$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/layer_rc_trunk.tcl $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
+$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
 endif
 
 # judge, one fresh process per corner and mode
@@ -341,31 +344,34 @@ check-top-bad: $(TOP_BUILD)/synth/$(DESIGN).v
 	grep -q "engine insertion disagrees with the timer at fast ref" $(TOP_BUILD)/bad/judge.log
 	@echo "check-top-bad: every check refused its bad input"
 
-# The judge on the reduced baseline's seed 1 under a 100 ps slew limit, which
-# the divider output exceeds. It must count that pin on the trunk and agree
-# with the judged run on every other figure. The run is tested for rather than
+# The judge on seed 1 of the baseline (or JUDGE_BAD_FLOW) under a slew limit
+# that the divider's output net exceeds on every top of either
+# configuration. It must count a pin of that net on the trunk and agree with
+# the judged run on every other figure. The run is tested for rather than
 # made, so that a changed judge is compared with the figures judged before.
+JUDGE_BAD_FLOW ?= baseline
+JUDGE_BAD_RUN := $(TOP_BUILD)/$(JUDGE_BAD_FLOW)/seed1
 JUDGE_BAD := $(TOP_BUILD)/judge_bad
 JUDGE_BAD_SKIP := ^violation\t|^figure\t(trunk|electrical)_violations\t
 
 .PHONY: check-judge-bad
 check-judge-bad: engine
-	@test -f $(TOP_BUILD)/baseline/seed1/judge/slow_func.tsv || \
-	  { echo "check-judge-bad: $(TOP_BUILD)/baseline/seed1 is not judged" >&2; exit 1; }
+	@test -f $(JUDGE_BAD_RUN)/judge/slow_func.tsv || \
+	  { echo "check-judge-bad: $(JUDGE_BAD_RUN) is not judged" >&2; exit 1; }
 	rm -rf $(JUDGE_BAD) && mkdir -p $(JUDGE_BAD)
-	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(TOP_BUILD)/baseline/seed1/route/$(DESIGN).odb \
-	JUDGE_SDC=$(TOP_CASE)/bad/func_slew_limit.sdc JUDGE_SPEF=$(TOP_BUILD)/baseline/seed1/extract/slow.spef \
+	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(JUDGE_BAD_RUN)/route/$(DESIGN).odb \
+	JUDGE_SDC=$(TOP_CASE)/bad/func_slew_limit.sdc JUDGE_SPEF=$(JUDGE_BAD_RUN)/extract/slow.spef \
 	JUDGE_ENGINE=$(ENGINE) JUDGE_OUT=$(JUDGE_BAD)/slow_func.tsv \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/judge/measure.tcl \
 	  > $(JUDGE_BAD)/slow_func.log 2>&1 || { tail -n 5 $(JUDGE_BAD)/slow_func.log; exit 1; }
 	grep -P '^violation\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv
-	grep -q -P '^violation\tslow\tfunc\tslew\tu_clk_half/A\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv || \
-	  { echo "check-judge-bad: the slew at u_clk_half/A was not counted on the trunk" >&2; exit 1; }
+	grep -q -P '^violation\tslow\tfunc\tslew\t[^\t]+\tclk_div_qn\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv || \
+	  { echo "check-judge-bad: no pin of the divider's output net clk_div_qn was counted on the trunk" >&2; exit 1; }
 	test "$$(grep -c -P '^violation\t.*\ttrunk$$' $(JUDGE_BAD)/slow_func.tsv)" = \
 	  "$$(awk -F '\t' '$$2 == "trunk_violations" {print $$6}' $(JUDGE_BAD)/slow_func.tsv)" || \
 	  { echo "check-judge-bad: trunk_violations does not match the listed pins" >&2; exit 1; }
-	grep -v -P '$(JUDGE_BAD_SKIP)' $(TOP_BUILD)/baseline/seed1/judge/slow_func.tsv > $(JUDGE_BAD)/judged.tsv
+	grep -v -P '$(JUDGE_BAD_SKIP)' $(JUDGE_BAD_RUN)/judge/slow_func.tsv > $(JUDGE_BAD)/judged.tsv
 	grep -v -P '$(JUDGE_BAD_SKIP)' $(JUDGE_BAD)/slow_func.tsv > $(JUDGE_BAD)/limited.tsv
 	diff $(JUDGE_BAD)/judged.tsv $(JUDGE_BAD)/limited.tsv || \
 	  { echo "check-judge-bad: figures other than the violations differ from the judged run" >&2; exit 1; }
-	@echo "check-judge-bad: the judge counted the divider output against the tightened limit"
+	@echo "check-judge-bad: the judge counted the divider's output net against the tightened limit"
