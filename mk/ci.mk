@@ -18,7 +18,7 @@ ci-engine:
 CI_CHECKS := unit tool-tests-bad tcl-bad check-views-bad \
 	sim-hub sim-hub-bad-caught sim-crypto_engine sim-crypto_engine-bad-caught \
 	sim-link_ctrl sim-link_ctrl-bad-caught sim-chip_a sim-chip_a-bad-caught \
-	sim-chip_b sim-chip_b-bad-caught ci-mutants-sources
+	sim-chip_b sim-chip_b-bad-caught drc-compare-bad ci-mutants-sources
 
 ci-checks: ci-engine
 	$(CI_STAGE) checks $(MAKE) --no-print-directory -j $(CI_JOBS) -k $(CI_CHECKS)

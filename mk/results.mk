@@ -39,7 +39,8 @@ results-b:
 	tclsh flow/judge/compare.tcl build/full/chip_b > build/full/chip_b/compare.txt
 	cat build/full/chip_b/compare.txt
 	@failed=; \
-	for target in hold-groups-b "SIGNOFF_FLOW=gresik signoff-b" "SIGNOFF_FLOW=baseline signoff-b"; do \
+	for target in hold-groups-b "SIGNOFF_FLOW=gresik signoff-b" "SIGNOFF_FLOW=baseline signoff-b" "-j 2 signoff-b-drc-compare" \
+	    "SIGNOFF_FLOW=gresik signoff-b-lvs signoff-b-wells" "SIGNOFF_FLOW=baseline signoff-b-lvs signoff-b-wells"; do \
 	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "results-b: failed$${failed#,}" >&2; exit 1; fi
@@ -54,7 +55,8 @@ results-d:
 	cat build/full/chip_a_drop/compare.txt build/full/chip_a_drop/compare_scratch.txt
 	@failed=; \
 	for target in hold-groups-d "SIGNOFF_FLOW=incremental signoff-d" "SIGNOFF_FLOW=gresik signoff-d" \
-	    "SIGNOFF_FLOW=baseline signoff-d"; do \
+	    "SIGNOFF_FLOW=baseline signoff-d" "-j 3 signoff-d-drc-compare" "SIGNOFF_FLOW=incremental signoff-d-lvs signoff-d-wells" \
+	    "SIGNOFF_FLOW=gresik signoff-d-lvs signoff-d-wells" "SIGNOFF_FLOW=baseline signoff-d-lvs signoff-d-wells"; do \
 	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "results-d: failed$${failed#,}" >&2; exit 1; fi

@@ -17,15 +17,18 @@ ifeq ($(SIGNOFF_CASE),chip_a)
 SIGNOFF_DESIGN := chip_a
 SIGNOFF_MASTERS := link_ctrl crypto_engine hub
 SIGNOFF_VIEWS ?= $(BUILD)/partitions
+SIGNOFF_TOOLS := gresik
 else ifeq ($(SIGNOFF_CASE),chip_b)
 SIGNOFF_DESIGN := chip_b
 SIGNOFF_MASTERS := link_ctrl crypto_engine hub_b
 SIGNOFF_VIEWS ?= $(BUILD)/chip_b/views
+SIGNOFF_TOOLS := gresik
 SIGNOFF_VARS := -D layouts=$(SIGNOFF_LAYOUTS)
 else ifeq ($(SIGNOFF_CASE),chip_a_drop)
 SIGNOFF_DESIGN := chip_a
 SIGNOFF_MASTERS := link_ctrl crypto_engine hub
 SIGNOFF_VIEWS ?= $(BUILD)/chip_a_drop/views
+SIGNOFF_TOOLS := incremental gresik
 SIGNOFF_LAYOUT_crypto_engine := crypto_drop
 SIGNOFF_VARS := -D layouts=$(SIGNOFF_LAYOUTS) -D crypto_layout=$(SIGNOFF_LAYOUTS)/$(SIGNOFF_LAYOUT_crypto_engine)
 else
@@ -128,23 +131,27 @@ signoff-top-bad: $(SIGNOFF_PLACED)/placed.v
 	  -D routed=$(SIGNOFF_BAD)/$(SIGNOFF_DESIGN).odb -D placed=$< > $(SIGNOFF_BAD)/judge.log 2>&1
 	python3 flow/judge/expect_items.py $(SIGNOFF_BAD)/judge/report.json fail equiv:macros placement:legal
 
-# DRC of the tool's top against the baseline's, on one set of windows for
-# both: every window that a trunk net of either top crosses, and windows drawn
-# from the rest up to a fifth of the die. signoff draws its own windows from
-# each top's wiring and takes no list, so the deck is run here.
-SIGNOFF_PAIR := gresik baseline
+# DRC of the tool's tops against the baseline's, on one set of windows for
+# all of a case's tops: every window that a trunk net of any of them crosses
+# or that a shape of its own clock network touches with its halo, and windows
+# drawn from the rest up to a fifth of the die. signoff draws its own windows
+# from each top's wiring and takes no list, so the deck is run here.
 SIGNOFF_DRC_CORES ?= 6
 SIGNOFF_DRC_SHARE ?= 0.2
 SIGNOFF_DRC_SEED ?= 1
 SIGNOFF_DECK := $(SIGNOFF_KIT)/drc/asap7.lydrc
-SIGNOFF_TRUNKS := $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-trunk/boxes.txt)
+SIGNOFF_TRUNKS := $(foreach flow,$(SIGNOFF_TOOLS) baseline,$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-trunk/boxes.txt)
+signoff_part = $(SIGNOFF_RUNS)-$1-seed$(SIGNOFF_SEED)-$2
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/inputs.hash: FORCE
-	@scripts/inputs-hash $@ $(call signoff_routed,$*) signoff/trunk_boxes.tcl flow/judge/trunk_nets.tcl
+	@scripts/inputs-hash $@ $(call signoff_routed,$*) $(call signoff_top,$*)/placed/$(SIGNOFF_DESIGN).odb \
+	  signoff/trunk_boxes.tcl flow/judge/trunk_nets.tcl
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/boxes.txt: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-trunk/inputs.hash
-	TRUNK_DB=$(call signoff_routed,$*) TRUNK_OUT=$@.tmp \
+	TRUNK_DB=$(call signoff_routed,$*) TRUNK_PLACED=$(call signoff_top,$*)/placed/$(SIGNOFF_DESIGN).odb \
+	  TRUNK_OUT=$@.tmp TRUNK_SHAPES=$(@D)/shapes.txt.tmp \
 	  openroad -no_init -no_splash -exit signoff/trunk_boxes.tcl > $(@D)/trunk.log 2>&1 || { tail -n 5 $(@D)/trunk.log; exit 1; }
+	mv $(@D)/shapes.txt.tmp $(@D)/shapes.txt
 	mv $@.tmp $@
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/inputs.hash: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds $(SIGNOFF_TRUNKS) FORCE
@@ -156,22 +163,56 @@ $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-windows/violations.txt: $(SIGNOFF_RUNS)-%-
 	  --deck $(SIGNOFF_DECK) --out $(@D) --near $(SIGNOFF_TRUNKS) --share $(SIGNOFF_DRC_SHARE) \
 	  --seed $(SIGNOFF_DRC_SEED) --jobs $(SIGNOFF_DRC_CORES) > $(@D).log 2>&1 || { tail -n 5 $(@D).log; exit 1; }
 
-# run with -j2 to check both tops at once
-signoff-top-drc-compare: $(foreach flow,$(SIGNOFF_PAIR),$(SIGNOFF_RUNS)-$(flow)-seed$(SIGNOFF_SEED)-windows/violations.txt)
-	$(PYTHON_EXE) signoff/drc_compare.py $(^D) > $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt \
-	  || { cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt; exit 1; }
-	cat $(SIGNOFF_RUNS)-seed$(SIGNOFF_SEED)-drc-compare.txt
+# Each tool top is compared with the baseline's, and every comparison runs
+# even when an earlier one fails. Run with -j2 or more to check the tops at
+# once.
+signoff-top-drc-compare: $(foreach flow,$(SIGNOFF_TOOLS) baseline,$(call signoff_part,$(flow),windows)/violations.txt)
+	@failed=; for tool in $(SIGNOFF_TOOLS); do \
+	  report=$(SIGNOFF_RUNS)-$$tool-seed$(SIGNOFF_SEED)-drc-compare.txt; \
+	  $(PYTHON_EXE) signoff/drc_compare.py $(call signoff_part,$$tool,windows) $(call signoff_part,$$tool,trunk)/shapes.txt \
+	    $(call signoff_part,baseline,windows) $(call signoff_part,baseline,trunk)/shapes.txt > $$report 2>&1 || failed="$$failed $$tool"; \
+	  echo "== $(SIGNOFF_CASE) $$tool against baseline"; cat $$report; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-drc-compare: $(SIGNOFF_CASE) failed on$$failed" >&2; exit 1; fi
 
 # bad input: the baseline's own markers pass against themselves, and fail
 # once a marker of a rule that the baseline never breaks is added
-signoff-top-drc-compare-bad: $(SIGNOFF_RUNS)-baseline-seed$(SIGNOFF_SEED)-windows/violations.txt
+signoff-top-drc-compare-bad: $(call signoff_part,baseline,windows)/violations.txt
 	rm -rf $(SIGNOFF_BAD)-drc && mkdir -p $(SIGNOFF_BAD)-drc
-	$(PYTHON_EXE) signoff/drc_compare.py $(<D) $(<D) > $(SIGNOFF_BAD)-drc/clean.txt
+	$(PYTHON_EXE) signoff/drc_compare.py $(<D) $(call signoff_part,baseline,trunk)/shapes.txt \
+	  $(<D) $(call signoff_part,baseline,trunk)/shapes.txt > $(SIGNOFF_BAD)-drc/clean.txt
 	cp $(<D)/windows.txt $(<D)/violations.txt $(<D)/summary.txt $(SIGNOFF_BAD)-drc/
 	head -n 1 $(<D)/windows.txt | awk '{ print "M3.W.1", $$3, $$4, $$3 + 0.01, $$4 + 0.01 }' >> $(SIGNOFF_BAD)-drc/violations.txt
-	! $(PYTHON_EXE) signoff/drc_compare.py $(SIGNOFF_BAD)-drc $(<D) > $(SIGNOFF_BAD)-drc/compare.txt
-	grep -q '^M3.W.1 .* new$$' $(SIGNOFF_BAD)-drc/compare.txt
-	grep -q '^FAIL: 1 rules' $(SIGNOFF_BAD)-drc/compare.txt
+	! $(PYTHON_EXE) signoff/drc_compare.py $(SIGNOFF_BAD)-drc $(call signoff_part,baseline,trunk)/shapes.txt \
+	  $(<D) $(call signoff_part,baseline,trunk)/shapes.txt > $(SIGNOFF_BAD)-drc/compare.txt
+	grep -q '^M3.W.1 .* judged .* 1 more' $(SIGNOFF_BAD)-drc/compare.txt
+	grep -q '^FAIL: 1 judged rules' $(SIGNOFF_BAD)-drc/compare.txt
+
+# The comparison itself on small written inputs: the pair in
+# tests/cases/drc_compare passes with a stock rule listed, and fails with one
+# more marker of a judged rule, with the same count of a judged rule moved
+# onto the tool's shapes, and with a shapes file missing.
+DRC_CASES := tests/cases/drc_compare
+DRC_CASES_OUT := build/drc-compare-bad
+.PHONY: drc-compare-bad
+drc-compare-bad:
+	rm -rf $(DRC_CASES_OUT) && mkdir -p $(DRC_CASES_OUT)
+	$(PYTHON_EXE) signoff/drc_compare.py $(DRC_CASES)/tool $(DRC_CASES)/tool/shapes.txt \
+	  $(DRC_CASES)/baseline $(DRC_CASES)/baseline/shapes.txt > $(DRC_CASES_OUT)/clean.txt
+	grep -q '^excess: M4.S.5 stock' $(DRC_CASES_OUT)/clean.txt
+	@for bad in count density; do \
+	  mkdir -p $(DRC_CASES_OUT)/$$bad && cp $(DRC_CASES)/tool/windows.txt $(DRC_CASES)/tool/summary.txt $(DRC_CASES_OUT)/$$bad/; \
+	  cp $(DRC_CASES)/bad/$$bad.txt $(DRC_CASES_OUT)/$$bad/violations.txt; \
+	  ! $(PYTHON_EXE) signoff/drc_compare.py $(DRC_CASES_OUT)/$$bad $(DRC_CASES)/tool/shapes.txt \
+	    $(DRC_CASES)/baseline $(DRC_CASES)/baseline/shapes.txt > $(DRC_CASES_OUT)/$$bad.txt || exit 1; \
+	  grep '^FAIL' $(DRC_CASES_OUT)/$$bad.txt; \
+	done
+	grep -q '^M3.W.1 .* judged .* 1 more$$' $(DRC_CASES_OUT)/count.txt
+	grep -q '^M3.S.1 .* judged .* per via, per mm$$' $(DRC_CASES_OUT)/density.txt
+	! $(PYTHON_EXE) signoff/drc_compare.py $(DRC_CASES)/tool $(DRC_CASES_OUT)/none.txt \
+	  $(DRC_CASES)/baseline $(DRC_CASES)/baseline/shapes.txt 2> $(DRC_CASES_OUT)/missing.txt
+	grep 'is missing' $(DRC_CASES_OUT)/missing.txt
+	@echo "drc-compare-bad: the clean pair passed and each bad input failed"
 
 $(eval $(call signoff_case,a,chip_a))
 $(eval $(call signoff_case,b,chip_b))
