@@ -412,6 +412,30 @@ modes, by the timer in a fresh process for each corner and mode.
    * - trunk capacitance
      - at most 85% of the baseline's, at equal or smaller skew
 
+New DRC violations
+~~~~~~~~~~~~~~~~~~
+
+The kit's KLayout deck is run on one set of 10 um windows for every top of
+a case. The set holds every window that a trunk net or a shape of the own
+clock network of any of these tops touches, and windows drawn from the rest
+with seed 1 until a fifth of the die is reached. A marker is counted once,
+in the window that it touches. The own clock network of a top is every cell
+of its clock network that the placed database does not hold, with the wires
+and vias of every net that reaches such a cell. On the tool's top these are
+the trunk's cells and nets, and on the baseline's those of its clock tree.
+Each of these shapes is grown by one pitch of its own layer (a via by the
+larger pitch of its two metals, a cell by the M1 pitch of 0.036 um), and a
+marker that touches a grown shape is on the own network. Per rule, the
+comparison gives the marker count of each top and the markers on each own
+network divided by that network's via count and by its wire length in mm.
+
+A rule that signoff judges, which is every rule of the deck outside
+signoff's list of rules that stock blocks break, fails on any excess of the
+tool's top over the baseline's: a higher count, or a higher density per via
+or per mm on its own network. A stock rule is reported with both densities
+and does not fail. An excess there is listed with the shapes and nets that
+its markers touch, for the known issues.
+
 Budgets
 -------
 
