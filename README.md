@@ -39,7 +39,7 @@ make ci
 It hardens the reduced configuration of the partitions while it builds the
 engine and runs the checks on sources: the unit tests (`make unit`), the
 tool-level tests on a small design (`make tool-tests`, `make tcl-bad`),
-the view checks on bad inputs, the smoke testbenches of the three
+the view checks on bad inputs, the DRC comparison on small written inputs, the smoke testbenches of the three
 partitions and both tops, and the faults of tests/mutants/table.tsv whose
 checks read no flow result. It then places the reduced first arrangement,
 runs the baseline and the tool (one refinement round) through repair,
@@ -65,9 +65,10 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make hold-groups-a`, `breakdown-a`, `spread-a`, `branch-diff-a` | hold per path group, trunk capacitance by part, and global-route against extracted arrival per net and per branch |
 | `make layer-rc-a`, `layer-rc-check-a` | the `-layer_rc` figures fitted on a routed top's extraction, and their check against a fresh fit |
 | `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
-| `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
+| `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared per rule and per via and per mm of each top's own clock network, and lvs, antenna and grid |
+| `make drc-compare-bad` | the DRC comparison on small written inputs (tests/cases/drc_compare), which must pass clean and fail on each bad input |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
-| `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop |
+| `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop, and the drop's comparison takes both of the tool's tops against the baseline's |
 | `make results` | every full-size result of the three cases from committed files: the partitions first, then `results-a`, `results-b` and `results-d` side by side, their detailed routes taking three slots at most (`scripts/route-slot`) |
 
 `CONFIG` is `full` (default) or `reduced`. Results go under build/, which
@@ -236,8 +237,11 @@ Each item gives its best figure and cause. The records are in runs/.
 8. **Sign-off gaps.** The top flow writes no GDS, so `signoff-a-drc`
    streams one. The DRC deck ran on 146 of the die's 729 windows (every
    window that a trunk net of either top crosses, and a seeded draw up to
-   a fifth), the same windows for both tops, and the comparison goes by
-   marker counts per rule. signoff's own DRC draws its windows from each
+   a fifth), the same windows for both tops, and the comparison went by
+   marker counts per rule. It now also counts the markers on each top's own
+   clock network per via and per mm of its wire, and a judged rule fails on
+   any excess there too, but it has not yet been run on two routed tops
+   (item 19). signoff's own DRC draws its windows from each
    top's wiring and takes no list. Stock rules of the deck are reported
    but not judged (design review T4), and on the release run the tool's
    top had 10 more M4.S.5 and 31 more V5.M6.AUX.2 markers than the
@@ -319,8 +323,13 @@ Each item gives its best figure and cause. The records are in runs/.
     chip_b's testbench repeats about 250 lines of chip_a's scoreboard and
     models.
 19. **Second release's checks not yet run.** The DRC comparison per rule and
-    per via and per mm of trunk wire (design review U4), lvs and grid were
-    not run on any top of the second release, and the tops' seeds 2 and 3
+    per via and per mm of trunk wire (design review U4), lvs, grid and the
+    well check are targets of `make results` for every top of the three
+    cases, but were not run on any full-size top of the second release. On
+    the reduced first arrangement only the tool's top was checked (grid
+    passed, lvs open on signoff's well item alone, 0 of 2,398 n-wells
+    untied), and the comparison ran on its written inputs
+    (`drc-compare-bad`) and not on two routed tops. The tops' seeds 2 and 3
     were not routed for the tool. The release run from a clean checkout of
     a release commit, the version 2.0 and the specification's measured
     budgets for the second arrangement are open.
