@@ -101,9 +101,14 @@ arrival report into the output folder.
        and fast ps, that the removable reserve must absorb (see Reserve)
      - ``{70 40}``
    * - ``-reserve_ratio``
-     - the least and largest slow-to-fast ratio of those rises, or ``{}``
-       for the first release's reserve without the check
-     - ``{1.3 2.1}``
+     - the least and largest slow-to-fast ratio of those rises, for a
+       reserve sized and checked for that range, or ``{}`` for the
+       one-stage reserve
+     - ``{}``
+   * - ``-baseline_capacitance``
+     - the baseline's trunk capacitance in fF, against which the plan
+       states the trunk capacitance bar's margin
+     - none
    * - ``-jobs``
      - parallel timer processes
      - 4
@@ -795,10 +800,10 @@ delay cells, BUFx4 and BUFx8, whose slow-to-fast ratios run from 1.905
 (BUFx8) to 2.12 (HB1xp67). A partition's own tree scales by about 1.5 and
 wire by 1.0, so cells alone can't follow a difference of wire delay or of
 insertion delay. Trims bring the least ratio down. The chains placed at
-merge points and the reserve mix trims with cells, while a branch's own
-pads are cells alone, because the fit in place times them in a straight row
-beside the partition. The cone that the schedule uses runs from the least
-to the largest ratio over both kinds.
+merge points and the reserve mix trims with cells. A branch's own pads are
+cells alone unless its want lies below the pads' ratios (see Wire trim).
+The cone that the schedule uses runs from the least to the largest ratio
+over both kinds.
 
 Every branch keeps a floor of pad delay of its own, the delay of the
 fastest pad element at each corner (an element timed driving another of its
@@ -906,30 +911,67 @@ records each trim with its placed length (see Plan file), and every chain
 is timed as it is placed, so a trim cut short shows in the predictions.
 
 The wire delays of the two groups are matched from their starts by the
-same means. The part of the wanted delay that every branch of a group
-shares is hoisted to the group's first merge point, and there the balance
-program mixes trims with cells, so a group that reaches its partitions over
-less wire gets the missing wire delay as trims. A branch whose wanted
-(slow, fast) delay has a ratio below the least of its own pads, and whose
-predicted latency then ends more than half the balance band from its
-target at either corner, is listed as unfixable. The reason gives the
-wanted delay, the ratios of its own pads and what is left at each corner,
-and the arrival report carries it on every row of that partition.
+same means. A group that reaches its partitions over less wire than the
+other wants delay at a ratio that pads can't give. Pads added at the start
+of the farther group do not help, because with pads at a ratio p and trims
+at a ratio q a want (s, f) needs (p f - s) / (p - q) of trim at the fast
+corner, whatever is added at the pads' own ratio. The low-ratio content
+that every branch of a group lacks is therefore computed once and placed
+once, as trims on the group's start before it splits:
+
+1. For each branch of the group, the balance program is run on its wanted
+   delay with pads and trims, and the delay of the trims in its answer is
+   summed at each corner.
+2. The shared content is the least of those sums at each corner, and no
+   more than any branch's want beyond its floor.
+3. It is met with trims alone. A chain that overshoots it at either corner
+   by more than the pad tolerance is aimed lower by the overshoot, up to
+   four times, as a hoisted chain is.
+4. The trims lead the chain at the group's first merge point, in front of
+   the reserve's last cell where the group has a reserve, and are laid
+   toward that merge point. Every branch's want drops by their delay, and
+   the hoisting of common delay described under Two-corner balance follows.
+
+A branch whose want, after the shared trims, has a ratio below the least of
+the pads (1.905 on asap7) may hold trims in its own pads, so that it is
+trimmed for its own difference alone. Its own chain then starts with a
+chain of trims, each driven by the span buffer and laid along the row. The
+other branches keep to cells, which give the same error for less
+capacitance.
+
+No trim goes below a ratio of about 1.44 within the span limit, the trims'
+floor, because the driver's own delay is part of it. A want whose ratio lies
+below the least of the pads can be met only as far as the elements allow.
+The fit in place minimises the larger of the two corners' errors, so such a
+branch ends with its error centred between the corners. When its predicted
+latency ends more than half the balance band from its target at either
+corner, it is listed as unfixable. Where the want's ratio also lies below
+the trims' floor, the reason begins with ``below the trims' floor``,
+otherwise it names the least ratio of the pads. Both give the wanted delay
+and what is left at each corner, and the arrival report carries the reason
+on every row of that partition.
+
+Trims count against the trunk capacitance bar. The plan states the
+planned trunk capacitance, the trims' capacitance and the part of it
+shared on group starts, and, when the problem gives the baseline's trunk
+capacitance (``-baseline_capacitance``), the bar's margin (85% of the
+baseline less the planned trunk capacitance).
 
 Reserve
 ~~~~~~~
 
 The reserve absorbs a later rise of the half-rate partitions' insertion
 delay, such as a crypto engine hardened again with a deeper tree, without
-an edit to the main group. It is a chain after the generated-clock cell:
-a delay cell, then none, two or four trims of one length, then more delay
-cells, and last a span buffer that drives the group's tree. The trims come
-in pairs, so the chain ends near the generated-clock cell, and they sit between
-delay cells, so that their drivers see the same transition on both groups.
-The main group's start carries a copy, so the reserve costs no skew. The
-delay cells and the trims, each trim with its driver, are removable. The
-closing span buffer belongs to the reserve but is never taken out.
-Incremental mode can take an element out in one of these ways:
+an edit to the main group. It is a chain after the generated-clock cell,
+closed by a span buffer that drives the group's tree. The main group's
+start carries a copy, so the reserve costs no skew. By default it is the
+one-stage reserve: pad cells balanced for the magnitude given by
+``-reserve`` (``reserve_slow_ps`` and ``reserve_fast_ps``, 70 and 40 ps),
+less the closing span buffer. With ``-reserve_ratio`` it is sized for a
+range of rises instead, and then holds trims (see below). The delay cells
+and the trims, each trim with its driver, are removable. The closing span
+buffer belongs to the reserve but is never taken out. Incremental mode can
+take an element out in one of these ways:
 
 .. list-table::
    :header-rows: 1
@@ -953,31 +995,61 @@ The pad floor that every branch keeps in its own pads is not part of the
 reserve.
 
 A rise is a (slow, fast) increase of the insertion delay of the half-rate
-partitions. The reserve must absorb every rise up to ``reserve_slow_ps``
-and ``reserve_fast_ps`` (``-reserve``, 70 and 40 ps by default) whose
-slow-to-fast ratio lies from ``reserve_ratio_low`` to ``reserve_ratio_high``
-(``-reserve_ratio``, 1.3 and 2.1 by default). The range is checked on a
-sample: every ratio from the low to the high end in steps of 0.05, at every
-fast rise from 2 ps to the fast magnitude in steps of 2 ps, the magnitude
-itself included. A sample whose slow rise exceeds the slow magnitude is
-moved onto it at the same ratio. ``gresik::sample_rises`` gives the
-sample.
+partitions. Ranges of rises are checked on a sample: every ratio from the
+low to the high end in steps of 0.05, at every fast rise from 2 ps to the
+fast magnitude in steps of 2 ps, the magnitude itself included. A sample
+whose slow rise exceeds the slow magnitude is moved onto it at the same
+ratio. ``gresik::sample_rises`` gives the sample.
 
-A rise ``x`` is absorbed when some removal ``d`` (at most one way for each
-element) and some addition ``a`` (nothing, or one or two balance elements)
-leave ``|x - d + a|`` within half the balance band at both schedule
-corners. The addition stands for the pads that incremental mode puts back
-on the re-solved segments. Sums are counted on a grid of 0.25 ps.
+Range taken back
+^^^^^^^^^^^^^^^^
+
+Every full plan reports the range of rises that its reserve, as placed,
+takes back within the band (``reserve_range`` in the plan file, the
+arrival report and the command's summary line). A rise ``x`` is taken back
+when, for every half-rate branch, some removal ``d`` (at most one way of
+each element) leaves the branch's own pads ``w`` less the rise plus the
+removal, ``w - x + d``, within half the balance band of what the balance
+program can build from pads and trims, at both schedule corners. This is
+what incremental mode does, since it plans the re-solved branches' own pads
+afresh.
+
+The range is found along each ratio from 1.00 to 3.00 in steps of 0.05.
+At each, the reach is the largest fast rise up to which every sample at
+that ratio, within the ``-reserve`` magnitudes, is taken back. The range
+reported is the run of ratios whose width times its least reach is
+largest, among the runs that hold the half-rate partitions' own ratio (the
+mean of their modeled insertion delay, slow over fast) when any rise at
+that ratio is taken back. Its fast magnitude is that least reach and its
+slow magnitude the high ratio times it, at most the ``-reserve`` slow
+magnitude. A range sized with ``-reserve_ratio`` is reported as asked.
+``gresik::covered_range`` makes the search.
+
+Sized for a range
+^^^^^^^^^^^^^^^^^
+
+With ``-reserve_ratio``, the reserve must absorb every rise up to the
+``-reserve`` magnitudes whose slow-to-fast ratio lies from
+``reserve_ratio_low`` to ``reserve_ratio_high``. It is then a delay cell,
+none, two or four trims of one length, more delay cells and the span
+buffer. The trims come in pairs, so the chain ends near the
+generated-clock cell, and they sit between delay cells, so that their
+drivers see the same transition on both groups.
+
+A rise ``x`` is absorbed by this rule when some removal ``d`` (at most one
+way for each element) and some addition ``a`` (nothing, or one or two
+balance elements) leave ``|x - d + a|`` within half the balance band at
+both schedule corners. Sums are counted on a grid of 0.25 ps.
 ``gresik::check_reserve`` makes the check. Where a rise is not absorbed,
 the remaining error at each corner is that of the removal and addition with
 the least worst-corner error, and the shortfall at a corner is the largest
 remaining error there, over the sample, less half the balance band.
 
-The planner sizes the reserve from this rule. It tries every reserve of the
-form above with ``n`` delay cells of the highest slow-to-fast ratio in the
-list (``n`` from 1 to 5, at least 2 with trims) and trims of any length
-that the row at the generated-clock cell has room for, with two grid
-pitches to spare. The candidates are taken in order of capacitance, the
+The planner tries every reserve of that form with ``n`` delay cells of the
+highest slow-to-fast ratio in the list (``n`` from 1 to 5, at least 2 with
+trims) and trims of any length that the row has room for, with two grid
+pitches to spare, at the generated-clock cell and at the main group's
+start alike. The candidates are taken in order of capacitance, the
 reserve's and its copy's together, and the first that absorbs every rise of
 the sample is kept. When none does, the command stops with GCTS-10, giving
 the shortfall at each corner and the worst rise for the candidate whose
@@ -990,23 +1062,19 @@ and fitted layer figures, on a scratch problem of the engine with room for
 trims of 200 um, the planner keeps two trims of 100 um behind BUFx24
 between four HB1xp67, closed by a BUFx24. It can take out (204, 112) ps and
 holds 7.8 fF of cell inputs and 20.3 fF of trim wire, 56.1 fF with its
-copy, where the first release's reserve (HB2xp67 and BUFx24) holds 5.3 fF
-on the same problem. Bar 4 leaves 18.8 fF on the full first arrangement
-(233.18 fF against 85% of the baseline's 296.41 fF, 251.95 fF), so about
-51 fF more would take it past the bar. The measured rise of a crypto
-netlist drop as the magnitude, (51.1, 34.8) ps, still gives 55.5 fF,
-because the rises at 1.3 set the wire. On the reduced first arrangement the
-room at the generated-clock cell is 75 um, the planner keeps four trims of
-50 um, and the judged trunk came to 236.65 fF against the baseline's
-194.74 fF (175.43 fF with the first release's reserve). These are the
-engine's figures and one reduced run, not a full run.
-
-A problem that gives neither ratio gets the first release's reserve, a
-chain of pad cells balanced for the magnitude and ending on the span
-buffer, with no check. ``-reserve_ratio {}`` asks for it. The small test
-design keeps it, because its die leaves room for trims of about 50 um, whose
-ratio at the platform's wire figures is near 1.8, and no reserve there can
-absorb rises at 1.3.
+copy, where the one-stage reserve (HB2xp67 and BUFx24) holds 5.3 fF on the
+same problem. The trunk capacitance bar leaves 18.8 fF on the full first
+arrangement (233.18 fF against 85% of the baseline's 296.41 fF,
+251.95 fF), so about 51 fF more would take it past the bar. The measured
+rise of a crypto netlist drop as the magnitude, (51.1, 34.8) ps, still
+gives 55.5 fF, because the rises at 1.3 set the wire. On the reduced first
+arrangement the room at the generated-clock cell is 75 um, the planner
+keeps four trims of 50 um, and the judged trunk came to 236.65 fF against
+the baseline's 194.74 fF (175.43 fF with the one-stage reserve). These are
+the engine's figures and one reduced run, not a full run. The one-stage
+reserve is therefore the default, and the measured netlist drop (22.72 and
+15.99 ps, ratio 1.42) was absorbed within the band by it and the crypto
+branches' own pads.
 
 Fit in place
 ~~~~~~~~~~~~
@@ -1206,7 +1274,8 @@ instance latency at a corner), ``span_wire_ps``,
 ``offset_window_ps``, ``balance_band_ps``, ``hold_margin_ps``,
 ``derate_charge`` (0.10), ``reserve_slow_ps`` (70), ``reserve_fast_ps``
 (40), ``reserve_ratio_low`` and ``reserve_ratio_high`` (none, see
-Reserve), ``trim_step_um`` (25),
+Reserve), ``baseline_capacitance_ff`` (none, from
+``-baseline_capacitance``), ``trim_step_um`` (25),
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
 factor of ``-trunk_rule``), ``pad_floor_cells`` (chosen by the planner
 when absent, as described under Two-corner balance), and ``tolerance_ps``
@@ -1248,6 +1317,12 @@ Plan file
      - element left slow fast
    * - ``unfixable``
      - instance reason
+   * - ``capacitance``
+     - trunk trims shared
+   * - ``capacitance_bar``
+     - baseline limit margin
+   * - ``reserve_range``
+     - slow fast ratio_low ratio_high
 
 The role ``reserve`` marks the cells of the half-rate group's reserve, and
 the copy on the main group's start is made of ``pad`` cells. Every reserve
@@ -1261,6 +1336,29 @@ a reserve element (see Reserve), with the (slow, fast) delay it removes at
 the schedule corners. ``left`` is the trim wire in dbu that stays, or -1
 when the element goes whole, a trim with its driver. A version 1 plan,
 written before wire trim, is refused.
+
+The ``capacitance`` record gives the planned trunk capacitance in fF at
+the slow corner, the wire and pin inputs of every net from the group
+starts to the partition clock pins (the root segment's own nets are not
+counted), then the capacitance of every trim, each with its driver's
+input, and the part of that held by trims on a group's start before it
+splits (see Wire trim). ``capacitance_bar`` is written only when the
+problem gives ``baseline_capacitance_ff``. It holds that baseline, the
+trunk capacitance bar's limit (85% of the baseline) and the margin, the limit less the planned
+trunk capacitance, negative when the plan is over the bar.
+
+``reserve_range`` gives the rises that the half-rate group's reserve takes
+back within the band (see Reserve): every rise of the sample up to
+``slow`` and ``fast`` ps at slow-to-fast ratios from ``ratio_low`` to
+``ratio_high``. All four are 0 when the reserve takes back no rise of the
+sample. A plan without a half-rate group has no ``reserve_range`` record,
+and an incremental plan has neither this record nor the two capacitance
+records.
+
+A branch whose wanted delay lies below the trims' floor is listed in an
+``unfixable`` record whose reason begins with ``below the trims' floor``
+and gives the wanted delay and what is left at each corner as
+``X ps at corner NAME``, the slow corner first.
 
 Change list
 ~~~~~~~~~~~
@@ -1351,7 +1449,23 @@ corner, mode and derate side.
        breaks is the reason given for every partition below it.
 
 A final block of lines, each starting with ``#``, gives the skew per
-corner, mode and side, and the bar.
+corner, mode and side, and the bar. When the plan holds them, two more
+lines follow, with figures in the units shown. One gives the planned trunk
+capacitance, the trims' capacitance and the shared part, and the trunk
+capacitance bar's limit and margin when a baseline was given (the part from ``, bar`` on is left
+out otherwise)::
+
+    # capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF
+
+The other gives the reserve's range::
+
+    # reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
+
+``build_clock_trunk`` prints the same figures in one summary line, with
+the worst measured skew of the applied round, leaving out what the plan
+does not hold::
+
+    gresik-cts: skew SKEW ps, capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF, reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
 
 Errors
 ------

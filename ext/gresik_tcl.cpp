@@ -270,6 +270,21 @@ int read_plan(ClientData, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
       Tcl_ListObjAppendElement(nullptr, unfixable, list({text(instance), text(reason)}));
     put("unfixable", unfixable);
 
+    // empty lists when the plan states no figure
+    const gresik::PlanCapacitance& figures = plan.capacitance;
+    Tcl_Obj* capacitance = figures.known
+                               ? list({number(figures.trunk), number(figures.trims), number(figures.shared)})
+                               : Tcl_NewListObj(0, nullptr);
+    if (figures.known && figures.baseline > 0)
+      for (double value : {figures.baseline, figures.limit, figures.margin})
+        Tcl_ListObjAppendElement(nullptr, capacitance, number(value));
+    put("capacitance", capacitance);
+
+    const gresik::ReserveRange& range = plan.reserve_range;
+    put("reserve_range", range.known ? list({number(range.slow), number(range.fast), number(range.ratio_low),
+                                             number(range.ratio_high)})
+                                     : Tcl_NewListObj(0, nullptr));
+
     Tcl_SetObjResult(interp, result);
   } catch (const std::exception& error) {
     return fail(interp, error);

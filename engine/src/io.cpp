@@ -556,6 +556,28 @@ Plan read_plan(const std::string& path) {
       std::string reason;
       for (size_t i = 2; i < r.size(); ++i) reason += (i > 2 ? " " : "") + r.text(i);
       plan.unfixable.emplace_back(r.text(1), reason);
+    } else if (kind == "capacitance") {
+      r.expect(4);
+      plan.capacitance.known = true;
+      plan.capacitance.trunk = r.real(1);
+      plan.capacitance.trims = r.real(2);
+      plan.capacitance.shared = r.real(3);
+    } else if (kind == "capacitance_bar") {
+      r.expect(4);
+      plan.capacitance.baseline = r.real(1);
+      plan.capacitance.limit = r.real(2);
+      plan.capacitance.margin = r.real(3);
+      if (plan.capacitance.baseline <= 0) r.fail("capacitance_bar baseline must be positive");
+    } else if (kind == "reserve_range") {
+      r.expect(5);
+      ReserveRange& range = plan.reserve_range;
+      range.known = true;
+      range.slow = r.real(1);
+      range.fast = r.real(2);
+      range.ratio_low = r.real(3);
+      range.ratio_high = r.real(4);
+      if (range.slow < 0 || range.fast < 0 || range.ratio_high < range.ratio_low)
+        r.fail("reserve_range needs magnitudes of zero or more and ratios with low at most high");
     } else {
       r.fail("unknown record '" + kind + "'");
     }
@@ -596,6 +618,19 @@ void write_plan(const Plan& plan, const std::string& path) {
     out << "unfixable " << instance;
     for (std::string word; words >> word;) out << " " << word;
     out << "\n";
+  }
+  if (plan.capacitance.known) {
+    const PlanCapacitance& capacitance = plan.capacitance;
+    out << "capacitance " << n(capacitance.trunk) << " " << n(capacitance.trims) << " " << n(capacitance.shared)
+        << "\n";
+    if (capacitance.baseline > 0)
+      out << "capacitance_bar " << n(capacitance.baseline) << " " << n(capacitance.limit) << " "
+          << n(capacitance.margin) << "\n";
+  }
+  if (plan.reserve_range.known) {
+    const ReserveRange& range = plan.reserve_range;
+    out << "reserve_range " << n(range.slow) << " " << n(range.fast) << " " << n(range.ratio_low) << " "
+        << n(range.ratio_high) << "\n";
   }
 
   close_output(out, path);

@@ -4,7 +4,7 @@ namespace eval gresik {
     -clock_ports required -modes required -corners required -setup_script required
     -cells required -out required -derate 0.05 -clock_layers {M6 M7} -rounds 4
     -hold_margin 5 -offset_window {} -balance_band {} -pin_slew {40 20} -reserve {70 40}
-    -reserve_ratio {1.3 2.1} -jobs 4 -keep_scratch flag -incremental {} -instances {} -model_share {} -fail_after {} -layer_rc {}
+    -reserve_ratio {} -baseline_capacitance {} -jobs 4 -keep_scratch flag -incremental {} -instances {} -model_share {} -fail_after {} -layer_rc {}
     -trunk_rule {1 2}
   }
   variable report_options {
@@ -159,6 +159,12 @@ proc gresik::settings {options root partitions} {
       fail 8 "-reserve_ratio takes a low and a high slow-to-fast ratio, or none, not '$ratios'"
     }
   }
+  if {[dict exists $options -baseline_capacitance]} {
+    set baseline [dict get $options -baseline_capacitance]
+    if {$baseline ne "" && (![string is double -strict $baseline] || $baseline <= 0)} {
+      fail 8 "-baseline_capacitance takes the baseline's trunk capacitance in fF, not '$baseline'"
+    }
+  }
 
   set start_pins {}
   dict for {group start} [dict get $root starts] {
@@ -295,6 +301,9 @@ proc gresik::option_records {options} {
     lassign [dict get $options -reserve_ratio] ratio_low ratio_high
     dict set values reserve_ratio_low $ratio_low
     dict set values reserve_ratio_high $ratio_high
+  }
+  if {[dict get $options -baseline_capacitance] ne ""} {
+    dict set values baseline_capacitance_ff [dict get $options -baseline_capacitance]
   }
   set lines {}
   dict for {name value} $values {
@@ -463,6 +472,8 @@ proc gresik::build_clock_trunk {args} {
   if {![dict get $options -keep_scratch]} {
     file delete -force $scratch
   }
+  set summary [concat [list [format "skew %.2f ps" [dict get $best skew]]] [plan_figures [dict get $best plan]]]
+  puts "gresik-cts: [join $summary {, }]"
   return [dict get $best skew]
 }
 

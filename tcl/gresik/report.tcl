@@ -163,5 +163,32 @@ proc gresik::write_arrivals {path settings measured plan periods} {
     set bar [skew_bar $periods]
     puts $out [format "# skew %s %s %s %.2f ps, bar %.2f ps" $corner $mode $side [lindex $span 0] $bar]
   }
+  foreach line [plan_figures $plan] {
+    puts $out "# $line"
+  }
   close $out
+}
+
+# the plan's capacitance and reserve range as lines of text, none for a
+# plan that holds neither
+proc gresik::plan_figures {plan} {
+  set lines {}
+  if {$plan eq ""} {
+    return $lines
+  }
+  set capacitance [dict get $plan capacitance]
+  if {[llength $capacitance] >= 3} {
+    lassign $capacitance trunk trims shared baseline limit margin
+    set line [format "capacitance trunk %.2f fF, trims %.2f fF, shared %.2f fF" $trunk $trims $shared]
+    if {[llength $capacitance] == 6} {
+      append line [format ", bar %.2f fF of baseline %.2f fF, margin %.2f fF" $limit $baseline $margin]
+    }
+    lappend lines $line
+  }
+  set range [dict get $plan reserve_range]
+  if {[llength $range] == 4} {
+    lassign $range slow fast low high
+    lappend lines [format "reserve range %.2f ps slow %.2f ps fast, ratios %.2f to %.2f" $slow $fast $low $high]
+  }
+  return $lines
 }

@@ -207,6 +207,23 @@ struct Prediction {
   double arrival = 0, slew = 0, insertion = 0, latency = 0;
 };
 
+// planned trunk capacitance at the slow corner, wire and pin inputs of every
+// net from the group starts to the partition pins; baseline is zero when none
+// was given
+struct PlanCapacitance {
+  bool known = false;
+  double trunk = 0, trims = 0, shared = 0;
+  double baseline = 0, limit = 0, margin = 0;
+};
+
+// the rises that the reserve takes back within the band; a magnitude of zero
+// means none
+struct ReserveRange {
+  bool known = false;
+  double slow = 0, fast = 0;
+  double ratio_low = 0, ratio_high = 0;
+};
+
 struct Plan {
   int version = 2;
   std::map<std::string, double> target;  // by corner
@@ -220,6 +237,8 @@ struct Plan {
   std::vector<std::tuple<std::string, std::string, double>> offsets;  // instance corner offset
   std::vector<Prediction> predictions;
   std::vector<std::pair<std::string, std::string>> unfixable;  // instance reason
+  PlanCapacitance capacitance;
+  ReserveRange reserve_range;
 };
 
 // problem and plan files; errors throw gresik::Error with a GCTS code
