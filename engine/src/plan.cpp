@@ -3,6 +3,7 @@
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <functional>
 #include <limits>
 #include <map>
 #include <memory>
@@ -82,6 +83,7 @@ struct Vertex {
   CellRole role = CellRole::Buffer;
   int segment = -1;
   int partition = -1;  // for a sink
+  bool shared = false;  // in the chain on a group's start before it splits
 };
 
 // the pads of one build: leaf pads per partition, hoisted chains per
@@ -92,6 +94,7 @@ struct PadChoice {
   std::map<std::pair<int, int>, std::vector<int>> hoisted;  // (group, node)
   std::set<std::pair<int, int>> hosted;
   std::vector<int> reserve[2];
+  std::set<int> trimmed;  // partitions whose own pads may hold trims
 };
 
 struct GroupPlan {
@@ -246,6 +249,8 @@ class Planner {
   std::vector<int> chain_for(double want_slow, double want_fast, bool end_on_buffer, double tolerance = 0,
                              bool with_trims = true) const;
   mutable std::map<std::tuple<long, long, bool, long, bool>, std::vector<int>> chains_;
+  std::vector<int> trim_chain(double want_slow, double want_fast) const;
+  double least_pad_ratio() const;
   double stage_delay(int model, int corner, double in_slew, double load) const;
   PadChoice choose_pads(const PadChoice& base, const std::vector<std::array<double, 2>>& wants) const;
   Latency nominal_latency() const;
@@ -280,6 +285,9 @@ class Planner {
   void split_slow_nets(const PadChoice& pads);
   void downsize_spans(const PadChoice& pads);
   std::string vertex_name(int vertex) const;
+  PlanCapacitance planned_capacitance() const;
+  std::function<bool(double, double)> absorbed_by(const std::vector<RemovableElement>& reserve,
+                                                  const std::vector<std::array<double, 2>>& own, double band) const;
 };
 
 const RootArrival& Planner::root_arrival(Group group, const std::string& corner, const std::string& mode,
@@ -937,7 +945,9 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
     const Point& spot = plan.spans[node][k];
     double link = detour;
     if (hosted && k + 1 == plan.spans[node].size()) {
+      size_t first = vertices_.size();
       upstream = place_chain(grid, chain, spot, segment, group, upstream, detour);
+      for (size_t v = first; v < vertices_.size(); ++v) vertices_[v].shared = node == 1;
       link = 1.0;
     }
     auto smaller = span_master_.find({g, node, k});
@@ -986,6 +996,7 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
   } else {
     int before = static_cast<int>(vertices_.size());
     upstream = place_chain(grid, chain, here.at, segment, group, upstream, detour);
+    for (size_t v = before; v < vertices_.size(); ++v) vertices_[v].shared = node == 1;
     node_vertex_[{g, node}] = before;
     current = vertices_[upstream].name;
   }
@@ -1029,19 +1040,23 @@ void Planner::build(const PadChoice& pads) {
     // the removable reserve on the half-rate group, matched on the main one
     CellRole role = group == Group::Half ? CellRole::Reserve : CellRole::Pad;
     const std::vector<int>& reserve = pads.reserve[g];
-    // cells gather at the group start until a trim has led the chain away
+    // cells gather at the group start until a trim has led the chain away,
+    // toward the group's first merge point
     bool led_away = false;
+    int toward = plan.topology.size() > 1 && plan.topology[1].at.x < plan.start_at.x ? -1 : 1;
     auto near = [&](int element) {
       const Vertex& previous = vertices_[upstream];
       if (previous.kind != Vertex::Cell || (previous.trim <= 0 && !led_away)) return plan.start_at;
       led_away = true;
-      return follow_at(grid, upstream, models_[element_model(element)].cell->width, 1);
+      return follow_at(grid, upstream, models_[element_model(element)].cell->width, toward);
     };
     for (size_t k = 0; k < reserve.size(); ++k) {
       bool last = k + 1 == reserve.size();
       if (last && pads.hosted.count({g, 1}) && plan.spans[1].empty() && !pads.hoisted.at({g, 1}).empty()) {
         const std::vector<int>& hoisted = pads.hoisted.at({g, 1});
+        size_t first = vertices_.size();
         upstream = place_chain(grid, hoisted, near(hoisted.front()), segment, group, upstream, 1.0);
+        for (size_t v = first; v < vertices_.size(); ++v) vertices_[v].shared = true;
       }
       upstream = place_cell(grid, reserve[k], near(reserve[k]), role, segment, group, upstream, 1.0);
       if (last) reserve_close_[g] = upstream;
@@ -1374,6 +1389,25 @@ std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end
   return chain;
 }
 
+// trims alone, for the low-ratio part that a group's branches share
+std::vector<int> Planner::trim_chain(double want_slow, double want_fast) const {
+  std::vector<BalanceElement> elements = balance_elements();
+  int cells = static_cast<int>(trim_elements_.size());
+  elements.erase(elements.begin(), elements.begin() + cells);
+  BalanceResult result = balance(elements, std::max(0.0, want_slow), std::max(0.0, want_fast),
+                                 problem_.option("dp_step_ps", 1.0), 8, pad_tolerance_);
+  std::vector<int> chain;
+  for (int e : result.chosen) chain.push_back(static_cast<int>(models_.size()) + e);
+  return chain;
+}
+
+double Planner::least_pad_ratio() const {
+  double least = std::numeric_limits<double>::infinity();
+  for (int m : trim_elements_)
+    least = std::min(least, models_[m].chain_delay[slow] / std::max(1e-9, models_[m].chain_delay[fast]));
+  return least;
+}
+
 RiseRange Planner::rise_range() const {
   RiseRange range;
   range.slow = problem_.option("reserve_slow_ps", 70.0);
@@ -1430,8 +1464,12 @@ std::vector<int> Planner::size_reserve() {
   }
   if (steep < 0) steep = trim_elements_.front();
 
-  // trims that the row at the group's start has room for
-  double room = row_room_um(groups_[1].start_at) - 2 * um(pitch_, problem_.dbu);
+  // trims that the rows at both group starts have room for, since the main
+  // start carries a copy and a copy cut short leaves wire delay that pads
+  // can't make up
+  double room = row_room_um(groups_[1].start_at);
+  if (groups_[0].present) room = std::min(room, row_room_um(groups_[0].start_at));
+  room -= 2 * um(pitch_, problem_.dbu);
   std::vector<int> lengths = {-1};
   for (size_t t = 0; t < wire_trims_.size(); ++t)
     if (wire_trims_[t].length_um <= room) lengths.push_back(static_cast<int>(models_.size() + t));
@@ -1510,17 +1548,70 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
     for (int element : chain) total += element_cap(element);
     return total;
   };
-  auto own = [&](const std::array<double, 2>& want) {
-    return chain_for(std::max(0.0, want[slow]), std::max(0.0, want[fast]), false, pad_tolerance_, false);
+  auto delay_of = [&](const std::vector<int>& chain, int slot) {
+    double total = 0;
+    for (int element : chain) total += element_delay(element, slot);
+    return total;
+  };
+  double cells_low = least_pad_ratio();
+  auto low_ratio = [&](const std::array<double, 2>& want) {
+    return want[fast] > 0 && want[slow] < (cells_low - 0.01) * want[fast];
   };
 
   std::map<int, std::array<double, 2>> rest;
   for (const GroupPlan& plan : groups_)
     for (int p : plan.sinks) rest[p] = wants[p];
 
+  // A branch whose want lies below every pad's ratio may take trims in its
+  // own pads; the others keep to cells, which cost less for the same error.
+  auto own = [&](int p, const std::array<double, 2>& want) {
+    return chain_for(std::max(0.0, want[slow]), std::max(0.0, want[fast]), false, pad_tolerance_,
+                     pads.trimmed.count(p) > 0);
+  };
+
   for (const GroupPlan& plan : groups_) {
     if (!plan.present) continue;
     int g = static_cast<int>(plan.group);
+    std::vector<int> group_sinks = sinks_below(g, 1);
+    for (int p : group_sinks)
+      if (low_ratio(rest[p])) pads.trimmed.insert(p);
+
+    // Trims that every branch of the group would hold are laid once on the
+    // group's start before it splits. Pads at the start can't stand in for
+    // them, since any raise at the pads' ratio leaves the trim a want needs
+    // unchanged.
+    std::vector<int> shared;
+    if (group_sinks.size() > 1 && plan.topology[1].sink < 0) {
+      double common[2] = {std::numeric_limits<double>::infinity(), std::numeric_limits<double>::infinity()};
+      for (int p : group_sinks) {
+        std::vector<int> chain = chain_for(std::max(0.0, rest[p][slow]), std::max(0.0, rest[p][fast]), false,
+                                           pad_tolerance_, true);
+        std::vector<int> trims;
+        for (int element : chain)
+          if (is_trim(element)) trims.push_back(element);
+        for (int slot : {slow, fast})
+          common[slot] = std::min({common[slot], delay_of(trims, slot), rest[p][slot] - floor_[slot]});
+      }
+      double aim[2] = {common[slow], common[fast]};
+      for (int attempt = 0; attempt < 4 && aim[slow] > 0 && aim[fast] > 0; ++attempt) {
+        std::vector<int> chain = trim_chain(aim[slow], aim[fast]);
+        bool fits = !chain.empty();
+        for (int slot : {slow, fast})
+          if (delay_of(chain, slot) > common[slot] + pad_tolerance_) {
+            aim[slot] -= delay_of(chain, slot) - common[slot];
+            fits = false;
+          }
+        if (fits) {
+          shared = chain;
+          break;
+        }
+      }
+      bool hosted = !plan.spans[1].empty() || !pads.reserve[g].empty();
+      if (!shared.empty() && !hosted) shared.push_back(span_buffer_);
+      for (int p : group_sinks)
+        for (int slot : {slow, fast}) rest[p][slot] -= delay_of(shared, slot);
+    }
+
     auto hoist = [&](auto& self, int node) -> void {
       const TopologyNode& here = plan.topology[node];
       if (here.sink >= 0) return;
@@ -1555,8 +1646,8 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
         }
         double before = 0, after = capacitance(chain);
         for (int p : below) {
-          before += capacitance(own(rest[p]));
-          after += capacitance(own({rest[p][slow] - delay[slow], rest[p][fast] - delay[fast]}));
+          before += capacitance(own(p, rest[p]));
+          after += capacitance(own(p, {rest[p][slow] - delay[slow], rest[p][fast] - delay[fast]}));
         }
         if (fits && after < before - 1e-9) {
           pads.hoisted[{g, node}] = chain;
@@ -1568,9 +1659,18 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
       for (int child : here.children) self(self, child);
     };
     hoist(hoist, 1);
+
+    // the shared trims lead the chain at the first merge point
+    if (!shared.empty()) {
+      std::vector<int>& chain = pads.hoisted[{g, 1}];
+      bool hosted = !plan.spans[1].empty() || !pads.reserve[g].empty();
+      chain.insert(chain.begin(), shared.begin(), shared.end());
+      chain = chain_order(chain);
+      if (hosted) pads.hosted.insert({g, 1});
+    }
   }
 
-  for (const auto& [p, want] : rest) pads.leaf[p] = own(want);
+  for (const auto& [p, want] : rest) pads.leaf[p] = own(p, want);
   return pads;
 }
 
@@ -2127,7 +2227,7 @@ Plan Planner::run() {
           for (double shift_fast : {0.0, -2.0, 2.0}) {
             std::vector<int> candidate = chain_for(model[slow] + desired[slow] - now[slow] + shift_slow,
                                                    model[fast] + desired[fast] - now[fast] + shift_fast, false,
-                                                   pad_tolerance_, false);
+                                                   pad_tolerance_, pads.trimmed.count(p) > 0);
             if (!tried.insert(candidate).second) continue;
             double error = std::max(pad_tolerance_, error_of(candidate));
             if (error < best_chain_error - 1e-9 ||
@@ -2251,6 +2351,7 @@ Plan Planner::run() {
   // trims as placed, and the ways to take out each reserve element
   std::vector<RemovableElement> placed_reserve;
   double pitch_um = um(pitch_, problem_.dbu);
+  plan.capacitance = planned_capacitance();
   for (Group group : {Group::Main, Group::Half}) {
     int g = static_cast<int>(group);
     if (start_vertex_[g] < 0) continue;
@@ -2272,6 +2373,9 @@ Plan Planner::run() {
         trim_name = std::string("gcts_") + group_name(group) + "_trim_" + std::to_string(trim_count++);
         plan.trims.push_back({trim_name, net_of.at(d), driver.name, load->name, gap, driver.segment,
                               driver.role == CellRole::Reserve ? CellRole::Reserve : CellRole::Pad});
+        double trim_cap = models_[driver.model].input_cap[0] + um(gap, problem_.dbu) * rc_h_[0].c;
+        plan.capacitance.trims += trim_cap;
+        if (driver.shared) plan.capacitance.shared += trim_cap;
       }
       if (driver.role != CellRole::Reserve || d == reserve_close_[g]) continue;
 
@@ -2309,6 +2413,32 @@ Plan Planner::run() {
                     problem_.corners[schedule_corner(fast)].name.c_str(), check.worst_rise[0], check.worst_rise[1]);
       throw Error(10, text);
     }
+  }
+
+  // the rises the reserve as placed takes back
+  if (groups_[1].present && !base.reserve[1].empty() && !hold_) {
+    RiseRange range = rise_range();
+    double band = problem_.option("balance_band_ps", 0.04 * problem_.modes.front().period / 7);
+    std::vector<std::array<double, 2>> own;
+    for (int p : groups_[1].sinks) {
+      std::array<double, 2> delay = {0, 0};
+      for (int element : pads.leaf[p])
+        for (int slot : {slow, fast}) delay[slot] += element_delay(element, slot);
+      own.push_back(delay);
+    }
+    // the half-rate partitions' own ratio, at which a deeper tree adds delay
+    double tree_ratio = 0;
+    for (int p : groups_[1].sinks) {
+      const Partition& partition = problem_.partitions[p];
+      double delay[2];
+      for (int slot : {slow, fast})
+        delay[slot] = insertion_delay(libraries_[schedule_corner(slot)], partition.master, partition.clock_pin.pin,
+                                      pin_slew_);
+      tree_ratio += delay[slow] / std::max(1e-9, delay[fast]) / groups_[1].sinks.size();
+    }
+    if (!ranged_reserve())
+      range = covered_range(absorbed_by(placed_reserve, own, band), range.slow, range.fast, tree_ratio);
+    plan.reserve_range = {true, range.slow, range.fast, range.ratio_low, range.ratio_high};
   }
 
   for (int p = 0; p < count; ++p)
@@ -2353,35 +2483,37 @@ Plan Planner::run() {
     plan.unfixable.emplace_back(entry.substr(0, colon), colon == std::string::npos ? "" : entry.substr(colon + 2));
   }
 
-  // A branch that wants wire delay, at a ratio below what its own pads can
-  // give, and that the trims above it did not fully supply, ends off its
-  // target. It is named with what is left, so that the miss is not silent.
+  // A branch that wants wire delay at a ratio below what its pads can give,
+  // and that the trims did not fully supply, ends off its target. It is
+  // named with what is left at each corner, so that the miss is not silent.
   {
     double band = problem_.option("balance_band_ps", 0.04 * problem_.modes.front().period / 7);
-    double own_low = std::numeric_limits<double>::infinity(), own_high = 0;
-    for (int m : trim_elements_) {
-      double ratio = models_[m].chain_delay[slow] / std::max(1e-9, models_[m].chain_delay[fast]);
-      own_low = std::min(own_low, ratio);
-      own_high = std::max(own_high, ratio);
-    }
+    double cells_low = least_pad_ratio();
     for (int p = 0; p < count; ++p) {
       double left[2];
       for (int slot : {slow, fast})
         left[slot] = final_latency.value[slot][p] + feedback[p][slot] - schedule.offset[slot][p] - best_target[slot];
       if (std::max(std::fabs(left[slow]), std::fabs(left[fast])) <= band / 2) continue;
       double ratio = wants[p][slow] / std::max(1e-9, wants[p][fast]);
-      if (wants[p][fast] <= 0 || ratio >= own_low - 0.01) continue;
+      if (wants[p][fast] <= 0 || ratio >= cells_low - 0.01) continue;
       const std::string& instance = problem_.partitions[p].instance;
       bool listed = false;
       for (const auto& [name, reason] : plan.unfixable) listed |= name == instance;
       if (listed) continue;
-      char text[300];
-      std::snprintf(text, sizeof text,
-                    "wanted delay (%.1f, %.1f) ps has a slow-to-fast ratio of %.2f, below the %.3f to %.3f of "
-                    "its own pads, and the trims above it left %.1f ps at corner %s and %.1f ps at corner %s",
-                    wants[p][slow], wants[p][fast], ratio, own_low, own_high, left[slow],
-                    problem_.corners[schedule_corner(slow)].name.c_str(), left[fast],
-                    problem_.corners[schedule_corner(fast)].name.c_str());
+      const char* slow_name = problem_.corners[schedule_corner(slow)].name.c_str();
+      const char* fast_name = problem_.corners[schedule_corner(fast)].name.c_str();
+      char text[400];
+      if (ratio < cone_min - 0.005)
+        std::snprintf(text, sizeof text,
+                      "below the trims' floor: wanted delay (%.1f, %.1f) ps has a slow-to-fast ratio of %.2f, "
+                      "below the least %.2f of any element within the span limit, and is left %.1f ps at corner %s "
+                      "and %.1f ps at corner %s",
+                      wants[p][slow], wants[p][fast], ratio, cone_min, left[slow], slow_name, left[fast], fast_name);
+      else
+        std::snprintf(text, sizeof text,
+                      "wanted delay (%.1f, %.1f) ps has a slow-to-fast ratio of %.2f, below the %.3f of its pads, "
+                      "and the trims and pads left %.1f ps at corner %s and %.1f ps at corner %s",
+                      wants[p][slow], wants[p][fast], ratio, cells_low, left[slow], slow_name, left[fast], fast_name);
       plan.unfixable.emplace_back(instance, text);
     }
   }
@@ -2401,6 +2533,68 @@ Plan Planner::run() {
     }
   }
   return plan;
+}
+
+// A rise is taken back when, for every half-rate branch, some removal from
+// the reserve (at most one way of each element) leaves its own pads less the
+// rise plus the removal to be planned again by the balance program within
+// half the band. This follows incremental mode, which plans the branches'
+// own pads afresh, where check_reserve allows only two pads put back.
+std::function<bool(double, double)> Planner::absorbed_by(const std::vector<RemovableElement>& reserve,
+                                                         const std::vector<std::array<double, 2>>& own,
+                                                         double band) const {
+  std::vector<std::array<double, 2>> removals = {{0, 0}};
+  for (const RemovableElement& element : reserve) {
+    std::vector<std::array<double, 2>> before = removals;
+    for (const std::array<double, 2>& way : element.removals)
+      for (const std::array<double, 2>& sum : before) removals.push_back({sum[0] + way[0], sum[1] + way[1]});
+  }
+  std::vector<BalanceElement> elements = balance_elements();
+  double step = problem_.option("dp_step_ps", 1.0), half = band / 2;
+  return [removals, own, elements, step, half](double slow_rise, double fast_rise) {
+    for (const std::array<double, 2>& pads : own) {
+      bool met = false;
+      for (size_t k = 0; k < removals.size() && !met; ++k) {
+        double left[2] = {pads[0] + removals[k][0] - slow_rise, pads[1] + removals[k][1] - fast_rise};
+        if (left[0] < -half || left[1] < -half) continue;
+        met = std::max(std::fabs(left[0]), std::fabs(left[1])) <= half ||
+              balance(elements, std::max(0.0, left[0]), std::max(0.0, left[1]), step).error <= half;
+      }
+      if (!met) return false;
+    }
+    return true;
+  };
+}
+
+// wire and pin inputs of the built trunk at the slow corner; the trims are
+// added as they are written
+PlanCapacitance Planner::planned_capacitance() const {
+  PlanCapacitance capacitance;
+  capacitance.known = true;
+  for (const GroupPlan& plan : groups_) {
+    if (!plan.present) continue;
+    int g = static_cast<int>(plan.group);
+    for (int v = start_vertex_[g]; v < group_end_[g]; ++v) {
+      const Vertex& vertex = vertices_[v];
+      if (vertex.parent >= 0) capacitance.trunk += vertex.dx * rc_h_[0].c + vertex.dy * rc_v_[0].c;
+      if (vertex.kind == Vertex::Cell) capacitance.trunk += pin_cap(vertex.model, 0, Side::Late);
+      if (vertex.kind == Vertex::Sink) capacitance.trunk += sink_cap(vertex.partition, 0, Side::Late);
+    }
+
+    // the divider's clock pin hangs on the main start's net
+    if (!start_cell_[g].empty()) {
+      const StartCell& start = start_cell_[g][0];
+      if (start.extra_cap[0] > 0) capacitance.trunk += start.extra_cap[0] + start.extra_wire_um * rc_h_[0].c;
+    }
+  }
+  double baseline = problem_.option("baseline_capacitance_ff", 0.0);
+  if (baseline < 0) throw Error(8, "option baseline_capacitance_ff must be positive");
+  if (baseline > 0) {
+    capacitance.baseline = baseline;
+    capacitance.limit = 0.85 * baseline;
+    capacitance.margin = capacitance.limit - capacitance.trunk;
+  }
+  return capacitance;
 }
 
 // A held plan keeps the previous target and offsets, so each instance's

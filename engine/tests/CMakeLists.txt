@@ -5,7 +5,7 @@ set(case_dir ${PROJECT_SOURCE_DIR}/tests/cases/engine)
 # Tests of the specification that the engine does not yet meet. Each stays
 # registered under the label "miss", is reported by make unit, and is listed
 # in the README's known issues. Its bad twin is run with the others.
-set(known_misses test_u1_trim_balance test_u1_trim_delay test_u2_group_wire)
+set(known_misses test_u1_trim_balance test_u1_trim_delay)
 
 function(gresik_tests program)
   add_executable(${program} ${program}.cpp)

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <array>
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -58,5 +59,14 @@ ReserveCheck check_reserve(const std::vector<RemovableElement>& reserve,
 
 // the rises that check_reserve samples, (slow, fast) each
 std::vector<std::array<double, 2>> sample_rises(const RiseRange& range);
+
+// The range of rises that a reserve takes back, within magnitudes of slow
+// and fast ps: along each ratio from 1.00 to 3.00 in steps of 0.05, the
+// largest fast rise up to which every sample is absorbed, then the run of
+// ratios whose width times its least such rise is largest, among the runs
+// that hold the given ratio where a rise at that ratio is absorbed at all.
+// All zero when no sample is absorbed.
+RiseRange covered_range(const std::function<bool(double, double)>& absorbed, double slow, double fast,
+                        double ratio = 0);
 
 }  // namespace gresik
