@@ -759,7 +759,9 @@ quarters of the limits. The wants are therefore taken on the strongest
 buffer. Downsizing before the wants were computed was tried: on the full
 first arrangement's first-round problem it planned 12.48 ps of skew against
 4.28 ps with the downsizing after the pads, because the wants then follow
-buffers that the pads later make too weak, so it was taken out.
+buffers that the pads later make too weak, so it was taken out. A span
+buffer behind a trim keeps the strongest buffer, because the trim moves it
+off its spot and lengthens the stretch it drives.
 
 Schedule and target
 ~~~~~~~~~~~~~~~~~~~
@@ -816,8 +818,10 @@ few once the shared delay is hoisted, so the planner first plans the
 problem without feedback at a floor of one cell, and where the planned
 skew (the widest spread of predicted latency at any corner, mode and side)
 exceeds the offset window plus the balance band, plans it again at two
-cells and keeps the floor that plans less skew. Every refinement round
-then uses that floor. On the full first arrangement's first round this
+cells and keeps the floor that plans less skew. It does so once with trims
+allowed in the branches' own pads and once without (see Wire trim), and
+keeps the floor and setting that plan the least skew. Every refinement
+round then uses them. On the full first arrangement's first round this
 took the planned skew from 17.8 to 7.2 ps for five more cells. A branch's
 wanted vector is
 the schedule's added delay, raised at each corner by the same amount on
@@ -928,16 +932,23 @@ once, as trims on the group's start before it splits:
    by more than the pad tolerance is aimed lower by the overshoot, up to
    four times, as a hoisted chain is.
 4. The trims lead the chain at the group's first merge point, in front of
-   the reserve's last cell where the group has a reserve, and are laid
-   toward that merge point. Every branch's want drops by their delay, and
-   the hoisting of common delay described under Two-corner balance follows.
+   the reserve's last cell where the group has a reserve, or of the last
+   span buffer on the route to that merge point. Every branch's want drops
+   by their delay, and the hoisting of common delay described under
+   Two-corner balance follows.
 
 A branch whose want, after the shared trims, has a ratio below the least of
 the pads (1.905 on asap7) may hold trims in its own pads, so that it is
 trimmed for its own difference alone. Its own chain then starts with a
 chain of trims, each driven by the span buffer and laid along the row. The
 other branches keep to cells, which give the same error for less
-capacitance.
+capacitance. The fit in place times such a row only as far as it is laid
+straight, so the planner also plans without trims in the branches' own pads
+and keeps the plan with less planned skew (``own_trims``). On the reduced
+first arrangement's problem, with the one-stage reserve, the trims took the
+planned skew from 12.19 to 7.92 ps for 11.7 fF, while with the reserve
+sized for rises up to 30 and 20 ps at ratios 1.3 to 2.1 they took it from
+9.81 to 12.78 ps and are left out.
 
 No trim goes below a ratio of about 1.44 within the span limit, the trims'
 floor, because the driver's own delay is part of it. A want whose ratio lies
@@ -1277,8 +1288,10 @@ instance latency at a corner), ``span_wire_ps``,
 Reserve), ``baseline_capacitance_ff`` (none, from
 ``-baseline_capacitance``), ``trim_step_um`` (25),
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
-factor of ``-trunk_rule``), ``pad_floor_cells`` (chosen by the planner
-when absent, as described under Two-corner balance), and ``tolerance_ps``
+factor of ``-trunk_rule``), ``pad_floor_cells`` and ``own_trims`` (1
+or 0, whether branches may hold trims of their own), both chosen by the
+planner when absent as described under Two-corner balance and Wire trim,
+and ``tolerance_ps``
 (for information only), and in incremental mode ``model_share_ps``.
 Refinement
 rounds add ``feedback`` records (instance corner mode offset), each carrying
@@ -1344,8 +1357,9 @@ counted), then the capacitance of every trim, each with its driver's
 input, and the part of that held by trims on a group's start before it
 splits (see Wire trim). ``capacitance_bar`` is written only when the
 problem gives ``baseline_capacitance_ff``. It holds that baseline, the
-trunk capacitance bar's limit (85% of the baseline) and the margin, the limit less the planned
-trunk capacitance, negative when the plan is over the bar.
+trunk capacitance bar's limit (85% of the baseline) and the margin, the
+limit less the planned trunk capacitance, negative when the plan is over
+the bar.
 
 ``reserve_range`` gives the rises that the half-rate group's reserve takes
 back within the band (see Reserve): every rise of the sample up to
@@ -1355,7 +1369,8 @@ sample. A plan without a half-rate group has no ``reserve_range`` record,
 and an incremental plan has neither this record nor the two capacitance
 records.
 
-A branch whose wanted delay lies below the trims' floor is listed in an
+A branch whose wanted delay lies below the trims' floor, and that ends
+more than half the balance band from its target, is listed in an
 ``unfixable`` record whose reason begins with ``below the trims' floor``
 and gives the wanted delay and what is left at each corner as
 ``X ps at corner NAME``, the slow corner first.
@@ -1452,8 +1467,8 @@ A final block of lines, each starting with ``#``, gives the skew per
 corner, mode and side, and the bar. When the plan holds them, two more
 lines follow, with figures in the units shown. One gives the planned trunk
 capacitance, the trims' capacitance and the shared part, and the trunk
-capacitance bar's limit and margin when a baseline was given (the part from ``, bar`` on is left
-out otherwise)::
+capacitance bar's limit and margin when a baseline was given (the part
+from ``, bar`` on is left out otherwise)::
 
     # capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF
 

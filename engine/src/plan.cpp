@@ -950,10 +950,14 @@ void Planner::descend(RoutingGrid& grid, const PadChoice& pads, Group group, int
       for (size_t v = first; v < vertices_.size(); ++v) vertices_[v].shared = node == 1;
       link = 1.0;
     }
+    // a trim in front moves the span buffer off its spot and lengthens the
+    // stretch after it, so that buffer keeps its full strength
+    bool after_trim = link == 1.0 && std::any_of(chain.begin(), chain.end(), [&](int e) { return is_trim(e); });
     auto smaller = span_master_.find({g, node, k});
-    int model = smaller == span_master_.end() ? span_buffer_ : smaller->second;
+    int model = smaller == span_master_.end() || after_trim ? span_buffer_ : smaller->second;
     Point at = spot;
-    if (link == 1.0 && !chain.empty()) at = follow_at(grid, upstream, models_[model].cell->width, 1);
+    if (link == 1.0 && !chain.empty())
+      at = follow_at(grid, upstream, models_[model].cell->width, 1);
     upstream = place_cell(grid, model, at, CellRole::Buffer, segment, group, upstream, link);
     current = vertices_[upstream].name;
   }
@@ -1040,15 +1044,13 @@ void Planner::build(const PadChoice& pads) {
     // the removable reserve on the half-rate group, matched on the main one
     CellRole role = group == Group::Half ? CellRole::Reserve : CellRole::Pad;
     const std::vector<int>& reserve = pads.reserve[g];
-    // cells gather at the group start until a trim has led the chain away,
-    // toward the group's first merge point
+    // cells gather at the group start until a trim has led the chain away
     bool led_away = false;
-    int toward = plan.topology.size() > 1 && plan.topology[1].at.x < plan.start_at.x ? -1 : 1;
     auto near = [&](int element) {
       const Vertex& previous = vertices_[upstream];
       if (previous.kind != Vertex::Cell || (previous.trim <= 0 && !led_away)) return plan.start_at;
       led_away = true;
-      return follow_at(grid, upstream, models_[element_model(element)].cell->width, toward);
+      return follow_at(grid, upstream, models_[element_model(element)].cell->width, 1);
     };
     for (size_t k = 0; k < reserve.size(); ++k) {
       bool last = k + 1 == reserve.size();
@@ -1573,8 +1575,9 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
     if (!plan.present) continue;
     int g = static_cast<int>(plan.group);
     std::vector<int> group_sinks = sinks_below(g, 1);
-    for (int p : group_sinks)
-      if (low_ratio(rest[p])) pads.trimmed.insert(p);
+    if (problem_.option("own_trims", 1.0) > 0)
+      for (int p : group_sinks)
+        if (low_ratio(rest[p])) pads.trimmed.insert(p);
 
     // Trims that every branch of the group would hold are laid once on the
     // group's start before it splits. Pads at the start can't stand in for
@@ -2652,27 +2655,46 @@ double planned_skew(const Plan& plan) {
 
 // One pad cell of a branch's own reaches few (slow, fast) vectors, so where
 // the plan with it misses the window and band shares a floor of two cells is
-// tried. The choice is made on the problem without feedback, so that every
-// refinement round keeps the first round's floor.
+// tried, with and without trims in the branches' own pads. The choice is made
+// on the problem without feedback, so that every refinement round keeps the
+// first round's.
 namespace {
 
 Plan plan_with_floor(const Problem& problem, const PlanHold* hold) {
-  if (problem.options.count("pad_floor_cells")) return Planner(problem, hold).run();
+  if (problem.options.count("pad_floor_cells") && problem.options.count("own_trims"))
+    return Planner(problem, hold).run();
+
+  // Trims in a branch's own pads meet a low-ratio want in the model, but
+  // they are laid along a row beside the partition and timed there only
+  // approximately, so the plan without them is tried as well.
+  std::vector<std::string> trims = {"1", "0"};
+  if (problem.options.count("own_trims")) trims = {problem.options.at("own_trims")};
 
   Problem bare = problem;
   bare.feedback.clear();
-  bare.options["pad_floor_cells"] = "1";
-  Plan single = Planner(bare, hold).run();
   double bar = 0.04 * problem.modes.front().period;
   double limit = problem.option("offset_window_ps", bar / 7) + problem.option("balance_band_ps", bar / 7);
-  std::string cells = "1";
-  if (planned_skew(single) > limit) {
-    bare.options["pad_floor_cells"] = "2";
-    if (planned_skew(Planner(bare, hold).run()) < planned_skew(single) - 1e-9) cells = "2";
+  std::string best_cells, best_trims;
+  double best = std::numeric_limits<double>::infinity();
+  for (const std::string& own : trims) {
+    bare.options["own_trims"] = own;
+    std::vector<std::string> floors = {"1", "2"};
+    if (problem.options.count("pad_floor_cells")) floors = {problem.options.at("pad_floor_cells")};
+    for (const std::string& cells : floors) {
+      bare.options["pad_floor_cells"] = cells;
+      double skew = planned_skew(Planner(bare, hold).run());
+      if (skew < best - 1e-9) {
+        best = skew;
+        best_cells = cells;
+        best_trims = own;
+      }
+      if (skew <= limit) break;
+    }
   }
 
   Problem chosen_problem = problem;
-  chosen_problem.options["pad_floor_cells"] = cells;
+  chosen_problem.options["pad_floor_cells"] = best_cells;
+  chosen_problem.options["own_trims"] = best_trims;
   return Planner(chosen_problem, hold).run();
 }
 

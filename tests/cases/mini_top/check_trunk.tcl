@@ -34,6 +34,9 @@ foreach line [lrange [read_lines $trunk_dir/arrivals.tsv] 1 end] {
     incr skews
     continue
   }
+  if {[string match "# capacitance *" $line] || [string match "# reserve range *" $line]} {
+    continue
+  }
   set fields [split $line \t]
   if {[llength $fields] != 11} {
     error "arrivals.tsv: '$line' has [llength $fields] columns"
