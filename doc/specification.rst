@@ -920,8 +920,11 @@ other wants delay at a ratio that pads can't give. Pads added at the start
 of the farther group do not help, because with pads at a ratio p and trims
 at a ratio q a want (s, f) needs (p f - s) / (p - q) of trim at the fast
 corner, whatever is added at the pads' own ratio. The low-ratio content
-that every branch of a group lacks is therefore computed once and placed
-once, as trims on the group's start before it splits:
+that every branch of the nearer group lacks is therefore computed once and
+placed once, as trims on that group's start before it splits. The nearer
+group is the one whose farthest clock pin lies nearer its start, by
+Manhattan distance. The other group's low-ratio wants come from the
+partitions' own trees and are left to cells. The steps are these:
 
 1. For each branch of the group, the balance program is run on its wanted
    delay with pads and trims, and the delay of the trims in its answer is
@@ -937,18 +940,27 @@ once, as trims on the group's start before it splits:
    by their delay, and the hoisting of common delay described under
    Two-corner balance follows.
 
-A branch whose want, after the shared trims, has a ratio below the least of
-the pads (1.905 on asap7) may hold trims in its own pads, so that it is
+A branch of the nearer group whose want, after the shared trims, has a
+ratio below the least of the pads (1.905 on asap7) may hold trims in its
+own pads, so that it is
 trimmed for its own difference alone. Its own chain then starts with a
 chain of trims, each driven by the span buffer and laid along the row. The
 other branches keep to cells, which give the same error for less
 capacitance. The fit in place times such a row only as far as it is laid
 straight, so the planner also plans without trims in the branches' own pads
-and keeps the plan with less planned skew (``own_trims``). On the reduced
-first arrangement's problem, with the one-stage reserve, the trims took the
-planned skew from 12.19 to 7.92 ps for 11.7 fF, while with the reserve
-sized for rises up to 30 and 20 ps at ratios 1.3 to 2.1 they took it from
-9.81 to 12.78 ps and are left out.
+and keeps the plan with less planned skew (``own_trims``). An incremental
+plan keeps to cells in the branches' own pads.
+
+On the engine's case of two groups, one reaching its partitions 150 um
+farther than the other, one trim of 125 um is laid on the nearer group's
+start (14.9 fF) and every branch ends within half the band, with 4.11 ps of
+planned skew against 9.09 ps without shared trims. On the small test
+design, where the main group is the farther one, trims in that group's
+start and own pads planned 11.78 ps against 17.37 ps, but measured 15.46 ps
+on the global route against 11.73 ps, and the thinner pads of the crypto
+branches could no longer absorb the netlist drop of the tool tests
+(GCTS-9, 1.47 ps short at the slow corner). That is why trims are kept to
+the nearer group.
 
 No trim goes below a ratio of about 1.44 within the span limit, the trims'
 floor, because the driver's own delay is part of it. A want whose ratio lies
@@ -1035,6 +1047,14 @@ that ratio is taken back. Its fast magnitude is that least reach and its
 slow magnitude the high ratio times it, at most the ``-reserve`` slow
 magnitude. A range sized with ``-reserve_ratio`` is reported as asked.
 ``gresik::covered_range`` makes the search.
+
+The rule asks for the remainder within half the band from the balance
+program alone, before any refinement round, so the range it reports is
+narrow. On the reduced first arrangement's problem from the CI build, the
+one-stage reserve reports rises up to 6 ps slow and 2 ps fast at ratios
+1.25 to 3.00, because most remainders lie more than half the band from any
+sum of pads and trims. The range then says more about the pads' steps than
+about the reserve's size.
 
 Sized for a range
 ^^^^^^^^^^^^^^^^^

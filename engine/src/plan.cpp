@@ -1571,10 +1571,24 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
                      pads.trimmed.count(p) > 0);
   };
 
+  // Only the group that reaches its partitions over less wire lacks wire
+  // delay that pads can't give; the other's low-ratio wants come from the
+  // partitions' own trees and are left to cells.
+  int nearer = -1;
+  if (groups_[0].present && groups_[1].present) {
+    long reach[2] = {0, 0};
+    for (const GroupPlan& plan : groups_)
+      for (int p : plan.sinks)
+        reach[static_cast<int>(plan.group)] = std::max(
+            reach[static_cast<int>(plan.group)], manhattan(plan.start_at, problem_.partitions[p].clock_pin.position));
+    nearer = reach[0] < reach[1] ? 0 : 1;
+  }
+
   for (const GroupPlan& plan : groups_) {
     if (!plan.present) continue;
     int g = static_cast<int>(plan.group);
     std::vector<int> group_sinks = sinks_below(g, 1);
+    if (g != nearer) group_sinks.clear();
     if (problem_.option("own_trims", 1.0) > 0)
       for (int p : group_sinks)
         if (low_ratio(rest[p])) pads.trimmed.insert(p);
@@ -2667,7 +2681,10 @@ Plan plan_with_floor(const Problem& problem, const PlanHold* hold) {
   // Trims in a branch's own pads meet a low-ratio want in the model, but
   // they are laid along a row beside the partition and timed there only
   // approximately, so the plan without them is tried as well.
+  // An incremental plan keeps its floor of pads against the change it must
+  // absorb, so it keeps to cells there as the previous plan's branches did.
   std::vector<std::string> trims = {"1", "0"};
+  if (hold) trims = {"0"};
   if (problem.options.count("own_trims")) trims = {problem.options.at("own_trims")};
 
   Problem bare = problem;
