@@ -934,7 +934,7 @@ partitions' own trees and are left to cells. The steps are these:
 3. It is met with trims alone. A chain that overshoots it at either corner
    by more than the pad tolerance is aimed lower by the overshoot, up to
    four times, as a hoisted chain is.
-4. The trims lead the chain at the group's first merge point, in front of
+4. The trims head the chain at the group's first merge point, in front of
    the reserve's last cell where the group has a reserve, or of the last
    span buffer on the route to that merge point. Every branch's want drops
    by their delay, and the hoisting of common delay described under

@@ -1677,7 +1677,7 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
     };
     hoist(hoist, 1);
 
-    // the shared trims lead the chain at the first merge point
+    // the shared trims head the chain at the first merge point
     if (!shared.empty()) {
       std::vector<int>& chain = pads.hoisted[{g, 1}];
       bool hosted = !plan.spans[1].empty() || !pads.reserve[g].empty();
