@@ -4,12 +4,12 @@ namespace eval gresik {
     -clock_ports required -modes required -corners required -setup_script required
     -cells required -out required -derate 0.05 -clock_layers {M6 M7} -rounds 4
     -hold_margin 5 -offset_window {} -balance_band {} -pin_slew {40 20} -reserve {70 40}
-    -reserve_ratio {1.3 2.1} -jobs 4 -keep_scratch flag -incremental {} -instances {} -model_share {} -fail_after {} -layer_rc {}
+    -reserve_ratio {1.3 2.1} -jobs 4 -keep_scratch flag -incremental {} -instances {} -model_share {} -fail_after {} -layer_rc {} -estimate {}
     -trunk_rule {1 2}
   }
   variable report_options {
     -clock_ports required -modes required -corners required -setup_script required
-    -derate 0.05 -jobs 4 -spef {} -plan {} -out required -clock_layers {M6 M7} -layer_rc {}
+    -derate 0.05 -jobs 4 -spef {} -plan {} -out required -clock_layers {M6 M7} -layer_rc {} -estimate {}
   }
 }
 
@@ -172,7 +172,8 @@ proc gresik::settings {options root partitions} {
   return [dict create corners $corners modes $modes setup_script [dict get $options -setup_script] \
             derate [dict get $options -derate] spef $spef signal_layers $signal_low-[lindex $clock_layers 1] \
             clock_layer_range [join $clock_layers -] start_pins $start_pins selects [dict get $root selects] \
-            clock_pins $clock_pins jobs [dict get $options -jobs] layer_rc $layer_rc]
+            clock_pins $clock_pins jobs [dict get $options -jobs] layer_rc $layer_rc \
+            estimate [estimate_file [dict get $options -estimate]]]
 }
 
 proc gresik::trace {options strict} {

@@ -89,6 +89,15 @@ proc gresik::parse_result {path} {
   return $result
 }
 
+# figures of the post-route estimate, read by every timing job
+proc gresik::estimate_file {path} {
+  if {$path eq ""} {
+    return ""
+  }
+  check_file $path "estimate figures"
+  return [file normalize $path]
+}
+
 # one job a corner and mode
 proc gresik::timing_jobs {settings def changes partitions paths} {
   set jobs {}
@@ -102,6 +111,7 @@ proc gresik::timing_jobs {settings def changes partitions paths} {
                  signal_layers [dict get $settings signal_layers] \
                  clock_layers [dict get $settings clock_layer_range] \
                  derate [dict get $settings derate] layer_rc [dict get $settings layer_rc] \
+                 estimate [dict get $settings estimate] \
                  starts [dict get $settings start_pins] selects [dict get $settings selects] \
                  partitions $partitions paths $paths detach $paths]
       lappend jobs $job

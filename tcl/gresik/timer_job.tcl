@@ -51,6 +51,199 @@ proc set_layer_rc {args} {
   gresik_original::set_layer_rc {*}$rest
 }
 
+source [file join [file dirname [info script]] environment.tcl]
+
+# figures of the post-route estimate, one record a line
+proc gresik_job::read_figures {path} {
+  set figures [dict create layer_rc {} reach_um {} cap {} res {}]
+  set in [open $path r]
+  set lines [split [read $in] \n]
+  close $in
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      layer_rc { dict lappend figures layer_rc [lindex $fields 1] [lrange $fields 2 3] }
+      reach_um { dict set figures reach_um [lindex $fields 1] }
+      cap - res {
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+          error "GCTS-8: $path: line '$line' can't be read"
+        }
+        dict set figures [lindex $fields 0] [lindex $fields 1] [lindex $fields 2]
+      }
+      default { error "GCTS-8: $path: line '$line' can't be read" }
+    }
+  }
+  foreach term {over beside clock lower net} {
+    foreach kind {cap res} {
+      if {![dict exists $figures $kind $term]} {
+        error "GCTS-8: $path gives no $kind figure for $term"
+      }
+    }
+  }
+  if {![string is double -strict [dict get $figures reach_um]]} {
+    error "GCTS-8: $path gives no strap reach"
+  }
+  return $figures
+}
+
+# The environment terms of a trunk net along its global route, in the order
+# of the figures: um on the clock layers, um below them, um over partitions,
+# um beside a strap, and one for the net itself.
+proc gresik_job::terms {net partitions straps reach units} {
+  set measured [gresik_environment::measure [gresik_environment::guide_runs $net] $partitions $straps \
+                  [expr {round($reach * $units)}] $units]
+  set values [dict create clock 0.0 lower 0.0 over 0.0 beside 0.0 net 1.0]
+  dict for {layer figures} $measured {
+    set kind [expr {$layer in {M6 M7} ? "clock" : "lower"}]
+    dict set values $kind [expr {[dict get $values $kind] + [dict get $figures length]}]
+    dict set values over [expr {[dict get $values over] + [dict get $figures over]}]
+    dict set values beside [expr {[dict get $values beside] + [dict get $figures beside]}]
+  }
+  return $values
+}
+
+# Global-route parasitics, and with figures the wire capacitance and
+# resistance of every trunk net set to what they give for its environment.
+# The estimator's network of the net is kept and scaled, and the whole set
+# read back, because the estimator takes no per-net figure.
+proc gresik_job::estimate {} {
+  variable figures
+  variable job
+  if {$figures eq ""} {
+    estimate_parasitics -global_routing
+    return
+  }
+  set spef [dict get $job output].spef
+  estimate_parasitics -global_routing -spef_file $spef
+
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set partitions [gresik_environment::partition_boxes $block]
+  set straps [gresik_environment::strap_boxes $block]
+  set targets {}
+  foreach net [gresik_environment::trunk_nets $block] {
+    set values [terms $net $partitions $straps [dict get $figures reach_um] $units]
+    foreach kind {cap res} {
+      set total 0.0
+      dict for {term value} $values {
+        set total [expr {$total + $value * [dict get $figures $kind $term]}]
+      }
+      dict set targets [$net getName] $kind [expr {max($total, 0.0)}]
+    }
+  }
+  if {![dict size $targets]} {
+    error "GCTS-8: no trunk net to estimate"
+  }
+  scale_spef $spef $spef.scaled $targets
+  read_spef $spef.scaled
+}
+
+# caps in fF and resistance in ohm as the estimator writes them
+proc gresik_job::scale_spef {path scaled targets} {
+  set in [open $path r]
+  set lines [split [read $in] \n]
+  close $in
+  set names {}
+  set cap_unit ""
+  set res_unit ""
+  set section ""
+  set factor ""
+  set result {}
+  set block {}
+  set found 0
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    set head [lindex $fields 0]
+    if {$head eq "*C_UNIT"} {
+      set cap_unit [expr {[lindex $fields 1] * [dict get {FF 1.0 PF 1e3} [string toupper [lindex $fields 2]]]}]
+    } elseif {$head eq "*R_UNIT"} {
+      set res_unit [expr {[lindex $fields 1] * [dict get {OHM 1.0 KOHM 1e3} [string toupper [lindex $fields 2]]]}]
+    } elseif {$head eq "*NAME_MAP"} {
+      set section map
+    } elseif {$section eq "map" && [llength $fields] == 2 && [string match {\**} $head]} {
+      dict set names $head [string map {\\ {}} [lindex $fields 1]]
+    } elseif {$head eq "*D_NET"} {
+      set name [lindex $fields 1]
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      set name [string map {\\ {}} $name]
+      set section net
+      set block [list $line]
+      set net $name
+      continue
+    }
+    if {$section ni {net cap res conn}} {
+      lappend result $line
+      continue
+    }
+    lappend block $line
+    if {$head in {*CAP *RES *CONN}} {
+      set section [string tolower [string range $head 1 end]]
+    } elseif {$head eq "*END"} {
+      lappend result {*}[scale_net $block $net $targets $cap_unit $res_unit]
+      if {[dict exists $targets $net]} {
+        incr found
+      }
+      set section ""
+    }
+  }
+  if {$found != [dict size $targets]} {
+    error "GCTS-8: the estimator wrote [expr {$found}] of [dict size $targets] trunk nets to $path"
+  }
+  set out [open $scaled w]
+  puts -nonewline $out [join $result \n]
+  close $out
+}
+
+# The estimator's file leaves out the capacitance of some nodes next to pins
+# and vias, while its net total holds it, so every net is scaled to its total
+# or to its target.
+proc gresik_job::scale_net {lines net targets cap_unit res_unit} {
+  set capacitance 0.0
+  set resistance 0.0
+  set section ""
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] in {*CAP *RES *CONN}} {
+      set section [lindex $fields 0]
+    } elseif {$section eq "*CAP" && [llength $fields] >= 3} {
+      set capacitance [expr {$capacitance + [lindex $fields end] * $cap_unit}]
+    } elseif {$section eq "*RES" && [llength $fields] == 4} {
+      set resistance [expr {$resistance + [lindex $fields end] * $res_unit}]
+    }
+  }
+  set total [expr {[lindex [regexp -all -inline {\S+} [lindex $lines 0]] 2] * $cap_unit}]
+  set target_cap $total
+  set target_res $resistance
+  if {[dict exists $targets $net]} {
+    set target_cap [dict get $targets $net cap]
+    set target_res [dict get $targets $net res]
+  }
+  set cap_factor [expr {$capacitance > 0 ? $target_cap / $capacitance : 1.0}]
+  set res_factor [expr {$resistance > 0 ? $target_res / $resistance : 1.0}]
+  set result {}
+  set section ""
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    set head [lindex $fields 0]
+    if {$head in {*CAP *RES *CONN}} {
+      set section $head
+    } elseif {$head eq "*D_NET"} {
+      set line [join [lreplace $fields 2 2 [format %.6g [expr {$capacitance * $cap_factor / $cap_unit}]]]]
+    } elseif {$section eq "*CAP" && [llength $fields] >= 3} {
+      set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $cap_factor}]]]]
+    } elseif {$section eq "*RES" && [llength $fields] == 4} {
+      set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $res_factor}]]]]
+    }
+    lappend result $line
+  }
+  return $result
+}
+
 proc gresik_job::ps {value} {
   return [format %.3f [expr {$value * [sta::unit_scale time] / 1e-12}]]
 }
@@ -79,10 +272,19 @@ proc gresik_job::arrival {name side} {
 
 namespace eval gresik_job {
   set out [open [dict get $job output].tmp w]
+  set figures {}
+  if {[dict exists $job estimate] && [dict get $job estimate] ne ""} {
+    set figures [read_figures [dict get $job estimate]]
+  }
 
   uplevel #0 [list source [dict get $job setup]]
   foreach {layer values} [dict get $job layer_rc] {
     gresik_original::set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+  }
+  if {$figures ne ""} {
+    foreach {layer values} [dict get $figures layer_rc] {
+      gresik_original::set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+    }
   }
   read_def [dict get $job def]
   foreach script [dict get $job changes] {
@@ -95,7 +297,7 @@ namespace eval gresik_job {
   } else {
     set_routing_layers -signal [dict get $job signal_layers] -clock [dict get $job clock_layers]
     global_route -allow_congestion
-    estimate_parasitics -global_routing
+    estimate
   }
 
   read_sdc [dict get $job sdc]
@@ -172,7 +374,7 @@ namespace eval gresik_job {
       [$block findITerm $clock_pin] disconnect
     }
     global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
+    estimate
   }
 
   # propagated arrivals
