@@ -76,7 +76,7 @@ proc gresik_job::read_figures {path} {
       default { error "GCTS-8: $path: line '$line' can't be read" }
     }
   }
-  foreach term {over beside clock lower net} {
+  foreach term {clock lower over beside neighbour net} {
     foreach kind {cap res} {
       if {![dict exists $figures $kind $term]} {
         error "GCTS-8: $path gives no $kind figure for $term"
@@ -89,15 +89,30 @@ proc gresik_job::read_figures {path} {
   return $figures
 }
 
-# The environment terms of a trunk net along its global route, in the order
-# of the figures: um on the clock layers, um below them, um over partitions,
-# um beside a strap, and one for the net itself.
-proc gresik_job::terms {net partitions straps reach units} {
-  set measured [gresik_environment::measure [gresik_environment::guide_runs $net] $partitions $straps \
-                  [expr {round($reach * $units)}] $units]
-  set values [dict create clock 0.0 lower 0.0 over 0.0 beside 0.0 net 1.0]
+# The environment terms of a trunk net along its global route: um on the
+# clock layers, um below them, um over partitions, um beside a strap, um of
+# other nets' routes beside it on the clock layers, and one for the net.
+proc gresik_job::clock_layer_names {} {
+  variable job
+  lassign [split [dict get $job clock_layers] -] low high
+  set tech [ord::get_db_tech]
+  set names {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer $low] getRoutingLevel]
+        && [$layer getRoutingLevel] <= [[$tech findLayer $high] getRoutingLevel]} {
+      lappend names [$layer getName]
+    }
+  }
+  return $names
+}
+
+proc gresik_job::terms {net partitions straps index reach units} {
+  set runs [gresik_environment::guide_runs $net]
+  set measured [gresik_environment::measure $runs $partitions $straps [expr {round($reach * $units)}] $units]
+  set values [dict create clock 0.0 lower 0.0 over 0.0 beside 0.0 \
+                neighbour [gresik_environment::neighbours $runs $index $units] net 1.0]
   dict for {layer figures} $measured {
-    set kind [expr {$layer in {M6 M7} ? "clock" : "lower"}]
+    set kind [expr {$layer in [clock_layer_names] ? "clock" : "lower"}]
     dict set values $kind [expr {[dict get $values $kind] + [dict get $figures length]}]
     dict set values over [expr {[dict get $values over] + [dict get $figures over]}]
     dict set values beside [expr {[dict get $values beside] + [dict get $figures beside]}]
@@ -123,9 +138,15 @@ proc gresik_job::estimate {} {
   set units [$block getDbUnitsPerMicron]
   set partitions [gresik_environment::partition_boxes $block]
   set straps [gresik_environment::strap_boxes $block]
+  set trunk [gresik_environment::trunk_nets $block]
+  set skip {}
+  foreach net $trunk {
+    dict set skip [$net getName] 1
+  }
+  set index [gresik_environment::neighbour_index $block [clock_layer_names] $skip]
   set targets {}
-  foreach net [gresik_environment::trunk_nets $block] {
-    set values [terms $net $partitions $straps [dict get $figures reach_um] $units]
+  foreach net $trunk {
+    set values [terms $net $partitions $straps $index [dict get $figures reach_um] $units]
     foreach kind {cap res} {
       set total 0.0
       dict for {term value} $values {

@@ -10,8 +10,8 @@ proc write_figures {path scale {leave {}}} {
   puts $out "reach_um\t0.5"
   puts $out "layer_rc\tM6\t0.0119\t0.12"
   puts $out "layer_rc\tM7\t0.0119\t0.12"
-  foreach {kind term value} {cap clock 0.12 cap lower 0.15 cap over 0.01 cap beside 0.02 cap net 0.2
-                             res clock 11.9 res lower 30.0 res over 0.0 res beside 0.0 res net 20.0} {
+  foreach {kind term value} {cap clock 0.12 cap lower 0.15 cap over 0.01 cap beside 0.02 cap neighbour 0.005 cap net 0.2
+                             res clock 11.9 res lower 30.0 res over 0.0 res beside 0.0 res neighbour 0.0 res net 20.0} {
     if {"$kind $term" eq $leave} continue
     if {$kind eq "cap"} {
       set value [expr {$value * $scale}]

@@ -1,0 +1,100 @@
+# Post-route estimate: first calibration fit
+
+The figures of `flow/top/estimate.tsv` were fitted by `make estimate-fit` on
+the three calibration tops whose routes and extraction were complete at the
+time, all of them 5 by 2 outlines of the reduced configuration built by the
+tool's flow with one refinement round and the first arrangement's
+`-layer_rc` figures. The other five calibration tops (square and tall
+outlines) were still routing and are not in the fit. No judged chip was
+used. The reduced first arrangement of the CI build (commit d016e8e) was
+traced and checked, never fitted.
+
+## Cause
+
+`make trace` on the four reduced tops (134 calibration nets and 47 of the
+first arrangement) splits each trunk net's extracted capacitance into ground
+and coupling. Grouped by kind:
+
+| nets | count | global route (fF) | extracted (fF) | ground (fF) | coupling (fF) | extracted less global route (fF) |
+|---|---|---|---|---|---|---|
+| clock port nets | 8 | 5.73 | 3.39 | 2.24 | 1.15 | -5.69 to -0.37 |
+| between adjacent cells (under 2 um) | 104 | 0.16 | 0.03 | 0.03 | 0.00 | -0.33 to -0.01 |
+| to a pin, 2 to 20 um | 41 | 0.77 | 0.42 | 0.40 | 0.01 | -0.56 to -0.06 |
+| long, coupling over 1 fF | 12 | 8.85 | 10.10 | 6.33 | 3.76 | -0.95 to +2.89 |
+| long, coupling under 1 fF | 16 | 11.35 | 10.67 | 10.47 | 0.20 | -1.25 to +0.40 |
+
+The global route puts a short net on one or two gcells (0.57 um) of the
+clock layers where the router lays 0.1 um on M1 to M3, so every short net
+is heavy by 0.1 to 0.3 fF, and a branch is early after extraction by the
+number of short nets and weak drivers it holds. The port nets are routed
+globally on the lower layers at the platform's 0.15 to 0.19 fF per um and
+come out on M6, but they are common to every branch. On long nets the
+ground capacitance is 0.094 to 0.101 fF per um of routed wire, the upper end
+with a strap of the same layer within 0.3 um along the whole route. The
+coupling to signal wires varies from nothing to 5.7 fF on a 47 um net
+(`gcts_net_main_7` of long_right_15), and it follows the other nets'
+global routes in the same gcells (the `neighbour` term), which run mostly
+over partitions where M6 and M7 are the only free layers. Resistance
+follows the via count, which the global route does not give: a net with
+31 vias extracted 294 ohm over the fit (`gcts_net_main_6`, long_right_15).
+
+## Fit
+
+Least squares over the 134 nets, of the extracted total capacitance (ground
+and coupling) and resistance, on the terms measured along each net's
+global route as the timing jobs measure them (strap reach 0.5 um):
+
+| term | capacitance | resistance |
+|---|---|---|
+| clock, per um on M6 and M7 | 0.0939 fF | 13.47 ohm |
+| lower, per um below M6 | 0.0959 fF | 15.01 ohm |
+| over, per um over a partition | 0.0291 fF | 2.96 ohm |
+| beside, per um with a strap within 0.5 um | 0.0091 fF | 0.41 ohm |
+| neighbour, per um of other nets' routes in the same gcells | 0.0046 fF | 0.13 ohm |
+| net, each | 0.0029 fF | 68.2 ohm |
+
+The `layer_rc` lines give the clock layers 0.01398 kohm and 0.10536 fF per
+um, the mean of the fit per um of clock wire over the calibration nets.
+
+Residual of the net capacitance, fit against the figures each top was run
+with (`build/reduced/estimate/calibration/fit.txt`):
+
+| top | nets | rms (fF) | worst (fF) | rms before (fF) | worst before (fF) |
+|---|---|---|---|---|---|
+| long_bottom_20 | 47 | 0.194 | -0.878 | 0.552 | +2.051 |
+| long_left_10 | 40 | 0.329 | +1.275 | 0.961 | -3.716 |
+| long_right_15 | 47 | 0.294 | +1.578 | 0.595 | +2.889 |
+
+## Check
+
+`make estimate-check` on each top: the routed top timed on its SPEF by the
+tool's own timing jobs (these agree with the judge's `instances.tsv` on the
+first arrangement within 0.01 ps), against the tree step's database timed
+again on global routes. Before is the arrivals of the tool's applied round
+with the first arrangement's figures, after is the same trunk timed with
+the fitted figures. Worst spread over the branches of extracted less
+estimated arrival, over both corners, modes and derate sides, against the
+8 ps share:
+
+| top | before (ps) | after (ps) | in the fit |
+|---|---|---|---|
+| long_bottom_20 | 13.44 | 4.81 | yes |
+| long_left_10 | 9.67 | 6.18 | yes |
+| long_right_15 | 15.18 | **10.65, missed** | yes |
+| reduced first arrangement (CI build) | 7.57 | **9.26, missed** | no |
+
+The figures of the first arrangement had been fitted on its own full-size
+routes, so its before figure is in sample. On long_right_15 the hub's branch
+is 8.55 ps late after extraction at the slow corner against 0.28 to 4.18 ps
+for the others, and on the first arrangement the hub's is +5.76 ps against
+-3.50 to +3.75. The per-net capacitance residual on those branches is
+within 1.6 fF, so the rest lies in the resistance (vias) and in how the
+coupling is shared along the hub's last stretches, which was not traced
+further.
+
+## Not run
+
+The five square and tall calibration tops, the full-size tops of both
+arrangements, a tool run with the new figures in its rounds (the after
+column re-times the trunk that the first figures planned), and a refit
+with a via term.
