@@ -25,7 +25,7 @@ results-a:
 	tclsh flow/judge/compare.tcl build/full/chip_a > build/full/chip_a/compare.txt
 	cat build/full/chip_a/compare.txt
 	@failed=; \
-	for target in branch-diff-a hold-groups-a breakdown-a layer-rc-check-a spread-a \
+	for target in branch-diff-a hold-groups-a breakdown-a estimate-check-a spread-a \
 	    "SIGNOFF_FLOW=gresik signoff-a" "SIGNOFF_FLOW=baseline signoff-a" "-j 2 signoff-a-drc-compare" \
 	    "SIGNOFF_FLOW=gresik signoff-a-lvs signoff-a-wells" "SIGNOFF_FLOW=baseline signoff-a-lvs signoff-a-wells"; do \
 	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
@@ -39,7 +39,7 @@ results-b:
 	tclsh flow/judge/compare.tcl build/full/chip_b > build/full/chip_b/compare.txt
 	cat build/full/chip_b/compare.txt
 	@failed=; \
-	for target in hold-groups-b "SIGNOFF_FLOW=gresik signoff-b" "SIGNOFF_FLOW=baseline signoff-b"; do \
+	for target in hold-groups-b estimate-check-b "SIGNOFF_FLOW=gresik signoff-b" "SIGNOFF_FLOW=baseline signoff-b"; do \
 	  $(MAKE) --no-print-directory CONFIG=full $$target || failed="$$failed, $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "results-b: failed$${failed#,}" >&2; exit 1; fi

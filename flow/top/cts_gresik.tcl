@@ -5,8 +5,8 @@ set sdc_dir [file dirname $::env(FLOW_SDC)]
 set rounds [expr {[info exists ::env(GRESIK_ROUNDS)] ? $::env(GRESIK_ROUNDS) : 4}]
 set jobs [expr {[info exists ::env(CTS_JOBS)] ? $::env(CTS_JOBS) : 4}]
 
-# trunk rule and its extracted figures, written by make layer-rc-a
-source flow/top/layer_rc_trunk.tcl
+# trunk rule, double spacing at minimum width
+set trunk_rule {1.0 2.0}
 
 # reserve on the half-rate group, slow and fast ps
 # The first release's one-stage reserve, not checked against a rise range:
@@ -19,4 +19,4 @@ set trunk_reserve_ratio {}
 build_clock_trunk -clock_ports {clk ref_clk} \
   -modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc] -corners {slow fast} \
   -setup_script flow/top/corners.tcl -cells $trunk_cells -out $::env(CTS_OUT)/trunk \
-  -rounds $rounds -jobs $jobs -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc -reserve $trunk_reserve -reserve_ratio $trunk_reserve_ratio
+  -rounds $rounds -jobs $jobs -trunk_rule $trunk_rule -estimate flow/top/estimate.tsv -reserve $trunk_reserve -reserve_ratio $trunk_reserve_ratio

@@ -63,7 +63,7 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make placed-a`, `baseline-a`, `judge-baseline-a`, `judge-tool-a`, `picture-a` | the first arrangement, its baseline with three seeds, the tool's run and the pictures of the placement and each trunk |
 | the same with `-b` and `-d` | the second arrangement and the netlist drop, whose tool runs are the incremental one and one from scratch; `TOP=chip_b` or `TOP=chip_a_drop` with the plain names does the same |
 | `make hold-groups-a`, `breakdown-a`, `spread-a`, `branch-diff-a` | hold per path group, trunk capacitance by part, and global-route against extracted arrival per net and per branch |
-| `make layer-rc-a`, `layer-rc-check-a` | the `-layer_rc` figures fitted on a routed top's extraction, and their check against a fresh fit |
+| `make trace`, `estimate-check-a`, `estimate-check-b`, `estimate-check-calibration`, `estimate-fit` | the per-net trace of a routed top, the post-route estimate's check on a top against the extraction share, and its fit on the calibration tops; `estimate-check-bad` must fail |
 | `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
