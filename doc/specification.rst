@@ -111,6 +111,10 @@ arrival report into the output folder.
      - pairs of layer and {resistance capacitance} per um, in the units of
        ``set_layer_rc``, applied in every timing job after the setup script
      - none
+   * - ``-estimate``
+     - figures file of the post-route estimate (see Post-route estimate),
+       read by every timing job that times on global routes
+     - none
    * - ``-trunk_rule``
      - width and spacing factors of the trunk rule on the clock layers,
        each at least 1
@@ -175,8 +179,10 @@ are used.
    * - option
      - value
    * - ``-clock_ports``, ``-modes``, ``-corners``, ``-setup_script``,
-       ``-derate``, ``-jobs``, ``-clock_layers``
-     - as for ``build_clock_trunk``
+       ``-derate``, ``-jobs``, ``-clock_layers``, ``-layer_rc``,
+       ``-estimate``
+     - as for ``build_clock_trunk``; ``-estimate`` has no effect with
+       ``-spef``
    * - ``-spef``
      - pairs of corner name and SPEF file
    * - ``-plan``
@@ -471,97 +477,196 @@ extraction does not show. At full size the narrower rule gave 241 to 242 fF
 of trunk against 250 fF, while on the reduced configuration it gave 191 to
 195 fF against 178 fF, a difference not yet traced.
 
-The global-route estimate divides a layer's resistance by the rule's width
-factor and keeps the platform's capacitance per um (0.176 fF on M6 and
-0.147 fF on M7), while the extraction gives the trunk 11 to 12 ohm and
-about 0.10 fF per um. The tool therefore times its rounds with
-``-layer_rc`` figures fitted on an extraction, and the resistance handed to
-``set_layer_rc`` is the extracted one times the width factor. The engine
-divides it by the same factor (``trunk_width_factor``).
+The global-route estimate keeps the platform's capacitance per um (0.176 fF
+on M6 and 0.147 fF on M7, 0.15 to 0.19 fF below), while an extracted trunk
+net has 0.094 to 0.101 fF per um of ground capacitance and, where signal
+wires run beside it, up to 5.7 fF of coupling on a 47 um net. The rounds
+are therefore timed with the post-route estimate below, and no figure is
+fitted on a chip that is judged.
 
-The figures are fitted by ``make layer-rc-a`` on a routed top. Each trunk
-net's extracted resistance and capacitance are fitted by least squares to
-its wire length on the clock layers, its wire length on lower layers and
-its via count. The clock layers share one figure, because every long trunk
-net runs on both and a split between them moved by 20% from one routing to
-the next. The result is written to ``flow/top/layer_rc_trunk.tcl``, which
-the flow's tool step reads. ``make layer-rc-check-a`` fits the routes of the
-last run again and fails when a figure in use is more than 10% off.
+Post-route estimate
+~~~~~~~~~~~~~~~~~~~
+
+Every timing job that times on global routes reads the figures file named
+by ``-estimate``. After ``estimate_parasitics -global_routing`` it measures
+each net of the trunk rule along its global route (the guides that
+``global_route`` leaves in the database) and sets the net's wire
+capacitance and resistance to the sum of each term times its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - measured along the global route
+     - capacitance
+     - resistance
+   * - ``clock``
+     - um on the clock layers
+     - 0.0939 fF
+     - 13.47 ohm
+   * - ``lower``
+     - um below the clock layers
+     - 0.0959 fF
+     - 15.01 ohm
+   * - ``over``
+     - um over a partition, on any layer
+     - 0.0291 fF
+     - 2.96 ohm
+   * - ``beside``
+     - um with a supply strap of the same layer within 0.5 um of the
+       centre line
+     - 0.0091 fF
+     - 0.41 ohm
+   * - ``neighbour``
+     - um of other nets' global routes in the same gcell row or column and
+       layer, on the clock layers
+     - 0.0046 fF
+     - 0.13 ohm
+   * - ``net``
+     - one for each net
+     - 0.0029 fF
+     - 68.2 ohm
+
+The estimator takes no per-net figure, so the job writes its parasitics
+with ``-spef_file``, scales the network of each trunk net to the net's
+totals, and reads the whole file back. Its file leaves out the capacitance
+of some nodes next to pins and vias while its net total holds it, so every
+other net is scaled back to its own total. Read back without figures of its
+own, the file gave the same arrivals as the estimator within 0.03 ps on the
+small test design. The clock layers are given 0.01398 kohm and 0.10536 fF
+per um with ``set_layer_rc``, the mean of the fit per um of clock wire,
+which the engine's span and trim model uses.
+
+The figures are fitted by ``make estimate-fit`` on calibration tops:
+outlines of the reduced configuration generated with other aspect ratios,
+root sides and channel widths, routed and extracted through the tool's
+flow and never judged. Each trunk net's extracted capacitance (ground and
+coupling) and resistance are fitted by least squares to its terms. The
+figures in ``flow/top/estimate.tsv`` came from the three 5 by 2 tops
+(long_bottom_20, long_left_10 and long_right_15, 134 nets), the record of
+the fit is ``runs/estimate/calibration.md``, and the capacitance residual
+per net was 0.19 to 0.33 fF rms against 0.55 to 0.96 fF with the figures
+fitted before on the first arrangement.
+
+``make estimate-check`` checks the estimate on a routed top. It times the
+routed top on its SPEF with the tool's own timing jobs, times the tree
+step's database on global routes with the figures, and fails when the
+spread over the branches of extracted less estimated arrival exceeds the
+extraction share (8 ps) at any corner, mode or derate side.
 
 Extraction share as measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spread of extracted less global-route arrival over the branches,
-at the slow corner on the late side, is measured in every full run
-(``make branch-diff-a``). It has exceeded the 8 ps share:
+The trace of each routed top (``make trace``) gives the causes per net. On
+the three calibration tops and the reduced first arrangement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - global route (fF)
+     - extracted, ground and coupling (fF)
+     - extracted less global route (fF)
+   * - clock port nets
+     - 8
+     - 5.73
+     - 2.24 and 1.15
+     - -5.69 to -0.37
+   * - between adjacent cells, under 2 um
+     - 104
+     - 0.16
+     - 0.03 and 0.00
+     - -0.33 to -0.01
+   * - to a pin, 2 to 20 um
+     - 41
+     - 0.77
+     - 0.40 and 0.01
+     - -0.56 to -0.06
+   * - long, coupling over 1 fF
+     - 12
+     - 8.85
+     - 6.33 and 3.76
+     - -0.95 to +2.89
+   * - long, coupling under 1 fF
+     - 16
+     - 11.35
+     - 10.47 and 0.20
+     - -1.25 to +0.40
+
+The global route puts a short net on one or two gcells (0.57 um) of the
+clock layers where the router lays about 0.1 um on M1 to M3, so each short
+net is 0.1 to 0.3 fF heavy, and a branch with many pads or weak drivers
+comes out early after extraction. The port nets are routed globally on
+the lower layers and come out on M6, but they are common to every branch.
+On long nets the ground capacitance is nearly constant per um, a strap
+beside the whole route adding about 5%, and the difference between nets
+is the coupling to signal wires. That follows the other nets' global
+routes in the same gcells, which over the partitions run on M6 and M7
+alone. Resistance follows the via count, which the global route does not
+give: a net with 31 vias extracted 294 ohm over the fit.
+
+The worst spread over corners, modes and sides, before with the figures
+that each run used and after with the fitted figures on the same trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - before (ps)
+     - after (ps)
+   * - long_bottom_20 (in the fit)
+     - 13.44
+     - 4.81
+   * - long_left_10 (in the fit)
+     - 9.67
+     - 6.18
+   * - long_right_15 (in the fit)
+     - 15.18
+     - 10.65
+   * - reduced first arrangement, CI build of commit d016e8e
+     - 7.57
+     - 9.26
+
+The share is missed on long_right_15 and on the reduced first arrangement,
+whose figures before had been fitted on its own full-size routes. In both
+the hub's branch is the latest after extraction (8.55 ps against 0.28 to
+4.18 ps at the slow corner, and 5.76 ps against -3.50 to 3.75 ps), while
+the capacitance residual of every net is within 1.6 fF, so the rest lies in
+the resistance and in where the coupling sits along the hub's last
+stretches. The five square and tall calibration tops and the full-size
+tops of both arrangements have not been checked with these figures.
+
+Earlier full runs, measured with ``make branch-diff-a`` against the layer
+figures of their own run (slow corner, late side):
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - spread (ps)
-     - short and last nets (ps)
-     - long nets (ps)
      - worst skew after extraction (ps)
    * - commit 46ea1fd
      - 7.3
-     -
-     -
      - 11.1
    * - commit 82e6daf
      - 13.2
-     - 13.3
-     - 9.0
      - 15.3
    * - commit 691cced
      - 11.7
-     - 3.8
-     - 8.4
      - 9.0
    * - commit eb3af56
      - 11.1
-     - 4.8
-     - 6.3
      - 11.8
    * - commit 913b078 (release)
      - 13.4
-     - 8.6
-     - 5.6
      - 12.7
    * - commit c8632a8, first arrangement
      - 17.3
-     -
-     -
      - 17.9
    * - commit 13a2f39, second arrangement
      - 39.6
-     -
-     -
      - 34.9
-
-The runs of the second release were not split by source. On the second
-arrangement the main group's long stretches, up to 365.6 um from the root,
-came out 12.6 to 21.9 ps slower at the fast corner than the layer figures
-fitted on the first arrangement's trunk predict, while the half-rate
-group's came out within 3 ps, and the skew after extraction passed the
-bar. The share is therefore not settled: neither a span limit that holds
-it, nor a last refinement round timed on a scratch detailed route and
-extraction, nor a share derived again from both arrangements' spreads has
-been tried.
-
-The spread has two sources. The global route gives a net between
-neighbouring cells 0.1 to 0.5 fF where the extraction gives 0.0 to 0.3 fF,
-and a last net to a partition pin 2.2 to 3.9 fF where the extraction gives
-1.0 to 3.1 fF. Every weak stage on such a net (the divider, delay cells,
-last drivers) is 1 to 4.5 ps faster after extraction, and branches differ
-in how many they hold. The half-rate group's root (divider output,
-generated-clock cell and reserve) carries 7.7 to 8.6 ps of this, which no
-main branch has. On the long nets the extracted capacitance lies from 20%
-below to 33% above the estimate, following the power straps and signal
-wires beside each route. That is three times the 10% that the span limit
-allows for, and the long nets alone spread the branches by 6.3 to 9.0 ps.
-The columns give the spread of each source over the branches. The two
-partly cancel, so they do not add up to the total.
 
 Measured on the run of commit eb3af56 (``make CONFIG=full judge-tool-a``),
 the shares stand as follows. The skew bar is met with 15 ps to spare,

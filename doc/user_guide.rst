@@ -145,41 +145,118 @@ slow delay is at most four times the least in the list, which keeps the
 delay cells, BUFx4 and BUFx8 on asap7. The test tops use the RVT list of
 ``flow/top/cells.tcl``, shared with the baseline.
 
-Trunk wire resistance and capacitance
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Post-route estimate
+~~~~~~~~~~~~~~~~~~~
 
 The refinement rounds time the trunk on global routes in a scratch copy,
-with the estimator's figures per layer. The platform's figures do not match
-extracted trunk nets: the estimate keeps 0.15 to 0.18 fF per um on M6 and
-M7, while OpenRCX gives a trunk net about 11.9 ohm and 0.10 fF per um.
-``-layer_rc`` gives the extracted figures for the clock layers, in the units
-of ``set_layer_rc`` (kohm and fF per um on asap7). The resistance is given
-at the extracted figure times the width factor of ``-trunk_rule``, because
-the estimator divides a layer's resistance by that factor on a net of the
-rule.
-
-The figures are fitted on a routed and extracted top by ``make
-layer-rc-a``, which writes ``flow/top/layer_rc_trunk.tcl`` with the rule and
-the figures, and ``make layer-rc-check-a`` fails when a figure in use is
-more than 10% off a fresh fit on the last run. The test tops use the
-figures fitted on the full first arrangement:
+while the bars are judged after detailed routing and extraction. The
+estimator's own figures do not follow an extracted trunk net. On asap7 it
+keeps the platform's 0.15 to 0.18 fF per um on M6 and M7, and the extracted
+capacitance of a trunk net depends on what lies beside and below its route.
+``-estimate`` names a figures file that every timing job applies. After
+``estimate_parasitics -global_routing`` the job measures each trunk net
+(every net of the rule ``gresik_trunk``) along its global route, computes
+the net's wire capacitance and resistance from the terms below, scales the
+estimator's network of the net to those totals, and reads the result back
+as SPEF. The other nets keep the estimator's parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
-     - resistance (kohm per um)
-     - capacitance (fF per um)
-   * - M6
-     - 0.01188
-     - 0.10147
-   * - M7
-     - 0.01188
-     - 0.10147
+   * - term
+     - measured along the global route
+   * - ``clock``
+     - um of route on the clock layers
+   * - ``lower``
+     - um of route below the clock layers (pin stubs, short nets)
+   * - ``over``
+     - um of route over a partition, on any layer
+   * - ``beside``
+     - um of route with a supply strap of the same layer within
+       ``reach_um`` of the route's centre line
+   * - ``net``
+     - one for every net
 
-For another design or another trunk rule, run the tool once with figures
-near these, route and extract the top, and fit them again with
-``make layer-rc-a``.
+A net's capacitance is the sum of each term times its ``cap`` figure, and
+its resistance the same with the ``res`` figures. The ``layer_rc`` lines
+give the clock layers' figures to ``set_layer_rc`` in every job (kohm and
+fF per um), as the mean of the fit over the calibration nets, so that the
+engine's span and trim model sees the average trunk. The file holds one
+record per line, tab-separated, and its first line names the procedure and
+command that wrote it. The test tops read ``flow/top/estimate.tsv``.
+
+The figures belong to a kit, a trunk rule and a supply grid, not to a
+chip. They are fitted once on calibration tops, which are generated reduced
+outlines routed and extracted through the tool's own flow and never judged,
+so that every judged chip is timed out of sample.
+
+Checking a new floorplan
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Once the tool's flow has routed and extracted a new top, the estimate is
+checked on it with::
+
+    make CONFIG=full estimate-check ESTIMATE_RUN=build/full/chip_c/gresik \
+        ESTIMATE_DESIGN=chip_c ESTIMATE_VIEWS=build/full/chip_c/views \
+        ESTIMATE_SDC=tests/cases/chip_c/sdc ESTIMATE_OUT=build/full/estimate/chip_c
+
+``ESTIMATE_RUN`` is the tool's flow folder, which holds ``cts/``,
+``seed1/route/`` and ``seed1/extract/``. The check times the routed top on
+its SPEF with the tool's own timing jobs, times the tree step's database
+again on global routes with the figures, and writes each branch's
+difference to ``branch_diff.tsv``. It fails when the spread of extracted
+less estimated arrival over the branches exceeds the extraction share of
+the specification's budget (8 ps) at any corner, mode or derate side. With
+``ESTIMATE_ARRIVALS=applied`` it takes the arrivals that the tool measured
+in its applied round instead, which is the same estimate when the run used
+the same figures file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make trace``
+     - per trunk net of one routed top: global-route and routed length per
+       layer, vias, length over partitions, straps and signal routes
+       beside it, and the extraction's ground and coupling capacitance
+       (``trace.tsv``)
+   * - ``make estimate-check``
+     - the check above on one top
+   * - ``make estimate-check-a``, ``estimate-check-b``
+     - the check on the first and second arrangement of ``CONFIG``
+   * - ``make estimate-check-calibration``
+     - the check on every calibration top, each spread printed
+   * - ``make estimate-check-bad``
+     - the check on the first arrangement with every capacitance figure
+       doubled, which must fail
+   * - ``make estimate-fit``
+     - the trace of every calibration top and the fit, written to
+       ``flow/top/estimate.tsv``
+
+A spread over the share on a new floorplan means that its trunk meets an
+environment that the calibration tops do not cover. ``trace.tsv`` shows
+which nets differ and by how much of ground and coupling capacitance.
+
+Fitting the figures again
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Another trunk rule, layer stack, supply grid or kit needs new figures. The
+calibration tops are made first with the tool's flow and the figures in
+hand (``make calibration``, which lists them in
+``build/reduced/calibration/tops.tsv``), and then::
+
+    make estimate-fit
+    make estimate-check-calibration
+
+``estimate-fit`` traces every listed top and fits the ``cap`` and ``res``
+figures by least squares over all their trunk nets, against the
+extraction's total capacitance (ground and coupling) and resistance. It
+prints each top's residual beside that of the figures it was run with.
+``CALIBRATION_ROOT`` names another checkout whose build holds the tops.
+The figures file is committed with a record of the fit, and no judged chip
+is routed with it before that. A chip that is to be judged is never added
+to the calibration set.
 
 Commands
 --------
@@ -262,6 +339,10 @@ the worst measured skew of the applied round in ps.
      - pairs of layer and {resistance capacitance} per um, applied in every
        timing job after the setup script
      - none
+   * - ``-estimate``
+     - figures file of the post-route estimate (see Post-route estimate),
+       applied in every timing job that times on global routes
+     - none
    * - ``-trunk_rule``
      - width and spacing of the trunk rule on the clock layers, as factors
        of the layer's minimum
@@ -341,7 +422,7 @@ setup script::
 
 The test tops' incremental step gives the other options of the first run
 again with the same values (``-reserve``, ``-reserve_ratio``,
-``-trunk_rule`` and ``-layer_rc`` among them). The database must hold the
+``-trunk_rule`` and ``-estimate`` among them). The database must hold the
 previous trunk as its change list left it. The trunk is best rebuilt by
 that change list, because a DEF does not carry dont-touch. Every copy of a
 master whose views changed must be named, or the command stops with GCTS-8
@@ -362,7 +443,8 @@ report_trunk_arrivals
 writes an arrival report. Each corner and mode is timed in a fresh process
 as above. With ``-spef``, the given parasitics are read for each corner.
 Without it, the design is routed globally in a scratch copy and the
-estimated parasitics are used, with the ``-layer_rc`` figures. The command
+estimated parasitics are used, with the ``-layer_rc`` and ``-estimate``
+figures. The command
 returns the worst skew in ps.
 
 .. list-table::
@@ -371,7 +453,8 @@ returns the worst skew in ps.
    * - option
      - value
    * - ``-clock_ports``, ``-modes``, ``-corners``, ``-setup_script``,
-       ``-derate``, ``-jobs``, ``-clock_layers``, ``-layer_rc``
+       ``-derate``, ``-jobs``, ``-clock_layers``, ``-layer_rc``,
+       ``-estimate``
      - as for ``build_clock_trunk``
    * - ``-spef``
      - pairs of corner name and SPEF file
@@ -674,17 +757,17 @@ pad on:
 
     set sdc_dir tests/cases/chip_a/sdc
     set modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc]
-    source flow/top/layer_rc_trunk.tcl
+    set trunk_rule {1.0 2.0}
 
     set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
-      -out build/reduced/guide/trunk -jobs 4 -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc \
+      -out build/reduced/guide/trunk -jobs 4 -trunk_rule $trunk_rule -estimate flow/top/estimate.tsv \
       -reserve {70 40} -reserve_ratio {}]
     puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
 
     set skew [report_trunk_arrivals -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -jobs 4 \
-      -layer_rc $trunk_layer_rc -plan build/reduced/guide/trunk/plan.txt \
+      -estimate flow/top/estimate.tsv -plan build/reduced/guide/trunk/plan.txt \
       -out build/reduced/guide/arrivals.tsv]
     puts [format "report_trunk_arrivals: worst skew %.2f ps" $skew]
 
@@ -872,7 +955,7 @@ The same step is run in a session of its own as
 
     set sdc_dir tests/cases/chip_a/sdc
     set modes [list func $sdc_dir/func.sdc ref $sdc_dir/ref.sdc]
-    source flow/top/layer_rc_trunk.tcl
+    set trunk_rule {1.0 2.0}
 
     set previous build/reduced/chip_a/gresik/cts/trunk/changes.tcl
     source $previous
@@ -881,7 +964,7 @@ The same step is run in a session of its own as
     set out build/reduced/guide_drop/drop
     set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
-      -out $out -jobs 4 -trunk_rule $trunk_rule -layer_rc $trunk_layer_rc \
+      -out $out -jobs 4 -trunk_rule $trunk_rule -estimate flow/top/estimate.tsv \
       -reserve {70 40} -reserve_ratio {} -incremental $previous -instances $instances]
     puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
 
