@@ -87,10 +87,17 @@ The figures of the first arrangement had been fitted on its own full-size
 routes, so its before figure is in sample. On long_right_15 the hub's branch
 is 8.55 ps late after extraction at the slow corner against 0.28 to 4.18 ps
 for the others, and on the first arrangement the hub's is +5.76 ps against
--3.50 to +3.75. The per-net capacitance residual on those branches is
-within 1.6 fF, so the rest lies in the resistance (vias) and in how the
-coupling is shared along the hub's last stretches, which was not traced
-further.
+-3.50 to +3.75. On the first arrangement the hub's own nets
+(`gcts_net_main_9` to `_11`) are within 0.03 fF of the estimate, and the
+231 um net that feeds the hub, `u_link0` and `u_link3` (`gcts_net_main_8`)
+is within 0.08 fF in total. The difference therefore lies in how the
+capacitance and resistance are shared between that net's sinks, which a
+scale per net can't change, and in the resistance of the vias. This was not
+traced further.
+
+`make estimate-check-bad` doubles every capacitance figure and checks the
+first arrangement again. It was refused with a spread of 47.43 ps at the
+slow corner, against 9.26 ps with the committed figures.
 
 ## Not run
 
