@@ -55,6 +55,7 @@ set neighbours {}
 foreach net $trunk {
   set runs [gresik_environment::guide_runs $net]
   dict set neighbours [$net getName] [gresik_environment::neighbours $runs $index $units]
+  dict set guide_vias [$net getName] [gresik_environment::guide_vias $net]
   dict set route [$net getName] [gresik_environment::measure $runs $partitions $straps \
                                     [expr {round($reach_um * $units)}] $units]
   dict set estimated [$net getName] [expr {[[get_nets [$net getName]] wire_capacitance $scene max] * 1e15}]
@@ -71,7 +72,7 @@ set partitions [gresik_environment::partition_boxes $block]
 set straps [gresik_environment::strap_boxes $block]
 if {![dict exists $straps M6]} { error "trace: $::env(TRACE_ROUTED_DB) has no M6 strap" }
 
-set columns {net gr_fF gr_m6_um gr_m7_um gr_lower_um gr_over_um gr_beside_um gr_neighbour_um
+set columns {net gr_fF gr_m6_um gr_m7_um gr_lower_um gr_over_um gr_beside_um gr_neighbour_um gr_vias
   m6_um m7_um lower_um vias over_um beside_um strap_distance_um}
 set out [open $::env(TRACE_OUT) w]
 puts $out "# global routes from $source, strap reach $reach_um um, rule width $width"
@@ -106,7 +107,7 @@ foreach name [lsort [dict keys $route]] {
         [format %.2f $over] [format %.2f $beside]
     } else {
       lappend row {*}[lmap value [list [dict get $clock M6] [dict get $clock M7] $lower $over $beside \
-                                    [dict get $neighbours $name]] {format %.2f $value}]
+                                    [dict get $neighbours $name]] {format %.2f $value}] [dict get $guide_vias $name]
     }
   }
   set distance [gresik_environment::strap_distance $runs $straps $units 5.4]

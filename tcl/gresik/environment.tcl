@@ -64,6 +64,18 @@ proc gresik_environment::guide_runs {net} {
   return $runs
 }
 
+# square guides, where a global route changes layer
+proc gresik_environment::guide_vias {net} {
+  set count 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMax] - [$box xMin] == [$box yMax] - [$box yMin]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # routed centre lines and the via count of a net
 proc gresik_environment::wire_runs {net} {
   set wire [$net getWire]
