@@ -631,11 +631,16 @@ that each run used and after with the fitted figures on the same trunk:
 The share is missed on long_right_15 and on the reduced first arrangement,
 whose figures before had been fitted on its own full-size routes. In both
 the hub's branch is the latest after extraction (8.55 ps against 0.28 to
-4.18 ps at the slow corner, and 5.76 ps against -3.50 to 3.75 ps), while
-the capacitance residual of every net is within 1.6 fF, so the rest lies in
-the resistance and in where the coupling sits along the hub's last
-stretches. The five square and tall calibration tops and the full-size
-tops of both arrangements have not been checked with these figures.
+4.18 ps at the slow corner, and 5.76 ps against -3.50 to 3.75 ps). On the
+first arrangement the whole spread arises between the sinks of one 231 um
+net, whose total capacitance the estimate meets within 0.08 fF: the sink
+towards the hub is 4.93 ps later than its driver against the estimate, the
+sink towards ``u_link0`` 0.74 ps earlier. The net was routed with 45 vias
+and extracted 256 ohm over the fit. A scale per net keeps the global
+route's tree and can't move one sink against another, and the global
+route's layer changes do not predict the routed vias. The five square and
+tall calibration tops and the full-size tops of both arrangements have not
+been checked with these figures.
 
 Earlier full runs, measured with ``make branch-diff-a`` against the layer
 figures of their own run (slow corner, late side):

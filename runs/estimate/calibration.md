@@ -90,10 +90,27 @@ for the others, and on the first arrangement the hub's is +5.76 ps against
 -3.50 to +3.75. On the first arrangement the hub's own nets
 (`gcts_net_main_9` to `_11`) are within 0.03 fF of the estimate, and the
 231 um net that feeds the hub, `u_link0` and `u_link3` (`gcts_net_main_8`)
-is within 0.08 fF in total. The difference therefore lies in how the
-capacitance and resistance are shared between that net's sinks, which a
-scale per net can't change, and in the resistance of the vias. This was not
-traced further.
+is within 0.08 fF in total. Timed pin by pin at the slow corner (func,
+late side), the estimate with the fitted figures and the extraction part on
+that net:
+
+```
+pin                  estimated  extracted  difference
+gcts_main_buf_7/Y       428.07     425.42       -2.65   driver of gcts_net_main_8
+gcts_main_pad_8/A       435.29     437.57       +2.28   towards u_hub, slew 46.7 against 54.7 ps
+gcts_main_pad_11/A      433.57     430.18       -3.39   towards u_link0
+gcts_main_pad_17/A      434.43     435.95       +1.52   towards u_link3
+u_hub/clk               560.72     566.48       +5.76
+u_link0/clk             557.32     553.82       -3.50
+```
+
+The whole spread arises on that one net, between its sinks: the hub's sink
+is 4.93 ps later than its driver against the estimate, `u_link0`'s 0.74 ps
+earlier. The net was routed with 45 vias and extracted 3,533 ohm against
+the 3,277 ohm of the fit. A scale per net keeps the global route's tree and
+shares the extra resistance evenly, so it can't move one sink against
+another. The global route's layer changes do not predict the routed via
+count (as a resistance term they cut the fit's rms by 0 to 12 ohm).
 
 `make estimate-check-bad` doubles every capacitance figure and checks the
 first arrangement again. It was refused with a spread of 47.43 ps at the
