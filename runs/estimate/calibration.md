@@ -64,6 +64,8 @@ with (`build/reduced/estimate/calibration/fit.txt`):
 | long_bottom_20 | 47 | 0.194 | -0.878 | 0.552 | +2.051 |
 | long_left_10 | 40 | 0.329 | +1.275 | 0.961 | -3.716 |
 | long_right_15 | 47 | 0.294 | +1.578 | 0.595 | +2.889 |
+| square_centre_10, not in the fit | 44 | 0.663 | +3.508 | 1.041 | -4.677 |
+| reduced first arrangement, not in the fit | 47 | 0.732 | -3.565 | 1.109 | -5.687 |
 
 ## Check
 
@@ -81,6 +83,7 @@ estimated arrival, over both corners, modes and derate sides, against the
 | long_bottom_20 | 13.44 | 4.81 | yes |
 | long_left_10 | 9.67 | 6.18 | yes |
 | long_right_15 | 15.18 | **10.65, missed** | yes |
+| square_centre_10 | 10.62 | 3.98 | no |
 | reduced first arrangement (CI build) | 7.57 | **9.26, missed** | no |
 
 The figures of the first arrangement had been fitted on its own full-size
@@ -118,7 +121,8 @@ slow corner, against 9.26 ps with the committed figures.
 
 ## Not run
 
-The five square and tall calibration tops, the full-size tops of both
+Four calibration tops (square_left_15, square_right_20, tall_bottom_10,
+tall_centre_20), which were still routing, the full-size tops of both
 arrangements, a tool run with the new figures in its rounds (the after
 column re-times the trunk that the first figures planned), and a refit
 with a via term.
