@@ -123,6 +123,7 @@ slow corner, against 9.26 ps with the committed figures.
 
 Four calibration tops (square_left_15, square_right_20, tall_bottom_10,
 tall_centre_20), which were still routing, the full-size tops of both
-arrangements, a tool run with the new figures in its rounds (the after
-column re-times the trunk that the first figures planned), and a refit
-with a via term.
+arrangements, a run of the test tops' flow with the new figures in its
+rounds (the after column re-times the trunk that the first figures planned;
+`build_clock_trunk -estimate` was run only on the small test design, two
+rounds, to see that it works), and a term that predicts the routed vias.
