@@ -627,11 +627,15 @@ that each run used and after with the fitted figures on the same trunk:
    * - square_centre_10 (not in the fit)
      - 10.62
      - 3.98
+   * - square_left_15 (not in the fit)
+     - 10.13
+     - 11.14
    * - reduced first arrangement, CI build of commit d016e8e
      - 7.57
      - 9.26
 
-The share is missed on long_right_15 and on the reduced first arrangement,
+The share is missed on long_right_15, square_left_15 and the reduced first
+arrangement,
 whose figures before had been fitted on its own full-size routes. In both
 the hub's branch is the latest after extraction (8.55 ps against 0.28 to
 4.18 ps at the slow corner, and 5.76 ps against -3.50 to 3.75 ps). On the
@@ -641,10 +645,10 @@ towards the hub is 4.93 ps later than its driver against the estimate, the
 sink towards ``u_link0`` 0.74 ps earlier. The net was routed with 45 vias
 and extracted 256 ohm over the fit. A scale per net keeps the global
 route's tree and can't move one sink against another, and the global
-route's layer changes do not predict the routed vias. Four calibration
-tops (square_left_15, square_right_20, tall_bottom_10 and tall_centre_20)
-and the full-size tops of both arrangements have not been checked with
-these figures.
+route's layer changes do not predict the routed vias. Three calibration
+tops (square_right_20, tall_bottom_10 and tall_centre_20) and the
+full-size tops of both arrangements have not been checked with these
+figures.
 
 Earlier full runs, measured with ``make branch-diff-a`` against the layer
 figures of their own run (slow corner, late side):

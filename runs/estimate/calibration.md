@@ -84,6 +84,7 @@ estimated arrival, over both corners, modes and derate sides, against the
 | long_left_10 | 9.67 | 6.18 | yes |
 | long_right_15 | 15.18 | **10.65, missed** | yes |
 | square_centre_10 | 10.62 | 3.98 | no |
+| square_left_15 | 10.13 | **11.14, missed** | no |
 | reduced first arrangement (CI build) | 7.57 | **9.26, missed** | no |
 
 The figures of the first arrangement had been fitted on its own full-size
@@ -119,10 +120,16 @@ count (as a resistance term they cut the fit's rms by 0 to 12 ohm).
 first arrangement again. It was refused with a spread of 47.43 ps at the
 slow corner, against 9.26 ps with the committed figures.
 
+On square_left_15 the main group comes out 1.6 to 7.9 ps late against
+the estimate and the half-rate group 1.7 to 3.3 ps early, the hub's branch
+again the latest; this top was not traced pin by pin. long_left_10 was
+being routed again in its checkout at the end of this work (its route
+inputs changed at 02:27); the fit and the check used its routes of 02:07.
+
 ## Not run
 
-Four calibration tops (square_left_15, square_right_20, tall_bottom_10,
-tall_centre_20), which were still routing, the full-size tops of both
+Three calibration tops (square_right_20, tall_bottom_10, tall_centre_20),
+which were still routing, the full-size tops of both
 arrangements, a run of the test tops' flow with the new figures in its
 rounds (the after column re-times the trunk that the first figures planned;
 `build_clock_trunk -estimate` was run only on the small test design, two
