@@ -636,9 +636,9 @@ that each run used and after with the fitted figures on the same trunk:
 
 The share is missed on long_right_15, square_left_15 and the reduced first
 arrangement, whose figures before had been fitted on its own full-size
-routes. On long_right_15 and the first arrangement the hub's branch is the latest after extraction (8.55 ps against 0.28 to
-4.18 ps at the slow corner, and 5.76 ps against -3.50 to 3.75 ps). On the
-first arrangement the whole spread arises between the sinks of one 231 um
+routes. On long_right_15 and the first arrangement the hub's branch is
+the latest after extraction (8.55 ps against 0.28 to 4.18 ps at the slow
+corner, and 5.76 ps against -3.50 to 3.75 ps). On the first arrangement the whole spread arises between the sinks of one 231 um
 net, whose total capacitance the estimate meets within 0.08 fF: the sink
 towards the hub is 4.93 ps later than its driver against the estimate, the
 sink towards ``u_link0`` 0.74 ps earlier. The net was routed with 45 vias
