@@ -630,6 +630,9 @@ that each run used and after with the fitted figures on the same trunk:
    * - square_left_15 (not in the fit)
      - 10.13
      - 11.14
+   * - square_right_20 (not in the fit)
+     - 10.97
+     - 4.75
    * - reduced first arrangement, CI build of commit d016e8e
      - 7.57
      - 9.26
@@ -644,10 +647,9 @@ towards the hub is 4.93 ps later than its driver against the estimate, the
 sink towards ``u_link0`` 0.74 ps earlier. The net was routed with 45 vias
 and extracted 256 ohm over the fit. A scale per net keeps the global
 route's tree and can't move one sink against another, and the global
-route's layer changes do not predict the routed vias. Three calibration
-tops (square_right_20, tall_bottom_10 and tall_centre_20) and the
-full-size tops of both arrangements have not been checked with these
-figures.
+route's layer changes do not predict the routed vias. The two tall
+calibration tops (tall_bottom_10 and tall_centre_20) and the full-size
+tops of both arrangements have not been checked with these figures.
 
 Earlier full runs, measured with ``make branch-diff-a`` against the layer
 figures of their own run (slow corner, late side):

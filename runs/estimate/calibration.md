@@ -85,6 +85,7 @@ estimated arrival, over both corners, modes and derate sides, against the
 | long_right_15 | 15.18 | **10.65, missed** | yes |
 | square_centre_10 | 10.62 | 3.98 | no |
 | square_left_15 | 10.13 | **11.14, missed** | no |
+| square_right_20 | 10.97 | 4.75 | no |
 | reduced first arrangement (CI build) | 7.57 | **9.26, missed** | no |
 
 The figures of the first arrangement had been fitted on its own full-size
@@ -128,8 +129,8 @@ inputs changed at 02:27); the fit and the check used its routes of 02:07.
 
 ## Not run
 
-Three calibration tops (square_right_20, tall_bottom_10, tall_centre_20),
-which were still routing, the full-size tops of both
+The two tall calibration tops (tall_bottom_10, tall_centre_20), which were
+still routing, the full-size tops of both
 arrangements, a run of the test tops' flow with the new figures in its
 rounds (the after column re-times the trunk that the first figures planned;
 `build_clock_trunk -estimate` was run only on the small test design, two
