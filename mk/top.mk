@@ -24,6 +24,8 @@ export TOP_INSTANCES := $(INSTANCES)
 export MAIN_PERIOD := $(MAIN_PERIOD_$(CONFIG))
 export REF_PERIOD := $(REF_PERIOD_$(CONFIG))
 export FLOW_SDC := $(TOP_SDC_DIR)/flow.sdc
+# the frozen baseline record's trunk capacitance, for the plan's bar 4 margin
+export BASELINE_TRUNK_FF := $(BASELINE_TRUNK_FF_$(CONFIG))
 
 # The top is built against its own copy of the partition views, taken when
 # their content changes, so that a partition run in progress cannot remove
@@ -153,7 +155,7 @@ endif
 # tree, repair, route and extraction for one flow (baseline or gresik)
 define top_flow
 $(TOP_BUILD)/$(1)/cts/inputs.hash: $(TOP_BUILD)/placed/$(DESIGN).odb FORCE
-	@HASH_EXTRA="$$(BASELINE_CTS) $$(GRESIK_ROUNDS) $(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $$@ $$< flow/top/cts.tcl $(2) \
+	@HASH_EXTRA="$$(BASELINE_CTS) $$(GRESIK_ROUNDS) $(MAIN_PERIOD) $(REF_PERIOD)$(if $(filter baseline,$(1)),, $(BASELINE_TRUNK_FF))" scripts/inputs-hash $$@ $$< flow/top/cts.tcl $(2) \
 	  $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) $(3)
 
 $(TOP_BUILD)/$(1)/cts/$(DESIGN).odb: $(TOP_BUILD)/$(1)/cts/inputs.hash
@@ -252,7 +254,7 @@ $(TOP_BUILD)/$(1)/seed%/figures.tsv: \
   $(TOP_BUILD)/$(1)/seed%/extract/slow.spef $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash
 endef
 $(eval $(call top_flow,baseline,flow/top/cts_baseline.tcl))
-$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl))
+$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/estimate.tsv))
 
 # The incremental flow starts from the previous case's trunk, which its
 # change list rebuilds on this case's placed database.
@@ -264,7 +266,7 @@ $(PREVIOUS_CHANGES): FORCE
 	$(MAKE) --no-print-directory TOP=$(PLACED_FROM) $(BUILD)/$(PLACED_FROM)/gresik/cts/$(DESIGN).odb
 
 $(TOP_BUILD)/incremental/cts/inputs.hash: $(PREVIOUS_CHANGES)
-$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
+$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/estimate.tsv $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
 endif
 
 # judge, one fresh process per corner and mode

@@ -13,3 +13,7 @@ MASTERS = link_ctrl crypto_engine hub
 INSTANCES = link_ctrl 4 crypto_engine 4 hub 1
 MAIN_MASTERS = link_ctrl hub
 HALF_MASTERS = crypto_engine
+
+# baseline trunk capacitance, seed 1 of the frozen records (fF)
+BASELINE_TRUNK_FF_full = 293.86
+BASELINE_TRUNK_FF_reduced = 194.72

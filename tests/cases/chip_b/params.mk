@@ -11,3 +11,6 @@ MASTERS = link_ctrl crypto_engine hub_b
 INSTANCES = link_ctrl 6 crypto_engine 3 hub_b 1
 MAIN_MASTERS = link_ctrl hub_b
 HALF_MASTERS = crypto_engine
+
+# baseline trunk capacitance, seed 1 of the frozen record (fF)
+BASELINE_TRUNK_FF_full = 318.03
