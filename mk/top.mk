@@ -10,10 +10,14 @@ BASELINE_SEEDS := 1 2 3
 # make of one case started from another's never keeps the other's values.
 DESIGN := $(TOP)
 TOP_SDC_DIR := $(TOP_CASE)/sdc
+TOP_RTL_DIR := $(TOP_CASE)/rtl
 TOP_FLOWS := baseline gresik
 PLACED_FROM :=
+CHANNEL_WIDTH :=
 include $(TOP_CASE)/params.mk
-TOP_ARRANGEMENT := $(TOP_CASE)/arrangement$(if $(filter reduced,$(CONFIG)),_reduced).tsv
+# A case with one table for both configurations has no arrangement_reduced.tsv.
+TOP_ARRANGEMENT := $(firstword $(wildcard $(TOP_CASE)/arrangement$(if $(filter reduced,$(CONFIG)),_reduced).tsv) \
+  $(TOP_CASE)/arrangement.tsv)
 TOP_DATA_W := $(DATA_W_$(CONFIG))
 export DESIGN
 export TOP_MASTERS := $(MASTERS)
@@ -89,10 +93,10 @@ $(TOP_BUILD)/views/done: $(TOP_BUILD)/views/inputs.hash
 ifeq ($(PLACED_FROM),)
 # synthesis
 $(TOP_BUILD)/synth/inputs.hash: $(TOP_BUILD)/views/done FORCE
-	@HASH_EXTRA="$(TOP_DATA_W)" scripts/inputs-hash $@ $(TOP_CASE)/rtl flow/top/synth.tcl $(TOP_SLOW_LIBS)
+	@HASH_EXTRA="$(TOP_DATA_W)" scripts/inputs-hash $@ $(TOP_RTL_DIR) flow/top/synth.tcl $(TOP_SLOW_LIBS)
 
 $(TOP_BUILD)/synth/$(DESIGN).v: $(TOP_BUILD)/synth/inputs.hash
-	TOP_RTL=$(TOP_CASE)/rtl/$(DESIGN).sv DATA_W=$(TOP_DATA_W) NETLIST=$@.tmp \
+	TOP_RTL=$(TOP_RTL_DIR)/$(DESIGN).sv DATA_W=$(TOP_DATA_W) NETLIST=$@.tmp \
 	PARTITION_LIBS="$(TOP_SLOW_LIBS)" \
 	  yosys -q -l $(@D)/synth.log -c flow/top/synth.tcl
 	mv $@.tmp $@
@@ -112,11 +116,12 @@ $(TOP_BUILD)/floorplan/inputs.hash: $(TOP_BUILD)/synth/$(DESIGN).v $(TOP_BUILD)/
 	  half=$$(awk '$$1 == "period_ps" {print $$2}' $(PARTITIONS_DIR)/$$name/views/summary.txt); \
 	  test -n "$$half" && test $$half -le $$(( 2 * $(MAIN_PERIOD) )) || { echo "top: $$name closes at '$$half' ps, over twice $(MAIN_PERIOD)" >&2; exit 1; }; \
 	done
-	@HASH_EXTRA="$(MAIN_PERIOD) $(REF_PERIOD)" scripts/inputs-hash $@ $< $(TOP_ARRANGEMENT) \
+	@HASH_EXTRA="$(strip $(MAIN_PERIOD) $(REF_PERIOD) $(CHANNEL_WIDTH))" scripts/inputs-hash $@ $< $(TOP_ARRANGEMENT) \
 	  flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
 
 $(TOP_BUILD)/floorplan/$(DESIGN).odb: $(TOP_BUILD)/floorplan/inputs.hash
 	NETLIST=$(TOP_BUILD)/synth/$(DESIGN).v ARRANGEMENT=$(TOP_ARRANGEMENT) OUT_DB=$@.tmp \
+	$(if $(CHANNEL_WIDTH),CHANNEL_WIDTH=$(CHANNEL_WIDTH)) \
 	  $(OPENROAD) flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -n 5 $(@D)/floorplan.log; exit 1; }
 	mv $@.tmp $@
 

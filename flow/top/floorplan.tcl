@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set site_width 0.054
 set row_height 0.270
-# CHANNEL_WIDTH is set only by the check that the channel limits are enforced
+# A case may set CHANNEL_WIDTH in its params.mk. The bad-input check sets it
+# out of range.
 set channel_width [expr {[info exists ::env(CHANNEL_WIDTH)] ? $::env(CHANNEL_WIDTH) : 12.0}]
 set channel_min 10.0
 set channel_max 20.0
@@ -22,8 +23,10 @@ proc snap {value step} {
 # arrangement table
 # One line per partition instance (instance, master, column, row,
 # orientation), and one line "root - column row -" that puts the clock root
-# at the channel crossing below and left of that slot.
+# at the channel crossing below and left of that slot. A slot that holds no
+# partition is given as "empty - column row -".
 set arrangement {}
+set empty_slots {}
 set table [open $::env(ARRANGEMENT)]
 while {[gets $table line] >= 0} {
   set line [string trim $line]
@@ -32,6 +35,10 @@ while {[gets $table line] >= 0} {
   lassign $line name master column row orient
   if {$name eq "root"} {
     set root_slot [list $column $row]
+    continue
+  }
+  if {$name eq "empty"} {
+    lappend empty_slots $column,$row
     continue
   }
   set inst [$block findInst $name]
@@ -76,18 +83,26 @@ foreach {name column row orient} $arrangement {
   set columns [expr {max($columns, $column + 1)}]
   set rows [expr {max($rows, $row + 1)}]
 }
+foreach key $empty_slots {
+  lassign [split $key ,] column row
+  set columns [expr {max($columns, $column + 1)}]
+  set rows [expr {max($rows, $row + 1)}]
+}
 set copies {}
 set mirrors {}
 foreach {name column row orient} $arrangement {
   set master [[$block findInst $name] getMaster]
   set side [clock_side $master]
   set inner {}
-  if {$column > 0} { lappend inner left }
-  if {$column < $columns - 1} { lappend inner right }
-  if {$row > 0} { lappend inner bottom }
-  if {$row < $rows - 1} { lappend inner top }
+  foreach {side step_column step_row} {left -1 0 right 1 0 bottom 0 -1 top 0 1} {
+    set next_column [expr {$column + $step_column}]
+    set next_row [expr {$row + $step_row}]
+    if {$next_column < 0 || $next_column >= $columns || $next_row < 0 || $next_row >= $rows} continue
+    if {"$next_column,$next_row" in $empty_slots} continue
+    lappend inner $side
+  }
   if {$mirrored_side($orient,$side) ni $inner} {
-    error "floorplan: $name in $orient turns its clock pin to the die edge"
+    error "floorplan: $name in $orient turns its clock pin to the die edge or an empty slot"
   }
   puts "orientation $name [$master getName] clock pin $side, $orient"
   dict incr copies [$master getName]
@@ -108,10 +123,34 @@ foreach {name column row orient} $arrangement {
   set height($key) [expr {double([$master getHeight]) / $dbu}]
   set slot($key) $name
 }
+foreach key $empty_slots {
+  if {[info exists slot($key)]} { error "floorplan: slot $key holds $slot($key) and is listed as empty" }
+}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    if {![info exists slot($column,$row)]} { error "floorplan: slot $column,$row is empty" }
+    if {![info exists slot($column,$row)] && "$column,$row" ni $empty_slots} {
+      error "floorplan: slot $column,$row is neither placed nor listed as empty"
+    }
   }
+}
+
+# An empty slot takes the widest partition of its column and the tallest of
+# its row, so that the slots around it line up as in a full array.
+foreach key $empty_slots {
+  lassign [split $key ,] empty_column empty_row
+  set column_widths [lmap {name column row orient} $arrangement {
+    if {$column != $empty_column} continue
+    set width($column,$row)
+  }]
+  set row_heights [lmap {name column row orient} $arrangement {
+    if {$row != $empty_row} continue
+    set height($column,$row)
+  }]
+  if {![llength $column_widths] || ![llength $row_heights]} {
+    error "floorplan: empty slot $key has no partition in its column or row"
+  }
+  set width($key) [tcl::mathfunc::max {*}$column_widths]
+  set height($key) [tcl::mathfunc::max {*}$row_heights]
 }
 
 # positions
@@ -124,6 +163,7 @@ for {set column 0} {$column < $columns} {incr column} {
 set anchor_column [expr {$columns / 2}]
 set anchor_row [expr {$rows / 2}]
 set anchor $anchor_column,$anchor_row
+if {$anchor in $empty_slots} { error "floorplan: the middle slot $anchor is empty" }
 set overhang_x 0.0
 set overhang_y 0.0
 for {set row 0} {$row < $rows} {incr row} {
@@ -161,10 +201,11 @@ for {set column 0} {$column < $columns} {incr column} {
     set y0($column,$row) [expr {$y0($inner) - $gap - $height($column,$row)}]
   }
 }
-set left [tcl::mathfunc::min {*}[lmap key [array names x0] {set x0($key)}]]
-set bottom [tcl::mathfunc::min {*}[lmap key [array names y0] {set y0($key)}]]
-set right [tcl::mathfunc::max {*}[lmap key [array names x0] {expr {$x0($key) + $width($key)}}]]
-set top [tcl::mathfunc::max {*}[lmap key [array names y0] {expr {$y0($key) + $height($key)}}]]
+set placed_slots [array names slot]
+set left [tcl::mathfunc::min {*}[lmap key $placed_slots {set x0($key)}]]
+set bottom [tcl::mathfunc::min {*}[lmap key $placed_slots {set y0($key)}]]
+set right [tcl::mathfunc::max {*}[lmap key $placed_slots {expr {$x0($key) + $width($key)}}]]
+set top [tcl::mathfunc::max {*}[lmap key $placed_slots {expr {$y0($key) + $height($key)}}]]
 set shift_x [expr {$edge_width - $left}]
 set shift_y [expr {$edge_width - $bottom}]
 foreach key [array names x0] {
@@ -225,21 +266,39 @@ if {$failures} { error "floorplan: $failures channels out of range" }
 
 # clock root
 # The root cells sit at the channel crossing below and left of the root
-# slot, in the edge ring where that slot is in the first column, and stay
-# fixed through global placement. Detailed placement then legalizes them in
-# place. The clock ports are on the left edge, in the channel below the
-# first column's partition of the root's row.
+# slot, and stay fixed through global placement. Detailed placement then
+# legalizes them in place. A root in the first column or the first row sits
+# in the edge ring on that side, and a root one column past the last sits in
+# the right ring, below and right of the last column's partition.
 lassign $root_slot root_column root_row
-set root_key $root_column,$root_row
+if {$root_column < 0 || $root_column > $columns || $root_row < 0 || $root_row >= $rows} {
+  error "floorplan: the root slot $root_column,$root_row is outside the array"
+}
+if {$root_column == 0} {
+  set root_side left
+} elseif {$root_column == $columns} {
+  set root_side right
+} elseif {$root_row == 0} {
+  set root_side bottom
+} else {
+  set root_side inside
+}
+set root_key [expr {min($root_column, $columns - 1)}],$root_row
 if {![info exists slot($root_key)]} { error "floorplan: the root slot $root_key is empty" }
-set root_gap [expr {$root_column == 0 ? $edge_width : $channel_width}]
-set root_x [expr {$x0($root_key) - $root_gap / 2}]
-set root_y [expr {$y0($root_key) - $channel_width / 2}]
+set gap_y [expr {$root_row == 0 ? $edge_width : $channel_width}]
+if {$root_side eq "right"} {
+  set root_x [expr {$x0($root_key) + $width($root_key) + $edge_width / 2}]
+} else {
+  set root_gap [expr {$root_column == 0 ? $edge_width : $channel_width}]
+  set root_x [expr {$x0($root_key) - $root_gap / 2}]
+}
+set port_x $root_x
+set root_y [expr {$y0($root_key) - $gap_y / 2}]
 set root_x [expr {$core_margin + round(($root_x - $core_margin) / $site_width) * $site_width}]
 set root_y [expr {$core_margin + round(($root_y - $core_margin) / $row_height) * $row_height}]
 set row_index [expr {round(($root_y - $core_margin) / $row_height)}]
 set root_point [list $root_x $root_y]
-puts [format "root at %.3f %.3f um" $root_x $root_y]
+puts [format "root at %.3f %.3f um, %s" $root_x $root_y $root_side]
 foreach name {u_clk_tie u_clk_sel_inv u_clk_mux u_clk_div u_clk_half} {
   set inst [$block findInst $name]
   $inst setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
@@ -264,13 +323,29 @@ dict for {clock distance} $group_reach {
   puts [format "farthest clock pin on %s %.1f um from the root" $clock $distance]
 }
 
-set clock_y [expr {$y0(0,$root_row) - $channel_width / 2}]
-set clock_y [expr {0.012 + round(($clock_y - 0.012) / 0.048) * 0.048}]
+# clock ports
+# They are on the root's own edge, beside it. A root inside the array takes
+# them on the left edge, in the channel below the first column's partition
+# of the root's row.
 set offset 0
-foreach port {clk ref_clk clk_sel} {
-  place_pin -pin_name $port -layer M4 -location [list 0 [expr {$clock_y + $offset}]] \
-      -pin_size {0.24 0.024} -force_to_die_boundary
-  set offset [expr {$offset + 0.96}]
+if {$root_side eq "bottom"} {
+  set clock_x [expr {0.012 + round(($port_x - 0.012) / 0.048) * 0.048}]
+  foreach port {clk ref_clk clk_sel} {
+    place_pin -pin_name $port -layer M5 -location [list [expr {$clock_x + $offset}] 0] \
+        -pin_size {0.024 0.24} -force_to_die_boundary
+    set offset [expr {$offset + 0.96}]
+  }
+} else {
+  set port_column [expr {$root_side eq "right" ? $columns - 1 : 0}]
+  set port_edge [expr {$root_side eq "right" ? $die_width : 0}]
+  if {![info exists slot($port_column,$root_row)]} { error "floorplan: slot $port_column,$root_row beside the clock ports is empty" }
+  set clock_y [expr {$y0($port_column,$root_row) - $gap_y / 2}]
+  set clock_y [expr {0.012 + round(($clock_y - 0.012) / 0.048) * 0.048}]
+  foreach port {clk ref_clk clk_sel} {
+    place_pin -pin_name $port -layer M4 -location [list $port_edge [expr {$clock_y + $offset}]] \
+        -pin_size {0.24 0.024} -force_to_die_boundary
+    set offset [expr {$offset + 0.96}]
+  }
 }
 
 # other ports
