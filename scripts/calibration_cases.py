@@ -50,6 +50,11 @@ def root_slot(side, columns, rows):
         return columns // 2, 0
     return columns // 2, rows // 2
 
+# place_macro snaps a partition to the track grid by a few nm either way, so
+# the narrowest and widest channels are asked 0.1 um inside the floorplan's
+# limits of 10 to 20 um
+CHANNEL = {10: 10.1, 15: 15.0, 20: 19.9}
+
 # the grid: every array, every root side and every channel width appear, no
 # two floorplans alike
 CASES = [
@@ -136,7 +141,7 @@ def write_case(array, side, channel):
         f"TOP_RTL_DIR = tests/cases/{SOURCE_CASE}/rtl",
         f"TOP_SDC_DIR = tests/cases/{SOURCE_CASE}/sdc",
         "TOP_FLOWS = gresik",
-        f"CHANNEL_WIDTH = {channel}",
+        f"CHANNEL_WIDTH = {CHANNEL[channel]}",
         f"CALIBRATION_ARRAY = {columns}x{rows}",
         f"CALIBRATION_ROOT = {side}",
     ]

@@ -94,12 +94,12 @@ foreach {name column row orient} $arrangement {
   set master [[$block findInst $name] getMaster]
   set side [clock_side $master]
   set inner {}
-  foreach {side step_column step_row} {left -1 0 right 1 0 bottom 0 -1 top 0 1} {
+  foreach {facing step_column step_row} {left -1 0 right 1 0 bottom 0 -1 top 0 1} {
     set next_column [expr {$column + $step_column}]
     set next_row [expr {$row + $step_row}]
     if {$next_column < 0 || $next_column >= $columns || $next_row < 0 || $next_row >= $rows} continue
     if {"$next_column,$next_row" in $empty_slots} continue
-    lappend inner $side
+    lappend inner $facing
   }
   if {$mirrored_side($orient,$side) ni $inner} {
     error "floorplan: $name in $orient turns its clock pin to the die edge or an empty slot"

@@ -4,6 +4,6 @@ DESIGN = chip_a
 TOP_RTL_DIR = tests/cases/chip_a/rtl
 TOP_SDC_DIR = tests/cases/chip_a/sdc
 TOP_FLOWS = gresik
-CHANNEL_WIDTH = 10
+CHANNEL_WIDTH = 10.1
 CALIBRATION_ARRAY = 3x3
 CALIBRATION_ROOT = centre
