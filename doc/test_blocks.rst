@@ -205,3 +205,158 @@ testbench run on the drop's RTL (``make sim-crypto_engine``).
    * - ``chip_a_drop``
      - as ``chip_a``, with the drop's views in the four crypto copies
      - ``chip_a``'s placed database
+
+Calibration floorplans
+----------------------
+
+The tool's post-route estimate is fitted on a set of calibration
+floorplans, which are routed and extracted but never judged. Each one holds
+the reduced first arrangement's design (the ``chip_a`` netlist with the
+reduced partitions, both modes and both clock groups) on an outline of its
+own. The set varies the shape of the array, the side of the clock root and
+the channel width, and with the width the share of the die that the
+partitions cover. Every array, root side and channel width appears at least
+twice, and no two floorplans are alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - array (columns by rows)
+     - root
+     - channel (um)
+     - die (um)
+     - partitions' share of the die
+   * - ``square_centre_10``
+     - 3 by 3
+     - centre crossing
+     - 10.1
+     - 165.5 by 228.2
+     - 52.1%
+   * - ``square_left_15``
+     - 3 by 3
+     - left edge
+     - 15.0
+     - 175.3 by 238.1
+     - 47.1%
+   * - ``square_right_20``
+     - 3 by 3
+     - right edge
+     - 19.9
+     - 185.1 by 247.9
+     - 42.9%
+   * - ``long_left_10``
+     - 5 by 2
+     - left edge
+     - 10.1
+     - 260.8 by 154.2
+     - 48.9%
+   * - ``long_right_15``
+     - 5 by 2
+     - right edge
+     - 15.0
+     - 275.5 by 159.3
+     - 44.8%
+   * - ``long_bottom_20``
+     - 5 by 2
+     - bottom edge
+     - 19.9
+     - 290.5 by 164.2
+     - 41.3%
+   * - ``tall_bottom_10``
+     - 2 by 5
+     - bottom edge
+     - 10.1
+     - 108.6 by 376.1
+     - 48.2%
+   * - ``tall_centre_20``
+     - 2 by 5
+     - centre crossing
+     - 19.9
+     - 118.4 by 412.0
+     - 40.3%
+
+The square array places the partitions as the reduced first arrangement
+does. The long array holds the link controllers and the hub in its upper
+row and each crypto engine below its link, with the slot below the hub
+empty. The tall array holds the link controllers in its left column and the
+crypto engines and the hub in its right one, the hub in the middle row and
+the top left slot empty. A root on the left or right edge sits at the end
+of the channel below the middle row, a root on the bottom edge in the ring
+below the middle column's left channel, and a centre root at the crossing
+below and left of the middle slot. The clock ports are on the root's own
+edge, and on the left edge for a centre root, as in the test tops.
+
+The narrowest and widest channels are asked as 10.1 and 19.9 um, because
+``place_macro`` snaps a partition to the track grid by a few nm either way
+and the floorplan refuses any channel outside 10 to 20 um. Channels beside
+the middle slot are widened by a partition's overhang, as in the test tops,
+so a 10 um case can hold a channel of up to 19.6 um there.
+
+Generation
+~~~~~~~~~~
+
+``python3 scripts/calibration_cases.py`` writes every case afresh into
+``tests/cases/calibration/<name>/``, a ``params.mk`` and an
+``arrangement.tsv`` each, whose first lines say that they are generated and
+by which command. A case's ``params.mk`` takes ``chip_a``'s parameters,
+netlist and constraints, names the tool's flow alone, and sets the channel
+width. Each instance takes N where its clock pin then faces a channel, and
+otherwise the first of FN and FS that does. A master with several copies
+and none mirrored has its first copy that can take FN turned, or failing
+that FS. The floorplan stage checks every rule of the test tops again
+against the views: every clock pin faces a channel, never the ring or an
+empty slot, every master with copies has a mirrored one, no instance is
+rotated, and every channel is 10 to 20 um wide.
+
+Two lines of the arrangement table serve the calibration set and are open
+to any case. A line ``empty - column row -`` leaves a slot without a
+partition. The empty slot takes the widest partition of its column and the
+tallest of its row, so that the slots around it line up as in a full
+array, and it does not count towards the die outline. The root line may
+name the column one past the last, which puts the root in the right ring,
+and a root in the first row sits in the bottom ring. In both cases the
+clock ports are placed on that edge.
+
+Build
+~~~~~
+
+``make calibration`` builds every case through the tool's flow of the
+reduced first arrangement: placement, the tree step with one refinement
+round, setup and hold repair, global route with its repair, detailed route
+with seed 1, fill, and extraction at both corners. No baseline is built and
+the judge is not run. Three tops are built at once on three threads each
+(``CALIBRATION_TOPS``, ``CALIBRATION_THREADS``), and their detailed routes
+take the route slots like those of every other top. The results lie under
+``build/reduced/calibration/<name>/`` in the layout of the test tops, and
+each top's wall time is written to ``wall.txt`` there.
+
+``make calibration-tops``, which ``make calibration`` runs last, writes
+``build/reduced/calibration/tops.tsv`` with one row per top. Its paths are
+relative to the checkout. The target fails if any file or folder that it
+names is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``case``
+     - name of the case folder
+   * - ``array``, ``root_side``, ``channel_um``
+     - as in the table above (``5x2``, ``left``, ``10.1``)
+   * - ``design``, ``sdc_dir``, ``views_dir``
+     - design name, constraints of both modes and the partition views the top was built with
+   * - ``global_route_db``
+     - database after global route and the repair at its parasitics
+   * - ``routed_db``
+     - database after detailed route and fill
+   * - ``spef_slow``, ``spef_fast``
+     - OpenRCX extraction at each corner
+   * - ``arrivals``
+     - the tool's arrival report of the applied round, beside its plan and change list
+
+No figure of a calibration top is compared with a bar, and no calibration
+top takes part in a release's results. The estimate's figures are fitted on
+these tops and frozen before the full-size runs, so the first and second
+arrangements are both judged out of sample.

@@ -68,6 +68,7 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared rule by rule, and lvs, antenna and grid |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
 | `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop |
+| `make calibration`, `calibration-tops` | the calibration floorplans of the post-route estimate (tests/cases/calibration, written by `scripts/calibration_cases.py`) built through the tool's flow to extraction and never judged, and the list of their databases, SPEF and arrival reports in build/reduced/calibration/tops.tsv |
 | `make results` | every full-size result of the three cases from committed files: the partitions first, then `results-a`, `results-b` and `results-d` side by side, their detailed routes taking three slots at most (`scripts/route-slot`) |
 
 `CONFIG` is `full` (default) or `reduced`. Results go under build/, which
