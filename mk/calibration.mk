@@ -48,3 +48,29 @@ calibration-tops:
 	  END {exit bad}' $(CALIBRATION_BUILD)/tops.tsv.tmp
 	@mv $(CALIBRATION_BUILD)/tops.tsv.tmp $(CALIBRATION_BUILD)/tops.tsv
 	column -t $(CALIBRATION_BUILD)/tops.tsv
+
+# bad arrangements: each must stop the floorplan stage with its own message
+CALIBRATION_BAD_facing_empty := u_link3 in N turns its clock pin to the die edge or an empty slot
+CALIBRATION_BAD_empty_middle := the middle slot 1,2 is empty
+CALIBRATION_BAD_root_outside := the root slot 6,1 is outside the array
+CALIBRATION_BAD := $(patsubst tests/cases/calibration_bad/%.tsv,%,$(wildcard tests/cases/calibration_bad/*.tsv))
+
+.PHONY: calibration-bad calibration-bad-floorplan
+calibration-bad:
+	$(MAKE) --no-print-directory CONFIG=reduced TOP=calibration/$(firstword $(CALIBRATION_CASES)) calibration-bad-floorplan
+
+# This file is read before mk/top.mk, so the top's stages are named in the
+# recipe, where TOP_BUILD is known.
+calibration-bad-floorplan:
+	@test -n "$(CALIBRATION_BAD)" || { echo "calibration-bad: no table under tests/cases/calibration_bad" >&2; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_BUILD)/synth/$(DESIGN).v $(TOP_BUILD)/views/done
+	rm -rf $(TOP_BUILD)/bad && mkdir -p $(TOP_BUILD)/bad
+	@$(foreach table,$(CALIBRATION_BAD),\
+	  test -n "$(CALIBRATION_BAD_$(table))" || { echo "calibration-bad: no message for $(table)" >&2; exit 1; }; \
+	  if NETLIST=$(TOP_BUILD)/synth/$(DESIGN).v ARRANGEMENT=tests/cases/calibration_bad/$(table).tsv OUT_DB=$(TOP_BUILD)/bad/$(table).odb \
+	      openroad -no_init -no_splash -exit flow/top/floorplan.tcl > $(TOP_BUILD)/bad/$(table).log 2>&1; then \
+	    echo "calibration-bad: the floorplan passed $(table)" >&2; exit 1; fi; \
+	  grep -q "floorplan: $(CALIBRATION_BAD_$(table))" $(TOP_BUILD)/bad/$(table).log || \
+	    { echo "calibration-bad: $(table) failed for another reason, see $(TOP_BUILD)/bad/$(table).log" >&2; exit 1; }; \
+	  echo "calibration-bad: $(table) refused";)
+	@echo "calibration-bad: every bad arrangement refused"
