@@ -1,4 +1,5 @@
-# TOP names the case under tests/cases (chip_a, chip_b or chip_a_drop).
+# TOP names the case under tests/cases (chip_a, chip_b, chip_a_drop or
+# calibration/<name>).
 # Each case's params.mk gives its design name, masters and periods.
 TOP ?= chip_a
 TOP_CASE := tests/cases/$(TOP)
