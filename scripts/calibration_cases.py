@@ -141,6 +141,7 @@ def write_case(array, side, channel):
         f"TOP_RTL_DIR = tests/cases/{SOURCE_CASE}/rtl",
         f"TOP_SDC_DIR = tests/cases/{SOURCE_CASE}/sdc",
         "TOP_FLOWS = gresik",
+        "export GRESIK_ROUNDS = 1",
         f"CHANNEL_WIDTH = {CHANNEL[channel]}",
         f"CALIBRATION_ARRAY = {columns}x{rows}",
         f"CALIBRATION_ROOT = {side}",

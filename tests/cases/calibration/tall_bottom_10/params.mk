@@ -4,6 +4,7 @@ DESIGN = chip_a
 TOP_RTL_DIR = tests/cases/chip_a/rtl
 TOP_SDC_DIR = tests/cases/chip_a/sdc
 TOP_FLOWS = gresik
+export GRESIK_ROUNDS = 1
 CHANNEL_WIDTH = 10.1
 CALIBRATION_ARRAY = 2x5
 CALIBRATION_ROOT = bottom
