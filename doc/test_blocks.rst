@@ -300,8 +300,8 @@ Generation
 ``tests/cases/calibration/<name>/``, a ``params.mk`` and an
 ``arrangement.tsv`` each, whose first lines say that they are generated and
 by which command. A case's ``params.mk`` takes ``chip_a``'s parameters,
-netlist and constraints, names the tool's flow alone, and sets the channel
-width. Each instance takes N where its clock pin then faces a channel, and
+netlist and constraints, names the tool's flow alone with one refinement
+round, and sets the channel width. Each instance takes N where its clock pin then faces a channel, and
 otherwise the first of FN and FS that does. A master with several copies
 and none mirrored has its first copy that can take FN turned, or failing
 that FS. The floorplan stage checks every rule of the test tops again
@@ -316,7 +316,10 @@ tallest of its row, so that the slots around it line up as in a full
 array, and it does not count towards the die outline. The root line may
 name the column one past the last, which puts the root in the right ring,
 and a root in the first row sits in the bottom ring. In both cases the
-clock ports are placed on that edge.
+clock ports are placed on that edge. ``make calibration-bad`` runs the
+floorplan stage on three bad tables in ``tests/cases/calibration_bad`` (a
+clock pin facing the empty slot, an empty middle slot and a root past the
+array) and fails unless each one is refused with its own message.
 
 Build
 ~~~~~
