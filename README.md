@@ -69,6 +69,7 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make drc-compare-bad` | the DRC comparison on small written inputs (tests/cases/drc_compare), which must pass clean and fail on each bad input |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
 | `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop, and the drop's comparison takes both of the tool's tops against the baseline's |
+| `make calibration`, `calibration-tops` | the calibration floorplans of the post-route estimate (tests/cases/calibration, written by `scripts/calibration_cases.py`) built through the tool's flow to extraction and never judged, and the list of their databases, SPEF and arrival reports in build/reduced/calibration/tops.tsv |
 | `make results` | every full-size result of the three cases from committed files: the partitions first, then `results-a`, `results-b` and `results-d` side by side, their detailed routes taking three slots at most (`scripts/route-slot`); every flow of a case, the baseline and each tool flow, is routed and judged on seeds 1 to 3, and the case's comparison judges each of the tool's seeds against the baseline |
 
 `CONFIG` is `full` (default) or `reduced`. `TOOL_SEEDS` names the detailed
