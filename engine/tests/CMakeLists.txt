@@ -105,3 +105,11 @@ gresik_tests(test_trim_balance
 
 gresik_tests(test_shortening
   test_t1_shortening)
+
+gresik_tests(test_low_ratio
+  test_v3_shared_trim
+  test_v3_below_floor)
+
+gresik_tests(test_reserve_report
+  test_reserve_range_reported
+  test_reserve_range_short)
