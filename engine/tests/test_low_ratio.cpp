@@ -252,9 +252,10 @@ TEST(test_v3_shared_trim) {
   // one shared trim, on the segment that feeds every crypto engine
   std::map<int, std::set<std::string>> owners = gresik::segment_owners(plan);
   std::map<int, gresik::Group> groups = segment_groups(plan);
-  const std::set<std::string> all(crypto.begin(), crypto.end());
+  std::map<gresik::Group, std::set<std::string>> members;
+  for (const gresik::Partition& partition : problem.partitions) members[partition.group].insert(partition.instance);
   std::set<int> shared_segments;
-  std::map<std::string, double> own_um;
+  std::map<std::set<std::string>, double> partial_um;
   double shared_um = 0;
   for (const gresik::PlanTrim& trim : plan.trims) {
     double length = static_cast<double>(trim.length) / problem.dbu;
@@ -263,21 +264,21 @@ TEST(test_v3_shared_trim) {
               << (trim.role == gresik::CellRole::Reserve ? "reserve" : "pad") << "\n";
     if (trim.role != gresik::CellRole::Pad || !half_group) continue;
     const std::set<std::string>& fed = owners[trim.segment];
-    if (fed == all) {
+    if (fed == members[gresik::Group::Half]) {
       shared_segments.insert(trim.segment);
       shared_um += length;
-    } else if (fed.size() == 1) {
-      own_um[*fed.begin()] += length;
     } else {
-      check::fail(__FILE__, __LINE__, "trim " + trim.name + " feeds part of the crypto engines");
+      partial_um[fed] += length;
     }
   }
   std::cout << shared_um << " um of shared trim on " << shared_segments.size() << " segments\n";
   CHECK(shared_segments.size() == 1);
   CHECK(shared_um > 0);
-  for (const auto& [instance, length] : own_um) {
-    std::cout << instance << ": " << length << " um of its own trim\n";
-    if (length >= shared_um) check::fail(__FILE__, __LINE__, instance + " carries the shared trim again");
+  for (const auto& [fed, length] : partial_um) {
+    std::string names;
+    for (const std::string& instance : fed) names += (names.empty() ? "" : " ") + instance;
+    std::cout << names << ": " << length << " um of trim below the split\n";
+    if (length >= shared_um) check::fail(__FILE__, __LINE__, names + " carry the shared trim again");
   }
 
   // the trims' capacitance, each with its driver's input, and bar 4
@@ -288,7 +289,8 @@ TEST(test_v3_shared_trim) {
   for (const gresik::PlanTrim& trim : plan.trims) {
     double capacitance = driver + per_um * static_cast<double>(trim.length) / problem.dbu;
     trims_ff += capacitance;
-    if (shared_segments.count(trim.segment) && trim.role == gresik::CellRole::Pad) shared_ff += capacitance;
+    gresik::Group group = groups.count(trim.segment) ? groups[trim.segment] : gresik::Group::Main;
+    if (owners[trim.segment] == members[group]) shared_ff += capacitance;
   }
   PlanRecords records = plan_records(plan, folder);
   std::vector<double> capacitance = records.figures("capacitance", 3);
@@ -349,14 +351,18 @@ TEST(test_v3_below_floor) {
   double half = problem.option("balance_band_ps", 0) / 2;
   double least = least_error(problem, low);
   std::cout << "least worst-corner error of any chain " << least << " ps\n";
+  for (const auto& [instance, left] : error)
+    std::cout << instance << " wants " << held.added[instance][0] << " / " << held.added[instance][1]
+              << " ps, left " << left[0] << " / " << left[1] << " ps\n";
+  for (const gresik::PlanTrim& trim : plan.trims)
+    std::cout << "trim " << trim.name << ": " << static_cast<double>(trim.length) / problem.dbu << " um on segment "
+              << trim.segment << "\n";
   std::map<std::string, std::string> reasons;
   for (const auto& [instance, text] : plan.unfixable)
     if (text.rfind("below the trims' floor", 0) == 0) reasons[instance] = text;
 
   for (const std::string& instance : crypto) {
     const std::array<double, 2>& left = error[instance];
-    std::cout << instance << " wants " << held.added[instance][0] << " / " << held.added[instance][1]
-              << " ps, left " << left[0] << " / " << left[1] << " ps\n";
     for (int c : {0, 1}) CHECK_NEAR(held.added[instance][c], low[c], 0.05);
     CHECK(left[0] > 0 && left[1] < 0);
     if (std::fabs(left[0] + left[1]) / 2 > half)
@@ -370,7 +376,7 @@ TEST(test_v3_below_floor) {
       continue;
     }
     const std::string& reason = reasons[instance];
-    std::cout << "  " << reason << "\n";
+    std::cout << instance << ": " << reason << "\n";
     size_t previous = 0;
     for (int c : {0, 1}) {
       const std::string& corner = problem.corners[c].name;

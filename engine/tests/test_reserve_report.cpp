@@ -1,7 +1,11 @@
 #include <algorithm>
 #include <array>
 #include <cmath>
+#include <filesystem>
 #include <iostream>
+#include <map>
+#include <set>
+#include <tuple>
 #include <string>
 #include <vector>
 
@@ -41,15 +45,134 @@ std::vector<std::array<double, 2>> sample(const gresik::RiseRange& range) {
   return rises;
 }
 
+// every (slow, fast) delay a removal can take out, at most one way of each
+// element, on a grid of 0.25 ps
+std::vector<std::array<double, 2>> removal_sums(const std::vector<gresik::RemovableElement>& reserve) {
+  std::map<std::pair<long, long>, std::array<double, 2>> sums = {{{0, 0}, {0, 0}}};
+  for (const gresik::RemovableElement& element : reserve) {
+    std::map<std::pair<long, long>, std::array<double, 2>> before = sums;
+    for (const std::array<double, 2>& way : element.removals)
+      for (const auto& [key, sum] : before) {
+        std::array<double, 2> next = {sum[0] + way[0], sum[1] + way[1]};
+        sums.emplace(std::make_pair(std::lround(next[0] * 4), std::lround(next[1] * 4)), next);
+      }
+  }
+  std::vector<std::array<double, 2>> found;
+  for (const auto& [key, sum] : sums) found.push_back(sum);
+  return found;
+}
+
+// (slow, fast) delay of each half-rate branch's own pads and trims, by the
+// chain stage figures of its cells and the trims' elements
+std::map<std::string, std::array<double, 2>> own_delay(const gresik::Problem& problem, const gresik::Plan& plan,
+                                                       const CornerLibraries& libraries) {
+  std::map<std::string, int> net_segment(plan.nets.begin(), plan.nets.end());
+  std::map<std::string, const gresik::CatalogCell*> catalog;
+  for (const gresik::CatalogCell& cell : problem.cells) catalog[cell.master] = &cell;
+  std::map<std::string, std::array<double, 2>> found;
+  for (const gresik::Partition& partition : problem.partitions) {
+    if (partition.group != gresik::Group::Half) continue;
+    int segment = -1;
+    for (const gresik::PlanConn& conn : plan.conns)
+      if (conn.instance == partition.instance && conn.pin == partition.clock_pin.pin && net_segment.count(conn.net))
+        segment = net_segment.at(conn.net);
+    if (segment < 0) {
+      check::fail(__FILE__, __LINE__, partition.instance + " is on no net of the plan");
+      continue;
+    }
+    std::array<double, 2>& delay = found[partition.instance];
+    delay = {0, 0};
+    std::set<std::string> drivers;
+    for (const gresik::PlanTrim& trim : plan.trims) {
+      if (trim.segment != segment || trim.role != gresik::CellRole::Pad) continue;
+      drivers.insert(trim.driver);
+      gresik::BalanceElement element = trim_element(problem, libraries, static_cast<double>(trim.length) / problem.dbu,
+                                                    width_factor(problem));
+      delay[0] += element.slow;
+      delay[1] += element.fast;
+    }
+    for (const gresik::PlanCell& cell : plan.cells) {
+      if (cell.segment != segment || cell.role != gresik::CellRole::Pad || drivers.count(cell.name)) continue;
+      const gresik::CatalogCell& master = *catalog.at(cell.master);
+      Stage stage = chain_stage(problem, libraries, master, cell_width_um(problem, master), width_factor(problem));
+      delay[0] += stage.delay[0];
+      delay[1] += stage.delay[1];
+    }
+  }
+  return found;
+}
+
+// The reduced first arrangement's problem as the tool wrote it, with each
+// Liberty file found again by its name: the partitions' views among the
+// cases, every other file in the kit.
+gresik::Problem first_arrangement() {
+  gresik::Problem problem = gresik::read_problem(cases + "/chip_a_reduced_problem.txt");
+  for (gresik::Corner& corner : problem.corners)
+    for (std::string& file : corner.liberty_files) {
+      std::string name = std::filesystem::path(file).filename().string();
+      file = std::filesystem::exists(cases + "/" + name) ? cases + "/" + name : kit_lib(name);
+      if (!std::filesystem::exists(file)) check::fail(__FILE__, __LINE__, "no Liberty file " + name);
+    }
+  return problem;
+}
+
+// the widest spread of predicted latency at any corner, mode and side
+double planned_skew(const gresik::Plan& plan) {
+  std::map<std::tuple<std::string, std::string, gresik::Side>, std::pair<double, double>> range;
+  for (const gresik::Prediction& prediction : plan.predictions) {
+    auto key = std::make_tuple(prediction.corner, prediction.mode, prediction.side);
+    auto found = range.find(key);
+    if (found == range.end())
+      range[key] = {prediction.latency, prediction.latency};
+    else
+      found->second = {std::min(found->second.first, prediction.latency),
+                       std::max(found->second.second, prediction.latency)};
+  }
+  CHECK(!range.empty());
+  double widest = 0;
+  for (const auto& [key, span] : range) widest = std::max(widest, span.second - span.first);
+  return widest;
+}
+
+// A reserve sized for rises at ratios 1.3 to 2.1 up to a small magnitude
+// must leave the plan within the schedule's offset window and the balance
+// band. Those are the shares of the skew bar that the specification's
+// Budgets give the plan itself, 4 ps each at the 675 ps period, so 8 ps,
+// and the problem's own options are held to no more. The bad twin holds
+// the plan to no skew at all.
+void small_rise(double slow, double fast) {
+  gresik::Problem problem = first_arrangement();
+  problem.options["reserve_ratio_low"] = "1.3";
+  problem.options["reserve_ratio_high"] = "2.1";
+  problem.options["reserve_slow_ps"] = std::to_string(slow);
+  problem.options["reserve_fast_ps"] = std::to_string(fast);
+  const double budget = 8;
+  CHECK(problem.options.count("offset_window_ps") && problem.options.count("balance_band_ps"));
+  double limit = std::min(budget, problem.option("offset_window_ps", 0) + problem.option("balance_band_ps", 0));
+  if (check::bad) limit = 0;
+
+  gresik::Plan plan = gresik::plan_trunk(problem);
+  double skew = planned_skew(plan);
+  std::cout << "rises up to " << slow << " / " << fast << " ps: planned skew " << skew << " ps, limit " << limit
+            << " ps\n";
+  if (skew > limit)
+    check::fail(__FILE__, __LINE__, "planned skew " + std::to_string(skew) + " ps exceeds " + std::to_string(limit));
+}
+
 }  // namespace
 
 // A first plan with the one-stage reserve, the default, states the range of
 // rises that its reserve takes back: up to a magnitude at each corner, at
-// slow-to-fast ratios from a low to a high end. Every rise of that range on
-// the specification's sample must be taken back by the plan's removable
-// elements, with one or two balance elements put back, within half the
-// balance band at both corners. The bad twin checks rises up to the whole
-// reserve plus 10 ps at each corner, which nothing takes back.
+// slow-to-fast ratios from a low to a high end. A rise is taken back when
+// every half-rate branch can be given new pads of its own for what is left,
+// as incremental mode gives them: for some removal from the reserve (at
+// most one way of each element), the branch's own pads less the rise plus
+// the removal must be met by pads and trims within half the balance band at
+// both corners and keep the floor of pad delay within a quarter of the
+// band. Every rise of the range on the specification's sample must be taken
+// back. A branch's own pads are timed here by their chain stage figures. The
+// bad twin checks rises up to the whole reserve and the largest branch's own
+// pads plus 10 ps at each corner, which nothing takes back.
 TEST(test_reserve_range_reported) {
   gresik::Problem problem = one_stage_case();
   gresik::Plan plan = gresik::plan_trunk(problem);
@@ -66,24 +189,52 @@ TEST(test_reserve_range_reported) {
   CHECK(reported[0] <= problem.option("reserve_slow_ps", 70) + 1e-6);
   CHECK(reported[1] <= problem.option("reserve_fast_ps", 40) + 1e-6);
 
+  CornerLibraries libraries = corner_libraries(problem);
+  std::map<std::string, std::array<double, 2>> own = own_delay(problem, plan, libraries);
+  std::array<double, 2> largest = {0, 0};
+  for (const auto& [instance, delay] : own) {
+    std::cout << instance << ": own pads " << delay[0] << " / " << delay[1] << " ps\n";
+    for (int c : {0, 1}) largest[c] = std::max(largest[c], delay[c]);
+  }
+  CHECK(!own.empty());
+
   gresik::RiseRange range;
-  range.slow = check::bad ? whole[0] + 10 : reported[0];
-  range.fast = check::bad ? whole[1] + 10 : reported[1];
+  range.slow = check::bad ? whole[0] + largest[0] + 10 : reported[0];
+  range.fast = check::bad ? whole[1] + largest[1] + 10 : reported[1];
   range.ratio_low = reported[2];
   range.ratio_high = reported[3];
-  double half = problem.option("balance_band_ps", 0) / 2;
-  CHECK(half > 0);
-  Absorber absorber(reserve, additions(problem));
+  std::vector<gresik::BalanceElement> elements = additions(problem);
+  std::array<double, 2> floor = {1e18, 1e18};
+  for (const gresik::BalanceElement& pad : pad_elements(problem, libraries))
+    for (int c : {0, 1}) floor[c] = std::min(floor[c], c ? pad.fast : pad.slow);
+  double band = problem.option("balance_band_ps", 0), step = problem.option("dp_step_ps", 1);
+  CHECK(band > 0);
+  std::vector<std::array<double, 2>> removals = removal_sums(reserve);
+
   int missed = 0, checked = 0;
   for (const std::array<double, 2>& rise : sample(range)) {
     ++checked;
-    Absorber::Nearest left = absorber.nearest(rise, half);
-    if (left.worst <= half + 1e-9) continue;
-    if (++missed <= 5)
-      std::cout << "rise " << rise[0] << " / " << rise[1] << " ps is left " << left.error[0] << " / "
-                << left.error[1] << " ps\n";
+    for (const auto& [instance, delay] : own) {
+      bool taken = false;
+      double nearest = 1e18;
+      for (const std::array<double, 2>& removed : removals) {
+        double want[2] = {delay[0] - rise[0] + removed[0], delay[1] - rise[1] + removed[1]};
+        if (want[0] < floor[0] - band / 4 || want[1] < floor[1] - band / 4) continue;
+        gresik::BalanceResult built = gresik::balance(elements, want[0], want[1], step);
+        nearest = std::min(nearest, built.error);
+        if (built.error <= band / 2 + 1e-9) {
+          taken = true;
+          break;
+        }
+      }
+      if (taken) continue;
+      if (++missed <= 5)
+        std::cout << "rise " << rise[0] << " / " << rise[1] << " ps is not taken back on " << instance
+                  << (nearest < 1e17 ? ", nearest error " + std::to_string(nearest) + " ps" : ", below the floor")
+                  << "\n";
+    }
   }
-  std::cout << checked << " rises checked, " << missed << " not taken back\n";
+  std::cout << checked << " rises checked, " << missed << " branch cases not taken back\n";
   CHECK(checked > 0);
   CHECK(missed == 0);
 }
@@ -115,5 +266,11 @@ TEST(test_reserve_range_short) {
   std::cout << message << "\n";
   CHECK(check::contains(message, "slow") && check::contains(message, "fast"));
 }
+
+TEST(test_reserve_small_rise_23) { small_rise(23, 16); }
+
+TEST(test_reserve_small_rise_30) { small_rise(30, 20); }
+
+TEST(test_reserve_small_rise_50) { small_rise(50, 35); }
 
 TEST_MAIN
