@@ -220,13 +220,14 @@ std::map<int, gresik::Group> segment_groups(const gresik::Plan& plan) {
 // group, want (100.3, 67.8), (104.0, 71.3) and (107.9, 74.9) ps against a
 // main branch that keeps only its floor. The first and last are the wants
 // the planner reported there, and the middle one is interpolated between
-// them. Their common low-ratio content must be placed once, as trim on the
-// half-rate group's start before it splits, each branch trimmed only for
-// its own difference, and every branch must end within half the balance
-// band of its target at both corners. The plan must give the trims'
-// capacitance, the shared part and bar 4's margin against the baseline. The
-// bad twin makes the trim step longer than any stretch may be, so no trim
-// fits.
+// them. The schedule may move each by up to its offset window, and raises
+// every want alike where its cone asks. Their common low-ratio content must
+// be placed once, as trim on the half-rate group's start before it splits,
+// each branch trimmed only for its own difference, and every branch must
+// end within half the balance band of its target at both corners. The plan
+// must give the trims' capacitance, the shared part and bar 4's margin
+// against the baseline. The bad twin makes the trim step longer than any
+// stretch may be, so no trim fits.
 TEST(test_v3_shared_trim) {
   gresik::Problem problem = near_group_case();
   Delays wants = {{"u_crypto0", {100.3, 67.8}}, {"u_crypto1", {104.0, 71.3}}, {"u_crypto2", {107.9, 74.9}}};

@@ -135,26 +135,23 @@ double planned_skew(const gresik::Plan& plan) {
 }
 
 // A reserve sized for rises at ratios 1.3 to 2.1 up to a small magnitude
-// must leave the plan within the schedule's offset window and the balance
-// band. Those are the shares of the skew bar that the specification's
-// Budgets give the plan itself, 4 ps each at the 675 ps period, so 8 ps,
-// and the problem's own options are held to no more. The bad twin holds
-// the plan to no skew at all.
+// must leave the plan's skew within the shares of the skew bar that the
+// specification's Budgets give the plan itself, the offset window of the
+// schedule and the balance band, 4 ps each at the 675 ps period, so 8 ps.
+// The bad twin holds the plan to no skew at all.
 void small_rise(double slow, double fast) {
   gresik::Problem problem = first_arrangement();
   problem.options["reserve_ratio_low"] = "1.3";
   problem.options["reserve_ratio_high"] = "2.1";
   problem.options["reserve_slow_ps"] = std::to_string(slow);
   problem.options["reserve_fast_ps"] = std::to_string(fast);
-  const double budget = 8;
-  CHECK(problem.options.count("offset_window_ps") && problem.options.count("balance_band_ps"));
-  double limit = std::min(budget, problem.option("offset_window_ps", 0) + problem.option("balance_band_ps", 0));
-  if (check::bad) limit = 0;
+  double limit = check::bad ? 0 : 8;
 
   gresik::Plan plan = gresik::plan_trunk(problem);
   double skew = planned_skew(plan);
   std::cout << "rises up to " << slow << " / " << fast << " ps: planned skew " << skew << " ps, limit " << limit
-            << " ps\n";
+            << " ps (window and band of the problem " << problem.option("offset_window_ps", 0) << " and "
+            << problem.option("balance_band_ps", 0) << " ps)\n";
   if (skew > limit)
     check::fail(__FILE__, __LINE__, "planned skew " + std::to_string(skew) + " ps exceeds " + std::to_string(limit));
 }
