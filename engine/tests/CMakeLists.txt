@@ -112,4 +112,7 @@ gresik_tests(test_low_ratio
 
 gresik_tests(test_reserve_report
   test_reserve_range_reported
-  test_reserve_range_short)
+  test_reserve_range_short
+  test_reserve_small_rise_23
+  test_reserve_small_rise_30
+  test_reserve_small_rise_50)

@@ -165,8 +165,8 @@ void small_rise(double slow, double fast) {
 // as incremental mode gives them: for some removal from the reserve (at
 // most one way of each element), the branch's own pads less the rise plus
 // the removal must be met by pads and trims within half the balance band at
-// both corners and keep the floor of pad delay within a quarter of the
-// band. Every rise of the range on the specification's sample must be taken
+// both corners and keep at least one pad element's floor, within a quarter
+// of the band. Every rise of the range on the specification's sample must be taken
 // back. A branch's own pads are timed here by their chain stage figures. The
 // bad twin checks rises up to the whole reserve and the largest branch's own
 // pads plus 10 ps at each corner, which nothing takes back.
