@@ -131,8 +131,8 @@ gresik::Problem with_wants(gresik::Problem problem, const Delays& wants, const s
       for (int c : {0, 1}) latest[c] = std::max(latest[c], bare.at(partition.instance)[c]);
   for (const gresik::Partition& partition : problem.partitions)
     for (int c : {0, 1}) {
-      double lead = partition.group == gresik::Group::Half ? wants.at(partition.instance)[c] - floor[c] : 0;
-      insertion[partition.instance][c] = base[c] + latest[c] - bare.at(partition.instance)[c] - lead;
+      double ahead = partition.group == gresik::Group::Half ? wants.at(partition.instance)[c] - floor[c] : 0;
+      insertion[partition.instance][c] = base[c] + latest[c] - bare.at(partition.instance)[c] - ahead;
     }
   write_views(problem, insertion, folder);
 
