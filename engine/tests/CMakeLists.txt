@@ -5,7 +5,9 @@ set(case_dir ${PROJECT_SOURCE_DIR}/tests/cases/engine)
 # Tests of the specification that the engine does not yet meet. Each stays
 # registered under the label "miss", is reported by make unit, and is listed
 # in the README's known issues. Its bad twin is run with the others.
-set(known_misses test_u1_trim_balance test_u1_trim_delay)
+set(known_misses test_u1_trim_balance test_u1_trim_delay
+  test_v3_shared_trim test_v3_below_floor
+  test_reserve_small_rise_23 test_reserve_small_rise_30 test_reserve_small_rise_50)
 
 function(gresik_tests program)
   add_executable(${program} ${program}.cpp)
@@ -115,3 +117,14 @@ add_test(NAME test_release_version_bad
          COMMAND ${CMAKE_COMMAND} -DENGINE=$<TARGET_FILE:gresik-engine> -DPACKAGE_DIR=${package_dir}
                  -DEXPECTED=${PROJECT_VERSION}.9 -P ${CMAKE_CURRENT_SOURCE_DIR}/check_version.cmake)
 set_tests_properties(test_release_version_bad PROPERTIES WILL_FAIL TRUE)
+
+gresik_tests(test_low_ratio
+  test_v3_shared_trim
+  test_v3_below_floor)
+
+gresik_tests(test_reserve_report
+  test_reserve_range_reported
+  test_reserve_range_short
+  test_reserve_small_rise_23
+  test_reserve_small_rise_30
+  test_reserve_small_rise_50)
