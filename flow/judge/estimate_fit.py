@@ -16,7 +16,7 @@ def terms(row):
             float(row['gr_over_um']), float(row['gr_beside_um']), float(row['gr_neighbour_um']), 1.0]
 
 
-def solve(rows, values):
+def solve(rows, values, names=TERMS):
     """least squares by the normal equations, no intercept but the net term"""
     size = len(rows[0])
     matrix = [[sum(row[i] * row[j] for row in rows) for j in range(size)] for i in range(size)]
@@ -24,7 +24,7 @@ def solve(rows, values):
     for k in range(size):
         pivot = max(range(k, size), key=lambda i: abs(matrix[i][k]))
         if abs(matrix[pivot][k]) < 1e-9:
-            sys.exit(f'estimate_fit: the calibration nets do not determine the {TERMS[k]} term')
+            sys.exit(f'estimate_fit: the calibration nets do not determine the {names[k]} term')
         matrix[k], matrix[pivot] = matrix[pivot], matrix[k]
         vector[k], vector[pivot] = vector[pivot], vector[k]
         for i in range(k + 1, size):
@@ -70,6 +70,7 @@ if len(tops) < 2:
     sys.exit('estimate_fit: at least two calibration tops are needed')
 
 nets = []
+routed = []
 settings = None
 for name, path in tops:
     top_settings, rows = read_trace(path)
@@ -78,6 +79,8 @@ for name, path in tops:
     settings = top_settings
     for row in rows:
         nets.append((name, terms(row), float(row['extracted_fF']), float(row['ohm']), float(row['gr_fF'])))
+        routed.append(([float(row['m6_um']) + float(row['m7_um']), float(row['lower_um']), float(row['vias'])],
+                       float(row['extracted_fF']), float(row['ohm'])))
 
 rows = [net[1] for net in nets]
 cap = solve(rows, [net[2] for net in nets])
@@ -95,13 +98,17 @@ for name, _ in tops:
                    max(fitted, key=abs), math.sqrt(sum(value * value for value in before) / len(mine)),
                    max(before, key=abs), len(long_nets)))
 
-# The layer figures are the mean over the calibration nets of what the fit
-# gives per um of clock wire, so that the engine's span model sees the
-# average trunk. The timing jobs scale each net to its own environment.
-clock_length = sum(net[1][0] for net in nets)
-mean_cap = sum(sum(a * b for a, b in zip(net[1], cap)) * net[1][0] / (net[1][0] + net[1][1])
-               for net in nets if net[1][0] > 0) / clock_length
-mean_res = res[0] + res[2] * sum(net[1][2] for net in nets) / sum(net[1][0] + net[1][1] for net in nets)
+# The layer figures are those of the engine's own span model: the routed
+# nets' extracted resistance and capacitance fitted on wire per um of the
+# clock layers, per um below them and per via, as the engine adds the
+# platform's lower layers and vias itself. A mean of the environment fit per
+# um of clock wire counts the vias twice and made the span model 20 ps slow.
+long_routed = [net for net in routed if net[0][0] >= 20.0]
+if len(long_routed) < 3:
+    sys.exit('estimate_fit: fewer than three routed nets of 20 um on the clock layers')
+layer_res = solve([net[0] for net in long_routed], [net[2] for net in long_routed], ('clock', 'lower', 'via'))
+layer_cap = solve([net[0] for net in long_routed], [net[1] for net in long_routed], ('clock', 'lower', 'via'))
+mean_res, mean_cap = layer_res[0], layer_cap[0]
 
 with open(figures_path, 'w') as out:
     out.write(f'# written by flow/judge/estimate_fit.py ({command}) from {len(tops)} calibration tops '
