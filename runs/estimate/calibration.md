@@ -135,3 +135,61 @@ arrangements, a run of the test tops' flow with the new figures in its
 rounds (the after column re-times the trunk that the first figures planned;
 `build_clock_trunk -estimate` was run only on the small test design, two
 rounds, to see that it works), and a term that predicts the routed vias.
+
+## Second fit, all eight calibration tops
+
+The first fit was replaced before any full-size run used it. Two things
+changed, both at commit dc5d370 and the commit that follows it.
+
+The tree step of the reduced first arrangement, run with the first fit,
+planned 27.56 ps in its one round, against 18.23 ps in CI with the old
+figures: the engine predicted every main branch 17.8 to 21.8 ps later at
+the slow corner than its timing jobs measured. The layer figures had been
+the mean of the environment fit per um of clock wire (13.98 ohm and
+0.10536 fF per um), which holds the nets' vias and per-net terms, while the
+engine adds the platform's vias and lower layers itself. The layer figures
+are now a fit of the engine's own model on the routed nets (extracted
+resistance and capacitance against um on the clock layers, um below them
+and vias, nets with at least 20 um on the clock layers). With the routed
+fit on the first three tops (12.05 ohm and 0.0935 fF per um) the tree step
+still planned 31.60 ps in one round, the main branches 18.5 to 24.0 ps
+early against the engine. The engine times the short nets between the
+cells of a chain like any other wire, while the extraction, and the
+estimate, give them almost nothing (table above), so a branch with more
+pads runs earlier than the engine predicts. The refinement rounds feed
+that back; one round, as in CI, does not.
+
+The fit was then run again on all eight tops once the tall ones had routed
+(`make estimate-fit CALIBRATION_ROOT=<calibration checkout>`, 349 nets):
+
+| term | capacitance | resistance |
+|---|---|---|
+| clock, per um on M6 and M7 | 0.0953 fF | 13.85 ohm |
+| lower, per um below M6 | 0.1091 fF | 14.02 ohm |
+| over, per um over a partition | -0.0003 fF | 1.11 ohm |
+| beside, per um with a strap within 0.5 um | 0.0059 fF | -0.07 ohm |
+| neighbour, per um of other nets' routes in the same gcells | 0.0090 fF | 0.29 ohm |
+| net, each | 0.0049 fF | 73.2 ohm |
+
+With the tall and square outlines in, the partitions' own term falls to
+nothing and the neighbours' routes carry the difference: a trunk over a
+partition is heavier because the signal routes crowd M6 and M7 there, not
+because of the partition. The layer figures are 12.36 ohm and 0.0854 fF
+per um. Residual of the net capacitance, fit against the figures each top
+was built with:
+
+| top | nets | rms (fF) | worst (fF) | rms before (fF) | worst before (fF) |
+|---|---|---|---|---|---|
+| long_bottom_20 | 47 | 0.236 | -1.098 | 0.552 | +2.051 |
+| long_left_10 | 40 | 0.418 | +2.021 | 0.961 | -3.716 |
+| long_right_15 | 47 | 0.324 | +1.381 | 0.595 | +2.889 |
+| square_centre_10 | 44 | 0.494 | +2.815 | 1.041 | -4.677 |
+| square_left_15 | 41 | 0.531 | +2.612 | 0.641 | -2.389 |
+| square_right_20 | 38 | 0.586 | -2.890 | 0.860 | -2.817 |
+| tall_bottom_10 | 43 | 0.463 | -1.823 | 0.848 | -3.449 |
+| tall_centre_20 | 49 | 0.311 | +1.216 | 1.018 | -4.958 |
+
+Every calibration top is now in the fit, so a check on them is in sample.
+Both arrangements stay out of sample. The calibration tops were built with
+the first arrangement's old figures in their rounds and one round each;
+the fit reads their geometry and extraction, not their arrivals.
