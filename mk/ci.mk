@@ -38,9 +38,9 @@ ci-partitions:
 # dependents come from pattern rules too.
 ci-flow: ci-partitions ci-engine
 	$(CI_STAGE) top $(MAKE) --no-print-directory $(CI_REDUCED) CI_ROUTE_THREADS=6 -j 6 -k \
-	  check-reset check-reset-bad check-sdc check-sdc-bad check-top-bad judge-tool-a branch-diff-a \
+	  check-reset check-reset-bad check-sdc check-sdc-bad check-top-bad calibration-bad judge-tool-a branch-diff-a \
 	  build/reduced/chip_a/baseline/seed1/figures.tsv
-	$(CI_STAGE) judge-bad $(MAKE) --no-print-directory $(CI_REDUCED) -j 2 check-judge-bad check-trunk-bad
+	$(CI_STAGE) judge-bad $(MAKE) --no-print-directory $(CI_REDUCED) -j 3 check-judge-bad check-trunk-bad estimate-check-bad
 
 # Detailed routing gave byte-identical reduced tops on 4 and 6 threads, so
 # CI routes them on more threads than their other stages use.
