@@ -1250,6 +1250,15 @@ reserve is therefore the default, and the measured netlist drop (22.72 and
 15.99 ps, ratio 1.42) was absorbed within the band by it and the crypto
 branches' own pads.
 
+A small range adds little skew of its own. On the reduced first
+arrangement's problem, a range from 1.3 to 2.1 up to magnitudes of (23, 16),
+(30, 20) and (50, 35) ps plans 9.78, 9.81 and 9.48 ps of skew, where the
+one-stage reserve plans 12.19 ps. The widest spread is on the late side at
+the fast corner each time. Averaged over the two derate sides, the spread at
+that corner is 7.95, 7.97 and 7.66 ps, within the offset window and balance
+band of the Budgets (8 ps). The rest comes from each side's derate on the
+root segment and the trunk, which the Budgets count as the derate spread.
+
 Fit in place
 ~~~~~~~~~~~~
 
