@@ -65,6 +65,37 @@ the two derate sides stays under 8 ps at both corners. The rest is each
 side's derate on the root segment and the trunk. The full first
 arrangement's figures at these magnitudes were not traced again.
 
+## Second arrangement at full size
+
+The full-size second arrangement's problem, as the flow collected it, was
+planned offline with `gresik-engine plan` at 41bf93e, in 2 min 35 s. One
+trim of 175 um is laid on the half-rate group's start, in front of the
+reserve's last cell, and the planned skew is 10.95 ps (slow corner, late
+side).
+
+    trim gcts_half_trim_0 gcts_net_half_2 gcts_half_pad_1 gcts_half_reserve_2 175014 13 pad
+    capacitance 232.4742567461288 17.13009556954244 17.13009556954244
+    capacitance_bar 318.03 270.3255 37.85124325387119
+    reserve_range 17.400000000000002 6 1.9500000000000002 2.9000000000000004
+
+| branch | slow / fast, ps from the target | listed |
+|---|---|---|
+| u_crypto0 | -5.3 / +2.5 | wanted (105.1, 73.2) ps at 1.44, below the pads' 1.905 |
+| u_crypto1 | -4.1 / +3.0 | the same |
+| u_crypto2 | -0.5 / +0.1 | no |
+| u_hub | -1.2 / -2.7 | no |
+| u_link0 | -2.3 / -1.0 | no |
+| u_link1 | -0.8 / -0.3 | no |
+| u_link2 | +5.3 / +0.1 | no |
+| u_link3 | +0.9 / -2.7 | no |
+| u_link4 | +1.3 / -2.4 | no |
+| u_link5 | +1.5 / -3.0 | no |
+
+The figures are the means of the two derate sides in the func mode. The
+schedule pushed the crypto wants to the least ratio of the cone, 1.44. Six
+main branches end outside half the band (1.93 ps) without being listed,
+because only a want below the pads' ratios is listed for its error.
+
 ## Changes tried and dropped
 
 | change | effect on the cases | other tests |
