@@ -32,11 +32,13 @@ branch ends within half the band, and what is left is the crypto branches'
 own pads, whose steps leave up to 2.5 ps around a want at a ratio of 1.57.
 
 The pin transition of 54 ps has a cause of its own. At a 1.8 fF pin the
-buffers of the list give 9 to 21 ps and HB1xp67 about 47 ps at best, so
+buffers of the list give 9 to 21 ps and HB1xp67 about 48 ps at best, so
 the last driver is HB1xp67 and sits at the top of the band. Fed by the slow
-edge of a delay cell that ends the pads, the fit in place times it at
-49.1 to 50.6 ps with the cell on the pin, and placed on the nearest free
-site it comes to 52.3 to 54.4 ps.
+edge of the delay cell that ends the pads, it is timed at 50.6 ps by the fit
+in place, with the cell on the pin, and at 54.3 ps in the built trunk. The
+fit's own model gives 68.6 ps for the same cell 5 um from the pin, so the
+placed site is the likely cause of the difference, which was not confirmed.
+With buffers ending the pads the two figures are 49.1 and 52.3 ps.
 
 ## Want below the trims' floor
 
@@ -46,8 +48,11 @@ elements. Only u_crypto1 fails, with a mean of -2.51 ps against 1.93 ps.
 The shared trim is bounded at each corner by the want beyond the floor,
 which at a floor of two cells (54.5, 25.7 ps) leaves 5.5 ps at the slow
 corner, less than any trim, so every branch is met by cells alone. The fit
-in place keeps the answer with the least worse error, and 14.78 ps beats a
-more even answer a pad step away.
+in place keeps the answer with the least worse error. For u_crypto1 no
+chain with one pad added, dropped or swapped is more even within a quarter
+of the band of that error. Its last driver differs from the other two, a
+BUFx4 5 um from the pin where theirs are 30 um away, each chosen for the pin
+transition, and how much of its lean this explains was not traced.
 
 ## Small rises
 
@@ -101,13 +106,13 @@ because only a want below the pads' ratios is listed for its error.
 | change | effect on the cases | other tests |
 |---|---|---|
 | buffers last in every chain | main pin transition 54.3 to 52.3 ps, main fast error -2.5 to -4.0 ps | `test_incremental_pins_once` fails (a pad output in two conn records) |
-| target lowered to the branch nearest its floor, with buffers last | worst shared-trim error 3.7 to 3.2 ps | `test_pad_floor_one_cell`, `_stays_one` and `_feedback` fail |
+| target lowered to the branch nearest its floor, with buffers last and the wider search below | worst shared-trim error 3.7 to 3.2 ps | `test_pad_floor_one_cell`, `_stays_one` and `_feedback` fail |
 | target raised by the largest shortfall below the floor | crypto fast error up to +5.2 ps | not run |
 | schedule solved again after downsizing | main branches -3.9 / -3.0 ps, reduced problem 10.04 ps with a range | not run |
-| wider pad search and the most even answer for a below-pads want | u_crypto1 unchanged at (9.8, -14.8) ps | not run |
+| for a below-pads want, a wider pad search, or one pad added, dropped or swapped, keeping the most even answer | u_crypto1 at (7.7, -15.5) and (9.3, -15.2) ps | not run |
 
-No change to the planner is kept. The span buffers' downsizing is the likeliest
-cause in the shared-trim case, but both ways of taking it into the wants tried here made
-the case worse, and the specification's Topology records that downsizing
-before the wants planned 12.48 ps on the full first arrangement against
-4.28 ps.
+No change to the planner is kept. The span buffers' downsizing is the
+likeliest cause in the shared-trim case, but both ways of taking it into
+the target or the wants tried here made the case worse, and the
+specification's Topology records that downsizing before the wants planned
+12.48 ps on the full first arrangement against 4.28 ps.
