@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against concrete
 cases: the ordinary flow, limits and mode changes, and the budgets. A
 second pass added cases S1 to S4, and a third, after the trunk rule
-moved to minimum width and shared pads were hoisted, added T1 to T5, and
-the review of the second release's plan added the U rows.
+moved to minimum width and shared pads were hoisted, added T1 to T5, the
+review of the second release's plan added the U rows, and the review of
+its revision after the first full-size runs added the V rows.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. A row whose test does not yet exist says so in the last
@@ -264,11 +265,12 @@ column.
        window of every top is over the run-time budget.
      - medium
      - Per-rule counts on one set of windows for both tops, and markers on
-       the tool's shapes per via and per mm of trunk wire against those on
-       the baseline's clock network; judged rules fail on any excess.
-     - not yet run on the second release's tops; the per-rule comparison
-       and its bad input (``signoff-a-drc-compare-bad``) are the first
-       release's, and the per-via and per-mm count is not built
+       each top's own clock network (the cells not in the placed database
+       and every wire and via of their nets, grown by one pitch) per via
+       and per mm of its wire; judged rules fail on any excess.
+     - ``drc-compare-bad`` (in CI) on written inputs; ``signoff-a-drc-compare``,
+       ``-b`` and ``-d`` in ``make results``, not yet run on a full-size top
+       of the second release
    * - U5
      - Every trunk cell and net is dont-touch, so the delta's first removal
        stops with ODB-0362 and a connection to the group start's net with
@@ -280,3 +282,43 @@ column.
        previous change list's rule and dont-touch section again.
      - ``test_u5_delta_replay`` and ``test_u5_fail_after`` (tool tests, in
        CI); the full-size netlist drop's incremental run (runs/drop/tool.md)
+   * - V1
+     - No measured spread fits a re-derived extraction share: the second
+       arrangement's spread was 39.6 ps, and the window, band and model
+       shares already take 11 of the 27 ps.
+     - high
+     - The share stays 8 ps and is the estimate's pass criterion, with the
+       span limit and the trims' ratio floor frozen with it.
+     - ``make estimate-check`` per top (``-a``, ``-b``, calibration) and
+       ``estimate-check-bad`` (in CI); at full size the calibrated estimate
+       left 41.40 ps on the first arrangement (runs/estimate/full-size.md)
+   * - V2
+     - A fit pooled on both arrangements judges them in sample.
+     - high
+     - The figures are fitted once on generated calibration floorplans of
+       the reduced configuration that are never judged, and committed
+       before the full-size runs.
+     - ``make estimate-fit`` on tests/cases/calibration (eight tops,
+       runs/estimate/calibration.md, commit f14de5d before the full-size
+       tool runs); ``calibration-bad`` (in CI)
+   * - V3
+     - Pads at the farther group's start do not replace trim, and per-branch
+       trim chains cost about 68 fF where the second arrangement was
+       already over bar 4.
+     - high
+     - The nearer group's common low-ratio content is placed once as trim
+       on its start, branches are trimmed for their own difference, the
+       trims' capacitance is reported beside bar 4's margin, and a want
+       below the floor is listed by name.
+     - ``test_v3_shared_trim`` and ``test_v3_below_floor`` (listed misses,
+       runs/low_ratio_trace.md), ``test_u2_group_wire`` (passes); the
+       second arrangement's full-size run placed one 17.13 fF shared trim
+   * - V4
+     - A round on a scratch detailed route applies its correction
+       unmeasured, and the scratch route lacks the repair's signal wires.
+     - medium
+     - If that means is used, the corrected plan is timed on a second
+       detailed route before it is applied, with both routes' run time
+       stated.
+     - not used: the estimate was built by the first means (environment
+       figures from calibration floorplans), so no scratch route is made

@@ -531,30 +531,30 @@ capacitance and resistance to the sum of each term times its figure:
      - resistance
    * - ``clock``
      - um on the clock layers
-     - 0.0939 fF
-     - 13.47 ohm
+     - 0.0953 fF
+     - 13.85 ohm
    * - ``lower``
      - um below the clock layers
-     - 0.0959 fF
-     - 15.01 ohm
+     - 0.1091 fF
+     - 14.02 ohm
    * - ``over``
      - um over a partition, on any layer
-     - 0.0291 fF
-     - 2.96 ohm
+     - -0.0003 fF
+     - 1.11 ohm
    * - ``beside``
      - um with a supply strap of the same layer within 0.5 um of the
        centre line
-     - 0.0091 fF
-     - 0.41 ohm
+     - 0.0059 fF
+     - -0.07 ohm
    * - ``neighbour``
      - um of other nets' global routes in the same gcell row or column and
        layer, on the clock layers
-     - 0.0046 fF
-     - 0.13 ohm
+     - 0.0090 fF
+     - 0.29 ohm
    * - ``net``
      - one for each net
-     - 0.0029 fF
-     - 68.2 ohm
+     - 0.0049 fF
+     - 73.2 ohm
 
 The estimator takes no per-net figure, so the job writes its parasitics
 with ``-spef_file``, scales the network of each trunk net to the net's
@@ -562,20 +562,39 @@ totals, and reads the whole file back. Its file leaves out the capacitance
 of some nodes next to pins and vias while its net total holds it, so every
 other net is scaled back to its own total. Read back without figures of its
 own, the file gave the same arrivals as the estimator within 0.03 ps on the
-small test design. The clock layers are given 0.01398 kohm and 0.10536 fF
-per um with ``set_layer_rc``, the mean of the fit per um of clock wire,
-which the engine's span and trim model uses.
+small test design. The clock layers are given 0.01236 kohm and 0.0854 fF
+per um with ``set_layer_rc``, which the engine's span and trim model uses.
+These come from a second fit of the routed nets of at least 20 um on the
+clock layers, extracted resistance and capacitance against um on the clock
+layers, um below them and vias, because the engine adds the platform's
+lower layers and vias itself. A mean of the environment fit per um of
+clock wire counted the vias twice and put the engine's predictions 20 ps
+behind the timing jobs on the reduced first arrangement.
 
 The figures are fitted by ``make estimate-fit`` on calibration tops:
 outlines of the reduced configuration generated with other aspect ratios,
 root sides and channel widths, routed and extracted through the tool's
 flow and never judged. Each trunk net's extracted capacitance (ground and
 coupling) and resistance are fitted by least squares to its terms. The
-figures in ``flow/top/estimate.tsv`` came from the three 5 by 2 tops
-(long_bottom_20, long_left_10 and long_right_15, 134 nets), the record of
-the fit is ``runs/estimate/calibration.md``, and the capacitance residual
-per net was 0.19 to 0.33 fF rms against 0.55 to 0.96 fF with the figures
-fitted before on the first arrangement.
+figures in ``flow/top/estimate.tsv`` came from all eight calibration tops
+(349 nets), the record of the fit is ``runs/estimate/calibration.md``, and
+the capacitance residual per net was 0.24 to 0.59 fF rms against 0.55 to
+1.04 fF with the figures fitted before on the first arrangement.
+
+The estimate does not carry over to the full-size tops, and the test tops'
+flow does not use it. On the full first arrangement the tree step planned
+18.43 ps and 225.74 fF with it, and the judge measured 50.69 ps and
+285.20 fF after extraction, a spread of 41.40 ps of extracted less
+estimated arrival at the slow corner. The main group's nets over the
+partitions carried 43 to 60% more capacitance than estimated with no
+neighbouring global route, the router moved one net of 104 um below the
+clock layers and doubled its resistance, and nets below the clock layers
+extracted about twice the fit's resistance (runs/estimate/full-size.md).
+The reduced calibration tops hold too few signal routes over their
+partitions and too little trunk wire below M6 to fit these terms. The
+tree step of the test tops keeps the layer figures fitted on the first
+arrangement's routes (``flow/top/layer_rc_trunk.tcl``, ``-layer_rc``),
+and ``-estimate`` stays an option.
 
 ``make estimate-check`` checks the estimate on a routed top. It times the
 routed top on its SPEF with the tool's own timing jobs, times the tree
