@@ -174,16 +174,27 @@ as SPEF. The other nets keep the estimator's parasitics.
    * - ``beside``
      - um of route with a supply strap of the same layer within
        ``reach_um`` of the route's centre line
+   * - ``neighbour``
+     - um of other nets' global routes in the same gcell row or column and
+       layer, on the clock layers
    * - ``net``
      - one for every net
 
 A net's capacitance is the sum of each term times its ``cap`` figure, and
 its resistance the same with the ``res`` figures. The ``layer_rc`` lines
 give the clock layers' figures to ``set_layer_rc`` in every job (kohm and
-fF per um), as the mean of the fit over the calibration nets, so that the
-engine's span and trim model sees the average trunk. The file holds one
-record per line, tab-separated, and its first line names the procedure and
-command that wrote it. The test tops read ``flow/top/estimate.tsv``.
+fF per um), fitted on the calibration tops' routed nets against um on the
+clock layers, um below them and vias, which is the engine's own span and
+trim model. The file holds one record per line, tab-separated, and its
+first line names the procedure and command that wrote it.
+
+Note that the figures in ``flow/top/estimate.tsv`` did not carry over from
+the reduced calibration tops to the full-size first arrangement, where the
+trunk extracted 41.40 ps of spread against the estimate (the specification,
+Post-route estimate). The test tops' flow therefore times its rounds with
+``-layer_rc`` figures fitted on a routed top, and a new chip should be
+checked with ``make estimate-check`` on a routed top of its own size before
+``-estimate`` is relied on.
 
 The figures belong to a kit, a trunk rule and a supply grid, not to a
 chip. They are fitted once on calibration tops, which are generated reduced
