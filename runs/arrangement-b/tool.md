@@ -96,3 +96,49 @@ review U2.
 
 Seeds 2 and 3 were not routed. The DRC comparison, lvs and grid were not
 run on the tool's top.
+
+## Third attempt, the calibrated estimate and the shared trim
+
+The third attempt changed both causes of the first two at the tool: the
+timing jobs applied the post-route estimate fitted on the eight calibration
+floorplans (runs/estimate/calibration.md, committed at f14de5d before this
+run), and the planner laid the crypto engines' common low-ratio delay once,
+as a trim on the half-rate group's start. It ran in /work/runs at commit
+3b69635 on a placed database rebuilt from empty on this machine, four
+refinement rounds (1,435 s for the tree step), by
+`make CONFIG=full TOP=chip_b build/full/chip_b/gresik/seed1/figures.tsv`.
+
+The tree step planned 14.62 ps of skew (round 2 of 4 applied, round 1 at
+37.32 ps with a worst error of 36.02 ps) and 234.60 fF of trunk, of which
+17.13 fF is one 175 um shared trim (`gcts_half_trim_0`), against bar 4's
+270.33 fF. The three crypto engines were still listed short of low-ratio
+delay by 2.8 to 5.9 ps at the slow corner.
+
+```
+skew     MISSED tool 40.47 ps, bar 27.00 ps (baseline record 371.04 ps)
+setup    met    slow func: tool -233.42 ps, baseline record mean -504.96 ps, noise 0.03 ps
+cap      MISSED tool 286.59 fF, 90.1% of the baseline record's 318.03 fF
+hold     0 cross-partition violations at every corner and mode
+area     25,601.80 um2, router DRC 0, placement legal, 0 trunk violations
+```
+
+This time the main group, whose trunk runs over the partitions, came out
+within -2.08 to +3.20 ps of the estimate, and the half-rate group 35.20 to
+35.52 ps late:
+
+```
+# spread slow func late 37.60 ps (from -2.08 to 35.52)
+```
+
+The whole difference sits on the shared trim's net. `gcts_net_half_2`
+(179.5 um on the clock layers, the trim and its driver's stretch) was
+estimated at 17.22 fF and extracted at 26.41 fF, 0.144 fF per um, where its
+global route saw 11.1 um of neighbouring routes. A trim is laid along a
+channel, beside the top's own cells and the repair's signal wires, which
+the calibration tops' trunks, with no trim of that length, did not sample.
+The other half-rate nets were within 1.7 fF.
+
+The baseline was not rebuilt for this case on this machine (its seed-1
+route was stopped to free the machine for the first arrangement), so the
+run is judged against the frozen record's figures by hand, not by
+`compare.tcl`. Seeds 2 and 3 of the tool were not routed.
