@@ -47,8 +47,10 @@ routing, extraction and the judge, checks the constraints of both modes
 and the partitions' reset synchronizers beside them, judges the baseline
 again under a tightened slew limit that its root segment must fail, and
 requires the trunk check of the repair after global routing to refuse a
-resized trunk buffer (`check-trunk-bad`), and plants the faults whose
-checks run on the reduced flow. Every check that
+resized trunk buffer (`check-trunk-bad`), the post-route estimate's check
+to refuse figures with doubled capacitance (`estimate-check-bad`) and the
+floorplan to refuse bad calibration arrangements (`calibration-bad`), and
+plants the faults whose checks run on the reduced flow. Every check that
 is expected to fail on a bad input is run and must fail. The wall time of
 each stage is written to build/ci-times.txt and printed at the end.
 
