@@ -103,14 +103,20 @@ and -341.59 ps of setup WNS against the record's mean of -341.30 ps (noise
 process after routing and OpenRCX extraction, with the 5% derate. The main
 period is 675 ps in every case, so the skew bar is 27 ps.
 
-| bar | first arrangement, @A_COMMIT@ | second arrangement, best of four attempts | netlist drop, incremental, 4f9dbef |
+| bar | first arrangement, b24b1fa | second arrangement, best of four attempts | netlist drop, incremental, 4f9dbef |
 |---|---|---|---|
-| 1. skew, worst corner, mode and side | @A_SKEW@ (baseline 392.32) | **31.36 ps, missed** (attempt 2, baseline 371.04) | 13.16 ps (baseline 414.76) |
-| 2. cross-partition hold violations | @A_HOLD@ (baseline 0 slow, 1 fast) | 0 in every attempt | 0 (baseline 2 slow, 1 fast) |
-| 2. cross-partition setup WNS, slow func | @A_SETUP@ (baseline -341.59) | -111.10 to -233.42 ps (baseline -504.96) | +21.83 ps (baseline -361.42) |
-| 3. trunk violations, placement legal, router DRC | @A_VIOL@ | 0, yes, 0 in every attempt | 0, yes, 0 |
-| 3. total cell area | @A_AREA@ | 99.6% (attempts 1 and 3) | 99.31% |
-| 4. trunk capacitance, slow corner | @A_CAP@ | 267.88 fF, 84.2% (attempt 2) | 233.73 fF, 77.7% (baseline 300.94) |
+| 1. skew, worst corner, mode and side | 17.85 ps (baseline 392.32) | **31.36 ps, missed** (attempt 2, figures fitted on its own routes; baseline 371.04) | 13.16 ps (baseline 414.76) |
+| 2. cross-partition hold violations | 0 (baseline 0 slow, 1 fast) | 0 in every attempt | 0 (baseline 2 slow, 1 fast) |
+| 2. cross-partition setup WNS, slow func | +26.64 ps (baseline -341.59, record noise 0.43) | -111.10 to -233.42 ps (baseline -504.96) | +21.83 ps (baseline -361.42) |
+| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 in every attempt | 0, yes, 0 |
+| 3. total cell area | 99.40% | 99.6% (attempts 1 and 3) | 99.31% |
+| 4. trunk capacitance, slow corner | 233.52 fF, 79.5% (baseline 293.86) | 267.88 fF, 84.2% (attempt 2) | 233.73 fF, 77.7% (baseline 300.94) |
+
+The first arrangement's tool top at b24b1fa came out with the same skew
+and trunk capacitance as at commit c8632a8 (runs/arrangement-a/rebuild.md).
+Its baseline's seeds 2 and 3 were stopped to keep memory for the tool's
+routes, so `compare.tcl` was not run and the bars above were read from the
+judged figures against the frozen record.
 
 The second arrangement's four attempts, each judged after extraction
 (runs/arrangement-b/tool.md):
