@@ -103,14 +103,14 @@ and -341.59 ps of setup WNS against the record's mean of -341.30 ps (noise
 process after routing and OpenRCX extraction, with the 5% derate. The main
 period is 675 ps in every case, so the skew bar is 27 ps.
 
-| bar | first arrangement, b24b1fa | second arrangement, best of four attempts | netlist drop, incremental, 4f9dbef |
+| bar | first arrangement, b24b1fa | second arrangement, fourth attempt, b24b1fa | netlist drop, incremental, 4f9dbef |
 |---|---|---|---|
-| 1. skew, worst corner, mode and side | 17.85 ps (baseline 392.32) | **31.36 ps, missed** (attempt 2, figures fitted on its own routes; baseline 371.04) | 13.16 ps (baseline 414.76) |
-| 2. cross-partition hold violations | 0 (baseline 0 slow, 1 fast) | 0 in every attempt | 0 (baseline 2 slow, 1 fast) |
-| 2. cross-partition setup WNS, slow func | +26.64 ps (baseline -341.59, record noise 0.43) | -111.10 to -233.42 ps (baseline -504.96) | +21.83 ps (baseline -361.42) |
-| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 in every attempt | 0, yes, 0 |
-| 3. total cell area | 99.40% | 99.6% (attempts 1 and 3) | 99.31% |
-| 4. trunk capacitance, slow corner | 233.52 fF, 79.5% (baseline 293.86) | 267.88 fF, 84.2% (attempt 2) | 233.73 fF, 77.7% (baseline 300.94) |
+| 1. skew, worst corner, mode and side | 17.85 ps (baseline 392.32) | 15.37 ps (baseline 371.04) | 13.16 ps (baseline 414.76) |
+| 2. cross-partition hold violations | 0 (baseline 0 slow, 1 fast) | 0 | 0 (baseline 2 slow, 1 fast) |
+| 2. cross-partition setup WNS, slow func | +26.64 ps (baseline -341.59, record noise 0.43) | -170.68 ps (baseline -504.96, noise 0.03) | +21.83 ps (baseline -361.42) |
+| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
+| 3. total cell area | 99.40% | 99.64% | 99.31% |
+| 4. trunk capacitance, slow corner | 233.52 fF, 79.5% (baseline 293.86) | **302.39 fF, 95.1%, missed** (baseline 318.03) | 233.73 fF, 77.7% (baseline 300.94) |
 
 The first arrangement's tool top at b24b1fa came out with the same skew
 and trunk capacitance as at commit c8632a8 (runs/arrangement-a/rebuild.md).
@@ -126,13 +126,19 @@ The second arrangement's four attempts, each judged after extraction
 | 1 | 13a2f39 | layer figures fitted on the first arrangement's trunk | 16.42 ps | 34.89 ps | 279.36 fF, 87.8% |
 | 2 | bc3527b, scratch | layer figures fitted on this case's own routes (not committed, not allowed) | 18.59 ps | 31.36 ps | 267.88 fF, 84.2% |
 | 3 | 3b69635 | estimate fitted on calibration floorplans, shared low-ratio trim | 14.62 ps | 40.47 ps | 286.59 fF, 90.1% |
-| 4 | @B4_COMMIT@ | first arrangement's layer figures, shared low-ratio trim | 9.92 ps | @B4_SKEW@ | @B4_CAP@ |
+| 4 | b24b1fa | first arrangement's layer figures, shared low-ratio trim | 9.92 ps | 15.37 ps, met | 302.39 fF, 95.1% |
 
-The skew bar is missed in every attempt, each time by a route-to-extraction
-spread far over the 8 ps share. In attempts 1 and 2 the main group's long
-trunk over the partitions came out late, in attempt 3 the estimate held the
-main group within 3.2 ps but the shared trim's 175 um net in a channel
+The fourth attempt, with the landed flow, meets the skew bar and misses
+the capacitance bar. Every branch came out 16 to 35 ps late against the
+global routes, so the skew held while the trunk extracted 42.4 fF over the
+plan: the first arrangement's layer figures are light for this floorplan's
+trunk over the partitions, and the shared trim adds about 20 fF of wire.
+In attempts 1 and 2 the main group's long trunk over the partitions came
+out late against the half-rate group, and in attempt 3 the estimate held
+the main group within 3.2 ps but the shared trim's 175 um net in a channel
 extracted 53% over its estimate and took the half-rate group 35 ps late.
+Both second-arrangement runs of this session are judged against its frozen
+baseline record by hand, since its baseline was not routed again.
 The calibrated estimate also failed on the full first arrangement (41.40 ps
 of spread, 50.69 ps of skew, runs/estimate/full-size.md), so the test tops'
 flow keeps the layer figures fitted on the first arrangement's routes.

@@ -142,3 +142,48 @@ The baseline was not rebuilt for this case on this machine (its seed-1
 route was stopped to free the machine for the first arrangement), so the
 run is judged against the frozen record's figures by hand, not by
 `compare.tcl`. Seeds 2 and 3 of the tool were not routed.
+
+## Fourth attempt, the first arrangement's layer figures and the shared trim
+
+After the calibrated estimate failed on both arrangements, the flow's tree
+step went back to the layer figures fitted on the first arrangement's
+trunk (commit b24b1fa), keeping the planner's shared low-ratio trim. The
+tool's flow ran on a copy of the rebuilt placed database in a second
+checkout of commit 4e16807 (same tool and flow files as b24b1fa), four
+refinement rounds (669 s for the tree step, round 2 applied).
+
+The tree step planned 9.92 ps of skew and 259.97 fF of trunk, of which
+19.94 fF is one 175 um shared trim on the half-rate group's start, a bar 4
+margin of 10.36 fF on its own model.
+
+```
+skew     met    tool 15.37 ps (slow, early side), bar 27.00 ps (baseline record 371.04 ps)
+setup    met    slow func: tool -170.68 ps, baseline record mean -504.96 ps, noise 0.03 ps
+cap      MISSED tool 302.39 fF, 95.1% of the baseline record's 318.03 fF (bar 270.33 fF)
+hold     0 cross-partition violations at every corner and mode
+area     25,602.25 um2, 99.64% of the baseline record's, router DRC 0, placement legal, 0 trunk violations
+```
+
+| corner | skew late (ps) | skew early (ps) | cross setup WNS, func (ps) |
+|---|---|---|---|
+| slow | 11.86 | 15.37 | -170.68 |
+| fast | 8.49 | 9.71 | +98.17 |
+
+Every branch came out late against the global routes, so the skew held
+while the trunk grew by 42.4 fF:
+
+```
+# spread slow func late 18.11 ps (from 16.45 to 34.56)
+```
+
+The crypto engines came out 18.87 to 25.67 ps late, the main group 16.45
+to 34.56 ps. This is the first attempt that meets the skew bar. The
+capacitance bar is missed by 32.1 fF: the layer figures of the first
+arrangement's trunk (0.1015 fF per um) are light for this floorplan's
+trunk over the partitions (0.1316 fF per um in attempt 1's routes), so the
+planner's 259.97 fF extracted as 302.39 fF, and the shared trim adds about
+20 fF of wire that the first attempt did not have (279.36 fF there).
+
+The baseline was not rebuilt for this case, so the run is judged against
+the frozen record by hand. Seeds 2 and 3 of the tool, sign-off and the
+capacitance by part were not run.
