@@ -154,13 +154,13 @@ its figures are those of commit 4f9dbef (runs/drop/tool.md).
 | wire trim, the shared low-ratio trim and the reserve | built in the engine (plan version 2): trims at merge points, in the reserve, in a low-ratio branch's own pads and once on the nearer group's start; the one-stage reserve by default, with the rises it takes back in every first plan, and `-reserve_ratio` for a range (known issue 3) |
 | incremental mode (`-incremental`, `-instances`) | built; run on mini_top, on the reduced first arrangement's drop (user guide) and on the full-size netlist drop, where it met every bar |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md) |
-| second arrangement | placed (118,052 cells against an estimate of about 149,000), baseline frozen, four tool attempts, each missing the skew bar (known issue 2) |
+| second arrangement | placed (118,052 cells against an estimate of about 149,000), baseline frozen, four tool attempts; the fourth, with the landed flow, meets skew, hold, setup and bar 3 and misses the trunk capacitance bar (known issues 2 and 3) |
 | netlist drop | hardened with a result stage and one more tree level (rise 22.72 and 15.99 ps, ratio 1.42), abstract checked against the first one, placed, baseline frozen, every bar met by the incremental run |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
 | reduced configuration in CI, end to end | @CI_ROW@ |
 | post-route estimate (`-estimate`) | built, with a per-net trace (`make trace`), eight calibration floorplans (`make calibration`, tests/cases/calibration), the fit (`make estimate-fit`) and its check (`make estimate-check`, bad input in CI); not used by the test tops' flow, because it failed its check at full size (known issue 2) |
-| release 2.0 | not made: the version is set, and the second arrangement's skew bar, the release run from a clean checkout and the second release's full-size sign-off are open |
+| release 2.0 | not made: the version is set, and the second arrangement's capacitance bar, the netlist drop's run with the current tool, the release run from a clean checkout and the second release's full-size sign-off are open |
 
 ## Known issues
 
@@ -191,7 +191,13 @@ Each item gives its best figure and cause. The records are in runs/.
    lack the full size's signal density over the partitions and in the
    channels. The test tops' flow therefore keeps the figures fitted on the
    first arrangement's routes, which the specification no longer allows
-   for a judged case (runs/estimate/calibration.md, full-size.md).
+   for a judged case (runs/estimate/calibration.md, full-size.md). With
+   them the second arrangement's fourth attempt meets the skew bar
+   (15.37 ps) only because every branch came out 16 to 35 ps late alike
+   (spread 18.11 ps), and its trunk extracted 42.4 fF over the plan,
+   302.39 fF against the bar of 270.33 fF (95.1%, missed). Its best
+   capacitance, 267.88 fF (84.2%), came from the second attempt with
+   figures fitted on its own routes, which is not allowed.
 3. **Low-ratio delay and the reserve.** The planner lays the nearer
    group's common low-ratio delay once as a trim on its start (one 175 um
    trim of 17.13 to 19.94 fF on the second arrangement), but the crypto
