@@ -695,9 +695,10 @@ towards the hub is 4.93 ps later than its driver against the estimate, the
 sink towards ``u_link0`` 0.74 ps earlier. The net was routed with 45 vias
 and extracted 256 ohm over the fit. A scale per net keeps the global
 route's tree and can't move one sink against another, and the global
-route's layer changes do not predict the routed vias. The two tall
-calibration tops (tall_bottom_10 and tall_centre_20) and the full-size
-tops of both arrangements have not been checked with these figures.
+route's layer changes do not predict the routed vias. These figures
+are those of the first fit, on three tops. The full-size tops timed with
+the second fit (all eight tops) are given below and in Post-route
+estimate.
 
 Earlier full runs, measured with ``make branch-diff-a`` against the layer
 figures of their own run (slow corner, late side):
@@ -729,6 +730,18 @@ figures of their own run (slow corner, late side):
    * - commit 13a2f39, second arrangement
      - 39.6
      - 34.9
+   * - commit 3b69635, first arrangement, calibrated estimate
+     - 41.4
+     - 50.7
+   * - commit 3b69635, second arrangement, calibrated estimate
+     - 37.6
+     - 40.5
+   * - commit b24b1fa, first arrangement
+     - 17.3
+     - 17.9
+   * - commit b24b1fa, second arrangement
+     - 18.1
+     - 15.4
 
 Measured on the run of commit eb3af56 (``make CONFIG=full judge-tool-a``),
 the shares stand as follows. The skew bar is met with 15 ps to spare,
