@@ -312,7 +312,10 @@ column.
        below the floor is listed by name.
      - ``test_v3_shared_trim`` and ``test_v3_below_floor`` (listed misses,
        runs/low_ratio_trace.md), ``test_u2_group_wire`` (passes); the
-       second arrangement's full-size run placed one 17.13 fF shared trim
+       second arrangement's full-size runs placed one shared trim of 17.13
+       and 19.94 fF and still listed the crypto engines short by up to
+       5.9 ps; the fourth attempt met the skew bar at 15.37 ps and missed
+       bar 4 at 95.1% (runs/arrangement-b/tool.md)
    * - V4
      - A round on a scratch detailed route applies its correction
        unmeasured, and the scratch route lacks the repair's signal wires.
