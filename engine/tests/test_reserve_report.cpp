@@ -254,8 +254,13 @@ TEST(test_reserve_range_short) {
           pad.slow / pad.fast > steepest[0] / steepest[1])
         steepest = {pad.slow, pad.fast};
   std::array<double, 2> largest = {4 * trim.slow + 5 * steepest[0], 4 * trim.fast + 5 * steepest[1]};
-  problem.options["reserve_slow_ps"] = std::to_string(std::ceil(largest[0] + 20));
-  problem.options["reserve_fast_ps"] = std::to_string(std::ceil(largest[1] + 20));
+
+  // the one-stage reserve keeps its own magnitude, because a pad chain
+  // balanced for the range asked here takes over half an hour to plan
+  if (!check::bad) {
+    problem.options["reserve_slow_ps"] = std::to_string(std::ceil(largest[0] + 20));
+    problem.options["reserve_fast_ps"] = std::to_string(std::ceil(largest[1] + 20));
+  }
   std::cout << "largest reserve " << largest[0] << " / " << largest[1] << " ps, range asked "
             << problem.options["reserve_slow_ps"] << " / " << problem.options["reserve_fast_ps"] << " ps\n";
 
