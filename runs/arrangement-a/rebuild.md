@@ -41,7 +41,9 @@ gresik-cts: skew 7.19 ps, capacitance trunk 205.58 fF, trims 0.00 fF, shared 0.0
 the rebuilt baseline: grid passed (7 of 7 items, 756 s), lvs open on 6 of
 7 items (1,448 s; the well item that stands in signoff/pending, since it
 counts taps among the top's own masters only), antenna not applicable, and
-`well_taps: 2726 n-wells, 0 with logic and no tap`. @TOOL_SIGNOFF@
+`well_taps: 2726 n-wells, 0 with logic and no tap`. The same on the tool's top (`SIGNOFF_FLOW=gresik`): grid passed (7 of 7,
+86 s), lvs open on the same well item alone (6 of 7, 759 s), and
+`well_taps: 2726 n-wells, 0 with logic and no tap`.
 
 ## Not run
 
