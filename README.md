@@ -158,7 +158,7 @@ its figures are those of commit 4f9dbef (runs/drop/tool.md).
 | netlist drop | hardened with a result stage and one more tree level (rise 22.72 and 15.99 ps, ratio 1.42), abstract checked against the first one, placed, baseline frozen, every bar met by the incremental run |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
-| reduced configuration in CI, end to end | @CI_ROW@ |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 799e979 on this machine (8,071 s under heavy load); on commit b24b1fa every stage passed (tool 23.79 ps of skew on the reduced first arrangement, as before) @CI4_STATE@ (runs/ci-time.md) |
 | post-route estimate (`-estimate`) | built, with a per-net trace (`make trace`), eight calibration floorplans (`make calibration`, tests/cases/calibration), the fit (`make estimate-fit`) and its check (`make estimate-check`, bad input in CI); not used by the test tops' flow, because it failed its check at full size (known issue 2) |
 | release 2.0 | not made: the version is set, and the second arrangement's capacitance bar, the netlist drop's run with the current tool, the release run from a clean checkout and the second release's full-size sign-off are open |
 
@@ -285,7 +285,14 @@ Each item gives its best figure and cause. The records are in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** @CI_TIME@
+13. **CI time.** CI was not run on an idle machine after the second
+    release's tests were added, so the 20-minute aim is not shown to hold.
+    Under the full-size runs' load the unit tests took 3,747 s of ctest
+    time at three jobs, 2,162 s of it in one bad twin that planned a pad
+    chain of some 400 ps; that twin now takes 45 s (commit 9c2367e). The
+    new small-rise and low-ratio tests take 60 to 200 s each under load,
+    and the sources' planted faults run the unit suite again in copies
+    (runs/ci-time.md).
 14. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
@@ -335,14 +342,19 @@ Each item gives its best figure and cause. The records are in runs/.
     their crypto ports are tied off, so their lane payload is not forwarded
     (tests/cases/chip_b/README.rst). A hub_b configuration of the hub's
     testbench was not built, because that testbench fixes the port counts.
-19. **Second release's checks not yet run at full size.** The DRC
-    comparison per rule and per via and per mm of each top's own clock
-    network (design review U4), lvs, grid and the well check are targets of
-    `make results` for every top of the three cases, with the comparison's
-    bad input in CI, but none was run on a full-size top of the second
-    release. `make results` routes and judges the tool's seeds 2 and 3 for
-    every tool flow, checked with `make -n` only. The release run from a
-    clean checkout has not been made.
+19. **Second release's sign-off at full size.** lvs, grid and the well
+    check were run on the rebuilt first arrangement's baseline and tool
+    tops and on the second arrangement's fourth attempt: grid passed on
+    all three, lvs is open on signoff's well item alone (it counts taps
+    among the top's own masters, signoff/pending), and no n-well with
+    logic lacks a tap (2,726 and 2,738 n-wells). The DRC comparison per
+    rule and per via and per mm of each top's own clock network (design
+    review U4) was not run on a full-size top of the second release, nor
+    was any sign-off item on the netlist drop's tops or the second
+    arrangement's baseline. Its bad input runs in CI. `make results`
+    routes and judges the tool's seeds 2 and 3 for every tool flow, checked
+    with `make -n` only. The release run from a clean checkout has not been
+    made.
 20. **Order of runs on the second arrangement.** The tool's tree step on
     chip_b was started once by mistake before its baseline record landed,
     and stopped within a minute, before any result; its folder was deleted
@@ -368,7 +380,15 @@ Each item gives its best figure and cause. The records are in runs/.
     extension's Tcl commands each check their arguments in the usual few
     lines. A full and an incremental run end with the same seven lines
     except for what they apply (the change list or the delta), and the
-    three case blocks of mk/results.mk differ in their targets.
+    three case blocks of mk/results.mk differ in their targets. Of the
+    second release's additions, `duplicates --change --base 799e979` lists
+    35 pairs: 28 between the generated calibration cases' params.mk and
+    arrangement tables (written by one generator, kept as files so that
+    each case is built like any other), 6 between engine test files and
+    the Liberty generators of tests/cases/engine (a few lines of problem
+    set-up each), and the wire walk of tcl/gresik/environment.tcl against
+    flow/top/layer_rc.tcl (12 lines), left because the flow's fit does not
+    load the tool's package.
 22. **Runs not repeated on the rebuilt machine.** The netlist drop (its
     partition, baseline, incremental and from-scratch runs) was not run
     again after the planner's shared trim and the factoring of the Tcl

@@ -150,3 +150,33 @@ The idle-machine time after the changes was not measured. Engine builds
 in the copies of the planted faults were not shared, and fault 6 is
 caught only by test_balance_step_rounding, the 67th of 74 unit tests, so
 its row still runs most of the unit tests.
+
+## Second release, on the rebuilt machine
+
+`.ci/run` passed on a clean clone of commit 799e979 with an empty HOME
+(ci1) in 8,071 s, beside the full-size partitions and five other runs
+(load average 25 to 50): engine 134 s, partitions 2,435 s. A clean clone
+of commit b24b1fa (ci4, the flow and tool of the landing, before the test
+change below) ran beside the full-size routes:
+
+| stage | ci1, 799e979 (s) | ci4, b24b1fa (s) |
+|---|---|---|
+| engine | 134 | 123 |
+| partitions | 2,435 | 1,185 |
+| top | | 1,758 |
+| judge-bad | | 124 |
+| mutants-flow | 321 | 288 |
+| checks (unit tests, sources' planted faults) | | @CHECKS@ |
+| total | 8,071 | @CI4_TOTAL@ |
+
+The checks became the longest path. `make unit` took 3,747 s of ctest
+time at three jobs in ci4, of which 2,162 s was one bad twin,
+test_reserve_range_short_bad, which asked the one-stage reserve for a
+magnitude beyond the largest range reserve, so that the planner balanced
+a pad chain of some 400 ps. The planted faults of the sources run the unit
+suite again in a copy, that test included. The twin now keeps the
+one-stage reserve's own magnitude (45 s, still failing as it must;
+commit 9c2367e). The other new tests take 60 to 200 s each under load
+(the small-rise tests and their twins plan the reduced first
+arrangement's problem). No run on an idle machine was made after the
+change, so the 20-minute aim is not shown to hold.

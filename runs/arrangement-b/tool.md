@@ -184,6 +184,12 @@ trunk over the partitions (0.1316 fF per um in attempt 1's routes), so the
 planner's 259.97 fF extracted as 302.39 fF, and the shared trim adds about
 20 fF of wire that the first attempt did not have (279.36 fF there).
 
+Sign-off on this top (`make CONFIG=full SIGNOFF_FLOW=gresik signoff-b-lvs
+signoff-b-wells`): grid passed (7 of 7 items, 112 s), lvs open on
+signoff's well item alone (6 of 7, 912 s, the row in signoff/pending), and
+`well_taps: 2738 n-wells, 0 with logic and no tap`. The trunk is drawn in
+trunk-tool-attempt4.png.
+
 The baseline was not rebuilt for this case, so the run is judged against
-the frozen record by hand. Seeds 2 and 3 of the tool, sign-off and the
-capacitance by part were not run.
+the frozen record by hand. Seeds 2 and 3 of the tool, the DRC comparison,
+signoff's other items and the capacitance by part were not run.
