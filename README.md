@@ -158,7 +158,7 @@ its figures are those of commit 4f9dbef (runs/drop/tool.md).
 | netlist drop | hardened with a result stage and one more tree level (rise 22.72 and 15.99 ps, ratio 1.42), abstract checked against the first one, placed, baseline frozen, every bar met by the incremental run |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 799e979 on this machine (8,071 s under heavy load); on commit b24b1fa every stage passed (tool 23.79 ps of skew on the reduced first arrangement, as before) @CI4_STATE@ (runs/ci-time.md) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 799e979 on this machine (8,071 s under heavy load); on commit b24b1fa every stage passed (tool 23.79 ps of skew on the reduced first arrangement, as before), up to the planted faults of the sources, which were still running beside the full-size routes when this landed (runs/ci-time.md) |
 | post-route estimate (`-estimate`) | built, with a per-net trace (`make trace`), eight calibration floorplans (`make calibration`, tests/cases/calibration), the fit (`make estimate-fit`) and its check (`make estimate-check`, bad input in CI); not used by the test tops' flow, because it failed its check at full size (known issue 2) |
 | release 2.0 | not made: the version is set, and the second arrangement's capacitance bar, the netlist drop's run with the current tool, the release run from a clean checkout and the second release's full-size sign-off are open |
 

@@ -166,8 +166,8 @@ change below) ran beside the full-size routes:
 | top | | 1,758 |
 | judge-bad | | 124 |
 | mutants-flow | 321 | 288 |
-| checks (unit tests, sources' planted faults) | | @CHECKS@ |
-| total | 8,071 | @CI4_TOTAL@ |
+| checks (unit tests, sources' planted faults) | | over 4,000, not finished when this was written |
+| total | 8,071 | not finished |
 
 The checks became the longest path. `make unit` took 3,747 s of ctest
 time at three jobs in ci4, of which 2,162 s was one bad twin,
