@@ -137,7 +137,7 @@ In attempts 1 and 2 the main group's long trunk over the partitions came
 out late against the half-rate group, and in attempt 3 the estimate held
 the main group within 3.2 ps but the shared trim's 175 um net in a channel
 extracted 53% over its estimate and took the half-rate group 35 ps late.
-Both second-arrangement runs of this session are judged against its frozen
+Both second-arrangement runs on the rebuilt machine are judged against its frozen
 baseline record by hand, since its baseline was not routed again.
 The calibrated estimate also failed on the full first arrangement (41.40 ps
 of spread, 50.69 ps of skew, runs/estimate/full-size.md), so the test tops'
