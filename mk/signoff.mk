@@ -90,7 +90,7 @@ $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds: $(SIGNOFF_RUNS)
 	  --output $(@D)/$(SIGNOFF_DESIGN).lyt --reference-dir $(@D) --lef-files $(SIGNOFF_KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SIGNOFF_MACRO_LEFS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SIGNOFF_DESIGN) -rd in_def=$(@D)/$(SIGNOFF_DESIGN).def \
-	  -rd in_files="$(foreach vt,R L SL,$(SIGNOFF_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SIGNOFF_GDS)" \
+	  -rd in_files="$(foreach vt,R L SL SRAM,$(SIGNOFF_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SIGNOFF_GDS)" \
 	  -rd seal_file="" -rd out_file=$@.tmp.gds -rd tech_file=$(@D)/$(SIGNOFF_DESIGN).lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/stream.log 2>&1 || { tail -n 5 $(@D)/stream.log; exit 1; }
 	mv $@.tmp.gds $@

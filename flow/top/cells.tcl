@@ -1,12 +1,30 @@
-# trunk cells, shared by the baseline and the tool
-# Only RVT is listed. With the LVT and SLVT copies as well, the tree
-# builder's buffer characterization had not finished after 30 minutes.
-set trunk_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set trunk_inverters {INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R INVx13_ASAP7_75t_R}
-set trunk_delays {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# trunk cells
+# The tool takes the four threshold flavors of every size. Flavors share
+# footprint and pins and differ in their slow-to-fast delay ratio.
+set trunk_flavors {SL L R SRAM}
+set trunk_buffers {}
+foreach size {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24} {
+  foreach flavor $trunk_flavors { lappend trunk_buffers ${size}_ASAP7_75t_$flavor }
+}
+set trunk_inverters {}
+foreach size {INVx4 INVx8 INVx13} {
+  foreach flavor $trunk_flavors { lappend trunk_inverters ${size}_ASAP7_75t_$flavor }
+}
+set trunk_delays {}
+foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  foreach flavor $trunk_flavors { lappend trunk_delays ${size}_ASAP7_75t_$flavor }
+}
 set trunk_cells [concat $trunk_buffers $trunk_inverters $trunk_delays]
 
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# stock tree builder
+# The four flavors of the one size it kept in its RVT runs on both
+# arrangements. With every LVT and SLVT buffer listed, its buffer
+# characterization had not finished after 30 minutes.
+set baseline_buffers [lmap flavor $trunk_flavors {string cat BUFx24_ASAP7_75t_ $flavor}]
+
+# The SRAM-threshold copies are loaded for the trunk alone, so repair keeps
+# the RVT, LVT and SLVT cells it used before they were loaded.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SRAM}
 
 # rise of the half-rate partitions' insertion delay that the tool's reserve
 # must take back, slow and fast ps: one more buffer level in a partition's

@@ -13,7 +13,7 @@ define_corners {*}$top_corners
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
+foreach vt {R L SL SRAM} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach master $partition_masters {
@@ -24,7 +24,7 @@ foreach master $partition_masters {
 array set kit_corner {slow SS fast FF}
 foreach corner $top_corners {
   set tag $kit_corner($corner)
-  foreach vt {RVT LVT SLVT} {
+  foreach vt {RVT LVT SLVT SRAM} {
     foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                          SEQ_${vt}_${tag}_nldm_220123.lib] {

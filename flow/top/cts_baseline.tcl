@@ -18,13 +18,15 @@ if {$setting(wire_layers) ne ""} {
 
 # tree
 set_dont_use $dont_use_cells
-set buffers $trunk_buffers
+set buffers $baseline_buffers
 if {$setting(delay_cells)} {
-  # The platform bars every *xp* cell, delay cells included, so they are
-  # freed here for the tree alone.
-  set buffers [concat $trunk_buffers $trunk_delays]
-  unset_dont_use $trunk_delays
+  lappend buffers {*}$trunk_delays
 }
+
+# The platform bars every *xp* cell, delay cells included, and the repair
+# list bars the SRAM threshold, so the tree's own cells are freed for the
+# tree alone.
+unset_dont_use $buffers
 set cts_args [list -buf_list $buffers -root_buf BUFx24_ASAP7_75t_R \
                   -sink_clustering_enable -repair_clock_nets -apply_ndr $setting(ndr) \
                   -delay_buffer_derate $setting(delay_derate)]
@@ -35,7 +37,7 @@ if {$setting(balance_levels)} {
   lappend cts_args -balance_levels
 }
 clock_tree_synthesis {*}$cts_args
-set_dont_use $trunk_delays
+set_dont_use $dont_use_cells
 
 # The tree builder pads the divider's clock pin, a register sink, up to the
 # partitions' insertion delay, and every pad then delays the whole half-rate

@@ -2,7 +2,8 @@ source flow/top/corners.tcl
 read_db $::env(IN_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+source flow/top/cells.tcl
+set_dont_use $dont_use_cells
 
 # global placement
 buffer_ports

@@ -17,9 +17,9 @@ check_placement -verbose
 # filler cells, the platform's list in every threshold voltage
 # Every gap of a row is filled, so that the n-well of each cell reaches a tap
 # through its neighbours. A gap beside a cell of one voltage takes fillers of
-# that voltage, so all three are listed.
+# that voltage, so all four are listed.
 set fill_cells {}
-foreach vt {R L SL} {
+foreach vt {R L SL SRAM} {
   foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }
