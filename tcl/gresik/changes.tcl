@@ -64,6 +64,45 @@ proc gresik::write_rule {out clock_layers} {
   puts $out "}"
 }
 
+# The kit's deck flags any width outside a layer's width table (M6.W.3 and
+# M7.W.3 at 0.064 um), so the rule's width must be in the table of every
+# layer that it scales.
+proc gresik::check_rule_width {width_factor clock_layers} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inside 0
+  foreach layer [routing_layers] {
+    if {[$layer getName] eq [lindex $clock_layers 0]} {
+      set inside 1
+    }
+    set allowed [layer_widths $layer]
+    set width [expr {round($width_factor * [$layer getWidth])}]
+    if {$inside && [llength $allowed] && $width ni $allowed} {
+      set table [join [lmap value $allowed {expr {double($value) / $units}}]]
+      fail 8 [format "-trunk_rule width factor %s draws %g um on %s, outside the layer's width table (%s um)" \
+                $width_factor [expr {double($width) / $units}] [$layer getName] $table]
+    }
+    if {[$layer getName] eq [lindex $clock_layers 1]} {
+      set inside 0
+    }
+  }
+}
+
+# preferred-direction widths of a layer's LEF58 width table, in database
+# units, none for a layer without one
+proc gresik::layer_widths {layer} {
+  set widths {}
+  foreach rule [$layer getTechLayerWidthTableRules] {
+    if {[$rule isWrongDirection]} {
+      continue
+    }
+    set table [$rule getWidthTable]
+    for {set i 0} {$i < [$table size]} {incr i} {
+      lappend widths [$table get $i]
+    }
+  }
+  return $widths
+}
+
 # The nets from the clock ports to the group starts get the trunk rule as
 # well. Routed at default width beside other wires, the two port nets
 # carried twice the capacitance per um of the trunk.

@@ -147,6 +147,7 @@ proc gresik::settings {options root partitions} {
         || [lindex $factors 0] < 1 || [lindex $factors 1] < 1} {
       fail 8 "-trunk_rule takes a width and a spacing factor of at least 1, not '$factors'"
     }
+    check_rule_width [lindex $factors 0] $clock_layers
   }
 
   # slow-to-fast ratios of the rises the reserve must absorb, or none for
