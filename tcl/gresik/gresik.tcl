@@ -9,7 +9,8 @@ namespace eval gresik {
   }
   variable report_options {
     -clock_ports required -modes required -corners required -setup_script required
-    -derate 0.05 -jobs 4 -spef {} -plan {} -out required -clock_layers {M6 M7} -layer_rc {} -estimate {}
+    -derate 0.05 -jobs 4 -spef {} -plan {} -balance_band {} -out required -clock_layers {M6 M7} -layer_rc {}
+    -estimate {}
   }
 }
 
@@ -350,6 +351,13 @@ proc gresik::write_lines {path lines} {
   close $out
 }
 
+proc gresik::read_lines {path} {
+  set in [open $path r]
+  set lines [split [string trimright [read $in] \n] \n]
+  close $in
+  return $lines
+}
+
 proc gresik::corner_libraries {problem_lines corner} {
   set files {}
   foreach line $problem_lines {
@@ -403,17 +411,22 @@ proc gresik::build_clock_trunk {args} {
   # outputs: change list first, then the one edit, then DEF and report
   file copy -force [dict get $best plan_path] [file join $out plan.txt]
   file copy -force [dict get $best changes] [file join $out changes.tcl]
+  set context [round_context [dict get $options -balance_band] "model error on global routes" \
+                 [dict get $best round] [llength $round_notes]]
   lappend round_notes "# round [dict get $best round] is applied"
   write_rounds [file join $out rounds.tsv] $round_rows $round_notes
   apply_changes [file join $out changes.tcl] [dict get $options -fail_after]
   write_def [file join $out trunk.def]
-  write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
-    [mode_periods $problem]
+  set report [write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
+                [mode_periods $problem] $context]
   if {![dict get $options -keep_scratch]} {
     file delete -force $scratch
   }
   set summary [concat [list [format "skew %.2f ps" [dict get $best skew]]] [plan_figures [dict get $best plan]]]
   puts "gresik-cts: [join $summary {, }]"
+  foreach line [lsearch -all -inline -glob $report "balance band*"] {
+    puts "gresik-cts: $line"
+  }
   return [dict get $best skew]
 }
 
@@ -586,12 +599,41 @@ proc gresik::report_trunk_arrivals {args} {
     }
   }
   set measured [measured_latencies $settings $results $problem $partitions $block]
+  # band and rounds of the run that wrote the plan, from its folder
   set plan {}
+  set context [dict create band "" basis "" rounds ""]
   if {[dict get $options -plan] ne ""} {
-    check_file [dict get $options -plan] "plan"
-    set plan [gresik::read_plan [dict get $options -plan]]
+    set plan_path [dict get $options -plan]
+    check_file $plan_path "plan"
+    set plan [gresik::read_plan $plan_path]
+    set band [dict get $options -balance_band]
+    set problem_path [file join [file dirname $plan_path] problem.txt]
+    if {$band ne ""} {
+      check_ps -balance_band $band
+    } elseif {[file readable $problem_path]} {
+      foreach line [read_lines $problem_path] {
+        if {[regexp {^option balance_band_ps (\S+)$} $line -> value]} {
+          set band [check_ps "balance_band_ps of $problem_path" $value]
+        }
+      }
+    }
+    if {$band eq ""} {
+      set band [expr {[skew_bar $periods] / 7.0}]
+    }
+    set basis [expr {[dict get $options -spef] eq "" ? "model error on global routes"
+                     : "model and route error on the given SPEF"}]
+    dict set context band $band
+    dict set context basis $basis
+    set rounds_path [file join [file dirname $plan_path] rounds.tsv]
+    if {[file readable $rounds_path]} {
+      set notes [lsearch -all -inline -regexp [read_lines $rounds_path] {^# round \d+: }]
+      set applied [lsearch -inline -regexp [read_lines $rounds_path] {^# round \d+ is applied$}]
+      if {$applied ne ""} {
+        set context [round_context $band $basis [lindex $applied 2] [llength $notes]]
+      }
+    }
   }
-  write_arrivals $out $settings $measured $plan $periods
+  write_arrivals $out $settings $measured $plan $periods $context
   file delete -force $scratch
   return [worst_skew $measured]
 }

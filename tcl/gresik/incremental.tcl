@@ -571,14 +571,21 @@ proc gresik::build_incremental {options} {
   file copy -force [dict get $best plan_path] [file join $out plan.txt]
   file copy -force [dict get $best changes] [file join $out changes.tcl]
   file copy -force [dict get $best delta] [file join $out delta.tcl]
+  set context [round_context [dict get $options -balance_band] "model error on global routes" \
+                 [dict get $best round] [llength $round_notes]]
   lappend round_notes "# round [dict get $best round] is applied"
   write_rounds [file join $out rounds.tsv] $round_rows $round_notes
   apply_delta [file join $out delta.tcl] $previous_changes [dict get $options -fail_after]
   write_def [file join $out trunk.def]
-  write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
-    [mode_periods $problem]
+  set report [write_arrivals [file join $out arrivals.tsv] $settings [dict get $best measured] [dict get $best plan] \
+                [mode_periods $problem] $context]
   if {![dict get $options -keep_scratch]} {
     file delete -force $scratch
+  }
+  set summary [concat [list [format "skew %.2f ps" [dict get $best skew]]] [plan_figures [dict get $best plan]]]
+  puts "gresik-cts: [join $summary {, }]"
+  foreach line [lsearch -all -inline -glob $report "balance band*"] {
+    puts "gresik-cts: $line"
   }
   return [dict get $best skew]
 }

@@ -115,58 +115,172 @@ proc gresik::skew_bar {periods} {
   return [expr {0.04 * [lindex [dict values $periods] 0]}]
 }
 
-# an instance misses when its latency lies more than the bar from the
-# earliest or the latest one
-proc gresik::write_arrivals {path settings measured plan periods} {
+# The plan's target and offsets hold each branch's latency averaged over
+# the two derate sides in the first mode. A row's target is moved from
+# there by the plan's own difference between the row and that average, so
+# the balance error is the same on every row of a branch and corner.
+# Returns {instance corner mode side} -> {target balance_error offset}.
+proc gresik::branch_targets {plan first_mode} {
+  set result {}
+  if {$plan eq ""} {
+    return $result
+  }
+  set common [dict get $plan target]
+  set offsets {}
+  foreach entry [dict get $plan offset] {
+    lassign $entry instance corner offset
+    dict set offsets [list $instance $corner] $offset
+  }
   set planned [planned_latencies $plan]
+  set means {}
+  dict for {key value} $planned {
+    lassign $key instance corner mode side
+    if {$mode eq $first_mode} {
+      dict lappend means [list $instance $corner] [lindex $value 0]
+    }
+  }
+  dict for {branch values} $means {
+    lassign $branch instance corner
+    if {[llength $values] != 2 || ![dict exists $offsets $branch] || ![dict exists $common $corner]} {
+      continue
+    }
+    set offset [dict get $offsets $branch]
+    set balance [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 - [dict get $common $corner] - $offset}]
+    dict for {key value} $planned {
+      if {[lrange $key 0 1] eq $branch} {
+        dict set result $key [list [expr {[lindex $value 0] - $balance}] $balance $offset]
+      }
+    }
+  }
+  return $result
+}
+
+# A row misses when its latency lies more than the bar from the earliest or
+# the latest one, and is off_band when its planned or measured latency lies
+# more than half the balance band from its target. Every row that is not ok
+# carries its cause. context holds band (ps, empty when unknown), basis (what
+# measured the latencies) and rounds (the refinement behind the plan).
+# Returns the summary lines.
+proc gresik::write_arrivals {path settings measured plan periods context} {
+  set planned [planned_latencies $plan]
+  set targets [branch_targets $plan [lindex [dict get $settings modes] 0]]
   set unfixable {}
   if {$plan ne ""} {
     foreach entry [dict get $plan unfixable] {
       dict set unfixable [lindex $entry 0] [lindex $entry 1]
     }
   }
+  set band [dict get $context band]
+  set half [expr {$band eq "" ? "" : $band / 2.0}]
   set skews [skews $measured]
+  set bar [skew_bar $periods]
 
   set out [open $path w]
-  puts $out [join {instance corner mode side arrival insertion latency target error status reason} \t]
+  puts $out [join {instance corner mode side arrival insertion latency planned target error status reason} \t]
+  set outside 0
+  set unchecked {}
   foreach row $measured {
     lassign $row instance corner mode side arrival slew insertion latency
     set key [list $instance $corner $mode $side]
-    set target ""
-    set error ""
+    set fields [list [format %.2f $arrival] [format %.2f $insertion] [format %.2f $latency]]
+    set model ""
     if {[dict exists $planned $key]} {
       set planned_latency [lindex [dict get $planned $key] 0]
-      set target [format %.2f $planned_latency]
-      set error [format %.2f [expr {$latency - $planned_latency}]]
+      set model [expr {$latency - $planned_latency}]
+      lappend fields [format %.2f $planned_latency]
+    } else {
+      lappend fields ""
     }
+
+    # causes of a row outside the band, in the order the plan met them
+    set causes {}
+    set offset_cause ""
+    if {[dict exists $targets $key] && $half ne ""} {
+      lassign [dict get $targets $key] target balance offset
+      lappend fields [format %.2f $target]
+      set off_band [expr {abs($balance) > $half + 0.005 || abs($latency - $target) > $half + 0.005}]
+      if {abs($balance) > $half + 0.005} {
+        lappend causes [format "planned %+.2f ps off its target at corner %s, left by the balance" $balance $corner]
+      }
+      if {abs($model) > $half + 0.005 || ($off_band && ![llength $causes])} {
+        lappend causes [format "measured %+.2f ps off the plan%s (%s)" $model [dict get $context rounds] \
+                          [dict get $context basis]]
+      }
+      if {abs($offset) > $half + 0.005} {
+        set offset_cause [format "intended offset of %+.2f ps from the common target at corner %s" $offset $corner]
+      }
+      incr outside $off_band
+    } else {
+      lappend fields ""
+      set off_band 0
+      if {$plan ne ""} {
+        dict set unchecked $corner 1
+      }
+    }
+    if {$model eq ""} {
+      lappend fields ""
+    } else {
+      lappend fields [format %.2f $model]
+    }
+
     lassign [dict get $skews [list $corner $mode $side]] skew low high
-    set bar [skew_bar $periods]
     set status ok
-    set reason ""
+    set reason {}
     if {$latency - $low > $bar} {
       set status miss
-      set reason [format "latency %.1f ps after the earliest instance, bar %.1f ps" [expr {$latency - $low}] $bar]
+      set reason [list [format "latency %.1f ps after the earliest instance, bar %.1f ps" [expr {$latency - $low}] $bar]]
     } elseif {$high - $latency > $bar} {
       set status miss
-      set reason [format "latency %.1f ps before the latest instance, bar %.1f ps" [expr {$high - $latency}] $bar]
+      set reason [list [format "latency %.1f ps before the latest instance, bar %.1f ps" [expr {$high - $latency}] $bar]]
+    } elseif {$off_band} {
+      set status off_band
     }
+    if {$status ne "ok"} {
+      lappend reason {*}$causes
+      if {$offset_cause ne ""} {
+        lappend reason "target carries an $offset_cause"
+      }
+    } elseif {$offset_cause ne ""} {
+      set status offset
+      set reason [list "target carries an $offset_cause"]
+    }
+
+    # a listed instance keeps the plan's reason, which explains its balance error
     if {[dict exists $unfixable $instance]} {
       set status unfixable
-      set reason [dict get $unfixable $instance]
+      set reason [concat [list [dict get $unfixable $instance]] \
+                    [lsearch -all -inline -not -glob $causes "planned *"]]
     }
-    set reason [string map {\t " " \n " "} $reason]
-    puts $out [join [list $instance $corner $mode $side [format %.2f $arrival] [format %.2f $insertion] \
-                       [format %.2f $latency] $target $error $status $reason] \t]
+    set reason [string map {\t " " \n " "} [join $reason "; "]]
+    puts $out [join [list $instance $corner $mode $side {*}$fields $status $reason] \t]
   }
+
+  set summary {}
   dict for {key span} $skews {
     lassign $key corner mode side
-    set bar [skew_bar $periods]
-    puts $out [format "# skew %s %s %s %.2f ps, bar %.2f ps" $corner $mode $side [lindex $span 0] $bar]
+    lappend summary [format "skew %s %s %s %.2f ps, bar %.2f ps" $corner $mode $side [lindex $span 0] $bar]
   }
-  foreach line [plan_figures $plan] {
+  if {$plan eq "" || $band eq ""} {
+    lappend summary "balance band not checked without a plan and its band"
+  } else {
+    lappend summary [format "balance band %.2f ps, %d of %d rows outside it" $band $outside [llength $measured]]
+    foreach corner [dict keys $unchecked] {
+      lappend summary "balance band not checked at corner $corner, for which the plan gives no target or offset"
+    }
+  }
+  lappend summary {*}[plan_figures $plan]
+  foreach line $summary {
     puts $out "# $line"
   }
   close $out
+  return $summary
+}
+
+# what the arrival report says of the refinement behind a plan
+proc gresik::round_context {band basis applied count} {
+  set rounds [format " after round %d of %d, feedback tolerance %.2f ps" $applied $count \
+                [expr {$band / 2.0 ** ($applied - 1)}]]
+  return [dict create band $band basis $basis rounds $rounds]
 }
 
 # the plan's capacitance and reserve range as lines of text, none for a

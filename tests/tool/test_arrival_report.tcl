@@ -15,7 +15,7 @@ if {$bad} {
 }
 
 set lines [read_lines $trunk_dir/arrivals.tsv]
-set columns {instance corner mode side arrival insertion latency target error status reason}
+set columns {instance corner mode side arrival insertion latency planned target error status reason}
 if {[split [lindex $lines 0] \t] ne $columns} {
   error "header is '[lindex $lines 0]'"
 }
@@ -34,8 +34,8 @@ foreach line [lrange $lines 1 end] {
   if {[llength $fields] != [llength $columns]} {
     error "row has [llength $fields] fields: $line"
   }
-  lassign $fields instance corner mode side arrival insertion latency target error status reason
-  foreach value [list $arrival $insertion $latency $target $error] {
+  lassign $fields instance corner mode side arrival insertion latency planned target error status reason
+  foreach value [list $arrival $insertion $latency $planned $target $error] {
     if {![string is double -strict $value]} {
       error "not a number in: $line"
     }
@@ -48,10 +48,10 @@ foreach line [lrange $lines 1 end] {
   if {abs($arrival + $insertion - $latency) > 0.02} {
     error "latency is not arrival plus insertion: $line"
   }
-  if {abs($latency - $target - $error) > 0.02} {
-    error "error is not latency minus target: $line"
+  if {abs($latency - $planned - $error) > 0.02} {
+    error "error is not latency minus planned: $line"
   }
-  if {$status ni {ok miss unfixable}} {
+  if {$status ni {ok miss unfixable off_band offset}} {
     error "status '$status': $line"
   }
   if {$status eq "ok" && $reason ne ""} {

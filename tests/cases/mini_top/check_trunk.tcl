@@ -34,15 +34,15 @@ foreach line [lrange [read_lines $trunk_dir/arrivals.tsv] 1 end] {
     incr skews
     continue
   }
-  if {[string match "# capacitance *" $line] || [string match "# reserve range *" $line]} {
+  if {[string match "#*" $line]} {
     continue
   }
   set fields [split $line \t]
-  if {[llength $fields] != 11} {
+  if {[llength $fields] != 12} {
     error "arrivals.tsv: '$line' has [llength $fields] columns"
   }
-  lassign $fields instance corner mode side arrival insertion latency target error status reason
-  if {$status ni {ok miss unfixable}} {
+  lassign $fields instance corner mode side arrival insertion latency planned target error status reason
+  if {$status ni {ok miss unfixable off_band offset}} {
     error "arrivals.tsv: unknown status '$status'"
   }
   if {$status ne "ok" && $reason eq ""} {
