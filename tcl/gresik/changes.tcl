@@ -2,8 +2,53 @@ namespace eval gresik {
   variable rule_name gresik_trunk
   variable rule_factors {1 2}
   variable odb_orient {N R0 S R180 FN MY FS MX}
-  # the engine's plan file version, named in the change list and the delta
-  variable plan_version 2
+}
+
+# The plan as the engine reads it, with what the Tcl layer takes from the
+# file itself: the version, each cell's flavor (from its master's suffix when
+# the cell line gives none), the trunk's leakage by corner in nW, and the
+# in-place swaps of kept cells.
+proc gresik::load_plan {path} {
+  set plan [gresik::read_plan $path]
+  set version ""
+  set flavors {}
+  set leakage {}
+  set swaps {}
+  foreach line [read_lines $path] {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      gresik-plan {
+        set version [lindex $fields 1]
+      }
+      cell {
+        set master [lindex $fields 2]
+        dict set flavors [lindex $fields 1] [expr {[llength $fields] > 8 ? [lindex $fields 8] : [cell_flavor $master]}]
+      }
+      leakage {
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+          fail 7 "$path: '$line' is not a leakage line of a corner and nW"
+        }
+        dict set leakage [lindex $fields 1] [lindex $fields 2]
+      }
+      swap {
+        if {[llength $fields] != 5 || ![string is integer -strict [lindex $fields 4]]} {
+          fail 7 "$path: '$line' is not a swap line of a cell, its two masters and a segment"
+        }
+        lappend swaps [lrange $fields 1 end]
+      }
+    }
+  }
+  return [dict merge $plan [dict create version $version flavor $flavors leakage $leakage swap $swaps]]
+}
+
+# threshold flavor of an asap7 master from its suffix, empty for none
+proc gresik::cell_flavor {master} {
+  foreach {suffix flavor} {_SL SLVT _L LVT _R RVT _SRAM SRAM} {
+    if {[string match *$suffix $master]} {
+      return $flavor
+    }
+  }
+  return ""
 }
 
 # trunk nets of a plan, each with the existing net its group start drives
@@ -123,7 +168,7 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
   set nets [plan_nets $plan $starts]
 
   set out [open $path w]
-  write_preamble $out "change list"
+  write_preamble $out "change list" [dict get $plan version]
 
   puts $out "\n# rule"
   write_rule $out $clock_layers
@@ -194,9 +239,8 @@ proc gresik::write_changes {path plan starts clock_layers {root_nets {}}} {
 }
 
 # lines of the change list and the delta
-proc gresik::write_preamble {out kind} {
-  variable plan_version
-  puts $out "# gresik-cts $kind, plan version $plan_version"
+proc gresik::write_preamble {out kind version} {
+  puts $out "# gresik-cts $kind, plan version $version"
   puts $out "set block \[ord::get_db_block\]"
   puts $out "set db \[ord::get_db\]"
   puts $out "set tech \[ord::get_db_tech\]"

@@ -424,7 +424,7 @@ proc gresik::build_clock_trunk {args} {
   }
   set summary [concat [list [format "skew %.2f ps" [dict get $best skew]]] [plan_figures [dict get $best plan]]]
   puts "gresik-cts: [join $summary {, }]"
-  foreach line [lsearch -all -inline -glob $report "balance band*"] {
+  foreach line [concat [lsearch -all -inline -glob $report "balance band*"] [plan_cell_lines [dict get $best plan]]] {
     puts "gresik-cts: $line"
   }
   return [dict get $best skew]
@@ -449,7 +449,7 @@ proc gresik::problem_records {options settings geometry timing} {
 proc gresik::full_round {starts clock_layers root_nets round_problem folder} {
   set plan_path [file join $folder plan.txt]
   gresik::engine_plan $round_problem $plan_path
-  set plan [gresik::read_plan $plan_path]
+  set plan [load_plan $plan_path]
   set changes [file join $folder changes.tcl]
   write_changes $changes $plan $starts $clock_layers $root_nets
   return [dict create plan $plan plan_path $plan_path changes $changes edits [list $changes]]
@@ -605,7 +605,7 @@ proc gresik::report_trunk_arrivals {args} {
   if {[dict get $options -plan] ne ""} {
     set plan_path [dict get $options -plan]
     check_file $plan_path "plan"
-    set plan [gresik::read_plan $plan_path]
+    set plan [load_plan $plan_path]
     set band [dict get $options -balance_band]
     set problem_path [file join [file dirname $plan_path] problem.txt]
     if {$band ne ""} {

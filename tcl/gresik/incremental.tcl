@@ -141,7 +141,8 @@ proc gresik::plan_difference {previous merged scope starts} {
       dict set changed_nets $database 1
     }
   }
-  return [dict create removed_cells $removed_cells removed_nets $removed_nets changed_nets [dict keys $changed_nets] \
+  return [dict create version [dict get $merged version] removed_cells $removed_cells removed_nets $removed_nets \
+            changed_nets [dict keys $changed_nets] \
             new_cells $new_cells new_nets [lmap name $new_nets {
               if {[dict get $merged_names $name] ne $name} continue
               set name
@@ -229,7 +230,7 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
 
   set changed [dict get $difference changed_nets]
   set out [open $delta_path w]
-  write_preamble $out delta
+  write_preamble $out delta [dict get $difference version]
   puts $out "\n# rule"
   write_rule $out $clock_layers
   puts $out "\n# dont-touch off"
@@ -426,7 +427,7 @@ proc gresik::incremental_round {previous previous_plan previous_changes scope st
                                 round_problem folder} {
   set plan_path [file join $folder plan.txt]
   gresik::engine_incremental $round_problem $previous_plan $plan_path
-  set plan [gresik::read_plan $plan_path]
+  set plan [load_plan $plan_path]
   set difference [plan_difference $previous $plan $scope $starts]
   set changes [file join $folder changes.tcl]
   set delta [file join $folder delta.tcl]
@@ -450,7 +451,7 @@ proc gresik::build_incremental {options} {
   }
   load_engine
   set block [block]
-  set previous [gresik::read_plan $previous_plan]
+  set previous [load_plan $previous_plan]
   read_changes $previous_changes
 
   # validation
@@ -584,7 +585,7 @@ proc gresik::build_incremental {options} {
   }
   set summary [concat [list [format "skew %.2f ps" [dict get $best skew]]] [plan_figures [dict get $best plan]]]
   puts "gresik-cts: [join $summary {, }]"
-  foreach line [lsearch -all -inline -glob $report "balance band*"] {
+  foreach line [concat [lsearch -all -inline -glob $report "balance band*"] [plan_cell_lines [dict get $best plan]]] {
     puts "gresik-cts: $line"
   }
   return [dict get $best skew]

@@ -268,7 +268,7 @@ proc gresik::write_arrivals {path settings measured plan periods context} {
       lappend summary "balance band not checked at corner $corner, for which the plan gives no target or offset"
     }
   }
-  lappend summary {*}[plan_figures $plan]
+  lappend summary {*}[plan_figures $plan] {*}[plan_cell_lines $plan]
   foreach line $summary {
     puts $out "# $line"
   }
@@ -281,6 +281,36 @@ proc gresik::round_context {band basis applied count} {
   set rounds [format " after round %d of %d, feedback tolerance %.2f ps" $applied $count \
                 [expr {$band / 2.0 ** ($applied - 1)}]]
   return [dict create band $band basis $basis rounds $rounds]
+}
+
+# every trunk cell's flavor, the count of each and the trunk's leakage
+proc gresik::plan_cell_lines {plan} {
+  set lines {}
+  if {$plan eq ""} {
+    return $lines
+  }
+  set counts {}
+  foreach cell [dict get $plan cell] {
+    lassign $cell name master
+    set flavor [dict get $plan flavor $name]
+    if {$flavor eq ""} {
+      set flavor none
+    }
+    lappend lines "trunk cell $name $master $flavor"
+    dict incr counts $flavor
+  }
+  set text {}
+  dict for {flavor count} $counts {
+    lappend text "$flavor $count"
+  }
+  lappend lines "trunk flavors [join $text {, }]"
+  if {![dict size [dict get $plan leakage]]} {
+    lappend lines "trunk leakage at the fast corner not given by the plan"
+  }
+  dict for {corner value} [dict get $plan leakage] {
+    lappend lines [format "trunk leakage %s %.3f nW" $corner $value]
+  }
+  return $lines
 }
 
 # the plan's capacitance and reserve range as lines of text, none for a

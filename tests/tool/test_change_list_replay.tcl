@@ -3,8 +3,9 @@ set trunk_dir [file normalize $::env(TRUNK_DIR)]
 
 set changes [read_lines $trunk_dir/changes.tcl]
 set first [lindex $changes 0]
-if {![string match "#*gresik*" $first] || ![regexp {\mversion 2\M} $first]} {
-  error "first line of the change list does not name the tool and plan version: $first"
+set plan_version [lindex [lindex [read_lines $trunk_dir/plan.txt] 0] 1]
+if {![string match "#*gresik*" $first] || ![regexp "\\mversion $plan_version\\M" $first]} {
+  error "first line of the change list does not name the tool and plan version $plan_version: $first"
 }
 
 # one connection left out must break the comparison
