@@ -1,7 +1,7 @@
 TOOL_TESTS_OUT := build/tool-tests
 TOOL_TESTS := test_r1_root_segment test_r1_foreign_buffer test_gcts1_rotated test_w2_trunk_width test_r8_fail_after \
   test_change_list_replay test_arrival_report test_arrival_causes test_trunk_flavors test_incremental_keep test_u5_delta_replay \
-  test_u3_partial_list test_u5_fail_after test_gcts9_shortfall test_estimate_figures
+  test_u3_partial_list test_u5_fail_after test_w5_swap_replay test_w5_swap_fail_after test_gcts9_shortfall test_estimate_figures
 TOOL_RUN := GRESIK_EXT=$(abspath build/engine/ext/libgresik_tcl.so) PLACED_DEF=$(TOOL_TESTS_OUT)/placed.def \
   TRUNK_DIR=$(TOOL_TESTS_OUT)/test_r1_root_segment/trunk INCR_DIR=$(TOOL_TESTS_OUT)/test_incremental_keep/drop \
   openroad -no_init -no_splash -exit

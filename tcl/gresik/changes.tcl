@@ -4,12 +4,16 @@ namespace eval gresik {
   variable odb_orient {N R0 S R180 FN MY FS MX}
 }
 
-# The plan as the engine reads it, with what the Tcl layer takes from the
-# file itself: the version, each cell's flavor (from its master's suffix when
-# the cell line gives none), the trunk's leakage by corner in nW, and the
-# in-place swaps of kept cells.
+# The plan as the engine reads it, with the records that the Tcl layer
+# takes from the file itself.
 proc gresik::load_plan {path} {
-  set plan [gresik::read_plan $path]
+  return [dict merge [gresik::read_plan $path] [plan_records $path]]
+}
+
+# the plan's version, each cell's flavor (from its master's suffix when the
+# cell line gives none), the trunk's leakage by corner in nW, and the
+# in-place swaps of kept cells
+proc gresik::plan_records {path} {
   set version ""
   set flavors {}
   set leakage {}
@@ -38,7 +42,7 @@ proc gresik::load_plan {path} {
       }
     }
   }
-  return [dict merge $plan [dict create version $version flavor $flavors leakage $leakage swap $swaps]]
+  return [dict create version $version flavor $flavors leakage $leakage swap $swaps]
 }
 
 # threshold flavor of an asap7 master from its suffix, empty for none

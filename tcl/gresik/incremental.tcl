@@ -114,6 +114,34 @@ proc gresik::plan_difference {previous merged scope starts} {
     set cell
   }]
   set previous_nets [lmap entry [dict get $previous net] {lindex $entry 0}]
+
+  # kept cells whose master changes in place, each named by one swap record
+  set previous_masters {}
+  foreach cell [dict get $previous cell] {
+    dict set previous_masters [lindex $cell 0] [lindex $cell 1]
+  }
+  set swapped {}
+  foreach cell [dict get $merged cell] {
+    lassign $cell name master
+    if {[dict exists $previous_masters $name] && $name ni $removed_cells
+        && [dict get $previous_masters $name] ne $master} {
+      dict set swapped $name [list [dict get $previous_masters $name] $master]
+    }
+  }
+  set records {}
+  foreach record [dict get $merged swap] {
+    lassign $record name from to
+    if {![dict exists $swapped $name] || [dict get $swapped $name] ne [list $from $to]} {
+      fail 7 "the plan swaps $name from $from to $to, but its cells do not"
+    }
+    dict set records $name 1
+  }
+  dict for {name masters} $swapped {
+    if {![dict exists $records $name]} {
+      fail 7 "the plan changes kept cell $name from [join $masters { to }] without a swap line"
+    }
+  }
+
   set new_nets [lmap entry [dict get $merged net] {
     set name [lindex $entry 0]
     if {$name in $previous_nets} continue
@@ -142,7 +170,7 @@ proc gresik::plan_difference {previous merged scope starts} {
     }
   }
   return [dict create version [dict get $merged version] removed_cells $removed_cells removed_nets $removed_nets \
-            changed_nets [dict keys $changed_nets] \
+            changed_nets [dict keys $changed_nets] swapped_cells $swapped \
             new_cells $new_cells new_nets [lmap name $new_nets {
               if {[dict get $merged_names $name] ne $name} continue
               set name
@@ -183,6 +211,7 @@ proc gresik::new_lines {difference starts} {
 proc gresik::write_incremental_lists {changes_path delta_path previous_path difference starts clock_layers} {
   set removed_cells [dict get $difference removed_cells]
   set removed_nets [dict get $difference removed_nets]
+  set swapped [dict get $difference swapped_cells]
   set lines [new_lines $difference $starts]
 
   set in [open $previous_path r]
@@ -198,8 +227,11 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
       lappend result $line
       continue
     }
-    if {[regexp {dbInst_create \$block \[\$db findMaster \S+\] (\S+)\]} $line -> name]} {
+    if {[regexp {dbInst_create \$block \[\$db findMaster (\S+)\] (\S+)\]} $line -> master name]} {
       set skip [expr {$name in $removed_cells}]
+      if {[dict exists $swapped $name]} {
+        set line [string map [list "findMaster $master\]" "findMaster [lindex [dict get $swapped $name] 1]\]"] $line]
+      }
     } elseif {![string match {$inst *} $line]} {
       set skip 0
     }
@@ -234,7 +266,7 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
   puts $out "\n# rule"
   write_rule $out $clock_layers
   puts $out "\n# dont-touch off"
-  foreach name $removed_cells {
+  foreach name [concat $removed_cells [dict keys $swapped]] {
     puts $out [dont_touch_line Inst $name 0]
   }
   foreach name [concat $removed_nets $changed] {
@@ -246,6 +278,10 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
   }
   foreach name $removed_nets {
     puts $out "odb::dbNet_destroy \[\$block findNet $name\]"
+  }
+  puts $out "\n# masters"
+  dict for {name masters} $swapped {
+    puts $out [swap_line $name [lindex $masters 1]]
   }
   foreach {label key} {cells cells nets nets connections connections} {
     puts $out "\n# $label"
@@ -263,10 +299,19 @@ proc gresik::write_incremental_lists {changes_path delta_path previous_path diff
   foreach line [dict get $lines flags] {
     puts $out $line
   }
+  foreach name [dict keys $swapped] {
+    puts $out [dont_touch_line Inst $name 1]
+  }
   foreach name $changed {
     puts $out [dont_touch_line Net $name 1]
   }
   close $out
+}
+
+# swapMaster returns false, with only a warning, on a master whose pins
+# differ, so the line stops the replay itself
+proc gresik::swap_line {name master} {
+  return "if {!\[\[\$block findInst $name\] swapMaster \[\$db findMaster $master\]\]} {error \"swapMaster of $name to $master failed\"}"
 }
 
 # new lines go at the end of their section, before the blank line that ends it
@@ -290,7 +335,7 @@ proc gresik::section_end {result section lines} {
 }
 
 proc gresik::read_delta {path} {
-  return [read_sections $path {rule {dont-touch off} removed cells nets connections {rule and dont-touch}}]
+  return [read_sections $path {rule {dont-touch off} removed masters cells nets connections {rule and dont-touch}}]
 }
 
 # pin order and supply marks of the given nets, to rebuild after an undo
@@ -348,6 +393,33 @@ proc gresik::apply_delta {path previous_path fail_after} {
     }
   }
   check_new_objects $sections
+
+  # Swapped cells keep their footprint, and the new master must have a
+  # Liberty cell, because the timer's swap callback crashes openroad on one
+  # without.
+  set masters {}
+  foreach command [dict get $sections masters] {
+    if {![regexp {findInst ([^]\s]+)\] swapMaster \[\$db findMaster ([^]\s]+)\]} $command -> name master]} {
+      fail 7 "$path: '$command' is not a master change"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail 8 "cell $name of the previous trunk is missing"
+    }
+    set old [$inst getMaster]
+    set new [[ord::get_db] findMaster $master]
+    if {$new eq "NULL"} {
+      fail 8 "master $master of $name not found"
+    }
+    if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+      fail 8 "$name can't change from [$old getName] to $master in place, their footprints differ"
+    }
+    if {[sta::find_liberty_cell $master] eq "NULL"} {
+      fail 8 "master $master of $name has no Liberty cell loaded"
+    }
+    dict set masters $name [$old getName]
+  }
+
   foreach command [concat [dict get $sections {dont-touch off}] [dict get $sections connections]] {
     if {[regexp {findNet (\S+)\]} $command -> name]} {
       lappend touched $name
@@ -374,6 +446,7 @@ proc gresik::apply_delta {path previous_path fail_after} {
     foreach name [dict keys $held] {
       [$block findInst $name] setDoNotTouch 1
     }
+    restore_masters $masters
     restore_nets $states
     foreach command [dict get $previous {rule and dont-touch}] {
       namespace eval ::gresik::replay $command
@@ -387,7 +460,7 @@ proc gresik::apply_delta {path previous_path fail_after} {
   }
 
   odb::dbDatabase_beginEco $block
-  set status [catch {replay_edits $sections {removed cells nets connections} $fail_after} edits options]
+  set status [catch {replay_edits $sections {removed masters cells nets connections} $fail_after} edits options]
   if {$status} {
     odb::dbDatabase_undoEco $block
     eval $restore
@@ -421,6 +494,18 @@ proc gresik::apply_delta {path previous_path fail_after} {
     odb::dbDatabase_commitEco $block
   }
   return $edits
+}
+
+# masters as they were before the delta, in case the journal's undo left one swapped
+proc gresik::restore_masters {masters} {
+  set block [block]
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
 }
 
 proc gresik::incremental_round {previous previous_plan previous_changes scope starts clock_layers root_rule

@@ -187,3 +187,57 @@ proc design_nets {plan_path} {
 proc pass {name} {
   puts "pass $name"
 }
+
+# The engine of this build plans no swap, so an incremental plan with one is
+# made from the first test's plan: the kept cell's line takes the master of
+# another flavor and a swap line names the change. The plan as the engine
+# reads the first test's, with that cell's new master and the Tcl layer's
+# reading of the edited file, gives the change list and the delta, written
+# by the tool's own procedures into folder. Returns the cell, its master
+# before and after.
+proc write_swap_lists {folder cell to} {
+  set trunk_dir [file normalize $::env(TRUNK_DIR)]
+  package require gresik
+  gresik::load_engine
+  file delete -force $folder
+  file mkdir $folder
+
+  set lines {}
+  set from ""
+  foreach line [read_lines $trunk_dir/plan.txt] {
+    if {[lindex $line 0] eq "cell" && [lindex $line 1] eq $cell} {
+      set from [lindex $line 2]
+      set segment [lindex $line 6]
+      set line [lreplace $line 2 2 $to]
+    }
+    lappend lines $line
+  }
+  if {$from eq ""} {
+    error "the first test's plan has no cell $cell"
+  }
+  lappend lines "swap $cell $from $to $segment"
+  set out [open $folder/plan.txt w]
+  puts $out [join $lines \n]
+  close $out
+
+  set previous [gresik::load_plan $trunk_dir/plan.txt]
+  set merged [dict merge $previous [gresik::plan_records $folder/plan.txt]]
+  dict set merged cell [lmap entry [dict get $merged cell] {
+    if {[lindex $entry 0] eq $cell} {
+      lset entry 1 $to
+    }
+    set entry
+  }]
+  set starts [dict get [gresik::trace_root {clk ref_clk} 1] starts]
+  set difference [gresik::plan_difference $previous $merged {cells {} nets {}} $starts]
+  gresik::write_incremental_lists $folder/changes.tcl $folder/delta.tcl $trunk_dir/changes.tcl $difference \
+    $starts {M6 M7}
+  return [list $cell $from $to]
+}
+
+# a script run in a fresh openroad process, which must end without error
+proc run_fresh {script log} {
+  if {[catch {exec [auto_execok openroad] -no_init -no_splash -exit $script > $log 2>@1}]} {
+    error "$script failed: [lindex [read_lines $log] end]"
+  }
+}

@@ -15,7 +15,7 @@ foreach line $delta {
     lappend labels $label
   }
 }
-set expected {rule {dont-touch off} removed cells nets connections {rule and dont-touch}}
+set expected {rule {dont-touch off} removed masters cells nets connections {rule and dont-touch}}
 if {$labels ne $expected} {
   error "delta sections are {$labels}, {$expected} expected"
 }
