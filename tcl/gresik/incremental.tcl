@@ -121,18 +121,21 @@ proc gresik::plan_difference {previous merged scope starts} {
     dict set previous_masters [lindex $cell 0] [lindex $cell 1]
   }
   set swapped {}
+  set segments {}
   foreach cell [dict get $merged cell] {
-    lassign $cell name master
+    lassign $cell name master x y orient segment
     if {[dict exists $previous_masters $name] && $name ni $removed_cells
         && [dict get $previous_masters $name] ne $master} {
       dict set swapped $name [list [dict get $previous_masters $name] $master]
+      dict set segments $name $segment
     }
   }
   set records {}
   foreach record [dict get $merged swap] {
-    lassign $record name from to
-    if {![dict exists $swapped $name] || [dict get $swapped $name] ne [list $from $to]} {
-      fail 7 "the plan swaps $name from $from to $to, but its cells do not"
+    lassign $record name from to segment
+    if {![dict exists $swapped $name] || [dict get $swapped $name] ne [list $from $to]
+        || [dict get $segments $name] != $segment} {
+      fail 7 "the plan swaps $name from $from to $to on segment $segment, but its cells do not"
     }
     dict set records $name 1
   }

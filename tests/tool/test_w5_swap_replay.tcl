@@ -27,6 +27,26 @@ if {[lsearch -glob $changes "*findMaster $to\\] $cell\\]"] < 0} {
   error "the change list does not create $cell as $to"
 }
 
+# a swap line without its cell's new master, and a new master without its
+# swap line, are refused
+set previous [gresik::load_plan $trunk_dir/plan.txt]
+set starts [dict get [gresik::trace_root {clk ref_clk} 1] starts]
+set lone_swap [dict replace $previous swap [list [list $cell $from $to [lindex $pad 5]]]]
+set lone_master [dict replace $previous cell [lmap entry [dict get $previous cell] {
+  if {[lindex $entry 0] eq $cell} {
+    lset entry 1 $to
+  }
+  set entry
+}]]
+foreach {name merged} [list "swap line" $lone_swap "new master" $lone_master] {
+  if {![catch {gresik::plan_difference $previous $merged {cells {} nets {}} $starts} message]} {
+    error "a lone $name of $cell was accepted"
+  }
+  if {![string match "GCTS-7:*$cell*" $message]} {
+    error "a lone $name of $cell: GCTS-7 naming the cell expected, got: $message"
+  }
+}
+
 # one master change left out must break the comparison
 if {$bad} {
   set delta [lsearch -all -inline -not -glob $delta "*swapMaster*"]
