@@ -192,7 +192,7 @@ proc gresik::write_arrivals {path settings measured plan periods context} {
       lappend fields ""
     }
 
-    # causes of a row outside the band, in the order the plan met them
+    # causes of a row outside the band
     set causes {}
     set offset_cause ""
     if {[dict exists $targets $key] && $half ne ""} {
