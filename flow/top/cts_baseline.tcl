@@ -20,7 +20,7 @@ if {$setting(wire_layers) ne ""} {
 set_dont_use $dont_use_cells
 set buffers $baseline_buffers
 if {$setting(delay_cells)} {
-  lappend buffers {*}$trunk_delays
+  lappend buffers {*}$baseline_delays
 }
 
 # The platform bars every *xp* cell, delay cells included, and the repair
