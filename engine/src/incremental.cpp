@@ -434,7 +434,6 @@ Plan Splice::run() {
 
   // the kept records, in their order
   Plan merged;
-  merged.version = previous_.version;
   merged.target = previous_.target;
   merged.offsets = previous_.offsets;
   for (const PlanSegment& segment : previous_.segments)
@@ -544,6 +543,14 @@ Plan Splice::run() {
       if (part.hold.instances.count(prediction.instance)) merged.predictions.push_back(prediction);
     for (const auto& entry : plan.unfixable)
       if (part.hold.instances.count(entry.first)) merged.unfixable.push_back(entry);
+  }
+
+  std::vector<std::string> masters;
+  for (const PlanCell& cell : merged.cells) masters.push_back(cell.master);
+  for (const Corner& corner : problem_.corners) {
+    LibrarySet libraries;
+    for (const std::string& path : corner.liberty_files) libraries.add(read_liberty(path));
+    merged.leakage[corner.name] = total_leakage(libraries, masters);
   }
 
   std::map<std::string, int> instance_order, corner_order, mode_order;

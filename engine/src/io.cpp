@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <charconv>
 #include <cmath>
 #include <fstream>
@@ -89,14 +90,16 @@ class Record {
   std::vector<std::string> fields_;
 };
 
-// reads records, checks the header line and hands each record on
+// reads records, checks the header line against the versions read and
+// hands each record on; returns the file's version
 template <typename Handler>
-void read_records(const std::string& path, const std::string& format, int version, Handler handle) {
+int read_records(const std::string& path, const std::string& format, const std::vector<int>& versions,
+                 Handler handle) {
   std::ifstream in(path);
   if (!in) throw Error(8, "can't open " + path);
   std::string line;
   int number = 0;
-  bool header = false;
+  int version = 0;
   while (std::getline(in, line)) {
     ++number;
     if (!line.empty() && line.back() == '\r') line.pop_back();
@@ -105,19 +108,23 @@ void read_records(const std::string& path, const std::string& format, int versio
     for (std::string field; split >> field;) fields.push_back(field);
     if (fields.empty() || fields[0][0] == '#') continue;
     Record record(path, number, std::move(fields));
-    if (!header) {
+    if (version == 0) {
       if (record.kind() != format) record.fail("expected the " + format + " header line, found '" + record.kind() + "'");
       record.expect(2);
-      if (record.integer(1) != version)
-        record.fail(format + " version " + record.text(1) + " is not supported (version " + std::to_string(version) +
-                    " is)");
-      header = true;
+      long given = record.integer(1);
+      if (std::find(versions.begin(), versions.end(), given) == versions.end()) {
+        std::string known;
+        for (int v : versions) known += (known.empty() ? "" : " or ") + std::to_string(v);
+        record.fail(format + " version " + record.text(1) + " is not supported (version " + known + " is)");
+      }
+      version = static_cast<int>(given);
       continue;
     }
-    handle(record);
+    handle(record, version);
   }
   if (in.bad()) throw Error(8, "can't read " + path);
-  if (!header) throw Error(7, path + ": no " + format + " header line");
+  if (version == 0) throw Error(7, path + ": no " + format + " header line");
+  return version;
 }
 
 std::ofstream open_output(const std::string& path) {
@@ -175,12 +182,40 @@ const char* role_name(CellRole role) {
   return "buffer";
 }
 
+constexpr int plan_version = 3;
+
+// a master without a flavor suffix is written as none
+std::string flavor_text(const std::string& master) {
+  std::string flavor = cell_flavor(master);
+  return flavor.empty() ? "none" : flavor;
+}
+
+// the master less its flavor suffix, the part that a swap keeps
+std::string flavor_stem(const std::string& master) {
+  std::string flavor = cell_flavor(master);
+  if (flavor.empty()) return master;
+  size_t suffix = flavor == "SLVT" ? 3 : flavor == "SRAM" ? 5 : 2;
+  return master.substr(0, master.size() - suffix);
+}
+
 std::string box_text(const Box& box) {
   return std::to_string(box.x0) + " " + std::to_string(box.y0) + " " + std::to_string(box.x1) + " " +
          std::to_string(box.y1);
 }
 
 }  // namespace
+
+std::string cell_flavor(const std::string& master) {
+  auto ends_with = [&](const char* suffix) {
+    size_t length = std::char_traits<char>::length(suffix);
+    return master.size() > length && master.compare(master.size() - length, length, suffix) == 0;
+  };
+  if (ends_with("_SRAM")) return "SRAM";
+  if (ends_with("_SL")) return "SLVT";
+  if (ends_with("_L")) return "LVT";
+  if (ends_with("_R")) return "RVT";
+  return "";
+}
 
 double Problem::option(const std::string& name, double fallback) const {
   auto found = options.find(name);
@@ -200,7 +235,7 @@ Problem read_problem(const std::string& path) {
   // the file may hold them in any order
   std::vector<Record> by_corner, clock_pins;
 
-  read_records(path, "gresik-problem", 1, [&](const Record& r) {
+  read_records(path, "gresik-problem", {1}, [&](const Record& r, int) {
     const std::string& kind = r.kind();
     if (kind == "design") {
       r.expect(2);
@@ -469,7 +504,7 @@ void write_problem(const Problem& problem, const std::string& path) {
 
 Plan read_plan(const std::string& path) {
   Plan plan;
-  read_records(path, "gresik-plan", 2, [&](const Record& r) {
+  plan.version = read_records(path, "gresik-plan", {2, 3}, [&](const Record& r, int version) {
     const std::string& kind = r.kind();
     if (kind == "target") {
       r.expect(3);
@@ -483,7 +518,7 @@ Plan read_plan(const std::string& path) {
       segment.driver = r.text(4);
       plan.segments.push_back(segment);
     } else if (kind == "cell") {
-      r.expect(8);
+      r.expect(version >= 3 ? 9 : 8);
       PlanCell cell;
       cell.name = r.text(1);
       cell.master = r.text(2);
@@ -499,7 +534,24 @@ Plan read_plan(const std::string& path) {
         cell.role = CellRole::Reserve;
       else
         r.fail("cell role must be buffer, pad or reserve, found '" + role + "'");
+      if (version >= 3 && r.text(8) != flavor_text(cell.master))
+        r.fail("cell " + cell.name + " is given flavor " + r.text(8) + ", but its master " + cell.master + " is " +
+               flavor_text(cell.master));
       plan.cells.push_back(cell);
+    } else if (kind == "swap" && version >= 3) {
+      r.expect(5);
+      PlanSwap swap{r.text(1), r.text(2), r.text(3), static_cast<int>(r.integer(4))};
+      if (swap.from == swap.to || flavor_stem(swap.from) != flavor_stem(swap.to))
+        r.fail("swap of " + swap.cell + " from " + swap.from + " to " + swap.to + " is not a change of flavor alone");
+      bool placed = false;
+      for (const PlanCell& cell : plan.cells) placed |= cell.name == swap.cell && cell.master == swap.to;
+      if (!placed) r.fail("swap names " + swap.cell + ", which no earlier cell line holds as a " + swap.to);
+      plan.swaps.push_back(swap);
+    } else if (kind == "leakage" && version >= 3) {
+      r.expect(3);
+      if (plan.leakage.count(r.text(1))) r.fail("leakage of corner " + r.text(1) + " is given twice");
+      plan.leakage[r.text(1)] = r.real(2);
+      if (plan.leakage[r.text(1)] < 0) r.fail("leakage must not be negative");
     } else if (kind == "trim") {
       r.expect(8);
       PlanTrim trim;
@@ -589,14 +641,17 @@ void write_plan(const Plan& plan, const std::string& path) {
   std::ofstream out = open_output(path);
   auto n = number_text;
 
-  out << "gresik-plan " << plan.version << "\n";
+  out << "gresik-plan " << plan_version << "\n";
   for (const auto& [corner, latency] : plan.target) out << "target " << corner << " " << n(latency) << "\n";
   for (const PlanSegment& segment : plan.segments)
     out << "segment " << segment.id << " " << segment.parent << " " << group_name(segment.group) << " "
         << segment.driver << "\n";
   for (const PlanCell& cell : plan.cells)
     out << "cell " << cell.name << " " << cell.master << " " << cell.origin.x << " " << cell.origin.y << " "
-        << orient_name(cell.orient) << " " << cell.segment << " " << role_name(cell.role) << "\n";
+        << orient_name(cell.orient) << " " << cell.segment << " " << role_name(cell.role) << " "
+        << flavor_text(cell.master) << "\n";
+  for (const PlanSwap& swap : plan.swaps)
+    out << "swap " << swap.cell << " " << swap.from << " " << swap.to << " " << swap.segment << "\n";
   for (const auto& [net, segment] : plan.nets) out << "net " << net << " " << segment << "\n";
   for (const PlanTrim& trim : plan.trims)
     out << "trim " << trim.name << " " << trim.net << " " << trim.driver << " " << trim.load << " " << trim.length
@@ -632,6 +687,7 @@ void write_plan(const Plan& plan, const std::string& path) {
     out << "reserve_range " << n(range.slow) << " " << n(range.fast) << " " << n(range.ratio_low) << " "
         << n(range.ratio_high) << "\n";
   }
+  for (const auto& [corner, leakage] : plan.leakage) out << "leakage " << corner << " " << n(leakage) << "\n";
 
   close_output(out, path);
 }

@@ -145,7 +145,7 @@ struct Group {
 
 // groups the engine never reads; their bodies are parsed and dropped
 const std::set<std::string> skipped_groups = {
-    "internal_power", "leakage_power", "normalized_driver_waveform", "power_lut_template", "output_current_template",
+    "internal_power", "normalized_driver_waveform", "power_lut_template", "output_current_template",
     "receiver_capacitance", "output_current_rise", "output_current_fall", "ccsn_first_stage", "ccsn_last_stage",
     "input_voltage", "output_voltage", "operating_conditions", "statetable", "ff", "latch", "memory", "memory_read",
     "memory_write", "test_cell", "pg_pin", "dynamic_current", "intrinsic_parasitic", "leakage_current"};
@@ -350,8 +350,10 @@ class Builder {
 
     if (const Attribute* unit = root.attribute("time_unit")) time_scale_ = time_unit(*unit);
     if (const Attribute* unit = root.attribute("capacitive_load_unit")) cap_scale_ = capacitance_unit(*unit);
+    if (const Attribute* unit = root.attribute("leakage_power_unit")) leakage_scale_ = power_unit(*unit);
     library.time_scale_ps = time_scale_;
     library.cap_scale_ff = cap_scale_;
+    library.leakage_scale_nw = leakage_scale_;
     if (const Attribute* value = root.attribute("default_max_transition"))
       library.default_max_transition = number(*value, "default_max_transition") * time_scale_;
 
@@ -405,6 +407,23 @@ class Builder {
     if (unit == "pf") return count * 1e3;
     if (unit == "nf") return count * 1e6;
     fail(attribute.line, "unknown capacitive_load_unit " + unit);
+  }
+
+  // in nW; a file without leakage_power_unit is taken as nW
+  double power_unit(const Attribute& attribute) const {
+    std::string text = lower(attribute.values.at(0));
+    size_t split = 0;
+    while (split < text.size() && (std::isdigit(static_cast<unsigned char>(text[split])) || text[split] == '.')) ++split;
+    double count = 1;
+    if (split > 0 && !parse_number(text.substr(0, split), count)) fail(attribute.line, "bad leakage_power_unit " + text);
+    std::string unit = text.substr(split);
+    if (unit == "fw") return count * 1e-6;
+    if (unit == "pw") return count * 1e-3;
+    if (unit == "nw") return count;
+    if (unit == "uw") return count * 1e3;
+    if (unit == "mw") return count * 1e6;
+    if (unit == "w") return count * 1e9;
+    fail(attribute.line, "unknown leakage_power_unit " + text);
   }
 
   std::vector<double> numbers(const Attribute& attribute) const {
@@ -568,6 +587,7 @@ class Builder {
     LibCell cell;
     cell.name = name;
     if (const Attribute* area = group.attribute("area")) cell.area = number(*area, "area");
+    cell.leakage = leakage(group);
     for (const auto& child : group.groups) {
       if (child->type == "pin" || child->type == "bus" || child->type == "bundle")
         for (const std::string& pin : child->args) read_pin(*child, pin, nullptr, cell);
@@ -576,9 +596,40 @@ class Builder {
     return cell;
   }
 
+  // cell_leakage_power where the cell gives it, as the asap7 files do not;
+  // otherwise the leakage_power groups without a when condition, summed
+  // over their supply pins, or failing those the mean of the conditional
+  // ones on each supply pin
+  double leakage(const Group& cell) const {
+    if (const Attribute* total = cell.attribute("cell_leakage_power"))
+      return number(*total, "cell_leakage_power") * leakage_scale_;
+    double plain = 0;
+    bool any_plain = false;
+    std::map<std::string, std::pair<double, int>> conditional;
+    for (const auto& child : cell.groups) {
+      if (child->type != "leakage_power") continue;
+      const Attribute* value = child->attribute("value");
+      if (!value) fail(child->line, "leakage_power has no value");
+      double figure = number(*value, "leakage_power value");
+      if (!child->attribute("when")) {
+        plain += figure;
+        any_plain = true;
+        continue;
+      }
+      const Attribute* supply = child->attribute("related_pg_pin");
+      auto& entry = conditional[supply ? supply->values.at(0) : ""];
+      entry.first += figure;
+      entry.second += 1;
+    }
+    if (any_plain) return plain * leakage_scale_;
+    double total = 0;
+    for (const auto& [supply, entry] : conditional) total += entry.first / entry.second;
+    return total * leakage_scale_;
+  }
+
   std::string path_;
   std::string cell_, pin_;
-  double time_scale_ = 1, cap_scale_ = 1;
+  double time_scale_ = 1, cap_scale_ = 1, leakage_scale_ = 1;
   std::map<std::string, Template> templates_;
 };
 
@@ -661,6 +712,16 @@ const LibCell* LibrarySet::find(const std::string& cell) const {
     if (found != it->cells.end()) return &found->second;
   }
   return nullptr;
+}
+
+double total_leakage(const LibrarySet& libraries, const std::vector<std::string>& masters) {
+  double total = 0;
+  for (const std::string& master : masters) {
+    const LibCell* cell = libraries.find(master);
+    if (!cell) throw Error(8, "cell " + master + " is in no Liberty file of " + files_of(libraries));
+    total += cell->leakage;
+  }
+  return total;
 }
 
 double insertion_delay(const LibrarySet& libraries, const std::string& cell, const std::string& clock_pin,

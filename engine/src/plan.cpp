@@ -2321,6 +2321,10 @@ Plan Planner::run() {
     if (vertex.kind == Vertex::Cell)
       plan.cells.push_back({vertex.name, models_[vertex.model].cell->master, vertex.origin, vertex.orient,
                             vertex.segment, vertex.role});
+  std::vector<std::string> masters;
+  for (const PlanCell& cell : plan.cells) masters.push_back(cell.master);
+  for (int c = 0; c < corner_count(); ++c)
+    plan.leakage[problem_.corners[c].name] = total_leakage(libraries_[c], masters);
 
   // nets, driver first, with their planned wire in each layer's direction
   std::map<int, std::string> net_of;

@@ -1,3 +1,5 @@
+#include <algorithm>
+#include <cmath>
 #include <fstream>
 #include <sstream>
 #include <vector>
@@ -115,7 +117,7 @@ gresik::Plan sample_plan() {
   plan.segments.push_back({2, -1, gresik::Group::Half, "root"});
   plan.cells.push_back({"gcts_main_buf_0", "BUFx12f_ASAP7_75t_R", {68526, 86130}, gresik::Orient::FS, 0,
                         gresik::CellRole::Buffer});
-  plan.cells.push_back({"gcts_main_pad_1", "HB2xp67_ASAP7_75t_R", {8262, 25110}, gresik::Orient::N, 1,
+  plan.cells.push_back({"gcts_main_pad_1", "HB2xp67_ASAP7_75t_SL", {8262, 25110}, gresik::Orient::N, 1,
                         gresik::CellRole::Pad});
   plan.cells.push_back({"gcts_half_reserve_2", "BUFx4_ASAP7_75t_R", {70200, 76140}, gresik::Orient::FS, 2,
                         gresik::CellRole::Reserve});
@@ -132,6 +134,9 @@ gresik::Plan sample_plan() {
   plan.predictions.push_back({"u_link0", "slow", "func", gresik::Side::Late, 310.5, 38.25, 250.125, 560.625});
   plan.predictions.push_back({"u_crypto0", "fast", "ref", gresik::Side::Early, 140, 21, 190, 330});
   plan.unfixable.emplace_back("u_crypto0", "cone_cannot_reach_target_at_fast");
+  plan.swaps.push_back({"gcts_main_pad_1", "HB2xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_SL", 1});
+  plan.leakage["slow"] = 12.375;
+  plan.leakage["fast"] = 30.0625;
   return plan;
 }
 
@@ -300,6 +305,15 @@ void compare(const gresik::Plan& a, const gresik::Plan& b) {
     CHECK_NEAR(x.latency, y.latency, 1e-9);
   }
   CHECK(a.unfixable == b.unfixable);
+
+  CHECK(a.swaps.size() == b.swaps.size());
+  for (size_t i = 0; i < std::min(a.swaps.size(), b.swaps.size()); ++i) {
+    const gresik::PlanSwap &x = a.swaps[i], &y = b.swaps[i];
+    CHECK(x.cell == y.cell && x.from == y.from && x.to == y.to && x.segment == y.segment);
+  }
+  CHECK(a.leakage.size() == b.leakage.size());
+  for (const auto& [corner, leakage] : a.leakage)
+    CHECK(b.leakage.count(corner) && std::fabs(leakage - b.leakage.at(corner)) < 1e-9);
 }
 
 // the line number that a message names, as file:line or as "line N"
@@ -345,7 +359,19 @@ TEST(test_plan_round_trip) {
   gresik::write_plan(again, folder + "/second.txt");
   CHECK(read_text(folder + "/first.txt") == read_text(folder + "/second.txt"));
   std::vector<std::string> lines = lines_of(read_text(folder + "/first.txt"));
-  CHECK(!lines.empty() && lines[0] == "gresik-plan 2");
+  CHECK(!lines.empty() && lines[0] == "gresik-plan 3");
+
+  // every cell line ends with its master's flavor
+  int flavored = 0;
+  for (const std::string& line : lines) {
+    std::istringstream split(line);
+    std::vector<std::string> fields;
+    for (std::string field; split >> field;) fields.push_back(field);
+    if (fields.empty() || fields[0] != "cell") continue;
+    CHECK(fields.size() == 9 && fields[8] == gresik::cell_flavor(fields[2]));
+    ++flavored;
+  }
+  CHECK(flavored == static_cast<int>(plan.cells.size()));
 }
 
 TEST(test_file_version) {
@@ -355,14 +381,35 @@ TEST(test_file_version) {
 
   std::vector<std::string> problem = lines_of(read_text(folder + "/problem.txt"));
   std::vector<std::string> plan = lines_of(read_text(folder + "/plan.txt"));
+  std::vector<std::string> newer = plan;
   if (!check::bad) {
     problem[0] = "gresik-problem 2";
-    plan[0] = "gresik-plan 3";
+    newer[0] = "gresik-plan 4";
   }
   write_text(folder + "/problem_v2.txt", joined(problem));
-  write_text(folder + "/plan_v2.txt", joined(plan));
+  write_text(folder + "/plan_v4.txt", joined(newer));
   ERROR_OF(7, gresik::read_problem(folder + "/problem_v2.txt"));
-  ERROR_OF(7, gresik::read_plan(folder + "/plan_v2.txt"));
+  ERROR_OF(7, gresik::read_plan(folder + "/plan_v4.txt"));
+
+  // version 2 is still read: cell lines without a flavor, and no swap or
+  // leakage lines. The bad twin leaves the flavors on.
+  std::vector<std::string> older = {"gresik-plan 2"};
+  for (size_t i = 1; i < plan.size(); ++i) {
+    std::string line = plan[i];
+    if (line.rfind("swap ", 0) == 0 || line.rfind("leakage ", 0) == 0) continue;
+    if (line.rfind("cell ", 0) == 0 && !check::bad) line = line.substr(0, line.rfind(' '));
+    older.push_back(line);
+  }
+  write_text(folder + "/plan_older.txt", joined(older));
+  try {
+    gresik::Plan expected = sample_plan();
+    expected.version = 2;
+    expected.swaps.clear();
+    expected.leakage.clear();
+    compare(expected, gresik::read_plan(folder + "/plan_older.txt"));
+  } catch (const gresik::Error& error) {
+    check::fail(__FILE__, __LINE__, std::string("a version 2 plan is refused: ") + error.what());
+  }
 
   // each format refuses the other
   ERROR_OF(7, gresik::read_problem(folder + "/plan.txt"));
@@ -386,8 +433,15 @@ TEST(test_file_unparsed_line) {
       "clocks_layers M6 M7",
   };
   std::vector<std::string> bad_plan_lines = {
-      "cell gcts_x BUFx4_ASAP7_75t_R 100 ab N 0 pad",
-      "cell gcts_x BUFx4_ASAP7_75t_R 100 200 N 0 spare",
+      "cell gcts_x BUFx4_ASAP7_75t_R 100 ab N 0 pad RVT",
+      "cell gcts_x BUFx4_ASAP7_75t_R 100 200 N 0 spare RVT",
+      "cell gcts_x BUFx4_ASAP7_75t_R 100 200 N 0 pad",
+      "cell gcts_x BUFx4_ASAP7_75t_R 100 200 N 0 pad SLVT",
+      "swap gcts_x BUFx4_ASAP7_75t_R 0",
+      "swap gcts_main_buf_0 BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 0",
+      "swap gcts_main_buf_0 BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R 0",
+      "swap gcts_main_buf_0 BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R 0",
+      "leakage fast ten",
       "predicted u_link0 slow func late 310",
       "target slow",
       "wires gcts_net_main_1 M6 0 0 1 1",

@@ -31,12 +31,14 @@ struct LibPin {
 struct LibCell {
   std::string name;
   double area = 0;
+  double leakage = 0;  // nW
   std::map<std::string, LibPin> pins;
 };
 
 struct Library {
   std::string name, path;
   double time_scale_ps = 1, cap_scale_ff = 1;  // units of this file
+  double leakage_scale_nw = 1;
   double default_max_transition = 0;
   std::map<std::string, LibCell> cells;
 };
@@ -54,6 +56,10 @@ class LibrarySet {
  private:
   std::vector<Library> libraries_;
 };
+
+// summed leakage in nW of the given masters, each counted once per entry;
+// GCTS-8 for a master in no library of the set
+double total_leakage(const LibrarySet& libraries, const std::vector<std::string>& masters);
 
 // modeled insertion delay: the max_clock_tree_path arc (rise) on the clock
 // pin, at the given pin transition; throws Error 2 where the arc is missing

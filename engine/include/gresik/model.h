@@ -103,6 +103,10 @@ struct GroupStart {
   std::string instance, pin;
 };
 
+// threshold flavor from an asap7 master's suffix: SLVT, LVT, RVT, SRAM, or
+// empty for a master without one
+std::string cell_flavor(const std::string& master);
+
 struct CatalogCell {
   std::string master;
   CellKind kind = CellKind::Buffer;
@@ -176,6 +180,13 @@ struct PlanCell {
   CellRole role = CellRole::Buffer;
 };
 
+// a kept cell of a previous plan given another flavor of its master in
+// place, on its site and nets
+struct PlanSwap {
+  std::string cell, from, to;
+  int segment = 0;
+};
+
 // wire put into a net by placing its load cell away from its driver along the row
 struct PlanTrim {
   std::string name, net, driver, load;
@@ -225,10 +236,11 @@ struct ReserveRange {
 };
 
 struct Plan {
-  int version = 2;
+  int version = 3;  // as read; the writer always writes the current version
   std::map<std::string, double> target;  // by corner
   std::vector<PlanSegment> segments;
   std::vector<PlanCell> cells;
+  std::vector<PlanSwap> swaps;
   std::vector<std::pair<std::string, int>> nets;  // name, segment
   std::vector<PlanTrim> trims;
   std::vector<PlanConn> conns;
@@ -239,6 +251,7 @@ struct Plan {
   std::vector<std::pair<std::string, std::string>> unfixable;  // instance reason
   PlanCapacitance capacitance;
   ReserveRange reserve_range;
+  std::map<std::string, double> leakage;  // nW of every trunk cell, by corner
 };
 
 // problem and plan files; errors throw gresik::Error with a GCTS code
