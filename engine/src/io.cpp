@@ -190,14 +190,6 @@ std::string flavor_text(const std::string& master) {
   return flavor.empty() ? "none" : flavor;
 }
 
-// the master less its flavor suffix, the part that a swap keeps
-std::string flavor_stem(const std::string& master) {
-  std::string flavor = cell_flavor(master);
-  if (flavor.empty()) return master;
-  size_t suffix = flavor == "SLVT" ? 3 : flavor == "SRAM" ? 5 : 2;
-  return master.substr(0, master.size() - suffix);
-}
-
 std::string box_text(const Box& box) {
   return std::to_string(box.x0) + " " + std::to_string(box.y0) + " " + std::to_string(box.x1) + " " +
          std::to_string(box.y1);
@@ -215,6 +207,13 @@ std::string cell_flavor(const std::string& master) {
   if (ends_with("_L")) return "LVT";
   if (ends_with("_R")) return "RVT";
   return "";
+}
+
+std::string flavor_stem(const std::string& master) {
+  std::string flavor = cell_flavor(master);
+  if (flavor.empty()) return master;
+  size_t suffix = flavor == "SLVT" ? 3 : flavor == "SRAM" ? 5 : 2;
+  return master.substr(0, master.size() - suffix);
 }
 
 double Problem::option(const std::string& name, double fallback) const {

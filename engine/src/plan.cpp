@@ -40,9 +40,11 @@ constexpr double default_trunk_width_factor = 2.0;
 // A pad drives only the next cell of its chain, so a strong buffer there
 // pays input capacitance for drive that is never used. Chains of added delay
 // are made of the elements whose input capacitance per ps of slow delay is
-// within this factor of the least, which on asap7 keeps the delay cells,
-// BUFx4 and BUFx8 and leaves out BUFx12f, BUFx16f and BUFx24 (0.07 to
-// 0.11 fF per ps against 0.008 to 0.027).
+// within this factor of the least of their own flavor, which on asap7 keeps
+// the delay cells, BUFx4 and BUFx8 of every flavor and leaves out BUFx12f,
+// BUFx16f and BUFx24 (0.07 to 0.11 fF per ps against 0.008 to 0.027 in
+// RVT). The least is taken per flavor because the SRAM-threshold delay cells
+// are so slow that a rule over the whole list would drop every SLVT buffer.
 constexpr double trim_cap_ratio = 4.0;
 
 // Buffer and delay cell inputs sit left of their outputs, so a chain that
@@ -138,6 +140,7 @@ class Planner {
   std::vector<CellModel> models_;
   std::vector<int> pad_elements_;  // catalog indices usable as pads
   std::vector<int> trim_elements_;  // the pads that chains of added delay are made of
+  std::map<std::string, std::map<std::string, int>> variants_;  // catalog index by stem and flavor
   int span_buffer_ = -1;
 
   // Wire trims are chain elements numbered after the catalog: element
@@ -251,6 +254,17 @@ class Planner {
   mutable std::map<std::tuple<long, long, bool, long, bool>, std::vector<int>> chains_;
   std::vector<int> trim_chain(double want_slow, double want_fast) const;
   double least_pad_ratio() const;
+  int nearer_group() const;
+  bool want_is_low(const std::array<double, 2>& want, double cells_low) const {
+    return want[fast] > 0 && want[slow] < (cells_low - 0.01) * want[fast];
+  }
+
+  // flavors of the cells on the farther group's stretch before it splits
+  std::map<std::pair<int, size_t>, int> start_master_;  // by (group, place in the start chain)
+  std::vector<std::array<double, 2>> wants_of(const ScheduleResult& schedule) const;
+  void choose_stretch_flavors(const PadChoice& base, ScheduleInput& input, ScheduleResult& schedule,
+                              std::vector<std::array<double, 2>>& wants, PadChoice& pads,
+                              std::vector<std::array<double, 2>>& base_latency);
   double stage_delay(int model, int corner, double in_slew, double load) const;
   PadChoice choose_pads(const PadChoice& base, const std::vector<std::array<double, 2>>& wants) const;
   Latency nominal_latency() const;
@@ -446,11 +460,19 @@ void Planner::load_catalog() {
   if (pad_elements_.empty()) throw Error(8, "the cell list holds no buffer or delay cell");
 
   // chain elements
-  double least_cost = std::numeric_limits<double>::infinity();
+  std::map<std::string, double> least_cost;
   auto cost = [&](int m) { return models_[m].input_cap[0] / std::max(1e-9, models_[m].chain_delay[slow]); };
-  for (int m : pad_elements_) least_cost = std::min(least_cost, cost(m));
+  for (int m : pad_elements_) {
+    std::string flavor = cell_flavor(models_[m].cell->master);
+    least_cost.emplace(flavor, cost(m));
+    least_cost[flavor] = std::min(least_cost[flavor], cost(m));
+  }
   for (int m : pad_elements_)
-    if (cost(m) <= trim_cap_ratio * least_cost + 1e-12) trim_elements_.push_back(m);
+    if (cost(m) <= trim_cap_ratio * least_cost.at(cell_flavor(models_[m].cell->master)) + 1e-12)
+      trim_elements_.push_back(m);
+
+  for (int m = 0; m < static_cast<int>(models_.size()); ++m)
+    variants_[flavor_stem(models_[m].cell->master)][cell_flavor(models_[m].cell->master)] = m;
 
   // A branch matches a small difference at both corners only by trading
   // cells of its own, so each keeps at least the fastest pad element's delay
@@ -1060,7 +1082,9 @@ void Planner::build(const PadChoice& pads) {
         upstream = place_chain(grid, hoisted, near(hoisted.front()), segment, group, upstream, 1.0);
         for (size_t v = first; v < vertices_.size(); ++v) vertices_[v].shared = true;
       }
-      upstream = place_cell(grid, reserve[k], near(reserve[k]), role, segment, group, upstream, 1.0);
+      auto swapped = start_master_.find({g, k});
+      int element = swapped == start_master_.end() ? reserve[k] : swapped->second;
+      upstream = place_cell(grid, element, near(element), role, segment, group, upstream, 1.0);
       if (last) reserve_close_[g] = upstream;
     }
     std::string driver = pads.reserve[g].empty() ? "root" : vertices_[upstream].name;
@@ -1371,16 +1395,16 @@ std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end
                              std::lround(tolerance * 10), with_trims);
   auto known = chains_.find(key);
   if (known != chains_.end()) return known->second;
-  std::vector<BalanceElement> elements = balance_elements();
-  if (!with_trims) elements.resize(trim_elements_.size());
-  double step = problem_.option("dp_step_ps", 1.0);
   std::vector<int> chain;
   if (end_on_buffer) {
     want_slow -= models_[span_buffer_].chain_delay[slow];
     want_fast -= models_[span_buffer_].chain_delay[fast];
   }
   if (want_slow > 0 || want_fast > 0) {
-    BalanceResult result = balance(elements, std::max(0.0, want_slow), std::max(0.0, want_fast), step, 8, tolerance);
+    std::vector<BalanceElement> elements = balance_elements();
+    if (!with_trims) elements.resize(trim_elements_.size());
+    BalanceResult result = balance(elements, std::max(0.0, want_slow), std::max(0.0, want_fast),
+                                   problem_.option("dp_step_ps", 1.0), 8, tolerance);
     int cells = static_cast<int>(trim_elements_.size());
     for (int e : result.chosen)
       chain.push_back(e < cells ? trim_elements_[e] : static_cast<int>(models_.size()) + e - cells);
@@ -1401,6 +1425,17 @@ std::vector<int> Planner::trim_chain(double want_slow, double want_fast) const {
   std::vector<int> chain;
   for (int e : result.chosen) chain.push_back(static_cast<int>(models_.size()) + e);
   return chain;
+}
+
+// the group whose farthest clock pin lies nearer its start, or -1 with one group
+int Planner::nearer_group() const {
+  if (!groups_[0].present || !groups_[1].present) return -1;
+  long reach[2] = {0, 0};
+  for (const GroupPlan& plan : groups_)
+    for (int p : plan.sinks)
+      reach[static_cast<int>(plan.group)] = std::max(
+          reach[static_cast<int>(plan.group)], manhattan(plan.start_at, problem_.partitions[p].clock_pin.position));
+  return reach[0] < reach[1] ? 0 : 1;
 }
 
 double Planner::least_pad_ratio() const {
@@ -1574,15 +1609,7 @@ PadChoice Planner::choose_pads(const PadChoice& base, const std::vector<std::arr
   // Only the group that reaches its partitions over less wire lacks wire
   // delay that pads can't give; the other's low-ratio wants come from the
   // partitions' own trees and are left to cells.
-  int nearer = -1;
-  if (groups_[0].present && groups_[1].present) {
-    long reach[2] = {0, 0};
-    for (const GroupPlan& plan : groups_)
-      for (int p : plan.sinks)
-        reach[static_cast<int>(plan.group)] = std::max(
-            reach[static_cast<int>(plan.group)], manhattan(plan.start_at, problem_.partitions[p].clock_pin.position));
-    nearer = reach[0] < reach[1] ? 0 : 1;
-  }
+  int nearer = nearer_group();
 
   for (const GroupPlan& plan : groups_) {
     if (!plan.present) continue;
@@ -1921,11 +1948,14 @@ void Planner::split_slow_nets(const PadChoice& pads) {
 // short net into a chain pays the most input capacitance of the catalog for
 // nothing. Each is tried with the buffers of less input capacitance, least
 // first, and takes the first that adds no transition or load overrun at the
-// split rule's headroom.
+// split rule's headroom. The smaller buffers are those of the strongest
+// buffer's own flavor, since another flavor would move the delay of every
+// branch below at its own ratio after the wants were taken.
 void Planner::downsize_spans(const PadChoice& pads) {
   std::vector<int> buffers;
+  std::string flavor = cell_flavor(models_[span_buffer_].cell->master);
   for (int m : pad_elements_)
-    if (models_[m].cell->kind == CellKind::Buffer &&
+    if (models_[m].cell->kind == CellKind::Buffer && cell_flavor(models_[m].cell->master) == flavor &&
         models_[m].input_cap[0] < models_[span_buffer_].input_cap[0] - 1e-12)
       buffers.push_back(m);
   std::sort(buffers.begin(), buffers.end(),
@@ -2104,15 +2134,10 @@ Plan Planner::run() {
   ScheduleResult schedule = hold_ ? held_schedule(bare) : solve_schedule(input);
   if (!schedule.feasible) throw Error(8, "the schedule program has no solution");
 
-  std::vector<std::array<double, 2>> wants(count);
-  for (int slot : {slow, fast}) {
-    double least = std::numeric_limits<double>::infinity();
-    for (int p = 0; p < count; ++p) least = std::min(least, schedule.added[slot][p]);
-    double bias = hold_ ? 0.0 : std::max(0.0, floor_[slot] - least);
-    for (int p = 0; p < count; ++p) wants[p][slot] = schedule.added[slot][p] + bias;
-  }
+  std::vector<std::array<double, 2>> wants = wants_of(schedule);
   PadChoice pads = choose_pads(base, wants);
   downsize_spans(pads);
+  if (!hold_) choose_stretch_flavors(base, input, schedule, wants, pads, base_latency);
   build(pads);
   double best_target[2] = {0, 0};
   std::vector<std::array<double, 2>> no_feedback(count, {0.0, 0.0});
@@ -2554,6 +2579,190 @@ Plan Planner::run() {
     }
   }
   return plan;
+}
+
+// A branch's wanted vector is the schedule's added delay, raised at each
+// corner by the same amount on every branch where the least added delay is
+// below the floor.
+std::vector<std::array<double, 2>> Planner::wants_of(const ScheduleResult& schedule) const {
+  int count = static_cast<int>(problem_.partitions.size());
+  std::vector<std::array<double, 2>> wants(count);
+  for (int slot : {slow, fast}) {
+    double least = std::numeric_limits<double>::infinity();
+    for (int p = 0; p < count; ++p) least = std::min(least, schedule.added[slot][p]);
+    double bias = hold_ ? 0.0 : std::max(0.0, floor_[slot] - least);
+    for (int p = 0; p < count; ++p) wants[p][slot] = schedule.added[slot][p] + bias;
+  }
+  return wants;
+}
+
+// A slower flavor on the farther group's stretch, ahead of its first merge
+// point, delays every branch of that group alike, so every want of the
+// nearer group rises by the same vector, at the flavor step's own ratio
+// (about 2.9 for BUFx4 from RVT to the SRAM threshold). Where the nearer
+// group has wants below the pads' ratios, every assignment of flavors to
+// the cells of that stretch is tried. Each cell's step is measured on the
+// built trunk, the steps are summed, and each branch's want moves with the
+// sum as the schedule's added delay would. The assignments that leave the
+// least ratio shortfall for the least delay are balanced branch by branch,
+// and the one of least worst error, then least capacitance, wins over the
+// plan as it stands. It must add no transition overrun, timed with each
+// cell's own tables, at the split rule's headroom. The schedule is then
+// solved again with the measured shift and the pads chosen afresh.
+void Planner::choose_stretch_flavors(const PadChoice& base, ScheduleInput& input, ScheduleResult& schedule,
+                                     std::vector<std::array<double, 2>>& wants, PadChoice& pads,
+                                     std::vector<std::array<double, 2>>& base_latency) {
+  int nearer = nearer_group();
+  if (nearer < 0) return;
+  int far = 1 - nearer;
+  double cells_low = least_pad_ratio();
+  auto shortfall = [&](const std::array<double, 2>& want) {
+    return std::max(0.0, (cells_low - 0.01) * want[fast] - want[slow]);
+  };
+  bool low = false;
+  for (int p : groups_[nearer].sinks) low |= want_is_low(wants[p], cells_low) && shortfall(wants[p]) > 0;
+  if (!low) return;
+
+  // the stretch's cells and the other flavors each can take
+  struct Stage {
+    bool span = false;
+    size_t index = 0;
+    int model = -1;
+    std::vector<int> options;
+  };
+  std::vector<Stage> stages;
+  for (size_t k = 0; k < base.reserve[far].size(); ++k)
+    if (!is_trim(base.reserve[far][k])) stages.push_back({false, k, base.reserve[far][k], {}});
+  for (size_t k = 0; k < groups_[far].spans[1].size(); ++k) {
+    auto smaller = span_master_.find({far, 1, k});
+    stages.push_back({true, k, smaller == span_master_.end() ? span_buffer_ : smaller->second, {}});
+  }
+  auto assign = [&](const Stage& stage, int model) {
+    if (stage.span)
+      span_master_[{far, 1, stage.index}] = model;
+    else if (model == base.reserve[far][stage.index])
+      start_master_.erase({far, stage.index});
+    else
+      start_master_[{far, stage.index}] = model;
+  };
+
+  bool other = false;
+  for (const Stage& stage : stages) other |= variants_.at(flavor_stem(models_[stage.model].cell->master)).size() > 1;
+  if (!other) return;
+
+  int count = static_cast<int>(problem_.partitions.size());
+  build(pads);
+  Latency reference = nominal_latency();
+  size_t allowed = transition_overruns(false, 0.75).size();
+
+  // each cell's step alone, with its transition checked
+  std::vector<std::vector<std::vector<std::array<double, 2>>>> steps(stages.size());
+  for (size_t s = 0; s < stages.size(); ++s) {
+    Stage& stage = stages[s];
+    for (const auto& [flavor, model] : variants_.at(flavor_stem(models_[stage.model].cell->master))) {
+      if (model == stage.model) continue;
+      assign(stage, model);
+      build(pads);
+      if (transition_overruns(false, 0.75).size() <= allowed) {
+        Latency moved = nominal_latency();
+        std::vector<std::array<double, 2>> shift(count);
+        for (int p = 0; p < count; ++p)
+          for (int slot : {slow, fast}) shift[p][slot] = moved.value[slot][p] - reference.value[slot][p];
+        stage.options.push_back(model);
+        steps[s].push_back(shift);
+      }
+      assign(stage, stage.model);
+    }
+  }
+
+  // every assignment, as the sum of its cells' steps
+  struct Candidate {
+    std::vector<int> choice;  // per stage, an index into its options or -1
+    std::vector<std::array<double, 2>> shift;
+    double shortfall = 0, delay = 0;
+  };
+  std::vector<Candidate> candidates = {{std::vector<int>(stages.size(), -1), std::vector<std::array<double, 2>>(count), 0, 0}};
+  for (size_t s = 0; s < stages.size(); ++s) {
+    size_t before = candidates.size();
+    for (size_t o = 0; o < stages[s].options.size() && candidates.size() < 4096; ++o)
+      for (size_t c = 0; c < before; ++c) {
+        Candidate next = candidates[c];
+        next.choice[s] = static_cast<int>(o);
+        for (int p = 0; p < count; ++p)
+          for (int slot : {slow, fast}) next.shift[p][slot] += steps[s][o][p][slot];
+        candidates.push_back(next);
+      }
+  }
+  auto moved_wants = [&](const Candidate& candidate) {
+    ScheduleResult moved = schedule;
+    for (int slot : {slow, fast})
+      for (int p = 0; p < count; ++p) moved.added[slot][p] -= candidate.shift[p][slot];
+    return wants_of(moved);
+  };
+  for (Candidate& candidate : candidates) {
+    std::vector<std::array<double, 2>> moved = moved_wants(candidate);
+    for (int p : groups_[nearer].sinks) candidate.shortfall = std::max(candidate.shortfall, shortfall(moved[p]));
+    for (int p = 0; p < count; ++p) candidate.delay += moved[p][slow];
+  }
+  std::stable_sort(candidates.begin() + 1, candidates.end(), [](const Candidate& a, const Candidate& b) {
+    long a_short = std::lround(a.shortfall), b_short = std::lround(b.shortfall);
+    if (a_short != b_short) return a_short < b_short;
+    return a.delay < b.delay;
+  });
+
+  // each branch balanced on its own, as choose_pads would before hoisting
+  auto fit = [&](const std::vector<std::array<double, 2>>& moved, double& capacitance) {
+    double worst = 0;
+    capacitance = 0;
+    for (const GroupPlan& plan : groups_)
+      for (int p : plan.sinks) {
+        bool trims = static_cast<int>(plan.group) == nearer && want_is_low(moved[p], cells_low);
+        std::vector<int> chain = chain_for(std::max(0.0, moved[p][slow]), std::max(0.0, moved[p][fast]), false,
+                                           pad_tolerance_, trims);
+        double delay[2] = {0, 0};
+        for (int element : chain) {
+          capacitance += element_cap(element);
+          for (int slot : {slow, fast}) delay[slot] += element_delay(element, slot);
+        }
+        for (int slot : {slow, fast}) worst = std::max(worst, std::fabs(delay[slot] - moved[p][slot]));
+      }
+    return std::max(worst, pad_tolerance_);
+  };
+  constexpr size_t tried = 12;
+  size_t best = 0;
+  double best_capacitance = 0;
+  double best_error = fit(wants, best_capacitance);
+  for (size_t c = 1; c < candidates.size() && c <= tried; ++c) {
+    double capacitance = 0;
+    double error = fit(moved_wants(candidates[c]), capacitance);
+    if (error < best_error - 0.01 || (error < best_error + 0.01 && capacitance < best_capacitance - 1e-9)) {
+      best = c;
+      best_error = error;
+      best_capacitance = capacitance;
+    }
+  }
+  if (best == 0) return;
+
+  // the assignment as a whole, its transition and its exact shift
+  const Candidate& chosen = candidates[best];
+  for (size_t s = 0; s < stages.size(); ++s)
+    if (chosen.choice[s] >= 0) assign(stages[s], stages[s].options[chosen.choice[s]]);
+  build(pads);
+  if (transition_overruns(false, 0.75).size() > allowed) {
+    for (const Stage& stage : stages) assign(stage, stage.model);
+    return;
+  }
+  Latency moved = nominal_latency();
+  for (int p = 0; p < count; ++p)
+    for (int slot : {slow, fast}) {
+      double shift = moved.value[slot][p] - reference.value[slot][p];
+      input.instances[p].latency[slot] += shift;
+      base_latency[p][slot] += shift;
+    }
+  schedule = solve_schedule(input);
+  if (!schedule.feasible) throw Error(8, "the schedule program has no solution");
+  wants = wants_of(schedule);
+  pads = choose_pads(base, wants);
 }
 
 // A rise is taken back when, for every half-rate branch, some removal from

@@ -107,6 +107,9 @@ struct GroupStart {
 // empty for a master without one
 std::string cell_flavor(const std::string& master);
 
+// the master less its flavor suffix, which every flavor of a cell shares
+std::string flavor_stem(const std::string& master);
+
 struct CatalogCell {
   std::string master;
   CellKind kind = CellKind::Buffer;
