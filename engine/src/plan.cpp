@@ -252,6 +252,8 @@ class Planner {
   std::vector<int> chain_for(double want_slow, double want_fast, bool end_on_buffer, double tolerance = 0,
                              bool with_trims = true) const;
   mutable std::map<std::tuple<long, long, bool, long, bool>, std::vector<int>> chains_;
+  mutable std::unique_ptr<BalanceTable> tables_[3];
+  BalanceTable& table(int kind) const;
   std::vector<int> trim_chain(double want_slow, double want_fast) const;
   double least_pad_ratio() const;
   int nearer_group() const;
@@ -1401,10 +1403,8 @@ std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end
     want_fast -= models_[span_buffer_].chain_delay[fast];
   }
   if (want_slow > 0 || want_fast > 0) {
-    std::vector<BalanceElement> elements = balance_elements();
-    if (!with_trims) elements.resize(trim_elements_.size());
-    BalanceResult result = balance(elements, std::max(0.0, want_slow), std::max(0.0, want_fast),
-                                   problem_.option("dp_step_ps", 1.0), 8, tolerance);
+    BalanceResult result =
+        table(with_trims ? 0 : 1).query(std::max(0.0, want_slow), std::max(0.0, want_fast), tolerance);
     int cells = static_cast<int>(trim_elements_.size());
     for (int e : result.chosen)
       chain.push_back(e < cells ? trim_elements_[e] : static_cast<int>(models_.size()) + e - cells);
@@ -1415,13 +1415,23 @@ std::vector<int> Planner::chain_for(double want_slow, double want_fast, bool end
   return chain;
 }
 
+// The balance program's tables, kept for the run: pads and trims, pads
+// alone, and trims alone. Chains are asked for many times over the passes.
+BalanceTable& Planner::table(int kind) const {
+  std::unique_ptr<BalanceTable>& kept = tables_[kind];
+  if (!kept) {
+    std::vector<BalanceElement> elements = balance_elements();
+    int cells = static_cast<int>(trim_elements_.size());
+    if (kind == 1) elements.resize(cells);
+    if (kind == 2) elements.erase(elements.begin(), elements.begin() + cells);
+    kept = std::make_unique<BalanceTable>(elements, problem_.option("dp_step_ps", 1.0), 8);
+  }
+  return *kept;
+}
+
 // trims alone, for the low-ratio part that a group's branches share
 std::vector<int> Planner::trim_chain(double want_slow, double want_fast) const {
-  std::vector<BalanceElement> elements = balance_elements();
-  int cells = static_cast<int>(trim_elements_.size());
-  elements.erase(elements.begin(), elements.begin() + cells);
-  BalanceResult result = balance(elements, std::max(0.0, want_slow), std::max(0.0, want_fast),
-                                 problem_.option("dp_step_ps", 1.0), 8, pad_tolerance_);
+  BalanceResult result = table(2).query(std::max(0.0, want_slow), std::max(0.0, want_fast), pad_tolerance_);
   std::vector<int> chain;
   for (int e : result.chosen) chain.push_back(static_cast<int>(models_.size()) + e);
   return chain;
@@ -2299,6 +2309,8 @@ Plan Planner::run() {
           double wire_cap = um(manhattan(at, problem_.partitions[p].clock_pin.position), problem_.dbu) *
                             std::max(rc_h_[0].c, rc_v_[0].c);
           for (int m : pad_elements_) {
+            // a driver that can't undercut the best inside the band is not timed
+            if (best_tier == 0 && wire_cap + models_[m].input_cap[0] >= best_key - 1e-9) continue;
             double pin_slew = 0;
             leaf_finish(p, chain, prefix, m, slow, at, Side::Late, &pin_slew);
             int tier = pin_slew >= low && pin_slew <= high               ? 0
@@ -2779,16 +2791,16 @@ std::function<bool(double, double)> Planner::absorbed_by(const std::vector<Remov
     for (const std::array<double, 2>& way : element.removals)
       for (const std::array<double, 2>& sum : before) removals.push_back({sum[0] + way[0], sum[1] + way[1]});
   }
-  std::vector<BalanceElement> elements = balance_elements();
-  double step = problem_.option("dp_step_ps", 1.0), half = band / 2;
-  return [removals, own, elements, step, half](double slow_rise, double fast_rise) {
+  BalanceTable* elements = &table(0);
+  double half = band / 2;
+  return [removals, own, elements, half](double slow_rise, double fast_rise) {
     for (const std::array<double, 2>& pads : own) {
       bool met = false;
       for (size_t k = 0; k < removals.size() && !met; ++k) {
         double left[2] = {pads[0] + removals[k][0] - slow_rise, pads[1] + removals[k][1] - fast_rise};
         if (left[0] < -half || left[1] < -half) continue;
         met = std::max(std::fabs(left[0]), std::fabs(left[1])) <= half ||
-              balance(elements, std::max(0.0, left[0]), std::max(0.0, left[1]), step).error <= half;
+              elements->query(std::max(0.0, left[0]), std::max(0.0, left[1])).error <= half;
       }
       if (!met) return false;
     }

@@ -2,6 +2,7 @@
 
 #include <array>
 #include <functional>
+#include <memory>
 #include <string>
 #include <vector>
 
@@ -26,6 +27,32 @@ struct BalanceResult {
 // the chain length, and errors up to tolerance ps count as none
 BalanceResult balance(const std::vector<BalanceElement>& elements, double want_slow, double want_fast, double step,
                       int max_elements = 8, double tolerance = 0);
+
+// The same program over one list of elements, kept for many wants. The
+// table grows to the largest want asked, and each query gives exactly what
+// balance() gives for it.
+struct BalanceState;
+class BalanceTable {
+ public:
+  BalanceTable(std::vector<BalanceElement> elements, double step, int max_elements = 8);
+  ~BalanceTable();
+  BalanceTable(const BalanceTable&) = delete;
+  BalanceTable& operator=(const BalanceTable&) = delete;
+
+  BalanceResult query(double want_slow, double want_fast, double tolerance = 0);
+  const std::vector<BalanceElement>& elements() const { return elements_; }
+
+ private:
+  struct Shape;
+  void grow(int span_slow, int span_fast);
+
+  std::vector<BalanceElement> elements_;
+  double step_ = 1;
+  int max_elements_ = 8;
+  std::unique_ptr<Shape> shape_;
+  int span_slow_ = 0, span_fast_ = 0;
+  std::vector<std::vector<BalanceState>> layers_;
+};
 
 // A removable element of the reserve and the ways it can be taken out, each
 // a (slow, fast) delay removed. A cell has one way, whole. A wire trim has
