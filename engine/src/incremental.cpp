@@ -199,6 +199,7 @@ class Splice {
   double band_ = 0;
 
   void check_changes() const;
+  bool swap_flavors(Plan& swapped) const;
   Part make_part(const std::vector<int>& subtrees, const std::vector<PlanCell>& placed) const;
   Plan plan_part(Part& part) const;
   void check_absorbed(const std::vector<std::pair<Part, Plan>>& parts) const;
@@ -298,6 +299,257 @@ Part Splice::make_part(const std::vector<int>& subtrees, const std::vector<PlanC
                              " mode " + mode.name + (side == Side::Late ? " late" : " early"));
       }
   return part;
+}
+
+// A kept cell of the re-solved segments may take another flavor of its
+// master in place, on its site and nets, which moves every instance below it
+// by the difference of the two flavors' chain stage delays. Only cells that
+// drive one load over a short net are swapped (pads, and the reserve's
+// removable cells that drive no trim), because their transition does not
+// need timing again; span buffers, last drivers and trim drivers keep their
+// flavor. The swaps are chosen, cells on shared segments first and each
+// instance's own cells under them, to bring every re-solved instance within
+// half the balance band of its kept target and offset, with the fewest
+// swaps. When no choice does, the segments are planned again instead.
+bool Splice::swap_flavors(Plan& swapped) const {
+  int corners = static_cast<int>(problem_.corners.size());
+  if (corners == 0) return false;
+  int schedule[2] = {0, corners > 1 ? 1 : 0};
+
+  // cells that may be swapped, with the other flavors the list holds
+  std::map<std::string, std::vector<std::string>> stems;
+  for (const CatalogCell& cell : problem_.cells)
+    if (cell.kind != CellKind::Inverter) stems[flavor_stem(cell.master)].push_back(cell.master);
+  bool flavored = false;
+  for (const PlanCell& cell : previous_.cells)
+    flavored |= scope_.removed_cells.count(cell.name) && stems[flavor_stem(cell.master)].size() > 1;
+  if (!flavored) return false;
+  std::map<std::string, std::vector<double>> delays = catalog_chain_delays(problem_);
+  std::set<std::string> trim_drivers;
+  for (const PlanTrim& trim : previous_.trims) trim_drivers.insert(trim.driver);
+  std::set<std::string> removable;
+  for (const PlanRemoval& removal : previous_.removals) removable.insert(removal.element);
+  std::map<std::string, std::vector<std::string>> loads;  // by driver cell
+  std::map<std::string, std::string> output_net;
+  std::map<std::string, PlanConn> drivers = net_drivers(previous_);
+  for (const PlanConn& conn : previous_.conns) {
+    const PlanConn& driver = drivers.at(conn.net);
+    if (driver.instance == conn.instance && driver.pin == conn.pin) {
+      output_net[conn.instance] = conn.net;
+      continue;
+    }
+    loads[driver.instance].push_back(conn.instance);
+  }
+  std::map<std::string, double> net_length;  // um
+  for (const PlanWire& wire : previous_.wires)
+    net_length[wire.net] += static_cast<double>(wire.span.x1 - wire.span.x0 + wire.span.y1 - wire.span.y0) /
+                            std::max(1L, problem_.dbu);
+
+  struct Candidate {
+    const PlanCell* cell = nullptr;
+    std::vector<std::string> options;
+    std::vector<std::string> below;
+  };
+  std::vector<Candidate> shared;
+  std::map<std::string, std::vector<Candidate>> own;
+  bool any = false;
+  for (const PlanCell& cell : previous_.cells) {
+    if (!scope_.removed_cells.count(cell.name) || !delays.count(cell.master) || trim_drivers.count(cell.name)) continue;
+    bool pad = cell.role == CellRole::Pad || (cell.role == CellRole::Reserve && removable.count(cell.name));
+    auto net = output_net.find(cell.name);
+    if (!pad || net == output_net.end() || loads[cell.name].size() != 1 || net_length[net->second] > 20) continue;
+    Candidate candidate;
+    candidate.cell = &cell;
+    for (const std::string& other : stems[flavor_stem(cell.master)])
+      if (other != cell.master) candidate.options.push_back(other);
+    if (candidate.options.empty()) continue;
+    any = true;
+    const std::set<std::string>& fed = owners_.at(cell.segment);
+    candidate.below.assign(fed.begin(), fed.end());
+    if (candidate.below.size() > 1)
+      shared.push_back(candidate);
+    else
+      own[candidate.below.front()].push_back(candidate);
+  }
+  if (!any) return false;
+
+  // what each re-solved instance is off its kept target and offset with the
+  // new views, late and early sides of the first mode averaged, measured
+  // correction included
+  std::vector<LibrarySet> libraries;
+  for (const Corner& corner : problem_.corners) {
+    LibrarySet set;
+    for (const std::string& path : corner.liberty_files) set.add(read_liberty(path));
+    libraries.push_back(std::move(set));
+  }
+  std::map<std::string, const Partition*> partitions;
+  for (const Partition& partition : problem_.partitions) partitions[partition.instance] = &partition;
+  std::map<std::string, std::map<std::string, double>> offset;
+  for (const auto& [instance, corner, value] : previous_.offsets) offset[instance][corner] = value;
+  std::map<std::string, std::array<double, 2>> error, correction;
+  std::map<std::string, std::array<int, 2>> seen;
+  for (const Prediction& prediction : previous_.predictions) {
+    if (!resolve_.count(prediction.instance) || prediction.mode != problem_.modes.front().name) continue;
+    for (int slot : {0, 1}) {
+      int c = schedule[slot];
+      if (prediction.corner != problem_.corners[c].name) continue;
+      const Partition& partition = *partitions.at(prediction.instance);
+      double insertion = insertion_delay(libraries[c], partition.master, partition.clock_pin.pin, prediction.slew);
+      error[prediction.instance][slot] += prediction.arrival + insertion;
+      seen[prediction.instance][slot] += 1;
+    }
+  }
+  for (const std::string& instance : resolve_)
+    for (int slot : {0, 1}) {
+      const std::string& corner = problem_.corners[schedule[slot]].name;
+      if (seen[instance][slot] == 0) return false;
+      double& measured = correction[instance][slot];
+      int records = 0;
+      for (const Feedback& record : problem_.feedback)
+        if (record.instance == instance && record.corner == corner) {
+          measured += record.offset;
+          ++records;
+        }
+      if (records > 0) measured /= records;
+      double kept = previous_.target.at(corner) + (offset[instance].count(corner) ? offset[instance][corner] : 0.0);
+      error[instance][slot] = error[instance][slot] / seen[instance][slot] + measured - kept;
+    }
+
+  auto step_of = [&](const std::string& from, const std::string& to, int slot) {
+    return delays.at(to)[schedule[slot]] - delays.at(from)[schedule[slot]];
+  };
+
+  // every choice for a list of cells, as (slow, fast) sums with their swap
+  // counts, the list cut where the choices would pass a few thousand
+  struct Choice {
+    std::vector<int> pick;  // per cell, an index into its options or -1
+    std::array<double, 2> sum = {0, 0};
+    int swaps = 0;
+  };
+  auto choices = [&](const std::vector<Candidate>& cells, const std::string& instance) {
+    std::vector<Choice> all = {{std::vector<int>(cells.size(), -1), {0, 0}, 0}};
+    for (size_t k = 0; k < cells.size(); ++k) {
+      if (all.size() * (cells[k].options.size() + 1) > 4096) break;
+      size_t before = all.size();
+      for (size_t o = 0; o < cells[k].options.size(); ++o)
+        for (size_t i = 0; i < before; ++i) {
+          Choice next = all[i];
+          next.pick[k] = static_cast<int>(o);
+          next.swaps += 1;
+          if (instance.empty() || std::count(cells[k].below.begin(), cells[k].below.end(), instance))
+            for (int slot : {0, 1}) next.sum[slot] += step_of(cells[k].cell->master, cells[k].options[o], slot);
+          all.push_back(next);
+        }
+    }
+    return all;
+  };
+
+  // shared choices outside, each instance's own cells under them
+  std::map<std::string, std::vector<Choice>> own_choices;
+  for (const std::string& instance : resolve_) own_choices[instance] = choices(own[instance], instance);
+  std::vector<Choice> shared_choices = choices(shared, "");
+  double best_worst = std::numeric_limits<double>::infinity();
+  int best_swaps = 0;
+  size_t best_shared = 0;
+  std::map<std::string, size_t> best_own;
+  for (size_t a = 0; a < shared_choices.size(); ++a) {
+    double worst = 0;
+    int swaps = shared_choices[a].swaps;
+    std::map<std::string, size_t> picks;
+    for (const std::string& instance : resolve_) {
+      std::array<double, 2> moved = error[instance];
+      for (size_t k = 0; k < shared.size(); ++k)
+        if (shared_choices[a].pick[k] >= 0 &&
+            std::count(shared[k].below.begin(), shared[k].below.end(), instance))
+          for (int slot : {0, 1})
+            moved[slot] += step_of(shared[k].cell->master, shared[k].options[shared_choices[a].pick[k]], slot);
+      double least = std::numeric_limits<double>::infinity();
+      int least_swaps = 0;
+      size_t pick = 0;
+      const std::vector<Choice>& mine = own_choices[instance];
+      for (size_t o = 0; o < mine.size(); ++o) {
+        double left = std::max(std::fabs(moved[0] + mine[o].sum[0]), std::fabs(moved[1] + mine[o].sum[1]));
+        if (left < least - 1e-9 || (left < least + 1e-9 && mine[o].swaps < least_swaps)) {
+          least = left;
+          least_swaps = mine[o].swaps;
+          pick = o;
+        }
+      }
+      worst = std::max(worst, least);
+      swaps += least_swaps;
+      picks[instance] = pick;
+    }
+    bool inside = worst <= band_ / 2, best_inside = best_worst <= band_ / 2;
+    bool fewer = swaps < best_swaps || (swaps == best_swaps && worst < best_worst - 1e-9);
+    if ((inside && !best_inside) || (inside && fewer) || (!inside && !best_inside && worst < best_worst - 1e-9)) {
+      best_worst = worst;
+      best_swaps = swaps;
+      best_shared = a;
+      best_own = picks;
+    }
+  }
+  if (best_worst > band_ / 2) return false;
+
+  // the previous plan with the chosen cells in their new flavors
+  std::map<std::string, std::string> to;
+  for (size_t k = 0; k < shared.size(); ++k)
+    if (shared_choices[best_shared].pick[k] >= 0)
+      to[shared[k].cell->name] = shared[k].options[shared_choices[best_shared].pick[k]];
+  for (const std::string& instance : resolve_) {
+    const Choice& choice = own_choices[instance][best_own[instance]];
+    for (size_t k = 0; k < own[instance].size(); ++k)
+      if (choice.pick[k] >= 0) to[own[instance][k].cell->name] = own[instance][k].options[choice.pick[k]];
+  }
+
+  swapped = previous_;
+  swapped.version = 3;
+  swapped.swaps.clear();
+  swapped.capacitance = PlanCapacitance{};
+  swapped.reserve_range = ReserveRange{};
+  std::map<std::string, std::vector<double>> moved;  // per instance and corner, ps of trunk delay
+  for (PlanCell& cell : swapped.cells) {
+    auto change = to.find(cell.name);
+    if (change == to.end()) continue;
+    swapped.swaps.push_back({cell.name, cell.master, change->second, cell.segment});
+    for (const std::string& instance : owners_.at(cell.segment)) {
+      std::vector<double>& shift = moved[instance];
+      shift.resize(corners, 0.0);
+      for (int c = 0; c < corners; ++c) shift[c] += delays.at(change->second)[c] - delays.at(cell.master)[c];
+    }
+    for (PlanRemoval& removal : swapped.removals)
+      if (removal.element == cell.name && removal.left < 0) {
+        removal.slow = delays.at(change->second)[schedule[0]];
+        removal.fast = delays.at(change->second)[schedule[1]];
+      }
+    cell.master = change->second;
+  }
+  for (Prediction& prediction : swapped.predictions) {
+    if (!resolve_.count(prediction.instance)) continue;
+    int c = 0;
+    while (c < corners && problem_.corners[c].name != prediction.corner) ++c;
+    if (c == corners) continue;
+    const Corner& corner = problem_.corners[c];
+    double derate = prediction.side == Side::Late ? 1 + corner.derate : 1 - corner.derate;
+    if (moved.count(prediction.instance)) prediction.arrival += derate * moved[prediction.instance][c];
+    for (int slot : {0, 1})
+      if (c == schedule[slot] && (slot == 0 || corners > 1)) prediction.arrival += correction[prediction.instance][slot];
+    const Partition& partition = *partitions.at(prediction.instance);
+    prediction.insertion = insertion_delay(libraries[c], partition.master, partition.clock_pin.pin, prediction.slew);
+    prediction.latency = prediction.arrival + prediction.insertion;
+  }
+
+  // a re-solved instance now within the band keeps only a limit as its reason
+  std::vector<std::pair<std::string, std::string>> unfixable;
+  for (const auto& entry : swapped.unfixable)
+    if (!resolve_.count(entry.first) || entry.second.rfind("transition", 0) == 0 || entry.second.rfind("load", 0) == 0)
+      unfixable.push_back(entry);
+  swapped.unfixable = unfixable;
+
+  std::vector<std::string> masters;
+  for (const PlanCell& cell : swapped.cells) masters.push_back(cell.master);
+  swapped.leakage.clear();
+  for (int c = 0; c < corners; ++c) swapped.leakage[problem_.corners[c].name] = total_leakage(libraries[c], masters);
+  return true;
 }
 
 // A re-planned reserve starts at its full size and gives up, at each corner,
@@ -402,6 +654,8 @@ Plan Splice::run() {
 
   owners_ = segment_owners(previous_);
   scope_ = removal_scope(previous_, resolve_);
+  Plan swapped;
+  if (swap_flavors(swapped)) return swapped;
   std::vector<std::vector<int>> groups;
   std::vector<int> roots;
   for (int id : scope_.subtrees)

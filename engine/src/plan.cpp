@@ -127,6 +127,7 @@ class Planner {
   explicit Planner(const Problem& problem, const PlanHold* hold = nullptr) : problem_(problem), hold_(hold) {}
 
   Plan run();
+  std::map<std::string, std::vector<double>> chain_delays();
 
  private:
   const Problem& problem_;
@@ -268,6 +269,7 @@ class Planner {
                               std::vector<std::array<double, 2>>& wants, PadChoice& pads,
                               std::vector<std::array<double, 2>>& base_latency);
   double stage_delay(int model, int corner, double in_slew, double load) const;
+  double chain_delay_at(int m, int c) const;
   PadChoice choose_pads(const PadChoice& base, const std::vector<std::array<double, 2>>& wants) const;
   Latency nominal_latency() const;
   struct Entry {
@@ -443,20 +445,7 @@ void Planner::load_catalog() {
   for (int m = 0; m < static_cast<int>(models_.size()); ++m) {
     CellModel& model = models_[m];
     if (model.cell->kind == CellKind::Inverter) continue;
-    for (int corner : {slow, fast}) {
-      int c = schedule_corner(corner);
-      double slew = pin_slew_, delay = 0;
-      for (int i = 0; i < 4; ++i) {
-        double gap = um(model.cell->width, problem_.dbu);
-        double wire_r = gap * rc_h_[c].r, wire_c = gap * rc_h_[c].c;
-        StageTiming timing =
-            stage_timing(libraries_[c], model.cell->master, model.cell->input_pin, model.cell->output_pin, slew,
-                         wire_c, {{wire_r, wire_c / 2, model.input_cap[c] + pin_access_ff}});
-        slew = timing.load_slew[0];
-        delay = timing.load_delay[0];
-      }
-      model.chain_delay[corner] = delay;
-    }
+    for (int corner : {slow, fast}) model.chain_delay[corner] = chain_delay_at(m, schedule_corner(corner));
     pad_elements_.push_back(m);
   }
   if (pad_elements_.empty()) throw Error(8, "the cell list holds no buffer or delay cell");
@@ -540,6 +529,33 @@ void Planner::load_catalog() {
     trim.capacitance = models_[span_buffer_].input_cap[0] + length * rc_h_[0].c;
     wire_trims_.push_back(trim);
   }
+}
+
+// a catalog cell driving another of its kind one cell width away, its
+// input transition settled over four stages
+double Planner::chain_delay_at(int m, int c) const {
+  const CellModel& model = models_[m];
+  double slew = pin_slew_, delay = 0;
+  for (int i = 0; i < 4; ++i) {
+    double gap = um(model.cell->width, problem_.dbu);
+    double wire_r = gap * rc_h_[c].r, wire_c = gap * rc_h_[c].c;
+    StageTiming timing = stage_timing(libraries_[c], model.cell->master, model.cell->input_pin,
+                                      model.cell->output_pin, slew, wire_c,
+                                      {{wire_r, wire_c / 2, model.input_cap[c] + pin_access_ff}});
+    slew = timing.load_slew[0];
+    delay = timing.load_delay[0];
+  }
+  return delay;
+}
+
+std::map<std::string, std::vector<double>> Planner::chain_delays() {
+  pin_slew_ = problem_.option("pin_slew_ps", 40.0);
+  pitch_ = std::max(1L, std::lround(problem_.option("grid_pitch", 2.0) * problem_.dbu));
+  load_catalog();
+  std::map<std::string, std::vector<double>> delays;
+  for (int m : pad_elements_)
+    for (int c = 0; c < corner_count(); ++c) delays[models_[m].cell->master].push_back(chain_delay_at(m, c));
+  return delays;
 }
 
 // The span buffer driving length_um of trim wire into another of its kind.
@@ -2943,6 +2959,10 @@ Plan plan_with_floor(const Problem& problem, const PlanHold* hold) {
 }  // namespace
 
 Plan plan_trunk(const Problem& problem) { return plan_with_floor(problem, nullptr); }
+
+std::map<std::string, std::vector<double>> catalog_chain_delays(const Problem& problem) {
+  return Planner(problem).chain_delays();
+}
 
 Plan plan_trunk(const Problem& problem, const PlanHold& hold) { return plan_with_floor(problem, &hold); }
 

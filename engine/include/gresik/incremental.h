@@ -29,6 +29,10 @@ struct PlanHold {
 // the method of a full run on the held instances alone (plan.cpp)
 Plan plan_trunk(const Problem& problem, const PlanHold& hold);
 
+// each buffer and delay cell of the list timed driving another of its kind,
+// as the balance program times a pad, by master and then corner (plan.cpp)
+std::map<std::string, std::vector<double>> catalog_chain_delays(const Problem& problem);
+
 // instances fed by each segment, read from the plan's conn, net and segment records
 std::map<int, std::set<std::string>> segment_owners(const Plan& plan);
 
