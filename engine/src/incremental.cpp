@@ -311,6 +311,8 @@ Part Splice::make_part(const std::vector<int>& subtrees, const std::vector<PlanC
 // instance's own cells under them, to bring every re-solved instance within
 // half the balance band of its kept target and offset, with the fewest
 // swaps. When no choice does, the segments are planned again instead.
+constexpr double short_net_um = 20;
+
 bool Splice::swap_flavors(Plan& swapped) const {
   int corners = static_cast<int>(problem_.corners.size());
   if (corners == 0) return false;
@@ -357,7 +359,8 @@ bool Splice::swap_flavors(Plan& swapped) const {
     if (!scope_.removed_cells.count(cell.name) || !delays.count(cell.master) || trim_drivers.count(cell.name)) continue;
     bool pad = cell.role == CellRole::Pad || (cell.role == CellRole::Reserve && removable.count(cell.name));
     auto net = output_net.find(cell.name);
-    if (!pad || net == output_net.end() || loads[cell.name].size() != 1 || net_length[net->second] > 20) continue;
+    if (!pad || net == output_net.end() || loads[cell.name].size() != 1 || net_length[net->second] > short_net_um)
+      continue;
     Candidate candidate;
     candidate.cell = &cell;
     for (const std::string& other : stems[flavor_stem(cell.master)])
@@ -532,7 +535,8 @@ bool Splice::swap_flavors(Plan& swapped) const {
     double derate = prediction.side == Side::Late ? 1 + corner.derate : 1 - corner.derate;
     if (moved.count(prediction.instance)) prediction.arrival += derate * moved[prediction.instance][c];
     for (int slot : {0, 1})
-      if (c == schedule[slot] && (slot == 0 || corners > 1)) prediction.arrival += correction[prediction.instance][slot];
+      if (c == schedule[slot] && (slot == 0 || corners > 1))
+        prediction.arrival += correction[prediction.instance][slot];
     const Partition& partition = *partitions.at(prediction.instance);
     prediction.insertion = insertion_delay(libraries[c], partition.master, partition.clock_pin.pin, prediction.slew);
     prediction.latency = prediction.arrival + prediction.insertion;

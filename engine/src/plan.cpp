@@ -2626,17 +2626,14 @@ std::vector<std::array<double, 2>> Planner::wants_of(const ScheduleResult& sched
 
 // A slower flavor on the farther group's stretch, ahead of its first merge
 // point, delays every branch of that group alike, so every want of the
-// nearer group rises by the same vector, at the flavor step's own ratio
-// (about 2.9 for BUFx4 from RVT to the SRAM threshold). Where the nearer
-// group has wants below the pads' ratios, every assignment of flavors to
-// the cells of that stretch is tried. Each cell's step is measured on the
-// built trunk, the steps are summed, and each branch's want moves with the
-// sum as the schedule's added delay would. The assignments that leave the
-// least ratio shortfall for the least delay are balanced branch by branch,
-// and the one of least worst error, then least capacitance, wins over the
-// plan as it stands. It must add no transition overrun, timed with each
-// cell's own tables, at the split rule's headroom. The schedule is then
-// solved again with the measured shift and the pads chosen afresh.
+// nearer group rises by the same vector at the flavor step's own ratio
+// (about 2.9 for BUFx4 from RVT to the SRAM threshold). Each cell's step is
+// measured on the built trunk and the steps of an assignment are summed.
+// The assignments that leave the least ratio shortfall for the least delay
+// are balanced branch by branch, and one wins over the plan as it stands
+// only with less worst error, or as little and less capacitance. Every step
+// is checked for transition with the cell's own tables, since the SRAM
+// threshold drives about a quarter weaker at the slow corner.
 void Planner::choose_stretch_flavors(const PadChoice& base, ScheduleInput& input, ScheduleResult& schedule,
                                      std::vector<std::array<double, 2>>& wants, PadChoice& pads,
                                      std::vector<std::array<double, 2>>& base_latency) {
@@ -2648,7 +2645,7 @@ void Planner::choose_stretch_flavors(const PadChoice& base, ScheduleInput& input
     return std::max(0.0, (cells_low - 0.01) * want[fast] - want[slow]);
   };
   bool low = false;
-  for (int p : groups_[nearer].sinks) low |= want_is_low(wants[p], cells_low) && shortfall(wants[p]) > 0;
+  for (int p : groups_[nearer].sinks) low |= want_is_low(wants[p], cells_low);
   if (!low) return;
 
   // the stretch's cells and the other flavors each can take
@@ -2709,7 +2706,9 @@ void Planner::choose_stretch_flavors(const PadChoice& base, ScheduleInput& input
     std::vector<std::array<double, 2>> shift;
     double shortfall = 0, delay = 0;
   };
-  std::vector<Candidate> candidates = {{std::vector<int>(stages.size(), -1), std::vector<std::array<double, 2>>(count), 0, 0}};
+  std::vector<Candidate> candidates(1);
+  candidates[0].choice.assign(stages.size(), -1);
+  candidates[0].shift.assign(count, {0.0, 0.0});
   for (size_t s = 0; s < stages.size(); ++s) {
     size_t before = candidates.size();
     for (size_t o = 0; o < stages[s].options.size() && candidates.size() < 4096; ++o)
