@@ -34,6 +34,7 @@ long ceil_div(long a, long b) { return -floor_div(-a, b); }
 
 struct RoutingGrid::Impl {
   Box die;
+  long dbu = 1000;
   long pitch = 1;
   double pitch_um = 1;
   int columns = 0, rows = 0;
@@ -41,6 +42,10 @@ struct RoutingGrid::Impl {
 
   std::vector<RouteLayer> layers;            // clock range, lowest first
   std::vector<std::vector<uint8_t>> wire_ok;  // per layer, per tile
+  std::vector<uint8_t> over;                  // per tile, centre over a partition
+  std::vector<Box> partitions;
+  double over_cap = 0;     // fF per um over a partition
+  double over_weight = 0;  // added cost of a tile over a partition, per unit of wire cost
   std::vector<RowSites> site_rows;            // by y, then x
   std::map<std::pair<long, long>, size_t> row_at;  // (y, x) to row
 
@@ -50,6 +55,22 @@ struct RoutingGrid::Impl {
 
   Point centre(int column, int row) const {
     return {std::min(die.x0 + column * pitch + pitch / 2, die.x1), std::min(die.y0 + row * pitch + pitch / 2, die.y1)};
+  }
+
+  // um over partitions of a horizontal run at y and a vertical one at x
+  double over_horizontal(long y, long x0, long x1) const {
+    long total = 0;
+    for (const Box& box : partitions)
+      if (y >= box.y0 && y <= box.y1)
+        total += std::max(0L, std::min(std::max(x0, x1), box.x1) - std::max(std::min(x0, x1), box.x0));
+    return static_cast<double>(total);
+  }
+  double over_vertical(long x, long y0, long y1) const {
+    long total = 0;
+    for (const Box& box : partitions)
+      if (x >= box.x0 && x <= box.x1)
+        total += std::max(0L, std::min(std::max(y0, y1), box.y1) - std::max(std::min(y0, y1), box.y0));
+    return static_cast<double>(total);
   }
 
   int layer_of(const std::string& name) const {
@@ -98,6 +119,7 @@ struct RoutingGrid::Impl {
 RoutingGrid::RoutingGrid(const Problem& problem) : impl_(std::make_shared<Impl>()) {
   Impl& g = *impl_;
   g.die = problem.die;
+  g.dbu = problem.dbu;
   if (g.die.x1 <= g.die.x0 || g.die.y1 <= g.die.y0) throw Error(8, "the problem has no die area");
 
   double pitch_um = problem.option("grid_pitch", 2.0);
@@ -108,6 +130,15 @@ RoutingGrid::RoutingGrid(const Problem& problem) : impl_(std::make_shared<Impl>(
   g.rows = static_cast<int>(ceil_div(g.die.y1 - g.die.y0, g.pitch));
   g.wire_cost = problem.option("wire_cost", 1.0);
   g.via_cost = problem.option("via_cost", 2.0);
+
+  // environment terms of the post-route estimate
+  // A negative over figure counts as none, because the router's distance
+  // bound holds only while no tile is cheaper than a channel tile.
+  double clock_cap = problem.option("estimate_cap_clock", 0.0);
+  g.over_cap = std::max(0.0, problem.option("estimate_cap_over", 0.0));
+  if (g.over_cap > 0 && !(clock_cap > 0))
+    throw Error(8, "option estimate_cap_over needs a positive estimate_cap_clock");
+  if (g.over_cap > 0) g.over_weight = g.over_cap / clock_cap;
 
   // routing layers of the clock range
   std::vector<Layer> sorted = problem.layers;
@@ -126,7 +157,9 @@ RoutingGrid::RoutingGrid(const Problem& problem) : impl_(std::make_shared<Impl>(
   // wire over partitions only on the layers their abstracts leave free
   size_t tiles = static_cast<size_t>(g.columns) * g.rows;
   g.wire_ok.assign(g.layers.size(), std::vector<uint8_t>(tiles, 1));
+  g.over.assign(tiles, 0);
   for (const Partition& partition : problem.partitions) {
+    g.partitions.push_back(partition.box);
     std::vector<bool> freed(g.layers.size(), false);
     auto found = problem.free_layers.find(partition.master);
     if (found != problem.free_layers.end())
@@ -139,6 +172,7 @@ RoutingGrid::RoutingGrid(const Problem& problem) : impl_(std::make_shared<Impl>(
       for (int column = g.tile_column(box.x0); column <= g.tile_column(box.x1); ++column) {
         Point at = g.centre(column, row);
         if (!box.contains(at)) continue;
+        g.over[g.tile(column, row)] = 1;
         for (size_t l = 0; l < g.layers.size(); ++l)
           if (!freed[l]) g.wire_ok[l][g.tile(column, row)] = 0;
       }
@@ -240,6 +274,7 @@ Route RoutingGrid::route(const Point& from, const Point& to) const {
   }
 
   double step_cost = g.wire_cost * g.pitch_um;
+  double over_step_cost = step_cost * (1 + g.over_weight);
   int reached = -1;
   while (!queue.empty()) {
     auto [estimate, state] = queue.top();
@@ -265,7 +300,7 @@ Route RoutingGrid::route(const Point& from, const Point& to) const {
       int next_column = column + sign * dx, next_row = row + sign * dy;
       if (next_column < 0 || next_column >= g.columns || next_row < 0 || next_row >= g.rows) continue;
       int next_tile = g.tile(next_column, next_row);
-      if (open(l, next_tile)) relax(l * tiles + next_tile, step_cost);
+      if (open(l, next_tile)) relax(l * tiles + next_tile, g.over[next_tile] ? over_step_cost : step_cost);
     }
     for (int other : {l - 1, l + 1})
       if (other >= 0 && other < layer_count && open(other, t)) relax(other * tiles + t, g.via_cost);
@@ -293,6 +328,12 @@ Route RoutingGrid::route(const Point& from, const Point& to) const {
       result.legs.push_back({g.layers[l1].name, a, b});
   }
   return result;
+}
+
+double RoutingGrid::over_capacitance(const Point& from, const Point& to) const {
+  const Impl& g = *impl_;
+  if (g.over_cap <= 0) return 0;
+  return g.over_cap * (g.over_horizontal(from.y, from.x, to.x) + g.over_vertical(to.x, from.y, to.y)) / g.dbu;
 }
 
 RoutingGrid::Placement RoutingGrid::place_cell(const Point& near, long width, long height) {

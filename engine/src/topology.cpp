@@ -16,18 +16,37 @@ struct Subtree {
   double capacitance = 0;  // wire and pins below, fF
   double delay = 0;        // wire delay to the sinks, slow corner, ps
   double length = 0;       // wire below, um
+  double over = 0;         // the estimate's added capacitance over partitions below, in um of trunk wire
 };
 
 struct Merger {
   WireRc wire;
   long dbu = 1000;
+  const RoutingGrid* grid = nullptr;
 
   double um(long dbu_distance) const { return static_cast<double>(dbu_distance) / dbu; }
 
+  // the estimate's capacitance over partitions on an L from a to b, in um of
+  // trunk wire, so that without its figures the cost is the wire length alone
+  double over_path(const Point& a, const Point& b, bool vertical_first) const {
+    if (!grid || !(wire.c > 0)) return 0;
+    Point corner = vertical_first ? Point{a.x, b.y} : Point{b.x, a.y};
+    return (grid->over_capacitance(a, corner) + grid->over_capacitance(corner, b)) / wire.c;
+  }
+
+  double over(const Point& a, const Point& b) const {
+    return std::min(over_path(a, b, false), over_path(a, b, true));
+  }
+
+  double cost(const Subtree& top, const Point& root) const {
+    return top.length + um(std::labs(top.at.x - root.x) + std::labs(top.at.y - root.y)) + top.over + over(top.at, root);
+  }
+
   double wire_delay(double length, double load) const { return wire.r * length * (wire.c * length / 2 + load); }
 
-  // merge point on the L from a to b (horizontal first) where both sides
-  // see the same wire delay, or the nearer end when they cannot
+  // merge point on the L from a to b (horizontal first, or vertical first
+  // where that runs less over partitions) where both sides see the same wire
+  // delay, or the nearer end when they cannot
   Subtree merge(const Subtree& a, const Subtree& b) const {
     long dx = b.at.x - a.at.x, dy = b.at.y - a.at.y;
     double distance = um(std::labs(dx) + std::labs(dy));
@@ -51,14 +70,23 @@ struct Merger {
 
     long along = std::lround(x * dbu);
     Point at = a.at;
-    long horizontal = std::min(along, std::labs(dx));
-    at.x += dx >= 0 ? horizontal : -horizontal;
-    long vertical = std::min(along - horizontal, std::labs(dy));
-    at.y += dy >= 0 ? vertical : -vertical;
+    if (over_path(a.at, b.at, true) < over_path(a.at, b.at, false) - 1e-9) {
+      long vertical = std::min(along, std::labs(dy));
+      at.y += dy >= 0 ? vertical : -vertical;
+      long horizontal = std::min(along - vertical, std::labs(dx));
+      at.x += dx >= 0 ? horizontal : -horizontal;
+    } else {
+      long horizontal = std::min(along, std::labs(dx));
+      at.x += dx >= 0 ? horizontal : -horizontal;
+      long vertical = std::min(along - horizontal, std::labs(dy));
+      at.y += dy >= 0 ? vertical : -vertical;
+    }
 
     Subtree merged;
     merged.at = at;
-    merged.capacitance = a.capacitance + b.capacitance + wire.c * distance;
+    double added = over(at, a.at) + over(at, b.at);
+    merged.over = a.over + b.over + added;
+    merged.capacitance = a.capacitance + b.capacitance + wire.c * (distance + added);
     merged.delay = std::max(a.delay + wire_delay(x, a.capacitance), b.delay + wire_delay(distance - x, b.capacitance));
     merged.length = a.length + b.length + distance;
     return merged;
@@ -84,8 +112,7 @@ Evaluated evaluate(const Shape& shape, const std::vector<Subtree>& leaves, const
   // merges are listed children first
   for (size_t m = 0; m < shape.left.size(); ++m)
     result.nodes[n + m] = merger.merge(result.nodes[shape.left[m]], result.nodes[shape.right[m]]);
-  const Subtree& top = result.nodes[shape.top];
-  result.cost = top.length + merger.um(std::labs(top.at.x - root.x) + std::labs(top.at.y - root.y));
+  result.cost = merger.cost(result.nodes[shape.top], root);
   return result;
 }
 
@@ -118,8 +145,7 @@ Shape exhaustive(const std::vector<Subtree>& leaves, const Merger& merger, const
   int best = -1;
   double best_cost = std::numeric_limits<double>::infinity();
   for (size_t k = 0; k < trees[all].size(); ++k) {
-    const Subtree& top = trees[all][k].tree;
-    double cost = top.length + merger.um(std::labs(top.at.x - root.x) + std::labs(top.at.y - root.y));
+    double cost = merger.cost(trees[all][k].tree, root);
     if (cost < best_cost - 1e-9) {
       best_cost = cost;
       best = static_cast<int>(k);
@@ -141,7 +167,7 @@ Shape exhaustive(const std::vector<Subtree>& leaves, const Merger& merger, const
 }
 
 // least added capacitance first, then exchanges of subtrees while the
-// total wire falls
+// total wire and its capacitance over partitions fall
 Shape greedy(const std::vector<Subtree>& leaves, const Merger& merger, const Point& root) {
   int n = static_cast<int>(leaves.size());
   Shape shape;
@@ -155,7 +181,7 @@ Shape greedy(const std::vector<Subtree>& leaves, const Merger& merger, const Poi
       for (size_t b = a + 1; b < open.size(); ++b) {
         const Subtree& x = nodes[open[a]];
         const Subtree& y = nodes[open[b]];
-        double added = merger.um(std::labs(x.at.x - y.at.x) + std::labs(x.at.y - y.at.y));
+        double added = merger.um(std::labs(x.at.x - y.at.x) + std::labs(x.at.y - y.at.y)) + merger.over(x.at, y.at);
         if (added < best - 1e-9) {
           best = added;
           best_a = a;
@@ -258,7 +284,7 @@ std::vector<TopologyNode> build_topology(const Point& root, const std::vector<Po
   int n = static_cast<int>(sinks.size());
   if (n == 0) return nodes;
 
-  Merger merger{wire, dbu};
+  Merger merger{wire, dbu, &grid};
   std::vector<Subtree> leaves(n);
   for (int i = 0; i < n; ++i) {
     leaves[i].at = sinks[i];

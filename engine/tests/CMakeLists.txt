@@ -128,3 +128,8 @@ gresik_tests(test_reserve_report
   test_reserve_small_rise_23
   test_reserve_small_rise_30
   test_reserve_small_rise_50)
+
+gresik_tests(test_topology
+  test_topology_channel_wins
+  test_route_channel_wins
+  test_topology_figures_checked)

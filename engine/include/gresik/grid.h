@@ -25,6 +25,9 @@ struct Route {
 // preferred direction, over channels and over partitions whose masters
 // leave that layer free; cells go on free sites outside partitions, halos,
 // blockages and occupied boxes
+// With the post-route estimate's figures (options estimate_cap_clock and
+// estimate_cap_over, fF per um) a tile over a partition costs the router
+// that much more wire.
 class RoutingGrid {
  public:
   explicit RoutingGrid(const Problem& problem);
@@ -32,6 +35,10 @@ class RoutingGrid {
   Route route(const Point& from, const Point& to) const;
   bool wire_free(const Point& at, const std::string& layer) const;
   bool cell_free(const Point& at) const;
+
+  // fF that the estimate adds over partitions to the wire from a to b, run
+  // along x first and then along y
+  double over_capacitance(const Point& from, const Point& to) const;
 
   // nearest free legal site origin for a cell of this width, rows' step and
   // orientation respected; marks it used; found false when none is left
