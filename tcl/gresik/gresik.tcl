@@ -311,6 +311,18 @@ proc gresik::option_records {options} {
   if {[dict get $options -baseline_capacitance] ne ""} {
     dict set values baseline_capacitance_ff [dict get $options -baseline_capacitance]
   }
+
+  # the estimate's clock and over figures, for the engine's topology and routes
+  if {[dict get $options -estimate] ne ""} {
+    set in [open [dict get $options -estimate] r]
+    foreach line [split [read $in] \n] {
+      lassign [split $line \t] kind term value
+      if {$kind eq "cap" && $term in {clock over}} {
+        dict set values estimate_cap_$term $value
+      }
+    }
+    close $in
+  }
   set lines {}
   dict for {name value} $values {
     lappend lines "option $name $value"
