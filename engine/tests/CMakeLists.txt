@@ -128,3 +128,11 @@ gresik_tests(test_reserve_report
   test_reserve_small_rise_23
   test_reserve_small_rise_30
   test_reserve_small_rise_50)
+
+gresik_tests(test_flavors
+  test_w1_crypto_wants
+  test_w1_ratio_13
+  test_w1_ratio_15
+  test_w1_below_floor_named
+  test_w1_sram_span
+  test_w1_plan_flavors)
