@@ -293,7 +293,8 @@ double least_error(const gresik::Problem& problem, const std::array<double, 2>& 
   double least = 1e18;
   for (const std::array<double, 2>& above : sums(elements, 3))
     for (const std::array<double, 2>& mine : own)
-      least = std::min(least, std::max(std::fabs(above[0] + mine[0] - want[0]), std::fabs(above[1] + mine[1] - want[1])));
+      least = std::min(least,
+                       std::max(std::fabs(above[0] + mine[0] - want[0]), std::fabs(above[1] + mine[1] - want[1])));
   return least;
 }
 
@@ -594,7 +595,8 @@ std::map<std::string, double> liberty_leakage(const std::string& path, const std
     size_t used = 0;
     double scale = std::stod(unit, &used);
     std::string prefix = unit.substr(used);
-    const std::map<std::string, double> prefixes = {{"fW", 1e-6}, {"pW", 1e-3}, {"nW", 1}, {"uW", 1e3}, {"mW", 1e6}, {"W", 1e9}};
+    const std::map<std::string, double> prefixes = {{"fW", 1e-6}, {"pW", 1e-3}, {"nW", 1},
+                                                    {"uW", 1e3},  {"mW", 1e6},  {"W", 1e9}};
     if (prefixes.count(prefix)) unit_nw = scale * prefixes.at(prefix);
   }
   if (unit_nw == 0) check::fail(__FILE__, __LINE__, path + " gives no leakage_power_unit that reads");
@@ -652,10 +654,10 @@ std::vector<std::string> words(const std::string& line) {
 // The second arrangement's crypto engines, nearer the root than the main
 // group, want (100.3, 67.8), (104.0, 71.3) and (107.9, 74.9) ps against a
 // main branch that keeps only its floor, ratios of 1.44 to 1.48. With the
-// four flavors of every size, a slow flavor on the main group's stretch and
-// fast pads on the crypto branches meet them within half the band at both
-// corners, and no crypto branch carries wire trim of its own or shared. The
-// bad twin has the RVT list, which needs trim or misses.
+// four flavors of every size they must be met within half the band at both
+// corners with no wire trim on any crypto branch, own or shared, as a slow
+// flavor on the main group's stretch and fast pads on the crypto branches
+// allow. The bad twin has the RVT list, which needs trim or misses.
 TEST(test_w1_crypto_wants) {
   gresik::Problem problem = flavor_case(trunk_cells(check::bad ? std::vector<std::string>{"R"} : every_flavor));
   Delays wants = {{"u_crypto0", {100.3, 67.8}}, {"u_crypto1", {104.0, 71.3}}, {"u_crypto2", {107.9, 74.9}}};
@@ -784,12 +786,12 @@ TEST(test_w1_sram_span) {
   for (const LoadTransition& load : plan_transitions(problem, plan, 0, libraries.at[0])) {
     if (load.driver_master.empty() || gresik::cell_flavor(load.driver_master) != "SRAM") continue;
     longest = std::max(longest, load.wire_um);
-    std::string stretch = load.driver + " (" + load.driver_master + ", " + std::to_string(std::lround(load.wire_um)) + " um)";
+    std::string stretch =
+        load.driver + " (" + load.driver_master + ", " + std::to_string(std::lround(load.wire_um)) + " um)";
     worst[stretch] = std::max(worst[stretch], load.slew);
     if (load.slew > limit)
-      check::fail(__FILE__, __LINE__, "transition " + std::to_string(load.slew) + " ps at " + load.load + ", driven by " +
-                                          load.driver + " (" + load.driver_master + ") over " +
-                                          std::to_string(load.wire_um) + " um");
+      check::fail(__FILE__, __LINE__, "transition " + std::to_string(load.slew) + " ps at " + load.load +
+                                          ", driven by " + stretch);
   }
   for (const auto& [driver, slew] : worst) std::cout << driver << ": " << slew << " ps\n";
   std::cout << "longest stretch behind an SRAM-threshold cell " << longest << " um\n";
