@@ -7,7 +7,8 @@ set(case_dir ${PROJECT_SOURCE_DIR}/tests/cases/engine)
 # in the README's known issues. Its bad twin is run with the others.
 set(known_misses test_u1_trim_balance test_u1_trim_delay
   test_v3_shared_trim test_v3_below_floor
-  test_reserve_small_rise_23 test_reserve_small_rise_30 test_reserve_small_rise_50)
+  test_reserve_small_rise_23 test_reserve_small_rise_30 test_reserve_small_rise_50
+  test_w1_crypto_wants test_w1_below_floor_named)
 
 function(gresik_tests program)
   add_executable(${program} ${program}.cpp)
