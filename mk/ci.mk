@@ -4,7 +4,7 @@
 CI_JOBS ?= 4
 CI_STAGE := scripts/ci-stage
 
-.PHONY: ci ci-engine ci-checks ci-partitions ci-flow ci-mutants-sources ci-mutants-flow
+.PHONY: ci ci-engine ci-checks ci-partitions ci-flow ci-mutants-sources ci-mutants-flow unit-select
 
 # The partitions need no engine, so their hardening starts with its build.
 ci:
@@ -48,8 +48,20 @@ ifdef CI_ROUTE_THREADS
 $(BUILD)/chip_a/%/route/chip_a.odb: TOP_THREADS = $(CI_ROUTE_THREADS)
 endif
 
+# planted faults
+# Each stage keeps one copy of the tree under build/mutants, whose engine is
+# built first, so that a fault rebuilds only the object it changes.
 ci-mutants-sources:
-	$(CI_STAGE) mutants-sources python3 scripts/mutants.py run --stage sources
+	$(CI_STAGE) mutants-sources sh -c 'python3 scripts/mutants.py prepare --stage sources && \
+	  python3 scripts/mutants.py run --stage sources'
 
 ci-mutants-flow: ci-flow
-	GRESIK_ROUNDS=1 $(CI_STAGE) mutants-flow python3 scripts/mutants.py run --stage flow
+	GRESIK_ROUNDS=1 $(CI_STAGE) mutants-flow sh -c 'python3 scripts/mutants.py prepare --stage flow && \
+	  python3 scripts/mutants.py run --stage flow'
+
+# the unit tests named in UNIT_SELECT alone, for the planted faults
+UNIT_SELECT ?=
+unit-select: engine
+	@test -n "$(strip $(UNIT_SELECT))" || { echo "unit-select: UNIT_SELECT names no test" >&2; exit 1; }
+	cd $(ENGINE_BUILD) && ctest --output-on-failure --no-tests=error -j $(ENGINE_JOBS) \
+	  -R '^($(subst $(eval) ,|,$(strip $(UNIT_SELECT))))$$'

@@ -6,7 +6,6 @@ import re
 import shutil
 import subprocess
 import sys
-import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants", "table.tsv")
@@ -174,26 +173,29 @@ def run(args):
     rows = [row for row in rows if row["status"] == "planted"]
     if not rows:
         sys.exit("mutants: no planted row to run")
+    copy = sync_tree(args.stage, any(reads_flow(row) for row in rows))
+
     # A check that already fails on the unmodified tree would catch every
     # fault, so each check is first run once without one and must pass.
     broken = {}
-    for check in sorted({row["check"] for row in rows}):
-        result, work, log = trial(check, reads_flow({"check": check}), None)
+    for number, check in enumerate(sorted({row["check"] for row in rows}), 1):
+        result, log = trial(copy, check, f"original-{number}")
         if result != 0:
             broken[check] = log
             print(f"check '{check}' fails on the unmodified tree, so its rows are not planted (log {log})")
         else:
-            shutil.rmtree(work)
+            print(f"check '{check}' passes on the unmodified tree")
 
     failures = 0
     for row in rows:
         if row["check"] in broken:
             failures += 1
             continue
-        path = os.path.join(ROOT, row["file"])
+        path = os.path.join(copy, row["file"])
         suffix = os.path.splitext(path)[1]
         with open(path) as handle:
-            lines = handle.read().split("\n")
+            original = handle.read()
+        lines = original.split("\n")
         index = locate(row, lines)
         if index is None:
             print(f"mutant {row['id']}: line not found in {row['file']}: {row['text']}")
@@ -205,7 +207,14 @@ def run(args):
             failures += 1
             continue
         lines[index] = changed
-        result, work, log = trial(row["check"], reads_flow(row), (row["file"], "\n".join(lines)), row["id"])
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        try:
+            result, log = trial(copy, row["check"], f"mutant-{row['id']}")
+        finally:
+            # the original goes back with a new time, so that the next check rebuilds what the fault changed
+            with open(path, "w") as handle:
+                handle.write(original)
         where = f"{row['file']}:{index + 1}: {changed.strip()}"
         if result == 0:
             print(f"mutant {row['id']}: MISSED by '{row['check']}' ({where}, log {log})")
@@ -213,44 +222,106 @@ def run(args):
         else:
             print(f"mutant {row['id']}: caught by '{row['check']}' ({where})")
             print(f"mutant {row['id']}: first failure: {first_failure(log)}")
-            shutil.rmtree(work)
     if failures:
         sys.exit(f"mutants: {failures} not caught or not planted")
     print(f"mutants: every planted fault was caught ({len(rows)} rows, stage {args.stage})")
 
 
-def trial(check, flow, edit, name="original"):
-    # copies go under build/, since copies in /tmp were removed by other
-    # jobs on a shared machine while their checks ran
-    os.makedirs(os.path.join(ROOT, "build", "mutants"), exist_ok=True)
-    work = tempfile.mkdtemp(prefix=f"{name}-", dir=os.path.join(ROOT, "build", "mutants"))
-    copy = os.path.join(work, "tree")
-    shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
-    build = os.path.join(ROOT, "build")
-    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+def prepare(args):
+    copy = sync_tree(args.stage, False)
+    log = os.path.join(os.path.dirname(copy), "engine.log")
+    with open(log, "w") as handle:
+        result = subprocess.run("make engine", shell=True, cwd=copy, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"mutants: the engine of the {args.stage} copy does not build (log {log})")
+    print(f"mutants: {args.stage} copy built in {copy}")
+
+
+def sync_tree(stage, flow):
+    # One copy per stage is kept under build/ and brought up to date with
+    # the sources, so that its engine build is redone only where a file
+    # changed. Copies in /tmp were removed by other jobs on a shared machine.
+    copy = os.path.join(ROOT, "build", "mutants", stage, "tree")
+    os.makedirs(copy, exist_ok=True)
+    wanted = set()
+    for folder, folders, files in os.walk(ROOT):
+        relative = os.path.relpath(folder, ROOT)
+        if relative == ".":
+            folders[:] = [name for name in folders if name not in (".git", "build")]
+        for name in folders + files:
+            source = os.path.join(folder, name)
+            target = os.path.normpath(os.path.join(copy, relative, name))
+            wanted.add(target)
+            if os.path.islink(source):
+                if not os.path.islink(target) or os.readlink(target) != os.readlink(source):
+                    remove(target)
+                    os.symlink(os.readlink(source), target)
+                if name in folders:
+                    folders.remove(name)
+            elif name in folders:
+                if os.path.islink(target) or (os.path.exists(target) and not os.path.isdir(target)):
+                    remove(target)
+                os.makedirs(target, exist_ok=True)
+            elif not same_file(source, target):
+                remove(target)
+                shutil.copyfile(source, target)
+                shutil.copymode(source, target)
+    for folder, folders, files in os.walk(copy, topdown=False):
+        relative = os.path.relpath(folder, copy)
+        if relative == "build" or relative.startswith("build" + os.sep):
+            continue
+        for name in files + folders:
+            target = os.path.join(folder, name)
+            if relative == "." and name == "build":
+                continue
+            if target not in wanted:
+                remove(target)
+
+    build = os.path.join(copy, "build")
+    os.makedirs(build, exist_ok=True)
     # Only a check run with CONFIG= sees the original's flow results, and
     # everything else is built again in the copy. A check on sources alone
     # can then run while the flow is still writing its folders.
-    if flow:
-        for config in ("full", "reduced"):
-            if os.path.isdir(os.path.join(build, config)):
-                os.symlink(os.path.join(os.path.realpath(build), config), os.path.join(copy, "build", config))
-    if edit:
-        with open(os.path.join(copy, edit[0]), "w") as handle:
-            handle.write(edit[1])
+    for config in ("full", "reduced"):
+        link = os.path.join(build, config)
+        original = os.path.join(os.path.realpath(os.path.join(ROOT, "build")), config)
+        if os.path.islink(link):
+            os.remove(link)
+        if flow and os.path.isdir(original):
+            os.symlink(original, link)
+    return copy
+
+
+def same_file(source, target):
+    if not os.path.isfile(target) or os.path.islink(target):
+        return False
+    if os.path.getsize(source) != os.path.getsize(target):
+        return False
+    with open(source, "rb") as first, open(target, "rb") as second:
+        return first.read() == second.read()
+
+
+def remove(path):
+    if os.path.islink(path) or os.path.isfile(path):
+        os.remove(path)
+    elif os.path.isdir(path):
+        shutil.rmtree(path)
+
+
+def trial(copy, check, name):
+    log = os.path.join(os.path.dirname(copy), f"{name}.log")
     # the unit tests stop at their first failure, which is all a planted fault needs
     environment = dict(os.environ, UNIT_FLAGS="--stop-on-failure")
-    log = os.path.join(work, "check.log")
     with open(log, "w") as handle:
         result = subprocess.run(check, shell=True, cwd=copy, env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT)
-    return result.returncode, work, log
+    return result.returncode, log
 
 
 def first_failure(log):
     with open(log, errors="replace") as handle:
         for line in handle:
-            if re.search(r"error|fail", line, re.IGNORECASE) and not re.search(r"-Werror|stop-on-failure", line):
+            if re.search(r"error|fail", line, re.IGNORECASE) and not re.search(r"-Werror|stop-on-failure|no-tests=error", line):
                 return line.strip()[:200]
     return "no line names an error"
 
@@ -269,12 +340,14 @@ def main():
     running.add_argument("--only")
     # sources: checks that read no flow result; flow: checks run with CONFIG=
     running.add_argument("--stage", choices=["all", "sources", "flow"], default="all")
+    preparing = sub.add_parser("prepare")
+    preparing.add_argument("--stage", choices=["all", "sources", "flow"], default="all")
     retiring = sub.add_parser("retire")
     retiring.add_argument("--id", required=True)
     retiring.add_argument("--status", choices=["left", "equivalent"], required=True)
     retiring.add_argument("--note", required=True)
     args = parser.parse_args()
-    {"draw": draw, "run": run, "retire": retire}[args.command](args)
+    {"draw": draw, "run": run, "prepare": prepare, "retire": retire}[args.command](args)
 
 
 if __name__ == "__main__":
