@@ -5,6 +5,7 @@
 #include <utility>
 
 #include "check.h"
+#include "plan_records.h"
 #include "pad_cases.h"
 #include "gresik/incremental.h"
 #include "gresik/model.h"
@@ -148,7 +149,7 @@ TEST(test_incremental_within_share) {
 // cell's output record, as a merge that copied the sub-plan's driver would.
 TEST(test_incremental_pins_once) {
   gresik::Problem problem = shared_case();
-  gresik::Plan previous = gresik::plan_trunk(problem);
+  gresik::Plan previous = shared_plan_of(problem);
   problem.resolve = {"u_early1"};
   gresik::RemovalScope scope = gresik::removal_scope(previous, {"u_early1"});
   CHECK(scope.subtrees.size() == 1);

@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "check.h"
+#include "plan_records.h"
 #include "pad_cases.h"
 #include "gresik/delay.h"
 #include "gresik/liberty.h"
@@ -40,7 +41,7 @@ double window_and_band(const gresik::Problem& problem) {
 
 gresik::Plan plan_at(gresik::Problem problem, int cells) {
   problem.options["pad_floor_cells"] = std::to_string(cells);
-  return gresik::plan_trunk(problem);
+  return shared_plan_of(problem);
 }
 
 // two plans are the same when their plan files are
@@ -103,7 +104,7 @@ TEST(test_pad_floor_two_cells) {
   CHECK(two < one);
 
   if (check::bad) problem.options["pad_floor_cells"] = "1";
-  gresik::Plan plan = gresik::plan_trunk(problem);
+  gresik::Plan plan = shared_plan_of(problem);
   double chosen = planned_skew(plan);
   std::cout << "chosen plan: " << chosen << " ps\n";
   CHECK_NEAR(chosen, std::min(one, two), 1e-6);
@@ -126,7 +127,7 @@ TEST(test_pad_floor_feedback) {
   gresik::Problem bare = mixed_case();
   std::string bare_one = plan_text(plan_at(bare, 1), "bare_one");
   std::string bare_two = plan_text(plan_at(bare, 2), "bare_two");
-  std::string bare_chosen = plan_text(gresik::plan_trunk(bare), "bare_chosen");
+  std::string bare_chosen = plan_text(shared_plan_of(bare), "bare_chosen");
   CHECK(bare_one != bare_two);
   CHECK(bare_chosen == bare_one || bare_chosen == bare_two);
   int cells = bare_chosen == bare_two ? 2 : 1;
@@ -147,7 +148,7 @@ TEST(test_pad_floor_feedback) {
   std::string expected = plan_text(cells == 2 ? with_two : with_one, "expected");
   std::string other = plan_text(cells == 2 ? with_one : with_two, "other");
   CHECK(expected != other);
-  gresik::Plan plan = check::bad ? (on_feedback == 2 ? with_two : with_one) : gresik::plan_trunk(problem);
+  gresik::Plan plan = check::bad ? (on_feedback == 2 ? with_two : with_one) : shared_plan_of(problem);
   CHECK(plan_text(plan, "chosen") == expected);
 }
 
@@ -162,7 +163,7 @@ TEST(test_pad_floor_stays_one) {
   CHECK(one <= limit);
 
   if (check::bad) problem.options["pad_floor_cells"] = "2";
-  gresik::Plan plan = gresik::plan_trunk(problem);
+  gresik::Plan plan = shared_plan_of(problem);
   CHECK(plan_text(plan, "chosen") == plan_text(single, "single"));
 
   std::map<std::string, Element> catalog = elements(problem);

@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "check.h"
+#include "plan_records.h"
 #include "pad_cases.h"
 #include "gresik/balance.h"
 #include "gresik/delay.h"
@@ -90,7 +91,7 @@ std::multiset<std::string> masters(const std::vector<const gresik::PlanCell*>& c
 }
 
 const gresik::Plan& shared_plan() {
-  static const gresik::Plan plan = gresik::plan_trunk(shared_case());
+  static const gresik::Plan plan = shared_plan_of(shared_case());
   return plan;
 }
 

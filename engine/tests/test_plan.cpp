@@ -6,6 +6,7 @@
 #include <tuple>
 
 #include "check.h"
+#include "plan_records.h"
 #include "gresik/liberty.h"
 #include "gresik/model.h"
 
@@ -137,9 +138,9 @@ std::string read_text(const std::string& path) {
   return text.str();
 }
 
-// one plan of the small problem per process, shared by the tests of this file
+// one plan of the small problem, shared by the tests of this file and their bad twins
 const gresik::Plan& small_plan() {
-  static const gresik::Plan plan = gresik::plan_trunk(small_problem());
+  static const gresik::Plan plan = shared_plan_of(small_problem());
   return plan;
 }
 

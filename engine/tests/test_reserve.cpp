@@ -6,6 +6,7 @@
 #include <vector>
 
 #include "check.h"
+#include "plan_records.h"
 #include "reserve_cases.h"
 #include "gresik/balance.h"
 #include "gresik/model.h"
@@ -13,7 +14,7 @@
 namespace {
 
 const gresik::Plan& reserve_plan() {
-  static const gresik::Plan plan = gresik::plan_trunk(reserve_case());
+  static const gresik::Plan plan = shared_plan_of(reserve_case());
   return plan;
 }
 
@@ -218,7 +219,7 @@ TEST(test_u1_reserve_range) {
     problem.options["reserve_slow_ps"] = std::to_string(range.slow);
     problem.options["reserve_fast_ps"] = std::to_string(range.fast);
   }
-  std::string message = ERROR_OF(10, gresik::plan_trunk(problem));
+  std::string message = ERROR_OF(10, shared_plan_of(problem));
   std::cout << message << "\n";
   bool named = false;
   for (double figure : figures(message)) named |= std::fabs(figure - shortfall) <= 0.5;

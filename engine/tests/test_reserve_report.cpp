@@ -147,7 +147,7 @@ void small_rise(double slow, double fast) {
   problem.options["reserve_fast_ps"] = std::to_string(fast);
   double limit = check::bad ? 0 : 8;
 
-  gresik::Plan plan = gresik::plan_trunk(problem);
+  gresik::Plan plan = shared_plan_of(problem);
   double skew = planned_skew(plan);
   std::cout << "rises up to " << slow << " / " << fast << " ps: planned skew " << skew << " ps, limit " << limit
             << " ps (window and band of the problem " << problem.option("offset_window_ps", 0) << " and "
@@ -172,7 +172,7 @@ void small_rise(double slow, double fast) {
 // pads plus 10 ps at each corner, which nothing takes back.
 TEST(test_reserve_range_reported) {
   gresik::Problem problem = one_stage_case();
-  gresik::Plan plan = gresik::plan_trunk(problem);
+  gresik::Plan plan = shared_plan_of(problem);
   std::vector<gresik::RemovableElement> reserve = plan_reserve(plan);
   std::array<double, 2> whole = whole_reserve(reserve);
   std::cout << reserve.size() << " removable elements, whole reserve " << whole[0] << " / " << whole[1] << " ps\n";
@@ -264,7 +264,7 @@ TEST(test_reserve_range_short) {
   std::cout << "largest reserve " << largest[0] << " / " << largest[1] << " ps, range asked "
             << problem.options["reserve_slow_ps"] << " / " << problem.options["reserve_fast_ps"] << " ps\n";
 
-  std::string message = ERROR_OF(10, gresik::plan_trunk(problem));
+  std::string message = ERROR_OF(10, shared_plan_of(problem));
   std::cout << message << "\n";
   CHECK(check::contains(message, "slow") && check::contains(message, "fast"));
 }

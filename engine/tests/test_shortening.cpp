@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "check.h"
+#include "plan_records.h"
 #include "pad_cases.h"
 #include "gresik/model.h"
 
@@ -136,7 +137,7 @@ std::set<Kept> kept_cells(const gresik::Plan& plan, const gresik::Problem& probl
 // own pads to stay as well, which the feedback must change.
 TEST(test_t1_shortening) {
   gresik::Problem problem = nested_case();
-  gresik::Plan plan = gresik::plan_trunk(problem);
+  gresik::Plan plan = shared_plan_of(problem);
   Segments segments(plan, problem);
   std::map<std::string, const gresik::CatalogCell*> catalog;
   for (const gresik::CatalogCell& cell : problem.cells) catalog[cell.master] = &cell;
@@ -185,7 +186,7 @@ TEST(test_t1_shortening) {
       fed.feedback.push_back({instance, "slow", mode.name, 30});
       fed.feedback.push_back({instance, "fast", mode.name, 15});
     }
-  gresik::Plan refit = gresik::plan_trunk(fed);
+  gresik::Plan refit = shared_plan_of(fed);
   CHECK(kept_cells(plan, problem, true) != kept_cells(refit, problem, true));
   std::set<Kept> before = kept_cells(plan, problem, check::bad), after = kept_cells(refit, problem, check::bad);
   std::vector<Kept> changed;

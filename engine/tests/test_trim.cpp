@@ -5,6 +5,7 @@
 #include <vector>
 
 #include "check.h"
+#include "plan_records.h"
 
 // only pad_problem and block of the shared cases are used here
 #pragma GCC diagnostic ignored "-Wunused-function"
@@ -76,7 +77,7 @@ TEST(test_reserve_check_small) {
 // the closing buffer has a way out. The bad twin also asks the closing
 // buffer for one.
 TEST(test_plan_trim_records) {
-  gresik::Plan plan = gresik::plan_trunk(ranged_case());
+  gresik::Plan plan = shared_plan_of(ranged_case());
   std::map<std::string, const gresik::PlanCell*> cells;
   for (const gresik::PlanCell& cell : plan.cells) cells[cell.name] = &cell;
   CHECK(!plan.trims.empty());

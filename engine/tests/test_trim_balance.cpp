@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "check.h"
+#include "plan_records.h"
 #include "reserve_cases.h"
 #include "gresik/balance.h"
 #include "gresik/model.h"
@@ -15,7 +16,7 @@
 namespace {
 
 const gresik::Plan& reserve_plan() {
-  static const gresik::Plan plan = gresik::plan_trunk(reserve_case());
+  static const gresik::Plan plan = shared_plan_of(reserve_case());
   return plan;
 }
 
