@@ -260,7 +260,7 @@ $(TOP_BUILD)/$(1)/seed%/figures.tsv: \
   $(TOP_BUILD)/$(1)/seed%/extract/slow.spef $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash
 endef
 $(eval $(call top_flow,baseline,flow/top/cts_baseline.tcl))
-$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl))
+$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(ESTIMATE_CASE_FIGURES)))
 
 # The incremental flow starts from the previous case's trunk, which its
 # change list rebuilds on this case's placed database.
@@ -272,7 +272,7 @@ $(PREVIOUS_CHANGES): FORCE
 	$(MAKE) --no-print-directory TOP=$(PLACED_FROM) $(BUILD)/$(PLACED_FROM)/gresik/cts/$(DESIGN).odb
 
 $(TOP_BUILD)/incremental/cts/inputs.hash: $(PREVIOUS_CHANGES)
-$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
+$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(ESTIMATE_CASE_FIGURES) $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
 endif
 
 # judge, one fresh process per corner and mode
