@@ -13,4 +13,4 @@ MAIN_MASTERS = link_ctrl hub_b
 HALF_MASTERS = crypto_engine
 
 # baseline trunk capacitance, seed 1 of the frozen record (fF)
-BASELINE_TRUNK_FF_full = 318.03
+BASELINE_TRUNK_FF_full = 347.74
