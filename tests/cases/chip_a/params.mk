@@ -15,5 +15,5 @@ MAIN_MASTERS = link_ctrl hub
 HALF_MASTERS = crypto_engine
 
 # baseline trunk capacitance, seed 1 of the frozen records (fF)
-BASELINE_TRUNK_FF_full = 293.86
+BASELINE_TRUNK_FF_full = 294.24
 BASELINE_TRUNK_FF_reduced = 194.72

@@ -5,7 +5,7 @@ DESIGN = chip_a
 PLACED_FROM = chip_a
 TOP_SDC_DIR = tests/cases/chip_a/sdc
 VIEWS_crypto_engine = crypto_drop
-BASELINE_TRUNK_FF_full = 300.94
+BASELINE_TRUNK_FF_full = 294.56
 
 # the tool's incremental run on the four changed copies, beside its run
 # from scratch on the new views

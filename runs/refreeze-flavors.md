@@ -44,10 +44,22 @@ with the four flavors of BUFx24 to choose from, and its bar 4 limit is now
 within 0.4 fF. The first arrangement now has three slow-corner
 cross-partition hold violations where it had none.
 
+The netlist drop's baseline, seed 1, against its frozen record
+(runs/drop/README.md):
+
+| figure | before | after |
+|---|---|---|
+| worst skew, slow late (ps) | 414.76 | 398.25 |
+| cross setup WNS, slow func (ps) | -361.42 | -350.56 |
+| cross hold violations, slow / fast | 2 / 1 | 0 / 1 |
+| trunk capacitance, slow (fF) | 300.94 | 294.56 |
+| total cell area (um2) | 24,691.1 | 24,697.9 |
+| router DRC violations, placement legal | 0, yes | 0, yes |
+| detailed route, seed 1 (s) | | 2,185 |
+
 ## Not yet in this record
 
-Seeds 2 and 3 of both arrangements and the netlist drop's three seeds were
-still routing when the second arrangement's tool run began. Only the seed-1
-figures above were committed before it, and the tool's plan margin takes
-seed 1's trunk capacitance (tests/cases/chip_b/params.mk) in place of the
-three seeds' mean.
+Seeds 2 and 3 of every case were still routing or queued when the tool's
+runs began. Only the seed-1 figures above were committed before them, and
+each case's plan margin takes seed 1's trunk capacitance (params.mk of the
+case) in place of the three seeds' mean.
