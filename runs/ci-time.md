@@ -180,3 +180,98 @@ commit 9c2367e). The other new tests take 60 to 200 s each under load
 (the small-rise tests and their twins plan the reduced first
 arrangement's problem). No run on an idle machine was made after the
 change, so the 20-minute aim is not shown to hold.
+
+## Checks and planted faults off the path
+
+The checks were measured again on a clean clone of commit eb5d992 with an
+empty HOME (run C1), beside the full-size runs. The unit suite's main
+phase took 4,055 s at three jobs. The sources' planted faults took
+8,322 s inside the checks stage, because each of their three checks and
+five rows copied the tree, built the engine from nothing and ran
+`make unit` (or `make unit tool-tests`), the listed misses included, to
+catch a fault that one test finds in under two minutes. Much of the unit
+suite's time was spent planning the same problem more than once: the twelve
+processes of test_plan planned one small problem, and the bad twins of
+the small-rise, shortening, range and pad floor tests planned exactly the
+problem of their own test.
+
+| commit | change |
+|---|---|
+| fb9a8ed | each stage of planted faults keeps one copy of the tree under build/mutants, whose engine is built once, so a fault rebuilds only the object it changes; each engine row names the unit test that catches it (`make unit-select`), found by running the suite with the fault planted |
+| df2c127 | a plan that several tests or a test and its bad twin check unchanged is planned once per test build and read back from its file (`shared_plan_of` in engine/tests/plan_records.h); the first process checks that the file reads back as written |
+| 924b8bb | the two copies are built at the start beside the partitions, the engine build and the unit tests take 6 jobs, and `check-judge-bad`, `check-trunk-bad` and `estimate-check-bad` run in the top call as soon as their judged runs exist |
+
+The engine tests gave the same output as before, line numbers aside, and
+the same seven listed misses failed. Run side by side at two jobs each,
+the old suite took 2,460 CPU seconds and the new one 1,397. The planted
+faults are caught by the named tests:
+
+```
+mutant 1: first failure: 1/2 Test #13: test_r2_insertion_vs_sta .........***Failed    0.16 sec
+mutant 10: first failure: 1/1 Test #85: test_incremental_pins_once .......***Failed   29.15 sec
+mutant 11: first failure: 1/1 Test #63: test_pad_hoist_small_saving ......***Failed   81.71 sec
+```
+
+Run C2 is a clean clone of commit 924b8bb with an empty HOME, started 39
+minutes before C1 ended. Times are in seconds. The load averages are the
+one-minute figure sampled each minute of the run.
+
+| stage | C1, eb5d992 | C2, 924b8bb |
+|---|---|---|
+| engine build | 331 | 191 |
+| copy for the flow's planted faults | | 250, beside the partitions |
+| sources' planted faults | 8,322, inside the checks | 595, beside the partitions |
+| checks | 8,347, failed | 2,348 |
+| unit tests, main phase | 4,055 at 3 jobs | 1,674 at 6 jobs |
+| tool tests, then their bad inputs | 1,990, then 1,106 | 1,285, then 997 |
+| partitions | 3,290 | 2,128 |
+| top | 4,534, stopped | 3,474, bad inputs of the judge, trunk check and estimate included |
+| bad inputs after the top | not reached | none |
+| flow's planted faults | not reached | 97 |
+| total | 8,678, failed | 5,699, passed |
+| load average, mean (range) | 31 (11 to 48) | 23 (9 to 37) |
+
+C1 failed in two places. `sim-chip_b-bad-caught` failed because the fault run
+hit the testbench's 120 s time-out before it printed its FAIL line, and
+the baseline's tree step was ended by SIGTERM after 78 minutes in the
+tree builder's buffer characterization. The run's own scripts send no
+such signal, and the sender was not found.
+
+## What sets the time now
+
+In C2 the checks ended at 2,539 s, 3,160 s before the flow, so the path
+is the partitions, the top and the flow's planted faults. The baseline's
+tree step took 2,308 s of the top stage, against 124 and 135 s in runs
+B3 and A4. Commit eb5d992 lists the four flavors of BUFx24 and the
+sixteen flavored delay cells for the stock tree builder, and its log
+stops for most of that time at the characterization:
+
+```
+[INFO CTS-0049] Characterization buffer is BUFx24_ASAP7_75t_L.
+```
+
+The tool's tree step took 320 s. Detailed routing took 671 s on the
+baseline and 331 s on the tool's top, and 11 to 20 minutes of each
+partition's ORFS run (49 to 60%). Metrics reports are off in the reduced
+partitions. No stage log of the three holds a "Report metrics" line, and
+the final report stage took 32 to 51 s.
+
+## Failed or unchecked
+
+No run was made on an idle machine, so the 20-minute aim is not shown to
+hold. It can't hold while the baseline's tree step takes half an hour.
+The stock tree builder's cell list belongs to the flow and was not
+changed here.
+
+The tool tests still run one after the other (mk/tests.mk), 2,282 s with
+their bad inputs in C2, and the top testbenches keep their 120 s time-out
+under load. Neither was changed here.
+
+The route threads set for CI (6) reach every stage made as a prerequisite
+of a route, so the tree step, repairs and global route also ran with
+`-threads 6`, as they did before these changes. The job counts were
+chosen for 15 cores and not tuned.
+
+A plan field that the plan file does not hold would not reach the tests
+that read shared plans. The read-back check catches a field that is
+written but read wrongly, not one that is never written.
