@@ -57,9 +57,15 @@ The netlist drop's baseline, seed 1, against its frozen record
 | router DRC violations, placement legal | 0, yes | 0, yes |
 | detailed route, seed 1 (s) | | 2,185 |
 
+The second arrangement's seeds 2 and 3, routed after the tool's run
+began: worst skew 285.61 and 285.63 ps, cross setup WNS at slow func
+-425.63 and -425.64 ps (noise 0.08 ps over the three seeds), trunk
+capacitance 347.92 and 347.93 fF, total cell area 25,701.9 um2 on both.
+
 ## Not yet in this record
 
-Seeds 2 and 3 of every case were still routing or queued when the tool's
+Seeds 2 and 3 of the first arrangement and of the netlist drop were still
+routing or queued when this was written, and those of every case when the tool's
 runs began. Only the seed-1 figures above were committed before them, and
 each case's plan margin takes seed 1's trunk capacitance (params.mk of the
 case) in place of the three seeds' mean.
