@@ -64,8 +64,9 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make partitions CONFIG=full`, `partitions-second` | the first release's three partitions, and the six-link hub and the crypto engine's netlist drop, hardened with checked views |
 | `make placed-a`, `baseline-a`, `judge-baseline-a`, `judge-tool-a`, `picture-a` | the first arrangement, its baseline with three seeds, the tool's run and the pictures of the placement and each trunk |
 | the same with `-b` and `-d` | the second arrangement and the netlist drop, whose tool runs are the incremental one and one from scratch; `TOP=chip_b` or `TOP=chip_a_drop` with the plain names does the same |
-| `make hold-groups-a`, `breakdown-a`, `spread-a`, `branch-diff-a` | hold per path group, trunk capacitance by part, and global-route against extracted arrival per net and per branch |
-| `make trace`, `estimate-check-a`, `estimate-check-b`, `estimate-check-calibration`, `estimate-fit` | the per-net trace of a routed top, the post-route estimate's check on a top against the extraction share, and its fit on the calibration tops; `estimate-check-bad` must fail |
+| `make hold-groups-a`, `breakdown-a` (`-b`, `-d`), `spread-a`, `branch-diff-a` | hold per path group, trunk capacitance by part, and global-route against extracted arrival per net and per branch |
+| `make estimate-fit-route TOP=...`, `estimate-fit-route-bad`, `estimate-terms-check` | a case's estimate figures fitted on its baseline seed 1 (every net with wire on M6 and M7), the refusal of a tool route, and the fit's terms against the timing jobs' measure |
+| `make trace`, `estimate-check-a`, `-b`, `-d`, `estimate-check-calibration`, `estimate-fit` | the per-net trace of a routed top, the post-route estimate's check on a top against the extraction share, and its fit on the calibration tops; `estimate-check-bad` must fail |
 | `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared per rule and per via and per mm of each top's own clock network, and lvs, antenna and grid |
 | `make drc-compare-bad` | the DRC comparison on small written inputs (tests/cases/drc_compare), which must pass clean and fail on each bad input |
@@ -93,74 +94,47 @@ in the same way, and another row drawn.
 ## Status
 
 The second release is under way and release 2.0 has not been made. The
-machine was replaced before the runs below, so the full-size partitions,
-the placed databases and the baselines were built again from empty, in one
-checkout of main (partitions at commit 799e979, tops from commit 14b57a6).
-Seed 1 of the first arrangement's baseline came out as frozen: 392.32 ps of
-skew, 293.86 fF of trunk, one fast-corner cross-partition hold violation,
-and -341.59 ps of setup WNS against the record's mean of -341.30 ps (noise
-0.43 ps). Each top was judged one corner and mode per fresh OpenROAD
-process after routing and OpenRCX extraction, with the 5% derate. The main
-period is 675 ps in every case, so the skew bar is 27 ps.
+tool now takes the four threshold flavors (SLVT, LVT, RVT and SRAM) of its
+12 cells as its first means of low-ratio delay, times its rounds with
+estimate figures fitted on each case's own previous route (the baseline's
+seed 1), and lists every branch outside the balance band with its cause.
+The baselines were frozen again with the four flavors of BUFx24, and every
+partition, placed top and baseline was built again on this machine from
+empty (runs/refreeze-flavors.md). Each top was judged one corner and mode
+per fresh OpenROAD process after routing and OpenRCX extraction, with the
+5% derate. The main period is 675 ps in every case, so the skew bar is
+27 ps.
 
-| bar | first arrangement, b24b1fa | second arrangement, fourth attempt, b24b1fa | netlist drop, incremental, 4f9dbef |
-|---|---|---|---|
-| 1. skew, worst corner, mode and side | 17.85 ps (baseline 392.32) | 15.37 ps (baseline 371.04) | 13.16 ps (baseline 414.76) |
-| 2. cross-partition hold violations | 0 (baseline 0 slow, 1 fast) | 0 | 0 (baseline 2 slow, 1 fast) |
-| 2. cross-partition setup WNS, slow func | +26.64 ps (baseline -341.59, record noise 0.43) | -170.68 ps (baseline -504.96, noise 0.03) | +21.83 ps (baseline -361.42) |
-| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
-| 3. total cell area | 99.40% | 99.64% | 99.31% |
-| 4. trunk capacitance, slow corner | 233.52 fF, 79.5% (baseline 293.86) | **302.39 fF, 95.1%, missed** (baseline 318.03) | 233.73 fF, 77.7% (baseline 300.94) |
+| bar | first arrangement, a1cc808, seed 1 | second arrangement, a1cc808, seed 1 |
+|---|---|---|
+| 1. skew, worst corner, mode and side | 25.16 ps (baseline 374.45) | 23.56 ps (baseline 285.66) |
+| 2. cross-partition hold violations | 0 (baseline 3 slow, 1 fast) | 0 (baseline 0) |
+| 2. cross-partition setup WNS, slow func | +29.50 ps (baseline -325.90) | -133.08 ps (baseline mean -425.66, noise 0.08) |
+| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 |
+| 3. total cell area | 99.33% | 99.56% |
+| 4. trunk capacitance, slow corner | 226.97 fF, 77.1% (baseline 294.24) | 266.77 fF, 76.7% (baseline 347.74) |
 
-The first arrangement's tool top at b24b1fa came out with the same skew
-and trunk capacitance as at commit c8632a8 (runs/arrangement-a/rebuild.md).
-Its baseline's seeds 2 and 3 were stopped to keep memory for the tool's
-routes, so `compare.tcl` was not run and the bars above were read from the
-judged figures against the frozen record.
-
-The second arrangement's four attempts, each judged after extraction
-(runs/arrangement-b/tool.md):
-
-| attempt | commit | what changed | planned skew | skew | trunk capacitance |
-|---|---|---|---|---|---|
-| 1 | 13a2f39 | layer figures fitted on the first arrangement's trunk | 16.42 ps | 34.89 ps | 279.36 fF, 87.8% |
-| 2 | bc3527b, scratch | layer figures fitted on this case's own routes (not committed, not allowed) | 18.59 ps | 31.36 ps | 267.88 fF, 84.2% |
-| 3 | 3b69635 | estimate fitted on calibration floorplans, shared low-ratio trim | 14.62 ps | 40.47 ps | 286.59 fF, 90.1% |
-| 4 | b24b1fa | first arrangement's layer figures, shared low-ratio trim | 9.92 ps | 15.37 ps, met | 302.39 fF, 95.1% |
-
-The fourth attempt, with the landed flow, meets the skew bar and misses
-the capacitance bar. Every branch came out 16 to 35 ps late against the
-global routes, so the skew held while the trunk extracted 42.4 fF over the
-plan: the first arrangement's layer figures are light for this floorplan's
-trunk over the partitions, and the shared trim adds about 20 fF of wire.
-In attempts 1 and 2 the main group's long trunk over the partitions came
-out late against the half-rate group, and in attempt 3 the estimate held
-the main group within 3.2 ps but the shared trim's 175 um net in a channel
-extracted 53% over its estimate and took the half-rate group 35 ps late.
-Both second-arrangement runs on the rebuilt machine are judged against its frozen
-baseline record by hand, since its baseline was not routed again.
-The calibrated estimate also failed on the full first arrangement (41.40 ps
-of spread, 50.69 ps of skew, runs/estimate/full-size.md), so the test tops'
-flow keeps the layer figures fitted on the first arrangement's routes.
-
-The netlist drop was not run again after the planner's change, because its
-partition could not be hardened again in the time left on this machine;
-its figures are those of commit 4f9dbef (runs/drop/tool.md).
+The second arrangement meets every bar, judged by compare.tcl against its
+re-frozen baseline's three seeds (0 of 17 items missed,
+runs/arrangement-b/flavors.md). Its trunk carries no wire trim: four
+SRAM-threshold cells on the main group's stretch and SLVT pads meet the
+nearer group's low-ratio wants. The first arrangement is judged against
+its baseline's seed 1 alone, because seeds 2 and 3 were still routing
+(runs/arrangement-a/flavors.md). The netlist drop's incremental run stopped
+in its first timing job (known issue 23), so the drop has no figures with
+this tool. Its baseline's seed 1 was frozen again (398.25 ps, 294.56 fF).
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 124 unit tests under ctest, the bad-input twins included, of which seven are listed misses (known issue 17), and 12 tool tests, each run again on a bad input that must fail |
-| refinement on scratch copies, one corner per timer process | built; the first arrangement's tree step took 176 s with three rounds, round 3 applied at 7.19 ps on the global routes |
-| wire trim, the shared low-ratio trim and the reserve | built in the engine (plan version 2): trims at merge points, in the reserve, in a low-ratio branch's own pads and once on the nearer group's start; the one-stage reserve by default, with the rises it takes back in every first plan, and `-reserve_ratio` for a range (known issue 3) |
-| incremental mode (`-incremental`, `-instances`) | built; run on mini_top, on the reduced first arrangement's drop (user guide) and on the full-size netlist drop, where it met every bar |
-| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md) |
-| second arrangement | placed (118,052 cells against an estimate of about 149,000), baseline frozen, four tool attempts; the fourth, with the landed flow, meets skew, hold, setup and bar 3 and misses the trunk capacitance bar (known issues 2 and 3) |
-| netlist drop | hardened with a result stage and one more tree level (rise 22.72 and 15.99 ps, ratio 1.42), abstract checked against the first one, placed, baseline frozen, every bar met by the incremental run |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 133 unit tests under ctest with their bad twins, nine of them listed misses (known issue 17), and 17 tool tests, each run again on a bad input that must fail |
+| threshold flavors | the 48 cells of flow/top/cells.tcl are balance elements; the farther group's stretch takes slower flavors where the nearer group wants a low ratio, each choice checked for transition with its own tables; plan file version 3 lists each cell's flavor and the trunk's leakage per corner (368.7 nW at the fast corner on the second arrangement) |
+| trunk rule | double spacing at minimum width; a width outside the clock layer's width table is refused with GCTS-8 (test_w2_trunk_width) |
+| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the test tops' flow uses them and stops without them; on the first arrangement the check misses the 8 ps share (20.74 ps, known issue 2) |
+| incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); the full-size drop's run stopped (known issue 23) |
+| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), built again on this machine with the same figures |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
-| user guide | doc/, followed from a clean clone on the reduced first arrangement, its crypto netlist drop included |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 799e979 on this machine (8,071 s under heavy load); on commit b24b1fa every stage passed (tool 23.79 ps of skew on the reduced first arrangement, as before), up to the planted faults of the sources, which were still running beside the full-size routes when this landed (runs/ci-time.md) |
-| post-route estimate (`-estimate`) | built, with a per-net trace (`make trace`), eight calibration floorplans (`make calibration`, tests/cases/calibration), the fit (`make estimate-fit`) and its check (`make estimate-check`, bad input in CI); not used by the test tops' flow, because it failed its check at full size (known issue 2) |
-| release 2.0 | not made: the version is set, and the second arrangement's capacitance bar, the netlist drop's run with the current tool, the release run from a clean checkout and the second release's full-size sign-off are open |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 924b8bb in 5,699 s under a load of 9 to 37 (runs/ci-time.md); the 20-minute aim is not shown (known issue 13) |
+| release 2.0 | not made: the netlist drop's run with this tool, the baselines' seeds 2 and 3 of the first arrangement and the drop, the release run from a clean checkout and the second release's full-size sign-off are open |
 
 ## Known issues
 
@@ -174,45 +148,36 @@ Each item gives its best figure and cause. The records are in runs/.
    rule cost 14.5 fF there and saved 8.7 fF at full size, which was not
    traced (runs/chip_a_rule.md). About half of the reduced trunk is
    outside what the tool places.
-2. **Global-route against extracted arrivals (design review T2, V1).**
-   The per-branch spread of extracted less estimated arrival stays over the
-   8 ps share on every full-size top. With the layer figures fitted on the
-   first arrangement's trunk it was 17.31 ps on that arrangement and
-   39.58 ps on the second, whose long main trunk over the partitions came
-   out late. The estimate built from each trunk net's environment (supply
-   straps, partitions and neighbouring routes along its global route),
-   fitted on eight generated calibration floorplans of the reduced
-   configuration that are never judged, cut the spread on five of the
-   eight calibration tops to 4 to 6 ps, but at full size it left 41.40 ps
-   on the first arrangement (main nets over the partitions 43 to 60% heavier
-   than estimated, a net moved below the clock layers at twice its
-   resistance) and 37.60 ps on the second (its main group within 3.2 ps, the
-   shared trim's channel net 53% heavier). The reduced calibration tops
-   lack the full size's signal density over the partitions and in the
-   channels. The test tops' flow therefore keeps the figures fitted on the
-   first arrangement's routes, which the specification no longer allows
-   for a judged case (runs/estimate/calibration.md, full-size.md). With
-   them the second arrangement's fourth attempt meets the skew bar
-   (15.37 ps) only because every branch came out 16 to 35 ps late alike
-   (spread 18.11 ps), and its trunk extracted 42.4 fF over the plan,
-   302.39 fF against the bar of 270.33 fF (95.1%, missed). Its best
-   capacitance, 267.88 fF (84.2%), came from the second attempt with
-   figures fitted on its own routes, which is not allowed.
-3. **Low-ratio delay and the reserve.** The planner lays the nearer
-   group's common low-ratio delay once as a trim on its start (one 175 um
-   trim of 17.13 to 19.94 fF on the second arrangement), but the crypto
-   engines are still listed short by 2.8 to 5.9 ps at the slow corner,
-   span-buffer downsizing after the wants leaves main branches outside the
-   band, and a main branch that ends outside the band without a want below
-   the pads' ratio is not listed with a reason (runs/low_ratio_trace.md).
-   The one-stage reserve is the default, and every first plan reports the
-   rises it takes back within the band (6 and 2 ps on the first
-   arrangement, 17.7 and 6 ps on the second, from its pads alone); a range
-   asked for with `-reserve_ratio` is sized and checked (GCTS-10). The
-   10 to 15.5 ps planned at small rise magnitudes with a range was traced
-   on the reduced problem to each derate side's share, not to the range
-   (9.48 to 9.81 ps against 12.19 ps without it), and was not traced again
-   on the full problem. Shared last drivers are not built.
+2. **Global-route against extracted arrivals (design review T2, V1, W4).**
+   The estimate's figures are now fitted on each case's previous route,
+   the baseline's seed 1 of the same placed database, over every net with
+   wire on M6 and M7 (runs/estimate/previous-route-a.md, -b.md). On the
+   first arrangement the spread of extracted less estimated arrival is
+   20.74 ps against the 8 ps share (every branch 40 to 60 ps earlier after
+   extraction than estimated, runs/arrangement-a/flavors.md). The fits rest
+   on four or five nets of the tree rule, which alone set the trunk's own
+   figures, and on the reduced first arrangement the same procedure left
+   8.10 ps. The scratch detailed-route round that the architecture names
+   as the next means was not built. The second arrangement's check
+   (`make estimate-check-b`) was started after the README was written.
+   Both arrangements meet the skew bar because the error is mostly common
+   to every branch.
+3. **Low-ratio delay and the reserve.** Flavors now meet the second
+   arrangement's nearer-group wants with no wire trim. In the engine tests,
+   `test_w1_crypto_wants` still ends two crypto branches 1.99 ps from their
+   targets at the fast corner against half the band's 1.93 ps, without
+   listing them, and `test_w1_below_floor_named` names a want below every
+   floor but no longer centres its error (about 8.0 ps slow and 0.2 ps
+   fast). The stretch's flavor choice covers only the farther group's start
+   and its span buffers before the first merge, and enumerates at most
+   4,096 assignments. Flavors of one branch track each other across
+   process less well than one flavor does, which the flat 5% derate does
+   not model. The one-stage reserve is the default, and every first plan
+   reports the rises it takes back within the band; a range asked for with
+   `-reserve_ratio` is sized and checked (GCTS-10). On the full-size tops
+   the arrival report lists 61 of 80 rows (second arrangement) and 26 of
+   72 (first) outside the 3.86 ps band, mostly measured errors of up to
+   8.6 ps against the plan after the applied round.
 4. **Planner gaps.** The fit in place can only shorten a hoisted chain
    (design review T1, of which the floor choice is built, and the
    downsizing of span buffers before the wants was built and taken out
@@ -285,14 +250,14 @@ Each item gives its best figure and cause. The records are in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** CI was not run on an idle machine after the second
-    release's tests were added, so the 20-minute aim is not shown to hold.
-    Under the full-size runs' load the unit tests took 3,747 s of ctest
-    time at three jobs, 2,162 s of it in one bad twin that planned a pad
-    chain of some 400 ps; that twin now takes 45 s (commit 9c2367e). The
-    new small-rise and low-ratio tests take 60 to 200 s each under load,
-    and the sources' planted faults run the unit suite again in copies
-    (runs/ci-time.md).
+13. **CI time.** `.ci/run` passed on a clean clone of commit 924b8bb in
+    5,699 s under a load of 9 to 37 (runs/ci-time.md), against the aim of
+    20 minutes. The planted faults now rebuild only the changed object and
+    run the test that catches each, and shared plans halved the unit
+    suite's CPU time. The flow is now the longest path (partitions 2,128 s,
+    top 3,474 s, of which 2,308 s was the baseline's tree step with sixteen
+    flavored delay cells, since cut back to four RVT ones). No run on an
+    idle machine was made.
 14. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that
@@ -320,21 +285,21 @@ Each item gives its best figure and cause. The records are in runs/.
     (runs/arrangement-a/judge.md). The judge now finds a port's net through
     its database terminal, so a limit that port nets break no longer stops
     it (STA-0100).
-17. **Listed unit test misses.** Seven engine tests written from the
+17. **Listed unit test misses.** Nine engine tests written from the
     specification fail and stay registered under the label miss; `make
     unit` reports them and fails if one of them passes.
-    `test_u1_trim_balance` (no trim goes below a ratio of 1.44 at the span
-    limit, so wants at 1.3 and 1.5 are met only to 3.3 to 6.4 ps against
-    half the band's 1.93 ps), `test_u1_trim_delay` (the returning trim of a
-    pair puts its load one row over), `test_v3_shared_trim` (one shared
-    trim is laid but the branches end up to 3.7 ps from their targets and
-    the main branches' pins at 54.3 ps, outside the 30 to 50 ps band),
-    `test_v3_below_floor` (a want below the floor is listed but its error
-    not centred between the corners on one branch) and
-    `test_reserve_small_rise_23`, `_30` and `_50` (9.48 to 9.81 ps planned
-    against the test's 8 ps, which leaves out the derate share that the
-    Budgets give; the test stays as written). `test_u2_group_wire` passes
-    since the shared trim.
+    `test_u1_trim_balance` (wants at 1.3 and 1.5 on the RVT list met only
+    to 3.3 to 6.4 ps against half the band's 1.93 ps), `test_u1_trim_delay`
+    (the returning trim of a pair puts its load one row over),
+    `test_v3_shared_trim` (branches end up to 3.7 ps from their targets on
+    the RVT list), `test_v3_below_floor` (a want below the floor is listed
+    but its error not centred on one branch), `test_reserve_small_rise_23`,
+    `_30` and `_50` (9.48 to 9.81 ps planned against the test's 8 ps, which
+    leaves out the derate share), and of the flavor tests
+    `test_w1_crypto_wants` and `test_w1_below_floor_named` (known issue 3).
+    `test_w1_ratio_13`, `_15`, `test_w1_sram_span` and
+    `test_w1_plan_flavors` pass. None of the seven earlier misses passes
+    with flavors, because they use the RVT list.
 18. **The second arrangement's direct links.** A link controller's received
     payload leaves only through its crypto port, which moves a word per
     half-rate cycle, and the hub's link ports take a word on every main
@@ -389,12 +354,24 @@ Each item gives its best figure and cause. The records are in runs/.
     set-up each), and the wire walk of tcl/gresik/environment.tcl against
     flow/top/layer_rc.tcl (12 lines), left because the flow's fit does not
     load the tool's package.
-22. **Runs not repeated on the rebuilt machine.** The netlist drop (its
-    partition, baseline, incremental and from-scratch runs) was not run
-    again after the planner's shared trim and the factoring of the Tcl
-    layer, and the second arrangement's baseline was not routed again. The
-    second arrangement's third and fourth attempts are judged against its
-    frozen baseline record by hand. The calibration target rewrites each
-    top's wall time when it is made again with nothing to do, so the
-    recorded build times of the calibration tops are in
+22. **Runs not repeated with flavors.** The tool's seeds 2 and 3 were not
+    routed on either arrangement, and no sign-off item, DRC comparison,
+    picture or breakdown was made on the tops of this tool. The calibration
+    target rewrites each top's wall time when it is made again with nothing
+    to do, so the recorded build times of the calibration tops are in
     doc/test_blocks.rst only.
+23. **The netlist drop with flavors.** The incremental run on the
+    full-size drop stopped in its first timing job with GCTS-8 ("the
+    estimator wrote 21 of 22 trunk nets"), after the first arrangement's
+    change list was replayed, so neither the incremental nor the
+    from-scratch top was judged with this tool and no change-list diff
+    was made. The cause was not traced. The drop's baseline seed 1 was
+    frozen again and its figures fitted (runs/refreeze-flavors.md).
+24. **Re-freeze and breakdown order.** Only seed 1 of each baseline was
+    committed before the tool's runs with flavors, and each plan's margin
+    takes seed 1's trunk capacitance. The stock tree builder keeps the RVT
+    delay cells, because every one it inserts is removed after the tree
+    and its characterization with the sixteen flavored ones ran over
+    25 minutes. The capacitance by part of the fourth RVT attempt and of
+    the RVT baseline was not made: their routes were given up when one was
+    stopped by the out-of-memory killer beside the new baselines.
