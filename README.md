@@ -129,7 +129,7 @@ this tool. Its baseline's seed 1 was frozen again (398.25 ps, 294.56 fF).
 | engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 133 unit tests under ctest with their bad twins, nine of them listed misses (known issue 17), and 17 tool tests, each run again on a bad input that must fail |
 | threshold flavors | the 48 cells of flow/top/cells.tcl are balance elements; the farther group's stretch takes slower flavors where the nearer group wants a low ratio, each choice checked for transition with its own tables; plan file version 3 lists each cell's flavor and the trunk's leakage per corner (368.7 nW at the fast corner on the second arrangement) |
 | trunk rule | double spacing at minimum width; a width outside the clock layer's width table is refused with GCTS-8 (test_w2_trunk_width) |
-| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the test tops' flow uses them and stops without them; on the first arrangement the check misses the 8 ps share (20.74 ps, known issue 2) |
+| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the test tops' flow uses them and stops without them; the check misses the 8 ps share on both arrangements (20.74 and 18.76 ps, known issue 2) |
 | incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); the full-size drop's run stopped (known issue 23) |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), built again on this machine with the same figures |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
@@ -157,9 +157,10 @@ Each item gives its best figure and cause. The records are in runs/.
    extraction than estimated, runs/arrangement-a/flavors.md). The fits rest
    on four or five nets of the tree rule, which alone set the trunk's own
    figures, and on the reduced first arrangement the same procedure left
-   8.10 ps. The scratch detailed-route round that the architecture names
-   as the next means was not built. The second arrangement's check
-   (`make estimate-check-b`) was started after the README was written.
+   8.10 ps. On the second arrangement it is 18.76 ps (every branch 30 to
+   49 ps earlier than estimated, runs/arrangement-b/flavors.md). The
+   scratch detailed-route round that the architecture names as the next
+   means was not built.
    Both arrangements meet the skew bar because the error is mostly common
    to every branch.
 3. **Low-ratio delay and the reserve.** Flavors now meet the second

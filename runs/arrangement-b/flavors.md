@@ -55,11 +55,19 @@ u_link0	slow	func	late	...	off_band	planned +2.79 ps off its target at corner sl
 u_crypto2	slow	func	late	...	off_band	measured +5.63 ps off the plan after round 3 of 4, feedback tolerance 0.96 ps (model error on global routes)
 ```
 
+## The estimate's check
+
+`make CONFIG=full estimate-check-b` fails: the spread of extracted less
+estimated arrival is 18.76 ps at slow func late against the 8 ps share
+(13.65 to 15.17 ps at the fast corner). Every branch came out 30 to 49 ps
+earlier after extraction than estimated (u_link3 -30.50 ps, u_link2
+-49.26 ps), so the figures fitted on the baseline's route are heavy for
+the trunk, as on the first arrangement.
+
 ## Not run
 
-The estimate's check (`make estimate-check-b`), the capacitance by part
-(`make breakdown-b`) and the trunk picture were started after this record
-was written. The breakdown of the fourth attempt and of the RVT baseline,
+The capacitance by part (`make breakdown-b`) and the trunk picture were
+started after this record was written. The breakdown of the fourth attempt and of the RVT baseline,
 asked for before any change, was not made: both of their routes were
 started on the flow before flavors, and the baseline's was stopped by the
 out-of-memory killer beside the new baselines, so both were given up to
