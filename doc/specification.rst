@@ -423,6 +423,19 @@ modes, by the timer in a fresh process for each corner and mode.
    * - trunk capacitance
      - at most 85% of the baseline's, at equal or smaller skew
 
+The baseline has the same choice of threshold flavors as the tool, so that
+bars 2 and 4 do not credit the library to the method. The stock tree
+builder is given the four flavors of BUFx24, the only buffer size it kept
+in its RVT runs, and the RVT delay cells, which the flow removes after the
+tree. Both flows' repair steps use the RVT, LVT and SLVT cells, and the
+SRAM-threshold copies are ``dont_use`` outside the trunk. The cell lists
+are those of ``flow/top/cells.tcl``.
+
+The judging has one limit that the bars do not show. The flavors of one
+branch track each other across process less well than the cells of one
+flavor do, and the flat 5% derate does not model that difference, so a
+trunk that mixes flavors is judged as if they tracked.
+
 New DRC violations
 ~~~~~~~~~~~~~~~~~~
 
@@ -930,8 +943,10 @@ more than the span limit, and a buffer is inserted on a free tile wherever
 a stretch would exceed it. The strongest buffer of the cell list is placed
 first. Once the pads are chosen, each span buffer takes instead the buffer
 of least input capacitance that adds no transition or load overrun at three
-quarters of the limits. The wants are therefore taken on the strongest
-buffer. Downsizing before the wants were computed was tried: on the full
+quarters of the limits. Only buffers of the strongest buffer's own flavor
+are tried, because another flavor would move every branch below at its own
+ratio after the wants were taken. The wants are therefore taken on the
+strongest buffer. Downsizing before the wants were computed was tried: on the full
 first arrangement's first-round problem it planned 12.48 ps of skew against
 4.28 ps with the downsizing after the pads, because the wants then follow
 buffers that the pads later make too weak, so it was taken out. A span
@@ -970,22 +985,42 @@ Each branch's required vector is met with elements of two kinds, pad
 cells and wire trims, chosen by a two-dimensional dynamic program over
 (slow, fast) delay in steps of ``dp_step`` ps. It minimises the largest
 error over the two corners first, then the added capacitance, wire
-included, then the cell area. A pad drives only the next cell of its chain,
-so pads are made only of the cells whose input capacitance per ps of slow
-delay is at most four times the least in the list. On asap7 that keeps the
-delay cells, BUFx4 and BUFx8, whose slow-to-fast ratios run from 1.905
-(BUFx8) to 2.12 (HB1xp67). A partition's own tree scales by about 1.5 and
-wire by 1.0, so cells alone can't follow a difference of wire delay or of
-insertion delay. Trims bring the least ratio down. The chains placed at
-merge points and the reserve mix trims with cells. A branch's own pads are
-cells alone unless its want lies below the pads' ratios (see Wire trim).
-The cone that the schedule uses runs from the least to the largest ratio
-over both kinds.
+included, then the cell area. Every threshold flavor of a cell in the list
+is an element of its own. The program is kept as one table per element
+list for the planner's run and queried for each want, with the same answer
+as a program run for that want alone.
+
+A pad drives only the next cell of its chain, so pads are made only of the
+cells whose input capacitance per ps of slow delay is at most four times
+the least of their own flavor. A partition's own tree scales by about 1.5
+and wire by 1.0, so cells of one flavor alone can't follow a difference of
+wire delay or of insertion delay. The flavors of a cell lower the least
+ratio first (see Threshold flavors), and trims lower it further. The chains
+placed at merge points and the reserve mix trims with cells. A branch's own
+pads are cells alone unless its want lies below the pads' ratios (see Wire
+trim). The cone that the schedule uses runs from the least to the largest
+ratio over both kinds. On asap7, with the elements timed at the fitted
+layer figures (11.88 ohm and 0.101 fF per um, width factor 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell list
+     - pads
+     - slow-to-fast ratio of the pads
+     - pad floor, slow and fast (ps)
+   * - RVT, 12 cells
+     - HB1xp67 to HB4xp67, BUFx4, BUFx8
+     - 1.905 (BUFx8) to 2.12 (HB1xp67)
+     - 27.25 and 12.86 (HB1xp67)
+   * - four flavors, 48 cells (``flow/top/cells.tcl``)
+     - HB1xp67 to HB4xp67, BUFx4, BUFx8, each in every flavor
+     - 1.54 (BUFx8, SLVT) to 2.38 (HB2xp67, SRAM threshold)
+     - 16.81 and 9.43 (HB1xp67, SLVT)
 
 Every branch keeps a floor of pad delay of its own, the delay of the
-fastest pad element at each corner (an element timed driving another of its
-kind, 27.25 ps slow and 12.86 ps fast for HB1xp67 on asap7 at the fitted
-layer figures). A branch can match a small
+fastest pad element at each corner, timed driving another of its kind (the
+last column above). A branch can match a small
 difference at both corners only by trading cells of its own. Without a
 floor, the engine alone planned 19.2 ps of skew on the full first
 arrangement, against 10.1 ps with the floor. One cell can still be too
@@ -1026,10 +1061,49 @@ the reserve's last cell). Elsewhere the chain drives every branch below, so
 it is balanced for its delay less that of the span buffer and ends on the
 span buffer.
 
+Threshold flavors
+~~~~~~~~~~~~~~~~~
+
+The asap7 copies of a cell at the SLVT, LVT, RVT and SRAM thresholds
+(master suffixes ``_SL``, ``_L``, ``_R`` and ``_SRAM``, read by
+``gresik::cell_flavor``) share footprint and pins and differ in their
+slow-to-fast ratio. A change of flavor is the first means for a want of low
+ratio, because it costs no wire and almost no input capacitance. Pads may
+take any flavor under the rule above. Span buffers are downsized only
+within the strongest buffer's flavor (see Topology).
+
+A slower flavor on the farther group's stretch, ahead of its first merge
+point, delays every branch of that group alike. It therefore raises every
+want of the nearer group by one vector at the flavor step's own ratio
+(about 2.9 for BUFx4 from RVT to the SRAM threshold), and the pads of the
+nearer group then meet a want of higher ratio. When a want of the nearer
+group lies below the least ratio of the pads, the planner chooses the
+flavors of that stretch with the branches below it:
+
+1. The stretch is the farther group's start chain, trims left out, and the
+   span buffers on its route to the first merge point. Each of these cells
+   is given, one at a time, every other flavor of its master that the list
+   holds, and the step of every branch is measured on the built trunk. A
+   flavor that adds a transition or load overrun is not used, with the slow
+   transition held to three quarters of ``max_pin_slew_ps`` and timed with
+   that cell's own tables, because the SRAM threshold drives about a
+   quarter weaker at the slow corner.
+2. The shift of an assignment is the sum of its cells' steps. At most 4,096
+   assignments are enumerated. They are ranked by the shortfall of the
+   nearer group's wants below the pads' least ratio, in whole ps of slow
+   delay, and then by the total slow delay wanted.
+3. The first twelve are balanced branch by branch. One replaces the plan
+   as it stands only when its worst error is lower by 0.01 ps or more, or
+   equal and with less capacitance.
+4. The assignment is built and checked for overruns as a whole, the
+   schedule is solved again with its measured shift, and the pads are
+   chosen again.
+
 Wire trim
 ~~~~~~~~~
 
-A wire trim is wire put into a net of a chain by the placement of the
+Wire trim is the second means, for the part of a want whose ratio lies
+below what the flavors give. A wire trim is wire put into a net of a chain by the placement of the
 cells. The trim's driver, always the span buffer (the strongest buffer of
 the list), is placed in the chain, and the next cell of the chain is placed
 the trim's length farther along the row, so the router lays that much more
@@ -1049,9 +1123,8 @@ the buffer's input capacitance plus the wire's at the slow corner, and its
 area is the buffer's. In a chain the trims come before the cells, so each
 trim's load is a cell of the same chain.
 
-The figures below are those of the span buffer of the full flow's cell
-list at the fitted layer figures (11.88 ohm and 0.101 fF per um, width
-factor 1). A trim behind BUFx24 adds its wire at a ratio of 1.2 to 1.26 to
+The figures below are those of the span buffer of the RVT cell list at the
+fitted layer figures given under Two-corner balance. A trim behind BUFx24 adds its wire at a ratio of 1.2 to 1.26 to
 the delay of the buffer, so the whole element runs from 1.78 (25 um) down
 to 1.44 (200 um).
 
@@ -1116,9 +1189,8 @@ partitions' own trees and are left to cells. The steps are these:
    Two-corner balance follows.
 
 A branch of the nearer group whose want, after the shared trims, has a
-ratio below the least of the pads (1.905 on asap7) may hold trims in its
-own pads, so that it is
-trimmed for its own difference alone. Its own chain then starts with a
+ratio below the least of the pads may hold trims in its own pads, so that
+it is trimmed for its own difference alone. Its own chain then starts with a
 chain of trims, each driven by the span buffer and laid along the row. The
 other branches keep to cells, which give the same error for less
 capacitance. The fit in place times such a row only as far as it is laid
@@ -1137,8 +1209,10 @@ branches could no longer absorb the netlist drop of the tool tests
 (GCTS-9, 1.47 ps short at the slow corner). That is why trims are kept to
 the nearer group.
 
-No trim goes below a ratio of about 1.44 within the span limit, the trims'
-floor, because the driver's own delay is part of it. A want whose ratio lies
+No trim goes below a ratio of about 1.44 within the span limit behind an
+RVT span buffer, the trims' floor, because the driver's own delay is part of
+it. With the 48-cell list the span buffer is an SLVT buffer (BUFx16f on the
+engine's cases) and the floor falls to 1.26. A want whose ratio lies
 below the least of the pads can be met only as far as the elements allow.
 The fit in place minimises the larger of the two corners' errors, so such a
 branch ends with its error centred between the corners. When its predicted
@@ -1147,7 +1221,11 @@ corner, it is listed as unfixable. Where the want's ratio also lies below
 the trims' floor, the reason begins with ``below the trims' floor``,
 otherwise it names the least ratio of the pads. Both give the wanted delay
 and what is left at each corner, and the arrival report carries the reason
-on every row of that partition.
+on every row of that partition. Note that the error is not centred at
+present. On the engine's case of wants of (60, 55) ps with the 48-cell list
+it is left about 8.0 ps slow and 0.2 ps fast, and with the RVT list about
+10 to 13 ps slow and -13 to -15 ps fast (``test_w1_below_floor_named`` and
+``test_v3_below_floor``, both listed misses).
 
 Trims count against the trunk capacitance bar. The plan states the
 planned trunk capacitance, the trims' capacitance and the part of it
