@@ -122,7 +122,8 @@ arrival report into the output folder.
      - none
    * - ``-trunk_rule``
      - width and spacing factors of the trunk rule on the clock layers,
-       each at least 1
+       each at least 1, the width in every clock layer's width table (see
+       Trunk rule and layer figures)
      - ``{1 2}``
    * - ``-keep_scratch``
      - keep the scratch databases of the refinement rounds
@@ -257,6 +258,38 @@ has not changed is re-solved all the same. A name in ``-instances`` that is
 not a partition instance clocked by the trunk stops the command with
 GCTS-8.
 
+Flavor swaps in place
+^^^^^^^^^^^^^^^^^^^^^
+
+Before any segment is planned again, the engine tries to absorb the change
+by giving kept cells of the re-solved segments another flavor of their
+master in place, on the same site and nets. A swap needs no placement or
+routing change, so it comes first. A cell may be swapped when it is a pad,
+or a removable cell of the reserve, that drives exactly one load over at
+most 20 um of planned wire and drives no trim, and when the cell list holds
+another flavor of its master. Span buffers, last drivers and trim drivers
+keep their flavor, because their transition would need timing again.
+
+A swap moves every instance below the cell by the difference of the two
+flavors' chain stage delays at each corner. Each re-solved instance's error
+is its latency with the new views, averaged over the late and early sides
+of the first mode at the schedule corners, with the refinement's correction
+so far, less its kept target and offset. Swaps on segments shared by
+several re-solved instances are chosen first, and each instance's own cells
+under them. The choice that brings every re-solved instance within half
+the balance band with the fewest swaps is kept, the smaller worst error
+breaking a tie, and at most 4,096 choices of each list of cells are
+enumerated. The plan is then the previous plan with the new masters, one
+``swap`` record per cell, predictions moved by the swaps, and the trunk's
+leakage summed again. When no choice brings every instance within half the
+band, nothing is swapped and the segments are removed and planned again as
+below.
+
+A rise of a partition's insertion delay needs less trunk delay, which a
+swap gives only where a faster flavor is left. A branch whose pads are
+already SLVT can't be swapped faster, so a rise such as the measured crypto
+netlist drop, (22.72, 15.99) ps, is expected to fall back to planning again.
+
 Planning the removed subtrees
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -323,7 +356,8 @@ those of the previous plan.
 ``changes.tcl`` is the whole change list. It replays on the placed database
 without a trunk, with the new views loaded, to the same DEF as the tool
 writes. It is the previous change list with the lines of removed objects
-left out and the lines of new objects added at the end of each section.
+left out, the line that creates a swapped cell naming its new master, and
+the lines of new objects added at the end of each section.
 
 ``delta.tcl`` is the edit from the previous trunk to the new one. Replayed
 on the database as the previous change list left it, it gives the same DEF
@@ -338,19 +372,32 @@ journal can't undo a rule assignment (ODB-0445). The delta and the tool's
 own apply therefore clear dont-touch on every removed cell and net, and on
 every kept net whose pins change, before the edit. A kept net whose pins
 change is one that a removed cell was connected to, or that a new cell is
-connected to, such as the net of a group start or of a kept driver. After
-the edit, the trunk rule and dont-touch are set on every new net and on
-every kept net whose pins change, and dont-touch on every new cell.
+connected to, such as the net of a group start or of a kept driver. Every
+kept cell whose master changes is cleared as well, since odb refuses to
+swap the master of a dont-touch cell (ODB-0368). After the edit, the trunk rule and
+dont-touch are set on every new net and on every kept net whose pins
+change, and dont-touch on every new cell and every swapped cell.
 
 The tool applies the delta inside an ECO journal, as a full run applies its
 change list. Flags are cleared before the journal opens, and the rule and
 flags are set after it is closed. ``-fail_after`` counts the edits of the
-journal, removals first, so ``-fail_after 1`` stops right after the first
-removal. On any failure the journal is undone, the pin order of every net
-that changed is rebuilt, and the rule and dont-touch section of the
-previous change list is run again, which sets dont-touch on every cell and
-net of the previous trunk and the trunk rule on its nets. A DEF written
-afterwards is identical to one written before the command.
+journal in the order of the delta's sections: removals, master changes,
+then new cells, nets and connections. ``-fail_after 1`` therefore stops
+right after the first removal, or after the first master change of a delta
+that removes nothing. On any failure the journal is undone, every swapped
+cell that still holds its new master is given its old one back, the pin
+order of every net that changed is rebuilt, and the rule and dont-touch
+section of the previous change list is run again, which sets dont-touch on
+every cell and net of the previous trunk and the trunk rule on its nets. A
+DEF written afterwards is identical to one written before the command.
+
+Before the journal opens, every master change is checked: the cell must be
+in the database, the new master must exist, have the footprint of the old
+one and have a Liberty cell loaded in the session. Any other case stops
+with GCTS-8, because ``swapMaster`` to a master without a Liberty cell
+crashes OpenROAD through the timer's callback. The journal's undo has
+restored the old master in every test so far, so the restoring step has
+not been exercised.
 
 Definitions
 -----------
@@ -506,25 +553,35 @@ partition clock pin of about 10 fF reaches 40 ps at about 180 um.
 Trunk rule and layer figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's OpenRCX rules hold one width per layer (0.032 um on M6 and M7),
-so the extraction gives a trunk net the same resistance and nearly the same
+The trunk rule is double spacing at minimum width (``-trunk_rule {1 2}``),
+which is also the stock tree builder's rule on this kit. The width factor
+must draw a width that lies in the width table (``LEF58_WIDTHTABLE``) of
+every layer of the clock range. On M6 and M7 the table holds 0.032, 0.16,
+0.288, 0.416 and 0.544 um, so factors 1, 5, 9, 13 and 17 are legal, and the
+double width of 0.064 um is refused, because the deck's M6.W.3 and M7.W.3
+flag it. A width outside the table stops the command with GCTS-8 before any
+edit, naming the factor, the width, the layer and its table. Only the
+tables of the preferred direction are read, and a layer without a table
+accepts any width.
+
+A wider rule would also gain nothing that the judge measures. The kit's
+OpenRCX rules hold one width per layer (0.032 um on M6 and M7), so the
+extraction gives a trunk net the same resistance and nearly the same
 capacitance per um at double width as at minimum width. On the routes of
 the full first arrangement both widths gave 11.1 ohm and 0.108 fF per um.
-Double width therefore gains nothing that the judge measures, and 0.064 um
-is not among the widths that the layers' ``LEF58_WIDTHTABLE`` lists. The
-trunk rule is double spacing at minimum width by default, which is also
-the stock tree builder's rule on this kit. Note that the real resistance of
-a minimum-width trunk is twice that of a double-width one, which this
-extraction does not show. At full size the narrower rule gave 241 to 242 fF
-of trunk against 250 fF, while on the reduced configuration it gave 191 to
-195 fF against 178 fF, a difference not yet traced.
+Note that the real resistance of a minimum-width trunk is twice that of a
+double-width one, which this extraction does not show. At full size the
+narrower rule gave 241 to 242 fF of trunk against 250 fF, while on the
+reduced configuration it gave 191 to 195 fF against 178 fF, a difference
+not yet traced.
 
 The global-route estimate keeps the platform's capacitance per um (0.176 fF
 on M6 and 0.147 fF on M7, 0.15 to 0.19 fF below), while an extracted trunk
 net has 0.094 to 0.101 fF per um of ground capacitance and, where signal
 wires run beside it, up to 5.7 fF of coupling on a 47 um net. The rounds
-are therefore timed with the post-route estimate below, and no figure is
-fitted on a chip that is judged.
+are therefore timed with the post-route estimate below. The layer figures
+given to ``set_layer_rc`` come from the same figures file, and no figure
+is fitted on a route of the tool.
 
 Post-route estimate
 ~~~~~~~~~~~~~~~~~~~
@@ -1689,17 +1746,26 @@ Its sections follow, each under a comment line of its own.
    * - ``# rule``
      - the trunk rule, created only if the block lacks it
    * - ``# dont-touch off``
-     - ``setDoNotTouch 0`` on every removed cell, every removed net and
-       every kept net whose pins change
+     - ``setDoNotTouch 0`` on every removed cell, every swapped cell, every
+       removed net and every kept net whose pins change
    * - ``# removed``
      - ``odb::dbInst_destroy`` of every removed cell, then
        ``odb::dbNet_destroy`` of every removed net
+   * - ``# masters``
+     - one line per swapped cell, which calls ``swapMaster`` with the new
+       master and raises an error when it returns false
    * - ``# cells``, ``# nets``, ``# connections``
      - the new cells, nets and connections, supply pins included, as in the
        change list
    * - ``# rule and dont-touch``
      - the trunk rule and dont-touch on every new net and every kept net
-       whose pins change, and dont-touch on every new cell
+       whose pins change, and dont-touch on every new cell and every
+       swapped cell
+
+``swapMaster`` returns false with only a warning when the pins of the two
+masters differ, so each line of ``# masters`` stops the replay itself. A
+session that replays the delta must have the new masters' Liberty files
+loaded, for the reason given under Dont-touch and the trunk rule.
 
 A removed net that a group start drove is never destroyed, because it is
 the start's own net (``clk_half`` on the test tops). It is a kept net whose
