@@ -579,9 +579,8 @@ The global-route estimate keeps the platform's capacitance per um (0.176 fF
 on M6 and 0.147 fF on M7, 0.15 to 0.19 fF below), while an extracted trunk
 net has 0.094 to 0.101 fF per um of ground capacitance and, where signal
 wires run beside it, up to 5.7 fF of coupling on a 47 um net. The rounds
-are therefore timed with the post-route estimate below. The layer figures
-given to ``set_layer_rc`` come from the same figures file, and no figure
-is fitted on a route of the tool.
+are therefore timed with the post-route estimate below, whose figures file
+also gives the layer figures to ``set_layer_rc``.
 
 Post-route estimate
 ~~~~~~~~~~~~~~~~~~~
@@ -590,41 +589,42 @@ Every timing job that times on global routes reads the figures file named
 by ``-estimate``. After ``estimate_parasitics -global_routing`` it measures
 each net of the trunk rule along its global route (the guides that
 ``global_route`` leaves in the database) and sets the net's wire
-capacitance and resistance to the sum of each term times its figure:
+capacitance and resistance to the sum of each term times its figure. The
+figures of the two fits committed so far:
 
 .. list-table::
    :header-rows: 1
 
    * - term
      - measured along the global route
-     - capacitance
-     - resistance
+     - reduced first arrangement, previous route (fF, ohm)
+     - calibration tops (fF, ohm)
    * - ``clock``
      - um on the clock layers
-     - 0.0953 fF
-     - 13.85 ohm
+     - 0.1007, 17.52
+     - 0.0953, 13.85
    * - ``lower``
      - um below the clock layers
-     - 0.1091 fF
-     - 14.02 ohm
+     - 0.1712, 23.20
+     - 0.1091, 14.02
    * - ``over``
      - um over a partition, on any layer
-     - -0.0003 fF
-     - 1.11 ohm
+     - -0.0500, -0.68
+     - -0.0003, 1.11
    * - ``beside``
      - um with a supply strap of the same layer within 0.5 um of the
        centre line
-     - 0.0059 fF
-     - -0.07 ohm
+     - 0.0228, -2.41
+     - 0.0059, -0.07
    * - ``neighbour``
      - um of other nets' global routes in the same gcell row or column and
        layer, on the clock layers
-     - 0.0090 fF
-     - 0.29 ohm
+     - -0.0458, -8.76
+     - 0.0090, 0.29
    * - ``net``
      - one for each net
-     - 0.0049 fF
-     - 73.2 ohm
+     - 0.0343, 160.2
+     - 0.0049, 73.2
 
 The estimator takes no per-net figure, so the job writes its parasitics
 with ``-spef_file``, scales the network of each trunk net to the net's
@@ -632,45 +632,108 @@ totals, and reads the whole file back. Its file leaves out the capacitance
 of some nodes next to pins and vias while its net total holds it, so every
 other net is scaled back to its own total. Read back without figures of its
 own, the file gave the same arrivals as the estimator within 0.03 ps on the
-small test design. The clock layers are given 0.01236 kohm and 0.0854 fF
-per um with ``set_layer_rc``, which the engine's span and trim model uses.
-These come from a second fit of the routed nets of at least 20 um on the
-clock layers, extracted resistance and capacitance against um on the clock
-layers, um below them and vias, because the engine adds the platform's
-lower layers and vias itself. A mean of the environment fit per um of
-clock wire counted the vias twice and put the engine's predictions 20 ps
-behind the timing jobs on the reduced first arrangement.
+small test design.
 
-The figures are fitted by ``make estimate-fit`` on calibration tops:
-outlines of the reduced configuration generated with other aspect ratios,
-root sides and channel widths, routed and extracted through the tool's
-flow and never judged. Each trunk net's extracted capacitance (ground and
-coupling) and resistance are fitted by least squares to its terms. The
-figures in ``flow/top/estimate.tsv`` came from all eight calibration tops
-(349 nets), the record of the fit is ``runs/estimate/calibration.md``, and
-the capacitance residual per net was 0.24 to 0.59 fF rms against 0.55 to
-1.04 fF with the figures fitted before on the first arrangement.
+The file's ``layer_rc`` lines give the clock layers' figures to
+``set_layer_rc`` in every job, which the engine's span and trim model uses
+(0.01281 kohm and 0.1330 fF per um on the reduced first arrangement's
+route). They come from a second fit of the routed nets of at least 20 um on
+the clock layers, extracted resistance and capacitance against um on the
+clock layers, um below them and vias, because the engine adds the
+platform's lower layers and vias itself. A mean of the environment fit per
+um of clock wire counted the vias twice and put the engine's predictions
+20 ps behind the timing jobs on the reduced first arrangement.
 
-The estimate does not carry over to the full-size tops, and the test tops'
-flow does not use it. On the full first arrangement the tree step planned
-18.43 ps and 225.74 fF with it, and the judge measured 50.69 ps and
-285.20 fF after extraction, a spread of 41.40 ps of extracted less
-estimated arrival at the slow corner. The main group's nets over the
+The clock and over capacitance figures also reach the engine, as the
+problem options ``estimate_cap_clock`` and ``estimate_cap_over``, and the
+topology's cost and the router weigh wire over a partition by them (see
+Grid and routing model).
+
+Figures of the previous route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures of a chip are fitted on its previous route, the stock flow's
+routed and extracted top of the same placed database (the baseline's seed
+1), which the integrator has for every chip before the tool runs. For the
+netlist drop the previous route is the drop's own baseline, seed 1, never
+the tool's routed first arrangement, whose trunk the incremental run keeps
+and would then be judged in sample. The tool's own routes of a judged case
+are never a fit source, so the estimate's check on the tool's top stays out
+of sample for its trunk.
+
+``make estimate-fit-route TOP=case`` traces every net with wire on M6 or M7
+of that route, signal nets included, so that the fit sees the full size's
+density of signal wire over the partitions. Every other net gives only its
+global routes on the clock layers, as neighbours. Each traced net's
+extracted capacitance (ground and coupling, slow corner) and resistance
+are fitted by least squares to its terms. Signal nets at minimum spacing
+carry more capacitance per um, per um of neighbouring route and per net
+than a net of double spacing, so the ``clock``, ``neighbour`` and ``net``
+terms get a second figure for the nets of the stock tree builder's rule,
+which must be the trunk rule (the trace stops otherwise). The file holds
+the sum, because the timing jobs estimate trunk nets alone.
+
+The figures file is ``flow/top/estimate_CASE.tsv``, or
+``estimate_CASE_reduced.tsv`` for the reduced configuration. Its comment
+lines name the generator and its command, the source case, flow and seed,
+the sha256 of the routed database and of the slow-corner SPEF, the number
+of nets fitted and of those of the tree rule, and the capacitance residual
+over each. A route of the tool is refused twice: by its folder, which must
+be a seed of the baseline flow once links are resolved, and by its
+content, since a database that holds nets of rule ``gresik_trunk`` stops
+the trace. ``make estimate-fit-route-bad`` must see both refusals.
+``make estimate-terms-check`` compares the terms of the fit with the
+timing jobs' own measure on the 20 nets with the most wire, and its bad
+twin, with three times the strap reach, must fail.
+
+The tree step of the test tops passes its case's file with ``-estimate``
+and stops when the file is missing. The file is an input of the tree step,
+so a new fit runs the tool again.
+
+On the reduced first arrangement the fit took 267 nets with wire on M6 or
+M7, only 4 of them of the tree rule, with a capacitance residual of
+2.171 fF rms over all and 0.030 fF over those 4. The second figures of the
+tree rule therefore rest on few nets at that size. Its ``over`` figure is
+negative and counts as none in the topology's cost.
+
+Calibration tops
+^^^^^^^^^^^^^^^^
+
+The calibration tops are outlines of the reduced configuration generated
+with other aspect ratios, root sides and channel widths, routed and
+extracted through the tool's flow and never judged. ``make estimate-fit``
+fits each trunk net's extracted capacitance and resistance on them by least
+squares. The figures in ``flow/top/estimate.tsv`` came from all eight
+calibration tops (349 nets), the record of the fit is
+``runs/estimate/calibration.md``, and the capacitance residual per net was
+0.24 to 0.59 fF rms against 0.55 to 1.04 fF with the figures fitted before
+on the first arrangement. The calibration tops now serve as the fit
+procedure's regression on the reduced configuration.
+
+These figures did not carry over to the full-size tops, which is why the
+previous route is fitted instead. On the full first arrangement the tree
+step planned 18.43 ps and 225.74 fF with them, and the judge measured
+50.69 ps and 285.20 fF after extraction, a spread of 41.40 ps of extracted
+less estimated arrival at the slow corner. The main group's nets over the
 partitions carried 43 to 60% more capacitance than estimated with no
 neighbouring global route, the router moved one net of 104 um below the
 clock layers and doubled its resistance, and nets below the clock layers
 extracted about twice the fit's resistance (runs/estimate/full-size.md).
 The reduced calibration tops hold too few signal routes over their
-partitions and too little trunk wire below M6 to fit these terms. The
-tree step of the test tops keeps the layer figures fitted on the first
-arrangement's routes (``flow/top/layer_rc_trunk.tcl``, ``-layer_rc``),
-and ``-estimate`` stays an option.
+partitions and too little trunk wire below M6 to fit these terms.
+
+Check
+^^^^^
 
 ``make estimate-check`` checks the estimate on a routed top. It times the
 routed top on its SPEF with the tool's own timing jobs, times the tree
 step's database on global routes with the figures, and fails when the
 spread over the branches of extracted less estimated arrival exceeds the
 extraction share (8 ps) at any corner, mode or derate side.
+``estimate-check-a`` and ``estimate-check-b`` run it on the two
+arrangements, and ``estimate-check-d`` on both tops of the netlist drop,
+the incremental one and the one planned from scratch, checking both before
+it fails.
 
 Extraction share as measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -986,6 +1049,14 @@ only by changing layer, and a horizontal run over a partition that leaves
 only the vertical layer free must detour through a channel. Routes are
 found by a shortest-path search over this grid with a cost per um of wire
 and per layer change.
+
+When the problem gives the estimate's ``over`` and ``clock`` capacitance
+figures, a tile over a partition costs ``1 + over / clock`` times a channel
+tile, and the topology counts the wire of each L-shaped connection over
+partitions as that much more trunk wire, taking the L that runs less over
+them. A route through a channel can then win over a shorter one across a
+partition. A negative ``over`` figure counts as none, because the router's
+distance bound holds only while no tile is cheaper than a channel tile.
 
 Topology
 ~~~~~~~~
@@ -1627,7 +1698,9 @@ instance latency at a corner), ``span_wire_ps``,
 Reserve), ``baseline_capacitance_ff`` (none, from
 ``-baseline_capacitance``), ``trim_step_um`` (25),
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
-factor of ``-trunk_rule``), ``pad_floor_cells`` and ``own_trims`` (1
+factor of ``-trunk_rule``), ``estimate_cap_clock`` and
+``estimate_cap_over`` (none; the tool writes the ``cap`` figures of
+``-estimate``), ``pad_floor_cells`` and ``own_trims`` (1
 or 0, whether branches may hold trims of their own), both chosen by the
 planner when absent as described under Two-corner balance and Wire trim,
 and ``tolerance_ps``
