@@ -192,7 +192,11 @@ are used.
    * - ``-spef``
      - pairs of corner name and SPEF file
    * - ``-plan``
-     - optional plan file whose targets fill the target and error columns
+     - optional plan file whose predictions, targets and offsets fill the
+       planned, target and error columns
+   * - ``-balance_band``
+     - ps, the band against which the rows are checked, by default that of
+       the run that wrote the plan (see Arrival report)
    * - ``-out``
      - the arrival report to write
 
@@ -1610,8 +1614,8 @@ File formats
 
 All three files are plain text, one record per line, fields separated by
 single spaces. Names hold no spaces. Lines that start with ``#`` are
-comments. The first line names the format and its version; a reader
-refuses any other version. Distances are in database units (``dbu``
+comments. The first line names the format and its version, and a reader
+refuses any version it does not know. Distances are in database units (``dbu``
 records the units per micron), times in ps, capacitance in fF and
 resistance in kohm.
 
@@ -1718,14 +1722,17 @@ Plan file
    * - record
      - fields
    * - ``gresik-plan``
-     - version (2)
+     - version (3)
    * - ``target``
      - corner latency (common instance latency target)
    * - ``segment``
      - id parent group driver_cell (the cell that drives it, or ``root``)
    * - ``cell``
      - name master x y orient segment role (``buffer``, ``pad``,
-       ``reserve``)
+       ``reserve``) flavor (``SLVT``, ``LVT``, ``RVT``, ``SRAM`` or
+       ``none``)
+   * - ``swap``
+     - cell from_master to_master segment (incremental mode)
    * - ``net``
      - name segment
    * - ``trim``
@@ -1748,6 +1755,8 @@ Plan file
      - baseline limit margin
    * - ``reserve_range``
      - slow fast ratio_low ratio_high
+   * - ``leakage``
+     - corner nW
 
 The role ``reserve`` marks the cells of the half-rate group's reserve, and
 the copy on the main group's start is made of ``pad`` cells. Every reserve
@@ -1759,8 +1768,33 @@ means placing its load cell next to its driver, and shortening it means
 placing the load nearer. Each ``removable`` record is one way to take out
 a reserve element (see Reserve), with the (slow, fast) delay it removes at
 the schedule corners. ``left`` is the trim wire in dbu that stays, or -1
-when the element goes whole, a trim with its driver. A version 1 plan,
-written before wire trim, is refused.
+when the element goes whole, a trim with its driver.
+
+The writer always writes version 3. A version 2 plan is still read: its
+cell records have no flavor field, and it holds no ``swap`` or ``leakage``
+record. A version 1 plan, written before wire trim, is refused. The flavor
+of a ``cell`` record must be the one that its master's suffix gives
+(``_SL``, ``_L``, ``_R``, ``_SRAM``, or ``none`` for a master with none of
+these), or the plan is refused with GCTS-7.
+
+A ``swap`` record names a kept cell of an incremental plan whose flavor
+changes in place, on its site and nets. The ``swap`` records come after all
+the ``cell`` records, and the ``cell`` record of that cell holds the new
+master, and the
+segment is the cell's own. The two masters must be flavors of one cell, and
+a plan without swaps writes no ``swap`` record. When the plan is applied,
+every kept cell whose master differs from the previous plan's must have its
+``swap`` record, and every ``swap`` record must match such a cell in both
+masters and segment, or the command stops with GCTS-7.
+
+A ``leakage`` record gives the summed leakage of every trunk cell at one
+corner, one record per corner, from the Liberty files that the engine
+reads. A cell's leakage is its ``cell_leakage_power`` where the library
+gives one. Otherwise it is the sum of its ``leakage_power`` groups without
+a ``when`` condition, and failing those the mean of the conditional groups
+on each supply pin, summed over the supply pins. It is scaled by the
+library's ``leakage_power_unit``. The asap7 libraries give no
+``cell_leakage_power``.
 
 The ``capacitance`` record gives the planned trunk capacitance in fF at
 the slow corner, the wire and pin inputs of every net from the group
@@ -1870,36 +1904,89 @@ corner, mode and derate side.
      - modeled insertion delay, ps
    * - latency
      - arrival plus insertion, ps
+   * - planned
+     - the plan's predicted latency, ps
    * - target
-     - the planned latency, ps
+     - the plan's target at the corner plus the instance's offset, moved to
+       the row's mode and side by the plan's own difference from the mean of
+       the first mode's two sides, ps
    * - error
-     - latency minus target, ps
+     - latency minus planned, ps
    * - status
-     - ``ok``, ``miss`` or ``unfixable``. A row is a miss when its latency
-       lies more than the skew bar from the earliest or the latest
-       instance of its corner, mode and side.
+     - ``ok``, ``miss``, ``off_band``, ``offset`` or ``unfixable``
    * - reason
-     - empty for ``ok``; otherwise the cause, such as the binding
-       constraint, the stretch that exceeds the band, or a wanted delay
-       outside the cone. A transition limit that the finished trunk still
-       breaks is the reason given for every partition below it.
+     - empty for ``ok``, otherwise the causes, separated by semicolons
 
-A final block of lines, each starting with ``#``, gives the skew per
-corner, mode and side, and the bar. When the plan holds them, two more
-lines follow, with figures in the units shown. One gives the planned trunk
-capacitance, the trims' capacitance and the shared part, and the trunk
-capacitance bar's limit and margin when a baseline was given (the part
-from ``, bar`` on is left out otherwise)::
+The planned, target and error columns are empty without a plan. A row's
+planned latency less its target is the balance's error, the same on every
+row of a branch and corner. The half band against which rows are checked
+comes from ``-balance_band``, else from the ``balance_band_ps`` option of
+``problem.txt`` beside the plan, else it is a seventh of the skew bar.
 
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - condition
+     - reason
+   * - ``miss``
+     - the latency lies more than the skew bar from the earliest or the
+       latest instance of its corner, mode and side
+     - the distance and the bar, then the causes below
+   * - ``off_band``
+     - not a miss, and the planned or the measured latency lies more than
+       half the balance band from the target
+     - the causes below
+   * - ``offset``
+     - otherwise ``ok``, but the target carries an intended offset of more
+       than half the band
+     - the offset
+   * - ``unfixable``
+     - the plan lists the instance, whatever its latency
+     - the plan's reason, then the measured cause if any
+
+These causes are given:
+
+* the balance's error, when it exceeds half the band (``planned +6.58 ps
+  off its target at corner slow, left by the balance``);
+* the error against the plan, when it exceeds half the band or when the
+  row is off the band with no other cause (``measured -13.95 ps off the
+  plan after round 1 of 1, feedback tolerance 3.43 ps (model error on
+  global routes)``). The round is read from ``rounds.tsv`` beside the plan
+  and left out when there is none. The part in parentheses reads ``model
+  and route error on the given SPEF`` with ``-spef``;
+* on a row that is not ``ok``, an intended offset of more than half the
+  band (``target carries an intended offset of +2.10 ps from the common
+  target at corner fast``).
+
+A transition limit that the finished trunk still breaks is the plan's
+reason for every partition below it.
+
+A final block of lines, each starting with ``#``, follows the rows, with
+figures in the units shown. The lines about capacitance and the reserve
+appear only when the plan holds those records, and the part of the
+capacitance line from ``, bar`` on only when a baseline was given::
+
+    # skew CORNER MODE SIDE SKEW ps, bar BAR ps
+    # balance band BAND ps, N of M rows outside it
     # capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF
-
-The other gives the reserve's range::
-
     # reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
+    # trunk cell NAME MASTER FLAVOR
+    # trunk flavors FLAVOR COUNT, FLAVOR COUNT
+    # trunk leakage CORNER LEAKAGE nW
 
-``build_clock_trunk`` prints the same figures in one summary line, with
-the worst measured skew of the applied round, leaving out what the plan
-does not hold::
+There is one skew line per corner, mode and side, one ``trunk cell`` line
+per cell of the plan and one ``trunk leakage`` line per corner. Without a
+plan the band line reads ``balance band not checked without a plan and its
+band``, and a corner for which the plan gives no target reads ``balance
+band not checked at corner CORNER, for which the plan gives no target or
+offset``. A plan without leakage records (version 2) gives ``trunk leakage
+at the fast corner not given by the plan``.
+
+``build_clock_trunk`` prints the skew, capacitance and reserve figures in
+one summary line, with the worst measured skew of the applied round and
+leaving out what the plan does not hold, then the band, cell, flavor and
+leakage lines, each on a line of its own::
 
     gresik-cts: skew SKEW ps, capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF, reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
 
@@ -1931,16 +2018,25 @@ leaves the database unchanged.
    * - GCTS-6
      - a Liberty file or table that can't be read
    * - GCTS-7
-     - a problem or plan file of another version, or a line that can't be
-       parsed
+     - a problem or plan file of another version, a line that can't be
+       parsed, or a plan cell whose flavor is not its master's. In
+       incremental mode also: a ``swap`` record that does not match the
+       plan's cells in its masters or segment, a kept cell whose master
+       changes without a ``swap`` record, or a line of the delta's
+       ``# masters`` section that is not a master change
    * - GCTS-8
-     - a missing option, file, corner or mode. In incremental mode also: a
-       changed instance that ``-instances`` does not name (the message
-       names the instance, the corner and the difference in ps), a name in
-       ``-instances`` that is not a partition on the trunk, ``-instances``
-       or ``-model_share`` without ``-incremental``, a previous plan that
-       is missing, an output folder that is the previous one, and a database that does not hold the previous
-       trunk (the message names the first cell or pin that differs)
+     - a missing option, file, corner or mode, or a ``-trunk_rule`` width
+       outside the width table of a clock layer (the message names the
+       factor, the width, the layer and its table). In incremental mode
+       also: a changed instance that ``-instances`` does not name (the
+       message names the instance, the corner and the difference in ps), a
+       name in ``-instances`` that is not a partition on the trunk,
+       ``-instances`` or ``-model_share`` without ``-incremental``, a
+       previous plan that is missing, an output folder that is the previous
+       one, a database that does not hold the previous trunk (the message
+       names the first cell or pin that differs), and a master change whose
+       new master is missing, has another footprint or has no Liberty cell
+       loaded
    * - GCTS-9
      - an incremental change that the re-solved segments can't absorb. The
        message gives the shortfall at each corner as ``corner NAME X ps``
