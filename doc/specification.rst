@@ -289,10 +289,10 @@ leakage summed again. When no choice brings every instance within half the
 band, nothing is swapped and the segments are removed and planned again as
 below.
 
-A rise of a partition's insertion delay needs less trunk delay, which a
-swap gives only where a faster flavor is left. A branch whose pads are
-already SLVT can't be swapped faster, so a rise such as the measured crypto
-netlist drop, (22.72, 15.99) ps, is expected to fall back to planning again.
+Note that a rise of a partition's insertion delay needs less trunk delay,
+which a swap gives only where a faster flavor is left. A branch whose pads
+are already SLVT can't be swapped faster, and its segments are planned
+again.
 
 Planning the removed subtrees
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
