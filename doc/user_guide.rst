@@ -140,10 +140,42 @@ Cell list
 ``-cells`` lists the buffers, inverters and delay cells the tool may insert.
 Each must have a LEF master and a Liberty cell at every corner. A master
 whose name starts with ``HB``, ``DLY``, ``DEL`` or ``CKDL`` is counted as a
-delay cell. Pads are taken only from cells whose input capacitance per ps of
-slow delay is at most four times the least in the list, which keeps the
-delay cells, BUFx4 and BUFx8 on asap7. The test tops use the RVT list of
-``flow/top/cells.tcl``, shared with the baseline.
+delay cell. The threshold flavor of an asap7 master is read from its suffix
+(``_SL``, ``_L``, ``_R``, ``_SRAM``), and each flavor is a cell of its own
+to the tool. Listing several flavors of a cell lets the tool mix them, which
+is its first means of meeting a delay whose slow-to-fast ratio lies below
+that of one flavor's cells. Pads are taken only from cells whose input
+capacitance per ps of slow delay is at most four times the least of their
+own flavor, which keeps the delay cells, BUFx4 and BUFx8 on asap7.
+
+The test tops use the lists of ``flow/top/cells.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cells
+     - used by
+   * - ``trunk_cells``
+     - BUFx4, BUFx8, BUFx12f, BUFx16f, BUFx24, INVx4, INVx8, INVx13 and
+       HB1xp67 to HB4xp67, each at SLVT, LVT, RVT and the SRAM threshold
+       (48 cells)
+     - the tool, ``-cells``
+   * - ``baseline_buffers``, ``baseline_delays``
+     - BUFx24 in the four flavors, and the four RVT delay cells
+     - the stock tree builder of the baseline
+   * - ``dont_use_cells``
+     - the platform's barred cells and every ``*_ASAP7_75t_SRAM`` master
+     - placement and repair in both flows
+
+The SRAM-threshold copies are loaded for the trunk alone, so the flows'
+repair steps keep the RVT, LVT and SLVT cells they used before. The setup
+script ``flow/top/corners.tcl`` loads the R, L, SL and SRAM LEF and Liberty
+files at both corners. The stock tree builder gets the four flavors of
+BUFx24, the one buffer size it kept in its RVT runs, because with every LVT
+and SLVT buffer listed its characterization did not finish within 30
+minutes. Its delay cells stay RVT, since the flow removes every delay cell
+it inserts right after the tree.
 
 Post-route estimate
 ~~~~~~~~~~~~~~~~~~~
@@ -188,18 +220,73 @@ clock layers, um below them and vias, which is the engine's own span and
 trim model. The file holds one record per line, tab-separated, and its
 first line names the procedure and command that wrote it.
 
-Note that the figures in ``flow/top/estimate.tsv`` did not carry over from
-the reduced calibration tops to the full-size first arrangement, where the
-trunk extracted 41.40 ps of spread against the estimate (the specification,
-Post-route estimate). The test tops' flow therefore times its rounds with
-``-layer_rc`` figures fitted on a routed top, and a new chip should be
-checked with ``make estimate-check`` on a routed top of its own size before
-``-estimate`` is relied on.
+The engine also takes the ``clock`` and ``over`` capacitance figures, and
+weighs wire over a partition by them when it chooses the topology and the
+routes, so that a route through a channel can win over a lighter-looking
+one across a partition. A negative ``over`` figure is taken as zero.
 
-The figures belong to a kit, a trunk rule and a supply grid, not to a
-chip. They are fitted once on calibration tops, which are generated reduced
-outlines routed and extracted through the tool's own flow and never judged,
-so that every judged chip is timed out of sample.
+Each chip has figures of its own, fitted on its previous route: the stock
+flow's routed and extracted top of the same placed database, which exists
+before the tool runs. On the test tops that is the baseline's seed 1. The
+fit takes every net with wire on M6 or M7, signal nets included, so that it
+sees the signal wire that runs beside the trunk over the partitions at full
+size. The figures fitted earlier on the reduced calibration tops
+(``flow/top/estimate.tsv``) did not carry over to the full-size first
+arrangement, where the trunk extracted 41.40 ps of spread against the
+estimate (the specification, Post-route estimate).
+
+Fitting a chip's figures
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Once the case's baseline has been routed and extracted, its figures are
+fitted with::
+
+    make CONFIG=full estimate-fit-route TOP=chip_b
+
+The target reads ``route/DESIGN.odb`` and ``extract/slow.spef`` of
+``build/CONFIG/CASE/baseline/seed1`` (``ESTIMATE_SOURCE`` names another
+baseline run) and writes the case's figures file. The tree step of the
+test tops reads that file through ``-estimate`` and stops, naming this
+target, when it is missing. The file is an input of the tree step, so the
+tool runs again after a new fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - figures file (``CONFIG=full``)
+     - figures file (``CONFIG=reduced``)
+     - previous route
+   * - first arrangement
+     - ``flow/top/estimate_chip_a.tsv``
+     - ``flow/top/estimate_chip_a_reduced.tsv``
+     - ``chip_a/baseline/seed1``
+   * - second arrangement
+     - ``flow/top/estimate_chip_b.tsv``
+     - ``flow/top/estimate_chip_b_reduced.tsv``
+     - ``chip_b/baseline/seed1``
+   * - netlist drop
+     - ``flow/top/estimate_chip_a_drop.tsv``
+     - ``flow/top/estimate_chip_a_drop_reduced.tsv``
+     - ``chip_a_drop/baseline/seed1``
+
+The netlist drop is fitted on its own baseline, never on the tool's routed
+first arrangement, because the incremental run keeps that trunk and its
+check would then be in sample. The target refuses any route of the tool,
+by its folder (a run folder of another flow than ``baseline``, links
+resolved) and by its content (nets of the rule ``gresik_trunk``).
+
+The file's first lines name the command, the source case, flow and seed,
+and the sha256 of the routed database and SPEF that it was fitted on, for
+example::
+
+    # written by flow/judge/estimate_fit.py (make estimate-fit-route TOP=chip_a CONFIG=reduced) from the previous route of chip_a
+    # source case chip_a, flow baseline, seed 1
+    # source route/chip_a.odb sha256 87471f0e...
+    # source extract/slow.spef sha256 c6627f93...
+    # 267 nets with wire on M6 or M7, 4 of them of the tree rule, capacitance rms 2.171 fF over all and 0.030 fF over those
+
+The figures file is committed with the run record of its fit.
 
 Checking a new floorplan
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -207,14 +294,15 @@ Checking a new floorplan
 Once the tool's flow has routed and extracted a new top, the estimate is
 checked on it with::
 
-    make CONFIG=full estimate-check ESTIMATE_RUN=build/full/chip_c/gresik \
+    make CONFIG=full TOP=chip_c estimate-check ESTIMATE_RUN=build/full/chip_c/gresik \
         ESTIMATE_DESIGN=chip_c ESTIMATE_VIEWS=build/full/chip_c/views \
         ESTIMATE_SDC=tests/cases/chip_c/sdc ESTIMATE_OUT=build/full/estimate/chip_c
 
 ``ESTIMATE_RUN`` is the tool's flow folder, which holds ``cts/``,
 ``seed1/route/`` and ``seed1/extract/``. The check times the routed top on
 its SPEF with the tool's own timing jobs, times the tree step's database
-again on global routes with the figures, and writes each branch's
+again on global routes with the case's figures (``ESTIMATE_FIGURES``
+names another file), and writes each branch's
 difference to ``branch_diff.tsv``. It fails when the spread of extracted
 less estimated arrival over the branches exceeds the extraction share of
 the specification's budget (8 ps) at any corner, mode or derate side. With
@@ -236,6 +324,20 @@ the same figures file.
      - the check above on one top
    * - ``make estimate-check-a``, ``estimate-check-b``
      - the check on the first and second arrangement of ``CONFIG``
+   * - ``make estimate-check-d``
+     - the check on the netlist drop's incremental top and on its top
+       planned from scratch, both run before the target fails
+   * - ``make estimate-fit-route``
+     - the fit of one case's figures on its previous route (above)
+   * - ``make estimate-fit-route-bad``
+     - the fit offered the tool's route of the case, once by its folder and
+       once behind a folder called ``baseline``, which must be refused both
+       times
+   * - ``make estimate-terms-check``
+     - the terms of the last ``estimate-fit-route`` against the timing
+       jobs' own measure on the 20 nets with the most wire, and
+       ``estimate-terms-check-bad`` with three times the strap reach, which
+       must fail
    * - ``make estimate-check-calibration``
      - the check on every calibration top, each spread printed
    * - ``make estimate-check-bad``
@@ -246,16 +348,19 @@ the same figures file.
        ``flow/top/estimate.tsv``
 
 A spread over the share on a new floorplan means that its trunk meets an
-environment that the calibration tops do not cover. ``trace.tsv`` shows
+environment that its previous route does not show. ``trace.tsv`` shows
 which nets differ and by how much of ground and coupling capacitance.
 
-Fitting the figures again
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Calibration tops
+^^^^^^^^^^^^^^^^
 
-Another trunk rule, layer stack, supply grid or kit needs new figures. The
-calibration tops are made first with the tool's flow and the figures in
-hand (``make calibration``, which lists them in
-``build/reduced/calibration/tops.tsv``), and then::
+The calibration tops are generated reduced outlines, routed and extracted
+through the tool's flow and never judged. They now serve as the fit
+procedure's regression on the reduced configuration, and a change of the
+trunk rule, layer stack, supply grid or kit is checked on them first. The
+tops are made with the tool's flow and the figures in hand (``make
+calibration``, which lists them in ``build/reduced/calibration/tops.tsv``),
+and then::
 
     make estimate-fit
     make estimate-check-calibration
@@ -340,9 +445,10 @@ the worst measured skew of the applied round in ps.
        and fast ps, that the removable reserve must absorb
      - ``{70 40}``
    * - ``-reserve_ratio``
-     - the least and largest slow-to-fast ratio of those rises, or ``{}``
-       for the first release's reserve, which is not checked
-     - ``{1.3 2.1}``
+     - the least and largest slow-to-fast ratio of those rises, for a
+       reserve sized and checked for them, or ``{}`` for the one-stage
+       reserve
+     - ``{}``
    * - ``-jobs``
      - parallel timer processes
      - 4
@@ -356,7 +462,9 @@ the worst measured skew of the applied round in ps.
      - none
    * - ``-trunk_rule``
      - width and spacing of the trunk rule on the clock layers, as factors
-       of the layer's minimum
+       of each layer's minimum. The width must be one of the layer's width
+       table (0.032, 0.16, 0.288, 0.416 and 0.544 um on M6 and M7), or the
+       command stops with GCTS-8 before any edit.
      - ``{1 2}``
    * - ``-keep_scratch``
      - keep the scratch folder with the rounds' inputs and job logs
@@ -412,8 +520,9 @@ nets, and the root segment's own nets (the clock port nets, the port buffer
 outputs and the divider output), get the non-default rule ``gresik_trunk``
 of minimum width and double spacing on the clock layers by default
 (``-trunk_rule``), with default width and spacing below them. The kit's
-deck refuses M6 and M7 wires at twice the minimum width (M6.W.3, M7.W.3). Trunk cells and nets are marked dont-touch, and the
-flow's repair steps leave them alone.
+deck refuses M6 and M7 wires at twice the minimum width (M6.W.3, M7.W.3),
+which is why a width outside the width table is refused. Trunk cells and
+nets are marked dont-touch, and the flow's repair steps leave them alone.
 
 Re-solving changed partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,6 +549,18 @@ master whose views changed must be named, or the command stops with GCTS-8
 and names the copy. Only the segments that feed named instances alone are
 planned again. The rest keeps its cells, nets and change list lines, and
 the common target and the offsets of the previous plan are kept.
+
+Before it plans any segment again, the tool tries to absorb the change by
+giving kept pads and removable reserve cells of the re-solved branches
+another flavor of their master in place, on the same site and nets. It
+does so only when the cell list holds other flavors of those cells, and it
+plans the segments again when no choice of swaps brings every re-solved
+instance within half the balance band. The plan then lists each swap, and
+the delta changes those cells' masters in its ``# masters`` section. A
+session that replays such a delta must load the new flavors' LEF and
+Liberty files, as ``flow/top/corners.tcl`` does, because OpenROAD crashes
+on a master change to a cell without a Liberty view. The tool's own apply
+refuses that case with GCTS-8.
 
 The output folder must differ from the previous one. Besides the usual
 files it holds ``delta.tcl``, which takes the previous trunk to the new
@@ -470,7 +591,12 @@ returns the worst skew in ps.
    * - ``-spef``
      - pairs of corner name and SPEF file
    * - ``-plan``
-     - a plan file whose predictions fill the target and error columns
+     - a plan file whose predictions, targets and offsets fill the
+       planned, target and error columns
+   * - ``-balance_band``
+     - ps, the band against which rows are checked, by default the
+       ``balance_band_ps`` option of ``problem.txt`` beside the plan, else
+       a seventh of the skew bar
    * - ``-out``
      - the arrival report to write
 
@@ -505,31 +631,72 @@ the modeled insertion delay, which is the partition Liberty's
      - modeled insertion delay, ps
    * - ``latency``
      - arrival plus insertion, ps
+   * - ``planned``
+     - the plan's predicted latency, ps
    * - ``target``
-     - the plan's predicted latency, ps, empty without a plan
+     - the plan's target at the corner plus the instance's offset, moved to
+       the row's mode and side by the plan's own difference from the first
+       mode's average over both sides, ps
    * - ``error``
-     - latency minus target, ps
+     - latency minus planned, ps
    * - ``status``
-     - ``ok``, ``miss`` or ``unfixable``
+     - ``ok``, ``miss``, ``off_band``, ``offset`` or ``unfixable``
    * - ``reason``
-     - empty for ``ok``, otherwise the cause
+     - empty for ``ok``, otherwise the causes, separated by semicolons
 
-The last lines start with ``#`` and give the skew of each corner, mode and
-side against the bar::
+The ``planned``, ``target`` and ``error`` columns are empty without a plan.
+The ``planned`` latency less the ``target`` is what the balance left on the
+branch, and the ``error`` is what the measurement added to it.
 
-    # skew slow func late 6.41 ps, bar 27.00 ps
+The lines after the rows start with ``#``. They give the skew of each
+corner, mode and side against the bar, how many rows lie outside the
+balance band, the plan's capacitance and reserve range where it holds
+them, one line per trunk cell with its master and flavor, the count of
+each flavor, and the trunk's leakage at each corner. These lines, one of
+each kind, come from the report of the small test design in the tool tests,
+planned with RVT cells alone::
+
+    # skew slow func late 5.16 ps, bar 24.00 ps
+    # balance band 3.43 ps, 40 of 40 rows outside it
+    # capacitance trunk 105.17 fF, trims 0.00 fF, shared 0.00 fF
+    # reserve range 12.00 ps slow 4.00 ps fast, ratios 1.60 to 3.00
+    # trunk cell gcts_main_pad_0 HB2xp67_ASAP7_75t_R RVT
+    # trunk flavors RVT 35
+    # trunk leakage fast 5.155 nW
+    # trunk leakage slow 111.485 nW
+
+A plan of the previous format carries no leakage, and the last line then
+reads ``trunk leakage at the fast corner not given by the plan``.
+``build_clock_trunk`` prints the band, cell, flavor and leakage lines as
+well.
 
 A row is a ``miss`` when its latency lies more than the bar from the
 earliest or the latest instance of its corner, mode and side. Its reason
 gives the distance, as in ``latency 31.2 ps after the earliest instance,
-bar 27.0 ps``. A miss on an instance that the plan does not list means
-that the measured latencies have left the plan's predictions. The ``error``
-column shows which branch moved, and ``rounds.tsv`` shows how it moved over
-the rounds.
+bar 27.0 ps``, followed by the causes below. A miss on an instance that the
+plan does not list means that the measured latencies have left the plan's
+predictions.
+
+A row is ``off_band`` when its planned or measured latency lies more than
+half the balance band from its target, and the reason names the cause:
+
+* ``planned +6.58 ps off its target at corner slow, left by the balance``
+  when the plan itself left the branch outside the band;
+* ``measured -13.95 ps off the plan after round 1 of 1, feedback tolerance
+  3.43 ps (model error on global routes)`` when the measurement moved it
+  there. The round and the tolerance come from ``rounds.tsv`` beside the
+  plan, and with ``-spef`` the parenthesis reads ``model and route error on
+  the given SPEF``.
+
+A row is ``offset`` when it is otherwise ``ok`` but its target carries an
+intended offset of more than half the band, which the schedule set for a
+cross-partition path. The ``error`` column shows which branch moved, and
+``rounds.tsv`` shows how it moved over the rounds.
 
 A row is ``unfixable`` when the plan lists the instance, whatever its
 measured latency. ``report_trunk_arrivals`` knows of such instances only
-through ``-plan``. The plan gives one of these reasons:
+through ``-plan``. The row's reason is the plan's, followed by the measured
+cause when there is one. The plan gives one of these reasons:
 
 .. list-table::
    :header-rows: 1
@@ -555,9 +722,14 @@ through ``-plan``. The plan gives one of these reasons:
      - the branch wants a delay at a lower slow-to-fast ratio than its own
        pad cells give, and the trims above it leave more than half the
        balance band at some corner
-     - add delay cells of a lower ratio to ``-cells``, or accept it as
-       listed, since trims are placed only at merge points and in the
-       reserve (see Limits)
+     - add the LVT and SLVT flavors of the delay cells and buffers to
+       ``-cells``, whose ratios run down to 1.54 on asap7, or accept it as
+       listed
+   * - ``below the trims' floor``
+     - the wanted delay's ratio lies below every element within the span
+       limit, flavors and trims included
+     - accept it as listed, or bring the two groups' farthest pins to a
+       more equal distance from the root in the floorplan
    * - ``transition`` ... ``exceeds max_pin_slew_ps``, or ``exceeds the
        Liberty limit``
      - a cell or pin on the finished trunk sees too slow a transition, and
@@ -650,19 +822,26 @@ output folder of ``build_clock_trunk``, or beside the report of
        are.
    * - GCTS-7
      - a problem or plan file of another version, a line that can't be
-       parsed, or a change list without one of its sections
+       parsed, a change list without one of its sections, a plan cell whose
+       flavor is not its master's, a swap line that does not match the
+       plan's cells (master or segment), or a kept cell whose master changes
+       without a swap line
      - rebuild the engine with ``make engine`` so that it matches the
        package, and write no file of the tool by hand
    * - GCTS-8
      - a missing or unknown option, file, corner, mode, layer or cell, the
        engine extension not found, a timing job that failed, a trunk of an
-       earlier run in the database, or in incremental mode a changed copy
-       that ``-instances`` does not name or a database that does not hold
-       the previous trunk
+       earlier run in the database, a ``-trunk_rule`` width outside a clock
+       layer's width table, or in incremental mode a changed copy that
+       ``-instances`` does not name, a database that does not hold the
+       previous trunk, or a master change whose master is missing, of
+       another footprint, or without a Liberty cell loaded
      - follow the message. For a failed timing job, read its log in
        ``scratch/``. A database that holds a trunk is replaced by the placed
        one before a new full run. A changed copy is added to
-       ``-instances``.
+       ``-instances``. A width factor is taken from the width table (1, 5,
+       9, 13 or 17 on M6 and M7). For a master change, the setup script
+       must load the new flavor's LEF and Liberty files.
    * - GCTS-9
      - an incremental change that the re-solved segments can't absorb, or
        that would move a kept instance by more than the model share
@@ -689,10 +868,17 @@ issues give the measured figures behind them.
   moves a kept instance by more than the model share. Incremental mode has
   been run on the small test design and on the reduced first arrangement
   (Netlist drop, below), not at full size.
-* Wire trims are placed only in the chains at merge points and in the
-  reserve. A branch's own pads are cells alone, whose slow-to-fast delay
-  ratio is 1.905 to 2.12 on asap7, so a branch that wants less than that
-  beyond what the trims above it give is listed unfixable.
+* A branch whose wanted delay lies below the slow-to-fast ratio of every
+  element within the span limit (1.26 with the 48 cells of the test tops)
+  is listed unfixable, and its error is not yet centred between the
+  corners as the specification requires.
+* On the small test design of the tool tests, the plan leaves every
+  branch outside the 3.43 ps balance band (up to 6.58 ps at the slow
+  corner) without listing any as unfixable. The report shows each of these
+  rows as ``off_band`` with its cause.
+* The master changes of incremental mode have been exercised by the tool
+  tests on a swap written into the plan by hand, not on one that the
+  engine chose.
 * The reserve that absorbs rises at ratios down to 1.3 holds trims, and
   with its copy on the main start it costs far more trunk capacitance than
   the first release's (see the README's known issues).
