@@ -215,15 +215,15 @@ as SPEF. The other nets keep the estimator's parasitics.
 A net's capacitance is the sum of each term times its ``cap`` figure, and
 its resistance the same with the ``res`` figures. The ``layer_rc`` lines
 give the clock layers' figures to ``set_layer_rc`` in every job (kohm and
-fF per um), fitted on the calibration tops' routed nets against um on the
-clock layers, um below them and vias, which is the engine's own span and
-trim model. The file holds one record per line, tab-separated, and its
+fF per um), fitted on the same routed nets against um on the clock
+layers, um below them and vias, which is the engine's own span and trim
+model. The file holds one record per line, tab-separated, and its
 first line names the procedure and command that wrote it.
 
 The engine also takes the ``clock`` and ``over`` capacitance figures, and
 weighs wire over a partition by them when it chooses the topology and the
-routes, so that a route through a channel can win over a lighter-looking
-one across a partition. A negative ``over`` figure is taken as zero.
+routes, so that a route through a channel can win over a shorter one
+across a partition. A negative ``over`` figure is taken as zero.
 
 Each chip has figures of its own, fitted on its previous route: the stock
 flow's routed and extracted top of the same placed database, which exists
