@@ -192,6 +192,16 @@ the net's wire capacitance and resistance from the terms below, scales the
 estimator's network of the net to those totals, and reads the result back
 as SPEF. The other nets keep the estimator's parasitics.
 
+Each chip has figures of its own, fitted on its previous route: the stock
+flow's routed and extracted top of the same placed database, which exists
+before the tool runs. On the test tops that is the baseline's seed 1. The
+fit takes every net with wire on M6 or M7, signal nets included, so that it
+sees the signal wire that runs beside the trunk over the partitions at full
+size. The figures fitted earlier on the reduced calibration tops
+(``flow/top/estimate.tsv``) did not carry over to the full-size first
+arrangement, where the trunk extracted 41.40 ps of spread against the
+estimate (the specification, Post-route estimate).
+
 .. list-table::
    :header-rows: 1
 
@@ -215,8 +225,8 @@ as SPEF. The other nets keep the estimator's parasitics.
 A net's capacitance is the sum of each term times its ``cap`` figure, and
 its resistance the same with the ``res`` figures. The ``layer_rc`` lines
 give the clock layers' figures to ``set_layer_rc`` in every job (kohm and
-fF per um), fitted on the same routed nets against um on the clock
-layers, um below them and vias, which is the engine's own span and trim
+fF per um), fitted on the nets of the same route with at least 20 um on
+the clock layers against um on the clock layers, um below them and vias, which is the engine's own span and trim
 model. The file holds one record per line, tab-separated, and its
 first line names the procedure and command that wrote it.
 
@@ -224,16 +234,6 @@ The engine also takes the ``clock`` and ``over`` capacitance figures, and
 weighs wire over a partition by them when it chooses the topology and the
 routes, so that a route through a channel can win over a shorter one
 across a partition. A negative ``over`` figure is taken as zero.
-
-Each chip has figures of its own, fitted on its previous route: the stock
-flow's routed and extracted top of the same placed database, which exists
-before the tool runs. On the test tops that is the baseline's seed 1. The
-fit takes every net with wire on M6 or M7, signal nets included, so that it
-sees the signal wire that runs beside the trunk over the partitions at full
-size. The figures fitted earlier on the reduced calibration tops
-(``flow/top/estimate.tsv``) did not carry over to the full-size first
-arrangement, where the trunk extracted 41.40 ps of spread against the
-estimate (the specification, Post-route estimate).
 
 Fitting a chip's figures
 ^^^^^^^^^^^^^^^^^^^^^^^^
