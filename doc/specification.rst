@@ -122,7 +122,8 @@ arrival report into the output folder.
      - none
    * - ``-trunk_rule``
      - width and spacing factors of the trunk rule on the clock layers,
-       each at least 1
+       each at least 1, the width in every clock layer's width table (see
+       Trunk rule and layer figures)
      - ``{1 2}``
    * - ``-keep_scratch``
      - keep the scratch databases of the refinement rounds
@@ -191,7 +192,11 @@ are used.
    * - ``-spef``
      - pairs of corner name and SPEF file
    * - ``-plan``
-     - optional plan file whose targets fill the target and error columns
+     - optional plan file whose predictions, targets and offsets fill the
+       planned, target and error columns
+   * - ``-balance_band``
+     - ps, the band against which the rows are checked, by default that of
+       the run that wrote the plan (see Arrival report)
    * - ``-out``
      - the arrival report to write
 
@@ -256,6 +261,38 @@ the instance, the corner and the difference in ps. A named instance that
 has not changed is re-solved all the same. A name in ``-instances`` that is
 not a partition instance clocked by the trunk stops the command with
 GCTS-8.
+
+Flavor swaps in place
+^^^^^^^^^^^^^^^^^^^^^
+
+Before any segment is planned again, the engine tries to absorb the change
+by giving kept cells of the re-solved segments another flavor of their
+master in place, on the same site and nets. A swap needs no placement or
+routing change, so it comes first. A cell may be swapped when it is a pad,
+or a removable cell of the reserve, that drives exactly one load over at
+most 20 um of planned wire and drives no trim, and when the cell list holds
+another flavor of its master. Span buffers, last drivers and trim drivers
+keep their flavor, because their transition would need timing again.
+
+A swap moves every instance below the cell by the difference of the two
+flavors' chain stage delays at each corner. Each re-solved instance's error
+is its latency with the new views, averaged over the late and early sides
+of the first mode at the schedule corners, with the refinement's correction
+so far, less its kept target and offset. Swaps on segments shared by
+several re-solved instances are chosen first, and each instance's own cells
+under them. The choice that brings every re-solved instance within half
+the balance band with the fewest swaps is kept, the smaller worst error
+breaking a tie, and at most 4,096 choices of each list of cells are
+enumerated. The plan is then the previous plan with the new masters, one
+``swap`` record per cell, predictions moved by the swaps, and the trunk's
+leakage summed again. When no choice brings every instance within half the
+band, nothing is swapped and the segments are removed and planned again as
+below.
+
+Note that a rise of a partition's insertion delay needs less trunk delay,
+which a swap gives only where a faster flavor is left. A branch whose pads
+are already SLVT can't be swapped faster, and its segments are planned
+again.
 
 Planning the removed subtrees
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -323,7 +360,8 @@ those of the previous plan.
 ``changes.tcl`` is the whole change list. It replays on the placed database
 without a trunk, with the new views loaded, to the same DEF as the tool
 writes. It is the previous change list with the lines of removed objects
-left out and the lines of new objects added at the end of each section.
+left out, the line that creates a swapped cell naming its new master, and
+the lines of new objects added at the end of each section.
 
 ``delta.tcl`` is the edit from the previous trunk to the new one. Replayed
 on the database as the previous change list left it, it gives the same DEF
@@ -338,19 +376,32 @@ journal can't undo a rule assignment (ODB-0445). The delta and the tool's
 own apply therefore clear dont-touch on every removed cell and net, and on
 every kept net whose pins change, before the edit. A kept net whose pins
 change is one that a removed cell was connected to, or that a new cell is
-connected to, such as the net of a group start or of a kept driver. After
-the edit, the trunk rule and dont-touch are set on every new net and on
-every kept net whose pins change, and dont-touch on every new cell.
+connected to, such as the net of a group start or of a kept driver. Every
+kept cell whose master changes is cleared as well, since odb refuses to
+swap the master of a dont-touch cell (ODB-0368). After the edit, the trunk rule and
+dont-touch are set on every new net and on every kept net whose pins
+change, and dont-touch on every new cell and every swapped cell.
 
 The tool applies the delta inside an ECO journal, as a full run applies its
 change list. Flags are cleared before the journal opens, and the rule and
 flags are set after it is closed. ``-fail_after`` counts the edits of the
-journal, removals first, so ``-fail_after 1`` stops right after the first
-removal. On any failure the journal is undone, the pin order of every net
-that changed is rebuilt, and the rule and dont-touch section of the
-previous change list is run again, which sets dont-touch on every cell and
-net of the previous trunk and the trunk rule on its nets. A DEF written
-afterwards is identical to one written before the command.
+journal in the order of the delta's sections: removals, master changes,
+then new cells, nets and connections. ``-fail_after 1`` therefore stops
+right after the first removal, or after the first master change of a delta
+that removes nothing. On any failure the journal is undone, every swapped
+cell that still holds its new master is given its old one back, the pin
+order of every net that changed is rebuilt, and the rule and dont-touch
+section of the previous change list is run again, which sets dont-touch on
+every cell and net of the previous trunk and the trunk rule on its nets. A
+DEF written afterwards is identical to one written before the command.
+
+Before the journal opens, every master change is checked: the cell must be
+in the database, the new master must exist, have the footprint of the old
+one and have a Liberty cell loaded in the session. Any other case stops
+with GCTS-8, because ``swapMaster`` to a master without a Liberty cell
+crashes OpenROAD through the timer's callback. The journal's undo has
+restored the old master in every test so far, so the restoring step has
+not been exercised.
 
 Definitions
 -----------
@@ -423,6 +474,19 @@ modes, by the timer in a fresh process for each corner and mode.
    * - trunk capacitance
      - at most 85% of the baseline's, at equal or smaller skew
 
+The baseline has the same choice of threshold flavors as the tool, so that
+bars 2 and 4 do not credit the library to the method. The stock tree
+builder is given the four flavors of BUFx24, the only buffer size it kept
+in its RVT runs, and the RVT delay cells, which the flow removes after the
+tree. Both flows' repair steps use the RVT, LVT and SLVT cells, and the
+SRAM-threshold copies are ``dont_use`` outside the trunk. The cell lists
+are those of ``flow/top/cells.tcl``.
+
+The judging has one limit that the bars do not show. The flavors of one
+branch track each other across process less well than the cells of one
+flavor do, and the flat 5% derate does not model that difference, so a
+trunk that mixes flavors is judged as if they tracked.
+
 New DRC violations
 ~~~~~~~~~~~~~~~~~~
 
@@ -493,25 +557,34 @@ partition clock pin of about 10 fF reaches 40 ps at about 180 um.
 Trunk rule and layer figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's OpenRCX rules hold one width per layer (0.032 um on M6 and M7),
-so the extraction gives a trunk net the same resistance and nearly the same
+The trunk rule is double spacing at minimum width (``-trunk_rule {1 2}``),
+which is also the stock tree builder's rule on this kit. The width factor
+must draw a width that lies in the width table (``LEF58_WIDTHTABLE``) of
+every layer of the clock range. On M6 and M7 the table holds 0.032, 0.16,
+0.288, 0.416 and 0.544 um, so factors 1, 5, 9, 13 and 17 are legal, and the
+double width of 0.064 um is refused, because the deck's M6.W.3 and M7.W.3
+flag it. A width outside the table stops the command with GCTS-8 before any
+edit, naming the factor, the width, the layer and its table. Only the
+tables of the preferred direction are read, and a layer without a table
+accepts any width.
+
+A wider rule would also gain nothing that the judge measures. The kit's
+OpenRCX rules hold one width per layer (0.032 um on M6 and M7), so the
+extraction gives a trunk net the same resistance and nearly the same
 capacitance per um at double width as at minimum width. On the routes of
 the full first arrangement both widths gave 11.1 ohm and 0.108 fF per um.
-Double width therefore gains nothing that the judge measures, and 0.064 um
-is not among the widths that the layers' ``LEF58_WIDTHTABLE`` lists. The
-trunk rule is double spacing at minimum width by default, which is also
-the stock tree builder's rule on this kit. Note that the real resistance of
-a minimum-width trunk is twice that of a double-width one, which this
-extraction does not show. At full size the narrower rule gave 241 to 242 fF
-of trunk against 250 fF, while on the reduced configuration it gave 191 to
-195 fF against 178 fF, a difference not yet traced.
+Note that the real resistance of a minimum-width trunk is twice that of a
+double-width one, which this extraction does not show. At full size the
+narrower rule gave 241 to 242 fF of trunk against 250 fF, while on the
+reduced configuration it gave 191 to 195 fF against 178 fF, a difference
+not yet traced.
 
 The global-route estimate keeps the platform's capacitance per um (0.176 fF
 on M6 and 0.147 fF on M7, 0.15 to 0.19 fF below), while an extracted trunk
 net has 0.094 to 0.101 fF per um of ground capacitance and, where signal
 wires run beside it, up to 5.7 fF of coupling on a 47 um net. The rounds
-are therefore timed with the post-route estimate below, and no figure is
-fitted on a chip that is judged.
+are therefore timed with the post-route estimate below, whose figures file
+also gives the layer figures to ``set_layer_rc``.
 
 Post-route estimate
 ~~~~~~~~~~~~~~~~~~~
@@ -520,41 +593,42 @@ Every timing job that times on global routes reads the figures file named
 by ``-estimate``. After ``estimate_parasitics -global_routing`` it measures
 each net of the trunk rule along its global route (the guides that
 ``global_route`` leaves in the database) and sets the net's wire
-capacitance and resistance to the sum of each term times its figure:
+capacitance and resistance to the sum of each term times its figure. The
+figures of the two fits committed so far:
 
 .. list-table::
    :header-rows: 1
 
    * - term
      - measured along the global route
-     - capacitance
-     - resistance
+     - reduced first arrangement, previous route (fF, ohm)
+     - calibration tops (fF, ohm)
    * - ``clock``
      - um on the clock layers
-     - 0.0953 fF
-     - 13.85 ohm
+     - 0.1007, 17.52
+     - 0.0953, 13.85
    * - ``lower``
      - um below the clock layers
-     - 0.1091 fF
-     - 14.02 ohm
+     - 0.1712, 23.20
+     - 0.1091, 14.02
    * - ``over``
      - um over a partition, on any layer
-     - -0.0003 fF
-     - 1.11 ohm
+     - -0.0500, -0.68
+     - -0.0003, 1.11
    * - ``beside``
      - um with a supply strap of the same layer within 0.5 um of the
        centre line
-     - 0.0059 fF
-     - -0.07 ohm
+     - 0.0228, -2.41
+     - 0.0059, -0.07
    * - ``neighbour``
      - um of other nets' global routes in the same gcell row or column and
        layer, on the clock layers
-     - 0.0090 fF
-     - 0.29 ohm
+     - -0.0458, -8.76
+     - 0.0090, 0.29
    * - ``net``
      - one for each net
-     - 0.0049 fF
-     - 73.2 ohm
+     - 0.0343, 160.2
+     - 0.0049, 73.2
 
 The estimator takes no per-net figure, so the job writes its parasitics
 with ``-spef_file``, scales the network of each trunk net to the net's
@@ -562,45 +636,108 @@ totals, and reads the whole file back. Its file leaves out the capacitance
 of some nodes next to pins and vias while its net total holds it, so every
 other net is scaled back to its own total. Read back without figures of its
 own, the file gave the same arrivals as the estimator within 0.03 ps on the
-small test design. The clock layers are given 0.01236 kohm and 0.0854 fF
-per um with ``set_layer_rc``, which the engine's span and trim model uses.
-These come from a second fit of the routed nets of at least 20 um on the
-clock layers, extracted resistance and capacitance against um on the clock
-layers, um below them and vias, because the engine adds the platform's
-lower layers and vias itself. A mean of the environment fit per um of
-clock wire counted the vias twice and put the engine's predictions 20 ps
-behind the timing jobs on the reduced first arrangement.
+small test design.
 
-The figures are fitted by ``make estimate-fit`` on calibration tops:
-outlines of the reduced configuration generated with other aspect ratios,
-root sides and channel widths, routed and extracted through the tool's
-flow and never judged. Each trunk net's extracted capacitance (ground and
-coupling) and resistance are fitted by least squares to its terms. The
-figures in ``flow/top/estimate.tsv`` came from all eight calibration tops
-(349 nets), the record of the fit is ``runs/estimate/calibration.md``, and
-the capacitance residual per net was 0.24 to 0.59 fF rms against 0.55 to
-1.04 fF with the figures fitted before on the first arrangement.
+The file's ``layer_rc`` lines give the clock layers' figures to
+``set_layer_rc`` in every job, which the engine's span and trim model uses
+(0.01281 kohm and 0.1330 fF per um on the reduced first arrangement's
+route). They come from a second fit of the routed nets of at least 20 um on
+the clock layers, extracted resistance and capacitance against um on the
+clock layers, um below them and vias, because the engine adds the
+platform's lower layers and vias itself. A mean of the environment fit per
+um of clock wire counted the vias twice and put the engine's predictions
+20 ps behind the timing jobs on the reduced first arrangement.
 
-The estimate does not carry over to the full-size tops, and the test tops'
-flow does not use it. On the full first arrangement the tree step planned
-18.43 ps and 225.74 fF with it, and the judge measured 50.69 ps and
-285.20 fF after extraction, a spread of 41.40 ps of extracted less
-estimated arrival at the slow corner. The main group's nets over the
+The clock and over capacitance figures also reach the engine, as the
+problem options ``estimate_cap_clock`` and ``estimate_cap_over``, and the
+topology's cost and the router weigh wire over a partition by them (see
+Grid and routing model).
+
+Figures of the previous route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures of a chip are fitted on its previous route, the stock flow's
+routed and extracted top of the same placed database (the baseline's seed
+1), which the integrator has for every chip before the tool runs. For the
+netlist drop the previous route is the drop's own baseline, seed 1, never
+the tool's routed first arrangement, whose trunk the incremental run keeps
+and would then be judged in sample. The tool's own routes of a judged case
+are never a fit source, so the estimate's check on the tool's top stays out
+of sample for its trunk.
+
+``make estimate-fit-route TOP=case`` traces every net with wire on M6 or M7
+of that route, signal nets included, so that the fit sees the full size's
+density of signal wire over the partitions. Every other net gives only its
+global routes on the clock layers, as neighbours. Each traced net's
+extracted capacitance (ground and coupling, slow corner) and resistance
+are fitted by least squares to its terms. Signal nets at minimum spacing
+carry more capacitance per um, per um of neighbouring route and per net
+than a net of double spacing, so the ``clock``, ``neighbour`` and ``net``
+terms get a second figure for the nets of the stock tree builder's rule,
+which must be the trunk rule (the trace stops otherwise). The file holds
+the sum, because the timing jobs estimate trunk nets alone.
+
+The figures file is ``flow/top/estimate_CASE.tsv``, or
+``estimate_CASE_reduced.tsv`` for the reduced configuration. Its comment
+lines name the generator and its command, the source case, flow and seed,
+the sha256 of the routed database and of the slow-corner SPEF, the number
+of nets fitted and of those of the tree rule, and the capacitance residual
+over each. A route of the tool is refused twice: by its folder, which must
+be a seed of the baseline flow once links are resolved, and by its
+content, since a database that holds nets of rule ``gresik_trunk`` stops
+the trace. ``make estimate-fit-route-bad`` must see both refusals.
+``make estimate-terms-check`` compares the terms of the fit with the
+timing jobs' own measure on the 20 nets with the most wire, and its bad
+twin, with three times the strap reach, must fail.
+
+The tree step of the test tops passes its case's file with ``-estimate``
+and stops when the file is missing. The file is an input of the tree step,
+so a new fit runs the tool again.
+
+On the reduced first arrangement the fit took 267 nets with wire on M6 or
+M7, only 4 of them of the tree rule, with a capacitance residual of
+2.171 fF rms over all and 0.030 fF over those 4. The second figures of the
+tree rule therefore rest on few nets at that size. Its ``over`` figure is
+negative and counts as none in the topology's cost.
+
+Calibration tops
+^^^^^^^^^^^^^^^^
+
+The calibration tops are outlines of the reduced configuration generated
+with other aspect ratios, root sides and channel widths, routed and
+extracted through the tool's flow and never judged. ``make estimate-fit``
+fits each trunk net's extracted capacitance and resistance on them by least
+squares. The figures in ``flow/top/estimate.tsv`` came from all eight
+calibration tops (349 nets), the record of the fit is
+``runs/estimate/calibration.md``, and the capacitance residual per net was
+0.24 to 0.59 fF rms against 0.55 to 1.04 fF with the figures fitted before
+on the first arrangement. The calibration tops now serve as the fit
+procedure's regression on the reduced configuration.
+
+These figures did not carry over to the full-size tops, which is why the
+previous route is fitted instead. On the full first arrangement the tree
+step planned 18.43 ps and 225.74 fF with them, and the judge measured
+50.69 ps and 285.20 fF after extraction, a spread of 41.40 ps of extracted
+less estimated arrival at the slow corner. The main group's nets over the
 partitions carried 43 to 60% more capacitance than estimated with no
 neighbouring global route, the router moved one net of 104 um below the
 clock layers and doubled its resistance, and nets below the clock layers
 extracted about twice the fit's resistance (runs/estimate/full-size.md).
 The reduced calibration tops hold too few signal routes over their
-partitions and too little trunk wire below M6 to fit these terms. The
-tree step of the test tops keeps the layer figures fitted on the first
-arrangement's routes (``flow/top/layer_rc_trunk.tcl``, ``-layer_rc``),
-and ``-estimate`` stays an option.
+partitions and too little trunk wire below M6 to fit these terms.
+
+Check
+^^^^^
 
 ``make estimate-check`` checks the estimate on a routed top. It times the
 routed top on its SPEF with the tool's own timing jobs, times the tree
 step's database on global routes with the figures, and fails when the
 spread over the branches of extracted less estimated arrival exceeds the
 extraction share (8 ps) at any corner, mode or derate side.
+``estimate-check-a`` and ``estimate-check-b`` run it on the two
+arrangements, and ``estimate-check-d`` on both tops of the netlist drop,
+the incremental one and the one planned from scratch, checking both before
+it fails.
 
 Extraction share as measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,6 +1054,14 @@ only the vertical layer free must detour through a channel. Routes are
 found by a shortest-path search over this grid with a cost per um of wire
 and per layer change.
 
+When the problem gives the estimate's ``over`` and ``clock`` capacitance
+figures, a tile over a partition costs ``1 + over / clock`` times a channel
+tile, and the topology counts the wire of each L-shaped connection over
+partitions as that much more trunk wire, taking the L that runs less over
+them. A route through a channel can then win over a shorter one across a
+partition. A negative ``over`` figure counts as none, because the router's
+distance bound holds only while no tile is cheaper than a channel tile.
+
 Topology
 ~~~~~~~~
 
@@ -930,8 +1075,10 @@ more than the span limit, and a buffer is inserted on a free tile wherever
 a stretch would exceed it. The strongest buffer of the cell list is placed
 first. Once the pads are chosen, each span buffer takes instead the buffer
 of least input capacitance that adds no transition or load overrun at three
-quarters of the limits. The wants are therefore taken on the strongest
-buffer. Downsizing before the wants were computed was tried: on the full
+quarters of the limits. Only buffers of the strongest buffer's own flavor
+are tried, because another flavor would move every branch below at its own
+ratio after the wants were taken. The wants are therefore taken on the
+strongest buffer. Downsizing before the wants were computed was tried: on the full
 first arrangement's first-round problem it planned 12.48 ps of skew against
 4.28 ps with the downsizing after the pads, because the wants then follow
 buffers that the pads later make too weak, so it was taken out. A span
@@ -970,22 +1117,42 @@ Each branch's required vector is met with elements of two kinds, pad
 cells and wire trims, chosen by a two-dimensional dynamic program over
 (slow, fast) delay in steps of ``dp_step`` ps. It minimises the largest
 error over the two corners first, then the added capacitance, wire
-included, then the cell area. A pad drives only the next cell of its chain,
-so pads are made only of the cells whose input capacitance per ps of slow
-delay is at most four times the least in the list. On asap7 that keeps the
-delay cells, BUFx4 and BUFx8, whose slow-to-fast ratios run from 1.905
-(BUFx8) to 2.12 (HB1xp67). A partition's own tree scales by about 1.5 and
-wire by 1.0, so cells alone can't follow a difference of wire delay or of
-insertion delay. Trims bring the least ratio down. The chains placed at
-merge points and the reserve mix trims with cells. A branch's own pads are
-cells alone unless its want lies below the pads' ratios (see Wire trim).
-The cone that the schedule uses runs from the least to the largest ratio
-over both kinds.
+included, then the cell area. Every threshold flavor of a cell in the list
+is an element of its own. The program is kept as one table per element
+list for the planner's run and queried for each want, with the same answer
+as a program run for that want alone.
+
+A pad drives only the next cell of its chain, so pads are made only of the
+cells whose input capacitance per ps of slow delay is at most four times
+the least of their own flavor. A partition's own tree scales by about 1.5
+and wire by 1.0, so cells of one flavor alone can't follow a difference of
+wire delay or of insertion delay. The flavors of a cell lower the least
+ratio first (see Threshold flavors), and trims lower it further. The chains
+placed at merge points and the reserve mix trims with cells. A branch's own
+pads are cells alone unless its want lies below the pads' ratios (see Wire
+trim). The cone that the schedule uses runs from the least to the largest
+ratio over both kinds. On asap7, with the elements timed at the fitted
+layer figures (11.88 ohm and 0.101 fF per um, width factor 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell list
+     - pads
+     - slow-to-fast ratio of the pads
+     - pad floor, slow and fast (ps)
+   * - RVT, 12 cells
+     - HB1xp67 to HB4xp67, BUFx4, BUFx8
+     - 1.905 (BUFx8) to 2.12 (HB1xp67)
+     - 27.25 and 12.86 (HB1xp67)
+   * - four flavors, 48 cells (``flow/top/cells.tcl``)
+     - HB1xp67 to HB4xp67, BUFx4, BUFx8, each in every flavor
+     - 1.54 (BUFx8, SLVT) to 2.38 (HB2xp67, SRAM threshold)
+     - 16.81 and 9.43 (HB1xp67, SLVT)
 
 Every branch keeps a floor of pad delay of its own, the delay of the
-fastest pad element at each corner (an element timed driving another of its
-kind, 27.25 ps slow and 12.86 ps fast for HB1xp67 on asap7 at the fitted
-layer figures). A branch can match a small
+fastest pad element at each corner, timed driving another of its kind (the
+last column above). A branch can match a small
 difference at both corners only by trading cells of its own. Without a
 floor, the engine alone planned 19.2 ps of skew on the full first
 arrangement, against 10.1 ps with the floor. One cell can still be too
@@ -1026,10 +1193,49 @@ the reserve's last cell). Elsewhere the chain drives every branch below, so
 it is balanced for its delay less that of the span buffer and ends on the
 span buffer.
 
+Threshold flavors
+~~~~~~~~~~~~~~~~~
+
+The asap7 copies of a cell at the SLVT, LVT, RVT and SRAM thresholds
+(master suffixes ``_SL``, ``_L``, ``_R`` and ``_SRAM``, read by
+``gresik::cell_flavor``) share footprint and pins and differ in their
+slow-to-fast ratio. A change of flavor is the first means for a want of low
+ratio, because it costs no wire and almost no input capacitance. Pads may
+take any flavor under the rule above. Span buffers are downsized only
+within the strongest buffer's flavor (see Topology).
+
+A slower flavor on the farther group's stretch, ahead of its first merge
+point, delays every branch of that group alike. It therefore raises every
+want of the nearer group by one vector at the flavor step's own ratio
+(about 2.9 for BUFx4 from RVT to the SRAM threshold), and the pads of the
+nearer group then meet a want of higher ratio. When a want of the nearer
+group lies below the least ratio of the pads, the planner chooses the
+flavors of that stretch with the branches below it:
+
+1. The stretch is the farther group's start chain, trims left out, and the
+   span buffers on its route to the first merge point. Each of these cells
+   is given, one at a time, every other flavor of its master that the list
+   holds, and the step of every branch is measured on the built trunk. A
+   flavor that adds a transition or load overrun is not used, with the slow
+   transition held to three quarters of ``max_pin_slew_ps`` and timed with
+   that cell's own tables, because the SRAM threshold drives about a
+   quarter weaker at the slow corner.
+2. The shift of an assignment is the sum of its cells' steps. At most 4,096
+   assignments are enumerated. They are ranked by the shortfall of the
+   nearer group's wants below the pads' least ratio, in whole ps of slow
+   delay, and then by the total slow delay wanted.
+3. The first twelve are balanced branch by branch. One replaces the plan
+   as it stands only when its worst error is lower by 0.01 ps or more, or
+   equal and with less capacitance.
+4. The assignment is built and checked for overruns as a whole, the
+   schedule is solved again with its measured shift, and the pads are
+   chosen again.
+
 Wire trim
 ~~~~~~~~~
 
-A wire trim is wire put into a net of a chain by the placement of the
+Wire trim is the second means, for the part of a want whose ratio lies
+below what the flavors give. A wire trim is wire put into a net of a chain by the placement of the
 cells. The trim's driver, always the span buffer (the strongest buffer of
 the list), is placed in the chain, and the next cell of the chain is placed
 the trim's length farther along the row, so the router lays that much more
@@ -1049,9 +1255,8 @@ the buffer's input capacitance plus the wire's at the slow corner, and its
 area is the buffer's. In a chain the trims come before the cells, so each
 trim's load is a cell of the same chain.
 
-The figures below are those of the span buffer of the full flow's cell
-list at the fitted layer figures (11.88 ohm and 0.101 fF per um, width
-factor 1). A trim behind BUFx24 adds its wire at a ratio of 1.2 to 1.26 to
+The figures below are those of the span buffer of the RVT cell list at the
+fitted layer figures given under Two-corner balance. A trim behind BUFx24 adds its wire at a ratio of 1.2 to 1.26 to
 the delay of the buffer, so the whole element runs from 1.78 (25 um) down
 to 1.44 (200 um).
 
@@ -1116,9 +1321,8 @@ partitions' own trees and are left to cells. The steps are these:
    Two-corner balance follows.
 
 A branch of the nearer group whose want, after the shared trims, has a
-ratio below the least of the pads (1.905 on asap7) may hold trims in its
-own pads, so that it is
-trimmed for its own difference alone. Its own chain then starts with a
+ratio below the least of the pads may hold trims in its own pads, so that
+it is trimmed for its own difference alone. Its own chain then starts with a
 chain of trims, each driven by the span buffer and laid along the row. The
 other branches keep to cells, which give the same error for less
 capacitance. The fit in place times such a row only as far as it is laid
@@ -1137,8 +1341,10 @@ branches could no longer absorb the netlist drop of the tool tests
 (GCTS-9, 1.47 ps short at the slow corner). That is why trims are kept to
 the nearer group.
 
-No trim goes below a ratio of about 1.44 within the span limit, the trims'
-floor, because the driver's own delay is part of it. A want whose ratio lies
+No trim goes below a ratio of about 1.44 within the span limit behind an
+RVT span buffer, the trims' floor, because the driver's own delay is part of
+it. With the 48-cell list the span buffer is an SLVT buffer (BUFx16f on the
+engine's cases) and the floor falls to 1.26. A want whose ratio lies
 below the least of the pads can be met only as far as the elements allow.
 The fit in place minimises the larger of the two corners' errors, so such a
 branch ends with its error centred between the corners. When its predicted
@@ -1147,7 +1353,11 @@ corner, it is listed as unfixable. Where the want's ratio also lies below
 the trims' floor, the reason begins with ``below the trims' floor``,
 otherwise it names the least ratio of the pads. Both give the wanted delay
 and what is left at each corner, and the arrival report carries the reason
-on every row of that partition.
+on every row of that partition. Note that the error is not centred at
+present. On the engine's case of wants of (60, 55) ps with the 48-cell list
+it is left about 8.0 ps slow and 0.2 ps fast, and with the RVT list about
+10 to 13 ps slow and -13 to -15 ps fast (``test_w1_below_floor_named`` and
+``test_v3_below_floor``, both listed misses).
 
 Trims count against the trunk capacitance bar. The plan states the
 planned trunk capacitance, the trims' capacitance and the part of it
@@ -1404,8 +1614,8 @@ File formats
 
 All three files are plain text, one record per line, fields separated by
 single spaces. Names hold no spaces. Lines that start with ``#`` are
-comments. The first line names the format and its version; a reader
-refuses any other version. Distances are in database units (``dbu``
+comments. The first line names the format and its version, and a reader
+refuses any version it does not know. Distances are in database units (``dbu``
 records the units per micron), times in ps, capacitance in fF and
 resistance in kohm.
 
@@ -1492,7 +1702,9 @@ instance latency at a corner), ``span_wire_ps``,
 Reserve), ``baseline_capacitance_ff`` (none, from
 ``-baseline_capacitance``), ``trim_step_um`` (25),
 ``dp_step_ps``, ``trunk_width_factor`` (2.0; the tool writes the width
-factor of ``-trunk_rule``), ``pad_floor_cells`` and ``own_trims`` (1
+factor of ``-trunk_rule``), ``estimate_cap_clock`` and
+``estimate_cap_over`` (none; the tool writes the ``cap`` figures of
+``-estimate``), ``pad_floor_cells`` and ``own_trims`` (1
 or 0, whether branches may hold trims of their own), both chosen by the
 planner when absent as described under Two-corner balance and Wire trim,
 and ``tolerance_ps``
@@ -1510,14 +1722,17 @@ Plan file
    * - record
      - fields
    * - ``gresik-plan``
-     - version (2)
+     - version (3)
    * - ``target``
      - corner latency (common instance latency target)
    * - ``segment``
      - id parent group driver_cell (the cell that drives it, or ``root``)
    * - ``cell``
      - name master x y orient segment role (``buffer``, ``pad``,
-       ``reserve``)
+       ``reserve``) flavor (``SLVT``, ``LVT``, ``RVT``, ``SRAM`` or
+       ``none``)
+   * - ``swap``
+     - cell from_master to_master segment (incremental mode)
    * - ``net``
      - name segment
    * - ``trim``
@@ -1540,6 +1755,8 @@ Plan file
      - baseline limit margin
    * - ``reserve_range``
      - slow fast ratio_low ratio_high
+   * - ``leakage``
+     - corner nW
 
 The role ``reserve`` marks the cells of the half-rate group's reserve, and
 the copy on the main group's start is made of ``pad`` cells. Every reserve
@@ -1551,8 +1768,33 @@ means placing its load cell next to its driver, and shortening it means
 placing the load nearer. Each ``removable`` record is one way to take out
 a reserve element (see Reserve), with the (slow, fast) delay it removes at
 the schedule corners. ``left`` is the trim wire in dbu that stays, or -1
-when the element goes whole, a trim with its driver. A version 1 plan,
-written before wire trim, is refused.
+when the element goes whole, a trim with its driver.
+
+The writer always writes version 3. A version 2 plan is still read: its
+cell records have no flavor field, and it holds no ``swap`` or ``leakage``
+record. A version 1 plan, written before wire trim, is refused. The flavor
+of a ``cell`` record must be the one that its master's suffix gives
+(``_SL``, ``_L``, ``_R``, ``_SRAM``, or ``none`` for a master with none of
+these), or the plan is refused with GCTS-7.
+
+A ``swap`` record names a kept cell of an incremental plan whose flavor
+changes in place, on its site and nets. The ``swap`` records come after all
+the ``cell`` records, and the ``cell`` record of that cell holds the new
+master, and the
+segment is the cell's own. The two masters must be flavors of one cell, and
+a plan without swaps writes no ``swap`` record. When the plan is applied,
+every kept cell whose master differs from the previous plan's must have its
+``swap`` record, and every ``swap`` record must match such a cell in both
+masters and segment, or the command stops with GCTS-7.
+
+A ``leakage`` record gives the summed leakage of every trunk cell at one
+corner, one record per corner, from the Liberty files that the engine
+reads. A cell's leakage is its ``cell_leakage_power`` where the library
+gives one. Otherwise it is the sum of its ``leakage_power`` groups without
+a ``when`` condition, and failing those the mean of the conditional groups
+on each supply pin, summed over the supply pins. It is scaled by the
+library's ``leakage_power_unit``. The asap7 libraries give no
+``cell_leakage_power``.
 
 The ``capacitance`` record gives the planned trunk capacitance in fF at
 the slow corner, the wire and pin inputs of every net from the group
@@ -1611,17 +1853,26 @@ Its sections follow, each under a comment line of its own.
    * - ``# rule``
      - the trunk rule, created only if the block lacks it
    * - ``# dont-touch off``
-     - ``setDoNotTouch 0`` on every removed cell, every removed net and
-       every kept net whose pins change
+     - ``setDoNotTouch 0`` on every removed cell, every swapped cell, every
+       removed net and every kept net whose pins change
    * - ``# removed``
      - ``odb::dbInst_destroy`` of every removed cell, then
        ``odb::dbNet_destroy`` of every removed net
+   * - ``# masters``
+     - one line per swapped cell, which calls ``swapMaster`` with the new
+       master and raises an error when it returns false
    * - ``# cells``, ``# nets``, ``# connections``
      - the new cells, nets and connections, supply pins included, as in the
        change list
    * - ``# rule and dont-touch``
      - the trunk rule and dont-touch on every new net and every kept net
-       whose pins change, and dont-touch on every new cell
+       whose pins change, and dont-touch on every new cell and every
+       swapped cell
+
+``swapMaster`` returns false with only a warning when the pins of the two
+masters differ, so each line of ``# masters`` stops the replay itself. A
+session that replays the delta must have the new masters' Liberty files
+loaded, for the reason given under Dont-touch and the trunk rule.
 
 A removed net that a group start drove is never destroyed, because it is
 the start's own net (``clk_half`` on the test tops). It is a kept net whose
@@ -1653,36 +1904,89 @@ corner, mode and derate side.
      - modeled insertion delay, ps
    * - latency
      - arrival plus insertion, ps
+   * - planned
+     - the plan's predicted latency, ps
    * - target
-     - the planned latency, ps
+     - the plan's target at the corner plus the instance's offset, moved to
+       the row's mode and side by the plan's own difference from the mean of
+       the first mode's two sides, ps
    * - error
-     - latency minus target, ps
+     - latency minus planned, ps
    * - status
-     - ``ok``, ``miss`` or ``unfixable``. A row is a miss when its latency
-       lies more than the skew bar from the earliest or the latest
-       instance of its corner, mode and side.
+     - ``ok``, ``miss``, ``off_band``, ``offset`` or ``unfixable``
    * - reason
-     - empty for ``ok``; otherwise the cause, such as the binding
-       constraint, the stretch that exceeds the band, or a wanted delay
-       outside the cone. A transition limit that the finished trunk still
-       breaks is the reason given for every partition below it.
+     - empty for ``ok``, otherwise the causes, separated by semicolons
 
-A final block of lines, each starting with ``#``, gives the skew per
-corner, mode and side, and the bar. When the plan holds them, two more
-lines follow, with figures in the units shown. One gives the planned trunk
-capacitance, the trims' capacitance and the shared part, and the trunk
-capacitance bar's limit and margin when a baseline was given (the part
-from ``, bar`` on is left out otherwise)::
+The planned, target and error columns are empty without a plan. A row's
+planned latency less its target is the balance's error, the same on every
+row of a branch and corner. The half band against which rows are checked
+comes from ``-balance_band``, else from the ``balance_band_ps`` option of
+``problem.txt`` beside the plan, else it is a seventh of the skew bar.
 
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - condition
+     - reason
+   * - ``miss``
+     - the latency lies more than the skew bar from the earliest or the
+       latest instance of its corner, mode and side
+     - the distance and the bar, then the causes below
+   * - ``off_band``
+     - not a miss, and the planned or the measured latency lies more than
+       half the balance band from the target
+     - the causes below
+   * - ``offset``
+     - otherwise ``ok``, but the target carries an intended offset of more
+       than half the band
+     - the offset
+   * - ``unfixable``
+     - the plan lists the instance, whatever its latency
+     - the plan's reason, then the measured cause if any
+
+These causes are given:
+
+* the balance's error, when it exceeds half the band (``planned +6.58 ps
+  off its target at corner slow, left by the balance``);
+* the error against the plan, when it exceeds half the band or when the
+  row is off the band with no other cause (``measured -13.95 ps off the
+  plan after round 1 of 1, feedback tolerance 3.43 ps (model error on
+  global routes)``). The round is read from ``rounds.tsv`` beside the plan
+  and left out when there is none. The part in parentheses reads ``model
+  and route error on the given SPEF`` with ``-spef``;
+* on a row that is not ``ok``, an intended offset of more than half the
+  band (``target carries an intended offset of +2.10 ps from the common
+  target at corner fast``).
+
+A transition limit that the finished trunk still breaks is the plan's
+reason for every partition below it.
+
+A final block of lines, each starting with ``#``, follows the rows, with
+figures in the units shown. The lines about capacitance and the reserve
+appear only when the plan holds those records, and the part of the
+capacitance line from ``, bar`` on only when a baseline was given::
+
+    # skew CORNER MODE SIDE SKEW ps, bar BAR ps
+    # balance band BAND ps, N of M rows outside it
     # capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF
-
-The other gives the reserve's range::
-
     # reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
+    # trunk cell NAME MASTER FLAVOR
+    # trunk flavors FLAVOR COUNT, FLAVOR COUNT
+    # trunk leakage CORNER LEAKAGE nW
 
-``build_clock_trunk`` prints the same figures in one summary line, with
-the worst measured skew of the applied round, leaving out what the plan
-does not hold::
+There is one skew line per corner, mode and side, one ``trunk cell`` line
+per cell of the plan and one ``trunk leakage`` line per corner. Without a
+plan the band line reads ``balance band not checked without a plan and its
+band``, and a corner for which the plan gives no target reads ``balance
+band not checked at corner CORNER, for which the plan gives no target or
+offset``. A plan without leakage records (version 2) gives ``trunk leakage
+at the fast corner not given by the plan``.
+
+``build_clock_trunk`` prints the skew, capacitance and reserve figures in
+one summary line, with the worst measured skew of the applied round and
+leaving out what the plan does not hold, then the band, cell, flavor and
+leakage lines, each on a line of its own::
 
     gresik-cts: skew SKEW ps, capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF, reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
 
@@ -1714,16 +2018,25 @@ leaves the database unchanged.
    * - GCTS-6
      - a Liberty file or table that can't be read
    * - GCTS-7
-     - a problem or plan file of another version, or a line that can't be
-       parsed
+     - a problem or plan file of another version, a line that can't be
+       parsed, or a plan cell whose flavor is not its master's. In
+       incremental mode also: a ``swap`` record that does not match the
+       plan's cells in its masters or segment, a kept cell whose master
+       changes without a ``swap`` record, or a line of the delta's
+       ``# masters`` section that is not a master change
    * - GCTS-8
-     - a missing option, file, corner or mode. In incremental mode also: a
-       changed instance that ``-instances`` does not name (the message
-       names the instance, the corner and the difference in ps), a name in
-       ``-instances`` that is not a partition on the trunk, ``-instances``
-       or ``-model_share`` without ``-incremental``, a previous plan that
-       is missing, an output folder that is the previous one, and a database that does not hold the previous
-       trunk (the message names the first cell or pin that differs)
+     - a missing option, file, corner or mode, or a ``-trunk_rule`` width
+       outside the width table of a clock layer (the message names the
+       factor, the width, the layer and its table). In incremental mode
+       also: a changed instance that ``-instances`` does not name (the
+       message names the instance, the corner and the difference in ps), a
+       name in ``-instances`` that is not a partition on the trunk,
+       ``-instances`` or ``-model_share`` without ``-incremental``, a
+       previous plan that is missing, an output folder that is the previous
+       one, a database that does not hold the previous trunk (the message
+       names the first cell or pin that differs), and a master change whose
+       new master is missing, has another footprint or has no Liberty cell
+       loaded
    * - GCTS-9
      - an incremental change that the re-solved segments can't absorb. The
        message gives the shortfall at each corner as ``corner NAME X ps``
