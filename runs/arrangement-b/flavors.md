@@ -64,10 +64,30 @@ earlier after extraction than estimated (u_link3 -30.50 ps, u_link2
 -49.26 ps), so the figures fitted on the baseline's route are heavy for
 the trunk, as on the first arrangement.
 
-## Not run
+## Capacitance by part
 
-The capacitance by part (`make breakdown-b`) and the trunk picture were
-started after this record was written. The breakdown of the fourth attempt and of the RVT baseline,
+`make CONFIG=full breakdown-b`, seed 1 of each flow, slow corner (fF):
+
+| part | baseline | tool |
+|---|---|---|
+| partition pins | 102.17 | 102.16 |
+| root cells | 2.45 | 2.45 |
+| wire over partitions | 5.88 | 6.27 |
+| wire in channels | 187.71 | 126.40 |
+| trims | 0.00 | 0.00 |
+| pads | 0.00 | 13.71 |
+| reserve | 0.00 | 3.66 |
+| tree buffers | 19.39 | 12.11 |
+| dummy loads | 19.98 | 0.00 |
+| repeaters | 10.17 | 0.00 |
+| total | 347.74 | 266.77 |
+
+The tool saves 61 fF of channel wire and the stock builder's dummy loads
+and repeaters, and spends 17 fF on pads and the reserve. The trunk
+pictures are trunk-tool-flavors.png and trunk-baseline-flavors.png
+(`make picture-b`).
+
+## Not run The breakdown of the fourth attempt and of the RVT baseline,
 asked for before any change, was not made: both of their routes were
 started on the flow before flavors, and the baseline's was stopped by the
 out-of-memory killer beside the new baselines, so both were given up to
