@@ -5,8 +5,10 @@ The plan was reviewed before design work by reading it against concrete
 cases: the ordinary flow, limits and mode changes, and the budgets. A
 second pass added cases S1 to S4, and a third, after the trunk rule
 moved to minimum width and shared pads were hoisted, added T1 to T5, the
-review of the second release's plan added the U rows, and the review of
-its revision after the first full-size runs added the V rows.
+review of the second release's plan added the U rows, the review of its
+revision after the first full-size runs added the V rows, and the review
+of the threshold flavors, the estimate fitted on the previous route and
+the flavor swaps of incremental mode added the W rows.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. A row whose test does not yet exist says so in the last
@@ -325,3 +327,69 @@ column.
        stated.
      - not used: the estimate was built by the first means (environment
        figures from calibration floorplans), so no scratch route is made
+   * - W1
+     - The baseline has RVT cells only while the tool has every flavor, so
+       bars 2 and 4 credit the library to the method. BUFx12f at SLVT
+       drives what needs BUFx24 at RVT with about 1 fF less input and
+       11 ps less delay, which takes about 4.4 ps of derate pessimism off a
+       link-to-crypto path with four stages a side.
+     - high
+     - The stock tree builder gets the four flavors of BUFx24, the one size
+       it kept in its RVT runs, both flows' repair keeps the RVT, LVT and
+       SLVT cells, and the SRAM-threshold copies are ``dont_use`` outside
+       the trunk. Every baseline is frozen again on all three seeds before
+       the tool's first run with flavors.
+     - the re-frozen baselines of the three cases, each bar's figure before
+       and after, are recorded in runs/refreeze-flavors.md and read there;
+       ``test_w1_ratio_13``, ``test_w1_ratio_15``, ``test_w1_sram_span``
+       and ``test_w1_plan_flavors`` (engine unit tests) pass, and
+       ``test_w1_crypto_wants`` (two crypto branches 1.986 ps from their
+       target at the fast corner, against a half band of 1.93 ps) and
+       ``test_w1_below_floor_named`` (the error is not centred, about
+       8.0 ps slow and 0.2 ps fast) are listed misses
+   * - W2
+     - The double-width trunk rule draws 0.064 um on M6 and M7, which the
+       width table (0.032, 0.16, 0.288, 0.416 and 0.544 um) lacks and the
+       deck's M6.W.3 and M7.W.3 reject, and ``-trunk_rule`` accepts any
+       factor.
+     - medium
+     - The trunk rule is double spacing at minimum width, and a width
+       outside a clock layer's width table stops the command with GCTS-8
+       before any edit. Only the preferred-direction tables are read, so a
+       layer without one accepts any width.
+     - ``test_w2_trunk_width`` (tool test, in CI): a width factor of 2 is
+       refused with GCTS-8 and the database, its flags and rules
+       untouched, and its bad twin with a factor of 1 must not be refused
+   * - W3
+     - The plan's budget table still read 36 ps at a 900 ps period, and
+       with an 8 ps extraction share its rows added to 28 ps against 27.
+     - medium
+     - The plan refers to the specification's table at 675 ps (4, 4, 5, 3,
+       8 and 3 ps) and its span limit of 40 ps of wire delay.
+     - none beyond the specification's budget table, which every full
+       run's record reads
+   * - W4
+     - Fitting the drop's estimate on the tool's routed first arrangement
+       is in sample, because incremental mode keeps the links' and hub's
+       segments and swaps leave the crypto nets in place, so a spread under
+       8 ps would prove nothing.
+     - medium
+     - The drop's figures come from its own baseline, seed 1, a stock route
+       of the same placed database. ``make estimate-fit-route`` refuses a
+       route of the tool by its folder and by its content.
+     - ``make estimate-fit-route-bad`` (outside CI), which must see both
+       refusals; the drop's figures file naming its source route,
+       ``flow/top/estimate_chip_a_drop.tsv`` written by ``make
+       estimate-fit-route``, and ``make estimate-check-d``: not yet run
+   * - W5
+     - Trunk cells are dont-touch, so the first flavor swap of a kept cell
+       is refused (ODB-0368), the journal undone and the command failed,
+       and the delta's replay fails the same way.
+     - medium
+     - The apply and the delta clear dont-touch on every cell whose master
+       changes and set it again after the edit, and a failure undoes the
+       journal, gives a swapped cell its old master back and runs the
+       previous change list's rule and dont-touch section again.
+     - ``test_w5_swap_replay`` and ``test_w5_swap_fail_after`` (tool tests,
+       in CI), on a swap written into the plan by the test; no test or run
+       yet has a swap that the engine chose
