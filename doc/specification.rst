@@ -594,40 +594,41 @@ by ``-estimate``. After ``estimate_parasitics -global_routing`` it measures
 each net of the trunk rule along its global route (the guides that
 ``global_route`` leaves in the database) and sets the net's wire
 capacitance and resistance to the sum of each term times its figure. The
-figures of the two fits committed so far:
+figures of the full first arrangement's fit on its previous route and of
+the calibration fit:
 
 .. list-table::
    :header-rows: 1
 
    * - term
      - measured along the global route
-     - reduced first arrangement, previous route (fF, ohm)
+     - first arrangement, previous route (fF, ohm)
      - calibration tops (fF, ohm)
    * - ``clock``
      - um on the clock layers
-     - 0.1007, 17.52
+     - 0.1171, 12.68
      - 0.0953, 13.85
    * - ``lower``
      - um below the clock layers
-     - 0.1712, 23.20
+     - 0.1655, 22.49
      - 0.1091, 14.02
    * - ``over``
      - um over a partition, on any layer
-     - -0.0500, -0.68
+     - -0.0720, 2.49
      - -0.0003, 1.11
    * - ``beside``
      - um with a supply strap of the same layer within 0.5 um of the
        centre line
-     - 0.0228, -2.41
+     - -0.0104, 3.40
      - 0.0059, -0.07
    * - ``neighbour``
      - um of other nets' global routes in the same gcell row or column and
        layer, on the clock layers
-     - -0.0458, -8.76
+     - 0.0080, -0.99
      - 0.0090, 0.29
    * - ``net``
      - one for each net
-     - 0.0343, 160.2
+     - 0.5890, 173.6
      - 0.0049, 73.2
 
 The estimator takes no per-net figure, so the job writes its parasitics
@@ -640,8 +641,7 @@ small test design.
 
 The file's ``layer_rc`` lines give the clock layers' figures to
 ``set_layer_rc`` in every job, which the engine's span and trim model uses
-(0.01281 kohm and 0.1330 fF per um on the reduced first arrangement's
-route). They come from a second fit of the routed nets of at least 20 um on
+(see the table of fits below). They come from a second fit of the routed nets of at least 20 um on
 the clock layers, extracted resistance and capacitance against um on the
 clock layers, um below them and vias, because the engine adds the
 platform's lower layers and vias itself. A mean of the environment fit per
@@ -694,10 +694,46 @@ The tree step of the test tops passes its case's file with ``-estimate``
 and stops when the file is missing. The file is an input of the tree step,
 so a new fit runs the tool again.
 
-On the reduced first arrangement the fit took 267 nets with wire on M6 or
-M7, only 4 of them of the tree rule, with a capacitance residual of
-2.171 fF rms over all and 0.030 fF over those 4. The second figures of the
-tree rule therefore rest on few nets at that size. Its ``over`` figure is
+The fits committed so far, and the estimate's check on the tool's routed
+top where it has been run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - nets, of them of the tree rule
+     - capacitance rms over all and over the tree rule (fF)
+     - clock layers (kohm and fF per um)
+     - check, worst spread (ps)
+   * - first arrangement
+     - 705, 4
+     - 3.415, 0.637
+     - 0.012324, 0.1467
+     - 20.74
+   * - second arrangement
+     - 835, 5
+     - 5.991, 1.148
+     - 0.012016, 0.1389
+     - 18.76
+   * - netlist drop
+     - 700, 4
+     - 3.422, 0.292
+     - 0.012403, 0.1465
+     - not run
+   * - reduced first arrangement
+     - 267, 4
+     - 2.171, 0.030
+     - 0.012811, 0.1330
+     - no run record
+
+The previous-route estimate misses the extraction share on both
+arrangements (runs/arrangement-a/flavors.md, runs/arrangement-b/flavors.md).
+Every branch came out 30 to 60 ps earlier after extraction than estimated
+at the slow corner, so the figures are heavy for the trunk as a whole, and
+the skew bar still holds because that error is mostly common to every
+branch. The trunk's own ``clock``, ``neighbour`` and ``net`` figures rest
+on the four or five nets of the tree rule in each route, which makes them
+the least determined figures of every fit. Every ``over`` figure is
 negative and counts as none in the topology's cost.
 
 Calibration tops
