@@ -340,7 +340,10 @@ column.
        the trunk. Every baseline is frozen again on all three seeds before
        the tool's first run with flavors.
      - the re-frozen baselines of the three cases, each bar's figure before
-       and after, are recorded in runs/refreeze-flavors.md and read there;
+       and after, are recorded in runs/refreeze-flavors.md and read there.
+       It holds seed 1 of every case and seeds 2 and 3 of the second
+       arrangement; seeds 2 and 3 of the first arrangement and of the
+       netlist drop are not yet run.
        ``test_w1_ratio_13``, ``test_w1_ratio_15``, ``test_w1_sram_span``
        and ``test_w1_plan_flavors`` (engine unit tests) pass, and
        ``test_w1_crypto_wants`` (two crypto branches 1.986 ps from their
@@ -377,10 +380,14 @@ column.
      - The drop's figures come from its own baseline, seed 1, a stock route
        of the same placed database. ``make estimate-fit-route`` refuses a
        route of the tool by its folder and by its content.
-     - ``make estimate-fit-route-bad`` (outside CI), which must see both
-       refusals; the drop's figures file naming its source route,
-       ``flow/top/estimate_chip_a_drop.tsv`` written by ``make
-       estimate-fit-route``, and ``make estimate-check-d``: not yet run
+     - the drop's figures file, ``flow/top/estimate_chip_a_drop.tsv``,
+       written by ``make estimate-fit-route`` and naming its source route
+       (the drop's baseline, seed 1, with the hashes of its database and
+       SPEF, runs/estimate/previous-route-a.md); ``make
+       estimate-fit-route-bad`` (outside CI), which saw both refusals on
+       the reduced first arrangement; ``make estimate-check-d``: not yet
+       run, because the drop's incremental run with flavors stopped before
+       its top was routed
    * - W5
      - Trunk cells are dont-touch, so the first flavor swap of a kept cell
        is refused (ODB-0368), the journal undone and the command failed,
