@@ -641,10 +641,10 @@ small test design.
 
 The file's ``layer_rc`` lines give the clock layers' figures to
 ``set_layer_rc`` in every job, which the engine's span and trim model uses
-(see the table of fits below). They come from a second fit of the routed nets of at least 20 um on
-the clock layers, extracted resistance and capacitance against um on the
-clock layers, um below them and vias, because the engine adds the
-platform's lower layers and vias itself. A mean of the environment fit per
+(see the table of fits below). They come from a second fit of the routed
+nets of at least 20 um on the clock layers, extracted resistance and
+capacitance against um on the clock layers, um below them and vias,
+because the engine adds the platform's lower layers and vias itself. A mean of the environment fit per
 um of clock wire counted the vias twice and put the engine's predictions
 20 ps behind the timing jobs on the reduced first arrangement.
 
@@ -1114,10 +1114,11 @@ of least input capacitance that adds no transition or load overrun at three
 quarters of the limits. Only buffers of the strongest buffer's own flavor
 are tried, because another flavor would move every branch below at its own
 ratio after the wants were taken. The wants are therefore taken on the
-strongest buffer. Downsizing before the wants were computed was tried: on the full
-first arrangement's first-round problem it planned 12.48 ps of skew against
-4.28 ps with the downsizing after the pads, because the wants then follow
-buffers that the pads later make too weak, so it was taken out. A span
+strongest buffer. Downsizing before the wants were computed was tried: on
+the full first arrangement's first-round problem it planned 12.48 ps of
+skew against 4.28 ps with the downsizing after the pads, because the wants
+then follow buffers that the pads later make too weak, so it was taken
+out. A span
 buffer behind a trim keeps the strongest buffer, because the trim moves it
 off its spot and lengthens the stretch it drives.
 
@@ -1167,8 +1168,9 @@ ratio first (see Threshold flavors), and trims lower it further. The chains
 placed at merge points and the reserve mix trims with cells. A branch's own
 pads are cells alone unless its want lies below the pads' ratios (see Wire
 trim). The cone that the schedule uses runs from the least to the largest
-ratio over both kinds. On asap7, with the elements timed at the fitted
-layer figures (11.88 ohm and 0.101 fF per um, width factor 1):
+ratio over both kinds. On asap7, with the elements timed at the layer
+figures of the engine's test cases (11.88 ohm and 0.101 fF per um, width
+factor 1, once fitted on a routed top):
 
 .. list-table::
    :header-rows: 1
