@@ -279,8 +279,8 @@ flavors' chain stage delays at each corner. Each re-solved instance's error
 is its latency with the new views, averaged over the late and early sides
 of the first mode at the schedule corners, with the refinement's correction
 so far, less its kept target and offset. Swaps on segments shared by
-several re-solved instances are chosen first, and each instance's own cells
-under them. The choice that brings every re-solved instance within half
+several re-solved instances are chosen first, and under each such choice
+the swaps on each instance's own segments. The choice that brings every re-solved instance within half
 the balance band with the fewest swaps is kept, the smaller worst error
 breaking a tie, and at most 4,096 choices of each list of cells are
 enumerated. The plan is then the previous plan with the new masters, one
@@ -378,9 +378,9 @@ every kept net whose pins change, before the edit. A kept net whose pins
 change is one that a removed cell was connected to, or that a new cell is
 connected to, such as the net of a group start or of a kept driver. Every
 kept cell whose master changes is cleared as well, since odb refuses to
-swap the master of a dont-touch cell (ODB-0368). After the edit, the trunk rule and
-dont-touch are set on every new net and on every kept net whose pins
-change, and dont-touch on every new cell and every swapped cell.
+swap the master of a dont-touch cell (ODB-0368). After the edit, the trunk
+rule and dont-touch are set on every new net and on every kept net whose
+pins change, and dont-touch on every new cell and every swapped cell.
 
 The tool applies the delta inside an ECO journal, as a full run applies its
 change list. Flags are cleared before the journal opens, and the rule and
@@ -396,9 +396,10 @@ every cell and net of the previous trunk and the trunk rule on its nets. A
 DEF written afterwards is identical to one written before the command.
 
 Before the journal opens, every master change is checked: the cell must be
-in the database, the new master must exist, have the footprint of the old
-one and have a Liberty cell loaded in the session. Any other case stops
-with GCTS-8, because ``swapMaster`` to a master without a Liberty cell
+in the database, and the new master must exist, have the footprint of the
+old one and have a Liberty cell loaded in the session. A change that fails
+any of these stops the command with GCTS-8 before any edit. The Liberty
+check is needed because ``swapMaster`` to a master without a Liberty cell
 crashes OpenROAD through the timer's callback. The journal's undo has
 restored the old master in every test so far, so the restoring step has
 not been exercised.
