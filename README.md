@@ -157,7 +157,7 @@ Each item gives its best figure and cause. The records are in runs/.
    extraction than estimated, runs/arrangement-a/flavors.md). The fits rest
    on four or five nets of the tree rule, which alone set the trunk's own
    figures, and on the reduced first arrangement the same procedure left
-   8.10 ps. On the second arrangement it is 18.76 ps (every branch 30 to
+   8.10 ps (a development build, with no run record). On the second arrangement it is 18.76 ps (every branch 30 to
    49 ps earlier than estimated, runs/arrangement-b/flavors.md). The
    scratch detailed-route round that the architecture names as the next
    means was not built.
@@ -378,3 +378,8 @@ Each item gives its best figure and cause. The records are in runs/.
     25 minutes. The capacitance by part of the fourth RVT attempt and of
     the RVT baseline was not made: their routes were given up when one was
     stopped by the out-of-memory killer beside the new baselines.
+25. **User guide's worked example.** It was made at commit 3709a13 with
+    the calibration figures (`-estimate flow/top/estimate.tsv`) and was
+    not run again with the case's own figures
+    (flow/top/estimate_chip_a_reduced.tsv), so its comparison against the
+    flow's change list no longer holds as written.
