@@ -133,7 +133,7 @@ this tool. Its baseline's seed 1 was frozen again (398.25 ps, 294.56 fF).
 | incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); the full-size drop's run stopped (known issue 23) |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), built again on this machine with the same figures |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 924b8bb in 5,699 s under a load of 9 to 37 (runs/ci-time.md); the 20-minute aim is not shown (known issue 13) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 21bfe15 in 2,225 s beside full-size runs (runs/ci-time.md); the 20-minute aim is not shown on a quiet machine (known issue 13) |
 | release 2.0 | not made: the netlist drop's run with this tool, the baselines' seeds 2 and 3 of the first arrangement and the drop, the release run from a clean checkout and the second release's full-size sign-off are open |
 
 ## Known issues
@@ -251,14 +251,12 @@ Each item gives its best figure and cause. The records are in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** `.ci/run` passed on a clean clone of commit 924b8bb in
-    5,699 s under a load of 9 to 37 (runs/ci-time.md), against the aim of
+13. **CI time.** `.ci/run` passed on a clean clone of commit 21bfe15 in
+    2,225 s beside full-size routes (runs/ci-time.md), against the aim of
     20 minutes. The planted faults now rebuild only the changed object and
     run the test that catches each, and shared plans halved the unit
-    suite's CPU time. The flow is now the longest path (partitions 2,128 s,
-    top 3,474 s, of which 2,308 s was the baseline's tree step with sixteen
-    flavored delay cells, since cut back to four RVT ones). No run on an
-    idle machine was made.
+    suite's CPU time. The flow is the longest path (partitions 935 s, top
+    1,203 s). No run on an idle machine was made.
 14. **Order of freezing.** The full-size partitions' sources and settings
     were committed before the tool's first full-size run, but the tool was
     run and tuned on the reduced first arrangement before that

@@ -275,3 +275,27 @@ chosen for 15 cores and not tuned.
 A plan field that the plan file does not hold would not reach the tests
 that read shared plans. The read-back check catches a field that is
 written but read wrongly, not one that is never written.
+
+## After the flavors and the previous-route estimate landed
+
+`.ci/run` passed on a clean clone of commit 21bfe15 with an empty HOME in
+2,225 s, beside full-size detailed routes and tree steps of the three
+cases (load not sampled). The baseline's tree step had its delay cells cut
+back to the four RVT ones before this run.
+
+| stage | seconds |
+|---|---|
+| engine | 109 |
+| flow fault copy | 160 |
+| sources' planted faults | 333 |
+| partitions | 935 |
+| checks | 1,121 |
+| top | 1,203 |
+| flow's planted faults | 87 |
+| total | 2,225 |
+
+An earlier clone of 872b0d7 failed its sources' planted faults on row 6,
+whose line had been rewritten in the balance program. Row 6 now plants
+the same deletion on the line that replaced it, and
+test_balance_step_rounding catches it there as before. The 20-minute aim
+is still not shown, since no run was made on a quiet machine.
