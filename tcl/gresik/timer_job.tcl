@@ -158,6 +158,17 @@ proc gresik_job::estimate {} {
   if {![dict size $targets]} {
     error "GCTS-8: no trunk net to estimate"
   }
+
+  # A net whose pins share one gcell gets no global route, and the estimator
+  # writes no parasitics for it, so it is timed on its pins alone.
+  foreach net $trunk {
+    if {![llength [$net getGuides]]} {
+      dict unset targets [$net getName]
+    }
+  }
+  if {![dict size $targets]} {
+    error "GCTS-8: no trunk net has a global route to estimate"
+  }
   scale_spef $spef $spef.scaled $targets
   read_spef $spef.scaled
 }
@@ -175,6 +186,7 @@ proc gresik_job::scale_spef {path scaled targets} {
   set result {}
   set block {}
   set found 0
+  set written {}
   foreach line $lines {
     set fields [regexp -all -inline {\S+} $line]
     set head [lindex $fields 0]
@@ -208,12 +220,14 @@ proc gresik_job::scale_spef {path scaled targets} {
       lappend result {*}[scale_net $block $net $targets $cap_unit $res_unit]
       if {[dict exists $targets $net]} {
         incr found
+        dict set written $net 1
       }
       set section ""
     }
   }
   if {$found != [dict size $targets]} {
-    error "GCTS-8: the estimator wrote [expr {$found}] of [dict size $targets] trunk nets to $path"
+    set missing [lmap name [dict keys $targets] {expr {[dict exists $written $name] ? [continue] : $name}}]
+    error "GCTS-8: the estimator wrote [expr {$found}] of [dict size $targets] trunk nets to $path, not [join $missing {, }]"
   }
   set out [open $scaled w]
   puts -nonewline $out [join $result \n]
