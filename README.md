@@ -120,9 +120,10 @@ runs/arrangement-b/flavors.md). Its trunk carries no wire trim: four
 SRAM-threshold cells on the main group's stretch and SLVT pads meet the
 nearer group's low-ratio wants. The first arrangement is judged against
 its baseline's seed 1 alone, because seeds 2 and 3 were still routing
-(runs/arrangement-a/flavors.md). The netlist drop's incremental run stopped
-in its first timing job (known issue 23), so the drop has no figures with
-this tool. Its baseline's seed 1 was frozen again (398.25 ps, 294.56 fF).
+(runs/arrangement-a/flavors.md). On the netlist drop, the tool's run from
+scratch meets every bar against its baseline's seed 1 (25.63 ps, 229.84 fF,
+78.0%, runs/drop/flavors.md), and the incremental run stopped in its first
+timing job (known issue 23).
 
 | item | state |
 |---|---|
@@ -361,13 +362,14 @@ Each item gives its best figure and cause. The records are in runs/.
     target rewrites each top's wall time when it is made again with nothing
     to do, so the recorded build times of the calibration tops are in
     doc/test_blocks.rst only.
-23. **The netlist drop with flavors.** The incremental run on the
-    full-size drop stopped in its first timing job with GCTS-8 ("the
-    estimator wrote 21 of 22 trunk nets"), after the first arrangement's
-    change list was replayed, so neither the incremental nor the
-    from-scratch top was judged with this tool and no change-list diff
-    was made. The cause was not traced. The drop's baseline seed 1 was
-    frozen again and its figures fitted (runs/refreeze-flavors.md).
+23. **The netlist drop's incremental run with flavors.** At commit a1cc808
+    it stopped in its first timing job with GCTS-8, because the net from
+    the divider's buffer to the first reserve cell has its pins in one
+    gcell, gets no global route and so no estimated parasitics. Commit
+    8835e95 times such a net on its pins. The incremental run with that
+    change had not finished when this was written, so the drop has no
+    incremental figures with flavors and no diff of its change lists, and
+    the excusal of unrouted trunk nets has no tool test of its own.
 24. **Re-freeze and breakdown order.** Only seed 1 of each baseline was
     committed before the tool's runs with flavors, and each plan's margin
     takes seed 1's trunk capacitance. The stock tree builder keeps the RVT
