@@ -10,16 +10,13 @@
 #include <vector>
 
 #include "check.h"
+#include "low_ratio_cases.h"
 #include "plan_records.h"
 #include "reserve_cases.h"
 #include "gresik/incremental.h"
 #include "gresik/model.h"
 
 namespace {
-
-using Delays = std::map<std::string, std::array<double, 2>>;
-
-const std::vector<std::string> crypto = {"u_crypto0", "u_crypto1", "u_crypto2"};
 
 // Three half-rate partitions next to the root and five main ones along the
 // row beyond them, whose farthest clock pin is 200 um farther from the root
@@ -42,170 +39,22 @@ gresik::Problem near_group_case() {
   return problem;
 }
 
-// A library with one master per partition, named after it, whose max clock
-// tree path is flat over the pin transition. The min path is 8% shorter.
-void write_views(gresik::Problem& problem, const Delays& insertion, const std::string& folder) {
-  for (int c : {0, 1}) {
-    gresik::Corner& corner = problem.corners[c];
-    std::string path = folder + "/views_" + corner.name + ".lib";
-    std::ofstream out(path);
-    out << "library (views_" << corner.name << ") {\n"
-        << "  delay_model : table_lookup;\n  time_unit : \"1ps\";\n  voltage_unit : \"1V\";\n"
-        << "  current_unit : \"1mA\";\n  pulling_resistance_unit : \"1kohm\";\n"
-        << "  capacitive_load_unit (1, ff);\n"
-        << "  lu_table_template (clock_slew) {\n    variable_1 : input_net_transition;\n"
-        << "    index_1 (\"10.0, 40.0, 80.0\");\n  }\n";
-    for (const auto& [instance, delay] : insertion) {
-      out << "  cell (view_" << instance << ") {\n    area : 400.0;\n    pin (clk) {\n"
-          << "      direction : input;\n      clock : true;\n      capacitance : 1.8;\n";
-      for (const auto& [kind, value] : {std::pair<const char*, double>{"min", 0.92 * delay[c]}, {"max", delay[c]}}) {
-        char values[80];
-        std::snprintf(values, sizeof values, "%.3f, %.3f, %.3f", value, value, value);
-        out << "      timing () {\n        timing_type : " << kind << "_clock_tree_path;\n"
-            << "        timing_sense : positive_unate;\n"
-            << "        cell_rise (clock_slew) {\n          values (\"" << values << "\");\n        }\n"
-            << "        cell_fall (clock_slew) {\n          values (\"" << values << "\");\n        }\n"
-            << "      }\n";
-      }
-      out << "    }\n  }\n";
-    }
-    out << "}\n";
-    CHECK(out.good());
-    auto& files = corner.liberty_files;
-    files.erase(std::remove_if(files.begin(), files.end(),
-                               [](const std::string& file) { return check::contains(file, "/views_"); }),
-                files.end());
-    files.push_back(path);
-  }
-  for (gresik::Partition& partition : problem.partitions) {
-    partition.master = "view_" + partition.instance;
-    problem.free_layers[partition.master] = {"M6", "M7"};
-  }
-}
-
-gresik::PlanHold hold_all(const gresik::Problem& problem) {
-  gresik::PlanHold hold;
-  for (const gresik::Partition& partition : problem.partitions) hold.instances.insert(partition.instance);
-  return hold;
-}
-
-// Each instance's latency before its pads, as a plan held to a zero target
-// and zero offsets gives it back (its wanted delay is then minus that).
-Delays bare_latency(const gresik::Problem& problem) {
-  gresik::PlanHold hold = hold_all(problem);
-  gresik::HeldWants held;
-  hold.wants = &held;
-  for (const gresik::Corner& corner : problem.corners) hold.target[corner.name] = 0;
-  gresik::plan_trunk(problem, hold);
-  Delays bare;
-  for (const auto& [instance, added] : held.added) bare[instance] = {-added[0], -added[1]};
-  CHECK(bare.size() == problem.partitions.size());
-  return bare;
-}
-
-// The fastest pad element, the floor of pad delay that every branch keeps.
-std::array<double, 2> pad_floor_delay(const gresik::Problem& problem) {
-  CornerLibraries libraries = corner_libraries(problem);
-  std::array<double, 2> floor = {1e18, 1e18};
-  for (const gresik::BalanceElement& pad : pad_elements(problem, libraries)) {
-    floor[0] = std::min(floor[0], pad.slow);
-    floor[1] = std::min(floor[1], pad.fast);
-  }
-  return floor;
-}
-
-// Views that make every main branch equally late, so that it wants the
-// floor alone, and every half-rate branch want the given delay more than a
-// main branch does beyond that floor.
+// The views' wants, checked against a held plan of the new views.
 gresik::Problem with_wants(gresik::Problem problem, const Delays& wants, const std::string& folder) {
-  const std::array<double, 2> base = {200, 108};
-  Delays insertion;
-  for (const gresik::Partition& partition : problem.partitions) insertion[partition.instance] = base;
-  write_views(problem, insertion, folder);
-  Delays bare = bare_latency(problem);
-  std::array<double, 2> floor = pad_floor_delay(problem);
-
-  std::array<double, 2> latest = {0, 0};
-  for (const gresik::Partition& partition : problem.partitions)
-    if (partition.group == gresik::Group::Main)
-      for (int c : {0, 1}) latest[c] = std::max(latest[c], bare.at(partition.instance)[c]);
-  for (const gresik::Partition& partition : problem.partitions)
-    for (int c : {0, 1}) {
-      double ahead = partition.group == gresik::Group::Half ? wants.at(partition.instance)[c] - floor[c] : 0;
-      insertion[partition.instance][c] = base[c] + latest[c] - bare.at(partition.instance)[c] - ahead;
-    }
-  write_views(problem, insertion, folder);
+  MainBranch main_branch = write_want_views(problem, wants, folder);
 
   Delays check_bare = bare_latency(problem);
   for (const std::string& instance : crypto) {
     std::array<double, 2> want;
-    for (int c : {0, 1}) want[c] = latest[c] - check_bare.at(instance)[c] + floor[c];
+    for (int c : {0, 1}) want[c] = main_branch.latest[c] - check_bare.at(instance)[c] + main_branch.floor[c];
     std::cout << instance << " wants " << want[0] << " / " << want[1] << " ps against a main branch at the floor of "
-              << floor[0] << " / " << floor[1] << " ps\n";
+              << main_branch.floor[0] << " / " << main_branch.floor[1] << " ps\n";
     for (int c : {0, 1})
       if (std::fabs(want[c] - wants.at(instance)[c]) > 0.05)
         check::fail(__FILE__, __LINE__, instance + " is set up to want " + std::to_string(want[c]) +
                                             " ps at corner " + problem.corners[c].name);
   }
   return problem;
-}
-
-// The least worst-corner error with which a want is met by a chain of up
-// to three pads and trims above the branch and one or two pads of its own
-// that keep the floor, from the elements' chain stage figures.
-double least_error(const gresik::Problem& problem, const std::array<double, 2>& want) {
-  CornerLibraries libraries = corner_libraries(problem);
-  std::vector<gresik::BalanceElement> pads = pad_elements(problem, libraries);
-  std::vector<gresik::BalanceElement> elements = pads;
-  for (const gresik::BalanceElement& trim : trim_elements(problem, libraries)) elements.push_back(trim);
-  std::array<double, 2> floor = pad_floor_delay(problem);
-
-  auto sums = [](const std::vector<gresik::BalanceElement>& from, int most) {
-    std::vector<std::array<double, 2>> all = {{0, 0}};
-    size_t begin = 0;
-    for (int k = 0; k < most; ++k) {
-      size_t end = all.size();
-      for (size_t i = begin; i < end; ++i)
-        for (const gresik::BalanceElement& element : from)
-          all.push_back({all[i][0] + element.slow, all[i][1] + element.fast});
-      begin = end;
-    }
-    return all;
-  };
-  std::vector<std::array<double, 2>> own;
-  for (const std::array<double, 2>& sum : sums(pads, 2))
-    if (sum[0] >= floor[0] - 1e-9 && sum[1] >= floor[1] - 1e-9) own.push_back(sum);
-  double least = 1e18;
-  for (const std::array<double, 2>& above : sums(elements, 3))
-    for (const std::array<double, 2>& mine : own)
-      least = std::min(least, std::max(std::fabs(above[0] + mine[0] - want[0]), std::fabs(above[1] + mine[1] - want[1])));
-  return least;
-}
-
-// latency less offset less target at each corner, the late and early sides
-// of the first mode averaged, by instance
-Delays errors(const gresik::Problem& problem, const gresik::Plan& plan, const std::map<std::string, double>& target,
-              const std::map<std::pair<std::string, std::string>, double>& offset) {
-  std::map<std::pair<std::string, std::string>, double> latency;
-  for (const gresik::Prediction& prediction : plan.predictions)
-    if (prediction.mode == problem.modes[0].name)
-      latency[{prediction.instance, prediction.corner}] += prediction.latency / 2;
-  Delays found;
-  for (const gresik::Partition& partition : problem.partitions)
-    for (int c : {0, 1}) {
-      auto key = std::make_pair(partition.instance, problem.corners[c].name);
-      CHECK(latency.count(key) && target.count(key.second));
-      auto given = offset.find(key);
-      found[partition.instance][c] =
-          latency[key] - (given == offset.end() ? 0 : given->second) - target.at(key.second);
-    }
-  return found;
-}
-
-std::map<std::pair<std::string, std::string>, double> plan_offsets(const gresik::Plan& plan) {
-  std::map<std::pair<std::string, std::string>, double> offset;
-  for (const auto& [instance, corner, value] : plan.offsets) offset[{instance, corner}] = value;
-  return offset;
 }
 
 std::map<int, gresik::Group> segment_groups(const gresik::Plan& plan) {
@@ -238,17 +87,7 @@ TEST(test_v3_shared_trim) {
   if (check::bad) problem.options["trim_step_um"] = "1000";
   gresik::Plan plan = gresik::plan_trunk(problem);
 
-  // every branch within half the band
-  double half = problem.option("balance_band_ps", 0) / 2;
-  CHECK(half > 0);
-  std::map<std::string, std::string> unfixable;
-  for (const auto& [instance, reason] : plan.unfixable) unfixable[instance] += reason + " ";
-  for (const auto& [instance, error] : errors(problem, plan, plan.target, plan_offsets(plan))) {
-    std::cout << instance << ": " << error[0] << " / " << error[1] << " ps from the target"
-              << (unfixable.count(instance) ? ", unfixable: " + unfixable[instance] : "") << "\n";
-    if (std::fabs(error[0]) > half || std::fabs(error[1]) > half)
-      check::fail(__FILE__, __LINE__, instance + " ends outside half the balance band");
-  }
+  check_within_band(problem, plan);
 
   // one shared trim, on the segment that feeds every crypto engine
   std::map<int, std::set<std::string>> owners = gresik::segment_owners(plan);
@@ -330,21 +169,7 @@ TEST(test_v3_below_floor) {
   Delays bare = bare_latency(problem);
   std::array<double, 2> floor = pad_floor_delay(problem);
 
-  gresik::PlanHold hold = hold_all(problem);
-  for (int c : {0, 1}) {
-    double latest = 0;
-    for (const auto& [instance, latency] : bare) latest = std::max(latest, latency[c]);
-    hold.target[problem.corners[c].name] = std::ceil(latest) + 150;
-  }
-  std::map<std::pair<std::string, std::string>, double> offset;
-  for (const gresik::Partition& partition : problem.partitions)
-    for (int c : {0, 1}) {
-      const std::string& corner = problem.corners[c].name;
-      std::array<double, 2> want = partition.group == gresik::Group::Half ? low : floor;
-      double value = want[c] + bare.at(partition.instance)[c] - hold.target.at(corner);
-      hold.offset[partition.instance][corner] = value;
-      offset[{partition.instance, corner}] = value;
-    }
+  auto [hold, offset] = hold_to_wants(problem, bare, floor, low);
   gresik::HeldWants held;
   hold.wants = &held;
   gresik::Plan plan = gresik::plan_trunk(problem, hold);
@@ -371,26 +196,7 @@ TEST(test_v3_below_floor) {
                                           std::to_string(left[1]) + " ps fast, not centred");
     if (std::max(left[0], -left[1]) > least + half)
       check::fail(__FILE__, __LINE__, instance + " is left more than half the band beyond the least error");
-
-    if (!reasons.count(instance)) {
-      check::fail(__FILE__, __LINE__, instance + " is not listed as below the trims' floor");
-      continue;
-    }
-    const std::string& reason = reasons[instance];
-    std::cout << instance << ": " << reason << "\n";
-    size_t previous = 0;
-    for (int c : {0, 1}) {
-      const std::string& corner = problem.corners[c].name;
-      size_t at = reason.find(" ps at corner " + corner);
-      if (at == std::string::npos || at < previous) {
-        check::fail(__FILE__, __LINE__, "the reason gives no figure at corner " + corner + " in its place");
-        continue;
-      }
-      previous = at;
-      size_t start = reason.find_last_of(' ', at - 1) + 1;
-      double figure = std::stod(reason.substr(start, at - start));
-      CHECK_NEAR(figure, left[c], 0.5);
-    }
+    check_below_floor_reason(problem, reasons, instance, left);
   }
 }
 
