@@ -62,10 +62,18 @@ began: worst skew 285.61 and 285.63 ps, cross setup WNS at slow func
 -425.63 and -425.64 ps (noise 0.08 ps over the three seeds), trunk
 capacitance 347.92 and 347.93 fF, total cell area 25,701.9 um2 on both.
 
-## Not yet in this record
+## Seeds 2 and 3
 
-Seeds 2 and 3 of the first arrangement and of the netlist drop were still
-routing or queued when this was written, and those of every case when the tool's
-runs began. Only the seed-1 figures above were committed before them, and
-each case's plan margin takes seed 1's trunk capacitance (params.mk of the
-case) in place of the three seeds' mean.
+Routed after the tool's runs began, with the same baseline flow.
+
+| figure | first arrangement, seeds 2 / 3 | netlist drop, seeds 2 / 3 |
+|---|---|---|
+| worst skew (ps) | 373.92 / 373.91 | 398.25 / 398.25 |
+| cross setup WNS, slow func (ps) | -325.42 / -325.43 | -350.56 / -350.56 |
+| cross hold violations, slow / fast | 3 / 1 on both | 0 / 1 on both |
+| trunk capacitance, slow (fF) | 294.86 / 294.87 | 294.56 / 294.65 |
+| total cell area (um2) | 24,590.1 on both | 24,697.9 on both |
+
+Only the seed-1 figures were committed before the tool's runs, and each
+case's plan margin takes seed 1's trunk capacitance (params.mk of the case)
+in place of the three seeds' mean. compare.tcl reads all three seeds.

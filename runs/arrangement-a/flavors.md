@@ -2,10 +2,21 @@
 
 The tool's run at commit a1cc808, with the case's estimate figures fitted
 on its own baseline seed 1 (runs/estimate/previous-route-a.md), routed on
-seed 1 and judged one corner and mode per fresh process. The baseline's
-seeds 2 and 3 were not routed when this was written, so compare.tcl was
-not run and the bars below are read against seed 1 of the baseline frozen
-again with BUFx24's four flavors (runs/refreeze-flavors.md). The tree step
+seed 1 and judged one corner and mode per fresh process against the
+baseline frozen again with BUFx24's four flavors, all three of its seeds
+(runs/refreeze-flavors.md). compare.tcl gives 0 of 17 items missed:
+
+```
+skew     met    tool 25.16 ps, bar 27.00 ps, baseline 374.45 ps
+hold     met    slow func: 0 violations, baseline 3
+setup    met    slow func: tool 29.50 ps, baseline mean -325.58 ps over -325.90, -325.42, -325.43, noise 0.48 ps
+hold     met    fast func: 0 violations, baseline 1
+area     met    tool 24424.918 um2, 99.33% of the baseline's 24590.109 um2
+cap      met    tool 226.97 fF, 77.1% of the baseline's 294.24 fF
+compare: 0 of 17 items missed
+```
+
+The table below gives the same run against the baseline's seed 1. The tree step
 took 637 s with four rounds and four timer jobs, and the detailed route
 876 s.
 
@@ -41,3 +52,7 @@ whole. The fit rests on four nets of the tree rule, which alone set the
 trunk's own clock, neighbour and net figures. The next means that the
 architecture names, a round on a scratch detailed route, was not tried.
 The skew bar holds because the error is mostly common to every branch.
+
+The tree step was run again at commit 8835e95, whose timing jobs time a
+trunk net without a global route on its pins, as the netlist drop's
+incremental run needs. It planned the same trunk (14.51 ps, 234.86 fF).
