@@ -105,25 +105,26 @@ per fresh OpenROAD process after routing and OpenRCX extraction, with the
 5% derate. The main period is 675 ps in every case, so the skew bar is
 27 ps.
 
-| bar | first arrangement, a1cc808, seed 1 | second arrangement, a1cc808, seed 1 |
-|---|---|---|
-| 1. skew, worst corner, mode and side | 25.16 ps (baseline 374.45) | 23.56 ps (baseline 285.66) |
-| 2. cross-partition hold violations | 0 (baseline 3 slow, 1 fast) | 0 (baseline 0) |
-| 2. cross-partition setup WNS, slow func | +29.50 ps (baseline -325.90) | -133.08 ps (baseline mean -425.66, noise 0.08) |
-| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 |
-| 3. total cell area | 99.33% | 99.56% |
-| 4. trunk capacitance, slow corner | 226.97 fF, 77.1% (baseline 294.24) | 266.77 fF, 76.7% (baseline 347.74) |
+| bar | first arrangement, a1cc808 | second arrangement, a1cc808 | netlist drop, incremental, 8835e95 |
+|---|---|---|---|
+| 1. skew, worst corner, mode and side | 25.16 ps (baseline 374.45) | 23.56 ps (baseline 285.66) | 18.10 ps (baseline 398.25) |
+| 2. cross-partition hold violations | 0 (baseline 3 slow, 1 fast) | 0 (baseline 0) | 0 (baseline 0 slow, 1 fast) |
+| 2. cross-partition setup WNS, slow func | +29.50 ps (baseline mean -325.58, noise 0.48) | -133.08 ps (baseline mean -425.66, noise 0.08) | +7.58 ps (baseline mean -350.56) |
+| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
+| 3. total cell area | 99.33% | 99.56% | 99.25% |
+| 4. trunk capacitance, slow corner | 226.97 fF, 77.1% (baseline 294.24) | 266.77 fF, 76.7% (baseline 347.74) | 225.55 fF, 76.6% (baseline 294.56) |
 
-The second arrangement meets every bar, judged by compare.tcl against its
-re-frozen baseline's three seeds (0 of 17 items missed,
-runs/arrangement-b/flavors.md). Its trunk carries no wire trim: four
-SRAM-threshold cells on the main group's stretch and SLVT pads meet the
-nearer group's low-ratio wants. The first arrangement is judged against
-its baseline's seed 1 alone, because seeds 2 and 3 were still routing
-(runs/arrangement-a/flavors.md). On the netlist drop, the tool's run from
-scratch meets every bar against its baseline's seed 1 (25.63 ps, 229.84 fF,
-78.0%, runs/drop/flavors.md), and the incremental run stopped in its first
-timing job (known issue 23).
+Every case meets the four bars on seed 1 of the tool, judged by
+compare.tcl against its re-frozen baseline's three seeds (0 of 17 items
+missed in each; runs/arrangement-a/flavors.md, runs/arrangement-b/flavors.md,
+runs/drop/flavors.md). The drop's tool run from scratch meets them too
+(25.63 ps, 229.84 fF, 78.0%). The second arrangement's trunk carries no
+wire trim: four SRAM-threshold cells on the main group's stretch and SLVT
+pads meet the nearer group's low-ratio wants. The drop's incremental run
+keeps every change-list line of the main group byte for byte and chose no
+flavor swap, since the crypto engines' rise needs less delay. The first
+arrangement and the drop's scratch run were made at a1cc808 and planned
+the same trunk again at 8835e95.
 
 | item | state |
 |---|---|
@@ -131,11 +132,11 @@ timing job (known issue 23).
 | threshold flavors | the 48 cells of flow/top/cells.tcl are balance elements; the farther group's stretch takes slower flavors where the nearer group wants a low ratio, each choice checked for transition with its own tables; plan file version 3 lists each cell's flavor and the trunk's leakage per corner (368.7 nW at the fast corner on the second arrangement) |
 | trunk rule | double spacing at minimum width; a width outside the clock layer's width table is refused with GCTS-8 (test_w2_trunk_width) |
 | post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the test tops' flow uses them and stops without them; the check misses the 8 ps share on both arrangements (20.74 and 18.76 ps, known issue 2) |
-| incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); the full-size drop's run stopped (known issue 23) |
+| incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); on the full-size drop every bar is met, with no swap chosen |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), built again on this machine with the same figures |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 21bfe15 in 2,225 s beside full-size runs (runs/ci-time.md); the 20-minute aim is not shown on a quiet machine (known issue 13) |
-| release 2.0 | not made: the netlist drop's run with this tool, the baselines' seeds 2 and 3 of the first arrangement and the drop, the release run from a clean checkout and the second release's full-size sign-off are open |
+| release 2.0 | not made: the tool's seeds 2 and 3, the release run from a clean checkout and the second release's full-size sign-off are open |
 
 ## Known issues
 
@@ -362,17 +363,18 @@ Each item gives its best figure and cause. The records are in runs/.
     target rewrites each top's wall time when it is made again with nothing
     to do, so the recorded build times of the calibration tops are in
     doc/test_blocks.rst only.
-23. **The netlist drop's incremental run with flavors.** At commit a1cc808
-    it stopped in its first timing job with GCTS-8, because the net from
-    the divider's buffer to the first reserve cell has its pins in one
-    gcell, gets no global route and so no estimated parasitics. Commit
-    8835e95 times such a net on its pins. The incremental run with that
-    change had not finished when this was written, so the drop has no
-    incremental figures with flavors and no diff of its change lists, and
-    the excusal of unrouted trunk nets has no tool test of its own.
+23. **Unrouted trunk nets and flavor swaps at full size.** The drop's
+    incremental run at commit a1cc808 stopped in its first timing job,
+    because the net from the divider's buffer to the first reserve cell has
+    its pins in one gcell and gets no global route, so no estimated
+    parasitics. Commit 8835e95 times such a net on its pins, and the run
+    then met every bar; that excusal has no tool test of its own. No flavor
+    swap has been chosen by the engine on a full-size case, so the swap
+    path is covered at full size only by the tool tests' written plans.
 24. **Re-freeze and breakdown order.** Only seed 1 of each baseline was
-    committed before the tool's runs with flavors, and each plan's margin
-    takes seed 1's trunk capacitance. The stock tree builder keeps the RVT
+    committed before the tool's runs with flavors (seeds 2 and 3 followed,
+    runs/refreeze-flavors.md), and each plan's margin takes seed 1's trunk
+    capacitance. The stock tree builder keeps the RVT
     delay cells, because every one it inserts is removed after the tree
     and its characterization with the sixteen flavored ones ran over
     25 minutes. The capacitance by part of the fourth RVT attempt and of
