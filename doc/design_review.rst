@@ -341,9 +341,9 @@ column.
        the tool's first run with flavors.
      - the re-frozen baselines of the three cases, each bar's figure before
        and after, are recorded in runs/refreeze-flavors.md and read there.
-       It holds seed 1 of every case and seeds 2 and 3 of the second
-       arrangement; seeds 2 and 3 of the first arrangement and of the
-       netlist drop are not yet run.
+       It holds all three seeds of every case. Seed 1 of each was
+       committed before the tool's first run with flavors, and seeds 2
+       and 3 after it.
        ``test_w1_ratio_13``, ``test_w1_ratio_15``, ``test_w1_sram_span``
        and ``test_w1_plan_flavors`` (engine unit tests) pass, and
        ``test_w1_crypto_wants`` (two crypto branches 1.986 ps from their
@@ -385,9 +385,9 @@ column.
        (the drop's baseline, seed 1, with the hashes of its database and
        SPEF, runs/estimate/previous-route-a.md); ``make
        estimate-fit-route-bad`` (outside CI), which saw both refusals on
-       the reduced first arrangement; ``make estimate-check-d``: not yet
-       run, because the drop's incremental run with flavors stopped before
-       its top was routed
+       the reduced first arrangement; ``make estimate-check-d``, which
+       fails its share on both of the drop's tops (9.37 ps incremental,
+       15.85 ps from scratch, runs/drop/flavors.md)
    * - W5
      - Trunk cells are dont-touch, so the first flavor swap of a kept cell
        is refused (ODB-0368), the journal undone and the command failed,

@@ -131,11 +131,11 @@ the same trunk again at 8835e95.
 | engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 133 unit tests under ctest with their bad twins, nine of them listed misses (known issue 17), and 17 tool tests, each run again on a bad input that must fail |
 | threshold flavors | the 48 cells of flow/top/cells.tcl are balance elements; the farther group's stretch takes slower flavors where the nearer group wants a low ratio, each choice checked for transition with its own tables; plan file version 3 lists each cell's flavor and the trunk's leakage per corner (368.7 nW at the fast corner on the second arrangement) |
 | trunk rule | double spacing at minimum width; a width outside the clock layer's width table is refused with GCTS-8 (test_w2_trunk_width) |
-| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the test tops' flow uses them and stops without them; the check misses the 8 ps share on both arrangements (20.74 and 18.76 ps, known issue 2) |
+| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the test tops' flow uses them and stops without them; the check misses the 8 ps share on every case (9.37 to 20.74 ps, known issue 2) |
 | incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); on the full-size drop every bar is met, with no swap chosen |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), built again on this machine with the same figures |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 21bfe15 in 2,225 s beside full-size runs (runs/ci-time.md); the 20-minute aim is not shown on a quiet machine (known issue 13) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit efda028 in 2,284 s beside full-size runs (runs/ci-time.md); the 20-minute aim is not shown on a quiet machine (known issue 13) |
 | release 2.0 | not made: the tool's seeds 2 and 3, the release run from a clean checkout and the second release's full-size sign-off are open |
 
 ## Known issues
@@ -160,7 +160,8 @@ Each item gives its best figure and cause. The records are in runs/.
    on four or five nets of the tree rule, which alone set the trunk's own
    figures, and on the reduced first arrangement the same procedure left
    8.10 ps (a development build, with no run record). On the second arrangement it is 18.76 ps (every branch 30 to
-   49 ps earlier than estimated, runs/arrangement-b/flavors.md). The
+   49 ps earlier than estimated, runs/arrangement-b/flavors.md), and on the
+   netlist drop 9.37 ps (incremental) and 15.85 ps (from scratch). The
    scratch detailed-route round that the architecture names as the next
    means was not built.
    Both arrangements meet the skew bar because the error is mostly common
@@ -253,8 +254,8 @@ Each item gives its best figure and cause. The records are in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** `.ci/run` passed on a clean clone of commit 21bfe15 in
-    2,225 s beside full-size routes (runs/ci-time.md), against the aim of
+13. **CI time.** `.ci/run` passed on a clean clone of commit efda028 in
+    2,284 s (21bfe15 in 2,225 s) beside full-size routes (runs/ci-time.md), against the aim of
     20 minutes. The planted faults now rebuild only the changed object and
     run the test that catches each, and shared plans halved the unit
     suite's CPU time. The flow is the longest path (partitions 935 s, top

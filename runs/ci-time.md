@@ -299,3 +299,9 @@ whose line had been rewritten in the balance program. Row 6 now plants
 the same deletion on the line that replaced it, and
 test_balance_step_rounding catches it there as before. The 20-minute aim
 is still not shown, since no run was made on a quiet machine.
+
+A clean clone of commit efda028 (the timing jobs' change for unrouted
+trunk nets and the shared low-ratio test helpers on top) passed in
+2,284 s, also beside full-size runs: engine 153 s, flow fault copy 222 s,
+sources' planted faults 451 s, partitions 1,096 s, checks 1,235 s, top
+1,116 s, flow's planted faults 71 s.

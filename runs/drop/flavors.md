@@ -57,3 +57,9 @@ byte-identical in the drop's change list, so no segment feeding a link or
 the hub changed; the 338 differing lines all belong to the half-rate
 group. The report lists all 72 rows outside the 3.86 ps balance band, each
 with its cause.
+
+## The estimate's check
+
+`make CONFIG=full estimate-check-d` at commit 818eeae fails the 8 ps share
+on both tops: 9.37 ps at slow func late on the incremental top and
+15.85 ps at slow ref late on the top from scratch.
