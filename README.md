@@ -358,9 +358,9 @@ Each item gives its best figure and cause. The records are in runs/.
     load the tool's package.
 22. **Runs not repeated with flavors.** The tool's seeds 2 and 3 were not
     routed on either arrangement, and no sign-off item or DRC comparison
-    was made on the tops of this tool. The capacitance by part and the
-    trunk picture were made for the second arrangement only
-    (runs/arrangement-b/flavors.md). The calibration
+    was made on the tops of this tool. The capacitance by part was made for
+    the second arrangement only (runs/arrangement-b/flavors.md); each case
+    has its trunk picture in runs/. The calibration
     target rewrites each top's wall time when it is made again with nothing
     to do, so the recorded build times of the calibration tops are in
     doc/test_blocks.rst only.

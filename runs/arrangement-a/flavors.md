@@ -56,3 +56,5 @@ The skew bar holds because the error is mostly common to every branch.
 The tree step was run again at commit 8835e95, whose timing jobs time a
 trunk net without a global route on its pins, as the netlist drop's
 incremental run needs. It planned the same trunk (14.51 ps, 234.86 fF).
+
+The trunk picture is trunk-tool-flavors.png (`make picture-a`).

@@ -63,3 +63,5 @@ with its cause.
 `make CONFIG=full estimate-check-d` at commit 818eeae fails the 8 ps share
 on both tops: 9.37 ps at slow func late on the incremental top and
 15.85 ps at slow ref late on the top from scratch.
+
+The incremental top's trunk picture is trunk-incremental-flavors.png.
