@@ -122,9 +122,11 @@ runs/drop/flavors.md). The drop's tool run from scratch meets them too
 wire trim: four SRAM-threshold cells on the main group's stretch and SLVT
 pads meet the nearer group's low-ratio wants. The drop's incremental run
 keeps every change-list line of the main group byte for byte and chose no
-flavor swap, since the crypto engines' rise needs less delay. The first
-arrangement and the drop's scratch run were made at a1cc808 and planned
-the same trunk again at 8835e95.
+flavor swap, since the crypto engines' rise needs less delay. Both
+arrangements and the drop's scratch run were made at a1cc808, and the
+tool's tree step at 8835e95 planned the same trunks again (the second
+arrangement's top was routed and judged again there with identical
+figures).
 
 | item | state |
 |---|---|

@@ -93,3 +93,5 @@ started on the flow before flavors, and the baseline's was stopped by the
 out-of-memory killer beside the new baselines, so both were given up to
 keep memory for the runs above. Seeds 2 and 3 of the tool, signoff, lvs,
 grid, the well check and the DRC comparison were not run.
+
+The tool was run again from the tree step at commit 02e01b3, whose tool code is that of 8835e95 (the timing jobs time a trunk net without a global route on its pins). It planned the same trunk and the judged figures came out identical, so every case now has its figures from one tool.
