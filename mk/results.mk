@@ -12,8 +12,20 @@ results:
 	$(MAKE) --no-print-directory model
 	$(MAKE) --no-print-directory CONFIG=full results-partitions
 	@failed=; \
-	$(MAKE) --no-print-directory CONFIG=full -j 3 -k results-a results-b results-d || failed=yes; \
+	$(MAKE) --no-print-directory CONFIG=full -j 2 -k results-b results-ad || failed=yes; \
 	if [ -n "$$failed" ]; then echo "results: a case failed, see above" >&2; exit 1; fi
+
+# The drop's placed database and its incremental flow start from the first
+# arrangement's placed database and tool tree. Both are built here once,
+# before the two cases run side by side, so that no two makes build them at
+# the same time.
+.PHONY: results-ad
+results-ad:
+	$(MAKE) --no-print-directory CONFIG=full placed-a
+	$(MAKE) --no-print-directory CONFIG=full TOP=chip_a build/full/chip_a/gresik/cts/chip_a.odb
+	@failed=; \
+	$(MAKE) --no-print-directory CONFIG=full -j 2 -k results-a results-d || failed=yes; \
+	if [ -n "$$failed" ]; then echo "results-ad: a case failed, see above" >&2; exit 1; fi
 
 results-partitions:
 	$(MAKE) --no-print-directory CONFIG=full -j 5 partitions partitions-second
