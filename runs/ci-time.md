@@ -305,3 +305,33 @@ trunk nets and the shared low-ratio test helpers on top) passed in
 2,284 s, also beside full-size runs: engine 153 s, flow fault copy 222 s,
 sources' planted faults 451 s, partitions 1,096 s, checks 1,235 s, top
 1,116 s, flow's planted faults 71 s.
+
+## Quiet machine, release 2.0
+
+`.ci/run` passed on a clean clone of commit 64cf825 with an empty HOME
+(`env -i HOME=<empty folder> PATH=$PATH FLOW_HOME=$FLOW_HOME ./.ci/run`)
+in 1,891 s, with nothing else running on the machine. The one-minute load
+average, sampled each minute, was 9.3 on the mean and 15.4 at most, the
+run itself included. Commit e8b59f4, the release commit, differs from it
+only in mk/results.mk, which CI does not read.
+
+| stage | seconds |
+|---|---|
+| engine | 93 |
+| flow fault copy | 142 |
+| sources' planted faults | 316 |
+| partitions | 904 |
+| checks | 1,114 |
+| top | 917 |
+| flow's planted faults | 70 |
+| total | 1,891 |
+
+The longest path is the partitions, the top and the flow's planted faults
+(904, 917 and 70 s). The checks ended beside the top. In the partitions,
+ORFS's detailed route on four cores took 279 s (link controller), 471 s
+(crypto engine) and 457 s (hub), and each of the 19 other steps took 13
+to 30 s, of which most is start-up (tap cells and fill took 13 to 15 s
+each). In the top stage, the baseline's detailed route on six threads
+took 473 s and the tool's 221 s, beside each other, and the tree steps
+141 and 166 s. The run is 31.5 minutes against the aim of 20, and no
+change was made to the path at this release.
