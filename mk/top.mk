@@ -383,3 +383,17 @@ check-judge-bad: engine
 	diff $(JUDGE_BAD)/judged.tsv $(JUDGE_BAD)/limited.tsv || \
 	  { echo "check-judge-bad: figures other than the violations differ from the judged run" >&2; exit 1; }
 	@echo "check-judge-bad: the judge counted the divider's output net against the tightened limit"
+
+# the worst cross-partition setup paths of a routed top, split into clock
+# latency and data delay, at the slow corner in the func mode
+SETUP_PATHS_FLOW ?= gresik
+SETUP_PATHS_RUN := $(TOP_BUILD)/$(SETUP_PATHS_FLOW)/seed1
+.PHONY: setup-paths
+setup-paths:
+	@test -s $(SETUP_PATHS_RUN)/extract/slow.spef || { echo "setup-paths: $(SETUP_PATHS_RUN) is not extracted" >&2; exit 1; }
+	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(SETUP_PATHS_RUN)/route/$(DESIGN).odb \
+	JUDGE_SDC=$(TOP_SDC_DIR)/func.sdc JUDGE_SPEF=$(SETUP_PATHS_RUN)/extract/slow.spef \
+	PATHS_OUT=$(SETUP_PATHS_RUN)/setup_paths.tsv \
+	  openroad -no_init -no_splash -exit flow/judge/setup_paths.tcl > $(SETUP_PATHS_RUN)/setup_paths.log 2>&1 \
+	  || { tail -n 5 $(SETUP_PATHS_RUN)/setup_paths.log; exit 1; }
+	column -t $(SETUP_PATHS_RUN)/setup_paths.tsv
