@@ -19,11 +19,18 @@ set cells [get_cells $partitions]
 set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 20}]
 
 # worst cross-partition setup endpoints
-# Each row splits the slack into the launch and capture clock latency at the
-# partition pins and the data path's own delay, from the partition's output
-# arc through the top's cells and wires to the capturing pin.
+# Each row splits the slack into the clock arrivals at the launching and the
+# capturing partition's clock pins and the data path's own delay, from the
+# partition's clock-to-output arc through the top's cells and wires.
+# Clock arrivals are read before the path search, because a later search
+# invalidates the paths of an earlier one.
+set clock_arrival {}
+sta::worst_slack_cmd max
+foreach name $partitions {
+  dict set clock_arrival $name [get_property [get_pins $name/clk] arrival_max_rise]
+}
 set out [open $::env(PATHS_OUT) w]
-puts $out [join {slack_ps from to startpoint endpoint launch_latency_ps capture_latency_ps data_ps required_ps top_cells} \t]
+puts $out [join {slack_ps from to startpoint endpoint launch_clock_ps capture_clock_ps data_ps required_ps top_cells} \t]
 set ends [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 if {![llength $ends]} { error "setup_paths: no cross-partition setup path" }
 foreach end $ends {
@@ -37,8 +44,8 @@ foreach end $ends {
     set name [get_full_name [get_property $point pin]]
     if {[llength [split $name /]] == 2 && [lindex [split $name /] 0] ni $partitions} { incr top_cells }
   }
-  set launch [expr {[$end source_clk_latency] * 1e12}]
-  set capture [expr {[$end target_clk_delay] * 1e12}]
+  set launch [dict get $clock_arrival $from]
+  set capture [dict get $clock_arrival $to]
   set arrival [expr {[$end data_arrival_time] * 1e12}]
   set required [expr {[$end data_required_time] * 1e12}]
   puts $out [join [list [format %.2f [expr {[$end slack] * 1e12}]] $from $to $start_pin $end_pin \
