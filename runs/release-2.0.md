@@ -18,7 +18,36 @@ changed `make results` in the same way).
 |---|---|---|
 | `make engine` | 00:17 | 109 s |
 | `make model` | 00:19 | 317 s |
-| `make CONFIG=full results-partitions` | 00:24 | running |
+| `make CONFIG=full results-partitions` | 00:24 | 8,172 s (to 02:46) |
+| `make CONFIG=full placed-a` | 01:48 | 59 s |
+| the first arrangement's tool tree (`build/full/chip_a/gresik/cts/chip_a.odb`) | 01:49 | 573 s |
+| `make CONFIG=full results-b` | 01:51 | running |
+| `make CONFIG=full results-a` | 01:58 | running |
+| `make CONFIG=full results-d` | 02:46 | running |
+
+The partitions were built with `-j 5`, each ORFS run on four cores. The
+drop's crypto engine starts from the crypto engine's kept floorplan, so
+it began only when that partition was done, and the step took 2 hours
+16 minutes. Rather than wait for it, each case was started as soon as the
+views of its own partitions were in place (a partition's views are moved
+into place whole, after their checks): the first arrangement at 01:48,
+the second at 01:51 and the drop once `results-partitions` had ended. The
+cases read the partition views by content and start no partition build
+(`make -n` of `placed-a`, `placed-b` and the second arrangement's
+baseline showed no partition step). Each ORFS run took (summary.txt):
+
+| partition | flow (minutes) |
+|---|---|
+| link_ctrl | 64 |
+| crypto_engine | 83 |
+| hub | 77 |
+| hub_b | 87 |
+| crypto_drop | 58 |
+
+The Liberty files at both corners and the abstract of all five
+partitions are byte-identical to those of the earlier full-size builds on
+this machine (runs/refreeze-flavors.md), so the partitions reproduce from
+committed files. Their summaries differ only in the flow's wall time.
 
 ## Reduced configuration in CI
 
