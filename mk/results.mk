@@ -31,14 +31,16 @@ results-partitions:
 	$(MAKE) --no-print-directory CONFIG=full -j 5 partitions partitions-second
 
 # Every tool flow is routed and judged on the baselines' three seeds, and
-# each case's comparison judges all three.
+# each case's comparison judges all three. Each case's flows are made in one
+# make of that top, so that its judges and pictures never build a stage in
+# two makes at once.
 RELEASE_SEEDS := 1 2 3
 release_runs = $(foreach seed,$(RELEASE_SEEDS),$(1)/seed$(seed))
 
 # first arrangement
 results-a:
 	$(MAKE) --no-print-directory CONFIG=full placed-a
-	$(MAKE) --no-print-directory CONFIG=full TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-a judge-tool-a picture-a
+	$(MAKE) --no-print-directory CONFIG=full TOP=chip_a TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-a judge-tool-a picture-a
 	tclsh flow/judge/compare.tcl build/full/chip_a $(call release_runs,gresik) > build/full/chip_a/compare.txt
 	cat build/full/chip_a/compare.txt
 	@failed=; \
@@ -52,7 +54,7 @@ results-a:
 # second arrangement
 results-b:
 	$(MAKE) --no-print-directory CONFIG=full placed-b
-	$(MAKE) --no-print-directory CONFIG=full TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-b judge-tool-b picture-b
+	$(MAKE) --no-print-directory CONFIG=full TOP=chip_b TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-b judge-tool-b picture-b
 	tclsh flow/judge/compare.tcl build/full/chip_b $(call release_runs,gresik) > build/full/chip_b/compare.txt
 	cat build/full/chip_b/compare.txt
 	@failed=; \
@@ -66,7 +68,7 @@ results-b:
 # the drop's own baseline
 results-d:
 	$(MAKE) --no-print-directory CONFIG=full placed-d
-	$(MAKE) --no-print-directory CONFIG=full TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-d judge-tool-d picture-d
+	$(MAKE) --no-print-directory CONFIG=full TOP=chip_a_drop TOOL_SEEDS="$(RELEASE_SEEDS)" -j 4 judge-baseline-d judge-tool-d picture-d
 	tclsh flow/judge/compare.tcl build/full/chip_a_drop $(call release_runs,incremental) > build/full/chip_a_drop/compare.txt
 	tclsh flow/judge/compare.tcl build/full/chip_a_drop $(call release_runs,gresik) > build/full/chip_a_drop/compare_scratch.txt
 	cat build/full/chip_a_drop/compare.txt build/full/chip_a_drop/compare_scratch.txt
