@@ -21,9 +21,11 @@ changed `make results` in the same way).
 | `make CONFIG=full results-partitions` | 00:24 | 8,172 s (to 02:46) |
 | `make CONFIG=full placed-a` | 01:48 | 59 s |
 | the first arrangement's tool tree (`build/full/chip_a/gresik/cts/chip_a.odb`) | 01:49 | 573 s |
-| `make CONFIG=full results-b` | 01:51 | running |
+| `make CONFIG=full results-b` | 01:51 | 3,987 s, failed in the tool's tree step (below) |
 | `make CONFIG=full results-a` | 01:58 | running |
-| `make CONFIG=full results-d` | 02:46 | running |
+| `make CONFIG=full results-d` | 02:46 | stopped at 03:03 (below) |
+| `make CONFIG=full results-b` again, commit 5ecf951 | 03:04 | running |
+| `make CONFIG=full results-d` again, commit 5ecf951 | 03:04 | running |
 
 The partitions were built with `-j 5`, each ORFS run on four cores. The
 drop's crypto engine starts from the crypto engine's kept floorplan, so
@@ -65,3 +67,28 @@ with one refinement round:
 the same checkout, gave a spread of 9.82 ps at slow func late against the
 8 ps share (7.68 to 9.82 ps over the eight corner, mode and side
 combinations), so the check fails on the reduced first arrangement too.
+
+## Failed: two makes on one tree step
+
+The second arrangement's first `results-b` routed and judged the
+baseline's three seeds (noise 0.08 ps on setup, as frozen), but the
+tool's tree step stopped twice:
+
+```
+Error: cts.tcl, 8 GCTS-8: .../chip_b/gresik/cts/trunk/scratch/collect/job0.out is cut short
+Error: cts.tcl, 8 GCTS-8: timing job .../scratch/collect/job1.tcl failed: ... [ERROR STA-1670] .../job1.out.spef.scaled line 23674, syntax error
+```
+
+`results-b` made `judge-baseline-b judge-tool-b picture-b` from a make
+whose TOP was the default, chip_a, so each of the three ran a make of its
+own with TOP=chip_b. `judge-tool-b` and `picture-b` both need the tool's
+tree step, and the two makes ran it at once in the same folder, each
+overwriting the other's timing jobs. The first arrangement was not
+exposed, since its targets are plain prerequisites of a make whose TOP is
+chip_a. The drop's `results-d` had the same fault and was stopped before
+any of its tool stages or routes ended. Commit 5ecf951 makes each case's
+flows in one make of that top (TOP=chip_b, TOP=chip_a_drop). The failed
+tree steps' folders were removed, and both cases were made again from
+the same checkout at that commit. Its tool code is the same as at
+e8b59f4, and the stages already made (placement, the baselines) were
+kept, since their inputs' content did not change.
