@@ -368,7 +368,7 @@ check-judge-bad: engine
 	  { echo "check-judge-bad: $(JUDGE_BAD_RUN) is not judged" >&2; exit 1; }
 	rm -rf $(JUDGE_BAD) && mkdir -p $(JUDGE_BAD)
 	JUDGE_CORNER=slow JUDGE_MODE=func JUDGE_DB=$(JUDGE_BAD_RUN)/route/$(DESIGN).odb \
-	JUDGE_SDC=$(TOP_CASE)/bad/func_slew_limit.sdc JUDGE_SPEF=$(JUDGE_BAD_RUN)/extract/slow.spef \
+	JUDGE_SDC=$(TOP_SDC_DIR)/../bad/func_slew_limit.sdc JUDGE_SPEF=$(JUDGE_BAD_RUN)/extract/slow.spef \
 	JUDGE_ENGINE=$(ENGINE) JUDGE_OUT=$(JUDGE_BAD)/slow_func.tsv \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/judge/measure.tcl \
 	  > $(JUDGE_BAD)/slow_func.log 2>&1 || { tail -n 5 $(JUDGE_BAD)/slow_func.log; exit 1; }
