@@ -92,3 +92,36 @@ tree steps' folders were removed, and both cases were made again from
 the same checkout at that commit. Its tool code is the same as at
 e8b59f4, and the stages already made (placement, the baselines) were
 kept, since their inputs' content did not change.
+
+## First arrangement
+
+Judged one corner and mode per fresh OpenROAD process after routing and
+OpenRCX extraction, with the 5% derate. The tool's change list is
+byte-identical to that of the earlier run at the same tool code
+(runs/arrangement-a/flavors.md), and its seed 1 gave the same figures.
+The tree step planned 14.51 ps of skew on global routes (worst at slow
+ref early).
+
+| figure | tool seed 1 | seed 2 | seed 3 | baseline seeds 1, 2, 3 |
+|---|---|---|---|---|
+| worst skew (ps) | 25.16 | 25.07 | 25.16 | 374.45, 373.92, 373.91 |
+| cross setup WNS, slow func (ps) | +29.50 | +29.58 | +29.50 | -325.90, -325.42, -325.43 |
+| cross hold violations, slow and fast, each mode | 0, 0 | 0, 0 | 0, 0 | 3, 1 |
+| total cell area (um2) | 24,424.9 | 24,424.9 | 24,424.9 | 24,590.1 |
+| trunk capacitance, slow (fF) | 226.97 (77.1%) | 226.96 | 226.97 | 294.24, 294.86, 294.87 |
+| router DRC, placement legal, trunk violations | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 | 0, yes |
+
+```
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+gresik/seed1              25.16       226.97          29.50      24424.918
+gresik/seed2              25.07       226.96          29.58      24424.918
+gresik/seed3              25.16       226.97          29.50      24424.918
+compare: 0 of 51 items missed
+```
+
+`check-judge-bad` judged the extracted tops at slow func under the 25 ps
+limit (run from a checkout of main on the release build): the divider's
+output net clk_div_qn carries 42.03 ps on the tool's seed 1 and 86.87 ps
+on the baseline's, so the check's limit lies below it on both, and both
+runs counted its pins as trunk violations and left every other figure
+unchanged. On the second arrangement's baseline it carries 75.90 ps.
