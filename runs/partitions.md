@@ -257,3 +257,10 @@ above.
   OpenSTA reads the file; another Liberty reader may not.
 - The slow and fast SIMPLE libraries differ in a few arcs (STA-1111 warnings
   on XOR2, XNOR2 and HAxp5), as the kit ships them.
+
+## Cell counts against the estimates
+
+The link controller came to 8,314 cells against an estimate of 14,000,
+and the reduced crypto engine to 3,903 against 2,000. As placed, the first
+arrangement holds 115,617 cells against an estimate of about 139,000 and
+the second 118,052 against about 149,000. None was padded nor cut.

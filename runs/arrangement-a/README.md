@@ -196,3 +196,16 @@ list now does.
 - Hold is repaired at the fast corner only, as the flow prescribes, so the
   slow-corner hold misses of the baseline stay.
 - The `ref` mode is judged but not repaired.
+
+## Stock tree builder and hold
+
+The stock tree builder balances each clock net alone, so the half-rate
+group arrives hundreds of ps after the main one even with the best stock
+settings found (Baseline tree settings above), and its hold fix took 2,701
+buffers against 819 in the tool's flow on the first release's runs. Hold
+repair may add up to 40% of the cells in both flows. The stock builder
+clones the buffer after the divider, and the baseline's tree step runs
+`repair_design` to bring the divider's output under the slew limit
+(runs/arrangement-a/hold.md). The second arrangement's baseline misses the
+removal check of the divider's asynchronous set at the slow corner
+(-11.40 ps), a root-segment path that the repair does not touch.

@@ -142,3 +142,9 @@ but electrical. The partition Liberty files have no `max_transition`, so
 slew at the partition clock pins is not judged here, and the routing
 check holds the trunk's nets to the LEF's spacing, not to their
 non-default rule.
+
+## Order of runs
+
+The tool's tree step on chip_b was started once by mistake before this
+baseline record landed, and stopped within a minute, before any result.
+Its folder was deleted unread.
