@@ -10,10 +10,11 @@ partitions, with the clock's arrival at the launching and the capturing
 partition's clock pin (late side) and the data path's delay from that
 arrival.
 
-The setup WNS of -133.08 ps and every other negative endpoint lie on one
-interface. 19 of the 20 failing endpoints run from u_crypto0's half-rate
-outputs to the hub's crypto inputs and one from u_crypto1's, each over a
-top-level wire with no cell on it:
+The 20 worst endpoints of the main clock's group all fail, down to
+-38.10 ps, and all lie on one interface. 19 of them run from u_crypto0's
+half-rate outputs to the hub's crypto inputs and one from u_crypto1's,
+each over a top-level wire with no cell on it. How many more endpoints of
+that group fail was not counted:
 
 ```
 slack_ps  from       to     startpoint              endpoint            launch_clock_ps  capture_clock_ps  data_ps  required_ps  top_cells
