@@ -125,3 +125,47 @@ output net clk_div_qn carries 42.03 ps on the tool's seed 1 and 86.87 ps
 on the baseline's, so the check's limit lies below it on both, and both
 runs counted its pins as trunk violations and left every other figure
 unchanged. On the second arrangement's baseline it carries 75.90 ps.
+
+Trunk capacitance by part, seed 1, slow corner (`make breakdown-a`, fF):
+
+| part | baseline | tool |
+|---|---|---|
+| partition pins | 92.97 | 92.96 |
+| root cells | 2.45 | 2.45 |
+| wire over partitions | 13.33 | 11.97 |
+| wire in channels | 147.51 | 93.79 |
+| pads | 0.00 | 11.65 |
+| reserve | 0.00 | 3.66 |
+| tree buffers | 19.39 | 10.48 |
+| dummy loads | 9.51 | 0.00 |
+| repeaters | 9.09 | 0.00 |
+| total | 294.24 | 226.97 |
+
+The estimate's check on the tool's seed 1 (`estimate-check-a`) fails as
+before, with every branch 36 to 60 ps earlier after extraction than
+estimated at the slow corner:
+
+```
+# spread slow func late 20.74 ps (from -60.41 to -39.67)
+# spread fast func late 10.91 ps (from -33.70 to -22.79)
+estimate_check: spread 20.74 ps at slow func late exceeds the extraction share of 8.00 ps
+```
+
+`spread-a` stopped on its own consistency check, because it rebuilds the
+global route with the platform's figures while the tool timed its rounds
+with the case's estimate figures:
+
+```
+spread_nets: rebuilt global route gives 483.18 ps at u_crypto0/clk, the tool measured 468.63
+```
+
+signoff 1.6d, `--only placement,routing,electrical,equiv`, seed 1 of each:
+
+```
+tool       PASS placement 4 of 4, equiv 6 of 6, electrical 9 of 9, routing 4 of 4
+baseline   PASS placement 4 of 4, equiv 6 of 6, electrical 9 of 9, routing 4 of 4
+```
+
+The routing item notes that nets with a non-default rule were held to the
+LEF's spacing, not to that rule's, and the electrical item that neither
+Liberty nor the SDC limits fanout.
