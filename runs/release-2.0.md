@@ -169,3 +169,39 @@ baseline   PASS placement 4 of 4, equiv 6 of 6, electrical 9 of 9, routing 4 of 
 The routing item notes that nets with a non-default rule were held to the
 LEF's spacing, not to that rule's, and the electrical item that neither
 Liberty nor the SDC limits fanout.
+
+DRC comparison (`make -j 2 signoff-a-drc-compare`), the kit's deck on the
+same 146 windows of both tops' seed 1, with each top's own clock network
+grown by one pitch:
+
+```
+own shapes: tool 226 vias, 0.763 mm, 460 shapes; baseline 234 vias, 1.184 mm, 448 shapes
+rule             kind      tool    base on tool on base  tool/via  base/via  tool/mm  base/mm  verdict
+LIG.S.4-5        stock     2701    2701      15      23    0.0664    0.0983    19.65    19.43  per mm
+M1.S.2           stock      214     215       2       1    0.0088    0.0043     2.62     0.84  per via, per mm
+M5.S.5           stock       76      52       2       6    0.0088    0.0256     2.62     5.07  24 more
+V1.S.4           stock     3095    3095      12       8    0.0531    0.0342    15.72     6.76  per via, per mm
+V5.M6.AUX.2      stock     1710    1567      38      47    0.1681    0.2009    49.77    39.71  143 more, per mm
+VT.AUX.2         judged       0       1       0       1    0.0000    0.0043     0.00     0.84  ok
+PASS: no judged rule has more markers, or more per via or per mm on the tool's shapes, than the baseline; 24111 markers in 23 rules, 5 stock rules listed
+```
+
+No judged rule has an excess. Five stock rules, which signoff does not
+judge, have more markers on the tool's top or more per via or per mm of
+its own shapes. The markers on the tool's shapes lie on its M7 wires of
+gcts_net_half_11 and gcts_net_half_4 (LIG.S.4-5, M1.S.2, V1.S.4, all
+counted where a lower-layer marker falls inside the grown M7 wire), on
+two SLVT BUFx4 cells (M5.S.5) and on M5 to M6 vias of gcts_net_half_4
+and gcts_net_main_7 (V5.M6.AUX.2). The stock V5.M6.AUX.2 excess of the
+first release (31 more) is now 143 more over the whole windows, with
+fewer markers per via on the tool's shapes than on the baseline's. Its
+cause was not traced beyond these locations.
+
+Of the deck's rules, only VT.AUX.2 (LVT, SLVT and SRAMVT may not overlap)
+reads the threshold layers themselves. The NSELECT and PSELECT rules of
+the same section and the SRAM rules key on the select and SRAMDRC layers.
+This top's trunk holds LVT 22, RVT 4 and SLVT 7 cells, abutting cells of
+other flavors in the rows, and VT.AUX.2 has no marker on it (one on the
+baseline's, not on its clock network). The SRAM-threshold cells are on the
+second arrangement's trunk (SRAM 4, LVT 17, SLVT 22, RVT 3), whose
+comparison has not run yet.
