@@ -270,9 +270,10 @@ column.
        each top's own clock network (the cells not in the placed database
        and every wire and via of their nets, grown by one pitch) per via
        and per mm of its wire; judged rules fail on any excess.
-     - ``drc-compare-bad`` (in CI) on written inputs; ``signoff-a-drc-compare``,
-       ``-b`` and ``-d`` in ``make results``, not yet run on a full-size top
-       of the second release
+     - ``drc-compare-bad`` (in CI) on written inputs; ``signoff-a-drc-compare``
+       on the release run's first arrangement, which passed with five stock
+       rules listed (runs/release-2.0.md); ``-b`` and ``-d`` in ``make
+       results``, not yet run
    * - U5
      - Every trunk cell and net is dont-touch, so the delta's first removal
        stops with ODB-0362 and a connection to the group start's net with
