@@ -205,3 +205,30 @@ other flavors in the rows, and VT.AUX.2 has no marker on it (one on the
 baseline's, not on its clock network). The SRAM-threshold cells are on the
 second arrangement's trunk (SRAM 4, LVT 17, SLVT 22, RVT 3), whose
 comparison has not run yet.
+
+`make CONFIG=full SIGNOFF_FLOW=gresik signoff-a-lvs signoff-a-wells` on
+the tool's seed 1:
+
+```
+N/A   antenna      the kit has no antenna rules
+PASS  grid         7 of 7 items passed, 111 s
+OPEN  lvs          6 of 7 items passed, 727 s
+        fail wells: 774 n-wells reach no tap (fill every row): 130.188,157.71 um, ...
+well_taps: 2726 n-wells, 0 with logic and no tap
+```
+
+signoff's well item stays open for the cause listed in signoff/pending: it
+takes taps only among the masters that the top places, so the
+partitions' own taps go unseen. `signoff-a-wells`, which counts every tap
+master of the kit, finds no n-well with logic and no tap. asap7 has no LVS
+deck in signoff, so the lvs item traces the GDS's metal and vias to the
+cells' pins and extracts no device.
+
+## State at this record
+
+The baseline's lvs of the first arrangement was running when this record
+was written. The second arrangement's tool flows had their tree step done
+(change list byte-identical to the earlier run's) and waited for route
+slots. The drop's three baseline seeds were routed, and its incremental and
+scratch flows were being routed. Their judges, comparisons and sign-off
+are not in this record.
