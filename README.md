@@ -291,4 +291,6 @@ Each item gives its best figure, its cause and its record in runs/.
     cases (28 pairs), six engine test set-ups against the Liberty
     generators of tests/cases/engine, and the wire walk of
     tcl/gresik/environment.tcl against flow/top/layer_rc.tcl (12 lines),
-    since the flow's fit does not load the tool's package.
+    since the flow's fit does not load the tool's package. The setup-path
+    report opens its session with the judge's first seven lines
+    (flow/judge/setup_paths.tcl against measure.tcl).
