@@ -46,6 +46,9 @@ SIGNOFF_BAD := build/signoff/$(SIGNOFF_CASE)-$(CONFIG)-bad
 SIGNOFF_STREAM := build/signoff/$(SIGNOFF_NAME)-gds
 SIGNOFF_RUNS := build/signoff/$(SIGNOFF_CASE)-$(CONFIG)
 SIGNOFF_KIT := $(FLOW_HOME)/platforms/asap7
+# every threshold flavor's cells, the trunk's SRAM-threshold ones included,
+# or the stream leaves them out of the GDS with only a warning
+SIGNOFF_LEFS := $(foreach vt,R L SL SRAM,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SIGNOFF = signoff run signoff/$(SIGNOFF_DESIGN).toml -j $(SIGNOFF_CORES) $(strip -D views=$(SIGNOFF_VIEWS) $(SIGNOFF_VARS))
 
 # case targets
@@ -81,14 +84,14 @@ signoff-top: $(SIGNOFF_PLACED)/placed.v
 # the kit and stay empty cells.
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash: FORCE
 	@scripts/inputs-hash $@ $(call signoff_routed,$*) $(SIGNOFF_GDS) $(SIGNOFF_MACRO_LEFS) \
-	  flow/judge/write_def.tcl
+	  $(SIGNOFF_LEFS) flow/judge/write_def.tcl
 
 $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/$(SIGNOFF_DESIGN).gds: $(SIGNOFF_RUNS)-%-seed$(SIGNOFF_SEED)-gds/inputs.hash
 	STREAM_DB=$(call signoff_routed,$*) STREAM_DEF=$(@D)/$(SIGNOFF_DESIGN).def \
 	  openroad -no_init -no_splash -exit flow/judge/write_def.tcl > $(@D)/def.log 2>&1 || { tail -n 5 $(@D)/def.log; exit 1; }
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SIGNOFF_KIT)/KLayout/asap7.lyt \
 	  --output $(@D)/$(SIGNOFF_DESIGN).lyt --reference-dir $(@D) --lef-files $(SIGNOFF_KIT)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SIGNOFF_MACRO_LEFS)
+	  $(SIGNOFF_LEFS) $(SIGNOFF_MACRO_LEFS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SIGNOFF_DESIGN) -rd in_def=$(@D)/$(SIGNOFF_DESIGN).def \
 	  -rd in_files="$(foreach vt,R L SL SRAM,$(SIGNOFF_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SIGNOFF_GDS)" \
 	  -rd seal_file="" -rd out_file=$@.tmp.gds -rd tech_file=$(@D)/$(SIGNOFF_DESIGN).lyt -rd layer_map="" \
@@ -107,7 +110,6 @@ signoff-top-lvs: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds $(SIGNOFF_PLACED)/place
 # signoff's well check finds taps only among the masters that the top places,
 # so the partitions' own taps go unseen (signoff/pending). This check counts
 # every tap master of the kit and stands in for it.
-SIGNOFF_LEFS := $(foreach vt,R L SL,$(SIGNOFF_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: signoff-top-wells signoff-top-wells-bad
 signoff-top-wells: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds
