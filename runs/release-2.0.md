@@ -232,3 +232,24 @@ was written. The second arrangement's tool flows had their tree step done
 slots. The drop's three baseline seeds were routed, and its incremental and
 scratch flows were being routed. Their judges, comparisons and sign-off
 are not in this record.
+
+## Failed: the baseline's lvs, on cells the stream left out
+
+`make CONFIG=full SIGNOFF_FLOW=baseline signoff-a-lvs` failed:
+
+```
+PASS  grid         7 of 7 items passed, 97 s
+FAIL  lvs          1 of 3 items passed, 447 s
+        fail gds/cells: 74 cells differ between the GDS and the database: clkbuf_1_0_0_clk_main (BUFx24_ASAP7_75t_SRAM) is not at its place in the GDS, FILLER_601_3070 (DECAPx10_ASAP7_75t_SRAM) is not at its place in the GDS, ...
+```
+
+The stream (`def2stream.py` with a technology file written by
+`generate_klayout_tech.py`) was given the LEFs of the RVT, LVT and SLVT
+cells only, so the baseline's SRAM-threshold clock buffers and fill cells
+were left out of its GDS with no error. The tool's first-arrangement top
+holds no SRAM-threshold cell, and its lvs passed the same item. The DRC
+comparison above therefore ran on a baseline GDS without those 74 cells.
+Commit abc92af gives the stream and the well check the SRAM-threshold
+LEF as well and hashes the kit's LEFs into the stream, and the
+first arrangement's lvs, well check and DRC comparison were started again
+from the release checkout at that commit.
