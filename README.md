@@ -147,7 +147,7 @@ which of these parts grew is not known.
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), rebuilt by the release run with byte-identical views |
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 64cf825 in 1,891 s on a quiet machine (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
-| sign-off at full size | first arrangement's tool and baseline tops: placement, routing, electrical and equivalence pass, and the DRC comparison on 146 windows finds no judged rule in excess and five stock rules listed (runs/release-2.0.md); the tool's top passes grid and the well check, and lvs is open on signoff's well item alone (known issue 8); the baseline's had not ended |
+| sign-off at full size | first arrangement's tool and baseline tops: placement, routing, electrical and equivalence pass, and the DRC comparison on 146 windows found no judged rule in excess and five stock rules listed, but on a baseline GDS that lacked its 74 SRAM-threshold cells, which the stream had left out (fixed in abc92af, the comparison being made again; runs/release-2.0.md); the tool's top passes grid and the well check, and lvs is open on signoff's well item alone (known issue 8); the baseline's lvs failed on those missing cells |
 | release 2.0 | in progress: the second arrangement's and the drop's flows on three seeds, the DRC comparison, lvs, grid and the well check of every top, and the README's release figures are open |
 
 ## Known issues
