@@ -272,7 +272,8 @@ column.
        and per mm of its wire; judged rules fail on any excess.
      - ``drc-compare-bad`` (in CI) on written inputs; ``signoff-a-drc-compare``
        on the release run's first arrangement, which passed with five stock
-       rules listed (runs/release-2.0.md); ``-b`` and ``-d`` in ``make
+       rules listed but on a baseline GDS without its SRAM-threshold cells,
+       and is made again (runs/release-2.0.md); ``-b`` and ``-d`` in ``make
        results``, not yet run
    * - U5
      - Every trunk cell and net is dont-touch, so the delta's first removal
