@@ -253,3 +253,44 @@ Commit abc92af gives the stream and the well check the SRAM-threshold
 LEF as well and hashes the kit's LEFs into the stream, and the
 first arrangement's lvs, well check and DRC comparison were started again
 from the release checkout at that commit.
+
+## Second arrangement and netlist drop
+
+Both were made again at commit 5ecf951 (above). Their tree steps wrote
+change lists byte-identical to the earlier runs' at the same tool code,
+and compare.tcl judged each of the tool's three seeds against the
+baseline's three:
+
+```
+second arrangement
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+gresik/seed1              23.56       266.77        -133.08      25588.558
+gresik/seed2              23.46       266.70        -133.51      25588.558
+gresik/seed3              23.46       266.79        -133.73      25588.558
+compare: 0 of 51 items missed
+
+netlist drop, incremental
+incremental/seed1         18.10       225.55           7.58      24511.491
+incremental/seed2         18.10       225.55           7.59      24511.491
+incremental/seed3         18.09       225.55           7.59      24511.491
+compare: 0 of 51 items missed
+
+netlist drop, from scratch
+gresik/seed1              25.63       229.84          13.82      24514.144
+gresik/seed2              25.60       229.91          13.88      24514.144
+gresik/seed3              25.53       230.03          13.92      24514.144
+compare: 0 of 51 items missed
+```
+
+| figure | second arrangement, baseline seeds 1, 2, 3 | drop, baseline seeds 1, 2, 3 |
+|---|---|---|
+| worst skew (ps) | 285.66, 285.61, 285.63 | 398.25 on each |
+| cross setup WNS, slow func (ps) | -425.71, -425.63, -425.64 | -350.56 on each |
+| cross hold violations, slow and fast | 0, 0 | 0, 1 |
+| total cell area (um2) | 25,701.9 | 24,697.9 |
+| trunk capacitance, slow (fF) | 347.74, 347.92, 347.93 | 294.56, 294.56, 294.65 |
+
+The second arrangement's tool meets the setup bar against its baseline
+but misses timing by itself on every seed (runs/arrangement-b/setup-paths.md).
+The plans' skew on global routes was 16.58 ps (second arrangement), 19.63
+ps (drop, incremental) and 13.96 ps (drop, from scratch).
