@@ -93,37 +93,33 @@ in the same way, and another row drawn.
 
 ## Status
 
-Release 2.0 is being made: its run from a clean checkout (runs/release-2.0.md)
-has rebuilt every partition, byte-identical to the earlier builds, and
-judged the first arrangement on the tool's three seeds. The second
-arrangement's and the drop's flows are still in that run, so their figures
-below come from the runs made before it at the same tool code (commit
-8835e95's tool, seed 1 only). In the release run their tree steps wrote
-change lists byte-identical to those runs', as the first arrangement's
-did, whose routed seed 1 then gave the same figures. The tool takes the four threshold flavors
-(SLVT, LVT, RVT and SRAM) of its 12 cells as its first means of low-ratio
-delay, times its rounds with estimate figures fitted on each case's own
-previous route (the baseline's seed 1), and lists every branch outside the
-balance band with its cause. Each top was judged one corner and mode per
-fresh OpenROAD process after routing and OpenRCX extraction, with the 5%
-derate. The main period is 675 ps in every case, so the skew bar is 27 ps.
+Release 2.0's run from a clean checkout (runs/release-2.0.md, commit
+e8b59f4 with the tool code of 8835e95, and 5ecf951 after a fix of `make
+results`) rebuilt every partition with byte-identical views and judged
+every case's baseline and tool flows on seeds 1 to 3. Its sign-off is not
+complete (the table below and known issue 8). The tool takes the four
+threshold flavors (SLVT, LVT, RVT and SRAM) of its 12 cells as its first
+means of low-ratio delay, times its rounds with estimate figures fitted on
+each case's own previous route (the baseline's seed 1), and lists every
+branch outside the balance band with its cause. Each top was judged one
+corner and mode per fresh OpenROAD process after routing and OpenRCX
+extraction, with the 5% derate. The main period is 675 ps in every case,
+so the skew bar is 27 ps. Figures are given for the tool's seeds 1, 2 and
+3, and the skew planned on global routes in parentheses.
 
-| bar | first arrangement, release run, seeds 1, 2, 3 | second arrangement, seed 1 | netlist drop, incremental, seed 1 |
-|---|---|---|---|
-| 1. skew, worst corner, mode and side (planned on global routes) | 25.16, 25.07, 25.16 ps (14.51), baseline 374.45 | 23.56 ps (16.58), baseline 285.66 | 18.10 ps (19.63), baseline 398.25 |
-| 2. cross-partition hold violations | 0 on every seed (baseline 3 slow, 1 fast) | 0 (baseline 0) | 0 (baseline 0 slow, 1 fast) |
-| 2. cross-partition setup WNS, slow func | +29.50, +29.58, +29.50 ps (baseline mean -325.58, noise 0.48) | -133.08 ps (baseline mean -425.66, noise 0.08) | +7.58 ps (baseline mean -350.56) |
-| 3. trunk violations, placement legal, router DRC | 0, yes, 0 on every seed | 0, yes, 0 | 0, yes, 0 |
-| 3. total cell area | 99.33% on every seed | 99.56% | 99.25% |
-| 4. trunk capacitance, slow corner | 226.97, 226.96, 226.97 fF, 77.1% (baseline 294.24) | 266.77 fF, 76.7% (baseline 347.74) | 225.55 fF, 76.6% (baseline 294.56) |
+| bar | first arrangement | second arrangement | netlist drop, incremental | netlist drop, from scratch |
+|---|---|---|---|---|
+| 1. skew, worst corner, mode and side (planned) | 25.16, 25.07, 25.16 ps (14.51); baseline 374.45 | 23.56, 23.46, 23.46 ps (16.58); baseline 285.66 | 18.10, 18.10, 18.09 ps (19.63); baseline 398.25 | 25.63, 25.60, 25.53 ps (13.96) |
+| 2. cross-partition hold violations | 0 on every seed (baseline 3 slow, 1 fast) | 0 (baseline 0) | 0 (baseline 0 slow, 1 fast) | 0 |
+| 2. cross-partition setup WNS, slow func | +29.50, +29.58, +29.50 ps (baseline mean -325.58, noise 0.48) | -133.08, -133.51, -133.73 ps (baseline mean -425.66, noise 0.08) | +7.58, +7.59, +7.59 ps (baseline mean -350.56) | +13.82, +13.88, +13.92 ps |
+| 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
+| 3. total cell area | 99.33% | 99.56% | 99.25% | 99.26% |
+| 4. trunk capacitance, slow corner | 226.97, 226.96, 226.97 fF, 77.1% (baseline 294.24) | 266.77, 266.70, 266.79 fF, 76.7% (baseline 347.74) | 225.55 fF on each, 76.6% (baseline 294.56) | 229.84, 229.91, 230.03 fF, 78.0 to 78.1% |
 
-compare.tcl judged each of the first arrangement's seeds against the
-baseline's three (0 of 51 items missed). The earlier runs of the other two
-cases met every bar in the same way (0 of 17 items each;
-runs/arrangement-b/flavors.md, runs/drop/flavors.md), and so did the
-drop's tool run from scratch (25.63 ps, planned 13.96 ps, 229.84 fF,
-78.0%). The skew margins are thin: every judged skew lies 7 to 11 ps above
-the plan's, which is the post-route estimate's error (known issue 1).
+compare.tcl judged each of the tool's seeds against the baseline's three
+and missed none of the 51 items in any of the four flows. The skew margins
+are thin: every judged skew lies up to 11.7 ps above the plan's, which is
+the post-route estimate's error (known issue 1).
 
 Bar 4 on the second arrangement is judged against its re-frozen baseline
 (347.74 fF), the stock builder with the four flavors of BUFx24. Against
@@ -148,7 +144,7 @@ which of these parts grew is not known.
 | link protocol model check | `make model` passes (73,668 and 877,586 states) |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 64cf825 in 1,891 s on a quiet machine (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
 | sign-off at full size | first arrangement's tool and baseline tops: placement, routing, electrical and equivalence pass, and the DRC comparison on 146 windows found no judged rule in excess and five stock rules listed, but on a baseline GDS that lacked its 74 SRAM-threshold cells, which the stream had left out (fixed in abc92af, the comparison being made again; runs/release-2.0.md); the tool's top passes grid and the well check, and lvs is open on signoff's well item alone (known issue 8); the baseline's lvs failed on those missing cells |
-| release 2.0 | in progress: the second arrangement's and the drop's flows on three seeds, the DRC comparison, lvs, grid and the well check of every top, and the README's release figures are open |
+| release 2.0 | every case judged on three seeds from one clean checkout; the DRC comparison, lvs, grid and the well check of the second arrangement's and the drop's tops, and the first arrangement's again after the stream fix, are open (runs/release-2.0.md) |
 
 ## Known issues
 
