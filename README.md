@@ -118,7 +118,7 @@ so the skew bar is 27 ps. Figures are given for the tool's seeds 1, 2 and
 
 compare.tcl judged each of the tool's seeds against the baseline's three
 and missed none of the 51 items in any of the four flows. The skew margins
-are thin: every judged skew lies up to 11.7 ps above the plan's, which is
+are thin: the judged skew lies 7.0 to 11.7 ps above the plan's (1.5 ps below it on the drop's incremental run), which is
 the post-route estimate's error (known issue 1).
 
 Bar 4 on the second arrangement is judged against its re-frozen baseline
