@@ -294,3 +294,19 @@ The second arrangement's tool meets the setup bar against its baseline
 but misses timing by itself on every seed (runs/arrangement-b/setup-paths.md).
 The plans' skew on global routes was 16.58 ps (second arrangement), 19.63
 ps (drop, incremental) and 13.96 ps (drop, from scratch).
+
+At commit abc92af the first arrangement's baseline streamed with every
+cell, and `make CONFIG=full SIGNOFF_FLOW=baseline signoff-a-lvs
+signoff-a-wells` gave:
+
+```
+PASS  grid         7 of 7 items passed, 102 s
+OPEN  lvs          6 of 7 items passed, 603 s
+        fail wells: 811 n-wells reach no tap (fill every row): ...
+well_taps: 2726 n-wells, 0 with logic and no tap
+```
+
+The second arrangement's and the drop's tops passed signoff's placement,
+routing, electrical and equivalence items (tool and baseline of each, and
+both of the drop's tool tops), in `results-b` and `results-d` at commit
+5ecf951.
