@@ -1099,8 +1099,16 @@ replays the first arrangement's change list on that database and runs
 
     make CONFIG=reduced partition-crypto_drop
     make CONFIG=reduced placed-d
+    make CONFIG=reduced TOP=chip_a_drop build/reduced/chip_a_drop/baseline/seed1/extract/slow.spef
+    make CONFIG=reduced TOP=chip_a_drop estimate-fit-route
     make CONFIG=reduced TOP=chip_a_drop build/reduced/chip_a_drop/incremental/cts/chip_a.odb
     make CONFIG=reduced TOP=chip_a_drop build/reduced/chip_a_drop/incremental/seed1/figures.tsv
+
+The reduced drop has no estimate figures in the checkout, so the third
+and fourth commands route the drop's baseline on seed 1, its previous
+route, and fit the figures on it into
+``flow/top/estimate_chip_a_drop_reduced.tsv`` (see Fitting a chip's
+figures).
 
 The third command runs the incremental tree step alone, and the fourth
 takes its result through repair, routing, extraction and the judge.
@@ -1175,8 +1183,9 @@ The same step is run in a session of its own as
     set out build/reduced/guide_drop/drop
     set skew [build_clock_trunk -clock_ports {clk ref_clk} -modes $modes \
       -corners {slow fast} -setup_script flow/top/corners.tcl -cells $trunk_cells \
-      -out $out -jobs 4 -trunk_rule $trunk_rule -estimate flow/top/estimate.tsv \
-      -reserve {70 40} -reserve_ratio {} -incremental $previous -instances $instances]
+      -out $out -jobs 4 -trunk_rule $trunk_rule -estimate flow/top/estimate_chip_a_drop_reduced.tsv \
+      -reserve {70 40} -reserve_ratio {} -baseline_capacitance 194.72 \
+      -incremental $previous -instances $instances]
     puts [format "build_clock_trunk: worst skew %.2f ps" $skew]
 
 A copy of it that names two copies alone (``partial.tcl``) shows the check
@@ -1205,11 +1214,10 @@ of the session is compared with the flow's::
 Results of the drop
 ~~~~~~~~~~~~~~~~~~~
 
-The drop was run in the same checkout after the first part, with
-``mk/top.mk`` as it stands here. The incremental step was also run once
-with the first arrangement's tree step removed, and it built that step
-again first, to a byte-identical database and change list. Every command passed except ``partial.tcl``, which is
-meant to stop, and every ``cmp`` printed nothing.
+The drop was run in the same checkout right after the first part, at
+commit e8b59f4. Every command passed except ``partial.tcl``, which is
+meant to stop, and every ``cmp`` printed nothing. The machine was shared
+with the full-size release run throughout.
 
 .. list-table::
    :header-rows: 1
@@ -1217,183 +1225,50 @@ meant to stop, and every ``cmp`` printed nothing.
    * - command
      - wall time (s)
    * - ``make CONFIG=reduced partition-crypto_drop``
-     - 464
+     - 1,826
    * - ``make CONFIG=reduced placed-d``
-     - 13
-   * - the incremental tree step
-     - 180, or 341 with the first arrangement's tree step built first
-   * - the incremental flow routed and judged
-     - 291 (195 in detailed routing)
-   * - ``replay.tcl`` and ``replay_delta.tcl``
-     - 11 and 12
-   * - ``drop.tcl``
-     - 174
-   * - ``partial.tcl``
-     - 34
-
-The reduced drop rose far less than the full-size one (22.7 and 16.0 ps).
-On the reduced die the buffer distance of 18 um adds no level, and the
-clock-tree log of both hardenings
-(``logs/asap7/crypto_engine/base/4_1_cts.log`` under the partition's build
-folder) reports three buffers on every clock path. The views' summaries
-give:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - ``crypto_engine``
-     - ``crypto_drop``
-   * - cells
-     - 3,903
-     - 4,003
-   * - max clock tree path, slow (ps)
-     - 127.72
-     - 134.35
-   * - max clock tree path, fast (ps)
-     - 81.38
-     - 87.13
-   * - setup slack, slow (ps)
-     - 40.1
-     - 36.3
-
-The rise of 6.63 ps at the slow corner and 5.75 ps at the fast one (ratio
-1.15) exceeds the model share of 3.00 ps, so all four copies count as
-changed. The step printed no message of the tool. Its log holds the
-warning ``STA-0363`` for ``clone_*_u_clk_half/Y``, a pattern of the mode
-SDCs that matches only the baseline's clone of the generated-clock buffer,
-as in the first part's tree step. The notes of ``rounds.tsv`` and
-``arrivals.tsv`` read::
-
-    # round 1: worst skew 20.65 ps, 76% of the bar, worst error of a re-solved instance 7.08 ps, largest move of a kept instance -0.25 ps u_link0 fast func late
-    # round 2: worst skew 11.50 ps, 43% of the bar, worst error of a re-solved instance 4.70 ps, largest move of a kept instance +0.00 ps none
-    # round 3: worst skew 15.30 ps, 57% of the bar, worst error of a re-solved instance 1.57 ps, largest move of a kept instance +0.00 ps none
-    # round 2 is applied
-    # skew slow func late 11.50 ps, bar 27.00 ps
-    # skew slow func early 4.80 ps, bar 27.00 ps
-    # skew fast func late 5.08 ps, bar 27.00 ps
-    # skew fast func early 3.33 ps, bar 27.00 ps
-
-The ``ref`` mode gave the same skew as ``func``. The rows of the five kept
-instances in ``arrivals.tsv`` are the same as in the first part's, and no
-instance is listed unfixable. The re-solved copies' rows at the slow
-corner in ``func`` on the late side (ps):
-
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - arrival
-     - insertion
-     - latency
-     - target
-     - error
-   * - ``u_crypto0``
-     - 576.21
-     - 134.35
-     - 710.56
-     - 715.08
-     - -4.52
-   * - ``u_crypto1``
-     - 579.93
-     - 134.35
-     - 714.28
-     - 716.49
-     - -2.20
-   * - ``u_crypto2``
-     - 583.73
-     - 134.35
-     - 718.08
-     - 719.33
-     - -1.25
-   * - ``u_crypto3``
-     - 576.58
-     - 134.35
-     - 710.93
-     - 715.58
-     - -4.65
-
-Every crypto copy hangs from the half-rate group start, so the whole
-half-rate group was planned again. The delta removes its 20 cells and 20
-nets and adds 18 cells and 18 nets. The 22 cells of the main group are
-kept with their change list lines. The
-reserve was planned again at its full size, on the same sites with the
-same masters under new names, so the rise was taken up by the branches'
-own pads. The half-rate group's cells by master:
-
-.. list-table::
-   :header-rows: 1
-
-   * - master
-     - first arrangement
-     - after the drop
-   * - BUFx24 (reserve)
-     - 1
-     - 1
-   * - BUFx8
-     - 1
-     - 1
-   * - BUFx4
-     - 9
-     - 9
-   * - HB4xp67
-     - 0
-     - 1
-   * - HB2xp67 (one in the reserve)
-     - 5
-     - 3
-   * - HB1xp67
+     - 44
+   * - the drop's baseline, seed 1, to extraction
+     - 4,856
+   * - ``estimate-fit-route``
      - 4
-     - 3
+   * - the incremental tree step
+     - 493
+   * - the incremental flow routed and judged
+     - 649
+   * - ``replay.tcl`` and ``replay_delta.tcl``
+     - 29 and 28
+   * - ``drop.tcl``
+     - 393
+   * - ``partial.tcl``
+     - 87
 
-The incremental flow's top was judged after repair, routing and extraction
-(``build/reduced/chip_a_drop/incremental/seed1/figures.tsv``), beside the
-first part's:
+The fit took 265 nets with wire on M6 or M7 of the drop's baseline route,
+four of them of the tree rule. The rise of 6.63 ps at the slow corner
+exceeds the model share of 3.00 ps, so all four copies count as changed,
+and ``partial.tcl`` stopped as it must::
 
-.. list-table::
-   :header-rows: 1
+    GCTS-8: u_crypto2 is not named in -instances, but its modeled insertion
+    delay differs from the previous plan's by +6.63 ps at corner slow (mode
+    func), more than the model share of 3.00 ps
 
-   * - figure
-     - first arrangement
-     - after the drop
-   * - skew, slow late and early (ps), bar 27.00 ps
-     - 18.73, 10.12
-     - 21.95, 13.32
-   * - skew, fast late and early (ps)
-     - 13.81, 9.98
-     - 14.71, 10.50
-   * - cross-partition hold violations
-     - 0
-     - 0
-   * - cross-partition setup WNS, slow ``func`` (ps)
-     - +163.32
-     - +163.34
-   * - trunk transition and capacitance violations
-     - 0
-     - 0
-   * - trunk capacitance, slow corner (fF)
-     - 178.46
-     - 176.46
-   * - placement legal, router DRC violations
-     - yes, 0
-     - yes, 0
-   * - total cell area (um2)
-     - 8,895.873
-     - 8,955.771
+The notes of ``rounds.tsv`` and ``arrivals.tsv`` read::
 
-The judge has no figure for the kept instances' arrivals. Compared row by
-row in ``judge/*.tsv`` of the two runs, their judged arrivals moved by at
-most 0.05 ps (``u_link2``, slow corner). The skew after extraction is
-10.45 ps above that on global routes, against 9.37 ps in the first part.
-The worst pair is the hub and ``u_crypto1`` at the slow corner.
+    # round 1: worst skew 40.66 ps, 151% of the bar, worst error of a re-solved instance 14.90 ps, largest move of a kept instance +0.91 ps u_link2 slow func late
+    # round 2: worst skew 27.72 ps, 103% of the bar, worst error of a re-solved instance 1.33 ps, largest move of a kept instance +0.91 ps u_link2 slow func late
+    # round 2 is applied
+    # skew slow func late 27.72 ps, bar 27.00 ps
+    # skew slow func early 18.47 ps, bar 27.00 ps
+    # skew fast func late 10.11 ps, bar 27.00 ps
+    # skew fast func early 6.28 ps, bar 27.00 ps
+    # balance band 3.86 ps, 56 of 72 rows outside it
 
-The partial list stopped before any edit::
-
-    Error: partial.tcl, 23 GCTS-8: u_crypto2 is not named in -instances, but its modeled insertion delay differs from the previous plan's by +6.63 ps at corner slow (mode func), more than the model share of 3.00 ps
-
-Not run: the drop case's own baseline and the tool from scratch on the
-drop's views (``judge-baseline-d``, ``tool-d``), so the bars of the drop
-case against its own baseline, the capacitance bar among them, are not
-judged here. The reduced drop's rise is small and lies below the ratio
-range of 1.3 to 2.1, so the example does not exercise the reserve, and
-nothing was run at full size.
+On global routes with the drop's figures the step planned 27.72 ps, over
+the bar, and the re-solved copies came within 0.3 ps of their targets at
+the slow corner in ``func`` on the late side. The judge measured 19.55 ps
+after routing and extraction (slow func late), with no cross-partition
+hold violation, +182.45 ps of setup slack at slow func, 176.69 fF of trunk
+capacitance and no router DRC violation. The delta removes 17 cells and
+adds 19. The skew on global routes and the judged one differ by 8.2 ps in
+the other direction from the first part's, which is the estimate's error
+on this top with figures fitted on four nets of the tree rule.
