@@ -1264,7 +1264,7 @@ The notes of ``rounds.tsv`` and ``arrivals.tsv`` read::
     # balance band 3.86 ps, 56 of 72 rows outside it
 
 On global routes with the drop's figures the step planned 27.72 ps, over
-the bar, and the re-solved copies came within 0.3 ps of their targets at
+the bar, and the re-solved copies came within 0.3 ps of the plan's latency at
 the slow corner in ``func`` on the late side. The judge measured 19.55 ps
 after routing and extraction (slow func late), with no cross-partition
 hold violation, +182.45 ps of setup slack at slow func, 176.69 fF of trunk
