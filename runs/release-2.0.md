@@ -310,3 +310,13 @@ The second arrangement's and the drop's tops passed signoff's placement,
 routing, electrical and equivalence items (tool and baseline of each, and
 both of the drop's tool tops), in `results-b` and `results-d` at commit
 5ecf951.
+
+`check-judge-bad` on the remaining extracted tops (seed 1, slow func,
+25 ps limit) passed on each, with the divider's output net clk_div_qn at:
+
+| top | clk_div_qn transition (ps) |
+|---|---|
+| second arrangement, tool | 41.98 |
+| drop, incremental | 42.02 |
+| drop, from scratch | 42.12 |
+| drop, baseline | 85.90 |
