@@ -320,3 +320,8 @@ both of the drop's tool tops), in `results-b` and `results-d` at commit
 | drop, incremental | 42.02 |
 | drop, from scratch | 42.12 |
 | drop, baseline | 85.90 |
+
+The first arrangement's DRC comparison at commit abc92af was started
+after its lvs and stopped by hand after 20 of its windows, so that the
+second arrangement's and the drop's comparisons, which ran at the same
+time on the same cores, could end first. It has not been made again.
