@@ -325,3 +325,39 @@ The first arrangement's DRC comparison at commit abc92af was started
 after its lvs and stopped by hand after 20 of its windows, so that the
 second arrangement's and the drop's comparisons, which ran at the same
 time on the same cores, could end first. It has not been made again.
+
+## DRC comparison of the second arrangement and the drop
+
+Both were streamed at commit abc92af, with every threshold flavor's LEF,
+and compared on one set of windows per case (152 for the second
+arrangement, 146 for the drop). No judged rule has an excess on any of
+the three tool tops, and VT.AUX.2, the one rule of the deck on the
+threshold layers, has no marker on any of them, the second arrangement's
+four SRAM-threshold trunk cells included.
+
+```
+== chip_b gresik against baseline
+own shapes: tool 311 vias, 0.984 mm, 644 shapes; baseline 251 vias, 1.557 mm, 482 shapes
+M4.S.3           stock       21      20       0       0    0.0000    0.0000     0.00     0.00  1 more
+M4.S.4           stock        7       6       0       0    0.0000    0.0000     0.00     0.00  1 more
+M5.S.5           stock       80      60       0       0    0.0000    0.0000     0.00     0.00  20 more
+V5.M6.AUX.2      stock     2299    2194      50      63    0.1608    0.2510    50.82    40.45  105 more, per mm
+PASS: no judged rule has more markers, or more per via or per mm on the tool's shapes, than the baseline; 24331 markers in 17 rules, 9 stock rules listed
+== chip_a_drop incremental against baseline
+own shapes: tool 206 vias, 0.759 mm, 420 shapes; baseline 237 vias, 1.184 mm, 454 shapes
+M4.S.3           stock        9       8       0       0    0.0000    0.0000     0.00     0.00  1 more
+M4.S.4           stock        1       0       0       0    0.0000    0.0000     0.00     0.00  1 more
+M5.S.5           stock       70      42       2       2    0.0097    0.0084     2.64     1.69  28 more, per via, per mm
+V5.M6.AUX.2      stock     1647    1488      34      34    0.1650    0.1435    44.82    28.71  159 more, per via, per mm
+PASS: no judged rule has more markers, or more per via or per mm on the tool's shapes, than the baseline; 25634 markers in 17 rules, 9 stock rules listed
+== chip_a_drop gresik against baseline
+own shapes: tool 239 vias, 0.760 mm, 493 shapes; baseline 237 vias, 1.184 mm, 454 shapes
+M4.S.3           stock        9       8       0       0    0.0000    0.0000     0.00     0.00  1 more
+M4.S.4           stock        1       0       0       0    0.0000    0.0000     0.00     0.00  1 more
+M5.S.5           stock       50      42       0       2    0.0000    0.0084     0.00     1.69  8 more
+V5.M6.AUX.2      stock     1587    1488      44      34    0.1841    0.1435    57.93    28.71  99 more, per via, per mm
+PASS: no judged rule has more markers, or more per via or per mm on the tool's shapes, than the baseline; 25562 markers in 17 rules, 8 stock rules listed
+```
+
+Their lvs, grid and well checks were still to run when this record was
+written.
