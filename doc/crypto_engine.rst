@@ -8,7 +8,8 @@ port, and the engine returns one result word per data word to the hub on
 the output port, in the order the data words were accepted. The engine runs
 on the half-rate clock and knows nothing of the main clock. Both ports are
 valid/ready handshakes that transfer at a rising edge of ``clk`` with valid
-and ready both high.
+and ready both high. A result stays on ``out_valid`` and ``out_data`` until
+it is taken or the engine is reset.
 
 The cipher is Speck, as defined in "The SIMON and SPECK Families of
 Lightweight Block Ciphers" (Beaulieu et al., 2013), in the section on Speck.
@@ -139,7 +140,8 @@ is written from its last word down to k0, so the Speck64/96 test key
 
 ``CONTEXT`` binds a context (0 to 255) to a key index and sets its counter.
 The counter is taken from the low ``min(CTR_W, DATA_W)`` bits of the payload
-word, and any higher counter bits are cleared.
+word, and any higher counter bits are cleared. Other bits of ``KEY`` and
+``CONTEXT`` payload words are ignored.
 
 ``DATA`` encrypts the words that follow it with the context's key and
 counter. Data word n of a context with counter c gives

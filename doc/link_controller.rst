@@ -40,7 +40,7 @@ Parameters
    * - ``TIMEOUT``
      - 1023
      - 1023
-     - cycles without acknowledge progress before a replay
+     - replay timer limit, in cycles
 
 The reduced values are ``REDUCED_PARAMS`` in ``tests/cases/link_ctrl/params.mk``.
 Illegal values stop elaboration.
@@ -120,7 +120,8 @@ ignored and counted as a fault.
 
 ``send`` is rewound to ``head`` on an accepted NAK and when the timer
 expires. The timer counts cycles while words are unacknowledged and restarts
-on every rewind and every acknowledge that moves ``head``. An acknowledge
+on every rewind and every acknowledge that moves ``head``. A timeout rewinds
+``send`` ``TIMEOUT + 1`` cycles after the timer's last restart. An acknowledge
 that passes ``send`` during a replay moves ``send`` up to n, because the
 slots behind n are free from then on.
 
@@ -156,6 +157,9 @@ been sent until the next word is delivered, and a lost NAK is recovered by
 the sender's timer. A pending NAK replaces a pending ACK. A request made in
 the same cycle as the issue stage sends the pending word stays pending.
 
+A far end that sends data words faster than the crypto engine takes them
+loses up to ``TIMEOUT`` cycles each time the receive buffer fills.
+
 Crypto port
 -----------
 
@@ -177,7 +181,7 @@ Four saturating counters, each ``DATA_W / 4`` bits wide, are sent to the hub
 as ``hub_data = {faults, replays, drops, crc_errors}``. The table lists them
 from the least significant field up. A message is loaded whenever a counter
 has changed since the last one, and ``hub_valid`` stays high until
-``hub_ready``.
+``hub_ready``. A reset clears the counters.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +206,9 @@ synchronizer's output resets the control registers, so the release is
 synchronous to ``clk``. The payload registers, the receive buffer and the
 SRAMs are not reset. While the block is in reset, ``tx_ready``,
 ``lane_tx_valid``, ``cry_valid`` and ``hub_valid`` are low and
-``lane_rx_valid`` is ignored. ``tx_ready`` first goes high at the third
-rising edge of ``clk`` after ``rst_n`` rises.
+``lane_rx_valid`` is ignored. The synchronizer output rises at the second
+rising edge of ``clk`` after ``rst_n`` rises, so the first lane word taken is
+the one sampled at the third. ``tx_ready`` first goes high at that third edge.
 
 A reset of the main clock domain discards the contents of the replay buffer,
 the receive buffer and the word waiting on the crypto port. Every word in flight is lost
