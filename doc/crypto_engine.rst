@@ -90,7 +90,7 @@ Ports
      - 1
      - toggles at every rising edge of ``clk`` once out of reset
 
-Every output comes from registers through at most one gate or multiplexer,
+Every output comes from registers through a few gates,
 and every input except ``rst_n`` goes straight to a register or to a
 two-entry buffer. ``in_ready`` does not depend on ``in_valid``, and
 ``out_valid`` does not depend on ``out_ready``.
@@ -185,7 +185,9 @@ Operation
 ---------
 
 A two-entry buffer sits behind each port, so that ``in_ready`` and
-``out_valid`` come from registers and a word can still pass every cycle.
+``out_valid`` come from registers and a word can still pass every cycle. Its
+write and read pointers are Gray-coded, so a push or a pop changes exactly
+one register and one that changes near an edge is taken whole or not at all.
 
 A ``DATA`` header for the context that is already selected starts streaming
 at once. Any other ``DATA`` header reads the context SRAM, which takes two
@@ -215,17 +217,24 @@ Reset
 
 ``rst_n`` clears two synchronizer registers asynchronously, and their output
 resets every control register of the engine. Assertion therefore takes
-effect at once, and release takes effect at the second rising edge of
-``clk`` after ``rst_n`` rises. While the engine is in reset ``in_ready`` and
-``out_valid`` are low and ``phase`` is low. ``phase`` first toggles at the
-third rising edge after ``rst_n`` rises. The first input transfer can
-complete at the fourth, because a main-clock partition sees no toggle ahead
-of the third edge and can't count a transfer there.
+effect at once inside the engine, and release takes effect at the second
+rising edge of ``clk`` after ``rst_n`` rises. The outputs towards the main
+clock follow a copy of the last synchronizer stage that has no clear, so
+they change only at rising edges of ``clk``. ``in_ready`` and ``out_valid``
+are low from the first or second rising edge after ``rst_n`` falls, and
+``phase`` from the edge after that. While the clock is stopped in reset, as
+in the test tops, they hold their values until the first edge after the
+release. At power-up they are unknown until the second rising edge in
+reset. ``phase`` first toggles at the third rising edge after ``rst_n``
+rises. The first input transfer can complete at the fourth, because a
+main-clock partition sees no toggle ahead of the third edge and can't count
+a transfer there.
 
 A reset alone has the following effect on work in flight:
 
 * Words in the input buffer, in the round pipeline and in the output buffer
-  are discarded, and no result is given for them.
+  are discarded, and no result is given for them. A word offered on either
+  port at the assertion may still be transferred, whole and once.
 * A command that was being received is abandoned. The next word after reset
   is taken as a header.
 * Both SRAMs keep their contents. A ``KEY`` or ``CONTEXT`` command cut by the
@@ -241,12 +250,13 @@ A reset alone has the following effect on work in flight:
 Phase output
 ------------
 
-``phase`` comes from a register that is cleared by the synchronized reset
-and inverted at every rising edge of ``clk`` after it. A main-clock partition
+``phase`` comes from a register that is inverted at every rising edge of
+``clk`` while the engine runs and cleared at every rising edge in reset, so
+it changes only at rising edges of ``clk``. A main-clock partition
 that registers ``phase`` finds the coincident edges from it, as described
 in Test blocks, section Handshakes between the two clocks. While the engine
-is in reset, ``phase`` stays low and no transfer with the engine can
-complete.
+is in reset, ``phase`` does not toggle, so no transfer with the engine
+completes after the one that may be under way at the assertion.
 
 Timing
 ------

@@ -41,6 +41,10 @@ All such paths are single-cycle in the main clock, so no multicycle path is
 declared. While a crypto engine is in reset its ``phase`` does not toggle,
 so no transfer can complete with it.
 
+A reset changes the outputs towards the other domain only at rising edges of
+the partition's own clock, at the first or second edge after the assertion,
+so a word offered at the assertion may still be taken, whole and once.
+
 Port budgets
 ------------
 

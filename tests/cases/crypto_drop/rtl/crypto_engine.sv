@@ -78,10 +78,15 @@ module crypto_engine #(
 
   assign running = reset_sync[1];
 
-  always_ff @(posedge clk or negedge running) begin
-    if (!running) phase <= 1'b0;
-    else          phase <= ~phase;
-  end
+  // ports towards the main clock
+  // They must change only at clk edges, also when rst_n asserts, so they
+  // follow run_q, a copy of the last synchronizer stage without the clear.
+  // It rises with running and falls at the first or second edge after rst_n.
+  logic run_q;
+
+  always_ff @(posedge clk) run_q <= reset_sync[0];
+
+  always_ff @(posedge clk) phase <= run_q ? ~phase : 1'b0;
 
   // input buffer
   logic              in_full;
@@ -91,7 +96,7 @@ module crypto_engine #(
 
   crypto_engine_fifo #(.WIDTH(DATA_W)) u_input (
     .clk        (clk),
-    .running    (running),
+    .run        (run_q),
     .push       (in_valid && in_ready),
     .push_data  (in_data),
     .pop        (command_pop),
@@ -103,10 +108,7 @@ module crypto_engine #(
   // no word is taken at the first edge out of reset, because that edge is
   // not marked by a phase toggle on the main-clock side
   logic opened;
-  always_ff @(posedge clk or negedge running) begin
-    if (!running) opened <= 1'b0;
-    else          opened <= 1'b1;
-  end
+  always_ff @(posedge clk) opened <= run_q;
 
   assign in_ready = opened && !in_full;
 
@@ -412,7 +414,7 @@ module crypto_engine #(
   // result buffer
   crypto_engine_fifo #(.WIDTH(DATA_W)) u_output (
     .clk        (clk),
-    .running    (running),
+    .run        (run_q),
     .push       (advance && result_valid),
     .push_data  (result_held),
     .pop        (out_valid && out_ready),
