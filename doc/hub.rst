@@ -260,11 +260,9 @@ Reset
 ``rst_n`` clears a two-register synchronizer asynchronously, and the
 synchronizer output (``run``) is the asynchronous reset of every control
 register. The release is synchronous, and ``run`` rises at the second
-rising edge of ``clk`` after ``rst_n`` rises. While ``run`` is low,
-``lnk_ready`` and ``tx_valid`` are low, so no port takes or offers a
-transfer. ``cry_ready`` has no clear and is cleared at each rising edge of
-``clk`` while ``run`` is low, so it falls at the first or second edge after
-``rst_n`` falls and never between two edges.
+rising edge of ``clk`` after ``rst_n`` rises. While ``run`` is low, ``lnk_ready``,
+``cry_ready`` and ``tx_valid`` are low, so no port takes or offers a
+transfer.
 
 A reset of the hub alone has these effects on traffic in flight.
 

@@ -79,14 +79,15 @@ module crypto_engine #(
   assign running = reset_sync[1];
 
   // ports towards the main clock
-  // They must change only at clk edges, also when rst_n asserts, so they
-  // follow run_q, a copy of the last synchronizer stage without the clear.
-  // It rises with running and falls at the first or second edge after rst_n.
+  // out_valid, out_data and phase change only at clk edges, also when rst_n
+  // asserts, so neither has a clear. The buffers follow run_q, a copy of the
+  // first synchronizer stage that rises with running. in_ready still falls
+  // at once, and the link takes it in one register.
   logic run_q;
 
   always_ff @(posedge clk) run_q <= reset_sync[0];
 
-  always_ff @(posedge clk) phase <= run_q ? ~phase : 1'b0;
+  always_ff @(posedge clk) phase <= running ? ~phase : 1'b0;
 
   // input buffer
   logic              in_full;
@@ -108,7 +109,10 @@ module crypto_engine #(
   // no word is taken at the first edge out of reset, because that edge is
   // not marked by a phase toggle on the main-clock side
   logic opened;
-  always_ff @(posedge clk) opened <= run_q;
+  always_ff @(posedge clk or negedge running) begin
+    if (!running) opened <= 1'b0;
+    else          opened <= 1'b1;
+  end
 
   assign in_ready = opened && !in_full;
 

@@ -85,25 +85,23 @@ module hub #(
     assign capture[i] = coincident && cry_valid[i] && cry_ready[i];
 `endif
 
-    always_ff @(posedge clk or negedge run)
-      if (!run)
-        slot_valid[i] <= 1'b0;
-      else if (capture[i])
-        slot_valid[i] <= 1'b1;
-      else if (grant[i])
-        slot_valid[i] <= 1'b0;
-
     // ready drops at an expected update edge that sees no toggle, so a
-    // stopped phase never leaves it high across a coincident edge.
-    // The reset clears it at an edge and not at once, so that the engine
-    // never sees it change between two main edges.
-    always_ff @(posedge clk)
-      if (!run)
-        cry_ready[i] <= 1'b0;
-      else if (update)
-        cry_ready[i] <= !slot_valid[i] || grant[i];
-      else if (!coincident)
-        cry_ready[i] <= 1'b0;
+    // stopped phase never leaves it high across a coincident edge
+    always_ff @(posedge clk or negedge run)
+      if (!run) begin
+        slot_valid[i] <= 1'b0;
+        cry_ready[i]  <= 1'b0;
+      end else begin
+        if (capture[i])
+          slot_valid[i] <= 1'b1;
+        else if (grant[i])
+          slot_valid[i] <= 1'b0;
+
+        if (update)
+          cry_ready[i] <= !slot_valid[i] || grant[i];
+        else if (!coincident)
+          cry_ready[i] <= 1'b0;
+      end
 
     always_ff @(posedge clk)
       if (capture[i])
