@@ -65,8 +65,10 @@ module link_ctrl #(
       parity[i] = ^data[16*i +: 16];
   endfunction
 
-  function automatic logic [COUNT_W-1:0] bump(input logic [COUNT_W-1:0] count, input logic event_seen);
-    return (event_seen && count != '1) ? count + 1'b1 : count;
+  function automatic logic [COUNT_W-1:0] bump(input logic [COUNT_W-1:0] count, input logic [1:0] events);
+    logic [COUNT_W:0] sum;
+    sum = (COUNT_W + 1)'(count) + (COUNT_W + 1)'(events);
+    return sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];
   endfunction
 
   // reset synchronizer
@@ -369,11 +371,16 @@ module link_ctrl #(
   // status counters
   logic [COUNT_W-1:0] crc_errors, drops, replays, faults;
   logic crc_error_seen, drop_seen, fault_seen;
+  logic [1:0] fault_events;
   logic status_dirty;
 
   assign crc_error_seen = rx_valid && !rx_good;
   assign drop_seen = rx_good && rx_kind == KIND_DATA && rx_distance == '0 && fifo_full;
-  assign fault_seen = rx_fault || (ack_valid && !ack_ok) || (d_valid && poison);
+
+  // a kind-00 word, an acknowledge outside the window and a parity error can
+  // fall in one cycle
+  assign fault_events = 2'(rx_fault) + 2'(ack_valid && !ack_ok) + 2'(d_valid && poison);
+  assign fault_seen = fault_events != '0;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -384,10 +391,10 @@ module link_ctrl #(
       status_dirty <= 1'b0;
       hub_valid <= 1'b0;
     end else begin
-      crc_errors <= bump(crc_errors, crc_error_seen);
-      drops <= bump(drops, drop_seen);
-      replays <= bump(replays, rewind);
-      faults <= bump(faults, fault_seen);
+      crc_errors <= bump(crc_errors, 2'(crc_error_seen));
+      drops <= bump(drops, 2'(drop_seen));
+      replays <= bump(replays, 2'(rewind));
+      faults <= bump(faults, fault_events);
       status_dirty <= crc_error_seen || drop_seen || rewind || fault_seen || (status_dirty && hub_valid);
       if (hub_valid && hub_ready) hub_valid <= 1'b0;
       else if (!hub_valid && status_dirty) hub_valid <= 1'b1;
