@@ -372,7 +372,7 @@ module link_ctrl #(
   logic [COUNT_W-1:0] crc_errors, drops, replays, faults;
   logic crc_error_seen, drop_seen, fault_seen;
   logic [1:0] fault_events;
-  logic status_dirty;
+  logic status_change, status_dirty;
 
   assign crc_error_seen = rx_valid && !rx_good;
   assign drop_seen = rx_good && rx_kind == KIND_DATA && rx_distance == '0 && fifo_full;
@@ -381,6 +381,10 @@ module link_ctrl #(
   // fall in one cycle
   assign fault_events = 2'(rx_fault) + 2'(ack_valid && !ack_ok) + 2'(d_valid && poison);
   assign fault_seen = fault_events != '0;
+
+  // a counter held at its maximum loads no message
+  assign status_change = (crc_error_seen && crc_errors != '1) || (drop_seen && drops != '1)
+                         || (rewind && replays != '1) || (fault_seen && faults != '1);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -395,7 +399,7 @@ module link_ctrl #(
       drops <= bump(drops, 2'(drop_seen));
       replays <= bump(replays, 2'(rewind));
       faults <= bump(faults, fault_events);
-      status_dirty <= crc_error_seen || drop_seen || rewind || fault_seen || (status_dirty && hub_valid);
+      status_dirty <= status_change || (status_dirty && hub_valid);
       if (hub_valid && hub_ready) hub_valid <= 1'b0;
       else if (!hub_valid && status_dirty) hub_valid <= 1'b1;
     end
