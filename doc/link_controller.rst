@@ -155,7 +155,8 @@ number minus ``expected``, modulo 256.
 Only one NAK is sent for each gap. A NAK request is ignored after a NAK has
 been sent until the next word is delivered, and a lost NAK is recovered by
 the sender's timer. A pending NAK replaces a pending ACK. A request made in
-the same cycle as the issue stage sends the pending word stays pending.
+the same cycle as the issue stage sends the pending word stays pending
+unless it is ignored.
 
 A far end that sends data words faster than the crypto engine takes them
 loses up to ``TIMEOUT`` cycles each time the receive buffer fills.

@@ -152,7 +152,9 @@ module link_ctrl #(
       nak_pending <= 1'b0;
     end else begin
       if (deliver) expected <= expected + 1'b1;
-      if (deliver) nak_sent <= 1'b0;
+      // a nak still pending at a delivery leaves with the new expected, so it
+      // stays counted as sent for the gap after the delivered word
+      if (deliver) nak_sent <= nak_pending && !ctrl_go;
       else if (nak_request) nak_sent <= 1'b1;
       // a request in the same cycle as a send wins, so no acknowledge is lost
       ack_pending <= (ack_pending && !ctrl_go) || ack_set || deliver;
