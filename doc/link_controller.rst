@@ -206,8 +206,10 @@ Reset
 synchronizer's output resets the control registers, so the release is
 synchronous to ``clk``. The payload registers, the receive buffer and the
 SRAMs are not reset. While the block is in reset, ``tx_ready``,
-``lane_tx_valid``, ``cry_valid`` and ``hub_valid`` are low and
-``lane_rx_valid`` is ignored. The synchronizer output rises at the second
+``lane_tx_valid`` and ``hub_valid`` are low and ``lane_rx_valid`` is
+ignored. ``cry_valid`` falls at the second rising edge of ``clk`` after
+``rst_n`` is asserted, so the crypto engine may still take a word offered at
+the assertion. The synchronizer output rises at the second
 rising edge of ``clk`` after ``rst_n`` rises, so the first lane word taken is
 the one sampled at the third. ``tx_ready`` first goes high at that third edge.
 

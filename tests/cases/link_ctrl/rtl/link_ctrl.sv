@@ -81,6 +81,15 @@ module link_ctrl #(
 
   assign reset_n = reset_sync[1];
 
+  // crypto port reset
+  // the registers behind the crypto port are cleared synchronously from this
+  // register without reset, so the engine sees an assertion only at a clock
+  // edge and never a torn word
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset_n;
+
   // receive stages
   logic line_valid, rx_valid, rx_crc_ok;
   logic [LANE_W-1:0] line_word, rx_word;
@@ -175,39 +184,44 @@ module link_ctrl #(
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       fifo_write <= '0;
-      fifo_read <= '0;
       fifo_count <= '0;
     end else begin
       if (deliver) fifo_write <= fifo_write + 1'b1;
-      if (fifo_pop) fifo_read <= fifo_read + 1'b1;
       fifo_count <= fifo_count + deliver - fifo_pop;
     end
+
+  // read side, cleared with the crypto port
+  always_ff @(posedge clk)
+    if (!reset_q) fifo_read <= '0;
+    else if (fifo_pop) fifo_read <= fifo_read + 1'b1;
 
   // crypto port
   // the port xor one registered copy of the phase is high in the cycle after
   // a coincident edge, so the strobe is taken one register later
   logic [2:0] phase_delay;
-  logic strobe, update, cry_done;
+  logic strobe, update, port_load, cry_done;
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) phase_delay <= '0;
-    else phase_delay <= {phase_delay[1:0], crypto_phase};
+  always_ff @(posedge clk)
+    phase_delay <= {phase_delay[1:0], crypto_phase};
 
   assign strobe = phase_delay[0] ^ phase_delay[1];
   assign update = phase_delay[1] ^ phase_delay[2];
-  assign fifo_pop = update && (!cry_valid || cry_done) && fifo_count != '0;
+  assign port_load = update && (!cry_valid || cry_done);
+  assign fifo_pop = port_load && fifo_count != '0;
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clk)
+    if (!reset_q) begin
       cry_valid <= 1'b0;
       cry_done <= 1'b0;
     end else begin
       cry_done <= strobe && cry_valid && cry_ready;
-      if (update && (!cry_valid || cry_done)) cry_valid <= fifo_count != '0;
+      if (port_load) cry_valid <= fifo_count != '0;
     end
 
+  // the load ignores the buffer count, which the reset clears at any time,
+  // so an assertion at a load cannot tear the word
   always_ff @(posedge clk)
-    if (fifo_pop) cry_data <= fifo[fifo_read];
+    if (port_load) cry_data <= fifo[fifo_read];
 
   // hub input
   logic hold_valid, hold_next, hub_take, new_go;
