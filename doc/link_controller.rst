@@ -155,7 +155,8 @@ number minus ``expected``, modulo 256.
 Only one NAK is sent for each gap. A NAK request is ignored after a NAK has
 been sent until the next word is delivered, and a lost NAK is recovered by
 the sender's timer. A pending NAK replaces a pending ACK. A request made in
-the same cycle as the issue stage sends the pending word stays pending.
+the same cycle as the issue stage sends the pending word stays pending
+unless it is ignored.
 
 A far end that sends data words faster than the crypto engine takes them
 loses up to ``TIMEOUT`` cycles each time the receive buffer fills.
@@ -205,8 +206,10 @@ Reset
 synchronizer's output resets the control registers, so the release is
 synchronous to ``clk``. The payload registers, the receive buffer and the
 SRAMs are not reset. While the block is in reset, ``tx_ready``,
-``lane_tx_valid``, ``cry_valid`` and ``hub_valid`` are low and
-``lane_rx_valid`` is ignored. The synchronizer output rises at the second
+``lane_tx_valid`` and ``hub_valid`` are low and ``lane_rx_valid`` is
+ignored. ``cry_valid`` falls at the second rising edge of ``clk`` after
+``rst_n`` is asserted, so the crypto engine may still take a word offered at
+the assertion. The synchronizer output rises at the second
 rising edge of ``clk`` after ``rst_n`` rises, so the first lane word taken is
 the one sampled at the third. ``tx_ready`` first goes high at that third edge.
 

@@ -65,8 +65,10 @@ module link_ctrl #(
       parity[i] = ^data[16*i +: 16];
   endfunction
 
-  function automatic logic [COUNT_W-1:0] bump(input logic [COUNT_W-1:0] count, input logic event_seen);
-    return (event_seen && count != '1) ? count + 1'b1 : count;
+  function automatic logic [COUNT_W-1:0] bump(input logic [COUNT_W-1:0] count, input logic [1:0] events);
+    logic [COUNT_W:0] sum;
+    sum = (COUNT_W + 1)'(count) + (COUNT_W + 1)'(events);
+    return sum[COUNT_W] ? '1 : sum[COUNT_W-1:0];
   endfunction
 
   // reset synchronizer
@@ -78,6 +80,15 @@ module link_ctrl #(
     else reset_sync <= {reset_sync[0], 1'b1};
 
   assign reset_n = reset_sync[1];
+
+  // crypto port reset
+  // the registers behind the crypto port are cleared synchronously from this
+  // register without reset, so the engine sees an assertion only at a clock
+  // edge and never a torn word
+  logic reset_q;
+
+  always_ff @(posedge clk)
+    reset_q <= reset_n;
 
   // receive stages
   logic line_valid, rx_valid, rx_crc_ok;
@@ -150,7 +161,9 @@ module link_ctrl #(
       nak_pending <= 1'b0;
     end else begin
       if (deliver) expected <= expected + 1'b1;
-      if (deliver) nak_sent <= 1'b0;
+      // a nak still pending at a delivery leaves with the new expected, so it
+      // stays counted as sent for the gap after the delivered word
+      if (deliver) nak_sent <= nak_pending && !ctrl_go;
       else if (nak_request) nak_sent <= 1'b1;
       // a request in the same cycle as a send wins, so no acknowledge is lost
       ack_pending <= (ack_pending && !ctrl_go) || ack_set || deliver;
@@ -171,39 +184,44 @@ module link_ctrl #(
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       fifo_write <= '0;
-      fifo_read <= '0;
       fifo_count <= '0;
     end else begin
       if (deliver) fifo_write <= fifo_write + 1'b1;
-      if (fifo_pop) fifo_read <= fifo_read + 1'b1;
       fifo_count <= fifo_count + deliver - fifo_pop;
     end
+
+  // read side, cleared with the crypto port
+  always_ff @(posedge clk)
+    if (!reset_q) fifo_read <= '0;
+    else if (fifo_pop) fifo_read <= fifo_read + 1'b1;
 
   // crypto port
   // the port xor one registered copy of the phase is high in the cycle after
   // a coincident edge, so the strobe is taken one register later
   logic [2:0] phase_delay;
-  logic strobe, update, cry_done;
+  logic strobe, update, port_load, cry_done;
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) phase_delay <= '0;
-    else phase_delay <= {phase_delay[1:0], crypto_phase};
+  always_ff @(posedge clk)
+    phase_delay <= {phase_delay[1:0], crypto_phase};
 
   assign strobe = phase_delay[0] ^ phase_delay[1];
   assign update = phase_delay[1] ^ phase_delay[2];
-  assign fifo_pop = update && (!cry_valid || cry_done) && fifo_count != '0;
+  assign port_load = update && (!cry_valid || cry_done);
+  assign fifo_pop = port_load && fifo_count != '0;
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clk)
+    if (!reset_q) begin
       cry_valid <= 1'b0;
       cry_done <= 1'b0;
     end else begin
       cry_done <= strobe && cry_valid && cry_ready;
-      if (update && (!cry_valid || cry_done)) cry_valid <= fifo_count != '0;
+      if (port_load) cry_valid <= fifo_count != '0;
     end
 
+  // the load ignores the buffer count, which the reset clears at any time,
+  // so an assertion at a load cannot tear the word
   always_ff @(posedge clk)
-    if (fifo_pop) cry_data <= fifo[fifo_read];
+    if (port_load) cry_data <= fifo[fifo_read];
 
   // hub input
   logic hold_valid, hold_next, hub_take, new_go;
@@ -369,11 +387,20 @@ module link_ctrl #(
   // status counters
   logic [COUNT_W-1:0] crc_errors, drops, replays, faults;
   logic crc_error_seen, drop_seen, fault_seen;
-  logic status_dirty;
+  logic [1:0] fault_events;
+  logic status_change, status_dirty;
 
   assign crc_error_seen = rx_valid && !rx_good;
   assign drop_seen = rx_good && rx_kind == KIND_DATA && rx_distance == '0 && fifo_full;
-  assign fault_seen = rx_fault || (ack_valid && !ack_ok) || (d_valid && poison);
+
+  // a kind-00 word, an acknowledge outside the window and a parity error can
+  // fall in one cycle
+  assign fault_events = 2'(rx_fault) + 2'(ack_valid && !ack_ok) + 2'(d_valid && poison);
+  assign fault_seen = fault_events != '0;
+
+  // a counter held at its maximum loads no message
+  assign status_change = (crc_error_seen && crc_errors != '1) || (drop_seen && drops != '1)
+                         || (rewind && replays != '1) || (fault_seen && faults != '1);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -384,11 +411,11 @@ module link_ctrl #(
       status_dirty <= 1'b0;
       hub_valid <= 1'b0;
     end else begin
-      crc_errors <= bump(crc_errors, crc_error_seen);
-      drops <= bump(drops, drop_seen);
-      replays <= bump(replays, rewind);
-      faults <= bump(faults, fault_seen);
-      status_dirty <= crc_error_seen || drop_seen || rewind || fault_seen || (status_dirty && hub_valid);
+      crc_errors <= bump(crc_errors, 2'(crc_error_seen));
+      drops <= bump(drops, 2'(drop_seen));
+      replays <= bump(replays, 2'(rewind));
+      faults <= bump(faults, fault_events);
+      status_dirty <= status_change || (status_dirty && hub_valid);
       if (hub_valid && hub_ready) hub_valid <= 1'b0;
       else if (!hub_valid && status_dirty) hub_valid <= 1'b1;
     end
