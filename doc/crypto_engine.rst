@@ -219,24 +219,22 @@ Reset
 
 ``rst_n`` clears two synchronizer registers asynchronously, and their output
 resets every control register of the engine. Assertion therefore takes
-effect at once inside the engine, and release takes effect at the second
-rising edge of ``clk`` after ``rst_n`` rises. The outputs towards the main
-clock follow a copy of the last synchronizer stage that has no clear, so
-they change only at rising edges of ``clk``. ``in_ready`` and ``out_valid``
-are low from the first or second rising edge after ``rst_n`` falls, and
-``phase`` from the edge after that. While the clock is stopped in reset, as
-in the test tops, they hold their values until the first edge after the
-release. At power-up they are unknown until the second rising edge in
-reset. ``phase`` first toggles at the third rising edge after ``rst_n``
-rises. The first input transfer can complete at the fourth, because a
-main-clock partition sees no toggle ahead of the third edge and can't count
-a transfer there.
+effect at once, and ``in_ready`` falls with it. ``out_valid``, ``out_data``
+and ``phase`` have no clear, so they change only at rising edges of ``clk``:
+``out_valid`` is low from the first or second rising edge after ``rst_n``
+falls, and ``phase`` from the first. While the clock is stopped in reset, as
+in the test tops, they hold their values. At power-up they are unknown until
+the first rising edge of ``clk``. Release takes effect at the second rising
+edge of ``clk`` after ``rst_n`` rises. ``phase`` first toggles at the third
+rising edge after ``rst_n`` rises. The first input transfer can complete at
+the fourth, because a main-clock partition sees no toggle ahead of the third
+edge and can't count a transfer there.
 
 A reset alone has the following effect on work in flight:
 
 * Words in the input buffer, in the round pipeline and in the output buffer
-  are discarded, and no result is given for them. A word offered on either
-  port at the assertion may still be transferred, whole and once.
+  are discarded, and no result is given for them, except that a result
+  offered at the assertion may still be taken, whole and once.
 * A command that was being received is abandoned. The next word after reset
   is taken as a header.
 * Both SRAMs keep their contents. A ``KEY`` or ``CONTEXT`` command cut by the
@@ -254,11 +252,11 @@ Phase output
 
 ``phase`` comes from a register that is inverted at every rising edge of
 ``clk`` while the engine runs and cleared at every rising edge in reset, so
-it changes only at rising edges of ``clk``. A main-clock partition
-that registers ``phase`` finds the coincident edges from it, as described
-in Test blocks, section Handshakes between the two clocks. While the engine
-is in reset, ``phase`` does not toggle, so no transfer with the engine
-completes after the one that may be under way at the assertion.
+it changes only at rising edges of ``clk``. A main-clock partition that
+registers ``phase`` finds the coincident edges from it, as described in Test
+blocks, section Handshakes between the two clocks. While the engine is in
+reset, ``phase`` does not toggle, so no transfer with the engine can
+complete after the edge at which ``in_ready`` is seen low.
 
 Timing
 ------

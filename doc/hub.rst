@@ -249,10 +249,9 @@ All paths are single-cycle in the main clock.
 One phase serves all crypto engines, which share the half-rate clock. When
 crypto engine 0 is reset its phase stops, and ``cry_ready`` of every engine
 falls at the next update edge. No transfer is then counted by the hub, and
-none can be completed by an engine that is still running. A phase register
-reset asynchronously from 1 to 0 in a strobe cycle looks like a toggle at a
-coincident edge. That toggle is ignored (``update`` requires ``coincident``
-low), so that ``cry_ready`` never changes at a coincident edge.
+none can be completed by an engine that is still running. A toggle seen in
+a strobe cycle is ignored (``update`` requires ``coincident`` low), so that
+``cry_ready`` never changes at a coincident edge.
 
 Reset
 -----

@@ -41,9 +41,13 @@ All such paths are single-cycle in the main clock, so no multicycle path is
 declared. While a crypto engine is in reset its ``phase`` does not toggle,
 so no transfer can complete with it.
 
-A reset changes the outputs towards the other domain only at rising edges of
-the partition's own clock, at the first or second edge after the assertion,
-so a word offered at the assertion may still be taken, whole and once.
+At a reset of either domain, a valid, data or ``phase`` output towards the
+other domain changes only at a rising edge of its partition's clock, so a
+word offered at the assertion may still be taken, whole and once. A ready
+output falls at once, and the receiving partition takes it in one register
+(the link's transfer register, or one bit of the engine's Gray-coded read
+pointer), so a transfer at that moment is counted on both sides or on
+neither.
 
 Port budgets
 ------------
