@@ -340,6 +340,23 @@ prints ``PASS``.
        resumes
    * - parity error injected into a replay buffer slot
      - the word is never delivered, nor any word after it
+   * - a third link controller, its line input driven word by word: an
+       acknowledge outside the window followed by a kind 00 word in the next
+       cycle, four times, and a replay parity error with either of them 1 to 6
+       cycles after the NAK that starts the replay
+     - a fault count of 8 for the four pairs and of 2 for each parity case
+   * - ``crc_errors`` and then ``drops`` brought to their maximum, followed by
+       20 more events 30 cycles apart (the full-size counters are preset to 15
+       below it)
+     - the maximum is reported, and no status message follows it
+   * - with a full window being replayed: word s, a word with a bad CRC, word
+       s+1, then word s+3 after 0 to 8 idle cycles
+     - exactly one NAK, numbered s+2, each time
+   * - ``rst_n`` asserted 3 ns after a rising edge while ``cry_valid`` is high
+       and words arrive from the line and the hub
+     - ``cry_valid`` and ``cry_data`` of every link controller change only at
+       rising edges of ``clk`` (checked for the whole run), and ``cry_valid``
+       is low after the second edge
 
 .. list-table::
    :header-rows: 1

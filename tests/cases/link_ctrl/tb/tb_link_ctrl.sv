@@ -297,6 +297,330 @@ module tb_link_ctrl;
       fail("far port active in reset");
   end
 
+  // crypto port outputs change only at rising edges of clk
+  realtime last_rise = 0.0;
+  bit port_timing = 0;
+
+  always @(posedge clk) last_rise = $realtime;
+
+  initial begin
+    repeat (2) @(posedge clk);
+    port_timing = 1;
+  end
+
+  task automatic off_edge(input string name);
+    if (port_timing && $realtime != last_rise)
+      fail($sformatf("%s changed %0.1f ns after a rising edge of clk", name, $realtime - last_rise));
+  endtask
+
+  always @(near_cry_valid) off_edge("near cry_valid");
+  always @(near_cry_data) off_edge("near cry_data");
+  always @(far_cry_valid) off_edge("far cry_valid");
+  always @(far_cry_data) off_edge("far cry_data");
+
+  // a third link controller whose line input is driven word by word
+  localparam int COUNT_MAX = (1 << COUNT_W) - 1;
+  localparam logic [1:0] KIND_DATA = 2'b01;
+  localparam logic [1:0] KIND_ACK = 2'b10;
+  localparam logic [1:0] KIND_NAK = 2'b11;
+
+  logic              lone_rst_n = 1'b0;
+  logic              lone_lane_rx_valid = 1'b0;
+  logic [LANE_W-1:0] lone_lane_rx_data = '0;
+  logic              lone_lane_tx_valid;
+  logic [LANE_W-1:0] lone_lane_tx_data;
+  logic              lone_phase = 1'b0;
+  logic              lone_cry_valid;
+  logic [DATA_W-1:0] lone_cry_data;
+  logic              lone_cry_ready = 1'b0;
+  logic              lone_hub_valid;
+  logic [DATA_W-1:0] lone_hub_data;
+  logic              lone_tx_valid = 1'b0;
+  logic [DATA_W-1:0] lone_tx_data = '0;
+  logic              lone_tx_ready;
+
+  link_ctrl #(.DATA_W(DATA_W), .WINDOW(WINDOW), .RX_DEPTH(RX_DEPTH), .TIMEOUT(TIMEOUT)) lone (
+    .clk, .rst_n(lone_rst_n),
+    .lane_rx_valid(lone_lane_rx_valid), .lane_rx_data(lone_lane_rx_data),
+    .lane_tx_valid(lone_lane_tx_valid), .lane_tx_data(lone_lane_tx_data),
+    .crypto_phase(lone_phase),
+    .cry_valid(lone_cry_valid), .cry_data(lone_cry_data), .cry_ready(lone_cry_ready),
+    .hub_valid(lone_hub_valid), .hub_data(lone_hub_data), .hub_ready(1'b1),
+    .tx_valid(lone_tx_valid), .tx_data(lone_tx_data), .tx_ready(lone_tx_ready)
+  );
+
+  always @(lone_cry_valid) off_edge("lone cry_valid");
+  always @(lone_cry_data) off_edge("lone cry_data");
+
+  // its own random numbers, so that the two-link steps see the same sequence
+  int lone_seed = 5;
+
+  function automatic logic [DATA_W-1:0] lone_payload();
+    logic [DATA_W-1:0] word;
+    for (int i = 0; i < DATA_W; i += 32) word[i +: 32] = $random(lone_seed);
+    return word;
+  endfunction
+
+  // crypto engine model with a fixed in_ready
+  bit lone_ready = 1;
+  int lone_taken = 0;
+
+  always @(posedge clk_half) begin
+    lone_phase <= !lone_phase;
+    lone_cry_ready <= lone_ready;
+    if (lone_cry_valid && lone_cry_ready) lone_taken++;
+  end
+
+  // hub source
+  int lone_tx_left = 0;
+
+  always @(posedge clk)
+    if (lone_tx_valid && lone_tx_ready) lone_tx_left--;
+
+  always @(negedge clk)
+    if (!lone_tx_valid || lone_tx_ready) begin
+      lone_tx_valid = lone_tx_left > 0;
+      lone_tx_data = lone_payload();
+    end
+
+  // status messages, naks and poisoned words sent
+  int lone_messages = 0;
+  logic [DATA_W-1:0] lone_status = '0;
+  int lone_nak_seq [$];
+  int lone_poisoned = 0;
+
+  function automatic logic [5:0] line_crc(input logic [1:0] kind, input logic [7:0] seq,
+                                          input logic [DATA_W-1:0] payload);
+    logic [DATA_W+9:0] message;
+    logic [5:0] crc;
+    message = {kind, seq, payload};
+    crc = '0;
+    for (int i = DATA_W + 9; i >= 0; i--)
+      crc = {crc[4:0], 1'b0} ^ ((crc[5] ^ message[i]) ? 6'h03 : 6'h00);
+    return crc;
+  endfunction
+
+  function automatic logic [LANE_W-1:0] line_word(input logic [1:0] kind, input logic [7:0] seq,
+                                                  input logic [DATA_W-1:0] payload);
+    return {kind, seq, line_crc(kind, seq, payload), payload};
+  endfunction
+
+  function automatic logic [LANE_W-1:0] data_word(input int seq);
+    return line_word(KIND_DATA, 8'(seq), lone_payload());
+  endfunction
+
+  function automatic logic [LANE_W-1:0] bad_word(input int seq);
+    return data_word(seq) ^ (LANE_W'(1) << DATA_W);
+  endfunction
+
+  always @(posedge clk) begin
+    if (lone_hub_valid) begin
+      lone_status <= lone_hub_data;
+      lone_messages++;
+    end
+    if (lone_lane_tx_valid && lone_lane_tx_data[LANE_W-1 -: 2] == KIND_NAK)
+      lone_nak_seq.push_back(int'(lone_lane_tx_data[LANE_W-3 -: 8]));
+    if (lone_lane_tx_valid && lone_lane_tx_data[DATA_W +: 6] != line_crc(
+          lone_lane_tx_data[LANE_W-1 -: 2], lone_lane_tx_data[LANE_W-3 -: 8], lone_lane_tx_data[DATA_W-1:0]))
+      lone_poisoned++;
+  end
+
+  task automatic lone_drive(input logic valid, input logic [LANE_W-1:0] word);
+    @(negedge clk);
+    lone_lane_rx_valid = valid;
+    lone_lane_rx_data = word;
+  endtask
+
+  task automatic lone_idle(input int cycles);
+    repeat (cycles) lone_drive(1'b0, '0);
+  endtask
+
+  task automatic lone_reset();
+    @(negedge clk);
+    lone_rst_n = 1'b0;
+    lone_tx_left = 0;
+    lone_tx_valid = 1'b0;
+    lone_ready = 1;
+    lone_idle(4);
+    lone_rst_n = 1'b1;
+    lone_idle(6);
+    lone_messages = 0;
+    lone_status = '0;
+    lone_poisoned = 0;
+  endtask
+
+  // two fault events in consecutive cycles count twice
+  task automatic lone_faults();
+    lone_reset();
+    repeat (4) begin
+      lone_drive(1'b1, line_word(KIND_ACK, 8'(0 - 9), '0));
+      lone_drive(1'b1, line_word(2'b00, 8'($random(lone_seed)), lone_payload()));
+      lone_idle(20);
+    end
+    lone_idle(20);
+    if (field(lone_status, 3) != 8)
+      fail($sformatf("faults: 4 acknowledges outside the window, each followed by a kind 00 word, give a fault count of %0d, expected 8",
+                     field(lone_status, 3)));
+
+    // a replay word that fails parity, with a kind 00 word or an acknowledge
+    // outside the window at each distance from the nak that starts the replay
+    for (int with_ack = 0; with_ack < 2; with_ack++)
+      for (int distance = 1; distance <= 6; distance++) begin
+        logic [33:0] flipped;
+        string other;
+        other = with_ack ? "an acknowledge outside the window" : "a kind 00 word";
+        lone_reset();
+        lone_tx_left = 4;
+        lone_idle(20);
+        flipped = lone.bank[0].ram.mem[0];
+        flipped[0] = !flipped[0];
+        lone.bank[0].ram.mem[0] = flipped;
+        lone_drive(1'b1, line_word(KIND_NAK, 8'd0, '0));
+        lone_idle(distance - 1);
+        if (with_ack) lone_drive(1'b1, line_word(KIND_ACK, 8'(0 - 9), '0));
+        else lone_drive(1'b1, line_word(2'b00, 8'($random(lone_seed)), lone_payload()));
+        lone_idle(40);
+        if (lone_poisoned != 1)
+          fail($sformatf("faults: %0d poisoned replay words sent, expected 1", lone_poisoned));
+        if (field(lone_status, 3) != 2)
+          fail($sformatf("faults: a parity error and %s %0d cycles after the nak give a fault count of %0d, expected 2",
+                         other, distance, field(lone_status, 3)));
+      end
+    $display("consecutive faults: done at cycle %0d", cycle);
+  endtask
+
+  // a counter held at its maximum sends no status message
+  task automatic lone_saturation();
+    int messages_before;
+
+    // the full-size counters are preset through the hierarchy to spare 65,520 words
+    lone_reset();
+    if (COUNT_MAX > 15) begin
+      force lone.crc_errors = COUNT_W'(COUNT_MAX - 15);
+      lone_idle(1);
+      release lone.crc_errors;
+    end
+    repeat (15) lone_drive(1'b1, bad_word(0));
+    lone_idle(30);
+    if (field(lone_status, 0) != COUNT_MAX)
+      fail($sformatf("saturation: crc_errors reported as %0d, expected %0d", field(lone_status, 0), COUNT_MAX));
+    messages_before = lone_messages;
+    repeat (20) begin
+      lone_drive(1'b1, bad_word(0));
+      lone_idle(29);
+    end
+    if (lone_messages != messages_before)
+      fail($sformatf("saturation: %0d status messages for 20 bad words with crc_errors at %0d, expected none",
+                     lone_messages - messages_before, COUNT_MAX));
+
+    // receive buffer filled, then in-order words dropped
+    lone_reset();
+    lone_ready = 0;
+    for (int seq = 0; seq <= RX_DEPTH; seq++) begin
+      lone_drive(1'b1, data_word(seq));
+      lone_idle(3);
+    end
+    lone_idle(10);
+    if (COUNT_MAX > 15) begin
+      force lone.drops = COUNT_W'(COUNT_MAX - 15);
+      lone_idle(1);
+      release lone.drops;
+    end
+    repeat (15) lone_drive(1'b1, data_word(RX_DEPTH + 1));
+    lone_idle(30);
+    if (field(lone_status, 1) != COUNT_MAX)
+      fail($sformatf("saturation: drops reported as %0d, expected %0d", field(lone_status, 1), COUNT_MAX));
+    messages_before = lone_messages;
+    repeat (20) begin
+      lone_drive(1'b1, data_word(RX_DEPTH + 1));
+      lone_idle(29);
+    end
+    if (lone_messages != messages_before)
+      fail($sformatf("saturation: %0d status messages for 20 dropped words with drops at %0d, expected none",
+                     lone_messages - messages_before, COUNT_MAX));
+    lone_ready = 1;
+    lone_idle(4 * RX_DEPTH + 20);
+    $display("saturated counters: done at cycle %0d", cycle);
+  endtask
+
+  // one nak for each gap, with the transmit side replaying a full window so
+  // that control words wait for their turn
+  task automatic lone_one_nak();
+    int seq;
+
+    lone_reset();
+    lone_tx_left = WINDOW + 1;
+    for (int waited = 0; waited < 20 * WINDOW && lone.unacked != WINDOW; waited++) @(posedge clk);
+    if (lone.unacked != WINDOW)
+      fail($sformatf("one nak per gap: %0d words unacknowledged, expected a full window", lone.unacked));
+    seq = 0;
+    for (int distance = 0; distance <= 8; distance++) begin
+      string sent;
+      do @(posedge clk); while (!lone.timeout);
+      lone_nak_seq.delete();
+      lone_drive(1'b1, data_word(seq));
+      lone_drive(1'b1, bad_word(seq + 1));
+      lone_drive(1'b1, data_word(seq + 1));
+      lone_idle(distance);
+      lone_drive(1'b1, data_word(seq + 3));
+      lone_idle(30);
+      sent = "";
+      foreach (lone_nak_seq[i]) sent = {sent, $sformatf(" %0d", lone_nak_seq[i])};
+      if (lone_nak_seq.size() != 1 || lone_nak_seq[0] != (seq + 2) % 256)
+        fail($sformatf("one nak per gap, d = %0d: naks sent%s, expected one nak %0d",
+                       distance, sent, (seq + 2) % 256));
+      lone_drive(1'b1, data_word(seq + 2));
+      lone_drive(1'b1, data_word(seq + 3));
+      lone_idle(10);
+      seq += 4;
+    end
+    $display("one nak per gap: done at cycle %0d", cycle);
+  endtask
+
+  // reset asserted between rising edges while cry_valid is high
+  task automatic lone_reset_crossing();
+    lone_reset();
+    lone_ready = 0;
+    lone_tx_left = 40;
+    for (int seq = 0; seq < 3; seq++) begin
+      lone_drive(1'b1, data_word(seq));
+      lone_idle(1);
+    end
+    lone_idle(10);
+    fork
+      for (int seq = 3; seq < 8; seq++) begin
+        lone_drive(1'b1, data_word(seq));
+        lone_idle(1);
+      end
+      begin
+        repeat (3) @(posedge clk);
+        #3;
+        if (lone_cry_valid !== 1'b1) fail("reset crossing: cry_valid low before the reset");
+        lone_rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #1;
+        if (lone_cry_valid !== 1'b0)
+          fail("reset crossing: cry_valid still high after the second rising edge in reset");
+      end
+    join
+    lone_idle(6);
+    lone_rst_n = 1'b1;
+    lone_ready = 1;
+    lone_idle(20);
+    $display("reset crossing: done at cycle %0d", cycle);
+  endtask
+
+  bit lone_done = 0;
+
+  initial begin
+    lone_idle(4);
+    lone_faults();
+    lone_saturation();
+    lone_one_nak();
+    lone_reset_crossing();
+    lone_done = 1;
+  end
+
   task automatic run(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -473,6 +797,7 @@ module tb_link_ctrl;
     run(2000);
     drain("after parity error", 2000);
 
+    wait (lone_done);
     errors += near_crypto.errors + far_crypto.errors;
     $display("sent %0d and %0d words, line dropped %0d and corrupted %0d, far sent %0d naks,",
              near_sent, far_sent, outbound.dropped + inbound.dropped,
