@@ -319,6 +319,12 @@ The testbench checks the following:
   stored counter lies between the last result delivered and the last word
   sent, and that a word held valid across the release is taken at the third
   edge, the first at which ``in_ready`` is high
+* a fifth reset asserted between clock edges while a result is offered and
+  an input word is offered with ``in_ready`` high, ``in_valid`` held to the
+  next edge, after which ``in_ready``, ``out_valid`` and ``phase`` must be
+  low from the second edge, and for the whole run that ``in_ready``,
+  ``out_valid``, ``out_data`` and ``phase`` change only at rising edges of
+  ``clk``
 
 .. list-table::
    :header-rows: 1

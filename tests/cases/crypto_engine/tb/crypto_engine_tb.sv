@@ -164,6 +164,23 @@ module crypto_engine_tb;
     last_phase     = phase;
   end
 
+  // outputs towards the main clock change only at rising edges of clk
+  realtime last_rise = 0.0;
+
+  always @(posedge clk) last_rise = $realtime;
+
+  task automatic off_edge(input string name);
+    if (checking && $realtime != last_rise) begin
+      $display("ERROR %0t: %s changed %0.2f ns after a rising edge of clk", $time, name, $realtime - last_rise);
+      errors++;
+    end
+  endtask
+
+  always @(in_ready) off_edge("in_ready");
+  always @(out_valid) off_edge("out_valid");
+  always @(out_data) off_edge("out_data");
+  always @(phase) off_edge("phase");
+
   // stimulus
   function automatic data_t random_data();
     data_t value;
@@ -283,6 +300,10 @@ module crypto_engine_tb;
     in_valid <= 1'b0;
     clear_expected();
     repeat (hold_cycles) @(posedge clk);
+    resync_counters();
+  endtask
+
+  task automatic resync_counters();
     foreach (context_known[c]) begin
       if (context_known[c]) begin
         counter_t stored, sent_span, stored_span;
@@ -492,6 +513,46 @@ module crypto_engine_tb;
     in_idle_percent = 20;
     out_ready_percent = 60;
     random_traffic(20);
+    wait_drained(20000);
+
+    // reset between edges with a result and an input word offered. in_valid
+    // stays high until the next edge, as from a link that clears it at its own edge
+    in_idle_percent = 0;
+    out_ready_percent = 0;
+    fork
+      data_burst(0, 64);
+      begin
+        int cycles;
+        cycles = 0;
+        do begin
+          @(posedge clk);
+          #(PERIOD * 0.3);
+          cycles++;
+        end while (!(in_valid && in_ready && out_valid) && cycles < 5000);
+      end
+    join_any
+    disable fork;
+    if (!(in_valid && in_ready && out_valid)) begin
+      $display("ERROR %0t: engine not offering a result and taking an input word when reset asserts", $time);
+      errors++;
+    end
+    rst_n = 1'b0;
+    clear_expected();
+    @(posedge clk);
+    in_valid <= 1'b0;
+    @(posedge clk);
+    #(PERIOD * 0.1);
+    if (in_ready !== 1'b0 || out_valid !== 1'b0 || phase !== 1'b0) begin
+      $display("ERROR %0t: second edge in reset leaves in_ready %b out_valid %b phase %b",
+               $time, in_ready, out_valid, phase);
+      errors++;
+    end
+    repeat (2) @(posedge clk);
+    resync_counters();
+    out_ready_percent = 70;
+    release_with_access(header(2'd3, 7, 0));
+    data_words(0, 8);
+    random_traffic(5);
     wait_drained(20000);
 
     if (results < 1000) begin
