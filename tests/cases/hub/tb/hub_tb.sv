@@ -291,6 +291,21 @@ module hub_tb;
       stalls++;
   end
 
+  // cry_ready changes only at rising edges of clk
+  realtime last_rise = 0.0;
+  bit      port_timing = 1'b0;
+
+  always @(posedge clk) last_rise = $realtime;
+
+  initial begin
+    repeat (2) @(posedge clk);
+    port_timing = 1'b1;
+  end
+
+  always @(cry_ready)
+    if (port_timing && $realtime != last_rise)
+      error($sformatf("cry_ready changed to %b %0.1f ns after a rising edge of clk", cry_ready, $realtime - last_rise));
+
   // round-robin bound
   int passed_over [NSRC];
   int most_passed = 0;
@@ -456,6 +471,49 @@ module hub_tb;
              route_writes, routed, defaulted, discarded, stalls, cycle);
     $display("a waiting source was passed over at most %0d times", most_passed);
     $display("shortest latency from input to tx transfer %0d cycles", fastest);
+
+    // hub reset between edges while cry_ready is high. an engine can still
+    // complete a transfer at the edges right after it, and that word is
+    // discarded with the rest
+    traffic(WORDS / 3);
+    repeat (100) @(posedge clk);
+    link_mode[0] = IDLE;
+    while (lnk_valid[0])
+      @(posedge clk);
+    begin
+      int waited;
+      int discarded_before;
+      discarded_before = discarded;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #3;
+        waited++;
+      end while (cry_ready === '0 && waited < 200);
+      if (cry_ready === '0)
+        error("reset crossing: cry_ready never high in traffic");
+      rst_n = 1'b0;
+      hub_reset_model();
+      repeat (2) @(posedge clk);
+      #1;
+      if (cry_ready !== '0)
+        error($sformatf("reset crossing: cry_ready %b after the second rising edge in reset", cry_ready));
+      repeat (2) @(posedge clk);
+      hub_reset_model();
+      release_with_route(2);
+      link_mode[0] = TRAFFIC;
+      wait_idle();
+      for (int l = 0; l < NLINK; l++)
+        tx_mode[l] = ALWAYS;
+      repeat (100) @(posedge clk);
+      for (int l = 0; l < NLINK; l++)
+        for (int s = 0; s < NSRC; s++)
+          if (tail[l*NSRC+s] != head[l*NSRC+s])
+            error($sformatf("reset crossing: tx %0d never delivered %0d words from source %0d",
+                            l, tail[l*NSRC+s] - head[l*NSRC+s], s));
+      $display("reset crossing: %0d words discarded, %0d cycles", discarded - discarded_before, cycle);
+    end
+
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");
