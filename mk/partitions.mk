@@ -21,6 +21,7 @@ PARTITION_SDC_hub_b := tests/cases/hub/flow/constraints.sdc
 partition_master = $(or $(PARTITION_MASTER_$(1)),$(1))
 
 .PHONY: partitions partitions-second check-views-bad check-reset check-reset-bad \
+	check-crossing check-crossing-second check-crossing-bad \
 	$(addprefix partition-,$(PARTITIONS) $(PARTITIONS_SECOND))
 
 partitions: $(PARTITION_VIEWS)
@@ -115,6 +116,27 @@ check-reset:
 	    echo "check-reset: $$name failed, see $$out/check.log" >&2; status=1; fi; \
 	done; exit $$status
 
+# reset crossings of the hardened partitions
+# An output towards the other clock domain may change only at an edge of the
+# partition's own clock, so no timed path may run from rst_n to it once the
+# preset and clear arcs are timed. The outputs are listed in CROSSING_LIST.
+CROSSING_CHECK = openroad -no_init -no_splash -exit $(PARTITION_FLOW)/check_crossing.tcl
+CROSSING_LIST := $(PARTITION_FLOW)/crossing_outputs.txt
+CROSSING_PARTITIONS = $(PARTITIONS)
+
+check-crossing-second: CROSSING_PARTITIONS = $(PARTITIONS_SECOND)
+
+check-crossing check-crossing-second:
+	@status=0; for pair in $(foreach name,$(CROSSING_PARTITIONS),$(name):$(call partition_master,$(name))); do \
+	  name=$${pair%%:*}; master=$${pair#*:}; out=$(PARTITION_BUILD)/$$name/crossing_check; mkdir -p $$out; \
+	  CROSSING_NAME=$$name CROSSING_LIST=$(CROSSING_LIST) \
+	    CROSSING_DESIGN=$(PARTITION_BUILD)/$$name/results/asap7/$$master/base/6_final.odb \
+	    $(CROSSING_CHECK) > $$out/check.log 2>&1; \
+	  code=$$?; grep '^check_crossing:' $$out/check.log; \
+	  if [ $$code -ne 0 ] || ! grep -q "^check_crossing: $$name passed" $$out/check.log; then \
+	    echo "$@: $$name failed, see $$out/check.log" >&2; status=1; fi; \
+	done; exit $$status
+
 # bad inputs
 # Each check must fail on its bad input with its own message. A crash or a
 # parse error does not count.
@@ -151,5 +173,21 @@ check-reset-bad:
 	  grep '^check_reset: FAIL' $$log; \
 	done
 	@echo "check-reset-bad: both bad netlists refused"
+
+# The valid register is cleared by the synchronizer and the data register has
+# no reset, so exactly the path to cry_valid must be found.
+CROSSING_BAD := tests/cases/crossing-bad
+
+check-crossing-bad:
+	@mkdir -p $(BUILD)/crossing-bad
+	@log=$(BUILD)/crossing-bad/clear_output.log; \
+	if CROSSING_NAME=clear_output CROSSING_DESIGN=$(CROSSING_BAD)/clear_output.v \
+	    CROSSING_LIST=$(CROSSING_BAD)/crossing_outputs.txt $(CROSSING_CHECK) > $$log 2>&1; then \
+	  echo "check-crossing-bad: clear_output passed" >&2; exit 1; fi; \
+	grep -qx 'check_crossing: FAIL clear_output path rst_n -> sync1_reg/RESETN -> valid_reg/RESETN -> cry_valid' $$log && \
+	  [ "$$(grep -c '^check_crossing: FAIL' $$log)" -eq 1 ] || \
+	  { echo "check-crossing-bad: clear_output failed for another reason, see $$log" >&2; exit 1; }; \
+	grep '^check_crossing: FAIL' $$log
+	@echo "check-crossing-bad: the output cleared from the synchronizer refused"
 
 .PRECIOUS: $(PARTITION_BUILD)/%/flow.stamp $(PARTITION_BUILD)/%/views.stamp $(PARTITION_BUILD)/%/flow.done
