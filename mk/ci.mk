@@ -46,7 +46,8 @@ ci-partitions:
 # first when the dependents come from pattern rules too.
 ci-flow: ci-partitions ci-engine
 	$(CI_STAGE) top $(MAKE) --no-print-directory $(CI_REDUCED) CI_TOP=1 -j 6 -k \
-	  check-reset check-reset-bad check-sdc check-sdc-bad check-top-bad calibration-bad judge-tool-a branch-diff-a \
+	  check-reset check-reset-bad check-crossing check-crossing-bad check-sdc check-sdc-bad check-top-bad \
+	  calibration-bad judge-tool-a branch-diff-a \
 	  build/reduced/chip_a/baseline/seed1/figures.tsv check-judge-bad check-trunk-bad estimate-check-bad
 
 # Detailed routing gave byte-identical reduced tops on 4 and 6 threads, so
