@@ -1062,6 +1062,15 @@ on a netlist that also samples ``rst_n`` at a data pin and on one with a
 single-register synchronizer. The half-rate reset also sets the divider,
 where recovery and removal are checked.
 
+``make check-crossing`` times each partition's final database with
+OpenSTA's preset and clear arcs enabled (``sta_preset_clear_arcs_enabled``)
+and fails on any path from ``rst_n`` to an output towards the other clock
+domain, because such an output may change only at an edge of its own
+partition's clock, reset assertion included. ``make check-crossing-second``
+runs it on ``hub_b`` and the drop, and ``make check-crossing-bad`` must see
+it fail on a netlist whose output register is cleared from the reset
+synchronizer.
+
 Algorithm
 ---------
 
