@@ -1064,12 +1064,17 @@ where recovery and removal are checked.
 
 ``make check-crossing`` times each partition's final database with
 OpenSTA's preset and clear arcs enabled (``sta_preset_clear_arcs_enabled``)
-and fails on any path from ``rst_n`` to an output towards the other clock
-domain, because such an output may change only at an edge of its own
-partition's clock, reset assertion included. ``make check-crossing-second``
-runs it on ``hub_b`` and the drop, and ``make check-crossing-bad`` must see
-it fail on a netlist whose output register is cleared from the reset
-synchronizer.
+and fails on any path from ``rst_n`` to a valid, data or phase output
+towards the other clock domain, because such an output may change only at
+an edge of its own partition's clock, reset assertion included. A ready
+output falls at once, so the check also bounds the registers that take each
+ready input from the other domain (one in the link controller, the two bits
+of the Gray-coded read pointer in the crypto engine). The rules are listed in
+``flow/partition/crossing_outputs.txt``. ``make check-crossing-second`` runs
+it on ``hub_b`` and the drop, and ``make check-crossing-bad`` must see it
+fail on a netlist whose output register is cleared from the reset
+synchronizer and whose ready input is taken in two registers. The Gray code
+itself is not checked on the netlist.
 
 Algorithm
 ---------

@@ -12,8 +12,7 @@ asynchronous and release is synchronous to ``clk``. The top's hold exception
 on the paths into ``rst_n`` rests on this synchronizer, and its structure is
 checked on the hardened partitions as described in the gresik-cts
 specification, section Test tops. The same section describes a timed check
-that no path runs from ``rst_n`` to an output towards the other clock
-domain.
+of the outputs towards the other clock domain at a reset assertion.
 
 Handshakes between the two clocks
 ---------------------------------

@@ -175,7 +175,8 @@ check-reset-bad:
 	@echo "check-reset-bad: both bad netlists refused"
 
 # The valid register is cleared by the synchronizer and the data register has
-# no reset, so exactly the path to cry_valid must be found.
+# no reset, so exactly the path to cry_valid must be found. The ready input
+# is taken in two registers, one of them outside the listed pattern.
 CROSSING_BAD := tests/cases/crossing-bad
 
 check-crossing-bad:
@@ -185,9 +186,10 @@ check-crossing-bad:
 	    CROSSING_LIST=$(CROSSING_BAD)/crossing_outputs.txt $(CROSSING_CHECK) > $$log 2>&1; then \
 	  echo "check-crossing-bad: clear_output passed" >&2; exit 1; fi; \
 	grep -qx 'check_crossing: FAIL clear_output path rst_n -> sync1_reg/RESETN -> valid_reg/RESETN -> cry_valid' $$log && \
-	  [ "$$(grep -c '^check_crossing: FAIL' $$log)" -eq 1 ] || \
+	  grep -q '^check_crossing: FAIL clear_output input cry_ready reaches 2 registers' $$log && \
+	  [ "$$(grep -c '^check_crossing: FAIL' $$log)" -eq 3 ] || \
 	  { echo "check-crossing-bad: clear_output failed for another reason, see $$log" >&2; exit 1; }; \
 	grep '^check_crossing: FAIL' $$log
-	@echo "check-crossing-bad: the output cleared from the synchronizer refused"
+	@echo "check-crossing-bad: the output cleared from the synchronizer and the ready taken twice refused"
 
 .PRECIOUS: $(PARTITION_BUILD)/%/flow.stamp $(PARTITION_BUILD)/%/views.stamp $(PARTITION_BUILD)/%/flow.done

@@ -15,16 +15,27 @@ if {![file exists $list]} {
 }
 set stream [open $list]
 set outputs {}
+set once {}
 set listed 0
 foreach line [split [read $stream] "\n"] {
   set line [string trim [regsub {#.*} $line ""]]
   if {$line eq "" || [lindex $line 0] ne $name} { continue }
   incr listed
-  set outputs [lrange $line 1 end]
+  switch -- [lindex $line 1] {
+    edge    { lappend outputs {*}[lrange $line 2 end] }
+    once    {
+      if {[llength $line] ni {4 5} || ![string is integer -strict [lindex $line 3]]} {
+        stop "has an unreadable line in $list: $line"
+      }
+      lappend once [lrange $line 2 end]
+    }
+    none    {}
+    default { stop "has an unreadable line in $list: $line" }
+  }
 }
 close $stream
-if {$listed != 1 || [llength $outputs] == 0} {
-  stop "has $listed entries in $list, expected one with its outputs"
+if {$listed == 0} {
+  stop "has no entry in $list"
 }
 
 if {![file exists $design]} {
@@ -95,10 +106,12 @@ foreach output $outputs {
     }
   }
 }
-if {$bits eq ""} {
+if {$outputs ne "" && $bits eq ""} {
   stop "has none of its crossing outputs"
 }
-set_output_delay 0 -clock clk $bits
+if {$bits ne ""} {
+  set_output_delay 0 -clock clk $bits
+}
 
 # paths through preset and clear arcs
 # The timer skips these arcs by default, so a reset assertion reaches no
@@ -145,9 +158,13 @@ if {!$timed} {
 
 # rst_n to the crossing outputs
 set reported {}
-foreach path_end [find_timing_paths -from [get_ports rst_n] -to $bits -path_delay max \
-                    -group_path_count [expr {8 * [llength $bits]}] -endpoint_path_count 8 \
-                    -unique_paths_to_endpoint] {
+set paths {}
+if {$bits ne ""} {
+  set paths [find_timing_paths -from [get_ports rst_n] -to $bits -path_delay max \
+               -group_path_count [expr {8 * [llength $bits]}] -endpoint_path_count 8 \
+               -unique_paths_to_endpoint]
+}
+foreach path_end $paths {
   set steps [list rst_n]
   foreach pin [clear_pins [$path_end path]] {
     lappend steps [get_full_name $pin]
@@ -159,8 +176,56 @@ foreach path_end [find_timing_paths -from [get_ports rst_n] -to $bits -path_dela
   fail "path $line"
 }
 
+# ready inputs that the other domain drops at once
+# Each must be taken in as few registers as listed, all of one pointer or
+# one transfer register, so that a transfer at the assertion is seen whole.
+set taken {}
+foreach rule $once {
+  lassign $rule input most pattern
+  if {$pattern eq ""} { set pattern . }
+  set port [get_ports -quiet $input]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    fail "has no input port $input"
+    continue
+  }
+  set_input_delay 0 -clock clk $port
+  set registers {}
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path_end pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      fail "input $input reaches the output [get_full_name $pin] without a register"
+      continue
+    }
+    lappend registers [get_full_name $cell]
+  }
+  set registers [lsort -unique $registers]
+  if {$registers eq ""} {
+    fail "input $input reaches no register"
+  } elseif {[llength $registers] > $most} {
+    fail "input $input reaches [llength $registers] registers ([join $registers {, }]), at most $most"
+  }
+  foreach register $registers {
+    if {![regexp -- $pattern $register]} {
+      fail "input $input reaches $register, outside $pattern"
+    }
+  }
+  lappend taken "$input in [join $registers {, }]"
+}
+
 if {$failures > 0} {
   puts "check_crossing: $name failed, $failures findings"
   exit 1
 }
-puts "check_crossing: $name passed, no path from rst_n to [llength $bits] output bits ([join $outputs {, }])"
+set found {}
+if {$bits ne ""} {
+  lappend found "no path from rst_n to [llength $bits] output bits ([join $outputs {, }])"
+}
+foreach item $taken {
+  lappend found $item
+}
+if {$found eq ""} {
+  lappend found "nothing listed"
+}
+puts "check_crossing: $name passed, [join $found {; }]"

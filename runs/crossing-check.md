@@ -66,3 +66,28 @@ check lists at most eight paths to each output bit, so a failing output
 can have further chains of cleared registers than are printed.
 `check-crossing-second` was not run, because no reduced hub_b or drop was
 built, and no full-size partition was checked.
+
+## Ready outputs and the second rule
+
+The hub's `cry_ready` and the engine's `in_ready` fall at once again on
+main, so that no port accepts a transfer once the logic behind it is in
+reset. They were taken out of the edge rule, and a second rule bounds the
+registers that take each ready input from the other domain
+(`flow/partition/crossing_outputs.txt`): the link's `cry_ready` one, the
+engine's `out_ready` two, the bits of its Gray-coded read pointer. Run on
+the same reduced databases, at main with the RTL of 4963140:
+
+    check_crossing: link_ctrl passed, no path from rst_n to 17 output bits (cry_valid, cry_data); cry_ready in cry_done$_SDFF_PN0_
+    check_crossing: hub passed, nothing listed
+    check_crossing: crypto_engine passed, no path from rst_n to 18 output bits (out_valid, out_data, phase); out_ready in _6526_, _6527_
+
+and on the databases of the RTL before the mend, where the engine also
+fails the new rule:
+
+    check_crossing: FAIL crypto_engine input out_ready reaches 3 registers (u_output.count[0]$_DFF_PN0_, u_output.count[1]$_DFF_PN0_, u_output.read_pointer$_DFF_PN0_), at most 2
+
+The synthesis renames the Gray pointer's registers, so for the engine the
+rule bounds their number only, and that the two are one Gray-coded pointer
+rests on the RTL. `make check-crossing-bad` now expects three findings:
+the path to `cry_valid`, and the ready input taken in two registers, one of
+them outside the listed name.
