@@ -29,6 +29,7 @@ results-ad:
 
 results-partitions:
 	$(MAKE) --no-print-directory CONFIG=full -j 5 partitions partitions-second
+	$(MAKE) --no-print-directory CONFIG=full -k check-reset check-crossing check-crossing-second
 
 # Every tool flow is routed and judged on the baselines' three seeds, and
 # each case's comparison judges all three. Each case's flows are made in one
