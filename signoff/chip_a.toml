@@ -1,5 +1,4 @@
-kind = "block"
-kit = "asap7"
+include = "signoff/top.limits.toml"
 design = "signoff/chip_a.json"
 
 [vars]
@@ -36,19 +35,31 @@ role = "typical"
 name = "link_ctrl"
 lef = "$views/link_ctrl/views/link_ctrl.lef"
 gds = "$layouts/link_ctrl/views/link_ctrl.gds"
+model = ["$layouts/link_ctrl/views/link_ctrl.v"]
 lib = { slow = "$views/link_ctrl/views/link_ctrl_slow.lib", fast = "$views/link_ctrl/views/link_ctrl_fast.lib", typical = "$views/link_ctrl/views/link_ctrl_slow.lib" }
 
 [[macro]]
 name = "crypto_engine"
 lef = "$views/crypto_engine/views/crypto_engine.lef"
 gds = "$crypto_layout/views/crypto_engine.gds"
+model = ["$crypto_layout/views/crypto_engine.v"]
 lib = { slow = "$views/crypto_engine/views/crypto_engine_slow.lib", fast = "$views/crypto_engine/views/crypto_engine_fast.lib", typical = "$views/crypto_engine/views/crypto_engine_slow.lib" }
 
 [[macro]]
 name = "hub"
 lef = "$views/hub/views/hub.lef"
 gds = "$layouts/hub/views/hub.gds"
+model = ["$layouts/hub/views/hub.v"]
 lib = { slow = "$views/hub/views/hub_slow.lib", fast = "$views/hub/views/hub_fast.lib", typical = "$views/hub/views/hub_slow.lib" }
+
+# The SRAMs inside the partitions, for the workload's simulation. Each
+# partition is simulated as its own final netlist, so that a reduced top
+# gets the reduced widths that its RTL parameters do not give.
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
 
 # The lane delays follow the link controller's view, which the constraints
 # read from PARTITIONS_DIR.

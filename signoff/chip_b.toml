@@ -1,5 +1,4 @@
-kind = "block"
-kit = "asap7"
+include = "signoff/top.limits.toml"
 design = "signoff/chip_b.json"
 
 [vars]
