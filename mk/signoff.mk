@@ -55,7 +55,7 @@ SIGNOFF = signoff run signoff/$(SIGNOFF_DESIGN).toml -j $(SIGNOFF_CORES) $(strip
 # The signoff-top targets act on SIGNOFF_CASE. Each case also has its own
 # names (signoff-a, signoff-b-drc, signoff-d-lvs), which run them in a make
 # of their own.
-SIGNOFF_TARGETS := top top-drc top-lvs top-bad top-wells top-wells-bad top-drc-compare top-drc-compare-bad
+SIGNOFF_TARGETS := top top-drc top-lvs top-bad top-wells top-wells-bad top-drc-compare top-drc-compare-bad top-ir
 define signoff_case
 .PHONY: $(foreach target,$(SIGNOFF_TARGETS),signoff-$(patsubst top%,$(1)%,$(target)))
 $(foreach target,$(SIGNOFF_TARGETS),signoff-$(patsubst top%,$(1)%,$(target))): signoff-$(1)%:
@@ -106,6 +106,45 @@ signoff-top-drc: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds
 signoff-top-lvs: $(SIGNOFF_STREAM)/$(SIGNOFF_DESIGN).gds $(SIGNOFF_PLACED)/placed.v
 	$(SIGNOFF) --only lvs,antenna,grid --out build/signoff/$(SIGNOFF_NAME)-lvs \
 	  -D routed=$(SIGNOFF_ROUTED) -D placed=$(SIGNOFF_PLACED)/placed.v -D gds=$<
+
+# IR drop
+# Each partition's own run judges its grid from its M5 pins against the
+# partitions' share of the limit, and gives its power. The top's run counts
+# every copy of a partition with the power of the run made on the same GDS,
+# which signoff finds under build/signoff, so the partitions' runs read
+# their GDS (lvs) and go first. The top is fed at its M6 straps.
+SIGNOFF_IR_PARTITIONS := $(foreach name,$(SIGNOFF_MASTERS),$(or $(SIGNOFF_LAYOUT_$(name)),$(name)))
+signoff_ir_partition = signoff run signoff/$(call partition_master,$1).toml -j $(SIGNOFF_CORES) --only power,ir,lvs \
+  --out build/signoff/$1-$(CONFIG)-ir -D results=$(SIGNOFF_LAYOUTS)/$1/results/asap7/$(call partition_master,$1)/base
+
+.PHONY: signoff-ir-partitions signoff-top-ir signoff-ir-bad
+ifeq ($(SIGNOFF_CASE),chip_b)
+signoff-ir-partitions signoff-top-ir:
+	@echo "$@: chip_b has no workload bench, and hub_b no signoff configuration" >&2; exit 1
+else
+signoff-ir-partitions:
+	@failed=; $(foreach name,$(SIGNOFF_IR_PARTITIONS),$(call signoff_ir_partition,$(name)) || failed="$$failed $(name)";) \
+	test -z "$$failed" || { echo "signoff-ir-partitions: failed on$$failed" >&2; exit 1; }
+
+signoff-top-ir: $(SIGNOFF_PLACED)/placed.v signoff-ir-partitions
+	$(SIGNOFF) --only power,ir --out build/signoff/$(SIGNOFF_NAME)-ir \
+	  -D routed=$(SIGNOFF_ROUTED) -D placed=$<
+endif
+
+# bad input: the link controller with one via stack on each stretch of rail,
+# and its M1 rails joined to M2 only there, must fail on both nets
+IR_BAD := $(BUILD)/ir-bad
+IR_BAD_RESULTS := $(PARTITION_BUILD)/link_ctrl/results/asap7/link_ctrl/base
+signoff-ir-bad:
+	rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/link_ctrl
+	cp $(IR_BAD_RESULTS)/1_2_yosys.v $(IR_BAD_RESULTS)/6_final.gds $(IR_BAD)/link_ctrl/
+	IR_BAD_IN=$(IR_BAD_RESULTS)/6_final.odb IR_BAD_OUT=$(IR_BAD)/link_ctrl/6_final.odb \
+	  openroad -no_init -no_splash -exit tests/cases/ir-bad/thin_grid.tcl > $(IR_BAD)/thin_grid.log 2>&1 \
+	  || { tail -n 5 $(IR_BAD)/thin_grid.log; exit 1; }
+	! signoff run signoff/link_ctrl.toml -j $(SIGNOFF_CORES) --only power,ir --out $(IR_BAD)/judge \
+	  -D results=$(IR_BAD)/link_ctrl > $(IR_BAD)/judge.log 2>&1
+	grep '^ *fail drop/' $(IR_BAD)/judge.log
+	python3 flow/judge/expect_items.py $(IR_BAD)/judge/report.json fail ir:drop/VDD ir:drop/VSS
 
 # signoff's well check finds taps only among the masters that the top places,
 # so the partitions' own taps go unseen (signoff/pending). This check counts
