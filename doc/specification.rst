@@ -555,6 +555,67 @@ must see a transition under 80 ps at the slow corner (``max_pin_slew_ps``).
 At the trunk figures below, a stretch on M6 or M7 that ends on one
 partition clock pin of about 10 fF reaches 40 ps at about 180 um.
 
+Supply drop
+~~~~~~~~~~~
+
+The static IR drop is held to signoff's bar for asap7, 5% of the supply,
+judged at the typical corner (0.7 V, so 35 mV) with the power of a
+simulated workload. A cell inside a partition sees the drop of the top's
+grid at the partition's supply pins plus that of the partition's own grid
+from those pins, so the limit is shared out between the two levels, and
+each is judged on its own share (``signoff/partition.limits.toml`` and
+``signoff/top.limits.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid judged
+     - held at the supply
+     - share
+   * - partition
+     - M1 and M2 rails, M5 straps at a 5.4 um pitch, the SRAMs' vias to M5
+     - its M5 supply pins
+     - 2% (14 mV)
+   * - top
+     - channel rails, M5 and M6 straps at a 10.8 um pitch, the vias from
+       M6 onto the partitions' M5 pins
+     - its M6 straps, which are its supply pins
+     - 3% (21 mV)
+
+The partitions take the smaller share because they are frozen once
+hardened, so the top grid of every arrangement must fit in what they leave,
+and because their grids are dense (a rail meets an M5 strap every 5.4 um)
+and carry the current of one partition each. The top's grid carries all
+nine partitions and the trunk over straps at twice that pitch. Its solver
+draws each partition's whole current from the partition's M5 pins along the
+row through its centre, so the top's figure also counts those pins from the
+nearest M6 straps to that row. No package or grid above M6 is modeled.
+
+``make signoff-ir-partitions`` judges each partition with the power of its
+own workload bench, and ``make signoff-a-ir`` (``signoff-d-ir`` for the
+netlist drop) judges the top with every copy of a partition at the power of
+that partition's run. ``make signoff-ir-bad`` must see both supply nets of
+the link controller fail once its grid keeps one via stack on each stretch
+of rail, with M1 joined to M2 only there. The second arrangement has no
+workload bench, and its drop is not judged.
+
+The skew and hold bars are judged at the corners' nominal supplies, so a
+drop is not part of them. A drop common to all partitions moves every
+instance latency together and leaves the skew as it is, but a difference
+between partitions does not. A change of 1% in the delay of one
+partition's tree is 1.8 ps on the longest full-size tree (crypto_engine,
+178.8 ps at the slow corner), 6.6% of the 27 ps bar, so the unallocated
+3 ps of the skew budget holds a difference of 1.7% at most. The trunk's
+cells sit on the top's grid, and a difference in their drop acts in the
+same way on each branch's unshared trunk delay. A cross-partition hold path
+loses as much where its capturing partition is the slower, against a hold
+margin of 5 ps. The change of delay per percent of supply is not derived,
+because the kit's Liberty files carry no voltage scaling factors and each
+of their corners moves supply, temperature and process together (0.63 V at
+100 C, 0.7 V at 25 C and 0.77 V at 0 C). The difference in drop that the
+unallocated share allows is therefore not known, and no bar limits it.
+
 Trunk rule and layer figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
