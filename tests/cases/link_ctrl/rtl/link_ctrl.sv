@@ -388,14 +388,20 @@ module link_ctrl #(
   logic [COUNT_W-1:0] crc_errors, drops, replays, faults;
   logic crc_error_seen, drop_seen, fault_seen;
   logic [1:0] fault_events;
+  logic poison_seen;
   logic status_change, status_dirty;
 
   assign crc_error_seen = rx_valid && !rx_good;
   assign drop_seen = rx_good && rx_kind == KIND_DATA && rx_distance == '0 && fifo_full;
 
   // a kind-00 word, an acknowledge outside the window and a parity error can
-  // fall in one cycle
-  assign fault_events = 2'(rx_fault) + 2'(ack_valid && !ack_ok) + 2'(d_valid && poison);
+  // fall in one cycle. The parity error is counted a cycle late, because the
+  // check already follows the replay buffer's read in its own cycle.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) poison_seen <= 1'b0;
+    else poison_seen <= d_valid && poison;
+
+  assign fault_events = 2'(rx_fault) + 2'(ack_valid && !ack_ok) + 2'(poison_seen);
   assign fault_seen = fault_events != '0;
 
   // a counter held at its maximum loads no message
