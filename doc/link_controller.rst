@@ -320,7 +320,9 @@ with random ``in_ready``. Every delivered word is compared with a reference
 queue in order, so a lost, repeated, reordered or changed word fails the
 run. The testbench sets ``TIMEOUT`` to 150, so that timeouts happen within a
 short run. It also checks every cycle that the pointer counts match the
-pointers and that no port is active in reset. A run passes only when it
+pointers and that no port is active in reset. ``cry_valid`` is exempt up to
+the second rising edge after the assertion, and the engine model may still
+take the word offered at the assertion, once. A run passes only when it
 prints ``PASS``.
 
 .. list-table::

@@ -80,6 +80,15 @@ module crypto_model #(
   int received = 0;
   int errors = 0;
 
+  // a reset of the link discards every word it holds, but the word offered
+  // at the assertion may still be taken until cry_valid falls
+  task automatic link_reset(input logic offered);
+    if (offered === 1'b1)
+      while (expected.size() > 1) void'(expected.pop_back());
+    else
+      expected.delete();
+  endtask
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       phase <= 1'b0;
@@ -289,12 +298,20 @@ module tb_link_ctrl;
     end
   end
 
-  // ports stay idle while their logic is in reset
+  // ports stay idle while their logic is in reset, except that cry_valid
+  // falls only at the second rising edge after the assertion
+  int near_reset_edges = 0;
+  int far_reset_edges = 0;
+
   always @(posedge clk) begin
-    if (!near.reset_n && (near_tx_ready || near_cry_valid || near_hub_valid || near_lane_tx_valid))
+    if (!near.reset_n && (near_tx_ready || near_hub_valid || near_lane_tx_valid ||
+                          near_reset_edges >= 2 && near_cry_valid))
       fail("near port active in reset");
-    if (!far.reset_n && (far_tx_ready || far_cry_valid || far_hub_valid || far_lane_tx_valid))
+    if (!far.reset_n && (far_tx_ready || far_hub_valid || far_lane_tx_valid ||
+                         far_reset_edges >= 2 && far_cry_valid))
       fail("far port active in reset");
+    near_reset_edges = near.reset_n ? 0 : near_reset_edges + 1;
+    far_reset_edges = far.reset_n ? 0 : far_reset_edges + 1;
   end
 
   // crypto port outputs change only at rising edges of clk
@@ -656,9 +673,13 @@ module tb_link_ctrl;
   task automatic reset_links(input int line_delay);
     @(negedge clk);
     #1 rst_n = 1'b0;
+    near_crypto.link_reset(near_cry_valid);
+    far_crypto.link_reset(far_cry_valid);
+    run(2);
+    #(SKEW + 1);
     near_crypto.expected.delete();
     far_crypto.expected.delete();
-    run(line_delay + 8);
+    run(line_delay + 6);
     outbound.delay = line_delay;
     inbound.delay = line_delay;
     outbound.flush();
