@@ -320,8 +320,10 @@ The testbench checks the following:
   while its context is selected and a context rewritten while selected
 * random gaps on ``in_valid`` and random or long backpressure on
   ``out_ready``, and that a result is held steady until it is taken
-* ``in_ready``, ``out_valid`` and ``phase`` low at every edge in reset, and
-  ``phase`` toggling at every edge once it has started
+* ``in_ready`` low at every edge in reset, ``phase`` low from the first
+  edge after the assertion and ``out_valid`` from the second, at most one
+  result taken in reset, and ``phase`` toggling at every edge once it has
+  started
 * four resets with ``rst_n`` changing between clock edges: one with the
   input buffer, the pipeline and the output buffer all full, one inside a
   ``KEY`` command, one during round-key expansion and one with no traffic
@@ -331,10 +333,12 @@ The testbench checks the following:
   edge, the first at which ``in_ready`` is high
 * a fifth reset asserted between clock edges while a result is offered and
   an input word is offered with ``in_ready`` high, ``in_valid`` held to the
-  next edge, after which ``in_ready``, ``out_valid`` and ``phase`` must be
-  low from the second edge, and for the whole run that ``in_ready``,
-  ``out_valid``, ``out_data`` and ``phase`` change only at rising edges of
-  ``clk``
+  next edge and ``out_ready`` raised at the assertion, after which the
+  offered result must be taken at the next edge, once, and ``in_ready``,
+  ``out_valid`` and ``phase`` must be low from the second edge, and for the
+  whole run that ``out_valid``, ``out_data`` and ``phase`` change only at
+  rising edges of ``clk``, and ``in_ready`` too except when it falls with
+  ``rst_n``
 
 .. list-table::
    :header-rows: 1

@@ -105,7 +105,27 @@ module crypto_engine_tb;
   int       in_idle_percent = 0;
   bit       checking = 1'b0;
 
+  // rising edges since rst_n fell, counted from time 0 at power-up
+  int       reset_edges = 0;
+  int       taken_in_reset = 0;
+  realtime  last_reset = 0.0;
+
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+    taken_in_reset = 0;
+    last_reset = $realtime;
+  end
+
+  // the result offered at the assertion may still be taken, whole and once,
+  // so the expected results are cleared only after out_valid has fallen
   always @(posedge clk) begin
+    if (out_valid && out_ready && !rst_n) begin
+      taken_in_reset++;
+      if (taken_in_reset > 1) begin
+        $display("ERROR %0t: result %h taken in reset after the one offered at the assertion", $time, out_data);
+        errors++;
+      end
+    end
     if (out_valid && out_ready) begin
       if (expected.size() == 0) begin
         $display("ERROR %0t: unexpected result %h", $time, out_data);
@@ -138,12 +158,14 @@ module crypto_engine_tb;
   logic  last_phase = 1'b0;
   bit    phase_running = 1'b0;
 
+  // in reset, in_ready is low at once, phase from the first edge and
+  // out_valid from the second; each edge sees the values from before it
   always @(posedge clk) begin
     if (!checking) begin
     end else if (!rst_n) begin
-      if (in_ready !== 1'b0 || out_valid !== 1'b0 || phase !== 1'b0) begin
-        $display("ERROR %0t: in reset with in_ready %b out_valid %b phase %b",
-                 $time, in_ready, out_valid, phase);
+      if (in_ready !== 1'b0 || reset_edges >= 1 && phase !== 1'b0 || reset_edges >= 2 && out_valid !== 1'b0) begin
+        $display("ERROR %0t: edge %0d in reset with in_ready %b out_valid %b phase %b",
+                 $time, reset_edges + 1, in_ready, out_valid, phase);
         errors++;
       end
       phase_running = 1'b0;
@@ -162,6 +184,7 @@ module crypto_engine_tb;
     last_out_ready = out_ready;
     last_out_data  = out_data;
     last_phase     = phase;
+    if (!rst_n) reset_edges++;
   end
 
   // outputs towards the main clock change only at rising edges of clk
@@ -176,7 +199,8 @@ module crypto_engine_tb;
     end
   endtask
 
-  always @(in_ready) off_edge("in_ready");
+  // in_ready alone falls at once when rst_n asserts
+  always @(in_ready) if (!(in_ready === 1'b0 && !rst_n && $realtime == last_reset)) off_edge("in_ready");
   always @(out_valid) off_edge("out_valid");
   always @(out_data) off_edge("out_data");
   always @(phase) off_edge("phase");
@@ -298,8 +322,10 @@ module crypto_engine_tb;
     #(PERIOD * 0.3);
     rst_n = 1'b0;
     in_valid <= 1'b0;
+    repeat (2) @(posedge clk);
+    #(PERIOD * 0.1);
     clear_expected();
-    repeat (hold_cycles) @(posedge clk);
+    repeat (hold_cycles - 2) @(posedge clk);
     resync_counters();
   endtask
 
@@ -346,6 +372,7 @@ module crypto_engine_tb;
     block_t kat_block;
     data_t  first;
     int     victim;
+    int     first_taken;
 
     // known answers from the speck paper
     if (WORD_W == 32 && KEY_WORDS == 3) begin
@@ -536,8 +563,10 @@ module crypto_engine_tb;
       $display("ERROR %0t: engine not offering a result and taking an input word when reset asserts", $time);
       errors++;
     end
+    // the result offered at the assertion is taken at the next edge
     rst_n = 1'b0;
-    clear_expected();
+    out_ready = 1'b1;
+    first_taken = results;
     @(posedge clk);
     in_valid <= 1'b0;
     @(posedge clk);
@@ -547,6 +576,12 @@ module crypto_engine_tb;
                $time, in_ready, out_valid, phase);
       errors++;
     end
+    if (results != first_taken + 1) begin
+      $display("ERROR %0t: %0d results taken after the assertion, expected the one offered", $time,
+               results - first_taken);
+      errors++;
+    end
+    clear_expected();
     repeat (2) @(posedge clk);
     resync_counters();
     out_ready_percent = 70;
