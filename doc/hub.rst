@@ -344,9 +344,10 @@ followed again by a route write in the first cycle. It also checks these port ru
   otherwise.
 * The first word after a release is taken at the third rising edge.
 * ``cry_ready`` never changes at a coincident edge.
-* ``cry_ready`` changes only at rising edges of ``clk``. The run ends with
-  a reset of the hub asserted between edges while ``cry_ready`` is high,
-  after which it must be low from the second edge.
+* ``cry_ready`` changes only at rising edges of ``clk``, except that it
+  falls at once when ``rst_n`` is asserted. The run ends with a reset of
+  the hub asserted between edges while ``cry_ready`` is high, after which
+  it must be low 1 ns later.
 * A word on a transmit port stays unchanged until it is taken.
 * No requesting source is passed over more than 7 times.
 

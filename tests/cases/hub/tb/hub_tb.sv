@@ -291,11 +291,14 @@ module hub_tb;
       stalls++;
   end
 
-  // cry_ready changes only at rising edges of clk
+  // cry_ready changes only at rising edges of clk, except that it falls at
+  // once when rst_n asserts
   realtime last_rise = 0.0;
+  realtime last_reset = 0.0;
   bit      port_timing = 1'b0;
 
   always @(posedge clk) last_rise = $realtime;
+  always @(negedge rst_n) last_reset = $realtime;
 
   initial begin
     repeat (2) @(posedge clk);
@@ -303,7 +306,7 @@ module hub_tb;
   end
 
   always @(cry_ready)
-    if (port_timing && $realtime != last_rise)
+    if (port_timing && $realtime != last_rise && !(cry_ready === '0 && !rst_n && $realtime == last_reset))
       error($sformatf("cry_ready changed to %b %0.1f ns after a rising edge of clk", cry_ready, $realtime - last_rise));
 
   // round-robin bound
@@ -472,9 +475,8 @@ module hub_tb;
     $display("a waiting source was passed over at most %0d times", most_passed);
     $display("shortest latency from input to tx transfer %0d cycles", fastest);
 
-    // hub reset between edges while cry_ready is high. an engine can still
-    // complete a transfer at the edges right after it, and that word is
-    // discarded with the rest
+    // hub reset between edges while cry_ready is high. cry_ready falls at
+    // once, so no engine completes a transfer after the assertion
     traffic(WORDS / 3);
     repeat (100) @(posedge clk);
     link_mode[0] = IDLE;
@@ -494,12 +496,10 @@ module hub_tb;
         error("reset crossing: cry_ready never high in traffic");
       rst_n = 1'b0;
       hub_reset_model();
-      repeat (2) @(posedge clk);
       #1;
       if (cry_ready !== '0)
-        error($sformatf("reset crossing: cry_ready %b after the second rising edge in reset", cry_ready));
-      repeat (2) @(posedge clk);
-      hub_reset_model();
+        error($sformatf("reset crossing: cry_ready %b 1 ns after the assertion", cry_ready));
+      repeat (4) @(posedge clk);
       release_with_route(2);
       link_mode[0] = TRAFFIC;
       wait_idle();
