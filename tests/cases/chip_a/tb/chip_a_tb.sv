@@ -235,17 +235,6 @@ module chip_a_tb;
 
   `include "clock_checks.svh"
 
-  always @(posedge half_clk)
-    if (settled && reset_age_half < 2) begin
-      if (in_ready !== '0 || out_valid !== '0)
-        error($sformatf("a crypto port is open in reset: in_ready %b, out_valid %b", in_ready, out_valid));
-    end else if (settled && (^{in_ready, out_valid, phase}) === 1'bx)
-      error("unknown value on a crypto control output");
-
-  always @(posedge main_clk)
-    if (settled && !rst_half_n && phase !== '0)
-      error($sformatf("phase %b while the crypto engines are in reset", phase));
-
   // outputs towards a crypto engine never change at a coincident edge, and
   // the values are compared half a cycle after each main edge
   logic [NLINK-1:0]        last_cry_valid, last_hub_ready_to_crypto;
@@ -380,8 +369,8 @@ module chip_a_tb;
     for (int l = 0; l < NLINK; l++)
       $display("line %0d: %0d words received, %0d status messages sent, %0d and %0d words spoiled out and in, %0d naks and %0d time-outs taken",
                l, line_words[l], status_words[l], spoiled_out[l], spoiled_in[l], peer_rewinds[l], peer_timeouts[l]);
-    $display("%0d results expected, %0d unchecked after a reset, %0d discarded by reset",
-             results_expected, results_unchecked, results_discarded);
+    $display("%0d results expected, %0d unchecked after a reset, %0d discarded by reset, %0d offered to the hub at a reset",
+             results_expected, results_unchecked, results_discarded, results_offered);
     $display("%0d words through the hub, %0d lost where a reset allowed it", hub_delivered, lost_legally);
     $display("first cycle after the main release: lanes %b carry a word, crypto engines %b offer a result",
              lane_at_main_release, result_at_main_release);

@@ -49,15 +49,57 @@
 
   // ports closed in reset
   // the synchronizers release at the second edge after the reset input
-  // rises, so ports stay shut up to and including that edge
-  always @(posedge main_clk)
+  // rises, so ports stay shut up to and including that edge. cry_valid
+  // falls only at the second edge after the assertion, so the engine may
+  // still take the word offered then.
+  int main_reset_edges = 0;
+
+  always @(negedge rst_n)
+    main_reset_edges = 0;
+
+  always @(posedge main_clk) begin
     if (settled && reset_age_main < 2) begin
       if (hub_ready !== '0 || tx_ready !== '0 || dut.u_hub.cry_ready !== '0)
         error($sformatf("a main-clock port takes a word in reset: lnk_ready %b, tx_ready %b, cry_ready %b",
                         hub_ready, tx_ready, dut.u_hub.cry_ready));
-      if (cry_valid !== '0 || hub_valid !== '0 || tx_valid !== '0 || lane_tx_valid !== '0)
+      if ((rst_n || main_reset_edges >= 2) && cry_valid !== '0 ||
+          hub_valid !== '0 || tx_valid !== '0 || lane_tx_valid !== '0)
         error($sformatf("a main-clock port offers a word in reset: cry_valid %b, hub_valid %b, tx_valid %b, lane %b",
                         cry_valid, hub_valid, tx_valid, lane_tx_valid));
     end else if (settled &&
                  (^{hub_ready, tx_ready, cry_valid, hub_valid, tx_valid, lane_tx_valid, dut.u_hub.cry_ready}) === 1'bx)
       error("unknown value on a main-clock control output");
+    if (!rst_n)
+      main_reset_edges++;
+  end
+
+  // crypto ports in reset
+  // The half-rate clock is stopped while rst_half_n is low, so in_ready
+  // falls at once and out_valid, out_data and phase hold, unknown after
+  // power-up. phase is low from the first half-rate edge after the release
+  // until it toggles at the third, and out_valid from the second.
+  logic [NCRYPTO-1:0]        held_phase, held_out_valid;
+  logic [NCRYPTO*DATA_W-1:0] held_out_data;
+
+  always @(negedge rst_half_n) begin
+    held_phase = phase;
+    held_out_valid = out_valid;
+    held_out_data = out_data;
+  end
+
+  always @(posedge main_clk)
+    if (settled && !rst_half_n) begin
+      if (in_ready !== '0)
+        error($sformatf("a crypto engine takes a word in reset: in_ready %b", in_ready));
+      if (phase !== held_phase || out_valid !== held_out_valid || out_data !== held_out_data)
+        error($sformatf("a crypto output moved while the half-rate clock is stopped: phase %b, out_valid %b",
+                        phase, out_valid));
+    end
+
+  always @(posedge half_clk)
+    if (settled && (reset_age_half < 2 && in_ready !== '0 || (reset_age_half == 1 || reset_age_half == 2) && phase !== '0 ||
+                    reset_age_half == 2 && out_valid !== '0))
+      error($sformatf("a crypto port is open at half-rate edge %0d after the release: in_ready %b, out_valid %b, phase %b",
+                      reset_age_half + 1, in_ready, out_valid, phase));
+    else if (settled && reset_age_half >= 2 && (^{in_ready, out_valid, phase}) === 1'bx)
+      error("unknown value on a crypto control output");

@@ -130,6 +130,7 @@
   int           results_expected = 0;
   int           results_unchecked = 0;
   int           results_discarded = 0;
+  int           results_offered = 0;
   int           words_to_crypto [NCRYPTO];
 
   function automatic logic [DATA_W-1:0] keystream(input logic [127:0] key, input int context_index,
@@ -217,9 +218,31 @@
     endcase
   endtask
 
-  // words still in the two-entry input buffer are discarded by a reset, so
-  // whatever the last two words wrote is no longer known
+  // The result offered at the assertion may still be taken by the hub,
+  // whole and once, so it goes to the hub's stream as a lossable word. The
+  // other results are discarded, and the words still in the two-entry input
+  // buffer too, so whatever the last two words wrote is no longer known.
   task automatic crypto_reset_model(input int engine);
+    logic [DATA_W-1:0] word;
+    int                channel, slot;
+
+    if (out_valid[engine] === 1'b1) begin
+      word = out_data[engine*DATA_W +: DATA_W];
+      if (queue_size(RESULT_BASE + engine) == 0)
+        error($sformatf("crypto %0d offers %h at its reset, expected no result", engine, word));
+      else if (find(RESULT_BASE + engine, word) != head[RESULT_BASE + engine])
+        error($sformatf("crypto %0d offers %h at its reset, expected %h", engine, word,
+                        store_word[(RESULT_BASE + engine) * SLOTS + head[RESULT_BASE + engine] % SLOTS]));
+      else begin
+        take(RESULT_BASE + engine, head[RESULT_BASE + engine]);
+        channel = int'((word >> (DATA_W - 1 - chan_w)) & mask(chan_w));
+        slot = (HUB_BASE + (channel % NLINK) * NSRC + engine) * SLOTS +
+               tail[HUB_BASE + (channel % NLINK) * NSRC + engine] % SLOTS;
+        push(HUB_BASE + (channel % NLINK) * NSRC + engine, word & mask(DATA_W - 1), 1'b1);
+        store_lossable[slot] = 1'b1;
+        results_offered++;
+      end
+    end
     results_discarded += queue_size(RESULT_BASE + engine);
     head[RESULT_BASE + engine] = tail[RESULT_BASE + engine];
     if (parse_state[engine] == KEY_STATE)
