@@ -541,13 +541,15 @@ module chip_b_tb;
       words_unsent += unplanned[l];
   endfunction
 
+  // a run that has failed stops once the lanes are quiet, since a lost word
+  // would hold it for the whole limit
   task automatic wait_drained(input int limit);
     int quiet = 0;
     int waited = 0;
     while (quiet < 200 && waited < limit) begin
       @(posedge main_clk);
       waited++;
-      if (pending_firm(0, QUEUES) == 0 && lane_tx_valid === '0 && lane_rx_valid === '0 &&
+      if ((pending_firm(0, QUEUES) == 0 || errors > 0) && lane_tx_valid === '0 && lane_rx_valid === '0 &&
           words_unsent() == 0)
         quiet++;
       else
