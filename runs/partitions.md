@@ -264,3 +264,26 @@ The link controller came to 8,314 cells against an estimate of 14,000,
 and the reduced crypto engine to 3,903 against 2,000. As placed, the first
 arrangement holds 115,617 cells against an estimate of about 139,000 and
 the second 118,052 against about 149,000. None was padded nor cut.
+
+## Re-hardening after the link controller and reset crossing mends
+
+Every partition was hardened again from a clean build folder with
+`make CONFIG=full results-partitions` in a clean clone of main at 0702848
+(46 minutes for all five on the quiet machine, the drop after the crypto
+engine's kept floorplan). The link controller was hardened once more at
+018cfef, after its first run missed setup at the slow corner by 6.15 ps
+(runs/test-block-defects.md). The hub's RTL was not changed in the end, and
+it and hub_b came out with the cell counts and slacks of their earlier
+builds. From each views/summary.txt (slacks in ps):
+
+| partition | cells | setup slow | hold slow | setup fast | hold fast | ORFS minutes |
+|---|---|---|---|---|---|---|
+| link_ctrl | 8,276 | 10.6 | 14.6 | 155.2 | 5.8 | 15 |
+| crypto_engine | 17,625 | 10.8 | 27.5 | 109.8 | 4.4 | 21 |
+| hub | 11,115 | 16.9 | 21.2 | 82.8 | 6.7 | 20 |
+| hub_b | 14,245 | 10.6 | 22.2 | 66.8 | 1.6 | 25 |
+| crypto_drop | 17,435 | 21.8 | 24.4 | 109.4 | 4.8 | 24 |
+
+Every partition's TNS is 0 at both corners. `check_crossing.tcl` passes on
+all five final databases (`out_ready` taken in two registers in each engine,
+`cry_ready` in one in the link controller).
