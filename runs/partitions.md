@@ -286,4 +286,5 @@ builds. From each views/summary.txt (slacks in ps):
 
 Every partition's TNS is 0 at both corners. `check_crossing.tcl` passes on
 all five final databases (`out_ready` taken in two registers in each engine,
-`cry_ready` in one in the link controller).
+`cry_ready` in one in the link controller), and `check-reset` on the
+link controller, the crypto engine and the hub.
