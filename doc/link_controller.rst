@@ -279,7 +279,7 @@ Neither model checks the CRC (a corrupted word is always detected),
    * - run
      - result
    * - message model
-     - no error, 73,668 states, 2 s
+     - no error, 59,864 states, 3 s
    * - message model, window 3
      - an ahead word is taken for a repeat
    * - message model, window 4
@@ -289,7 +289,7 @@ Neither model checks the CRC (a corrupted word is always detected),
    * - message model, no timer
      - deadlock after the last word is lost
    * - pipeline model
-     - no error, 877,586 states, about 3 minutes on two threads
+     - no error, 729,505 states, about 4 minutes on two threads
    * - pipeline model, pending clear wins over a new request
      - no error, 195,401 states
    * - pipeline model, ``send`` not moved by an acknowledge

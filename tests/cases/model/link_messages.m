@@ -194,7 +194,8 @@ begin
         assert m.idx = delivered "wrong data or order";
         delivered := delivered + 1;
         expected := succ(expected);
-        nak_sent := false;
+        -- a nak still waiting stays counted as sent
+        nak_sent := nak_pending;
         ack_pending := true;
       end;
     elsif d < SEQ_MOD / 2 then

@@ -142,6 +142,7 @@ var
   nak_request: boolean;
   ack_set: boolean;
   b_ctrl_go: boolean;
+  nak_left: boolean;
   next_d: word_t;
   next_b_d: word_t;
   next_ack: word_t;
@@ -280,6 +281,8 @@ begin
     delivered := delivered + 1;
     expected := succ(expected);
   end;
+  -- a delivery that leaves a nak waiting keeps it counted as sent
+  nak_left := nak_pending & !b_ctrl_go;
   if SET_WINS then
     ack_pending := (ack_pending & !b_ctrl_go) | ack_set | deliver;
     nak_pending := (nak_pending & !b_ctrl_go) | (nak_request & !nak_sent);
@@ -288,7 +291,7 @@ begin
     nak_pending := (nak_pending | (nak_request & !nak_sent)) & !b_ctrl_go;
   end;
   if deliver then
-    nak_sent := false;
+    nak_sent := nak_left;
   elsif nak_request then
     nak_sent := true;
   end;

@@ -212,7 +212,7 @@ module line_peer #(
       if (deliver)
         expected <= expected + 1'b1;
       if (deliver)
-        nak_sent <= 1'b0;
+        nak_sent <= nak_pending && !ctrl_go;
       else if (nak_request)
         nak_sent <= 1'b1;
       ack_pending <= (ack_pending && !ctrl_go) || ack_set || deliver;

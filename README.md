@@ -141,7 +141,7 @@ which of these parts grew is not known.
 | post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the check misses the 8 ps share on every case (known issue 1) |
 | incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); on the full-size drop every bar is met, with no swap chosen |
 | partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), rebuilt by the release run with byte-identical views |
-| link protocol model check | `make model` passes (73,668 and 877,586 states) |
+| link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 64cf825 in 1,891 s on a quiet machine (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
 | sign-off at full size | signoff's placement, routing, electrical and equivalence items pass on all seven tops of the release run; the first arrangement's tops pass grid and the well check, and lvs is open on signoff's well item alone (known issue 8) once the stream took the SRAM-threshold cells, whose absence had failed the baseline's lvs (fixed in abc92af); the first arrangement's DRC comparison passed on that incomplete baseline GDS and is being made again, the second arrangement's and the drop's DRC comparisons, on complete GDS, find no judged rule in excess on any tool top and no VT.AUX.2 marker, and their lvs, grid and well checks had not ended (runs/release-2.0.md) |
 | release 2.0 | every case judged on three seeds from one clean checkout; the DRC comparison, lvs, grid and the well check of the second arrangement's and the drop's tops, and the first arrangement's again after the stream fix, are open (runs/release-2.0.md) |
