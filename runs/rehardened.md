@@ -1,0 +1,26 @@
+# Cases laid out again on the re-hardened partitions
+
+Every case was placed, routed and judged again on the partitions hardened
+after the link controller and reset crossing mends (runs/partitions.md,
+section Re-hardening), in a clean clone of main (/work/release, its build/ a
+link to an empty cache folder) at commit 018cfef, whose top flow, tool and
+case sources are those of the release 2.0 run (runs/release-2.0.md). Each
+case's baseline was judged on seeds 1 to 3 and recorded here before the
+tool ran on the new views. Figures are from each run's figures.tsv, judged
+one corner and mode per fresh OpenROAD process after OpenRCX extraction,
+with the 5% derate.
+
+## Baselines
+
+| figure | first arrangement, seeds 1, 2, 3 | release 2.0 record, seed 1 |
+|---|---|---|
+| worst skew (ps) | 372.21, 372.17, 372.21 | 374.45 |
+| cross-partition setup WNS, slow func (ps) | -353.27, -353.24, -353.28 | -325.90 |
+| cross-partition hold violations, slow and fast | 0, 0 on every seed | 3, 1 |
+| trunk capacitance, slow (fF) | 289.10, 289.22, 289.09 | 294.24 |
+| total cell area (um2) | 24,598.4 | 24,590.1 |
+| router DRC, placement legal, trunk violations | 0, yes, 0 | 0, yes, 0 |
+
+The first arrangement's baseline routes took 1,531 to 1,553 s each, three
+at once. The noise over its three seeds is 0.04 ps on skew and on the slow
+func setup WNS (noise.tsv).
