@@ -44,7 +44,8 @@ partitions and both tops, and the faults of tests/mutants/table.tsv whose
 checks read no flow result. It then places the reduced first arrangement,
 runs the baseline and the tool (one refinement round) through repair,
 routing, extraction and the judge, checks the constraints of both modes
-and the partitions' reset synchronizers beside them, judges the baseline
+the partitions' reset synchronizers and their outputs towards the other
+clock domain at a reset (`check-crossing`) beside them, judges the baseline
 again under a tightened slew limit that its root segment must fail, and
 requires the trunk check of the repair after global routing to refuse a
 resized trunk buffer (`check-trunk-bad`), the post-route estimate's check
@@ -68,7 +69,9 @@ each stage is written to build/ci-times.txt and printed at the end.
 | `make estimate-fit-route TOP=...`, `estimate-fit-route-bad`, `estimate-terms-check` | a case's estimate figures fitted on its baseline seed 1 (every net with wire on M6 and M7), the refusal of a tool route, and the fit's terms against the timing jobs' measure |
 | `make trace`, `estimate-check-a`, `-b`, `-d`, `estimate-check-calibration`, `estimate-fit` | the per-net trace of a routed top, the post-route estimate's check on a top against the extraction share, and its fit on the calibration tops; `estimate-check-bad` must fail |
 | `make check-sdc`, `check-reset` | the constraints' lane and reset delays against the views, and the partitions' reset synchronizers; each has a `-bad` twin |
+| `make check-crossing`, `check-crossing-second`, `check-crossing-bad` | timed with the preset and clear arcs on, no path from `rst_n` to a valid, data or phase output towards the other clock domain, and at most the listed registers taking each ready input from it (flow/partition/crossing_outputs.txt), on the first release's partitions and on hub_b and the drop; the bad twin must fail |
 | `make signoff-a`, `signoff-a-drc-compare`, `signoff-a-lvs` | signoff on a routed top (`SIGNOFF_FLOW=gresik` or `baseline`), the DRC deck on one set of windows for both tops compared per rule and per via and per mm of each top's own clock network, and lvs, antenna and grid |
+| `make signoff-ir-partitions`, `signoff-a-ir`, `signoff-d-ir`, `signoff-ir-bad` | signoff's power and static IR-drop checks on each partition against its share of the limit (2% of the supply) and on a top against the top's (3%), each with a workload bench on the final netlist; the bad twin thins the link controller's grid and must fail |
 | `make drc-compare-bad` | the DRC comparison on small written inputs (tests/cases/drc_compare), which must pass clean and fail on each bad input |
 | `make signoff-a-wells` | every n-well of the streamed top holding a tap of any threshold voltage, in place of signoff's well item; its `-bad` twin strips the fill |
 | `make signoff-b`, `signoff-d` | the same signoff targets on the second arrangement and the netlist drop (`signoff-b-lvs`, `signoff-d-drc-compare` and so on); `SIGNOFF_FLOW` may also be `incremental` on the drop, and the drop's comparison takes both of the tool's tops against the baseline's |
