@@ -304,3 +304,21 @@ Each item gives its best figure, its cause and its record in runs/.
     between the links' pins and the crypto engines', and its effect on
     skew and hold is not derived, since the kit's Liberty files give no
     delay change per volt of supply.
+20. **Reset crossings checked in part.** `check-crossing` finds no path
+    from `rst_n` to a valid, data or phase output towards the other clock
+    domain and bounds the registers that take each ready input, on every
+    full-size and reduced partition (runs/crossing-check.md,
+    runs/partitions.md). That the crypto engine's two registers on
+    `out_ready` are the bits of one Gray-coded pointer rests on the RTL,
+    since the synthesis renames them, and no simulation without delays can
+    show a capture torn between registers. The hub testbench's engine model
+    still clears `cry_valid` and `phase` at once at its reset, so only the
+    top testbenches cover a result taken at an engine's reset. At a main
+    reset the top scoreboard lets every earlier word on the line-to-engine
+    stream be lost, which is looser than the documents.
+21. **Clock pin sides of the reduced partitions.** The partition flow lets
+    the pin placer choose the clock pin's edge, and the reduced crypto
+    engine's moved from the top edge to the bottom when its RTL changed,
+    which stopped the reduced first arrangement's floorplan until its
+    arrangement table was turned to match (tests/cases/chip_a/README.rst).
+    The full-size partitions kept their sides.
