@@ -24,3 +24,15 @@ with the 5% derate.
 The first arrangement's baseline routes took 1,531 to 1,553 s each, three
 at once. The noise over its three seeds is 0.04 ps on skew and on the slow
 func setup WNS (noise.tsv).
+
+| figure | netlist drop, seeds 1, 2, 3 | release 2.0 record, seeds 1, 2, 3 |
+|---|---|---|
+| worst skew (ps) | 407.72, 406.93, 406.94 | 398.25 on each |
+| cross-partition setup WNS, slow func (ps) | -385.87, -385.13, -385.14 | -350.56 on each |
+| cross-partition hold violations, slow and fast | 2, 0 on every seed | 0, 1 |
+| trunk capacitance, slow (fF) | 306.67, 306.28, 306.32 | 294.56, 294.56, 294.65 |
+| total cell area (um2) | 24,576.6 | 24,697.9 |
+| router DRC, placement legal, trunk violations | 0, yes, 0 | 0, yes, 0 |
+
+The drop's noise over its three seeds is 0.79 ps on skew and 0.74 ps on
+the slow func setup WNS.
