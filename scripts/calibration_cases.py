@@ -9,7 +9,7 @@ SOURCE_CASE = "chip_a"
 
 # clock pin side of each reduced master's view; floorplan.tcl checks every
 # orientation against the views themselves
-CLOCK_SIDE = {"link_ctrl": "right", "crypto_engine": "top", "hub": "left"}
+CLOCK_SIDE = {"link_ctrl": "right", "crypto_engine": "bottom", "hub": "left"}
 MIRRORED = {
     "N": {"left": "left", "right": "right", "top": "top", "bottom": "bottom"},
     "FN": {"left": "right", "right": "left", "top": "top", "bottom": "bottom"},
