@@ -36,3 +36,15 @@ func setup WNS (noise.tsv).
 
 The drop's noise over its three seeds is 0.79 ps on skew and 0.74 ps on
 the slow func setup WNS.
+
+| figure | second arrangement, seeds 1, 2, 3 | release 2.0 record (re-frozen), seeds 1, 2, 3 |
+|---|---|---|
+| worst skew (ps) | 347.58, 347.68, 348.83 | 285.66, 285.61, 285.63 |
+| cross-partition setup WNS, slow func (ps) | -447.56, -447.84, -447.22 | -425.71, -425.63, -425.64 |
+| cross-partition hold violations, slow and fast | 0, 0 on every seed | 0, 0 |
+| trunk capacitance, slow (fF) | 313.05, 312.95, 313.18 | 347.74, 347.92, 347.93 |
+| total cell area (um2) | 25,699.6 | 25,701.9 |
+| router DRC, placement legal, trunk violations | 0, yes, 0 | 0, yes, 0 |
+
+The second arrangement's routes took 2,396 to 2,450 s each. Its noise over
+the three seeds is 1.25 ps on skew and 0.62 ps on the slow func setup WNS.
