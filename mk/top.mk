@@ -345,7 +345,7 @@ check-top-bad: $(TOP_BUILD)/synth/$(DESIGN).v
 	if NETLIST=$< ARRANGEMENT=$(TOP_CASE)/bad/arrangement_edge.tsv OUT_DB=$(TOP_BUILD)/bad/floorplan_edge.odb \
 	    openroad -no_init -no_splash -exit flow/top/floorplan.tcl > $(TOP_BUILD)/bad/floorplan_edge.log 2>&1; then \
 	  echo "check-top-bad: the floorplan check passed a clock pin at the die edge" >&2; exit 1; fi
-	grep -q "u_crypto0 in N turns its clock pin to the die edge" $(TOP_BUILD)/bad/floorplan_edge.log
+	grep -q "u_crypto0 in FS turns its clock pin to the die edge" $(TOP_BUILD)/bad/floorplan_edge.log
 	if tclsh flow/judge/summarize.tcl $(TOP_BUILD)/bad/run $(TOP_BUILD)/bad/run $(TOP_CASE)/bad/partitions 675 \
 	    > $(TOP_BUILD)/bad/judge.log 2>&1; then \
 	  echo "check-top-bad: the judge passed an engine disagreement" >&2; exit 1; fi
