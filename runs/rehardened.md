@@ -48,3 +48,60 @@ the slow func setup WNS.
 
 The second arrangement's routes took 2,396 to 2,450 s each. Its noise over
 the three seeds is 1.25 ps on skew and 0.62 ps on the slow func setup WNS.
+
+## First arrangement, tool with the release 2.0 estimate figures
+
+The tool's first run on the new views (commit 978652f, its estimate figures
+fitted on the release 2.0 baseline route) missed the skew bar on every
+seed:
+
+```
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+gresik/seed1              44.14       231.77          16.39      24442.441
+gresik/seed2              44.15       231.77          16.39      24442.441
+gresik/seed3              44.15       231.75          16.40      24442.441
+compare: 3 of 51 items missed
+```
+
+Its rounds did not settle: measured on global routes, the branches came
+10 to 36 ps off their predicted arrivals in round 1 (u_link3 +35.04 ps and
+u_hub +26.59 ps at slow func early) and up to 18 ps off in round 3, and
+the plan applied (round 2) already spread the latencies over 23.9 ps at
+slow func early:
+
+```
+u_crypto2  slow func early  latency 592.73  planned 586.73  error +6.01   off_band
+u_link3    slow func early  latency 568.84  planned 580.36  error -11.52  off_band
+```
+
+The old figures gave 8.44 fF rms (worst +35.4 fF) over the nets of the new
+baseline's seed 1, against 3.44 fF once fitted on it
+(`make estimate-fit-route TOP=chip_a`), and the second arrangement's 15.05
+fF against 5.48 fF. Both fits were committed (f4f302e) before either
+case's next tool run; the plan's spread on global routes then fell to 10.59
+ps (first arrangement) and 10.40 ps (second), worst at slow func late.
+
+## Netlist drop
+
+The drop's runs were made at 978652f with its own estimate figures of the
+release 2.0 record. The run from scratch meets every bar; the incremental
+run started from the first arrangement's tool tree of the attempt above
+and inherits its skew:
+
+```
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+gresik/seed1              24.52       229.56         -45.23      24403.932
+gresik/seed2              24.56       229.58         -45.24      24403.932
+gresik/seed3              24.55       229.58         -45.23      24403.932
+compare: 0 of 51 items missed
+
+incremental/seed1         41.44       230.08         -38.34      24412.578
+incremental/seed2         41.47       230.08         -38.38      24412.578
+incremental/seed3         41.44       230.08         -38.34      24412.578
+compare: 3 of 51 items missed (skew on each seed)
+```
+
+No cross-partition hold violation on any of these seeds, router DRC 0,
+placement legal, no trunk violation. The plans' bar-4 margin still reads
+the release 2.0 baselines' trunk capacitance (BASELINE_TRUNK_FF in each
+case's params.mk); compare.tcl judges bar 4 against the new baselines.
