@@ -92,3 +92,24 @@ the failure above.
   the M6 straps for the top). No package or grid above M6 is modeled.
 - The effect of the 14.05 mV difference on skew and hold is not derived,
   because the kit's Liberty files give no delay change per volt of supply.
+
+## Full size
+
+On the re-hardened full-size partitions (runs/partitions.md) at commit
+5c318d4, `make CONFIG=full signoff-ir-partitions` and then
+`make CONFIG=full SIGNOFF_FLOW=baseline signoff-a-ir` on the first
+arrangement's new baseline, seed 1 (signoff 1.6d):
+
+| run | power (mW) | worst drop | limit |
+|---|---|---|---|
+| link_ctrl | 16.79 | 0.60% (4.21 mV) | 2% |
+| crypto_engine | 13.92 | 0.50% (3.50 mV) | 2% |
+| hub | 14.68 | 0.72% (5.05 mV) | 2% |
+| first arrangement, baseline top | 138.78 (137.54 in the partitions) | 2.81% (19.70 mV, VDD at u_link0) | 3% |
+
+Every check passed, and lvs passed on each partition's GDS. A link cell
+therefore sees at most 3.42% of the supply, a hub cell 3.53%, against the
+5% bar. The top's figure matches the reduced top's 19.70 mV to the
+microvolt, at another net and partition (VSS at u_link3 on the reduced
+top), which was not looked into. Not run at full size: the tool's tops,
+the second arrangement (no workload bench) and the netlist drop.
