@@ -109,7 +109,7 @@ arrangement's new baseline, seed 1 (signoff 1.6d):
 
 Every check passed, and lvs passed on each partition's GDS. A link cell
 therefore sees at most 3.42% of the supply, a hub cell 3.53%, against the
-5% bar. The top's figure matches the reduced top's 19.70 mV to the
-microvolt, at another net and partition (VSS at u_link3 on the reduced
+5% bar. The top's figure equals the reduced top's 19.70 mV to the 0.01 mV
+reported, at another net and partition (VSS at u_link3 on the reduced
 top), which was not looked into. Not run at full size: the tool's tops,
 the second arrangement (no workload bench) and the netlist drop.
