@@ -293,17 +293,17 @@ Each item gives its best figure, its cause and its record in runs/.
     since the flow's fit does not load the tool's package. The setup-path
     report opens its session with the judge's first seven lines
     (flow/judge/setup_paths.tcl against measure.tcl).
-19. **IR drop judged on the reduced configuration only.** The limit is
-    shared out as 2% of the supply for a partition's own grid and 3% for
-    the top's (specification, Budgets, Supply drop). On the reduced first
-    arrangement every partition and both tops pass: the link controller's
-    own grid drops 0.62% and the top 2.81% at u_link3's pins, so a link
-    cell sees at most 3.42% (runs/ir-drop.md). No full-size case has been
-    judged, the second arrangement has no workload bench, and the netlist
-    drop's target has not run. The top alone puts 2.0% of the supply
-    between the links' pins and the crypto engines', and its effect on
-    skew and hold is not derived, since the kit's Liberty files give no
-    delay change per volt of supply.
+19. **IR drop judged in part.** The limit is shared out as 2% of the
+    supply for a partition's own grid and 3% for the top's (specification,
+    Budgets, Supply drop). The full-size link controller, crypto engine and
+    hub drop 0.60%, 0.50% and 0.72% on their own grids, and the first
+    arrangement's baseline top 2.81% (19.70 mV at u_link0's pins), so a
+    link cell sees at most 3.42% (runs/ir-drop.md). The tool's tops, the
+    second arrangement (no workload bench, and hub_b has no signoff
+    configuration) and the netlist drop were not judged. The top puts
+    about 2% of the supply between the links' pins and the crypto engines',
+    and its effect on skew and hold is not derived, since the kit's
+    Liberty files give no delay change per volt of supply.
 20. **Reset crossings checked in part.** `check-crossing` finds no path
     from `rst_n` to a valid, data or phase output towards the other clock
     domain and bounds the registers that take each ready input, on every
