@@ -105,3 +105,52 @@ No cross-partition hold violation on any of these seeds, router DRC 0,
 placement legal, no trunk violation. The plans' bar-4 margin still reads
 the release 2.0 baselines' trunk capacitance (BASELINE_TRUNK_FF in each
 case's params.mk); compare.tcl judges bar 4 against the new baselines.
+
+## Tool runs with the refitted figures
+
+At commit f4f302e (the refitted figures of both arrangements; tool code,
+top flow and case sources as at 018cfef), `make CONFIG=full TOP=chip_a
+TOOL_SEEDS="1 2 3" judge-tool picture`, the same for chip_b, and
+compare.tcl on each case's three tool seeds:
+
+```
+== chip_a
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+gresik/seed1              14.92       228.21          -6.96      24444.176
+gresik/seed2              14.14       227.99          -7.09      24444.176
+gresik/seed3              14.92       228.22          -6.95      24444.176
+compare: 0 of 51 items missed
+
+== chip_b
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+gresik/seed1              28.02       262.05        -176.37      25580.195
+gresik/seed2              28.05       262.16        -176.38      25580.195
+gresik/seed3              28.15       262.11        -176.38      25580.195
+compare: 3 of 51 items missed (skew on each seed)
+```
+
+| figure | first arrangement | second arrangement |
+|---|---|---|
+| skew planned on global routes, worst (ps) | 10.59, slow late | 10.40, slow late |
+| judged skew, seeds 1, 2, 3 (ps) | 14.92, 14.14, 14.92 | 28.02, 28.05, 28.15 (bar 27) |
+| trunk capacitance, slow (fF, share of the baseline) | 228.21 (78.9%) | 262.05 (83.7%) |
+| cross-partition setup WNS, slow func (ps) | -6.96 (baseline -353.26) | -176.37 (baseline -447.54) |
+| cross-partition hold violations | 0 on every seed | 0 on every seed |
+| router DRC, placement legal, trunk violations | 0, yes, 0 | 0, yes, 0 |
+
+The second arrangement misses the skew bar by 1.02 ps. After extraction
+every main-clock branch arrives 6.4 to 15.5 ps earlier than its plan on
+global routes and every crypto engine 5.4 to 6.2 ps later (slow func late,
+seed 1), so the two groups part by about 20 ps while each group's own
+spread stays at 13.5 ps (main) and 1.9 ps (half-rate):
+
+```
+u_crypto1 clk_half judged 603.55 planned 597.32 diff  6.23
+u_hub     clk_main judged 586.75 planned 601.43 diff -14.68
+u_link2   clk_main judged 575.54 planned 591.03 diff -15.49
+u_link3   clk_main judged 589.07 planned 595.47 diff  -6.40
+```
+
+This is the post-route estimate's error (README known issue 1), here
+opposite in sign between the two clock groups. No other attempt was made
+on the new views.
