@@ -143,11 +143,13 @@ which of these parts grew is not known.
 | trunk rule | double spacing at minimum width; a width outside the clock layer's width table is refused with GCTS-8 (test_w2_trunk_width) |
 | post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the check misses the 8 ps share on every case (known issue 1) |
 | incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); on the full-size drop every bar is met, with no swap chosen |
-| partitions at full size with checked views | link_ctrl 8,314 cells, crypto_engine 17,647, hub 11,115, hub_b 14,245, the drop 17,740, each closed at both corners (runs/partitions.md), rebuilt by the release run with byte-identical views |
+| partitions at full size with checked views | link_ctrl 8,276 cells, crypto_engine 17,625, hub 11,115, hub_b 14,245, the drop 17,435, each closed at both corners after the RTL mends (runs/partitions.md); `check-reset` and `check-crossing` pass on each |
+| test block RTL | the link controller's fault count, status messages and NAK rule mended, and every output towards the other clock domain changes only at its own clock's edges or, for a ready, is taken in one register; each mend has a testbench test that failed before it (runs/test-block-defects.md); every block and top simulation and its planted fault pass |
+| IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.56%, over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit 64cf825 in 1,891 s on a quiet machine (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
-| sign-off at full size | signoff's placement, routing, electrical and equivalence items pass on all seven tops of the release run; the first arrangement's tops pass grid and the well check, and lvs is open on signoff's well item alone (known issue 8) once the stream took the SRAM-threshold cells, whose absence had failed the baseline's lvs (fixed in abc92af); the first arrangement's DRC comparison passed on that incomplete baseline GDS and is being made again, the second arrangement's and the drop's DRC comparisons, on complete GDS, find no judged rule in excess on any tool top and no VT.AUX.2 marker, and their lvs, grid and well checks had not ended (runs/release-2.0.md) |
-| release 2.0 | every case judged on three seeds from one clean checkout; the DRC comparison, lvs, grid and the well check of the second arrangement's and the drop's tops, and the first arrangement's again after the stream fix, are open (runs/release-2.0.md) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit cc19a08 in 1,676 s while the full-size runs shared the machine; on a quiet machine it took 1,891 s at 64cf825 (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
+| sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on the tool's tops of both arrangements (SIGNOFFREST); the DRC comparison, lvs, grid and the well check were not made on it (known issue 8); release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
+| layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3 (the drop's incremental run as given above), baselines recorded before the tool ran (runs/rehardened.md) |
 
 ## Known issues
 
@@ -298,9 +300,10 @@ Each item gives its best figure, its cause and its record in runs/.
     Budgets, Supply drop). The full-size link controller, crypto engine and
     hub drop 0.60%, 0.50% and 0.72% on their own grids, and the first
     arrangement's baseline top 2.81% (19.70 mV at u_link0's pins), so a
-    link cell sees at most 3.42% (runs/ir-drop.md). The tool's tops, the
-    second arrangement (no workload bench, and hub_b has no signoff
-    configuration) and the netlist drop were not judged. The top puts
+    link cell sees at most 3.42% (runs/ir-drop.md). The tool's top fails
+    the top's share (known issue 23). The second arrangement (no workload
+    bench, and hub_b has no signoff configuration) and the netlist drop
+    were not judged. The top puts
     about 2% of the supply between the links' pins and the crypto engines',
     and its effect on skew and hold is not derived, since the kit's
     Liberty files give no delay change per volt of supply.
@@ -322,3 +325,19 @@ Each item gives its best figure, its cause and its record in runs/.
     which stopped the reduced first arrangement's floorplan until its
     arrangement table was turned to match (tests/cases/chip_a/README.rst).
     The full-size partitions kept their sides.
+22. **Skew on the second arrangement.** On the re-hardened partitions the
+    tool's top gives 28.02, 28.05 and 28.15 ps against the 27 ps bar, with
+    10.40 ps planned on global routes (runs/rehardened.md). After
+    extraction every main-clock branch arrives 6.4 to 15.5 ps earlier than
+    planned and every crypto engine 5.4 to 6.2 ps later, so the two groups
+    part by about 20 ps: the post-route estimate's error of known issue 1,
+    with opposite signs for the two groups. On the previous layout the same
+    tool met the bar (23.56 ps, runs/release-2.0.md). One run was made on
+    the new views, with the estimate figures fitted on its new baseline.
+23. **IR drop on the first arrangement's tool top.** signoff's ir check
+    fails on it: 3.56% of the supply (24.9 mV on VDD) at the hold buffer
+    hold1024 in a channel at (210.3, 161.7) um, against the top's 3% share,
+    where the baseline top drops 2.81% (runs/ir-drop.md). The cell is one
+    that the flow's hold repair placed; why the grid is weak at that spot
+    was not traced. The drop at that cell stays under the 5% bar, since no
+    partition grid lies under it. Not mended.

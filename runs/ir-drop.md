@@ -111,5 +111,16 @@ Every check passed, and lvs passed on each partition's GDS. A link cell
 therefore sees at most 3.42% of the supply, a hub cell 3.53%, against the
 5% bar. The top's figure equals the reduced top's 19.70 mV to the 0.01 mV
 reported, at another net and partition (VSS at u_link3 on the reduced
-top), which was not looked into. Not run at full size: the tool's tops,
-the second arrangement (no workload bench) and the netlist drop.
+top), which was not looked into. Not run at full size: the second arrangement (no workload bench) and the netlist drop.
+
+`make CONFIG=full SIGNOFF_FLOW=gresik signoff-a-ir` on the first
+arrangement's tool top (seed 1, commit f4f302e) fails:
+
+    FAIL  ir           1 of 2 items passed, 224 s
+            fail drop/VDD: 3.5637 % (at most 3), 24.9 mV at hold1024 (210.303, 161.73)
+    figures: power_mw=139.08
+
+The worst cell is a hold buffer that the flow's repair placed in a
+channel; why the grid is weak there was not traced. The partitions' pins
+see at most 19.70 mV (VDD at u_link0), as on the baseline top. No fix was
+tried.
