@@ -96,45 +96,37 @@ in the same way, and another row drawn.
 
 ## Status
 
-Release 2.0's run from a clean checkout (runs/release-2.0.md, commit
-e8b59f4 with the tool code of 8835e95, and 5ecf951 after a fix of `make
-results`) rebuilt every partition with byte-identical views and judged
-every case's baseline and tool flows on seeds 1 to 3. Its sign-off is not
-complete (the table below and known issue 8). The tool takes the four
-threshold flavors (SLVT, LVT, RVT and SRAM) of its 12 cells as its first
-means of low-ratio delay, times its rounds with estimate figures fitted on
-each case's own previous route (the baseline's seed 1), and lists every
-branch outside the balance band with its cause. Each top was judged one
-corner and mode per fresh OpenROAD process after routing and OpenRCX
-extraction, with the 5% derate. The main period is 675 ps in every case,
-so the skew bar is 27 ps. Figures are given for the tool's seeds 1, 2 and
-3, and the skew planned on global routes in parentheses.
+The test blocks' RTL was mended (link controller counts and NAK rule,
+reset crossings between the two clock domains), every partition was
+hardened again, and every case was placed, routed and judged again on the
+new views (runs/test-block-defects.md, runs/partitions.md,
+runs/rehardened.md). The runs were made in a clean clone of main: the
+partitions and the baselines at 0702848 and 018cfef, the tool's runs of
+both arrangements at f4f302e, after their estimate figures were fitted
+again on the new baselines' seed 1, and the netlist drop's run from scratch
+at 978652f and its incremental run at f4f302e. The tool code is that of release 2.0 (8835e95). Each top was
+judged one corner and mode per fresh OpenROAD process after routing and
+OpenRCX extraction, with the 5% derate. The main period is 675 ps in every
+case, so the skew bar is 27 ps. Figures are given for the tool's seeds 1,
+2 and 3, and the skew planned on global routes in parentheses.
 
 | bar | first arrangement | second arrangement | netlist drop, incremental | netlist drop, from scratch |
 |---|---|---|---|---|
-| 1. skew, worst corner, mode and side (planned) | 25.16, 25.07, 25.16 ps (14.51); baseline 374.45 | 23.56, 23.46, 23.46 ps (16.58); baseline 285.66 | 18.10, 18.10, 18.09 ps (19.63); baseline 398.25 | 25.63, 25.60, 25.53 ps (13.96) |
-| 2. cross-partition hold violations | 0 on every seed (baseline 3 slow, 1 fast) | 0 (baseline 0) | 0 (baseline 0 slow, 1 fast) | 0 |
-| 2. cross-partition setup WNS, slow func | +29.50, +29.58, +29.50 ps (baseline mean -325.58, noise 0.48) | -133.08, -133.51, -133.73 ps (baseline mean -425.66, noise 0.08) | +7.58, +7.59, +7.59 ps (baseline mean -350.56) | +13.82, +13.88, +13.92 ps |
+| 1. skew, worst corner, mode and side (planned) | 14.92, 14.14, 14.92 ps (10.59); baseline 372.21 | **28.02, 28.05, 28.15 ps, missed** (10.40); baseline 347.58 | 22.08, 22.32, 22.16 ps (24.81); baseline 407.72 | 24.52, 24.56, 24.55 ps (16.13) |
+| 2. cross-partition hold violations | 0 on every seed (baseline 0) | 0 (baseline 0) | 0 (baseline 2 slow, 0 fast) | 0 |
+| 2. cross-partition setup WNS, slow func | -6.96, -7.09, -6.95 ps (baseline mean -353.26, noise 0.04) | -176.37, -176.38, -176.38 ps (baseline mean -447.54, noise 0.62) | -51.25, -50.98, -51.13 ps (baseline mean -385.38, noise 0.74) | -45.23, -45.24, -45.23 ps |
 | 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
-| 3. total cell area | 99.33% | 99.56% | 99.25% | 99.26% |
-| 4. trunk capacitance, slow corner | 226.97, 226.96, 226.97 fF, 77.1% (baseline 294.24) | 266.77, 266.70, 266.79 fF, 76.7% (baseline 347.74) | 225.55 fF on each, 76.6% (baseline 294.56) | 229.84, 229.91, 230.03 fF, 78.0 to 78.1% |
+| 3. total cell area | 99.37% | 99.54% | 99.29% | 99.30% |
+| 4. trunk capacitance, slow corner | 228.21, 227.99, 228.22 fF, 78.9% (baseline 289.10) | 262.05, 262.16, 262.11 fF, 83.7% (baseline 313.05) | 231.13, 231.04, 231.16 fF, 75.4% (baseline 306.67) | 229.56, 229.58, 229.58 fF, 74.9% (same baseline) |
 
-compare.tcl judged each of the tool's seeds against the baseline's three
-and missed none of the 51 items in any of the four flows. The skew margins
-are thin: the judged skew lies 7.0 to 11.7 ps above the plan's (1.5 ps below it on the drop's incremental run), which is
-the post-route estimate's error (known issue 1).
-
-Bar 4 on the second arrangement is judged against its re-frozen baseline
-(347.74 fF), the stock builder with the four flavors of BUFx24. Against
-the RVT baseline record that it replaced (318.03 fF) the tool's 266.77 fF
-is 83.9%, also under the 85% bar, with 3.7 fF to spare instead of 28.8.
-The re-freeze raised that baseline's trunk by 29.7 fF while its skew fell
-by 85 ps, with 20 trunk nets in both. The re-frozen baseline's breakdown
-gives 187.71 fF of channel wire, 102.17 fF of partition pins, 19.98 fF of
-dummy loads, 19.39 fF of tree buffers and 10.17 fF of repeaters
-(runs/arrangement-b/flavors.md). The RVT baseline's breakdown was not made,
-because its route was given up when the machine ran short of memory, so
-which of these parts grew is not known.
+compare.tcl judged each of the tool's seeds against the baseline's three.
+The first arrangement and both of the drop's runs miss none of the 51
+items; the second arrangement misses the skew bar by 1.02 to 1.15 ps on
+every seed (known issue 22). The drop's incremental run starts from the
+first arrangement's tool tree at f4f302e. A first run of the first
+arrangement with the estimate figures fitted on the release 2.0 baseline
+gave 44.14 ps, and the drop's incremental run from that tree 41.44 ps
+(runs/rehardened.md).
 
 | item | state |
 |---|---|
@@ -148,7 +140,7 @@ which of these parts grew is not known.
 | IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.56%, over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit cc19a08 in 1,676 s while the full-size runs shared the machine; on a quiet machine it took 1,891 s at 64cf825 (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
-| sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on the tool's tops of both arrangements (SIGNOFFREST); the DRC comparison, lvs, grid and the well check were not made on it (known issue 8); release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
+| sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on seed 1 of the baseline and tool tops of the first and second arrangements and of the drop's baseline and run from scratch; the first arrangement's tool top passes grid and `signoff-a-wells` (2,732 n-wells, none with logic and no tap), and lvs is open on signoff's well item alone (known issue 8); the DRC comparison, and lvs, grid and the well check of the other tops, were not made on the new layout; release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
 | layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3 (the drop's incremental run as given above), baselines recorded before the tool ran (runs/rehardened.md) |
 
 ## Known issues

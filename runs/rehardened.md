@@ -154,3 +154,29 @@ u_link3   clk_main judged 589.07 planned 595.47 diff  -6.40
 This is the post-route estimate's error (README known issue 1), here
 opposite in sign between the two clock groups. No other attempt was made
 on the new views.
+
+The drop's incremental run was made again at f4f302e from the first
+arrangement's tool tree above (its own estimate figures unchanged):
+
+```
+run                     skew_ps     trunk_fF  setup_slow_ps       area_um2
+incremental/seed1         22.08       231.13         -51.25      24402.736
+incremental/seed2         22.32       231.04         -50.98      24402.736
+incremental/seed3         22.16       231.16         -51.13      24402.736
+compare: 0 of 51 items missed
+```
+
+No cross-partition hold violation, router DRC 0, placement legal, no
+trunk violation, trunk 75.4% of the drop's baseline.
+
+## Sign-off of the new layout
+
+On seed 1 of each top, `make CONFIG=full signoff-a`, `signoff-b` and
+`signoff-d` (signoff 1.6d, items placement, routing, electrical, equiv)
+passed for the baselines and the tools' tops of both arrangements and for
+the drop's baseline and run from scratch. On the first arrangement's tool
+top `signoff-a-lvs signoff-a-wells` gave grid PASS (7 of 7), lvs OPEN (6 of
+7, signoff's well item alone, which counts taps only among the top's own
+masters) and `well_taps: 2732 n-wells, 0 with logic and no tap`. Not made
+on the new layout: the DRC comparisons, and lvs, grid and the well check
+of the other tops, and signoff on the drop's incremental top.
