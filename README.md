@@ -104,7 +104,8 @@ runs/rehardened.md). The runs were made in a clean clone of main: the
 partitions and the baselines at 0702848 and 018cfef, the tool's runs of
 both arrangements at f4f302e, after their estimate figures were fitted
 again on the new baselines' seed 1, and the netlist drop's run from scratch
-at 978652f and its incremental run at f4f302e. The tool code is that of release 2.0 (8835e95). Each top was
+at b080451 and its incremental run at f4f302e. The tool code is that of
+release 2.0 (8835e95). Each top was
 judged one corner and mode per fresh OpenROAD process after routing and
 OpenRCX extraction, with the 5% derate. The main period is 675 ps in every
 case, so the skew bar is 27 ps. Figures are given for the tool's seeds 1,
@@ -160,7 +161,10 @@ Each item gives its best figure, its cause and its record in runs/.
    the four or five nets of the tree rule in each previous route, and they
    regress resistance on terms that can't change a wire's resistance. The
    scratch detailed-route round that the architecture names as the next
-   means is not in this release.
+   means is not in this release. These spreads are those of the previous
+   layout; `make estimate-check-a` and its twins were not run on the
+   re-hardened partitions, where the second arrangement's two clock groups
+   came out of extraction about 20 ps apart (known issue 22).
 2. **Trunk capacitance on the reduced configuration.** The reduced first
    arrangement gives 177.55 fF against the baseline's 194.72 fF (91.2%,
    bar 85%) with one refinement round in the quiet CI run at commit
@@ -199,8 +203,10 @@ Each item gives its best figure, its cause and its record in runs/.
    leaves out the derate share), `test_w1_crypto_wants` and
    `test_w1_below_floor_named` (item 3).
 6. **Setup on the second arrangement.** The tool's top meets the setup
-   bar against the baseline (-133.08 ps against -425.66 ps at slow func)
-   but misses timing by itself. Its worst cross-partition endpoints run
+   bar against the baseline (-176.37 ps against -447.54 ps at slow func on
+   the re-hardened partitions, -133.08 against -425.66 ps before) but
+   misses timing by itself. The path below was traced on the previous
+   layout. Its worst cross-partition endpoints run
    from u_crypto0's half-rate outputs to the hub's crypto inputs over a
    top-level wire with no cell on it. On the worst one the clock reaches
    u_crypto0's pin at 453.54 ps and the hub's at 465.65 ps, so the capture
@@ -236,10 +242,11 @@ Each item gives its best figure, its cause and its record in runs/.
 10. **Hold and the lane constraints.** No cross-partition path of the
     tool's tops misses hold at full size. The lane inputs' min delay is
     one value for both corners, about 53 ps pessimistic at the slow one.
-    Fast-corner hold inside the partitions ends 1.6 to 9.6 ps positive
+    Fast-corner hold inside the partitions ends 1.6 to 6.7 ps positive
     after extraction (1.6 ps on hub_b), below the 10 ps the flow repairs
-    to. The fakeram7 macros have one Liberty view, used at both corners,
-    and no sign-off run was made on the partitions themselves.
+    to. The fakeram7 macros have one Liberty view, used at both corners.
+    On the partitions themselves only signoff's power, ir and lvs checks
+    were run (runs/ir-drop.md).
 11. **mini_top.** The small test design's skew rose from 8.6 to 13.0 ps
     (bar 24 ps) when the fanout split was added, and u_link0 is listed
     unfixable there by a ratio margin of 0.01.

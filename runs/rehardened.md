@@ -83,7 +83,7 @@ ps (first arrangement) and 10.40 ps (second), worst at slow func late.
 
 ## Netlist drop
 
-The drop's runs were made at 978652f with its own estimate figures of the
+The drop's runs were made at b080451 with its own estimate figures of the
 release 2.0 record. The run from scratch meets every bar; the incremental
 run started from the first arrangement's tool tree of the attempt above
 and inherits its skew:
