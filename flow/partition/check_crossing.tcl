@@ -42,38 +42,8 @@ if {![file exists $design]} {
   stop "has no design file $design"
 }
 
-# standard cells, slow corner
-proc read_cells {} {
-  global platform
-  foreach vt {RVT LVT SLVT} {
-    foreach pattern [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                         OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                         SEQ_${vt}_SS_nldm_220123.lib] {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_$pattern
-    }
-  }
-}
-
-# design
-if {[string match *.odb $design]} {
-  read_db $design
-  read_cells
-  foreach master [[ord::get_db] getLibs] {
-    foreach cell [$master getMasters] {
-      if {[$cell isBlock] && [file exists $platform/lib/NLDM/[$cell getName].lib]} {
-        read_liberty $platform/lib/NLDM/[$cell getName].lib
-      }
-    }
-  }
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_cells
-  read_verilog $design
-  link_design $name
-}
+# cells and design
+source [file join [file dirname [info script]] read_partition.tcl]
 
 foreach port {clk rst_n} {
   if {[get_ports -quiet $port] eq ""} {
