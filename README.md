@@ -293,7 +293,11 @@ Each item gives its best figure, its cause and its record in runs/.
     tcl/gresik/environment.tcl against flow/top/layer_rc.tcl (12 lines),
     since the flow's fit does not load the tool's package. The setup-path
     report opens its session with the judge's first seven lines
-    (flow/judge/setup_paths.tcl against measure.tcl).
+    (flow/judge/setup_paths.tcl against measure.tcl). The four workload benches of
+    the IR-drop runs share their clock, reset and activity preamble (about
+    20 lines each), since signoff reads each bench as one file, and the new
+    reset tests of the block testbenches repeat their stimulus steps
+    (`duplicates` lists 132 pairs in all).
 19. **IR drop judged in part.** The limit is shared out as 2% of the
     supply for a partition's own grid and 3% for the top's (specification,
     Budgets, Supply drop). The full-size link controller, crypto engine and
