@@ -295,7 +295,7 @@ Each item gives its best figure, its cause and its record in runs/.
     report opens its session with the judge's first seven lines
     (flow/judge/setup_paths.tcl against measure.tcl). The four workload benches of
     the IR-drop runs share their clock, reset and activity preamble (about
-    20 lines each), since signoff reads each bench as one file, and the new
+    20 lines each), not factored out, and the new
     reset tests of the block testbenches repeat their stimulus steps
     (`duplicates` lists 132 pairs in all).
 19. **IR drop judged in part.** The limit is shared out as 2% of the
