@@ -141,7 +141,7 @@ gave 44.14 ps, and the drop's incremental run from that tree 41.44 ps
 | IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.56%, over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit cc19a08 in 1,676 s while the full-size runs shared the machine; on a quiet machine it took 1,891 s at 64cf825 (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
-| sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on seed 1 of the baseline and tool tops of the first and second arrangements and of the drop's baseline and run from scratch; the first arrangement's tool top passes grid and `signoff-a-wells` (2,732 n-wells, none with logic and no tap), and lvs is open on signoff's well item alone (known issue 8); the DRC comparison, and lvs, grid and the well check of the other tops, were not made on the new layout; release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
+| sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on seed 1 of the baseline and tool tops of the first and second arrangements and of the drop's baseline and both tool tops; the first arrangement's tool top passes grid and `signoff-a-wells` (2,732 n-wells, none with logic and no tap), and lvs is open on signoff's well item alone (known issue 8); the DRC comparison, and lvs, grid and the well check of the other tops, were not made on the new layout; release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
 | layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3 (the drop's incremental run as given above), baselines recorded before the tool ran (runs/rehardened.md) |
 
 ## Known issues

@@ -174,9 +174,10 @@ trunk violation, trunk 75.4% of the drop's baseline.
 On seed 1 of each top, `make CONFIG=full signoff-a`, `signoff-b` and
 `signoff-d` (signoff 1.6d, items placement, routing, electrical, equiv)
 passed for the baselines and the tools' tops of both arrangements and for
-the drop's baseline and run from scratch. On the first arrangement's tool
+the drop's baseline and both of its tool tops (the incremental one at
+f4f302e). On the first arrangement's tool
 top `signoff-a-lvs signoff-a-wells` gave grid PASS (7 of 7), lvs OPEN (6 of
 7, signoff's well item alone, which counts taps only among the top's own
 masters) and `well_taps: 2732 n-wells, 0 with logic and no tap`. Not made
 on the new layout: the DRC comparisons, and lvs, grid and the well check
-of the other tops, and signoff on the drop's incremental top.
+of the other tops.
