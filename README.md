@@ -140,7 +140,7 @@ gave 44.14 ps, and the drop's incremental run from that tree 41.44 ps
 | test block RTL | the link controller's fault count, status messages and NAK rule mended, and every output towards the other clock domain changes only at its own clock's edges or, for a ready, is taken in one register; each mend has a testbench test that failed before it (runs/test-block-defects.md); every block and top simulation and its planted fault pass |
 | IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.56%, over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit cc19a08 in 1,676 s while the full-size runs shared the machine; on a quiet machine it took 1,891 s at 64cf825 (runs/ci-time.md), against the aim of 20 minutes (known issue 13) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit e88c2a7 with an empty HOME in 1,184 s with nothing else running, inside the aim of 20 minutes, and at cc19a08 in 1,676 s beside the full-size runs (runs/ci-time.md, known issue 13) |
 | sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on seed 1 of the baseline and tool tops of the first and second arrangements and of the drop's baseline and both tool tops; the first arrangement's tool top passes grid and `signoff-a-wells` (2,732 n-wells, none with logic and no tap), and lvs is open on signoff's well item alone (known issue 8); the DRC comparison, and lvs, grid and the well check of the other tops, were not made on the new layout; release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
 | layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3 (the drop's incremental run as given above), baselines recorded before the tool ran (runs/rehardened.md) |
 
@@ -253,11 +253,11 @@ Each item gives its best figure, its cause and its record in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** `.ci/run` took 1,891 s on a quiet machine at commit
-    64cf825 against the aim of 20 minutes (runs/ci-time.md). The longest
-    path is the reduced partitions (904 s, most of it ORFS's detailed
-    route on four cores) and the top flows (917 s, of which the baseline's
-    detailed route is 473 s).
+13. **CI time.** `.ci/run` took 1,184 s on a clean clone of e88c2a7
+    with nothing else running, 16 s inside the aim of 20 minutes, and
+    1,676 s at cc19a08 beside the full-size runs (runs/ci-time.md). The
+    longest path is the reduced partitions (511 s) and the top flows
+    (627 s), so a slower machine or a busy one misses the aim.
 14. **Checks with known limits.** The judge's path groups are keyed on
     the test top's port names. `check-reset` does not check the reset
     pins' polarity, the clock edge or other uses of the first

@@ -335,3 +335,24 @@ each). In the top stage, the baseline's detailed route on six threads
 took 473 s and the tool's 221 s, beside each other, and the tree steps
 141 and 166 s. The run is 31.5 minutes against the aim of 20, and no
 change was made to the path at this release.
+
+## After the test block mends
+
+`.ci/run` on a clean clone of e88c2a7 with an empty HOME, with no other run
+on the machine, passed in 1,184 s (build/ci-times.txt):
+
+    engine 50 s
+    mutants-flow-tree 76 s
+    mutants-sources 182 s
+    partitions 511 s
+    checks 693 s
+    top 627 s
+    mutants-flow 45 s
+    ci: 1184 s
+
+At cc19a08, with three full-size detailed routes and sign-off runs
+beside it, the same run took 1,676 s. Two earlier runs on that day failed
+and were mended before cc19a08: the reduced first arrangement's floorplan
+refused u_crypto0 in FS once the re-hardened reduced crypto engine had its
+clock pin on the bottom edge, and then calibration-bad and check-top-bad
+failed on arrangements written for the old side.
