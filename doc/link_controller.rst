@@ -214,8 +214,9 @@ rising edge of ``clk`` after ``rst_n`` rises, so the first lane word taken is
 the one sampled at the third. ``tx_ready`` first goes high at that third edge.
 
 A reset of the main clock domain discards the contents of the replay buffer,
-the receive buffer and the word waiting on the crypto port. Every word in flight is lost
-in both directions, and the sequence numbers restart at zero. The two ends
+the receive buffer and, unless the crypto engine takes it at the assertion,
+the word waiting on the crypto port. Every word in flight is lost in both
+directions, and the sequence numbers restart at zero. The two ends
 of a line must therefore be reset together, and ``rst_n`` must stay low for
 longer than the line's flight time, so that no word sent before the reset
 arrives after it and is taken for a new one.
