@@ -125,6 +125,10 @@ arrival report into the output folder.
        each at least 1, the width in every clock layer's width table (see
        Trunk rule and layer figures)
      - ``{1 2}``
+   * - ``-route_script``
+     - Tcl file that routes and extracts a scratch copy of the design, for
+       the routed round (see Routed round)
+     - none, no routed round
    * - ``-keep_scratch``
      - keep the scratch databases of the refinement rounds
      - off
@@ -164,7 +168,8 @@ Outputs in the folder given by ``-out``:
      - the arrival report
    * - ``rounds.tsv``
      - per round and branch, the predicted and measured arrival and the
-       feedback applied
+       feedback applied; the routed round's two routes are the rounds
+       ``route1`` and ``route2``
    * - ``delta.tcl``
      - with ``-incremental`` only, the edit from the previous trunk to the
        new one
@@ -1705,6 +1710,59 @@ while it sources the setup script, so a script written for both corners can
 be used. With both corners loaded, the half-rate clock's fast-corner source
 latency read 357.9 ps against 142.9 ps with the fast corner alone on the
 small test design, because the divider's clock path takes the slow delay.
+
+Routed round
+^^^^^^^^^^^^
+
+The global-route rounds balance the branches on the post-route estimate,
+and its error after detailed routing and extraction is not common to every
+branch: on the second arrangement it took the main-clock branches 6 to
+15 ps early and the half-rate branches 5 to 6 ps late, so the two groups
+came out about 20 ps apart while each was balanced within itself. With
+``-route_script FILE`` the refinement therefore ends with a routed round,
+which measures that error on a real route of the plan and plans once more
+against it.
+
+1. The plan of the best global-route round is routed on a scratch copy in
+   a fresh OpenROAD process. The process sources the setup script, reads
+   the input DEF, sources the round's edits as the timing jobs of the
+   rounds do (the change list, or for an incremental run the root rule and
+   the round's delta) and then sources FILE with the global variables ``gresik_route_dir``, an
+   empty folder, and ``gresik_route_corners``, the corners of
+   ``-corners``. FILE routes the design, globally and in detail, extracts
+   it and writes one SPEF for each corner into that folder as
+   ``CORNER.spef``. The process then writes the routed design there as
+   ``routed.def``.
+2. The timing jobs time the routed copy on its SPEF, at every corner and
+   mode, one corner a process, as the rounds do on global routes. A
+   branch's routed error is its routed latency less the plan's predicted
+   latency, averaged over the late and early sides, for each corner and
+   mode.
+3. A last round is planned as a feedback round, with each branch's
+   correction of the best round plus its routed error (for an incremental
+   run, the re-solved instances' only). It keeps the best round's
+   topology, buffers and schedule and refits only each branch's pads. It
+   is routed by FILE and timed in the same way, and not on global routes.
+4. Of the two routed plans, the one whose routed skew is the lower share of
+   the bar is applied. The arrival report gives its routed latencies, with
+   the basis "model error on routed parasitics", so a row's error there is
+   the routed latency less the plan's prediction. ``rounds.tsv`` holds
+   both routes as rounds ``route1`` and ``route2`` with the correction
+   that each plan was made with, and its notes give each route's routed
+   skew and wall time and which route is applied.
+
+A route process that ends without a SPEF for every corner, or without
+``routed.def``, stops the command with GCTS-8, naming the route and the
+file that is missing, and the design is left as it was. The user's
+database is never routed. The routes run in the environment variable
+``GRESIK_ROUTE_PREFIX``'s command when it is set (for example a job slot
+that bounds how many detailed routes run at once), followed by the
+``openroad`` of the timing jobs.
+
+The routed round costs two detailed routes and extractions of the whole
+design. The route sees the design's signal nets as they stand at the tree
+step, before the flow's repairs, which add buffers and move signal routes
+and so change the coupling beside the trunk a little.
 
 Outputs
 ~~~~~~~

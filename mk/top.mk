@@ -49,6 +49,11 @@ TOP_SETUP := flow/top/corners.tcl flow/top/cells.tcl
 OPENROAD = /usr/bin/time -a -o $(@D)/times.txt -f "$(notdir $(@D)) %e s" openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 ENGINE := build/engine/gresik-engine
 
+# The tool's routed round routes the whole top twice in its tree step, so it
+# runs at full size only, each route in one of the route slots.
+GRESIK_ROUTE_ROUND ?= $(if $(filter full,$(CONFIG)),1,0)
+export GRESIK_ROUTE_ROUND
+
 # case targets
 # The generic targets act on TOP. Each case also has its own names, which
 # run them in a make of their own.
@@ -161,12 +166,13 @@ endif
 # tree, repair, route and extraction for one flow (baseline or gresik)
 define top_flow
 $(TOP_BUILD)/$(1)/cts/inputs.hash: $(TOP_BUILD)/placed/$(DESIGN).odb FORCE
-	@HASH_EXTRA="$$(BASELINE_CTS) $$(GRESIK_ROUNDS) $(MAIN_PERIOD) $(REF_PERIOD)$(if $(filter baseline,$(1)),, $(BASELINE_TRUNK_FF))" scripts/inputs-hash $$@ $$< flow/top/cts.tcl $(2) \
+	@HASH_EXTRA="$$(BASELINE_CTS) $$(GRESIK_ROUNDS) $(MAIN_PERIOD) $(REF_PERIOD)$(if $(filter baseline,$(1)),, $(BASELINE_TRUNK_FF) $(GRESIK_ROUTE_ROUND))" scripts/inputs-hash $$@ $$< flow/top/cts.tcl $(2) \
 	  $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS) $(3)
 
 $(TOP_BUILD)/$(1)/cts/$(DESIGN).odb: $(TOP_BUILD)/$(1)/cts/inputs.hash
 	PLACED_DB=$(TOP_BUILD)/placed/$(DESIGN).odb CTS_SCRIPT=$(2) CTS_OUT=$$(@D) \
 	FUNC_SDC=$(TOP_SDC_DIR)/func.sdc REF_SDC=$(TOP_SDC_DIR)/ref.sdc TOP_SETUP=flow/top/corners.tcl \
+	GRESIK_ROUTE_PREFIX=$(CURDIR)/scripts/route-slot TRUNK_ROUTE_THREADS=$(TOP_THREADS) \
 	  $$(OPENROAD) flow/top/cts.tcl > $$(@D)/cts.log 2>&1 || { tail -n 5 $$(@D)/cts.log; exit 1; }
 
 $(TOP_BUILD)/$(1)/repair_setup/inputs.hash: $(TOP_BUILD)/$(1)/cts/$(DESIGN).odb FORCE
@@ -260,7 +266,7 @@ $(TOP_BUILD)/$(1)/seed%/figures.tsv: \
   $(TOP_BUILD)/$(1)/seed%/extract/slow.spef $(TOP_BUILD)/$(1)/seed%/judge/inputs.hash
 endef
 $(eval $(call top_flow,baseline,flow/top/cts_baseline.tcl))
-$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(ESTIMATE_CASE_FIGURES)))
+$(eval $(call top_flow,gresik,flow/top/cts_gresik.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl flow/top/trunk_route.tcl $(ESTIMATE_CASE_FIGURES)))
 
 # The incremental flow starts from the previous case's trunk, which its
 # change list rebuilds on this case's placed database.
@@ -272,7 +278,7 @@ $(PREVIOUS_CHANGES): FORCE
 	$(MAKE) --no-print-directory TOP=$(PLACED_FROM) $(BUILD)/$(PLACED_FROM)/gresik/cts/$(DESIGN).odb
 
 $(TOP_BUILD)/incremental/cts/inputs.hash: $(PREVIOUS_CHANGES)
-$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl $(ESTIMATE_CASE_FIGURES) $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
+$(eval $(call top_flow,incremental,flow/top/cts_incremental.tcl,tcl/gresik build/engine/ext/libgresik_tcl.so flow/top/gresik_settings.tcl flow/top/layer_rc_trunk.tcl flow/top/trunk_route.tcl $(ESTIMATE_CASE_FIGURES) $(PREVIOUS_CHANGES) $(PREVIOUS_TRUNK)/plan.txt))
 endif
 
 # judge, one fresh process per corner and mode

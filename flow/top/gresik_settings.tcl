@@ -33,6 +33,11 @@ set trunk_options [list -clock_ports {clk ref_clk} \
   -rounds $rounds -jobs $jobs -trunk_rule $trunk_rule -estimate $trunk_estimate \
   -reserve $trunk_reserve -reserve_ratio $trunk_reserve_ratio]
 
+# routed round on a detailed route of the top, at full size
+if {[info exists ::env(GRESIK_ROUTE_ROUND)] && $::env(GRESIK_ROUTE_ROUND)} {
+  lappend trunk_options -route_script flow/top/trunk_route.tcl
+}
+
 # the frozen baseline's trunk capacitance, for the plan's bar 4 margin
 if {[info exists ::env(BASELINE_TRUNK_FF)] && $::env(BASELINE_TRUNK_FF) ne ""} {
   lappend trunk_options -baseline_capacitance $::env(BASELINE_TRUNK_FF)

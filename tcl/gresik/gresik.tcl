@@ -5,7 +5,7 @@ namespace eval gresik {
     -cells required -out required -derate 0.05 -clock_layers {M6 M7} -rounds 4
     -hold_margin 5 -offset_window {} -balance_band {} -pin_slew {40 20} -reserve {70 40}
     -reserve_ratio {} -baseline_capacitance {} -jobs 4 -keep_scratch flag -incremental {} -instances {} -model_share {} -fail_after {} -layer_rc {} -estimate {}
-    -trunk_rule {1 2}
+    -trunk_rule {1 2} -route_script {}
   }
   variable report_options {
     -clock_ports required -modes required -corners required -setup_script required
@@ -419,13 +419,12 @@ proc gresik::build_clock_trunk {args} {
 
   set round_command [list gresik::full_round [dict get $root starts] [dict get $options -clock_layers] [dict get $root nets]]
   lassign [refine $options $problem $scratch $settings $partitions $input_def $round_command {} {}] best round_rows round_notes
+  lassign [applied_round $options $problem $scratch $settings $partitions $input_def $round_command {} \
+             $best $round_rows $round_notes] best round_rows round_notes context
 
   # outputs: change list first, then the one edit, then DEF and report
   file copy -force [dict get $best plan_path] [file join $out plan.txt]
   file copy -force [dict get $best changes] [file join $out changes.tcl]
-  set context [round_context [dict get $options -balance_band] "model error on global routes" \
-                 [dict get $best round] [llength $round_notes]]
-  lappend round_notes "# round [dict get $best round] is applied"
   write_rounds [file join $out rounds.tsv] $round_rows $round_notes
   apply_changes [file join $out changes.tcl] [dict get $options -fail_after]
   write_def [file join $out trunk.def]
@@ -540,7 +539,8 @@ proc gresik::refine {options problem scratch settings partitions input_def round
     # a round that does worse than the best so far ends the refinement
     set worse [expr {$best ne "" && $score > [dict get $best score]}]
     if {$best eq "" || $score < [dict get $best score]} {
-      set best [dict merge $planned [dict create round $round measured $measured skew $skew score $score]]
+      set best [dict merge $planned [dict create round $round measured $measured skew $skew score $score \
+                                       feedback $corrections tolerance $tolerance]]
     }
     if {$worst_error <= $balance_band / 2.0 || $worse} {
       break
@@ -549,6 +549,143 @@ proc gresik::refine {options problem scratch settings partitions input_def round
     set tolerance $next_tolerance
   }
   return [list $best $round_rows $round_notes]
+}
+
+# The best global-route round, or with a route script the better of its
+# plan and a plan corrected by the routed error, each on a routed copy.
+# Returns the applied round, the round rows and notes, and the report's context.
+proc gresik::applied_round {options problem scratch settings partitions input_def round_command resolved
+                            best round_rows round_notes} {
+  set band [dict get $options -balance_band]
+  set script [dict get $options -route_script]
+  if {$script eq ""} {
+    set context [round_context $band "model error on global routes" [dict get $best round] [llength $round_notes]]
+    lappend round_notes "# round [dict get $best round] is applied"
+    return [list $best $round_rows $round_notes $context]
+  }
+  check_file $script "route script"
+  set script [file normalize $script]
+  set periods [mode_periods $problem]
+
+  # first route: the best round's plan as it stands
+  set first [route_round route1 $script [file join $scratch route1] $settings $input_def \
+               [dict get $best edits] $problem $partitions]
+  set first_plan [dict merge $best [dict create round route1 measured [dict get $first measured] \
+                                      skew [worst_skew [dict get $first measured]] \
+                                      score [skew_score [dict get $first measured] $periods]]]
+  set compared [compare_plan [dict get $best plan] [dict get $first measured]]
+  set corrections [dict get $best feedback]
+  set sides {}
+  foreach row $compared {
+    lassign $row instance corner mode side predicted latency error
+    if {![llength $resolved] || $instance in $resolved} {
+      dict lappend sides [list $instance $corner $mode] $error
+    }
+  }
+  set routed $corrections
+  dict for {key errors} $sides {
+    set mean [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
+    set correction [expr {[dict exists $corrections $key] ? [dict get $corrections $key] : 0.0}]
+    dict set routed $key [expr {$correction + $mean}]
+  }
+  lappend round_rows {*}[route_rows route1 $compared $corrections]
+
+  # second route: the plan refitted to the routed error
+  set folder [file join $scratch route2]
+  file mkdir $folder
+  set feedback {}
+  dict for {key correction} $routed {
+    lappend feedback "feedback [join $key] $correction"
+  }
+  set round_problem [file join $folder problem.txt]
+  write_lines $round_problem [concat $problem [list "option tolerance_ps [dict get $best tolerance]"] $feedback]
+  set planned [{*}$round_command $round_problem $folder]
+  set second [route_round route2 $script [file join $folder routed] $settings $input_def \
+                [dict get $planned edits] $problem $partitions]
+  set second_plan [dict merge $planned [dict create round route2 measured [dict get $second measured] \
+                                          skew [worst_skew [dict get $second measured]] \
+                                          score [skew_score [dict get $second measured] $periods] \
+                                          feedback $routed tolerance [dict get $best tolerance]]]
+  set second_compared [compare_plan [dict get $planned plan] [dict get $second measured]]
+  lappend round_rows {*}[route_rows route2 $second_compared $routed]
+
+  foreach name {route1 route2} result [list $first $second] routed_plan [list $first_plan $second_plan] \
+          rows [list $compared $second_compared] {
+    set worst 0.0
+    foreach row $rows {
+      if {![llength $resolved] || [lindex $row 0] in $resolved} {
+        set worst [expr {max($worst, abs([lindex $row 6]))}]
+      }
+    }
+    lappend round_notes [format "# %s: routed skew %.2f ps, %.0f%% of the bar, worst error %.2f ps, route %.0f s" \
+                           $name [dict get $routed_plan skew] [expr {100 * [dict get $routed_plan score]}] \
+                           $worst [dict get $result seconds]]
+  }
+  set applied $first_plan
+  if {[dict get $second_plan score] < [dict get $first_plan score]} {
+    set applied $second_plan
+  }
+  lappend round_notes "# [dict get $applied round] is applied, from the plan of round [dict get $best round]"
+  set context [dict create band $band basis "model error on routed parasitics" \
+                 rounds " after the routed round, [dict get $applied round] applied"]
+  return [list $applied $round_rows $round_notes $context]
+}
+
+# rows of rounds.tsv for one route, with the correction its plan was made with
+proc gresik::route_rows {name compared corrections} {
+  set rows {}
+  foreach row $compared {
+    lassign $row instance corner mode side predicted latency error predicted_arrival arrival
+    set key [list $instance $corner $mode]
+    set given [expr {[dict exists $corrections $key] ? [dict get $corrections $key] : 0.0}]
+    lappend rows [list $name $instance $corner $mode $side $predicted_arrival $arrival $error $given]
+  }
+  return $rows
+}
+
+# A round's edits routed and extracted by the route script on a scratch copy
+# in a process of its own, then timed on its SPEF by the timing jobs.
+proc gresik::route_round {name script folder settings input_def edits problem partitions} {
+  file delete -force $folder
+  set route_dir [file join $folder route]
+  file mkdir $route_dir
+  set driver [file join $folder route.tcl]
+  set out [open $driver w]
+  puts $out [list set ::gresik_route_dir $route_dir]
+  puts $out [list set ::gresik_route_corners [dict get $settings corners]]
+  puts $out [list source [file normalize [dict get $settings setup_script]]]
+  puts $out [list read_def [file normalize $input_def]]
+  foreach edit $edits {
+    puts $out [list source [file normalize $edit]]
+  }
+  puts $out [list source $script]
+  puts $out [list write_def [file join $route_dir routed.def]]
+  close $out
+
+  set prefix [expr {[info exists ::env(GRESIK_ROUTE_PREFIX)] ? $::env(GRESIK_ROUTE_PREFIX) : ""}]
+  set log $driver.log
+  set start [clock milliseconds]
+  set failed [catch {exec {*}$prefix [openroad_binary] -no_init -no_splash -exit $driver >& $log} message]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  set files [list [file join $route_dir routed.def]]
+  foreach corner [dict get $settings corners] {
+    lappend files [file join $route_dir $corner.spef]
+  }
+  foreach file $files {
+    if {![file exists $file] || [file size $file] == 0} {
+      set reason [expr {$failed ? "the route process failed, see $log" : "see $log"}]
+      fail 8 "$name: the route script [file tail $script] wrote no [file tail $file] ($reason)"
+    }
+  }
+
+  set routed_settings $settings
+  foreach corner [dict get $settings corners] {
+    dict set routed_settings spef $corner [file join $route_dir $corner.spef]
+  }
+  set jobs [timing_jobs $routed_settings [file join $route_dir routed.def] {} [dict get $settings clock_pins] 0]
+  set results [run_jobs [file join $folder jobs] $jobs [dict get $settings jobs]]
+  set measured [measured_latencies $settings $results $problem $partitions [block]]
+  return [dict create measured $measured seconds $seconds]
 }
 
 # the largest latency change of a kept instance, with its key

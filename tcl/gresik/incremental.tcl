@@ -655,14 +655,13 @@ proc gresik::build_incremental {options} {
     fail 9 [format "re-solving the named instances moves kept instance %s by %+.2f ps at corner %s mode %s %s, more than the model share of %.2f ps" \
               $name $move $corner $mode $side $share]
   }
+  lassign [applied_round $options $problem $scratch $settings $partitions $input_def $round_command $instances \
+             $best $round_rows $round_notes] best round_rows round_notes context
 
   # outputs: change list and delta first, then the one edit, then DEF and report
   file copy -force [dict get $best plan_path] [file join $out plan.txt]
   file copy -force [dict get $best changes] [file join $out changes.tcl]
   file copy -force [dict get $best delta] [file join $out delta.tcl]
-  set context [round_context [dict get $options -balance_band] "model error on global routes" \
-                 [dict get $best round] [llength $round_notes]]
-  lappend round_notes "# round [dict get $best round] is applied"
   write_rounds [file join $out rounds.tsv] $round_rows $round_notes
   apply_delta [file join $out delta.tcl] $previous_changes [dict get $options -fail_after]
   write_def [file join $out trunk.def]
