@@ -1732,7 +1732,8 @@ against it.
    ``-corners``. FILE routes the design, globally and in detail, extracts
    it and writes one SPEF for each corner into that folder as
    ``CORNER.spef``. The process then writes the routed design there as
-   ``routed.def``.
+   ``routed.def``, unless FILE has written it, as it must when it routes
+   in processes of its own.
 2. The timing jobs time the routed copy on its SPEF, at every corner and
    mode, one corner a process, as the rounds do on global routes. A
    branch's routed error is its routed latency less the plan's predicted
@@ -2140,6 +2141,7 @@ appear only when the plan holds those records, and the part of the
 capacitance line from ``, bar`` on only when a baseline was given::
 
     # skew CORNER MODE SIDE SKEW ps, bar BAR ps
+    # basis BASIS ROUNDS
     # balance band BAND ps, N of M rows outside it
     # capacitance trunk TRUNK fF, trims TRIMS fF, shared SHARED fF, bar LIMIT fF of baseline BASELINE fF, margin MARGIN fF
     # reserve range SLOW ps slow FAST ps fast, ratios LOW to HIGH
@@ -2147,7 +2149,10 @@ capacitance line from ``, bar`` on only when a baseline was given::
     # trunk flavors FLAVOR COUNT, FLAVOR COUNT
     # trunk leakage CORNER LEAKAGE nW
 
-There is one skew line per corner, mode and side, one ``trunk cell`` line
+The basis line names what measured the latencies and, for a plan of
+``build_clock_trunk``, the round behind it (for example ``basis model error
+on routed parasitics after the routed round, route2 applied``), and is left
+out when neither is known. There is one skew line per corner, mode and side, one ``trunk cell`` line
 per cell of the plan and one ``trunk leakage`` line per corner. Without a
 plan the band line reads ``balance band not checked without a plan and its
 band``, and a corner for which the plan gives no target reads ``balance

@@ -419,7 +419,7 @@ proc gresik::build_clock_trunk {args} {
 
   set round_command [list gresik::full_round [dict get $root starts] [dict get $options -clock_layers] [dict get $root nets]]
   lassign [refine $options $problem $scratch $settings $partitions $input_def $round_command {} {}] best round_rows round_notes
-  lassign [applied_round $options $problem $scratch $settings $partitions $input_def $round_command {} \
+  lassign [applied_round $options $problem $scratch $settings $partitions $input_def $round_command {} {} \
              $best $round_rows $round_notes] best round_rows round_notes context
 
   # outputs: change list first, then the one edit, then DEF and report
@@ -470,15 +470,23 @@ proc gresik::full_round {starts clock_layers root_nets round_problem folder} {
 # round from its problem file into its folder. Feedback goes to the
 # instances in resolved, or to all when it is empty, and before holds the
 # latencies of kept instances, whose moves are tracked.
-proc gresik::refine {options problem scratch settings partitions input_def round_command resolved before} {
+#
+# After a route, offsets hold each branch's routed less global-route latency,
+# added to every measured latency, and the rounds start from the corrections
+# given and are numbered on from first.
+proc gresik::refine {options problem scratch settings partitions input_def round_command resolved before
+                     {offsets {}} {corrections {}} {first 1} {tolerance {}}} {
   set block [block]
   set balance_band [dict get $options -balance_band]
-  set tolerance $balance_band
-  set corrections {}
+  if {$tolerance eq ""} {
+    set tolerance $balance_band
+  }
   set best {}
   set round_rows {}
   set round_notes {}
-  for {set round 1} {$round <= max(1, [dict get $options -rounds])} {incr round} {
+  set note [expr {[dict size $offsets] ? ", with the first route's offsets" : ""}]
+  set last [expr {$first - 1 + max(1, [dict get $options -rounds])}]
+  for {set round $first} {$round <= $last} {incr round} {
     set folder [file join $scratch round$round]
     file mkdir $folder
     set feedback {}
@@ -492,7 +500,7 @@ proc gresik::refine {options problem scratch settings partitions input_def round
 
     set jobs [timing_jobs $settings $input_def [dict get $planned edits] [dict get $settings clock_pins] 0]
     set results [run_jobs [file join $folder jobs] $jobs [dict get $settings jobs]]
-    set measured [measured_latencies $settings $results $problem $partitions $block]
+    set measured [offset_latencies [measured_latencies $settings $results $problem $partitions $block] $offsets]
     set compared [compare_plan $plan $measured]
     set skew [worst_skew $measured]
     set score [skew_score $measured [mode_periods $problem]]
@@ -529,11 +537,11 @@ proc gresik::refine {options problem scratch settings partitions input_def round
     }
     if {[llength $resolved]} {
       set moved [kept_move $measured $before]
-      lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps, largest move of a kept instance %+.2f ps %s" \
-                             $round $skew [expr {100 * $score}] $worst_error [lindex $moved 0] [lindex $moved 1]]
+      lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error of a re-solved instance %.2f ps, largest move of a kept instance %+.2f ps %s%s" \
+                             $round $skew [expr {100 * $score}] $worst_error [lindex $moved 0] [lindex $moved 1] $note]
     } else {
-      lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error %.2f ps" \
-                             $round $skew [expr {100 * $score}] $worst_error]
+      lappend round_notes [format "# round %d: worst skew %.2f ps, %.0f%% of the bar, worst error %.2f ps%s" \
+                             $round $skew [expr {100 * $score}] $worst_error $note]
     }
 
     # a round that does worse than the best so far ends the refinement
@@ -551,10 +559,11 @@ proc gresik::refine {options problem scratch settings partitions input_def round
   return [list $best $round_rows $round_notes]
 }
 
-# The best global-route round, or with a route script the better of its
-# plan and a plan corrected by the routed error, each on a routed copy.
-# Returns the applied round, the round rows and notes, and the report's context.
-proc gresik::applied_round {options problem scratch settings partitions input_def round_command resolved
+# The best global-route round, or with a route script the better of its plan
+# and the plan of further rounds that add each branch's routed offset, each
+# on a routed copy. Returns the applied round, the round rows and notes, and
+# the report's context.
+proc gresik::applied_round {options problem scratch settings partitions input_def round_command resolved before
                             best round_rows round_notes} {
   set band [dict get $options -balance_band]
   set script [dict get $options -route_script]
@@ -573,62 +582,101 @@ proc gresik::applied_round {options problem scratch settings partitions input_de
   set first_plan [dict merge $best [dict create round route1 measured [dict get $first measured] \
                                       skew [worst_skew [dict get $first measured]] \
                                       score [skew_score [dict get $first measured] $periods]]]
-  set compared [compare_plan [dict get $best plan] [dict get $first measured]]
-  set corrections [dict get $best feedback]
+  set first_compared [compare_plan [dict get $best plan] [dict get $first measured]]
+  lappend round_rows {*}[route_rows route1 $first_compared [dict get $best feedback]]
+
+  # offsets: routed less global-route latency of the same plan, over both sides
+  set global {}
+  foreach row [dict get $best measured] {
+    dict set global [lrange $row 0 3] [lindex $row 7]
+  }
   set sides {}
-  foreach row $compared {
+  set errors {}
+  foreach row [dict get $first measured] {
+    lassign $row instance corner mode side
+    set key [list $instance $corner $mode]
+    dict lappend sides $key [expr {[lindex $row 7] - [dict get $global [lrange $row 0 3]]}]
+  }
+  foreach row $first_compared {
     lassign $row instance corner mode side predicted latency error
-    if {![llength $resolved] || $instance in $resolved} {
-      dict lappend sides [list $instance $corner $mode] $error
+    dict lappend errors [list $instance $corner $mode] $error
+  }
+  set offsets {}
+  dict for {key values} $sides {
+    dict set offsets $key [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+
+  # rounds on global routes again, from the corrections that the route asks for
+  set corrections [dict get $best feedback]
+  dict for {key values} $errors {
+    if {![llength $resolved] || [lindex $key 0] in $resolved} {
+      set correction [expr {[dict exists $corrections $key] ? [dict get $corrections $key] : 0.0}]
+      dict set corrections $key [expr {$correction + [tcl::mathop::+ {*}$values] / double([llength $values])}]
     }
   }
-  set routed $corrections
-  dict for {key errors} $sides {
-    set mean [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
-    set correction [expr {[dict exists $corrections $key] ? [dict get $corrections $key] : 0.0}]
-    dict set routed $key [expr {$correction + $mean}]
+  set kept_before {}
+  dict for {key latency} $before {
+    set offset [expr {[dict exists $offsets [lrange $key 0 2]] ? [dict get $offsets [lrange $key 0 2]] : 0.0}]
+    dict set kept_before $key [expr {$latency + $offset}]
   }
-  lappend round_rows {*}[route_rows route1 $compared $corrections]
+  set next 1
+  foreach row $round_rows {
+    if {[string is integer -strict [lindex $row 0]]} {
+      set next [expr {max($next, [lindex $row 0] + 1)}]
+    }
+  }
+  lassign [refine $options $problem $scratch $settings $partitions $input_def $round_command $resolved $kept_before \
+             $offsets $corrections $next [dict get $best tolerance]] again again_rows again_notes
+  lappend round_rows {*}$again_rows
+  lappend round_notes {*}$again_notes
 
-  # second route: the plan refitted to the routed error
-  set folder [file join $scratch route2]
-  file mkdir $folder
-  set feedback {}
-  dict for {key correction} $routed {
-    lappend feedback "feedback [join $key] $correction"
-  }
-  set round_problem [file join $folder problem.txt]
-  write_lines $round_problem [concat $problem [list "option tolerance_ps [dict get $best tolerance]"] $feedback]
-  set planned [{*}$round_command $round_problem $folder]
-  set second [route_round route2 $script [file join $folder routed] $settings $input_def \
-                [dict get $planned edits] $problem $partitions]
-  set second_plan [dict merge $planned [dict create round route2 measured [dict get $second measured] \
-                                          skew [worst_skew [dict get $second measured]] \
-                                          score [skew_score [dict get $second measured] $periods] \
-                                          feedback $routed tolerance [dict get $best tolerance]]]
-  set second_compared [compare_plan [dict get $planned plan] [dict get $second measured]]
-  lappend round_rows {*}[route_rows route2 $second_compared $routed]
+  # second route: the best of those rounds
+  set second [route_round route2 $script [file join $scratch route2] $settings $input_def \
+                [dict get $again edits] $problem $partitions]
+  set second_plan [dict merge $again [dict create round route2 measured [dict get $second measured] \
+                                        skew [worst_skew [dict get $second measured]] \
+                                        score [skew_score [dict get $second measured] $periods]]]
+  set second_compared [compare_plan [dict get $again plan] [dict get $second measured]]
+  lappend round_rows {*}[route_rows route2 $second_compared [dict get $again feedback]]
 
   foreach name {route1 route2} result [list $first $second] routed_plan [list $first_plan $second_plan] \
-          rows [list $compared $second_compared] {
+          rows [list $first_compared $second_compared] from [list [dict get $best round] [dict get $again round]] {
     set worst 0.0
     foreach row $rows {
       if {![llength $resolved] || [lindex $row 0] in $resolved} {
         set worst [expr {max($worst, abs([lindex $row 6]))}]
       }
     }
-    lappend round_notes [format "# %s: routed skew %.2f ps, %.0f%% of the bar, worst error %.2f ps, route %.0f s" \
-                           $name [dict get $routed_plan skew] [expr {100 * [dict get $routed_plan score]}] \
+    lappend round_notes [format "# %s: plan of round %s, routed skew %.2f ps, %.0f%% of the bar, worst error %.2f ps, route %.0f s" \
+                           $name $from [dict get $routed_plan skew] [expr {100 * [dict get $routed_plan score]}] \
                            $worst [dict get $result seconds]]
   }
   set applied $first_plan
+  set from [dict get $best round]
   if {[dict get $second_plan score] < [dict get $first_plan score]} {
     set applied $second_plan
+    set from [dict get $again round]
   }
-  lappend round_notes "# [dict get $applied round] is applied, from the plan of round [dict get $best round]"
+  lappend round_notes "# [dict get $applied round] is applied, the plan of round $from"
   set context [dict create band $band basis "model error on routed parasitics" \
                  rounds " after the routed round, [dict get $applied round] applied"]
   return [list $applied $round_rows $round_notes $context]
+}
+
+# measured latencies with each branch's routed offset added
+proc gresik::offset_latencies {measured offsets} {
+  if {![dict size $offsets]} {
+    return $measured
+  }
+  set rows {}
+  foreach row $measured {
+    set key [lrange $row 0 2]
+    if {[dict exists $offsets $key]} {
+      lset row 7 [expr {[lindex $row 7] + [dict get $offsets $key]}]
+    }
+    lappend rows $row
+  }
+  return $rows
 }
 
 # rows of rounds.tsv for one route, with the correction its plan was made with
@@ -659,7 +707,8 @@ proc gresik::route_round {name script folder settings input_def edits problem pa
     puts $out [list source [file normalize $edit]]
   }
   puts $out [list source $script]
-  puts $out [list write_def [file join $route_dir routed.def]]
+  set routed [list [file join $route_dir routed.def]]
+  puts $out "if {!\[file exists $routed\]} {write_def $routed}"
   close $out
 
   set prefix [expr {[info exists ::env(GRESIK_ROUTE_PREFIX)] ? $::env(GRESIK_ROUTE_PREFIX) : ""}]

@@ -655,7 +655,7 @@ proc gresik::build_incremental {options} {
     fail 9 [format "re-solving the named instances moves kept instance %s by %+.2f ps at corner %s mode %s %s, more than the model share of %.2f ps" \
               $name $move $corner $mode $side $share]
   }
-  lassign [applied_round $options $problem $scratch $settings $partitions $input_def $round_command $instances \
+  lassign [applied_round $options $problem $scratch $settings $partitions $input_def $round_command $instances $before \
              $best $round_rows $round_notes] best round_rows round_notes context
 
   # outputs: change list and delta first, then the one edit, then DEF and report

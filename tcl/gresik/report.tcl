@@ -260,6 +260,9 @@ proc gresik::write_arrivals {path settings measured plan periods context} {
     lassign $key corner mode side
     lappend summary [format "skew %s %s %s %.2f ps, bar %.2f ps" $corner $mode $side [lindex $span 0] $bar]
   }
+  if {[dict get $context basis] ne ""} {
+    lappend summary "basis [dict get $context basis][dict get $context rounds]"
+  }
   if {$plan eq "" || $band eq ""} {
     lappend summary "balance band not checked without a plan and its band"
   } else {
