@@ -1735,22 +1735,27 @@ against it.
    ``routed.def``, unless FILE has written it, as it must when it routes
    in processes of its own.
 2. The timing jobs time the routed copy on its SPEF, at every corner and
-   mode, one corner a process, as the rounds do on global routes. A
-   branch's routed error is its routed latency less the plan's predicted
-   latency, averaged over the late and early sides, for each corner and
-   mode.
-3. A last round is planned as a feedback round, with each branch's
-   correction of the best round plus its routed error (for an incremental
-   run, the re-solved instances' only). It keeps the best round's
-   topology, buffers and schedule and refits only each branch's pads. It
-   is routed by FILE and timed in the same way, and not on global routes.
-4. Of the two routed plans, the one whose routed skew is the lower share of
-   the bar is applied. The arrival report gives its routed latencies, with
-   the basis "model error on routed parasitics", so a row's error there is
-   the routed latency less the plan's prediction. ``rounds.tsv`` holds
-   both routes as rounds ``route1`` and ``route2`` with the correction
-   that each plan was made with, and its notes give each route's routed
-   skew and wall time and which route is applied.
+   mode, one corner a process, as the rounds do on global routes. Each
+   branch's routed offset is its routed latency less its global-route
+   latency in the same round, averaged over the late and early sides, for
+   each corner and mode.
+3. The global-route rounds then run again, up to ``-rounds`` more, with
+   each branch's offset added to every latency they measure. They start
+   from the best round's corrections plus each branch's routed error (its
+   routed latency less the plan's prediction), feed back only to the
+   re-solved instances in an incremental run, and keep the topology,
+   buffers and schedule of the first round as every feedback round does,
+   so that the engine's own error on the refitted pads is refined on
+   global routes as before.
+4. The best of those rounds is routed by FILE and timed in the same way.
+   Of the two routed plans, the one whose routed skew is the lower share
+   of the bar is applied. The arrival report gives its routed latencies,
+   with the basis "model error on routed parasitics", so a row's error
+   there is the routed latency less the plan's prediction. ``rounds.tsv``
+   holds both routes as rounds ``route1`` and ``route2`` with the
+   correction that each plan was made with, and its notes give the round
+   whose plan each route took, its routed skew and wall time, and which
+   route is applied.
 
 A route process that ends without a SPEF for every corner, or without
 ``routed.def``, stops the command with GCTS-8, naming the route and the
@@ -1761,9 +1766,16 @@ that bounds how many detailed routes run at once), followed by the
 ``openroad`` of the timing jobs.
 
 The routed round costs two detailed routes and extractions of the whole
-design. The route sees the design's signal nets as they stand at the tree
-step, before the flow's repairs, which add buffers and move signal routes
-and so change the coupling beside the trunk a little.
+design. The test tops' route script (``flow/top/trunk_route.tcl``) runs
+the flow's own steps after the tree on the scratch copy: the repairs, the
+global route and its repairs, the detailed route on seed 1 and the
+extraction, each in a process of its own, so that the routed arrivals are
+those of the flow's seed 1. A route of the tree step's design alone, before
+the repairs, put the second arrangement's main-clock branches 11 to 16 ps
+later than the flow's seed 1, because three long main nets extracted 1.3 to
+2.4 fF heavier beside the unrepaired signal routes and the slew of a pad
+driving 120 um carried that down every main branch. The flow's other seeds
+gave worst skews within 0.8 ps of seed 1's on the re-hardened partitions.
 
 Outputs
 ~~~~~~~
@@ -2202,9 +2214,11 @@ leaves the database unchanged.
        changes without a ``swap`` record, or a line of the delta's
        ``# masters`` section that is not a master change
    * - GCTS-8
-     - a missing option, file, corner or mode, or a ``-trunk_rule`` width
+     - a missing option, file, corner or mode, a ``-trunk_rule`` width
        outside the width table of a clock layer (the message names the
-       factor, the width, the layer and its table). In incremental mode
+       factor, the width, the layer and its table), or a route of the
+       routed round that wrote no ``routed.def`` or no SPEF of a corner
+       (the message names the route and the file). In incremental mode
        also: a changed instance that ``-instances`` does not name (the
        message names the instance, the corner and the difference in ps), a
        name in ``-instances`` that is not a partition on the trunk,

@@ -374,6 +374,30 @@ The figures file is committed with a record of the fit, and no judged chip
 is routed with it before that. A chip that is to be judged is never added
 to the calibration set.
 
+Route script
+~~~~~~~~~~~~
+
+The estimate's error after routing differs from branch to branch, and on
+the second arrangement from one clock group to the other, so the rounds on
+global routes alone can leave the routed skew well above what they plan.
+``-route_script`` names a Tcl file with which the tool routes and extracts
+a scratch copy of its plan twice, once as planned and once after further
+rounds that carry each branch's routed offset (the specification, Routed
+round). The file is sourced in a fresh process that holds the input design
+with the plan's edits, and it must write ``CORNER.spef`` for every corner
+named in ``gresik_route_corners`` into the folder ``gresik_route_dir``.
+A file that runs the flow in processes of its own also writes
+``routed.def`` there.
+
+The file should do what the flow does after the tree step, because the
+repairs move signal routes beside the trunk. The test tops'
+``flow/top/trunk_route.tcl`` runs the flow's repair, global route, detailed
+route (seed 1) and extraction scripts in turn with the settings that make
+gives them, so its routed arrivals equal the flow's seed 1. Make passes it
+at full size only (``GRESIK_ROUTE_ROUND``), and each route waits for one of
+the route slots (``GRESIK_ROUTE_PREFIX``). On the full-size second
+arrangement each route took about 16 minutes.
+
 Commands
 --------
 
@@ -466,6 +490,10 @@ the worst measured skew of the applied round in ps.
        table (0.032, 0.16, 0.288, 0.416 and 0.544 um on M6 and M7), or the
        command stops with GCTS-8 before any edit.
      - ``{1 2}``
+   * - ``-route_script``
+     - Tcl file that routes and extracts a scratch copy of the plan for the
+       routed round (see Route script)
+     - none
    * - ``-keep_scratch``
      - keep the scratch folder with the rounds' inputs and job logs
      - off
@@ -830,14 +858,15 @@ output folder of ``build_clock_trunk``, or beside the report of
        package, and write no file of the tool by hand
    * - GCTS-8
      - a missing or unknown option, file, corner, mode, layer or cell, the
-       engine extension not found, a timing job that failed, a trunk of an
-       earlier run in the database, a ``-trunk_rule`` width outside a clock
+       engine extension not found, a timing job that failed, a route of
+       the routed round that wrote no ``routed.def`` or no SPEF of a
+       corner, a trunk of an earlier run in the database, a ``-trunk_rule`` width outside a clock
        layer's width table, or in incremental mode a changed copy that
        ``-instances`` does not name, a database that does not hold the
        previous trunk, or a master change whose master is missing, of
        another footprint, or without a Liberty cell loaded
-     - follow the message. For a failed timing job, read its log in
-       ``scratch/``. A database that holds a trunk is replaced by the placed
+     - follow the message. For a failed timing job or route, read its log
+       in ``scratch/``. A database that holds a trunk is replaced by the placed
        one before a new full run. A changed copy is added to
        ``-instances``. A width factor is taken from the width table (1, 5,
        9, 13 or 17 on M6 and M7). For a master change, the setup script
