@@ -10,6 +10,13 @@ if {$::env(REPLACE_STEP) eq "write"} {
 source flow/top/corners.tcl
 read_def $::env(DEF)
 
+# DEF holds no global connection rules, and without them the route step's
+# global_connect leaves every cell added after this point, and the fill, on
+# no supply net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # legality
 check_placement -verbose
 set block [ord::get_db_block]
