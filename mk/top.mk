@@ -50,8 +50,10 @@ OPENROAD = /usr/bin/time -a -o $(@D)/times.txt -f "$(notdir $(@D)) %e s" openroa
 ENGINE := build/engine/gresik-engine
 
 # The tool's routed round routes the whole top twice in its tree step, so it
-# runs at full size only, each route in one of the route slots.
-GRESIK_ROUTE_ROUND ?= $(if $(filter full,$(CONFIG)),1,0)
+# runs at full size only, each route in one of the route slots. It is set
+# here and not taken from the environment, because a make of the full
+# configuration exports it to the reduced makes that CI starts.
+GRESIK_ROUTE_ROUND := $(if $(filter full,$(CONFIG)),1,0)
 export GRESIK_ROUTE_ROUND
 
 # case targets
