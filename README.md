@@ -96,53 +96,58 @@ in the same way, and another row drawn.
 
 ## Status
 
-The test blocks' RTL was mended (link controller counts and NAK rule,
-reset crossings between the two clock domains), every partition was
-hardened again, and every case was placed, routed and judged again on the
-new views (runs/test-block-defects.md, runs/partitions.md,
-runs/rehardened.md). The runs were made in a clean clone of main: the
-partitions and the baselines at 0702848 and 018cfef, the tool's runs of
-both arrangements at f4f302e, after their estimate figures were fitted
-again on the new baselines' seed 1, and the netlist drop's run from scratch
-at b080451 and its incremental run at f4f302e. The tool code is that of
-release 2.0 (8835e95). Each top was
-judged one corner and mode per fresh OpenROAD process after routing and
-OpenRCX extraction, with the 5% derate. The main period is 675 ps in every
-case, so the skew bar is 27 ps. Figures are given for the tool's seeds 1,
-2 and 3, and the skew planned on global routes in parentheses.
+The tool ends its refinement with a routed round (specification, Routed
+round): the best plan on global routes is taken through the flow's own
+repair, route and extraction steps on a scratch copy, each branch's routed
+offset is carried into further rounds on global routes, and the best of
+those is routed again; the better routed plan is applied. The runs below
+were made in a clean clone of main on the re-hardened partitions
+(runs/rehardened.md) with their baselines of that record: the tool's runs
+of both arrangements and the drop's run from scratch at 4e32aae, the drop's
+baseline and both of its tool runs again at 7f87430, after its placed
+database was given the supply's connection rules, which changed no figure
+of its baseline (runs/routed-round.md). Each top was judged one corner and
+mode per fresh OpenROAD process after routing and OpenRCX extraction, with
+the 5% derate. The main period is 675 ps in every case, so the skew bar is
+27 ps. Figures are given for the tool's seeds 1, 2 and 3, and the routed
+round's skew of the applied plan in parentheses.
 
 | bar | first arrangement | second arrangement | netlist drop, incremental | netlist drop, from scratch |
 |---|---|---|---|---|
-| 1. skew, worst corner, mode and side (planned) | 14.92, 14.14, 14.92 ps (10.59); baseline 372.21 | **28.02, 28.05, 28.15 ps, missed** (10.40); baseline 347.58 | 22.08, 22.32, 22.16 ps (24.81); baseline 407.72 | 24.52, 24.56, 24.55 ps (16.13) |
+| 1. skew, worst corner, mode and side (routed round) | 12.30, 12.32, 12.30 ps (12.64); baseline 372.21 | 15.11, 15.11, 15.11 ps (14.61); baseline 347.58 | 10.01, 9.89, 9.86 ps (9.96); baseline 407.72 | 12.58, 12.59, 12.58 ps (12.58) |
 | 2. cross-partition hold violations | 0 on every seed (baseline 0) | 0 (baseline 0) | 0 (baseline 2 slow, 0 fast) | 0 |
-| 2. cross-partition setup WNS, slow func | -6.96, -7.09, -6.95 ps (baseline mean -353.26, noise 0.04) | -176.37, -176.38, -176.38 ps (baseline mean -447.54, noise 0.62) | -51.25, -50.98, -51.13 ps (baseline mean -385.38, noise 0.74) | -45.23, -45.24, -45.23 ps |
+| 2. cross-partition setup WNS, slow func | -14.28, -14.26, -14.27 ps (baseline mean -353.26, noise 0.04) | -174.78, -174.83, -174.83 ps (baseline mean -447.54, noise 0.62) | -76.40, -76.50, -76.53 ps (baseline mean -385.38, noise 0.74) | -97.21, -97.22, -97.21 ps |
 | 3. trunk violations, placement legal, router DRC | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 | 0, yes, 0 |
 | 3. total cell area | 99.37% | 99.54% | 99.29% | 99.30% |
-| 4. trunk capacitance, slow corner | 228.21, 227.99, 228.22 fF, 78.9% (baseline 289.10) | 262.05, 262.16, 262.11 fF, 83.7% (baseline 313.05) | 231.13, 231.04, 231.16 fF, 75.4% (baseline 306.67) | 229.56, 229.58, 229.58 fF, 74.9% (same baseline) |
+| 4. trunk capacitance, slow corner | 230.49, 230.56, 230.57 fF, 79.7% (baseline 289.10) | 261.50, 261.48, 261.48 fF, 83.5% (baseline 313.05) | 232.04, 231.86, 231.86 fF, 75.7% (baseline 306.67) | 229.10, 229.10, 229.10 fF, 74.7% (same baseline) |
 
-compare.tcl judged each of the tool's seeds against the baseline's three.
-The first arrangement and both of the drop's runs miss none of the 51
-items; the second arrangement misses the skew bar by 1.02 to 1.15 ps on
-every seed (known issue 22). The drop's incremental run starts from the
-first arrangement's tool tree at f4f302e. A first run of the first
-arrangement with the estimate figures fitted on the release 2.0 baseline
-gave 44.14 ps, and the drop's incremental run from that tree 41.44 ps
-(runs/rehardened.md).
+compare.tcl judged each of the tool's seeds against the baseline's three,
+and no case misses any of the 51 items. The drop's incremental run starts
+from the first arrangement's tool tree above. Without the routed round the
+same tool gave 14.92, 28.02, 22.08 and 24.52 ps on seed 1 of the first
+arrangement, the second and the drop's two runs (runs/rehardened.md): the
+second arrangement's two clock groups came out of extraction about 20 ps
+apart, which no round on global routes could see. The refitted pads cost
+setup slack on the first arrangement (-14.28 against -6.96 ps) and the
+drop (-97.21 and -76.40 against -45.23 and -51.25 ps), still far better
+than the baselines. The routed round adds two routes of the whole top to
+the tree step (known issue 22).
 
 | item | state |
 |---|---|
-| engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 133 unit tests under ctest with their bad twins, nine of them listed misses (known issue 5), and 17 tool tests, each run again on a bad input that must fail |
+| engine, Tcl layer, change list, ECO journal, arrival report | built, version 2.0 in the build and the Tcl package; 133 unit tests under ctest with their bad twins, nine of them listed misses (known issue 5), and 18 tool tests, each run again on a bad input that must fail, one of them a listed miss (test_routed_round, known issue 5) |
+| routed round | `-route_script`; the test tops' `flow/top/trunk_route.tcl` runs the flow's repairs, global route and its repairs, detailed route on seed 1 and extraction, and its routes previewed the judged skew within 0.5 ps on every case at full size (runs/routed-round.md); at full size only (known issue 22) |
 | threshold flavors | the 48 cells of flow/top/cells.tcl are balance elements; the farther group's stretch takes slower flavors where the nearer group wants a low ratio, each choice checked for transition with its own tables; plan file version 3 lists each cell's flavor and the trunk's leakage per corner (368.7 nW at the fast corner on the second arrangement) |
 | trunk rule | double spacing at minimum width; a width outside the clock layer's width table is refused with GCTS-8 (test_w2_trunk_width) |
-| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the check misses the 8 ps share on every case (known issue 1) |
+| post-route estimate | `make estimate-fit-route` fits each case's figures on its baseline seed 1 and refuses the tool's routes; the check misses the 8 ps share on every case (known issue 1), and the routed round measures what it leaves |
 | incremental mode | flavor swap in place first, with dont-touch cleared and set again on every swapped cell (test_w5_swap_replay, test_w5_swap_fail_after); on the full-size drop every bar is met, with no swap chosen |
 | partitions at full size with checked views | link_ctrl 8,276 cells, crypto_engine 17,625, hub 11,115, hub_b 14,245, the drop 17,435, each closed at both corners after the RTL mends (runs/partitions.md); `check-reset` and `check-crossing` pass on each |
 | test block RTL | the link controller's fault count, status messages and NAK rule mended, and every output towards the other clock domain changes only at its own clock's edges or, for a ready, is taken in one register; each mend has a testbench test that failed before it (runs/test-block-defects.md); every block and top simulation and its planted fault pass |
-| IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.56%, over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
+| IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.55% after the routed round (3.56% before), over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit e88c2a7 with an empty HOME in 1,184 s with nothing else running, inside the aim of 20 minutes, and at cc19a08 in 1,676 s beside the full-size runs (runs/ci-time.md, known issue 13) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit afd64a3 with an empty HOME in 1,671 s beside the full-size runs, and at e88c2a7, before the routed round's tool test, in 1,184 s with nothing else running, inside the aim of 20 minutes (runs/ci-time.md, known issue 13) |
 | sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on seed 1 of the baseline and tool tops of the first and second arrangements and of the drop's baseline and both tool tops; the first arrangement's tool top passes grid and `signoff-a-wells` (2,732 n-wells, none with logic and no tap), and lvs is open on signoff's well item alone (known issue 8); the DRC comparison, and lvs, grid and the well check of the other tops, were not made on the new layout; release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
-| layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3 (the drop's incremental run as given above), baselines recorded before the tool ran (runs/rehardened.md) |
+| layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3, the arrangements' baselines recorded before the tool ran (runs/rehardened.md); the drop's baseline was routed again beside its tool runs after the supply fix, with the figures of its record (runs/routed-round.md) |
 
 ## Known issues
 
@@ -154,17 +159,16 @@ Each item gives its best figure, its cause and its record in runs/.
    9.37 and 15.85 ps on the drop's incremental and scratch tops, and
    9.82 ps on the reduced first arrangement, against 8 ps
    (runs/arrangement-a/flavors.md, runs/arrangement-b/flavors.md,
-   runs/drop/flavors.md, runs/release-2.0.md). Every branch arrives 30 to
-   60 ps earlier after extraction than estimated at full size, so the
-   figures are heavy for the trunk as a whole, and the skew bar holds
-   because that error is mostly common to every branch. The fits rest on
-   the four or five nets of the tree rule in each previous route, and they
-   regress resistance on terms that can't change a wire's resistance. The
-   scratch detailed-route round that the architecture names as the next
-   means is not in this release. These spreads are those of the previous
-   layout; `make estimate-check-a` and its twins were not run on the
-   re-hardened partitions, where the second arrangement's two clock groups
-   came out of extraction about 20 ps apart (known issue 22).
+   runs/drop/flavors.md, runs/release-2.0.md). The fits rest on the four
+   or five nets of the tree rule in each previous route, and they regress
+   resistance on terms that can't change a wire's resistance. These
+   spreads are those of the previous layout; `make estimate-check-a` and
+   its twins were not run on the re-hardened partitions. There the
+   estimate left the second arrangement's two clock groups about 20 ps
+   apart after extraction, and the routed round (specification, Routed
+   round) now measures that error on a route of the plan at full size, so
+   the skew no longer rests on the estimate alone. The reduced
+   configuration still does (known issue 22).
 2. **Trunk capacitance on the reduced configuration.** The reduced first
    arrangement gives 177.55 fF against the baseline's 194.72 fF (91.2%,
    bar 85%) with one refinement round in the quiet CI run at commit
@@ -201,7 +205,17 @@ Each item gives its best figure, its cause and its record in runs/.
    its error not centred on one branch), `test_reserve_small_rise_23`,
    `_30` and `_50` (9.48 to 9.81 ps planned against the test's 8 ps, which
    leaves out the derate share), `test_w1_crypto_wants` and
-   `test_w1_below_floor_named` (item 3).
+   `test_w1_below_floor_named` (item 3). One tool test is listed the same
+   way in tests/tool/misses.tsv, with the failure it must keep giving:
+   `test_routed_round` scales the half-rate group's trunk parasitics by
+   1.4 and the main group's by 0.8 after the global route on mini_top. The
+   plan lands at 36.88 ps on that route without the routed round and at
+   22.61 ps with it (bar 24 ps), against the test's bound of 20.04 ps (the
+   global-route plan's own 17.37 ps plus the model share), because the
+   refitted plan leaves u_crypto0 and u_hub 6.94 ps off their targets,
+   left by the balance. The test was written from the specification
+   before the tool ran it, and its bound set after its first result; other
+   factors (1.3 and 0.85, 1.6 and 0.7) pass, and were not taken.
 6. **Setup on the second arrangement.** The tool's top meets the setup
    bar against the baseline (-176.37 ps against -447.54 ps at slow func on
    the re-hardened partitions, -133.08 against -425.66 ps before) but
@@ -253,11 +267,14 @@ Each item gives its best figure, its cause and its record in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** `.ci/run` took 1,184 s on a clean clone of e88c2a7
-    with nothing else running, 16 s inside the aim of 20 minutes, and
-    1,676 s at cc19a08 beside the full-size runs (runs/ci-time.md). The
-    longest path is the reduced partitions (511 s) and the top flows
-    (627 s), so a slower machine or a busy one misses the aim.
+13. **CI time.** `.ci/run` took 1,671 s on a clean clone of afd64a3
+    beside the full-size runs, and 1,184 s on a clean clone of e88c2a7 with
+    nothing else running, 16 s inside the aim of 20 minutes, before the
+    routed round's tool test and its bad twin added about 10 minutes to the
+    checks (runs/ci-time.md). The longest path is the reduced partitions
+    and the top flows, with the checks now ending close beside them, so a
+    slower machine or a busy one misses the aim. No run was made on a
+    quiet machine after the routed round.
 14. **Checks with known limits.** The judge's path groups are keyed on
     the test top's port names. `check-reset` does not check the reset
     pins' polarity, the clock edge or other uses of the first
@@ -328,18 +345,26 @@ Each item gives its best figure, its cause and its record in runs/.
     which stopped the reduced first arrangement's floorplan until its
     arrangement table was turned to match (tests/cases/chip_a/README.rst).
     The full-size partitions kept their sides.
-22. **Skew on the second arrangement.** On the re-hardened partitions the
-    tool's top gives 28.02, 28.05 and 28.15 ps against the 27 ps bar, with
-    10.40 ps planned on global routes (runs/rehardened.md). After
-    extraction every main-clock branch arrives 6.4 to 15.5 ps earlier than
-    planned and every crypto engine 5.4 to 6.2 ps later, so the two groups
-    part by about 20 ps: the post-route estimate's error of known issue 1,
-    with opposite signs for the two groups. On the previous layout the same
-    tool met the bar (23.56 ps, runs/release-2.0.md). One run was made on
-    the new views, with the estimate figures fitted on its new baseline.
+22. **The routed round's limits.** Each route runs the flow's steps after
+    the tree, so the tree step took 32 minutes on the first arrangement and
+    39 on the second (about 5 before), and 64 and 76 minutes on the drop's
+    runs from scratch and incremental, made beside the drop's baseline
+    routes and CI. The reduced
+    configuration, and so CI's end-to-end run, does not use it, and
+    `flow/top/trunk_route.tcl` runs only at full size; CI runs the round on
+    mini_top's stand-in route alone (`test_routed_round`). The scratch copy
+    is read from DEF with the change list, and the flow then starts from
+    another order of instances and nets: the second arrangement's previous
+    plan gave 31.93 ps on the tool's route and 28.01 ps through the same
+    scripts from the tree step's database, and the applied plan 14.61 ps
+    routed against 15.11 ps judged. The cause was not traced further. The
+    route is seed 1's; the other seeds stayed within 0.15 ps of it on the
+    tool's tops. Before this round the second arrangement missed the skew
+    bar on the re-hardened partitions (28.02 to 28.15 ps, runs/rehardened.md).
 23. **IR drop on the first arrangement's tool top.** signoff's ir check
-    fails on it: 3.56% of the supply (24.9 mV on VDD) at the hold buffer
-    hold1024 in a channel at (210.3, 161.7) um, against the top's 3% share,
+    fails on it: 3.55% of the supply (24.9 mV on VDD) at the hold buffer
+    hold1018 in a channel at (210.3, 161.7) um after the routed round, and
+    3.56% at hold1024 on the same spot before, against the top's 3% share,
     where the baseline top drops 2.81% (runs/ir-drop.md). The cell is one
     that the flow's hold repair placed; why the grid is weak at that spot
     was not traced. The drop at that cell stays under the 5% bar, since no

@@ -356,3 +356,26 @@ and were mended before cc19a08: the reduced first arrangement's floorplan
 refused u_crypto0 in FS once the re-hardened reduced crypto engine had its
 clock pin on the bottom edge, and then calibration-bad and check-top-bad
 failed on arrangements written for the old side.
+
+## With the routed round's tool test
+
+`.ci/run` on a clean clone of afd64a3 with an empty HOME passed in
+1,671 s, with the netlist drop's full-size routes and sign-off runs beside
+it (build/ci-times.txt):
+
+    engine 85 s
+    mutants-flow-tree 120 s
+    mutants-sources 268 s
+    partitions 770 s
+    checks 1437 s
+    top 857 s
+    mutants-flow 44 s
+    ci: 1671 s
+
+The checks now hold test_routed_round (281 s, a listed miss) and its bad
+twin (309 s), three runs of the tool on mini_top each, and ended beside
+the top. No run was made on a quiet machine. An earlier clone of 7f87430
+ran the routed round in the reduced tool flow too, because the
+full configuration's make exported its switch to CI's reduced makes; it
+was stopped before its end with 1 GB of memory left beside three
+full-size routes, and afd64a3 sets the switch from the configuration alone.

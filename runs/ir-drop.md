@@ -124,3 +124,12 @@ The worst cell is a hold buffer that the flow's repair placed in a
 channel; why the grid is weak there was not traced. The partitions' pins
 see at most 19.70 mV (VDD at u_link0), as on the baseline top. No fix was
 tried.
+
+The same target on the tool's top after the routed round (seed 1, commit
+4e32aae) fails on the same spot:
+
+    FAIL  ir           1 of 2 items passed, 417 s
+            fail drop/VDD: 3.5503 % (at most 3), 24.9 mV at hold1018 (210.303, 161.73)
+
+The three partitions' own power, ir and lvs items passed again in that
+run.
