@@ -577,12 +577,8 @@ proc gresik::applied_round {options problem scratch settings partitions input_de
   set periods [mode_periods $problem]
 
   # first route: the best round's plan as it stands
-  set first [route_round route1 $script [file join $scratch route1] $settings $input_def \
-               [dict get $best edits] $problem $partitions]
-  set first_plan [dict merge $best [dict create round route1 measured [dict get $first measured] \
-                                      skew [worst_skew [dict get $first measured]] \
-                                      score [skew_score [dict get $first measured] $periods]]]
-  set first_compared [compare_plan [dict get $best plan] [dict get $first measured]]
+  lassign [routed_plan route1 $best $script $scratch $settings $input_def $problem $partitions $periods] \
+    first_plan first_compared
   lappend round_rows {*}[route_rows route1 $first_compared [dict get $best feedback]]
 
   # offsets: routed less global-route latency of the same plan, over both sides
@@ -592,7 +588,7 @@ proc gresik::applied_round {options problem scratch settings partitions input_de
   }
   set sides {}
   set errors {}
-  foreach row [dict get $first measured] {
+  foreach row [dict get $first_plan measured] {
     lassign $row instance corner mode side
     set key [list $instance $corner $mode]
     dict lappend sides $key [expr {[lindex $row 7] - [dict get $global [lrange $row 0 3]]}]
@@ -631,15 +627,11 @@ proc gresik::applied_round {options problem scratch settings partitions input_de
   lappend round_notes {*}$again_notes
 
   # second route: the best of those rounds
-  set second [route_round route2 $script [file join $scratch route2] $settings $input_def \
-                [dict get $again edits] $problem $partitions]
-  set second_plan [dict merge $again [dict create round route2 measured [dict get $second measured] \
-                                        skew [worst_skew [dict get $second measured]] \
-                                        score [skew_score [dict get $second measured] $periods]]]
-  set second_compared [compare_plan [dict get $again plan] [dict get $second measured]]
+  lassign [routed_plan route2 $again $script $scratch $settings $input_def $problem $partitions $periods] \
+    second_plan second_compared
   lappend round_rows {*}[route_rows route2 $second_compared [dict get $again feedback]]
 
-  foreach name {route1 route2} result [list $first $second] routed_plan [list $first_plan $second_plan] \
+  foreach name {route1 route2} routed_plan [list $first_plan $second_plan] \
           rows [list $first_compared $second_compared] from [list [dict get $best round] [dict get $again round]] {
     set worst 0.0
     foreach row $rows {
@@ -649,7 +641,7 @@ proc gresik::applied_round {options problem scratch settings partitions input_de
     }
     lappend round_notes [format "# %s: plan of round %s, routed skew %.2f ps, %.0f%% of the bar, worst error %.2f ps, route %.0f s" \
                            $name $from [dict get $routed_plan skew] [expr {100 * [dict get $routed_plan score]}] \
-                           $worst [dict get $result seconds]]
+                           $worst [dict get $routed_plan seconds]]
   }
   set applied $first_plan
   set from [dict get $best round]
@@ -661,6 +653,17 @@ proc gresik::applied_round {options problem scratch settings partitions input_de
   set context [dict create band $band basis "model error on routed parasitics" \
                  rounds " after the routed round, [dict get $applied round] applied"]
   return [list $applied $round_rows $round_notes $context]
+}
+
+# a round's plan routed, with its routed latencies, skew and score, and its
+# comparison with the plan
+proc gresik::routed_plan {name planned script scratch settings input_def problem partitions periods} {
+  set result [route_round $name $script [file join $scratch $name] $settings $input_def \
+                [dict get $planned edits] $problem $partitions]
+  set measured [dict get $result measured]
+  set routed [dict merge $planned [dict create round $name measured $measured skew [worst_skew $measured] \
+                                     score [skew_score $measured $periods] seconds [dict get $result seconds]]]
+  return [list $routed [compare_plan [dict get $planned plan] $measured]]
 }
 
 # measured latencies with each branch's routed offset added

@@ -55,6 +55,24 @@ proc read_lines {path} {
   return $lines
 }
 
+# rows of an arrival report by instance, corner, mode and side
+proc report_rows {path} {
+  set lines [read_lines $path]
+  set header [split [lindex $lines 0] \t]
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    set row {}
+    foreach name $header value [split $line \t] {
+      dict set row $name $value
+    }
+    dict set rows [list [dict get $row instance] [dict get $row corner] [dict get $row mode] [dict get $row side]] $row
+  }
+  return $rows
+}
+
 # first differing line of two DEF files, or "" when they are equal
 proc def_difference {a b} {
   set left [read_lines $a]

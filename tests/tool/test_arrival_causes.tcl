@@ -43,24 +43,6 @@ proc planned_errors {plan_path first_mode} {
   return $result
 }
 
-# rows of an arrival report by instance, corner, mode and side
-proc report_rows {path} {
-  set lines [read_lines $path]
-  set header [split [lindex $lines 0] \t]
-  set rows {}
-  foreach line [lrange $lines 1 end] {
-    if {[string match "#*" $line]} {
-      continue
-    }
-    set row {}
-    foreach name $header value [split $line \t] {
-      dict set row $name $value
-    }
-    dict set rows [list [dict get $row instance] [dict get $row corner] [dict get $row mode] [dict get $row side]] $row
-  }
-  return $rows
-}
-
 # Every row whose planned or measured latency lies more than half the band
 # from its target must be listed with a cause. Returns the keys outside.
 proc check_causes {name rows plan_path problem_path} {

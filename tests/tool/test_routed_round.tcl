@@ -48,24 +48,6 @@ proc planned_skew {path} {
   return $worst
 }
 
-# rows of an arrival report by instance, corner, mode and side
-proc report_rows {path} {
-  set lines [read_lines $path]
-  set header [split [lindex $lines 0] \t]
-  set rows {}
-  foreach line [lrange $lines 1 end] {
-    if {[string match "#*" $line]} {
-      continue
-    }
-    set row {}
-    foreach name $header value [split $line \t] {
-      dict set row $name $value
-    }
-    dict set rows [list [dict get $row instance] [dict get $row corner] [dict get $row mode] [dict get $row side]] $row
-  }
-  return $rows
-}
-
 # the plan without a routed round, in a fresh process so that this one keeps the placed design
 set script $test_out/plain.tcl
 set out [open $script w]
