@@ -797,8 +797,10 @@ The previous-route estimate misses the extraction share on both
 arrangements (runs/arrangement-a/flavors.md, runs/arrangement-b/flavors.md).
 Every branch came out 30 to 60 ps earlier after extraction than estimated
 at the slow corner, so the figures are heavy for the trunk as a whole, and
-the skew bar still holds because that error is mostly common to every
-branch. The trunk's own ``clock``, ``neighbour`` and ``net`` figures rest
+the skew bar held because that error was mostly common to every branch. On
+the re-hardened partitions it was not, on the second arrangement: its two
+clock groups came out of extraction about 20 ps apart, and the routed round
+(see Routed round) now measures what the estimate leaves. The trunk's own ``clock``, ``neighbour`` and ``net`` figures rest
 on the four or five nets of the tree rule in each route, which makes them
 the least determined figures of every fit. Every ``over`` figure is
 negative and counts as none in the topology's cost.

@@ -103,10 +103,13 @@ offset is carried into further rounds on global routes, and the best of
 those is routed again; the better routed plan is applied. The runs below
 were made in a clean clone of main on the re-hardened partitions
 (runs/rehardened.md) with their baselines of that record: the tool's runs
-of both arrangements and the drop's run from scratch at 4e32aae, the drop's
-baseline and both of its tool runs again at 7f87430, after its placed
-database was given the supply's connection rules, which changed no figure
-of its baseline (runs/routed-round.md). Each top was judged one corner and
+of both arrangements at 4e32aae, and the drop's baseline and both of its
+tool runs at 7f87430, after its placed database was given the supply's
+connection rules, which changed no figure of its baseline
+(runs/routed-round.md). The routed round's code was
+refactored after those runs without a change of behaviour: the same
+mini_top run gave the same rounds, routes and skews before and after, and
+the tool tests pass as before. Each top was judged one corner and
 mode per fresh OpenROAD process after routing and OpenRCX extraction, with
 the 5% derate. The main period is 675 ps in every case, so the skew bar is
 27 ps. Figures are given for the tool's seeds 1, 2 and 3, and the routed
@@ -146,7 +149,7 @@ the tree step (known issue 22).
 | IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.55% after the routed round (3.56% before), over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
 | reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit afd64a3 with an empty HOME in 1,671 s beside the full-size runs, and at e88c2a7, before the routed round's tool test, in 1,184 s with nothing else running, inside the aim of 20 minutes (runs/ci-time.md, known issue 13) |
-| sign-off at full size | on the new layout signoff's placement, routing, electrical and equivalence items pass on seed 1 of the baseline and tool tops of the first and second arrangements and of the drop's baseline and both tool tops; the first arrangement's tool top passes grid and `signoff-a-wells` (2,732 n-wells, none with logic and no tap), and lvs is open on signoff's well item alone (known issue 8); the DRC comparison, and lvs, grid and the well check of the other tops, were not made on the new layout; release 2.0's sign-off of the previous layout is in runs/release-2.0.md |
+| sign-off at full size | on seed 1 of every top laid out again (runs/routed-round.md): signoff's placement, routing, electrical and equivalence items pass on the tool's tops of both arrangements and on the drop's baseline and both tool tops, and passed on the arrangements' baselines on the same layout before (runs/rehardened.md); the DRC comparison passes on both arrangements and on both of the drop's tool tops; grid passes on every baseline and tool top; lvs is open on signoff's well item alone on every top, and `signoff-a-wells` and its twins find no n-well without a tap (known issue 8); signoff's ir fails on the first arrangement's tool top (known issue 23) and was not run on the others |
 | layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3, the arrangements' baselines recorded before the tool ran (runs/rehardened.md); the drop's baseline was routed again beside its tool runs after the supply fix, with the figures of its record (runs/routed-round.md) |
 
 ## Known issues
@@ -243,8 +246,9 @@ Each item gives its best figure, its cause and its record in runs/.
    stands in for it (signoff/pending). asap7 has no device-level LVS deck
    in signoff and no antenna rules. The partition Liberty files have no
    max_transition, so signoff's electrical check does not judge slew at
-   partition clock pins, and the project's judge does. The release's
-   sign-off results are in runs/release-2.0.md.
+   partition clock pins, and the project's judge does. Release 2.0's
+   sign-off results are in runs/release-2.0.md, and those of the present
+   layout in runs/routed-round.md.
 9. **Stale and failing checks.** `spread-a` stops in the release run
    ("rebuilt global route gives 483.18 ps at u_crypto0/clk, the tool
    measured 468.63"), because it rebuilds the global route without the

@@ -23,12 +23,12 @@ where the flow's seed 1 of the same plan had given 28.02 ps. Timed with the
 tool's own jobs, that route put every main branch 11 to 16 ps later than
 the flow's seed 1 and the crypto engines within 0.3 ps (slow func late):
 
-```
-u_crypto0 diag 422.57 final 422.43 diff 0.14
-u_crypto2 diag 417.02 final 421.29 diff -4.27
-u_hub     diag 434.92 final 419.12 diff 15.80
-u_link2   diag 419.03 final 406.67 diff 12.36
-```
+| branch | route of the tree step's design (ps) | flow's seed 1 (ps) | difference (ps) |
+|---|---|---|---|
+| u_crypto0 | 422.57 | 422.43 | +0.14 |
+| u_crypto2 | 417.02 | 421.29 | -4.27 |
+| u_hub | 434.92 | 419.12 | +15.80 |
+| u_link2 | 419.03 | 406.67 | +12.36 |
 
 Pin by pin, the main group's difference starts at the 120 um net that
 gcts_main_pad_2 drives (its sink's slew 50.6 ps against 41.9 ps) and grows
@@ -43,7 +43,9 @@ seed 1 to 0.01 ps at every branch (28.01 ps worst skew).
 
 The single refit also carried the engine's own error on the new pads,
 which the global-route rounds otherwise refine: on the first arrangement
-it made the routed skew worse (15.18 ps to 17.12 ps, worst error 10.81 ps).
+it made the routed skew worse (15.18 ps to 17.12 ps, worst error 10.81 ps),
+and on the second its refit routed at 23.71 ps, so the first route's plan
+was kept there.
 
 The fix (commit 4e32aae): the route script of the test tops
 (flow/top/trunk_route.tcl) runs the flow's own steps after the tree, and
@@ -78,7 +80,8 @@ it.
 
 `make CONFIG=full TOP=chip_b TOOL_SEEDS="1 2 3" judge-tool picture`, the
 same for chip_a, and `TOP=chip_a_drop` for the run from scratch and the
-incremental run, at commit 4e32aae. The tree step's notes:
+incremental run, at commit 4e32aae (the drop's at 7f87430). The tree
+step's notes:
 
 ```
 chip_b
@@ -150,6 +153,35 @@ The refitted pads cost setup slack on the first arrangement (-6.96 to
 -14.28 ps) and on the drop (-51.25 to -76.40 ps incremental, -45.23 to
 -97.21 ps from scratch), still far better than the baselines. The setup
 paths were not traced.
+
+## Sign-off
+
+On seed 1 of each top laid out again, with signoff 1.6d in fresh
+processes (`make CONFIG=full SIGNOFF_FLOW=... signoff-a`, `-lvs`,
+`-wells`, and `-j 2 signoff-a-drc-compare`, the same for `-b` and `-d`):
+
+| top | placement, routing, electrical, equiv | DRC comparison | grid | lvs | n-wells without a tap (`-wells`) |
+|---|---|---|---|---|---|
+| first arrangement, tool | pass | pass, 146 windows, 25,466 markers in 17 rules | pass | open, well item alone | 0 of 2,732 |
+| first arrangement, baseline | pass (runs/rehardened.md) | (the same comparison) | pass | open, well item alone | 0 of 2,732 |
+| second arrangement, tool | pass | pass, 152 windows, 27,589 markers in 17 rules | pass | open, well item alone | 0 of 2,745 |
+| second arrangement, baseline | pass (runs/rehardened.md) | (the same comparison) | pass | open, well item alone | 0 of 2,745 |
+| drop, baseline | pass | (both comparisons) | pass | open, well item alone | 0 of 2,732 |
+| drop, from scratch | pass | pass, 146 windows, 26,134 markers in 17 rules | pass | open, well item alone | 0 of 2,732 |
+| drop, incremental | pass | pass, 146 windows, 26,230 markers in 17 rules | pass | open, well item alone | 0 of 2,732 |
+
+signoff's well item counts taps only among the masters that the top places
+(README known issue 8), and `-wells`, which counts every tap master of the
+kit, stands in for it. No judged rule of the deck has more markers, or more
+per via or per mm of the tool's own clock shapes, than the baseline. The
+deck's stock rules are reported and not judged (README known issue 8). Of
+them V5.M6.AUX.2 has the most markers on the tool's shapes: 52 against the
+baseline's 53 on the first arrangement (67.93 against 44.67 per mm of
+clock wire) and 40 against 136 on the second, and on the drop's tops 33
+and 47 against 61. Each top's windows took 15 to 36 minutes on six jobs.
+signoff's ir check on the first arrangement's tool top fails as before
+(runs/ir-drop.md), and ir was not run on the other tops (README known
+issue 19).
 
 ## Open
 
