@@ -148,7 +148,7 @@ the tree step (known issue 22).
 | test block RTL | the link controller's fault count, status messages and NAK rule mended, and every output towards the other clock domain changes only at its own clock's edges or, for a ready, is taken in one register; each mend has a testbench test that failed before it (runs/test-block-defects.md); every block and top simulation and its planted fault pass |
 | IR drop | 2% of the supply for a partition's grid and 3% for the top's; the full-size partitions drop 0.50 to 0.72% and the first arrangement's baseline top 2.81%, its tool top 3.55% after the routed round (3.56% before), over the top's share (runs/ir-drop.md, known issue 23); the other cases were not judged (known issue 19) |
 | link protocol model check | `make model` passes (59,864 and 729,505 states) with the NAK rule of the mended RTL |
-| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit afd64a3 with an empty HOME in 1,671 s beside the full-size runs, and at e88c2a7, before the routed round's tool test, in 1,184 s with nothing else running, inside the aim of 20 minutes (runs/ci-time.md, known issue 13) |
+| reduced configuration in CI, end to end | `.ci/run` passed on a clean clone of commit aed2586 with an empty HOME in 1,110 s with nothing else running, inside the aim of 20 minutes, and at afd64a3 in 1,671 s beside the full-size runs (runs/ci-time.md, known issue 13) |
 | sign-off at full size | on seed 1 of every top laid out again (runs/routed-round.md): signoff's placement, routing, electrical and equivalence items pass on the tool's tops of both arrangements and on the drop's baseline and both tool tops, and passed on the arrangements' baselines on the same layout before (runs/rehardened.md); the DRC comparison passes on both arrangements and on both of the drop's tool tops; grid passes on every baseline and tool top; lvs is open on signoff's well item alone on every top, and `signoff-a-wells` and its twins find no n-well without a tap (known issue 8); signoff's ir fails on the first arrangement's tool top (known issue 23) and was not run on the others |
 | layout on the re-hardened partitions | every case's baseline and tool flows routed and judged on seeds 1 to 3, the arrangements' baselines recorded before the tool ran (runs/rehardened.md); the drop's baseline was routed again beside its tool runs after the supply fix, with the figures of its record (runs/routed-round.md) |
 
@@ -271,14 +271,13 @@ Each item gives its best figure, its cause and its record in runs/.
 12. **Model check cut down.** The pipeline model leaves out the receive
     input register at both ends. The copy with it passed 4 million states
     without error and was stopped at 10 minutes, so it is not a full check.
-13. **CI time.** `.ci/run` took 1,671 s on a clean clone of afd64a3
-    beside the full-size runs, and 1,184 s on a clean clone of e88c2a7 with
-    nothing else running, 16 s inside the aim of 20 minutes, before the
-    routed round's tool test and its bad twin added about 10 minutes to the
-    checks (runs/ci-time.md). The longest path is the reduced partitions
-    and the top flows, with the checks now ending close beside them, so a
-    slower machine or a busy one misses the aim. No run was made on a
-    quiet machine after the routed round.
+13. **CI time.** `.ci/run` took 1,110 s on a clean clone of aed2586 with
+    nothing else running, 90 s inside the aim of 20 minutes, and 1,671 s at
+    afd64a3 beside the full-size runs (runs/ci-time.md). The longest path
+    is now the checks (1,070 s, of which the routed round's tool test and
+    its bad twin take 442 s), with the reduced partitions and top flows
+    (1,062 s) close behind, so a slower machine or a busy one misses the
+    aim.
 14. **Checks with known limits.** The judge's path groups are keyed on
     the test top's port names. `check-reset` does not check the reset
     pins' polarity, the clock edge or other uses of the first

@@ -379,3 +379,20 @@ ran the routed round in the reduced tool flow too, because the
 full configuration's make exported its switch to CI's reduced makes; it
 was stopped before its end with 1 GB of memory left beside three
 full-size routes, and afd64a3 sets the switch from the configuration alone.
+
+At aed2586 (the routed round's code in one procedure; no other change to
+what CI runs), a clean clone with an empty HOME and nothing else running
+on the machine passed in 1,110 s:
+
+    engine 40 s
+    mutants-flow-tree 60 s
+    mutants-sources 151 s
+    partitions 435 s
+    top 627 s
+    mutants-flow 41 s
+    checks 1070 s
+    ci: 1110 s
+
+The checks are now the longest path (engine, then checks: 1,110 s), 90 s
+inside the aim of 20 minutes; test_routed_round took 212 s and its bad
+twin 230 s of them.
