@@ -188,10 +188,16 @@ column.
        BUFx12f at the fitted figures can then spread two branches by
        about 16 ps against the 8 ps share.
      - medium
-     - Not fixed. The Budgets section states the measured spread.
-       Proposed: a span limit of about 100 um behind a BUFx12f, or a last
-       refinement round timed on a detailed route and extraction.
-     - ``make spread-a`` and ``branch-diff-a`` on every full run, whose
+     - At full size the refinement ends with the routed round
+       (specification, Routed round): each branch's extracted error is
+       measured on a detailed route of the plan, after the flow's repairs,
+       and the plan is refitted on it and timed on a second route before it
+       is applied. The reduced configuration does not run the routed round
+       and still rests on the span limit and the post-route estimate,
+       whose error after extraction the Budgets section gives.
+     - ``test_routed_round`` (tests/tool, a listed miss in
+       tests/tool/misses.tsv), the full-size runs of runs/routed-round.md,
+       and ``make spread-a`` and ``branch-diff-a`` on every full run, whose
        spread the README gives
    * - T3
      - With a one-cell floor, the half-rate group's removable delay is
@@ -324,11 +330,14 @@ column.
      - A round on a scratch detailed route applies its correction
        unmeasured, and the scratch route lacks the repair's signal wires.
      - medium
-     - If that means is used, the corrected plan is timed on a second
-       detailed route before it is applied, with both routes' run time
-       stated.
-     - not used: the estimate was built by the first means (environment
-       figures from calibration floorplans), so no scratch route is made
+     - The corrected plan is timed on a second detailed route before it
+       is applied, and the plan with the lower routed skew of the two
+       routes is applied, with both routes' run time stated in the notes
+       of ``rounds.tsv``. The test tops' route script runs the flow's
+       repairs and the global route's repairs before it routes.
+     - ``test_routed_round`` (tests/tool, a listed miss in
+       tests/tool/misses.tsv) and the full-size runs of
+       runs/routed-round.md
    * - W1
      - The baseline has RVT cells only while the tool has every flavor, so
        bars 2 and 4 credit the library to the method. BUFx12f at SLVT
